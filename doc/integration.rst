@@ -1,0 +1,153 @@
+=============================
+Cradock-HXU integration notes
+=============================
+
+1. Block
+========
+
+Cradock-HXU is a hard block of about 582 x 167 um with one clock, one synchronous reset, eight links to PHYs on
+its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
+Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
+sections 8 to 11. The node chip has one such unit.
+
+2. Views
+========
+
+Each level is delivered in the views of the following table. The partitions are delivered with the top so that
+the top can be opened for flat timing.
+
+===========================  ===========================================================================
+View                         Content
+===========================  ===========================================================================
+GDS                          layout of ``hxu_top`` with both partitions merged in
+LEF                          abstract of ``hxu_top``, ``hxu_link`` and ``hxu_mem``
+Liberty                      timing model of each level
+Verilog netlist              final netlist of each level, with scan stitched
+SPEF                         extracted parasitics of each level
+SDC                          constraints of each level for the modes ``func`` and ``shift``
+bus plan and budgets         the Cradock-HXU specification, section 9
+===========================  ===========================================================================
+
+The SRAM and register file models of the kit are abstract and give typical timing only, so any timing figure
+of a path through a macro is an estimate at SS and FF.
+
+3. Pins
+=======
+
+The pins are placed as in the following table.
+
+======================  ============================================================================
+Pins                    Place
+======================  ============================================================================
+``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` and ``u_link_y``
+``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` and ``u_link_t``
+``fab_*``               south edge, under ``u_mem``
+``core_clk``            south edge, at the centre of the die (x = 291 um)
+``core_rst_n``          south edge, next to the clock pin
+``scan_*``              south edge
+======================  ============================================================================
+
+The PHYs are expected next to the north edge, within the 400 ps port budget. The fabric ports have 550 ps,
+because the fabric router lies across the die.
+
+4. Clock
+========
+
+``core_clk`` runs at 1.0 GHz and the links are synchronous to it. The insertion delay from the pin is at most
+595 ps to all flop and SRAM clock pins, and the PHYs and the fabric must be balanced to it. The budget is 250 ps
+in the top and 300 ps in a partition, 550 ps in all. The skew is at most 100 ps. The measured insertion delay is
+taken from the clock tree run of the top. In ``shift`` the same pin carries the 100 MHz scan clock.
+
+5. Reset
+========
+
+``core_rst_n`` is active low and synchronous, with an input budget of 550 ps. It must be held low for at least 16
+cycles, and the fabric and the PHYs must be reset from the same reset. The neighbouring nodes are not reset. The
+unit's links come up again against them with init flits, and each neighbour reports the lost exchange on its
+link reset event.
+
+The ready, read valid, link valid and receive credit outputs fall right after the first edge at which the pin is
+sampled low and stay low until four edges after the first edge at which it is sampled high. A transfer that
+completes at the first edge of reset is discarded. The exact cycles are given in the Cradock-HXU interface
+specification, section 5.
+
+After reset all registers hold their reset values and the SRAM contents are undefined for an exchange. The fabric
+must then write, in this order:
+
+1. the bank masks, if the lattice needs other masks than the default,
+2. the dimension register of each link partition d, with the value d,
+3. the face registers of each face in use,
+4. all spinors,
+5. the start packet.
+
+6. PHY expectations
+===================
+
+Each link has one 64-bit beat interface per direction with valid and credit. The PHY must meet the following
+rules.
+
+* It is reset with the unit. At the end of its reset it drops all beats in flight towards the unit, and the
+  beats that the unit sent before the reset leave it, delivered or dropped, within the 16 cycles of the minimum
+  reset.
+* It leaves reset with no credit and returns ``tx_credit`` pulses only after it has seen the first
+  ``rx_credit`` pulse of the unit.
+* It sends a beat on ``rx_valid`` only against a credit that the unit has granted. The unit does not check this.
+* Its credit turnaround is at most 8 cycles, so that 16 beats of receive buffer keep a link at full rate.
+* It carries one beat a cycle in each direction. A corrupted or lost beat is recovered by the link protocol.
+
+The PHY latency adds to the exchange time. The workload leaves 44 cycles of the 300 for the fixed latencies at
+both ends, the PHYs and lost arbitration cycles, as derived in the Cradock-HXU specification, section 3.3.
+
+7. Fabric expectations
+======================
+
+The fabric ports use valid/ready. The fabric must meet the following rules.
+
+* It accepts ``fab_rd_rvalid`` in any cycle, because read data has no back-pressure.
+* It writes the face registers of a face only between done and the next start that includes the face, and never
+  writes a bank mask during an exchange.
+* It reads the halos of an exchange after ``fab_evt_done`` and before it sends the next start packet, because
+  the neighbours' flits of the next exchange are written from that start on.
+* It starts an exchange again for each link reported on ``fab_evt_link_reset``.
+* It does not write the internal start register of a link partition or any address that is not listed.
+
+A start packet holds ``fab_wr_ready`` low until the previous exchange is done, and writes queue behind it. There is
+no exchange timeout. A start that includes a link that never comes up waits until a reset.
+
+8. Scan
+=======
+
+Every flop is a scan flop. The unit has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through
+the top's own flops and then through ``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t``. Shift
+runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns. Capture runs at the
+functional clock and is timed in ``func``. A chain holds about 2,630 flops of the partitions plus the share of the
+top (estimate). Their order is known only from the final netlist, because the chains are stitched by placement.
+
+9. Power
+========
+
+Each partition carries its grid up to M5, where its supply pins are. The top joins them on M6 and M7 and carries
+its mesh on M8 and M9. Each rail is fed from bumps on a 40 um pitch of its own, which sign-off takes as source
+points along the M9 straps under each bump. The static IR drop of 3% per rail is shared as 2.5% for the top and
+0.5% for each partition. These shares hold only if the chip places the bumps of each rail on that pitch over the
+unit. The macro power is 62.4 mW at full rate (estimate).
+
+10. Estimates
+=============
+
+The following figures rest on estimates (the Cradock-HXU specification, section 8.1) and are replaced as the
+flow runs.
+
+===================================  ==========================================  ============================
+Figure                               Basis                                       Replaced by
+===================================  ==========================================  ============================
+cell and flop counts of each level   estimated counts, 0.36 um2 a flop and       first synthesis
+                                     0.08 um2 a cell
+partition sizes and die size         the counts above at 54% and 52%             first synthesis
+``LANES``                            12 until sizing                             first synthesis
+bus lengths and repeater positions   pin coordinates of the floorplan            first top placement
+macro power                          the specification's figures at full rate    none (kept as given)
+macro timing                         typical-only abstract models                none (kept as given)
+link partition power density         1.6 W/mm2, scaled from the kit              top sign-off IR check
+chain lengths                        estimated flop counts                       final netlist
+===================================  ==========================================  ============================

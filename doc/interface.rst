@@ -1,0 +1,391 @@
+===================================
+Cradock-HXU interface specification
+===================================
+
+1. Transfers
+============
+
+The unit has one clock, ``core_clk``, and all ports are sampled at its rising edge. No transfer crosses
+between clocks. The fabric ports use valid/ready. A transfer completes at an edge where valid and ready are both
+1, and ready depends only on registers, never on valid. Read data returns on ``fab_rd_rvalid`` without
+back-pressure.
+
+The link ports use valid/credit. A beat is sent by holding ``tx_valid`` high for one cycle with the beat on
+``tx_data``, and only while the sender holds a credit. A credit is a one-cycle pulse that grants one beat. Event
+outputs are one-cycle pulses, and several events of one kind in one cycle give one pulse.
+
+2. Top ports
+============
+
+The ports of ``hxu_top`` are listed in the following table. Link ports exist once for each link ``<L>`` in
+``xp``, ``xm``, ``yp``, ``ym``, ``zp``, ``zm``, ``tp`` and ``tm``, where ``p`` is the +mu and ``m`` the -mu
+direction of the dimension.
+
+=======================  ====  ====  ==========================================================================
+Port                     Dir   Bits  Meaning
+=======================  ====  ====  ==========================================================================
+core_clk                 in    1     clock
+core_rst_n               in    1     reset, active low, synchronous
+fab_wr_valid             in    1     write request
+fab_wr_cfg               in    1     1: configuration packet, 0: spinor write
+fab_wr_addr              in    10    site address, or register address of a configuration packet
+fab_wr_data              in    384   spinor, or register value in the low bits
+fab_wr_ready             out   1     write accepted
+fab_rd_valid             in    1     halo read request
+fab_rd_addr              in    9     halo slot
+fab_rd_ready             out   1     read request accepted
+fab_rd_rvalid            out   1     read data valid, in request order
+fab_rd_rdata             out   192   half-spinor
+fab_evt_done             out   1     pulse: the exchange started by the last start packet is done
+fab_evt_link_reset       out   8     pulse on bit L: link L was reset by its partner, its exchange is lost
+fab_evt_link_error       out   1     pulse: a receiver saw a CRC or sequence error and sent a NAK
+lnk_<L>_tx_valid         out   1     beat valid
+lnk_<L>_tx_data          out   64    beat
+lnk_<L>_tx_credit        in    1     pulse: the PHY grants one beat
+lnk_<L>_rx_valid         in    1     beat valid
+lnk_<L>_rx_data          in    64    beat
+lnk_<L>_rx_credit        out   1     pulse: the unit grants one beat
+scan_en                  in    1     1 in scan shift
+scan_in                  in    8     chain inputs
+scan_out                 out   8     chain outputs (wiring only in the RTL, stitched after placement)
+=======================  ====  ====  ==========================================================================
+
+Link L is numbered L = 2d + m, with d = 0, 1, 2, 3 for x, y, z, t and m = 0 for p and 1 for m. Bit L of
+``fab_evt_link_reset`` belongs to link L. Every output is driven from registers. The port budgets are given in
+the following table. Delays are against the mean clock arrival, and each port is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+=========================  ===========================  ==============  =====================
+Ports                      Edge                         Mode            Input, output delay
+=========================  ===========================  ==============  =====================
+lnk_*                      north, above the partition   func, shift     400 ps
+fab_*, core_rst_n          south                        func, shift     550 ps
+scan_*                     south                        shift           4 ns
+core_clk                   south centre                 func, shift     none
+=========================  ===========================  ==============  =====================
+
+3. Configuration registers
+==========================
+
+A fabric write with ``fab_wr_cfg`` = 1 is a configuration packet. Its address selects a register and
+``fab_wr_data[15:0]`` holds the value unless the table says otherwise. Packets travel in order with spinor writes,
+so a register write takes effect after every earlier write. The write-only registers are listed in the
+following table.
+
+======================  ====================================================  =======
+Address                 Register                                              Reset
+======================  ====================================================  =======
+0x000 + 16L + 0         face L: base site address [9:0]                       0
+0x000 + 16L + 1, 2, 3   face L: stride0, stride1, stride2 [9:0], modulo 1024  0
+0x000 + 16L + 4, 5, 6   face L: count0, count1, count2 [9:0], 0 means 1       0
+0x000 + 16L + 7         face L: parity, [0] enable, [1] phase                 0
+0x000 + 16L + 8         face L: halo origin [8:0], the index of flit 0        0
+0x000 + 16L + 9         face L: send count [9:0], half-spinors sent on L      0
+0x000 + 16L + 10        face L: receive count [9:0], halos expected on L      0
+0x080                   bank mask m0 [7:0]                                    0x02
+0x081                   bank mask m1 [7:0]                                    0x01
+0x090                   start, link mask M in [7:0]                           none
+0x100 + 64d + 0         link partition d: dimension [1:0], selects gamma_mu   0
+0x100 + 64d + 1         link partition d: replay timeout [15:0] in cycles     256
+0x100 + 64d + 2         link partition d: internal start                      none
+======================  ====================================================  =======
+
+The face registers, masks and start are held in the memory partition. Packets at 0x100 and above are forwarded
+by the memory partition on the spinor bus of partition d with ``spn_cfg`` = 1 and ``spn_index`` = offset, and
+keep their order with the spinors of that bus. The internal start is sent only by the memory partition, with
+data[0] p included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must
+not write it, nor any address that the table does not list.
+
+After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
+each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
+the Cradock-HXU specification, sections 6 and 7. The bank masks must be written before any spinor.
+
+4. Exchange control and events
+==============================
+
+A start packet (address 0x090, mask M) is held at the head of the write channel, with ``fab_wr_ready`` low behind
+it, until the previous exchange is done. It then takes effect for each link L in M: the epoch bit e_L of the
+memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. A start packet
+carrying the new epoch values and inclusion bits goes to each link partition with a link in M, in order on its
+spinor bus. The spinors of the new exchange follow it. The epoch bit e_L is 0 after reset and after a link reset
+of L.
+
+``fab_evt_done`` pulses once when every L in M meets one of two conditions:
+
+* its received count equals its receive count and the last bank read of face L has been issued, or
+* link L was reset since the start.
+
+A face with send count 0 issues no read and meets the read condition at once.
+
+A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
+UP waits until that link comes up and completes its counts, or is reset by its partner.
+
+``fab_evt_link_reset[L]`` pulses when link L, while UP, receives an init request from its partner. The exchange in
+flight on L is lost at both ends, and the fabric must start it again with L in the mask. ``fab_evt_link_error``
+pulses when any receiver sends a NAK.
+
+5. Reset
+========
+
+Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
+is sampled high again. The pin must be low for at least 16 cycles (b - a >= 16). The top samples the pin into
+``rst_q1`` and ``rst_q1`` into ``rst_q2``, and each partition registers ``rst_q2`` once more into a reset
+register. The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``, ``lnk_*_tx_valid`` and
+``lnk_*_rx_credit`` are each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``.
+
+The cycles are given in the following table.
+
+==========  ====================================================================================================
+Edge        Event
+==========  ====================================================================================================
+a           ``rst_q1`` samples the pin low. The gated outputs fall right after this edge.
+a+1 to b    top logic in reset. ``ports_open`` is cleared. Event outputs are low from a+2.
+a+3 to b+2  partitions in reset. All links go DOWN.
+b           the pin is sampled high
+b+3         ``ports_open`` is set. The gated outputs may rise right after this edge.
+R = b+4     first edge at which a transfer can complete, and the first of 16 ``rx_credit`` pulses
+R to R+15   the 16 initial ``rx_credit`` pulses of each link
+==========  ====================================================================================================
+
+The outcome of a transfer depends on the edge at which it completes, as given in the following table.
+
+===========================  ====================  =====================  =========================  =============
+Transfer                     before a              at a                   a+1 to R-1                 at R or later
+===========================  ====================  =====================  =========================  =============
+fabric spinor write          written               discarded              not possible (ready low)   accepted
+fabric configuration write   takes effect, then    discarded              not possible               accepted
+                             reset
+fabric read request          returns data if its   discarded, no data     not possible               accepted
+                             rvalid is at or
+                             before a, else lost
+read data on rvalid          delivered             delivered (last)       none                       after a read
+link beat sent (tx_valid)    sent                  sent, the flit is      none                       with a PHY
+                                                   cut off                                           credit only
+link beat received           taken                 discarded              dropped                    with a unit
+                                                                                                     credit only
+PHY credit (tx_credit)       counted, lost at      lost                   ignored up to b+2,         counted
+                             reset                                        counted at b+3
+===========================  ====================  =====================  =========================  =============
+
+The PHY returns credits only after it has seen the first ``rx_credit`` pulse of the unit, at R, so the unit sends
+no beat before it has sampled a credit after R. After reset the configuration registers hold their reset values, the
+exchange tracker is idle and all links are DOWN. SRAM contents are kept but are undefined for the next exchange, so
+the fabric must write all spinors again. A flit cut off by the reset is found bad by the partner, which hunts for
+framing and finds the unit's first init flit.
+
+6. Requests that meet
+=====================
+
+6.1 Banks
+---------
+
+Each spinor bank serves one access a cycle. A fabric write and a gather read of the same bank in one cycle give
+the bank to the write, and the read is granted in a later cycle. The generators share the rest of the cycles in
+round robin. These cases cost cycles only.
+
+A fabric write to a site of a face in the running exchange, accepted after the start packet, meets the gather of
+that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two. Writes
+accepted before the start packet are always seen by the gather, and writes to sites outside the faces of the
+running exchange never meet it.
+
+6.2 Halo banks
+--------------
+
+Each halo bank takes one access a cycle, and halo writes have priority over fabric reads. A halo write and a read
+of the same slot in one cycle return the new half-spinor to the read.
+
+A read of a slot of link L accepted after the start packet that includes L meets the halo writes of that exchange.
+The order is free, and the read returns either the old or the new half-spinor, never a mix. A read accepted before
+that start packet returns the half-spinor of the previous exchange, because a flit of the new exchange waits in the
+receive buffer until the start. A read accepted after ``fab_evt_done`` returns the new half-spinor for each
+slot that was counted.
+
+Two links that write one halo bank in one cycle are served one after the other. The order between links is free,
+and the return queue of 4 entries for each link partition absorbs the delay. Two links that write the same slot in
+one exchange are a configuration error, and which value remains is free. Receive latency is bounded only without
+such contention.
+
+6.3 Configuration during an exchange
+------------------------------------
+
+The outcome of a configuration packet accepted while an exchange runs is given in the following table.
+
+============================================  ==============================================================
+Packet                                        Outcome
+============================================  ==============================================================
+face registers of a face in the exchange      the walk of that face may use the old or the new value from
+                                              any site on (order free), so they must be written only
+                                              between done and the next start
+face registers of any other face              take effect in order and are used by the next start
+bank mask                                     not allowed, spinors already written can no longer be read
+dimension of a link partition                 forwarded in order on its spinor bus, spinors read before the
+                                              packet are projected with the old dimension and later ones
+                                              with the new (order free against the gather)
+replay timeout                                forwarded in order, applies to the running timer or the next
+                                              one (order free)
+start                                         held until the exchange is done (section 4)
+============================================  ==============================================================
+
+6.4 Start while an exchange runs
+--------------------------------
+
+A start packet that arrives while an exchange runs is held at the head of the write channel until done. No later
+write, spinor or configuration, is accepted until then. The held start then takes effect, and the next done
+belongs to it.
+
+6.5 Link reset during an exchange
+---------------------------------
+
+A partner's init request while link L is UP clears the link (next sequence number 0, no unacknowledged flit,
+both exchange bits 0, staging of L flushed) and pulses ``fab_evt_link_reset[L]``. The memory partition clears
+e_L and counts L as finished for the running exchange. A link reset that races a start packet across the
+partition boundary can leave the epoch of L in the memory partition and in the link partition out of step for
+one exchange, in which the spinors of L are dropped at staging. The link partition sets rather than toggles its
+exchange bits, so the next start brings them into step again.
+
+6.6 Next exchange from a neighbour
+----------------------------------
+
+A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits at the
+head of the receive buffer until the fabric starts the next exchange with that link in the mask. It holds back
+PHY credits meanwhile, so the partner stops sending once the 16 beats are used.
+
+7. Latency measurement
+======================
+
+7.1 Port events
+---------------
+
+Because the testbench sees only the top ports, each latency bound is tied to port events by a fixed offset. The
+offsets are defined in the following table. Each is measured without contention.
+
+=======  =====================================================  =====================================================
+Offset   From                                                   To
+=======  =====================================================  =====================================================
+T_issue  the edge S at which the start packet is accepted at    the first bank read issue of a face (edge 0 of the
+         ``fab_wr``                                             send path)
+T_beat   the edge F at which a half-spinor is written into the  the edge at which its first beat is sampled on
+         empty staging queue of an idle UP link that holds      ``lnk_*_tx_data`` with ``tx_valid``
+         credits
+T_done   the edge at which the halo SRAM captures the last      the edge at which ``fab_evt_done`` is sampled high
+         halo write of the exchange
+=======  =====================================================  =====================================================
+
+With E_tx the edge of the first beat sent on the link under test and E_rx the edge at which the last beat of its
+last received flit is sampled on ``lnk_*_rx_data``, the latency run reports
+
+* send_latency = (E_tx - S) - T_issue - T_beat, at most 7 cycles
+* receive_latency = (E_done - E_rx) - T_done, at most 6 cycles
+
+where E_done is the edge of the ``fab_evt_done`` pulse. The run sends on one link at a time and meets no
+contention.
+
+7.2 Offset measurement
+----------------------
+
+Each offset is measured once on the RTL, in a simulation that observes the internal event, and is entered in the
+testbench as a fixed value. The same values hold for any netlist that is equivalent to the RTL. An offset is
+measured again whenever a pipeline between its two events changes.
+
+7.3 Offset values
+-----------------
+
+The measured values are given in the following table.
+
+=======  ==================================================
+Offset   Value (cycles)
+=======  ==================================================
+T_issue  see section 7.2, measured on the RTL
+T_beat   see section 7.2, measured on the RTL
+T_done   see section 7.2, measured on the RTL
+=======  ==================================================
+
+8. Link partition ports
+=======================
+
+The ports of ``hxu_link`` are listed in the following table. Every output is driven by a register, and each
+input goes first to a register except the clock and scan. The memory partition has the same buses once per
+dimension.
+
+=======================  ====  ====  ==========================================================================
+Port                     Dir   Bits  Meaning
+=======================  ====  ====  ==========================================================================
+core_clk                 in    1     clock
+core_rst_n               in    1     the top's ``rst_q2``, registered once inside
+scan_en                  in    1     scan shift
+scan_in                  in    8     chain inputs
+scan_out                 out   8     chain outputs, tied low in the RTL
+spn_valid                in    1     spinor bus valid
+spn_face                 in    1     0 p, 1 m
+spn_cfg                  in    1     1: configuration packet
+spn_epoch                in    1     transmit exchange bit of the spinor
+spn_index                in    9     halo index of the flit, or register offset when ``spn_cfg``
+spn_data                 in    384   spinor, or register value in [15:0]
+spn_credit_p             out   1     pulse: a staging entry of face p is freed
+spn_credit_m             out   1     pulse: a staging entry of face m is freed
+ret_valid                out   1     a checked half-spinor for the halo banks
+ret_link                 out   1     0 p, 1 m
+ret_index                out   9     halo slot
+ret_data                 out   192   half-spinor
+ret_credit               in    1     pulse: a return queue entry of the memory partition is freed
+sts_link_up              out   2     level, [0] p, [1] m
+sts_link_reset           out   2     pulse: the link was reset by its partner
+sts_error                out   2     pulse: a NAK was sent
+sts_idle                 out   1     level: nothing staged, unacknowledged or being received
+lnk_p_tx_valid           out   1     +mu link, as at the top
+lnk_p_tx_data            out   64
+lnk_p_tx_credit          in    1
+lnk_p_rx_valid           in    1
+lnk_p_rx_data            in    64
+lnk_p_rx_credit          out   1
+lnk_m_*                  same        -mu link, as ``lnk_p_*``
+=======================  ====  ====  ==========================================================================
+
+After reset the memory partition holds 4 staging credits for each face and the link partition holds 4 return
+credits. Several credits freed in one cycle are returned as pulses on consecutive cycles. A spinor whose epoch
+differs from the transmit exchange bit of its face is dropped at the staging write, and its credit is returned.
+Configuration packets bypass the projector and take no credit.
+
+9. Memory partition ports
+=========================
+
+The ports of ``hxu_mem`` are listed in the following table, where ``<d>`` is ``x``, ``y``, ``z`` or ``t``.
+
+=========================  ====  ====  ========================================================================
+Port                       Dir   Bits  Meaning
+=========================  ====  ====  ========================================================================
+core_clk                   in    1     clock
+core_rst_n                 in    1     the top's ``rst_q2``, registered once inside
+scan_en                    in    1     scan shift
+scan_in                    in    8     chain inputs
+scan_out                   out   8     chain outputs, tied low in the RTL
+wr_valid                   in    1     write channel from the top's fabric registers
+wr_cfg                     in    1     configuration packet
+wr_addr                    in    10    site or register address
+wr_data                    in    384   spinor or register value
+wr_ready                   out   1     registered
+hrd_valid                  in    1     halo read request
+hrd_addr                   in    9     halo slot
+hrd_ready                  out   1     registered
+hrd_rvalid                 out   1     read data valid, in request order, no back-pressure
+hrd_rdata                  out   192   half-spinor
+spn_<d>_valid              out   1     spinor bus of link partition d, as in section 8
+spn_<d>_face               out   1
+spn_<d>_cfg                out   1
+spn_<d>_epoch              out   1
+spn_<d>_index              out   9
+spn_<d>_data               out   384
+spn_<d>_credit_p           in    1     staging credit of face 2d
+spn_<d>_credit_m           in    1     staging credit of face 2d + 1
+ret_<d>_valid              in    1     return bus of link partition d
+ret_<d>_link               in    1
+ret_<d>_index              in    9
+ret_<d>_data               in    192
+ret_<d>_credit             out   1     pulse: a return queue entry is freed
+evt_link_reset             in    8     registered copy of the links' ``sts_link_reset``, by L
+evt_done                   out   1     pulse: the exchange is done
+=========================  ====  ====  ========================================================================
+
+The memory partition issues a read of face L only while it holds a staging credit of L and the projector has a
+free issue slot, as defined in the Cradock-HXU specification, section 3.1. A forwarded configuration packet never
+shares a cycle of the ``spn_<d>`` output register with read data.

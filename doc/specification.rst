@@ -1,0 +1,641 @@
+=========================
+Cradock-HXU specification
+=========================
+
+1. Design
+=========
+
+Cradock-HXU is the halo exchange unit of a lattice QCD torus node. The node fabric writes site spinors into the
+unit, starts an exchange, and reads back the half-spinors that the eight neighbours sent. For each torus dimension
+mu the unit gathers the sites of the +mu and -mu faces, projects each spinor with (1 + gamma_mu) or
+(1 - gamma_mu) to a half-spinor, frames the half-spinor as a 256-bit flit with sequence number, acknowledgment and
+CRC-32, and sends it on the link of that direction. Flits received on the same links are checked and their
+half-spinors are written to the halo banks, where the fabric reads them.
+
+A spinor holds 4 spin by 3 colour components of complex FP16 (384 bits). A half-spinor holds two spin components
+(192 bits). The memory holds 1,024 sites and 512 halo slots. Each of the eight links is a 64-bit valid/credit
+interface per direction to an external PHY and carries one flit in four cycles each way. A link keeps up to 64
+unacknowledged flits and replays them go-back-N on a NAK or a timeout.
+
+1.1 Levels
+----------
+
+The unit is built as three levels. The top places one memory partition and four identical copies of the link
+partition, one per dimension, and holds the fabric interface, the reset registers and the clock root. The levels
+are listed in the following table (cell counts are estimates until the first synthesis).
+
+==============  =========  ================================  ============  ================================
+Level           Module     Instances                         Cells         Macros
+==============  =========  ================================  ============  ================================
+top             hxu_top    one                               10,000        none of its own
+link partition  hxu_link   u_link_x, u_link_y,               21,000 each   6 x fakeregfile_64x64 each
+                           u_link_z, u_link_t
+memory          hxu_mem    u_mem                             23,000        12 x fakeram_256x128,
+partition                                                                  12 x fakeram7_128x64
+==============  =========  ================================  ============  ================================
+
+The link partitions are instantiated without parameter overrides. The dimension that a copy serves is held in a
+configuration register. All shared constants, including the projector width ``LANES``, are set in the package
+``hxu_pkg``.
+
+1.2 Targets
+-----------
+
+The unit is designed to the targets in the following table.
+
+======================================  =====================================================
+Target                                  Value
+======================================  =====================================================
+clock core_clk                          1.0 GHz, setup at SS 0.63 V 100 C, hold at SS and FF
+setup and hold uncertainty              30 ps and 8 ps
+link port input and output delay        400 ps
+fabric port input and output delay      550 ps
+clock insertion delay                   at most 595 ps to every flop and SRAM clock pin
+clock skew                              at most 100 ps
+SLVT cells                              at most 35% of cells
+static IR drop                          at most 3% per rail, shared between the levels
+exchange of 448 half-spinors            at most 300 cycles on clean links
+send latency                            at most 7 cycles
+receive latency                         at most 6 cycles without contention
+======================================  =====================================================
+
+2. Clocking, reset and modes
+============================
+
+There is one clock, ``core_clk``, at all levels. The links are synchronous to it and the unit has no clock-domain
+crossing.
+
+The reset ``core_rst_n`` is active low and synchronous at all levels. The top samples the pin into ``rst_q1`` and
+then ``rst_q2`` at the south edge. Each partition receives a separate registered copy of ``rst_q2`` and registers it
+once more before it fans out. The top logic is therefore reset two edges before the partitions. The node fabric
+and the PHYs are reset with the unit, but the neighbouring nodes are not.
+
+The pin must be held low for at least 16 cycles. This covers the three reset register stages and the longest
+pipeline of the unit, the 7-cycle send path, with margin. The port rules are stated against the reset registers,
+because a combinational path from the pin to a ready output cannot meet the port budgets. The ready, link valid and
+receive credit outputs are driven from registers, fall right after the pin is first sampled low, and stay low until
+the last partition has left reset. The exact cycles are given in the Cradock-HXU interface specification, section
+5. After reset the configuration registers hold their reset values, the exchange tracker is idle and all links are
+down. SRAM contents are kept, but are undefined for the next exchange.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``hxu_clock_gate``. The wrapper ORs the reset into the enable,
+because a gated flop that sees no edge during a synchronous reset keeps an unknown value.
+
+The unit has two modes, and all constraints, limits and sign-off configurations use their names.
+
+=====  ======  =======  ==========================================================
+Mode   Period  scan_en  Use
+=====  ======  =======  ==========================================================
+func   1.0 ns  0        functional operation and scan capture
+shift  10 ns   1        scan shift at 100 MHz
+=====  ======  =======  ==========================================================
+
+3. Pipelines and latency
+========================
+
+3.1 Send path
+-------------
+
+The send path is a fixed pipeline. An address generator issues a bank read only when it holds a staging credit
+for the face and the projector has a free issue slot, and no stage after the issue can stall. Cycle 0 is the edge
+at which the SRAM captures the read address. The stages are listed in the following table.
+
+======  ==================================================================================================
+Edge    Send path stage
+======  ==================================================================================================
+0       bank read issued, with the grant and crossbar select registered
+1       read data through the crossbar slice into the ``spn`` output register of ``u_mem``
+2       spinor input register of the link partition
+3, 4    projector (two-stage FP16 adders)
+5       projector, second pass, only where ``LANES`` < 12
+5 or 6  half-spinor written into the staging entry of its link (5 at ``LANES`` = 12, 6 below)
+======  ==================================================================================================
+
+The path takes 6 cycles against the bound of 7 (5 at ``LANES`` = 12). The spare cycle is kept for a bus station
+on the x and t buses in case flat timing needs one. All four buses then keep the same latency.
+
+The projector takes the 12 additions of each half-spinor as a stream and finishes ``min(LANES, pending)``
+additions a cycle. It delivers ``LANES``/12 half-spinors a cycle. It holds up to 24 pending additions (two
+half-spinors). The memory partition models the free issue slots as a budget B, which starts at 24. Each cycle it
+computes B' = min(24, B + ``LANES``). A read may issue only if B' >= 12, and then B = B' - 12, otherwise B = B'.
+The link partition asserts that a spinor never enters the projector without room. At ``LANES`` = 12 the budget
+never blocks.
+
+3.2 Receive path
+----------------
+
+The receive path has a fixed latency without contention. Cycle 0 is the edge at which the last beat of a good
+flit enters the link input register.
+
+====  ==================================================================
+Edge  Receive path stage
+====  ==================================================================
+0     last beat in the link input register
+1     CRC-32, sequence and exchange decision registered
+2     ``ret`` output register, after the p/m return arbiter
+3     return input register of ``u_mem``
+4     halo write grant registered
+5     halo SRAM captures the write
+====  ==================================================================
+
+The path takes 5 cycles against the bound of 6. The testbench cannot see the internal events of either bound, so
+both are measured from port events with fixed offsets, as given in the Cradock-HXU interface specification, section
+7.
+
+3.3 Exchange time
+-----------------
+
+The workload is one parity of a 4 x 4 x 4 x 8 lattice stored lexicographically (site a = x + 4y + 16z + 64t). The
+x, y and z faces of one parity hold 64 sites each and the t faces 32, 448 half-spinors in all. At one flit in 4
+cycles the x, y and z links need 256 cycles of beats. This leaves 44 cycles of the 300 for the fixed
+latencies at both ends, the PHY and the arbitration cycles lost to the fabric write stream.
+
+The banks have capacity to spare. The gather needs 448 reads in about 256 cycles (1.75 a cycle) and the fabric
+write stream at most one write a cycle, against four single-port banks. The halo banks take 2 writes a cycle at
+full rate out of 4.
+
+4. Loops and buffer depths
+==========================
+
+Four loops set the buffer depths. Each is derived in the following table at full rate, where a link drains one
+staging entry and fills one return entry every 4 cycles.
+
+=================  ===========================================  ======  ========  ========
+Loop               Path                                         Cycles  Needed    Given
+=================  ===========================================  ======  ========  ========
+staging credit     entry freed, credit register in each         9       3         4 per
+                   partition, generator, send path                                face
+return credit      ``ret`` output, ``u_mem`` return queue,      5       3         4 per
+                   credit register in each partition                              link
+                                                                                  partition
+receive credit     ``rx_credit`` register, PHY turnaround,      12      12 beats  16 beats
+                   link input register, receive buffer
+retry window       flit out, neighbour, acknowledgment back     < 256   64 flits  64 flits
+=================  ===========================================  ======  ========  ========
+
+The staging loop takes two register stages to carry a credit back, one for the generator to count it, and the
+6-cycle send path (8 cycles at ``LANES`` = 12). Since a link drains one entry every 4 cycles, 3 entries keep it
+busy and the fourth absorbs a bank conflict. The spare entry helps only if the projector can run ahead of the two
+links, which drain 0.5 half-spinors a cycle. At ``LANES`` = 6 it cannot, and a lost arbitration cycle stays lost
+to the end of the exchange. ``LANES`` is therefore at least 8. Its value is the one nearest 21,000 link partition
+cells among those that keep the workload, fabric stream included, under 300 cycles with margin. It is set after
+the first synthesis and is 12 until then.
+
+The return loop carries 0.5 returns a cycle from each link partition and needs 3 entries. A link receives one
+beat a cycle at full rate. Its credit loop takes one cycle in the ``rx_credit`` register, up to 8 cycles of PHY
+turnaround, one cycle in the link input register and two in the receive buffer. 12 beats keep it busy. The
+receive buffer holds 16 beats, which are granted to the PHY by 16 credit pulses after reset. The retry window
+of 64 flits covers 256 cycles of acknowledgment delay at full rate, far above the loop through a neighbour, where
+an acknowledgment is owed at most 32 cycles before an acknowledgment-only flit carries it.
+
+The cycle model of the reference model estimates the exchange time for each value of ``LANES``. The rest of this
+section is generated from it.
+
+.. include:: generated/exchange_estimate.rst
+
+5. Link protocol
+================
+
+5.1 Flit format
+---------------
+
+A flit is 256 bits, sent as four 64-bit beats. Beat b is flit[64b+63:64b], and beat 0 goes first. The fields are
+listed in the following table.
+
+=========  ==========================================================================================
+Bits       Field
+=========  ==========================================================================================
+2:0        kind: 1 data, 2 acknowledgment only, 4 init request, 5 init answer, 6 init confirm
+9:3        seq, the 7-bit sequence number (data flits, 0 in others)
+16:10      ack, the next sequence number expected by the sender's receiver (cumulative)
+17         nak, a request to replay from ack
+18         exch, the exchange bit of the half-spinor (data flits)
+27:19      index, the halo slot at the receiver (data flits)
+31:28      zero
+223:32     data flits: the half-spinor. Init flits: marker 32'h9E37_79B9 in 63:32, zero above
+255:224    CRC-32 over flit[223:0]
+=========  ==========================================================================================
+
+Other kind values are invalid. Init flits carry zero in seq, ack and nak. The first beat of an init flit is
+therefore one of three fixed values (64'h9E37_79B9_0000_0004, ..._0005 and ..._0006). Acknowledgment-only flits
+carry ack and nak, with seq, exch, index and payload zero.
+
+The CRC uses the polynomial 0x04C11DB7 with the register preset to all ones, no reflection and no final
+inversion. Bits are fed in the order flit[0], flit[1] up to flit[223]. For each bit, fb = crc[31] ^ bit and
+crc = {crc[30:0], 1'b0} ^ (fb ? 0x04C11DB7 : 0).
+
+5.2 Link initialization
+-----------------------
+
+A link is in one of three states: DOWN, ANSWERING and UP. It is DOWN after reset. Its transmitter then sends init
+request flits back to back as credits allow, and its receiver hunts for framing (section 5.5). The response to
+each received init flit is given in the following table.
+
+=========  ==========  ===================================================================================
+Received   State       Action
+=========  ==========  ===================================================================================
+request    DOWN, UP    clear the link (below), pulse ``link_reset`` if the state was UP, go to ANSWERING
+request    ANSWERING   ignored, taken as the same request
+answer     DOWN,       go to UP and send one confirm flit first
+           ANSWERING
+answer     UP          send one more confirm flit, because the first may have been lost
+confirm    ANSWERING   go to UP
+confirm    DOWN, UP    ignored
+good data  ANSWERING   go to UP (the confirm was lost) and process the flit
+=========  ==========  ===================================================================================
+
+Clearing a link sets the next sequence number to 0, drops all unacknowledged flits, makes the receiver expect
+sequence number 0, clears the NAK state, clears both exchange bits of the link to 0 and flushes the staging
+entries of the link, whose credits are returned. In ANSWERING the transmitter sends answer flits back to back.
+Data and acknowledgment-only flits are sent and accepted only in UP. In DOWN and ANSWERING they are dropped.
+
+A link reset loses the exchange in flight on that link at both ends. It is reported on ``fab_evt_link_reset``,
+and the fabric must start the exchange again for that link.
+
+The PHYs are reset with the unit. A PHY drops all flits in flight towards the unit at the end of its reset, and
+the flits that the unit sent before the reset must leave the PHY, delivered or dropped, within the 16 cycles of
+the minimum reset. Otherwise an init answer sent by the partner before the reset could reach the unit after it
+and bring the link UP without the partner having answered a request of this session. The message model of
+section 5.8 finds that case when the flush is left out.
+
+5.3 Sequence numbers and acknowledgment
+---------------------------------------
+
+Sequence numbers are 7 bits and the window is 64 unacknowledged flits. The transmitter writes each new
+half-spinor into its retry buffer (three ``fakeregfile_64x64``, word seq[5:0], 192 bits) and keeps the index and
+exchange bit of each unacknowledged flit in flops beside it (64 x 10 bits). On a t link one window can span two
+exchanges, so the index cannot be derived from the sequence number. A replay sends the same seq, index, exch and
+payload, with ack, nak and CRC rebuilt.
+
+An ack field a from any good data or acknowledgment-only flit received in UP frees every flit before a, provided
+a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits. An acknowledgment-only flit is
+sent when no flit has gone out for 32 cycles and an acknowledgment is owed.
+
+The receiver accepts a data flit only with a good CRC, seq equal to the expected number and exch equal to its
+receive exchange bit. It then increments the expected number and owes an acknowledgment. A duplicate (seq in the
+64 numbers below the expected one) is dropped and an acknowledgment is owed again.
+
+5.4 NAK, timeout and go-back-N
+------------------------------
+
+On the first bad CRC or out-of-order flit the receiver drops the flit, sends one NAK (nak = 1, ack = expected)
+and drops all flits until a good flit with the expected sequence number arrives. A further error while the NAK
+is pending sends no new NAK. A pending NAK goes out on the very next flit, as an acknowledgment-only flit if no
+data flit is ready. Each NAK sent is reported on ``fab_evt_link_error``.
+
+A NAK with ack a makes the transmitter replay from a, once per NAK received. The replay timer runs while
+unacknowledged flits exist and is cleared by any acknowledgment progress or the start of a replay. At expiry the
+transmitter replays from the oldest unacknowledged flit. The timeout is a register of the link partition with a
+reset value of 256 cycles, the time the window takes to drain at full rate.
+
+5.5 Framing
+-----------
+
+The receiver frames beats in groups of four, counted from the last good flit. It hunts after reset and after any
+CRC failure. While it hunts, it also tests the last four beats at each beat as an init flit (first beat equal
+to one of the three init values and CRC good) and realigns on one. A good flit at the current framing ends the
+hunt. A receiver that was cut off mid-flit by the neighbour's reset therefore finds the frame again on the
+neighbour's first init flit.
+
+5.6 Exchange bit and start mask
+-------------------------------
+
+Each link has a transmit exchange bit (the epoch of its staging queue) and a receive exchange bit. The memory
+partition keeps one epoch bit e_L per link L, which is 0 after reset and after a link reset of L. A start packet
+carries a link mask M. For each L in M, e_L toggles, and the memory partition sends the new values to each link
+partition that serves a link in M, in order on its spinor bus. The link partition sets (does not toggle) the
+transmit and receive exchange bits of each included link to the value given, so that a link reset racing the
+start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. Each
+spinor carries e_L of its face on ``spn_epoch``. A spinor whose epoch differs from the link's transmit exchange
+bit is dropped at the staging write and its credit returned.
+
+A good in-sequence data flit whose exch differs from the receive exchange bit belongs to the next exchange. It
+waits at the head of the receive buffer, where it holds back PHY credits, until the fabric starts that exchange.
+A fast neighbour therefore cannot overwrite halos that the fabric is still reading.
+
+5.7 Credits
+-----------
+
+Each ``lnk_*_tx_credit`` pulse grants one beat slot in the PHY. The transmitter holds no credit after reset and
+sends a beat (``tx_valid`` high for one cycle) only while it holds a credit. The receive buffer holds 16 beats.
+After reset the unit sends 16 one-cycle ``rx_credit`` pulses and then one pulse for each beat it consumes. The
+PHY leaves reset with no credit. A beat that arrives without a granted credit is a PHY error and is not checked.
+
+5.8 Protocol models
+-------------------
+
+The protocol is model-checked in Murphi at the smallest size at which sequence numbers wrap and requests collide.
+The message model holds two link ends with a channel per direction that can corrupt or lose a flit, the timeout,
+NAK, duplicates, acknowledgment-only flits, the three init kinds, a reset of one end at any point and the
+exchange bit. A message that a state does not expect is an error. The pipeline model follows the transmit and
+receive pipelines cycle by cycle with the staging entries, retry buffer, header table, receive buffer and the held
+next-exchange flit, and only the stalls and bypasses stated here. Both check in-order delivery exactly once with
+the right index and exchange bit, that a retry slot is never overwritten while unacknowledged, and that the link
+reaches UP and delivers all flits once resets and errors stop. The models run with ``make model``, outside CI,
+and each counterexample is a case of the testbench.
+
+The message model uses 2-bit sequence numbers with a window of 2, two exchanges of three data flits per
+direction, at most two resets and at most two channel faults. It leaves out beats, framing and hunting (a flit cut
+by a reset is a flit with a bad CRC), credits (a channel holds at most two flits), the 32-cycle acknowledgment
+timer and the timeout count (a timeout may fire whenever flits are unacknowledged). Framing and hunting are not
+model-checked and are left to the unit_reset run of the testbench.
+
+6. Memory maps and face walk
+============================
+
+6.1 Site bank map
+-----------------
+
+A site address a[9:0] selects word a[9:2] in bank {b1, b0}, where
+
+* b0 = a0 ^ parity(a[9:2] & m0)
+* b1 = a1 ^ parity(a[9:2] & m1)
+
+and m0 and m1 are the two 8-bit mask registers. A bank is three ``fakeram_256x128`` side by side, one for each
+128-bit slice of the spinor. The default masks m0 = 0x02 and m1 = 0x01 give b0 = a0 ^ a3 and b1 = a1 ^ a2. They
+put every four consecutive sites of every face walk of the 4 x 4 x 4 x 8 lexicographic lattice, of either parity,
+in four different banks. The even sites 0, 2, 5 and 7, the first four of the t = 0 face, fall in banks 0, 2, 3
+and 1. No fixed map serves all face shapes, which is why the masks are registers. The masks must be written
+before any spinor, because a spinor written under another map cannot be read back.
+
+The map check of the reference model generates the rest of this section.
+
+.. include:: generated/bank_masks.rst
+
+6.2 Halo bank map
+-----------------
+
+A halo slot s[8:0] selects word s[8:2] in halo bank s[1:0] ^ s[3:2] ^ s[5:4] ^ s[7:6] ^ {0, s[8]}. A halo bank is
+three ``fakeram7_128x64``, one for each 64-bit slice of the half-spinor. Links whose halo origins are 64 slots
+apart then write flit k to different banks, whereas bank s[1:0] would put flit k of all links in one bank.
+
+6.3 Face walk
+-------------
+
+Face L is the face whose sites are sent on link L. Links and faces are numbered L = 2d + m, with d = 0 to 3 for
+x, y, z and t, and m = 0 for the +mu link (p) and 1 for the -mu link (m). Each of the four address generators
+walks faces 2d and 2d + 1 of its dimension, alternating between them when both may issue, and issues at most one
+read a cycle. The walk of a face visits
+
+    addr = base + i0 * stride0 + i1 * stride1 + i2 * stride2 (mod 1024)
+
+with i2 outermost and i0 innermost, each index running from 0 to its count minus one. With parity enabled, i0
+runs only over values with i0 + i1 + i2 + phase even, and count0 must then be even. The walk stops after send count
+sites. Flit k of the face carries halo index origin + k (mod 512), which names the slot at the receiving node.
+
+6.4 Arbitration and the exchange tracker
+----------------------------------------
+
+Each bank serves one access a cycle. Fabric writes come first, then the generators in round robin. Halo writes
+have priority over fabric halo reads. The exchange tracker counts halo writes per link against the receive count
+of that link and raises ``fab_evt_done`` as given in the Cradock-HXU interface specification, section 4.
+
+7. Projection
+=============
+
+The projector uses the DeGrand-Rossi basis. Link p of dimension mu sends (1 + gamma_mu) psi and link m sends
+(1 - gamma_mu) psi. The sign S is +1 for p and -1 for m. Only the upper two spin components h0 and h1 are sent,
+because the lower two are dependent. The components are given in the following table, where i(a + ib) = -b + ia.
+
+=====  ========================  ========================
+Dim    h0                        h1
+=====  ========================  ========================
+x      psi0 + S i psi3           psi1 + S i psi2
+y      psi0 - S psi3             psi1 + S psi2
+z      psi0 + S i psi2           psi1 - S i psi3
+t      psi0 + S psi2             psi1 + S psi3
+=====  ========================  ========================
+
+A spinor holds component (s, c, ri) at spinor[16k+15:16k] with k = (3s + c) * 2 + ri, where s is the spin 0 to 3,
+c the colour 0 to 2 and ri is 0 for the real and 1 for the imaginary part. A half-spinor holds (h, c, ri) at
+half[16k+15:16k] with k = (3h + c) * 2 + ri.
+
+Each of the 12 outputs is one FP16 addition a + b, where b is a spinor component with its sign flipped, its real
+and imaginary parts swapped, or both. A sign flip inverts bit 15 and does not round. The addition follows IEEE 754
+binary16 with round to nearest even. Subnormals are kept, overflow gives infinity, x + (-x) gives +0, and any
+NaN result is the quiet NaN 16'h7E00. The reference result is the binary64 sum of the two operands rounded once
+to binary16, with that NaN rule.
+
+8. Floorplan
+============
+
+8.1 Partition sizes
+-------------------
+
+The partitions are sized from flop and cell counts. Each flop is a scan flop of 0.36 um2 (``SDFHx1``) and any
+other cell is taken as 0.08 um2. The counts are estimates and the sizes are derived again from the first
+synthesis. Utilization counts the macros, as the router reports it. The link partition estimate is given in the
+following table.
+
+======================  ==========================  ============
+Item                    Count                       Area (um2)
+======================  ==========================  ============
+scan flops              4,500 x 0.36                1,620
+other cells             16,500 x 0.08               1,320
+fakeregfile_64x64       6 x 8.36 x 28.0             1,404
+total                                               4,344
+======================  ==========================  ============
+
+At 54% the link partition needs 8,045 um2, which at the partition height of 147 um is 54.7 um. It is 55 x 147 um
+(53.7%). The memory partition estimate is given in the following table.
+
+======================  ==========================  ============
+Item                    Count                       Area (um2)
+======================  ==========================  ============
+scan flops              3,000 x 0.36                1,080
+other cells             20,000 x 0.08               1,600
+fakeram_256x128         12 x 16.72 x 84.0           16,854
+fakeram7_128x64         12 x 16.72 x 21.6           4,334
+total                                               23,868
+======================  ==========================  ============
+
+At 52% the memory partition needs 45,900 um2, or 312 um at a height of 147 um (52.0%). The height itself comes
+from the memory partition: a north band of 33 um for the crossbar slices and bus registers, the 84 um of a
+``fakeram_256x128``, and a south band of 30 um for the halo SRAMs and the fabric registers.
+
+8.2 Memory partition
+--------------------
+
+Every SRAM pin is on one edge on M4, and the SRAMs block M1 to M4. Horizontal routing inside the partition is
+therefore possible only outside the macro rows, and only two SRAMs can face one pin channel. The partition is
+bit-sliced into three columns, one per 128-bit slice. Each column holds the four banks' SRAMs of its slice as two
+mirrored pairs, and each pair faces its own pin channel.
+
+A pin channel carries up to 406 nets: 256 read data bits, 128 shared write data bits, and 11 address and control
+pins of each SRAM. M3 (36 nm pitch) and M5 (48 nm pitch) give 48.6 vertical tracks per um. The channel width is
+derived in the following table.
+
+=============  ===========  ====================  ======================
+Channel width  Raw tracks   Tracks at 60%         Result for 406 nets
+=============  ===========  ====================  ======================
+8 um           389          233                   fails
+14 um          681          408                   fits
+=============  ===========  ====================  ======================
+
+The 14 um channel also leaves room for hold buffers at the SRAM inputs. A pair is then 16.72 + 14 + 16.72 =
+47.4 um wide, a column of two pairs back to back 95 um, and the three columns 285 um of the 312. The north band
+of each column holds its crossbar slice and bus registers, and its bus pins sit on the north edge above it. The
+south band holds the four halo SRAMs of the matching 64-bit slice in the same paired form, under the pin channels
+above, with the fabric pins of the slice on the south edge below. Data moves vertically through a column on M5,
+and only control crosses the partition.
+
+8.3 Link partition
+------------------
+
+The six register files stand in two columns of three (84 um tall), one column per link, with their pins facing
+the logic between them. The link pins and the link logic are at the north edge. The bus pins are on the east edge
+below the register files, and the projector lies between the two.
+
+8.4 Die
+-------
+
+The partitions are placed west to east in the order x, y, mem, z, t. ``u_link_z`` and ``u_link_t`` are mirrored
+(MY), so that the bus pins of all link partitions face the memory partition. Each partition has its clock pin at
+the centre of its south edge. The regions of the die are listed in the following table.
+
+=================================  =====================  ==============================================
+Region                             Width x height (um)    Contents
+=================================  =====================  ==============================================
+north strip                        582 x 6                link port buffers
+``u_link_x``, ``u_link_y``,        55 x 147 each          link partitions at 54%
+``u_link_z``, ``u_link_t``
+``u_mem``                          312 x 147              memory partition at 52%
+channels, four                     10 x 147 each          bus drops, repeaters, hold buffers, a station
+                                                          if needed
+edge margins, two                  5 x 147 each           none
+south strip                        582 x 14               fabric interface, reset registers, clock root
+=================================  =====================  ==============================================
+
+The width is 2 x 5 + 4 x 55 + 312 + 4 x 10 = 582 um and the height 6 + 147 + 14 = 167 um, a ratio of 3.49:1. The
+channels are within the limit of 12 um. With the die origin at the south-west corner, the partitions span x = 5
+to 60, 70 to 125, 135 to 447, 457 to 512 and 522 to 577 um, and y = 14 to 161 um.
+
+9. Bus plan and budgets
+=======================
+
+9.1 Routing
+-----------
+
+Each link partition has a 397-bit spinor bus, a 203-bit return bus and three credit bits, 603 bits in all and
+2,412 for the four. The top routes all buses on M6 and M7 over the partitions, from the north edge of the memory
+partition to the east edge of the link partition. The x and t buses cross ``u_link_y`` and ``u_link_z`` above
+their M5 without feedthrough ports. The x and y buses together cross the channel west of ``u_mem`` with 1,206
+bits against about 2,300 M6 tracks over the 147 um height (estimate, before the power connections on M6).
+
+Repeaters and hold buffers sit in the channels and strips only. The longest x bus bit runs from the east end of
+the east slice (x = 442 um) to the lowest bus pin of ``u_link_x`` (x = 60 um), about 380 um east to west and
+150 um north to south, 530 um in all. With a repeater in the channel next to ``u_mem`` (x = 125 to 135 um) the
+longest unrepeated piece is about 320 um, about 100 ps on M6 at SS. These lengths are estimates from the
+floorplan's pin coordinates, and the per-bit lengths and repeater positions are taken from the top's first global
+route. A station in the channels next to ``u_mem`` is added only if flat timing needs it, and it uses the spare
+cycle of section 3.1.
+
+9.2 Budgets
+-----------
+
+Every bus bit is registered on both sides of each crossing, with no top-level logic in the path. The cycle is
+shared as in the following table.
+
+==============================  ==========================  ==========  ====================================
+Crossing                        Source                      Top wire    Destination
+==============================  ==========================  ==========  ====================================
+partition to partition          300 ps (output delay        370 ps      300 ps (input delay 700 ps)
+                                700 ps)
+link port to link partition     PHY, 400 ps                 50 ps       550 ps (input delay 450 ps)
+link partition to link port     550 ps (output delay        50 ps       PHY, 400 ps
+                                450 ps)
+top fabric register to          300 ps, wire included       none        300 ps (input delay 700 ps)
+``u_mem``
+==============================  ==========================  ==========  ====================================
+
+Between partitions, 300 + 370 + 300 ps leaves 30 ps for the setup uncertainty. The 370 ps of the top cover the
+wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of a partition has a delay of 700 ps.
+
+A partition alone cannot see the skew between partitions. Its inputs are therefore held to a minimum input delay
+of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data that leaves a partition
+whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals (section 10) and OCV on the clock
+paths. With zero minimum delays the shortest y bus bit, about 16 ps of wire at FF, failed hold by 11 to 31 ps.
+Partition views are written without ``set_driving_cell``, and flat timing across the levels checks the real paths
+at the fast corner.
+
+10. Clock plan
+==============
+
+The ``core_clk`` pin is at the south centre of the die (x = 291 um). The top builds a balanced trunk in the south
+strip to the five partition clock pins at x = 32.5, 97.5, 291, 484.5 and 549.5 um. The outer pins are 258.5 um and
+the inner link pins 193.5 um from the root, while ``u_mem`` sits on it. The branch to ``u_mem`` is therefore
+delayed so that the partitions' mean register arrivals agree within 20 ps. SRAM and register file clock pins hang
+on the register tree, not on a separate macro tree. The budgets are given in the following table.
+
+===================  ==========  ===============  =======  ========
+Quantity             Top         Each partition   Limit    Margin
+===================  ==========  ===============  =======  ========
+insertion delay      250 ps      300 ps           595 ps   45 ps
+skew                 40 ps       60 ps            100 ps   0 ps
+===================  ==========  ===============  =======  ========
+
+The skew between partitions is the top's share. The insertion limit holds for all flop and SRAM clock pins,
+because the PHYs and the fabric are balanced to it. Within a partition the farthest sink is about 303 um from the
+clock pin in ``u_mem`` and 175 um in a link partition.
+
+11. Power plan
+==============
+
+The partitions carry their grid up to M5, where their supply pins are. The top joins them from M6 and M7 and
+carries its mesh on M8 and M9. Each rail is fed from bumps on a 40 um pitch of its own, about 14 by 4 per rail over
+the die (estimate), which are given to sign-off as source points along the M9 straps under each bump.
+
+The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, because the drops of the
+levels add. A partition fed along all its M5 straps drops a few tenths of a percent. A shared bump array at 40 um
+would put the bumps of one rail about 57 um apart, which at the link partitions' estimated 1.6 W/mm2 gives about
+3.5% and fails. The SRAM power is the specification's estimate at full rate, as given in the following table.
+
+==================  ==========  ==========  =================
+Macro               Count       mW each     mW total
+==================  ==========  ==========  =================
+fakeram_256x128     12          2.0         24.0
+fakeram7_128x64     12          0.8         9.6
+fakeregfile_64x64   24          1.2         28.8
+total                                       62.4
+==================  ==========  ==========  =================
+
+Cell power is taken from the activity of the workload run at the 1 ns period.
+
+12. Scan
+========
+
+Every flop is a scan flop, and clock gates take their test enable from ``scan_en``. Each level has eight chains,
+stitched by placement. At the top, chain k runs from ``scan_in[k]`` through the top's own flops and then through
+``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` to ``scan_out[k]``. In the RTL the chains
+are wiring only. From the flop estimates a chain holds about 563 flops in each link partition and 375 in the
+memory partition, about 2,630 before the share of the top, or 26 us a load at 100 MHz.
+
+LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells.
+
+13. Verification
+================
+
+The testbench ``hxu_tb`` tests the top through its ports only. Every halo read back through ``fab_rd`` is compared
+with the projection of the sent spinor at the slot that its face walk gives. The runs are listed in the following
+table.
+
+==============  ===========================================================================================
+Run             Content
+==============  ===========================================================================================
+workload        the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
+                fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
+latency         one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
+                (at most 6)
+link_errors     bad CRC, lost flits and acknowledgments, NAK and timeout replay, a bad CRC at an exchange
+                boundary on a t link, sequence wrap
+unit_reset      the unit reset against partners that keep running, at each beat position, the partner reset
+                with the unit surviving, repeated init requests, a restart with a link mask
+next_exchange   the partner starts exchange N+1 while the fabric still reads the halos of N
+contention      bank and halo contention, fabric back-pressure and reads, every credit full at the start
+reset           reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit
+config          other lattice shapes and parities, other bank masks, a start with mask 0, the timeout and
+                dimension registers
+==============  ===========================================================================================
+
+The workload run also gives the activity for power. A four-state simulation from unknown state checks that no
+control output of ``hxu_top`` is unknown after reset, and a scan shift simulation runs through each chain.
