@@ -1,0 +1,8 @@
+# ============================================================================
+# hxu_link_func.sdc: link partition, functional mode
+# ============================================================================
+set core_period 1000
+set scan_mode   0
+
+source constraints/hxu_core.sdc
+source constraints/hxu_link_ports.sdc

@@ -1,0 +1,8 @@
+# ============================================================================
+# hxu_link_shift.sdc: link partition, scan shift mode
+# ============================================================================
+set core_period 10000
+set scan_mode   1
+
+source constraints/hxu_core.sdc
+source constraints/hxu_link_ports.sdc

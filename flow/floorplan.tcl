@@ -1,0 +1,155 @@
+# ============================================================================
+# floorplan.tcl: die, macro stacks and pins
+# ============================================================================
+source flow/common.tcl
+
+read_verilog $env(NETLIST)
+link_design $level
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Die, rows and tracks
+# ----------------------------------------------------------------------------
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width  [$site getWidth]
+set row_height  [$site getHeight]
+
+# ----------------------------------------------------------------------------
+# Macro stacks
+# ----------------------------------------------------------------------------
+# Each stack is filled from macro_stack_top downwards, in name order, flush with
+# its core edge and on the row and site grid.
+set placed {}
+foreach stack $macro_stacks {
+  lassign $stack pattern column orient
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "macro stack $pattern matches no macro"
+  }
+  set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+
+  set top [expr {round($macro_stack_top * $dbu)}]
+  foreach inst $members {
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    if {$column eq "west"} {
+      set x [$core xMin]
+    } else {
+      set x [expr {[$core xMax] - $width}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    }
+    set y [expr {$top - $height}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend placed [$inst getName]
+    set top $y
+  }
+}
+
+# Macros that no stack names would be left to the placer.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed} {
+    error "macro [$inst getName] is in no stack"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro keep-outs
+# ----------------------------------------------------------------------------
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+foreach {edge range patterns} $pin_edges {
+  set names [ports_matching $patterns]
+  if {[llength $names] == 0} {
+    error "pin edge $edge: no port matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$range
+}
+
+# Scan pins in chain order from west to east, so that chain k takes the k-th
+# column of flops after placement.
+set scan_names [ports_matching scan_en]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $scan_names -region $scan_pin_edge:* -group -order
+
+lassign $pin_layers hor_layer ver_layer
+set die [$block getDieArea]
+set clock_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+place_pin -pin_name $clock_pin -layer $ver_layer -location [list $clock_x [expr {[$die yMin] / double($dbu)}]] \
+  -force_to_die_boundary
+
+place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance 1 -min_distance_in_tracks \
+  -corner_avoidance 2
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# A macro must lie in the core, on the site grid, and clear of the others.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] leaves the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    error "macro [$inst getName] is off the site grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] &&
+        [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+save_stage 2_floorplan

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan_check.py: placed DEF against the floorplan settings
+# ============================================================================
+"""Usage: floorplan_check.py SETTINGS.tcl PLACED.def
+
+Exits 1 on any miss, and 2 when an input can't be read or parsed.
+"""
+
+import fnmatch
+import os
+import re
+import sys
+import tkinter
+
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    interp = tkinter.Tcl()
+    try:
+        interp.eval("source {%s}" % path)
+    except tkinter.TclError as error:
+        raise Unreadable(f"{path}: {error}")
+
+    def value(name):
+        try:
+            return interp.eval("set %s" % name)
+        except tkinter.TclError:
+            raise Unreadable(f"{path}: no setting {name}")
+
+    def words(text):
+        return list(interp.tk.splitlist(text))
+
+    settings = {
+        "utilization_limit": float(value("utilization_limit")),
+        "macro_halo": float(value("macro_halo")),
+        "macro_masters": words(value("macro_masters")),
+        "macro_stacks": [words(stack) for stack in words(value("macro_stacks"))],
+        "scan_pin_edge": value("scan_pin_edge"),
+        "clock_pin": value("clock_pin"),
+        "scan_chains": int(value("scan_chains")),
+        "routing_layers": words(value("routing_layers")),
+    }
+    edges = words(value("pin_edges"))
+    settings["pin_edges"] = [(edges[i], words(edges[i + 2])) for i in range(0, len(edges), 3)]
+    return settings
+
+
+def read_sizes(masters):
+    sizes = {}
+    paths = [os.path.join(KIT_LEF, name) for name in CELL_LEFS]
+    paths += [os.path.join(KIT_LEF, master + ".lef") for master in masters]
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(str(error))
+        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def section(text, name):
+    found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    if not found:
+        raise Unreadable(f"DEF has no {name} section")
+    return found.group(1)
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(str(error))
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise Unreadable("DEF has no units or die area")
+    scale = float(units.group(1))
+    design = {"die": [int(v) / scale for v in die.groups()]}
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
+    if not rows:
+        raise Unreadable("DEF has no rows")
+    x0 = min(int(r[0]) for r in rows)
+    y0 = min(int(r[1]) for r in rows)
+    x1 = max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows)
+    y1 = max(int(r[1]) for r in rows) + 270
+    design["core"] = [x0 / scale, y0 / scale, x1 / scale, y1 / scale]
+    design["site_width"] = int(rows[0][4]) / scale
+
+    design["components"] = []
+    for entry in section(text, "COMPONENTS").split(";"):
+        found = re.search(r"- (\S+) (\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place:
+            raise Unreadable(f"component {name} is not placed")
+        design["components"].append(
+            (name, master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)))
+
+    design["pins"] = {}
+    design["pin_layers"] = set()
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"- (\S+) \+ NET", entry)
+        if not name or re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        if not place or not layer:
+            raise Unreadable(f"pin {name.group(1)} is not placed")
+        design["pins"][name.group(1)] = (int(place.group(2)) / scale, int(place.group(3)) / scale)
+        design["pin_layers"].add(layer.group(1))
+
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d|Pad) ", section(text, "SPECIALNETS")))
+
+    design["nets"] = []
+    for entry in section(text, "NETS").split(";"):
+        found = re.search(r"- (\S+)(.*)", entry, re.S)
+        if found:
+            design["nets"].append(re.findall(r"\( (\S+) (\S+) \)", found.group(2)))
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check(settings, design, sizes):
+    misses = []
+    die = design["die"]
+    core = design["core"]
+    macros = set(settings["macro_masters"])
+
+    def box(name, master, x, y, orient):
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return [x, y, x + width, y + height]
+
+    # Utilization: cells, taps and macros over the core
+    used = 0.0
+    for name, master, x, y, orient in design["components"]:
+        width, height = sizes.get(master, (None, None))
+        if width is None:
+            raise Unreadable(f"no LEF size for {master}")
+        used += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * used / core_area
+    print(f"utilization {utilization:.1f}% (limit {settings['utilization_limit']:.0f}%)")
+    if utilization > settings["utilization_limit"]:
+        misses.append(f"utilization {utilization:.1f}% over {settings['utilization_limit']}%")
+
+    # Macro stacks and orientation
+    placed_macros = [c for c in design["components"] if c[1] in macros]
+    halos = []
+    for name, master, x, y, orient in placed_macros:
+        outline = box(name, master, x, y, orient)
+        stack = [s for s in settings["macro_stacks"] if fnmatch.fnmatchcase(name.replace("\\", ""), s[0])]
+        if len(stack) != 1:
+            misses.append(f"macro {name} is in {len(stack)} stacks")
+            continue
+        pattern, column, orient_wanted = stack[0]
+        if DEF_ORIENT.get(orient) != orient_wanted:
+            misses.append(f"macro {name} is {DEF_ORIENT.get(orient, orient)}, not {orient_wanted}")
+        if column == "west" and abs(outline[0] - core[0]) > 1e-6:
+            misses.append(f"macro {name} is not flush with the west core edge")
+        if column == "east" and core[2] - outline[2] >= design["site_width"] - 1e-6:
+            misses.append(f"macro {name} is not flush with the east core edge")
+        if outline[0] < core[0] or outline[1] < core[1] or outline[2] > core[2] or outline[3] > core[3]:
+            misses.append(f"macro {name} leaves the core")
+        halo = settings["macro_halo"]
+        halos.append((name, [max(outline[0] - halo, core[0]), max(outline[1] - halo, core[1]),
+                             min(outline[2] + halo, core[2]), min(outline[3] + halo, core[3])]))
+    print(f"macros {len(placed_macros)}")
+
+    # Keep-outs: no standard cell in a macro or its halo
+    intruders = 0
+    for name, master, x, y, orient in design["components"]:
+        if master in macros:
+            continue
+        outline = box(name, master, x, y, orient)
+        for macro, halo in halos:
+            if overlaps(outline, halo):
+                intruders += 1
+                if intruders <= 10:
+                    misses.append(f"cell {name} lies in the keep-out of {macro}")
+    if intruders > 10:
+        misses.append(f"{intruders} cells lie in macro keep-outs")
+
+    # Pin sides
+    def side(x, y):
+        tolerance = 0.5
+        if y >= die[3] - tolerance:
+            return "top"
+        if y <= die[1] + tolerance:
+            return "bottom"
+        if x <= die[0] + tolerance:
+            return "left"
+        if x >= die[2] - tolerance:
+            return "right"
+        return "inside"
+
+    wanted = {}
+    for edge, patterns in settings["pin_edges"]:
+        for pin in design["pins"]:
+            if any(fnmatch.fnmatchcase(pin, p) for p in patterns):
+                wanted.setdefault(pin, edge)
+    for pin in design["pins"]:
+        if pin.startswith("scan_"):
+            wanted.setdefault(pin, settings["scan_pin_edge"])
+    wanted[settings["clock_pin"]] = "bottom"
+    for pin, (x, y) in sorted(design["pins"].items()):
+        edge = side(x, y)
+        if pin not in wanted:
+            misses.append(f"pin {pin} is on no planned edge")
+        elif edge != wanted[pin]:
+            misses.append(f"pin {pin} is on the {edge} edge, not the {wanted[pin]} edge")
+    clock_x = design["pins"].get(settings["clock_pin"], (None, None))[0]
+    if clock_x is None or abs(clock_x - (die[0] + die[2]) / 2) > 1.0:
+        misses.append(f"clock pin {settings['clock_pin']} is not at the centre of the south edge")
+    print(f"pins {len(design['pins'])}")
+
+    # Layers: nothing above the top routing layer
+    top = LAYER_ORDER.index(settings["routing_layers"][1])
+    for layer in sorted(design["pin_layers"] | design["special_layers"]):
+        if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > top:
+            misses.append(f"layer {layer} is above {settings['routing_layers'][1]}")
+
+    # Scan chains: scan_in[k] through SI and QN to scan_out[k], across the
+    # buffers that repair puts on long nets
+    loads = {}
+    output_of = {}
+    pin_net = {}
+    for index, terminals in enumerate(design["nets"]):
+        for owner, terminal in terminals:
+            if owner == "PIN":
+                pin_net[terminal] = index
+            elif terminal in ("QN", "Y"):
+                output_of[owner] = index
+            else:
+                loads.setdefault(index, []).append((owner, terminal))
+    masters = {c[0]: c[1] for c in design["components"]}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+
+    def next_flops(net, depth=0):
+        found = []
+        for owner, terminal in loads.get(net, []):
+            if terminal == "SI":
+                found.append(owner)
+            elif depth < 8 and re.match(r"(BUF|HB)", masters.get(owner, "")) and owner in output_of:
+                found += next_flops(output_of[owner], depth + 1)
+        return found
+
+    def reaches(net, end, depth=0):
+        if net == end:
+            return True
+        return depth < 8 and any(
+            reaches(output_of[owner], end, depth + 1)
+            for owner, terminal in loads.get(net, [])
+            if re.match(r"(BUF|HB)", masters.get(owner, "")) and owner in output_of)
+
+    chained = set()
+    for chain in range(settings["scan_chains"]):
+        net = pin_net.get(f"scan_in[{chain}]")
+        end = pin_net.get(f"scan_out[{chain}]")
+        length = 0
+        while net is not None and not reaches(net, end) and length <= len(scan_flops):
+            flops = next_flops(net)
+            if len(flops) != 1:
+                break
+            chained.add(flops[0])
+            length += 1
+            net = output_of.get(flops[0])
+        if net is None or end is None or not reaches(net, end) or length == 0:
+            misses.append(f"scan chain {chain} is broken after {length} flops")
+        else:
+            print(f"scan chain {chain}: {length} flops")
+    if chained != scan_flops:
+        misses.append(f"{len(scan_flops - chained)} scan flops are on no chain")
+    return misses
+
+
+def main(argv):
+    if len(argv) != 3:
+        print(__doc__)
+        return 2
+    try:
+        settings = read_settings(argv[1])
+        design = read_def(argv[2])
+        sizes = read_sizes(settings["macro_masters"])
+        misses = check(settings, design, sizes)
+    except (Unreadable, ValueError, IndexError) as error:
+        print(f"floorplan check: cannot judge: {error}")
+        return 2
+    for miss in misses:
+        print(f"MISS {miss}")
+    print("floorplan check: " + ("FAIL" if misses else "PASS"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
