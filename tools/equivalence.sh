@@ -77,6 +77,8 @@ golden_x: free
 coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0}
+reset: {core_rst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
@@ -84,7 +86,10 @@ report_json: report.json
 log_file: eqcheck.log
 YAML
 
-# Only exit 0 is a proof; 2 is no answer and fails like a difference.
+# The reset is held for 4 cycles, past the reset registers of every level, so
+# that registers which repair has rebuilt or copied are compared from a state
+# that the RTL can reach. Only exit 0 is a proof; 2 is no answer and fails
+# like a difference.
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
 tail -n 20 run.log
 if [ "$status" -ne 0 ]; then

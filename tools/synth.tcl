@@ -30,6 +30,13 @@ foreach macro $macro_names {
   read_liberty $lib_dir/$macro.lib
 }
 
+# Hardened partitions are timed by the slow-corner views of their placement.
+if {[info exists env(HXU_VIEW_LIBS)]} {
+  foreach view $env(HXU_VIEW_LIBS) {
+    read_liberty $view
+  }
+}
+
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 read_lef [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro $macro_names {
