@@ -84,4 +84,16 @@ package hxu_pkg;
   localparam logic [7:0] BANK_MASK0_RESET = 8'h02;
   localparam logic [7:0] BANK_MASK1_RESET = 8'h01;
 
+  // --------------------------------------------------------------------------
+  // Link port
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] LINK_DOWN = 2'd0;
+  localparam logic [1:0] LINK_ANSWERING = 2'd1;
+  localparam logic [1:0] LINK_UP = 2'd2;
+
+  localparam int FLIT_BEATS = 4;
+  localparam int CRC_DATA_BITS = 224;
+  localparam int TX_CREDIT_BITS = 6;
+  localparam int RETRY_ADDR_BITS = 6;
+
 endpackage
