@@ -11,17 +11,25 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  ?= build
 LEVELS      := hxu_link hxu_mem hxu_top
 RTL_FILES   ?= rtl/hxu_pkg.sv $(filter-out rtl/hxu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/partition.tcl
+
+# The top reads the placed partitions as black boxes with their views.
+BLACKBOXES_hxu_top    := hxu_link hxu_mem
+VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views/hxu_link.lef $(FLOW_BUILD)/hxu_mem/views/hxu_mem.lef
+
+BROKEN_CASES_hxu_link := floorplan_pin_moved
+BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
+BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain
 
 export FLOW_HOME
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-STAGE_NUMBERS := 1 2 3 4 5 6 7
-STAGE_TARGETS := floorplan   taps     grid     scan          global          stitch          place
-STAGE_NAMES   := 2_floorplan 3_taps   4_grid   5_scan_swap   6_global_place  7_scan_stitch   8_detail_place
-STAGE_SCRIPTS := floorplan   taps     grid     scan_swap     global_place    scan_stitch     detail_place
+STAGE_NUMBERS := 1 2 3 4 5 6 7 8
+STAGE_TARGETS := floorplan   taps     grid     scan          global          stitch          place           route
+STAGE_NAMES   := 2_floorplan 3_taps   4_grid   5_scan_swap   6_global_place  7_scan_stitch   8_detail_place  9_global_route
+STAGE_SCRIPTS := floorplan   taps     grid     scan_swap     global_place    scan_stitch     detail_place    global_route
 
 # Rewrites $@ from the hashes of the real prerequisites, only if they changed.
 define update_sum
@@ -40,14 +48,16 @@ $(1)_CONSTRAINTS := constraints/hxu_core.sdc constraints/$(1)_func.sdc constrain
                     constraints/$(1)_ports.sdc
 $(1)_NETLIST     := $(FLOW_BUILD)/$(1)/1_synth/$(1).v
 $(1)_PREVIOUS    := $(FLOW_BUILD)/$(1)/1_synth/$(1).v \
-                    $(patsubst %,$(FLOW_BUILD)/$(1)/%.odb,$(filter-out 8_detail_place,$(STAGE_NAMES)))
+                    $(patsubst %,$(FLOW_BUILD)/$(1)/%.odb,$(filter-out $(lastword $(STAGE_NAMES)),$(STAGE_NAMES)))
 
-$(FLOW_BUILD)/$(1)/1_synth.sum: $(RTL_FILES) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+$(FLOW_BUILD)/$(1)/1_synth.sum: $(RTL_FILES) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+    $(VIEWS_$(1)) FORCE
 	$$(update_sum)
 
 $$($(1)_NETLIST): $(FLOW_BUILD)/$(1)/1_synth.sum
 	@rm -rf $(FLOW_BUILD)/$(1)/1_synth
-	$$(call synthesize,$(1),$(FLOW_BUILD)/$(1)/1_synth,$$($(1)_SDC),$(RTL_FILES))
+	HXU_BLACKBOXES="$(BLACKBOXES_$(1))" HXU_VIEW_LIBS="$(patsubst %.lef,%_ss.lib,$(VIEWS_$(1)))" \
+	  $$(call synthesize,$(1),$(FLOW_BUILD)/$(1)/1_synth,$$($(1)_SDC),$(RTL_FILES))
 
 synth-$(1): $$($(1)_NETLIST)
 
@@ -63,20 +73,42 @@ image-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb flow/image.tcl
 check-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.py
 	python3 tests/floorplan_check.py flow/$(1).tcl $(FLOW_BUILD)/$(1)/8_detail_place.def
 
-# The same check must fail on a copy with one link pin moved to the south edge.
-check-broken-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.py tests/cases/floorplan_pin_moved.sed
-	sed -f tests/cases/floorplan_pin_moved.sed $(FLOW_BUILD)/$(1)/8_detail_place.def \
-	  > $(FLOW_BUILD)/$(1)/floorplan_pin_moved.def
-	@cmp -s $(FLOW_BUILD)/$(1)/8_detail_place.def $(FLOW_BUILD)/$(1)/floorplan_pin_moved.def \
-	  && { echo "floorplan_pin_moved: the case changed nothing"; exit 1; } || true
-	python3 tests/floorplan_check.py flow/$(1).tcl $(FLOW_BUILD)/$(1)/floorplan_pin_moved.def \
-	  > $(FLOW_BUILD)/$(1)/floorplan_pin_moved.log; test $$$$? -eq 1
-	grep "MISS pin lnk_p_tx_valid is on the bottom edge" $(FLOW_BUILD)/$(1)/floorplan_pin_moved.log
+# The same check must fail on each broken copy of the placed DEF, with the
+# message that the case expects.
+check-broken-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.py \
+    $(patsubst %,tests/cases/%.sed,$(BROKEN_CASES_$(1)))
+	@test -n "$(BROKEN_CASES_$(1))" || { echo "no broken cases for $(1)"; exit 1; }
+	@for case in $(BROKEN_CASES_$(1)); do \
+	  broken=$(FLOW_BUILD)/$(1)/$$$$case.def; \
+	  sed -f tests/cases/$$$$case.sed $(FLOW_BUILD)/$(1)/8_detail_place.def > $$$$broken; \
+	  if cmp -s $(FLOW_BUILD)/$(1)/8_detail_place.def $$$$broken; then echo "$$$$case: the case changed nothing"; exit 1; fi; \
+	  python3 tests/floorplan_check.py flow/$(1).tcl $$$$broken > $(FLOW_BUILD)/$(1)/$$$$case.log; status=$$$$?; \
+	  expected=$$$$(sed -n 's/^# expect: //p' tests/cases/$$$$case.sed); \
+	  if [ $$$$status -ne 1 ] || ! grep -qF "$$$$expected" $(FLOW_BUILD)/$(1)/$$$$case.log; then \
+	    echo "$$$$case: the check did not fail as expected (exit $$$$status)"; exit 1; fi; \
+	  echo "$$$$case: failed as expected"; \
+	done
+
+# One session a corner, so that each model has its own corner's delays.
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/8_detail_place.odb flow/views.tcl constraints/$(1)_view.sdc
+	CORNER=ss LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/views.tcl,$(FLOW_BUILD)/$(1)/views_ss.log)
+	CORNER=ff LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/views.tcl,$(FLOW_BUILD)/$(1)/views_ff.log)
+
+views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+
+# No vertical overflow in the pin channels of the memory partition
+check-route-$(1): $(FLOW_BUILD)/$(1)/9_global_route.odb
+	@cat $(FLOW_BUILD)/$(1)/reports/9_global_route.overflow.rpt
+	awk '/^pin channels/ { channels = $$$$NF } /^channel overflow vertical/ { seen = 1; if ($$$$NF != 0) miss = 1 } \
+	  END { exit !(channels > 0 && seen && !miss) }' $(FLOW_BUILD)/$(1)/reports/9_global_route.overflow.rpt
 
 equivalence-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb
 	$$(call equivalence,$(1),$(FLOW_BUILD)/$(1)/equivalence,$(FLOW_BUILD)/$(1)/8_detail_place.v,$(FLOW_BUILD)/$(1)/1_synth/stages,$(RTL_FILES))
 
-.PHONY: synth-$(1) reports-$(1) image-$(1) check-$(1) check-broken-$(1) equivalence-$(1)
+.PHONY: synth-$(1) reports-$(1) image-$(1) check-$(1) check-broken-$(1) check-route-$(1) views-$(1) \
+        equivalence-$(1)
 endef
 
 # $(call stage_rules,LEVEL,NUMBER)
@@ -85,7 +117,7 @@ $(1)_$(2)_STAGE  := $(word $(2),$(STAGE_NAMES))
 $(1)_$(2)_SCRIPT := flow/$(word $(2),$(STAGE_SCRIPTS)).tcl
 
 $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).sum: $(word $(2),$($(1)_PREVIOUS)) $$($(1)_$(2)_SCRIPT) \
-    $(FLOW_COMMON) flow/$(1).tcl $$($(1)_CONSTRAINTS) FORCE
+    $(FLOW_COMMON) flow/$(1).tcl $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
 	$$(update_sum)
 
 $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).odb: $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).sum

@@ -24,7 +24,11 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Port electricals
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A partition's timing views are written with drive_ports at 0, because the
+# model would count the driving cell into every arc.
+if {![info exists drive_ports] || $drive_ports} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -23,9 +23,18 @@ foreach macro $macro_masters {
   read_lef $lef_dir/$macro.lef
 }
 
-# Setup is reported at the slow corner, hold at the fast one.
-define_corners ss ff
-foreach {corner suffix} {ss SS ff FF} {
+if {[info exists partition_views]} {
+  foreach {module view_dir} $partition_views {
+    read_lef $view_dir/$module.lef
+  }
+}
+
+# Setup is reported at the slow corner, hold at the fast one. A session that
+# writes timing views loads only its own corner (CORNER).
+set corners [expr {[info exists env(CORNER)] ? $env(CORNER) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
   foreach vt {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
@@ -36,6 +45,11 @@ foreach {corner suffix} {ss SS ff FF} {
   # The macros ship one typical view, which serves both corners.
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  if {[info exists partition_views]} {
+    foreach {module view_dir} $partition_views {
+      read_liberty -corner $corner $view_dir/${module}_$corner.lib
+    }
   }
 }
 

@@ -9,6 +9,7 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring

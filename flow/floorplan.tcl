@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl: die, macro stacks and pins
+# floorplan.tcl: die, macros and pins
 # ============================================================================
 source flow/common.tcl
 
@@ -10,7 +10,8 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
 # ----------------------------------------------------------------------------
-initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [core_inside $die_width $die_height] \
+  -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -23,21 +24,29 @@ set row_height  [$site getHeight]
 # ----------------------------------------------------------------------------
 # Macro stacks
 # ----------------------------------------------------------------------------
-# Each stack is filled from macro_stack_top downwards, in name order, flush with
-# its core edge and on the row and site grid.
-set placed {}
-foreach stack $macro_stacks {
-  lassign $stack pattern column orient
+# Macros are found by name pattern, with the escapes of the netlist removed.
+proc macros_matching {pattern} {
   set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend members $inst
     }
   }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+}
+
+# Each stack is filled from macro_stack_top downwards, in name order, flush with
+# its core edge and on the row and site grid.
+set placed {}
+if {![info exists macro_stacks]} {
+  set macro_stacks {}
+}
+foreach stack $macro_stacks {
+  lassign $stack pattern column orient
+  set members [macros_matching $pattern]
   if {[llength $members] == 0} {
     error "macro stack $pattern matches no macro"
   }
-  set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
 
   set top [expr {round($macro_stack_top * $dbu)}]
   foreach inst $members {
@@ -60,10 +69,30 @@ foreach stack $macro_stacks {
   }
 }
 
-# Macros that no stack names would be left to the placer.
+# ----------------------------------------------------------------------------
+# Macro slots
+# ----------------------------------------------------------------------------
+# A slot holds exactly one macro, at a corner given from the core origin.
+if {![info exists macro_slots]} {
+  set macro_slots {}
+}
+foreach slot $macro_slots {
+  lassign $slot pattern x y orient
+  set members [macros_matching $pattern]
+  if {[llength $members] != 1} {
+    error "macro slot $pattern matches [llength $members] macros"
+  }
+  set inst [lindex $members 0]
+  $inst setOrient $orient
+  $inst setLocation [expr {[$core xMin] + round($x * $dbu)}] [expr {[$core yMin] + round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend placed [$inst getName]
+}
+
+# Macros that no stack or slot names would be left to the placer.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed} {
-    error "macro [$inst getName] is in no stack"
+    error "macro [$inst getName] is in no stack or slot"
   }
 }
 
@@ -84,18 +113,29 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# A pattern without wildcards is looked up by name, to keep wide buses quick.
 proc ports_matching {patterns} {
-  set names {}
+  set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
+    dict set ports [$bterm getName] 1
+  }
+  set names {}
+  foreach pattern $patterns {
+    if {![regexp {(^|[^\\])[*?]} $pattern]} {
+      set name [string map {\\ {}} $pattern]
+      if {![dict exists $ports $name]} {
+        error "no port $name"
+      }
+      lappend names $name
+      continue
+    }
+    foreach name [dict keys $ports] {
       if {[string match $pattern $name]} {
         lappend names $name
-        break
       }
     }
   }
-  return $names
+  return [lsort -unique $names]
 }
 
 foreach {edge range patterns} $pin_edges {

@@ -15,22 +15,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Rails on M1 and M2, straps on the top layer of the level, where its pins are.
-define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+# Rails on M1 and M2, then the straps of the level from the lowest up. The
+# level's pins are on its top strap layer.
+set pin_layer [lindex [lindex $grid_straps end] 0]
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer]
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -extend_to_boundary
+}
+foreach connect $grid_connects {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# The macros' supply pins are M4 bars, joined to the straps that pass over them.
+# Each macro's supply pins are joined to the straps that pass over them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 $strap_layer]
+foreach connect $macro_connects {
+  add_pdn_connect -grid macros -layers $connect
+}
 
 pdngen
 

@@ -1,12 +1,13 @@
 # ============================================================================
 # hxu_link.tcl: link partition floorplan and placement settings
 # ============================================================================
+source flow/partition.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_area          {0 0 55 147}
-set core_area         {1.08 1.08 53.92 145.92}
+set die_width         84.0
+set die_height        181.44
 set utilization_limit 54
 
 # Each link keeps its retry buffer in one column of three register files. The
@@ -16,38 +17,17 @@ set macro_stacks {
   {*u_port_p*  west  MY}
   {*u_port_m*  east  R0}
 }
-set macro_stack_top   132.0
+set macro_stack_top   160.0
 set macro_halo        1.08
 
 # Bus pins stay below the register files, on the edge that faces the memory partition.
 set pin_edges {
   top     *         {lnk_*}
-  right   2.0-46.0  {spn_* ret_* sts_*}
+  right   2.0-74.0  {spn_* ret_* sts_*}
   bottom  *         {core_rst_n}
 }
-set scan_pin_edge     bottom
-set clock_pin         core_clk
-set pin_layers        {M4 M5}
 
 # ----------------------------------------------------------------------------
-# Power grid
+# Placement
 # ----------------------------------------------------------------------------
-set rail_width        0.018
-set strap_layer       M5
-set strap_width       0.12
-set strap_spacing     0.072
-set strap_pitch       5.4
-set strap_offset      0.3
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-set tap_master        TAPCELL_ASAP7_75t_L
-set tap_distance      25
-
-# ----------------------------------------------------------------------------
-# Placement and routing
-# ----------------------------------------------------------------------------
-set routing_layers    {M2 M5}
 set place_density     0.65
-set scan_chains       8

@@ -69,6 +69,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set from [net_of [$flop findITerm QN] "[$flop getName]_scan"]
   }
 
+  # At the top, the chain goes on into the first partition: its scan input
+  # leaves the scan_in net and takes the last flop's output instead.
+  if {[info exists scan_chain_end]} {
+    set partition [$block findInst $scan_chain_end]
+    if {$partition eq "NULL"} {
+      error "no instance $scan_chain_end for the end of the chains"
+    }
+    set end [$partition findITerm "scan_in\[$chain\]"]
+    if {$end eq "NULL"} {
+      error "$scan_chain_end has no pin scan_in\[$chain\]"
+    }
+    $end disconnect
+    $end connect $from
+    puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] .. [[lindex $members end] getName], then $scan_chain_end"
+    continue
+  }
+
   # The RTL ties scan_out low; its driver and the tie behind it are removed.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]

@@ -7,7 +7,6 @@
 Exits 1 on any miss, and 2 when an input can't be read or parsed.
 """
 
-import fnmatch
 import os
 import re
 import sys
@@ -42,31 +41,79 @@ def read_settings(path):
     def words(text):
         return list(interp.tk.splitlist(text))
 
+    def optional(name):
+        return value(name) if interp.eval("info exists %s" % name) == "1" else ""
+
     settings = {
-        "utilization_limit": float(value("utilization_limit")),
+        "utilization_limit": float(optional("utilization_limit") or "nan"),
         "macro_halo": float(value("macro_halo")),
         "macro_masters": words(value("macro_masters")),
-        "macro_stacks": [words(stack) for stack in words(value("macro_stacks"))],
+        "macro_stacks": [words(stack) for stack in words(optional("macro_stacks"))],
+        "macro_slots": [words(slot) for slot in words(optional("macro_slots"))],
         "scan_pin_edge": value("scan_pin_edge"),
         "clock_pin": value("clock_pin"),
         "scan_chains": int(value("scan_chains")),
         "routing_layers": words(value("routing_layers")),
     }
+    settings["supply_top_layer"] = optional("supply_top_layer") or settings["routing_layers"][1]
+    views = words(optional("partition_views"))
+    settings["partition_lefs"] = {views[i]: os.path.join(views[i + 1], views[i] + ".lef")
+                                  for i in range(0, len(views), 2)}
     edges = words(value("pin_edges"))
-    settings["pin_edges"] = [(edges[i], words(edges[i + 2])) for i in range(0, len(edges), 3)]
+    settings["pin_edges"] = [(edges[i], edges[i + 1], words(edges[i + 2])) for i in range(0, len(edges), 3)]
     return settings
 
 
-def read_sizes(masters):
+def glob_regex(pattern):
+    """Tcl string match pattern as a regular expression."""
+    out = ""
+    i = 0
+    while i < len(pattern):
+        char = pattern[i]
+        if char == "\\" and i + 1 < len(pattern):
+            out += re.escape(pattern[i + 1])
+            i += 1
+        elif char == "*":
+            out += ".*"
+        elif char == "?":
+            out += "."
+        elif char == "[":
+            end = pattern.index("]", i)
+            out += "[" + pattern[i + 1:end] + "]"
+            i = end
+        else:
+            out += re.escape(char)
+        i += 1
+    return re.compile(out + r"\Z", re.S)
+
+
+class Patterns:
+    """A list of Tcl patterns: names without wildcards are looked up directly."""
+
+    def __init__(self, patterns):
+        self.names = set()
+        self.globs = []
+        for pattern in patterns:
+            if re.search(r"(^|[^\\])[*?\[]", pattern):
+                self.globs.append(glob_regex(pattern))
+            else:
+                self.names.add(pattern.replace("\\", ""))
+
+    def match(self, name):
+        return name in self.names or any(glob.match(name) for glob in self.globs)
+
+
+def read_sizes(masters, partition_lefs):
     sizes = {}
     paths = [os.path.join(KIT_LEF, name) for name in CELL_LEFS]
     paths += [os.path.join(KIT_LEF, master + ".lef") for master in masters]
+    paths += list(partition_lefs.values())
     for path in paths:
         try:
             text = open(path).read()
         except OSError as error:
             raise Unreadable(str(error))
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
 
@@ -138,15 +185,15 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, margin=1e-6):
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
 def check(settings, design, sizes):
     misses = []
     die = design["die"]
     core = design["core"]
-    macros = set(settings["macro_masters"])
+    macros = set(settings["macro_masters"]) | set(settings["partition_lefs"])
 
     def box(name, master, x, y, orient):
         if master not in sizes:
@@ -165,26 +212,39 @@ def check(settings, design, sizes):
         used += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * used / core_area
-    print(f"utilization {utilization:.1f}% (limit {settings['utilization_limit']:.0f}%)")
+    if settings["utilization_limit"] != settings["utilization_limit"]:
+        print(f"utilization {utilization:.1f}% (no limit at this level)")
+    else:
+        print(f"utilization {utilization:.1f}% (limit {settings['utilization_limit']:.0f}%)")
     if utilization > settings["utilization_limit"]:
         misses.append(f"utilization {utilization:.1f}% over {settings['utilization_limit']}%")
 
-    # Macro stacks and orientation
+    # Macro stacks, slots and orientation
     placed_macros = [c for c in design["components"] if c[1] in macros]
+    stacks = [(Patterns([s[0]]), s) for s in settings["macro_stacks"]]
+    slots = [(Patterns([s[0]]), s) for s in settings["macro_slots"]]
     halos = []
     for name, master, x, y, orient in placed_macros:
         outline = box(name, master, x, y, orient)
-        stack = [s for s in settings["macro_stacks"] if fnmatch.fnmatchcase(name.replace("\\", ""), s[0])]
-        if len(stack) != 1:
-            misses.append(f"macro {name} is in {len(stack)} stacks")
+        plain = name.replace("\\", "")
+        in_stacks = [s for p, s in stacks if p.match(plain)]
+        in_slots = [s for p, s in slots if p.match(plain)]
+        if len(in_stacks) + len(in_slots) != 1:
+            misses.append(f"macro {name} is in {len(in_stacks)} stacks and {len(in_slots)} slots")
             continue
-        pattern, column, orient_wanted = stack[0]
+        if in_stacks:
+            pattern, column, orient_wanted = in_stacks[0]
+            if column == "west" and abs(outline[0] - core[0]) > 1e-6:
+                misses.append(f"macro {name} is not flush with the west core edge")
+            if column == "east" and core[2] - outline[2] >= design["site_width"] - 1e-6:
+                misses.append(f"macro {name} is not flush with the east core edge")
+        else:
+            pattern, slot_x, slot_y, orient_wanted = in_slots[0]
+            if abs(outline[0] - core[0] - float(slot_x)) > 1e-3 or abs(outline[1] - core[1] - float(slot_y)) > 1e-3:
+                misses.append(f"macro {name} is at ({outline[0] - core[0]:.3f}, {outline[1] - core[1]:.3f}) "
+                              f"in the core, not at its slot ({float(slot_x):.3f}, {float(slot_y):.3f})")
         if DEF_ORIENT.get(orient) != orient_wanted:
             misses.append(f"macro {name} is {DEF_ORIENT.get(orient, orient)}, not {orient_wanted}")
-        if column == "west" and abs(outline[0] - core[0]) > 1e-6:
-            misses.append(f"macro {name} is not flush with the west core edge")
-        if column == "east" and core[2] - outline[2] >= design["site_width"] - 1e-6:
-            misses.append(f"macro {name} is not flush with the east core edge")
         if outline[0] < core[0] or outline[1] < core[1] or outline[2] > core[2] or outline[3] > core[3]:
             misses.append(f"macro {name} leaves the core")
         halo = settings["macro_halo"]
@@ -220,38 +280,51 @@ def check(settings, design, sizes):
         return "inside"
 
     wanted = {}
-    for edge, patterns in settings["pin_edges"]:
+    for edge, span, patterns in settings["pin_edges"]:
+        group = Patterns(patterns)
         for pin in design["pins"]:
-            if any(fnmatch.fnmatchcase(pin, p) for p in patterns):
-                wanted.setdefault(pin, edge)
+            if pin not in wanted and group.match(pin):
+                wanted[pin] = (edge, span)
     for pin in design["pins"]:
         if pin.startswith("scan_"):
-            wanted.setdefault(pin, settings["scan_pin_edge"])
-    wanted[settings["clock_pin"]] = "bottom"
+            wanted.setdefault(pin, (settings["scan_pin_edge"], "*"))
+    wanted[settings["clock_pin"]] = ("bottom", "*")
     for pin, (x, y) in sorted(design["pins"].items()):
         edge = side(x, y)
         if pin not in wanted:
             misses.append(f"pin {pin} is on no planned edge")
-        elif edge != wanted[pin]:
-            misses.append(f"pin {pin} is on the {edge} edge, not the {wanted[pin]} edge")
+            continue
+        edge_wanted, span = wanted[pin]
+        if edge != edge_wanted:
+            misses.append(f"pin {pin} is on the {edge} edge, not the {edge_wanted} edge")
+        elif span != "*":
+            low, high = (float(v) for v in span.split("-"))
+            along = x if edge in ("top", "bottom") else y
+            if along < low - 0.5 or along > high + 0.5:
+                misses.append(f"pin {pin} is at {along:.2f} on the {edge} edge, outside {span}")
     clock_x = design["pins"].get(settings["clock_pin"], (None, None))[0]
     if clock_x is None or abs(clock_x - (die[0] + die[2]) / 2) > 1.0:
         misses.append(f"clock pin {settings['clock_pin']} is not at the centre of the south edge")
     print(f"pins {len(design['pins'])}")
 
-    # Layers: nothing above the top routing layer
-    top = LAYER_ORDER.index(settings["routing_layers"][1])
-    for layer in sorted(design["pin_layers"] | design["special_layers"]):
-        if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > top:
-            misses.append(f"layer {layer} is above {settings['routing_layers'][1]}")
+    # Layers: no pin above the top routing layer, no supply above the top
+    # supply layer
+    for layers, top_layer in ((design["pin_layers"], settings["routing_layers"][1]),
+                              (design["special_layers"], settings["supply_top_layer"])):
+        top = LAYER_ORDER.index(top_layer)
+        for layer in sorted(layers):
+            if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > top:
+                misses.append(f"layer {layer} is above {top_layer}")
 
     # Scan chains: scan_in[k] through SI and QN to scan_out[k], across the
-    # buffers that repair puts on long nets
+    # buffers and inverters that repair puts on long nets
     loads = {}
     output_of = {}
     pin_net = {}
+    terminal_net = {}
     for index, terminals in enumerate(design["nets"]):
         for owner, terminal in terminals:
+            terminal_net[(owner, terminal.replace("\\", ""))] = index
             if owner == "PIN":
                 pin_net[terminal] = index
             elif terminal in ("QN", "Y"):
@@ -266,7 +339,7 @@ def check(settings, design, sizes):
         for owner, terminal in loads.get(net, []):
             if terminal == "SI":
                 found.append(owner)
-            elif depth < 8 and re.match(r"(BUF|HB)", masters.get(owner, "")) and owner in output_of:
+            elif depth < 8 and re.match(r"(BUF|HB|INV)", masters.get(owner, "")) and owner in output_of:
                 found += next_flops(output_of[owner], depth + 1)
         return found
 
@@ -276,14 +349,31 @@ def check(settings, design, sizes):
         return depth < 8 and any(
             reaches(output_of[owner], end, depth + 1)
             for owner, terminal in loads.get(net, [])
-            if re.match(r"(BUF|HB)", masters.get(owner, "")) and owner in output_of)
+            if re.match(r"(BUF|HB|INV)", masters.get(owner, "")) and owner in output_of)
+
+    # A partition carries chain k from its scan_in[k] to its scan_out[k].
+    def through_partition(net, chain, depth=0):
+        for owner, terminal in loads.get(net, []):
+            if masters.get(owner) in settings["partition_lefs"] and terminal.replace("\\", "") == f"scan_in[{chain}]":
+                return terminal_net.get((owner, f"scan_out[{chain}]"))
+            if depth < 8 and re.match(r"(BUF|HB|INV)", masters.get(owner, "")) and owner in output_of:
+                after = through_partition(output_of[owner], chain, depth + 1)
+                if after is not None:
+                    return after
+        return None
 
     chained = set()
     for chain in range(settings["scan_chains"]):
         net = pin_net.get(f"scan_in[{chain}]")
         end = pin_net.get(f"scan_out[{chain}]")
         length = 0
+        hops = 0
         while net is not None and not reaches(net, end) and length <= len(scan_flops):
+            after = through_partition(net, chain)
+            if after is not None and hops < len(masters):
+                hops += 1
+                net = after
+                continue
             flops = next_flops(net)
             if len(flops) != 1:
                 break
@@ -306,7 +396,7 @@ def main(argv):
     try:
         settings = read_settings(argv[1])
         design = read_def(argv[2])
-        sizes = read_sizes(settings["macro_masters"])
+        sizes = read_sizes(settings["macro_masters"], settings["partition_lefs"])
         misses = check(settings, design, sizes)
     except (Unreadable, ValueError, IndexError) as error:
         print(f"floorplan check: cannot judge: {error}")

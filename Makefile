@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile: Cradock-HXU build, checks and sign-off
+# ============================================================================
+include flow.mk
+
+SIGNOFF_LEVELS := hxu_link hxu_mem hxu_top
+SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
+                  tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+.DEFAULT_GOAL := all
+
+all: place-hxu_link place-hxu_mem place-hxu_top
+
+# ----------------------------------------------------------------------------
+# Reference model and protocol models
+# ----------------------------------------------------------------------------
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_ref.py
+
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/xcheck/files.txt: designs/hxu_top.json
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@
+	printf '%s\n' $(SIM_MODELS) >> $@
+
+xcheck: $(FLOW_BUILD)/xcheck/files.txt
+	tests/xcheck/run.sh $<
+
+# The check must fail with the port gate broken.
+xcheck-broken: $(FLOW_BUILD)/xcheck/files.txt
+	! tests/xcheck/run.sh --bad port_gate $<
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Function checks on the RTL, at every level
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff/$*.function
+
+# Constraints and taps on the placed layout, or on the netlist where no layout is made
+signoff-early-hxu_link: place-hxu_link
+	signoff run signoff/hxu_link.toml --early $(FLOW_BUILD)/hxu_link/8_detail_place.def \
+	  --out $(FLOW_BUILD)/signoff/hxu_link.early
+
+signoff-early-hxu_mem: synth-hxu_mem
+	signoff run signoff/hxu_mem.toml --early $(hxu_mem_NETLIST) --out $(FLOW_BUILD)/signoff/hxu_mem.early
+
+signoff-early-hxu_top: synth-hxu_top
+	signoff run signoff/hxu_top.toml --early $(hxu_top_NETLIST) --out $(FLOW_BUILD)/signoff/hxu_top.early
+
+# Every check at every level, partitions first
+signoff: all
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: test-model xcheck xcheck-broken \
+    $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) \
+    ci-flow \
+    $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
+
+.PHONY: all test-model xcheck xcheck-broken signoff ci \
+        $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

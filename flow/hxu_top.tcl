@@ -1,0 +1,110 @@
+# ============================================================================
+# hxu_top.tcl: top level floorplan and placement settings
+# ============================================================================
+source flow/kit.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# The placed partitions stand in as their abstracts and timing models.
+set views_root        [expr {[info exists build_dir] ? [file dirname $build_dir] : "build"}]
+set partition_views   [list hxu_link $views_root/hxu_link/views hxu_mem $views_root/hxu_mem/views]
+set macro_masters     {}
+
+set link_width        84.0
+set mem_width         308.0
+set partition_height  181.44
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# West to east: x, y, mem, z, t. The north strip holds the link port buffers,
+# the south strip the fabric interface, reset and clock root.
+set edge_margin       5.0
+set channel_width     12.0
+set north_strip       6.0
+set south_strip       14.0
+
+set die_width         [expr {2 * $edge_margin + 4 * $link_width + $mem_width + 4 * $channel_width}]
+set die_height        [expr {$south_strip + $partition_height + $north_strip}]
+
+# The specification sets no utilization for the top, whose core is mostly
+# partitions, so the floorplan check only prints it.
+
+# z and t are mirrored, so that every link partition has its bus pins on the
+# side of the memory partition.
+set partition_y       [on_rows [expr {$south_strip - $core_margin}]]
+set macro_slots       {}
+set partition_x       {}
+set x                 [expr {$edge_margin - $core_margin}]
+foreach {instance width orient} [list \
+    u_link_x $link_width R0 \
+    u_link_y $link_width R0 \
+    u_mem    $mem_width  R0 \
+    u_link_z $link_width MY \
+    u_link_t $link_width MY] {
+  set x [on_sites $x]
+  lappend macro_slots [list $instance $x $partition_y $orient]
+  dict set partition_x $instance [expr {$core_margin + $x}]
+  set x [expr {$x + $width + $channel_width}]
+}
+set macro_halo        1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each partition's links on the north edge above it, the fabric on the south
+# edge under the memory partition, reset next to the clock at south centre.
+proc above {instance width} {
+  global partition_x
+  set west [dict get $partition_x $instance]
+  format "%.2f-%.2f" $west [expr {$west + $width}]
+}
+
+set centre [expr {$die_width / 2}]
+set pin_edges [list \
+  top     [above u_link_x $link_width]  {lnk_x*} \
+  top     [above u_link_y $link_width]  {lnk_y*} \
+  top     [above u_link_z $link_width]  {lnk_z*} \
+  top     [above u_link_t $link_width]  {lnk_t*} \
+  bottom  [above u_mem $mem_width]      {fab_*} \
+  bottom  [format "%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] {core_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M5 feeds the top's own rows. M6 and M7 join the partitions' M5 pins, and
+# M8 and M9 carry the mesh under the bumps, one strap of each rail on 40 um.
+
+# layer  width  spacing  pitch  offset
+set grid_straps {
+  {M5    0.12   0.072    5.4    0.3}
+  {M6    0.288  0.192    10.8   1.0}
+  {M7    0.544  0.256    21.6   2.0}
+  {M8    1.6    0.8      40.0   4.0}
+  {M9    1.6    0.8      40.0   4.0}
+}
+
+# The V6 and V8 arrays of the grid generator break the via spacing rules
+# unless their cut pitch is given.
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set macro_connects {
+  {M5 M6}
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set routing_layers    {M2 M7}
+set supply_top_layer  M9
+set place_density     0.50
+
+# The top's chain k ends at the scan input of the first partition.
+set scan_chain_end    u_link_x

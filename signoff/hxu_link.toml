@@ -1,0 +1,69 @@
+# ============================================================================
+# hxu_link.toml: sign-off configuration of the link partition
+# ============================================================================
+include = "signoff/hxu_link.limits.toml"
+design  = "designs/hxu_link.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hxu_link_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hxu_link_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Link ports reach the top's pins with 50 ps of the top's 400 ps.
+[[timing.port]]
+name      = ["lnk_*"]
+input_ns  = [-0.04, 0.45]
+output_ns = [0.0, 0.45]
+against   = "mean"
+
+# Partition crossings: 300 ps in each partition and 370 ps in the top, with a
+# minimum input delay of -40 ps for a source partition whose clock runs early.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [-0.04, 0.70]
+output_ns = [0.0, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+against   = "mean"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The bench at this level simulates the whole unit, so it needs the models of
+# every macro of the unit.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/hxu_link/1_synth/hxu_link.v"
+def   = "build/hxu_link/8_detail_place.def"

@@ -1,0 +1,62 @@
+# ============================================================================
+# hxu_mem.toml: sign-off configuration of the memory partition
+# ============================================================================
+include = "signoff/hxu_mem.limits.toml"
+design  = "designs/hxu_mem.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hxu_mem_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hxu_mem_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Partition crossings: 300 ps in each partition and 370 ps in the top, with a
+# minimum input delay of -40 ps for a source partition whose clock runs early.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [-0.04, 0.70]
+output_ns = [0.0, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+against   = "mean"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The bench at this level simulates the whole unit, so it needs the models of
+# every macro of the unit.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/hxu_mem/1_synth/hxu_mem.v"
+def   = "build/hxu_mem/8_detail_place.def"

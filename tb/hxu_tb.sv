@@ -1,0 +1,1699 @@
+// ============================================================================
+// hxu_tb.sv: self-checking top-level testbench of the unit
+// ============================================================================
+`timescale 1ns / 1ps
+
+module hxu_tb;
+
+  import hxu_pkg::*;
+  import hxu_tb_pkg::*;
+
+  // ==========================================================================
+  // Latency offsets
+  // ==========================================================================
+  // Offsets between port events and the internal events of the two latency
+  // bounds, from the Cradock-HXU interface specification, section 7.3.
+  localparam int T_ISSUE = 6;
+  localparam int T_BEAT  = 3;
+  localparam int T_DONE  = 3;
+
+  localparam int SEND_BOUND     = 7;
+  localparam int RECEIVE_BOUND  = 6;
+  localparam int EXCHANGE_BOUND = 300;
+  localparam int WATCHDOG       = 40000;
+  localparam int RESET_CYCLES   = 16;
+
+  localparam string LINK_NAME [8] = '{"xp", "xm", "yp", "ym", "zp", "zm", "tp", "tm"};
+
+  // ==========================================================================
+  // Clock, reset and run control
+  // ==========================================================================
+  logic  core_clk = 1'b0;
+  logic  core_rst_n = 1'b0;
+  int    edge_count = 0;
+  real   period_ns = 1.0;
+  string test_name = "";
+  int    seed = 1;
+
+  always @(posedge core_clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // ==========================================================================
+  // Unit ports
+  // ==========================================================================
+  logic         fab_wr_valid = 1'b0;
+  logic         fab_wr_cfg = 1'b0;
+  logic [9:0]   fab_wr_addr = '0;
+  logic [383:0] fab_wr_data = '0;
+  logic         fab_wr_ready;
+  logic         fab_rd_valid = 1'b0;
+  logic [8:0]   fab_rd_addr = '0;
+  logic         fab_rd_ready;
+  logic         fab_rd_rvalid;
+  logic [191:0] fab_rd_rdata;
+  logic         fab_evt_done;
+  logic [7:0]   fab_evt_link_reset;
+  logic         fab_evt_link_error;
+  logic [7:0]   scan_out;
+
+  logic [7:0]   tx_valid;
+  logic [63:0]  tx_data [8];
+  logic [7:0]   tx_credit = 8'h00;
+  logic [7:0]   rx_valid = 8'h00;
+  logic [63:0]  rx_data [8] = '{default: '0};
+  logic [7:0]   rx_credit;
+
+  // The bench drives and samples the unit's pins at the falling edge, so that
+  // no model depends on the order of events at the rising edge.
+  logic [7:0]   seen_tx_valid = 8'h00;
+  logic [63:0]  seen_tx_data [8] = '{default: '0};
+  logic [7:0]   seen_rx_credit = 8'h00;
+  logic         seen_done = 1'b0;
+  logic [7:0]   seen_link_reset = 8'h00;
+  logic         seen_link_error = 1'b0;
+
+  hxu_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .fab_wr_valid      (fab_wr_valid),
+    .fab_wr_cfg        (fab_wr_cfg),
+    .fab_wr_addr       (fab_wr_addr),
+    .fab_wr_data       (fab_wr_data),
+    .fab_wr_ready      (fab_wr_ready),
+    .fab_rd_valid      (fab_rd_valid),
+    .fab_rd_addr       (fab_rd_addr),
+    .fab_rd_ready      (fab_rd_ready),
+    .fab_rd_rvalid     (fab_rd_rvalid),
+    .fab_rd_rdata      (fab_rd_rdata),
+    .fab_evt_done      (fab_evt_done),
+    .fab_evt_link_reset(fab_evt_link_reset),
+    .fab_evt_link_error(fab_evt_link_error),
+    .lnk_xp_tx_valid   (tx_valid[0]),
+    .lnk_xp_tx_data    (tx_data[0]),
+    .lnk_xp_tx_credit  (tx_credit[0]),
+    .lnk_xp_rx_valid   (rx_valid[0]),
+    .lnk_xp_rx_data    (rx_data[0]),
+    .lnk_xp_rx_credit  (rx_credit[0]),
+    .lnk_xm_tx_valid   (tx_valid[1]),
+    .lnk_xm_tx_data    (tx_data[1]),
+    .lnk_xm_tx_credit  (tx_credit[1]),
+    .lnk_xm_rx_valid   (rx_valid[1]),
+    .lnk_xm_rx_data    (rx_data[1]),
+    .lnk_xm_rx_credit  (rx_credit[1]),
+    .lnk_yp_tx_valid   (tx_valid[2]),
+    .lnk_yp_tx_data    (tx_data[2]),
+    .lnk_yp_tx_credit  (tx_credit[2]),
+    .lnk_yp_rx_valid   (rx_valid[2]),
+    .lnk_yp_rx_data    (rx_data[2]),
+    .lnk_yp_rx_credit  (rx_credit[2]),
+    .lnk_ym_tx_valid   (tx_valid[3]),
+    .lnk_ym_tx_data    (tx_data[3]),
+    .lnk_ym_tx_credit  (tx_credit[3]),
+    .lnk_ym_rx_valid   (rx_valid[3]),
+    .lnk_ym_rx_data    (rx_data[3]),
+    .lnk_ym_rx_credit  (rx_credit[3]),
+    .lnk_zp_tx_valid   (tx_valid[4]),
+    .lnk_zp_tx_data    (tx_data[4]),
+    .lnk_zp_tx_credit  (tx_credit[4]),
+    .lnk_zp_rx_valid   (rx_valid[4]),
+    .lnk_zp_rx_data    (rx_data[4]),
+    .lnk_zp_rx_credit  (rx_credit[4]),
+    .lnk_zm_tx_valid   (tx_valid[5]),
+    .lnk_zm_tx_data    (tx_data[5]),
+    .lnk_zm_tx_credit  (tx_credit[5]),
+    .lnk_zm_rx_valid   (rx_valid[5]),
+    .lnk_zm_rx_data    (rx_data[5]),
+    .lnk_zm_rx_credit  (rx_credit[5]),
+    .lnk_tp_tx_valid   (tx_valid[6]),
+    .lnk_tp_tx_data    (tx_data[6]),
+    .lnk_tp_tx_credit  (tx_credit[6]),
+    .lnk_tp_rx_valid   (rx_valid[6]),
+    .lnk_tp_rx_data    (rx_data[6]),
+    .lnk_tp_rx_credit  (rx_credit[6]),
+    .lnk_tm_tx_valid   (tx_valid[7]),
+    .lnk_tm_tx_data    (tx_data[7]),
+    .lnk_tm_tx_credit  (tx_credit[7]),
+    .lnk_tm_rx_valid   (rx_valid[7]),
+    .lnk_tm_rx_data    (rx_data[7]),
+    .lnk_tm_rx_credit  (rx_credit[7]),
+    .scan_en           (1'b0),
+    .scan_in           (8'd0),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Fabric
+  // ==========================================================================
+  logic         bench_wr_valid;
+  logic         bench_wr_cfg;
+  logic [9:0]   bench_wr_addr;
+  logic [383:0] bench_wr_data;
+  logic         bench_rd_valid;
+  logic [8:0]   bench_rd_addr;
+  logic         seen_wr_ready = 1'b0;
+  logic         seen_rd_ready = 1'b0;
+  logic         seen_rvalid = 1'b0;
+  logic [191:0] seen_rdata = '0;
+
+  int write_gap = 0;
+  int read_gap = 0;
+  int writes_done;
+  int writes_pending;
+  int last_write_edge;
+  int start_edge;
+  int reads_pending;
+  int returns;
+  int last_read_edge;
+  int last_return_edge;
+  int writes_discarded;
+  int reads_discarded;
+  int fabric_errors;
+
+  hxu_tb_fabric u_fabric (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .edge_count      (edge_count),
+    .wr_valid        (bench_wr_valid),
+    .wr_cfg          (bench_wr_cfg),
+    .wr_addr         (bench_wr_addr),
+    .wr_data         (bench_wr_data),
+    .wr_ready        (seen_wr_ready),
+    .rd_valid        (bench_rd_valid),
+    .rd_addr         (bench_rd_addr),
+    .rd_ready        (seen_rd_ready),
+    .rd_rvalid       (seen_rvalid),
+    .rd_rdata        (seen_rdata),
+    .write_gap       (write_gap),
+    .read_gap        (read_gap),
+    .writes_done     (writes_done),
+    .writes_pending  (writes_pending),
+    .last_write_edge (last_write_edge),
+    .starts_done     (),
+    .start_edge      (start_edge),
+    .reads_done      (),
+    .reads_pending   (reads_pending),
+    .returns         (returns),
+    .last_read_edge  (last_read_edge),
+    .last_return_edge(last_return_edge),
+    .writes_discarded(writes_discarded),
+    .reads_discarded (reads_discarded),
+    .errors          (fabric_errors)
+  );
+
+  always @(negedge core_clk) begin
+    fab_wr_valid <= bench_wr_valid;
+    fab_wr_cfg <= bench_wr_cfg;
+    fab_wr_addr <= bench_wr_addr;
+    fab_wr_data <= bench_wr_data;
+    fab_rd_valid <= bench_rd_valid;
+    fab_rd_addr <= bench_rd_addr;
+    seen_wr_ready <= fab_wr_ready;
+    seen_rd_ready <= fab_rd_ready;
+    seen_rvalid <= fab_rd_rvalid;
+    seen_rdata <= fab_rd_rdata;
+    seen_done <= fab_evt_done;
+    seen_link_reset <= fab_evt_link_reset;
+    seen_link_error <= fab_evt_link_error;
+  end
+
+  // ==========================================================================
+  // Links: PHY models and partners
+  // ==========================================================================
+  // A looped-back pair connects the unit's tx of link L to its own rx of link
+  // L^1. Otherwise link L faces a partner link end through two PHY models.
+  logic [7:0]   loopback = 8'hFF;
+  logic [7:0]   partner_rst_n = 8'h00;
+  logic [15:0]  phy_hold = 16'h0000;
+  logic [7:0]   spurious_credit = 8'h00;
+  logic [7:0]   spurious_q = 8'h00;
+  logic [7:0]   loopback_q = 8'hFF;
+
+  // Settings that the sequence changes at the falling edge reach the pins one
+  // cycle later through these copies.
+  always @(posedge core_clk) begin
+    spurious_q <= spurious_credit;
+    loopback_q <= loopback;
+  end
+  int           phy_latency = 2;
+
+  int           fault_kind [16] = '{default: 0};
+  logic [7:0]   fault_kinds [16] = '{default: 8'h00};
+  int           fault_seq [16] = '{default: -1};
+  int           fault_request [16] = '{default: 0};
+  int           fault_done [16];
+
+  logic         out_valid [8];
+  logic [63:0]  out_data [8];
+  logic [7:0]   out_credit;
+  logic         out_flit_valid [8];
+  logic [255:0] out_flit [8];
+  int           out_first_edge [8];
+  int           out_beat_position [8];
+  int           out_delivered_position [8];
+  int           out_delivered_edge [8];
+  int           out_errors [8];
+
+  logic         in_valid [8];
+  logic [63:0]  in_data [8];
+  logic         in_credit [8];
+  logic         in_flit_valid [8];
+  logic [255:0] in_flit [8];
+  int           in_errors [8];
+
+  logic         partner_tx_valid [8];
+  logic [63:0]  partner_tx_data [8];
+  logic         partner_rx_credit [8];
+  logic         partner_stage_valid [8] = '{default: 1'b0};
+  logic [8:0]   partner_stage_index [8] = '{default: '0};
+  logic [191:0] partner_stage_half [8] = '{default: '0};
+  int           partner_stage_freed [8];
+  logic         partner_start [8] = '{default: 1'b0};
+  logic         partner_epoch [8] = '{default: 1'b0};
+  logic [15:0]  partner_timeout = 16'd256;
+  logic         partner_accept [8];
+  logic [8:0]   partner_accept_index [8];
+  logic         partner_accept_exch [8];
+  logic [191:0] partner_accept_half [8];
+  logic         partner_up [8];
+  logic         partner_link_reset [8];
+  logic         partner_init_clear [8];
+  int           partner_tx_position [8];
+  int           partner_crc_errors [8];
+  int           partner_errors [8];
+
+  for (genvar l = 0; l < 8; l++) begin : g_link
+    localparam int PEER = l ^ 1;
+
+    always @(negedge core_clk) begin
+      rx_valid[l] <= loopback_q[l] ? out_valid[PEER] : in_valid[l];
+      rx_data[l] <= loopback_q[l] ? out_data[PEER] : in_data[l];
+      tx_credit[l] <= out_credit[l] | spurious_q[l];
+      seen_tx_valid[l] <= tx_valid[l];
+      seen_tx_data[l] <= tx_data[l];
+      seen_rx_credit[l] <= rx_credit[l];
+    end
+
+    hxu_tb_phy #(.NAME({"phy_out_", LINK_NAME[l]})) u_out (
+      .clk            (core_clk),
+      .edge_count     (edge_count),
+      .source_reset   (!core_rst_n),
+      .sink_reset     (loopback[l] ? !core_rst_n : !partner_rst_n[l]),
+      .source_rx_credit(seen_rx_credit[l]),
+      .check_source   (1'b1),
+      .in_valid       (seen_tx_valid[l]),
+      .in_data        (seen_tx_data[l]),
+      .credit         (out_credit[l]),
+      .out_valid      (out_valid[l]),
+      .out_data       (out_data[l]),
+      .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
+      .latency        (phy_latency),
+      .hold           (phy_hold[l]),
+      .fault_kind     (fault_kind[l]),
+      .fault_kinds    (fault_kinds[l]),
+      .fault_seq      (fault_seq[l]),
+      .fault_request  (fault_request[l]),
+      .fault_done     (fault_done[l]),
+      .flit_valid     (out_flit_valid[l]),
+      .flit           (out_flit[l]),
+      .flit_first_edge(out_first_edge[l]),
+      .beat_position  (out_beat_position[l]),
+      .out_position   (out_delivered_position[l]),
+      .delivered_edge (out_delivered_edge[l]),
+      .errors         (out_errors[l])
+    );
+
+    hxu_tb_phy #(.NAME({"phy_in_", LINK_NAME[l]})) u_in (
+      .clk            (core_clk),
+      .edge_count     (edge_count),
+      .source_reset   (!partner_rst_n[l]),
+      .sink_reset     (!core_rst_n),
+      .source_rx_credit(partner_rx_credit[l]),
+      .check_source   (1'b0),
+      .in_valid       (partner_tx_valid[l]),
+      .in_data        (partner_tx_data[l]),
+      .credit         (in_credit[l]),
+      .out_valid      (in_valid[l]),
+      .out_data       (in_data[l]),
+      .sink_credit    (!loopback[l] && seen_rx_credit[l]),
+      .latency        (phy_latency),
+      .hold           (phy_hold[8 + l]),
+      .fault_kind     (fault_kind[8 + l]),
+      .fault_kinds    (fault_kinds[8 + l]),
+      .fault_seq      (fault_seq[8 + l]),
+      .fault_request  (fault_request[8 + l]),
+      .fault_done     (fault_done[8 + l]),
+      .flit_valid     (in_flit_valid[l]),
+      .flit           (in_flit[l]),
+      .flit_first_edge(),
+      .beat_position  (),
+      .out_position   (),
+      .delivered_edge (),
+      .errors         (in_errors[l])
+    );
+
+    hxu_tb_link_end #(.NAME({"partner_", LINK_NAME[l]})) u_partner (
+      .clk             (core_clk),
+      .rst_n           (partner_rst_n[l]),
+      .edge_count      (edge_count),
+      .tx_valid        (partner_tx_valid[l]),
+      .tx_data         (partner_tx_data[l]),
+      .tx_credit       (in_credit[l]),
+      .rx_valid        (!loopback[l] && out_valid[l]),
+      .rx_data         (out_data[l]),
+      .rx_credit       (partner_rx_credit[l]),
+      .stage_valid     (partner_stage_valid[l]),
+      .stage_index     (partner_stage_index[l]),
+      .stage_exch      (partner_epoch[l]),
+      .stage_half      (partner_stage_half[l]),
+      .stage_freed     (partner_stage_freed[l]),
+      .start           (partner_start[l]),
+      .start_exch      (partner_epoch[l]),
+      .timeout         (partner_timeout),
+      .accept_valid    (partner_accept[l]),
+      .accept_index    (partner_accept_index[l]),
+      .accept_exch     (partner_accept_exch[l]),
+      .accept_half     (partner_accept_half[l]),
+      .link_up         (partner_up[l]),
+      .link_reset      (partner_link_reset[l]),
+      .init_clear      (partner_init_clear[l]),
+      .tx_beat_position(partner_tx_position[l]),
+      .crc_errors      (partner_crc_errors[l]),
+      .errors          (partner_errors[l])
+    );
+  end
+
+  // ==========================================================================
+  // Reference state
+  // ==========================================================================
+  logic [383:0] site_ref [1024];
+  face_t        face_cfg [8];
+  logic [1:0]   dim_cfg [4];
+  logic [15:0]  timeout_cfg [4];
+  logic         unit_epoch [8];
+
+  logic [191:0] halo_ref [512];
+  logic         halo_known [512];
+  logic         halo_busy [512];
+
+  // Flits that the unit must send on each link, by link, exchange bit and k.
+  logic [191:0] send_ref [8][2][512];
+  int           send_count [8][2];
+  logic [8:0]   send_origin [8][2];
+  logic         send_open [8][2];
+
+  // Flits that a partner sends, by link.
+  int           partner_count [8];
+  logic [8:0]   partner_origin [8];
+  int           partner_tag [8];
+
+  initial begin
+    for (int s = 0; s < 1024; s++) begin
+      site_ref[s] = '0;
+    end
+    for (int s = 0; s < 512; s++) begin
+      halo_ref[s] = '0;
+      halo_known[s] = 1'b0;
+      halo_busy[s] = 1'b0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      face_cfg[l] = '0;
+      unit_epoch[l] = 1'b0;
+      partner_count[l] = 0;
+      partner_origin[l] = '0;
+      partner_tag[l] = 0;
+      for (int e = 0; e < 2; e++) begin
+        send_count[l][e] = 0;
+        send_origin[l][e] = '0;
+        send_open[l][e] = 1'b0;
+      end
+    end
+    for (int d = 0; d < 4; d++) begin
+      dim_cfg[d] = 2'(d);
+      timeout_cfg[d] = TIMEOUT_RESET;
+    end
+  end
+
+  // ==========================================================================
+  // Partner flit generators
+  // ==========================================================================
+  int partner_starts [8] = '{default: 0};
+  int partner_started [8] = '{default: 0};
+  int generator_k [8] = '{default: 0};
+  int generator_credits [8] = '{default: 4};
+
+  for (genvar l = 0; l < 8; l++) begin : g_generator
+    always @(posedge core_clk) begin
+      partner_start[l] <= 1'b0;
+      partner_stage_valid[l] <= 1'b0;
+      if (!partner_rst_n[l]) begin
+        generator_credits[l] = 4;
+        generator_k[l] = partner_count[l];
+        partner_epoch[l] <= 1'b0;
+        partner_started[l] = partner_starts[l];
+      end else begin
+        generator_credits[l] += partner_stage_freed[l];
+        if (partner_init_clear[l]) begin
+          generator_k[l] = partner_count[l];
+          partner_epoch[l] <= 1'b0;
+        end else if (partner_started[l] != partner_starts[l]) begin
+          partner_started[l]++;
+          partner_start[l] <= 1'b1;
+          partner_epoch[l] <= !partner_epoch[l];
+          generator_k[l] = 0;
+        end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
+          partner_stage_valid[l] <= 1'b1;
+          partner_stage_index[l] <= 9'(int'(partner_origin[l]) + generator_k[l]);
+          partner_stage_half[l] <= partner_half(seed, partner_tag[l], generator_k[l]);
+          generator_k[l]++;
+          generator_credits[l]--;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+  int   done_count = 0;
+  int   done_edge = 0;
+  int   link_reset_count [8] = '{default: 0};
+  int   link_error_count = 0;
+  int   data_flits [8] = '{default: 0};
+  int   last_init_edge [8] = '{default: 0};
+  int   first_data_edge [8] = '{default: 0};
+  int   old_exchange_flits [8] = '{default: 0};
+  int   partner_resets [8] = '{default: 0};
+  int   partner_data_flits [8] = '{default: 0};
+  int   newest_seq [8] = '{default: -1};
+  logic last_was_new [8] = '{default: 1'b1};
+  int   replay_gap [8] = '{default: 0};
+  int   last_seq [8] = '{default: -1};
+  int   last_ack [8] = '{default: -1};
+  int   ack_change_edge [8] = '{default: 0};
+  int   partner_received [8] = '{default: 0};
+  int   closed_edge [8] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (seen_done) begin
+        done_count <= done_count + 1;
+        done_edge <= edge_count + 1;
+      end
+      if (seen_link_error) begin
+        link_error_count <= link_error_count + 1;
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (seen_link_reset[l]) begin
+          link_reset_count[l] <= link_reset_count[l] + 1;
+          unit_epoch[l] = 1'b0;
+          send_open[l][0] = 1'b0;
+          send_open[l][1] = 1'b0;
+          closed_edge[l] = edge_count + 1;
+        end
+      end
+    end
+  end
+
+  // Every data flit that the unit sends is checked against the projection of
+  // the site that its face walk gives, in the bank of its exchange bit.
+  task automatic check_sent_flit(input int link, input logic [255:0] flit, input int first_edge);
+    int exch;
+    int k;
+    if (!crc_good(flit)) begin
+      return;
+    end
+    if (flit[2:0] == KIND_DATA || flit[2:0] == KIND_ACK) begin
+      if (int'(flit[16:10]) != last_ack[link]) begin
+        last_ack[link] = int'(flit[16:10]);
+        ack_change_edge[link] = first_edge + 3;
+      end
+    end
+    if (flit[2:0] != KIND_DATA) begin
+      if (flit[2:0] != KIND_ACK) begin
+        last_init_edge[link] = first_edge + 3;
+        newest_seq[link] = -1;
+      end
+      return;
+    end
+    exch = int'(flit[18]);
+    k = int'(9'(flit[27:19] - send_origin[link][exch]));
+    if (data_flits[link] == 0 || first_data_edge[link] < start_edge) begin
+      first_data_edge[link] = first_edge;
+    end
+    data_flits[link]++;
+    last_seq[link] = int'(flit[9:3]);
+    if (int'(flit[9:3]) == ((newest_seq[link] + 1) & 127)) begin
+      newest_seq[link] = int'(flit[9:3]);
+      last_was_new[link] = 1'b1;
+    end else begin
+      if (last_was_new[link]) begin
+        replay_gap[link] = first_edge - ack_change_edge[link ^ 1];
+      end
+      last_was_new[link] = 1'b0;
+    end
+    if (exch != int'(unit_epoch[link])) begin
+      old_exchange_flits[link]++;
+    end
+    // A flit that started before the link reset event may still belong to the
+    // exchange that the reset ended.
+    if (!send_open[link][exch] && first_edge >= closed_edge[link]) begin
+      fail_now($sformatf("link %s sent a data flit (index %0d) for no open exchange",
+                         LINK_NAME[link], flit[27:19]));
+    end else if (k >= send_count[link][exch]) begin
+      fail_now($sformatf("link %s sent index %0d outside its face walk", LINK_NAME[link],
+                         flit[27:19]));
+    end else if (flit[223:32] !== send_ref[link][exch][k]) begin
+      fail_now($sformatf("link %s flit k=%0d index %0d carries %h, expected %h", LINK_NAME[link],
+                         k, flit[27:19], flit[223:32], send_ref[link][exch][k]));
+    end
+  endtask
+
+  // A partner accepts the flits of its exchange in walk order.
+  task automatic check_partner_flit(input int link);
+    int e;
+    int k;
+    e = int'(unit_epoch[link]);
+    k = partner_received[link];
+    if (partner_accept_exch[link] !== unit_epoch[link]) begin
+      fail_now($sformatf("partner %s accepted a flit of exchange bit %0d", LINK_NAME[link],
+                         partner_accept_exch[link]));
+    end else if (k >= send_count[link][e]) begin
+      fail_now($sformatf("partner %s accepted more than %0d flits", LINK_NAME[link],
+                         send_count[link][e]));
+    end else if (partner_accept_index[link] != 9'(int'(send_origin[link][e]) + k) ||
+                 partner_accept_half[link] !== send_ref[link][e][k]) begin
+      fail_now($sformatf("partner %s accepted index %0d as flit %0d of its exchange",
+                         LINK_NAME[link], partner_accept_index[link], k));
+    end
+    partner_received[link]++;
+  endtask
+
+  for (genvar l = 0; l < 8; l++) begin : g_monitor
+    always @(posedge core_clk) begin
+      if (out_flit_valid[l]) begin
+        check_sent_flit(l, out_flit[l], out_first_edge[l]);
+      end
+      if (in_flit_valid[l] && in_flit[l][2:0] == KIND_DATA) begin
+        partner_data_flits[l]++;
+      end
+      if (partner_link_reset[l]) begin
+        partner_resets[l]++;
+      end
+      if (partner_accept[l]) begin
+        check_partner_flit(l);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port rules around reset
+  // ==========================================================================
+  int reset_edge_a = 0;
+  int reset_edge_b = 0;
+  logic port_checks = 1'b0;
+
+  always @(posedge core_clk) begin
+    int this_edge;
+    int edge_r;
+    this_edge = edge_count + 1;
+    edge_r = reset_edge_b + 4;
+    if (port_checks) begin
+      if (this_edge > reset_edge_a && (reset_edge_b == 0 || this_edge < edge_r)) begin
+        if (seen_wr_ready !== 1'b0 || seen_rd_ready !== 1'b0 || seen_rvalid !== 1'b0 ||
+            seen_tx_valid !== 8'h00 || seen_rx_credit !== 8'h00) begin
+          fail_now($sformatf("port active at edge %0d inside reset (a=%0d, b=%0d)", this_edge,
+                             reset_edge_a, reset_edge_b));
+        end
+      end
+      if (reset_edge_b != 0 && this_edge >= edge_r && this_edge < edge_r + 16) begin
+        if (seen_rx_credit !== 8'hFF) begin
+          fail_now($sformatf("rx_credit %b at edge R+%0d, expected all ones", seen_rx_credit,
+                             this_edge - edge_r));
+        end
+      end
+      if (this_edge > reset_edge_a) begin
+        if ($isunknown({seen_wr_ready, seen_rd_ready, seen_rvalid, seen_tx_valid, seen_rx_credit})) begin
+          fail_now($sformatf("unknown ready, valid or credit at edge %0d", this_edge));
+        end
+      end
+      if (reset_edge_b != 0 && this_edge >= edge_r) begin
+        if ($isunknown({seen_done, seen_link_reset, seen_link_error})) begin
+          fail_now($sformatf("unknown event output at edge %0d", this_edge));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Failure and end of run
+  // ==========================================================================
+  function automatic int total_errors();
+    int total;
+    total = fabric_errors;
+    for (int l = 0; l < 8; l++) begin
+      total += out_errors[l] + in_errors[l] + partner_errors[l];
+    end
+    return total;
+  endfunction
+
+  task automatic fail_now(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (total_errors() > 0) begin
+      fail_now("a model or driver check failed (see the error above)");
+    end
+    if (edge_count > WATCHDOG) begin
+      fail_now($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG));
+    end
+  end
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // With noise, tx_credit pulses are sent in the middle of the reset and at
+  // edges b+1 and b+2, where the unit must ignore them.
+  task automatic reset_unit(input int length, input logic noise = 1'b0);
+    core_rst_n = 1'b0;
+    reset_edge_a = edge_count + 1;
+    reset_edge_b = 0;
+    port_checks = 1'b1;
+    cycles(length / 2);
+    spurious_credit = noise ? 8'hFF : 8'h00;
+    cycles(1);
+    spurious_credit = 8'h00;
+    cycles(length - length / 2 - 1);
+    core_rst_n = 1'b1;
+    reset_edge_b = edge_count + 1;
+    spurious_credit = noise ? 8'hFF : 8'h00;
+    for (int l = 0; l < 8; l++) begin
+      unit_epoch[l] = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        send_open[l][e] = 1'b0;
+      end
+    end
+    for (int f = 0; f < 8; f++) begin
+      face_cfg[f] = '0;
+    end
+    for (int d = 0; d < 4; d++) begin
+      dim_cfg[d] = 2'd0;
+      timeout_cfg[d] = TIMEOUT_RESET;
+    end
+    cycles(2);
+    spurious_credit = 8'h00;
+    for (int s = 0; s < 512; s++) begin
+      if (halo_busy[s]) halo_known[s] = 1'b0;
+      halo_busy[s] = 1'b0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      last_init_edge[l] = 0;
+      newest_seq[l] = -1;
+      last_was_new[l] = 1'b1;
+    end
+  endtask
+
+  // Waits out the release and the 16 credit pulses of the last reset.
+  task automatic wait_ports_open();
+    while (edge_count < reset_edge_b + 4 + 16) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic write_register(input logic [9:0] address, input logic [15:0] value);
+    u_fabric.push_write(1'b1, address, {368'd0, value});
+  endtask
+
+  task automatic write_site(input int site, input logic [383:0] value);
+    u_fabric.push_write(1'b0, 10'(site), value);
+    site_ref[site] = value;
+  endtask
+
+  task automatic write_face(input int link, input face_t face);
+    logic [9:0] base;
+    base = 10'(16 * link);
+    face_cfg[link] = face;
+    write_register(base + 10'd0, 16'(face.base));
+    write_register(base + 10'd1, 16'(face.stride0));
+    write_register(base + 10'd2, 16'(face.stride1));
+    write_register(base + 10'd3, 16'(face.stride2));
+    write_register(base + 10'd4, 16'(face.count0));
+    write_register(base + 10'd5, 16'(face.count1));
+    write_register(base + 10'd6, 16'(face.count2));
+    write_register(base + 10'd7, 16'(face.parity));
+    write_register(base + 10'd8, 16'(face.origin));
+    write_register(base + 10'd9, 16'(face.send_count));
+    write_register(base + 10'd10, 16'(face.receive_count));
+  endtask
+
+  task automatic write_dimension(input int partition, input int dimension);
+    dim_cfg[partition] = 2'(dimension);
+    write_register(CFG_LINK_BASE + 10'(64 * partition) + 10'(LINK_REG_DIM), 16'(dimension));
+  endtask
+
+  task automatic write_timeout(input int partition, input int cycles_value);
+    timeout_cfg[partition] = 16'(cycles_value);
+    write_register(CFG_LINK_BASE + 10'(64 * partition) + 10'(LINK_REG_TIMEOUT), 16'(cycles_value));
+  endtask
+
+  task automatic write_masks(input logic [7:0] mask0, input logic [7:0] mask1);
+    write_register(CFG_BANK_MASK0, 16'(mask0));
+    write_register(CFG_BANK_MASK1, 16'(mask1));
+  endtask
+
+  // Faces of an lx x ly x lz x lt lattice at site base, halo origins 64 apart.
+  // A looped-back link L receives what face L^1 sends; a partner sends
+  // partner_count flits.
+  task automatic configure_lattice(input int lx, input int ly, input int lz, input int lt,
+                                   input logic parity_enable, input logic parity, input int base);
+    face_t face;
+    face_t peer;
+    for (int l = 0; l < 8; l++) begin
+      face = lattice_face(l, lx, ly, lz, lt, parity_enable, parity, base);
+      peer = lattice_face(l ^ 1, lx, ly, lz, lt, parity_enable, parity, base);
+      face.origin = 9'(64 * l);
+      face.receive_count = loopback[l] ? 10'(walk_length(peer)) : 10'(partner_count[l]);
+      write_face(l, face);
+    end
+    for (int d = 0; d < 4; d++) begin
+      write_dimension(d, d);
+    end
+  endtask
+
+  task automatic write_lattice(input int first, input int count, input int generation);
+    for (int s = first; s < first + count; s++) begin
+      write_site(s, spinor_value(seed, s, generation));
+    end
+  endtask
+
+  task automatic wait_writes();
+    int limit;
+    limit = edge_count + 5000;
+    while (writes_pending != 0 || bench_wr_valid) begin
+      if (edge_count > limit) fail_now("fabric writes not accepted within 5000 cycles");
+      cycles(1);
+    end
+  endtask
+
+  // Links are up once no init flit has gone out on any link for 64 cycles.
+  task automatic wait_links_up();
+    int limit;
+    int last;
+    limit = edge_count + 3000;
+    forever begin
+      last = 0;
+      for (int l = 0; l < 8; l++) begin
+        if (last_init_edge[l] > last) last = last_init_edge[l];
+        if (!loopback[l] && partner_rst_n[l] && !partner_up[l]) last = edge_count;
+      end
+      if (last > reset_edge_b && edge_count > last + 64) break;
+      if (edge_count > limit) fail_now("links not up within 3000 cycles");
+      cycles(1);
+    end
+  endtask
+
+  task automatic plan_partner(input int link, input int count, input int origin, input int tag);
+    partner_count[link] = count;
+    partner_origin[link] = 9'(origin);
+    partner_tag[link] = tag;
+  endtask
+
+  task automatic start_partner(input int link, input int count, input int origin, input int tag);
+    plan_partner(link, count, origin, tag);
+    partner_starts[link]++;
+  endtask
+
+  // Starts an exchange on mask: computes what every face in it must send and
+  // what every halo slot must hold afterwards, then queues the start packet.
+  task automatic start_exchange(input logic [7:0] mask);
+    int e;
+    int n;
+    face_t face;
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) begin
+        unit_epoch[l] = !unit_epoch[l];
+        e = int'(unit_epoch[l]);
+        face = face_cfg[l];
+        n = walk_length(face);
+        send_count[l][e] = n;
+        send_origin[l][e] = face.origin;
+        send_open[l][e] = 1'b1;
+        for (int k = 0; k < n; k++) begin
+          send_ref[l][e][k] = project(site_ref[walk_site(face, k)], int'(dim_cfg[l / 2]), l[0]);
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l] && loopback[l]) begin
+        e = int'(unit_epoch[l ^ 1]);
+        for (int k = 0; k < send_count[l ^ 1][e]; k++) begin
+          expect_halo(9'(int'(send_origin[l ^ 1][e]) + k), send_ref[l ^ 1][e][k]);
+        end
+      end else if (mask[l]) begin
+        for (int k = 0; k < partner_count[l]; k++) begin
+          expect_halo(9'(int'(partner_origin[l]) + k), partner_half(seed, partner_tag[l], k));
+        end
+      end
+    end
+    write_register(CFG_START, 16'(mask));
+  endtask
+
+  function automatic void expect_halo(input logic [8:0] slot, input logic [191:0] value);
+    halo_ref[slot] = value;
+    halo_known[slot] = 1'b1;
+    halo_busy[slot] = 1'b1;
+  endfunction
+
+  // Returns the number of cycles from the start packet's acceptance to done.
+  task automatic wait_done(input int expected_done, input int limit_cycles, output int cycles_taken);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (done_count < expected_done) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("no done event within %0d cycles (done %0d of %0d)", limit_cycles,
+                           done_count, expected_done));
+      end
+      cycles(1);
+    end
+    if (done_count > expected_done) begin
+      fail_now($sformatf("%0d done events for %0d starts", done_count, expected_done));
+    end
+    for (int s = 0; s < 512; s++) begin
+      halo_busy[s] = 1'b0;
+    end
+    cycles_taken = done_edge - start_edge;
+  endtask
+
+  task automatic run_exchange(input logic [7:0] mask, output int cycles_taken);
+    int expected;
+    expected = done_count + 1;
+    start_exchange(mask);
+    wait_done(expected, 4000, cycles_taken);
+  endtask
+
+  task automatic read_halos(input int gap);
+    int limit;
+    int count;
+    read_gap = gap;
+    count = 0;
+    for (int s = 0; s < 512; s++) begin
+      if (halo_known[s] && !halo_busy[s]) begin
+        u_fabric.push_read(9'(s), 1'b1, halo_ref[s]);
+        count++;
+      end
+    end
+    limit = edge_count + 5000;
+    cycles(2);
+    while (reads_pending != 0) begin
+      if (edge_count > limit) fail_now("halo reads not returned within 5000 cycles");
+      cycles(1);
+    end
+    read_gap = 0;
+    $display("hxu_tb: edge %0d, %0d halo slots read and checked", edge_count, count);
+  endtask
+
+  task automatic check_partners_received();
+    for (int l = 0; l < 8; l++) begin
+      if (!loopback[l] && send_open[l][unit_epoch[l]] &&
+          partner_received[l] != send_count[l][unit_epoch[l]]) begin
+        fail_now($sformatf("partner %s received %0d flits, expected %0d", LINK_NAME[l],
+                           partner_received[l], send_count[l][unit_epoch[l]]));
+      end
+    end
+  endtask
+
+  task automatic clear_partner_counts(input logic [7:0] mask);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) partner_received[l] = 0;
+    end
+  endtask
+
+  task automatic expect_no_link_events(input string phase);
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != 0) begin
+        fail_now($sformatf("%s: link reset event on %s", phase, LINK_NAME[l]));
+      end
+    end
+    if (link_error_count != 0) begin
+      fail_now($sformatf("%s: %0d link error events on clean links", phase, link_error_count));
+    end
+  endtask
+
+  task automatic set_fault(input int channel, input int kind, input logic [7:0] kinds,
+                           input int seq, input int count);
+    fault_kind[channel] = kind;
+    fault_kinds[channel] = kinds;
+    fault_seq[channel] = seq;
+    fault_request[channel] = fault_done[channel] + count;
+  endtask
+
+  task automatic wait_faults(input int limit_cycles);
+    int limit;
+    limit = edge_count + limit_cycles;
+    for (int c = 0; c < 16; c++) begin
+      while (fault_kind[c] != 0 && fault_done[c] < fault_request[c]) begin
+        if (edge_count > limit) fail_now($sformatf("fault on channel %0d not applied", c));
+        cycles(1);
+      end
+    end
+  endtask
+
+  task automatic clear_faults();
+    for (int c = 0; c < 16; c++) begin
+      fault_kind[c] = 0;
+      fault_request[c] = fault_done[c];
+    end
+  endtask
+
+  // Brings the unit out of reset with the lattice written and every link up.
+  task automatic bring_up(input int lx, input int ly, input int lz, input int lt,
+                          input logic parity, input int generation);
+    reset_unit(RESET_CYCLES);
+    wait_ports_open();
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(lx, ly, lz, lt, 1'b1, parity, 0);
+    write_lattice(0, lx * ly * lz * lt, generation);
+    wait_writes();
+    wait_links_up();
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+  task automatic test_workload();
+    int expected;
+    int exchange_cycles;
+    int unused;
+
+    loopback = 8'hFF;
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+
+    // Fabric stream into the upper half while the exchange runs
+    expected = done_count + 1;
+    start_exchange(8'hFF);
+    write_lattice(512, 512, 2);
+    wait_done(expected, 4000, exchange_cycles);
+    $display("FIGURE exchange_cycles %0d", exchange_cycles);
+    read_halos(0);
+
+    // Exchange of the streamed copy
+    wait_writes();
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 512);
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+    expect_no_link_events("workload");
+
+    if (exchange_cycles > EXCHANGE_BOUND) begin
+      fail_now($sformatf("exchange took %0d cycles, bound %0d", exchange_cycles, EXCHANGE_BOUND));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+  // One flit on one link at a time, so nothing contends.
+  task automatic test_latency();
+    face_t face;
+    face_t peer;
+    int unused;
+    int send_raw;
+    int receive_raw;
+    int worst_send;
+    int worst_receive;
+
+    loopback = 8'hFF;
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+    worst_send = 0;
+    worst_receive = 0;
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.send_count = 10'd1;
+      face.receive_count = 10'd0;
+      write_face(l, face);
+      peer = face_cfg[l ^ 1];
+      peer.send_count = 10'd0;
+      peer.receive_count = 10'd1;
+      write_face(l ^ 1, peer);
+      wait_writes();
+      cycles(80);
+
+      run_exchange(8'(3 << (2 * (l / 2))), unused);
+      send_raw = first_data_edge[l] - start_edge;
+      receive_raw = done_edge - out_delivered_edge[l];
+      $display("hxu_tb: link %s start to first beat %0d cycles, last beat to done %0d cycles",
+               LINK_NAME[l], send_raw, receive_raw);
+      if (send_raw > worst_send) worst_send = send_raw;
+      if (receive_raw > worst_receive) worst_receive = receive_raw;
+    end
+    read_halos(0);
+
+    if (T_ISSUE < 0 || T_BEAT < 0 || T_DONE < 0) begin
+      $display("FIGURE send_port_cycles %0d", worst_send);
+      $display("FIGURE receive_port_cycles %0d", worst_receive);
+      fail_now("latency offsets T_ISSUE, T_BEAT and T_DONE are not set");
+    end
+    $display("FIGURE send_latency %0d", worst_send - T_ISSUE - T_BEAT);
+    $display("FIGURE receive_latency %0d", worst_receive - T_DONE);
+    if (worst_send - T_ISSUE - T_BEAT > SEND_BOUND) begin
+      fail_now($sformatf("send latency %0d above %0d", worst_send - T_ISSUE - T_BEAT, SEND_BOUND));
+    end
+    if (worst_receive - T_DONE > RECEIVE_BOUND) begin
+      fail_now($sformatf("receive latency %0d above %0d", worst_receive - T_DONE, RECEIVE_BOUND));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: link_errors
+  // ==========================================================================
+  localparam int FAULT_CORRUPT = 1;
+  localparam int FAULT_DROP = 2;
+  localparam logic [7:0] DATA_KIND = 8'h02;
+  localparam logic [7:0] ACK_KIND = 8'h04;
+
+  localparam int UNIT_DATA = 0;
+  localparam int UNIT_OLD = 1;
+  localparam int PARTNER_RECEIVED = 2;
+  localparam int PARTNER_DATA = 3;
+
+  function automatic int counter(input int kind, input int link);
+    case (kind)
+      UNIT_DATA: return data_flits[link];
+      UNIT_OLD: return old_exchange_flits[link];
+      PARTNER_RECEIVED: return partner_received[link];
+      default: return partner_data_flits[link];
+    endcase
+  endfunction
+
+  task automatic wait_for(input string what, input int limit_cycles, input int kind, input int link,
+                          input int target);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (counter(kind, link) < target) begin
+      if (edge_count > limit) fail_now($sformatf("%s not seen within %0d cycles", what, limit_cycles));
+      cycles(1);
+    end
+  endtask
+
+  task automatic test_link_errors();
+    int unused;
+    int sent_before [8];
+    int errors_before;
+    int expected;
+    int old_before;
+
+    loopback = 8'hFF;
+    phy_latency = 4;
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+    write_timeout(2, 100);
+    write_timeout(3, 64);
+    wait_writes();
+
+    // Bad CRC, lost data flits, lost acknowledgments, timeout on the last flit
+    for (int l = 0; l < 8; l++) sent_before[l] = data_flits[l];
+    errors_before = link_error_count;
+    set_fault(0, FAULT_CORRUPT, DATA_KIND, (newest_seq[0] + 6) & 127, 1);
+    set_fault(2, FAULT_DROP, DATA_KIND, (newest_seq[2] + 11) & 127, 1);
+    set_fault(3, FAULT_DROP, DATA_KIND, -1, 2);
+    set_fault(5, FAULT_DROP, ACK_KIND, -1, 2);
+    set_fault(6, FAULT_DROP, DATA_KIND, (newest_seq[6] + 32) & 127, 1);
+    run_exchange(8'hFF, unused);
+    wait_for("replay after lost acknowledgments on zp", 2000, UNIT_DATA, 4, sent_before[4] + 65);
+    wait_faults(2000);
+    if (data_flits[0] <= sent_before[0] + 64 || data_flits[2] <= sent_before[2] + 64 ||
+        data_flits[6] <= sent_before[6] + 32) begin
+      fail_now("no replay after a bad CRC, a lost flit or a timeout");
+    end
+    if (link_error_count <= errors_before) begin
+      fail_now("no link error event after a bad CRC");
+    end
+    read_halos(0);
+    clear_faults();
+
+    // Replays across an exchange boundary on the t links
+    cycles(100);
+    old_before = old_exchange_flits[6];
+    expected = done_count + 1;
+    start_exchange(8'hC0);
+    wait_done(expected, 2000, unused);
+    set_fault(7, FAULT_DROP, DATA_KIND | ACK_KIND, -1, 1000);
+    expected = done_count + 1;
+    start_exchange(8'hC0);
+    wait_for("replay of an older exchange on tp", 1000, UNIT_OLD, 6, old_before + 1);
+    clear_faults();
+    wait_done(expected, 3000, unused);
+    read_halos(0);
+
+    expected = done_count + 1;
+    set_fault(6, FAULT_CORRUPT, DATA_KIND, (newest_seq[6] + 1) & 127, 1);
+    start_exchange(8'hC0);
+    wait_done(expected, 3000, unused);
+    if (fault_done[6] != fault_request[6]) fail_now("first flit of the exchange not corrupted");
+    read_halos(0);
+    clear_faults();
+
+    // Sequence wrap on the x links
+    for (int n = 0; n < 2; n++) begin
+      run_exchange(8'h03, unused);
+      read_halos(0);
+    end
+    if (data_flits[0] - sent_before[0] < 3 * 64) begin
+      fail_now($sformatf("only %0d flits on xp, the sequence did not wrap", data_flits[0] - sent_before[0]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: unit_reset
+  // ==========================================================================
+  task automatic start_all(input int tag, input logic [7:0] mask);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) start_partner(l, 16, 64 * l, tag);
+    end
+    clear_partner_counts(mask);
+    start_exchange(mask);
+  endtask
+
+  task automatic finish_all(input int expected);
+    int unused;
+    wait_done(expected, 4000, unused);
+    for (int l = 0; l < 8; l++) begin
+      if (!loopback[l] && send_open[l][unit_epoch[l]]) begin
+        wait_for($sformatf("all flits at partner %s", LINK_NAME[l]), 2000, PARTNER_RECEIVED, l,
+                 send_count[l][unit_epoch[l]]);
+      end
+    end
+    check_partners_received();
+    read_halos(0);
+  endtask
+
+  // Every link faces a partner; one exchange runs before the test proper.
+  task automatic partner_bring_up();
+    int expected;
+    partner_rst_n = 8'hFF;
+    loopback = 8'h00;
+    for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, 0);
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+    expected = done_count + 1;
+    start_all(1, 8'hFF);
+    finish_all(expected);
+  endtask
+
+  task automatic test_unit_reset();
+    int expected;
+    int link;
+    int resets_before [8];
+    int crc_errors_before;
+
+    partner_bring_up();
+
+    // Unit reset at each beat position of a flit on xp, yp, zp, tp
+    for (int p = 0; p < 4; p++) begin
+      link = 2 * p;
+      for (int l = 0; l < 8; l++) resets_before[l] = partner_resets[l];
+      start_all(10 + p, 8'hFF);
+      wait_for("data flits", 2000, UNIT_DATA, link, data_flits[link] + 3);
+      while (!(tx_valid[link] && out_beat_position[link] == p)) cycles(1);
+      crc_errors_before = partner_crc_errors[link];
+      reset_unit(RESET_CYCLES);
+      rewrite_after_reset(20 + p);
+      $display("hxu_tb: unit reset after beat %0d on %s, %0d CRC errors at the partner", p,
+               LINK_NAME[link], partner_crc_errors[link] - crc_errors_before);
+      if (p != 0 && partner_crc_errors[link] == crc_errors_before) begin
+        fail_now($sformatf("partner %s saw no cut flit after the unit reset", LINK_NAME[link]));
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (partner_resets[l] != resets_before[l] + 1) begin
+          fail_now($sformatf("partner %s saw %0d link resets after a unit reset, expected 1",
+                             LINK_NAME[l], partner_resets[l] - resets_before[l]));
+        end
+      end
+      expected = done_count + 1;
+      start_all(30 + p, 8'hFF);
+      finish_all(expected);
+    end
+
+    // Unit reset again while the partners still answer its init requests, so
+    // that answers of the first handshake are in flight
+    reset_unit(RESET_CYCLES);
+    wait_ports_open();
+    cycles(4);
+    reset_unit(RESET_CYCLES);
+    rewrite_after_reset(40);
+    expected = done_count + 1;
+    start_all(41, 8'hFF);
+    finish_all(expected);
+  endtask
+
+  task automatic rewrite_after_reset(input int generation);
+    wait_ports_open();
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    write_lattice(0, 512, generation);
+    wait_writes();
+    wait_links_up();
+  endtask
+
+  // ==========================================================================
+  // Test: partner_reset
+  // ==========================================================================
+  task automatic test_partner_reset();
+    int expected;
+    int link;
+    int unit_resets_before [8];
+    int errors_before;
+
+    partner_bring_up();
+
+    // Partner reset at each beat position, the unit surviving
+    for (int p = 0; p < 4; p++) begin
+      link = 2 * p + 1;
+      for (int l = 0; l < 8; l++) unit_resets_before[l] = link_reset_count[l];
+      expected = done_count + 1;
+      start_all(40 + p, 8'hFF);
+      wait_for("partner flits", 2000, PARTNER_DATA, link, partner_data_flits[link] + 3);
+      while (!(partner_tx_valid[link] && ((partner_tx_position[link] + 3) % 4) == p)) cycles(1);
+      errors_before = link_error_count;
+      partner_rst_n[link] = 1'b0;
+      cycles(RESET_CYCLES);
+      partner_rst_n[link] = 1'b1;
+      finish_after_link_reset(expected, link, unit_resets_before, 1, 1);
+      $display("hxu_tb: partner %s reset after beat %0d, %0d link error events", LINK_NAME[link],
+               p, link_error_count - errors_before);
+      if (p != 0 && link_error_count == errors_before) begin
+        fail_now($sformatf("no link error event for the flit cut on %s", LINK_NAME[link]));
+      end
+      restart_link(link, 50 + p);
+    end
+
+    // Repeated init requests from a partner reset twice
+    link = 3;
+    for (int l = 0; l < 8; l++) unit_resets_before[l] = link_reset_count[l];
+    expected = done_count + 1;
+    start_all(60, 8'hFF);
+    cycles(30);
+    partner_rst_n[link] = 1'b0;
+    cycles(RESET_CYCLES);
+    partner_rst_n[link] = 1'b1;
+    cycles(6);
+    partner_rst_n[link] = 1'b0;
+    cycles(RESET_CYCLES);
+    partner_rst_n[link] = 1'b1;
+    finish_after_link_reset(expected, link, unit_resets_before, 1, 2);
+    restart_link(link, 61);
+  endtask
+
+  // Done comes for an exchange whose link was reset; only that link reports it.
+  task automatic finish_after_link_reset(input int expected, input int link, input int reset_before [8],
+                                         input int low, input int high);
+    int unused;
+    wait_done(expected, 4000, unused);
+    wait_links_up();
+    for (int l = 0; l < 8; l++) begin
+      if (l == link) begin
+        if (link_reset_count[l] - reset_before[l] < low || link_reset_count[l] - reset_before[l] > high) begin
+          fail_now($sformatf("%0d link reset events on %s, expected %0d to %0d",
+                             link_reset_count[l] - reset_before[l], LINK_NAME[l], low, high));
+        end
+      end else if (link_reset_count[l] != reset_before[l]) begin
+        fail_now($sformatf("link reset event on %s, which was not reset", LINK_NAME[l]));
+      end
+    end
+  endtask
+
+  // Restarts the exchange on one link only, with a link mask.
+  task automatic restart_link(input int link, input int tag);
+    int expected;
+    expected = done_count + 1;
+    start_all(tag, 8'(1 << link));
+    finish_all(expected);
+  endtask
+
+  // ==========================================================================
+  // Test: next_exchange
+  // ==========================================================================
+  task automatic test_next_exchange();
+    int expected;
+    int sent_before [8];
+
+    partner_bring_up();
+
+    // Partners run ahead into the next exchange while halos are read
+    expected = done_count + 1;
+    for (int l = 0; l < 8; l++) begin
+      sent_before[l] = partner_data_flits[l];
+      start_partner(l, 16, 64 * l, 2);
+    end
+    cycles(60);
+    read_halos(2);
+    if (done_count >= expected) fail_now("done event without a start");
+
+    // The waiting flit holds back receive credits, so the partners stall with
+    // at most the unit's buffer and the PHY full of flits.
+    for (int l = 0; l < 8; l++) begin
+      if (partner_data_flits[l] - sent_before[l] > 10) begin
+        fail_now($sformatf("partner %s sent %0d flits before the unit started the exchange",
+                           LINK_NAME[l], partner_data_flits[l] - sent_before[l]));
+      end
+    end
+    clear_partner_counts(8'hFF);
+    start_exchange(8'hFF);
+    finish_all(expected);
+
+    // The unit runs ahead of the partners
+    for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, 3);
+    expected = done_count + 1;
+    clear_partner_counts(8'hFF);
+    start_exchange(8'hFF);
+    cycles(150);
+    if (done_count >= expected) fail_now("done before the partners sent their flits");
+    for (int l = 0; l < 8; l++) partner_starts[l]++;
+    finish_all(expected);
+  endtask
+
+  // ==========================================================================
+  // Test: contention
+  // ==========================================================================
+  // Halo origins whose XOR fold is zero, so flit k of every link meets one bank.
+  localparam int CROWDED_ORIGIN [8] = '{0, 80, 160, 240, 272, 320, 432, 480};
+
+  task automatic test_contention();
+    face_t face;
+    int expected;
+    int unused;
+    int first_done;
+
+    loopback = 8'hFF;
+    phy_latency = 6;
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+
+    // Bank masks of zero put every x face site in one bank
+    write_masks(8'h00, 8'h00);
+    write_lattice(0, 512, 2);
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.origin = 9'(CROWDED_ORIGIN[l]);
+      face.send_count = 10'd16;
+      face.receive_count = 10'd16;
+      write_face(l, face);
+    end
+    wait_writes();
+    cycles(60);
+
+    // Write stream, read traffic, back-pressure and a held start
+    expected = done_count + 1;
+    start_exchange(8'hFF);
+    write_gap = 1;
+    write_lattice(512, 256, 3);
+    for (int s = 0; s < 512; s++) begin
+      if (halo_known[s] && !halo_busy[s]) u_fabric.push_read(9'(s), 1'b1, halo_ref[s]);
+    end
+    start_exchange(8'hFF);
+    wait_done(expected, 4000, unused);
+    first_done = done_edge;
+    wait_done(expected + 1, 4000, unused);
+    if (start_edge <= first_done) begin
+      fail_now($sformatf("start accepted at edge %0d before done at edge %0d", start_edge, first_done));
+    end
+    write_gap = 0;
+    read_halos(0);
+
+    // Done waits for the last read of a face whose link is stalled
+    core_rst_n = 1'b0;
+    cycles(2);
+    loopback = 8'hFC;
+    cycles(2);
+    partner_rst_n = 8'h03;
+    plan_partner(0, 64, 0, 5);
+    plan_partner(1, 64, 64, 5);
+    bring_up(4, 4, 4, 8, 1'b0, 4);
+    start_partner(0, 64, 0, 5);
+    start_partner(1, 64, 64, 5);
+    clear_partner_counts(8'h03);
+    phy_hold[0] = 1'b1;
+    set_fault(0, FAULT_CORRUPT, DATA_KIND, 2, 1);
+    expected = done_count + 1;
+    start_exchange(8'hFF);
+    cycles(400);
+    if (done_count >= expected) fail_now("done while face xp still had reads to issue");
+    phy_hold[0] = 1'b0;
+    wait_done(expected, 4000, unused);
+    for (int k = 0; k < send_count[0][unit_epoch[0]]; k++) begin
+      write_site(int'(walk_site(face_cfg[0], k)), spinor_value(seed, k, 9));
+    end
+    finish_all(expected);
+  endtask
+
+  // ==========================================================================
+  // Test: reset
+  // ==========================================================================
+  task automatic test_reset();
+    int written;
+    int stream_sites [64];
+    int stream_length;
+    int accept_edge;
+    int discarded_before;
+    int returns_before;
+    int read_latency;
+    int site;
+    int completed;
+    logic [383:0] old_value [64];
+    int writes_before;
+    int edge_r;
+    int unused;
+    face_t face;
+
+    loopback = 8'hFF;
+    bring_up(4, 4, 4, 8, 1'b0, 1);
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+    u_fabric.push_read(9'd300, 1'b1, halo_ref[300]);
+    cycles(40);
+    read_latency = last_return_edge - last_read_edge;
+    $display("hxu_tb: halo read latency %0d cycles", read_latency);
+
+    for (int c = 0; c < 8; c++) begin
+      // x exchange with a write stream into face yp and reads of other halos
+      face = face_cfg[2];
+      wait_writes();
+      writes_before = writes_done + 1;
+      start_exchange(8'h03);
+      write_gap = 2;
+      stream_length = 0;
+      for (int k = 0; k < walk_length(face); k++) begin
+        site = int'(walk_site(face, k));
+        if (site % 4 == 1 || site % 4 == 2) begin
+          stream_sites[stream_length] = site;
+          old_value[stream_length] = site_ref[site];
+          write_site(site, spinor_value(seed, site, 100 + c));
+          stream_length++;
+        end
+      end
+      for (int s = 128; s < 512; s++) begin
+        u_fabric.push_read(9'(s), halo_known[s], halo_ref[s]);
+      end
+      wait_for("x data flits", 2000, UNIT_DATA, 0, data_flits[0] + 8);
+      if (c < 4) begin
+        while (!(tx_valid[0] && out_beat_position[0] == c)) cycles(1);
+      end else begin
+        while (!(out_valid[0] && ((out_delivered_position[0] + 3) % 4) == c - 4)) cycles(1);
+      end
+
+      reset_at_release(completed);
+      write_gap = 0;
+      written = completed - writes_before;
+      for (int k = 0; k < stream_length; k++) begin
+        if (k >= written) site_ref[stream_sites[k]] = old_value[k];
+      end
+      $display("hxu_tb: reset case %0d at edge %0d, %0d of %0d stream writes completed", c,
+               reset_edge_a, written, stream_length);
+      if (written <= 0 || written >= stream_length) begin
+        fail_now("reset did not fall inside the write stream");
+      end
+
+      // Access in the first cycle after reset
+      edge_r = reset_edge_b + 4;
+      if (last_write_edge != edge_r || last_read_edge != edge_r) begin
+        fail_now($sformatf("first write at edge %0d and read at edge %0d, expected edge R=%0d",
+                           last_write_edge, last_read_edge, edge_r));
+      end
+
+      recover_and_check();
+    end
+
+    // Reset at each cycle from the acceptance of a write and a read on
+    for (int offset = 0; offset < 8; offset++) begin
+      site = int'(walk_site(face_cfg[2], 1));
+      old_value[0] = site_ref[site];
+      wait_writes();
+      cycles(4);
+      accept_edge = edge_count + 2;
+      discarded_before = writes_discarded + reads_discarded;
+      returns_before = returns;
+      write_site(site, spinor_value(seed, site, 200 + offset));
+      u_fabric.push_read(9'd400, halo_known[400], halo_ref[400]);
+      cycles(1 + offset);
+      reset_unit(RESET_CYCLES);
+      if (offset == 0) begin
+        site_ref[site] = old_value[0];
+        if (writes_discarded + reads_discarded != discarded_before + 2) begin
+          fail_now($sformatf("%0d transfers taken at reset edge %0d, expected a write and a read",
+                             writes_discarded + reads_discarded - discarded_before, reset_edge_a));
+        end
+      end else if (last_write_edge != accept_edge || last_read_edge != accept_edge) begin
+        fail_now($sformatf("write and read not accepted at edge %0d", accept_edge));
+      end
+      if ((returns > returns_before) != (offset > 0 && read_latency <= offset)) begin
+        fail_now($sformatf("read accepted %0d cycles before reset edge %0d %s its data", offset,
+                           reset_edge_a, (returns > returns_before) ? "returned" : "lost"));
+      end
+      recover_and_check();
+    end
+  endtask
+
+  task automatic recover_and_check();
+    int unused;
+    wait_ports_open();
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    wait_writes();
+    wait_links_up();
+    run_exchange(8'h0F, unused);
+    read_halos(0);
+  endtask
+
+  // Resets the unit for the minimum length and presents a write and a read so
+  // that both are valid at edge R.
+  task automatic reset_at_release(output int completed);
+    int site;
+    site = int'(walk_site(face_cfg[3], 0));
+    fork
+      reset_unit(RESET_CYCLES, 1'b1);
+      begin
+        cycles(RESET_CYCLES);
+        completed = writes_done;
+        write_site(site, spinor_value(seed, site, 7));
+        u_fabric.push_read(9'd500, halo_known[500], halo_ref[500]);
+      end
+    join
+    while (edge_count < reset_edge_b + 6) cycles(1);
+  endtask
+
+  // ==========================================================================
+  // Test: config
+  // ==========================================================================
+  task automatic test_config();
+    int expected;
+    int unused;
+    int flits_before;
+    int drop_seq;
+    int gap;
+
+    loopback = 8'hFF;
+
+    // 8 x 4 x 4 x 4, other parity, other bank masks
+    reset_unit(RESET_CYCLES);
+    wait_ports_open();
+    write_masks(8'h05, 8'h0A);
+    configure_lattice(8, 4, 4, 4, 1'b1, 1'b1, 0);
+    write_lattice(0, 512, 3);
+    wait_writes();
+    wait_links_up();
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+
+    // 4 x 4 x 4 x 4 at site 256 under the default masks
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 4, 1'b1, 1'b0, 256);
+    write_lattice(256, 256, 4);
+    wait_writes();
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+
+    // Start with an empty mask
+    flits_before = 0;
+    for (int l = 0; l < 8; l++) flits_before += data_flits[l];
+    expected = done_count + 1;
+    start_exchange(8'h00);
+    wait_done(expected, 40, unused);
+    for (int l = 0; l < 8; l++) flits_before -= data_flits[l];
+    if (flits_before != 0) fail_now("data flits sent for a start with an empty mask");
+
+    // Dimension registers swapped between the x and t partitions
+    write_dimension(0, 3);
+    write_dimension(3, 0);
+    wait_writes();
+    run_exchange(8'hFF, unused);
+    read_halos(0);
+    write_dimension(0, 0);
+    write_dimension(3, 3);
+
+    // Replay timeout of 40 and 120 cycles on the last flit of xp and yp
+    for (int d = 0; d < 2; d++) begin
+      write_timeout(d, (d == 0) ? 40 : 120);
+      wait_writes();
+      cycles(100);
+      drop_seq = (newest_seq[2 * d] + walk_length(face_cfg[2 * d])) & 127;
+      set_fault(2 * d, FAULT_DROP, DATA_KIND, drop_seq, 1);
+      run_exchange(8'(3 << (2 * d)), unused);
+      read_halos(0);
+      gap = replay_gap[2 * d];
+      $display("hxu_tb: timeout %0d on %s, last acknowledgment to replay %0d cycles",
+               timeout_cfg[d], LINK_NAME[2 * d], gap);
+      if (last_seq[2 * d] != drop_seq || gap < int'(timeout_cfg[d]) ||
+          gap > int'(timeout_cfg[d]) + 24) begin
+        fail_now($sformatf("replay %0d cycles after the last acknowledgment, timeout %0d", gap,
+                           timeout_cfg[d]));
+      end
+      clear_faults();
+    end
+  endtask
+
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("hxu_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        core_clk = !core_clk;
+      end
+    join_none
+
+    cycles(2);
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "link_errors":   test_link_errors();
+      "unit_reset":    test_unit_reset();
+      "partner_reset": test_partner_reset();
+      "next_exchange": test_next_exchange();
+      "contention":    test_contention();
+      "reset":         test_reset();
+      "config":        test_config();
+      default:         fail_now($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    if (total_errors() != 0) begin
+      fail_now("a model or driver check failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,397 @@
+// ============================================================================
+// hxu_tb_link_end.sv: partner link end of the link protocol
+// ============================================================================
+module hxu_tb_link_end #(
+  parameter string NAME = "partner"
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  int           edge_count,
+
+  output logic         tx_valid,
+  output logic [63:0]  tx_data,
+  input  logic         tx_credit,
+  input  logic         rx_valid,
+  input  logic [63:0]  rx_data,
+  output logic         rx_credit,
+
+  input  logic         stage_valid,
+  input  logic [8:0]   stage_index,
+  input  logic         stage_exch,
+  input  logic [191:0] stage_half,
+  output int           stage_freed,
+
+  input  logic         start,
+  input  logic         start_exch,
+  input  logic [15:0]  timeout,
+
+  output logic         accept_valid,
+  output logic [8:0]   accept_index,
+  output logic         accept_exch,
+  output logic [191:0] accept_half,
+
+  output logic         link_up,
+  output logic         link_reset,
+  output logic         init_clear,
+  output int           tx_beat_position,
+  output int           crc_errors,
+  output int           errors
+);
+
+  import hxu_pkg::*;
+  import hxu_tb_pkg::*;
+
+  typedef enum int {DOWN, ANSWERING, UP} state_t;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  state_t       state;
+  logic         rx_exch;
+
+  logic [201:0] stage [4];
+  int           stage_count;
+
+  int           credits;
+  logic [255:0] current;
+  int           beat;
+  logic         busy;
+
+  logic [6:0]   next_seq;
+  logic [6:0]   base;
+  logic [6:0]   send_seq;
+  logic [201:0] retry [64];
+  int           timer;
+  int           idle_cycles;
+  logic         ack_owed;
+  logic         nak_to_send;
+  logic         confirm_owed;
+
+  logic [63:0]  rx_fifo [16];
+  int           rx_head;
+  int           rx_count;
+  int           credits_owed;
+  int           reset_credits;
+  logic [63:0]  window [4];
+  int           framed;
+  logic         hunting;
+  logic [6:0]   expected;
+  logic         nak_pending;
+  logic         holding;
+  logic [255:0] held;
+
+  int           freed;
+  int           this_edge;
+
+  function automatic logic in_window(input logic [6:0] value, input logic [6:0] low,
+                                     input logic [6:0] high);
+    return 7'(value - low) <= 7'(high - low);
+  endfunction
+
+  task automatic clear_link();
+    next_seq = '0;
+    base = '0;
+    send_seq = '0;
+    timer = 0;
+    ack_owed = 1'b0;
+    nak_to_send = 1'b0;
+    confirm_owed = 1'b0;
+    expected = '0;
+    nak_pending = 1'b0;
+    holding = 1'b0;
+    rx_exch = 1'b0;
+    freed += stage_count;
+    stage_count = 0;
+  endtask
+
+  task automatic reset_all();
+    state = DOWN;
+    stage_count = 0;
+    clear_link();
+    credits = 0;
+    busy = 1'b0;
+    beat = 0;
+    idle_cycles = 0;
+    rx_head = 0;
+    rx_count = 0;
+    credits_owed = 0;
+    reset_credits = 16;
+    framed = 0;
+    hunting = 1'b1;
+    window = '{default: '0};
+  endtask
+
+  initial begin
+    freed = 0;
+    reset_all();
+    tx_valid = 1'b0;
+    tx_data = '0;
+    rx_credit = 1'b0;
+    stage_freed = 0;
+    accept_valid = 1'b0;
+    accept_index = '0;
+    accept_exch = 1'b0;
+    accept_half = '0;
+    link_up = 1'b0;
+    link_reset = 1'b0;
+    init_clear = 1'b0;
+    tx_beat_position = 0;
+    crc_errors = 0;
+    errors = 0;
+  end
+
+  // ==========================================================================
+  // Receive side
+  // ==========================================================================
+  task automatic take_ack(input logic [255:0] flit);
+    logic [6:0] ack;
+    ack = flit[16:10];
+    if (ack != base && in_window(ack, base, next_seq)) begin
+      base = ack;
+      timer = 0;
+      if (!in_window(send_seq, base, next_seq)) begin
+        send_seq = base;
+      end
+    end
+    if (flit[17] && in_window(ack, base, next_seq)) begin
+      send_seq = ack;
+      timer = 0;
+    end
+  endtask
+
+  task automatic request_nak();
+    if (!nak_pending) begin
+      nak_pending = 1'b1;
+      nak_to_send = 1'b1;
+    end
+  endtask
+
+  // A flit of the next exchange is held until the local start.
+  task automatic take_data(input logic [255:0] flit, output logic wait_for_start);
+    logic [6:0] seq;
+    seq = flit[9:3];
+    wait_for_start = 1'b0;
+    if (seq == expected) begin
+      if (flit[18] != rx_exch) begin
+        wait_for_start = 1'b1;
+        return;
+      end
+      accept_valid <= 1'b1;
+      accept_index <= flit[27:19];
+      accept_exch <= flit[18];
+      accept_half <= flit[223:32];
+      expected = expected + 7'd1;
+      ack_owed = 1'b1;
+      nak_pending = 1'b0;
+    end else if (7'(expected - seq) >= 7'd1 && 7'(expected - seq) <= 7'd64) begin
+      ack_owed = 1'b1;
+    end else begin
+      request_nak();
+    end
+  endtask
+
+  task automatic take_flit(input logic [255:0] flit);
+    case (flit[2:0])
+      KIND_INIT_REQUEST: begin
+        if (state != ANSWERING) begin
+          if (state == UP) begin
+            link_reset <= 1'b1;
+          end
+          init_clear <= 1'b1;
+          clear_link();
+          state = ANSWERING;
+        end
+      end
+      KIND_INIT_ANSWER: begin
+        state = UP;
+        confirm_owed = 1'b1;
+      end
+      KIND_INIT_CONFIRM: begin
+        if (state == ANSWERING) begin
+          state = UP;
+        end
+      end
+      KIND_DATA, KIND_ACK: begin
+        if (state == ANSWERING && flit[2:0] == KIND_DATA) begin
+          state = UP;
+        end
+        if (state == UP) begin
+          take_ack(flit);
+          if (flit[2:0] == KIND_DATA) begin
+            take_data(flit, holding);
+            held = flit;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic receive_beat(input logic [63:0] beat_data);
+    logic [255:0] flit;
+    window[0] = window[1];
+    window[1] = window[2];
+    window[2] = window[3];
+    window[3] = beat_data;
+    framed++;
+    flit = {window[3], window[2], window[1], window[0]};
+    if (hunting && framed < 4 && is_init_beat(window[0]) && crc_good(flit)) begin
+      framed = 4;
+    end
+    if (framed == 4) begin
+      framed = 0;
+      if (crc_good(flit)) begin
+        hunting = 1'b0;
+        take_flit(flit);
+      end else begin
+        hunting = 1'b1;
+        crc_errors <= crc_errors + 1;
+        if (state == UP) begin
+          request_nak();
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Transmit side
+  // ==========================================================================
+  task automatic next_flit(output logic [255:0] flit);
+    logic [201:0] entry;
+    flit = '0;
+    case (state)
+      DOWN: flit = init_flit(KIND_INIT_REQUEST);
+      ANSWERING: flit = init_flit(KIND_INIT_ANSWER);
+      default: begin
+        if (confirm_owed) begin
+          confirm_owed = 1'b0;
+          flit = init_flit(KIND_INIT_CONFIRM);
+        end else if (send_seq != next_seq) begin
+          entry = retry[send_seq[5:0]];
+          flit = data_flit(send_seq, expected, nak_to_send, entry[201], entry[200:192], entry[191:0]);
+          send_seq = send_seq + 7'd1;
+          ack_owed = 1'b0;
+          nak_to_send = 1'b0;
+        end else if (stage_count > 0 && 7'(next_seq - base) < 7'd64) begin
+          entry = stage[0];
+          stage[0] = stage[1];
+          stage[1] = stage[2];
+          stage[2] = stage[3];
+          stage_count--;
+          freed++;
+          retry[next_seq[5:0]] = entry;
+          flit = data_flit(next_seq, expected, nak_to_send, entry[201], entry[200:192], entry[191:0]);
+          next_seq = next_seq + 7'd1;
+          send_seq = next_seq;
+          ack_owed = 1'b0;
+          nak_to_send = 1'b0;
+        end else if (nak_to_send || (ack_owed && idle_cycles >= ACK_IDLE_CYCLES)) begin
+          flit = ack_flit(expected, nak_to_send);
+          ack_owed = 1'b0;
+          nak_to_send = 1'b0;
+        end
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Cycle
+  // ==========================================================================
+  always @(posedge clk) begin
+    this_edge = edge_count + 1;
+    freed = 0;
+    tx_valid <= 1'b0;
+    rx_credit <= 1'b0;
+    accept_valid <= 1'b0;
+    link_reset <= 1'b0;
+    init_clear <= 1'b0;
+
+    if (!rst_n) begin
+      reset_all();
+      freed = 0;
+    end else begin
+      if (tx_credit) begin
+        credits++;
+      end
+
+      // Staging
+      if (start) begin
+        rx_exch = start_exch;
+      end
+      if (stage_valid) begin
+        if (stage_count >= 4) begin
+          $error("%s: staging overflow at edge %0d", NAME, this_edge);
+          errors <= errors + 1;
+        end else begin
+          stage[stage_count] = {stage_exch, stage_index, stage_half};
+          stage_count++;
+        end
+      end
+
+      // Receive
+      if (rx_valid) begin
+        if (rx_count >= 16) begin
+          $error("%s: receive buffer overflow at edge %0d", NAME, this_edge);
+          errors <= errors + 1;
+        end else begin
+          rx_fifo[(rx_head + rx_count) % 16] = rx_data;
+          rx_count++;
+        end
+      end
+      if (holding && held[18] == rx_exch) begin
+        take_data(held, holding);
+      end
+      if (!holding && rx_count > 0) begin
+        receive_beat(rx_fifo[rx_head]);
+        rx_head = (rx_head + 1) % 16;
+        rx_count--;
+        credits_owed++;
+      end
+      if (reset_credits > 0) begin
+        rx_credit <= 1'b1;
+        reset_credits--;
+      end else if (credits_owed > 0) begin
+        rx_credit <= 1'b1;
+        credits_owed--;
+      end
+
+      // Timeout
+      if (base != next_seq) begin
+        timer++;
+        if (timer >= int'(timeout)) begin
+          timer = 0;
+          send_seq = base;
+        end
+      end else begin
+        timer = 0;
+      end
+
+      // Transmit
+      idle_cycles++;
+      if (!busy && credits > 0) begin
+        next_flit(current);
+        if (current[2:0] != KIND_NONE) begin
+          busy = 1'b1;
+          beat = 0;
+          idle_cycles = 0;
+        end
+      end
+      if (busy && credits > 0) begin
+        tx_valid <= 1'b1;
+        tx_data <= current[64 * beat +: 64];
+        credits--;
+        beat++;
+        if (beat == 4) begin
+          busy = 1'b0;
+          beat = 0;
+        end
+      end
+    end
+
+    stage_freed <= freed;
+    link_up <= (state == UP);
+    tx_beat_position <= beat;
+  end
+
+endmodule
