@@ -37,9 +37,15 @@ xcheck-broken: $(FLOW_BUILD)/xcheck/files.txt
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Function checks on the RTL, at every level
-signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff/$*.function
+# Function checks on the RTL, at every level, the three levels side by side
+$(addprefix signoff-function-,$(SIGNOFF_LEVELS)): signoff-function-%:
+	@mkdir -p $(FLOW_BUILD)/signoff
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  --out $(FLOW_BUILD)/signoff/$*.function > $(FLOW_BUILD)/signoff/$*.function.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/signoff/$*.function.log; exit $$status
+
+signoff-function:
+	$(MAKE) -j3 $(addprefix signoff-function-,$(SIGNOFF_LEVELS))
 
 # Constraints and taps on the placed layout, or on the netlist where no layout is made
 signoff-early-hxu_link: place-hxu_link
@@ -61,10 +67,8 @@ signoff: all
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: test-model xcheck xcheck-broken \
-    $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) \
-    ci-flow \
+ci: test-model xcheck xcheck-broken signoff-function ci-flow \
     $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci \
+.PHONY: all test-model xcheck xcheck-broken signoff ci signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

@@ -16,6 +16,17 @@ name = "shift"
 sdc  = ["constraints/hxu_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# In capture the scan ports are timed like the fabric ports beside them on the
+# south edge; the limits give them the tester's budget in shift only.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# ----------------------------------------------------------------------------
 # Macros and partitions
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -29,6 +40,14 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The partitions are hardened blocks. Until their views are built they stand
+# with the ports of their RTL.
+[[macro]]
+name = "hxu_link"
+
+[[macro]]
+name = "hxu_mem"
 
 # ----------------------------------------------------------------------------
 # Scan
