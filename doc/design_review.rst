@@ -1,3 +1,7 @@
+.. ============================================================================
+.. design_review.rst: review findings, fixes and their tests
+.. ============================================================================
+
 =========================
 Cradock-HXU design review
 =========================
@@ -10,139 +14,255 @@ it step by step: area and pin counts against the floorplan, timing budgets acros
 clock and power plans, and the hazards of the design itself. Each finding below was shown with its failing case,
 and the plan was changed as its row states. The specification describes the design after these changes.
 
-The tests are runs of the testbench, and the runs are stages of the flow, each with a run record. A row is
-closed when its test passes on the RTL and on the final netlist, or when its run shows the figure. None of these
-tests or runs had been made when this table was written, so every row is open.
+The tests are runs of the testbench, the Murphi link models and the checks of the reference model. The runs are
+stages of the flow, each with a run record. A row is closed when its test passes on the RTL and on the final
+netlist, or when its run shows the figure. The states below are those at commit d02575b. There, all nine bench
+runs pass on the RTL in the bench check of sign-off on ``hxu_top``, the models pass as given in the Cradock-HXU
+link protocol findings, section 2, and the 85 tests of ``make test-model`` pass. No netlist has been simulated,
+so no bench row is closed yet.
 
 2. First review
 ===============
 
 The findings of the first review are listed in the following table. DR-15 came up while the fixes were applied.
 
-=====  ====================================  ========  ====================================  ===========================
-ID     Failing case                          Severity  Fix                                   Test or run
-=====  ====================================  ========  ====================================  ===========================
-DR-1   At LANES = 6 the projector delivers   serious   The projector streams its additions   workload, first synthesis.
-       the 0.5 half-spinors a cycle that               and delivers LANES/12 half-spinors a  The lost arbitration cycles
-       its two links drain, so a cycle lost            cycle. LANES is at least 8 and is     of each generator are not
-       in bank arbitration is never                    chosen after the first synthesis      visible at the ports and
-       recovered. With a fabric write                  among the values that meet the        are not reported.
-       stream during the exchange the last             exchange time.
-       beat moved from about cycle 264 to
-       335.
-DR-2   Each face holds 4 credits after       serious   A read needs a staging credit and a   contention (every credit
-       reset, so a generator issued reads              free projector issue slot (budget     full at the start),
-       at edges 0 to 3 and spinors reached             B).                                   assertion in the link
-       the projector during its second                                                       partition
-       pass. Half-spinors were lost and
-       their staging entries never filled.
-DR-3   The XOR fold of address pairs put     serious   First the map b0 =                    workload, config, map check
-       one parity of the t faces into two              a0^a2^a3^a5^a6^a8^a9, b1 =            of the reference model
-       banks, so an even-odd face walk met             a1^a2^a4^a5^a7^a8, which R-6 showed
-       a conflict on every read and the                to fail too, then the mask registers
-       last beat moved to about cycle 341.             of R-6.
-DR-4   Halo bank s[1:0] sent flit k of       serious   Halo bank s[1:0] ^ s[3:2] ^ s[5:4] ^  workload (origins 64 slots
-       every link to one bank when the                 s[7:6] ^ {0, s[8]}, and the 6-cycle   apart), latency, halo map
-       origins are multiples of 4. Eight               bound measured without contention.    check of the reference
-       writes met on one bank in each flit                                                   model
-       period, the return queues needed 18
-       entries against 4, and the receive
-       latency reached 27 to 41 cycles.
-DR-5   A reset of the unit alone broke       serious   The PHYs are reset with the unit. A   unit_reset, protocol
-       every link for good. A flit cut off             link sends init flits with a fixed    message model
-       mid-frame shifted the framing at the            first beat after reset, receivers
-       partner, sequence numbers restarted             hunt for it, and both ends clear
-       at 0 fell in its duplicate range,               their sequence state, drop
-       and credits were lost or doubled.               unacknowledged flits and report a
-                                                       link reset.
-DR-6   A neighbour that started exchange     serious   Each flit carries an exchange bit. A  next_exchange
-       N+1 early overwrote halos that the              flit of the next exchange waits in
-       fabric had not read, and a tracker              the receive buffer, holding back PHY
-       cleared later missed those writes,              credits, until the fabric starts
-       so done could hang.                             that exchange, which also clears the
-                                                       tracker.
-DR-7   No port could be kept from accepting  serious   The rule is stated against the reset  reset
-       a transfer in reset. The reset                  registers. Ready, link valid and
-       reaches the partitions three edges              receive credit are registered,
-       after the pin, and a path from the              cleared by the first reset register
-       pin to a ready output needs 550 +               and held low until the last
-       550 ps in a 1,000 ps cycle.                     partition leaves reset. A transfer
-                                                       at the first edge of reset is
-                                                       discarded. The pin is held low for
-                                                       at least 16 cycles.
-DR-8   Every SRAM pin is on one edge on M4,  serious   A 14 um channel for each facing       first placement of u_mem
-       so only two SRAMs can face a pin                pair, columns of about 95 um, pairs   (global route overflow on
-       channel, and an 8 um channel carried            back to back (285 um of the 312).     M3 and M5 in the channels
-       384 to 406 nets against 388 raw M3                                                    must be zero)
-       and M5 tracks.
-DR-9   The storage of the link partition     serious   Partition sizes from a flop count     first synthesis (flops and
-       did not fit at 54%. Its buffers need            (link partition 55 x 147 um, die 582  cell area of each level),
-       about 4,200 scan flops, 1,525 um2 of            x 167 um), derived again after the    floorplan check in CI
-       the 2,100 um2 that 0.10 um2 a cell              first synthesis.
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+DR-1   At LANES = 6 the projector      serious   The projector streams its       workload (297 cycles at   Open. LANES is not
+       delivers the 0.5 half-spinors             additions and delivers          LANES = 12), sizing run   chosen, the sizing run
+       a cycle that its two links                LANES/12 half-spinors a cycle.                            is not made, and no
+       drain, so a cycle lost in bank            LANES is at least 8 and is                                netlist is simulated.
+       arbitration is never                      chosen among the values that
+       recovered. With a fabric write            meet the exchange time.
+       stream during the exchange the
+       last beat moved from about
+       cycle 264 to 335.
+DR-2   Each face holds 4 credits       serious   A read needs a staging credit   contention (every credit  Open. Passes on the
+       after reset, so a generator               and a free projector issue      full at the start),       RTL, no netlist
+       issued reads at edges 0 to 3              slot (budget B).                projector room assertion  simulated.
+       and spinors reached the                                                   in the link partition
+       projector during its second                                               RTL
+       pass. Half-spinors were lost
+       and their staging entries
+       never filled.
+DR-3   The XOR fold of address pairs   serious   First the map b0 =              workload, config, map     Open. Passes on the
+       put one parity of the t faces             a0^a2^a3^a5^a6^a8^a9, b1 =      check of the reference    RTL, no netlist
+       into two banks, so an even-odd            a1^a2^a4^a5^a7^a8, which R-6    model (make test-model,   simulated.
+       face walk met a conflict on               showed to fail too, then the    85 tests pass)
+       every read and the last beat              mask registers of R-6.
+       moved to about cycle 341.
+DR-4   Halo bank s[1:0] sent flit k    serious   Halo bank s[1:0] ^ s[3:2] ^     workload (origins 64      Open. Return queue
+       of every link to one bank when            s[5:4] ^ s[7:6] ^ {0, s[8]},    slots apart), latency     occupancy is not
+       the origins are multiples of              and the 6-cycle bound measured  (receive_latency 5),      visible at the ports
+       four. Eight writes met on one             without contention.             halo map check of the     (W-5). No netlist
+       bank in each flit period, the                                             reference model           simulated.
+       return queues needed 18
+       entries against 4, and the
+       receive latency reached 27 to
+       41 cycles.
+DR-5   A reset of the unit alone       serious   The PHYs are reset with the     unit_reset,               Open. Passes on the
+       broke every link for good. A              unit. A link sends init flits   partner_reset, message    RTL and in the model.
+       flit cut off mid-frame shifted            with a fixed first beat after   model                     The cut-flit checks
+       the framing at the partner,               reset, receivers hunt for it,                             were never seen to
+       sequence numbers restarted at             and both ends clear their                                 fail (W-4).
+       0 fell in its duplicate range,            sequence state, drop
+       and credits were lost or                  unacknowledged flits and
+       doubled.                                  report a link reset.
+DR-6   A neighbour that started        serious   Each flit carries an exchange   next_exchange (partners   Open. Passes on the
+       exchange N+1 early overwrote              bit. A flit of the next         stall after 8 flits,      RTL, no netlist
+       halos that the fabric had not             exchange waits in the receive   bound 10), pipeline       simulated.
+       read, and a tracker cleared               buffer, holding back PHY        model
+       later missed those writes, so             credits, until the fabric
+       done could hang.                          starts that exchange, which
+                                                 also clears the tracker.
+DR-7   No port could be kept from      serious   The rule is stated against the  reset                     Open. Passes on the
+       accepting a transfer in reset.            reset registers. Ready, link                              RTL. The read-return
+       The reset reaches the                     valid and receive credit are                              rule after reset was
+       partitions three edges after              registered, cleared by the                                never seen to fail
+       the pin, and a path from the              first reset register and held                             (W-4).
+       pin to a ready output needs               low until the last partition
+       550 + 550 ps in a 1,000 ps                leaves reset. A transfer at
+       cycle.                                    the first edge of reset is
+                                                 discarded. The pin is held low
+                                                 for at least 16 cycles.
+DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Closed. No overflow in
+       on M4, so only two SRAMs can              facing pair, three columns of   (check-route-hxu_mem)     any channel in the
+       face a pin channel, and an 8              94.88 um, pairs back to back,                             global route. No
+       um channel carried 384 to 406             and cells held to 30% density                             detailed route yet.
+       nets against 388 raw M3 and M5            in the channels during global
+       tracks.                                   placement.
+DR-9   The storage of the link         serious   Partition sizes derived again   first_synthesis,          Closed. 52.9% and
+       partition did not fit at 54%.             from the first synthesis and    first_placement,          51.8% placed, against
+       Its buffers need about 4,200              placement (link partition 84 x  floorplan check           54% and 52%.
+       scan flops, 1,525 um2 of the              181.44 um, die 702 x 201.44
+       2,100 um2 that 0.10 um2 a cell            um).
        gave to all 21,000 cells.
-DR-10  A 2% IR share for the top failed at   serious   40 um is the pitch of each rail,      first top placement (early
-       the link partitions. A shared 40 um             sign-off gets source points under     IR estimate), top sign-off
-       bump array puts the bumps of one                each bump, and the 3% is shared as    IR check with the workload
-       rail about 57 um apart, about 3.5%              2.5% for the top and 0.5% for each    activity
-       at 1.6 W/mm2.                                   partition.
-DR-11  Zero minimum port delays did not      serious   Partition inputs have a minimum       first top placement (flat
-       make flat hold safe. The clock of               input delay of -40 ps, the top keeps  hold at FF on the spn, ret,
-       the source partition can lead by 20             mean arrivals within 20 ps, and       credit and scan crossings)
-       ps plus OCV, and the shortest y bus             views are written without
-       bit has about 16 ps of wire at FF,              set_driving_cell.
+DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. Neither run is
+       failed at the link partitions.            rail, sign-off gets source      sign-off IR check with    made.
+       A shared 40 um bump array puts            points under each bump, and     the workload activity
+       the bumps of one rail about 57            the 3% is shared as 2.5% for
+       um apart, about 3.5% at 1.6               the top and 0.5% for each
+       W/mm2.                                    partition.
+DR-11  Zero minimum port delays did    serious   Partition inputs have a         flat_timing_first run     Open. The run is not
+       not make flat hold safe. The              minimum input delay of -40 ps,  (flat hold at FF on the   made. Placement shows
+       clock of the source partition             the top keeps mean arrivals     spn, ret, credit and      -49.9 ps hold at the
+       can lead by 20 ps plus OCV,               within 20 ps, and views are     scan crossings)           partition inputs
+       and the shortest y bus bit has            written without                                           before any hold
+       about 16 ps of wire at FF,                set_driving_cell.                                         repair.
        failing by 11 to 31 ps.
-DR-12  The halo index was lost on replay.    minor     Index and exchange bit of each        link_errors (bad CRC at an
-       The retry buffer holds only the                 unacknowledged flit are kept beside   exchange boundary on a t
-       half-spinor, and on a t link one                the retry buffer.                     link)
-       window spans two exchanges.
-DR-13  Clock gates stayed closed during      minor     The clock gate wrapper ORs the reset  four-state reset check
-       synchronous reset, so a gated flop              into the enable.
-       saw no edge and kept an unknown
-       value.
-DR-14  The longest bus was understated. The  minor     Bus lengths and repeaters come from   first top placement (length
-       x bus bits from the east slice run              pin coordinates, with a repeater in   and delay of each x and t
-       320 to 530 um, not 340 um.                      the channel next to u_mem and a       bus bit at SS from the
-                                                       station only if flat timing needs     global route)
-                                                       it.
-DR-15  The testbench cannot see a bank read  serious   Each bound is tied to port events     latency, on the RTL and
-       issue, a staging write or a halo                with the fixed offsets T_issue,       every netlist
-       write, the internal events of the               T_beat and T_done, measured on the
-       two latency bounds.                             RTL.
-=====  ====================================  ========  ====================================  ===========================
+DR-12  The halo index was lost on      minor     Index and exchange bit of each  link_errors (replays      Open. Passes on the
+       replay. The retry buffer holds            unacknowledged flit are kept    across an exchange        RTL, no netlist
+       only the half-spinor, and on a            beside the retry buffer.        boundary on the t links)  simulated.
+       t link one window spans two
+       exchanges.
+DR-13  Clock gates stayed closed       minor     The clock gate wrapper ORs the  four-state check (make    Open. The check misses
+       during synchronous reset, so a            reset into the enable.          xcheck)                   a gate without the
+       gated flop saw no edge and                                                                          reset term (W-3).
+       kept an unknown value.
+DR-14  The longest bus was             minor     Bus lengths and repeaters come  top_bus_plan run (length  Open. The run is not
+       understated. The x bus bits               from pin coordinates, with a    and delay of each x and   made, and the first
+       from the east slice run 320 to            repeater in the channel next    t bus bit at SS)          top global route
+       530 um, not 340 um (590 um on             to u_mem and a station only if                            overflowed on M2 to
+       the present die).                         flat timing needs it.                                     M7.
+DR-15  The testbench cannot see a      serious   Each bound is tied to port      latency (send_latency 5,  Open. Passes on the
+       bank read issue, a staging                events with the offsets         receive_latency 5)        RTL, no netlist
+       write or a halo write, the                T_issue = 6, T_beat = 3 and                               simulated.
+       internal events of the two                T_done = 3, measured on the
+       latency bounds.                           RTL.
+=====  ==============================  ========  ==============================  ========================  ======================
 
 3. Second review
 ================
 
 The changed plan was reviewed again in the same way. Its findings are listed in the following table.
 
-=====  ====================================  ========  ====================================  ===========================
-ID     Failing case                          Severity  Fix                                   Test or run
-=====  ====================================  ========  ====================================  ===========================
-R-1    Done could come while a NAK replay    serious   Done needs the last bank read of      contention
-       still delayed sending and every halo            every face in the mask to be issued,
-       had arrived, and the fabric could               and a start is held until done.
-       then overwrite sites that were not
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+R-1    Done could come while a NAK     serious   Done needs the last bank read   contention (done waits    Open. The check that
+       replay still delayed sending              of every face in the mask to    for the last read of a    no done comes while a
+       and every halo had arrived,               be issued, and a start is held  stalled face)             face has reads to
+       and the fabric could then                 until done.                                               issue was never seen
+       overwrite sites that were not                                                                       to fail (W-4).
        yet read.
-R-2    A running receiver stayed misframed   serious   A receiver hunts for init flits       unit_reset (the unit
-       after the neighbour was reset in                after any CRC failure as well as      survives a partner reset at
-       mid-flit.                                       after reset.                          each of the four beat
-                                                                                             positions)
-R-3    A restart after the reset of one      serious   The exchange bit is kept per link     unit_reset (restart with a
-       node corrupted or hung the links                and cleared at init at both ends.     link mask)
-       that had not been reset.                        The start packet carries a link
-                                                       mask, and a restart resends and
-                                                       recounts only the masked links.
-R-4    Repeated init flits reset a link      serious   Init request, answer and confirm      unit_reset (repeated init
-       that already carried data.                      kinds. Requests after the first are   requests), protocol message
-                                                       ignored until the link is UP again.   model
-R-5    The initial receive credits could be  serious   The PHY leaves reset with no credit,  reset (16 rx_credit pulses
-       read as held by the PHY or as sent              and the unit sends 16 one-cycle       at edges R to R+15)
-       by the unit, so they were doubled or            credit pulses after its receiver
-       missing.                                        leaves reset.
-R-6    The map of DR-3 put four consecutive  serious   The bank map uses two 8-bit mask      workload, config (other
-       sites of an even-odd face in two                registers, with default b0 = a0^a3    lattices and masks), map
-       banks (sites 0, 2, 5 and 7 in banks             and b1 = a1^a2. Every supported face  check of the reference
-       0, 2, 2 and 0).                                 shape is checked in the reference     model
-                                                       model.
-=====  ====================================  ========  ====================================  ===========================
+R-2    A running receiver stayed       serious   A receiver hunts for init       partner_reset (a partner  Open. Passes on the
+       misframed after the neighbour             flits after any CRC failure as  reset at each of the      RTL, no netlist
+       was reset in mid-flit.                    well as after reset.            four beat positions)      simulated.
+R-3    A restart after the reset of    serious   The exchange bit is kept per    partner_reset (restart    Open. Passes on the
+       one node corrupted or hung the            link and cleared at init at     of one link with a link   RTL, no netlist
+       links that had not been reset.            both ends. The start packet     mask), unit_reset         simulated.
+                                                 carries a link mask, and a
+                                                 restart resends and recounts
+                                                 only the masked links.
+R-4    Repeated init flits reset a     serious   Init request, answer and        partner_reset (a partner  Open. Passes on the
+       link that already carried                 confirm kinds. Requests after   reset twice 6 cycles      RTL, no netlist
+       data.                                     the first are ignored until     apart), message model     simulated.
+                                                 the link is UP again.
+R-5    The initial receive credits     serious   The PHY leaves reset with no    reset (16 rx_credit       Open. Passes on the
+       could be read as held by the              credit, and the unit sends 16   pulses at edges R to      RTL, no netlist
+       PHY or as sent by the unit, so            one-cycle credit pulses after   R+15)                     simulated.
+       they were doubled or missing.             its receiver leaves reset.
+R-6    The map of DR-3 put four        serious   The bank map uses two 8-bit     workload, config (other   Open. Passes on the
+       consecutive sites of an                   mask registers, with default    lattices and masks), map  RTL, no netlist
+       even-odd face in two banks                b0 = a0^a3 and b1 = a1^a2.      check of the reference    simulated.
+       (sites 0, 2, 5 and 7 in banks             Every supported face shape is   model
+       0, 2, 2 and 0).                           checked in the reference
+                                                 model.
+=====  ==============================  ========  ==============================  ========================  ======================
 
+4. Rule changes found by the models and simulation
+==================================================
+
+Two counterexamples of the link models and one simulation of two link ports changed rules of the plan. They are
+listed in the following table. The rules as they now stand are given in the Cradock-HXU specification, sections
+5.2 and 5.6, and in the Cradock-HXU interface specification, section 4.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+M-1    With a PHY that keeps beats     serious   A PHY held in reset discards    message model (the        Open. The rule is an
+       across a reset, the partner's             every beat it receives, and     variant without the rule  assumption on the PHY.
+       answers from before the reset             its reset outlasts the round    is caught), unit_reset    The bench PHY has a
+       brought the link UP in a new              trip of the link through the    (second reset while       2-cycle wire, which is
+       session, and acknowledgments              partner's 16-beat buffer        answers are in flight)    no proof for a longer
+       of the old session freed flits            (Cradock-HXU specification,                               link.
+       that the partner had not                  section 5.2).
+       delivered.
+M-2    With link_reset reported for a  serious   link_reset also pulses for a    message model (the        Open. The model's case
+       request in UP only, a start               request in DOWN once a start    variant with the old      of both ends reset and
+       that reached a DOWN link                  has reached the link since its  rule is caught)           a start before the
+       followed by the partner's                 last clear, or in the same                                links are UP is not in
+       request left e_L at the new               cycle (Cradock-HXU interface                              the bench.
+       epoch and the link at 0, and              specification, section 4).
+       the exchange hung.
+M-3    After a link reset the rest of  serious   From a clear until the next     partner_reset (partner    Open. The walk-order
+       the old face walk reached                 start the port drops every      reset in mid-walk, the    check was never seen
+       staging with epoch 0 and went             staged entry, and a face is     partner's walk-order      to fail (W-4).
+       out with exchange bit 0, and a            closed from the clear until a   check)
+       partner already in its next               start includes it.
+       exchange would deliver it in
+       the exchange after next. Found
+       in a simulation of two link
+       ports.
+=====  ==============================  ========  ==============================  ========================  ======================
+
+5. Known weaknesses
+===================
+
+The following table lists the weaknesses that are known and not yet closed. None of them is a failing test.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+W-1    A partner that resets while     minor     None. Documented as a limit     none                      Open. Not tested, and
+       this end holds a flit of the              (Cradock-HXU interface                                    outside the liveness
+       next exchange stays DOWN until            specification, section 6.6).                              assumption of the
+       this end's fabric starts that                                                                       models.
+       exchange, because the held
+       flit sits in front of the
+       partner's requests.
+W-2    A start and a clear of one      minor     None yet. The difference is     none                      Open. No bench case
+       link in the same cycle are                documented (Cradock-HXU                                   makes the two
+       taken in opposite order: the              specification, section 5.6).                              coincide.
+       link port takes the start as
+       later, the datapath gives the
+       clear priority (epoch 0, face
+       closed).
+W-3    A clock gate without the reset  minor     None to the design. The check   four-state check (seen    Open.
+       term is not caught by the                 needs a gated register whose    to fail only with a
+       four-state check, because the             value after reset is seen at a  broken port gate)
+       only gated registers hold data            port.
+       without reset. The mutant
+       check of the RTL also left
+       this fault alive (survivor
+       105).
+W-4    Checks never seen to fail on a  minor     Each check needs a run in       none                      Open.
+       bad input: the next-exchange              which a broken design or
+       stall bound, the partner's                stimulus makes it fail once.
+       walk-order check, the
+       replay-timing window, the
+       read-return rule after reset,
+       no done while a face still has
+       reads to issue, and the
+       cut-flit checks of unit_reset
+       and partner_reset.
+W-5    Lost arbitration cycles per     minor     None in the bench. The cycle    exchange_margin run       Open. The run is not
+       generator (DR-1) and return               model of the reference model                              made, and the estimate
+       queue occupancy (DR-4) are not            estimates both.                                           is not a measurement
+       visible at the ports, so the                                                                        of the RTL.
+       bench cannot report them.
+W-6    The mutant check of sign-off    minor     Better tests, not design        mutant check of sign-off  Open. The survivors
+       on the RTL of hxu_top (commit             changes.                        (90% and 75% caught,      have no tests yet.
+       d02575b) left 3 of 30 mutants                                             above the limits of 85%
+       and 5 of 20 control mutants                                               and 70%)
+       alive: the NAK replay and base
+       update of a transmitter, the
+       duplicate test and
+       acknowledgment valid of a
+       receiver, the reset term of a
+       clock gate (W-3), a timeout
+       register bit, a receive queue
+       bit and a retry buffer data
+       bit.
+=====  ==============================  ========  ==============================  ========================  ======================

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. integration.rst: notes for integrating the unit into the chip
+.. ============================================================================
+
 =============================
 Cradock-HXU integration notes
 =============================
@@ -5,7 +9,7 @@ Cradock-HXU integration notes
 1. Block
 ========
 
-Cradock-HXU is a hard block of about 582 x 167 um with one clock, one synchronous reset, eight links to PHYs on
+Cradock-HXU is a hard block of 702 x 201.44 um with one clock, one synchronous reset, eight links to PHYs on
 its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
 Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
 sections 8 to 11. The node chip has one such unit.
@@ -28,8 +32,8 @@ SDC                          constraints of each level for the modes ``func`` an
 bus plan and budgets         the Cradock-HXU specification, section 9
 ===========================  ===========================================================================
 
-The SRAM and register file models of the kit are abstract and give typical timing only, so any timing figure
-of a path through a macro is an estimate at SS and FF.
+The SRAM and register file models of the kit are abstract and give typical timing only. They are derated by 10%
+each way at SS and FF, so any timing figure of a path through a macro is an estimate.
 
 3. Pins
 =======
@@ -42,7 +46,7 @@ Pins                    Place
 ``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` and ``u_link_y``
 ``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` and ``u_link_t``
 ``fab_*``               south edge, under ``u_mem``
-``core_clk``            south edge, at the centre of the die (x = 291 um)
+``core_clk``            south edge, at the centre of the die (x = 351 um)
 ``core_rst_n``          south edge, next to the clock pin
 ``scan_*``              south edge
 ======================  ============================================================================
@@ -62,13 +66,15 @@ taken from the clock tree run of the top. In ``shift`` the same pin carries the 
 ========
 
 ``core_rst_n`` is active low and synchronous, with an input budget of 550 ps. It must be held low for at least 16
-cycles, and the fabric and the PHYs must be reset from the same reset. The neighbouring nodes are not reset. The
+cycles, and for at least the round trip of the slowest link (section 6). The fabric and the PHYs must be reset from
+the same reset. The neighbouring nodes are not reset. The
 unit's links come up again against them with init flits, and each neighbour reports the lost exchange on its
 link reset event.
 
 The ready, read valid, link valid and receive credit outputs fall right after the first edge at which the pin is
 sampled low and stay low until four edges after the first edge at which it is sampled high. A transfer that
-completes at the first edge of reset is discarded. The exact cycles are given in the Cradock-HXU interface
+completes at the first edge of reset is discarded, and under back-pressure a write or read request that is still
+in the unit's input channel one edge later is lost. The exact cycles are given in the Cradock-HXU interface
 specification, section 5.
 
 After reset all registers hold their reset values and the SRAM contents are undefined for an exchange. The fabric
@@ -86,17 +92,19 @@ must then write, in this order:
 Each link has one 64-bit beat interface per direction with valid and credit. The PHY must meet the following
 rules.
 
-* It is reset with the unit. At the end of its reset it drops all beats in flight towards the unit, and the
-  beats that the unit sent before the reset leave it, delivered or dropped, within the 16 cycles of the minimum
-  reset.
+* It is reset with the unit. While in reset it discards every beat that it receives, and its reset outlasts the
+  round trip of the link through the partner's receive buffer, as given in the Cradock-HXU specification, section
+  5.2. The unit cannot check this, and a PHY that keeps old beats across a reset can lose data.
 * It leaves reset with no credit and returns ``tx_credit`` pulses only after it has seen the first
   ``rx_credit`` pulse of the unit.
 * It sends a beat on ``rx_valid`` only against a credit that the unit has granted. The unit does not check this.
+* It holds at most 63 credits that the unit has not used, because the unit counts them in 6 bits.
 * Its credit turnaround is at most 8 cycles, so that 16 beats of receive buffer keep a link at full rate.
 * It carries one beat a cycle in each direction. A corrupted or lost beat is recovered by the link protocol.
 
 The PHY latency adds to the exchange time. The workload leaves 44 cycles of the 300 for the fixed latencies at
-both ends, the PHYs and lost arbitration cycles, as derived in the Cradock-HXU specification, section 3.3.
+both ends, the PHYs and lost arbitration cycles, as derived in the Cradock-HXU specification, section 3.3. With
+the testbench PHY of 2 cycles the exchange took 297 cycles on the RTL, so a slower PHY is not yet known to fit.
 
 7. Fabric expectations
 ======================
@@ -119,9 +127,11 @@ no exchange timeout. A start that includes a link that never comes up waits unti
 
 Every flop is a scan flop. The unit has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through
 the top's own flops and then through ``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t``. Shift
-runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns. Capture runs at the
-functional clock and is timed in ``func``. A chain holds about 2,630 flops of the partitions plus the share of the
-top (estimate). Their order is known only from the final netlist, because the chains are stitched by placement.
+runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns (550 ps in ``func``).
+Capture runs at the functional clock and is timed in ``func``. After the first placement a chain holds about
+5,436 flops, a load of about 54 us. The scan flops have an inverted output only, so the data is inverted at each
+flop of a chain. The order of the flops is known only from the final netlist, because the chains are stitched by
+placement.
 
 9. Power
 ========
@@ -135,19 +145,19 @@ unit. The macro power is 62.4 mW at full rate (estimate).
 10. Estimates
 =============
 
-The following figures rest on estimates (the Cradock-HXU specification, section 8.1) and are replaced as the
-flow runs.
+The following figures rest on estimates or on early runs, and are replaced as the flow runs.
 
 ===================================  ==========================================  ============================
 Figure                               Basis                                       Replaced by
 ===================================  ==========================================  ============================
-cell and flop counts of each level   estimated counts, 0.36 um2 a flop and       first synthesis
-                                     0.08 um2 a cell
-partition sizes and die size         the counts above at 54% and 52%             first synthesis
-``LANES``                            12 until sizing                             first synthesis
-bus lengths and repeater positions   pin coordinates of the floorplan            first top placement
+cell and flop counts of each level   first synthesis                             final netlist
+partition sizes and die size         first synthesis and placement, at 54% and   kept unless a later stage
+                                     52% (specification, section 8.1)            needs more room
+``LANES``                            12, not yet chosen                          sizing run
+bus lengths and repeater positions   pin coordinates of the floorplan            top global route without
+                                                                                 overflow
 macro power                          the specification's figures at full rate    none (kept as given)
-macro timing                         typical-only abstract models                none (kept as given)
+macro timing                         typical-only abstract models, derated 10%   none (kept as given)
 link partition power density         1.6 W/mm2, scaled from the kit              top sign-off IR check
-chain lengths                        estimated flop counts                       final netlist
+chain lengths                        first placement                             final netlist
 ===================================  ==========================================  ============================

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. interface.rst: ports, registers and port-level behaviour
+.. ============================================================================
+
 ===================================
 Cradock-HXU interface specification
 ===================================
@@ -7,8 +11,10 @@ Cradock-HXU interface specification
 
 The unit has one clock, ``core_clk``, and all ports are sampled at its rising edge. No transfer crosses
 between clocks. The fabric ports use valid/ready. A transfer completes at an edge where valid and ready are both
-1, and ready depends only on registers, never on valid. Read data returns on ``fab_rd_rvalid`` without
-back-pressure.
+1, and ready depends only on registers, never on valid. The write channel of the top holds at most 3 items and
+passes one a cycle. Read data returns on ``fab_rd_rvalid`` without back-pressure, 7 cycles after the request was
+accepted when no halo write contends for its bank. ``fab_rd_rdata`` is loaded every cycle, has no reset and is
+valid only with ``fab_rd_rvalid``.
 
 The link ports use valid/credit. A beat is sent by holding ``tx_valid`` high for one cycle with the beat on
 ``tx_data``, and only while the sender holds a credit. A credit is a one-cycle pulse that grants one beat. Event
@@ -60,6 +66,7 @@ Ports                      Edge                         Mode            Input, o
 =========================  ===========================  ==============  =====================
 lnk_*                      north, above the partition   func, shift     400 ps
 fab_*, core_rst_n          south                        func, shift     550 ps
+scan_*                     south                        func            550 ps
 scan_*                     south                        shift           4 ns
 core_clk                   south centre                 func, shift     none
 =========================  ===========================  ==============  =====================
@@ -90,11 +97,14 @@ Address                 Register                                              Re
 0x100 + 64d + 2         link partition d: internal start                      none
 ======================  ====================================================  =======
 
-The face registers, masks and start are held in the memory partition. Packets at 0x100 and above are forwarded
-by the memory partition on the spinor bus of partition d with ``spn_cfg`` = 1 and ``spn_index`` = offset, and
-keep their order with the spinors of that bus. The internal start is sent only by the memory partition, with
-data[0] p included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must
-not write it, nor any address that the table does not list.
+The face registers, masks and start are held in the memory partition. The bank of a spinor write is computed
+with the masks in force when the write reaches the head of the write queue, so a mask write applies from the
+next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the spinor bus of partition d,
+in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset (addr[5:0]),
+``spn_data[15:0]`` = the value, and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero. A link
+partition ignores offsets of 3 and above. The internal start is sent only by the memory partition, with data[0] p
+included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must not write it,
+nor any address that the table does not list. Packets at 0x200 to 0x3FF and at other unlisted addresses are dropped.
 
 After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
 each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
@@ -105,32 +115,53 @@ the Cradock-HXU specification, sections 6 and 7. The bank masks must be written 
 
 A start packet (address 0x090, mask M) is held at the head of the write channel, with ``fab_wr_ready`` low behind
 it, until the previous exchange is done. It then takes effect for each link L in M: the epoch bit e_L of the
-memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. A start packet
-carrying the new epoch values and inclusion bits goes to each link partition with a link in M, in order on its
-spinor bus. The spinors of the new exchange follow it. The epoch bit e_L is 0 after reset and after a link reset
-of L.
+memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the same edge an
+internal start carrying the new epoch values and inclusion bits goes to each link partition with a link in M, in
+order on its spinor bus. The spinors of the new exchange follow it. The epoch bit e_L is 0 after reset and after a
+link reset of L.
 
-``fab_evt_done`` pulses once when every L in M meets one of two conditions:
+Halos are counted at the edge at which the halo SRAM captures them. When a start clears the count of L at the same
+edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
+conditions:
 
 * its received count equals its receive count and the last bank read of face L has been issued, or
 * link L was reset since the start.
 
-A face with send count 0 issues no read and meets the read condition at once.
+A face with send count 0 issues no read and meets the read condition at once. The memory partition registers done
+one edge after the condition holds, and the pulse reaches ``fab_evt_done`` T_done cycles after the last halo
+capture (section 7.3).
 
 A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
 UP waits until that link comes up and completes its counts, or is reset by its partner.
 
-``fab_evt_link_reset[L]`` pulses when link L, while UP, receives an init request from its partner. The exchange in
-flight on L is lost at both ends, and the fabric must start it again with L in the mask. ``fab_evt_link_error``
-pulses when any receiver sends a NAK.
+``fab_evt_link_reset[L]`` pulses when link L receives an init request from its partner in either of these cases:
+
+* the link is UP, or
+* the link is DOWN, and an internal start that includes L has reached the link partition since the last clear or
+  reset of the link, or reaches it in the same cycle.
+
+The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without
+the second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new
+epoch while the link cleared its own to 0, and the exchange would hang. An init request in ANSWERING gives no
+pulse, so a partner reset twice in quick succession gives one or two pulses (both occur for resets 6 cycles
+apart).
+
+``fab_evt_link_error`` is the registered OR of the error pulses of all eight links. A link gives one when it loads
+a flit that carries a NAK.
+
+The replay timeout T of a link partition is seen at the ports as follows. After the last change of the
+acknowledgment field that a link receives while flits are unacknowledged, the first replayed beat appears on its
+``tx_data`` between T and T + 24 cycles later. The RTL replays after 51 cycles for T = 40 and after 131 cycles for
+T = 120.
 
 5. Reset
 ========
 
 Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
 is sampled high again. The pin must be low for at least 16 cycles (b - a >= 16). The top samples the pin into
-``rst_q1`` and ``rst_q1`` into ``rst_q2``, and each partition registers ``rst_q2`` once more into a reset
-register. The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``, ``lnk_*_tx_valid`` and
+``rst_q1``, five copies of ``rst_q2`` (one for each partition) sample ``rst_q1``, and each partition registers its
+copy once more into a reset register. The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``,
+``lnk_*_tx_valid`` and
 ``lnk_*_rx_credit`` are each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``.
 
 The cycles are given in the following table.
@@ -142,35 +173,43 @@ a           ``rst_q1`` samples the pin low. The gated outputs fall right after t
 a+1 to b    top logic in reset. ``ports_open`` is cleared. Event outputs are low from a+2.
 a+3 to b+2  partitions in reset. All links go DOWN.
 b           the pin is sampled high
-b+3         ``ports_open`` is set. The gated outputs may rise right after this edge.
+b+3         ``ports_open`` is set by a 2-bit count that runs once ``rst_q1`` is high. The gated outputs may rise
+            right after this edge.
 R = b+4     first edge at which a transfer can complete, and the first of 16 ``rx_credit`` pulses
 R to R+15   the 16 initial ``rx_credit`` pulses of each link
 ==========  ====================================================================================================
 
 The outcome of a transfer depends on the edge at which it completes, as given in the following table.
 
-===========================  ====================  =====================  =========================  =============
-Transfer                     before a              at a                   a+1 to R-1                 at R or later
-===========================  ====================  =====================  =========================  =============
-fabric spinor write          written               discarded              not possible (ready low)   accepted
-fabric configuration write   takes effect, then    discarded              not possible               accepted
-                             reset
-fabric read request          returns data if its   discarded, no data     not possible               accepted
-                             rvalid is at or
-                             before a, else lost
-read data on rvalid          delivered             delivered (last)       none                       after a read
-link beat sent (tx_valid)    sent                  sent, the flit is      none                       with a PHY
-                                                   cut off                                           credit only
-link beat received           taken                 discarded              dropped                    with a unit
-                                                                                                     credit only
-PHY credit (tx_credit)       counted, lost at      lost                   ignored up to b+2,         counted
-                             reset                                        counted at b+3
-===========================  ====================  =====================  =========================  =============
+===========================  ==============================  ====================  ========================  =============
+Transfer                     before a                        at a                  a+1 to R-1                at R or later
+===========================  ==============================  ====================  ========================  =============
+fabric spinor write          written, or lost if still in    discarded             not possible (ready low)  accepted
+                             the top's channel at a+1
+fabric configuration write   takes effect, then reset, or    discarded             not possible              accepted
+                             lost if still in the top's
+                             channel at a+1
+fabric read request          returns data if its rvalid is   discarded, no data    not possible              accepted
+                             at or before a, else lost
+read data on rvalid          delivered                       delivered (last)      none                      after a read
+link beat sent (tx_valid)    sent                            sent, the flit is     none                      with a PHY
+                                                             cut off                                         credit only
+link beat received           taken                           discarded             dropped                   with a unit
+                                                                                                             credit only
+PHY credit (tx_credit)       counted, lost at reset          lost                  ignored up to b+2,        counted
+                                                                                   counted at b+3
+===========================  ==============================  ====================  ========================  =============
+
+A write or read request is lost before reset only under back-pressure, when it is still in the top's channel at
+a+1. A read request accepted fewer than 7 cycles before a returns no data. A write or read request that is valid
+before R and meets an idle unit completes exactly at R.
 
 The PHY returns credits only after it has seen the first ``rx_credit`` pulse of the unit, at R, so the unit sends
-no beat before it has sampled a credit after R. After reset the configuration registers hold their reset values, the
-exchange tracker is idle and all links are DOWN. SRAM contents are kept but are undefined for the next exchange, so
-the fabric must write all spinors again. A flit cut off by the reset is found bad by the partner, which hunts for
+no beat before it has sampled a credit after R. The ready, valid and credit outputs are never unknown from a+1 of
+the first reset on, and the event outputs from R on. After reset the configuration registers hold their reset
+values, the exchange tracker is idle and all links are DOWN. SRAM contents are kept. The halos written before the
+reset can still be read, but the spinors are undefined for the next exchange, so the fabric must write all spinors
+again. A flit cut off by the reset is found bad by the partner, which hunts for
 framing and finds the unit's first init flit.
 
 6. Requests that meet
@@ -236,11 +275,13 @@ belongs to it.
 6.5 Link reset during an exchange
 ---------------------------------
 
-A partner's init request while link L is UP clears the link (next sequence number 0, no unacknowledged flit,
-both exchange bits 0, staging of L flushed) and pulses ``fab_evt_link_reset[L]``. The memory partition clears
-e_L and counts L as finished for the running exchange. A link reset that races a start packet across the
-partition boundary can leave the epoch of L in the memory partition and in the link partition out of step for
-one exchange, in which the spinors of L are dropped at staging. The link partition sets rather than toggles its
+A link reset (section 4) clears the link: next sequence number 0, no unacknowledged flit, both exchange bits 0
+and both faces closed. Until the next start of L, every spinor of L that reaches staging is dropped and its credit
+returned. In the memory partition the event stops the walk of face L for the rest of the exchange, clears e_L
+and counts L as finished. A link reset at the same edge as a start that includes L is applied first, so e_L goes
+from 0 to 1 and L is not counted as finished. A link reset that races a start packet across the partition
+boundary can still leave the epoch of L in the memory partition and in the link partition out of step for one
+exchange, in which the spinors of L are dropped at staging. The link partition sets rather than toggles its
 exchange bits, so the next start brings them into step again.
 
 6.6 Next exchange from a neighbour
@@ -248,7 +289,12 @@ exchange bits, so the next start brings them into step again.
 
 A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits at the
 head of the receive buffer until the fabric starts the next exchange with that link in the mask. It holds back
-PHY credits meanwhile, so the partner stops sending once the 16 beats are used.
+PHY credits meanwhile, so the partner stops sending once the 16 beats are used. With the PHY buffer of 16 beats
+of the testbench, a partner that runs ahead therefore sends at most 10 flits of the next exchange before it
+stalls (8 in the RTL).
+
+A partner that resets while its link holds such a flit stays DOWN until the fabric starts that exchange, because
+the held flit sits in front of the partner's init requests. This is a known limit of the protocol.
 
 7. Latency measurement
 ======================
@@ -283,22 +329,25 @@ contention.
 7.2 Offset measurement
 ----------------------
 
-Each offset is measured once on the RTL, in a simulation that observes the internal event, and is entered in the
+Each offset is measured on the RTL, in a simulation that observes the internal event, and is entered in the
 testbench as a fixed value. The same values hold for any netlist that is equivalent to the RTL. An offset is
 measured again whenever a pipeline between its two events changes.
 
 7.3 Offset values
 -----------------
 
-The measured values are given in the following table.
+The measured values and the stages that make them up are given in the following table.
 
-=======  ==================================================
-Offset   Value (cycles)
-=======  ==================================================
-T_issue  see section 7.2, measured on the RTL
-T_beat   see section 7.2, measured on the RTL
-T_done   see section 7.2, measured on the RTL
-=======  ==================================================
+=======  ======  =================================================================================================
+Offset   Cycles  Stages
+=======  ======  =================================================================================================
+T_issue  6       start packet accepted at ``fab_wr`` at edge S, in the top's ``wr_*`` register at S+1, taken by
+                 ``u_mem`` at S+2, first bank read issue 4 edges after that
+T_beat   3       staging entry written at edge F, loaded into the flit register at F+1, beat 0 in the
+                 ``tx_data`` register at F+2, sampled by the PHY at F+3
+T_done   3       last halo SRAM capture at edge W, done set in ``u_mem`` at W+1 and sampled at its port at W+2,
+                 ``fab_evt_done`` at W+3
+=======  ======  =================================================================================================
 
 8. Link partition ports
 =======================
@@ -330,8 +379,9 @@ ret_data                 out   192   half-spinor
 ret_credit               in    1     pulse: a return queue entry of the memory partition is freed
 sts_link_up              out   2     level, [0] p, [1] m
 sts_link_reset           out   2     pulse: the link was reset by its partner
-sts_error                out   2     pulse: a NAK was sent
-sts_idle                 out   1     level: nothing staged, unacknowledged or being received
+sts_error                out   2     pulse: a flit carrying a NAK was loaded
+sts_idle                 out   1     level, registered: both ports idle, staging and projector empty, no
+                                     ``rx_valid`` and no ``ret_valid``, 0 in reset
 lnk_p_tx_valid           out   1     +mu link, as at the top
 lnk_p_tx_data            out   64
 lnk_p_tx_credit          in    1
@@ -344,7 +394,8 @@ lnk_m_*                  same        -mu link, as ``lnk_p_*``
 After reset the memory partition holds 4 staging credits for each face and the link partition holds 4 return
 credits. Several credits freed in one cycle are returned as pulses on consecutive cycles. A spinor whose epoch
 differs from the transmit exchange bit of its face is dropped at the staging write, and its credit is returned.
-Configuration packets bypass the projector and take no credit.
+Configuration packets bypass the projector and take no credit. The top uses neither ``sts_link_up`` nor
+``sts_idle``.
 
 9. Memory partition ports
 =========================
@@ -387,5 +438,20 @@ evt_done                   out   1     pulse: the exchange is done
 =========================  ====  ====  ========================================================================
 
 The memory partition issues a read of face L only while it holds a staging credit of L and the projector has a
-free issue slot, as defined in the Cradock-HXU specification, section 3.1. A forwarded configuration packet never
-shares a cycle of the ``spn_<d>`` output register with read data.
+free issue slot, as defined in the Cradock-HXU specification, section 3.1. Generator d issues no read at the edge
+at which a configuration packet for partition d leaves the head of the write queue, so the packet is alone in the
+``spn_<d>`` output register one edge later.
+
+The write and halo read channels each have a port register and a queue of 3 entries, and their ready outputs
+depend on registers only. A write packet is handled 2 edges after it is accepted. The top's channel adds one
+register stage each way, as given in the following table.
+
+==============================================  ==============================================================
+Top port event at edge E                        Memory partition event
+==============================================  ==============================================================
+fabric write or read request accepted           in the top's ``wr_*`` or ``hrd_*`` register at E+1, accepted
+                                                by ``u_mem`` at E+2
+``fab_rd_rvalid`` and ``fab_evt_done``          ``hrd_rvalid`` and ``evt_done`` at E-1
+``fab_evt_link_reset``, ``fab_evt_link_error``  the links' ``sts_*`` pulses at E-1, which also reach
+                                                ``evt_link_reset`` at E
+==============================================  ==============================================================

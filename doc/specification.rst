@@ -1,3 +1,7 @@
+.. ============================================================================
+.. specification.rst: design, floorplan, clock and power plans
+.. ============================================================================
+
 =========================
 Cradock-HXU specification
 =========================
@@ -22,17 +26,22 @@ unacknowledged flits and replays them go-back-N on a NAK or a timeout.
 
 The unit is built as three levels. The top places one memory partition and four identical copies of the link
 partition, one per dimension, and holds the fabric interface, the reset registers and the clock root. The levels
-are listed in the following table (cell counts are estimates until the first synthesis).
+are listed in the following table, with the cell and register counts of the first synthesis run.
 
-==============  =========  ================================  ============  ================================
-Level           Module     Instances                         Cells         Macros
-==============  =========  ================================  ============  ================================
-top             hxu_top    one                               10,000        none of its own
-link partition  hxu_link   u_link_x, u_link_y,               21,000 each   6 x fakeregfile_64x64 each
-                           u_link_z, u_link_t
-memory          hxu_mem    u_mem                             23,000        12 x fakeram_256x128,
-partition                                                                  12 x fakeram7_128x64
-==============  =========  ================================  ============  ================================
+==========  =========  ============================  ==================  ===================================
+Level       Module     Instances                     Cells (registers)   Macros
+==========  =========  ============================  ==================  ===================================
+top         hxu_top    one                           4,592 (1,842)       none of its own
+link        hxu_link   u_link_x, u_link_y,           39,227 (7,853)      6 x fakeregfile_64x64 each
+                       u_link_z, u_link_t            each
+memory      hxu_mem    u_mem                         40,375 (10,231)     12 x fakeram_256x128,
+                                                                         12 x fakeram7_128x64
+==========  =========  ============================  ==================  ===================================
+
+The plan estimated 21,000 cells for a link partition and 23,000 for the memory partition. Each link port holds
+two CRC-32 trees over 224 bits and a receive buffer of 1,024 flops, and the four return queues of the memory
+partition hold about 3,200 flops, so both partitions came out near twice the estimate. The floorplan of section 8
+is derived from the synthesized areas.
 
 The link partitions are instantiated without parameter overrides. The dimension that a copy serves is held in a
 configuration register. All shared constants, including the projector width ``LANES``, are set in the package
@@ -65,18 +74,20 @@ receive latency                         at most 6 cycles without contention
 There is one clock, ``core_clk``, at all levels. The links are synchronous to it and the unit has no clock-domain
 crossing.
 
-The reset ``core_rst_n`` is active low and synchronous at all levels. The top samples the pin into ``rst_q1`` and
-then ``rst_q2`` at the south edge. Each partition receives a separate registered copy of ``rst_q2`` and registers it
-once more before it fans out. The top logic is therefore reset two edges before the partitions. The node fabric
-and the PHYs are reset with the unit, but the neighbouring nodes are not.
+The reset ``core_rst_n`` is active low and synchronous at all levels. The top samples the pin into ``rst_q1`` at
+the south edge. Five copies of ``rst_q2``, one for each partition, each sample ``rst_q1``, and each partition
+registers its copy once more before it fans out. The top logic is therefore reset two edges before the partitions.
+The node fabric and the PHYs are reset with the unit, but the neighbouring nodes are not.
 
 The pin must be held low for at least 16 cycles. This covers the three reset register stages and the longest
-pipeline of the unit, the 7-cycle send path, with margin. The port rules are stated against the reset registers,
-because a combinational path from the pin to a ready output cannot meet the port budgets. The ready, link valid and
-receive credit outputs are driven from registers, fall right after the pin is first sampled low, and stay low until
-the last partition has left reset. The exact cycles are given in the Cradock-HXU interface specification, section
-5. After reset the configuration registers hold their reset values, the exchange tracker is idle and all links are
-down. SRAM contents are kept, but are undefined for the next exchange.
+pipeline of the unit with margin. A PHY sets a further bound, because its reset must outlast the round trip of its
+link (section 5.2). The port rules are stated against the reset registers, because a combinational path from the
+pin to a ready output cannot meet the port budgets. The ready, link valid and receive credit outputs are driven
+from registers, fall right after the pin is first sampled low, and stay low until the last partition has left
+reset. The exact cycles are given in the Cradock-HXU interface specification, section 5. After reset the
+configuration registers hold their reset values, the exchange tracker is idle and all links are down. Data
+registers have no reset. SRAM contents, halos included, are kept, but the spinors are undefined for the next
+exchange.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``hxu_clock_gate``. The wrapper ORs the reset into the enable,
 because a gated flop that sees no edge during a synchronous reset keeps an unknown value.
@@ -106,20 +117,24 @@ Edge    Send path stage
 0       bank read issued, with the grant and crossbar select registered
 1       read data through the crossbar slice into the ``spn`` output register of ``u_mem``
 2       spinor input register of the link partition
-3, 4    projector (two-stage FP16 adders)
-5       projector, second pass, only where ``LANES`` < 12
-5 or 6  half-spinor written into the staging entry of its link (5 at ``LANES`` = 12, 6 below)
+3, 4    projector adder stages (two-stage FP16 adders)
+5       half-spinor written into the staging entry of its link
 ======  ==================================================================================================
 
-The path takes 6 cycles against the bound of 7 (5 at ``LANES`` = 12). The spare cycle is kept for a bus station
-on the x and t buses in case flat timing needs one. All four buses then keep the same latency.
+At ``LANES`` = 12 the path takes 5 cycles against the bound of 7. Below 12 a half-spinor needs a second pass
+through the adders, and the staging write moves to edge 6 when the projector is empty. A spinor that arrives
+behind a busy projector at the budget limit waits in the spinor input register for a lane. Its staging write is
+then at edge 7 for ``LANES`` = 8 to 11, and at edge 8 for ``LANES`` = 6 and 7, which is over the bound. The spare
+cycles are kept for a bus station on the x and t buses in case flat timing needs one. All four buses then keep
+the same latency.
 
 The projector takes the 12 additions of each half-spinor as a stream and finishes ``min(LANES, pending)``
-additions a cycle. It delivers ``LANES``/12 half-spinors a cycle. It holds up to 24 pending additions (two
-half-spinors). The memory partition models the free issue slots as a budget B, which starts at 24. Each cycle it
-computes B' = min(24, B + ``LANES``). A read may issue only if B' >= 12, and then B = B' - 12, otherwise B = B'.
-The link partition asserts that a spinor never enters the projector without room. At ``LANES`` = 12 the budget
-never blocks.
+additions a cycle, so it delivers ``LANES``/12 half-spinors a cycle. It has two slots. The hold slot keeps the
+selected operands of a spinor whose additions have started, and the spinor input register keeps the next spinor
+until a lane is free. Together they hold 24 pending additions. The memory partition models the free issue slots as
+a budget B, which starts at 24. Each cycle it computes B' = min(24, B + ``LANES``). A read may issue only if
+B' >= 12, and then B = B' - 12, otherwise B = B'. The link partition asserts that a spinor never enters the
+projector without room. At ``LANES`` = 12 the budget never blocks.
 
 3.2 Receive path
 ----------------
@@ -138,9 +153,10 @@ Edge  Receive path stage
 5     halo SRAM captures the write
 ====  ==================================================================
 
-The path takes 5 cycles against the bound of 6. The testbench cannot see the internal events of either bound, so
-both are measured from port events with fixed offsets, as given in the Cradock-HXU interface specification, section
-7.
+The path takes 5 cycles against the bound of 6. The p/m return arbiter is round robin, with p first after reset, and
+grants only while the link partition holds a return credit. The testbench cannot see the internal events of either
+bound, so both are measured from port events with fixed offsets, as given in the Cradock-HXU interface
+specification, section 7.
 
 3.3 Exchange time
 -----------------
@@ -153,6 +169,23 @@ latencies at both ends, the PHY and the arbitration cycles lost to the fabric wr
 The banks have capacity to spare. The gather needs 448 reads in about 256 cycles (1.75 a cycle) and the fabric
 write stream at most one write a cycle, against four single-port banks. The halo banks take 2 writes a cycle at
 full rate out of 4.
+
+3.4 Measured figures
+--------------------
+
+The bench check of sign-off on the RTL of ``hxu_top`` at commit d02575b gave the figures in the following table.
+No netlist has been simulated yet.
+
+=====================  ========  =====  ==================================
+Figure                 Measured  Bound  Run
+=====================  ========  =====  ==================================
+exchange_cycles        297       300    workload, with the fabric stream
+send_latency           5         7      latency
+receive_latency        5         6      latency
+=====================  ========  =====  ==================================
+
+The exchange leaves 3 cycles of margin on the bench PHY model, whose latency is 2 cycles. The margin at other PHY
+latencies is not measured.
 
 4. Loops and buffer depths
 ==========================
@@ -174,12 +207,12 @@ retry window       flit out, neighbour, acknowledgment back     < 256   64 flits
 =================  ===========================================  ======  ========  ========
 
 The staging loop takes two register stages to carry a credit back, one for the generator to count it, and the
-6-cycle send path (8 cycles at ``LANES`` = 12). Since a link drains one entry every 4 cycles, 3 entries keep it
-busy and the fourth absorbs a bank conflict. The spare entry helps only if the projector can run ahead of the two
-links, which drain 0.5 half-spinors a cycle. At ``LANES`` = 6 it cannot, and a lost arbitration cycle stays lost
-to the end of the exchange. ``LANES`` is therefore at least 8. Its value is the one nearest 21,000 link partition
-cells among those that keep the workload, fabric stream included, under 300 cycles with margin. It is set after
-the first synthesis and is 12 until then.
+send path of 6 cycles, 9 in all (8 at ``LANES`` = 12). Since a link drains one entry every 4 cycles, 3 entries
+keep it busy and the fourth absorbs a bank conflict. The spare entry helps only if the projector can run ahead of
+the two links, which drain 0.5 half-spinors a cycle. At ``LANES`` = 6 it cannot, and a lost arbitration cycle
+stays lost to the end of the exchange. ``LANES`` is therefore at least 8, which section 3.1 also requires. The
+first synthesis and placement use ``LANES`` = 12. The final value is chosen among those that keep the workload,
+fabric stream included, under 300 cycles with margin, and that choice has not been made yet.
 
 The return loop carries 0.5 returns a cycle from each link partition and needs 3 entries. A link receives one
 beat a cycle at full rate. Its credit loop takes one cycle in the ``rx_credit`` register, up to 8 cycles of PHY
@@ -216,9 +249,10 @@ Bits       Field
 255:224    CRC-32 over flit[223:0]
 =========  ==========================================================================================
 
-Other kind values are invalid. Init flits carry zero in seq, ack and nak. The first beat of an init flit is
-therefore one of three fixed values (64'h9E37_79B9_0000_0004, ..._0005 and ..._0006). Acknowledgment-only flits
-carry ack and nak, with seq, exch, index and payload zero.
+Other kind values are invalid. A flit with a good CRC and an invalid kind, or with an init kind and a first beat
+that is not exactly one of the three values below, is a bad flit. Init flits carry zero in seq, ack and nak. The
+first beat of an init flit is therefore one of three fixed values (64'h9E37_79B9_0000_0004, ..._0005 and ..._0006).
+Acknowledgment-only flits carry ack and nak, with seq, exch, index and payload zero.
 
 The CRC uses the polynomial 0x04C11DB7 with the register preset to all ones, no reflection and no final
 inversion. Bits are fed in the order flit[0], flit[1] up to flit[223]. For each bit, fb = crc[31] ^ bit and
@@ -227,36 +261,45 @@ crc = {crc[30:0], 1'b0} ^ (fb ? 0x04C11DB7 : 0).
 5.2 Link initialization
 -----------------------
 
-A link is in one of three states: DOWN, ANSWERING and UP. It is DOWN after reset. Its transmitter then sends init
-request flits back to back as credits allow, and its receiver hunts for framing (section 5.5). The response to
-each received init flit is given in the following table.
+A link is in one of three states: DOWN, ANSWERING and UP. It is DOWN after reset. In DOWN the transmitter sends
+init request flits back to back as credits allow, in ANSWERING it sends answer flits back to back, and its
+receiver hunts for framing (section 5.5). A flit that has been loaded is always sent whole, even when the state
+changes while it is serialized. The response to each received init flit is given in the following table.
 
 =========  ==========  ===================================================================================
 Received   State       Action
 =========  ==========  ===================================================================================
-request    DOWN, UP    clear the link (below), pulse ``link_reset`` if the state was UP, go to ANSWERING
-request    ANSWERING   ignored, taken as the same request
-answer     DOWN,       go to UP and send one confirm flit first
+request    DOWN, UP    clear the link (below), pulse ``link_reset`` as given in the Cradock-HXU interface
+                       specification, section 4, go to ANSWERING
+request    ANSWERING   ignored, taken as the same request, clears nothing
+answer     DOWN,       go to UP and owe one confirm flit
            ANSWERING
-answer     UP          send one more confirm flit, because the first may have been lost
+answer     UP          owe one more confirm flit, because the first may have been lost
 confirm    ANSWERING   go to UP
 confirm    DOWN, UP    ignored
-good data  ANSWERING   go to UP (the confirm was lost) and process the flit
+good data  ANSWERING   go to UP (the confirm was lost) and process the flit as in UP
 =========  ==========  ===================================================================================
 
 Clearing a link sets the next sequence number to 0, drops all unacknowledged flits, makes the receiver expect
-sequence number 0, clears the NAK state, clears both exchange bits of the link to 0 and flushes the staging
-entries of the link, whose credits are returned. In ANSWERING the transmitter sends answer flits back to back.
-Data and acknowledgment-only flits are sent and accepted only in UP. In DOWN and ANSWERING they are dropped.
+sequence number 0, clears the NAK state, clears both exchange bits of the link to 0 and closes both faces of the
+link (section 5.6). From the clear until the next start of the link, the link port pops every entry that reaches
+the head of its staging queue, drops it and returns its credit. Without this, the rest of the old face walk,
+which the memory partition sends with epoch 0 after the clear, would go out with exchange bit 0 and could be
+delivered by a partner as data of a later exchange. Data and acknowledgment-only flits are sent only in UP and
+are accepted only in UP, apart from the good data flit in ANSWERING of the table. Others are dropped.
 
 A link reset loses the exchange in flight on that link at both ends. It is reported on ``fab_evt_link_reset``,
 and the fabric must start the exchange again for that link.
 
-The PHYs are reset with the unit. A PHY drops all flits in flight towards the unit at the end of its reset, and
-the flits that the unit sent before the reset must leave the PHY, delivered or dropped, within the 16 cycles of
-the minimum reset. Otherwise an init answer sent by the partner before the reset could reach the unit after it
-and bring the link UP without the partner having answered a request of this session. The message model of
-section 5.8 finds that case when the flush is left out.
+The PHYs are reset with the unit. A PHY held in reset must discard every beat it receives, and its reset must
+outlast the round trip of the link: the flight of the last flits sent before the reset, the partner's receive
+buffer of 16 beats and its decision, and the flight of the partner's flits already queued behind them. Otherwise
+an answer that the partner sent before the reset reaches the unit after it and brings the link UP, although the
+partner has seen no request of the new session. The partner then goes UP on the unit's old confirm, and its
+acknowledgments of the old session free flits of the new one. No rule without state kept across a reset can tell
+such an answer from a fresh one, so the protocol relies on the PHY. The 16-cycle minimum of section 2 covers the
+unit itself. Whether it also covers the round trip depends on the PHY and its link, which this unit does not
+define.
 
 5.3 Sequence numbers and acknowledgment
 ---------------------------------------
@@ -267,35 +310,50 @@ exchange bit of each unacknowledged flit in flops beside it (64 x 10 bits). On a
 exchanges, so the index cannot be derived from the sequence number. A replay sends the same seq, index, exch and
 payload, with ack, nak and CRC rebuilt.
 
+In UP the transmitter loads the next flit in this order of priority:
+
+1. the confirm that is owed,
+2. a replay flit, once its retry word has been read at the current send pointer,
+3. a new half-spinor from staging, when no replay is pending and fewer than 64 flits are unacknowledged,
+4. an acknowledgment-only flit, at once for a pending NAK, or for an owed acknowledgment after 32 cycles without a
+   loaded flit.
+
 An ack field a from any good data or acknowledgment-only flit received in UP frees every flit before a, provided
-a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits. An acknowledgment-only flit is
-sent when no flit has gone out for 32 cycles and an acknowledgment is owed.
+a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits.
 
 The receiver accepts a data flit only with a good CRC, seq equal to the expected number and exch equal to its
 receive exchange bit. It then increments the expected number and owes an acknowledgment. A duplicate (seq in the
-64 numbers below the expected one) is dropped and an acknowledgment is owed again.
+64 numbers below the expected one) is dropped and an acknowledgment is owed again. Any other sequence number is
+out of order.
 
 5.4 NAK, timeout and go-back-N
 ------------------------------
 
-On the first bad CRC or out-of-order flit the receiver drops the flit, sends one NAK (nak = 1, ack = expected)
-and drops all flits until a good flit with the expected sequence number arrives. A further error while the NAK
-is pending sends no new NAK. A pending NAK goes out on the very next flit, as an acknowledgment-only flit if no
-data flit is ready. Each NAK sent is reported on ``fab_evt_link_error``.
+In UP, the first bad or out-of-order flit makes the receiver drop it, owe one NAK (nak = 1, ack = expected) and
+drop every flit until a good flit with the expected sequence number arrives. A further error while the NAK is
+pending owes no new NAK. In DOWN and ANSWERING a bad flit only starts hunting. The link partition pulses
+``sts_error`` when it loads a flit that carries a NAK.
 
-A NAK with ack a makes the transmitter replay from a, once per NAK received. The replay timer runs while
-unacknowledged flits exist and is cleared by any acknowledgment progress or the start of a replay. At expiry the
-transmitter replays from the oldest unacknowledged flit. The timeout is a register of the link partition with a
-reset value of 256 cycles, the time the window takes to drain at full rate.
+A NAK with ack a makes the transmitter replay from a, once per NAK received, if a lies in [base, next_seq]. The
+timeout count runs while flits are unacknowledged in UP, and clears on acknowledgment progress, on the start of a
+replay and when no flit is unacknowledged. Two edges after the count reaches the timeout register, the send pointer
+returns to the oldest unacknowledged flit, and the first replay flit is loaded two edges later. A timeout of 0
+replays whenever a flit is unacknowledged. The timeout register resets to 256 cycles, the time the window takes
+to drain at full rate.
+
+The retry word is read at every edge of a replay from the current send pointer, and it is used only if the pointer
+has not moved since that read. Without this check a NAK or timeout that moves the pointer would let the next
+replay carry the payload of another sequence number.
 
 5.5 Framing
 -----------
 
-The receiver frames beats in groups of four, counted from the last good flit. It hunts after reset and after any
-CRC failure. While it hunts, it also tests the last four beats at each beat as an init flit (first beat equal
-to one of the three init values and CRC good) and realigns on one. A good flit at the current framing ends the
-hunt. A receiver that was cut off mid-flit by the neighbour's reset therefore finds the frame again on the
-neighbour's first init flit.
+The receiver frames beats in groups of four, counted from the last good flit. When framed, it decides every window
+once and pops it at the next edge. It hunts after reset and after any CRC failure. While it hunts, it tests one
+beat position every second cycle as an init flit (first beat equal to one of the three init values and CRC good),
+so that the pop never depends on a CRC computed in the same cycle, and realigns on one. A good flit at the current
+framing ends the hunt. A receiver that was cut off mid-flit by the neighbour's reset therefore finds the frame
+again on the neighbour's first init flit.
 
 5.6 Exchange bit and start mask
 -------------------------------
@@ -305,40 +363,74 @@ partition keeps one epoch bit e_L per link L, which is 0 after reset and after a
 carries a link mask M. For each L in M, e_L toggles, and the memory partition sends the new values to each link
 partition that serves a link in M, in order on its spinor bus. The link partition sets (does not toggle) the
 transmit and receive exchange bits of each included link to the value given, so that a link reset racing the
-start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. Each
-spinor carries e_L of its face on ``spn_epoch``. A spinor whose epoch differs from the link's transmit exchange
-bit is dropped at the staging write and its credit returned.
+start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. The
+start reaches the link port one edge after the staging epoch changes, because it is registered.
 
-A good in-sequence data flit whose exch differs from the receive exchange bit belongs to the next exchange. It
-waits at the head of the receive buffer, where it holds back PHY credits, until the fabric starts that exchange.
-A fast neighbour therefore cannot overwrite halos that the fabric is still reading.
+Each spinor carries e_L of its face on ``spn_epoch``, which is compared with the transmit exchange bit when the
+spinor enters the projector, in order with start packets. A face is open from a start packet that includes it
+until the next clear or reset of its link. A spinor whose epoch differs, or whose face is closed, is dropped at
+the staging write, and its staging credit is returned then. Spinors inside the projector when a clear arrives are
+dropped the same way. This keeps the spinors of an epoch-0 exchange that arrive after a clear from being sent.
+
+A start and a clear of the same link in one cycle are resolved differently by the two parts of the link
+partition. The link port takes the start as the later event. The datapath gives the clear priority and leaves
+the face closed with epoch 0. This difference is listed as an open weakness in the Cradock-HXU design review.
+
+A good in-sequence data flit whose exch differs from the receive exchange bit belongs to the next exchange. It is
+held in the receive output register with ``rx_valid`` low until the fabric starts that exchange, and the receive
+buffer behind it fills and holds back PHY credits. Its acknowledgment field is processed when it is held. The
+expected sequence number advances only when the start releases it, so the partner may time out and replay it, and
+the credits of its four beats are returned only then. Returning them at the pop would let the partner send four
+beats more than the buffer holds. A fast neighbour therefore cannot overwrite halos that the fabric is still
+reading.
 
 5.7 Credits
 -----------
 
 Each ``lnk_*_tx_credit`` pulse grants one beat slot in the PHY. The transmitter holds no credit after reset and
-sends a beat (``tx_valid`` high for one cycle) only while it holds a credit. The receive buffer holds 16 beats.
-After reset the unit sends 16 one-cycle ``rx_credit`` pulses and then one pulse for each beat it consumes. The
-PHY leaves reset with no credit. A beat that arrives without a granted credit is a PHY error and is not checked.
+sends a beat (``tx_valid`` high for one cycle) only while it holds a credit. Its credit counter has 6 bits, so the
+PHY may grant at most 63 credits that the unit has not used. The receive buffer holds 16 beats. After reset the
+unit sends 16 one-cycle ``rx_credit`` pulses, and then returns a credit one edge after each beat leaves the buffer.
+The PHY leaves reset with no credit. A beat that arrives without a granted credit is a PHY error and is not
+checked.
 
 5.8 Protocol models
 -------------------
 
 The protocol is model-checked in Murphi at the smallest size at which sequence numbers wrap and requests collide.
-The message model holds two link ends with a channel per direction that can corrupt or lose a flit, the timeout,
-NAK, duplicates, acknowledgment-only flits, the three init kinds, a reset of one end at any point and the
-exchange bit. A message that a state does not expect is an error. The pipeline model follows the transmit and
-receive pipelines cycle by cycle with the staging entries, retry buffer, header table, receive buffer and the held
-next-exchange flit, and only the stalls and bypasses stated here. Both check in-order delivery exactly once with
-the right index and exchange bit, that a retry slot is never overwritten while unacknowledged, and that the link
-reaches UP and delivers all flits once resets and errors stop. The models run with ``make model``, outside CI,
-and each counterexample is a case of the testbench.
+The message model holds both ends of one link, each direction a channel that can corrupt or lose a flit, the
+timeout, NAK, duplicates, acknowledgment-only flits, the three init kinds, a reset of either end at any point and
+the fabric's epoch of the link. A message that a state does not expect is an error. The pipeline model steps the
+transmit and receive pipelines of the RTL one edge at a time, with the staging head, flit register, serializer,
+PHY credits, retry word read, header table, receive buffer with its window, hunting and the held next-exchange
+flit, and only the stalls and bypasses stated here. The models check in-order delivery exactly once with the right
+index and exchange bit, that a retry slot is never overwritten while unacknowledged, that credits add up to the 16
+beats of the receive buffer, and that the link reaches UP and delivers every exchange once faults and resets stop.
+They run with ``make model``, outside CI. The sizes and results are given in the following table.
 
-The message model uses 2-bit sequence numbers with a window of 2, two exchanges of three data flits per
-direction, at most two resets and at most two channel faults. It leaves out beats, framing and hunting (a flit cut
-by a reset is a flit with a bad CRC), credits (a channel holds at most two flits), the 32-cycle acknowledgment
-timer and the timeout count (a timeout may fire whenever flits are unacknowledged). Framing and hunting are not
-model-checked and are left to the unit_reset run of the testbench.
+====================  ====================================================  ===========  ==========
+Variant               Size                                                  States       Run time
+====================  ====================================================  ===========  ==========
+messages              2-bit sequence, window 2, 2 exchanges of 3 flits      3,266,757    75 s
+                      each way, 2 faults, 1 reset
+messages, two resets  2 resets, 1 fault, 2 exchanges of 2 flits             1,578,406    38 s
+pipeline              2 beats a flit, 4-beat buffer, 2 exchanges of 2       331,985      92 s
+                      flits one way, 2 faults, no reset
+====================  ====================================================  ===========  ==========
+
+Five variants with a fault put in were each caught: a PHY that keeps flits across a reset, a link reset reported
+in UP only, a window check off by one, a retry word used without its pointer check, and the credits of a held flit
+returned at once. The first two are the counterexamples that changed the rules of section 5.2 and of the
+``link_reset`` event. The figures are those of the run given in the Cradock-HXU link protocol findings, section 2.
+
+The models leave out the following, which are covered only by simulation or not at all:
+
+* beats, framing and hunting in the message model (a flit cut by a reset is a flit with a bad CRC), and init
+  flits, resets and framing in the pipeline model,
+* the exact 32-cycle acknowledgment timer and a timeout shorter than the round trip, which only add replays or
+  acknowledgment-only flits,
+* the PHY rule of section 5.2, which the message model assumes,
+* a fabric that never starts its next exchange, because the liveness check assumes that it always does.
 
 6. Memory maps and face walk
 ============================
@@ -374,21 +466,31 @@ apart then write flit k to different banks, whereas bank s[1:0] would put flit k
 
 Face L is the face whose sites are sent on link L. Links and faces are numbered L = 2d + m, with d = 0 to 3 for
 x, y, z and t, and m = 0 for the +mu link (p) and 1 for the -mu link (m). Each of the four address generators
-walks faces 2d and 2d + 1 of its dimension, alternating between them when both may issue, and issues at most one
-read a cycle. The walk of a face visits
+walks faces 2d and 2d + 1 of its dimension, alternating between them when both may issue (face p first after
+reset), and issues at most one read a cycle. The walk of a face visits
 
     addr = base + i0 * stride0 + i1 * stride1 + i2 * stride2 (mod 1024)
 
 with i2 outermost and i0 innermost, each index running from 0 to its count minus one. With parity enabled, i0
-runs only over values with i0 + i1 + i2 + phase even, and count0 must then be even. The walk stops after send count
-sites. Flit k of the face carries halo index origin + k (mod 512), which names the slot at the receiving node.
+runs only over values with i0 + i1 + i2 + phase even, and count0 must then be even (an odd count0 is not
+supported). The walk stops after send count sites, and wraps to its first site if the send count is larger than
+the walk. A send count of 0 issues no read. Flit k of the face carries halo index origin + k (mod 512), which names
+the slot at the receiving node. The generator computes one site ahead of its issue register, so the first read of
+a walk comes one cycle after the walk restarts.
 
 6.4 Arbitration and the exchange tracker
 ----------------------------------------
 
-Each bank serves one access a cycle. Fabric writes come first, then the generators in round robin. Halo writes
-have priority over fabric halo reads. The exchange tracker counts halo writes per link against the receive count
-of that link and raises ``fab_evt_done`` as given in the Cradock-HXU interface specification, section 4.
+Each spinor bank serves one access a cycle. Fabric writes come first, then the generators in round robin. The
+crossbar selects are one-hot registers, so an idle ``spn`` bus carries zero data.
+
+Each link partition's returns enter a return queue of an input register and 4 entries, and an empty queue passes
+its entry straight through. ``ret_credit`` is a registered pulse one edge after the queue entry is granted. Each
+halo bank arbitrates round robin among the four return queues, and halo writes have priority over fabric halo
+reads, because a registered halo write blocks halo reads of its bank in that cycle.
+
+The exchange tracker counts halos per link at the edge at which the halo SRAM captures them, against the receive
+count of that link, and raises ``fab_evt_done`` as given in the Cradock-HXU interface specification, section 4.
 
 7. Projection
 =============
@@ -422,44 +524,53 @@ to binary16, with that NaN rule.
 8.1 Partition sizes
 -------------------
 
-The partitions are sized from flop and cell counts. Each flop is a scan flop of 0.36 um2 (``SDFHx1``) and any
-other cell is taken as 0.08 um2. The counts are estimates and the sizes are derived again from the first
-synthesis. Utilization counts the macros, as the router reports it. The link partition estimate is given in the
-following table.
+Every partition is 181.44 um high (672 rows of 0.27 um), with a core of 179.28 um inside a margin of 1.08 um. The
+memory partition sets this height. Its width is fixed by its three bank columns (section 8.2), and its area at 52%
+then needs a core of about 179 um in height. The link partitions take the same height, which keeps the die at 3.5:1.
+The areas below are those of the first synthesis and the first placement, with cells counted by their footprint in
+the layout, and utilization counts the macros and tap cells, as the router reports it. The link partition is derived
+in the following table.
 
-======================  ==========================  ============
-Item                    Count                       Area (um2)
-======================  ==========================  ============
-scan flops              4,500 x 0.36                1,620
-other cells             16,500 x 0.08               1,320
-fakeregfile_64x64       6 x 8.36 x 28.0             1,404
-total                                               4,344
-======================  ==========================  ============
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+standard cells, as synthesized (footprint)  5,638
+standard cells, after the scan flop swap    6,211
+standard cells, after repair                6,285
+fakeregfile_64x64, 6 x 8.36 x 28.0          1,405
+tap cells                                   63
+total                                       7,753
+==========================================  ============
 
-At 54% the link partition needs 8,045 um2, which at the partition height of 147 um is 54.7 um. It is 55 x 147 um
-(53.7%). The memory partition estimate is given in the following table.
+At 54% the link partition needs 14,358 um2 of core, which is 80.1 um wide at the core height of 179.28 um. It is
+84 x 181.44 um, with a core of 81.81 x 179.28 um (14,667 um2). The first placement reached 52.9%. The memory
+partition is derived in the following table.
 
-======================  ==========================  ============
-Item                    Count                       Area (um2)
-======================  ==========================  ============
-scan flops              3,000 x 0.36                1,080
-other cells             20,000 x 0.08               1,600
-fakeram_256x128         12 x 16.72 x 84.0           16,854
-fakeram7_128x64         12 x 16.72 x 21.6           4,334
-total                                               23,868
-======================  ==========================  ============
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+standard cells, as synthesized (footprint)  5,830
+standard cells, after the scan flop swap    6,576
+standard cells, after repair (+5.5%)        6,935
+fakeram_256x128, 12 x 16.72 x 84.0          16,854
+fakeram7_128x64, 12 x 16.72 x 21.6          4,334
+tap cells                                   299
+total                                       28,422
+==========================================  ============
 
-At 52% the memory partition needs 45,900 um2, or 312 um at a height of 147 um (52.0%). The height itself comes
-from the memory partition: a north band of 33 um for the crossbar slices and bus registers, the 84 um of a
-``fakeram_256x128``, and a south band of 30 um for the halo SRAMs and the fabric registers.
+At 52% the memory partition needs 54,660 um2 of core. The bank columns take a core width of about 305 um, so the
+core needs 179.2 um of height, which is rounded up to the 664 rows of 179.28 um. The partition is 308 x 181.44 um,
+with a core of 305.80 x 179.28 um (54,824 um2). The first placement reached 51.8%.
 
 8.2 Memory partition
 --------------------
 
 Every SRAM pin is on one edge on M4, and the SRAMs block M1 to M4. Horizontal routing inside the partition is
 therefore possible only outside the macro rows, and only two SRAMs can face one pin channel. The partition is
-bit-sliced into three columns, one per 128-bit slice. Each column holds the four banks' SRAMs of its slice as two
-mirrored pairs, and each pair faces its own pin channel.
+bit-sliced into three columns, one per 128-bit slice. Each column holds the four banks' spinor SRAMs of its slice
+as two pairs. In a pair the west SRAM is mirrored (MY) and the east one is not, so that both face the pin channel
+between them, and the two pairs of a column stand back to back. The halo SRAMs of the matching 64-bit slice repeat
+the pairs under the same channels.
 
 A pin channel carries up to 406 nets: 256 read data bits, 128 shared write data bits, and 11 address and control
 pins of each SRAM. M3 (36 nm pitch) and M5 (48 nm pitch) give 48.6 vertical tracks per um. The channel width is
@@ -473,18 +584,39 @@ Channel width  Raw tracks   Tracks at 60%         Result for 406 nets
 =============  ===========  ====================  ======================
 
 The 14 um channel also leaves room for hold buffers at the SRAM inputs. A pair is then 16.72 + 14 + 16.72 =
-47.4 um wide, a column of two pairs back to back 95 um, and the three columns 285 um of the 312. The north band
-of each column holds its crossbar slice and bus registers, and its bus pins sit on the north edge above it. The
-south band holds the four halo SRAMs of the matching 64-bit slice in the same paired form, under the pin channels
-above, with the fabric pins of the slice on the south edge below. Data moves vertically through a column on M5,
-and only control crosses the partition.
+47.44 um wide and a column 94.88 um. The three columns take 284.64 um of the 305.80 um core, which leaves four gaps
+of 5.29 um, at both sides and between the columns. The rows of the partition are given from south to north in
+the following table.
+
+================  ===========  =========================================================
+Band              Height (um)  Contents
+================  ===========  =========================================================
+south band        10.80        fabric registers
+halo SRAM row     21.60        12 x fakeram7_128x64, paired under the pin channels
+gap               4.32         routing between the two SRAM rows
+spinor SRAM row   84.00        12 x fakeram_256x128
+north band        58.56        crossbar slices and bus registers
+total             179.28
+================  ===========  =========================================================
+
+The spinor and return data pins of a slice sit on the north edge above its column, and its fabric write and halo
+read data pins on the south edge below it. Control pins take the rest of both edges. Data then moves vertically
+through a column on M5, and only control crosses the partition.
+
+In global placement the pin channels take cells only up to 30% density, so that their tracks stay free for the
+SRAM nets, and the placement density is 0.40, so that the logic of the north band spreads over the whole width.
+The density limit is removed after global placement, so that repair can still put hold buffers into the channels.
+Without it the channels overflowed in the global route. With it, the first global route of the placed partition
+has no overflow on M2 to M5 and none in any channel.
 
 8.3 Link partition
 ------------------
 
-The six register files stand in two columns of three (84 um tall), one column per link, with their pins facing
-the logic between them. The link pins and the link logic are at the north edge. The bus pins are on the east edge
-below the register files, and the projector lies between the two.
+The six register files stand in two columns of three, one column for each link port. The column of port p is on
+the west side and mirrored (MY), and that of port m on the east side, so that both columns face the logic between
+them. The tops of the columns are at 160 um. The link pins and the link logic are at the north edge. The bus pins
+(``spn_*``, ``ret_*`` and ``sts_*``) are on the east edge between 2 and 74 um, below the register files, and the
+projector lies between the two. The reset and scan pins are on the south edge. The placement density is 0.65.
 
 8.4 Die
 -------
@@ -496,19 +628,20 @@ the centre of its south edge. The regions of the die are listed in the following
 =================================  =====================  ==============================================
 Region                             Width x height (um)    Contents
 =================================  =====================  ==============================================
-north strip                        582 x 6                link port buffers
-``u_link_x``, ``u_link_y``,        55 x 147 each          link partitions at 54%
+north strip                        702 x 6                link port buffers
+``u_link_x``, ``u_link_y``,        84 x 181.44 each       link partitions
 ``u_link_z``, ``u_link_t``
-``u_mem``                          312 x 147              memory partition at 52%
-channels, four                     10 x 147 each          bus drops, repeaters, hold buffers, a station
+``u_mem``                          308 x 181.44           memory partition
+channels, four                     12 x 181.44 each       bus drops, repeaters, hold buffers, a station
                                                           if needed
-edge margins, two                  5 x 147 each           none
-south strip                        582 x 14               fabric interface, reset registers, clock root
+edge margins, two                  5 x 181.44 each        none
+south strip                        702 x 14               fabric interface, reset registers, clock root
 =================================  =====================  ==============================================
 
-The width is 2 x 5 + 4 x 55 + 312 + 4 x 10 = 582 um and the height 6 + 147 + 14 = 167 um, a ratio of 3.49:1. The
-channels are within the limit of 12 um. With the die origin at the south-west corner, the partitions span x = 5
-to 60, 70 to 125, 135 to 447, 457 to 512 and 522 to 577 um, and y = 14 to 161 um.
+The width is 2 x 5 + 4 x 84 + 308 + 4 x 12 = 702 um and the height 14 + 181.44 + 6 = 201.44 um, a ratio of
+3.49:1. The channels are at the limit of 12 um. With the die origin at the south-west corner, the partitions span
+x = 5.0 to 89.0, 101.0 to 185.0, 197.0 to 505.0, 517.1 to 601.1 and 613.1 to 697.1 um, and y = 14.04 to
+195.48 um.
 
 9. Bus plan and budgets
 =======================
@@ -520,15 +653,15 @@ Each link partition has a 397-bit spinor bus, a 203-bit return bus and three cre
 2,412 for the four. The top routes all buses on M6 and M7 over the partitions, from the north edge of the memory
 partition to the east edge of the link partition. The x and t buses cross ``u_link_y`` and ``u_link_z`` above
 their M5 without feedthrough ports. The x and y buses together cross the channel west of ``u_mem`` with 1,206
-bits against about 2,300 M6 tracks over the 147 um height (estimate, before the power connections on M6).
+bits against about 2,830 M6 tracks over the 181.44 um height (estimate, before the power straps on M6).
 
 Repeaters and hold buffers sit in the channels and strips only. The longest x bus bit runs from the east end of
-the east slice (x = 442 um) to the lowest bus pin of ``u_link_x`` (x = 60 um), about 380 um east to west and
-150 um north to south, 530 um in all. With a repeater in the channel next to ``u_mem`` (x = 125 to 135 um) the
-longest unrepeated piece is about 320 um, about 100 ps on M6 at SS. These lengths are estimates from the
-floorplan's pin coordinates, and the per-bit lengths and repeater positions are taken from the top's first global
-route. A station in the channels next to ``u_mem`` is added only if flat timing needs it, and it uses the spare
-cycle of section 3.1.
+the east slice (x = 498 um) to the lowest bus pin of ``u_link_x`` (x = 89 um, y = 16 um), about 410 um east to
+west and 180 um north to south, 590 um in all. With a repeater in the channel next to ``u_mem`` (x = 185 to
+197 um) the longest unrepeated piece is about 310 um, about 100 ps on M6 at SS. These lengths are estimates from
+the floorplan's pin coordinates. The first global route of the top overflowed on every layer from M2 to M7, so
+the per-bit lengths and repeater positions are not known yet. A station in the channels next to ``u_mem`` is
+added only if flat timing needs it, and it uses a spare cycle of section 3.1.
 
 9.2 Budgets
 -----------
@@ -549,21 +682,26 @@ top fabric register to          300 ps, wire included       none        300 ps (
 ==============================  ==========================  ==========  ====================================
 
 Between partitions, 300 + 370 + 300 ps leaves 30 ps for the setup uncertainty. The 370 ps of the top cover the
-wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of a partition has a delay of 700 ps.
+wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of a partition has a delay of 700 ps,
+and so do the ``sts_*`` outputs of a link partition. The partitions' ``scan_in`` and ``scan_out`` ports are timed
+as crossings, with delays of 700 ps. In shift a partition keeps the port budgets of func.
 
-A partition alone cannot see the skew between partitions. Its inputs are therefore held to a minimum input delay
-of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data that leaves a partition
-whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals (section 10) and OCV on the clock
-paths. With zero minimum delays the shortest y bus bit, about 16 ps of wire at FF, failed hold by 11 to 31 ps.
-Partition views are written without ``set_driving_cell``, and flat timing across the levels checks the real paths
-at the fast corner.
+A partition alone cannot see the skew between partitions. Its inputs, scan inputs included, are therefore held to
+a minimum input delay of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data
+that leaves a partition whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals
+(section 10) and OCV on the clock paths. With zero minimum delays the shortest y bus bit, about 16 ps of wire at
+FF, failed hold by 11 to 31 ps. Partition views are written without ``set_driving_cell``, one corner per session,
+and flat timing across the levels checks the real paths at the fast corner.
+
+The register files and SRAMs have a typical timing view only. The same view serves both corners, with its cell
+delays derated by 10% each way, so every timing figure of a path through a macro is an estimate.
 
 10. Clock plan
 ==============
 
-The ``core_clk`` pin is at the south centre of the die (x = 291 um). The top builds a balanced trunk in the south
-strip to the five partition clock pins at x = 32.5, 97.5, 291, 484.5 and 549.5 um. The outer pins are 258.5 um and
-the inner link pins 193.5 um from the root, while ``u_mem`` sits on it. The branch to ``u_mem`` is therefore
+The ``core_clk`` pin is at the south centre of the die (x = 351 um). The top builds a balanced trunk in the south
+strip to the five partition clock pins at x = 47.0, 143.0, 351.0, 559.1 and 655.1 um. The outer pins are 304 um
+and the inner link pins 208 um from the root, while ``u_mem`` sits on it. The branch to ``u_mem`` is therefore
 delayed so that the partitions' mean register arrivals agree within 20 ps. SRAM and register file clock pins hang
 on the register tree, not on a separate macro tree. The budgets are given in the following table.
 
@@ -575,15 +713,16 @@ skew                 40 ps       60 ps            100 ps   0 ps
 ===================  ==========  ===============  =======  ========
 
 The skew between partitions is the top's share. The insertion limit holds for all flop and SRAM clock pins,
-because the PHYs and the fabric are balanced to it. Within a partition the farthest sink is about 303 um from the
-clock pin in ``u_mem`` and 175 um in a link partition.
+because the PHYs and the fabric are balanced to it. Within a partition the farthest sink is about 335 um from the
+clock pin in ``u_mem`` and 223 um in a link partition.
 
 11. Power plan
 ==============
 
-The partitions carry their grid up to M5, where their supply pins are. The top joins them from M6 and M7 and
-carries its mesh on M8 and M9. Each rail is fed from bumps on a 40 um pitch of its own, about 14 by 4 per rail over
-the die (estimate), which are given to sign-off as source points along the M9 straps under each bump.
+The partitions carry their grid up to M5, where their supply pins are. The top has M5 straps for its own rows,
+joins the partitions from M6 and M7, and carries its mesh on M8 and M9, with one strap of each rail every 40 um.
+Each rail is fed from bumps on a 40 um pitch of its own, about 17 by 5 per rail over the die (estimate), which are
+given to sign-off as source points along the M9 straps under each bump.
 
 The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, because the drops of the
 levels add. A partition fed along all its M5 straps drops a few tenths of a percent. A shared bump array at 40 um
@@ -604,20 +743,37 @@ Cell power is taken from the activity of the workload run at the 1 ns period.
 12. Scan
 ========
 
-Every flop is a scan flop, and clock gates take their test enable from ``scan_en``. Each level has eight chains,
-stitched by placement. At the top, chain k runs from ``scan_in[k]`` through the top's own flops and then through
-``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` to ``scan_out[k]``. In the RTL the chains
-are wiring only. From the flop estimates a chain holds about 563 flops in each link partition and 375 in the
-memory partition, about 2,630 before the share of the top, or 26 us a load at 100 MHz.
+Every flop is a scan flop, and clock gates take their test enable from ``scan_en``. Synthesis uses only flops that
+have a scan twin (``DFFHQNx1`` to ``DFFHQNx3``), and the flow swaps each for the ``SDFHx`` cell of the same drive
+and flavour. These cells have an inverted output only, so the data is inverted at every flop of a chain.
 
-LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells.
+Each level has eight chains, stitched by placement. Chain k holds the flops of the k-th of eight columns, counted
+west to east. The scan pins are on the south edge in the order ``scan_en``, ``scan_in[0]``, ``scan_out[0]``,
+``scan_in[1]`` and so on. At the top, chain k runs from ``scan_in[k]`` through the top's own flops and then through
+``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` to ``scan_out[k]``. In the RTL the chains are
+wiring only. The chain lengths after the first placement are given in the following table.
+
+==============  ==========================  ===========
+Level           Flops in each chain         Instances
+==============  ==========================  ===========
+top             230 or 231                  1
+link partition  981 or 982                  4
+memory          1,278 or 1,279              1
+unit            about 5,436                 
+==============  ==========================  ===========
+
+A load of 5,436 flops takes about 54 us at 100 MHz.
+
+LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells. The first placement
+used 3.0% in the link partition, 9.7% in the memory partition and 1.6% in the top.
 
 13. Verification
 ================
 
-The testbench ``hxu_tb`` tests the top through its ports only. Every halo read back through ``fab_rd`` is compared
-with the projection of the sent spinor at the slot that its face walk gives. The runs are listed in the following
-table.
+The testbench ``hxu_tb`` tests the top through its ports only, and drives and samples the pins at the falling
+edge. Every halo read back through ``fab_rd`` is compared with the projection of the sent spinor at the slot that
+its face walk gives, and a partner checks that it receives the flits of its exchange in walk order. The runs are
+listed in the following table.
 
 ==============  ===========================================================================================
 Run             Content
@@ -626,16 +782,27 @@ workload        the exchange of section 3.3 on clean looped-back links, halo ori
                 fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
 latency         one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
                 (at most 6)
-link_errors     bad CRC, lost flits and acknowledgments, NAK and timeout replay, a bad CRC at an exchange
-                boundary on a t link, sequence wrap
-unit_reset      the unit reset against partners that keep running, at each beat position, the partner reset
-                with the unit surviving, repeated init requests, a restart with a link mask
-next_exchange   the partner starts exchange N+1 while the fabric still reads the halos of N
-contention      bank and halo contention, fabric back-pressure and reads, every credit full at the start
-reset           reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit
+link_errors     bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays across an exchange
+                boundary on the t links, a bad CRC on the first flit of an exchange, sequence wrap
+unit_reset      the unit reset against partners that keep running, at each beat position of a flit, and
+                reset again while the partners still answer its first init requests
+partner_reset   a partner reset at each beat position with the unit surviving, a partner reset twice 6
+                cycles apart, a restart of one link with a link mask
+next_exchange   the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
+                runs ahead of the partners
+contention      bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
+                every credit full at the start
+reset           reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
+                and an access in the first cycle after reset
 config          other lattice shapes and parities, other bank masks, a start with mask 0, the timeout and
                 dimension registers
 ==============  ===========================================================================================
 
-The workload run also gives the activity for power. A four-state simulation from unknown state checks that no
-control output of ``hxu_top`` is unknown after reset, and a scan shift simulation runs through each chain.
+The bench PHY model holds 16 beats and has a latency of 2 cycles (4 in link_errors and 6 in contention). When an
+end is reset, the PHY still delivers the beats that end has already sent, loses the beats travelling towards it,
+and gives credits to a transmitter only after that transmitter's first ``rx_credit`` pulse. The workload run also
+gives the activity for power.
+
+A four-state simulation from unknown state (``make xcheck``) checks that no control output of ``hxu_top`` is
+unknown after reset, and ``make xcheck-broken`` shows it failing with a broken port gate. A scan shift simulation
+through each chain is not written yet.

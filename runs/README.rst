@@ -1,0 +1,64 @@
+.. ============================================================================
+.. README.rst: table of flow runs and their records
+.. ============================================================================
+
+======================
+Cradock-HXU flow runs
+======================
+
+1. Runs
+=======
+
+Each row below is one run of one level, and the run's record in this directory gives the report lines, the
+diagnosis and what went unchecked. WNS and TNS are the setup figures at SS, and hold is the worst hold slack at FF.
+Overflow is the global route overflow in tracks, summed over the signal layers. Area is the standard-cell area
+without macros and tap cells, taken from the library in synthesis and from the cell footprints after placement.
+An entry of n/r means that the stage does not report the figure. The runs are listed in the following table.
+
+==========================  ==================  ==========  ========  =========  ========  =========  ==========
+Run                         Stage reached       WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC count  Area (um2)
+==========================  ==================  ==========  ========  =========  ========  =========  ==========
+first_synthesis, hxu_link   synthesis           -3 (est.)   n/r       n/r        n/r       n/r        5,610
+first_synthesis, hxu_mem    synthesis           +1 (est.)   n/r       n/r        n/r       n/r        5,282
+first_synthesis, hxu_top    synthesis           +21 (est.)  n/r       n/r        n/r       n/r        822
+first_placement, hxu_link   detailed placement  +63.7       0.0       -49.9      n/r       n/r        6,285
+first_placement, hxu_mem    detailed placement  +70.3       0.0       -49.9      n/r       n/r        6,935
+first_placement, hxu_top    detailed placement  +51.9       0.0       -10.0      n/r       n/r        2,096
+mem_pin_channels, hxu_mem   global route        +70.3       0.0       -49.9      0         n/r        6,935
+==========================  ==================  ==========  ========  =========  ========  =========  ==========
+
+The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
+gives no TNS on that basis. The placement figures are timed with ideal clocks and estimated wires, before the
+clock tree and before any hold repair. No level has been detail-routed, so no DRC count exists yet.
+
+2. Sources
+==========
+
+Every row was made from commit d02575b, and its figures were read from the files given in the following table.
+
+=================  ==========================================  ======================================================
+Run                Make targets                                Figures read from
+=================  ==========================================  ======================================================
+first_synthesis    ``synth-hxu_link``, ``synth-hxu_mem``,      ``build/<level>/1_synth.log``,
+                   ``synth-hxu_top``                           ``build/<level>/1_synth/results.rpt``
+first_placement    ``place-<level>``, then                     ``build/<level>/reports/8_detail_place.rpt``
+                   ``reports-<level>``
+mem_pin_channels   ``check-route-hxu_mem``                     ``build/hxu_mem/reports/9_global_route.overflow.rpt``,
+                                                               ``build/hxu_mem/9_global_route.log``
+=================  ==========================================  ======================================================
+
+The synthesis of the top reads the placed partitions as black boxes through their views, so it follows
+``place-hxu_link`` and ``place-hxu_mem``.
+
+3. Records
+==========
+
+The records of this directory are listed in the following table.
+
+==================================  ======================================================================
+Record                              Content
+==================================  ======================================================================
+first_synthesis.rst                 cell counts against the plan, and the floorplan derived from them
+first_placement.rst                 placed utilization, timing and scan chains of every level
+mem_pin_channels.rst                overflow in the pin channels of the memory partition and its fix
+==================================  ======================================================================
