@@ -72,7 +72,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "hxu_link",
+    "hxu_mem"
   ],
   "platform": "asap7",
   "flow": {
