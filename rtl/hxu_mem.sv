@@ -280,13 +280,14 @@ module hxu_mem
   // ==========================================================================
   // Address generators
   // ==========================================================================
-  logic [3:0]      gen_valid;
-  logic [3:0][1:0] gen_bank;
-  logic [3:0][7:0] gen_word;
-  logic [3:0]      gen_face;
-  logic [3:0][8:0] gen_index;
-  logic [3:0]      gen_grant;
-  logic [7:0]      face_finished;
+  logic [3:0][1:0]      gen_valid;
+  logic [3:0][1:0][1:0] gen_bank;
+  logic [3:0][1:0][7:0] gen_word;
+  logic [3:0][1:0][8:0] gen_index;
+  logic [3:0]           gen_prefer;
+  logic [3:0]           gen_urgent;
+  logic [3:0][1:0]      gen_grant;
+  logic [7:0]           face_finished;
 
   for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_gen
     hxu_mem_gen u_gen (
@@ -305,8 +306,9 @@ module hxu_mem
       .req_valid (gen_valid[dim]),
       .req_bank  (gen_bank[dim]),
       .req_word  (gen_word[dim]),
-      .req_face  (gen_face[dim]),
       .req_index (gen_index[dim]),
+      .req_prefer(gen_prefer[dim]),
+      .req_urgent(gen_urgent[dim]),
       .grant     (gen_grant[dim]),
       .finished  (face_finished[2*dim +: 2])
     );
@@ -315,21 +317,53 @@ module hxu_mem
   // ==========================================================================
   // Spinor bank arbiter
   // ==========================================================================
+  // Each generator offers both faces. A bank serves a fabric write first,
+  // then preferred faces that run low on staged work, then other preferred
+  // faces, then the other faces, round robin within each class. A generator
+  // that wins with both faces keeps its preferred one, and the other bank
+  // stays idle that cycle.
   logic [3:0][3:0] bank_grant;
+  logic [3:0][3:0] bank_face;
+  logic [3:0]      bank_primary;
+  logic [3:0][3:0] read_grant;
+  logic [3:0]      primary_won;
   logic [3:0]      spinor_ce;
   logic [3:0]      spinor_we;
   logic [3:0][7:0] spinor_addr;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       write_here;
+    logic [3:0] primary;
+    logic [3:0] alternate;
+    logic [3:0] urgent;
     logic [3:0] request;
 
     assign write_here = write_go && (write_bank == 2'(bank));
+
     for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_request
-      assign request[dim] = gen_valid[dim] && (gen_bank[dim] == 2'(bank));
+      logic hit_p;
+      logic hit_m;
+
+      assign hit_p = gen_valid[dim][0] && (gen_bank[dim][0] == 2'(bank));
+      assign hit_m = gen_valid[dim][1] && (gen_bank[dim][1] == 2'(bank));
+      assign primary[dim] = gen_prefer[dim] ? hit_m : hit_p;
+      assign alternate[dim] = gen_prefer[dim] ? hit_p : hit_m;
+      assign bank_face[bank][dim] = primary[dim] ? gen_prefer[dim] : ~gen_prefer[dim];
     end
 
-    // Fabric writes come first
+    assign urgent = primary & gen_urgent;
+    assign bank_primary[bank] = |primary;
+
+    always_comb begin
+      if (|urgent) begin
+        request = urgent;
+      end else if (bank_primary[bank]) begin
+        request = primary;
+      end else begin
+        request = alternate;
+      end
+    end
+
     hxu_mem_arb u_arb (
       .clk    (core_clk),
       .rst_n  (rst_n),
@@ -342,13 +376,22 @@ module hxu_mem
       spinor_addr[bank] = head_addr[9:2];
       for (int dim = 0; dim < NUM_DIMS; dim++) begin
         if (bank_grant[bank][dim]) begin
-          spinor_addr[bank] = gen_word[dim];
+          spinor_addr[bank] = gen_word[dim][bank_face[bank][dim]];
         end
       end
     end
 
-    assign spinor_ce[bank] = write_here | (|bank_grant[bank]);
+    assign spinor_ce[bank] = write_here | (|read_grant[bank]);
     assign spinor_we[bank] = write_here;
+  end
+
+  for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_won
+    assign primary_won[dim] = |{bank_grant[3][dim] & bank_primary[3], bank_grant[2][dim] & bank_primary[2],
+                                bank_grant[1][dim] & bank_primary[1], bank_grant[0][dim] & bank_primary[0]};
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_read
+      assign read_grant[bank][dim] = bank_grant[bank][dim] & (bank_primary[bank] | ~primary_won[dim]);
+    end
   end
 
   // Read issue, registered with the crossbar select
@@ -360,25 +403,29 @@ module hxu_mem
   logic [3:0][8:0] read_index_q;
 
   for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_issue
-    assign gen_grant[dim] = bank_grant[0][dim] | bank_grant[1][dim] | bank_grant[2][dim]
-                            | bank_grant[3][dim];
+    logic [3:0] granted;
+    logic       face;
+
+    assign granted = {read_grant[3][dim], read_grant[2][dim], read_grant[1][dim], read_grant[0][dim]};
+    assign face = primary_won[dim] ? gen_prefer[dim] : ~gen_prefer[dim];
+    assign gen_grant[dim][0] = (|granted) & ~face;
+    assign gen_grant[dim][1] = (|granted) & face;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         read_valid_q[dim] <= 1'b0;
         read_select_q[dim] <= '0;
       end else begin
-        read_valid_q[dim] <= gen_grant[dim];
-        read_select_q[dim] <= {bank_grant[3][dim], bank_grant[2][dim], bank_grant[1][dim],
-                               bank_grant[0][dim]};
+        read_valid_q[dim] <= |granted;
+        read_select_q[dim] <= granted;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (gen_grant[dim]) begin
-        read_face_q[dim] <= gen_face[dim];
-        read_epoch_q[dim] <= epoch[2*dim + int'(gen_face[dim])];
-        read_index_q[dim] <= gen_index[dim];
+      if (|granted) begin
+        read_face_q[dim] <= face;
+        read_epoch_q[dim] <= epoch[2*dim + int'(face)];
+        read_index_q[dim] <= gen_index[dim][face];
       end
     end
   end

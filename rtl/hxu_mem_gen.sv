@@ -19,12 +19,13 @@ module hxu_mem_gen
   input  logic [1:0] credit,
   input  logic       inhibit,
 
-  output logic       req_valid,
-  output logic [1:0] req_bank,
-  output logic [7:0] req_word,
-  output logic       req_face,
-  output logic [8:0] req_index,
-  input  logic       grant,
+  output logic [1:0]      req_valid,
+  output logic [1:0][1:0] req_bank,
+  output logic [1:0][7:0] req_word,
+  output logic [1:0][8:0] req_index,
+  output logic            req_prefer,
+  output logic            req_urgent,
+  input  logic [1:0]      grant,
 
   output logic [1:0] finished
 );
@@ -54,7 +55,7 @@ module hxu_mem_gen
     if (!rst_n) begin
       budget_q <= BUDGET_FULL;
     end else begin
-      budget_q <= budget_refilled - (grant ? BUDGET_SPINOR : 5'd0);
+      budget_q <= budget_refilled - ((|grant) ? BUDGET_SPINOR : 5'd0);
     end
   end
 
@@ -66,6 +67,7 @@ module hxu_mem_gen
   logic [1:0][7:0] face_word;
   logic [1:0][1:0] face_bank;
   logic [1:0][8:0] face_index;
+  logic [1:0]      face_low;
 
   for (genvar face = 0; face < 2; face++) begin : g_face
 
@@ -130,12 +132,19 @@ module hxu_mem_gen
     logic [9:0] middle_q;
     logic [9:0] outer_q;
 
-    // Issue register
+    // Issue register and the site behind it. The walk moves only while the
+    // site behind is free, so the grant never reaches the walk registers.
     logic       held_q;
     logic [7:0] word_q;
     logic [1:0] bank_q;
     logic [8:0] index_q;
+    logic       ahead_q;
+    logic [7:0] ahead_word_q;
+    logic [1:0] ahead_bank_q;
+    logic [8:0] ahead_index_q;
     logic       load;
+    logic       keep;
+    logic       refill;
 
     logic [2:0] credits_q;
 
@@ -190,19 +199,33 @@ module hxu_mem_gen
     logic start_odd;
     assign start_odd = parity_q & phase_q;
 
-    // The walk runs past its last loop back to the first site.
+    // A restart puts the first site straight into the issue register, and
+    // the walk then steps past it without loading it again. The walk runs
+    // past its last loop back to the first site.
+    logic       skip_q;
+    logic       step;
+    logic [9:0] first_address;
+
+    assign first_address = base_q + (start_odd ? stride0_q : 10'd0);
     assign walk_valid = remaining_q != '0;
-    assign load = walk_valid & (~held_q | issue[face]);
+    assign step = walk_valid & (~ahead_q | skip_q);
+    assign load = step & ~skip_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         remaining_q <= '0;
+        skip_q <= 1'b0;
       end else if (restart[face]) begin
         remaining_q <= send_count_q;
+        skip_q <= 1'b1;
       end else if (stop[face]) begin
         remaining_q <= '0;
-      end else if (load) begin
-        remaining_q <= remaining_q - 10'd1;
+        skip_q <= 1'b0;
+      end else begin
+        if (step) begin
+          remaining_q <= remaining_q - 10'd1;
+        end
+        skip_q <= 1'b0;
       end
     end
 
@@ -214,9 +237,9 @@ module hxu_mem_gen
         row1_q <= base_q;
         row2_q <= base_q;
         row_odd_q <= start_odd;
-        walk_address_q <= base_q + (start_odd ? stride0_q : 10'd0);
+        walk_address_q <= first_address;
         walk_index_q <= origin_q;
-      end else if (load) begin
+      end else if (step) begin
         inner_q <= inner_wraps ? {9'd0, row_odd_next} : inner_after[9:0];
         if (inner_wraps) begin
           middle_q <= middle_wraps ? 10'd0 : middle_after[9:0];
@@ -232,23 +255,43 @@ module hxu_mem_gen
       end
     end
 
+    // Issue register, filled from the site behind or else from the walk
+    assign keep = held_q & ~issue[face];
+    assign refill = ~keep & (ahead_q | load);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_q <= 1'b0;
-      end else if (restart[face] || stop[face]) begin
+        ahead_q <= 1'b0;
+      end else if (restart[face]) begin
+        held_q <= send_count_q != '0;
+        ahead_q <= 1'b0;
+      end else if (stop[face]) begin
         held_q <= 1'b0;
-      end else if (load) begin
-        held_q <= 1'b1;
-      end else if (issue[face]) begin
-        held_q <= 1'b0;
+        ahead_q <= 1'b0;
+      end else begin
+        held_q <= keep | ahead_q | load;
+        ahead_q <= keep & (ahead_q | load);
       end
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        word_q <= walk_address_q[9:2];
-        bank_q <= site_bank(walk_address_q, bank_mask0, bank_mask1);
-        index_q <= walk_index_q;
+        ahead_word_q <= walk_address_q[9:2];
+        ahead_bank_q <= site_bank(walk_address_q, bank_mask0, bank_mask1);
+        ahead_index_q <= walk_index_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restart[face]) begin
+        word_q <= first_address[9:2];
+        bank_q <= site_bank(first_address, bank_mask0, bank_mask1);
+        index_q <= origin_q;
+      end else if (refill) begin
+        word_q <= ahead_q ? ahead_word_q : walk_address_q[9:2];
+        bank_q <= ahead_q ? ahead_bank_q : site_bank(walk_address_q, bank_mask0, bank_mask1);
+        index_q <= ahead_q ? ahead_index_q : walk_index_q;
       end
     end
 
@@ -261,40 +304,45 @@ module hxu_mem_gen
       end
     end
 
-    assign may_issue[face] = held_q & (credits_q != '0) & budget_ok & ~inhibit;
+    // A credit arriving this cycle may be spent at once.
+    assign may_issue[face] = held_q & ((credits_q != '0) | credit[face]) & budget_ok & ~inhibit;
+    assign face_low[face] = credits_q >= 3'd3;
     assign face_word[face] = word_q;
     assign face_bank[face] = bank_q;
     assign face_index[face] = index_q;
-    assign finished[face] = ~held_q & ~walk_valid;
+    assign finished[face] = ~held_q & ~ahead_q & ~walk_valid;
 
   end
 
   // --------------------------------------------------------------------------
   // Face choice
   // --------------------------------------------------------------------------
+  // Both faces request their banks. The preferred face goes first, and the
+  // other one may take a bank that no generator's preferred face wants.
   logic last_face_q;
 
   always_comb begin
     if (may_issue[0] && may_issue[1]) begin
-      req_face = ~last_face_q;
+      req_prefer = (face_low[0] != face_low[1]) ? face_low[1] : ~last_face_q;
     end else begin
-      req_face = may_issue[1];
+      req_prefer = may_issue[1];
     end
   end
+
+  assign req_urgent = |(may_issue & face_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_face_q <= 1'b1;
-    end else if (grant) begin
-      last_face_q <= req_face;
+    end else if (|grant) begin
+      last_face_q <= grant[1];
     end
   end
 
-  assign req_valid = |may_issue;
-  assign req_bank = face_bank[req_face];
-  assign req_word = face_word[req_face];
-  assign req_index = face_index[req_face];
-  assign issue[0] = grant & ~req_face;
-  assign issue[1] = grant & req_face;
+  assign req_valid = may_issue;
+  assign req_bank = face_bank;
+  assign req_word = face_word;
+  assign req_index = face_index;
+  assign issue = grant;
 
 endmodule

@@ -13,7 +13,7 @@ module hxu_tb;
   // ==========================================================================
   // Offsets between port events and the internal events of the two latency
   // bounds, from the Cradock-HXU interface specification, section 7.3.
-  localparam int T_ISSUE = 6;
+  localparam int T_ISSUE = 5;
   localparam int T_BEAT  = 3;
   localparam int T_DONE  = 3;
 
