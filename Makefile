@@ -2,6 +2,7 @@
 # Makefile: Cradock-HXU build, checks and sign-off
 # ============================================================================
 include flow.mk
+include checks/checks.mk
 
 SIGNOFF_LEVELS := hxu_link hxu_mem hxu_top
 SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \

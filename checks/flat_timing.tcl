@@ -1,0 +1,598 @@
+# ============================================================================
+# flat_timing.tcl: flat timing of the top and its partitions
+# ============================================================================
+source checks/kit.tcl
+
+set out_dir   $env(FLAT_DIR)
+set strict    [expr {[info exists env(FLAT_STRICT)] ? $env(FLAT_STRICT) : 0}]
+set tolerance [expr {[info exists env(FLAT_TOLERANCE)] ? $env(FLAT_TOLERANCE) : 0}]
+set modes     {func shift}
+set levels    {hxu_link hxu_mem hxu_top}
+set top       hxu_top
+
+# Physical cells without a timing view, and the partition instances per level
+set physical_masters {TAPCELL_ASAP7_75t_L}
+set instance_counts  {hxu_link 4 hxu_mem 1}
+
+# ----------------------------------------------------------------------------
+# Budgets (ps)
+# ----------------------------------------------------------------------------
+# Setup shares of a crossing at SS, and the least arrival at a partition
+# input at FF. The top's register to partition share includes its wire.
+set partition_share      300
+set top_wire_share       370
+set top_register_share   300
+set link_port_share      50
+set link_partition_share 550
+set min_input_delay      -40
+set setup_uncertainty    30
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Each level gives its placed netlist and either an extracted SPEF or the
+# estimate from its placement.
+set inputs {}
+foreach level $levels {
+  set netlist [require_file $env(FLAT_NETLIST_$level)]
+  if {[info exists env(FLAT_SPEF_$level)] && $env(FLAT_SPEF_$level) ne ""} {
+    set spef   [require_file $env(FLAT_SPEF_$level)]
+    set origin extracted
+  } else {
+    set spef   [require_file $env(FLAT_ESTIMATE_$level)]
+    set origin "estimated from placement"
+  }
+  dict set inputs $level [list $netlist $spef $origin]
+}
+
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+file mkdir $out_dir
+set summary_lines {}
+proc say {line} {
+  global summary_lines
+  puts $line
+  lappend summary_lines $line
+}
+
+read_kit_lefs
+define_corners ss ff
+read_kit_libraries ss ss
+read_kit_libraries ff ff
+foreach level $levels {
+  read_verilog [lindex [dict get $inputs $level] 0]
+}
+
+# ----------------------------------------------------------------------------
+# Linking
+# ----------------------------------------------------------------------------
+# Stops on a cell that is neither a module nor a library cell, on a partition
+# instance without contents, and on a leaf cell without a timing view. A new
+# link in the next mode drops the last mode's constraints, which are read
+# again.
+proc link_flat {} {
+  global top levels physical_masters instance_counts
+  set messages ""
+  if {[catch {with_output_to_variable messages { link_design -hier $top }} result]} {
+    error "link: $result [string trim $messages]"
+  }
+
+  set partitions {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical]} {
+      set name [get_full_name $cell]
+      set ref  [get_property $cell ref_name]
+      set module ""
+      foreach level $levels {
+        if {[string match ${level}* $ref]} {
+          set module $level
+        }
+      }
+      if {$module eq ""} {
+        error "link: $name is an instance of $ref, which no level's netlist defines"
+      }
+      set contents [llength [get_cells $name/*]]
+      if {$contents == 0} {
+        error "link: $name ($module) has no cells"
+      }
+      dict set partitions $name [list $module $contents]
+    }
+  }
+  dict for {module expected} $instance_counts {
+    set found [llength [lsearch -all -index 0 [dict values $partitions] $module]]
+    if {$found != $expected} {
+      error "link: $found instances of $module, not $expected"
+    }
+  }
+
+  set unlinked {}
+  foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}
+        && [get_property $cell ref_name] ni $physical_masters} {
+      lappend unlinked [get_full_name $cell]
+    }
+  }
+  if {[llength $unlinked] > 0} {
+    error "link: [llength $unlinked] cells without a timing view, e.g. [lrange $unlinked 0 4]"
+  }
+  return $partitions
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# A warning while reading means that the file and the netlist differ.
+proc read_parasitics {partitions} {
+  global inputs top
+  dict for {instance info} $partitions {
+    set spef [lindex [dict get $inputs [lindex $info 0]] 1]
+    read_checked_spef $instance $spef
+  }
+  read_checked_spef $top [lindex [dict get $inputs $top] 1]
+}
+
+proc read_checked_spef {instance spef} {
+  global top
+  set path [expr {$instance eq $top ? {} : [list -path $instance]}]
+  set messages ""
+  if {[catch {with_output_to_variable messages { read_spef {*}$path $spef }} result]
+      || [regexp {WARNING|ERROR} $messages]} {
+    error "parasitics of $instance: [string trim "$result $messages"]"
+  }
+}
+
+# Drivers that have loads but no parasitics are timed without wire. Clock
+# sources (ideal) and nets held by case analysis are the only ones allowed.
+proc unannotated_drivers {} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set missing {}
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      if {$partial ne "" && $count > 0} {
+        error "parasitics: $count drivers are annotated only in part"
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section ne "none"} {
+      if {$name ne ""} {
+        error "parasitics: unexpected line '$line'"
+      }
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "parasitics: no pin or port '$name'"
+    }
+    if {$name in $clock_sources || [sta::pin_sim_logic_value $pin] in {0 1}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend missing $name
+    }
+  }
+  if {$section eq ""} {
+    error "parasitics: the annotation report could not be read"
+  }
+  return $missing
+}
+
+# ----------------------------------------------------------------------------
+# Path groups
+# ----------------------------------------------------------------------------
+# Every crossing passes a pin of a partition. The buses are named at the link
+# partitions, which every link to memory path passes.
+proc define_groups {partitions} {
+  set links {}
+  set all {}
+  dict for {instance info} $partitions {
+    lappend all $instance
+    if {[lindex $info 0] eq "hxu_link"} {
+      lappend links $instance
+    }
+  }
+  set groups [dict create \
+    spn    [pins_of $links {spn_valid spn_face spn_cfg spn_epoch spn_index[*] spn_data[*]}] \
+    ret    [pins_of $links {ret_valid ret_link ret_index[*] ret_data[*]}] \
+    credit [pins_of $links {spn_credit_p spn_credit_m ret_credit}] \
+    scan   [pins_of $all {scan_in[*] scan_out[*]}] \
+    top    [pins_of $all {core_rst_n sts_* wr_* hrd_* evt_*}] \
+    link   [pins_of $links {lnk_*}]]
+  dict for {name pins} $groups {
+    if {[llength $pins] == 0} {
+      error "group $name: no partition pins"
+    }
+    group_path -name $name -through $pins
+  }
+  return [dict keys $groups]
+}
+
+proc pins_of {instances patterns} {
+  set pins {}
+  foreach instance $instances {
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $instance/$pattern]
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Path analysis
+# ----------------------------------------------------------------------------
+proc level_of {name partitions} {
+  set head [lindex [split $name /] 0]
+  if {[dict exists $partitions $head] && [string first / $name] > 0} {
+    return $head
+  }
+  return top
+}
+
+# Worst slack per endpoint of a group: count, WNS and TNS in ps
+proc group_slacks {slacks} {
+  set worst ""
+  set total 0.0
+  foreach slack $slacks {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list [llength $slacks] $worst $total]
+}
+
+# The timer's path objects stop working after about a thousand point lists
+# in one session, so crossing paths are written as JSON and read back here.
+# Times come in seconds and are returned in ps. Any other line is an error.
+proc read_json_paths {file} {
+  set stream [open $file]
+  set paths   {}
+  set section ""
+  set state   start
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$state eq "start"} {
+      if {$line ne "\{\"checks\": \["} {
+        error "$file: unparsed line '$line'"
+      }
+      set state checks
+    } elseif {$state eq "end"} {
+      if {$line ne "\}"} {
+        error "$file: unparsed line '$line'"
+      }
+      set state closed
+    } elseif {[regexp {^"(\w+)": \[$} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^\],?$} $line]} {
+      if {$section eq ""} {
+        set state end
+      }
+      set section ""
+    } elseif {$line eq "\{"} {
+      if {$section eq ""} {
+        set check {}
+        set points {}
+      } else {
+        set element {}
+      }
+    } elseif {[regexp {^\},?$} $line]} {
+      if {$section eq ""} {
+        dict set check points $points
+        lappend paths $check
+      } elseif {$section eq "source_path"} {
+        lappend points [list [dict get $element pin] [dict get $element arrival]]
+      }
+    } elseif {[regexp {^"(\w+)": (.*?),?$} $line -> key value]} {
+      if {[regexp {^"(.*)"$} $value -> text]} {
+        set value $text
+      } elseif {[string is double -strict $value]} {
+        set value [expr {$value * 1e12}]
+      } else {
+        error "$file: unparsed line '$line'"
+      }
+      if {$section eq ""} {
+        dict set check $key $value
+      } else {
+        dict set element $key $value
+      }
+    } else {
+      error "$file: unparsed line '$line'"
+    }
+  }
+  close $stream
+  if {$state ni {end closed}} {
+    error "$file: the report ends early"
+  }
+  return $paths
+}
+
+# Splits a crossing into the source, top and destination shares. Arrivals
+# count from the ideal launch edge. The port wire inside a partition is in
+# the top's share, because hierarchical pins have no arrival. Only ports
+# have names without a hierarchy separator.
+proc crossing_shares {path partitions period uncertainty} {
+  set points {}
+  foreach point [dict get $path points] {
+    lassign $point name arrival
+    lappend points [list [level_of $name $partitions] $arrival $name]
+  }
+  set start_level [lindex $points 0 0]
+  set end_level   [lindex $points end 0]
+  set start_port  [expr {[string first / [lindex $points 0 2]] < 0}]
+  set end_port    [expr {[string first / [lindex $points end 2]] < 0}]
+
+  set source_arrival [lindex $points 0 1]
+  foreach point $points {
+    if {[lindex $point 0] ne $start_level} {
+      break
+    }
+    set source_arrival [lindex $point 1]
+  }
+  set entry_arrival [lindex $points end 1]
+  for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $points $index 0] ne $end_level} {
+      break
+    }
+    set entry_arrival [lindex $points $index 1]
+  }
+  set used [expr {$period - $uncertainty - [dict get $path slack]}]
+
+  if {$start_level ne "top" && $end_level ne "top"} {
+    set kind partition
+    set shares [list $source_arrival [expr {$entry_arrival - $source_arrival}] [expr {$used - $entry_arrival}]]
+  } elseif {$start_port && $end_level ne "top"} {
+    set kind port_in
+    set shares [list "" [expr {$entry_arrival - [lindex $points 0 1]}] [expr {$used - $entry_arrival}]]
+  } elseif {$end_port && $start_level ne "top"} {
+    set kind port_out
+    set shares [list $source_arrival [expr {[lindex $points end 1] - $source_arrival}] ""]
+  } elseif {$start_level eq "top" && $end_level ne "top"} {
+    set kind from_top
+    set shares [list "" $entry_arrival [expr {$used - $entry_arrival}]]
+  } elseif {$start_level ne "top"} {
+    set kind to_top
+    set shares [list $source_arrival [expr {$used - $source_arrival}] ""]
+  } else {
+    set kind top
+    set shares [list "" "" ""]
+  }
+  return [list $kind $start_level $end_level {*}$shares $entry_arrival]
+}
+
+proc budget_limits {group kind} {
+  global partition_share top_wire_share top_register_share link_port_share link_partition_share
+  if {$group ne "link"} {
+    switch $kind {
+      port_in  { return [list "" "" $partition_share] }
+      port_out { return [list $partition_share "" ""] }
+    }
+  }
+  switch $kind {
+    partition { return [list $partition_share      $top_wire_share     $partition_share] }
+    from_top  { return [list ""                    $top_register_share $partition_share] }
+    to_top    { return [list $partition_share      $top_wire_share     ""] }
+    port_in   { return [list ""                    $link_port_share    $link_partition_share] }
+    port_out  { return [list $link_partition_share $link_port_share    ""] }
+    default   { return [list "" "" ""] }
+  }
+}
+
+proc fmt {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  format %.1f $value
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+say "Flat timing of $top, both levels, setup at SS and hold at FF"
+say "Clocks are ideal because the placed levels have no clock tree, so the skew between partitions is not in these figures."
+foreach level $levels {
+  lassign [dict get $inputs $level] netlist spef origin
+  say [format "  %-9s netlist %s" $level $netlist]
+  set digest [file join [file dirname $netlist] placed.sha256]
+  if {[file isfile $digest]} {
+    foreach line [split [string trim [read_text $digest]] "\n"] {
+      say [format "  %-9s snapshot of %s" "" [join [lreverse $line] ", sha256 "]]
+    }
+  }
+  say [format "  %-9s parasitics %s (%s)" "" $spef $origin]
+}
+
+set rows         {}
+set budget_rows  {}
+set hold_rows    {}
+set crossing_miss 0.0
+set budget_miss   0.0
+set strays        {}
+
+foreach mode $modes {
+  set partitions [link_flat]
+  read_parasitics $partitions
+  set missing [unannotated_drivers]
+  if {[llength $missing] > 0} {
+    error "parasitics: [llength $missing] loaded drivers have none, e.g. [lrange $missing 0 4]"
+  }
+  read_sdc constraints/${top}_$mode.sdc
+
+  # The macros have a typical view only, as in each partition's constraints.
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro_masters]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells $macro_masters]
+
+  set clock       [get_clocks core_clk]
+  set period      [get_property $clock period]
+  set uncertainty $setup_uncertainty
+  set crossing_groups [define_groups $partitions]
+
+  file mkdir $out_dir/$mode
+  set budget_file [open $out_dir/$mode/budgets.tsv w]
+  puts $budget_file [join {group delay kind startpoint endpoint slack source top destination entry} "\t"]
+
+  # Crossings, each group in both corners
+  foreach group $crossing_groups {
+    foreach {corner delay check} {ss max setup ff min hold} {
+      set json $out_dir/$mode/${group}_${check}_$corner.json
+      report_checks -path_group $group -corner $corner -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1 -format json > $json
+      set paths [read_json_paths $json]
+      set slacks {}
+      foreach path $paths {
+        lappend slacks [dict get $path slack]
+      }
+      lassign [group_slacks $slacks] count worst total
+      if {$count == 0} {
+        error "$mode $group: no $check paths at $corner"
+      }
+      dict set rows $mode $group $check [list $count $worst $total]
+      if {$worst < -$tolerance} {
+        set crossing_miss [expr {min($crossing_miss, $worst)}]
+      }
+      report_checks -path_group $group -corner $corner -path_delay $delay -group_path_count 10 \
+        -format full_clock_expanded > $out_dir/$mode/${group}_${check}_$corner.rpt
+
+      foreach path $paths {
+        set shares [crossing_shares $path $partitions $period $uncertainty]
+        lassign $shares kind start_level end_level source wire destination entry
+        puts $budget_file [join [list $group $delay $kind [dict get $path startpoint] [dict get $path endpoint] \
+          [fmt [dict get $path slack]] [fmt $source] [fmt $wire] [fmt $destination] [fmt $entry]] "\t"]
+
+        if {$delay eq "max" && $mode eq "func"} {
+          foreach value [list $source $wire $destination] limit [budget_limits $group $kind] part {source top destination} {
+            if {$value eq "" || $limit eq ""} {
+              continue
+            }
+            set key [list $group $kind $part]
+            if {![dict exists $budget_rows $key] || $value > [lindex [dict get $budget_rows $key] 0]} {
+              dict set budget_rows $key [list $value $limit]
+            }
+            if {$value > $limit + $tolerance} {
+              set budget_miss [expr {max($budget_miss, $value - $limit)}]
+            }
+          }
+        }
+        if {$delay eq "min" && $end_level ne "top" && $start_level ne $end_level} {
+          set key [list $mode $group]
+          if {![dict exists $hold_rows $key] || $entry < [dict get $hold_rows $key]} {
+            dict set hold_rows $key $entry
+          }
+        }
+      }
+    }
+  }
+  close $budget_file
+
+  # Paths inside one level, sorted by where they start and end. A path that
+  # crosses a partition here has escaped the groups above.
+  foreach {corner delay check} {ss max setup ff min hold} {
+    set path_ends [find_timing_paths -path_group core_clk -corner $corner -path_delay $delay \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      error "$mode: no $check paths inside the levels at $corner"
+    }
+    set classes {}
+    foreach path_end $path_ends {
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end   [get_full_name [get_property $path_end endpoint]]
+      set from  [level_of $start $partitions]
+      set to    [level_of $end $partitions]
+      if {$from ne $to} {
+        lappend strays "$mode $check $start -> $end"
+        set class "crossing, ungrouped"
+      } else {
+        set class "inside $from"
+      }
+      dict lappend classes $class [get_property $path_end slack]
+    }
+    foreach class [lsort [dict keys $classes]] {
+      dict set rows $mode $class $check [group_slacks [dict get $classes $class]]
+    }
+    report_checks -path_group core_clk -corner $corner -path_delay $delay -group_path_count 10 \
+      -format full_clock_expanded > $out_dir/$mode/inside_${check}_$corner.rpt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+say ""
+say "Slack per group (ps), one path per endpoint, crossings first"
+say [format "%-6s %-20s %7s %9s %10s %7s %9s %10s" mode group paths setup_wns setup_tns paths hold_wns hold_tns]
+foreach mode $modes {
+  dict for {group checks} [dict get $rows $mode] {
+    lassign [dict get $checks setup] setup_count setup_worst setup_total
+    lassign [expr {[dict exists $checks hold] ? [dict get $checks hold] : {0 "" 0}}] hold_count hold_worst hold_total
+    say [format "%-6s %-20s %7d %9s %10s %7d %9s %10s" $mode $group \
+      $setup_count [fmt $setup_worst] [fmt $setup_total] $hold_count [fmt $hold_worst] [fmt $hold_total]]
+  }
+}
+
+say ""
+say "Port budgets in func at SS (ps): largest share found against its budget"
+say [format "%-8s %-10s %-12s %8s %8s %s" group crossing share worst budget result]
+foreach key [lsort [dict keys $budget_rows]] {
+  lassign $key group kind part
+  lassign [dict get $budget_rows $key] value limit
+  set result [expr {$value > $limit ? "over" : "within"}]
+  say [format "%-8s %-10s %-12s %8s %8s %s" $group $kind $part [fmt $value] [fmt $limit] $result]
+}
+
+say ""
+say "Least arrival at a partition input at FF (ps), against the minimum input delay of $min_input_delay ps"
+say [format "%-6s %-8s %9s %10s" mode group arrival allowance]
+foreach key [lsort [dict keys $hold_rows]] {
+  set arrival [dict get $hold_rows $key]
+  if {$arrival < $min_input_delay} {
+    set budget_miss [expr {max($budget_miss, $min_input_delay - $arrival)}]
+  }
+  say [format "%-6s %-8s %9s %10s" {*}$key [fmt $arrival] [fmt [expr {$arrival - $min_input_delay}]]]
+}
+say "The allowance is how much later the destination clock may arrive than the source clock."
+
+if {[llength $strays] > 0} {
+  say ""
+  say "[llength $strays] crossing endpoints are in no crossing group, e.g.:"
+  foreach stray [lrange $strays 0 9] {
+    say "  $stray"
+  }
+}
+
+set status 0
+say ""
+if {$crossing_miss < 0} {
+  say "Crossings: worst slack [fmt $crossing_miss] ps, beyond the tolerance of $tolerance ps."
+  set status $strict
+}
+if {$budget_miss > 0} {
+  say "Budgets: a share is over its budget by up to [fmt $budget_miss] ps, beyond the tolerance of $tolerance ps."
+  set status $strict
+}
+if {[llength $strays] > 0} {
+  set status $strict
+}
+say [expr {$status ? "FLAT TIMING FAIL" : ($strict ? "FLAT TIMING PASS" : "FLAT TIMING DONE (report only)")}]
+
+set file [open $out_dir/flat_timing.rpt w]
+puts $file [join $summary_lines "\n"]
+close $file
+exit $status
