@@ -17,6 +17,9 @@ FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/partition.tcl
 BLACKBOXES_hxu_top    := hxu_link hxu_mem
 VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views/hxu_link.lef $(FLOW_BUILD)/hxu_mem/views/hxu_mem.lef
 
+# Stage scripts that a level sources beyond the shared ones
+STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl
+
 BROKEN_CASES_hxu_link := floorplan_pin_moved
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
 BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain
@@ -117,7 +120,7 @@ $(1)_$(2)_STAGE  := $(word $(2),$(STAGE_NAMES))
 $(1)_$(2)_SCRIPT := flow/$(word $(2),$(STAGE_SCRIPTS)).tcl
 
 $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).sum: $(word $(2),$($(1)_PREVIOUS)) $$($(1)_$(2)_SCRIPT) \
-    $(FLOW_COMMON) flow/$(1).tcl $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
+    $(FLOW_COMMON) flow/$(1).tcl $(STAGE_EXTRAS_$(1)) $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
 	$$(update_sum)
 
 $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).odb: $(FLOW_BUILD)/$(1)/$$($(1)_$(2)_STAGE).sum

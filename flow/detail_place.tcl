@@ -7,7 +7,15 @@ load_stage 7_scan_stitch
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
 estimate_parasitics -placement
+
+if {[info exists bus_memory]} {
+  source flow/bus_plan.tcl
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -160,7 +160,11 @@ set clock_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 place_pin -pin_name $clock_pin -layer $ver_layer -location [list $clock_x [expr {[$die yMin] / double($dbu)}]] \
   -force_to_die_boundary
 
-place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance 1 -min_distance_in_tracks \
+# Pins stand pin_spacing tracks apart, one unless the level sets more.
+if {![info exists pin_spacing]} {
+  set pin_spacing 1
+}
+place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance $pin_spacing -min_distance_in_tracks \
   -corner_avoidance 2
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,11 @@ load_stage 8_detail_place
 
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+if {[info exists route_adjustments]} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 set congestion_file $build_dir/reports/9_global_route.congestion.rpt
 file delete $congestion_file
@@ -92,3 +97,21 @@ puts $report [format "%-40s %d" "pin channels"                         [llength 
 puts $report [format "%-40s %d" "channel overflow vertical (M3, M5)"   $channel_vertical]
 puts $report [format "%-40s %d" "channel overflow horizontal (M2, M4)" $channel_horizontal]
 close $report
+
+# ----------------------------------------------------------------------------
+# Timing on the global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+set summary [open $build_dir/reports/9_global_route.timing.rpt w]
+puts $summary [format "%-28s %.1f" "setup wns ss (ps)" [worst_slack -max -corner ss]]
+puts $summary [format "%-28s %.1f" "setup tns ss (ps)" [total_negative_slack -max -corner ss]]
+puts $summary [format "%-28s %.1f" "hold wns ff (ps)"  [worst_slack -min -corner ff]]
+puts $summary [format "%-28s %.1f" "hold tns ff (ps)"  [total_negative_slack -min -corner ff]]
+close $summary
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded \
+  > $build_dir/reports/9_global_route.setup_ss.rpt
+
+if {[info exists bus_memory]} {
+  source flow/bus_report.tcl
+}

@@ -95,6 +95,12 @@ lappend pin_edges \
   bottom  *  {wr_valid wr_cfg wr_addr* wr_ready hrd_valid hrd_addr* hrd_ready hrd_rvalid
               evt_* core_rst_n}
 
+# The top takes each bus bit from the north edge straight down on its own M7
+# track (0.064 um). Pins one M5 track apart (0.048 um) stood up to twelve to
+# a 0.57 um routing cell at the top, against nine M7 tracks, so every pin
+# keeps two M5 tracks (0.096 um) to the next.
+set pin_spacing       2
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -75,6 +75,8 @@ set pin_edges [list \
 # ----------------------------------------------------------------------------
 # M5 feeds the top's own rows. M6 and M7 join the partitions' M5 pins, and
 # M8 and M9 carry the mesh under the bumps, one strap of each rail on 40 um.
+# An M6 strap pair takes 14 of the 169 tracks of its pitch and an M7 pair 23
+# of 338, which leaves about 4,480 M7 tracks over u_mem for its 2,412 bus pins.
 
 # layer  width  spacing  pitch  offset
 set grid_straps {
@@ -100,11 +102,41 @@ set macro_connects {
 }
 
 # ----------------------------------------------------------------------------
+# Partition buses
+# ----------------------------------------------------------------------------
+# Each bit runs pin to pin on M6 and M7 over the partitions. The x and t
+# buses get one repeater each in the channel beside u_mem. The y and z buses
+# have no channel on their way and run unrepeated.
+set bus_memory         u_mem
+set bus_pins           {spn_* ret_*}
+set bus_repeater       BUFx6f_ASAP7_75t_L
+set bus_piece_limit    320.0
+set bus_band_clearance 4.0
+set bus_edge_band      12.0
+
+# ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
 set routing_layers    {M2 M7}
 set supply_top_layer  M9
 set place_density     0.50
+
+# Most of the top's wire is bus on M6 and M7, so placement estimates take
+# the M6 values rather than the kit's mean over all layers, which is three
+# times as resistive.
+set signal_wire_layer M6
+
+# M2 to M5 are only open in the channels and strips, where the cell pins
+# are. Above the partitions M6 and M7 carry bus wires alone.
+# layer  adjustment
+set route_adjustments {
+  M2     0.40
+  M3     0.30
+  M4     0.20
+  M5     0.20
+  M6     0.05
+  M7     0.05
+}
 
 # The top's chain k ends at the scan input of the first partition.
 set scan_chain_end    u_link_x

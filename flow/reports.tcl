@@ -7,6 +7,9 @@ load_stage $stage
 
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+if {[info exists signal_wire_layer]} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -1,0 +1,63 @@
+# ============================================================================
+# bus_nets.tcl: finding the partition bus nets
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+# Database names escape nothing, the timer's patterns need brackets escaped.
+proc sta_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A memory partition pin that carries a bus bit
+proc bus_pin {iterm} {
+  global bus_pins
+  set name [[$iterm getMTerm] getName]
+  foreach pattern $bus_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Bus nets of one bit from its memory pin, through any repeater, to the
+# far pin, which is empty if the chain ends anywhere else.
+proc bus_chain {start} {
+  set nets {}
+  set from $start
+  while {1} {
+    set net [$from getNet]
+    lappend nets $net
+    set others [lsearch -all -inline -not -exact [$net getITerms] $from]
+    if {[llength $others] != 1 || [llength [$net getBTerms]] > 0} {
+      return [list $nets ""]
+    }
+    set to   [lindex $others 0]
+    set inst [$to getInst]
+    if {![string match bus_repeater* [$inst getName]]} {
+      return [list $nets $to]
+    }
+    set from ""
+    foreach pin [$inst getITerms] {
+      set next [$pin getNet]
+      if {$next ne "NULL" && $next ne $net && [$next getSigType] eq "SIGNAL"} {
+        set from $pin
+      }
+    }
+    if {$from eq ""} {
+      return [list $nets ""]
+    }
+  }
+}
