@@ -10,7 +10,7 @@ SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
 
 .DEFAULT_GOAL := all
 
-all: place-hxu_link place-hxu_mem place-hxu_top
+all: gds-hxu_link gds-hxu_mem groute-hxu_top
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models

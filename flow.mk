@@ -20,9 +20,9 @@ VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views/hxu_link.lef $(FLOW_BUILD)
 # Stage scripts that a level sources beyond the shared ones
 STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl
 
-BROKEN_CASES_hxu_link := floorplan_pin_moved
+BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
-BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain
+BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain floorplan_top_channel
 
 export FLOW_HOME
 
@@ -30,7 +30,7 @@ export FLOW_HOME
 # Stages
 # ----------------------------------------------------------------------------
 STAGE_NUMBERS := 1 2 3 4 5 6 7 8
-STAGE_TARGETS := floorplan   taps     grid     scan          global          stitch          place           route
+STAGE_TARGETS := floorplan   taps     grid     scan          global          stitch          place           groute
 STAGE_NAMES   := 2_floorplan 3_taps   4_grid   5_scan_swap   6_global_place  7_scan_stitch   8_detail_place  9_global_route
 STAGE_SCRIPTS := floorplan   taps     grid     scan_swap     global_place    scan_stitch     detail_place    global_route
 
@@ -143,3 +143,4 @@ $(foreach level,$(LEVELS),$(foreach number,$(STAGE_NUMBERS),$(eval $(call stage_
 ci-flow: place-hxu_link check-hxu_link check-broken-hxu_link equivalence-hxu_link
 
 .PHONY: ci-flow FORCE
+include flow/backend.mk

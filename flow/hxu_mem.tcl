@@ -6,7 +6,7 @@ source flow/partition.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_width         308.0
+set die_width         310.0
 set die_height        181.44
 set utilization_limit 52
 

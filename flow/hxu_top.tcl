@@ -20,8 +20,10 @@ set partition_height  181.44
 # ----------------------------------------------------------------------------
 # West to east: x, y, mem, z, t. The north strip holds the link port buffers,
 # the south strip the fabric interface, reset and clock root.
+# Channels stay a little under the 12 um limit, because each partition is put
+# on the site grid and may move east by up to one site.
 set edge_margin       5.0
-set channel_width     12.0
+set channel_width     11.9
 set north_strip       6.0
 set south_strip       14.0
 

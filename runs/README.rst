@@ -25,6 +25,8 @@ first_placement, hxu_link   detailed placement  +63.7       0.0       -49.9     
 first_placement, hxu_mem    detailed placement  +70.3       0.0       -49.9      n/r       n/r        6,935
 first_placement, hxu_top    detailed placement  +51.9       0.0       -10.0      n/r       n/r        2,096
 mem_pin_channels, hxu_mem   global route        +70.3       0.0       -49.9      0         n/r        6,935
+exchange_margin, hxu_mem    placement           +60.0       0.0       -49.9      n/r       n/r        7,101
+top_bus_plan, hxu_top       global route        +5.9        0.0       -10.0      0         n/r        1,170
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -45,6 +47,10 @@ first_placement    ``place-<level>``, then                     ``build/<level>/r
                    ``reports-<level>``
 mem_pin_channels   ``check-route-hxu_mem``                     ``build/hxu_mem/reports/9_global_route.overflow.rpt``,
                                                                ``build/hxu_mem/9_global_route.log``
+exchange_margin    ``place-hxu_mem``, ``reports-hxu_mem``      ``build/hxu_mem/reports/8_detail_place.rpt``
+                   at commit 31387a1
+top_bus_plan       ``groute-hxu_top``, ``reports-hxu_top``     ``build/hxu_top/reports/9_global_route.rpt``,
+                   on the RTL of commit d02575b                the bus report of the global route stage
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the placed partitions as black boxes through their views, so it follows
@@ -61,4 +67,9 @@ Record                              Content
 first_synthesis.rst                 cell counts against the plan, and the floorplan derived from them
 first_placement.rst                 placed utilization, timing and scan chains of every level
 mem_pin_channels.rst                overflow in the pin channels of the memory partition and its fix
+exchange_margin.rst                 lost cycles of the workload exchange, their cause and the arbiter fix
+sizing.rst                          the projector lane count against exchange time, latency and cells
+top_bus_plan.rst                    the top's global route overflow, the bus repeaters and bus delays
+flat_timing_first.rst               flat timing of the placed levels across the partition crossings
+ir_estimate_first.rst               early static IR drop of the top from the floorplan
 ==================================  ======================================================================

@@ -67,7 +67,7 @@ that need sharper edges.
 3. Top global route
 ===================
 
-A global route of the placed top (``make route-hxu_top``) ran on the same database and did not close. The
+A global route of the placed top (``make groute-hxu_top``) ran on the same database and did not close. The
 overflow of the top's report is given in the following table.
 
 =======  ===========  ========

@@ -10,8 +10,8 @@ Top bus plan and routing
 =======
 
 The top was run from the working tree on commit 07ea753 with the RTL of commit d02575b, through ``make
-route-hxu_top`` and ``make reports-hxu_top``. The link partition's views are those of its placement in the build
-tree and were not rebuilt. The memory partition was placed again with ``make views-hxu_mem route-hxu_mem`` after
+groute-hxu_top`` and ``make reports-hxu_top``. The link partition's views are those of its placement in the build
+tree and were not rebuilt. The memory partition was placed again with ``make views-hxu_mem groute-hxu_mem`` after
 its pin spacing changed (section 3.3). Every run of this record ended at global route, and the figures were read
 from the files in the following table.
 

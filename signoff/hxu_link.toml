@@ -66,4 +66,5 @@ reason = "the scan chains are stitched by location after the first global placem
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/hxu_link/1_synth/hxu_link.v"
-def   = "build/hxu_link/8_detail_place.def"
+def   = "build/hxu_link/17_final.def"
+gds   = "build/hxu_link/hxu_link.gds"

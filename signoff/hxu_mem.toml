@@ -59,4 +59,5 @@ reason = "the scan chains are stitched by location after the first global placem
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/hxu_mem/1_synth/hxu_mem.v"
-def   = "build/hxu_mem/8_detail_place.def"
+def   = "build/hxu_mem/17_final.def"
+gds   = "build/hxu_mem/hxu_mem.gds"

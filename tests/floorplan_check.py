@@ -15,6 +15,10 @@ import tkinter
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SLVT_LIMIT = 35.0
+ASPECT_TARGET = 3.5
+ASPECT_TOLERANCE = 0.05
+CHANNEL_LIMIT = 12.0
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -218,6 +222,29 @@ def check(settings, design, sizes):
         print(f"utilization {utilization:.1f}% (limit {settings['utilization_limit']:.0f}%)")
     if utilization > settings["utilization_limit"]:
         misses.append(f"utilization {utilization:.1f}% over {settings['utilization_limit']}%")
+
+    # Threshold flavours: SLVT at most 35% of the standard cells
+    cells = [c for c in design["components"] if c[1] not in settings["macro_masters"]
+             and c[1] not in settings["partition_lefs"]]
+    slvt = sum(1 for c in cells if c[1].endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 0.0
+    print(f"slvt share {share:.1f}% of {len(cells)} cells (limit {SLVT_LIMIT:.0f}%)")
+    if share > SLVT_LIMIT:
+        misses.append(f"slvt share {share:.1f}% over {SLVT_LIMIT:.0f}%")
+
+    # Die shape and channels between partitions, where the level has them
+    if settings["partition_lefs"]:
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        print(f"aspect ratio {aspect:.2f}:1 (target {ASPECT_TARGET}:1 within {ASPECT_TOLERANCE:.0%})")
+        if abs(aspect / ASPECT_TARGET - 1.0) > ASPECT_TOLERANCE:
+            misses.append(f"aspect ratio {aspect:.2f}:1 is not about {ASPECT_TARGET}:1")
+        blocks = sorted(box(c[0], c[1], c[2], c[3], c[4]) for c in design["components"]
+                        if c[1] in settings["partition_lefs"])
+        for left, right in zip(blocks, blocks[1:]):
+            channel = right[0] - left[2]
+            print(f"channel at x {left[2]:.2f}: {channel:.2f} um (limit {CHANNEL_LIMIT:.0f} um)")
+            if channel > CHANNEL_LIMIT + 1e-6:
+                misses.append(f"channel at x {left[2]:.2f} is {channel:.2f} um wide, over {CHANNEL_LIMIT:.0f} um")
 
     # Macro stacks, slots and orientation
     placed_macros = [c for c in design["components"] if c[1] in macros]

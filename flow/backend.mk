@@ -1,0 +1,80 @@
+# ============================================================================
+# backend.mk: clock tree, routing, GDS and routed views
+# ============================================================================
+# Targets per level: cts-LEVEL, route-LEVEL, finish-LEVEL, gds-LEVEL and
+# views-routed-LEVEL. Each stage restarts from the database of the one before.
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+KIT_DIR        := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each entry is stage:script:previous stage.
+BACKEND_STAGES := \
+  10_clock_tree:clock_tree:8_detail_place \
+  11_clock_repair:clock_repair:10_clock_tree \
+  12_hold_repair:hold_repair:11_clock_repair \
+  13_route_global:route_global:12_hold_repair \
+  14_route_detail:route_detail:13_route_global \
+  15_antenna:antenna:14_route_detail \
+  16_fill:fill:15_antenna \
+  17_final:final:16_fill
+
+field = $(word $(1),$(subst :, ,$(2)))
+
+# $(call backend_stage,LEVEL,STAGE,SCRIPT,PREVIOUS)
+define backend_stage
+$(FLOW_BUILD)/$(1)/$(2).sum: $(FLOW_BUILD)/$(1)/$(4).odb flow/$(3).tcl $(BACKEND_COMMON) flow/$(1).tcl \
+    $(STAGE_EXTRAS_$(1)) $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
+	$$(update_sum)
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/$(3).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
+endef
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# GDS from the final DEF and the kit's cell layouts. The SRAMs and register
+# files ship no layout and stay empty cells, which sign-off takes as black
+# boxes.
+GDS_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+            $(KIT_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# $(call backend_level,LEVEL)
+define backend_level
+cts-$(1): $(FLOW_BUILD)/$(1)/12_hold_repair.odb
+
+route-$(1): $(FLOW_BUILD)/$(1)/15_antenna.odb
+
+finish-$(1): $(FLOW_BUILD)/$(1)/17_final.odb
+
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/17_final.odb flow/gds_merge.py
+	python3 flow/gds_merge.py --def $(FLOW_BUILD)/$(1)/17_final.def --top $(1) \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty 'fake.*' --out $$@ > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+
+gds-$(1): $(FLOW_BUILD)/$(1)/$(1).gds
+
+# One session a corner, as for the placed views
+$(FLOW_BUILD)/$(1)/views_routed/$(1).lef: $(FLOW_BUILD)/$(1)/17_final.odb flow/views_routed.tcl \
+    constraints/$(1)_view.sdc
+	CORNER=ss LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_ss.log)
+	CORNER=ff LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_ff.log)
+
+views-routed-$(1): $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
+
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) views-routed-$(1)
+endef
+
+backend_entry = $(call backend_stage,$(1),$(call field,1,$(2)),$(call field,2,$(2)),$(call field,3,$(2)))
+
+$(foreach level,$(LEVELS),$(foreach entry,$(BACKEND_STAGES),$(eval $(call backend_entry,$(level),$(entry)))))
+$(foreach level,$(LEVELS),$(eval $(call backend_level,$(level))))
