@@ -95,7 +95,7 @@ DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each       
 DR-9   The storage of the link         serious   Partition sizes derived again   first_synthesis,          Closed. 52.9% and
        partition did not fit at 54%.             from the first synthesis and    first_placement,          51.8% placed, against
        Its buffers need about 4,200              placement (link partition 84 x  floorplan check           54% and 52%.
-       scan flops, 1,525 um2 of the              181.44 um, die 702 x 201.44
+       scan flops, 1,525 um2 of the              181.44 um, die 703.6 x 201.44
        2,100 um2 that 0.10 um2 a cell            um).
        gave to all 21,000 cells.
 DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. Neither run is

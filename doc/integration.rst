@@ -9,7 +9,7 @@ Cradock-HXU integration notes
 1. Block
 ========
 
-Cradock-HXU is a hard block of 702 x 201.44 um with one clock, one synchronous reset, eight links to PHYs on
+Cradock-HXU is a hard block of 703.6 x 201.44 um with one clock, one synchronous reset, eight links to PHYs on
 its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
 Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
 sections 8 to 11. The node chip has one such unit.

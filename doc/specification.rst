@@ -559,8 +559,10 @@ total                                       28,422
 ==========================================  ============
 
 At 52% the memory partition needs 54,660 um2 of core. The bank columns take a core width of about 305 um, so the
-core needs 179.2 um of height, which is rounded up to the 664 rows of 179.28 um. The partition is 308 x 181.44 um,
-with a core of 305.80 x 179.28 um (54,824 um2). The first placement reached 51.8%.
+core needs 179.2 um of height, which is rounded up to the 664 rows of 179.28 um. The first placement, at 308 x
+181.44 um, reached 51.8%. The arbiter change of the exchange margin record added 166 registers and took a
+placement to 52.1%, so the partition was widened to 310 x 181.44 um, with a core of 307.80 x 179.28 um
+(55,182 um2), and is placed at 51.8%.
 
 8.2 Memory partition
 --------------------
@@ -584,8 +586,8 @@ Channel width  Raw tracks   Tracks at 60%         Result for 406 nets
 =============  ===========  ====================  ======================
 
 The 14 um channel also leaves room for hold buffers at the SRAM inputs. A pair is then 16.72 + 14 + 16.72 =
-47.44 um wide and a column 94.88 um. The three columns take 284.64 um of the 305.80 um core, which leaves four gaps
-of 5.29 um, at both sides and between the columns. The rows of the partition are given from south to north in
+47.44 um wide and a column 94.88 um. The three columns take 284.64 um of the 307.80 um core, which leaves four gaps
+of 5.79 um, at both sides and between the columns. The rows of the partition are given from south to north in
 the following table.
 
 ================  ===========  =========================================================
@@ -628,19 +630,20 @@ the centre of its south edge. The regions of the die are listed in the following
 =================================  =====================  ==============================================
 Region                             Width x height (um)    Contents
 =================================  =====================  ==============================================
-north strip                        702 x 6                link port buffers
+north strip                        703.6 x 6              link port buffers
 ``u_link_x``, ``u_link_y``,        84 x 181.44 each       link partitions
 ``u_link_z``, ``u_link_t``
-``u_mem``                          308 x 181.44           memory partition
-channels, four                     12 x 181.44 each       bus drops, repeaters, hold buffers, a station
+``u_mem``                          310 x 181.44           memory partition
+channels, four                     11.9 x 181.44 each     bus drops, repeaters, hold buffers, a station
                                                           if needed
 edge margins, two                  5 x 181.44 each        none
-south strip                        702 x 14               fabric interface, reset registers, clock root
+south strip                        703.6 x 14             fabric interface, reset registers, clock root
 =================================  =====================  ==============================================
 
-The width is 2 x 5 + 4 x 84 + 308 + 4 x 12 = 702 um and the height 14 + 181.44 + 6 = 201.44 um, a ratio of
-3.49:1. The channels are at the limit of 12 um. With the die origin at the south-west corner, the partitions span
-x = 5.0 to 89.0, 101.0 to 185.0, 197.0 to 505.0, 517.1 to 601.1 and 613.1 to 697.1 um, and y = 14.04 to
+The width is 2 x 5 + 4 x 84 + 310 + 4 x 11.9 = 703.6 um and the height 14 + 181.44 + 6 = 201.44 um, a ratio of
+3.49:1. The channels are planned at 11.9 um, because each partition is put on the site grid and can move east by
+up to one site, and they measure 11.90 to 11.95 um, under the limit of 12 um. With the die origin at the
+south-west corner, the partitions start at x = 5.0, 101.0, 196.9, 516.8 and 612.7 um and span y = 14.04 to
 195.48 um.
 
 9. Bus plan and budgets

@@ -11,9 +11,22 @@ set views_root        [expr {[info exists build_dir] ? [file dirname $build_dir]
 set partition_views   [list hxu_link $views_root/hxu_link/views hxu_mem $views_root/hxu_mem/views]
 set macro_masters     {}
 
-set link_width        84.0
-set mem_width         308.0
-set partition_height  181.44
+# Partition sizes come from their abstracts, so that a partition that grows
+# moves the die with it.
+proc view_size {views_dir level} {
+  set lef [open $views_dir/$level.lef]
+  set text [read $lef]
+  close $lef
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height]} {
+    error "$views_dir/$level.lef gives no size"
+  }
+  return [list $width $height]
+}
+lassign [view_size $views_root/hxu_link/views hxu_link] link_width link_height
+lassign [view_size $views_root/hxu_mem/views hxu_mem] mem_width partition_height
+if {$link_height != $partition_height} {
+  error "the partitions differ in height: link $link_height um, memory $partition_height um"
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -4,6 +4,10 @@
 include = "signoff/hxu_link.limits.toml"
 design  = "designs/hxu_link.json"
 
+# The build folder, so that a run can judge another build: -D build=FOLDER
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -65,6 +69,6 @@ reason = "the scan chains are stitched by location after the first global placem
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/hxu_link/1_synth/hxu_link.v"
-def   = "build/hxu_link/17_final.def"
-gds   = "build/hxu_link/hxu_link.gds"
+synth = "$build/hxu_link/1_synth/hxu_link.v"
+def   = "$build/hxu_link/17_final.def"
+gds   = "$build/hxu_link/hxu_link.gds"

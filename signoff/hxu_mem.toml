@@ -4,6 +4,10 @@
 include = "signoff/hxu_mem.limits.toml"
 design  = "designs/hxu_mem.json"
 
+# The build folder, so that a run can judge another build: -D build=FOLDER
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -58,6 +62,6 @@ reason = "the scan chains are stitched by location after the first global placem
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/hxu_mem/1_synth/hxu_mem.v"
-def   = "build/hxu_mem/17_final.def"
-gds   = "build/hxu_mem/hxu_mem.gds"
+synth = "$build/hxu_mem/1_synth/hxu_mem.v"
+def   = "$build/hxu_mem/17_final.def"
+gds   = "$build/hxu_mem/hxu_mem.gds"

@@ -4,6 +4,10 @@
 include = "signoff/hxu_top.limits.toml"
 design  = "designs/hxu_top.json"
 
+# The build folder, so that a run can judge another build: -D build=FOLDER
+[vars]
+build = "build"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -62,5 +66,5 @@ reason = "the scan chains are stitched by location after the first global placem
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/hxu_top/1_synth/hxu_top.v"
-def   = "build/hxu_top/8_detail_place.def"
+synth = "$build/hxu_top/1_synth/hxu_top.v"
+def   = "$build/hxu_top/8_detail_place.def"

@@ -29,9 +29,11 @@ class Unreadable(Exception):
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def read_settings(path):
+def read_settings(path, build_dir):
     interp = tkinter.Tcl()
     try:
+        # The level's own build folder, so that a top reads the views it was placed with
+        interp.eval("set build_dir {%s}" % build_dir)
         interp.eval("source {%s}" % path)
     except tkinter.TclError as error:
         raise Unreadable(f"{path}: {error}")
@@ -421,7 +423,7 @@ def main(argv):
         print(__doc__)
         return 2
     try:
-        settings = read_settings(argv[1])
+        settings = read_settings(argv[1], os.path.dirname(os.path.abspath(argv[2])))
         design = read_def(argv[2])
         sizes = read_sizes(settings["macro_masters"], settings["partition_lefs"])
         misses = check(settings, design, sizes)
