@@ -121,3 +121,28 @@ netlist defines, and on parasitics of another level (``make -f Makefile -f check
 The first attempt at this run remade the flow's own stage targets, because its copy rule named the stage outputs
 as prerequisites. That remade the placement and views of both partitions and the top's flow from the checkout as
 it stood. The copy rule now reads the stage outputs without naming them as prerequisites.
+
+6. Run on the bus plan
+======================
+
+The check ran again (``make FLOW_BUILD=<build> flat-timing``) on the levels placed at commit c5ee60a, with the
+channel repeaters of the x and t buses in the top and the memory partition at 310 um. The crossing groups then
+read as follows.
+
+=======  =========  ===========  ==========
+Group    Paths      Setup WNS    Hold WNS
+                    SS (ps)      FF (ps)
+=======  =========  ===========  ==========
+spn      1,588      -202.1       +146.3
+ret      812        -45.8        +174.4
+credit   12         +102.4       +266.0
+scan     48         +24.4        +94.3
+top      1,038      +296.8       +21.1
+link     1,056      +304.6       +2.5
+=======  =========  ===========  ==========
+
+Hold is positive on every crossing at FF, the smallest margin being 2.5 ps on the link ports. The setup misses
+on spn and ret rest on the top's placement estimate, which takes the kit's average wire values. The top's own
+global route of the same commit, with M6 wire values and the routed lengths, reports a worst bus slack of +39.2 ps
+(``spn_z_data[122]``) in its bus report, so the flat figures are pessimistic for the buses. Flat timing on the
+top's global route parasitics was not run, and clocks are still ideal.
