@@ -72,4 +72,5 @@ sizing.rst                          the projector lane count against exchange ti
 top_bus_plan.rst                    the top's global route overflow, the bus repeaters and bus delays
 flat_timing_first.rst               flat timing of the placed levels across the partition crossings
 ir_estimate_first.rst               early static IR drop of the top from the floorplan
+mutants.rst                         surviving mutants of every level, the tests added and what remains
 ==================================  ======================================================================

@@ -225,6 +225,9 @@ module hxu_tb;
   logic [7:0]   loopback = 8'hFF;
   logic [7:0]   partner_rst_n = 8'h00;
   logic [15:0]  phy_hold = 16'h0000;
+  int           phy_allowance [16] = '{default: 0};
+  int           phy_hold_grants [16];
+  int           phy_source_credits [16];
   logic [7:0]   spurious_credit = 8'h00;
   logic [7:0]   spurious_q = 8'h00;
   logic [7:0]   loopback_q = 8'hFF;
@@ -271,6 +274,7 @@ module hxu_tb;
   logic         partner_start [8] = '{default: 1'b0};
   logic         partner_epoch [8] = '{default: 1'b0};
   logic [15:0]  partner_timeout = 16'd256;
+  int           partner_stray_acks [8] = '{default: 0};
   logic         partner_accept [8];
   logic [8:0]   partner_accept_index [8];
   logic         partner_accept_exch [8];
@@ -309,6 +313,9 @@ module hxu_tb;
       .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
       .latency        (phy_latency),
       .hold           (phy_hold[l]),
+      .allowance      (phy_allowance[l]),
+      .hold_grants    (phy_hold_grants[l]),
+      .source_credits (phy_source_credits[l]),
       .fault_kind     (fault_kind[l]),
       .fault_kinds    (fault_kinds[l]),
       .fault_seq      (fault_seq[l]),
@@ -338,6 +345,9 @@ module hxu_tb;
       .sink_credit    (!loopback[l] && seen_rx_credit[l]),
       .latency        (phy_latency),
       .hold           (phy_hold[8 + l]),
+      .allowance      (phy_allowance[8 + l]),
+      .hold_grants    (phy_hold_grants[8 + l]),
+      .source_credits (phy_source_credits[8 + l]),
       .fault_kind     (fault_kind[8 + l]),
       .fault_kinds    (fault_kinds[8 + l]),
       .fault_seq      (fault_seq[8 + l]),
@@ -370,6 +380,7 @@ module hxu_tb;
       .start           (partner_start[l]),
       .start_exch      (partner_epoch[l]),
       .timeout         (partner_timeout),
+      .stray_acks      (partner_stray_acks[l]),
       .accept_valid    (partner_accept[l]),
       .accept_index    (partner_accept_index[l]),
       .accept_exch     (partner_accept_exch[l]),
@@ -406,6 +417,11 @@ module hxu_tb;
   int           partner_count [8];
   logic [8:0]   partner_origin [8];
   int           partner_tag [8];
+  logic         partner_invert [8] = '{default: 1'b0};
+
+  function automatic logic [191:0] partner_payload(input int link, input int k);
+    return partner_half(seed, partner_tag[link], k) ^ {192{partner_invert[link]}};
+  endfunction
 
   initial begin
     for (int s = 0; s < 1024; s++) begin
@@ -464,7 +480,7 @@ module hxu_tb;
         end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
           partner_stage_valid[l] <= 1'b1;
           partner_stage_index[l] <= 9'(int'(partner_origin[l]) + generator_k[l]);
-          partner_stage_half[l] <= partner_half(seed, partner_tag[l], generator_k[l]);
+          partner_stage_half[l] <= partner_payload(l, generator_k[l]);
           generator_k[l]++;
           generator_credits[l]--;
         end
@@ -493,6 +509,11 @@ module hxu_tb;
   int   ack_change_edge [8] = '{default: 0};
   int   partner_received [8] = '{default: 0};
   int   closed_edge [8] = '{default: 0};
+  int   nak_flits [8] = '{default: 0};
+  int   previous_seq [8] = '{default: -1};
+  int   last_answer_edge [8] = '{default: 0};
+  int   previous_edge [8] = '{default: 0};
+  int   tx_beats [8] = '{default: 0};
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -528,11 +549,17 @@ module hxu_tb;
         last_ack[link] = int'(flit[16:10]);
         ack_change_edge[link] = first_edge + 3;
       end
+      if (flit[17]) begin
+        nak_flits[link]++;
+      end
     end
     if (flit[2:0] != KIND_DATA) begin
       if (flit[2:0] != KIND_ACK) begin
         last_init_edge[link] = first_edge + 3;
         newest_seq[link] = -1;
+      end
+      if (flit[2:0] == KIND_INIT_ANSWER) begin
+        last_answer_edge[link] = first_edge;
       end
       return;
     end
@@ -543,6 +570,13 @@ module hxu_tb;
     end
     data_flits[link]++;
     last_seq[link] = int'(flit[9:3]);
+    // No NAK or timeout can ask for a flit again within two flit times.
+    if (int'(flit[9:3]) == previous_seq[link] && first_edge - previous_edge[link] <= 8) begin
+      fail_now($sformatf("link %s sent seq %0d twice in a row, %0d cycles apart", LINK_NAME[link],
+                         flit[9:3], first_edge - previous_edge[link]));
+    end
+    previous_seq[link] = int'(flit[9:3]);
+    previous_edge[link] = first_edge;
     if (int'(flit[9:3]) == ((newest_seq[link] + 1) & 127)) begin
       newest_seq[link] = int'(flit[9:3]);
       last_was_new[link] = 1'b1;
@@ -593,6 +627,9 @@ module hxu_tb;
     always @(posedge core_clk) begin
       if (out_flit_valid[l]) begin
         check_sent_flit(l, out_flit[l], out_first_edge[l]);
+      end
+      if (seen_tx_valid[l]) begin
+        tx_beats[l]++;
       end
       if (in_flit_valid[l] && in_flit[l][2:0] == KIND_DATA) begin
         partner_data_flits[l]++;
@@ -673,7 +710,7 @@ module hxu_tb;
   end
 
   // ==========================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ==========================================================================
   task automatic cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -731,6 +768,17 @@ module hxu_tb;
     u_fabric.push_write(1'b1, address, {368'd0, value});
   endtask
 
+  // Right after a reset, registers that are to hold their reset value can be
+  // left unwritten, so that the reset values themselves are tested.
+  logic sparse_writes = 1'b0;
+
+  task automatic write_setting(input logic [9:0] address, input logic [15:0] value,
+                               input logic [15:0] reset_value);
+    if (!sparse_writes || value != reset_value) begin
+      write_register(address, value);
+    end
+  endtask
+
   task automatic write_site(input int site, input logic [383:0] value);
     u_fabric.push_write(1'b0, 10'(site), value);
     site_ref[site] = value;
@@ -740,22 +788,22 @@ module hxu_tb;
     logic [9:0] base;
     base = 10'(16 * link);
     face_cfg[link] = face;
-    write_register(base + 10'd0, 16'(face.base));
-    write_register(base + 10'd1, 16'(face.stride0));
-    write_register(base + 10'd2, 16'(face.stride1));
-    write_register(base + 10'd3, 16'(face.stride2));
-    write_register(base + 10'd4, 16'(face.count0));
-    write_register(base + 10'd5, 16'(face.count1));
-    write_register(base + 10'd6, 16'(face.count2));
-    write_register(base + 10'd7, 16'(face.parity));
-    write_register(base + 10'd8, 16'(face.origin));
-    write_register(base + 10'd9, 16'(face.send_count));
-    write_register(base + 10'd10, 16'(face.receive_count));
+    write_setting(base + 10'd0, 16'(face.base), 16'd0);
+    write_setting(base + 10'd1, 16'(face.stride0), 16'd0);
+    write_setting(base + 10'd2, 16'(face.stride1), 16'd0);
+    write_setting(base + 10'd3, 16'(face.stride2), 16'd0);
+    write_setting(base + 10'd4, 16'(face.count0), 16'd0);
+    write_setting(base + 10'd5, 16'(face.count1), 16'd0);
+    write_setting(base + 10'd6, 16'(face.count2), 16'd0);
+    write_setting(base + 10'd7, 16'(face.parity), 16'd0);
+    write_setting(base + 10'd8, 16'(face.origin), 16'd0);
+    write_setting(base + 10'd9, 16'(face.send_count), 16'd0);
+    write_setting(base + 10'd10, 16'(face.receive_count), 16'd0);
   endtask
 
   task automatic write_dimension(input int partition, input int dimension);
     dim_cfg[partition] = 2'(dimension);
-    write_register(CFG_LINK_BASE + 10'(64 * partition) + 10'(LINK_REG_DIM), 16'(dimension));
+    write_setting(CFG_LINK_BASE + 10'(64 * partition) + 10'(LINK_REG_DIM), 16'(dimension), 16'd0);
   endtask
 
   task automatic write_timeout(input int partition, input int cycles_value);
@@ -764,8 +812,8 @@ module hxu_tb;
   endtask
 
   task automatic write_masks(input logic [7:0] mask0, input logic [7:0] mask1);
-    write_register(CFG_BANK_MASK0, 16'(mask0));
-    write_register(CFG_BANK_MASK1, 16'(mask1));
+    write_setting(CFG_BANK_MASK0, 16'(mask0), 16'(BANK_MASK0_RESET));
+    write_setting(CFG_BANK_MASK1, 16'(mask1), 16'(BANK_MASK1_RESET));
   endtask
 
   // Faces of an lx x ly x lz x lt lattice at site base, halo origins 64 apart.
@@ -793,9 +841,12 @@ module hxu_tb;
     end
   endtask
 
+  // The fabric's counts are registered, so one edge passes before they show
+  // writes pushed in this cycle.
   task automatic wait_writes();
     int limit;
     limit = edge_count + 5000;
+    cycles(1);
     while (writes_pending != 0 || bench_wr_valid) begin
       if (edge_count > limit) fail_now("fabric writes not accepted within 5000 cycles");
       cycles(1);
@@ -858,7 +909,7 @@ module hxu_tb;
         end
       end else if (mask[l]) begin
         for (int k = 0; k < partner_count[l]; k++) begin
-          expect_halo(9'(int'(partner_origin[l]) + k), partner_half(seed, partner_tag[l], k));
+          expect_halo(9'(int'(partner_origin[l]) + k), partner_payload(l, k));
         end
       end
     end
@@ -1076,6 +1127,7 @@ module hxu_tb;
   localparam int FAULT_DROP = 2;
   localparam logic [7:0] DATA_KIND = 8'h02;
   localparam logic [7:0] ACK_KIND = 8'h04;
+  localparam logic [7:0] CONFIRM_KIND = 8'h40;
 
   localparam int UNIT_DATA = 0;
   localparam int UNIT_OLD = 1;
@@ -1101,9 +1153,13 @@ module hxu_tb;
     end
   endtask
 
+  // Channels whose fault makes the receiving link send a NAK
+  localparam logic NAK_EXPECTED [8] = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+
   task automatic test_link_errors();
     int unused;
     int sent_before [8];
+    int naks_before [8];
     int errors_before;
     int expected;
     int old_before;
@@ -1116,13 +1172,19 @@ module hxu_tb;
     wait_writes();
 
     // Bad CRC, lost data flits, lost acknowledgments, timeout on the last flit
-    for (int l = 0; l < 8; l++) sent_before[l] = data_flits[l];
+    for (int l = 0; l < 8; l++) begin
+      sent_before[l] = data_flits[l];
+      naks_before[l] = nak_flits[l];
+    end
     errors_before = link_error_count;
     set_fault(0, FAULT_CORRUPT, DATA_KIND, (newest_seq[0] + 6) & 127, 1);
+    set_fault(1, FAULT_CORRUPT, DATA_KIND, (newest_seq[1] + 9) & 127, 1);
     set_fault(2, FAULT_DROP, DATA_KIND, (newest_seq[2] + 11) & 127, 1);
     set_fault(3, FAULT_DROP, DATA_KIND, -1, 2);
+    set_fault(4, FAULT_CORRUPT, DATA_KIND, (newest_seq[4] + 20) & 127, 1);
     set_fault(5, FAULT_DROP, ACK_KIND, -1, 2);
     set_fault(6, FAULT_DROP, DATA_KIND, (newest_seq[6] + 32) & 127, 1);
+    set_fault(7, FAULT_CORRUPT, DATA_KIND, (newest_seq[7] + 5) & 127, 1);
     run_exchange(8'hFF, unused);
     wait_for("replay after lost acknowledgments on zp", 2000, UNIT_DATA, 4, sent_before[4] + 65);
     wait_faults(2000);
@@ -1132,6 +1194,12 @@ module hxu_tb;
     end
     if (link_error_count <= errors_before) begin
       fail_now("no link error event after a bad CRC");
+    end
+    foreach (NAK_EXPECTED[c]) begin
+      if (NAK_EXPECTED[c] && nak_flits[c ^ 1] == naks_before[c ^ 1]) begin
+        fail_now($sformatf("%s sent no NAK for the flit lost or corrupted on %s", LINK_NAME[c ^ 1],
+                           LINK_NAME[c]));
+      end
     end
     read_halos(0);
     clear_faults();
@@ -1165,6 +1233,66 @@ module hxu_tb;
     end
     if (data_flits[0] - sent_before[0] < 3 * 64) begin
       fail_now($sformatf("only %0d flits on xp, the sequence did not wrap", data_flits[0] - sent_before[0]));
+    end
+
+    // Only acknowledgments lost, so every replayed flit is a duplicate
+    lost_acknowledgments(1'b0);
+    lost_acknowledgments(1'b1);
+  endtask
+
+  // One face of each dimension sends and its peer only acknowledges, and every
+  // acknowledgment is lost until done. The sender replays on its timeout, and
+  // each replay reaches the receiver as a duplicate: it must be acknowledged
+  // again, without a NAK, and the links then fall silent.
+  task automatic lost_acknowledgments(input logic minus_sends);
+    face_t face;
+    int unused;
+    int sent_before [8];
+    int errors_before;
+    logic sender;
+
+    for (int l = 0; l < 8; l++) begin
+      sender = (l[0] == minus_sends);
+      face = face_cfg[l];
+      face.send_count = sender ? 10'd16 : 10'd0;
+      face.receive_count = sender ? 10'd0 : 10'd16;
+      write_face(l, face);
+    end
+    for (int d = 0; d < 4; d++) write_timeout(d, 80);
+    wait_writes();
+    expect_quiet("before the lost acknowledgments", 100, 200);
+
+    errors_before = link_error_count;
+    for (int l = 0; l < 8; l++) begin
+      sent_before[l] = data_flits[l];
+      if (l[0] != minus_sends) set_fault(l, FAULT_DROP, ACK_KIND, -1, 1000);
+    end
+    run_exchange(8'hFF, unused);
+    for (int l = 0; l < 8; l++) begin
+      if (l[0] == minus_sends) begin
+        wait_for($sformatf("replay on %s", LINK_NAME[l]), 1000, UNIT_DATA, l, sent_before[l] + 17);
+      end
+    end
+    clear_faults();
+    expect_quiet("after the lost acknowledgments", 300, 300);
+    if (link_error_count != errors_before) begin
+      fail_now($sformatf("%0d link error events for duplicates only", link_error_count - errors_before));
+    end
+    read_halos(0);
+  endtask
+
+  // Once every flit is acknowledged, an idle unit sends nothing: no ack-only
+  // flit without an owed acknowledgment, and no replay.
+  task automatic expect_quiet(input string phase, input int settle, input int window);
+    int beats [8];
+    cycles(settle);
+    beats = tx_beats;
+    cycles(window);
+    for (int l = 0; l < 8; l++) begin
+      if (tx_beats[l] != beats[l]) begin
+        fail_now($sformatf("%s: %s sent %0d beats in %0d cycles on idle links", phase, LINK_NAME[l],
+                           tx_beats[l] - beats[l], window));
+      end
     end
   endtask
 
@@ -1267,6 +1395,7 @@ module hxu_tb;
     int link;
     int unit_resets_before [8];
     int errors_before;
+    int corrupt_edge;
 
     partner_bring_up();
 
@@ -1306,6 +1435,34 @@ module hxu_tb;
     partner_rst_n[link] = 1'b1;
     finish_after_link_reset(expected, link, unit_resets_before, 1, 2);
     restart_link(link, 61);
+
+    // Partner reset on zp with its first confirm corrupted: the unit stays
+    // ANSWERING and goes on sending answers until a good confirm arrives.
+    link = 4;
+    for (int l = 0; l < 8; l++) unit_resets_before[l] = link_reset_count[l];
+    expected = done_count + 1;
+    start_all(62, 8'hFF);
+    cycles(30);
+    set_fault(8 + link, FAULT_CORRUPT, CONFIRM_KIND, -1, 1);
+    partner_rst_n[link] = 1'b0;
+    cycles(RESET_CYCLES);
+    partner_rst_n[link] = 1'b1;
+    wait_faults(2000);
+    corrupt_edge = edge_count;
+    finish_after_link_reset(expected, link, unit_resets_before, 1, 1);
+    $display("hxu_tb: confirm corrupted on %s at edge %0d, last answer at edge %0d", LINK_NAME[link],
+             corrupt_edge, last_answer_edge[link]);
+    if (last_answer_edge[link] < corrupt_edge + 8) begin
+      fail_now($sformatf("%s stopped answering at edge %0d on a confirm corrupted at edge %0d",
+                         LINK_NAME[link], last_answer_edge[link], corrupt_edge));
+    end
+    clear_faults();
+    restart_link(link, 63);
+
+    // Acknowledgments outside the window of idle links are ignored
+    expect_quiet("before the stray acknowledgments", 300, 100);
+    for (int l = 0; l < 8; l++) partner_stray_acks[l]++;
+    expect_quiet("after the stray acknowledgments", 100, 400);
   endtask
 
   // Done comes for an exchange whose link was reset; only that link reports it.
@@ -1343,30 +1500,38 @@ module hxu_tb;
 
     partner_bring_up();
 
-    // Partners run ahead into the next exchange while halos are read
-    expected = done_count + 1;
-    for (int l = 0; l < 8; l++) begin
-      sent_before[l] = partner_data_flits[l];
-      start_partner(l, 16, 64 * l, 2);
-    end
-    cycles(60);
-    read_halos(2);
-    if (done_count >= expected) fail_now("done event without a start");
-
-    // The waiting flit holds back receive credits, so the partners stall with
-    // at most the unit's buffer and the PHY full of flits.
-    for (int l = 0; l < 8; l++) begin
-      if (partner_data_flits[l] - sent_before[l] > 10) begin
-        fail_now($sformatf("partner %s sent %0d flits before the unit started the exchange",
-                           LINK_NAME[l], partner_data_flits[l] - sent_before[l]));
+    // Partners run ahead into the next exchange while halos are read, the
+    // second time with the complement of the first data, so that every bit of
+    // the full receive buffer carries both values
+    for (int round = 0; round < 2; round++) begin
+      expected = done_count + 1;
+      for (int l = 0; l < 8; l++) begin
+        sent_before[l] = partner_data_flits[l];
+        partner_invert[l] = round[0];
+        start_partner(l, 16, 64 * l, 2);
       end
+      cycles(60);
+      read_halos(2);
+      if (done_count >= expected) fail_now("done event without a start");
+
+      // The waiting flit holds back receive credits, so the partners stall
+      // with at most the unit's buffer and the PHY full of flits.
+      for (int l = 0; l < 8; l++) begin
+        if (partner_data_flits[l] - sent_before[l] > 10) begin
+          fail_now($sformatf("partner %s sent %0d flits before the unit started the exchange",
+                             LINK_NAME[l], partner_data_flits[l] - sent_before[l]));
+        end
+      end
+      clear_partner_counts(8'hFF);
+      start_exchange(8'hFF);
+      finish_all(expected);
     end
-    clear_partner_counts(8'hFF);
-    start_exchange(8'hFF);
-    finish_all(expected);
 
     // The unit runs ahead of the partners
-    for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, 3);
+    for (int l = 0; l < 8; l++) begin
+      partner_invert[l] = 1'b0;
+      plan_partner(l, 16, 64 * l, 3);
+    end
     expected = done_count + 1;
     clear_partner_counts(8'hFF);
     start_exchange(8'hFF);
@@ -1374,6 +1539,8 @@ module hxu_tb;
     if (done_count >= expected) fail_now("done before the partners sent their flits");
     for (int l = 0; l < 8; l++) partner_starts[l]++;
     finish_all(expected);
+    expect_no_link_events("next_exchange");
+    expect_quiet("next_exchange", 300, 300);
   endtask
 
   // ==========================================================================
@@ -1381,6 +1548,57 @@ module hxu_tb;
   // ==========================================================================
   // Halo origins whose XOR fold is zero, so flit k of every link meets one bank.
   localparam int CROWDED_ORIGIN [8] = '{0, 80, 160, 240, 272, 320, 432, 480};
+
+  // The last flit of one x link stops after two beats for want of credits,
+  // and its peer is held until then, so that the stalled link owes
+  // acknowledgments for flits that arrive behind the cut flit. The
+  // acknowledgment must wait for the flit to finish, which the PHY sees as a
+  // flit with a good CRC. The timeout of x is raised so that no replay starts
+  // while the acknowledgments are held.
+  task automatic stalled_last_flit(input int link);
+    face_t face;
+    int expected;
+    int unused;
+    int sent_before [2];
+    int peer;
+
+    peer = link ^ 1;
+    write_timeout(0, 4000);
+    face = face_cfg[link];
+    face.origin = 9'd0;
+    face.send_count = 10'd64;
+    face.receive_count = 10'd16;
+    write_face(link, face);
+    face = face_cfg[peer];
+    face.origin = 9'd64;
+    face.send_count = 10'd16;
+    face.receive_count = 10'd64;
+    write_face(peer, face);
+    wait_writes();
+    cycles(100);
+
+    phy_hold[1:0] = 2'b11;
+    cycles(2);
+    phy_allowance[link] = phy_hold_grants[link] + 4 * 64 - 2 - phy_source_credits[link];
+    phy_allowance[peer] = phy_hold_grants[peer];
+    sent_before[0] = data_flits[link];
+    sent_before[1] = data_flits[peer];
+    expected = done_count + 1;
+    start_exchange(8'h03);
+    while (phy_hold_grants[link] < phy_allowance[link]) cycles(1);
+    cycles(20);
+    if (data_flits[link] != sent_before[0] + 63) begin
+      fail_now($sformatf("%s sent %0d flits before its stall, expected 63", LINK_NAME[link],
+                         data_flits[link] - sent_before[0]));
+    end
+
+    phy_hold[peer] = 1'b0;
+    wait_for($sformatf("flits on %s", LINK_NAME[peer]), 1000, UNIT_DATA, peer, sent_before[1] + 16);
+    cycles(2 * ACK_IDLE_CYCLES);
+    phy_hold[link] = 1'b0;
+    wait_done(expected, 2000, unused);
+    read_halos(0);
+  endtask
 
   task automatic test_contention();
     face_t face;
@@ -1424,6 +1642,9 @@ module hxu_tb;
     end
     write_gap = 0;
     read_halos(0);
+    expect_no_link_events("contention");
+    stalled_last_flit(0);
+    stalled_last_flit(1);
 
     // Done waits for the last read of a face whose link is stalled
     core_rst_n = 1'b0;
@@ -1561,11 +1782,13 @@ module hxu_tb;
   task automatic recover_and_check();
     int unused;
     wait_ports_open();
+    sparse_writes = 1'b1;
     write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
     configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    sparse_writes = 1'b0;
     wait_writes();
     wait_links_up();
-    run_exchange(8'h0F, unused);
+    run_exchange(8'hFF, unused);
     read_halos(0);
   endtask
 
@@ -1589,19 +1812,25 @@ module hxu_tb;
   // ==========================================================================
   // Test: config
   // ==========================================================================
+  localparam logic [9:0] UNLISTED [16] = '{10'h00B, 10'h05F, 10'h07E, 10'h082, 10'h08F, 10'h091,
+                                           10'h0FF, 10'h103, 10'h150, 10'h190, 10'h191, 10'h1FF,
+                                           10'h200, 10'h2A2, 10'h390, 10'h3FF};
+
   task automatic test_config();
     int expected;
     int unused;
     int flits_before;
-    int drop_seq;
+    int drop_seq [2];
     int gap;
+    int link;
+    int offset;
 
     loopback = 8'hFF;
 
     // 8 x 4 x 4 x 4, other parity, other bank masks
     reset_unit(RESET_CYCLES);
     wait_ports_open();
-    write_masks(8'h05, 8'h0A);
+    write_masks(8'h45, 8'h4A);
     configure_lattice(8, 4, 4, 4, 1'b1, 1'b1, 0);
     write_lattice(0, 512, 3);
     wait_writes();
@@ -1626,6 +1855,9 @@ module hxu_tb;
     for (int l = 0; l < 8; l++) flits_before -= data_flits[l];
     if (flits_before != 0) fail_now("data flits sent for a start with an empty mask");
 
+    // Packets to unlisted addresses are dropped
+    foreach (UNLISTED[i]) write_register(UNLISTED[i], 16'h0001);
+
     // Dimension registers swapped between the x and t partitions
     write_dimension(0, 3);
     write_dimension(3, 0);
@@ -1635,25 +1867,79 @@ module hxu_tb;
     write_dimension(0, 0);
     write_dimension(3, 3);
 
-    // Replay timeout of 40 and 120 cycles on the last flit of xp and yp
+    // Replay timeout of 40 and 120 cycles on the last flit of both x and y
+    // links. The replay follows the timeout register cycle for cycle, so the
+    // offset from it must be the same on every link.
+    offset = -1;
     for (int d = 0; d < 2; d++) begin
       write_timeout(d, (d == 0) ? 40 : 120);
+      write_dimension(d, d);
       wait_writes();
       cycles(100);
-      drop_seq = (newest_seq[2 * d] + walk_length(face_cfg[2 * d])) & 127;
-      set_fault(2 * d, FAULT_DROP, DATA_KIND, drop_seq, 1);
+      for (int m = 0; m < 2; m++) begin
+        drop_seq[m] = (newest_seq[2 * d + m] + walk_length(face_cfg[2 * d + m])) & 127;
+        set_fault(2 * d + m, FAULT_DROP, DATA_KIND, drop_seq[m], 1);
+      end
       run_exchange(8'(3 << (2 * d)), unused);
       read_halos(0);
-      gap = replay_gap[2 * d];
-      $display("hxu_tb: timeout %0d on %s, last acknowledgment to replay %0d cycles",
-               timeout_cfg[d], LINK_NAME[2 * d], gap);
-      if (last_seq[2 * d] != drop_seq || gap < int'(timeout_cfg[d]) ||
-          gap > int'(timeout_cfg[d]) + 24) begin
-        fail_now($sformatf("replay %0d cycles after the last acknowledgment, timeout %0d", gap,
-                           timeout_cfg[d]));
+      for (int m = 0; m < 2; m++) begin
+        link = 2 * d + m;
+        gap = replay_gap[link];
+        $display("hxu_tb: timeout %0d on %s, last acknowledgment to replay %0d cycles",
+                 timeout_cfg[d], LINK_NAME[link], gap);
+        if (last_seq[link] != drop_seq[m] || gap < int'(timeout_cfg[d]) ||
+            gap > int'(timeout_cfg[d]) + 24) begin
+          fail_now($sformatf("replay on %s %0d cycles after the last acknowledgment, timeout %0d",
+                             LINK_NAME[link], gap, timeout_cfg[d]));
+        end
+        if (offset < 0) offset = gap - int'(timeout_cfg[d]);
+        if (gap - int'(timeout_cfg[d]) != offset) begin
+          fail_now($sformatf("replay on %s %0d cycles after the timeout of %0d, %0d on %s",
+                             LINK_NAME[link], gap - int'(timeout_cfg[d]), timeout_cfg[d], offset,
+                             LINK_NAME[0]));
+        end
       end
       clear_faults();
     end
+
+    // Walks that wrap, and a middle loop longer than 256 on xm
+    wrapped_walks();
+    expect_no_link_events("config");
+    expect_quiet("config", 100, 200);
+  endtask
+
+  task automatic wrapped_walks();
+    face_t face;
+    int unused;
+
+    write_lattice(0, 260, 5);
+    for (int l = 0; l < 8; l++) begin
+      face = '0;
+      face.base = 10'(300 + 20 * l);
+      face.stride0 = 10'd1;
+      face.stride1 = 10'(2 + l % 3);
+      face.stride2 = 10'd7;
+      face.count0 = 10'(2 + l % 2);
+      face.count1 = 10'd2;
+      face.count2 = 10'd1;
+      face.origin = 9'(16 * l);
+      face.send_count = 10'(walk_sites(face) + 3 + l);
+      face_cfg[l] = face;
+    end
+    face_cfg[1].base = 10'd0;
+    face_cfg[1].count0 = 10'd1;
+    face_cfg[1].count1 = 10'd257;
+    face_cfg[1].stride1 = 10'd1;
+    face_cfg[1].origin = 9'd200;
+    face_cfg[1].send_count = 10'd260;
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.receive_count = face_cfg[l ^ 1].send_count;
+      write_face(l, face);
+    end
+    wait_writes();
+    run_exchange(8'hFF, unused);
+    read_halos(0);
   endtask
 
 

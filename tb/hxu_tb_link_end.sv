@@ -24,6 +24,7 @@ module hxu_tb_link_end #(
   input  logic         start,
   input  logic         start_exch,
   input  logic [15:0]  timeout,
+  input  int           stray_acks,
 
   output logic         accept_valid,
   output logic [8:0]   accept_index,
@@ -82,6 +83,7 @@ module hxu_tb_link_end #(
 
   int           freed;
   int           this_edge;
+  int           strays_sent;
 
   function automatic logic in_window(input logic [6:0] value, input logic [6:0] low,
                                      input logic [6:0] high);
@@ -123,6 +125,7 @@ module hxu_tb_link_end #(
 
   initial begin
     freed = 0;
+    strays_sent = 0;
     reset_all();
     tx_valid = 1'b0;
     tx_data = '0;
@@ -290,6 +293,10 @@ module hxu_tb_link_end #(
           flit = ack_flit(expected, nak_to_send);
           ack_owed = 1'b0;
           nak_to_send = 1'b0;
+        end else if (strays_sent < stray_acks) begin
+          // An acknowledgment outside the unit's window, which it must ignore
+          flit = ack_flit(expected + 7'd10, 1'b0);
+          strays_sent++;
         end
       end
     endcase

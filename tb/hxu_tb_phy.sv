@@ -24,6 +24,9 @@ module hxu_tb_phy #(
 
   input  int           latency,
   input  logic         hold,
+  input  int           allowance,
+  output int           hold_grants,
+  output int           source_credits,
   input  int           fault_kind,
   input  logic [7:0]   fault_kinds,
   input  int           fault_seq,
@@ -81,6 +84,8 @@ module hxu_tb_phy #(
     delivered_edge = 0;
     fault_done = 0;
     errors = 0;
+    hold_grants = 0;
+    source_credits = 0;
   end
 
   function automatic logic fault_match(input logic [63:0] beat);
@@ -192,14 +197,17 @@ module hxu_tb_phy #(
     // Credits to the source
     // ------------------------------------------------------------------------
     // Credits are granted only after the source has shown its own first receive
-    // credit.
+    // credit. While held, only the allowance is granted.
     if (!source_reset && source_rx_credit) begin
       armed = 1'b1;
     end
-    if (!source_reset && armed && !hold && (occupancy + granted < DEPTH)) begin
+    if (!source_reset && armed && (!hold || hold_grants < allowance) &&
+        (occupancy + granted < DEPTH)) begin
       credit <= 1'b1;
       granted++;
+      if (hold) hold_grants <= hold_grants + 1;
     end
+    source_credits <= granted;
   end
 
 endmodule

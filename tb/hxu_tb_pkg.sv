@@ -262,7 +262,7 @@ package hxu_tb_pkg;
   // ==========================================================================
   // Face walk and maps
   // ==========================================================================
-  function automatic int walk_length(input face_t face);
+  function automatic int walk_sites(input face_t face);
     /* verilator no_inline_task */
     int count0;
     int count1;
@@ -282,7 +282,13 @@ package hxu_tb_pkg;
         end
       end
     end
-    return (total < int'(face.send_count)) ? total : int'(face.send_count);
+    return total;
+  endfunction
+
+  // The walk stops after send count sites and wraps to its first site when
+  // the send count is larger.
+  function automatic int walk_length(input face_t face);
+    return int'(face.send_count);
   endfunction
 
   // Site address of the k-th site of a face walk.
@@ -296,6 +302,7 @@ package hxu_tb_pkg;
     count0 = (face.count0 == 0) ? 1 : int'(face.count0);
     count1 = (face.count1 == 0) ? 1 : int'(face.count1);
     count2 = (face.count2 == 0) ? 1 : int'(face.count2);
+    k = k % walk_sites(face);
     n = 0;
     for (int i2 = 0; i2 < count2; i2++) begin
       for (int i1 = 0; i1 < count1; i1++) begin
