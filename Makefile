@@ -68,8 +68,12 @@ signoff: all
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: test-model xcheck xcheck-broken signoff-function ci-flow \
-    $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
+CI_STEPS := test-model xcheck xcheck-broken signoff-function ci-flow $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci signoff-function \
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(words $(CI_STEPS))
+
+.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

@@ -72,7 +72,44 @@ outputs ahead of its repair. That stage and all after it were not run again, so 
 pass. The mutants group failed only because its pending row no longer covers a miss, and the row stays until
 the pending list is next revised.
 
-4. Not checked
+4. Second run, whole
+====================
+
+The flow ran again from placement with the port buffers in the repair after the tree (``make finish-hxu_link
+gds-hxu_link`` at commit c5ee60a), and the sign-off ran whole on it (``signoff run signoff/hxu_link.toml -D
+build=<build>``). The figures of the two runs are compared in the following table.
+
+==============================  ===========  ===========
+Figure                          First run    Second run
+==============================  ===========  ===========
+setup WNS at SS (ps)            +24.0        +11.2 (sign-off: +12.5)
+hold WNS at FF (ps)             +4.3         +5.9 (sign-off: +5.5)
+insertion delay at SS (ps)      217.4        217.3
+skew at SS (ps)                 23.7         24.0
+router markers                  0            0
+port buffers                    135 missing  none missing
+power (mW)                      n/r          54.2
+==============================  ===========  ===========
+
+Of the sign-off's groups 25 passed, among them bench, gatesim, coverage, equiv, rtl, slack, clocks, electrical,
+sdc, constrained, routing, drc and lvs. Three failed, with the following lines.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1374 s
+         fail pending/*: nothing fails under the pending row hxu_link:mutants: remove the row
+   FAIL  ir           0 of 2 items passed, 1591 s
+         fail drop/VDD: 0.69686 % (at most 0.5), 4.88 mV at u_port_p.u_tx.u_retry.g_slice[0].u_regfile.u_macro (5.26, 145.68)
+         fail drop/VSS: 0.66086 % (at most 0.5), 4.63 mV at u_port_m.u_tx.u_retry.g_slice[0].u_regfile.u_macro (78.7, 145.68)
+   ERROR record       0 of 1 items passed, 0 s
+
+The mutant row has since left the pending list, since the bench now catches 27 of 30 and 18 of 20. The drop is
+worst at the top corners of the two register file columns, which are fed only through the M5 straps and lie
+farthest from the supply pins, now cut back to the core by the route stage. The next run gives the partition
+denser M5 straps over the register files and its supply pins back on the die edge once the link pins are kept
+off them. The record check has no runs/signoff.csv yet, which a run with --record writes once the level passes.
+
+5. Not checked
 ==============
 
 The groups that had not ended when this record was written (power and ir among them) have no result here.

@@ -65,7 +65,27 @@ same amount, and the router then found access to the pins. The proper fix is to 
 multiple of 2.16 um, which is on both grids. The route that followed was still running with 1,389 markers
 after five iterations when this record was written.
 
-4. Not checked
+4. Second run
+=============
+
+The flow ran again from placement at commit c5ee60a, with the memory partition at 310 um (``make finish-hxu_mem``).
+The tree reached 387.4 ps of insertion delay (at the halo SRAM clock pins) and 39.7 ps of skew, and the global
+route had no overflow, -17.1 ps of setup (TNS -112.0 ps) and +0.6 ps of hold. The detailed route ended with 6
+markers, and the stage stopped on them:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:g_slice\[0\].u_slice.g_spinor\[1\].u_sram.u_macro inst:g_slice\[0\].u_slice.g_spinor\[2\].u_sram.u_macro
+     bbox = (54.3580, 37.8000) - (54.3780, 121.8000) on Layer M4
+
+Every marker lies on the line where two SRAMs of back-to-back pairs abut (banks 1 and 2 of each slice, spinor and
+halo rows alike): the M4 shapes of the two macros stand 20 nm apart across the shared edge. The next run leaves a
+gap of one M4 pitch or more between back-to-back pairs, and places the SRAM rows on a multiple of 2.16 um. The
+insertion delay is over the partition's budget of 300 ps, so the clock budgets of the levels must be shared out
+again or the tree of the memory partition shortened.
+
+5. Not checked
 ==============
 
 The detailed route, antenna check, fill, GDS, routed views and sign-off were not reached. The setup miss of
