@@ -27,16 +27,22 @@ first_placement, hxu_top    detailed placement  +51.9       0.0       -10.0     
 mem_pin_channels, hxu_mem   global route        +70.3       0.0       -49.9      0         n/r        6,935
 exchange_margin, hxu_mem    placement           +60.0       0.0       -49.9      n/r       n/r        7,101
 top_bus_plan, hxu_top       global route        +5.9        0.0       -10.0      0         n/r        1,170
+hxu_link_first_signoff      GDS, sign-off       +12.5       0.0       +5.5       0         0          6,606
+hxu_mem_first_signoff       detailed route      -17.1       -112.0    +0.6       0         6          n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
 gives no TNS on that basis. The placement figures are timed with ideal clocks and estimated wires, before the
-clock tree and before any hold repair. No level has been detail-routed, so no DRC count exists yet.
+clock tree and before any hold repair. The two back-end rows are timed after the clock tree and hold repair: the
+link partition's on parasitics extracted by sign-off, the memory partition's at its global route, since its
+detailed route stopped on 6 router markers. Their DRC count is the router's markers; the link partition's GDS
+also passes the kit's DRC deck in sign-off.
 
 2. Sources
 ==========
 
-Every row was made from commit d02575b, and its figures were read from the files given in the following table.
+The first rows were made from commit d02575b and the later ones from the commits named, and their figures were read
+from the files given in the following table.
 
 =================  ==========================================  ======================================================
 Run                Make targets                                Figures read from
@@ -51,6 +57,10 @@ exchange_margin    ``place-hxu_mem``, ``reports-hxu_mem``      ``build/hxu_mem/r
                    at commit 31387a1
 top_bus_plan       ``groute-hxu_top``, ``reports-hxu_top``     ``build/hxu_top/reports/9_global_route.rpt``,
                    on the RTL of commit d02575b                the bus report of the global route stage
+hxu_link_first\_   ``finish-hxu_link``, ``gds-hxu_link``,      ``build/hxu_link/reports/17_final*.rpt``, the sign-off
+signoff            whole sign-off, at commit c5ee60a           report (``build/signoff/hxu_link/report.json``)
+hxu_mem_first\_    ``finish-hxu_mem`` at commit c5ee60a        ``build/hxu_mem/reports/13_route_global*.rpt``,
+signoff                                                        ``14_route_detail.drc.rpt``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the placed partitions as black boxes through their views, so it follows
