@@ -16,10 +16,15 @@ and the plan was changed as its row states. The specification describes the desi
 
 The tests are runs of the testbench, the Murphi link models and the checks of the reference model. The runs are
 stages of the flow, each with a run record. A row is closed when its test passes on the RTL and on the final
-netlist, or when its run shows the figure. The states below are those at commit d02575b. There, all nine bench
-runs pass on the RTL in the bench check of sign-off on ``hxu_top``, the models pass as given in the Cradock-HXU
-link protocol findings, section 2, and the 85 tests of ``make test-model`` pass. No netlist has been simulated,
-so no bench row is closed yet.
+netlist, or when its run shows the figure. The states below are those at commit a3f8c88.
+
+In the states, "the RTL" is the bench check of sign-off at commit d08e8a3. There, all nine bench runs pass on the
+RTL at every level, branch coverage is 98.7% or more, and the mutant bars are met. "The link netlist" is the
+sign-off of the link partition at commit c5ee60a. It ran the bench of that commit on the synthesized and on the
+final netlist of the link partition, with the other levels as RTL, and its equivalence check passed. The memory
+partition and the top have no final netlist yet, so a row whose fix lies in either of them stays open. The models
+pass as given in the Cradock-HXU link protocol findings, section 2, and the 85 tests of ``make test-model`` pass
+at commit a3f8c88.
 
 2. First review
 ===============
@@ -29,107 +34,146 @@ The findings of the first review are listed in the following table. DR-15 came u
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
 =====  ==============================  ========  ==============================  ========================  ======================
-DR-1   At LANES = 6 the projector      serious   The projector streams its       workload (297 cycles at   Open. LANES is not
-       delivers the 0.5 half-spinors             additions and delivers          LANES = 12), sizing run   chosen, the sizing run
-       a cycle that its two links                LANES/12 half-spinors a cycle.                            is not made, and no
-       drain, so a cycle lost in bank            LANES is at least 8 and is                                netlist is simulated.
-       arbitration is never                      chosen among the values that
-       recovered. With a fabric write            meet the exchange time.
+DR-1   At LANES = 6 the projector      serious   The projector streams its       workload                  Closed. The sizing run
+       delivers the 0.5 half-spinors             additions and delivers          (exchange_cycles at       chose LANES = 12. The
+       a cycle that its two links                LANES/12 half-spinors a cycle.  LANES = 12), sizing run   workload run passes on
+       drain, so a cycle lost in bank            LANES is at least 8 and is                                the RTL (283 cycles)
+       arbitration is never                      chosen among the values that                              and on the link
+       recovered. With a fabric write            meet the exchange time.                                   netlist.
        stream during the exchange the
        last beat moved from about
        cycle 264 to 335.
 DR-2   Each face holds 4 credits       serious   A read needs a staging credit   contention (every credit  Open. Passes on the
-       after reset, so a generator               and a free projector issue      full at the start),       RTL, no netlist
-       issued reads at edges 0 to 3              slot (budget B).                projector room assertion  simulated.
-       and spinors reached the                                                   in the link partition
-       projector during its second                                               RTL
-       pass. Half-spinors were lost
-       and their staging entries
+       after reset, so a generator               and a free projector issue      full at the start),       RTL and on the link
+       issued reads at edges 0 to 3              slot (budget B).                projector room assertion  netlist. The issue
+       and spinors reached the                                                   in the link partition     budget is in the
+       projector during its second                                               RTL                       memory partition,
+       pass. Half-spinors were lost                                                                        whose netlist is not
+       and their staging entries                                                                           simulated.
        never filled.
 DR-3   The XOR fold of address pairs   serious   First the map b0 =              workload, config, map     Open. Passes on the
-       put one parity of the t faces             a0^a2^a3^a5^a6^a8^a9, b1 =      check of the reference    RTL, no netlist
-       into two banks, so an even-odd            a1^a2^a4^a5^a7^a8, which R-6    model (make test-model,   simulated.
-       face walk met a conflict on               showed to fail too, then the    85 tests pass)
-       every read and the last beat              mask registers of R-6.
-       moved to about cycle 341.
-DR-4   Halo bank s[1:0] sent flit k    serious   Halo bank s[1:0] ^ s[3:2] ^     workload (origins 64      Open. Return queue
-       of every link to one bank when            s[5:4] ^ s[7:6] ^ {0, s[8]},    slots apart), latency     occupancy is not
-       the origins are multiples of              and the 6-cycle bound measured  (receive_latency 5),      visible at the ports
-       four. Eight writes met on one             without contention.             halo map check of the     (W-5). No netlist
-       bank in each flit period, the                                             reference model           simulated.
-       return queues needed 18
-       entries against 4, and the
-       receive latency reached 27 to
-       41 cycles.
-DR-5   A reset of the unit alone       serious   The PHYs are reset with the     unit_reset,               Open. Passes on the
-       broke every link for good. A              unit. A link sends init flits   partner_reset, message    RTL and in the model.
-       flit cut off mid-frame shifted            with a fixed first beat after   model                     The cut-flit checks
-       the framing at the partner,               reset, receivers hunt for it,                             were never seen to
-       sequence numbers restarted at             and both ends clear their                                 fail (W-4).
-       0 fell in its duplicate range,            sequence state, drop
+       put one parity of the t faces             a0^a2^a3^a5^a6^a8^a9, b1 =      check of the reference    RTL and on the link
+       into two banks, so an even-odd            a1^a2^a4^a5^a7^a8, which R-6    model (make test-model,   netlist, and the 85
+       face walk met a conflict on               showed to fail too, then the    85 tests pass)            tests of the reference
+       every read and the last beat              mask registers of R-6.                                    model pass. The bank
+       moved to about cycle 341.                                                                           map is in the memory
+                                                                                                           partition, whose
+                                                                                                           netlist is not
+                                                                                                           simulated.
+DR-4   Halo bank s[1:0] sent flit k    serious   Halo bank s[1:0] ^ s[3:2] ^     workload (origins 64      Open. Passes on the
+       of every link to one bank when            s[5:4] ^ s[7:6] ^ {0, s[8]},    slots apart), latency     RTL (receive_latency
+       the origins are multiples of              and the 6-cycle bound measured  (receive_latency 5),      5) and on the link
+       four. Eight writes met on one             without contention.             halo map check of the     netlist. Return queue
+       bank in each flit period, the                                             reference model           occupancy is not
+       return queues needed 18                                                                             visible at the ports
+       entries against 4, and the                                                                          (W-5). The halo map is
+       receive latency reached 27 to                                                                       in the memory
+       41 cycles.                                                                                          partition, whose
+                                                                                                           netlist is not
+                                                                                                           simulated.
+DR-5   A reset of the unit alone       serious   The PHYs are reset with the     unit_reset,               Closed. Passes on the
+       broke every link for good. A              unit. A link sends init flits   partner_reset, message    RTL and on the link
+       flit cut off mid-frame shifted            with a fixed first beat after   model                     netlist. Both cut-flit
+       the framing at the partner,               reset, receivers hunt for it,                             checks failed once on
+       sequence numbers restarted at             and both ends clear their                                 a broken copy at
+       0 fell in its duplicate range,            sequence state, drop                                      commit d08e8a3.
        and credits were lost or                  unacknowledged flits and
        doubled.                                  report a link reset.
 DR-6   A neighbour that started        serious   Each flit carries an exchange   next_exchange (partners   Open. Passes on the
-       exchange N+1 early overwrote              bit. A flit of the next         stall after 8 flits,      RTL, no netlist
-       halos that the fabric had not             exchange waits in the receive   bound 10), pipeline       simulated.
-       read, and a tracker cleared               buffer, holding back PHY        model
-       later missed those writes, so             credits, until the fabric
-       done could hang.                          starts that exchange, which
-                                                 also clears the tracker.
+       exchange N+1 early overwrote              bit. A flit of the next         stall after 8 flits,      RTL and on the link
+       halos that the fabric had not             exchange waits in the receive   bound 10), pipeline       netlist, and the stall
+       read, and a tracker cleared               buffer, holding back PHY        model                     bound failed once on a
+       later missed those writes, so             credits, until the fabric                                 broken copy at commit
+       done could hang.                          starts that exchange, which                               d08e8a3. The tracker
+                                                 also clears the tracker.                                  is in the memory
+                                                                                                           partition, whose
+                                                                                                           netlist is not
+                                                                                                           simulated.
 DR-7   No port could be kept from      serious   The rule is stated against the  reset                     Open. Passes on the
-       accepting a transfer in reset.            reset registers. Ready, link                              RTL. The read-return
-       The reset reaches the                     valid and receive credit are                              rule after reset was
-       partitions three edges after              registered, cleared by the                                never seen to fail
-       the pin, and a path from the              first reset register and held                             (W-4).
-       pin to a ready output needs               low until the last partition
-       550 + 550 ps in a 1,000 ps                leaves reset. A transfer at
-       cycle.                                    the first edge of reset is
-                                                 discarded. The pin is held low
-                                                 for at least 16 cycles.
-DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Closed. No overflow in
+       accepting a transfer in reset.            reset registers. Ready, link                              RTL and on the link
+       The reset reaches the                     valid and receive credit are                              netlist, and the
+       partitions three edges after              registered, cleared by the                                read-return rule after
+       the pin, and a path from the              first reset register and held                             reset failed once on a
+       pin to a ready output needs               low until the last partition                              broken copy at commit
+       550 + 550 ps in a 1,000 ps                leaves reset. A transfer at                               d08e8a3. The reset
+       cycle.                                    the first edge of reset is                                registers and port
+                                                 discarded. The pin is held low                            gates of the top are
+                                                 for at least 16 cycles.                                   not simulated as a
+                                                                                                           netlist.
+DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Open. No overflow in
        on M4, so only two SRAMs can              facing pair, three columns of   (check-route-hxu_mem)     any channel in the
-       face a pin channel, and an 8              94.88 um, pairs back to back,                             global route. No
-       um channel carried 384 to 406             and cells held to 30% density                             detailed route yet.
-       nets against 388 raw M3 and M5            in the channels during global
-       tracks.                                   placement.
-DR-9   The storage of the link         serious   Partition sizes derived again   first_synthesis,          Closed. 52.9% and
-       partition did not fit at 54%.             from the first synthesis and    first_placement,          51.8% placed, against
-       Its buffers need about 4,200              placement (link partition 84 x  floorplan check           54% and 52%.
-       scan flops, 1,525 um2 of the              181.44 um, die 703.6 x 201.44
-       2,100 um2 that 0.10 um2 a cell            um).
-       gave to all 21,000 cells.
-DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. Neither run is
-       failed at the link partitions.            rail, sign-off gets source      sign-off IR check with    made.
-       A shared 40 um bump array puts            points under each bump, and     the workload activity
-       the bumps of one rail about 57            the 3% is shared as 2.5% for
-       um apart, about 3.5% at 1.6               the top and 0.5% for each
-       W/mm2.                                    partition.
-DR-11  Zero minimum port delays did    serious   Partition inputs have a         flat_timing_first run     Open. The run is not
-       not make flat hold safe. The              minimum input delay of -40 ps,  (flat hold at FF on the   made. Placement shows
-       clock of the source partition             the top keeps mean arrivals     spn, ret, credit and      -49.9 ps hold at the
-       can lead by 20 ps plus OCV,               within 20 ps, and views are     scan crossings)           partition inputs
-       and the shortest y bus bit has            written without                                           before any hold
-       about 16 ps of wire at FF,                set_driving_cell.                                         repair.
-       failing by 11 to 31 ps.
-DR-12  The halo index was lost on      minor     Index and exchange bit of each  link_errors (replays      Open. Passes on the
-       replay. The retry buffer holds            unacknowledged flit are kept    across an exchange        RTL, no netlist
-       only the half-spinor, and on a            beside the retry buffer.        boundary on the t links)  simulated.
+       face a pin channel, and an 8              94.88 um, pairs back to back,                             global routes at
+       um channel carried 384 to 406             and cells held to 30% density                             commits d02575b and
+       nets against 388 raw M3 and M5            in the channels during global                             c5ee60a. The detailed
+       tracks.                                   placement.                                                route at c5ee60a stops
+                                                                                                           on 6 spacing markers
+                                                                                                           on M4 where the
+                                                                                                           back-to-back pairs
+                                                                                                           abut.
+DR-9   The storage of the link         serious   Partition sizes derived again   first_synthesis,          Closed. The floorplan
+       partition did not fit at 54%.             from the first synthesis and    first_placement,          check at commit
+       Its buffers need about 4,200              placement (link partition 84 x  floorplan check           c5ee60a reads 52.9% in
+       scan flops, 1,525 um2 of the              181.44 um, die 703.6 x 201.44                             the link partition and
+       2,100 um2 that 0.10 um2 a cell            um).                                                      51.8% in the memory
+       gave to all 21,000 cells.                                                                           partition at 310 um,
+                                                                                                           against 54% and 52%.
+DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. Both runs miss.
+       failed at the link partitions.            rail, sign-off gets source      sign-off IR check with    The early estimate of
+       A shared 40 um bump array puts            points under each bump, and     the workload activity     the top gives 2.67% on
+       the bumps of one rail about 57            the 3% is shared as 2.5% for                              VDD and 3.48% on VSS
+       um apart, about 3.5% at 1.6               the top and 0.5% for each                                 against 2.5%. The
+       W/mm2.                                    partition.                                                sign-off IR check of
+                                                                                                           the link partition at
+                                                                                                           commit c5ee60a gives
+                                                                                                           0.70% and 0.66%
+                                                                                                           against 0.5%. The
+                                                                                                           memory partition and
+                                                                                                           the top have no
+                                                                                                           sign-off IR run.
+DR-11  Zero minimum port delays did    serious   Partition inputs have a         flat_timing_first run     Open. Flat hold at FF
+       not make flat hold safe. The              minimum input delay of -40 ps,  (flat hold at FF on the   on the levels placed
+       clock of the source partition             the top keeps mean arrivals     spn, ret, credit and      at commit c5ee60a is
+       can lead by 20 ps plus OCV,               within 20 ps, and views are     scan crossings)           positive on every
+       and the shortest y bus bit has            written without                                           crossing, least 2.5 ps
+       about 16 ps of wire at FF,                set_driving_cell.                                         on the link ports.
+       failing by 11 to 31 ps.                                                                             Clocks are ideal, so
+                                                                                                           the early source clock
+                                                                                                           of the failing case is
+                                                                                                           not in the figure.
+DR-12  The halo index was lost on      minor     Index and exchange bit of each  link_errors (replays      Closed. Passes on the
+       replay. The retry buffer holds            unacknowledged flit are kept    across an exchange        RTL and on the link
+       only the half-spinor, and on a            beside the retry buffer.        boundary on the t links)  netlist.
        t link one window spans two
        exchanges.
 DR-13  Clock gates stayed closed       minor     The clock gate wrapper ORs the  four-state check (make    Open. The check misses
        during synchronous reset, so a            reset into the enable.          xcheck)                   a gate without the
        gated flop saw no edge and                                                                          reset term (W-3).
        kept an unknown value.
-DR-14  The longest bus was             minor     Bus lengths and repeaters come  top_bus_plan run (length  Open. The run is not
-       understated. The x bus bits               from pin coordinates, with a    and delay of each x and   made, and the first
-       from the east slice run 320 to            repeater in the channel next    t bus bit at SS)          top global route
-       530 um, not 340 um (590 um on             to u_mem and a station only if                            overflowed on M2 to
-       the present die).                         flat timing needs it.                                     M7.
+DR-14  The longest bus was             minor     Bus lengths and repeaters come  top_bus_plan run (length  Closed. The run at
+       understated. The x bus bits               from pin coordinates, with a    and delay of each x and   commit 07ea753 gives
+       from the east slice run 320 to            repeater in the channel next    t bus bit at SS)          every x and t bit at
+       530 um, not 340 um (590 um on             to u_mem and a station only if                            SS, the longest x bit
+       the present die).                         flat timing needs it.                                     631.0 um and 380.1 ps,
+                                                                                                           with one channel
+                                                                                                           repeater a bit and no
+                                                                                                           station. The x bus is
+                                                                                                           10.1 ps over the top's
+                                                                                                           share of 370 ps, the
+                                                                                                           bus pins break their
+                                                                                                           slew and capacitance
+                                                                                                           limits, and the top's
+                                                                                                           global route at
+                                                                                                           c5ee60a has 1 overflow
+                                                                                                           on M7.
 DR-15  The testbench cannot see a      serious   Each bound is tied to port      latency (send_latency 5,  Open. Passes on the
-       bank read issue, a staging                events with the offsets         receive_latency 5)        RTL, no netlist
-       write or a halo write, the                T_issue = 6, T_beat = 3 and                               simulated.
-       internal events of the two                T_done = 3, measured on the
-       latency bounds.                           RTL.
+       bank read issue, a staging                events with the offsets         receive_latency 5)        RTL (send_latency 5,
+       write or a halo write, the                T_issue, T_beat and T_done,                               receive_latency 5) and
+       internal events of the two                measured on the RTL.                                      on the link netlist.
+       latency bounds.                                                                                     The offsets run
+                                                                                                           through the top and
+                                                                                                           the memory partition,
+                                                                                                           whose netlists are not
+                                                                                                           simulated.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 3. Second review
@@ -140,35 +184,43 @@ The changed plan was reviewed again in the same way. Its findings are listed in 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
 =====  ==============================  ========  ==============================  ========================  ======================
-R-1    Done could come while a NAK     serious   Done needs the last bank read   contention (done waits    Open. The check that
-       replay still delayed sending              of every face in the mask to    for the last read of a    no done comes while a
-       and every halo had arrived,               be issued, and a start is held  stalled face)             face has reads to
-       and the fabric could then                 until done.                                               issue was never seen
-       overwrite sites that were not                                                                       to fail (W-4).
-       yet read.
-R-2    A running receiver stayed       serious   A receiver hunts for init       partner_reset (a partner  Open. Passes on the
-       misframed after the neighbour             flits after any CRC failure as  reset at each of the      RTL, no netlist
-       was reset in mid-flit.                    well as after reset.            four beat positions)      simulated.
+R-1    Done could come while a NAK     serious   Done needs the last bank read   contention (done waits    Open. Passes on the
+       replay still delayed sending              of every face in the mask to    for the last read of a    RTL and on the link
+       and every halo had arrived,               be issued, and a start is held  stalled face)             netlist, and the check
+       and the fabric could then                 until done.                                               failed once on a
+       overwrite sites that were not                                                                       broken copy at commit
+       yet read.                                                                                           d08e8a3. Done is
+                                                                                                           raised in the memory
+                                                                                                           partition, whose
+                                                                                                           netlist is not
+                                                                                                           simulated.
+R-2    A running receiver stayed       serious   A receiver hunts for init       partner_reset (a partner  Closed. Passes on the
+       misframed after the neighbour             flits after any CRC failure as  reset at each of the      RTL and on the link
+       was reset in mid-flit.                    well as after reset.            four beat positions)      netlist.
 R-3    A restart after the reset of    serious   The exchange bit is kept per    partner_reset (restart    Open. Passes on the
-       one node corrupted or hung the            link and cleared at init at     of one link with a link   RTL, no netlist
-       links that had not been reset.            both ends. The start packet     mask), unit_reset         simulated.
-                                                 carries a link mask, and a
-                                                 restart resends and recounts
-                                                 only the masked links.
-R-4    Repeated init flits reset a     serious   Init request, answer and        partner_reset (a partner  Open. Passes on the
-       link that already carried                 confirm kinds. Requests after   reset twice 6 cycles      RTL, no netlist
-       data.                                     the first are ignored until     apart), message model     simulated.
+       one node corrupted or hung the            link and cleared at init at     of one link with a link   RTL and on the link
+       links that had not been reset.            both ends. The start packet     mask), unit_reset         netlist. The start
+                                                 carries a link mask, and a                                mask is handled in the
+                                                 restart resends and recounts                              memory partition,
+                                                 only the masked links.                                    whose netlist is not
+                                                                                                           simulated.
+R-4    Repeated init flits reset a     serious   Init request, answer and        partner_reset (a partner  Closed. Passes on the
+       link that already carried                 confirm kinds. Requests after   reset twice 6 cycles      RTL and on the link
+       data.                                     the first are ignored until     apart), message model     netlist.
                                                  the link is UP again.
-R-5    The initial receive credits     serious   The PHY leaves reset with no    reset (16 rx_credit       Open. Passes on the
-       could be read as held by the              credit, and the unit sends 16   pulses at edges R to      RTL, no netlist
-       PHY or as sent by the unit, so            one-cycle credit pulses after   R+15)                     simulated.
+R-5    The initial receive credits     serious   The PHY leaves reset with no    reset (16 rx_credit       Closed. Passes on the
+       could be read as held by the              credit, and the unit sends 16   pulses at edges R to      RTL and on the link
+       PHY or as sent by the unit, so            one-cycle credit pulses after   R+15)                     netlist.
        they were doubled or missing.             its receiver leaves reset.
 R-6    The map of DR-3 put four        serious   The bank map uses two 8-bit     workload, config (other   Open. Passes on the
-       consecutive sites of an                   mask registers, with default    lattices and masks), map  RTL, no netlist
-       even-odd face in two banks                b0 = a0^a3 and b1 = a1^a2.      check of the reference    simulated.
-       (sites 0, 2, 5 and 7 in banks             Every supported face shape is   model
-       0, 2, 2 and 0).                           checked in the reference
-                                                 model.
+       consecutive sites of an                   mask registers, with default    lattices and masks), map  RTL and on the link
+       even-odd face in two banks                b0 = a0^a3 and b1 = a1^a2.      check of the reference    netlist, and the map
+       (sites 0, 2, 5 and 7 in banks             Every supported face shape is   model                     check of the reference
+       0, 2, 2 and 0).                           checked in the reference                                  model passes. The
+                                                 model.                                                    masks are in the
+                                                                                                           memory partition,
+                                                                                                           whose netlist is not
+                                                                                                           simulated.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 4. Rule changes found by the models and simulation
@@ -196,15 +248,19 @@ M-2    With link_reset reported for a  serious   link_reset also pulses for a   
        request left e_L at the new               cycle (Cradock-HXU interface                              the bench.
        epoch and the link at 0, and              specification, section 4).
        the exchange hung.
-M-3    After a link reset the rest of  serious   From a clear until the next     partner_reset (partner    Open. The walk-order
-       the old face walk reached                 start the port drops every      reset in mid-walk, the    check was never seen
-       staging with epoch 0 and went             staged entry, and a face is     partner's walk-order      to fail (W-4).
-       out with exchange bit 0, and a            closed from the clear until a   check)
-       partner already in its next               start includes it.
-       exchange would deliver it in
-       the exchange after next. Found
-       in a simulation of two link
-       ports.
+M-3    After a link reset the rest of  serious   From a clear until the next     partner_reset (partner    Closed. Passes on the
+       the old face walk reached                 start the port drops every      reset in mid-walk, the    RTL and on the link
+       staging with epoch 0 and went             staged entry, and a face is     partner's walk-order      netlist, and the
+       out with exchange bit 0, and a            closed from the clear until a   check)                    walk-order check
+       partner already in its next               start includes it.                                        failed once on a
+       exchange would deliver it in                                                                        broken copy at commit
+       the exchange after next. Found                                                                      d08e8a3. Survivors 19
+       in a simulation of two link                                                                         and 96 of the link
+       ports.                                                                                              partition each remove
+                                                                                                           one of the two drops
+                                                                                                           and stay alive,
+                                                                                                           because the other drop
+                                                                                                           covers them.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 5. Known weaknesses
@@ -229,40 +285,53 @@ W-2    A start and a clear of one      minor     None yet. The difference is    
        later, the datapath gives the
        clear priority (epoch 0, face
        closed).
-W-3    A clock gate without the reset  minor     None to the design. The check   four-state check (seen    Open.
-       term is not caught by the                 needs a gated register whose    to fail only with a
-       four-state check, because the             value after reset is seen at a  broken port gate)
-       only gated registers hold data            port.
+W-3    A clock gate without the reset  minor     None to the design. The check   four-state check (seen    Open. Survivor 105 of
+       term is not caught by the                 needs a gated register whose    to fail only with a       the top is still alive
+       four-state check, because the             value after reset is seen at a  broken port gate)         in the mutant run at
+       only gated registers hold data            port.                                                     commit d08e8a3.
        without reset. The mutant
        check of the RTL also left
        this fault alive (survivor
        105).
-W-4    Checks never seen to fail on a  minor     Each check needs a run in       none                      Open.
-       bad input: the next-exchange              which a broken design or
-       stall bound, the partner's                stimulus makes it fail once.
-       walk-order check, the
-       replay-timing window, the
-       read-return rule after reset,
-       no done while a face still has
-       reads to issue, and the
-       cut-flit checks of unit_reset
-       and partner_reset.
-W-5    Lost arbitration cycles per     minor     None in the bench. The cycle    exchange_margin run       Open. The run is not
-       generator (DR-1) and return               model of the reference model                              made, and the estimate
-       queue occupancy (DR-4) are not            estimates both.                                           is not a measurement
-       visible at the ports, so the                                                                        of the RTL.
-       bench cannot report them.
-W-6    The mutant check of sign-off    minor     Better tests, not design        mutant check of sign-off  Open. The survivors
-       on the RTL of hxu_top (commit             changes.                        (90% and 75% caught,      have no tests yet.
-       d02575b) left 3 of 30 mutants                                             above the limits of 85%
-       and 5 of 20 control mutants                                               and 70%)
-       alive: the NAK replay and base
-       update of a transmitter, the
-       duplicate test and
-       acknowledgment valid of a
-       receiver, the reset term of a
-       clock gate (W-3), a timeout
-       register bit, a receive queue
-       bit and a retry buffer data
-       bit.
+W-4    Checks never seen to fail on a  minor     Each check needs a run in       none                      Open. The six checks
+       bad input: the next-exchange              which a broken design or                                  listed each failed
+       stall bound, the partner's                stimulus makes it fail once.                              once on a broken copy
+       walk-order check, the                                                                               of the RTL at commit
+       replay-timing window, the                                                                           d08e8a3 (run record
+       read-return rule after reset,                                                                       Mutant survivors,
+       no done while a face still has                                                                      section 3). Two set-up
+       reads to issue, and the                                                                             checks added there
+       cut-flit checks of unit_reset                                                                       were not seen to fail:
+       and partner_reset.                                                                                  the 63 flits of the
+                                                                                                           stalled link in
+                                                                                                           contention and the
+                                                                                                           replay after lost
+                                                                                                           acknowledgments in
+                                                                                                           link_errors.
+W-5    Lost arbitration cycles per     minor     None in the bench. The cycle    exchange_margin run       Open. The exchange
+       generator (DR-1) and return               model of the reference model                              margin run counted the
+       queue occupancy (DR-4) are not            estimates both.                                           lost cycles of each
+       visible at the ports, so the                                                                        generator in a traced
+       bench cannot report them.                                                                           copy of the bench, 88,
+                                                                                                           68, 67 and 29 at
+                                                                                                           commit 31387a1. Return
+                                                                                                           queue occupancy was
+                                                                                                           not traced, and the
+                                                                                                           bench still sees
+                                                                                                           neither.
+W-6    The mutant check of sign-off    minor     Better tests, not design        mutant check of sign-off  Open. At commit
+       on the RTL of hxu_top (commit             changes.                        (90% and 75% caught,      d08e8a3 the top
+       d02575b) left 3 of 30 mutants                                             above the limits of 85%   catches 29 of 30 and
+       and 5 of 20 control mutants                                               and 70%)                  18 of 20, the link
+       alive: the NAK replay and base                                                                      partition 27 and 18,
+       update of a transmitter, the                                                                        and the memory
+       duplicate test and                                                                                  partition 26 and 18.
+       acknowledgment valid of a                                                                           No test catches
+       receiver, the reset term of a                                                                       survivors 3, 91 and
+       clock gate (W-3), a timeout                                                                         105 of the top, 8, 11,
+       register bit, a receive queue                                                                       19, 90 and 96 of the
+       bit and a retry buffer data                                                                         link partition, or 13,
+       bit.                                                                                                15, 16, 26, 96 and 101
+                                                                                                           of the memory
+                                                                                                           partition.
 =====  ==============================  ========  ==============================  ========================  ======================

@@ -103,8 +103,9 @@ next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition 
 in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset (addr[5:0]),
 ``spn_data[15:0]`` = the value, and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero. A link
 partition ignores offsets of 3 and above. The internal start is sent only by the memory partition, with data[0] p
-included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must not write it,
-nor any address that the table does not list. Packets at 0x200 to 0x3FF and at other unlisted addresses are dropped.
+included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must not write it.
+A packet to an address that the table does not list has no effect. Those at 0x100 to 0x1FF are forwarded and then
+ignored by the link partition, and the others are dropped by the memory partition.
 
 After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
 each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
@@ -151,8 +152,13 @@ a flit that carries a NAK.
 
 The replay timeout T of a link partition is seen at the ports as follows. After the last change of the
 acknowledgment field that a link receives while flits are unacknowledged, the first replayed beat appears on its
-``tx_data`` between T and T + 24 cycles later. The RTL replays after 51 cycles for T = 40 and after 131 cycles for
-T = 120.
+``tx_data`` between T and T + 24 cycles later. Within that window the replay follows T by a fixed offset, which is
+the same on every link. The offset is 11 cycles in the RTL, which replays after 51 cycles for T = 40 and after 131
+cycles for T = 120.
+
+A link that is UP, whose flits are all acknowledged and which owes no acknowledgment, sends no beat until it has a
+new half-spinor or a received flit makes it owe an acknowledgment or a NAK. An acknowledgment-only flit whose ack
+field lies outside the window of the link frees nothing and leaves the link silent.
 
 5. Reset
 ========
@@ -218,9 +224,9 @@ framing and finds the unit's first init flit.
 6.1 Banks
 ---------
 
-Each spinor bank serves one access a cycle. A fabric write and a gather read of the same bank in one cycle give
-the bank to the write, and the read is granted in a later cycle. The generators share the rest of the cycles in
-round robin. These cases cost cycles only.
+Each spinor bank serves one access a cycle. A fabric write and a gather read of the same bank in one cycle give the
+bank to the write, and the read is granted in a later cycle. The generators share the rest of the cycles as given in
+the Cradock-HXU specification, section 6.4. These cases cost cycles only.
 
 A fabric write to a site of a face in the running exchange, accepted after the start packet, meets the gather of
 that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two. Writes
@@ -341,8 +347,8 @@ The measured values and the stages that make them up are given in the following 
 =======  ======  =================================================================================================
 Offset   Cycles  Stages
 =======  ======  =================================================================================================
-T_issue  6       start packet accepted at ``fab_wr`` at edge S, in the top's ``wr_*`` register at S+1, taken by
-                 ``u_mem`` at S+2, first bank read issue 4 edges after that
+T_issue  5       start packet accepted at ``fab_wr`` at edge S, in the top's ``wr_*`` register at S+1, taken by
+                 ``u_mem`` at S+2, first bank read issue 3 edges after that
 T_beat   3       staging entry written at edge F, loaded into the flit register at F+1, beat 0 in the
                  ``tx_data`` register at F+2, sampled by the PHY at F+3
 T_done   3       last halo SRAM capture at edge W, done set in ``u_mem`` at W+1 and sampled at its port at W+2,

@@ -173,19 +173,64 @@ full rate out of 4.
 3.4 Measured figures
 --------------------
 
-The bench check of sign-off on the RTL of ``hxu_top`` at commit d02575b gave the figures in the following table.
-No netlist has been simulated yet.
+The bench check of sign-off ran the nine runs on the RTL of every level at commit d08e8a3 and gave the figures
+in the following table. The sign-off of the link partition at commit c5ee60a ran the bench of that commit on the
+synthesized and on the final netlist of the link partition, with the other levels as RTL, and every run passed.
+The memory partition and the top have not been simulated as netlists.
 
 =====================  ========  =====  ==================================
 Figure                 Measured  Bound  Run
 =====================  ========  =====  ==================================
-exchange_cycles        297       300    workload, with the fabric stream
+exchange_cycles        283       300    workload, with the fabric stream
 send_latency           5         7      latency
 receive_latency        5         6      latency
 =====================  ========  =====  ==================================
 
-The exchange leaves 3 cycles of margin on the bench PHY model, whose latency is 2 cycles. The margin at other PHY
+The send latency is taken with T_issue = 5. The memory partition of commit 31387a1 offers both faces of a
+generator to the bank arbiters, spends a staging credit in the cycle that it arrives and loads the first site of a
+face at the start. This brought the exchange from 297 to 283 cycles and T_issue from 6 to 5 (run record Exchange
+time margin, section 4).
+The exchange leaves 17 cycles of margin on the bench PHY model, whose latency is 2 cycles. The margin at other PHY
 latencies is not measured.
+
+The layout and sign-off runs gave the figures in the following table. The link partition is timed on extracted
+parasitics after the clock tree. The memory partition is timed at its global route, because its detailed route
+did not close, and the flat figures use placed levels with ideal clocks.
+
+==================================  ======================  ==================  ===================================
+Figure                              Measured                Limit               Run
+==================================  ======================  ==================  ===================================
+link partition, setup WNS at SS     +12.5 ps                0                   sign-off of the link partition at
+                                                                                c5ee60a
+link partition, hold WNS at FF      +5.5 ps                 0                   the same
+link partition, clock insertion     217.3 ps, 24.0 ps       300 ps, 60 ps       final database at c5ee60a
+delay and skew
+link partition, static IR drop      0.70% (VDD),            0.5%                sign-off of the link partition at
+                                    0.66% (VSS)                                 c5ee60a, fails
+memory partition, clock insertion   387.4 ps, 39.7 ps       300 ps, 60 ps       clock tree at c5ee60a, over the
+delay and skew                                                                  insertion budget
+memory partition, setup and hold    -17.1 ps, +0.6 ps       0                   global route at c5ee60a
+memory partition, router markers    6                       0                   detailed route at c5ee60a, where
+                                                                                back-to-back SRAMs abut
+top, global route overflow          1 (M7)                  0                   global route of the top at c5ee60a
+top, setup WNS on the global        +5.0 ps                 0                   the same
+routes at SS
+x bus, slowest bit pin to pin       380.1 ps                370 ps (top share)  top bus plan at 07ea753
+at SS
+flat setup WNS at SS, spn and ret   -202.1 ps, -45.8 ps     0                   flat timing on the levels placed
+                                                                                at c5ee60a, placement estimates
+flat hold WNS at FF, least over     +2.5 ps (link ports)    0                   the same
+every crossing
+top, static IR drop (estimate)      2.67% (VDD),            2.5%                early IR estimate of the placed
+                                    3.48% (VSS)                                 top
+==================================  ======================  ==================  ===================================
+
+The link partition passes 25 groups of its sign-off at commit c5ee60a, among them the bench on both netlists,
+equivalence, slack, clocks, electrical, routing, DRC and LVS. It fails on the IR drop of the table, and its run
+table has no entry yet. The run records give the lines behind each figure: Link partition, first sign-off
+(section 4), Memory partition, first route (section 4), Top bus plan and routing (section 5), Flat timing of the
+placed levels (section 6) and Static IR estimate of the top grid (section 3). The bus report of the top's global
+route at c5ee60a gives +39.2 ps on its worst bus bit, so the flat setup misses rest on the placement estimate.
 
 4. Loops and buffer depths
 ==========================
@@ -196,7 +241,7 @@ staging entry and fills one return entry every 4 cycles.
 =================  ===========================================  ======  ========  ========
 Loop               Path                                         Cycles  Needed    Given
 =================  ===========================================  ======  ========  ========
-staging credit     entry freed, credit register in each         9       3         4 per
+staging credit     entry freed, credit register in each         8       3         4 per
                    partition, generator, send path                                face
 return credit      ``ret`` output, ``u_mem`` return queue,      5       3         4 per
                    credit register in each partition                              link
@@ -206,13 +251,14 @@ receive credit     ``rx_credit`` register, PHY turnaround,      12      12 beats
 retry window       flit out, neighbour, acknowledgment back     < 256   64 flits  64 flits
 =================  ===========================================  ======  ========  ========
 
-The staging loop takes two register stages to carry a credit back, one for the generator to count it, and the
-send path of 6 cycles, 9 in all (8 at ``LANES`` = 12). Since a link drains one entry every 4 cycles, 3 entries
-keep it busy and the fourth absorbs a bank conflict. The spare entry helps only if the projector can run ahead of
-the two links, which drain 0.5 half-spinors a cycle. At ``LANES`` = 6 it cannot, and a lost arbitration cycle
-stays lost to the end of the exchange. ``LANES`` is therefore at least 8, which section 3.1 also requires. The
-first synthesis and placement use ``LANES`` = 12. The final value is chosen among those that keep the workload,
-fabric stream included, under 300 cycles with margin, and that choice has not been made yet.
+The staging loop takes two register stages to carry a credit back and then the send path. The generator can spend a
+credit in the cycle that it arrives, and the loop takes 8 cycles at ``LANES`` = 12 (run record Exchange time margin,
+section 3). Since a link drains one entry every 4 cycles, 3 entries keep it busy and the fourth absorbs a bank
+conflict. The spare entry helps only if the projector can run ahead of the two links, which drain 0.5 half-spinors a
+cycle. At ``LANES`` = 6 it cannot, and a lost arbitration cycle stays lost to the end of the exchange. ``LANES`` is
+therefore at least 8, which section 3.1 also requires. Every value from 8 to 12 keeps the workload, fabric stream
+included, at least 16 cycles under 300 and the send latency within 7 cycles. ``LANES`` is 12, because it gives the
+smallest link partition (39,227 cells) and the shortest send latency (run record LANES sizing, section 5).
 
 The return loop carries 0.5 returns a cycle from each link partition and needs 3 entries. A link receives one
 beat a cycle at full rate. Its credit loop takes one cycle in the ``rx_credit`` register, up to 8 cycles of PHY
@@ -466,8 +512,10 @@ apart then write flit k to different banks, whereas bank s[1:0] would put flit k
 
 Face L is the face whose sites are sent on link L. Links and faces are numbered L = 2d + m, with d = 0 to 3 for
 x, y, z and t, and m = 0 for the +mu link (p) and 1 for the -mu link (m). Each of the four address generators
-walks faces 2d and 2d + 1 of its dimension, alternating between them when both may issue (face p first after
-reset), and issues at most one read a cycle. The walk of a face visits
+walks faces 2d and 2d + 1 of its dimension and issues at most one read a cycle. A face is low when it holds 3 or 4
+staging credits, which leaves at most one half-spinor staged or in flight. When both faces may issue, the
+preferred face is the low one, and the faces alternate when both or neither are low (face p first after reset).
+The walk of a face visits
 
     addr = base + i0 * stride0 + i1 * stride1 + i2 * stride2 (mod 1024)
 
@@ -475,14 +523,19 @@ with i2 outermost and i0 innermost, each index running from 0 to its count minus
 runs only over values with i0 + i1 + i2 + phase even, and count0 must then be even (an odd count0 is not
 supported). The walk stops after send count sites, and wraps to its first site if the send count is larger than
 the walk. A send count of 0 issues no read. Flit k of the face carries halo index origin + k (mod 512), which names
-the slot at the receiving node. The generator computes one site ahead of its issue register, so the first read of
-a walk comes one cycle after the walk restarts.
+the slot at the receiving node. Each face has a second site register behind its issue register, and the walk
+advances only while that register is free, so the grant does not reach the walk registers. A start writes the
+first site of a face straight into its issue register, and the first read is issued one edge after the start
+packet leaves the write queue.
 
 6.4 Arbitration and the exchange tracker
 ----------------------------------------
 
-Each spinor bank serves one access a cycle. Fabric writes come first, then the generators in round robin. The
-crossbar selects are one-hot registers, so an idle ``spn`` bus carries zero data.
+Each spinor bank serves one access a cycle, and every generator offers both of its faces to the bank arbiters. A
+bank serves, in this order, a fabric write, the preferred face of a generator whose preferred face is low, the other
+preferred faces and then the other faces, in round robin within each class. A generator that wins banks for both
+faces keeps its preferred face, and the other bank is not enabled in that cycle. The crossbar selects are one-hot
+registers, so an idle ``spn`` bus carries zero data.
 
 Each link partition's returns enter a return queue of an input register and 4 entries, and an empty queue passes
 its entry straight through. ``ret_credit`` is a registered pulse one edge after the queue entry is granted. Each
@@ -658,13 +711,13 @@ partition to the east edge of the link partition. The x and t buses cross ``u_li
 their M5 without feedthrough ports. The x and y buses together cross the channel west of ``u_mem`` with 1,206
 bits against about 2,830 M6 tracks over the 181.44 um height (estimate, before the power straps on M6).
 
-Repeaters and hold buffers sit in the channels and strips only. The longest x bus bit runs from the east end of
-the east slice (x = 498 um) to the lowest bus pin of ``u_link_x`` (x = 89 um, y = 16 um), about 410 um east to
-west and 180 um north to south, 590 um in all. With a repeater in the channel next to ``u_mem`` (x = 185 to
-197 um) the longest unrepeated piece is about 310 um, about 100 ps on M6 at SS. These lengths are estimates from
-the floorplan's pin coordinates. The first global route of the top overflowed on every layer from M2 to M7, so
-the per-bit lengths and repeater positions are not known yet. A station in the channels next to ``u_mem`` is
-added only if flat timing needs it, and it uses a spare cycle of section 3.1.
+Repeaters and hold buffers sit in the channels and strips only. The longest x bus bit runs from the east end of the
+east slice (x = 498 um) to the lowest bus pin of ``u_link_x`` (x = 89 um, y = 16 um), about 410 um east to west and
+180 um north to south, 590 um in all. With a repeater in the channel next to ``u_mem`` (x = 185 to 197 um) the
+longest unrepeated piece is about 310 um, about 100 ps on M6 at SS. These lengths are estimates from the floorplan's
+pin coordinates. The bus plan places one repeater on each x and t bit in the channel beside ``u_mem``, at heights of
+113.8 to 182.4 um, and none on the y and z bits. The routed length and delay of every bit are given in the run
+record Top bus plan and routing, section 5. No bus needs a station, which would use a spare cycle of section 3.1.
 
 9.2 Budgets
 -----------
