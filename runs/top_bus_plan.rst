@@ -229,3 +229,24 @@ Hold was not repaired, since no clock tree exists yet, and stays at -10.0 ps at 
 propagated clocks, extracted parasitics, a detailed route or a DRC count. The link partition's views were not
 rebuilt. The memory partition's own global route times at -66.1 ps at SS on SRAM address paths of slice 2, and at
 -59.9 ps before its pins were spread. That is inside the partition and is not part of this plan.
+
+Rerun with the wider memory partition
+=====================================
+
+The top ran again through global route (``make groute-hxu_top reports-hxu_top`` at commit c5ee60a) after the
+memory partition grew to 310 um and the top took its partition sizes from the abstracts. The die is then
+703.6 x 201.44 um. The figures of the two runs are compared in the following table.
+
+==============================  ===============  ===============
+Figure                          RTL of d02575b   commit c5ee60a
+==============================  ===============  ===============
+overflow M2 to M6               0                0
+overflow M7                     0                1
+setup WNS at SS, global route   +5.9 ps          +5.0 ps
+hold WNS at FF                  -10.0 ps         -10.0 ps
+worst bus slack                 +107.7 ps        +39.2 ps (``spn_z_data[122]``)
+x bus, longest bit              631.0 um         605.3 um
+t bus, longest bit              593.4 um         616.2 um
+==============================  ===============  ===============
+
+The single overflow on M7 was not located. It is left to the detailed route of the top, which has not been run.
