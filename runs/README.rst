@@ -83,4 +83,5 @@ top_bus_plan.rst                    the top's global route overflow, the bus rep
 flat_timing_first.rst               flat timing of the placed levels across the partition crossings
 ir_estimate_first.rst               early static IR drop of the top from the floorplan
 mutants.rst                         surviving mutants of every level, the tests added and what remains
+model_cases.rst                     the link models' counterexamples as testbench cases
 ==================================  ======================================================================

@@ -239,6 +239,7 @@ module hxu_tb;
     loopback_q <= loopback;
   end
   int           phy_latency = 2;
+  int           phy_extra [8] = '{default: 0};
 
   int           fault_kind [16] = '{default: 0};
   logic [7:0]   fault_kinds [16] = '{default: 8'h00};
@@ -311,7 +312,7 @@ module hxu_tb;
       .out_valid      (out_valid[l]),
       .out_data       (out_data[l]),
       .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
-      .latency        (phy_latency),
+      .latency        (phy_latency + phy_extra[l]),
       .hold           (phy_hold[l]),
       .allowance      (phy_allowance[l]),
       .hold_grants    (phy_hold_grants[l]),
@@ -514,6 +515,9 @@ module hxu_tb;
   int   last_answer_edge [8] = '{default: 0};
   int   previous_edge [8] = '{default: 0};
   int   tx_beats [8] = '{default: 0};
+  int   seq_sends [8][128] = '{default: '{default: 0}};
+  logic [201:0] first_sent [8][128];
+  logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -557,6 +561,7 @@ module hxu_tb;
       if (flit[2:0] != KIND_ACK) begin
         last_init_edge[link] = first_edge + 3;
         newest_seq[link] = -1;
+        for (int s = 0; s < 128; s++) first_sent_valid[link][s] = 1'b0;
       end
       if (flit[2:0] == KIND_INIT_ANSWER) begin
         last_answer_edge[link] = first_edge;
@@ -577,10 +582,22 @@ module hxu_tb;
     end
     previous_seq[link] = int'(flit[9:3]);
     previous_edge[link] = first_edge;
+    seq_sends[link][flit[9:3]]++;
     if (int'(flit[9:3]) == ((newest_seq[link] + 1) & 127)) begin
       newest_seq[link] = int'(flit[9:3]);
       last_was_new[link] = 1'b1;
+      first_sent[link][flit[9:3]] = {flit[27:18], flit[223:32]};
+      first_sent_valid[link][flit[9:3]] = 1'b1;
     end else begin
+      // A replay repeats the exchange bit, index and payload of its sequence number
+      if (!first_sent_valid[link][flit[9:3]]) begin
+        fail_now($sformatf("link %s replayed seq %0d, which it never sent", LINK_NAME[link],
+                           flit[9:3]));
+      end else if ({flit[27:18], flit[223:32]} !== first_sent[link][flit[9:3]]) begin
+        fail_now($sformatf("link %s replayed seq %0d as index %0d exch %0d, first sent as index %0d exch %0d",
+                           LINK_NAME[link], flit[9:3], flit[27:19], flit[18],
+                           first_sent[link][flit[9:3]][201:193], first_sent[link][flit[9:3]][192]));
+      end
       if (last_was_new[link]) begin
         replay_gap[link] = first_edge - ack_change_edge[link ^ 1];
       end
@@ -1238,6 +1255,127 @@ module hxu_tb;
     // Only acknowledgments lost, so every replayed flit is a duplicate
     lost_acknowledgments(1'b0);
     lost_acknowledgments(1'b1);
+
+    nak_during_replay();
+    full_window();
+  endtask
+
+  // xp sends 128 flits while the credits of xm are held, so that its
+  // acknowledgments stop once the credits that the unit already holds are
+  // used. xp must stop 64 flits past the last acknowledgment sent, replay
+  // them on its timeout with the 65th still in staging, and finish once the
+  // credits return.
+  task automatic full_window();
+    face_t face;
+    int expected;
+    int unused;
+    int limit;
+    int last;
+    int sends_before [128];
+
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.send_count = (l == 0) ? 10'd128 : 10'd0;
+      face.receive_count = (l == 1) ? 10'd128 : 10'd0;
+      write_face(l, face);
+    end
+    write_timeout(0, 300);
+    wait_writes();
+    expect_quiet("before the full window", 100, 100);
+
+    phy_allowance[1] = phy_hold_grants[1];
+    phy_hold[1] = 1'b1;
+    sends_before = seq_sends[0];
+    expected = done_count + 1;
+    start_exchange(8'h03);
+    cycles(300);
+
+    // Window full, then the timeout replay
+    last = (last_ack[1] + 63) & 127;
+    limit = edge_count + 2000;
+    while (seq_sends[0][last] < sends_before[last] + 2 || newest_seq[0] != last) begin
+      if (newest_seq[0] == ((last + 1) & 127)) begin
+        fail_now($sformatf("xp sent seq %0d, 65 flits past the last acknowledgment %0d", newest_seq[0],
+                           last_ack[1]));
+      end
+      if (edge_count > limit) begin
+        fail_now($sformatf("xp reached seq %0d and no replay of seq %0d within 2000 cycles",
+                           newest_seq[0], last));
+      end
+      cycles(1);
+    end
+    $display("hxu_tb: xp stopped at seq %0d with acknowledgment %0d and replayed, edge %0d",
+             newest_seq[0], last_ack[1], edge_count);
+    phy_hold[1] = 1'b0;
+    wait_done(expected, 2000, unused);
+    read_halos(0);
+  endtask
+
+  // Each p face sends 32 flits to its m peer. The fifth flit is lost and the m
+  // link loses every acknowledgment, NAK included, so the p link replays on
+  // its timeout. Once every p link replays, acknowledgments pass again and a
+  // later replayed flit is corrupted, so that its NAK reaches the sender while
+  // the replay is still running. The m links of the four dimensions return
+  // with 0 to 3 cycles of extra latency, so that the NAK meets each phase of
+  // the flit being sent.
+  task automatic nak_during_replay();
+    face_t face;
+    int expected;
+    int unused;
+    int first [8];
+    int sent_before [8];
+    int naks_before [8];
+    int sends_before [8];
+
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.send_count = l[0] ? 10'd0 : 10'd32;
+      face.receive_count = l[0] ? 10'd32 : 10'd0;
+      write_face(l, face);
+    end
+    for (int d = 0; d < 4; d++) write_timeout(d, 200);
+    wait_writes();
+    expect_quiet("before the NAK during a replay", 100, 100);
+    for (int d = 0; d < 4; d++) phy_extra[2 * d + 1] = d;
+
+    for (int l = 0; l < 8; l += 2) begin
+      first[l] = (newest_seq[l] + 1) & 127;
+      sent_before[l] = data_flits[l];
+      set_fault(l, FAULT_DROP, DATA_KIND, (first[l] + 4) & 127, 1);
+      set_fault(l + 1, FAULT_DROP, ACK_KIND, -1, 1000);
+    end
+    expected = done_count + 1;
+    start_exchange(8'hFF);
+    for (int l = 0; l < 8; l += 2) begin
+      wait_for($sformatf("timeout replay on %s", LINK_NAME[l]), 1000, UNIT_DATA, l, sent_before[l] + 33);
+    end
+
+    // Corrupt flit 12 of the replay
+    for (int l = 0; l < 8; l += 2) begin
+      naks_before[l] = nak_flits[l + 1];
+      sends_before[l] = seq_sends[l][(first[l] + 12) & 127];
+      set_fault(l + 1, 0, 8'h00, -1, 0);
+      set_fault(l, FAULT_CORRUPT, DATA_KIND, (first[l] + 12) & 127, 1);
+    end
+    wait_faults(1000);
+    wait_done(expected, 2000, unused);
+    cycles(200);
+    clear_faults();
+    phy_extra = '{default: 0};
+
+    // Set-up: the NAK came back and the flit went out once more
+    for (int l = 0; l < 8; l += 2) begin
+      $display("hxu_tb: %s replayed seq %0d %0d more times, %0d NAKs from %s", LINK_NAME[l],
+               (first[l] + 12) & 127, seq_sends[l][(first[l] + 12) & 127] - sends_before[l],
+               nak_flits[l + 1] - naks_before[l], LINK_NAME[l + 1]);
+      if (nak_flits[l + 1] == naks_before[l] ||
+          seq_sends[l][(first[l] + 12) & 127] < sends_before[l] + 2) begin
+        fail_now($sformatf("%s sent %0d NAKs and %s sent seq %0d %0d more times during the replay",
+                           LINK_NAME[l + 1], nak_flits[l + 1] - naks_before[l], LINK_NAME[l],
+                           (first[l] + 12) & 127, seq_sends[l][(first[l] + 12) & 127] - sends_before[l]));
+      end
+    end
+    read_halos(0);
   endtask
 
   // One face of each dimension sends and its peer only acknowledges, and every
@@ -1375,6 +1513,69 @@ module hxu_tb;
     rewrite_after_reset(40);
     expected = done_count + 1;
     start_all(41, 8'hFF);
+    finish_all(expected);
+
+    start_before_link_up(42);
+  endtask
+
+  // The unit and every partner are reset together, and the PHYs grant no
+  // credit until the start has reached every link, so the start meets links
+  // that are still DOWN. The partners' requests then clear the links, and each
+  // clear must be reported as one link reset so that done can come.
+  task automatic start_before_link_up(input int tag);
+    int expected;
+    int resets_before [8];
+    int limit;
+    int unused;
+
+    for (int c = 0; c < 16; c++) phy_allowance[c] = phy_hold_grants[c];
+    phy_hold = 16'hFFFF;
+    for (int l = 0; l < 8; l++) resets_before[l] = link_reset_count[l];
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        partner_rst_n = 8'h00;
+        cycles(RESET_CYCLES);
+        partner_rst_n = 8'hFF;
+      end
+    join
+
+    wait_ports_open();
+    for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, tag);
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    write_lattice(0, 512, tag);
+    expected = done_count + 1;
+    start_exchange(8'hFF);
+    wait_writes();
+    cycles(40);
+    if (done_count >= expected) fail_now("done before any link came up");
+
+    // Partners' requests first, then the unit's flits
+    phy_hold[15:8] = 8'h00;
+    limit = edge_count + 300;
+    for (int l = 0; l < 8; l++) begin
+      while (link_reset_count[l] == resets_before[l]) begin
+        if (edge_count > limit) begin
+          fail_now($sformatf("no link reset event on %s for a request after the start", LINK_NAME[l]));
+        end
+        cycles(1);
+      end
+    end
+    $display("hxu_tb: start accepted at edge %0d, link reset events on all links by edge %0d",
+             start_edge, edge_count);
+    phy_hold[7:0] = 8'h00;
+    wait_done(expected, 1000, unused);
+    wait_links_up();
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l] + 1) begin
+        fail_now($sformatf("%0d link reset events on %s for one clear after the start",
+                           link_reset_count[l] - resets_before[l], LINK_NAME[l]));
+      end
+    end
+
+    expected = done_count + 1;
+    start_all(tag + 1, 8'hFF);
     finish_all(expected);
   endtask
 
