@@ -28,6 +28,18 @@ set pin_edges {
 }
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The register files draw their current along M4 bars to the vias under the M5
+# straps, and that path sets the partition's worst static drop. The straps run
+# at half the common pitch, so that each file has three straps of each net over
+# it instead of two.
+# layer  width  spacing  pitch  offset
+set grid_straps {
+  {M5    0.12   0.072    2.7    0.3}
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.65

@@ -109,7 +109,100 @@ farthest from the supply pins, now cut back to the core by the route stage. The 
 denser M5 straps over the register files and its supply pins back on the die edge once the link pins are kept
 off them. The record check has no runs/signoff.csv yet, which a run with --record writes once the level passes.
 
-5. Not checked
+5. Static drop
+==============
+
+5.1 Cause
+---------
+
+The drop report of the second run gives each register file one node, at the centre of the macro, and the three
+files of a column read the same drop: 4.74 mV (east) and 4.88 mV (west) on VDD, 4.63 mV and 4.48 mV on VSS. The
+point at y = 145.68 um is the centre of the top file, not its corner. Sign-off feeds each net over its M5 pins,
+which cover every strap over the full height of the core, so the straps carry no drop (every M5 segment in
+``ir/VDD.current.csv`` carries 0 A). Where the supply pins end, at the core edge or at the die edge, does not
+change the figure.
+
+The drop lies in the files' own M4 supply bars and the V4 vias under the straps. A file is 8.36 um wide and has 18
+VDD and 20 VSS bars, and its current enters each bar at the centre and leaves through the two straps of that net
+that cross it. On a VDD bar of the east column, 0.347 mA flows to the strap 1.53 um from the centre and 0.186 mA
+to the strap 3.87 um away. The two paths give 5.07 ohm per um of bar and 5.9 ohm for each via, so 2.7 mV of the
+4.74 mV is in the bar and 2.0 mV in the via.
+
+5.2 Fix
+-------
+
+The link partition sets its own strap pitch of 2.7 um in its floorplan settings, with the width (0.12 um), spacing
+(0.072 um) and offset (0.3 um) unchanged. Each file then has three straps of each net over it instead of two, and
+the nearest lies at most 1.2 um from its centre. The memory partition keeps the common pitch of 5.4 um. Before the
+run, the bar model of section 5.1 gave 3.16 mV (0.45%) for the new pitch, which the run matched. Wider straps were
+not used, because the via arrays that pdngen would place on them and the spacing rules of wide M5 were not
+checked.
+
+The straps now take twice as many M5 tracks. Global route had no overflow. The detailed route needed nine rounds
+against seven (6,821 markers after the first against 5,307, 51 s against 21 s) and ended with none.
+
+5.3 Third run
+-------------
+
+The flow ran from synthesis to GDS in a build of its own (``make place-hxu_link check-hxu_link finish-hxu_link
+gds-hxu_link``), then the power and ir groups ran alone (``signoff run signoff/hxu_link.toml -D build=<build>
+--only power,ir``). The figures of the second and third runs are compared in the following table.
+
+===================================  ===================  ===================
+Figure                               Second run           Third run
+===================================  ===================  ===================
+static drop, VDD                     4.88 mV (0.697%)     3.16 mV (0.451%)
+static drop, VSS                     4.63 mV (0.661%)     2.99 mV (0.427%)
+M5 supply pin shapes per net         16                   31
+power (mW)                           54.2                 54.2
+setup WNS at SS, global route (ps)   +9.9                 +11.5
+hold WNS at FF, global route (ps)    +7.6                 +8.0
+setup WNS at SS, final (ps)          +11.2                +8.6
+hold WNS at FF, final (ps)           +5.9                 +4.8
+insertion delay at SS (ps)           217.3                219.1
+skew at SS (ps)                      24.0                 24.3
+router markers                       0                    0
+===================================  ===================  ===================
+
+The ir group passed both drop items. It failed on a third item, with the following line.
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 835 s
+         fail pending/*: nothing fails under the pending row hxu_link:ir: remove the row
+
+The row ``hxu_link:ir`` must leave the pending list. After the detailed route, setup on estimated parasitics read
+-0.7 ps (TNS -0.7 ps), and +8.6 ps once extracted. The final hold slack of +4.8 ps is 0.2 ps short of the 5 ps
+that the block keeps for flat timing. The routed views of this run were not written, and the top was not built
+again on its 31 supply pins per net.
+
+5.4 Sign-off of the third run
+-----------------------------
+
+The sign-off then ran whole on the third run (``signoff run signoff/hxu_link.toml -D build=<build>``). Of its
+groups 26 passed, among them slack, corners, routing, drc, lvs, gatesim, equiv, mutants and power. The ir group
+failed only on the pending row of section 5.3, and the record group stayed open on its own pending row. The
+verdict read as follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hxu_link (not signed off): 26 passed; failed: ir; open: record; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults
+
+The sign-off's timing figures of the second and third runs are compared in the following table.
+
+==============================  ===========  ===========
+Figure                          Second run   Third run
+==============================  ===========  ===========
+setup slack at SS (ps)          +12.5        +13.2
+hold slack at FF (ps)           +5.5         +3.5
+hold slack at SS (ps)           +23.8        +24.2
+==============================  ===========  ===========
+
+The hold slack at FF is 1.5 ps short of the 5 ps that the block keeps for flat timing. The drc group again ran
+on 36 of the die's 171 windows.
+
+6. Not checked
 ==============
 
 The groups that had not ended when this record was written (power and ir among them) have no result here.
