@@ -17,6 +17,9 @@ set utilization_limit 52
 # pair of SRAMs faces one pin channel: the west SRAM is mirrored (MY), the
 # east one is not, and the pairs of a column stand back to back. The halo
 # SRAMs of the slice repeat the pairs under the same channels.
+# Every SRAM has an M4 obstruction over its whole outline, and wide M4 needs
+# 72 nm of spacing, so the back-to-back pairs stand pair_gap apart instead of
+# abutting on the site grid.
 set macro_masters     {fakeram_256x128 fakeram7_128x64}
 set macro_halo        1.08
 
@@ -24,20 +27,29 @@ set sram_width        16.72
 set spinor_height     84.0
 set halo_height       21.6
 set pin_channel       14.0
+set pair_gap          0.5
 set channel_density   30
 set slices            3
 
 set core_width        [expr {$die_width - 2 * $core_margin}]
 set core_height       [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
 set pair_width        [expr {2 * $sram_width + $pin_channel}]
-set column_width      [expr {2 * $pair_width}]
+set column_width      [expr {2 * $pair_width + $pair_gap}]
 set column_gap        [expr {($core_width - $slices * $column_width) / ($slices + 1)}]
+
+# SRAM rows stand on a multiple of 2.16 um in the die, which is on both the
+# row grid and the M4 track grid, so that every SRAM pin meets an M4 track.
+set sram_row_step     2.16
+proc on_sram_rows {y} {
+  global core_margin sram_row_step
+  expr {ceil(($y + $core_margin) / $sram_row_step - 1e-6) * $sram_row_step - $core_margin}
+}
 
 # Fabric registers below the halo SRAMs, a routing gap between the two rows of
 # SRAMs, and the crossbar and bus registers in the north band above.
-set south_band        [on_rows 10.8]
+set south_band        [on_sram_rows 10.8]
 set halo_y            $south_band
-set spinor_y          [on_rows [expr {$halo_y + $halo_height + 4.32}]]
+set spinor_y          [on_sram_rows [expr {$halo_y + $halo_height + 4.32}]]
 set north_band        [expr {$core_height - $spinor_y - $spinor_height}]
 
 # SRAM slots, and the pin channels in die coordinates for the routing report
@@ -58,7 +70,7 @@ for {set slice 0} {$slice < $slices} {incr slice} {
       [list "g_slice*$slice*.u_slice.g_spinor*$east_bank*.u_sram.u_macro" $east_x $spinor_y R0] \
       [list "g_slice*$slice*.u_slice.g_halo*$west_bank*.u_sram.u_macro"   $x      $halo_y   MY] \
       [list "g_slice*$slice*.u_slice.g_halo*$east_bank*.u_sram.u_macro"   $east_x $halo_y   R0]
-    set x [on_sites [expr {$east_x + $sram_width}]]
+    set x [on_sites [expr {$east_x + $sram_width + $pair_gap}]]
   }
 }
 

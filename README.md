@@ -18,9 +18,9 @@ pictures of the placed partitions are beside it in `doc/images/`.
 
 Bench figures come from the sign-off command's bench check of every level on the RTL at commit d08e8a3 (the CI
 run). Placement figures come from `make place-<level>` and `make reports-<level>` at commit c5ee60a, with ideal
-clocks and estimated wires; the routed figures of the link partition and its sign-off come from `make
-finish-hxu_link gds-hxu_link` and a whole `signoff run signoff/hxu_link.toml` on the same commit
-(`runs/hxu_link_first_signoff.rst`).
+clocks and estimated wires. The routed figures of the link partition and its sign-off come from `make
+finish-hxu_link gds-hxu_link` and a whole `signoff run signoff/hxu_link.toml` at commit f8bf2e5 (the third run of
+`runs/hxu_link_first_signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,18 +28,18 @@ finish-hxu_link gds-hxu_link` and a whole `signoff run signoff/hxu_link.toml` on
 | Bank-read issue to flit register | at most 7 cycles | 5 cycles | bench `latency` (RTL) |
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | bench `latency` (RTL) |
 | Setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS >= -50 ps at placement | link +63.7 ps, memory +76.1 ps, top +52.9 ps | placement |
-| Setup at SS, routed link partition | WNS >= 0 | +12.5 ps (sign-off, extracted) | link sign-off |
-| Hold at FF, 8 ps uncertainty, routed link partition | WNS >= 0 | +5.5 ps (sign-off, extracted) | link sign-off |
-| Clock insertion delay, skew | 595 ps, 100 ps (partition budget 300, 60) | link 217 ps and 24 ps; memory 387 ps and 40 ps (over its budget) | routed link, memory global route |
+| Setup at SS, routed link partition | WNS >= 0 | +13.2 ps (sign-off, extracted) | link sign-off |
+| Hold at FF, 8 ps uncertainty, routed link partition | WNS >= 0 | +3.5 ps (sign-off, extracted) | link sign-off |
+| Clock insertion delay, skew | 595 ps, 100 ps (partition budget 300, 60) | link 217 ps and 24 ps; memory 361 ps and 38 ps (over its budget) | routed partitions |
 | SLVT share of cells | at most 35% | link 3.0%, memory 9.7%, top 4.1% | placement reports |
 | Starting utilization | link 54%, memory 52% | link 52.9%, memory 51.8% | floorplan check |
 | Aspect ratio, channel width | about 3.5:1, at most 12 um | 3.49:1, 11.90 to 11.95 um | floorplan check |
 | Memory pin channels (global route) | no overflow | 0 | `check-route-hxu_mem` |
 | Top global route | no overflow | 1 (M7), setup +5.0 ps on the global routes | `groute-hxu_top` |
 | Hold across partition crossings at FF (flat) | no negative slack | +2.5 ps least (link ports) | `flat-timing`, ideal clocks |
-| Static IR drop, link partition | 0.5% | 0.70% VDD, 0.66% VSS | link sign-off |
+| Static IR drop, link partition | 0.5% | 0.451% VDD, 0.427% VSS | link sign-off |
 | Static IR drop, top | 2.5% | 2.67% VDD, 3.48% VSS (estimate) | `ir-estimate` |
-| Sign-off | SIGNOFF PASS at every level | link partition: 25 groups pass, ir and record fail; memory and top not run whole | open |
+| Sign-off | SIGNOFF PASS at every level | link partition: 26 groups pass, record open; memory partition: slack and ir fail; top not run whole | open |
 
 ## What is closed and what is open
 
@@ -48,13 +48,15 @@ checks; the Murphi models of the link protocol; the RTL of every level at full s
 self-checking testbench, whose nine runs pass at every level in the sign-off command's bench check, with coverage
 (98.7% of branches or more) and the mutant bars met at every level; the constraints of both modes at every level;
 every level placed on its designed floorplan with setup met at SS; the memory partition's pin channels and the
-top's bus plan through global route; the link partition routed to GDS, with 25 of its sign-off groups passing.
+top's bus plan through global route; the link partition routed to GDS, with every sign-off group passing but the
+run table, which is written once a run can record it.
 
 Open, each listed with its figure in `signoff/pending` and in the run records:
 
-- The link partition's static IR drop (0.70% against 0.5%) at the register file corners, and its run record file.
-- The memory partition's detailed route (6 spacing markers where back-to-back SRAMs abut) and its clock insertion
-  delay of 387 ps against the partition budget of 300 ps.
+- The link partition's sign-off run table (`runs/signoff.csv`), written by a recording run, and its hold margin
+  of 3.5 ps against the 5 ps kept for flat timing.
+- The memory partition, routed clean to GDS: setup misses by 32.3 ps at SS and hold by 5.7 ps at FF in its
+  sign-off, its VSS drop reads 0.526% against 0.5%, and its tree is 361 ps deep against the 300 ps budget.
 - The top's clock tree, detailed route and GDS, which wait for the routed partition views.
 - The top's IR estimate over its 2.5% share, and flat setup on the spn and ret crossings on placement estimates
   (the top's own global route gives +39 ps on its worst bus bit).
