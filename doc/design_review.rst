@@ -100,16 +100,15 @@ DR-7   No port could be kept from      serious   The rule is stated against the 
                                                  discarded. The pin is held low                            gates of the top are
                                                  for at least 16 cycles.                                   not simulated as a
                                                                                                            netlist.
-DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Open. No overflow in
-       on M4, so only two SRAMs can              facing pair, three columns of   (check-route-hxu_mem)     any channel in the
-       face a pin channel, and an 8              94.88 um, pairs back to back,                             global routes at
-       um channel carried 384 to 406             and cells held to 30% density                             commits d02575b and
-       nets against 388 raw M3 and M5            in the channels during global                             c5ee60a. The detailed
-       tracks.                                   placement.                                                route at c5ee60a stops
-                                                                                                           on 6 spacing markers
-                                                                                                           on M4 where the
-                                                                                                           back-to-back pairs
-                                                                                                           abut.
+DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Closed. No overflow in
+       on M4, so only two SRAMs can              facing pair, three columns of   (check-route-hxu_mem),    any channel in the
+       face a pin channel, and an 8              94.88 um, pairs back to back    hxu_mem_first_signoff     global routes. The
+       um channel carried 384 to 406             0.5 um apart, and cells held                              detailed route at
+       nets against 388 raw M3 and M5            to 30% density in the                                     commit fc676fd ends
+       tracks.                                   channels during global                                    with no marker, after
+                                                 placement.                                                the 6 M4 markers of
+                                                                                                           abutting pairs at
+                                                                                                           c5ee60a.
 DR-9   The storage of the link         serious   Partition sizes derived again   first_synthesis,          Closed. The floorplan
        partition did not fit at 54%.             from the first synthesis and    first_placement,          check at commit
        Its buffers need about 4,200              placement (link partition 84 x  floorplan check           c5ee60a reads 52.9% in
@@ -117,19 +116,19 @@ DR-9   The storage of the link         serious   Partition sizes derived again  
        2,100 um2 that 0.10 um2 a cell            um).                                                      51.8% in the memory
        gave to all 21,000 cells.                                                                           partition at 310 um,
                                                                                                            against 54% and 52%.
-DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. Both runs miss.
-       failed at the link partitions.            rail, sign-off gets source      sign-off IR check with    The early estimate of
-       A shared 40 um bump array puts            points under each bump, and     the workload activity     the top gives 2.67% on
-       the bumps of one rail about 57            the 3% is shared as 2.5% for                              VDD and 3.48% on VSS
-       um apart, about 3.5% at 1.6               the top and 0.5% for each                                 against 2.5%. The
-       W/mm2.                                    partition.                                                sign-off IR check of
-                                                                                                           the link partition at
-                                                                                                           commit c5ee60a gives
-                                                                                                           0.70% and 0.66%
-                                                                                                           against 0.5%. The
-                                                                                                           memory partition and
-                                                                                                           the top have no
-                                                                                                           sign-off IR run.
+DR-10  A 2% IR share for the top       serious   40 um is the pitch of each      ir_estimate_first run,    Open. The early estimate
+       failed at the link partitions.            rail, sign-off gets source      sign-off IR check with    of the top gives 2.67% on
+       A shared 40 um bump array puts            points under each bump, and     the workload activity     VDD and 3.48% on VSS
+       the bumps of one rail about 57            the 3% is shared as 2.5% for                              against 2.5%. The
+       um apart, about 3.5% at 1.6               the top and 0.5% for each                                 sign-off IR check of the
+       W/mm2.                                    partition.                                                link partition with M5
+                                                                                                           straps at 2.7 um (commit
+                                                                                                           f8bf2e5) gives 0.451% and
+                                                                                                           0.427% (0.70% and 0.66% at
+                                                                                                           5.4 um). The memory
+                                                                                                           partition's gives 0.526%
+                                                                                                           on VSS (fc676fd). The top
+                                                                                                           has no sign-off IR run.
 DR-11  Zero minimum port delays did    serious   Partition inputs have a         flat_timing_first run     Open. Flat hold at FF
        not make flat hold safe. The              minimum input delay of -40 ps,  (flat hold at FF on the   on the levels placed
        clock of the source partition             the top keeps mean arrivals     spn, ret, credit and      at commit c5ee60a is

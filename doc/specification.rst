@@ -781,7 +781,11 @@ Each rail is fed from bumps on a 40 um pitch of its own, about 17 by 5 per rail 
 given to sign-off as source points along the M9 straps under each bump.
 
 The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, because the drops of the
-levels add. A partition fed along all its M5 straps drops a few tenths of a percent. A shared bump array at 40 um
+levels add. A partition fed along all its M5 straps drops a few tenths of a percent. The drop of a partition is
+set inside its macros, along their M4 supply bars and through the vias to the straps over them, so the link
+partition has its M5 straps at 2.7 um (three of each net over each register file) and the memory partition at
+5.4 um. The sign-off reads 0.451% on VDD and 0.427% on VSS in the link partition and 0.526% on VSS in the memory
+partition (commits f8bf2e5 and fc676fd). A shared bump array at 40 um
 would put the bumps of one rail about 57 um apart, which at the link partitions' estimated 1.6 W/mm2 gives about
 3.5% and fails. The SRAM power is the specification's estimate at full rate, as given in the following table.
 
