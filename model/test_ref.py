@@ -14,7 +14,7 @@ import hxu_maps as maps
 import hxu_ref as ref
 
 # ============================================================================
-# Helpers
+# Shared test functions
 # ============================================================================
 def reverse_bits(value, width):
     return int(format(value, "0%db" % width)[::-1], 2)
