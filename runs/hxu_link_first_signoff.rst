@@ -209,3 +209,19 @@ The groups that had not ended when this record was written (power and ir among t
 Timing through the register files rests on their typical-only model, and the sign-off marks those paths as
 estimates. The drc group ran on 36 of the die's 171 windows. The routed views (``views_routed/``) were written
 and not read by the top.
+
+7. Recording run
+================
+
+The sign-off ran whole once more on the layout of the third run, with the testbench of commit e206179 and the
+option that writes the run table (``signoff run signoff/hxu_link.toml -D build=<build> --record``). Every group
+passed, and the table of 15 figures is ``runs/signoff.csv``. Its last lines read as follows.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 939 s
+   PASS  rtl          7 of 7 items passed, 976 s
+   SIGNOFF PASS hxu_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures were setup +13.2 ps at SS, hold +3.5 ps at FF, 54.2 mW and a cell area of 6,619 um2. The hold margin
+stays 1.5 ps short of the 5 ps that the partition keeps for flat timing, which the top's flat run must confirm.

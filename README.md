@@ -16,11 +16,11 @@ pictures of the placed partitions are beside it in `doc/images/`.
 
 ## Targets and results
 
-Bench figures come from the sign-off command's bench check of every level on the RTL at commit d08e8a3 (the CI
+Bench figures come from the sign-off command's bench check of every level on the RTL at commit fc676fd (the CI
 run). Placement figures come from `make place-<level>` and `make reports-<level>` at commit c5ee60a, with ideal
 clocks and estimated wires. The routed figures of the link partition and its sign-off come from `make
-finish-hxu_link gds-hxu_link` and a whole `signoff run signoff/hxu_link.toml` at commit f8bf2e5 (the third run of
-`runs/hxu_link_first_signoff.rst`).
+finish-hxu_link gds-hxu_link` at commit f8bf2e5 and a whole recording `signoff run signoff/hxu_link.toml` with the
+testbench of commit e206179 (`runs/hxu_link_first_signoff.rst`, sections 5 and 7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ finish-hxu_link gds-hxu_link` and a whole `signoff run signoff/hxu_link.toml` at
 | Hold across partition crossings at FF (flat) | no negative slack | +2.5 ps least (link ports) | `flat-timing`, ideal clocks |
 | Static IR drop, link partition | 0.5% | 0.451% VDD, 0.427% VSS | link sign-off |
 | Static IR drop, top | 2.5% | 2.67% VDD, 3.48% VSS (estimate) | `ir-estimate` |
-| Sign-off | SIGNOFF PASS at every level | link partition: 26 groups pass, record open; memory partition: slack and ir fail; top not run whole | open |
+| Sign-off | SIGNOFF PASS at every level | link partition: SIGNOFF PASS; memory partition: slack and ir fail; top not run whole | open |
 
 ## What is closed and what is open
 
@@ -48,13 +48,13 @@ checks; the Murphi models of the link protocol; the RTL of every level at full s
 self-checking testbench, whose nine runs pass at every level in the sign-off command's bench check, with coverage
 (98.7% of branches or more) and the mutant bars met at every level; the constraints of both modes at every level;
 every level placed on its designed floorplan with setup met at SS; the memory partition's pin channels and the
-top's bus plan through global route; the link partition routed to GDS, with every sign-off group passing but the
-run table, which is written once a run can record it.
+top's bus plan through global route; the link partition routed to GDS and signed off: SIGNOFF PASS, with its run
+table in `runs/signoff.csv`.
 
 Open, each listed with its figure in `signoff/pending` and in the run records:
 
-- The link partition's sign-off run table (`runs/signoff.csv`), written by a recording run, and its hold margin
-  of 3.5 ps against the 5 ps kept for flat timing.
+- The link partition's hold margin of 3.5 ps against the 5 ps kept for flat timing, which the top's flat run must
+  confirm.
 - The memory partition, routed clean to GDS: setup misses by 32.3 ps at SS and hold by 5.7 ps at FF in its
   sign-off, its VSS drop reads 0.526% against 0.5%, and its tree is 361 ps deep against the 300 ps budget.
 - The top's clock tree, detailed route and GDS, which wait for the routed partition views.
@@ -63,7 +63,8 @@ Open, each listed with its figure in `signoff/pending` and in the run records:
 - The review table's weaknesses (`doc/design_review.rst`), among them surviving mutants that no port shows and
   the clock gate fault that the four-state check misses.
 
-The design is not signed off: no level has a whole SIGNOFF PASS yet.
+The design is not signed off: the link partition has a whole SIGNOFF PASS, the memory partition and the top do
+not.
 
 ## Building and testing
 
