@@ -18,15 +18,19 @@ BACKEND_STAGES := \
   13_route_global:route_global:12_hold_repair \
   14_route_detail:route_detail:13_route_global \
   15_antenna:antenna:14_route_detail \
-  16_fill:fill:15_antenna \
+  15_eco:eco:15_antenna \
+  16_fill:fill:15_eco \
   17_final:final:16_fill
 
 field = $(word $(1),$(subst :, ,$(2)))
 
+# Tool hooks that a stage script sources
+STAGE_HOOKS_eco := tools/routed_repair.tcl
+
 # $(call backend_stage,LEVEL,STAGE,SCRIPT,PREVIOUS)
 define backend_stage
 $(FLOW_BUILD)/$(1)/$(2).sum: $(FLOW_BUILD)/$(1)/$(4).odb flow/$(3).tcl $(BACKEND_COMMON) flow/$(1).tcl \
-    $(STAGE_EXTRAS_$(1)) $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
+    $(STAGE_EXTRAS_$(1)) $(STAGE_HOOKS_$(3)) $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
 	$$(update_sum)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
@@ -46,6 +50,9 @@ GDS_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_2
             $(KIT_DIR)/lef/fakeram7_128x64.lef
 GDS_CELLS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# The top takes the partitions' layouts in place of their abstracts.
+GDS_BLOCKS_hxu_top = $(FLOW_BUILD)/hxu_link/hxu_link.gds $(FLOW_BUILD)/hxu_mem/hxu_mem.gds
+
 # $(call backend_level,LEVEL)
 define backend_level
 cts-$(1): $(FLOW_BUILD)/$(1)/12_hold_repair.odb
@@ -54,9 +61,10 @@ route-$(1): $(FLOW_BUILD)/$(1)/15_antenna.odb
 
 finish-$(1): $(FLOW_BUILD)/$(1)/17_final.odb
 
-$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/17_final.odb flow/gds_merge.py
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/17_final.odb flow/gds_merge.py $(GDS_BLOCKS_$(1))
 	python3 flow/gds_merge.py --def $(FLOW_BUILD)/$(1)/17_final.def --top $(1) \
-	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS) $(VIEWS_$(1))) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) \
 	  --allow-empty 'fake.*' --out $$@ > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
 
 gds-$(1): $(FLOW_BUILD)/$(1)/$(1).gds
@@ -66,6 +74,8 @@ $(FLOW_BUILD)/$(1)/views_routed/$(1).lef: $(FLOW_BUILD)/$(1)/17_final.odb flow/v
     constraints/$(1)_view.sdc
 	CORNER=ss LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_ss.log)
+	CORNER=tt LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_tt.log)
 	CORNER=ff LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_ff.log)
 

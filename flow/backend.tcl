@@ -26,6 +26,16 @@ set clock_tree_options {}
 set hold_margin       5
 set route_setup_margin 10
 
+# The repair on the routed database aims at these, unless the level sets its
+# own. On the memory partition, sign-off's own extraction read hold 3.3 ps
+# worse than the flow's and setup 7 ps better.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 8
+}
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
@@ -86,18 +96,33 @@ proc write_stage_reports {stage} {
     > $build_dir/reports/$stage.hold_ff.rpt
 }
 
-# Register and macro clock pins, with their late arrival at the slow corner.
-# Insertion delay and skew are taken over these, ICG pins left out. Returns
-# 1 if the tree keeps the limits.
+# Register and SRAM clock pins, with their late arrival at the slow corner.
+# Insertion delay and skew are taken over these, ICG pins left out. A
+# partition's clock pin is listed apart: its registers lie behind its own tree,
+# which the flat timing measures. Returns 1 if the tree keeps the limits.
 proc report_clock_tree {file} {
-  global insertion_budget skew_budget insertion_limit skew_limit
-  set sinks [all_registers -edge_triggered -clock_pins]
+  global insertion_budget skew_budget insertion_limit skew_limit macro_masters
+  set sinks {}
+  set partition_pins {}
   foreach inst [get_cells -hierarchical *] {
     if {![get_property $inst is_macro]} continue
+    set is_partition [expr {[get_property [get_property $inst liberty_cell] name] ni $macro_masters}]
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       if {[llength [get_property $pin clocks]] > 0} {
-        lappend sinks $pin
+        if {$is_partition} {
+          lappend partition_pins $pin
+        } else {
+          lappend sinks $pin
+        }
       }
+    }
+  }
+
+  # A partition's timing view is a register to the timer
+  set partition_names [lmap pin $partition_pins {get_full_name $pin}]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ni $partition_names} {
+      lappend sinks $pin
     }
   }
   set latest  -1e30
@@ -125,6 +150,10 @@ proc report_clock_tree {file} {
   puts $report [format "%-32s %.1f" "skew ss (ps)" $skew]
   puts $report [format "%-32s %d / %d" "budgets (ps)" $insertion_budget $skew_budget]
   puts $report [format "%-32s %d / %d" "limits (ps)" $insertion_limit $skew_limit]
+  foreach pin $partition_pins {
+    puts $report [format "%-32s %.1f  %s" "partition clock pin ss (ps)" [get_property $pin arrival_max_rise] \
+      [get_full_name $pin]]
+  }
   if {$latest > $insertion_budget || $skew > $skew_budget} {
     puts $report "over the partition budgets"
   }

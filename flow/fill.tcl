@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/backend.tcl
-load_backend_stage 15_antenna
+load_backend_stage 15_eco
 
 filler_placement $filler_masters
 global_connect

@@ -61,9 +61,17 @@ def main():
         used.add(cell.name)
         if cell.name in laid_out or (allowed and allowed.fullmatch(cell.name)):
             cell.clear()
+            cell.ghost_cell = True
 
+    # A partition's layout holds the kit's cells and its own vias again. The
+    # first layout of a name stands, and the masters that the DEF only
+    # outlined take theirs from the files. Via names carry their geometry.
+    read_options = db.LoadLayoutOptions()
+    read_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in args.gds:
-        design.read(path)
+        design.read(path, read_options)
+    for cell in design.each_cell():
+        cell.ghost_cell = False
 
     merged = db.Layout()
     merged.dbu = design.dbu

@@ -75,6 +75,27 @@ for {set slice 0} {$slice < $slices} {incr slice} {
 }
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The worst static drop at the common pitch of 5.4 um (0.526% of VSS, against
+# the partition's 0.5%) lay at a macro clock buffer in a pin channel, whose
+# rails reach the M5 straps only through the vias under them. The straps run
+# at half that pitch, as in the link partition.
+# layer  width  spacing  pitch  offset
+set grid_straps {
+  {M5    0.12   0.072    2.7    0.3}
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# An input port's capture register must see its data at least 40 ps before
+# the mean clock arrival passes at FF, and no later than 300 ps after it at
+# SS, and the hold buffers that the first take are about 2.2 times as slow at
+# SS. The hold margin here is the least that covers sign-off's extraction.
+set eco_hold_margin   5
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Names of bits first .. first+count-1 of a bus, escaped for string match.

@@ -1,0 +1,70 @@
+# ============================================================================
+# eco.tcl: timing repair on the routed database, with extracted parasitics
+# ============================================================================
+# The repairs before routing time estimated wires. On the memory partition's
+# first route, setup at the input ports read 25 ps worse once extracted, and
+# hold 5 ps worse, than at the global route. This stage repairs on extracted
+# parasitics, routes the changed nets again and extracts again, round by round,
+# and takes back a round that ends worse. A partition that meets its margins
+# leaves the stage unchanged.
+source flow/common.tcl
+source flow/backend.tcl
+load_backend_stage 15_antenna
+
+lassign $routing_layers bottom_layer top_layer
+set rules_file $kit_dir/rcx_patterns.rules
+set drc_file   $build_dir/reports/15_eco.drc.rpt
+file delete $drc_file
+
+source tools/routed_repair.tcl
+
+proc extract_for_timing {} {
+  global build_dir corners rules_file
+  extract_parasitics -ext_model_file $rules_file
+  write_spef $build_dir/15_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/15_eco.spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing before
+# ----------------------------------------------------------------------------
+extract_for_timing
+set before_setup [worst_slack -max -corner ss]
+set before_hold  [worst_slack -min -corner ff]
+puts [format "eco: before, setup %.1f ps at ss, hold %.1f ps at ff" $before_setup $before_hold]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+if {$before_setup < $eco_setup_margin || $before_hold < $eco_hold_margin} {
+  routed_repair $eco_setup_margin $eco_hold_margin $rules_file \
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+          -droute_end_iter $route_iterations -output_drc $drc_file]
+} else {
+  puts "eco: margins met, nothing to repair"
+}
+
+# ----------------------------------------------------------------------------
+# Timing after, router markers and antennas
+# ----------------------------------------------------------------------------
+extract_for_timing
+set after_setup [worst_slack -max -corner ss]
+set after_hold  [worst_slack -min -corner ff]
+puts [format "eco: after, setup %.1f ps at ss, hold %.1f ps at ff" $after_setup $after_hold]
+
+set summary [open $build_dir/reports/15_eco.rpt w]
+puts $summary [format "%-32s %10s %10s" "" before after]
+puts $summary [format "%-32s %10.1f %10.1f" "setup wns ss (ps)" $before_setup $after_setup]
+puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $after_hold]
+close $summary
+
+set markers 0
+if {[file exists $drc_file]} {
+  set stream [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+set antennas [check_antennas -report_file $build_dir/reports/15_eco.antenna.rpt]
+save_checked_stage 15_eco "router markers and antennas" [expr {$markers + $antennas}] $drc_file
