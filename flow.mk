@@ -13,12 +13,12 @@ LEVELS      := hxu_link hxu_mem hxu_top
 RTL_FILES   ?= rtl/hxu_pkg.sv $(filter-out rtl/hxu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/partition.tcl
 
-# The top reads the placed partitions as black boxes with their views.
+# The top reads the routed partitions as black boxes with their views.
 BLACKBOXES_hxu_top    := hxu_link hxu_mem
-VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views/hxu_link.lef $(FLOW_BUILD)/hxu_mem/views/hxu_mem.lef
+VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views_routed/hxu_link.lef $(FLOW_BUILD)/hxu_mem/views_routed/hxu_mem.lef
 
 # Stage scripts that a level sources beyond the shared ones
-STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl
+STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl flow/clock_balance.tcl
 
 BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
@@ -144,3 +144,4 @@ ci-flow: place-hxu_link check-hxu_link check-broken-hxu_link equivalence-hxu_lin
 
 .PHONY: ci-flow FORCE
 include flow/backend.mk
+include flow/handoff.mk

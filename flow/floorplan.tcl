@@ -97,6 +97,64 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Partition pins on the tracks
+# ----------------------------------------------------------------------------
+# A partition's pins stand on its own tracks. The router reaches them only if
+# they also stand on the level's, so each partition is moved, on the site and
+# row grid, by the least amount that puts its pins on each layer onto the
+# level's tracks there.
+proc least_move {miss step grid offset} {
+  for {set move 0} {$move < $step * $grid} {incr move} {
+    foreach candidate [list $move [expr {-$move}]] {
+      if {($candidate + $miss) % $step == 0 && ($candidate + $offset) % $grid == 0} {
+        return $candidate
+      }
+    }
+  }
+  error "no move puts the pins on the tracks"
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $macro_masters} continue
+  set misses {x {} y {}}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set axis x
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lassign [$grid getGridPatternX 0] origin count step
+    } else {
+      set axis y
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$grid getGridPatternY 0] origin count step
+    }
+    set miss [list [expr {($centre - $origin) % $step}] $step]
+    set before [dict get $misses $axis]
+    if {$before ne "" && $before ne $miss} {
+      error "partition [$inst getName]: pins on [$layer getName] lie on no common track grid"
+    }
+    dict set misses $axis $miss
+  }
+  lassign [$inst getLocation] x y
+  set dx 0
+  set dy 0
+  if {[dict get $misses x] ne ""} {
+    set dx [least_move {*}[dict get $misses x] $site_width [expr {$x - [$core xMin]}]]
+  }
+  if {[dict get $misses y] ne ""} {
+    set dy [least_move {*}[dict get $misses y] $row_height [expr {$y - [$core yMin]}]]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+  puts [format "%s moved by %d, %d database units onto the tracks" [$inst getName] $dx $dy]
+}
+
+# ----------------------------------------------------------------------------
 # Macro keep-outs
 # ----------------------------------------------------------------------------
 set halo [expr {round($macro_halo * $dbu)}]

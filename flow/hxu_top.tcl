@@ -6,9 +6,9 @@ source flow/kit.tcl
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# The placed partitions stand in as their abstracts and timing models.
+# The routed partitions stand in as their abstracts and timing models.
 set views_root        [expr {[info exists build_dir] ? [file dirname $build_dir] : "build"}]
-set partition_views   [list hxu_link $views_root/hxu_link/views hxu_mem $views_root/hxu_mem/views]
+set partition_views   [list hxu_link $views_root/hxu_link/views_routed hxu_mem $views_root/hxu_mem/views_routed]
 set macro_masters     {}
 
 # Partition sizes come from their abstracts, so that a partition that grows
@@ -22,8 +22,8 @@ proc view_size {views_dir level} {
   }
   return [list $width $height]
 }
-lassign [view_size $views_root/hxu_link/views hxu_link] link_width link_height
-lassign [view_size $views_root/hxu_mem/views hxu_mem] mem_width partition_height
+lassign [view_size $views_root/hxu_link/views_routed hxu_link] link_width link_height
+lassign [view_size $views_root/hxu_mem/views_routed hxu_mem] mem_width partition_height
 if {$link_height != $partition_height} {
   error "the partitions differ in height: link $link_height um, memory $partition_height um"
 }
@@ -152,6 +152,11 @@ set route_adjustments {
   M6     0.05
   M7     0.05
 }
+
+# Delay buffers in front of the early partitions' clock pins
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
+set clock_balance_step   20.0
+set clock_balance_rounds 8
 
 # The top's chain k ends at the scan input of the first partition.
 set scan_chain_end    u_link_x
