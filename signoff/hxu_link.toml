@@ -39,6 +39,11 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 against   = "mean"
 
+# The bus outputs drive the top's bus wires, up to about 520 um unrepeated.
+[[timing.port]]
+name      = ["spn_credit_*", "ret_*"]
+load_ff   = 120.0
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

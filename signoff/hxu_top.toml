@@ -45,13 +45,19 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# The partitions are hardened blocks. Until their views are built they stand
-# with the ports of their RTL.
+# The partitions are hardened blocks, given by their routed layouts and the
+# views written one corner a session.
 [[macro]]
 name = "hxu_link"
+lef  = "$build/hxu_link/views_routed/hxu_link.lef"
+gds  = "$build/hxu_link/hxu_link.gds"
+lib  = { slow = "$build/hxu_link/views_routed/hxu_link_ss.lib", typical = "$build/hxu_link/views_routed/hxu_link_tt.lib", fast = "$build/hxu_link/views_routed/hxu_link_ff.lib" }
 
 [[macro]]
 name = "hxu_mem"
+lef  = "$build/hxu_mem/views_routed/hxu_mem.lef"
+gds  = "$build/hxu_mem/hxu_mem.gds"
+lib  = { slow = "$build/hxu_mem/views_routed/hxu_mem_ss.lib", typical = "$build/hxu_mem/views_routed/hxu_mem_tt.lib", fast = "$build/hxu_mem/views_routed/hxu_mem_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -67,4 +73,5 @@ reason = "the scan chains are stitched by location after the first global placem
 # ----------------------------------------------------------------------------
 [files]
 synth = "$build/hxu_top/1_synth/hxu_top.v"
-def   = "$build/hxu_top/8_detail_place.def"
+def   = "$build/hxu_top/17_final.def"
+gds   = "$build/hxu_top/hxu_top.gds"
