@@ -3,6 +3,7 @@
 # ============================================================================
 include flow.mk
 include checks/checks.mk
+include tests/scan/scan.mk
 
 SIGNOFF_LEVELS := hxu_link hxu_mem hxu_top
 SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
@@ -68,12 +69,17 @@ signoff: all
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := test-model xcheck xcheck-broken signoff-function ci-flow $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
+# The scan flush runs on the placed link partition, whose chains are stitched.
+ci-scan: place-hxu_link
+	$(MAKE) scan-flush-hxu_link scan-flush-broken SCAN_NETLIST_hxu_link=$(FLOW_BUILD)/hxu_link/8_detail_place.v
+
+CI_STEPS := test-model xcheck xcheck-broken signoff-function ci-flow ci-scan \
+            $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps signoff-function \
+.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
