@@ -333,8 +333,18 @@ module hxu_link
     ret_data  <= rx_ready[1] ? rx_data[1] : rx_data[0];
   end
 
+  // The reset registers start at random in simulation, so the checks hold
+  // only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n_q) begin
+    if (rst_n_q && reset_seen) begin
       assert (!(ret_credit_q && !ret_grant && (ret_credits == RET_COUNT_BITS'(RET_DEPTH))))
         else $error("hxu_link: return credit above the queue depth");
     end

@@ -207,10 +207,20 @@ module hxu_link_proj
       hold_b    <= in_b;
     end
 
+    // The reset registers start at random in simulation, so the checks hold
+    // only once the reset has been seen.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // The issue budget of the memory partition never sends a spinor while
     // another one waits.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(in_valid && wait_valid))
           else $error("hxu_link_proj: spinor entered the projector without room");
       end

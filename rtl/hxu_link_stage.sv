@@ -211,8 +211,18 @@ module hxu_link_stage
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The reset registers start at random in simulation, so the checks hold
+  // only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(enter_valid && !write_valid && (flight_count == COUNT_BITS'(DEPTH))))
         else $error("hxu_link_stage: more spinors in flight than staging credits");
       assert (!(write_valid && (flight_count == '0)))

@@ -129,7 +129,17 @@ module hxu_top_channel #(
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // The reset registers start at random in simulation, so the checks hold
+  // only once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     skid_write |-> skid_read || skid_count != 2'd2)
     else $error("hxu_top_channel: item taken with the skid buffer full");
 
