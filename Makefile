@@ -60,6 +60,10 @@ signoff-early-hxu_mem: synth-hxu_mem
 signoff-early-hxu_top: synth-hxu_top
 	signoff run signoff/hxu_top.toml --early $(hxu_top_NETLIST) --out $(FLOW_BUILD)/signoff/hxu_top.early
 
+# The top's bump feed points for sign-off, from its routed grid
+bump-sources: finish-hxu_top checks/bump_sources.py
+	python3 checks/bump_sources.py $(FLOW_BUILD)/hxu_top/17_final.def --out signoff/hxu_top.bumps.toml
+
 # Every check at every level, partitions first
 signoff: all
 	for level in $(SIGNOFF_LEVELS); do \
@@ -81,5 +85,5 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan signoff-function \
+.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
