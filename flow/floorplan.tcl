@@ -102,10 +102,12 @@ foreach inst [$block getInsts] {
 # A partition's pins stand on its own tracks. The router reaches them only if
 # they also stand on the level's, so each partition is moved, on the site and
 # row grid, by the least amount that puts its pins on each layer onto the
-# level's tracks there.
+# level's tracks there, down or west where both ways are as far. Moved up by
+# 1.08 um, the link partitions left 4.9 um for the north pins, and the
+# detailed route ended with 731 markers, most of them there.
 proc least_move {miss step grid offset} {
   for {set move 0} {$move < $step * $grid} {incr move} {
-    foreach candidate [list $move [expr {-$move}]] {
+    foreach candidate [list [expr {-$move}] $move] {
       if {($candidate + $miss) % $step == 0 && ($candidate + $offset) % $grid == 0} {
         return $candidate
       }

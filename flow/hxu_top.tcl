@@ -85,11 +85,18 @@ set pin_edges [list \
   bottom  [above u_mem $mem_width]      {fab_*} \
   bottom  [format "%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] {core_rst_n}]
 
+# Pins one M5 track apart left the first detailed route with spacing markers
+# between neighbours at the die edge. About 270 link pins share each 84 um
+# edge, so four tracks apart they still take under 55 um of it.
+set pin_spacing       4
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # M5 feeds the top's own rows. M6 and M7 join the partitions' M5 pins, and
 # M8 and M9 carry the mesh under the bumps, one strap of each rail on 40 um.
+# Straps over 1 um wide need 1.0 um between them on M8 and M9 once they run
+# side by side for 1.8 um.
 # An M6 strap pair takes 14 of the 169 tracks of its pitch and an M7 pair 23
 # of 338, which leaves about 4,480 M7 tracks over u_mem for its 2,412 bus pins.
 
@@ -98,8 +105,8 @@ set grid_straps {
   {M5    0.12   0.072    5.4    0.3}
   {M6    0.288  0.192    10.8   1.0}
   {M7    0.544  0.256    21.6   2.0}
-  {M8    1.6    0.8      40.0   4.0}
-  {M9    1.6    0.8      40.0   4.0}
+  {M8    1.6    1.2      40.0   4.0}
+  {M9    1.6    1.2      40.0   4.0}
 }
 
 # The V6 and V8 arrays of the grid generator break the via spacing rules

@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 # The straps of the supply pin layer, and the supply pins on them, run to the
 # die edge through the band where the signal pins of that layer stand, and
 # some signal pins lie on or beside them. Straps and supply pins are cut back
-# to the core, which leaves the band to the signal pins.
+# to the core, which leaves the band to the signal pins. The same holds for
+# straps on the layers of the signal pins.
 set pin_layer [lindex [lindex $grid_straps end] 0]
+set cut_layers [lsort -unique [concat $pin_layer $pin_layers]]
 set core [$block getCoreArea]
 proc inside_core {box} {
   global core
@@ -26,7 +28,7 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $pin_layer} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $cut_layers} continue
       lassign [inside_core $box] x0 y0 x1 y1
       if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
       odb::dbSBox_create $swire [$box getTechLayer] $x0 $y0 $x1 $y1 [$box getWireShapeType]
