@@ -80,7 +80,10 @@ ci-scan: place-hxu_link
 CI_STEPS := test-model xcheck xcheck-broken signoff-function ci-flow ci-scan \
             $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
-ci: $(CI_STEPS)
+# The top's early check synthesizes it against the placed partition views, so
+# that CI routes no partition.
+ci:
+	$(MAKE) $(CI_STEPS) TOP_VIEWS=views
 
 ci-steps:
 	@echo $(words $(CI_STEPS))

@@ -13,9 +13,11 @@ LEVELS      := hxu_link hxu_mem hxu_top
 RTL_FILES   ?= rtl/hxu_pkg.sv $(filter-out rtl/hxu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/partition.tcl
 
-# The top reads the routed partitions as black boxes with their views.
+# The top reads the partitions as black boxes with their views: the routed
+# ones, or the placed ones (TOP_VIEWS=views) for an early check of its netlist.
+TOP_VIEWS             ?= views_routed
 BLACKBOXES_hxu_top    := hxu_link hxu_mem
-VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/views_routed/hxu_link.lef $(FLOW_BUILD)/hxu_mem/views_routed/hxu_mem.lef
+VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link.lef $(FLOW_BUILD)/hxu_mem/$(TOP_VIEWS)/hxu_mem.lef
 
 # Stage scripts that a level sources beyond the shared ones
 STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl flow/clock_balance.tcl
