@@ -333,18 +333,19 @@ module hxu_link
     ret_data  <= rx_ready[1] ? rx_data[1] : rx_data[0];
   end
 
-  // The reset registers start at random in simulation, so the checks hold
-  // only once the reset has been seen.
-  logic reset_seen = 1'b0;
+  // The reset registers start at random in simulation, and so does the
+  // reset chain for its first three edges. The checks hold once the reset
+  // has been seen low on four edges in a row.
+  logic [2:0] reset_low = 3'd0;
 
   always @(posedge core_clk) begin
-    if (!rst_n_q) begin
-      reset_seen <= 1'b1;
+    if (reset_low != 3'd4) begin
+      reset_low <= rst_n_q ? 3'd0 : reset_low + 3'd1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst_n_q && reset_seen) begin
+    if (rst_n_q && reset_low == 3'd4) begin
       assert (!(ret_credit_q && !ret_grant && (ret_credits == RET_COUNT_BITS'(RET_DEPTH))))
         else $error("hxu_link: return credit above the queue depth");
     end

@@ -207,20 +207,21 @@ module hxu_link_proj
       hold_b    <= in_b;
     end
 
-    // The reset registers start at random in simulation, so the checks hold
-    // only once the reset has been seen.
-    logic reset_seen = 1'b0;
+    // The reset registers start at random in simulation, and so does the
+    // reset chain for its first three edges. The checks hold once the reset
+    // has been seen low on four edges in a row.
+    logic [2:0] reset_low = 3'd0;
 
     always @(posedge clk) begin
-      if (!rst_n) begin
-        reset_seen <= 1'b1;
+      if (reset_low != 3'd4) begin
+        reset_low <= rst_n ? 3'd0 : reset_low + 3'd1;
       end
     end
 
     // The issue budget of the memory partition never sends a spinor while
     // another one waits.
     always_ff @(posedge clk) begin
-      if (rst_n && reset_seen) begin
+      if (rst_n && reset_low == 3'd4) begin
         assert (!(in_valid && wait_valid))
           else $error("hxu_link_proj: spinor entered the projector without room");
       end

@@ -211,18 +211,19 @@ module hxu_link_stage
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // The reset registers start at random in simulation, so the checks hold
-  // only once the reset has been seen.
-  logic reset_seen = 1'b0;
+  // The reset registers start at random in simulation, and so does the
+  // reset chain for its first three edges. The checks hold once the reset
+  // has been seen low on four edges in a row.
+  logic [2:0] reset_low = 3'd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_low != 3'd4) begin
+      reset_low <= rst_n ? 3'd0 : reset_low + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_low == 3'd4) begin
       assert (!(enter_valid && !write_valid && (flight_count == COUNT_BITS'(DEPTH))))
         else $error("hxu_link_stage: more spinors in flight than staging credits");
       assert (!(write_valid && (flight_count == '0)))

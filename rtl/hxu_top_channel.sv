@@ -129,17 +129,18 @@ module hxu_top_channel #(
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // The reset registers start at random in simulation, so the checks hold
-  // only once the reset has been seen.
-  logic reset_seen = 1'b0;
+  // The reset registers start at random in simulation, and so does the
+  // reset chain for its first three edges. The checks hold once the reset
+  // has been seen low on four edges in a row.
+  logic [2:0] reset_low = 3'd0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_low != 3'd4) begin
+      reset_low <= rst_n ? 3'd0 : reset_low + 3'd1;
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || reset_low != 3'd4)
     skid_write |-> skid_read || skid_count != 2'd2)
     else $error("hxu_top_channel: item taken with the skid buffer full");
 
