@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: flat timing and IR estimate of the placed levels
+# checks.mk: flat timing, clock arrivals and IR estimate
 # ============================================================================
 # Included after flow.mk, whose tool layer gives place_and_route and PNR.
 
@@ -8,26 +8,33 @@ FLAT_LEVELS     := hxu_link hxu_mem hxu_top
 FLAT_STAGE      ?= 8_detail_place
 FLAT_STRICT     ?= 0
 FLAT_TOLERANCE  ?= 0
+FLAT_CLOCK      ?= 0
 ACTIVITY        ?= 0.2
 
 # ----------------------------------------------------------------------------
 # Snapshots and estimates
 # ----------------------------------------------------------------------------
-# Each level's placed database and netlist are copied together, so that a
-# level rerun during the checks cannot mix two layouts. The stage outputs are
-# read only: they are no prerequisites here, so these targets never run the
-# flow. A copy is replaced only when its level has changed.
+# The files of one level are copied together, so that a level rerun during
+# the checks cannot mix two layouts. The stage outputs are read only: they are
+# no prerequisites here, so these targets never run the flow. A copy is
+# replaced only when its level has changed.
+# $(call snapshot,LEVEL,SOURCE_STEM,COPY_STEM,SUFFIXES)
+snapshot = mkdir -p $(dir $(3)); source=$(2); copy=$(3); \
+  for suffix in $(4); do \
+    test -s $$source.$$suffix || { echo "$(1): missing or empty $$source.$$suffix"; exit 1; }; \
+  done; \
+  same=1; for suffix in $(4); do cmp -s $$source.$$suffix $$copy.$$suffix || same=0; done; \
+  if [ $$same = 1 ]; then exit 0; fi; \
+  before=$$(for suffix in $(4); do stat -L -c '%Y %s' $$source.$$suffix; done); \
+  for suffix in $(4); do cp $$source.$$suffix $$copy.$$suffix.new || exit 1; done; \
+  after=$$(for suffix in $(4); do stat -L -c '%Y %s' $$source.$$suffix; done); \
+  if [ "$$before" != "$$after" ]; then echo "$(1): changed while it was copied, run again"; exit 1; fi; \
+  for suffix in $(4); do mv $$copy.$$suffix.new $$copy.$$suffix; done; \
+  sha256sum $(foreach suffix,$(4),$$source.$(suffix)) > $$copy.sha256
+
+# FLAT_STAGE_<level> takes one level from another stage than FLAT_STAGE.
 $(FLAT_DIR)/%/placed.odb: FLAT_SNAPSHOT
-	@mkdir -p $(@D)
-	@source=$(FLOW_BUILD)/$*/$(FLAT_STAGE); \
-	  test -s $$source.odb && test -s $$source.v || { echo "$*: no placed database or netlist in $(FLOW_BUILD)/$*"; exit 1; }; \
-	  if cmp -s $$source.odb $@ && cmp -s $$source.v $(@D)/placed.v; then exit 0; fi; \
-	  before=$$(stat -c '%Y %s' $$source.odb $$source.v); \
-	  cp $$source.v $(@D)/placed.v.new && cp $$source.odb $(@D)/placed.odb.new; \
-	  after=$$(stat -c '%Y %s' $$source.odb $$source.v); \
-	  if [ "$$before" != "$$after" ]; then echo "$*: changed while it was copied, run again"; exit 1; fi; \
-	  mv $(@D)/placed.v.new $(@D)/placed.v && mv $(@D)/placed.odb.new $@; \
-	  sha256sum $$source.odb $$source.v > $(@D)/placed.sha256
+	@$(call snapshot,$*,$(FLOW_BUILD)/$*/$(or $(FLAT_STAGE_$*),$(FLAT_STAGE)),$(@D)/placed,odb v)
 
 $(FLAT_DIR)/%/placed.v: $(FLAT_DIR)/%/placed.odb ;
 
@@ -42,9 +49,10 @@ $(FLAT_DIR)/%/placed.power: $(FLAT_DIR)/%/placed.spef ;
 # Flat timing
 # ----------------------------------------------------------------------------
 # A level whose FLAT_SPEF_<level> names an extracted file is read with it,
-# the others with their estimates.
-FLAT_INPUTS = $(foreach level,$(FLAT_LEVELS),$(FLAT_DIR)/$(level)/placed.v $(FLAT_DIR)/$(level)/placed.spef)
-flat_env    = FLAT_DIR=$(1) FLAT_STRICT=$(FLAT_STRICT) FLAT_TOLERANCE=$(FLAT_TOLERANCE) \
+# the others with their estimates. FLAT_CLOCK=1 adds the clock arrivals.
+FLAT_INPUTS = $(foreach level,$(FLAT_LEVELS),$(FLAT_DIR)/$(level)/placed.v \
+                $(if $(FLAT_SPEF_$(level)),,$(FLAT_DIR)/$(level)/placed.spef))
+flat_env    = FLAT_DIR=$(1) FLAT_STRICT=$(FLAT_STRICT) FLAT_TOLERANCE=$(FLAT_TOLERANCE) FLAT_CLOCK=$(FLAT_CLOCK) \
               $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(FLAT_DIR)/$(level)/placed.v \
                 FLAT_ESTIMATE_$(level)=$(FLAT_DIR)/$(level)/placed.spef FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)))
 
@@ -52,28 +60,69 @@ flat_env    = FLAT_DIR=$(1) FLAT_STRICT=$(FLAT_STRICT) FLAT_TOLERANCE=$(FLAT_TOL
 flat_timing = mkdir -p $(1) && rm -f $(1)/flat_timing.rpt && \
               env $(call flat_env,$(1)) $(2) $(PNR) -log $(1)/flat_timing.log checks/flat_timing.tcl > /dev/null 2>&1
 
+# $(call flat_report,OUT_DIR,EXTRA_ENV): the report, or the end of the log
+flat_report = $(call flat_timing,$(1),$(2)); status=$$?; \
+              if [ -s $(1)/flat_timing.rpt ]; then cat $(1)/flat_timing.rpt; else tail -n 20 $(1)/flat_timing.log; fi; \
+              exit $$status
+
+# $(call flat_broken,OUT_DIR,EXTRA_ENV,CASES), each case as name:SETTING:"expected message",
+# the message as an extended regular expression. It must hold no comma or
+# parenthesis, which would end the argument.
+flat_broken = fail=0; \
+  for case in $(3); do \
+    name=$${case%%:*}; rest=$${case\#*:}; setting=$${rest%%:*}; expected=$${rest\#*:}; \
+    $(call flat_timing,$(1)/$$name,$(2) $$setting); status=$$?; \
+    if [ $$status -eq 1 ] && grep -qE "$$expected" $(1)/$$name/flat_timing.log; then \
+      echo "$$name: failed as expected"; \
+    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
+  done; exit $$fail
+
 flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl checks/kit.tcl
-	@$(call flat_timing,$(FLAT_DIR)); status=$$?; \
-	  if [ -s $(FLAT_DIR)/flat_timing.rpt ]; then cat $(FLAT_DIR)/flat_timing.rpt; \
-	  else tail -n 20 $(FLAT_DIR)/flat_timing.log; fi; \
-	  exit $$status
+	@$(call flat_report,$(FLAT_DIR))
 
 # The check must stop on a missing netlist, on a partition that no netlist
 # defines, and on parasitics of another level.
 FLAT_BROKEN := $(FLAT_DIR)/broken
-flat-timing-broken: $(FLAT_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+flat-timing-broken: $(FLAT_INPUTS) $(FLAT_DIR)/hxu_link/placed.spef checks/flat_timing.tcl checks/kit.tcl
 	@mkdir -p $(FLAT_BROKEN)
 	@sed 's/^module hxu_mem /module hxu_mem_renamed /' $(FLAT_DIR)/hxu_mem/placed.v > $(FLAT_BROKEN)/renamed.v
-	@fail=0; \
-	for case in missing_netlist:FLAT_NETLIST_hxu_mem=$(FLAT_BROKEN)/absent.v:"missing or empty input" \
-	            undefined_partition:FLAT_NETLIST_hxu_mem=$(FLAT_BROKEN)/renamed.v:"link:" \
-	            foreign_parasitics:FLAT_ESTIMATE_hxu_mem=$(FLAT_DIR)/hxu_link/placed.spef:"parasitics of u_mem"; do \
-	  name=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; \
-	  $(call flat_timing,$(FLAT_BROKEN)/$$name,$$setting); status=$$?; \
-	  if [ $$status -eq 1 ] && grep -qF "$$expected" $(FLAT_BROKEN)/$$name/flat_timing.log; then \
-	    echo "$$name: failed as expected"; \
-	  else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
-	done; exit $$fail
+	@$(call flat_broken,$(FLAT_BROKEN),, \
+	  missing_netlist:FLAT_NETLIST_hxu_mem=$(FLAT_BROKEN)/absent.v:"missing or empty input" \
+	  undefined_partition:FLAT_NETLIST_hxu_mem=$(FLAT_BROKEN)/renamed.v:"link:" \
+	  foreign_parasitics:FLAT_ESTIMATE_hxu_mem=$(FLAT_DIR)/hxu_link/placed.spef:"parasitics of u_mem")
+
+# ----------------------------------------------------------------------------
+# Flat timing of the final levels
+# ----------------------------------------------------------------------------
+# Final netlists and extracted parasitics of every level, copied together,
+# with the clock arrivals checked.
+FINAL_STAGE  := 17_final
+FINAL_DIR    ?= $(FLAT_DIR)/final
+FINAL_INPUTS  = $(foreach level,$(FLAT_LEVELS),$(FINAL_DIR)/$(level)/final.v)
+final_env     = FLAT_CLOCK=1 $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(FINAL_DIR)/$(level)/final.v \
+                  FLAT_SPEF_$(level)=$(FINAL_DIR)/$(level)/final.spef)
+
+$(FINAL_DIR)/%/final.v: FLAT_SNAPSHOT
+	@$(call snapshot,$*,$(FLOW_BUILD)/$*/$(FINAL_STAGE),$(@D)/final,v spef)
+
+$(FINAL_DIR)/%/final.spef: $(FINAL_DIR)/%/final.v ;
+
+flat-final: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+	@$(call flat_report,$(FINAL_DIR),$(final_env))
+
+# The check must stop on missing parasitics. The clock check must fail on a
+# memory partition whose wires are slowed down by scaling every resistance and
+# capacitance of its parasitics, and find the latest pin there, over 1 ns.
+FINAL_BROKEN := $(FINAL_DIR)/broken
+SPEF_SCALE   ?= 8
+flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+	@mkdir -p $(FINAL_BROKEN)
+	@awk -v scale=$(SPEF_SCALE) '/^\*D_NET/ { $$3 *= scale } /^\*(CAP|RES)/ { values = 1; print; next } \
+	  /^\*/ { values = 0 } values && NF >= 3 { $$NF *= scale } { print }' \
+	  $(FINAL_DIR)/hxu_mem/final.spef > $(FINAL_BROKEN)/scaled.spef
+	@$(call flat_broken,$(FINAL_BROKEN),$(final_env), \
+	  missing_parasitics:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/absent.spef:"missing or empty input" \
+	  slow_memory_clock:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/scaled.spef:"Insertion delay at SS: [0-9]{4}[0-9]*\.[0-9] ps at u_mem/")
 
 # ----------------------------------------------------------------------------
 # IR drop estimate of the top
@@ -94,5 +143,6 @@ ir-estimate: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
 	  else tail -n 20 $(IR_DIR)/ir_estimate.log; fi; \
 	  exit $$status
 
-.PHONY: flat-timing flat-timing-broken ir-estimate FLAT_SNAPSHOT
-.PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power
+.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken ir-estimate FLAT_SNAPSHOT
+.PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power \
+            $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef

@@ -3,15 +3,17 @@
 # ============================================================================
 source checks/kit.tcl
 
-set out_dir   $env(FLAT_DIR)
-set strict    [expr {[info exists env(FLAT_STRICT)] ? $env(FLAT_STRICT) : 0}]
-set tolerance [expr {[info exists env(FLAT_TOLERANCE)] ? $env(FLAT_TOLERANCE) : 0}]
-set modes     {func shift}
-set levels    {hxu_link hxu_mem hxu_top}
-set top       hxu_top
+set out_dir     $env(FLAT_DIR)
+set strict      [expr {[info exists env(FLAT_STRICT)] ? $env(FLAT_STRICT) : 0}]
+set tolerance   [expr {[info exists env(FLAT_TOLERANCE)] ? $env(FLAT_TOLERANCE) : 0}]
+set clock_check [expr {[info exists env(FLAT_CLOCK)] ? $env(FLAT_CLOCK) : 0}]
+set modes       {func shift}
+set levels      {hxu_link hxu_mem hxu_top}
+set top         hxu_top
 
 # Physical cells without a timing view, and the partition instances per level
-set physical_masters {TAPCELL_ASAP7_75t_L}
+set physical_masters {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                      FILLERxp5_ASAP7_75t_SL}
 set instance_counts  {hxu_link 4 hxu_mem 1}
 
 # ----------------------------------------------------------------------------
@@ -28,9 +30,18 @@ set min_input_delay      -40
 set setup_uncertainty    30
 
 # ----------------------------------------------------------------------------
+# Clock limits (ps)
+# ----------------------------------------------------------------------------
+# Late rise arrivals at every flop and macro clock pin, per corner. The spread
+# is that of the partitions' mean flop arrivals.
+set insertion_limit      595
+set skew_limit           100
+set mean_spread_limit    20
+
+# ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Each level gives its placed netlist and either an extracted SPEF or the
+# Each level gives its netlist and either an extracted SPEF or the
 # estimate from its placement.
 set inputs {}
 foreach level $levels {
@@ -60,10 +71,12 @@ proc say {line} {
   lappend summary_lines $line
 }
 
+set corners {ss ff}
 read_kit_lefs
-define_corners ss ff
-read_kit_libraries ss ss
-read_kit_libraries ff ff
+define_corners {*}$corners
+foreach corner $corners {
+  read_kit_libraries $corner $corner
+}
 foreach level $levels {
   read_verilog [lindex [dict get $inputs $level] 0]
 }
@@ -404,14 +417,135 @@ proc fmt {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Flop clock pins without the clock gates, and every clock pin of a macro.
+# The write clocks of the register files are no register clock pins to the
+# timer, so the macros' pins are taken from their Liberty clock flags.
+proc clock_sinks {} {
+  global macro_masters
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_clock_gate]} {
+      continue
+    }
+    set kind [expr {[get_property $cell ref_name] in $macro_masters ? "macro" : "flop"}]
+    dict set sinks [get_full_name $pin] [list $pin $kind 1]
+  }
+  foreach master $macro_masters {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {[get_property $pin is_clock] && ![dict exists $sinks $name]} {
+          dict set sinks $name [list $pin macro 0]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival of the clock's rising edge, as a rise at the pin
+proc late_rise_arrival {pin corner clock_name} {
+  set text ""
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return $late
+}
+
+# Cells that drive the clock from a pin back to the clock port, nearest
+# first, each with its clock input. A buffer has one input; other cells are
+# followed on their clock pin.
+proc clock_drivers {pin} {
+  set drivers {}
+  for {set step 0} {$step < 200} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "clock: [get_full_name $pin] is not connected"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+
+    # The net inside a partition ends at its port, whose hierarchical pin
+    # has the same name and leads to the net outside.
+    if {[llength $driver] == 0} {
+      set port [get_pins -quiet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+      if {$port ne "" && $port ne $pin && [get_property $port is_hierarchical]} {
+        set pin $port
+        continue
+      }
+      return $drivers
+    }
+    set cell [get_property [lindex $driver 0] instance]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] > 1} {
+      set inputs [lmap input $inputs {
+        if {![get_property $input is_clock]} continue
+        set input
+      }]
+    }
+    if {[llength $inputs] != 1} {
+      error "clock: no single clock input on [get_full_name $cell]"
+    }
+    set pin [lindex $inputs 0]
+    lappend drivers [list [get_full_name $cell] $pin]
+  }
+  error "clock: no clock port within 200 steps of [get_full_name $pin]"
+}
+
+# Latency of the clock at the register clock pins as the timer reports it
+# per corner, to check the arrivals collected pin by pin.
+proc reported_latest {corner clock_name} {
+  set text ""
+  with_output_to_variable text [list report_clock_latency -clock [get_clocks $clock_name] -corner $corner -digits 3]
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+      set section $from$to
+    } elseif {$section eq "riserise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> earliest latest]} {
+      return $latest
+    }
+  }
+  error "clock: the latency report at $corner could not be read"
+}
+
+proc keep_extreme {extremes_name key compare value name pin} {
+  upvar $extremes_name extremes
+  if {![dict exists $extremes $key] || [tcl::mathop::$compare $value [lindex [dict get $extremes $key] 0]]} {
+    dict set extremes $key [list $value $name $pin]
+  }
+}
+
+proc values_of {table key} {
+  expr {[dict exists $table $key] ? [dict get $table $key] : {}}
+}
+
+proc clock_statistics {values} {
+  if {[llength $values] == 0} {
+    return {0 "" "" ""}
+  }
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  list [llength $values] [expr {$total / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-say "Flat timing of $top, both levels, setup at SS and hold at FF"
-say "Clocks are ideal because the placed levels have no clock tree, so the skew between partitions is not in these figures."
+say "Flat timing of $top and its partitions, setup at SS and hold at FF"
+say "Crossings are timed with ideal clocks, so the skew between partitions is not in their figures."
+if {$clock_check} {
+  say "Clock arrivals are propagated through the trees of every level, in func at SS and FF."
+}
 foreach level $levels {
   lassign [dict get $inputs $level] netlist spef origin
   say [format "  %-9s netlist %s" $level $netlist]
-  set digest [file join [file dirname $netlist] placed.sha256]
+  set digest [file rootname $netlist].sha256
   if {[file isfile $digest]} {
     foreach line [split [string trim [read_text $digest]] "\n"] {
       say [format "  %-9s snapshot of %s" "" [join [lreverse $line] ", sha256 "]]
@@ -530,6 +664,101 @@ foreach mode $modes {
     report_checks -path_group core_clk -corner $corner -path_delay $delay -group_path_count 10 \
       -format full_clock_expanded > $out_dir/$mode/inside_${check}_$corner.rpt
   }
+
+  # Clock arrivals come last in func, because the shares above count from
+  # the ideal edge.
+  if {!$clock_check || $mode ne "func"} {
+    continue
+  }
+  set_propagated_clock [all_clocks]
+  set clock_name [get_name $clock]
+  set sinks [clock_sinks]
+  if {[dict size $sinks] == 0} {
+    error "clock: no register or macro clock pins"
+  }
+
+  # Arrival at every sink
+  set clock_values   {}
+  set clock_extremes {}
+  set unclocked      {}
+  set arrival_file [open $out_dir/clock_arrivals.tsv w]
+  puts $arrival_file [join [list pin instance kind {*}$corners] "\t"]
+  dict for {name info} $sinks {
+    lassign $info pin kind registered
+    set instance [level_of $name $partitions]
+    set row [list $name $instance $kind]
+    foreach corner $corners {
+      set arrival [late_rise_arrival $pin $corner $clock_name]
+      lappend row [expr {$arrival eq "" ? "-" : $arrival}]
+      if {$arrival eq ""} {
+        lappend unclocked "$name at $corner"
+        continue
+      }
+      dict lappend clock_values [list $corner $instance $kind] $arrival
+      keep_extreme clock_extremes [list $corner latest] > $arrival $name $pin
+      keep_extreme clock_extremes [list $corner earliest] < $arrival $name $pin
+      keep_extreme clock_extremes [list $corner $instance latest] > $arrival $name $pin
+      if {$registered} {
+        keep_extreme clock_extremes [list $corner registered] > $arrival $name $pin
+      }
+    }
+    puts $arrival_file [join $row "\t"]
+  }
+  close $arrival_file
+
+  foreach corner $corners {
+    dict set clock_reported $corner [reported_latest $corner $clock_name]
+  }
+
+  # Trees of the levels. A level's tree is built when a cell of that level
+  # drives every one of its sinks, and the top's when it drives every
+  # partition's clock as well.
+  set sink_nets {}
+  dict for {name info} $sinks {
+    dict lappend sink_nets [get_nets -of_objects [lindex $info 0]] $name
+  }
+  set unfed  {}
+  set fanout {}
+  dict for {net names} $sink_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set source [expr {$driver eq "" ? "port" : [level_of [get_full_name [lindex $driver 0]] $partitions]}]
+    foreach name $names {
+      set instance [level_of $name $partitions]
+      if {$source ne $instance} {
+        dict incr unfed $instance
+      }
+      if {![dict exists $fanout $instance] || [llength $names] > [dict get $fanout $instance]} {
+        dict set fanout $instance [llength $names]
+      }
+    }
+  }
+  set clock_trees {}
+  foreach instance [list top {*}[dict keys $partitions]] {
+    set latest_key [list [lindex $corners 0] $instance latest]
+    if {![dict exists $clock_extremes $latest_key]} {
+      error "clock: no sinks in $instance"
+    }
+    set drivers [clock_drivers [lindex [dict get $clock_extremes $latest_key] 2]]
+    set own 0
+    set above 0
+    set entry ""
+    foreach driver $drivers {
+      lassign $driver cell input
+      set level [level_of $cell $partitions]
+      if {$level eq $instance} {
+        incr own
+        set entry $input
+      } elseif {$level eq "top"} {
+        incr above
+      }
+    }
+    foreach corner $corners {
+      dict set clock_entries $corner $instance \
+        [expr {$entry eq "" ? "" : [late_rise_arrival $entry $corner $clock_name]}]
+    }
+    set missed [expr {[dict exists $unfed $instance] ? [dict get $unfed $instance] : 0}]
+    dict set clock_trees $instance [list $own $above $missed [dict get $fanout $instance]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -577,8 +806,116 @@ if {[llength $strays] > 0} {
   }
 }
 
+# Clock arrivals and trees
+set clock_misses {}
+if {$clock_check} {
+  set instances [list top {*}[lsort [dict keys $partitions]]]
+  say ""
+  say "Clock arrivals in func (ps), late rise at the flop and macro clock pins"
+  say [format "%-6s %-9s %-10s %5s %5s %6s %8s %6s %8s %8s %8s %6s %8s %8s" \
+    corner instance tree cells above fanout entry flops mean min max macros min max]
+  foreach instance $instances {
+    lassign [dict get $clock_trees $instance] own above missed largest
+    set built [expr {$own > 0 && $missed == 0}]
+    if {$instance eq "top"} {
+      dict for {partition tree} $clock_trees {
+        if {$partition ne "top" && [lindex $tree 1] == 0} {
+          set built 0
+          lappend clock_misses "Clock tree of the top: $partition is clocked with no cell of the top on the way."
+        }
+      }
+    }
+    if {$own == 0} {
+      lappend clock_misses "Clock tree of $instance: no cell of its own on the way to its latest sink."
+    }
+    if {$missed > 0} {
+      lappend clock_misses "Clock tree of $instance: $missed sinks are driven from a port or another level."
+    }
+    dict set clock_trees $instance [list $own $above $missed $largest [expr {$built ? "built" : "not built"}]]
+  }
+
+  foreach corner $corners {
+    set means {}
+    foreach instance $instances {
+      set key [list $corner $instance]
+      lassign [clock_statistics [values_of $clock_values [list {*}$key flop]]] flops mean least most
+      lassign [clock_statistics [values_of $clock_values [list {*}$key macro]]] macros macro_mean macro_least macro_most
+      lassign [dict get $clock_trees $instance] own above missed largest tree
+      say [format "%-6s %-9s %-10s %5d %5s %6d %8s %6d %8s %8s %8s %6d %8s %8s" $corner $instance $tree $own \
+        [expr {$instance eq "top" ? "-" : $above}] $largest [fmt [dict get $clock_entries $corner $instance]] \
+        $flops [fmt $mean] [fmt $least] [fmt $most] $macros [fmt $macro_least] [fmt $macro_most]]
+      if {$flops == 0} {
+        lappend clock_misses "Clock at [string toupper $corner]: $instance has no flop arrivals."
+      } elseif {$instance ne "top"} {
+        dict set means $instance $mean
+      }
+      dict set clock_means $corner $instance $mean
+    }
+    dict set clock_spreads $corner $means
+  }
+  say "On the way to the instance's latest sink at SS, cells are its own clock cells and above are the top's before"
+  say "them. Fanout is the most sinks on one net, and entry the arrival at the input of the first clock cell."
+
+  say ""
+  say "Insertion delay, skew and spread of the partitions' mean flop arrivals (ps)"
+  say [format "%-6s %9s %6s %8s %6s %8s %6s" corner insertion limit skew limit spread limit]
+  foreach corner $corners {
+    set label [string toupper $corner]
+    lassign [dict get $clock_extremes [list $corner latest]] latest latest_pin
+    lassign [dict get $clock_extremes [list $corner earliest]] earliest earliest_pin
+    set skew [expr {$latest - $earliest}]
+    set order [lsort -real -stride 2 -index 1 [dict get $clock_spreads $corner]]
+    set spread ""
+    if {[llength $order] < 4} {
+      lappend clock_misses "Spread at $label: fewer than two partitions have flop arrivals."
+    } else {
+      set spread [expr {[lindex $order end] - [lindex $order 1]}]
+    }
+    say [format "%-6s %9s %6d %8s %6d %8s %6d" $corner [fmt $latest] $insertion_limit [fmt $skew] $skew_limit \
+      [fmt $spread] $mean_spread_limit]
+    say "         latest $latest_pin, earliest $earliest_pin"
+    say "         mean flop arrivals from [lindex $order 0] to [lindex $order end-1]"
+    if {$latest > $insertion_limit} {
+      lappend clock_misses "Insertion delay at $label: [fmt $latest] ps at $latest_pin, over the limit of $insertion_limit ps."
+    }
+    if {$skew > $skew_limit} {
+      lappend clock_misses "Skew at $label: [fmt $skew] ps, over the limit of $skew_limit ps."
+    }
+    if {$spread ne "" && $spread > $mean_spread_limit} {
+      lappend clock_misses "Spread of the partitions' mean flop arrivals at $label: [fmt $spread] ps, over the\
+        limit of $mean_spread_limit ps. [lindex $order 0] is the earliest and [lindex $order end-1] the latest."
+    }
+
+    # The timer's own latency report must give the same latest register.
+    set registered [lindex [dict get $clock_extremes [list $corner registered]] 0]
+    set reported   [dict get $clock_reported $corner]
+    say "         latest register [fmt $registered], in the timer's latency report [fmt $reported]"
+    if {abs($registered - $reported) > 0.01} {
+      lappend clock_misses "Clock at $label: the latest register arrival, [fmt $registered] ps, is not the\
+        [fmt $reported] ps of the timer's latency report."
+    }
+  }
+  foreach instance $instances {
+    set slow [dict get $clock_means [lindex $corners 0] $instance]
+    set fast [dict get $clock_means [lindex $corners 1] $instance]
+    if {$slow ne "" && $fast ne "" && abs($slow - $fast) < 0.01} {
+      lappend clock_misses "Clock: $instance has the same mean arrival at SS and FF, so the corners are mixed."
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    lappend clock_misses "Clock: [llength $unclocked] sink pins have no rising arrival, e.g. [lrange $unclocked 0 2]"
+  }
+  say "All arrivals: $out_dir/clock_arrivals.tsv"
+}
+
 set status 0
 say ""
+foreach line $clock_misses {
+  say $line
+}
+if {$clock_check} {
+  say [expr {[llength $clock_misses] ? "FLAT CLOCK FAIL" : "FLAT CLOCK PASS"}]
+}
 if {$crossing_miss < 0} {
   say "Crossings: worst slack [fmt $crossing_miss] ps, beyond the tolerance of $tolerance ps."
   set status $strict
@@ -595,4 +932,4 @@ say [expr {$status ? "FLAT TIMING FAIL" : ($strict ? "FLAT TIMING PASS" : "FLAT 
 set file [open $out_dir/flat_timing.rpt w]
 puts $file [join $summary_lines "\n"]
 close $file
-exit $status
+exit [expr {$status || [llength $clock_misses] > 0}]
