@@ -19,6 +19,7 @@ SLVT_LIMIT = 35.0
 ASPECT_TARGET = 3.5
 ASPECT_TOLERANCE = 0.05
 CHANNEL_LIMIT = 12.0
+PARTITION_MOVE = (0.432, 2.16)
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -269,7 +270,10 @@ def check(settings, design, sizes):
                 misses.append(f"macro {name} is not flush with the east core edge")
         else:
             pattern, slot_x, slot_y, orient_wanted = in_slots[0]
-            if abs(outline[0] - core[0] - float(slot_x)) > 1e-3 or abs(outline[1] - core[1] - float(slot_y)) > 1e-3:
+            # A partition moves from its slot onto the level's tracks, by less
+            # than the common step of the site or row grid and the tracks.
+            slack_x, slack_y = (PARTITION_MOVE if master in settings["partition_lefs"] else (1e-3, 1e-3))
+            if abs(outline[0] - core[0] - float(slot_x)) > slack_x or abs(outline[1] - core[1] - float(slot_y)) > slack_y:
                 misses.append(f"macro {name} is at ({outline[0] - core[0]:.3f}, {outline[1] - core[1]:.3f}) "
                               f"in the core, not at its slot ({float(slot_x):.3f}, {float(slot_y):.3f})")
         if DEF_ORIENT.get(orient) != orient_wanted:
