@@ -3,6 +3,7 @@
 # gds_merge.py: stream a routed DEF with the kit's cell layouts
 # ============================================================================
 import argparse
+import os
 import re
 import sys
 
@@ -36,7 +37,10 @@ def main():
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # Relative LEF paths would count from the DEF's folder, and a partition
+    # whose LEF is not found becomes a dummy of no size, which a mirrored
+    # placement then puts in the wrong place.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     design = db.Layout()
