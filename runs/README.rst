@@ -29,6 +29,12 @@ exchange_margin, hxu_mem    placement           +60.0       0.0       -49.9     
 top_bus_plan, hxu_top       global route        +5.9        0.0       -10.0      0         n/r        1,170
 hxu_link_first_signoff      GDS, sign-off       +12.5       0.0       +5.5       0         0          6,606
 hxu_mem_first_signoff       detailed route      -17.1       -112.0    +0.6       0         6          n/r
+partition_second_route,     GDS, sign-off       +4.2        0.0       +6.9       0         0          6,624
+hxu_link
+partition_second_route,     GDS, sign-off       -36.9       -2893.0   -5.6       0         0          7,992
+hxu_mem
+hxu_top_first_route         GDS, sign-off       +53.9       0.0       +12.6      0         0          1,561
+flat_final                  flat, extracted     +28.6       0.0       +9.5       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -36,7 +42,10 @@ gives no TNS on that basis. The placement figures are timed with ideal clocks an
 clock tree and before any hold repair. The two back-end rows are timed after the clock tree and hold repair: the
 link partition's on parasitics extracted by sign-off, the memory partition's at its global route, since its
 detailed route stopped on 6 router markers. Their DRC count is the router's markers; the link partition's GDS
-also passes the kit's DRC deck in sign-off.
+also passes the kit's DRC deck in sign-off. The rows of the second pass give the sign-off's setup and hold for
+the partitions, and the flow's extracted figures for the top (its sign-off times the partitions by their views);
+the flat row is the least slack inside any level in the flat run, whose crossings all meet with ideal clocks.
+Their area is the standard-cell area of the final layout without fillers and tap cells.
 
 2. Sources
 ==========
@@ -61,10 +70,16 @@ hxu_link_first\_   ``finish-hxu_link``, ``gds-hxu_link``,      ``build/hxu_link/
 signoff            whole sign-off, at commit c5ee60a           report (``build/signoff/hxu_link/report.json``)
 hxu_mem_first\_    ``finish-hxu_mem`` at commit c5ee60a        ``build/hxu_mem/reports/13_route_global*.rpt``,
 signoff                                                        ``14_route_detail.drc.rpt``
+partition\_        ``gds-<level>``, ``views-routed-<level>``,  ``build/<level>/reports/15_eco.rpt``, the sign-off
+second_route       whole sign-off, commits 30cbbf0 to 25b3ac2  excerpts in ``runs/signoff/``
+hxu_top_first\_    ``gds-hxu_top``, whole sign-off, at commit  ``build/hxu_top/reports/17_final*.rpt``,
+route              25b3ac2                                     ``runs/signoff/hxu_top.txt``
+flat_final         ``flat-final`` on the build of commit       ``build/flat/final/flat_timing.rpt``
+                   25b3ac2
 =================  ==========================================  ======================================================
 
-The synthesis of the top reads the placed partitions as black boxes through their views, so it follows
-``place-hxu_link`` and ``place-hxu_mem``.
+The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
+``views-routed-hxu_link`` and ``views-routed-hxu_mem`` (the placed views with ``TOP_VIEWS=views``).
 
 3. Records
 ==========
@@ -84,4 +99,10 @@ flat_timing_first.rst               flat timing of the placed levels across the 
 ir_estimate_first.rst               early static IR drop of the top from the floorplan
 mutants.rst                         surviving mutants of every level, the tests added and what remains
 model_cases.rst                     the link models' counterexamples as testbench cases
+hxu_link_first_signoff.rst          the link partition's first route and whole sign-off
+hxu_mem_first_signoff.rst           the memory partition's first routes and sign-off
+partition_second_route.rst          both partitions with bus loads and the ECO stage, and their sign-off
+hxu_top_first_route.rst             the top's clock balance, detailed route and GDS
+flat_final.rst                      flat timing and clock arrivals on the routed levels
+freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
 ==================================  ======================================================================

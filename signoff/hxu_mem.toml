@@ -4,6 +4,10 @@
 include = "signoff/hxu_mem.limits.toml"
 design  = "designs/hxu_mem.json"
 
+# The timing audits of the memory partition's 2,400 bus ports ran past the
+# default time-out of 60 minutes; every tool's time-out is tripled.
+patience = 3
+
 # The build folder, so that a run can judge another build: -D build=FOLDER
 [vars]
 build = "build"

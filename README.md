@@ -9,57 +9,79 @@ neighbours are written to the halo banks, where the fabric reads them. The top `
 link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and the memory partition `hxu_mem`
 (`u_mem`), with 48 SRAM macros in all.
 
-![Placed top level: link partitions x and y, the memory partition, link partitions z and t](doc/images/hxu_top_layout.png)
+![Routed top level: link partitions x and y, the memory partition, link partitions z and t](doc/images/hxu_top_routed.png)
 
-The picture shows the placed top level (703.6 x 201.44 um), made by `make image-hxu_top` at commit c5ee60a. The
-pictures of the placed partitions are beside it in `doc/images/`.
+The picture shows the routed top level (703.6 x 201.44 um) with its partitions as hardened blocks, drawn from
+the final layout of the build of commit 25b3ac2. The routed partitions are beside it in `doc/images/`
+(`hxu_link_routed.png`, `hxu_mem_routed.png`), with the placed pictures of the first pass.
 
 ## Targets and results
 
-Bench figures come from the sign-off command's bench check of every level on the RTL at commit fc676fd (the CI
-run). Placement figures come from `make place-<level>` and `make reports-<level>` at commit c5ee60a, with ideal
-clocks and estimated wires. The routed figures of the link partition and its sign-off come from `make
-finish-hxu_link gds-hxu_link` at commit f8bf2e5 and a whole recording `signoff run signoff/hxu_link.toml` with the
-testbench of commit e206179 (`runs/hxu_link_first_signoff.rst`, sections 5 and 7).
+The figures come from the build of commit 25b3ac2 (the top) and its partitions, made by `make gds-<level>
+views-routed-<level>`, and from whole `signoff run signoff/<level>.toml` runs on that build. The run records in
+`runs/` give the commands, the report lines and what went unchecked: `partition_second_route.rst`,
+`hxu_top_first_route.rst`, `flat_final.rst` and `freeze_report.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | bench `workload` (RTL) |
-| Bank-read issue to flit register | at most 7 cycles | 5 cycles | bench `latency` (RTL) |
-| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | bench `latency` (RTL) |
-| Setup at SS, 5% OCV, 30 ps uncertainty, placed | WNS >= -50 ps at placement | link +63.7 ps, memory +76.1 ps, top +52.9 ps | placement |
-| Setup at SS, routed link partition | WNS >= 0 | +13.2 ps (sign-off, extracted) | link sign-off |
-| Hold at FF, 8 ps uncertainty, routed link partition | WNS >= 0 | +3.5 ps (sign-off, extracted) | link sign-off |
-| Clock insertion delay, skew | 595 ps, 100 ps (partition budget 300, 60) | link 217 ps and 24 ps; memory 361 ps and 38 ps (over its budget) | routed partitions |
-| SLVT share of cells | at most 35% | link 3.0%, memory 9.7%, top 4.1% | placement reports |
-| Starting utilization | link 54%, memory 52% | link 52.9%, memory 51.8% | floorplan check |
-| Aspect ratio, channel width | about 3.5:1, at most 12 um | 3.49:1, 11.90 to 11.95 um | floorplan check |
-| Memory pin channels (global route) | no overflow | 0 | `check-route-hxu_mem` |
-| Top global route | no overflow | 1 (M7), setup +5.0 ps on the global routes | `groute-hxu_top` |
-| Hold across partition crossings at FF (flat) | no negative slack | +2.5 ps least (link ports) | `flat-timing`, ideal clocks |
-| Static IR drop, link partition | 0.5% | 0.451% VDD, 0.427% VSS | link sign-off |
-| Static IR drop, top | 2.5% | 2.67% VDD, 3.48% VSS (estimate) | `ir-estimate` |
-| Sign-off | SIGNOFF PASS at every level | link partition: SIGNOFF PASS; memory partition: slack and ir fail; top not run whole | open |
+| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles, RTL and final netlist of every level | sign-off bench and gate simulation |
+| Bank-read issue to flit register | at most 7 cycles | 5 cycles, RTL and final netlists | sign-off bench and gate simulation |
+| Last beat to halo write, no contention | at most 6 cycles | 5 cycles, RTL and final netlists | sign-off bench and gate simulation |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +4.2 ps; memory -36.9 ps (input ports); top +53.9 ps (flow) | sign-off; top flow report |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +6.9 ps; memory -5.6 ps (input ports); top +12.6 ps (flow) | sign-off; top flow report |
+| Clock insertion delay and skew across the hierarchy, SS | 595 ps, 100 ps | 466.8 ps, 78.2 ps (FF 308.1 ps, 54.9 ps) | `make flat-final` |
+| Partitions' mean register arrivals | within 20 ps | 34.1 ps at SS, 19.0 ps at FF | `make flat-final` |
+| Flat setup and hold on every crossing, extracted | no negative slack | setup +287.1 ps (spn), hold +158.1 ps (ret), ideal clocks | `make flat-final` |
+| Static IR drop of a partition | 0.5% | link 0.451%; memory 0.19% VDD, 0.18% VSS | sign-off |
+| Static IR drop of the top, bumps every 40 um per rail | 2.5% | 12.58% VDD, 15.22% VSS, worst in the link partitions | top sign-off |
+| SLVT share of cells at placement | at most 35% | link 5.1%, memory 13.1%, top 0.3% | floorplan check |
+| Utilization at placement | link 54%, memory 52% | link 52.8%, memory 52.3% (over) | floorplan check |
+| Aspect ratio, channel width of the top | about 3.5:1, at most 12 um | 3.49:1, 11.62 to 11.90 um | floorplan check |
+| Router markers after detailed route | 0 | 0 at every level | flow |
+| Scan shift through every chain, gate netlists | no broken chain | 8 chains a level pass; top chains 5,453 to 5,459 flops long through the partitions | `make scan-flush` |
+| Sign-off | SIGNOFF PASS at every level | link partition: SIGNOFF PASS; memory partition and top: fail, listed below | sign-off |
+
+## Freeze report
+
+The outline that each level's cells give at its target utilization is in `runs/freeze_report.rst`, generated
+by `make freeze-report` from the final layouts (standard cells without fillers and tap cells).
+
+| Level | Cells | Flops | Cell area (um2) | Macro area (um2) | Die (um) | Core (um) | Die at target (um) |
+|---|---|---|---|---|---|---|---|
+| `hxu_link` (each of 4) | 44,923 | 7,853 | 6,624.3 | 1,404.5 (6 register files) | 84.00 x 181.44 | 81.81 x 179.28 | 78.49 x 181.44 at 54%, same height |
+| `hxu_mem` | 53,479 | 10,399 | 7,991.9 | 21,187.6 (24 SRAMs) | 310.00 x 181.44 | 307.80 x 179.28 | 206.16 x 181.44 at 52%, same height |
+| `hxu_top` (own cells) | 11,643 | 1,842 | 1,561.3 | 117,210.2 (5 partitions) | 703.60 x 201.44 | 701.41 x 199.26 | as built: channels of 11.62 to 11.90 um |
+
+The whole design holds 244,814 standard cells (synthesis: 201,063) and 48 SRAMs and register files. The memory
+partition's outline at 52% counts the SRAM area but not the SRAM columns, which need about 286 um of width, so
+its present die stands until the columns are arranged anew.
 
 ## What is closed and what is open
 
-Closed: the specification and interface in `doc/`, with the review table; the reference model with its map
-checks; the Murphi models of the link protocol; the RTL of every level at full size with all 48 SRAMs; the
-self-checking testbench, whose nine runs pass at every level in the sign-off command's bench check, with coverage
-(98.7% of branches or more) and the mutant bars met at every level; the constraints of both modes at every level;
-every level placed on its designed floorplan with setup met at SS; the memory partition's pin channels and the
-top's bus plan through global route; the link partition routed to GDS and signed off: SIGNOFF PASS, with its run
-table in `runs/signoff.csv`.
+Closed: the specification and interface in `doc/`, with the review table; the reference model and the Murphi
+models of the link protocol; the RTL of every level with all 48 SRAMs; the testbench, whose nine runs pass at
+every level on the RTL and on the synthesized and final netlists, with coverage and the mutant bars met at every
+level; constraints of both modes at every level; scan chains at every level, flushed on the netlists; every
+level routed with 0 router markers to GDS, with its LEF and Liberty views one corner a session; the hand-off
+views (`make handoff`); the freeze report; the link partition signed off whole: SIGNOFF PASS (28 groups).
 
-Open, each listed with its figure in `signoff/pending` and in the run records:
+Open, each with its figure in `signoff/pending` and in the run records:
 
-- The link partition's hold margin of 3.5 ps against the 5 ps kept for flat timing, which the top's flat run must
-  confirm.
-- The memory partition, routed clean to GDS: setup misses by 32.3 ps at SS and hold by 5.7 ps at FF in its
-  sign-off, its VSS drop reads 0.526% against 0.5%, and its tree is 361 ps deep against the 300 ps budget.
-- The top's clock tree, detailed route and GDS, which wait for the routed partition views.
-- The top's IR estimate over its 2.5% share, and flat setup on the spn and ret crossings on placement estimates
-  (the top's own global route gives +39 ps on its worst bus bit).
+- The memory partition's input ports: setup misses by 36.9 ps at SS and hold by 5.6 ps at FF, all from input
+  ports to their capture registers. The derates act on the whole 380 ps tree on both sides of each path, and
+  the hold buffers that the -40 ps input delay calls for are about 2.2 times as slow at SS, so the repair cannot
+  close both (`runs/partition_second_route.rst`, section 3). Its tree is 405 ps deep against its budget of 300 ps.
+- The memory partition's whole sign-off run had not finished its timing audits after more than an hour; its other
+  groups are recorded in the run record.
+- The top, routed clean to GDS with setup and hold met in its flow: its sign-off fails equiv and rtl on the 8
+  partition scan inputs that the stitched chains rewire (listed as a limit of the command, with the scan flush
+  standing in), electrical on 634 slews of the unrepeated y and z bus inputs (up to 710 ps against 320 ps),
+  slack on the memory partition's min_period (-5.5 ps), and ir at 12.58% and 15.22% against 2.5%, worst in the
+  link partitions. Its LVS found the mirrored partitions misplaced in the GDS; the GDS merge is mended, and the
+  top's LVS on the mended GDS is given below.
+- The partitions' mean register arrivals spread by 34.1 ps at SS: the balance is made on placement estimates at
+  the clock tree stage, and the routed clock nets shift it by 8 to 36 ps.
+- The memory partition's utilization at placement, 52.3% against 52%, since its bus outputs drive 120 fF.
 - The review table's weaknesses (`doc/design_review.rst`), among them surviving mutants that no port shows and
   the clock gate fault that the four-state check misses.
 
@@ -71,17 +93,24 @@ not.
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests, the four-state reset
 check (and sees it fail on a broken port gate), the sign-off command's lock, design, bench, coverage and mutant
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
-fail on a broken copy) and the equivalence check of the placed netlist against the RTL, and early sign-off of
-every level.
+fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
+link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 23.5 minutes at commit
+f71871a, on a loaded machine.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
 | `make place-<level>` | synthesis and layout of `hxu_link`, `hxu_mem` or `hxu_top` through detailed placement |
 | `make reports-<level>`, `make image-<level>` | placement reports and the layout picture |
-| `make check-route-hxu_mem`, `make groute-hxu_top` | global routes of the memory partition (pin channel check) and the top (bus report) |
-| `make finish-<level>`, `make gds-<level>` | clock tree, repair, routing, fill, final database and GDS of a partition |
+| `make check-<level>`, `make check-broken-<level>` | the floorplan check of a placed level, and its broken cases |
+| `make finish-<level>`, `make gds-<level>`, `make views-routed-<level>` | clock tree, repair, routing, the ECO stage on the routed database, fill, final database, GDS, and LEF and Liberty views one corner a session |
+| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) with a manifest |
+| `make freeze-report` | cell, flop and area counts of every level and the outlines at the target utilization |
+| `make scan-flush`, `make scan-flush-broken` | the scan shift flush of every chain of every level on the final netlists |
+| `make flat-final`, `make flat-final-broken` | flat timing, insertion delay, skew and the partitions' mean arrivals on the final netlists and extracted parasitics |
 | `make flat-timing`, `make ir-estimate` | flat timing across the placed levels, early IR estimate of the top |
+| `make bump-sources` | the top's bump feed points for sign-off, from its routed grid |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
 | `make signoff` | every level rebuilt as far as the flow goes and signed off whole (outside CI) |
 
@@ -103,6 +132,6 @@ another build folder with `-D build=FOLDER`.
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, versions |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command |
-| `runs/` | the run table and the records of the runs that decided something |
-| `checks/` | flat timing across the levels and the IR estimate |
-| `tests/` | the four-state check, the floorplan check and their cases |
+| `runs/` | the run table, the records of the runs that decided something, excerpts of the sign-off reports (`runs/signoff/`) and the freeze report |
+| `checks/` | flat timing and clock arrivals across the levels, the IR estimate, the bump feed points |
+| `tests/` | the four-state check, the floorplan check, the scan flush and their cases |
