@@ -32,7 +32,9 @@ SDC                          constraints of each level for the modes ``func`` an
 bus plan and budgets         the Cradock-HXU specification, section 9
 ===========================  ===========================================================================
 
-The SRAM and register file models of the kit are abstract and give typical timing only. They are derated by 10%
+``make handoff`` collects these views of each level into one folder with a manifest of their checksums and the
+commit. The Liberty models are written at SS, TT and FF, one corner a session, from constraints without a driving
+cell on the ports. The SRAM and register file models of the kit are abstract and give typical timing only. They are derated by 10%
 each way at SS and FF, so any timing figure of a path through a macro is an estimate.
 
 3. Pins
@@ -60,7 +62,9 @@ because the fabric router lies across the die.
 ``core_clk`` runs at 1.0 GHz and the links are synchronous to it. The insertion delay from the pin is at most
 595 ps to all flop and SRAM clock pins, and the PHYs and the fabric must be balanced to it. The budget is 250 ps
 in the top and 300 ps in a partition, 550 ps in all. The skew is at most 100 ps. The measured insertion delay is
-taken from the clock tree run of the top. In ``shift`` the same pin carries the 100 MHz scan clock.
+taken from the flat timing of the routed levels: 466.8 ps at SS and 308.1 ps at FF to the latest SRAM clock pin of
+``u_mem``, with 78.2 ps of skew (build of commit 25b3ac2). The memory partition's own tree takes up to 405 ps, over
+its budget, and the top's share is shorter to match. In ``shift`` the same pin carries the 100 MHz scan clock.
 
 5. Reset
 ========
@@ -153,7 +157,7 @@ Figure                               Basis                                      
 cell and flop counts of each level   first synthesis                             final netlist
 partition sizes and die size         first synthesis and placement, at 54% and   kept unless a later stage
                                      52% (specification, section 8.1)            needs more room
-``LANES``                            12, not yet chosen                          sizing run
+``LANES``                            12, chosen by the sizing run                sizing run
 bus lengths and repeater positions   pin coordinates of the floorplan            top global route without
                                                                                  overflow
 macro power                          the specification's figures at full rate    none (kept as given)
