@@ -71,14 +71,19 @@ Open, each with its figure in `signoff/pending` and in the run records:
   ports to their capture registers. The derates act on the whole 380 ps tree on both sides of each path, and
   the hold buffers that the -40 ps input delay calls for are about 2.2 times as slow at SS, so the repair cannot
   close both (`runs/partition_second_route.rst`, section 3). Its tree is 405 ps deep against its budget of 300 ps.
-- The memory partition's whole sign-off run had not finished its timing audits after more than an hour; its other
-  groups are recorded in the run record.
-- The top, routed clean to GDS with setup and hold met in its flow: its sign-off fails equiv and rtl on the 8
-  partition scan inputs that the stitched chains rewire (listed as a limit of the command, with the scan flush
-  standing in), electrical on 634 slews of the unrepeated y and z bus inputs (up to 710 ps against 320 ps),
-  slack on the memory partition's min_period (-5.5 ps), and ir at 12.58% and 15.22% against 2.5%, worst in the
-  link partitions. Its LVS found the mirrored partitions misplaced in the GDS; the GDS merge is mended, and the
-  top's LVS on the mended GDS is given below.
+- The memory partition's whole sign-off run ended with its timing audits (sdc, exceptions, clocks, constrained)
+  timed out after 60 minutes, and gatesim failed there on the first reset guard of the RTL checks; with the
+  final guard its gate simulation passes 18 of 18 (`runs/signoff/hxu_mem.txt`). A second whole run with the time-outs
+  tripled had passed every group that had ended when this README was written, slack aside (open), and its
+  gate simulations all passed (the group's one failed item is a pending row since removed).
+- The top, routed clean to GDS with setup (+53.9 ps) and hold (+12.6 ps) met in its flow. Its whole sign-off
+  run (`runs/signoff/hxu_top.txt`) passed 21 groups and failed equiv and rtl on the 8 partition scan inputs that
+  the stitched chains rewire (listed as a limit of the command, with the scan flush standing in), electrical on
+  634 slews of the unrepeated y and z bus inputs (up to 710 ps against 320 ps), slack on the memory partition's
+  min_period (-5.5 ps), ir at 12.58% and 15.22% against 2.5% (worst in the link partitions), levels (the
+  partitions' runs), record, and lvs and drc: its GDS had the mirrored link partitions away from their places.
+  The GDS merge is mended (commit 805dba9), and LVS passes on the mended GDS (`runs/signoff/hxu_top_lvs.txt`).
+  The mended GDS has not been through the DRC deck, which took over an hour on the top.
 - The partitions' mean register arrivals spread by 34.1 ps at SS: the balance is made on placement estimates at
   the clock tree stage, and the routed clock nets shift it by 8 to 36 ps.
 - The memory partition's utilization at placement, 52.3% against 52%, since its bus outputs drive 120 fF.
@@ -95,8 +100,8 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 23.5 minutes at commit
-f71871a, on a loaded machine.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 18.9 minutes at commit
+f0fac59.
 
 | Command | What it does |
 |---|---|
