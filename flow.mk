@@ -22,7 +22,7 @@ VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link.lef $(FLOW
 # Stage scripts that a level sources beyond the shared ones
 STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl flow/clock_balance.tcl
 
-BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share
+BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share floorplan_utilization
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
 BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain floorplan_top_channel
 
@@ -76,7 +76,8 @@ image-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb flow/image.tcl
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/$(1)/image.log 2>&1
 
 check-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.py
-	python3 tests/floorplan_check.py flow/$(1).tcl $(FLOW_BUILD)/$(1)/8_detail_place.def
+	python3 tests/floorplan_check.py flow/$(1).tcl $(FLOW_BUILD)/$(1)/8_detail_place.def \
+	  $(FLOW_BUILD)/$(1)/5_scan_swap.def
 
 # The same check must fail on each broken copy of the placed DEF, with the
 # message that the case expects.
@@ -87,7 +88,8 @@ check-broken-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.p
 	  broken=$(FLOW_BUILD)/$(1)/$$$$case.def; \
 	  sed -f tests/cases/$$$$case.sed $(FLOW_BUILD)/$(1)/8_detail_place.def > $$$$broken; \
 	  if cmp -s $(FLOW_BUILD)/$(1)/8_detail_place.def $$$$broken; then echo "$$$$case: the case changed nothing"; exit 1; fi; \
-	  python3 tests/floorplan_check.py flow/$(1).tcl $$$$broken > $(FLOW_BUILD)/$(1)/$$$$case.log; status=$$$$?; \
+	  python3 tests/floorplan_check.py flow/$(1).tcl $$$$broken $(FLOW_BUILD)/$(1)/5_scan_swap.def \
+	    > $(FLOW_BUILD)/$(1)/$$$$case.log; status=$$$$?; \
 	  expected=$$$$(sed -n 's/^# expect: //p' tests/cases/$$$$case.sed); \
 	  if [ $$$$status -ne 1 ] || ! grep -qF "$$$$expected" $(FLOW_BUILD)/$(1)/$$$$case.log; then \
 	    echo "$$$$case: the check did not fail as expected (exit $$$$status)"; exit 1; fi; \

@@ -6,8 +6,8 @@ source flow/partition.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_width         84.0
-set die_height        181.44
+set die_width         82.0
+set die_height        178.2
 set utilization_limit 54
 
 # Each link keeps its retry buffer in one column of three register files. The
@@ -17,13 +17,13 @@ set macro_stacks {
   {*u_port_p*  west  MY}
   {*u_port_m*  east  R0}
 }
-set macro_stack_top   160.0
+set macro_stack_top   157.0
 set macro_halo        1.08
 
 # Bus pins stay below the register files, on the edge that faces the memory partition.
 set pin_edges {
   top     *         {lnk_*}
-  right   2.0-74.0  {spn_* ret_* sts_*}
+  right   2.0-71.0  {spn_* ret_* sts_*}
   bottom  *         {core_rst_n}
 }
 

@@ -58,3 +58,7 @@ max = 7
 [[goal]]
 figure = "bench_receive_latency"       # last beat to halo write, no contention
 max = 6
+
+[[goal]]
+figure = "die_area_um2"                # partition outlines, 12 um channels, about 3.5:1; set at RTL freeze
+max = 137800

@@ -2,9 +2,10 @@
 # ============================================================================
 # floorplan_check.py: placed DEF against the floorplan settings
 # ============================================================================
-"""Usage: floorplan_check.py SETTINGS.tcl PLACED.def
+"""Usage: floorplan_check.py SETTINGS.tcl PLACED.def [ENTRY.def]
 
-Exits 1 on any miss, and 2 when an input can't be read or parsed.
+ENTRY.def is the netlist as it enters placement (scan flops in), which sets
+the utilization. Exits 1 on any miss, and 2 when an input can't be read or parsed.
 """
 
 import os
@@ -16,6 +17,7 @@ KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SLVT_LIMIT = 35.0
+UTILIZATION_TOLERANCE = 0.5
 ASPECT_TARGET = 3.5
 ASPECT_TOLERANCE = 0.05
 CHANNEL_LIMIT = 12.0
@@ -54,6 +56,7 @@ def read_settings(path, build_dir):
     settings = {
         "utilization_limit": float(optional("utilization_limit") or "nan"),
         "macro_halo": float(value("macro_halo")),
+        "tap_master": value("tap_master"),
         "macro_masters": words(value("macro_masters")),
         "macro_stacks": [words(stack) for stack in words(optional("macro_stacks"))],
         "macro_slots": [words(slot) for slot in words(optional("macro_slots"))],
@@ -132,7 +135,7 @@ def section(text, name):
     return found.group(1)
 
 
-def read_def(path):
+def read_def(path, placed=True):
     try:
         text = open(path).read()
     except OSError as error:
@@ -162,7 +165,10 @@ def read_def(path):
         name, master, rest = found.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         if not place:
-            raise Unreadable(f"component {name} is not placed")
+            if placed:
+                raise Unreadable(f"component {name} is not placed")
+            design["components"].append((name, master, None, None, "N"))
+            continue
         design["components"].append(
             (name, master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)))
 
@@ -196,7 +202,7 @@ def overlaps(a, b, margin=1e-6):
     return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
-def check(settings, design, sizes):
+def check(settings, design, sizes, entry=None):
     misses = []
     die = design["die"]
     core = design["core"]
@@ -210,21 +216,32 @@ def check(settings, design, sizes):
             width, height = height, width
         return [x, y, x + width, y + height]
 
-    # Utilization: cells, taps and macros over the core
-    used = 0.0
-    for name, master, x, y, orient in design["components"]:
-        width, height = sizes.get(master, (None, None))
-        if width is None:
-            raise Unreadable(f"no LEF size for {master}")
-        used += width * height
+    # Utilization: the cells that enter placement, without taps, and the
+    # macros over the core; the placed figure is only reported
+    def area(components, skip=()):
+        used = 0.0
+        for name, master, x, y, orient in components:
+            if master in skip:
+                continue
+            width, height = sizes.get(master, (None, None))
+            if width is None:
+                raise Unreadable(f"no LEF size for {master}")
+            used += width * height
+        return used
+
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * used / core_area
-    if settings["utilization_limit"] != settings["utilization_limit"]:
-        print(f"utilization {utilization:.1f}% (no limit at this level)")
+    placed = 100.0 * area(design["components"]) / core_area
+    print(f"placed utilization {placed:.1f}% (cells, taps, fillers and macros; reported only)")
+    limit = settings["utilization_limit"]
+    if limit != limit:
+        print(f"utilization {placed:.1f}% (no limit at this level)")
+    elif entry is None:
+        raise Unreadable("a level with a utilization limit needs the DEF that enters placement")
     else:
-        print(f"utilization {utilization:.1f}% (limit {settings['utilization_limit']:.0f}%)")
-    if utilization > settings["utilization_limit"]:
-        misses.append(f"utilization {utilization:.1f}% over {settings['utilization_limit']}%")
+        utilization = 100.0 * area(entry["components"], {settings["tap_master"]}) / core_area
+        print(f"utilization {utilization:.2f}% at placement entry (target {limit:.0f}% within {UTILIZATION_TOLERANCE})")
+        if abs(utilization - limit) > UTILIZATION_TOLERANCE:
+            misses.append(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {limit:.0f}%")
 
     # Threshold flavours: SLVT at most 35% of the standard cells
     cells = [c for c in design["components"] if c[1] not in settings["macro_masters"]
@@ -423,14 +440,15 @@ def check(settings, design, sizes):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) not in (3, 4):
         print(__doc__)
         return 2
     try:
         settings = read_settings(argv[1], os.path.dirname(os.path.abspath(argv[2])))
         design = read_def(argv[2])
         sizes = read_sizes(settings["macro_masters"], settings["partition_lefs"])
-        misses = check(settings, design, sizes)
+        entry = read_def(argv[3], placed=False) if len(argv) == 4 else None
+        misses = check(settings, design, sizes, entry)
     except (Unreadable, ValueError, IndexError) as error:
         print(f"floorplan check: cannot judge: {error}")
         return 2
