@@ -75,6 +75,11 @@ image-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/$(1)/image.log 2>&1
 
+# Placed cells by class at every stage that the build holds
+cells-$(1): flow/cell_classes.py
+	python3 flow/cell_classes.py $$(wildcard $(patsubst %,$(FLOW_BUILD)/$(1)/%.def,5_scan_swap 8_detail_place \
+	  12_hold_repair 14_route_detail 17_final)) | tee $(FLOW_BUILD)/$(1)/reports/cell_classes.rpt
+
 check-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb tests/floorplan_check.py
 	python3 tests/floorplan_check.py flow/$(1).tcl $(FLOW_BUILD)/$(1)/8_detail_place.def \
 	  $(FLOW_BUILD)/$(1)/5_scan_swap.def
@@ -114,7 +119,7 @@ check-route-$(1): $(FLOW_BUILD)/$(1)/9_global_route.odb
 equivalence-$(1): $(FLOW_BUILD)/$(1)/8_detail_place.odb
 	$$(call equivalence,$(1),$(FLOW_BUILD)/$(1)/equivalence,$(FLOW_BUILD)/$(1)/8_detail_place.v,$(FLOW_BUILD)/$(1)/1_synth/stages,$(RTL_FILES))
 
-.PHONY: synth-$(1) reports-$(1) image-$(1) check-$(1) check-broken-$(1) check-route-$(1) views-$(1) \
+.PHONY: synth-$(1) cells-$(1) reports-$(1) image-$(1) check-$(1) check-broken-$(1) check-route-$(1) views-$(1) \
         equivalence-$(1)
 endef
 
