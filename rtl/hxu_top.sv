@@ -127,6 +127,7 @@ module hxu_top
   logic [7:0]   scan_after_y;
   logic [7:0]   scan_after_mem;
   logic [7:0]   scan_after_z;
+  logic [7:0]   scan_after_t;
 
   // --------------------------------------------------------------------------
   // Reset and port gate
@@ -417,7 +418,7 @@ module hxu_top
     .core_rst_n     (rst_q2_t),
     .scan_en        (scan_en),
     .scan_in        (scan_after_z),
-    .scan_out       (scan_out),
+    .scan_out       (scan_after_t),
     .spn_valid      (spn_valid[DIM_T]),
     .spn_face       (spn_face[DIM_T]),
     .spn_cfg        (spn_cfg[DIM_T]),
@@ -448,5 +449,12 @@ module hxu_top
     .lnk_m_rx_data  (lnk_tm_rx_data),
     .lnk_m_rx_credit(link_rx_credit[2*DIM_T + 1])
   );
+
+  // --------------------------------------------------------------------------
+  // Scan outputs
+  // --------------------------------------------------------------------------
+  // The top's own flops are stitched in here after placement, so that only
+  // scan_out is rewired and every partition keeps the scan input given above.
+  assign scan_out = scan_after_t;
 
 endmodule
