@@ -165,5 +165,6 @@ set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step   20.0
 set clock_balance_rounds 8
 
-# The top's chain k ends at the scan input of the first partition.
-set scan_chain_end    u_link_x
+# Chain k passes the partitions in this order, as the RTL wires it, and the
+# top's own flops close it between u_link_t and scan_out[k].
+set scan_partitions   {u_link_x u_link_y u_mem u_link_z u_link_t}

@@ -56,12 +56,31 @@ set report [open $build_dir/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set from [$scan_in getNet]
-  if {$from eq "NULL"} {
-    set from [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $from
+  # A partition's chain starts at its scan_in port. At the top, chain k has
+  # passed every partition and starts at the last one's scan_out[k].
+  if {[info exists scan_partitions]} {
+    set last_partition [lindex $scan_partitions end]
+    set partition [$block findInst $last_partition]
+    if {$partition eq "NULL"} {
+      error "no instance $last_partition for the start of the chains"
+    }
+    set start [$partition findITerm "scan_out\[$chain\]"]
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+      error "$last_partition has no connected pin scan_out\[$chain\]"
+    }
+    set from [$start getNet]
+    set where ", after $last_partition"
+  } else {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set from [$scan_in getNet]
+    if {$from eq "NULL"} {
+      set from [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $from
+    }
+    set where ""
   }
+  set first_net $from
+
   foreach flop $members {
     set si [$flop findITerm SI]
     $si disconnect
@@ -69,28 +88,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set from [net_of [$flop findITerm QN] "[$flop getName]_scan"]
   }
 
-  # At the top, the chain goes on into the first partition: its scan input
-  # leaves the scan_in net and takes the last flop's output instead.
-  if {[info exists scan_chain_end]} {
-    set partition [$block findInst $scan_chain_end]
-    if {$partition eq "NULL"} {
-      error "no instance $scan_chain_end for the end of the chains"
-    }
-    set end [$partition findITerm "scan_in\[$chain\]"]
-    if {$end eq "NULL"} {
-      error "$scan_chain_end has no pin scan_in\[$chain\]"
-    }
-    $end disconnect
-    $end connect $from
-    puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] .. [[lindex $members end] getName], then $scan_chain_end"
-    continue
-  }
-
-  # The RTL ties scan_out low; its driver and the tie behind it are removed.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $from
+
+  # At the top the RTL drives scan_out from the last partition. That net
+  # keeps the port's name once the port has left it, which the netlist writer
+  # would print as the port itself, so it is renamed.
+  if {[info exists scan_partitions]} {
+    if {$old ne $first_net} {
+      error "scan_out\[$chain\] is not driven by $last_partition in the netlist"
+    }
+    $old rename "${last_partition}_scan_out_$chain"
+    set old "NULL"
+  }
+
+  # The tie behind a partition's scan_out, and its drivers, are removed.
   if {$old ne "NULL"} {
     set pending {}
     foreach iterm [$old getITerms] {
@@ -133,7 +147,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
-  puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] .. [[lindex $members end] getName]"
+  puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] .. [[lindex $members end] getName]$where"
 }
 close $report
 
