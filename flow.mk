@@ -24,7 +24,7 @@ STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl
 
 BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share floorplan_utilization
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot
-BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain floorplan_top_channel
+BROKEN_CASES_hxu_top  := floorplan_top_pin floorplan_top_chain floorplan_top_chain_order floorplan_top_channel
 
 export FLOW_HOME
 

@@ -64,6 +64,7 @@ def read_settings(path, build_dir):
         "clock_pin": value("clock_pin"),
         "scan_chains": int(value("scan_chains")),
         "routing_layers": words(value("routing_layers")),
+        "scan_partitions": words(optional("scan_partitions")),
     }
     settings["supply_top_layer"] = optional("supply_top_layer") or settings["routing_layers"][1]
     views = words(optional("partition_views"))
@@ -405,24 +406,29 @@ def check(settings, design, sizes, entry=None):
     def through_partition(net, chain, depth=0):
         for owner, terminal in loads.get(net, []):
             if masters.get(owner) in settings["partition_lefs"] and terminal.replace("\\", "") == f"scan_in[{chain}]":
-                return terminal_net.get((owner, f"scan_out[{chain}]"))
+                return owner, terminal_net.get((owner, f"scan_out[{chain}]"))
             if depth < 8 and re.match(r"(BUF|HB|INV)", masters.get(owner, "")) and owner in output_of:
                 after = through_partition(output_of[owner], chain, depth + 1)
                 if after is not None:
                     return after
         return None
 
+    # At the top, chain k passes the partitions in the planned order and
+    # only then the top's own flops.
+    planned = settings["scan_partitions"]
     chained = set()
     for chain in range(settings["scan_chains"]):
         net = pin_net.get(f"scan_in[{chain}]")
         end = pin_net.get(f"scan_out[{chain}]")
         length = 0
-        hops = 0
+        passed = []
+        ahead = 0
         while net is not None and not reaches(net, end) and length <= len(scan_flops):
             after = through_partition(net, chain)
-            if after is not None and hops < len(masters):
-                hops += 1
-                net = after
+            if after is not None and len(passed) < len(masters):
+                passed.append(after[0])
+                ahead = length
+                net = after[1]
                 continue
             flops = next_flops(net)
             if len(flops) != 1:
@@ -432,8 +438,14 @@ def check(settings, design, sizes, entry=None):
             net = output_of.get(flops[0])
         if net is None or end is None or not reaches(net, end) or length == 0:
             misses.append(f"scan chain {chain} is broken after {length} flops")
+            continue
+        if planned and passed != planned:
+            misses.append(f"scan chain {chain} passes the partitions as {', '.join(passed) or 'none'}, "
+                          f"not {', '.join(planned)}")
+        elif planned and ahead > 0:
+            misses.append(f"scan chain {chain} has {ahead} of the top's flops ahead of {planned[-1]}")
         else:
-            print(f"scan chain {chain}: {length} flops")
+            print(f"scan chain {chain}: {length} flops" + (f" after {planned[-1]}" if planned else ""))
     if chained != scan_flops:
         misses.append(f"{len(scan_flops - chained)} scan flops are on no chain")
     return misses

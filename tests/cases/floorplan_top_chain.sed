@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_top_chain.sed: chain 0 cut ahead of the first partition
+# floorplan_top_chain.sed: chain 0 cut between u_link_t and the top's flops
 # ============================================================================
-# expect: MISS scan chain 0 is broken after
-s/ ( u_link_x scan_in\[0\] )//
+# expect: MISS scan chain 0 is broken after 0 flops
+s/ ( u_link_t scan_out\[0\] )//

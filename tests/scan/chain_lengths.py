@@ -4,9 +4,10 @@
 # ============================================================================
 """Usage: chain_lengths.py OUT REPORT [REPORT ...]
 
-The reports are given in the order in which a chain passes through them: a
-top's own report first, then one report for every partition instance on the
-chain. Chain k of the level is as long as chain k of all reports together.
+The reports are given in the order in which a chain passes through them:
+one report for every partition instance on the chain, then the top's own,
+whose chains come after the last partition. Chain k of the level is as long
+as chain k of all reports together.
 OUT receives one plusarg a chain (+scan_chainK_length=N). Exits 2 when a
 report is missing, a line can't be parsed or a chain is missing.
 """
@@ -15,7 +16,7 @@ import re
 import sys
 
 CHAINS = 8
-LINE = re.compile(r"^chain (\d+): (\d+) flops, (\S+) \.\. (\S+?)(?:, then (\S+))?$")
+LINE = re.compile(r"^chain (\d+): (\d+) flops, (\S+) \.\. (\S+?)(?:, after (\S+))?$")
 
 
 class Unreadable(Exception):
@@ -24,7 +25,7 @@ class Unreadable(Exception):
 
 def read_report(path):
     chains = {}
-    onward = set()
+    before = set()
     try:
         with open(path) as report:
             lines = report.read().splitlines()
@@ -42,13 +43,13 @@ def read_report(path):
         if flops < 1:
             raise Unreadable(f"{path}:{number}: chain {chain} has no flops")
         chains[chain] = flops
-        onward.add(match.group(5))
+        before.add(match.group(5))
     missing = sorted(set(range(CHAINS)) - set(chains))
     if missing:
         raise Unreadable(f"{path}: no line for chain {', '.join(map(str, missing))}")
-    if len(onward) != 1:
-        raise Unreadable(f"{path}: some chains go on into a partition and some end")
-    return chains, onward.pop()
+    if len(before) != 1:
+        raise Unreadable(f"{path}: some chains come after a partition and some start at scan_in")
+    return chains, before.pop()
 
 
 def main(argv):
@@ -59,12 +60,14 @@ def main(argv):
     totals = [0] * CHAINS
     try:
         for index, path in enumerate(paths):
-            chains, onward = read_report(path)
+            chains, before = read_report(path)
             last = index == len(paths) - 1
-            if onward is not None and last:
-                raise Unreadable(f"{path}: chains go on into {onward}, but no partition report follows")
-            if onward is None and index == 0 and not last:
-                raise Unreadable(f"{path}: chains end here, but partition reports follow")
+            if before is not None and index == 0:
+                raise Unreadable(f"{path}: chains come after {before}, but no partition report comes first")
+            if before is not None and not last:
+                raise Unreadable(f"{path}: chains end at scan_out here, but more reports follow")
+            if before is None and last and index > 0:
+                raise Unreadable(f"{path}: chains start at scan_in here, so no top report closes the partitions' chains")
             for chain in range(CHAINS):
                 totals[chain] += chains[chain]
             print(f"chain lengths: {path}: {' '.join(str(chains[chain]) for chain in range(CHAINS))}")

@@ -25,8 +25,8 @@ SCAN_NETLISTS_hxu_mem  = $(SCAN_NETLIST_hxu_mem)
 SCAN_NETLISTS_hxu_top  = $(SCAN_NETLIST_hxu_top) $(SCAN_NETLIST_hxu_link) $(SCAN_NETLIST_hxu_mem)
 SCAN_REPORTS_hxu_link  = $(SCAN_REPORT_hxu_link)
 SCAN_REPORTS_hxu_mem   = $(SCAN_REPORT_hxu_mem)
-SCAN_REPORTS_hxu_top   = $(SCAN_REPORT_hxu_top) $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_link) \
-                         $(SCAN_REPORT_hxu_mem) $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_link)
+SCAN_REPORTS_hxu_top   = $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_mem) \
+                         $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_link) $(SCAN_REPORT_hxu_top)
 
 # Chains cut in the broken copy of the link netlist
 SCAN_TIED_CHAIN  ?= 2
