@@ -130,7 +130,7 @@ no exchange timeout. A start that includes a link that never comes up waits unti
 =======
 
 Every flop is a scan flop. The unit has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through
-the top's own flops and then through ``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t``. Shift
+``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` and then through the top's own flops. Shift
 runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns (550 ps in ``func``).
 Capture runs at the functional clock and is timed in ``func``. After the first placement a chain holds about
 5,436 flops, a load of about 54 us. The scan flops have an inverted output only, so the data is inverted at each

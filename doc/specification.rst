@@ -809,9 +809,11 @@ and flavour. These cells have an inverted output only, so the data is inverted a
 
 Each level has eight chains, stitched by placement. Chain k holds the flops of the k-th of eight columns, counted
 west to east. The scan pins are on the south edge in the order ``scan_en``, ``scan_in[0]``, ``scan_out[0]``,
-``scan_in[1]`` and so on. At the top, chain k runs from ``scan_in[k]`` through the top's own flops and then through
-``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` to ``scan_out[k]``. In the RTL the chains are
-wiring only. The chain lengths after the first placement are given in the following table.
+``scan_in[1]`` and so on. At the top, chain k runs from ``scan_in[k]`` through ``u_link_x``, ``u_link_y``,
+``u_mem``, ``u_link_z`` and ``u_link_t``, and then through the top's own flops to ``scan_out[k]``. The links from
+one partition to the next are wired in the top's RTL, so the stitch at the top rewires only the ``scan_out`` ports
+and every partition scan input stays as the RTL has it. In the RTL the chains are wiring only. The chain lengths
+after the first placement are given in the following table.
 
 ==============  ==========================  ===========
 Level           Flops in each chain         Instances
