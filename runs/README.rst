@@ -35,6 +35,7 @@ partition_second_route,     GDS, sign-off       -36.9       -2893.0   -5.6      
 hxu_mem
 hxu_top_first_route         GDS, sign-off       +53.9       0.0       +12.6      0         0          1,561
 flat_final                  flat, extracted     +28.6       0.0       +9.5       n/r       n/r        n/r
+top_scan_order, hxu_top     17_final            +25.0       0.0       +9.0       n/r       0          1,513
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -76,6 +77,8 @@ hxu_top_first\_    ``gds-hxu_top``, whole sign-off, at commit  ``build/hxu_top/r
 route              25b3ac2                                     ``runs/signoff/hxu_top.txt``
 flat_final         ``flat-final`` on the build of commit       ``build/flat/final/flat_timing.rpt``
                    25b3ac2
+top_scan_order     ``finish-hxu_top`` on the partition views   ``build/scan/hxu_top/reports/17_final.rpt``, the
+                   of build s5, at commit c8ddc09              sign-off reports of ``--only equiv,rtl`` and ``slack``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -105,4 +108,5 @@ partition_second_route.rst          both partitions with bus loads and the ECO s
 hxu_top_first_route.rst             the top's clock balance, detailed route and GDS
 flat_final.rst                      flat timing and clock arrivals on the routed levels
 freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
+top_scan_order.rst                  the top's chain order, which leaves every partition scan input as wired
 ==================================  ======================================================================
