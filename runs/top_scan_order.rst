@@ -89,6 +89,8 @@ sign-off ``--only slack``                             open on the pending min_pe
 ``make scan-flush``, ``scan-flush-broken``            every level passes, the broken copy fails
 ====================================================  ==============================================
 
-The top was not taken to GDS, and no other sign-off group was run on it. CI runs the netlist equivalence only on
+The top was not taken to GDS, and no other sign-off group was run on it. The partitions of the new outline
+(build s7) could not stand in: on their views the top's floorplan stage stops with ``no move puts the pins on
+the tracks``, before any scan step, so the chain order is not yet checked at that outline. CI runs the netlist equivalence only on
 the link partition, and the target for the top is not used. The flush checks only the length of a chain, so
 the order of a top chain rests on the floorplan check and on equiv and rtl.
