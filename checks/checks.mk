@@ -77,13 +77,13 @@ flat_broken = fail=0; \
     else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
   done; exit $$fail
 
-flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
 	@$(call flat_report,$(FLAT_DIR))
 
 # The check must stop on a missing netlist, on a partition that no netlist
 # defines, and on parasitics of another level.
 FLAT_BROKEN := $(FLAT_DIR)/broken
-flat-timing-broken: $(FLAT_INPUTS) $(FLAT_DIR)/hxu_link/placed.spef checks/flat_timing.tcl checks/kit.tcl
+flat-timing-broken: $(FLAT_INPUTS) $(FLAT_DIR)/hxu_link/placed.spef checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
 	@mkdir -p $(FLAT_BROKEN)
 	@sed 's/^module hxu_mem /module hxu_mem_renamed /' $(FLAT_DIR)/hxu_mem/placed.v > $(FLAT_BROKEN)/renamed.v
 	@$(call flat_broken,$(FLAT_BROKEN),, \
@@ -95,11 +95,11 @@ flat-timing-broken: $(FLAT_INPUTS) $(FLAT_DIR)/hxu_link/placed.spef checks/flat_
 # Flat timing of the final levels
 # ----------------------------------------------------------------------------
 # Final netlists and extracted parasitics of every level, copied together,
-# with the clock arrivals checked.
+# with the clock arrivals checked. Negative slack in any group fails.
 FINAL_STAGE  := 17_final
 FINAL_DIR    ?= $(FLAT_DIR)/final
 FINAL_INPUTS  = $(foreach level,$(FLAT_LEVELS),$(FINAL_DIR)/$(level)/final.v)
-final_env     = FLAT_CLOCK=1 $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(FINAL_DIR)/$(level)/final.v \
+final_env     = FLAT_CLOCK=1 FLAT_SLACK=1 $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(FINAL_DIR)/$(level)/final.v \
                   FLAT_SPEF_$(level)=$(FINAL_DIR)/$(level)/final.spef)
 
 $(FINAL_DIR)/%/final.v: FLAT_SNAPSHOT
@@ -107,22 +107,36 @@ $(FINAL_DIR)/%/final.v: FLAT_SNAPSHOT
 
 $(FINAL_DIR)/%/final.spef: $(FINAL_DIR)/%/final.v ;
 
-flat-final: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+flat-final: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
 	@$(call flat_report,$(FINAL_DIR),$(final_env))
 
 # The check must stop on missing parasitics. The clock check must fail on a
 # memory partition whose wires are slowed down by scaling every resistance and
 # capacitance of its parasitics, and find the latest pin there, over 1 ns.
-FINAL_BROKEN := $(FINAL_DIR)/broken
-SPEF_SCALE   ?= 8
-flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl
+# The crossings must fail on link partitions whose clock nets alone are
+# scaled, which no data path passes: only propagated clocks can see that.
+FINAL_BROKEN      := $(FINAL_DIR)/broken
+SPEF_SCALE        ?= 8
+SPEF_CLOCK_SCALE  ?= 40
+
+# $(call scale_spef,SCALE,NET_PATTERN,IN,OUT): resistance and capacitance of
+# the nets whose names match, through the name map
+scale_spef = awk -v scale=$(1) -v pattern='$(2)' \
+  '/^\*NAME_MAP/ { mapping = 1; print; next } \
+   mapping && /^\*[0-9]+ / { names[$$1] = $$2; print; next } \
+   /^\*D_NET/ { mapping = 0; name = ($$2 in names) ? names[$$2] : $$2; chosen = name ~ pattern; \
+     if (chosen) $$3 *= scale } \
+   /^\*(CAP|RES)/ { values = chosen; print; next } \
+   /^\*/ { values = 0 } values && NF >= 3 { $$NF *= scale } { print }' $(3) > $(4)
+
+flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
 	@mkdir -p $(FINAL_BROKEN)
-	@awk -v scale=$(SPEF_SCALE) '/^\*D_NET/ { $$3 *= scale } /^\*(CAP|RES)/ { values = 1; print; next } \
-	  /^\*/ { values = 0 } values && NF >= 3 { $$NF *= scale } { print }' \
-	  $(FINAL_DIR)/hxu_mem/final.spef > $(FINAL_BROKEN)/scaled.spef
+	@$(call scale_spef,$(SPEF_SCALE),.,$(FINAL_DIR)/hxu_mem/final.spef,$(FINAL_BROKEN)/scaled.spef)
+	@$(call scale_spef,$(SPEF_CLOCK_SCALE),clk,$(FINAL_DIR)/hxu_link/final.spef,$(FINAL_BROKEN)/slow_clock.spef)
 	@$(call flat_broken,$(FINAL_BROKEN),$(final_env), \
 	  missing_parasitics:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/absent.spef:"missing or empty input" \
-	  slow_memory_clock:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/scaled.spef:"Insertion delay at SS: [0-9]{4}[0-9]*\.[0-9] ps at u_mem/")
+	  slow_memory_clock:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/scaled.spef:"Insertion delay at SS: [0-9]{4}[0-9]*\.[0-9] ps at u_mem/" \
+	  late_link_clock:FLAT_SPEF_hxu_link=$(FINAL_BROKEN)/slow_clock.spef:"Crossings: worst slack -[0-9]")
 
 # ----------------------------------------------------------------------------
 # IR drop estimate of the top

@@ -2,11 +2,13 @@
 # flat_timing.tcl: flat timing of the top and its partitions
 # ============================================================================
 source checks/kit.tcl
+source flow/clock_sinks.tcl
 
 set out_dir     $env(FLAT_DIR)
 set strict      [expr {[info exists env(FLAT_STRICT)] ? $env(FLAT_STRICT) : 0}]
 set tolerance   [expr {[info exists env(FLAT_TOLERANCE)] ? $env(FLAT_TOLERANCE) : 0}]
 set clock_check [expr {[info exists env(FLAT_CLOCK)] ? $env(FLAT_CLOCK) : 0}]
+set slack_check [expr {[info exists env(FLAT_SLACK)] ? $env(FLAT_SLACK) : 0}]
 set modes       {func shift}
 set levels      {hxu_link hxu_mem hxu_top}
 set top         hxu_top
@@ -302,7 +304,7 @@ proc read_json_paths {file} {
       set section ""
     } elseif {$line eq "\{"} {
       if {$section eq ""} {
-        set check {}
+        set check {launch_clock 0.0 capture_clock 0.0}
         set points {}
       } else {
         set element {}
@@ -313,6 +315,10 @@ proc read_json_paths {file} {
         lappend paths $check
       } elseif {$section eq "source_path"} {
         lappend points [list [dict get $element pin] [dict get $element arrival]]
+      } elseif {$section eq "source_clock_path"} {
+        dict set check launch_clock [dict get $element arrival]
+      } elseif {$section eq "target_clock_path"} {
+        dict set check capture_clock [dict get $element arrival]
       }
     } elseif {[regexp {^"(\w+)": (.*?),?$} $line -> key value]} {
       if {[regexp {^"(.*)"$} $value -> text]} {
@@ -339,14 +345,16 @@ proc read_json_paths {file} {
 }
 
 # Splits a crossing into the source, top and destination shares. Arrivals
-# count from the ideal launch edge. The port wire inside a partition is in
-# the top's share, because hierarchical pins have no arrival. Only ports
-# have names without a hierarchy separator.
+# count from the clock arrival at the launch register, so the skew between
+# launch and capture clocks falls in the destination's share. The port wire
+# inside a partition is in the top's share, because hierarchical pins have no
+# arrival. Only ports have names without a hierarchy separator.
 proc crossing_shares {path partitions period uncertainty} {
+  set launch [dict get $path launch_clock]
   set points {}
   foreach point [dict get $path points] {
     lassign $point name arrival
-    lappend points [list [level_of $name $partitions] $arrival $name]
+    lappend points [list [level_of $name $partitions] [expr {$arrival - $launch}] $name]
   }
   set start_level [lindex $points 0 0]
   set end_level   [lindex $points end 0]
@@ -419,43 +427,6 @@ proc fmt {value} {
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
-# Flop clock pins without the clock gates, and every clock pin of a macro.
-# The write clocks of the register files are no register clock pins to the
-# timer, so the macros' pins are taken from their Liberty clock flags.
-proc clock_sinks {} {
-  global macro_masters
-  set sinks {}
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_property $pin instance]
-    if {[get_property $cell is_clock_gate]} {
-      continue
-    }
-    set kind [expr {[get_property $cell ref_name] in $macro_masters ? "macro" : "flop"}]
-    dict set sinks [get_full_name $pin] [list $pin $kind 1]
-  }
-  foreach master $macro_masters {
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $master"] {
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        set name [get_full_name $pin]
-        if {[get_property $pin is_clock] && ![dict exists $sinks $name]} {
-          dict set sinks $name [list $pin macro 0]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-# Late arrival of the clock's rising edge, as a rise at the pin
-proc late_rise_arrival {pin corner clock_name} {
-  set text ""
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return ""
-  }
-  return $late
-}
-
 # Cells that drive the clock from a pin back to the clock port, nearest
 # first, each with its clock input. A buffer has one input; other cells are
 # followed on their clock pin.
@@ -538,9 +509,10 @@ proc clock_statistics {values} {
 # Modes
 # ----------------------------------------------------------------------------
 say "Flat timing of $top and its partitions, setup at SS and hold at FF"
-say "Crossings are timed with ideal clocks, so the skew between partitions is not in their figures."
+say "Every group is timed with the clock trees of all levels propagated, and the port budgets count from the"
+say "mean register arrival. Crossing shares count from the clock arrival at the launch register."
 if {$clock_check} {
-  say "Clock arrivals are propagated through the trees of every level, in func at SS and FF."
+  say "Clock arrivals are checked in func at SS and FF."
 }
 foreach level $levels {
   lassign [dict get $inputs $level] netlist spef origin
@@ -558,6 +530,7 @@ set rows         {}
 set budget_rows  {}
 set hold_rows    {}
 set crossing_miss 0.0
+set inside_miss   0.0
 set budget_miss   0.0
 set strays        {}
 
@@ -568,7 +541,12 @@ foreach mode $modes {
   if {[llength $missing] > 0} {
     error "parasitics: [llength $missing] loaded drivers have none, e.g. [lrange $missing 0 4]"
   }
+
+  # The clock is propagated before the constraints are read, so that the port
+  # delays count from the built trees' mean arrival, as in the flow.
+  set ::clock_tree_built 1
   read_sdc constraints/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
 
   # The macros have a typical view only, as in each partition's constraints.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro_masters]
@@ -656,7 +634,11 @@ foreach mode $modes {
       } else {
         set class "inside $from"
       }
-      dict lappend classes $class [get_property $path_end slack]
+      set slack [get_property $path_end slack]
+      dict lappend classes $class $slack
+      if {$slack < -$tolerance} {
+        set inside_miss [expr {min($inside_miss, $slack)}]
+      }
     }
     foreach class [lsort [dict keys $classes]] {
       dict set rows $mode $class $check [group_slacks [dict get $classes $class]]
@@ -665,12 +647,10 @@ foreach mode $modes {
       -format full_clock_expanded > $out_dir/$mode/inside_${check}_$corner.rpt
   }
 
-  # Clock arrivals come last in func, because the shares above count from
-  # the ideal edge.
+  # Clock arrivals
   if {!$clock_check || $mode ne "func"} {
     continue
   }
-  set_propagated_clock [all_clocks]
   set clock_name [get_name $clock]
   set sinks [clock_sinks]
   if {[dict size $sinks] == 0} {
@@ -698,6 +678,7 @@ foreach mode $modes {
       keep_extreme clock_extremes [list $corner latest] > $arrival $name $pin
       keep_extreme clock_extremes [list $corner earliest] < $arrival $name $pin
       keep_extreme clock_extremes [list $corner $instance latest] > $arrival $name $pin
+      keep_extreme clock_extremes [list $corner $instance earliest] < $arrival $name $pin
       if {$registered} {
         keep_extreme clock_extremes [list $corner registered] > $arrival $name $pin
       }
@@ -787,7 +768,8 @@ foreach key [lsort [dict keys $budget_rows]] {
 }
 
 say ""
-say "Least arrival at a partition input at FF (ps), against the minimum input delay of $min_input_delay ps"
+say "Least arrival at a partition input at FF (ps), from the launch register's clock, against the minimum input"
+say "delay of $min_input_delay ps"
 say [format "%-6s %-8s %9s %10s" mode group arrival allowance]
 foreach key [lsort [dict keys $hold_rows]] {
   set arrival [dict get $hold_rows $key]
@@ -857,6 +839,17 @@ if {$clock_check} {
   say "them. Fanout is the most sinks on one net, and entry the arrival at the input of the first clock cell."
 
   say ""
+  say "Earliest and latest flop or macro clock pin of each instance (ps)"
+  say [format "%-6s %-9s %8s %-60s %8s %s" corner instance earliest pin latest pin]
+  foreach corner $corners {
+    foreach instance $instances {
+      lassign [dict get $clock_extremes [list $corner $instance earliest]] early early_name
+      lassign [dict get $clock_extremes [list $corner $instance latest]] late late_name
+      say [format "%-6s %-9s %8s %-60s %8s %s" $corner $instance [fmt $early] $early_name [fmt $late] $late_name]
+    }
+  }
+
+  say ""
   say "Insertion delay, skew and spread of the partitions' mean flop arrivals (ps)"
   say [format "%-6s %9s %6s %8s %6s %8s %6s" corner insertion limit skew limit spread limit]
   foreach corner $corners {
@@ -916,18 +909,26 @@ foreach line $clock_misses {
 if {$clock_check} {
   say [expr {[llength $clock_misses] ? "FLAT CLOCK FAIL" : "FLAT CLOCK PASS"}]
 }
+# FLAT_SLACK=1 fails on negative slack in any group, whatever FLAT_STRICT says
+# of the budgets.
+set slack_status [expr {$strict || $slack_check}]
 if {$crossing_miss < 0} {
   say "Crossings: worst slack [fmt $crossing_miss] ps, beyond the tolerance of $tolerance ps."
-  set status $strict
+  set status [expr {$status || $slack_status}]
+}
+if {$slack_check && $inside_miss < 0} {
+  say "Inside the levels: worst slack [fmt $inside_miss] ps, beyond the tolerance of $tolerance ps."
+  set status 1
 }
 if {$budget_miss > 0} {
   say "Budgets: a share is over its budget by up to [fmt $budget_miss] ps, beyond the tolerance of $tolerance ps."
-  set status $strict
+  set status [expr {$status || $strict}]
 }
 if {[llength $strays] > 0} {
-  set status $strict
+  set status [expr {$status || $strict}]
 }
-say [expr {$status ? "FLAT TIMING FAIL" : ($strict ? "FLAT TIMING PASS" : "FLAT TIMING DONE (report only)")}]
+set judged [expr {$strict || $slack_check}]
+say [expr {$status ? "FLAT TIMING FAIL" : ($judged ? "FLAT TIMING PASS" : "FLAT TIMING DONE (report only)")}]
 
 set file [open $out_dir/flat_timing.rpt w]
 puts $file [join $summary_lines "\n"]
