@@ -24,13 +24,20 @@ BACKEND_STAGES := \
 
 field = $(word $(1),$(subst :, ,$(2)))
 
-# Tool hooks that a stage script sources
-STAGE_HOOKS_eco := tools/routed_repair.tcl
+# Tool hooks and other scripts that a stage script sources
+STAGE_HOOKS_eco   := tools/routed_repair.tcl
+STAGE_SOURCES_eco := flow/clock_balance_eco.tcl flow/clock_sinks.tcl
+STAGE_SOURCES_final := flow/clock_sinks.tcl
+
+# The top's ECO stage balances its clock branches on the partitions' sinks.
+STAGE_INPUTS_hxu_top_eco := $(FLOW_BUILD)/hxu_link/views_routed/hxu_link_clock.tsv \
+                            $(FLOW_BUILD)/hxu_mem/views_routed/hxu_mem_clock.tsv
 
 # $(call backend_stage,LEVEL,STAGE,SCRIPT,PREVIOUS)
 define backend_stage
 $(FLOW_BUILD)/$(1)/$(2).sum: $(FLOW_BUILD)/$(1)/$(4).odb flow/$(3).tcl $(BACKEND_COMMON) flow/$(1).tcl \
-    $(STAGE_EXTRAS_$(1)) $(STAGE_HOOKS_$(3)) $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
+    $(STAGE_EXTRAS_$(1)) $(STAGE_HOOKS_$(3)) $(STAGE_SOURCES_$(3)) $(STAGE_INPUTS_$(1)_$(3)) \
+    $$($(1)_CONSTRAINTS) $(VIEWS_$(1)) FORCE
 	$$(update_sum)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
@@ -78,6 +85,11 @@ $(FLOW_BUILD)/$(1)/views_routed/$(1).lef: $(FLOW_BUILD)/$(1)/17_final.odb flow/v
 	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_tt.log)
 	CORNER=ff LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
 	  $$(call place_and_route,flow/views_routed.tcl,$(FLOW_BUILD)/$(1)/views_routed_ff.log)
+	if [ -f $(FLOW_BUILD)/$(1)/17_final.clock.tsv ]; then \
+	  cp $(FLOW_BUILD)/$(1)/17_final.clock.tsv $(FLOW_BUILD)/$(1)/views_routed/$(1)_clock.tsv; fi
+
+$(FLOW_BUILD)/$(1)/views_routed/$(1)_clock.tsv: $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
+	@test -s $$@ || { echo "$$@: the final stage wrote no clock sinks"; exit 1; }
 
 views-routed-$(1): $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
 

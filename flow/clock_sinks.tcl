@@ -38,3 +38,50 @@ proc late_rise_arrival {pin corner clock_name} {
   }
   return $late
 }
+
+# Earliest and latest arrival over every sink of a partition, and the mean
+# over its flops, counted from its clock port, per corner. The top balances
+# its branches on these.
+proc write_clock_sink_file {file clock_name corners} {
+  set port [get_ports $clock_name]
+  set sinks [clock_sinks]
+  if {[dict size $sinks] == 0} {
+    error "clock sinks: none found"
+  }
+  set stream [open $file w]
+  puts $stream [join {corner port sinks earliest mean latest earliest_pin latest_pin} "\t"]
+  foreach corner $corners {
+    set origin [late_rise_arrival $port $corner $clock_name]
+    if {$origin eq ""} {
+      error "clock sinks: no arrival at the port $clock_name at $corner"
+    }
+    set total 0.0
+    set flops 0
+    set earliest ""
+    set latest ""
+    dict for {name info} $sinks {
+      set arrival [late_rise_arrival [lindex $info 0] $corner $clock_name]
+      if {$arrival eq ""} {
+        error "clock sinks: no arrival at $name at $corner"
+      }
+      set arrival [expr {$arrival - $origin}]
+      if {[lindex $info 1] eq "flop"} {
+        set total [expr {$total + $arrival}]
+        incr flops
+      }
+      if {$earliest eq "" || $arrival < $earliest} {
+        lassign [list $arrival $name] earliest earliest_pin
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        lassign [list $arrival $name] latest latest_pin
+      }
+    }
+    if {$flops == 0} {
+      error "clock sinks: no flops"
+    }
+    set mean [expr {$total / $flops}]
+    puts $stream [join [list $corner [format %.1f $origin] [dict size $sinks] [format %.1f $earliest] \
+      [format %.1f $mean] [format %.1f $latest] $earliest_pin $latest_pin] "\t"]
+  }
+  close $stream
+}

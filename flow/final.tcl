@@ -21,3 +21,11 @@ foreach corner $corners {
 write_stage_reports 17_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build_dir/reports/17_final.electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+if {![info exists partition_views]} {
+  source flow/clock_sinks.tcl
+  write_clock_sink_file $build_dir/17_final.clock.tsv core_clk $corners
+}

@@ -165,5 +165,16 @@ set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step   20.0
 set clock_balance_rounds 8
 
+# The ECO stage balances again on the routed top: cells that may replace a
+# balance buffer, delay cells it may add, and its aims, which leave the flat
+# check some room against the 20 ps and 100 ps limits.
+set clock_balance_masters     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+                               BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_balance_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                               HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set clock_balance_spread      10.0
+set clock_balance_window      90.0
+set clock_balance_eco_rounds  4
+
 # The top's chain k ends at the scan input of the first partition.
 set scan_chain_end    u_link_x
