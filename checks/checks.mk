@@ -117,7 +117,7 @@ flat-final: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sin
 # scaled, which no data path passes: only propagated clocks can see that.
 FINAL_BROKEN      := $(FINAL_DIR)/broken
 SPEF_SCALE        ?= 8
-SPEF_CLOCK_SCALE  ?= 40
+SPEF_CLOCK_SCALE  ?= 5
 
 # $(call scale_spef,SCALE,NET_PATTERN,IN,OUT): resistance and capacitance of
 # the nets whose names match, through the name map

@@ -62,8 +62,9 @@ because the fabric router lies across the die.
 ``core_clk`` runs at 1.0 GHz and the links are synchronous to it. The insertion delay from the pin is at most
 595 ps to all flop and SRAM clock pins, and the PHYs and the fabric must be balanced to it. The budget is 250 ps
 in the top and 300 ps in a partition, 550 ps in all. The skew is at most 100 ps. The measured insertion delay is
-taken from the flat timing of the routed levels: 466.8 ps at SS and 308.1 ps at FF to the latest SRAM clock pin of
-``u_mem``, with 78.2 ps of skew (build of commit 25b3ac2). The memory partition's own tree takes up to 405 ps, over
+taken from the flat timing of the routed levels, with every tree propagated: 473.6 ps at SS and 308.1 ps at FF, with
+35.2 ps and 25.2 ps of skew over every flop and SRAM clock pin (levels of commit 25b3ac2, the top balanced again on
+its routed database). The memory partition's own tree takes up to 405 ps, over
 its budget, and the top's share is shorter to match. In ``shift`` the same pin carries the 100 MHz scan clock.
 
 5. Reset

@@ -35,6 +35,7 @@ partition_second_route,     GDS, sign-off       -36.9       -2893.0   -5.6      
 hxu_mem
 hxu_top_first_route         GDS, sign-off       +53.9       0.0       +12.6      0         0          1,561
 flat_final                  flat, extracted     +28.6       0.0       +9.5       n/r       n/r        n/r
+flat_propagated             flat, extracted     -5.5        -5.5      +6.3       n/r       0          n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -44,7 +45,8 @@ link partition's on parasitics extracted by sign-off, the memory partition's at 
 detailed route stopped on 6 router markers. Their DRC count is the router's markers; the link partition's GDS
 also passes the kit's DRC deck in sign-off. The rows of the second pass give the sign-off's setup and hold for
 the partitions, and the flow's extracted figures for the top (its sign-off times the partitions by their views);
-the flat row is the least slack inside any level in the flat run, whose crossings all meet with ideal clocks.
+the flat rows give the least slack in any group of the flat run, with ideal clocks on the crossings in the first
+and every tree propagated in the second, whose DRC count is the top's router markers after its ECO stage.
 Their area is the standard-cell area of the final layout without fillers and tap cells.
 
 2. Sources
@@ -76,6 +78,9 @@ hxu_top_first\_    ``gds-hxu_top``, whole sign-off, at commit  ``build/hxu_top/r
 route              25b3ac2                                     ``runs/signoff/hxu_top.txt``
 flat_final         ``flat-final`` on the build of commit       ``build/flat/final/flat_timing.rpt``
                    25b3ac2
+flat_propagated    the top's ``15_eco`` to ``17_final``, then  ``build/flat_h/flat/final/flat_timing.rpt``,
+                   ``flat-final``, on copies of the build of   ``build/flat_h/hxu_top/reports/15_eco.balance.rpt``
+                   commit 25b3ac2, at commit 510501f
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -104,5 +109,6 @@ hxu_mem_first_signoff.rst           the memory partition's first routes and sign
 partition_second_route.rst          both partitions with bus loads and the ECO stage, and their sign-off
 hxu_top_first_route.rst             the top's clock balance, detailed route and GDS
 flat_final.rst                      flat timing and clock arrivals on the routed levels
+flat_propagated.rst                 flat timing with propagated clocks, the routed top's clock balance
 freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
 ==================================  ======================================================================

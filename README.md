@@ -84,8 +84,11 @@ Open, each with its figure in `signoff/pending` and in the run records:
   partitions' runs), record, and lvs and drc: its GDS had the mirrored link partitions away from their places.
   The GDS merge is mended (commit 805dba9), and LVS passes on the mended GDS (`runs/signoff/hxu_top_lvs.txt`).
   The mended GDS has not been through the DRC deck, which took over an hour on the top.
-- The partitions' mean register arrivals spread by 34.1 ps at SS: the balance is made on placement estimates at
-  the clock tree stage, and the routed clock nets shift it by 8 to 36 ps.
+- The partitions' mean register arrivals spread by 34.1 ps at SS in the build of record. The top's ECO stage now
+  balances the routed branches on each partition's earliest, mean and latest sinks, and flat timing with every
+  tree propagated then reads a spread of 8.8 ps and a skew of 35.2 ps at SS on copies of those levels
+  (`runs/flat_propagated.rst`). The same run reads 5.5 ps of negative setup slack on one path inside the memory
+  partition.
 - The memory partition's utilization at placement, 52.3% against 52%, since its bus outputs drive 120 fF.
 - The review table's weaknesses (`doc/design_review.rst`), among them surviving mutants that no port shows and
   the clock gate fault that the four-state check misses.
