@@ -94,20 +94,29 @@ set pin_spacing       4
 # Power grid
 # ----------------------------------------------------------------------------
 # M5 feeds the top's own rows. M6 and M7 join the partitions' M5 pins, and
-# M8 and M9 carry the mesh under the bumps, one strap of each rail on 40 um.
+# M8 and M9 carry the mesh under the bumps, with one M9 strap of each rail on
+# the 40 um bump pitch.
+# Sign-off feeds a partition's whole power into the midpoint of each of its M5
+# supply pins, whose 0.12 um straps have 3.9 ohm a micron. The M6 straps are
+# therefore put so that a VDD strap crosses that row, with the VSS strap
+# below it. M7 at 4.32 um and M8 at 6.4 um then spread that row's current
+# into the mesh. M6 keeps 10.8 um, because a second pair in the 6 um north
+# strip pushed its wires down to M2 and M4, which overflowed there.
 # Straps over 1 um wide need 1.0 um between them on M8 and M9 once they run
-# side by side for 1.8 um.
-# An M6 strap pair takes 14 of the 169 tracks of its pitch and an M7 pair 23
-# of 338, which leaves about 4,480 M7 tracks over u_mem for its 2,412 bus pins.
+# side by side for 1.8 um, and 2.0 um is the widest strap allowed there.
+# An M6 strap pair takes 13 of the 169 tracks of its pitch (8%) and an M7 pair
+# 23 of 67 (34%), which leaves about 3,200 M7 tracks over u_mem for its 2,412
+# bus pins.
 
 # layer  width  spacing  pitch  offset
 set grid_straps {
   {M5    0.12   0.072    5.4    0.3}
-  {M6    0.288  0.192    10.8   1.0}
-  {M7    0.544  0.256    21.6   2.0}
-  {M8    1.6    1.2      40.0   4.0}
-  {M9    1.6    1.2      40.0   4.0}
+  {M6    0.288  0.192    10.8   feed}
+  {M7    0.544  0.256    4.32   2.0}
+  {M8    2.0    1.2      6.4    4.0}
+  {M9    2.0    1.2      40.0   4.0}
 }
+set grid_feed_instance u_link_x
 
 # The V6 and V8 arrays of the grid generator break the via spacing rules
 # unless their cut pitch is given.
