@@ -40,7 +40,7 @@ $(FLAT_DIR)/%/placed.v: $(FLAT_DIR)/%/placed.odb ;
 
 # Parasitics from placement and cell power at ACTIVITY
 $(FLAT_DIR)/%/placed.spef: $(FLAT_DIR)/%/placed.odb checks/placed_estimates.tcl checks/kit.tcl
-	LEVEL=$* DATABASE=$< OUT_DIR=$(@D) ACTIVITY=$(ACTIVITY) \
+	LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* DATABASE=$< OUT_DIR=$(@D) ACTIVITY=$(ACTIVITY) \
 	  $(call place_and_route,checks/placed_estimates.tcl,$(@D)/placed_estimates.log)
 
 $(FLAT_DIR)/%/placed.power: $(FLAT_DIR)/%/placed.spef ;
@@ -127,22 +127,43 @@ flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl
 # ----------------------------------------------------------------------------
 # IR drop estimate of the top
 # ----------------------------------------------------------------------------
-# IR_BUMP_ROWS=mesh puts each rail's bump rows on its own M8 straps.
-IR_DIR       ?= $(FLAT_DIR)/ir
-IR_BUMP_ROWS ?= interleaved
-IR_INPUTS     = $(FLAT_DIR)/hxu_top/placed.odb $(FLAT_DIR)/hxu_top/placed.power \
-            $(FLAT_DIR)/hxu_link/placed.power $(FLAT_DIR)/hxu_mem/placed.power
+# The feed points are sign-off's, and each partition takes the power of its
+# own sign-off run (IR_RUN_<level>, its report.json).
+IR_DIR           ?= $(FLAT_DIR)/ir
+IR_SOURCES       ?= signoff/hxu_top.bumps.toml
+IR_RUN_hxu_link  ?= build/signoff/hxu_link/report.json
+IR_RUN_hxu_mem   ?= build/signoff/hxu_mem/report.json
+IR_INPUTS         = $(FLAT_DIR)/hxu_top/placed.odb $(FLAT_DIR)/hxu_top/placed.power
+
+# $(call ir_estimate,OUT_DIR,EXTRA_ENV)
+ir_estimate = mkdir -p $(1) && rm -f $(1)/ir_estimate.rpt && \
+  env DATABASE=$(FLAT_DIR)/hxu_top/placed.odb OUT_DIR=$(1) ACTIVITY=$(ACTIVITY) SOURCES=$(IR_SOURCES) \
+    POWER_hxu_top=$(FLAT_DIR)/hxu_top/placed.power RUN_hxu_link=$(IR_RUN_hxu_link) RUN_hxu_mem=$(IR_RUN_hxu_mem) $(2) \
+    $(PNR) -log $(1)/ir_estimate.log checks/ir_estimate.tcl > /dev/null 2>&1
 
 ir-estimate: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
-	@mkdir -p $(IR_DIR) && rm -f $(IR_DIR)/ir_estimate.rpt
-	@DATABASE=$(FLAT_DIR)/hxu_top/placed.odb OUT_DIR=$(IR_DIR) ACTIVITY=$(ACTIVITY) BUMP_ROWS=$(IR_BUMP_ROWS) \
-	  POWER_hxu_top=$(FLAT_DIR)/hxu_top/placed.power POWER_hxu_link=$(FLAT_DIR)/hxu_link/placed.power \
-	  POWER_hxu_mem=$(FLAT_DIR)/hxu_mem/placed.power \
-	  $(PNR) -log $(IR_DIR)/ir_estimate.log checks/ir_estimate.tcl > /dev/null 2>&1; status=$$?; \
+	@$(call ir_estimate,$(IR_DIR)); status=$$?; \
 	  if [ -s $(IR_DIR)/ir_estimate.rpt ]; then cat $(IR_DIR)/ir_estimate.rpt; \
 	  else tail -n 20 $(IR_DIR)/ir_estimate.log; fi; \
 	  exit $$status
 
-.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken ir-estimate FLAT_SNAPSHOT
+# Bad inputs: a missing partition run, and one bump of each rail alone,
+# whose drop must come out over the share.
+IR_BROKEN := $(IR_DIR)/broken
+ir-estimate-broken: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
+	@mkdir -p $(IR_BROKEN)
+	@awk '/^\[/ || /^sources/ || /^\]/ || /^#/ {print; row = 0; next} {row++; if (row <= 5) print}' \
+	  $(IR_SOURCES) > $(IR_BROKEN)/few_bumps.toml
+	@fail=0; \
+	  for case in missing_run:RUN_hxu_mem=$(IR_BROKEN)/absent.json:"missing or empty input" \
+	              few_bumps:SOURCES=$(IR_BROKEN)/few_bumps.toml:"VDD .* over"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; \
+	    $(call ir_estimate,$(IR_BROKEN)/$$name,$$setting); status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qE "$$expected" $(IR_BROKEN)/$$name/ir_estimate.log; then \
+	      echo "$$name: failed as expected"; \
+	    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
+	  done; exit $$fail
+
+.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT
 .PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power \
             $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef

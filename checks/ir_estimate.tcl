@@ -13,32 +13,38 @@ set supply    [dict get $supply_volts $corner]
 set top_share_pct 2.5
 
 # ----------------------------------------------------------------------------
-# Bumps
+# Solver inputs
 # ----------------------------------------------------------------------------
-# Each rail has its own bumps on a 40 um pitch, one on each of its M9 straps
-# every 40 um along it. The two rails are offset by half a pitch along the
-# straps, and the rows of both are centred on the die. The pad is assumed
-# 16 um square, and its source takes the strap under it.
-set bump_pitch   40.0
-set bump_pad     16.0
-set bump_offset  {VDD 0.0 VSS 20.0}
+# The same feed as sign-off: its bump feed points (1.6 um squares on the M9
+# straps under each 16 um pad), each partition at the power of its own
+# sign-off run, and the kit's sheet and cut resistances that sign-off uses in
+# place of the platform's, which give M8 and M9 almost none.
+set sources_file [require_file $env(SOURCES)]
+set source_size  1.6
 
-# BUMP_ROWS=mesh puts each rail's rows on its own M8 straps instead. The
-# rails are solved apart, so this gives the drop of a mesh whose M8 straps
-# follow the bump rows of their rail.
-set bump_rows    [expr {[info exists env(BUMP_ROWS)] ? $env(BUMP_ROWS) : "interleaved"}]
-if {$bump_rows ni {interleaved mesh}} {
-  error "BUMP_ROWS must be interleaved or mesh, not $bump_rows"
+# layer  ohms a square or a cut
+set layer_ohms {
+  M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2  M4 0.487  V4 11.8
+  M5 0.463  V5 11.8  M6 0.38   V6 8.2   M7 0.401  V7 8.2   M8 0.401  V8 6.3
+  M9 0.401
 }
 
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-# SRAM and register file power at full rate, in mW each
-set macro_mw {
-  fakeram_256x128    2.0
-  fakeram7_128x64    0.8
-  fakeregfile_64x64  1.2
+# Feed points of one rail from the sign-off configuration
+proc read_sources {path rail} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp "sources\\.$rail = \\\[(.*?)\n\\\]" $text -> body]} {
+    error "$path: no sources of $rail"
+  }
+  set points {}
+  foreach line [split [string trim $body] \n] {
+    if {![regexp {^\s*\["(M[0-9])", ([0-9.]+), ([0-9.]+)\],?\s*$} $line -> layer x y]} {
+      error "$path: unparsed line '$line'"
+    }
+    lappend points [list $layer $x $y]
+  }
+  return $points
 }
 
 proc read_record {path} {
@@ -55,42 +61,44 @@ proc read_record {path} {
   return $record
 }
 
+# Power of a partition's own sign-off run, in W. The run's figures give it as
+# a bare number, the check's own entry as an object.
+proc run_power_w {path} {
+  set stream [open [require_file $path]]
+  set text [read $stream]
+  close $stream
+  if {![regexp {"power_mw": ([0-9.eE+-]+)[,\s\}]} $text -> power_mw]} {
+    error "$path: no power_mw figure"
+  }
+  expr {$power_mw * 1e-3}
+}
+
 read_kit_libraries $corner
 read_db $database
 set_upper_layer_rc
+set tech [ord::get_db_tech]
+dict for {layer ohms} $layer_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
 read_sdc constraints/hxu_top_func.sdc
 set_power_activity -global -activity $activity -duty 0.5
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# A partition's cells at the stated activity, plus its macros at the figures
-# above. The power is set on its instance, whose supply pins are the M5
-# straps over its whole area.
+# Each partition takes the power of its own run, set on its instance, so that
+# the solver feeds it into its M5 supply pins as sign-off does.
 set partition_rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
-  set module [$master getName]
-  set record [read_record $env(POWER_$module)]
-  if {[dict get $record activity] != $activity} {
-    error "$module: power at activity [dict get $record activity], not $activity"
-  }
-  set sram_w 0.0
-  dict for {macro count} [lindex [dict get $record macros] 0] {
-    if {![dict exists $macro_mw $macro]} {
-      error "$module: no power figure for $macro"
-    }
-    set sram_w [expr {$sram_w + $count * [dict get $macro_mw $macro] * 1e-3}]
-  }
-  set cell_w  [dict get $record cell_power_w]
-  set total_w [expr {$cell_w + $sram_w}]
+  set module  [$master getName]
+  set total_w [run_power_w $env(RUN_$module)]
   set area    [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set_pdnsim_inst_power -inst [$inst getName] -power $total_w
-  lappend partition_rows [list [$inst getName] $module [dict get $record cells] $cell_w $sram_w $total_w \
-                               [expr {$total_w / ($area * 1e-6)}]]
+  lappend partition_rows [list [$inst getName] $module $total_w [expr {$total_w / ($area * 1e-6)}]]
 }
 if {[llength $partition_rows] == 0} {
   error "the top has no partition instances"
@@ -98,63 +106,26 @@ if {[llength $partition_rows] == 0} {
 set top_record [read_record $env(POWER_hxu_top)]
 
 # ----------------------------------------------------------------------------
-# Sources
+# Drop
 # ----------------------------------------------------------------------------
-set die    [$block getDieArea]
-set height [expr {[$die dy] / double($dbu)}]
-
-# Centres of a net's straps on one layer, across them (x on M9, y on M8)
-proc strap_centres {net layer} {
-  global dbu
-  set centres {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-        if {[$box getDY] > [$box getDX]} {
-          lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        } else {
-          lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-      }
-    }
-  }
-  lsort -real -unique $centres
-}
-
 set results {}
 foreach {rail volts} [list VDD $supply VSS 0.0] {
-  set net [$block findNet $rail]
-  if {$net eq "NULL"} {
+  if {[$block findNet $rail] eq "NULL"} {
     error "no supply net $rail"
   }
-  set straps [strap_centres $net M9]
-  if {[llength $straps] == 0} {
-    error "$rail: no M9 straps"
-  }
-  if {$bump_rows eq "mesh"} {
-    set rows [strap_centres $net M8]
-  } else {
-    set count [expr {floor($height / ($bump_pitch / 2)) - 1}]
-    set first [expr {($height - $count * $bump_pitch / 2) / 2 + [dict get $bump_offset $rail]}]
-    set rows {}
-    for {set y $first} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
-      lappend rows $y
-    }
-  }
-  if {[llength $rows] == 0} {
-    error "$rail: no bump rows"
-  }
+  set points [read_sources $sources_file $rail]
   set sources [open $out_dir/$rail.sources w]
-  set bumps 0
-  foreach x $straps {
-    foreach y $rows {
-      puts $sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
-      incr bumps
+  foreach point $points {
+    lassign $point layer x y
+    if {$layer ne "M9"} {
+      error "$rail: feed point on $layer, not on M9"
     }
+    puts $sources [format "%.3f, %.3f, %.1f, %.3f" $x $y $source_size $volts]
   }
   close $sources
+  set bumps [llength $points]
 
-  set_pdnsim_net_voltage -net $rail -voltage $supply
+  set_pdnsim_net_voltage -net $rail -voltage $volts
   analyze_power_grid -net $rail -vsrc $out_dir/$rail.sources -voltage_file $out_dir/$rail.voltage.csv \
     -error_file $out_dir/$rail.errors
 
@@ -192,20 +163,18 @@ foreach {rail volts} [list VDD $supply VSS 0.0] {
 # ----------------------------------------------------------------------------
 set lines {}
 lappend lines "Early static IR drop of the top grid at $corner ([format %.2f $supply] V)"
-lappend lines "Grid of $database, M8/M9 mesh as built. Power estimated, not from a workload:"
-lappend lines "every signal net at activity $activity, clock at 1.0 GHz, macros at the specification's figures."
-lappend lines "Bumps: $bump_pitch um pitch per rail, $bump_pad um pads, rows $bump_rows."
+lappend lines "Grid of $database as built, with the kit's sheet and cut resistances."
+lappend lines "Partitions at their own sign-off runs' power, top cells at activity $activity."
+lappend lines "Feed points: [file tail $sources_file], $source_size um squares on M9."
 lappend lines ""
-lappend lines [format "%-10s %-9s %7s %9s %9s %9s %8s" instance level cells cells_mw macros_mw total_mw W/mm2]
+lappend lines [format "%-10s %-9s %9s %8s" instance level power_mw W/mm2]
 foreach row $partition_rows {
-  lassign $row name module cells cell_w sram_w total_w density
-  lappend lines [format "%-10s %-9s %7d %9.2f %9.2f %9.2f %8.2f" $name $module $cells \
-    [expr {$cell_w * 1e3}] [expr {$sram_w * 1e3}] [expr {$total_w * 1e3}] $density]
+  lassign $row name module total_w density
+  lappend lines [format "%-10s %-9s %9.2f %8.2f" $name $module [expr {$total_w * 1e3}] $density]
 }
-lappend lines [format "%-10s %-9s %7d %9.2f %9s %9s %8s" top hxu_top [dict get $top_record cells] \
-  [expr {[dict get $top_record cell_power_w] * 1e3}] - - -]
+lappend lines [format "%-10s %-9s %9.2f %8s" top hxu_top [expr {[dict get $top_record cell_power_w] * 1e3}] -]
 lappend lines ""
-lappend lines [format "%-5s %6s %10s %8s %8s %s" rail bumps drop_mv drop_pct share result]
+lappend lines [format "%-5s %6s %10s %8s %8s %s" rail points drop_mv drop_pct share result]
 set status 0
 dict for {rail result} $results {
   lassign $result bumps worst worst_at

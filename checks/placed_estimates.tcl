@@ -8,7 +8,11 @@ set database [require_file $env(DATABASE)]
 set out_dir  $env(OUT_DIR)
 set activity $env(ACTIVITY)
 
-# The level's own routing layers, as its placement was timed
+# The level's own routing layers, as its placement was timed. The top finds
+# its partitions' views beside its own build folder.
+if {[info exists env(BUILD_DIR)]} {
+  set build_dir $env(BUILD_DIR)
+}
 source flow/$level.tcl
 
 # ----------------------------------------------------------------------------
