@@ -37,6 +37,7 @@ hxu_top_first_route         GDS, sign-off       +53.9       0.0       +12.6     
 flat_final                  flat, extracted     +28.6       0.0       +9.5       n/r       n/r        n/r
 top_scan_order, hxu_top     17_final            +25.0       0.0       +9.0       n/r       0          1,513
 flat_propagated             flat, extracted     -5.5        -5.5      +6.3       n/r       0          n/r
+top_grid, hxu_top           final, IR sign-off  +44.9       0.0       +10.4      2         0          n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -84,6 +85,8 @@ top_scan_order     ``finish-hxu_top`` on the partition views   ``build/scan/hxu_
 flat_propagated    the top's ``15_eco`` to ``17_final``, then  ``build/flat_h/flat/final/flat_timing.rpt``,
                    ``flat-final``, on copies of the build of   ``build/flat_h/hxu_top/reports/15_eco.balance.rpt``
                    commit 25b3ac2, at commit 510501f
+top_grid           ``finish-hxu_top``, ``groute-hxu_top``,     ``build/grid/hxu_top/reports/17_final.rpt``,
+                   sign-off ``ir`` alone, at commit d979d1e    ``9_global_route.overflow.rpt``, ``build/grid/so_ir2``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -115,4 +118,5 @@ flat_final.rst                      flat timing and clock arrivals on the routed
 flat_propagated.rst                 flat timing with propagated clocks, the routed top's clock balance
 freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
 top_scan_order.rst                  the top's chain order, which leaves every partition scan input as wired
+top_grid.rst                        the top's static IR drop, its cause at the partitions' feed, and the new grid
 ==================================  ======================================================================
