@@ -33,7 +33,11 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+if {[info exists clock_structure]} {
+  source flow/clock_structure.tcl
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree

@@ -87,6 +87,26 @@ set grid_straps {
 }
 
 # ----------------------------------------------------------------------------
+# Clock structure
+# ----------------------------------------------------------------------------
+# Trunk up the pin channel nearest the clock pin, a hub in the north band,
+# taps in a grid there, one tap a lane and south_columns in the south band.
+set clock_structure   1
+set trunk_buffer      BUFx24_ASAP7_75t_SL
+set branch_buffer     BUFx16f_ASAP7_75t_SL
+set tap_buffer        BUFx12_ASAP7_75t_SL
+set pad_buffer        BUFx4_ASAP7_75t_SL
+set trunk_step        100.0
+set north_columns     6
+set north_rows        2
+set north_groups      3
+set south_columns     4
+set pad_step          20.0
+set pad_rounds        8
+set lane_tap_sinks    20
+set clock_leaf_options {-max_slew 45}
+
+# ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 # An input port's capture register must see its data at least 40 ps before
