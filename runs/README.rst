@@ -38,6 +38,7 @@ flat_final                  flat, extracted     +28.6       0.0       +9.5      
 top_scan_order, hxu_top     17_final            +25.0       0.0       +9.0       n/r       0          1,513
 flat_propagated             flat, extracted     -5.5        -5.5      +6.3       n/r       0          n/r
 top_grid, hxu_top           final, IR sign-off  +44.9       0.0       +10.4      2         0          n/r
+mem_clock_structure         GDS, sign-off       +7.9        0.0       -9.6       n/r       0          n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -87,6 +88,9 @@ flat_propagated    the top's ``15_eco`` to ``17_final``, then  ``build/flat_h/fl
                    commit 25b3ac2, at commit 510501f
 top_grid           ``finish-hxu_top``, ``groute-hxu_top``,     ``build/grid/hxu_top/reports/17_final.rpt``,
                    sign-off ``ir`` alone, at commit d979d1e    ``9_global_route.overflow.rpt``, ``build/grid/so_ir2``
+mem_clock\_        ``finish-hxu_mem``, ``gds-hxu_mem``,        ``build/memclk/hxu_mem/reports/*.rpt``, sign-off
+structure          ``views-routed-hxu_mem``, sign-off          ``build/memclk/so_slack/report.json``
+                   ``slack,electrical``, at commit af3f494
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -119,4 +123,5 @@ flat_propagated.rst                 flat timing with propagated clocks, the rout
 freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
 top_scan_order.rst                  the top's chain order, which leaves every partition scan input as wired
 top_grid.rst                        the top's static IR drop, its cause at the partitions' feed, and the new grid
+mem_clock_structure.rst             the memory partition's designed clock structure and its input timing
 ==================================  ======================================================================
