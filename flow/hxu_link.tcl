@@ -6,7 +6,10 @@ source flow/partition.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_width         82.0
+# The width is a multiple of 6 nm as well as of the site, so that the pins of
+# the mirrored instances at the top (z and t) can meet its M5 tracks: at
+# 82.0 um no move on the top's site grid put them there.
+set die_width         82.08
 set die_height        178.2
 set utilization_limit 54
 
