@@ -15,12 +15,16 @@ set utilization_limit 54
 
 # Each link keeps its retry buffer in one column of three register files. The
 # west column is mirrored, so that both columns face the logic between them.
+# The stack top is a multiple of 2.16 um from the old 160 um, where the file
+# pins meet the M4 tracks. At 157 um they missed them by 6 nm, the router
+# moved the M4 tracks onto them, and the bus pins at the east edge, placed on
+# the old tracks, were left with about 5,500 markers.
 set macro_masters     {fakeregfile_64x64}
 set macro_stacks {
   {*u_port_p*  west  MY}
   {*u_port_m*  east  R0}
 }
-set macro_stack_top   157.0
+set macro_stack_top   157.84
 set macro_halo        1.08
 
 # Bus pins stay below the register files, on the edge that faces the memory partition.
