@@ -6,7 +6,7 @@
 source flow/bus_nets.tcl
 
 # ----------------------------------------------------------------------------
-# Partitions
+# Floorplan figures
 # ----------------------------------------------------------------------------
 set memory [$block findInst $bus_memory]
 if {$memory eq "NULL"} {
@@ -15,29 +15,33 @@ if {$memory eq "NULL"} {
 set memory_box [$memory getBBox]
 set memory_x0  [microns [$memory_box xMin]]
 set memory_x1  [microns [$memory_box xMax]]
+set memory_y0  [microns [$memory_box yMin]]
 set memory_y1  [microns [$memory_box yMax]]
 
-# The partition next to the memory partition on each side
-set neighbour [dict create west "" east ""]
-set gap       [dict create west 1e9 east 1e9]
+set partitions {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || $inst eq $memory} continue
-  set box [$inst getBBox]
-  if {[microns [$box xMax]] <= $memory_x0} {
-    set side west
-    set distance [expr {$memory_x0 - [microns [$box xMax]]}]
-  } else {
-    set side east
-    set distance [expr {[microns [$box xMin]] - $memory_x1}]
-  }
-  if {$distance < [dict get $gap $side]} {
-    dict set gap $side $distance
-    dict set neighbour $side $inst
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partitions [list $inst [microns [$box xMin]] [microns [$box xMax]]]
   }
 }
-set channel_x [dict create \
-  west [expr {$memory_x0 - [dict get $gap west] / 2}] \
-  east [expr {$memory_x1 + [dict get $gap east] / 2}]]
+set partitions [lsort -real -index 1 $partitions]
+
+# Centre of the channel on the given side (-1 west, 1 east) of a partition
+proc channel_beside {inst side} {
+  global partitions
+  set index [lsearch -index 0 $partitions $inst]
+  set next  [lindex $partitions [expr {$index + $side}]]
+  if {$side < 0} {
+    expr {([lindex $next 2] + [lindex $partitions $index 1]) / 2}
+  } else {
+    expr {([lindex $partitions $index 2] + [lindex $next 1]) / 2}
+  }
+}
+
+# Channel rows open to the top's cells, inside the partitions' halo
+set channel_low [expr {$memory_y0 + $macro_halo + $bus_site_margin}]
+set channel_top [expr {$memory_y1 - $macro_halo - $bus_site_margin}]
 
 # ----------------------------------------------------------------------------
 # Bus nets
@@ -53,100 +57,151 @@ foreach net [$block getNets] {
     lassign [list $second $first] first second
   }
   if {[$first getInst] ne $memory || ![[[$second getInst] getMaster] isBlock] || ![bus_pin $first]} continue
-  lassign [pin_centre $first]  memory_pin_x memory_pin_y
-  lassign [pin_centre $second] link_pin_x link_pin_y
-  set side [expr {$link_pin_x < $memory_x0 ? "west" : "east"}]
-  set length [expr {abs($memory_pin_x - $link_pin_x) + abs($memory_pin_y - $link_pin_y)}]
-  lappend bits [list $net [$second getInst] $side $memory_pin_x $memory_pin_y $link_pin_x $link_pin_y $length]
+  set side [expr {[microns [[[$second getInst] getBBox] xMax]] <= $memory_x0 ? -1 : 1}]
+  lappend bits [dict create net $net link [$second getInst] side $side \
+                  memory_port [[$first getMTerm] getName] link_port [[$second getMTerm] getName] \
+                  memory_driven [expr {[$first getIoType] eq "OUTPUT"}] memory_pin [pin_centre $first] \
+                  link_pin [pin_centre $second] channel_x [channel_beside $memory $side] \
+                  link_channel_x [channel_beside [$second getInst] [expr {-$side}]] sites {}]
 }
 if {[llength $bits] == 0} {
   error "bus plan: no bus net between $bus_memory and a link partition"
 }
 
-# ----------------------------------------------------------------------------
-# Repeater positions
-# ----------------------------------------------------------------------------
-# A bus whose partition is not next to the memory partition gets one repeater
-# in the channel beside the memory partition, at a height between the band of
-# the link bus pins, which the inner buses fill, and the band under the north
-# edge, where the memory pins fan out. The memory piece may run anywhere
-# between that height and the north edge, so the bits from the far slices
-# take the lowest heights that keep the memory piece within bus_piece_limit.
-# Giving them the highest ones squeezed the far bits of both outer buses into
-# the top 45 um over u_mem, and the router detoured them by up to 150 um.
-set top_pin_y 0.0
-foreach bit $bits {
-  set top_pin_y [expr {max($top_pin_y, [lindex $bit 6])}]
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
-set band_high [expr {$memory_y1 - $macro_halo - $bus_edge_band}]
-set band_low  [expr {$top_pin_y + $bus_band_clearance}]
 
-set repeaters {}
-foreach side {west east} {
-  set crossing {}
-  foreach bit $bits {
-    lassign $bit net link bit_side memory_pin_x
-    if {$bit_side eq $side && $link ne [dict get $neighbour $side]} {
-      lappend crossing [list [expr {abs($memory_pin_x - [dict get $channel_x $side])}] $bit]
+# Spreads the sites of each channel over the bits' feasible heights. Bits
+# are ranked by the middle of their range and each takes its rank's share of
+# it, so that the repeaters keep the order of their wires.
+proc spread {entries} {
+  set placed {}
+  foreach channel [lsort -unique [lmap entry $entries {lindex $entry 1}]] {
+    set members [lsearch -all -inline -index 1 $entries $channel]
+    set count   [llength $members]
+    set rank    0
+    foreach entry [lsort -real -index 3 [lmap entry $members {
+        lassign $entry index - low high
+        list $index $low $high [expr {($low + $high) / 2}]}]] {
+      lassign $entry index low high
+      set share [expr {$count > 1 ? double($rank) / ($count - 1) : 0.5}]
+      lappend placed $index [expr {$low + $share * ($high - $low)}]
+      incr rank
     }
   }
-  set count [llength $crossing]
-  set step  [expr {$count > 1 ? ($band_high - $band_low) / ($count - 1) : 0}]
-  set rank  0
-  foreach entry [lsort -real -increasing -index 0 $crossing] {
-    lassign $entry distance bit
-    set lowest [expr {$distance + [lindex $bit 4] - $bus_piece_limit + $bus_band_clearance}]
-    set y [expr {max($band_high - $rank * $step, $lowest)}]
-    lappend repeaters [list $bit [dict get $channel_x $side] $y]
-    incr rank
+  return $placed
+}
+
+# ----------------------------------------------------------------------------
+# Repeater sites
+# ----------------------------------------------------------------------------
+# Each piece between two drivers stays within bus_piece_limit pin to pin,
+# vertical runs included. A bit takes a repeater in the channel beside
+# u_mem if it runs farther than that, and a second one in the channel beside
+# its own link pins if the rest of its way still does.
+set limit $bus_piece_limit
+
+# Adds a site of the given kind, in the channel named by the bit's key, to
+# every bit whose last driver is still too far from its link pin. The site
+# must be within the limit of that driver, and of the link pin too where
+# it can, or must, be: the last kind of site leaves no bit over the limit.
+# A bit that no channel site brings within the limit of its memory pin is
+# listed, since only a site over u_mem could serve it. It takes a site within
+# bus_far_piece_limit instead: held to the channel top, those bits crowded the
+# band under the north edge, and the router detoured them by up to 370 um.
+proc add_sites {kind key last} {
+  global bits limit channel_low channel_top out_of_reach bus_far_piece_limit
+  set entries {}
+  for {set index 0} {$index < [llength $bits]} {incr index} {
+    set bit [lindex $bits $index]
+    set from [expr {[llength [dict get $bit sites]] ? [lrange [lindex [dict get $bit sites] end] 1 2] :
+                    [dict get $bit memory_pin]}]
+    set link_pin [dict get $bit link_pin]
+    if {[distance $from $link_pin] <= $limit} continue
+    set x [dict get $bit $key]
+    set low    [expr {max($channel_low, [lindex $from 1] - ($limit - abs([lindex $from 0] - $x)))}]
+    set high   [expr {min($channel_top, [lindex $from 1])}]
+    set direct [expr {[lindex $link_pin 1] + $limit - abs($x - [lindex $link_pin 0])}]
+    if {$direct >= $low || $last} {
+      set high [expr {min($high, $direct)}]
+    }
+    if {$low > $high && !$last && $low > $channel_top} {
+      lappend out_of_reach [dict get $bit memory_port]
+      set low [expr {min($channel_top,
+                         max($channel_low, [lindex $from 1] - ($bus_far_piece_limit - abs([lindex $from 0] - $x))))}]
+      set high $channel_top
+    }
+    if {$low > $high} {
+      error "bus plan: [[dict get $bit net] getName] finds no $kind site within $limit um"
+    }
+    lappend entries [list $index $x $low $high]
+  }
+  foreach {index y} [spread $entries] {
+    set bit [lindex $bits $index]
+    dict lappend bit sites [list $kind [dict get $bit $key] $y]
+    lset bits $index $bit
   }
 }
 
-# A bus next to the memory partition has no channel on its way and runs
-# without repeaters. North strip repeaters for its bits over bus_piece_limit
-# made the router detour them by up to 200 um through the strip, and the
-# channel beside u_mem overflowed on M2 and M4 when it took them.
+set out_of_reach {}
+add_sites channel channel_x      0
+add_sites link    link_channel_x 1
 
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
-# Repairs leave every bus net alone, so that no buffer lands off the plan.
+# Each repeater goes in right after the driver of the original net, which
+# keeps the receiving pin, so the chain is built from the driving end. A
+# repeater is marked don't-touch only once its bit is complete, since the
+# next one is inserted after it. Repairs then leave every bus net alone, so
+# that no buffer lands off the plan.
+# The report lists every bit from the memory end, and the partitions' port
+# loads are generated from it (flow/bus_loads.py).
 set report [open $build_dir/reports/bus_plan.rpt w]
-puts $report [format "%-28s %-9s %-8s %9s %9s %9s %12s %12s" net link repeater length x y memory_piece link_piece]
+puts $report [format "%-22s %-9s %-20s %-7s %9s %-14s %s" memory_pin link link_pin driver length sites pieces]
 
 set protected {}
+set count [dict create channel 0 link 0]
 foreach bit $bits {
-  lappend protected [[lindex $bit 0] getName]
-}
-
-set planned [dict create]
-foreach repeater $repeaters {
-  lassign $repeater bit x y
-  lassign $bit net link side memory_pin_x memory_pin_y link_pin_x link_pin_y length
+  set net  [dict get $bit net]
   set name [$net getName]
-  set buffer [insert_buffer -buffer_cell $bus_repeater -net [get_nets [sta_name $name]] -location [list $x $y] \
-                -buffer_name bus_repeater -net_name bus_piece]
-  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend protected [[$iterm getNet] getName]
+  lappend protected $name
+  set sites [dict get $bit sites]
+  set order [expr {[dict get $bit memory_driven] ? $sites : [lreverse $sites]}]
+  set buffers {}
+  foreach site $order {
+    lassign $site kind x y
+    set buffer [insert_buffer -buffer_cell $bus_repeater -net [get_nets [sta_name $name]] -location [list $x $y] \
+                  -buffer_name bus_repeater_$kind -net_name bus_piece]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend protected [[$iterm getNet] getName]
+      }
     }
+    lappend buffers [get_full_name $buffer]
+    dict incr count $kind
   }
-  set_dont_touch [get_cells [get_full_name $buffer]]
-  set memory_piece [expr {abs($memory_pin_x - $x) + abs($memory_pin_y - $y)}]
-  set link_piece   [expr {abs($link_pin_x - $x) + abs($link_pin_y - $y)}]
-  dict set planned $name 1
-  puts $report [format "%-28s %-9s %-8s %9.1f %9.2f %9.2f %12.1f %12.1f" $name [$link getName] channel $length \
-                  $x $y $memory_piece $link_piece]
-}
-foreach bit $bits {
-  lassign $bit net link side memory_pin_x memory_pin_y link_pin_x link_pin_y length
-  if {![dict exists $planned [$net getName]]} {
-    puts $report [format "%-28s %-9s %-8s %9.1f" [$net getName] [$link getName] none $length]
+  foreach buffer $buffers {
+    set_dont_touch [get_cells $buffer]
   }
+
+  set points [concat [list [dict get $bit memory_pin]] [lmap site $sites {lrange $site 1 2}] \
+                [list [dict get $bit link_pin]]]
+  set pieces {}
+  for {set piece 1} {$piece < [llength $points]} {incr piece} {
+    lappend pieces [format %.1f [distance [lindex $points [expr {$piece - 1}]] [lindex $points $piece]]]
+  }
+  puts $report [format "%-22s %-9s %-20s %-7s %9.1f %-14s %s" [dict get $bit memory_port] \
+                  [[dict get $bit link] getName] [dict get $bit link_port] \
+                  [expr {[dict get $bit memory_driven] ? "memory" : "link"}] \
+                  [distance [dict get $bit memory_pin] [dict get $bit link_pin]] \
+                  [expr {[llength $sites] ? [join [lmap site $sites {lindex $site 0}] ,] : "none"}] $pieces]
 }
 close $report
 
 foreach name [lsort -unique $protected] {
   set_dont_touch [get_nets [sta_name $name]]
 }
-puts "bus plan: [llength $bits] bus bits, [llength $repeaters] repeaters"
+puts "bus plan: [llength $bits] bus bits, [dict get $count channel] repeaters beside $bus_memory,\
+      [dict get $count link] beside the link pins, [llength $out_of_reach] bits out of reach of the channels"

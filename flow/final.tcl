@@ -19,5 +19,10 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/17_final.spef
 }
 write_stage_reports 17_final
+if {[info exists bus_memory]} {
+  set bus_report_stage 17_final
+  set bus_route_kind   detailed_route
+  source flow/bus_report.tcl
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build_dir/reports/17_final.electrical.rpt

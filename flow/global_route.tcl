@@ -11,6 +11,12 @@ if {[info exists route_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+if {[info exists route_region_adjustments]} {
+  foreach adjustment $route_region_adjustments {
+    lassign $adjustment layer share x0 y0 x1 y1
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $share
+  }
+}
 
 set congestion_file $build_dir/reports/9_global_route.congestion.rpt
 file delete $congestion_file
@@ -113,5 +119,7 @@ report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock
   > $build_dir/reports/9_global_route.setup_ss.rpt
 
 if {[info exists bus_memory]} {
+  set bus_report_stage 9_global_route
+  set bus_route_kind   global_route
   source flow/bus_report.tcl
 }

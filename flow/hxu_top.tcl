@@ -126,15 +126,21 @@ set macro_connects {
 # ----------------------------------------------------------------------------
 # Partition buses
 # ----------------------------------------------------------------------------
-# Each bit runs pin to pin on M6 and M7 over the partitions. The x and t
-# buses get one repeater each in the channel beside u_mem. The y and z buses
-# have no channel on their way and run unrepeated.
+# Each bit runs on M6 and M7 over the partitions, with a repeater in the
+# channel beside u_mem where it runs farther than bus_piece_limit, and
+# another in the channel beside its link pins where the rest of its way
+# does too. The limit keeps the slew at the receiving pin under
+# bus_slew_limit at SS on the global routes, which run up to 10% longer than
+# pin to pin. Bits from the far slice columns of u_mem stay over the limit
+# on their first piece, since no site of the top lies on their way, and
+# keep it within bus_far_piece_limit.
 set bus_memory         u_mem
 set bus_pins           {spn_* ret_*}
 set bus_repeater       BUFx6f_ASAP7_75t_L
-set bus_piece_limit    320.0
-set bus_band_clearance 4.0
-set bus_edge_band      12.0
+set bus_piece_limit    215.0
+set bus_far_piece_limit 320.0
+set bus_site_margin    2.0
+set bus_slew_limit     320.0
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -158,6 +164,19 @@ set route_adjustments {
   M5     0.20
   M6     0.05
   M7     0.05
+}
+
+# A bus piece that found M2 free beside its repeaters ran on it for 321 um,
+# at four times the resistance of M6, and reached 1.1 ns of slew. The
+# channels keep only the share of M2 and M3 that the repeater pins need, so
+# that the pieces climb to M6 and M7.
+set route_region_adjustments {}
+foreach {west east} {u_link_x u_link_y u_link_y u_mem u_mem u_link_z u_link_z u_link_t} {
+  set channel_box [list [expr {[dict get $partition_x $west] + ($west eq "u_mem" ? $mem_width : $link_width)}] \
+                     $south_strip [dict get $partition_x $east] [expr {$south_strip + $partition_height}]]
+  foreach layer {M2 M3} {
+    lappend route_region_adjustments [list $layer 0.80 {*}$channel_box]
+  }
 }
 
 # Delay buffers in front of the early partitions' clock pins

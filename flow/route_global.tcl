@@ -106,6 +106,12 @@ if {[info exists route_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+if {[info exists route_region_adjustments]} {
+  foreach adjustment $route_region_adjustments {
+    lassign $adjustment layer share x0 y0 x1 y1
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $share
+  }
+}
 
 # Without -allow_congestion the router stops on any overflow.
 set congestion_file $build_dir/reports/13_route_global.congestion.rpt
