@@ -64,6 +64,15 @@ signoff-early-hxu_top: synth-hxu_top
 bump-sources: finish-hxu_top checks/bump_sources.py
 	python3 checks/bump_sources.py $(FLOW_BUILD)/hxu_top/17_final.def --out signoff/hxu_top.bumps.toml
 
+# The partitions' bus output loads, from the top's bus plan
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
+	python3 flow/bus_loads.py $(FLOW_BUILD)/hxu_top/reports/bus_plan.rpt \
+	  --repeater BUFx6f_ASAP7_75t_L --repeater-lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  --link-lib $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link_ss.lib \
+	  --mem-lib $(FLOW_BUILD)/hxu_mem/$(TOP_VIEWS)/hxu_mem_ss.lib \
+	  --link-out constraints/hxu_link_bus_loads.sdc --mem-out constraints/hxu_mem_bus_loads.sdc
+
 # Every check at every level, partitions first
 signoff: all
 	for level in $(SIGNOFF_LEVELS); do \
@@ -88,5 +97,5 @@ ci:
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources signoff-function \
+.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources bus-loads signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

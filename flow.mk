@@ -50,7 +50,7 @@ define level_rules
 $(1)_DIR         := $(FLOW_BUILD)/$(1)
 $(1)_SDC         := constraints/$(1)_func.sdc
 $(1)_CONSTRAINTS := constraints/hxu_core.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-                    constraints/$(1)_ports.sdc
+                    constraints/$(1)_ports.sdc $(wildcard constraints/$(1)_bus_loads.sdc)
 $(1)_NETLIST     := $(FLOW_BUILD)/$(1)/1_synth/$(1).v
 $(1)_PREVIOUS    := $(FLOW_BUILD)/$(1)/1_synth/$(1).v \
                     $(patsubst %,$(FLOW_BUILD)/$(1)/%.odb,$(filter-out $(lastword $(STAGE_NAMES)),$(STAGE_NAMES)))

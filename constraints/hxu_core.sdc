@@ -31,10 +31,10 @@ if {![info exists drive_ports] || $drive_ports} {
 }
 set_load 10 [all_outputs]
 
-# A partition's bus outputs drive the top's bus wires, up to about 520 um of
-# M6 and M7 without a repeater on the y and z buses.
-if {[info exists bus_load_ports]} {
-  set_load $bus_load [get_ports -filter "direction == output" $bus_load_ports]
+# A partition's bus outputs drive the first piece of the top's bus wires, as
+# the top's bus plan gives it for each port.
+if {[info exists bus_loads]} {
+  source $bus_loads
 }
 
 # Port budgets count from the mean clock arrival at the registers.

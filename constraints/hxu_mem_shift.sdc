@@ -4,8 +4,7 @@
 set core_period 10000
 set scan_mode   1
 
-set bus_load_ports {spn_* ret_*}
-set bus_load    120
+set bus_loads   constraints/hxu_mem_bus_loads.sdc
 
 source constraints/hxu_core.sdc
 source constraints/hxu_mem_ports.sdc
