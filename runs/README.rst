@@ -35,6 +35,7 @@ partition_second_route,     GDS, sign-off       -36.9       -2893.0   -5.6      
 hxu_mem
 hxu_top_first_route         GDS, sign-off       +53.9       0.0       +12.6      0         0          1,561
 flat_final                  flat, extracted     +28.6       0.0       +9.5       n/r       n/r        n/r
+top_bus_repeaters           final route         +33.0       0.0       +9.6       13        0          1,760
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -76,6 +77,9 @@ hxu_top_first\_    ``gds-hxu_top``, whole sign-off, at commit  ``build/hxu_top/r
 route              25b3ac2                                     ``runs/signoff/hxu_top.txt``
 flat_final         ``flat-final`` on the build of commit       ``build/flat/final/flat_timing.rpt``
                    25b3ac2
+top_bus\_          ``groute-hxu_top``, ``finish-hxu_top`` at   ``build/bus/hxu_top/reports/17_final*.rpt``, the bus
+repeaters          commit 5487180, sign-off electrical and     reports of both stages, ``build/bus/so_elec``
+                   slack
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -105,4 +109,5 @@ partition_second_route.rst          both partitions with bus loads and the ECO s
 hxu_top_first_route.rst             the top's clock balance, detailed route and GDS
 flat_final.rst                      flat timing and clock arrivals on the routed levels
 freeze_report.rst                   cell, flop and area counts and the outlines at the target utilization
+top_bus_repeaters.rst               the bus repeater plan, piece lengths and slews, and the bus output loads
 ==================================  ======================================================================
