@@ -149,7 +149,8 @@ setup WNS at SS (ps)                   -136.2              -27.9               +
 hold WNS at FF (ps)                    -10.0               -10.0               +9.6
 =====================================  ==================  ==================  ==================
 
-The summary of the final route reads as follows (``17_final.bus.rpt``).
+The summary of the final route reads as follows (``17_final.bus.rpt``, kept whole in ``runs/top_bus_pieces.txt``
+with the slew by length and the worst pieces).
 
 .. code-block:: text
 
