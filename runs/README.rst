@@ -39,6 +39,7 @@ top_scan_order, hxu_top     17_final            +25.0       0.0       +9.0      
 flat_propagated             flat, extracted     -5.5        -5.5      +6.3       n/r       0          n/r
 top_grid, hxu_top           final, IR sign-off  +44.9       0.0       +10.4      2         0          n/r
 mem_clock_structure         GDS, sign-off       +7.9        0.0       -9.6       n/r       0          n/r
+top_bus_repeaters           final route         +33.0       0.0       +9.6       13        0          1,760
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -91,6 +92,9 @@ top_grid           ``finish-hxu_top``, ``groute-hxu_top``,     ``build/grid/hxu_
 mem_clock\_        ``finish-hxu_mem``, ``gds-hxu_mem``,        ``build/memclk/hxu_mem/reports/*.rpt``, sign-off
 structure          ``views-routed-hxu_mem``, sign-off          ``build/memclk/so_slack/report.json``
                    ``slack,electrical``, at commit af3f494
+top_bus\_          ``groute-hxu_top``, ``finish-hxu_top`` at   ``build/bus/hxu_top/reports/17_final*.rpt``, the bus
+repeaters          commit 5487180, sign-off electrical and     reports of both stages, ``build/bus/so_elec``
+                   slack
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -124,4 +128,5 @@ freeze_report.rst                   cell, flop and area counts and the outlines 
 top_scan_order.rst                  the top's chain order, which leaves every partition scan input as wired
 top_grid.rst                        the top's static IR drop, its cause at the partitions' feed, and the new grid
 mem_clock_structure.rst             the memory partition's designed clock structure and its input timing
+top_bus_repeaters.rst               the bus repeater plan, piece lengths and slews, and the bus output loads
 ==================================  ======================================================================
