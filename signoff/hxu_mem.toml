@@ -6,7 +6,7 @@ design  = "designs/hxu_mem.json"
 
 # The timing audits of the memory partition's 2,400 bus ports ran past the
 # default time-out of 60 minutes; every tool's time-out is tripled.
-patience = 3
+patience = 4
 
 # The build folder, so that a run can judge another build: -D build=FOLDER
 [vars]
