@@ -222,7 +222,58 @@ R-6    The map of DR-3 put four        serious   The bank map uses two 8-bit    
                                                                                                            simulated.
 =====  ==============================  ========  ==============================  ========================  ======================
 
-4. Rule changes found by the models and simulation
+4. Review of the first full pass
+================================
+
+The sign-off runs and flat timing of the first full pass (commit 25b3ac2) showed the faults DR-16 to DR-20, and a
+review of the changed plan showed DR-21 to DR-23. They are listed in the following table, and the states are
+given in section 4.1.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Test or run
+=====  ==============================  ========  ==============================  ==========================
+DR-16  Chain k ran through the top's   serious   The partition-to-partition      the top's equiv and rtl
+       own flops before ``u_link_x``,            links of each chain are wired   checks, the scan flush of
+       so insertion rewired 8                    in the top's RTL, and the       every top chain
+       partition scan inputs and the             top's own flops close each
+       top's equivalence and RTL                 chain before ``scan_out[k]``.
+       checks failed.
+DR-17  The y and z buses had no        serious   Every bus piece between two     the top's electrical check
+       repeater, and pieces of up to             drivers is short enough for     in both modes at every
+       520 um reached 710 ps of slew             the slew limit at SS, with      corner
+       at SS against 320 ps.                     repeater sites where needed.
+DR-18  The top's IR check read 12.6%   serious   The top grid is designed again  the top's ir check, the
+       on VDD and 15.2% on VSS inside            from the solver's voltage and   early estimate
+       ``u_link_t`` against 2.5%.                current maps.
+DR-19  The memory partition's tree     serious   A designed clock structure of   the memory partition's
+       was 405 ps deep, and its input            at most 300 ps, and input       slack check at SS and FF
+       ports missed setup by 36.9 ps             capture registers at their      in both modes
+       and hold by 5.6 ps.                       pins.
+DR-20  Flat timing used ideal clocks,  serious   Flat timing with every tree     flat setup and hold at SS
+       and the partitions' mean                  propagated on extracted         and FF in both modes on
+       arrivals were 34.1 ps apart               parasitics, and the branches    the final netlists
+       after routing.                            balanced on the routed
+                                                 database.
+DR-21  An x or t bus bit from the      serious   The repeater rule applies to    the top's electrical
+       east slice runs 202 to 297 um             every bus, vertical runs        check, the per-piece
+       over ``u_mem`` before the                 included, and repeaters are     length and slew report
+       channel, against about 250 um.            not confined to channels.
+DR-22  The size table compared         minor     The plan states which count     the count of placed cells
+       synthesized cells with an                 each figure is, and placed      by class at every stage
+       estimate of placed cells.                 cells are reported by class.    (``make cells-<level>``)
+DR-23  Balanced means did not bound    serious   The 100 ps window covers every  the flat insertion delay
+       the unit's skew (120 ps from              flop and SRAM clock pin of the  and skew check on the
+       ``u_mem`` south-band sinks to             unit, and the balance uses      extracted trees at SS and
+       ``u_link_t`` link registers).             each partition's earliest and   FF
+                                                 latest sinks.
+=====  ==============================  ========  ==============================  ==========================
+
+4.1 States
+----------
+
+STATES_PLACEHOLDER
+
+5. Rule changes found by the models and simulation
 ==================================================
 
 Two counterexamples of the link models and one simulation of two link ports changed rules of the plan. They are
@@ -262,7 +313,7 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
                                                                                                            covers them.
 =====  ==============================  ========  ==============================  ========================  ======================
 
-5. Known weaknesses
+6. Known weaknesses
 ===================
 
 The following table lists the weaknesses that are known and not yet closed. None of them is a failing test.

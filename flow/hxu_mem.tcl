@@ -127,26 +127,24 @@ proc bus_bits {bus first count} {
   return $names
 }
 
-# The link buses leave on the north edge grouped by destination: x and y on
-# the west part, z and t on the east part, so that every bit reaches the
-# channel beside the partition within the top's repeater spacing. Bits of
-# the far slices cross the partition on its own wires. Fabric data is on
-# the south edge below its column, and control pins take the rest of the
-# south edge.
-set bus_group_width   134.0
-set west_group        [format "%.2f-%.2f" $core_margin [expr {$core_margin + $bus_group_width}]]
-set east_group        [format "%.2f-%.2f" [expr {$die_width - $core_margin - $bus_group_width}] \
-                        [expr {$die_width - $core_margin}]]
-set pin_edges [list \
-  top     $west_group  {spn_x_* ret_x_* spn_y_* ret_y_*} \
-  top     $east_group  {spn_z_* ret_z_* spn_t_* ret_t_*}]
+# Slice data on the north edge above its column, fabric data on the south edge
+# below it. Control pins take the rest of both edges.
+set pin_edges {}
 for {set slice 0} {$slice < $slices} {incr slice} {
   set west  [expr {$core_margin + [lindex $column_x $slice]}]
   set range [format "%.2f-%.2f" $west [expr {$west + $column_width}]]
-  lappend pin_edges bottom $range [concat [bus_bits wr_data [expr {128 * $slice}] 128] \
-                                          [bus_bits hrd_rdata [expr {64 * $slice}] 64]]
+  set north {}
+  foreach dim {x y z t} {
+    lappend north {*}[bus_bits spn_${dim}_data [expr {128 * $slice}] 128]
+    lappend north {*}[bus_bits ret_${dim}_data [expr {64 * $slice}] 64]
+  }
+  set south [concat [bus_bits wr_data [expr {128 * $slice}] 128] \
+                    [bus_bits hrd_rdata [expr {64 * $slice}] 64]]
+  lappend pin_edges top $range $north bottom $range $south
 }
 lappend pin_edges \
+  top     *  {spn_?_valid spn_?_face spn_?_cfg spn_?_epoch spn_?_index* spn_?_credit_?
+              ret_?_valid ret_?_link ret_?_index* ret_?_credit} \
   bottom  *  {wr_valid wr_cfg wr_addr* wr_ready hrd_valid hrd_addr* hrd_ready hrd_rvalid
               evt_* core_rst_n}
 
