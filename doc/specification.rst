@@ -577,45 +577,55 @@ to binary16, with that NaN rule.
 8.1 Partition sizes
 -------------------
 
-Every partition is 181.44 um high (672 rows of 0.27 um), with a core of 179.28 um inside a margin of 1.08 um. The
+Every partition is 178.2 um high (660 rows of 0.27 um), with a core of 176.04 um inside a margin of 1.08 um. The
 memory partition sets this height. Its width is fixed by its three bank columns (section 8.2), and its area at 52%
-then needs a core of about 179 um in height. The link partitions take the same height, which keeps the die at 3.5:1.
-The areas below are those of the first synthesis and the first placement, with cells counted by their footprint in
-the layout, and utilization counts the macros and tap cells, as the router reports it. The link partition is derived
-in the following table.
+then needs a core of about 176 um in height. The link partitions take the same height, which keeps the die near
+3.5:1.
 
-==========================================  ============
-Item                                        Area (um2)
-==========================================  ============
-standard cells, as synthesized (footprint)  5,638
-standard cells, after the scan flop swap    6,211
-standard cells, after repair                6,285
-fakeregfile_64x64, 6 x 8.36 x 28.0          1,405
-tap cells                                   63
-total                                       7,753
-==========================================  ============
+Utilization is the standard-cell area of the netlist that enters placement, after the scan flop swap, plus the
+macro area, over the core area. Tap cells, fillers and the cells that placement, repair and the clock tree add are
+not counted. The floorplan check measures it on the database of the scan flop swap and holds it within 0.5 point of
+54% in the link partition and of 52% in the memory partition. The utilization of the placed database is reported as
+a figure only. The previous outline (84 x 181.44 um and 310 x 181.44 um) was sized on the placed area with taps, as
+the router reports it, and came out about 2 points below the targets on the present definition.
 
-At 54% the link partition needs 14,358 um2 of core, which is 80.1 um wide at the core height of 179.28 um. It is
-84 x 181.44 um, with a core of 81.81 x 179.28 um (14,667 um2). The first placement reached 52.9%. The memory
-partition is derived in the following table.
+The two partitions are derived in the following table, with the areas of the floorplan check of build s7. The cell
+area is the check's utilization times the core area, less the macros.
 
-==========================================  ============
-Item                                        Area (um2)
-==========================================  ============
-standard cells, as synthesized (footprint)  5,830
-standard cells, after the scan flop swap    6,576
-standard cells, after repair (+5.5%)        6,935
-fakeram_256x128, 12 x 16.72 x 84.0          16,854
-fakeram7_128x64, 12 x 16.72 x 21.6          4,334
-tap cells                                   299
-total                                       28,422
-==========================================  ============
+================================================  ==================  ==================
+Item                                              Link partition      Memory partition
+================================================  ==================  ==================
+standard cells at placement entry (um2)           6,195               6,751
+macros (um2)                                      1,404               21,188
+total (um2)                                       7,599               27,939
+core needed at the target (um2)                   14,072 at 54%       53,729 at 52%
+outline (um)                                      82.08 x 178.2       308 x 178.2
+core (um)                                         79.92 x 176.04      305.80 x 176.04
+core area (um2)                                   14,069              53,833
+utilization at placement entry                    54.01%              51.90%
+utilization placed, with taps and fillers         55.1%               53.6%
+================================================  ==================  ==================
 
-At 52% the memory partition needs 54,660 um2 of core. The bank columns take a core width of about 305 um, so the
-core needs 179.2 um of height, which is rounded up to the 664 rows of 179.28 um. The first placement, at 308 x
-181.44 um, reached 51.8%. The arbiter change of the exchange margin record added 166 registers and took a
-placement to 52.1%, so the partition was widened to 310 x 181.44 um, with a core of 307.80 x 179.28 um
-(55,182 um2), and is placed at 51.8%.
+The macros are six ``fakeregfile_64x64`` of 8.36 x 28.0 um in a link partition, and twelve ``fakeram_256x128`` of
+16.72 x 84.0 um and twelve ``fakeram7_128x64`` of 16.72 x 21.6 um in the memory partition. At 54% the link
+partition needs a core 79.94 um wide. It is 82.08 um wide (1,520 sites), because at 82.0 um no position on the
+top's site grid put the pins of the mirrored ``u_link_z`` and ``u_link_t`` on the top's M5 tracks, and the top's
+floorplan stopped (run record Top bus repeaters and slews, section 5.3). The memory partition's core width is set
+by its bank columns, and at 52% its area needs 175.7 um of height, which is rounded up to the 652 rows of 176.04 um.
+
+``make cells-<level>`` counts the placed cells of a build by class at every stage. The link partition of build s7
+is given in the following table.
+
+====================  ===========  ==============  ==============  ============
+Class                 Scan swap    Detail place    Hold repair     Final
+====================  ===========  ==============  ==============  ============
+logic                 38,871       39,208          39,235          39,248
+clock tree            0            0               311             311
+hold buffers          0            73              2,371           3,517
+port buffers          0            0               890             865
+repair buffers        0            1,172           1,035           1,165
+placed cells          38,871       40,453          43,842          45,106
+====================  ===========  ==============  ==============  ============
 
 8.2 Memory partition
 --------------------
@@ -624,8 +634,8 @@ Every SRAM pin is on one edge on M4, and the SRAMs block M1 to M4. Horizontal ro
 therefore possible only outside the macro rows, and only two SRAMs can face one pin channel. The partition is
 bit-sliced into three columns, one per 128-bit slice. Each column holds the four banks' spinor SRAMs of its slice
 as two pairs. In a pair the west SRAM is mirrored (MY) and the east one is not, so that both face the pin channel
-between them, and the two pairs of a column stand back to back. The halo SRAMs of the matching 64-bit slice repeat
-the pairs under the same channels.
+between them. The two pairs of a column stand back to back, 0.5 um apart, because wide M4 over the SRAM outlines
+needs 72 nm of spacing. The halo SRAMs of the matching 64-bit slice repeat the pairs under the same channels.
 
 A pin channel carries up to 406 nets: 256 read data bits, 128 shared write data bits, and 11 address and control
 pins of each SRAM. M3 (36 nm pitch) and M5 (48 nm pitch) give 48.6 vertical tracks per um. The channel width is
@@ -639,65 +649,83 @@ Channel width  Raw tracks   Tracks at 60%         Result for 406 nets
 =============  ===========  ====================  ======================
 
 The 14 um channel also leaves room for hold buffers at the SRAM inputs. A pair is then 16.72 + 14 + 16.72 =
-47.44 um wide and a column 94.88 um. The three columns take 284.64 um of the 307.80 um core, which leaves four gaps
-of 5.79 um, at both sides and between the columns. The rows of the partition are given from south to north in
-the following table.
+47.44 um wide and a column 95.38 um. The three columns take 286.14 um of the 305.80 um core, which leaves four gaps
+of about 4.9 um, at both sides and between the columns. The SRAM rows stand on multiples of 2.16 um in the die, so
+that every SRAM pin meets an M4 track. The rows of the partition are given from south to north in the following
+table.
 
 ================  ===========  =========================================================
 Band              Height (um)  Contents
 ================  ===========  =========================================================
-south band        10.80        fabric registers
+south band        11.88        fabric registers
 halo SRAM row     21.60        12 x fakeram7_128x64, paired under the pin channels
 gap               4.32         routing between the two SRAM rows
 spinor SRAM row   84.00        12 x fakeram_256x128
-north band        58.56        crossbar slices and bus registers
-total             179.28
+north band        54.24        crossbar slices and bus registers
+total             176.04
 ================  ===========  =========================================================
 
-The spinor and return data pins of a slice sit on the north edge above its column, and its fabric write and halo
-read data pins on the south edge below it. Control pins take the rest of both edges. Data then moves vertically
-through a column on M5, and only control crosses the partition.
+The spinor and return data pins of a slice sit on the north edge above its column, on M5 and two M5 tracks apart,
+and its fabric write and halo read data pins on the south edge below it. Control pins take the rest of both edges.
+Data then moves vertically through a column on M5, and only control crosses the partition. Grouping the bus pins
+by destination (x and y on the west 134 um, z and t on the east 134 um) was tried and dropped, because 2,392 nets
+then had to cross the edge of the west half against 2,544 tracks, and 19% of the partition's global route cells
+were above capacity against 7% (run record Top bus repeaters and slews, section 5.2).
 
 In global placement the pin channels take cells only up to 30% density, so that their tracks stay free for the
 SRAM nets, and the placement density is 0.40, so that the logic of the north band spreads over the whole width.
 The density limit is removed after global placement, so that repair can still put hold buffers into the channels.
-Without it the channels overflowed in the global route. With it, the first global route of the placed partition
-has no overflow on M2 to M5 and none in any channel.
 
 8.3 Link partition
 ------------------
 
 The six register files stand in two columns of three, one column for each link port. The column of port p is on
 the west side and mirrored (MY), and that of port m on the east side, so that both columns face the logic between
-them. The tops of the columns are at 160 um. The link pins and the link logic are at the north edge. The bus pins
-(``spn_*``, ``ret_*`` and ``sts_*``) are on the east edge between 2 and 74 um, below the register files, and the
-projector lies between the two. The reset and scan pins are on the south edge. The placement density is 0.65.
+them. Each column is filled from 157.84 um downwards on the row grid, and the files span y = 73.44 to 157.60 um.
+The stack top lies a multiple of 2.16 um from the earlier 160 um, so that the file pins stay on the M4 tracks. At
+157 um the router moved its M4 tracks onto the file pins, and the bus pins of the east edge, placed on the old
+tracks, were left with about 5,500 markers. The link pins and the link logic are at the north edge. The bus pins
+(``spn_*``, ``ret_*`` and ``sts_*``) are on the east edge on M4 between 2 and 71 um, below the register files, and
+the projector lies between the two. The reset and scan pins are on the south edge. The placement density is 0.65.
 
 8.4 Die
 -------
 
 The partitions are placed west to east in the order x, y, mem, z, t. ``u_link_z`` and ``u_link_t`` are mirrored
-(MY), so that the bus pins of all link partitions face the memory partition. Each partition has its clock pin at
-the centre of its south edge. The regions of the die are listed in the following table.
+(MY), so that the bus pins of all link partitions face the memory partition. Each partition has its clock pin on
+its south edge. The regions of the die are planned as in the following table.
 
 =================================  =====================  ==============================================
 Region                             Width x height (um)    Contents
 =================================  =====================  ==============================================
-north strip                        703.6 x 6              link port buffers
-``u_link_x``, ``u_link_y``,        84 x 181.44 each       link partitions
+north strip                        693.92 x 6             link port buffers
+``u_link_x``, ``u_link_y``,        82.08 x 178.2 each     link partitions
 ``u_link_z``, ``u_link_t``
-``u_mem``                          310 x 181.44           memory partition
-channels, four                     11.9 x 181.44 each     bus drops, repeaters, hold buffers, a station
-                                                          if needed
-edge margins, two                  5 x 181.44 each        none
-south strip                        703.6 x 14             fabric interface, reset registers, clock root
+``u_mem``                          308 x 178.2            memory partition
+channels, four                     11.9 x 178.2 each      bus repeaters, hold buffers, a station if needed
+edge margins, two                  5 x 178.2 each         none
+south strip                        693.92 x 14            fabric interface, reset registers, clock root
 =================================  =====================  ==============================================
 
-The width is 2 x 5 + 4 x 84 + 310 + 4 x 11.9 = 703.6 um and the height 14 + 181.44 + 6 = 201.44 um, a ratio of
-3.49:1. The channels are planned at 11.9 um, because each partition is put on the site grid and can move east by
-up to one site, and they measure 11.90 to 11.95 um, under the limit of 12 um. With the die origin at the
-south-west corner, the partitions start at x = 5.0, 101.0, 196.9, 516.8 and 612.7 um and span y = 14.04 to
-195.48 um.
+The width is 2 x 5 + 4 x 82.08 + 308 + 4 x 11.9 = 693.92 um and the height 14 + 178.2 + 6 = 198.2 um, an area
+of 137,535 um2 and a ratio of 3.50:1. Each partition is first put on the site grid, and then moved by the least
+amount that puts its pins on the top's tracks. With the die origin at the south-west corner, the layouts of the
+builds s7 and bus place the partitions as in the following table.
+
+==============  ================  ====================  ==============================
+Instance        West edge (um)    Span in y (um)        Move onto the tracks (um)
+==============  ================  ====================  ==============================
+``u_link_x``    5.184             12.96 to 191.16       +0.162 in x, -1.08 in y
+``u_link_y``    98.928            12.96 to 191.16       -0.108 in x, -1.08 in y
+``u_mem``       193.104           14.04 to 192.24       +0.054 in x
+``u_link_z``    513.000           12.96 to 191.16       -1.08 in y
+``u_link_t``    607.176           12.96 to 191.16       +0.162 in x, -1.08 in y
+==============  ================  ====================  ==============================
+
+The channels then measure 11.66, 12.10, 11.90 and 12.10 um from west to east. The moves reach three sites
+(0.162 um) either way, where the 11.9 um plan allows one site east, so the channels beside ``u_link_y`` and
+``u_link_t`` exceed the limit of 12 um and the floorplan check of the placed top of build s7 fails on them. The
+north strip is 7.04 um high over the link partitions and the south strip 12.96 um under them.
 
 9. Bus plan and budgets
 =======================
@@ -706,20 +734,40 @@ south-west corner, the partitions start at x = 5.0, 101.0, 196.9, 516.8 and 612.
 -----------
 
 Each link partition has a 397-bit spinor bus, a 203-bit return bus and three credit bits, 603 bits in all and
-2,412 for the four. The top routes all buses on M6 and M7 over the partitions, from the north edge of the memory
-partition to the east edge of the link partition. The x and t buses cross ``u_link_y`` and ``u_link_z`` above
-their M5 without feedthrough ports. The x and y buses together cross the channel west of ``u_mem`` with 1,206
-bits against about 2,830 M6 tracks over the 181.44 um height (estimate, before the power straps on M6).
+2,412 for the four. Every bit runs between a pin of ``u_mem`` on its north edge (M5) and a pin of a link partition
+on the edge that faces ``u_mem`` (M4, 2 to 71 um above the partition's south edge). The top routes them on M6 and
+M7 over the partitions. M2 to M5 are open only in the channels and strips, where the cell pins are, and the
+channels keep 20% of M2 and M3, which the repeater pins need, so that the pieces climb to M6 and M7. The x and t
+buses cross ``u_link_y`` and ``u_link_z`` without feedthrough ports. The status, reset and scan nets join the
+partitions to the south strip and to each other. The plan of every bus, with its pieces and crossings, is given in
+the Cradock-HXU bus plan.
 
-Repeaters and hold buffers sit in the channels and strips only. The longest x bus bit runs from the east end of the
-east slice (x = 498 um) to the lowest bus pin of ``u_link_x`` (x = 89 um, y = 16 um), about 410 um east to west and
-180 um north to south, 590 um in all. With a repeater in the channel next to ``u_mem`` (x = 185 to 197 um) the
-longest unrepeated piece is about 310 um, about 100 ps on M6 at SS. These lengths are estimates from the floorplan's
-pin coordinates. The bus plan places one repeater on each x and t bit in the channel beside ``u_mem``, at heights of
-113.8 to 182.4 um, and none on the y and z bits. The routed length and delay of every bit are given in the run
-record Top bus plan and routing, section 5. No bus needs a station, which would use a spare cycle of section 3.1.
+9.2 Repeaters
+-------------
 
-9.2 Budgets
+A ``BUFx6f`` repeater is put in the channel beside ``u_mem`` wherever a bit runs farther than 215 um pin to pin,
+vertical runs included, and a second one in the channel beside its link pins where the rest of its way still
+does. On the global routes a piece of up to 200 um stayed under 230 ps of slew at SS, and one of 200 to 250 um
+under 320 ps unless the router detoured it. Pieces are routed 2 to 10% longer than pin to pin, so the limit is
+215 um pin to pin (run record Top bus repeaters and slews, section 4). The plan places 2,150 repeaters beside
+``u_mem`` and 282 beside the link pins of ``u_link_x`` and ``u_link_t``, and 262 bits of ``u_link_y`` and
+``u_link_z`` need none.
+
+The memory partition has the bus pins of each slice over the slice's column, 768 pins in every 95 um. A bit of the
+x or y bus from the east column lies 211 to 307 um from the channel west of ``u_mem``, and a z or t bit of the west
+column as far from the channel east of it. Only the 6 um north strip of the top lies on their way, and a band in it
+for the repeaters of these bits would need 50 um or more. These 786 far bits are therefore out of reach of the
+channels and are held to 320 um on their first piece. On the extracted final route of the plan the worst slew at
+SS is 888.0 ps, and 879 pieces are over 320 ps (run record Top bus repeaters and slews, section 6). The far bits
+need a driver over ``u_mem``, which only the memory partition can give, either as sites reserved for the top's
+repeaters in the gaps between its slice columns or as buffered feedthrough ports.
+
+The bus outputs of the partitions are loaded by port from the plan, with the first piece's wire at 0.176 fF/um
+(M6) times 1.1 and the input pin of the repeater or partition that receives it. The link partition takes the
+largest load of its four instances. The generated loads are 26.7 to 42.5 fF on 205 ports of the link partition and
+33.0 to 58.9 fF on 1,592 ports of the memory partition (run record Top bus repeaters and slews, section 7).
+
+9.3 Budgets
 -----------
 
 Every bus bit is registered on both sides of each crossing, with no top-level logic in the path. The cycle is
@@ -742,6 +790,12 @@ wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of
 and so do the ``sts_*`` outputs of a link partition. The partitions' ``scan_in`` and ``scan_out`` ports are timed
 as crossings, with delays of 700 ps. In shift a partition keeps the port budgets of func.
 
+On the final route of the plan the slowest bit pin to pin at SS takes 466.1 ps on the spinor buses and 325.5 ps on
+the return buses (run record Top bus repeaters and slews, section 6). The far spinor bits therefore exceed the
+top's 370 ps, and they meet timing only because the partitions' own paths are shorter than their shares. The top's
+timing on the partitions' views reads at least +66.4 ps at their receiving pins. The shares as measured, and the
+budgets that the measured pieces call for, are derived in the Cradock-HXU bus plan, section 5.
+
 A partition alone cannot see the skew between partitions. Its inputs, scan inputs included, are therefore held to
 a minimum input delay of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data
 that leaves a partition whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals
@@ -755,11 +809,14 @@ delays derated by 10% each way, so every timing figure of a path through a macro
 10. Clock plan
 ==============
 
-The ``core_clk`` pin is at the south centre of the die (x = 351 um). The top builds a balanced trunk in the south
-strip to the five partition clock pins at x = 47.0, 143.0, 351.0, 559.1 and 655.1 um. The outer pins are 304 um
-and the inner link pins 208 um from the root, while ``u_mem`` sits on it. The branch to ``u_mem`` is therefore
-delayed so that the partitions' mean register arrivals agree within 20 ps. SRAM and register file clock pins hang
-on the register tree, not on a separate macro tree. The budgets are given in the following table.
+10.1 Top
+--------
+
+The ``core_clk`` pin is at the south centre of the die (x = 346.96 um). The top builds a trunk in the south strip
+to the five partition clock pins, at about x = 46.2, 140.0, 347.1, 554.0 and 648.2 um. The outer pins are about
+301 um and the inner link pins 207 um from the root, while ``u_mem`` sits on it. SRAM and register file clock pins
+hang on the register tree of their partition, not on a separate macro tree. The budgets are given in the following
+table.
 
 ===================  ==========  ===============  =======  ========
 Quantity             Top         Each partition   Limit    Margin
@@ -768,26 +825,128 @@ insertion delay      250 ps      300 ps           595 ps   45 ps
 skew                 40 ps       60 ps            100 ps   0 ps
 ===================  ==========  ===============  =======  ========
 
-The skew between partitions is the top's share. The insertion limit holds for all flop and SRAM clock pins,
-because the PHYs and the fabric are balanced to it. Within a partition the farthest sink is about 335 um from the
-clock pin in ``u_mem`` and 223 um in a link partition.
+The skew limit of 100 ps is a window over every flop and SRAM clock pin of the unit, and the insertion limit holds
+for each of them, because the PHYs and the fabric are balanced to it. The partitions' mean register arrivals must
+agree within 20 ps.
+
+The top balances its branches twice. At the clock tree stage it puts delay buffers (``BUFx4``, in steps of 20 ps,
+up to eight rounds) in front of the early partitions' clock pins, on placement estimates and on the mean of each
+view's shortest and longest tree path. Routing then moved the branches by 8 to 36 ps, and the partitions' means
+ended 34.1 ps apart at SS. The final stage of each partition therefore writes its earliest, mean and latest sink
+arrival at SS and FF into its routed views. The top's ECO stage reads them, extracts the routed top and times every
+branch, that is each partition clock pin and each top clock cell whose subtree holds only the top's own registers.
+In each round it resizes the balance cell in front of a branch or adds a delay cell, keeps the edit that most
+reduces the spread of the means, the distance of every branch from the latest partition mean and any window over
+90 ps, routes the changed nets again and extracts once more. Its aims are 10 ps of spread and 90 ps of window, to
+leave the flat check some room.
+
+The figures of the flat check with every tree propagated, on the levels of build s5 with the top balanced again on
+its routed database, are given in the following table (run record Flat timing with propagated clocks and the routed
+clock balance, section 4).
+
+===========================  ==========  ==========  =======
+Figure                       SS          FF          Limit
+===========================  ==========  ==========  =======
+insertion delay              473.6 ps    308.1 ps    595 ps
+window over every sink       35.2 ps     25.2 ps     100 ps
+spread of the means          8.8 ps      3.5 ps      20 ps
+===========================  ==========  ==========  =======
+
+Every sink of the unit lies between 438.4 and 473.6 ps at SS. In that run the memory partition still had the stock
+tree of 405 ps, and the top fed it 67 ps after the root against about 250 ps for the link partitions. The designed
+structure of section 10.2 is 78 ps shorter, so the top's branch to ``u_mem`` must be delayed by as much more.
+The balance on the new structure, and on the new outline, has not been run.
+
+10.2 Memory partition
+---------------------
+
+The memory partition distributes its clock by a structure of its own, found by query from the placed database. The
+stock tree builder gave 13 levels of buffers, most with a fanout of one to three, at 28 to 38 ps each at SS. The
+parts of the structure are listed in the following table.
+
+==================  ==================  =============================================================
+Part                Cells               Place and load
+==================  ==================  =============================================================
+root                BUFx24              at the clock pin (south centre), drives the trunk and the
+                                        south branch
+trunk               BUFx24              up the pin channel at x = 130 um, at most 100 um apart
+hub                 BUFx24              middle of the north band, drives three north branches
+north branches      BUFx16f             one a third of the width, four taps each
+south branch        BUFx16f             beside the root, drives four south taps and one branch a lane
+lane branches       BUFx16f             south band below each lane, one lane tap each
+taps                BUFx12              at the centroid of their registers, 12 in the north band
+                                        (6 x 2), 4 in the south band, 8 in the lanes
+leaves              BUFx4 to BUFx12     the tree builder on the 24 tap nets
+pads                BUFx4               in front of early taps, until each tap's mean arrival is
+                                        within 10 ps of the latest
+SRAM clock pins     BUFx12 each         on the parent net of the nearest leaf
+==================  ==================  =============================================================
+
+The registers of the north band are reached in seven cells. The results of the structure, on the partition of build
+memclk at the previous outline, are given in the following table (run record Memory partition, designed clock
+structure, section 3).
+
+=====================================  ==================  ==================
+Figure                                 Stock tree (s5)     Structure
+=====================================  ==================  ==================
+insertion delay, clock tree stage      415.4 ps            329.1 ps
+insertion delay, final (extracted)     405.1 ps            327.0 ps
+skew, final                            28.3 ps             42.4 ps
+=====================================  ==================  ==================
+
+The insertion delay of 327 ps is still over the partition's 300 ps. The latest pins are the SRAM clock pins, and
+the registers end at 285 to about 320 ps.
 
 11. Power plan
 ==============
 
-The partitions carry their grid up to M5, where their supply pins are. The top has M5 straps for its own rows,
-joins the partitions from M6 and M7, and carries its mesh on M8 and M9, with one strap of each rail every 40 um.
-Each rail is fed from bumps on a 40 um pitch of its own, about 17 by 5 per rail over the die (estimate), which are
-given to sign-off as source points along the M9 straps under each bump.
+The partitions carry their grid up to M5, where their supply pins are, with straps of 0.12 um at 2.7 um. The drop
+of a partition is set inside its macros, along their M4 supply bars and through the vias to the straps over them,
+so the straps run at half the top's pitch, three of each net over each register file. The top has M5 straps for
+its own rows, joins the partitions from M6 and M7, and carries its mesh on M8 and M9. Each rail is fed from bumps
+on a 40 um pitch of its own, which are given to sign-off as source points along the M9 straps under each bump. The
+straps of the top are given in the following table.
+
+======  =============  ============  ==========================================================
+Layer   Width (um)     Pitch (um)    Place
+======  =============  ============  ==========================================================
+M5      0.12           5.4           the top's own rows
+M6      0.288          10.8          a VDD strap across the midpoint of the partitions' supply
+                                     pins, its VSS strap 0.48 um below
+M7      0.544          4.32          whole die
+M8      2.0            6.4           whole die, within every bump pad of both rails
+M9      2.0            40            one strap of each rail on the bump pitch
+======  =============  ============  ==========================================================
+
+Sign-off feeds the whole current of a partition into the midpoint of each of its M5 supply pins. A pin strap of
+0.12 um has 3.9 ohm a micron, so the distance from that point to the nearest M6 strap of its rail sets most of the
+top's drop. On the earlier grid (M6 at an offset of 1.0 um, M7 at 21.6 um, M8 at 40 um) sign-off read 12.58% on
+VDD and 15.22% on VSS. The M6 straps are now placed from the database across that midpoint, and M7 at 4.32 um and
+M8 at 6.4 um carry the feed row's current into the mesh. M6 keeps 10.8 um, because a second pair in the 6 um north
+strip pushed its wires down to M2 and M4, which overflowed there (run record Static IR drop of the top grid,
+sections 2 and 3).
 
 The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, because the drops of the
-levels add. A partition fed along all its M5 straps drops a few tenths of a percent. The drop of a partition is
-set inside its macros, along their M4 supply bars and through the vias to the straps over them, so the link
-partition has its M5 straps at 2.7 um (three of each net over each register file) and the memory partition at
-5.4 um. The sign-off reads 0.451% on VDD and 0.427% on VSS in the link partition and 0.526% on VSS in the memory
-partition (commits f8bf2e5 and fc676fd). A shared bump array at 40 um
-would put the bumps of one rail about 57 um apart, which at the link partitions' estimated 1.6 W/mm2 gives about
-3.5% and fails. The SRAM power is the specification's estimate at full rate, as given in the following table.
+levels add. The figures are given in the following table.
+
+====================  ==========  ==========  ======  ==================================================
+Level                 VDD         VSS         Share   Run
+====================  ==========  ==========  ======  ==================================================
+top                   2.16%       2.29%       2.5%    sign-off ``ir``, run record Static IR drop of the
+                                                      top grid, section 4
+link partition        0.451%      0.427%      0.5%    sign-off of the link partition at commit f8bf2e5
+memory partition      0.19%       0.18%       0.5%    run record Partitions, second route with bus loads
+                                                      and the ECO stage, section 2
+====================  ==========  ==========  ======  ==================================================
+
+The top's figures were solved on the partitions of build s5 at the previous outline, each partition at the power
+of its own sign-off run (54.59 mW for a link partition, 133.29 mW for the memory partition, 357 mW in all). The
+M6 straps follow whatever partitions are placed, and the new outline has not been solved. The partitions' drops are
+those of the previous outline too. The early estimate (``make ir-estimate``) reads the same inputs as sign-off but
+gives 0.45% on VDD and 0.55% on VSS on the same grid, about a fifth of sign-off's drop at the partitions' pins, so
+no tolerance between the two can be stated yet.
+
+The SRAM power is the specification's estimate at full rate, as given in the following table.
 
 ==================  ==========  ==========  =================
 Macro               Count       mW each     mW total
@@ -811,23 +970,28 @@ Each level has eight chains, stitched by placement. Chain k holds the flops of t
 west to east. The scan pins are on the south edge in the order ``scan_en``, ``scan_in[0]``, ``scan_out[0]``,
 ``scan_in[1]`` and so on. At the top, chain k runs from ``scan_in[k]`` through ``u_link_x``, ``u_link_y``,
 ``u_mem``, ``u_link_z`` and ``u_link_t``, and then through the top's own flops to ``scan_out[k]``. The links from
-one partition to the next are wired in the top's RTL, so the stitch at the top rewires only the ``scan_out`` ports
-and every partition scan input stays as the RTL has it. In the RTL the chains are wiring only. The chain lengths
-after the first placement are given in the following table.
+one partition to the next are wired in the top's RTL, and the scan outputs of ``u_link_t`` drive a net of their own.
+The stitch at the top starts chain k at that net and ends it at ``scan_out[k]``, so it rewires only the ``scan_out``
+ports and every partition scan input stays as the RTL has it. In the RTL the chains are wiring only. The floorplan
+check fails a top chain that passes the partitions out of this order or has top flops ahead of ``u_link_t``. The
+chain lengths at the new outline are given in the following table, from the floorplan checks of build s7.
 
 ==============  ==========================  ===========
 Level           Flops in each chain         Instances
 ==============  ==========================  ===========
 top             230 or 231                  1
 link partition  981 or 982                  4
-memory          1,278 or 1,279              1
-unit            about 5,436                 
+memory          1,299 or 1,300              1
+unit            about 5,457
 ==============  ==========================  ===========
 
-A load of 5,436 flops takes about 54 us at 100 MHz.
+A load of 5,457 flops takes about 55 us at 100 MHz. The scan flush of the top built on the partitions of build s5
+measured 5,453 to 5,459 flops a chain (run record Top scan chain order, section 3). The ``scan_in`` pins stand at
+the south centre, about 320 um from ``u_link_x``, and the worst setup path of that top runs from ``scan_in[2]`` to
+``u_link_x/scan_in[2]`` in func.
 
-LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells. The first placement
-used 3.0% in the link partition, 9.7% in the memory partition and 1.6% in the top.
+LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells. The detailed placements
+of build s7 use 7.6% in the link partition, 13.5% in the memory partition and 0.9% in the top.
 
 13. Verification
 ================
