@@ -9,7 +9,7 @@ Cradock-HXU integration notes
 1. Block
 ========
 
-Cradock-HXU is a hard block of 703.6 x 201.44 um with one clock, one synchronous reset, eight links to PHYs on
+Cradock-HXU is a hard block of 693.92 x 198.2 um (137,535 um2) with one clock, one synchronous reset, eight links to PHYs on
 its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
 Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
 sections 8 to 11. The node chip has one such unit.
@@ -29,7 +29,7 @@ Liberty                      timing model of each level
 Verilog netlist              final netlist of each level, with scan stitched
 SPEF                         extracted parasitics of each level
 SDC                          constraints of each level for the modes ``func`` and ``shift``
-bus plan and budgets         the Cradock-HXU specification, section 9
+bus plan and budgets         the Cradock-HXU specification, section 9, and the Cradock-HXU bus plan
 ===========================  ===========================================================================
 
 ``make handoff`` collects these views of each level into one folder with a manifest of their checksums and the
@@ -40,32 +40,54 @@ each way at SS and FF, so any timing figure of a path through a macro is an esti
 3. Pins
 =======
 
-The pins are placed as in the following table.
+The pins are placed as in the following table, with x counted from the west edge of the die.
 
 ======================  ============================================================================
 Pins                    Place
 ======================  ============================================================================
-``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` and ``u_link_y``
-``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` and ``u_link_t``
-``fab_*``               south edge, under ``u_mem``
-``core_clk``            south edge, at the centre of the die (x = 351 um)
-``core_rst_n``          south edge, next to the clock pin
-``scan_*``              south edge
+``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` (x = 5.2 to 87.3 um) and ``u_link_y``
+                        (x = 98.9 to 181.0 um)
+``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` (x = 513.0 to 595.1 um) and ``u_link_t``
+                        (x = 607.2 to 689.3 um)
+``fab_*``               south edge, under ``u_mem`` (x = 193.1 to 501.1 um)
+``core_clk``            south edge, at the centre of the die (x = 346.96 um)
+``core_rst_n``          south edge, next to the clock pin (x = 341.29 um)
+``scan_*``              south edge, beside the clock pin (x = 347.05 to 350.12 um)
+``VDD``, ``VSS``        M9 straps of 2.0 um over the whole height, one of each rail every 40 um
 ======================  ============================================================================
 
-The PHYs are expected next to the north edge, within the 400 ps port budget. The fabric ports have 550 ps,
-because the fabric router lies across the die.
+Signal pins are on M5, four tracks apart. The PHYs are expected next to the north edge, within the 400 ps port
+budget. The fabric ports have 550 ps, because the fabric router lies across the die. The pin places are those of
+the top of build bus at the new outline, and the supply straps those of build grid (run record Static IR drop of
+the top grid, section 1).
 
 4. Clock
 ========
 
 ``core_clk`` runs at 1.0 GHz and the links are synchronous to it. The insertion delay from the pin is at most
 595 ps to all flop and SRAM clock pins, and the PHYs and the fabric must be balanced to it. The budget is 250 ps
-in the top and 300 ps in a partition, 550 ps in all. The skew is at most 100 ps. The measured insertion delay is
-taken from the flat timing of the routed levels, with every tree propagated: 473.6 ps at SS and 308.1 ps at FF, with
-35.2 ps and 25.2 ps of skew over every flop and SRAM clock pin (levels of commit 25b3ac2, the top balanced again on
-its routed database). The memory partition's own tree takes up to 405 ps, over
-its budget, and the top's share is shorter to match. In ``shift`` the same pin carries the 100 MHz scan clock.
+in the top and 300 ps in a partition, 550 ps in all. Every flop and SRAM clock pin of the unit lies within a
+window of 100 ps. In ``shift`` the same pin carries the 100 MHz scan clock.
+
+The top balances the partitions' branches at its clock tree stage, and again on its routed database in the ECO
+stage from the sink arrivals that each partition's routed views carry. The measured figures are given in the
+following table.
+
+=================================  ==========  ==========  ===============================================
+Figure                             SS          FF          Run
+=================================  ==========  ==========  ===============================================
+insertion delay                    473.6 ps    308.1 ps    flat timing of the levels of commit 25b3ac2,
+                                                           trees propagated, top balanced on its routed
+                                                           database
+window over every sink             35.2 ps     25.2 ps     the same
+spread of the partitions' means    8.8 ps      3.5 ps      the same
+memory partition's own tree        327.0 ps                designed structure, build memclk, final stage
+=================================  ==========  ==========  ===============================================
+
+The first three rows are from the run record Flat timing with propagated clocks and the routed clock balance,
+section 4, on the previous outline and the memory partition's stock tree of 405 ps. The last row is from the run
+record Memory partition, designed clock structure, section 3. No top has yet been balanced on the designed
+structure, whose shorter tree the top must make up on its branch to ``u_mem``.
 
 5. Reset
 ========
@@ -131,10 +153,11 @@ no exchange timeout. A start that includes a link that never comes up waits unti
 =======
 
 Every flop is a scan flop. The unit has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through
-``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` and then through the top's own flops. Shift
-runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns (550 ps in ``func``).
-Capture runs at the functional clock and is timed in ``func``. After the first placement a chain holds about
-5,436 flops, a load of about 54 us. The scan flops have an inverted output only, so the data is inverted at each
+``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` in that order and then through the top's own
+flops. Shift runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns (550 ps in
+``func``). Capture runs at the functional clock and is timed in ``func``. At the new outline a chain holds about
+5,457 flops (230 or 231 in the top, 981 or 982 in each link partition, 1,299 or 1,300 in the memory partition,
+build s7), a load of about 55 us. The scan flops have an inverted output only, so the data is inverted at each
 flop of a chain. The order of the flops is known only from the final netlist, because the chains are stitched by
 placement.
 
@@ -142,10 +165,23 @@ placement.
 ========
 
 Each partition carries its grid up to M5, where its supply pins are. The top joins them on M6 and M7 and carries
-its mesh on M8 and M9. Each rail is fed from bumps on a 40 um pitch of its own, which sign-off takes as source
-points along the M9 straps under each bump. The static IR drop of 3% per rail is shared as 2.5% for the top and
-0.5% for each partition. These shares hold only if the chip places the bumps of each rail on that pitch over the
-unit. The macro power is 62.4 mW at full rate (estimate).
+its mesh on M8 and M9. The straps of the top are given in the following table.
+
+======  =============  ============
+Layer   Width (um)     Pitch (um)
+======  =============  ============
+M6      0.288          10.8
+M7      0.544          4.32
+M8      2.0            6.4
+M9      2.0            40
+======  =============  ============
+
+The M6 straps cross the midpoint of the partitions' M5 supply pins, where sign-off feeds each partition's current.
+Each rail is fed from bumps on a 40 um pitch of its own, which sign-off takes as source points along the M9 straps
+under each bump. The static IR drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition.
+Sign-off reads 2.16% on VDD and 2.29% on VSS in the top (run record Static IR drop of the top grid, section 4, on
+the partitions of the previous outline). These shares hold only if the chip places the bumps of each rail on that
+pitch over the unit. The macro power is 62.4 mW at full rate (estimate).
 
 10. Estimates
 =============
@@ -156,13 +192,43 @@ The following figures rest on estimates or on early runs, and are replaced as th
 Figure                               Basis                                       Replaced by
 ===================================  ==========================================  ============================
 cell and flop counts of each level   first synthesis                             final netlist
-partition sizes and die size         first synthesis and placement, at 54% and   kept unless a later stage
-                                     52% (specification, section 8.1)            needs more room
+partition sizes and die size         netlist at placement entry, at 54% and 52%  kept unless a later stage
+                                     (specification, section 8.1)                needs more room
 ``LANES``                            12, chosen by the sizing run                sizing run
-bus lengths and repeater positions   pin coordinates of the floorplan            top global route without
-                                                                                 overflow
+bus lengths and repeater positions   final route of the plan on the new          top of the integrated build
+                                     outline, with s7's memory partition
 macro power                          the specification's figures at full rate    none (kept as given)
 macro timing                         typical-only abstract models, derated 10%   none (kept as given)
 link partition power density         1.6 W/mm2, scaled from the kit              top sign-off IR check
-chain lengths                        first placement                             final netlist
+chain lengths                        placement of build s7                       final netlist
+top static IR drop                   partitions of the previous outline          sign-off of the integrated
+                                                                                 build
 ===================================  ==========================================  ============================
+
+11. Known misses
+================
+
+The following misses are known at this outline. Each is given with the run that found it.
+
+=================================  ==================================================================================
+Miss                               Figure and run
+=================================  ==================================================================================
+slew of the far bus bits           907 pins over 320 ps at SS, up to 869 ps, nearly all on the first piece of the
+                                   786 bus bits whose memory pin lies over 215 um from every channel (run record Top
+                                   bus repeaters and slews, section 6)
+spinor bits over the top's share   slowest bit 466.1 ps pin to pin against 370 ps (the same record, section 6)
+memory partition input hold        -9.6 ps at FF on 229 ``ret_?_data`` endpoints in sign-off (run record Memory
+                                   partition, designed clock structure, section 3)
+memory partition tree depth        327.0 ps of insertion against its 300 ps budget (the same record, section 4)
+memory partition path at SS        -5.5 ps of setup inside ``u_mem`` in flat timing, its launch clock 51 ps after
+                                   its capture clock (run record Flat timing with propagated clocks and the routed
+                                   clock balance, section 4)
+early IR estimate                  0.45% on VDD and 0.55% on VSS where sign-off reads 2.16% and 2.29% on the same
+                                   grid, so the estimate cannot stand in for sign-off (run record Static IR drop of
+                                   the top grid, section 5)
+channel width                      the channels beside ``u_link_y`` and ``u_link_t`` measure 12.10 um against 12 um
+                                   on the placed top of build s7 (Cradock-HXU specification, section 8.4)
+=================================  ==================================================================================
+
+None of the timing paths above passes through an SRAM or register file, whose models give typical timing only.
+
