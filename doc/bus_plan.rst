@@ -21,8 +21,8 @@ spn         397     ``u_mem`` to link   ``spn_data`` (384), ``spn_index`` (9), `
 ret         203     link to ``u_mem``   ``ret_data`` (192), ``ret_index`` (9), ``ret_valid``, ``ret_link``
 credits     3       both ways           ``spn_credit_p`` and ``spn_credit_m`` to ``u_mem``, ``ret_credit``
                                         from it
-status      4       link to the top     ``sts_link_reset`` (2) and ``sts_error`` (2); ``sts_link_up`` and
-                                        ``sts_idle`` are left open
+status      4       link to the top     ``sts_link_reset`` (2) and ``sts_error`` (2), with ``sts_link_up``
+                                        and ``sts_idle`` left open
 reset       1       top to link         ``core_rst_n`` from ``rst_q2_<d>`` of the top's reset registers
 scan        8       chain order         ``scan_in`` and ``scan_out``, with ``scan_en`` to every partition
 ==========  ======  ==================  ========================================================================

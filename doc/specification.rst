@@ -41,7 +41,7 @@ memory      hxu_mem    u_mem                         40,375 (10,231)     12 x fa
 The plan estimated 21,000 cells for a link partition and 23,000 for the memory partition. Each link port holds
 two CRC-32 trees over 224 bits and a receive buffer of 1,024 flops, and the four return queues of the memory
 partition hold about 3,200 flops, so both partitions came out near twice the estimate. The floorplan of section 8
-is derived from the synthesized areas.
+is derived from the area of the netlist that enters placement.
 
 The link partitions are instantiated without parameter overrides. The dimension that a copy serves is held in a
 configuration register. All shared constants, including the projector width ``LANES``, are set in the package
@@ -595,7 +595,7 @@ area is the check's utilization times the core area, less the macros.
 ================================================  ==================  ==================
 Item                                              Link partition      Memory partition
 ================================================  ==================  ==================
-standard cells at placement entry (um2)           6,195               6,751
+standard cells at placement entry (um2)           6,194               6,752
 macros (um2)                                      1,404               21,188
 total (um2)                                       7,599               27,939
 core needed at the target (um2)                   14,072 at 54%       53,729 at 52%
