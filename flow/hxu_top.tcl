@@ -33,10 +33,11 @@ if {$link_height != $partition_height} {
 # ----------------------------------------------------------------------------
 # West to east: x, y, mem, z, t. The north strip holds the link port buffers,
 # the south strip the fabric interface, reset and clock root.
-# Channels stay a little under the 12 um limit, because each partition is put
-# on the site grid and may move east by up to one site.
+# Channels stay under the 12 um limit with room for the move that puts each
+# partition's pins on the top's tracks, up to three sites either way: at
+# 11.9 um two channels of the new outline measured 12.10 um.
 set edge_margin       5.0
-set channel_width     11.9
+set channel_width     11.7
 set north_strip       6.0
 set south_strip       14.0
 
