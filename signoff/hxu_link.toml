@@ -39,10 +39,11 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 against   = "mean"
 
-# The bus outputs drive the top's bus wires, up to about 520 um unrepeated.
+# The bus outputs drive the first piece of the top's bus plan. Each port's
+# load is generated into constraints/hxu_link_bus_loads.sdc; this is the least of them.
 [[timing.port]]
 name      = ["spn_credit_*", "ret_*"]
-load_ff   = 120.0
+load_ff   = 26.7
 
 # ----------------------------------------------------------------------------
 # Macros
