@@ -35,9 +35,9 @@ if {$link_height != $partition_height} {
 # the south strip the fabric interface, reset and clock root.
 # Channels stay under the 12 um limit with room for the move that puts each
 # partition's pins on the top's tracks, up to three sites either way: at
-# 11.9 um two channels of the new outline measured 12.10 um.
+# 11.9 and 11.7 um one channel of the new outline measured 12.10 um.
 set edge_margin       5.0
-set channel_width     11.7
+set channel_width     11.5
 set north_strip       6.0
 set south_strip       14.0
 
