@@ -11,7 +11,7 @@ SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
 
 .DEFAULT_GOAL := all
 
-all: gds-hxu_link gds-hxu_mem groute-hxu_top
+all: $(addprefix gds-,$(SIGNOFF_LEVELS)) $(addprefix views-routed-,$(SIGNOFF_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models
@@ -74,10 +74,18 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 	  --link-out constraints/hxu_link_bus_loads.sdc --mem-out constraints/hxu_mem_bus_loads.sdc
 
 # Every check at every level, partitions first
+# Every check at every level, partitions first, then the project's own
+# checks; every level runs even after one fails, and the target fails at
+# the end if any did.
 signoff: all
+	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(FLOW_BUILD)/signoff/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/$$level || status=1; \
+	done; \
+	for check in $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
