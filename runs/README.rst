@@ -40,6 +40,8 @@ flat_propagated             flat, extracted     -5.5        -5.5      +6.3      
 top_grid, hxu_top           final, IR sign-off  +44.9       0.0       +10.4      2         0          n/r
 mem_clock_structure         GDS, sign-off       +7.9        0.0       -9.6       n/r       0          n/r
 top_bus_repeaters           final route         +33.0       0.0       +9.6       13        0          1,760
+top_bus_repeaters, wide     global route        -293.2      -10819.9  -11.2      16,014    n/r        n/r
+wire
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -95,6 +97,9 @@ structure          ``views-routed-hxu_mem``, sign-off          ``build/memclk/so
 top_bus\_          ``groute-hxu_top``, ``finish-hxu_top`` at   ``build/bus/hxu_top/reports/17_final*.rpt``, the bus
 repeaters          commit 5487180, sign-off electrical and     reports of both stages, ``build/bus/so_elec``
                    slack
+top_bus\_          ``groute-hxu_top`` with a wide rule on the  ``build/bus2/hxu_top/reports/9_global_route*.rpt``,
+repeaters, wide    far pieces, and on the plan of commit       ``build/bus2/base/hxu_top/reports``, the router's log
+wire               df35aba
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows

@@ -201,3 +201,95 @@ the band under the north edge and the router detours their neighbours.
 
 The memory partition was not rebuilt with the generated loads, and its views are those of ``build/s7`` with the
 blanket 120 fF. The link partition was built with the loads of trial 6 (26.7 to 42.8 fF), not the committed ones. Trials 1 and 2 were not read for slews, and no trial but the last was routed in detail.
+
+9. Second round
+===============
+
+9.1 Slew of the far pieces
+--------------------------
+
+The far pieces of the final route of section 6 (``build/bus``, SS, extracted) were split into the driver's and the
+wire's share by ``flow/bus_wire_split.tcl`` and ``flow/bus_wire_split.py``. The near-end slew is that of the driver
+into its load (the output buffer of ``u_mem`` through its timing view, or the ``BUFx6f`` channel repeater), and the
+wire's share is estimated as 2.2 times the Elmore delay of the extracted net. The figures are given in the following
+table, as means over the pieces unless marked.
+
+=====================================  ===========  ===========
+Figure                                 spn pieces   ret pieces
+=====================================  ===========  ===========
+pieces                                 527          259
+routed length (um)                     348.6        391.1
+share on M6 and M7                     91.7%        99.4%
+resistance (ohm/um)                    15.2         14.3
+capacitance (fF/um)                    0.210        0.173
+slew at the driver (ps)                77.4         131.6
+slew at the receiver (ps)              477.2        515.3
+worst slew at the receiver (ps)        888.0        729.0
+2.2 times the Elmore delay (ps)        445.2        425.5
+pieces over 320 ps                     497          258
+=====================================  ===========  ===========
+
+The wire gives about 95% of the slew, and the driver adds to it roughly in quadrature. The slew of a piece follows
+about 1.1 R C L squared, so a 310 um piece routed 10% longer reaches about 400 ps on minimum-width wire at any
+drive. To keep it under 250 ps with a ``BUFx12f`` driver (near-end slew about 80 ps), R C must fall to about 0.55 of
+its value. Twice the minimum width (0.064 um) halves R and raises C by an estimated 10%, which gives about 235 ps.
+The next width in the kit's width table, 0.16 um, would give a large margin but blocks five M6 tracks.
+
+9.2 Tracks
+----------
+
+At each boundary between slice columns of ``u_mem`` (top x about 295 and 395 um), 1,152 bits cross on M6, and 768
+of them are far bits. Over the partition's 178.2 um, M6 has 2,784 tracks at 0.064 um, of which the straps take 13 in
+every 169, which leaves 2,570. The kit asks 0.072 um beside any wire over the minimum width, so a 0.064 um wire
+blocks its own track and one on each side. The crossing then needs 768 x 3 + 384 = 2,688 tracks, 105% of what
+exists, before any adjustment. The wide rule therefore does not fit on M6 over ``u_mem``. On M7 the grid of
+``runs/top_grid.rst`` takes 34% of the tracks, and the global router's M7 capacity over the die fell from 3.10 to
+2.20 million against the grid of section 6.
+
+9.3 Global route
+----------------
+
+The trials were run with the memory and link partition views of ``build/bus`` copied into ``build/bus2`` (those of
+``build/s8`` were not yet written) and judged at global route. The non-default rule was given to the net between
+each of the 786 far memory pins and its channel repeater, and the far ret bits took a ``BUFx12f`` channel repeater.
+The reference is the committed plan on the current grid (``build/bus2/base``). The figures are given in the
+following table, estimated at SS.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Plan, current   Rule 0.064 um,  Rule 0.064 um,
+                                       grid            spacing 0.072   kit's spacing
+=====================================  ==============  ==============  ==============
+far pieces that kept the rule          n/a             0               0
+overflow (M2 to M7)                    1,233           16,014          16,014
+longest piece (um)                     538.1           623.6           623.6
+pieces over 320 ps at SS               1,231           1,144           1,144
+worst slew at SS (ps)                  1,317.0         1,773.1         1,773.1
+setup WNS at SS (ps)                   -65.0           -293.2          -293.2
+=====================================  ==============  ==============  ==============
+
+In both trials the global router gave up the rule on every far piece (``GRT-0273 Disabled NDR (to reduce
+congestion)``, 786 times), and the crowding it left detoured the pieces to up to 624 um. The overflow moved to M2
+(8,772) and M7 (3,388). The reference itself has 1,233 tracks of overflow (M2 434, M7 586) where section 6 had 13,
+which follows from the new grid.
+
+.. code-block:: text
+
+   layer        resource       demand     usage   overflow
+   M2             362774        69396    19.13%       8772
+   M4             627148       126417    20.16%       1870
+   M6            3030602       845178    27.89%       1954
+   M7            2197446       695274    31.64%       3388
+
+9.4 Result and open items
+-------------------------
+
+The top alone cannot carry the far bits with wider wire: the rule that meets the slew needs more M6 tracks over
+``u_mem`` than exist, and the router drops it. The rule and the stronger repeater were not kept in the plan. The
+far bits still need a driver over ``u_mem`` (section 8), and the current grid's M7 straps leave less room for any
+plan, so the grid and the bus plan must be judged together.
+
+The top was not routed in detail for these trials, and sign-off electrical and routing were not run, since the
+global route kept no wide piece and a detailed route would have shown the committed plan again. The electrical
+figure therefore stays that of section 6 (907 pins over at SS, worst 869 ps), on the old grid. Whether 0.064 um
+wire, which is not in the kit's width table for M6 and M7, passes sign-off's routing check was not tested. The bus
+output loads are unchanged, because nothing of the plan changed.
