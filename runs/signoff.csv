@@ -2,15 +2,15 @@ name,figure,value
 hxu_link,bench_exchange_cycles,283
 hxu_link,bench_receive_latency,5
 hxu_link,bench_send_latency,5
-hxu_link,cell_area_um2,6619.04
-hxu_link,core_area_um2,14666.9
-hxu_link,die_area_um2,15241
+hxu_link,cell_area_um2,6653.5
+hxu_link,core_area_um2,14069.1
+hxu_link,die_area_um2,14626.7
 hxu_link,excepted_endpoints,0
 hxu_link,exceptions,1
-hxu_link,hold_slack_ns,0.003454
+hxu_link,hold_slack_ns,0.007362
 hxu_link,period_ns,1
-hxu_link,power_mw,54.2095
-hxu_link,setup_slack_ns,0.013236
-hxu_link,synth_cells,39221
+hxu_link,power_mw,54.5743
+hxu_link,setup_slack_ns,0.006812
+hxu_link,synth_cells,39107
 hxu_link,timed_endpoints,33066
-hxu_link,wire_length_um,288270
+hxu_link,wire_length_um,314066
