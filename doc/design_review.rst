@@ -271,7 +271,32 @@ DR-23  Balanced means did not bound    serious   The 100 ps window covers every 
 4.1 States
 ----------
 
-STATES_PLACEHOLDER
+The states below are those of the build of the new outline made from commit 6e6aae5 (build s8), read from the
+runs named in each row. They are listed in the following table.
+
+=====  ==========================================================================================================
+ID     State
+=====  ==========================================================================================================
+DR-16  Closed. The top's equiv and rtl checks pass 6 of 6 items each, with only ``scan_out`` listed as inserted,
+       and the scan flush passes every chain of every level (Top scan chain order record).
+DR-17  Open. The channel repeaters keep every piece within reach of a channel under 215 um, but 786 bits from
+       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 907 pins
+       over 320 ps at SS, up to 869 ps (Top bus repeaters and slews record). Three plans of the top alone and
+       the grouped memory pins have missed; wide wire does not fit the M6 tracks over ``u_mem``.
+DR-18  Closed in sign-off. The top's ir check reads 2.16% on VDD and 2.29% on VSS (Top power grid record). The
+       early estimate still reads a fifth of that and stays open.
+DR-19  Open. The designed structure takes the tree from 405 to 327 ps at SS and meets input setup in
+       sign-off, but hold at FF misses by 9.6 ps on the return inputs, and the input capture registers are not
+       yet placed at their pins (Memory partition clock structure record).
+DR-20  Closed for the clock check. Flat timing propagates every tree, and the top's ECO stage balances the
+       routed branches: the partitions' means lie within 9.5 ps at SS and 13.6 ps at FF, and every crossing
+       meets setup and hold. One group misses: link valid outputs launched by the top's reset register miss
+       setup by 20.7 ps against the unit's mean arrival (Integration of the new outline record).
+DR-21  Open, as DR-17.
+DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
+DR-23  Closed. The unit's window over every flop and SRAM clock pin is 46.3 ps at SS and 33.2 ps at FF, with an
+       insertion delay of 456.4 and 302.9 ps (Integration of the new outline record).
+=====  ==========================================================================================================
 
 5. Rule changes found by the models and simulation
 ==================================================
