@@ -42,6 +42,13 @@ mem_clock_structure         GDS, sign-off       +7.9        0.0       -9.6      
 top_bus_repeaters           final route         +33.0       0.0       +9.6       13        0          1,760
 top_bus_repeaters, wide     global route        -293.2      -10819.9  -11.2      16,014    n/r        n/r
 wire
+outline_integration,        GDS, sign-off       +6.8        0.0       +7.4       n/r       0          6,654
+hxu_link
+outline_integration,        GDS, sign-off       -1.1        -1.1      -8.6       n/r       0          7,893
+hxu_mem
+outline_integration,        GDS, by group       +5.6        0.0       +9.3       n/r       0          n/r
+hxu_top
+outline_integration, flat   flat, extracted     -20.7       -108.5    +6.0       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -100,6 +107,9 @@ repeaters          commit 5487180, sign-off electrical and     reports of both s
 top_bus\_          ``groute-hxu_top`` with a wide rule on the  ``build/bus2/hxu_top/reports/9_global_route*.rpt``,
 repeaters, wide    far pieces, and on the plan of commit       ``build/bus2/base/hxu_top/reports``, the router's log
 wire               df35aba
+outline\_          ``gds-<level>``, ``views-routed-<level>``,  ``build/s8/<level>/reports/17_final*.rpt``, the
+integration        ``flat-final``, ``scan-flush``, sign-off,   sign-off excerpts in ``runs/signoff/``,
+                   build s8 from commit 6e6aae5                ``build/s8/flat/final/flat_timing.rpt``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -134,4 +144,5 @@ top_scan_order.rst                  the top's chain order, which leaves every pa
 top_grid.rst                        the top's static IR drop, its cause at the partitions' feed, and the new grid
 mem_clock_structure.rst             the memory partition's designed clock structure and its input timing
 top_bus_repeaters.rst               the bus repeater plan, piece lengths and slews, and the bus output loads
+outline_integration.rst             the closure fixes built together at the new outline, and their sign-off
 ==================================  ======================================================================

@@ -11,90 +11,88 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![Routed top level: link partitions x and y, the memory partition, link partitions z and t](doc/images/hxu_top_routed.png)
 
-The picture shows the routed top level (703.6 x 201.44 um) with its partitions as hardened blocks, drawn from
-the final layout of the build of commit 25b3ac2. The routed partitions are beside it in `doc/images/`
-(`hxu_link_routed.png`, `hxu_mem_routed.png`), with the placed pictures of the first pass.
+The picture shows the routed top level (692.32 x 198.2 um) with its partitions as hardened blocks, drawn from
+the final layout of build s8, made from commit 6e6aae5. The routed partitions of the same build are beside it in
+`doc/images/` (`hxu_link_routed.png`, `hxu_mem_routed.png`), drawn by `flow/image.tcl` with `STAGE=17_final`.
 
 ## Targets and results
 
-The figures come from the build of commit 25b3ac2 (the top) and its partitions, made by `make gds-<level>
-views-routed-<level>`, and from whole `signoff run signoff/<level>.toml` runs on that build. The run records in
-`runs/` give the commands, the report lines and what went unchecked: `partition_second_route.rst`,
-`hxu_top_first_route.rst`, `flat_final.rst` and `freeze_report.rst`.
+Every figure below comes from build s8, made from commit 6e6aae5 by `make gds-<level> views-routed-<level>`;
+the build inputs have not changed since. The runs are recorded in `runs/outline_integration.rst`, with
+excerpts of the sign-off reports in `runs/signoff/`. The records of each closure fix are
+`runs/top_scan_order.rst`, `runs/mem_clock_structure.rst`, `runs/top_bus_repeaters.rst`, `runs/top_grid.rst`
+and `runs/flat_propagated.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles, RTL and final netlist of every level | sign-off bench and gate simulation |
-| Bank-read issue to flit register | at most 7 cycles | 5 cycles, RTL and final netlists | sign-off bench and gate simulation |
-| Last beat to halo write, no contention | at most 6 cycles | 5 cycles, RTL and final netlists | sign-off bench and gate simulation |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +4.2 ps; memory -36.9 ps (input ports); top +53.9 ps (flow) | sign-off; top flow report |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +6.9 ps; memory -5.6 ps (input ports); top +12.6 ps (flow) | sign-off; top flow report |
-| Clock insertion delay and skew across the hierarchy, SS | 595 ps, 100 ps | 466.8 ps, 78.2 ps (FF 308.1 ps, 54.9 ps) | `make flat-final` |
-| Partitions' mean register arrivals | within 20 ps | 34.1 ps at SS, 19.0 ps at FF | `make flat-final` |
-| Flat setup and hold on every crossing, extracted | no negative slack | setup +287.1 ps (spn), hold +158.1 ps (ret), ideal clocks | `make flat-final` |
-| Static IR drop of a partition | 0.5% | link 0.451%; memory 0.19% VDD, 0.18% VSS | sign-off |
-| Static IR drop of the top, bumps every 40 um per rail | 2.5% | 12.58% VDD, 15.22% VSS, worst in the link partitions | top sign-off |
-| SLVT share of cells at placement | at most 35% | link 5.1%, memory 13.1%, top 0.3% | floorplan check |
-| Utilization at placement | link 54%, memory 52% | link 52.8%, memory 52.3% (over) | floorplan check |
-| Aspect ratio, channel width of the top | about 3.5:1, at most 12 um | 3.49:1, 11.62 to 11.90 um | floorplan check |
+| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and gate netlists |
+| Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and gate netlists |
+| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and gate netlists |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +6.8 ps; memory -1.1 ps on 1 return input; top: every timing item met | whole sign-off of link and memory; top `--only slack` |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.4 ps; memory -8.6 ps on 265 return inputs; top: met | as above |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (setup +11.9 ps least, scan); inside the top -20.7 ps on link valid outputs from the reset register | `make flat-final` |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 456.4 ps, 46.3 ps at SS; 302.9 ps, 33.2 ps at FF | `make flat-final` |
+| Partitions' mean register arrivals | within 20 ps | 9.5 ps at SS, 13.6 ps at FF | `make flat-final` |
+| Memory partition's tree at SS | 300 ps | 292.4 to 326.4 ps | flow report, final stage |
+| Slew at SS, every level and mode | 320 ps | link met; memory 5 logic pins at 332 ps; top 1,271 pins over, up to 1,066 ps, on the far bus bits | sign-off electrical |
+| Static IR drop, partitions | 0.5% | link 0.45%; memory 0.24% | whole sign-off |
+| Static IR drop, top with partitions at their own power | 2.5% | 2.16% VDD, 2.29% VSS on the grid's own build; build s8 not yet judged (its first run stopped on a stale feed point) | top `--only ir` (`runs/top_grid.rst`) |
+| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.3% and 53.4%) | floorplan check |
+| Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
+| Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
+| SLVT share of cells | at most 35% | link 1.4%, memory 12.5%, top 0.8% | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Scan shift through every chain, gate netlists | no broken chain | 8 chains a level pass; top chains 5,453 to 5,459 flops long through the partitions | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link partition: SIGNOFF PASS; memory partition and top: fail, listed below | sign-off |
+| Scan shift through every chain | no broken chain | 8 chains a level; the top's run x, y, mem, z, t, then its own flops | `make scan-flush` |
+| Equivalence of the top with its stitched chains | pass | equiv and rtl 6 of 6 items each | top `--only equiv,rtl` |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS; memory: SIGNOFF OPEN (26 groups pass; slack and electrical listed); top: not run whole | sign-off |
 
-## Freeze report
+## Cells by class
 
-The outline that each level's cells give at its target utilization is in `runs/freeze_report.rst`, generated
-by `make freeze-report` from the final layouts (standard cells without fillers and tap cells).
+`make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
+stage of build s8 holds the following cells.
 
-| Level | Cells | Flops | Cell area (um2) | Macro area (um2) | Die (um) | Core (um) | Die at target (um) |
-|---|---|---|---|---|---|---|---|
-| `hxu_link` (each of 4) | 44,923 | 7,853 | 6,624.3 | 1,404.5 (6 register files) | 84.00 x 181.44 | 81.81 x 179.28 | 78.49 x 181.44 at 54%, same height |
-| `hxu_mem` | 53,479 | 10,399 | 7,991.9 | 21,187.6 (24 SRAMs) | 310.00 x 181.44 | 307.80 x 179.28 | 206.16 x 181.44 at 52%, same height |
-| `hxu_top` (own cells) | 11,643 | 1,842 | 1,561.3 | 117,210.2 (5 partitions) | 703.60 x 201.44 | 701.41 x 199.26 | as built: channels of 11.62 to 11.90 um |
+| Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
+|---|---|---|---|---|---|---|---|---|
+| `hxu_link` (each of 4) | 39,854 | 341 | 3,365 | 850 | 1,266 | 0 | 45,676 | 6 |
+| `hxu_mem` | 40,948 | 537 | 4,962 | 3,036 | 3,867 | 0 | 53,350 | 24 |
+| `hxu_top` (own cells) | 4,584 | 97 | 2,497 | 1,012 | 1,839 | 2,413 | 12,442 | 5 partitions |
 
-The whole design holds 244,814 standard cells (synthesis: 201,063) and 48 SRAMs and register files. The memory
-partition's outline at 52% counts the SRAM area but not the SRAM columns, which need about 286 um of width, so
-its present die stands until the columns are arranged anew.
+The whole design holds 248,496 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 204,948 of them; hold buffers for the partitions' -40 ps minimum
+input delay are the largest growth.
 
 ## What is closed and what is open
 
-Closed: the specification and interface in `doc/`, with the review table; the reference model and the Murphi
-models of the link protocol; the RTL of every level with all 48 SRAMs; the testbench, whose nine runs pass at
-every level on the RTL and on the synthesized and final netlists, with coverage and the mutant bars met at every
-level; constraints of both modes at every level; scan chains at every level, flushed on the netlists; every
-level routed with 0 router markers to GDS, with its LEF and Liberty views one corner a session; the hand-off
-views (`make handoff`); the freeze report; the link partition signed off whole: SIGNOFF PASS (28 groups).
+Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
+reference model and the Murphi models of the link protocol; the RTL of every level with all 48 SRAMs; the
+testbench, whose nine runs pass at every level on the RTL and the netlists; constraints of both modes at every
+level; scan chains at every level, flushed on the final netlists, with the top's chain order as the RTL wires
+it; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with
+LEF and Liberty views one corner a session; the link partition signed off whole at the new outline (SIGNOFF
+PASS, 28 groups, recorded); the top's equivalence and RTL checks; the top's static IR drop in sign-off; the
+top's timing in sign-off; flat timing of every crossing with every tree propagated, and the unit's clock window,
+insertion delay and mean spread at both corners; placed cells by class at every stage.
 
 Open, each with its figure in `signoff/pending` and in the run records:
 
-- The memory partition's input ports: setup misses by 36.9 ps at SS and hold by 5.6 ps at FF, all from input
-  ports to their capture registers. The derates act on the whole 380 ps tree on both sides of each path, and
-  the hold buffers that the -40 ps input delay calls for are about 2.2 times as slow at SS, so the repair cannot
-  close both (`runs/partition_second_route.rst`, section 3). Its tree is 405 ps deep against its budget of 300 ps.
-- The memory partition's whole sign-off run ended with its timing audits (sdc, exceptions, clocks, constrained)
-  timed out after 60 minutes, and gatesim failed there on the first reset guard of the RTL checks; with the
-  final guard its gate simulation passes 18 of 18 (`runs/signoff/hxu_mem.txt`). A second whole run with the time-outs
-  tripled had passed every group that had ended when this README was written, slack aside (open), and its
-  gate simulations all passed (the group's one failed item is a pending row since removed).
-- The top, routed clean to GDS with setup (+53.9 ps) and hold (+12.6 ps) met in its flow. Its whole sign-off
-  run (`runs/signoff/hxu_top.txt`) passed 21 groups and failed equiv and rtl on the 8 partition scan inputs that
-  the stitched chains rewire (listed as a limit of the command, with the scan flush standing in), electrical on
-  634 slews of the unrepeated y and z bus inputs (up to 710 ps against 320 ps), slack on the memory partition's
-  min_period (-5.5 ps), ir at 12.58% and 15.22% against 2.5% (worst in the link partitions), levels (the
-  partitions' runs), record, and lvs and drc: its GDS had the mirrored link partitions away from their places.
-  The GDS merge is mended (commit 805dba9), and LVS passes on the mended GDS (`runs/signoff/hxu_top_lvs.txt`).
-  The mended GDS has not been through the DRC deck, which took over an hour on the top.
-- The partitions' mean register arrivals spread by 34.1 ps at SS in the build of record. The top's ECO stage now
-  balances the routed branches on each partition's earliest, mean and latest sinks, and flat timing with every
-  tree propagated then reads a spread of 8.8 ps and a skew of 35.2 ps at SS on copies of those levels
-  (`runs/flat_propagated.rst`). The same run reads 5.5 ps of negative setup slack on one path inside the memory
-  partition.
-- The memory partition's utilization at placement, 52.3% against 52%, since its bus outputs drive 120 fF.
-- The review table's weaknesses (`doc/design_review.rst`), among them surviving mutants that no port shows and
-  the clock gate fault that the four-state check misses.
+- The memory partition's input window: its whole sign-off on build s8 completes with every audit passed
+  (patience 4, 87 minutes) and is SIGNOFF OPEN on slack and electrical. Hold misses by 8.6 ps at FF on 265 return
+  inputs and setup by 1.1 ps at SS on one, and 5 logic pins reach 332 ps of slew. The designed clock structure
+  took the tree from 405 to 326 ps, still over its 300 ps budget, and the input capture registers are not yet
+  placed at their pins (`runs/mem_clock_structure.rst`, `runs/signoff/hxu_mem.txt`).
+- The top's bus slews: 786 bus bits from the far slice columns of `u_mem` have no repeater site within 215 um,
+  and sign-off reads 1,271 pins over 320 ps at SS, up to 1,066 ps. The channel plan, north-strip repeaters
+  (three trials), memory pins grouped by destination (the partition then did not route) and wide wire (not
+  enough M6 tracks over `u_mem`) have each missed. The bits need a driver over the memory partition: repeater
+  sites reserved inside it or feedthrough ports that it buffers (`runs/top_bus_repeaters.rst`).
+- Flat timing inside the top: the reset gating of the link valid outputs misses its output delay by 20.7 ps
+  counted from the unit's mean arrival (`runs/outline_integration.rst`, section 3).
+- The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
+- The top's whole sign-off, and so its DRC on this GDS, levels and record, were not run in this build.
+- The review table's weaknesses (`doc/design_review.rst`).
 
 The design is not signed off: the link partition has a whole SIGNOFF PASS, the memory partition and the top do
-not.
+not. Hand-off views (`make handoff`) build from the same flow, from the best routed database.
 
 ## Building and testing
 
@@ -103,8 +101,11 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 18.9 minutes at commit
-f0fac59.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 19.6 minutes at commit
+ce87844 (`ci: 9 passed, 0 failed`).
+
+The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
+each flow step, and their versions, are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
@@ -120,7 +121,8 @@ f0fac59.
 | `make flat-timing`, `make ir-estimate` | flat timing across the placed levels, early IR estimate of the top |
 | `make bump-sources` | the top's bump feed points for sign-off, from its routed grid |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level rebuilt as far as the flow goes and signed off whole (outside CI) |
+| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI) |
+| `make cells-<level>` | placed cells by class at every stage of a build |
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation
 and equivalence tools listed with their versions in `tools/README.rst`; OpenROAD for pictures; Verilator; Python 3
