@@ -283,8 +283,9 @@ DR-17  Open. The channel repeaters keep every piece within reach of a channel un
        the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 907 pins
        over 320 ps at SS, up to 869 ps (Top bus repeaters and slews record). Three plans of the top alone and
        the grouped memory pins have missed; wide wire does not fit the M6 tracks over ``u_mem``.
-DR-18  Closed in sign-off. The top's ir check reads 2.16% on VDD and 2.29% on VSS (Top power grid record). The
-       early estimate still reads a fifth of that and stays open.
+DR-18  Open. The new grid read 2.16% on VDD and 2.29% on VSS on its own build (Top power grid record), and
+       1.91% and 2.80% on build s8, where VSS has four rows of bump feed points against five for VDD. The early
+       estimate reads a fifth of the solver's drop.
 DR-19  Open. The designed structure takes the tree from 405 to 327 ps at SS and meets input setup in
        sign-off, but hold at FF misses by 9.6 ps on the return inputs, and the input capture registers are not
        yet placed at their pins (Memory partition clock structure record).

@@ -114,7 +114,16 @@ macros and lvs pass. slack meets every timing item, and fails only because the p
 pins over 320 ps at SS (1,111 at TT, 1,052 at FF), up to 1,066 ps, against 907 and 869 ps in the bus plan's own
 run on the previous grid: the far bits and the grid's M7 straps crowd the same tracks (Top bus repeaters and
 slews, section 9). ir stopped on a bump feed point of the previous die width; the feed points were generated
-again from this build (``make bump-sources``) and ir was run again, which had not ended when this record was written.
+again from this build (``make bump-sources``) and ir was run again. It reads 1.91% on VDD and 2.80% on VSS, worst at ``u_link_z``, against 2.5%:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 749 s
+           fail drop/VSS: 2.8001 % (at most 2.5), 19.6 mV at u_link_z (553.254, 102.06)
+           note: static, with ideal supplies: VDD at the 450 points of power.sources; VSS at the 360 points
+
+The grid's own run read 2.16% and 2.29% on the previous die. At this die height the VSS bumps give four rows of
+feed points against five for VDD, which is the first suspect and has not been checked.
 
 The scan flush (``make scan-flush``) passes every chain of every level on the final netlists of build s8.
 

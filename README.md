@@ -36,7 +36,7 @@ and `runs/flat_propagated.rst`.
 | Memory partition's tree at SS | 300 ps | 292.4 to 326.4 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | link met; memory 5 logic pins at 332 ps; top 1,271 pins over, up to 1,066 ps, on the far bus bits | sign-off electrical |
 | Static IR drop, partitions | 0.5% | link 0.45%; memory 0.24% | whole sign-off |
-| Static IR drop, top with partitions at their own power | 2.5% | 2.16% VDD, 2.29% VSS on the grid's own build; build s8 not yet judged (its first run stopped on a stale feed point) | top `--only ir` (`runs/top_grid.rst`) |
+| Static IR drop, top with partitions at their own power | 2.5% | VDD 1.91%, VSS 2.80% (over), worst at `u_link_z`; the grid's own build read 2.16% and 2.29% | top `--only ir` |
 | Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.3% and 53.4%) | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
@@ -69,8 +69,7 @@ testbench, whose nine runs pass at every level on the RTL and the netlists; cons
 level; scan chains at every level, flushed on the final netlists, with the top's chain order as the RTL wires
 it; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with
 LEF and Liberty views one corner a session; the link partition signed off whole at the new outline (SIGNOFF
-PASS, 28 groups, recorded); the top's equivalence and RTL checks; the top's static IR drop in sign-off; the
-top's timing in sign-off; flat timing of every crossing with every tree propagated, and the unit's clock window,
+PASS, 28 groups, recorded); the top's equivalence and RTL checks; the top's timing in sign-off; flat timing of every crossing with every tree propagated, and the unit's clock window,
 insertion delay and mean spread at both corners; placed cells by class at every stage.
 
 Open, each with its figure in `signoff/pending` and in the run records:
@@ -87,7 +86,9 @@ Open, each with its figure in `signoff/pending` and in the run records:
   sites reserved inside it or feedthrough ports that it buffers (`runs/top_bus_repeaters.rst`).
 - Flat timing inside the top: the reset gating of the link valid outputs misses its output delay by 20.7 ps
   counted from the unit's mean arrival (`runs/outline_integration.rst`, section 3).
-- The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
+- The top's static drop on VSS: 2.80% against 2.5% on build s8 (VDD 1.91%), worst at `u_link_z`. VSS has 360
+  feed points in four bump rows where VDD has 450 in five at this die height, which is not yet checked as the
+  cause. The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
 - The top's whole sign-off, and so its DRC on this GDS, levels and record, were not run in this build.
 - The review table's weaknesses (`doc/design_review.rst`).
 
