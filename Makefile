@@ -11,7 +11,7 @@ SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
 
 .DEFAULT_GOAL := all
 
-all: $(addprefix gds-,$(SIGNOFF_LEVELS)) $(addprefix views-routed-,$(SIGNOFF_LEVELS))
+all: $(addprefix gds-,$(SIGNOFF_LEVELS)) $(addprefix views-routed-,$(SIGNOFF_LEVELS)) bump-sources
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models
@@ -60,9 +60,14 @@ signoff-early-hxu_mem: synth-hxu_mem
 signoff-early-hxu_top: synth-hxu_top
 	signoff run signoff/hxu_top.toml --early $(hxu_top_NETLIST) --out $(FLOW_BUILD)/signoff/hxu_top.early
 
-# The top's bump feed points for sign-off, from its routed grid
-bump-sources: finish-hxu_top checks/bump_sources.py
-	python3 checks/bump_sources.py $(FLOW_BUILD)/hxu_top/17_final.def --out signoff/hxu_top.bumps.toml
+# The top's bump feed points for sign-off, from its routed grid. A run on the
+# build reads them from there (-D bumps); signoff/hxu_top.bumps.toml holds
+# those of an earlier build for runs without a routed top.
+BUMPS := $(FLOW_BUILD)/hxu_top/bumps.toml
+$(BUMPS): $(FLOW_BUILD)/hxu_top/17_final.odb checks/bump_sources.py
+	python3 checks/bump_sources.py $(FLOW_BUILD)/hxu_top/17_final.def --out $@
+
+bump-sources: $(BUMPS)
 
 # The partitions' bus output loads, from the top's bus plan
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -80,7 +85,9 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 signoff: all
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/$$level || status=1; \
+	  vars="-D build=$(FLOW_BUILD)"; \
+	  if [ $$level = hxu_top ]; then vars="$$vars -D bumps=$(BUMPS)"; fi; \
+	  signoff run signoff/$$level.toml $$vars --out $(FLOW_BUILD)/signoff/$$level || status=1; \
 	done; \
 	for check in $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush; do \
 	  $(MAKE) $$check || status=1; \

@@ -58,7 +58,11 @@ def main():
     for rail in ("VDD", "VSS"):
         if rail not in straps:
             sys.exit(f"bump_sources: no {LAYER} straps of {rail}")
-        count = int(height // (BUMP_PITCH / 2)) - 1
+        # The rows of both rails, half a pitch apart, fill the die height
+        # with every pad inside it, so that each rail gets the same number
+        # of rows where the height allows. The earlier count left a pitch
+        # free, which gave VSS four rows against five for VDD at 198.2 um.
+        count = int((height - BUMP_PAD) // (BUMP_PITCH / 2))
         first = (height - count * BUMP_PITCH / 2) / 2 + RAIL_OFFSET[rail]
         rows = []
         y = first

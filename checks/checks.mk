@@ -144,7 +144,7 @@ flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/cl
 # The feed points are sign-off's, and each partition takes the power of its
 # own sign-off run (IR_RUN_<level>, its report.json).
 IR_DIR           ?= $(FLAT_DIR)/ir
-IR_SOURCES       ?= signoff/hxu_top.bumps.toml
+IR_SOURCES       ?= $(FLOW_BUILD)/hxu_top/bumps.toml
 IR_RUN_hxu_link  ?= build/signoff/hxu_link/report.json
 IR_RUN_hxu_mem   ?= build/signoff/hxu_mem/report.json
 IR_INPUTS         = $(FLAT_DIR)/hxu_top/placed.odb $(FLAT_DIR)/hxu_top/placed.power
