@@ -69,6 +69,13 @@ $(BUMPS): $(FLOW_BUILD)/hxu_top/17_final.odb checks/bump_sources.py
 
 bump-sources: $(BUMPS)
 
+# The top's picture with the partitions' placed cells and macros, from its GDS
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+image-contents: gds-hxu_top flow/gds_image.py
+	$(PICTURE_PYTHON) flow/gds_image.py $(FLOW_BUILD)/hxu_top/hxu_top.gds --top hxu_top \
+	  --block hxu_link --block hxu_mem $(addprefix --macro-lef ,$(filter $(KIT_DIR)/lef/fake%,$(GDS_LEFS))) \
+	  --width 1600 --out $(FLOW_BUILD)/hxu_top/contents.png
+
 # The partitions' bus output loads, from the top's bus plan
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
@@ -112,5 +119,5 @@ ci:
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources bus-loads signoff-function \
+.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources bus-loads image-contents signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

@@ -9,12 +9,14 @@ HANDOFF_MODES   := func shift
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Each entry is source:name in the hand-off folder.
-handoff_files = $(FLOW_BUILD)/$(1)/$(1).gds:$(1).gds \
-                $(FLOW_BUILD)/$(1)/views_routed/$(1).lef:$(1).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/views_routed/$(1)_$(corner).lib:$(1)_$(corner).lib) \
-                $(FLOW_BUILD)/$(1)/17_final.v:$(1).v \
-                $(FLOW_BUILD)/$(1)/17_final.spef:$(1).spef
+# Each entry is source:name in the hand-off folder:generator. The kit has one
+# extraction rule set, and each corner's SPEF comes from that corner's own
+# view session.
+handoff_files = $(FLOW_BUILD)/$(1)/$(1).gds:$(1).gds:flow/gds_merge.py \
+                $(FLOW_BUILD)/$(1)/views_routed/$(1).lef:$(1).lef:flow/views_routed.tcl \
+                $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/views_routed/$(1)_$(corner).lib:$(1)_$(corner).lib:flow/views_routed.tcl) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/views_routed/$(1)_$(corner).spef:$(1)_$(corner).spef:flow/views_routed.tcl) \
+                $(FLOW_BUILD)/$(1)/17_final.v:$(1).v:flow/final.tcl
 
 # A mode file with the constraints/ files that it sources inlined. The
 # sign-off's clock arrival procs stay a source of the installed file, and the
@@ -35,10 +37,14 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-%
 	@missing=0; for entry in $(call handoff_files,$*); do \
 	  test -s $${entry%%:*} || { echo "handoff-$*: $${entry%%:*} is missing or empty"; missing=1; }; \
 	done; exit $$missing
-	@for entry in $(call handoff_files,$*); do cp $${entry%%:*} $(HANDOFF_DIR)/$*/$${entry#*:} || exit 1; done
+	@for entry in $(call handoff_files,$*); do \
+	  name=$${entry#*:}; cp $${entry%%:*} $(HANDOFF_DIR)/$*/$${name%%:*} || exit 1; \
+	  echo "$${name%%:*} $${name#*:}" >> $(HANDOFF_DIR)/$*/.generators; \
+	done
 
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call flatten_sdc,constraints/$*_$$mode.sdc) > $(HANDOFF_DIR)/$*/$*_$$mode.sdc || exit 1; \
+	  echo "$*_$$mode.sdc constraints/$*_$$mode.sdc" >> $(HANDOFF_DIR)/$*/.generators; \
 	done
 
 	@commit=$$(git rev-parse --short HEAD) || exit 1; \
@@ -46,11 +52,13 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-%
 	case $$? in 0) ;; 1) commit=$$commit-dirty ;; *) exit 1 ;; esac; \
 	cd $(HANDOFF_DIR)/$* && ( \
 	  echo "# $* hand-off, commit $$commit"; \
-	  echo "# sha256, size in bytes, file"; \
+	  echo "# sha256, size in bytes, file, generator"; \
 	  for file in $$(ls | grep -v '^MANIFEST'); do \
 	    test -s $$file || { echo "handoff-$*: $$file is empty" >&2; exit 1; }; \
-	    printf '%s  %12s  %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
-	  done ) > MANIFEST.new && mv MANIFEST.new MANIFEST || { rm -f MANIFEST.new; exit 1; }
+	    generator=$$(awk -v file=$$file '$$1 == file { print $$2 }' .generators); \
+	    test -n "$$generator" || { echo "handoff-$*: $$file has no generator" >&2; exit 1; }; \
+	    printf '%s  %12s  %-22s  %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file $$generator; \
+	  done ) > MANIFEST.new && mv MANIFEST.new MANIFEST && rm .generators || { rm -f MANIFEST.new; exit 1; }
 	@cat $(HANDOFF_DIR)/$*/MANIFEST
 
 handoff: $(addprefix handoff-,$(LEVELS))
