@@ -31,7 +31,7 @@ direction of the dimension.
 Port                     Dir   Bits  Meaning
 =======================  ====  ====  ==========================================================================
 core_clk                 in    1     clock
-core_rst_n               in    1     reset, active low, synchronous
+core_rst_n               in    1     reset, active low, synchronous (section 5)
 fab_wr_valid             in    1     write request
 fab_wr_cfg               in    1     1: configuration packet, 0: spinor write
 fab_wr_addr              in    10    site address, or register address of a configuration packet
@@ -41,25 +41,28 @@ fab_rd_valid             in    1     halo read request
 fab_rd_addr              in    9     halo slot
 fab_rd_ready             out   1     read request accepted
 fab_rd_rvalid            out   1     read data valid, in request order
-fab_rd_rdata             out   192   half-spinor
+fab_rd_rdata             out   192   half-spinor, no reset, valid only with ``fab_rd_rvalid``
 fab_evt_done             out   1     pulse: the exchange started by the last start packet is done
 fab_evt_link_reset       out   8     pulse on bit L: link L was reset by its partner, its exchange is lost
-fab_evt_link_error       out   1     pulse: a receiver saw a CRC or sequence error and sent a NAK
+fab_evt_link_error       out   1     pulse: a link loaded a flit that carries a NAK, after its receiver found a
+                                     bad or out-of-order flit
 lnk_<L>_tx_valid         out   1     beat valid
 lnk_<L>_tx_data          out   64    beat
 lnk_<L>_tx_credit        in    1     pulse: the PHY grants one beat
 lnk_<L>_rx_valid         in    1     beat valid
 lnk_<L>_rx_data          in    64    beat
 lnk_<L>_rx_credit        out   1     pulse: the unit grants one beat
-scan_en                  in    1     1 in scan shift
-scan_in                  in    8     chain inputs
-scan_out                 out   8     chain outputs (wiring only in the RTL, stitched after placement)
+scan_en                  in    1     1 in scan shift, and the test enable of the clock gates
+scan_in                  in    8     chain inputs, chain k at bit k
+scan_out                 out   8     chain outputs, stitched after placement (in the RTL the scan outputs of
+                                     ``u_link_t``, tied low)
 =======================  ====  ====  ==========================================================================
 
 Link L is numbered L = 2d + m, with d = 0, 1, 2, 3 for x, y, z, t and m = 0 for p and 1 for m. Bit L of
-``fab_evt_link_reset`` belongs to link L. Every output is driven from registers. The port budgets are given in
-the following table. Delays are against the mean clock arrival, and each port is driven by a
-``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+``fab_evt_link_reset`` belongs to link L. Every output comes from a register. The ready, ``tx_valid`` and
+``rx_credit`` outputs pass an AND with the port gate of section 5 on their way to the pin, and no input reaches an
+output without a register. The port budgets are given in the following table. Delays are against the mean clock
+arrival, and each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 
 =========================  ===========================  ==============  =====================
 Ports                      Edge                         Mode            Input, output delay
@@ -367,7 +370,7 @@ Port                     Dir   Bits  Meaning
 =======================  ====  ====  ==========================================================================
 core_clk                 in    1     clock
 core_rst_n               in    1     the top's ``rst_q2``, registered once inside
-scan_en                  in    1     scan shift
+scan_en                  in    1     scan shift, and the test enable of the clock gates
 scan_in                  in    8     chain inputs
 scan_out                 out   8     chain outputs, tied low in the RTL
 spn_valid                in    1     spinor bus valid
@@ -376,18 +379,19 @@ spn_cfg                  in    1     1: configuration packet
 spn_epoch                in    1     transmit exchange bit of the spinor
 spn_index                in    9     halo index of the flit, or register offset when ``spn_cfg``
 spn_data                 in    384   spinor, or register value in [15:0]
-spn_credit_p             out   1     pulse: a staging entry of face p is freed
-spn_credit_m             out   1     pulse: a staging entry of face m is freed
+spn_credit_p             out   1     pulse: a staging entry of face p is freed, or a spinor of face p dropped
+spn_credit_m             out   1     pulse: the same for face m
 ret_valid                out   1     a checked half-spinor for the halo banks
 ret_link                 out   1     0 p, 1 m
 ret_index                out   9     halo slot
 ret_data                 out   192   half-spinor
 ret_credit               in    1     pulse: a return queue entry of the memory partition is freed
 sts_link_up              out   2     level, [0] p, [1] m
-sts_link_reset           out   2     pulse: the link was reset by its partner
+sts_link_reset           out   2     pulse: the link was reset by its partner, as in section 4
 sts_error                out   2     pulse: a flit carrying a NAK was loaded
-sts_idle                 out   1     level, registered: both ports idle, staging and projector empty, no
-                                     ``rx_valid`` and no ``ret_valid``, 0 in reset
+sts_idle                 out   1     level: on both links no unacknowledged flit and nothing in the receive
+                                     buffer or its output register, staging and projector empty, no
+                                     ``ret_valid``, 0 in reset
 lnk_p_tx_valid           out   1     +mu link, as at the top
 lnk_p_tx_data            out   64
 lnk_p_tx_credit          in    1
@@ -398,10 +402,10 @@ lnk_m_*                  same        -mu link, as ``lnk_p_*``
 =======================  ====  ====  ==========================================================================
 
 After reset the memory partition holds 4 staging credits for each face and the link partition holds 4 return
-credits. Several credits freed in one cycle are returned as pulses on consecutive cycles. A spinor whose epoch
-differs from the transmit exchange bit of its face is dropped at the staging write, and its credit is returned.
-Configuration packets bypass the projector and take no credit. The top uses neither ``sts_link_up`` nor
-``sts_idle``.
+credits. Several credits freed in one cycle are returned as pulses on consecutive cycles (section 6.7). A spinor
+whose epoch differs from the transmit exchange bit of its face, or whose face is closed, is dropped at the staging
+write, and its credit is returned. Configuration packets bypass the projector and take no credit. The top uses
+neither ``sts_link_up`` nor ``sts_idle``.
 
 9. Memory partition ports
 =========================
@@ -413,7 +417,7 @@ Port                       Dir   Bits  Meaning
 =========================  ====  ====  ========================================================================
 core_clk                   in    1     clock
 core_rst_n                 in    1     the top's ``rst_q2``, registered once inside
-scan_en                    in    1     scan shift
+scan_en                    in    1     scan shift, unused in the RTL, which has no clock gate here
 scan_in                    in    8     chain inputs
 scan_out                   out   8     chain outputs, tied low in the RTL
 wr_valid                   in    1     write channel from the top's fabric registers
@@ -425,7 +429,7 @@ hrd_valid                  in    1     halo read request
 hrd_addr                   in    9     halo slot
 hrd_ready                  out   1     registered
 hrd_rvalid                 out   1     read data valid, in request order, no back-pressure
-hrd_rdata                  out   192   half-spinor
+hrd_rdata                  out   192   half-spinor, no reset
 spn_<d>_valid              out   1     spinor bus of link partition d, as in section 8
 spn_<d>_face               out   1
 spn_<d>_cfg                out   1
