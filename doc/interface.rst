@@ -77,42 +77,95 @@ core_clk                   south centre                 func, shift     none
 3. Configuration registers
 ==========================
 
-A fabric write with ``fab_wr_cfg`` = 1 is a configuration packet. Its address selects a register and
-``fab_wr_data[15:0]`` holds the value unless the table says otherwise. Packets travel in order with spinor writes,
-so a register write takes effect after every earlier write. The write-only registers are listed in the
-following table.
+3.1 Address map
+---------------
 
-======================  ====================================================  =======
-Address                 Register                                              Reset
-======================  ====================================================  =======
-0x000 + 16L + 0         face L: base site address [9:0]                       0
-0x000 + 16L + 1, 2, 3   face L: stride0, stride1, stride2 [9:0], modulo 1024  0
-0x000 + 16L + 4, 5, 6   face L: count0, count1, count2 [9:0], 0 means 1       0
-0x000 + 16L + 7         face L: parity, [0] enable, [1] phase                 0
-0x000 + 16L + 8         face L: halo origin [8:0], the index of flit 0        0
-0x000 + 16L + 9         face L: send count [9:0], half-spinors sent on L      0
-0x000 + 16L + 10        face L: receive count [9:0], halos expected on L      0
-0x080                   bank mask m0 [7:0]                                    0x02
-0x081                   bank mask m1 [7:0]                                    0x01
-0x090                   start, link mask M in [7:0]                           none
-0x100 + 64d + 0         link partition d: dimension [1:0], selects gamma_mu   0
-0x100 + 64d + 1         link partition d: replay timeout [15:0] in cycles     256
-0x100 + 64d + 2         link partition d: internal start                      none
-======================  ====================================================  =======
+The fabric reaches three address spaces, which are given in the following table. The unit has no readable
+register, and the halo slots are the only storage that the fabric reads.
 
-The face registers, masks and start are held in the memory partition. The bank of a spinor write is computed
-with the masks in force when the write reaches the head of the write queue, so a mask write applies from the
-next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the spinor bus of partition d,
-in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset (addr[5:0]),
-``spn_data[15:0]`` = the value, and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero. A link
-partition ignores offsets of 3 and above. The internal start is sent only by the memory partition, with data[0] p
-included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must not write it.
-A packet to an address that the table does not list has no effect. Those at 0x100 to 0x1FF are forwarded and then
-ignored by the link partition, and the others are dropped by the memory partition.
+==========  ===============================  ==============  ===================================================
+Space       Access                           Addresses       Content
+==========  ===============================  ==============  ===================================================
+sites       ``fab_wr`` with ``fab_wr_cfg``   0x000 to 0x3FF  one spinor a site, written only, in the bank map of
+            = 0                                              the Cradock-HXU specification, section 6.1
+registers   ``fab_wr`` with ``fab_wr_cfg``   0x000 to 0x3FF  the registers of section 3.2, written only
+            = 1
+halo slots  ``fab_rd``                       0x000 to 0x1FF  one half-spinor a slot, read only, in the bank map
+                                                             of the Cradock-HXU specification, section 6.2
+==========  ===============================  ==============  ===================================================
+
+3.2 Registers
+-------------
+
+A fabric write with ``fab_wr_cfg`` = 1 is a configuration packet. Packets travel in order with spinor writes, so a
+register write takes effect after every earlier write. The memory partition decodes the address of a packet at
+the head of its write queue as given in the following table.
+
+========================  ========================================================================================
+Address                   Target
+========================  ========================================================================================
+addr[9:7] = 0             register addr[3:0] of face L = addr[6:4]
+0x080, 0x081, 0x090       bank masks and start
+addr[9:8] = 1             register addr[5:0] of link partition d = addr[7:6], forwarded on its spinor bus
+any other                 none, the packet is dropped
+========================  ========================================================================================
+
+The registers are listed in the following table. Each takes its value from the field of ``fab_wr_data`` that the
+table gives, and the other bits are ignored. Access W is write only. A command acts at the edge at which it is
+decoded and holds no value.
+
+======================  ==============================  =========================================  ========  ======
+Address                 Register                        Field                                      Access    Reset
+======================  ==============================  =========================================  ========  ======
+0x000 + 16L + 0         base of face L                  [9:0] site address                         W         0x000
+0x000 + 16L + 1 to 3    stride0 to stride2 of face L    [9:0] site step, modulo 1024               W         0x000
+0x000 + 16L + 4 to 6    count0 to count2 of face L      [9:0] loop count, 0 means 1                W         0x000
+0x000 + 16L + 7         parity of face L                [0] enable, [1] phase                      W         0
+0x000 + 16L + 8         halo origin of face L           [8:0] halo index of flit 0                 W         0x000
+0x000 + 16L + 9         send count of face L            [9:0] half-spinors sent on link L          W         0x000
+0x000 + 16L + 10        receive count of link L         [9:0] halos expected on link L             W         0x000
+0x000 + 16L + 11 to 15  none
+0x080                   bank mask m0                    [7:0]                                      W         0x02
+0x081                   bank mask m1                    [7:0]                                      W         0x01
+0x090                   start                           [7:0] link mask M                          command   none
+0x100 + 64d + 0         dimension of partition d        [1:0] selects gamma_mu                     W         0
+0x100 + 64d + 1         replay timeout of partition d   [15:0] cycles                              W         0x0100
+0x100 + 64d + 2         internal start of partition d   [0] p included, [1] p epoch, [2] m         reserved  none
+                                                        included, [3] m epoch
+0x100 + 64d + 3 to 63   none, forwarded and ignored
+======================  ==============================  =========================================  ========  ======
+
+The face registers, the receive counts, the masks and the start are held in the memory partition. The bank of a
+spinor write is computed with the masks in force when the write reaches the head of the write queue, so a mask
+write applies from the next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the
+spinor bus of partition d, in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset
+(addr[5:0]), ``spn_data[15:0]`` = data[15:0], and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero.
+Each holds the bus for one cycle (section 9), whether the link partition uses its offset or not.
+
+The internal start is sent only by the memory partition, with each start packet that includes a link of the
+partition. A fabric write to it is forwarded like any other packet and sets the exchange bits of the partition's
+links without the exchange tracker, so the fabric must not write it.
 
 After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
 each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
 the Cradock-HXU specification, sections 6 and 7. The bank masks must be written before any spinor.
+
+3.3 Status
+----------
+
+The status of the unit reaches the fabric only as the event outputs, which are listed in the following table.
+Each is a registered one-cycle pulse, and each is low from edge a+2 of a reset (section 5).
+
+======================  ====  ==========================================================================
+Output                  Bits  Pulses when
+======================  ====  ==========================================================================
+fab_evt_done            1     the exchange of the last start packet is done (section 4)
+fab_evt_link_reset      8     bit L: link L took an init request that reset it (section 4)
+fab_evt_link_error      1     any link loaded a flit that carries a NAK
+======================  ====  ==========================================================================
+
+The epoch bits, the received-halo counts and the link states are held inside the unit and cannot be read. The
+link partitions' ``sts_link_up`` and ``sts_idle`` (section 8) end at the top.
 
 4. Exchange control and events
 ==============================
