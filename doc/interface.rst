@@ -170,32 +170,41 @@ link partitions' ``sts_link_up`` and ``sts_idle`` (section 8) end at the top.
 4. Exchange control and events
 ==============================
 
-A start packet (address 0x090, mask M) is held at the head of the write channel, with ``fab_wr_ready`` low behind
-it, until the previous exchange is done. It then takes effect for each link L in M: the epoch bit e_L of the
-memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the same edge an
-internal start carrying the new epoch values and inclusion bits goes to each link partition with a link in M, in
-order on its spinor bus. The spinors of the new exchange follow it. The epoch bit e_L is 0 after reset and after a
-link reset of L.
+A start packet (address 0x090, mask M) is held at the head of the memory partition's write queue until the
+previous exchange is done (section 6.4). It takes effect at the edge S at which it leaves that queue, which is 4
+edges after its acceptance at ``fab_wr`` when nothing waits ahead of it. At S, for each link L in M, the epoch bit
+e_L of the memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the
+same edge an internal start carrying the new epoch values and inclusion bits is issued to each link partition with
+a link in M. It travels in order on that partition's spinor bus ahead of the spinors of the new exchange, and it
+is taken by the staging queues at S+3 and by the link ports at S+4. The epoch bit e_L is 0 after reset and after a
+link reset of L has reached the memory partition.
 
 Halos are counted at the edge at which the halo SRAM captures them. When a start clears the count of L at the same
 edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
 conditions:
 
 * its received count equals its receive count and the last bank read of face L has been issued, or
-* link L was reset since the start.
+* a link reset of L has reached the memory partition since the start (section 6.5).
 
 A face with send count 0 issues no read and meets the read condition at once. The memory partition registers done
 one edge after the condition holds, and the pulse reaches ``fab_evt_done`` T_done cycles after the last halo
-capture (section 7.3).
+capture (section 7.3). The counts are compared for equality. A link whose received count passes its receive count
+before the last read of face L is issued, or whose receive count is written below the count already received,
+therefore never meets the first condition, and the exchange then ends only by a link reset of L.
 
 A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
 UP waits until that link comes up and completes its counts, or is reset by its partner.
 
-``fab_evt_link_reset[L]`` pulses when link L receives an init request from its partner in either of these cases:
+``fab_evt_link_reset[L]`` pulses when the link port of L takes an init request from its partner in either of
+these cases:
 
 * the link is UP, or
-* the link is DOWN, and an internal start that includes L has reached the link partition since the last clear or
-  reset of the link, or reaches it in the same cycle.
+* the link is DOWN, and an internal start that includes L has reached the link port since the last clear or reset
+  of the link, or reaches it at the same edge.
+
+The link port takes an internal start one edge after the staging queues of its partition. A request on a DOWN
+link whose clear reaches staging at or after the start, but is decided before the start reaches the port, leaves
+staging closed and gives no pulse (section 6.5).
 
 The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without
 the second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new
@@ -281,82 +290,169 @@ framing and finds the unit's first init flit.
 ---------
 
 Each spinor bank serves one access a cycle. A fabric write and a gather read of the same bank in one cycle give the
-bank to the write, and the read is granted in a later cycle. The generators share the rest of the cycles as given in
-the Cradock-HXU specification, section 6.4. These cases cost cycles only.
+bank to the write, and the read is granted in a later cycle. The bank's arbiter then grants nothing and keeps its
+round-robin pointer. The generators share the rest of the cycles as given in the Cradock-HXU specification,
+section 6.4. A generator also issues no read at the edge at which a configuration packet for its partition leaves
+the write queue (section 9). These cases cost cycles only.
 
 A fabric write to a site of a face in the running exchange, accepted after the start packet, meets the gather of
-that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two. Writes
-accepted before the start packet are always seen by the gather, and writes to sites outside the faces of the
-running exchange never meet it.
+that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two,
+because the three slices of a bank are written and read at one edge. Writes accepted before the start packet are
+always seen by the gather, and writes to sites outside the faces of the running exchange never meet it.
 
 6.2 Halo banks
 --------------
 
-Each halo bank takes one access a cycle, and halo writes have priority over fabric reads. A halo write and a read
-of the same slot in one cycle return the new half-spinor to the read.
+Each halo bank takes one access a cycle. A halo write is granted one edge before the SRAM captures it, and a
+fabric read of that bank waits at the head of the read queue at the capture edge, so halo writes have priority
+over reads. A read and a write of one slot never reach the SRAM at the same edge, and a read returns the
+half-spinor of the last write captured before it. Reads behind a waiting read wait too, because they return in
+request order.
 
 A read of a slot of link L accepted after the start packet that includes L meets the halo writes of that exchange.
 The order is free, and the read returns either the old or the new half-spinor, never a mix. A read accepted before
 that start packet returns the half-spinor of the previous exchange, because a flit of the new exchange waits in the
-receive buffer until the start. A read accepted after ``fab_evt_done`` returns the new half-spinor for each
-slot that was counted.
+receive output register of its link until the start reaches the link port. A read accepted after
+``fab_evt_done`` returns the new half-spinor for each slot that was counted.
 
-Two links that write one halo bank in one cycle are served one after the other. The order between links is free,
-and the return queue of 4 entries for each link partition absorbs the delay. Two links that write the same slot in
-one exchange are a configuration error, and which value remains is free. Receive latency is bounded only without
-such contention.
+The two links of a link partition share its return bus, and its arbiter grants them in turn, p first after reset
+(Cradock-HXU specification, section 3.2). Links of different partitions that write one halo bank in one cycle are
+served one after the other by that bank's round-robin arbiter over the four return queues. The order between
+links is free, and the return queue of 4 entries for each link partition absorbs the delay. Two links that write
+the same slot in one exchange are a configuration error, and the value of the later write remains. Which write is
+later is free. Receive latency is bounded only without such contention.
 
 6.3 Configuration during an exchange
 ------------------------------------
 
-The outcome of a configuration packet accepted while an exchange runs is given in the following table.
+The outcome of a configuration packet that leaves the write queue while an exchange runs is given in the following
+table.
 
-============================================  ==============================================================
-Packet                                        Outcome
-============================================  ==============================================================
-face registers of a face in the exchange      the walk of that face may use the old or the new value from
-                                              any site on (order free), so they must be written only
-                                              between done and the next start
-face registers of any other face              take effect in order and are used by the next start
-bank mask                                     not allowed, spinors already written can no longer be read
-dimension of a link partition                 forwarded in order on its spinor bus, spinors read before the
-                                              packet are projected with the old dimension and later ones
-                                              with the new (order free against the gather)
-replay timeout                                forwarded in order, applies to the running timer or the next
-                                              one (order free)
-start                                         held until the exchange is done (section 4)
-============================================  ==============================================================
+=========================================  ====================================================================
+Packet                                     Outcome
+=========================================  ====================================================================
+base, strides, counts or parity of a face  the walk takes the new value from a site that depends on the cycle
+in the exchange                            of the write (order free), so these must be written only between
+                                           done and the next start
+halo origin or send count of a face in     read only by a start, so it applies from the next start
+the exchange
+receive count of a link in the exchange    compared at every edge, so it applies at once (section 4)
+face registers of any other face           take effect in order and are used by the next start
+bank mask                                  applies to every later spinor write and to every site that a walk
+                                           loads from then on, so spinors written under the old map are read
+                                           from the wrong bank. It must not be written during an exchange.
+dimension of a link partition              forwarded in order on its spinor bus. Spinors that reach the
+                                           projector before the packet are projected with the old dimension
+                                           and later ones with the new (order free against the gather)
+replay timeout                             forwarded in order and compared with the running count from the edge
+                                           it arrives, so a value at or below the count expires at once
+internal start                             not allowed (section 3.2)
+start                                      held until the exchange is done (section 6.4)
+=========================================  ====================================================================
 
 6.4 Start while an exchange runs
 --------------------------------
 
-A start packet that arrives while an exchange runs is held at the head of the write channel until done. No later
-write, spinor or configuration, is accepted until then. The held start then takes effect, and the next done
-belongs to it.
+A start packet that arrives while an exchange runs is held at the head of the memory partition's write queue until
+done. Later writes, spinor or configuration, wait behind it in order. Up to five of them are accepted at
+``fab_wr``, two in that queue and three in the top's channel, and ``fab_wr_ready`` then stays low. The held start
+leaves the queue at the edge after the memory partition registers done, one edge before ``fab_evt_done`` is
+sampled high, and the next done belongs to it. Halo reads go on meanwhile.
 
 6.5 Link reset during an exchange
 ---------------------------------
 
-A link reset (section 4) clears the link: next sequence number 0, no unacknowledged flit, both exchange bits 0
-and both faces closed. Until the next start of L, every spinor of L that reaches staging is dropped and its credit
-returned. In the memory partition the event stops the walk of face L for the rest of the exchange, clears e_L
-and counts L as finished. A link reset at the same edge as a start that includes L is applied first, so e_L goes
-from 0 to 1 and L is not counted as finished. A link reset that races a start packet across the partition
-boundary can still leave the epoch of L in the memory partition and in the link partition out of step for one
-exchange, in which the spinors of L are dropped at staging. The link partition sets rather than toggles its
-exchange bits, so the next start brings them into step again.
+A link reset of L (section 4) is decided by its link port at an edge C, edge 1 of the receive path of the
+Cradock-HXU specification, section 3.2. Its effects follow at the edges given in the following table.
+
+======  ===================================================================================================
+Edge    Effect
+======  ===================================================================================================
+C       receiver cleared (expected sequence number 0, no NAK pending, receive exchange bit 0), link in
+        ANSWERING
+C+1     transmitter cleared (next sequence number 0, no unacknowledged flit, no acknowledgment or NAK owed,
+        timeout count 0), face L closed at the link port and at staging with epoch 0, its staged entries
+        dropped and their credits returned, spinors inside the projector marked for dropping
+C+3     ``fab_evt_link_reset[L]`` sampled high, in the cases of section 4
+C+4     the event reaches the memory partition, which stops the walk of face L, clears e_L and counts L as
+        finished
+======  ===================================================================================================
+
+The clear keeps the PHY credits, the receive buffer and its credits, the framing, a flit already loaded for
+sending, the retry buffer words, the dimension and timeout registers, and the halos. Until the next start of L,
+every spinor of L that reaches staging is dropped and its credit returned.
+
+The outcome against a start that includes L depends on C relative to the edge S at which the start leaves the
+write queue (section 4). It is given in the following table.
+
+============  ====================================================  =============================================
+C             Link UP, or started since its last clear              Link DOWN and not started
+============  ====================================================  =============================================
+S-4 or        the reset reaches the memory partition at or before   no event, and the start includes L as usual
+before        S and is applied first, so e_L goes from 0 to 1, the
+              walk of face L restarts and L is not counted as
+              finished
+S-3 to S+1    event. The memory partition stops the walk and        no event, and the start includes L as usual
+              clears e_L, but staging and the link port take the
+              start after the clear and open face L with the new
+              exchange bit. The reads issued until the walk stops,
+              at most 4 (the staging credits), are staged and sent
+              once the link is UP again.
+S+2, S+3      event. Staging is closed with epoch 0, and the link   no event. Staging is closed while the memory
+              port is open with the new bit. Every spinor of L is   partition goes on, so every spinor of face L
+              dropped at staging until the next start.              is dropped and counted as issued.
+S+4 or later  event. Every part of the link is closed until the     event, as in the first column
+              next start.
+============  ====================================================  =============================================
+
+After an event the fabric starts the exchange again with L in the mask. The link partition sets rather than
+toggles its exchange bits, so that start brings e_L and the bits of the link partition into step again in the
+first, third and last rows. Two cases leave the exchange of L wrong, and no testbench run covers them:
+
+* In the second row with an event, the staged reads carry the new exchange bit although e_L has been cleared.
+  The partner receives them ahead of the restarted walk, either as up to 4 flits that its receive count does not
+  expect or as a held flit of its next exchange in front of that walk. Flits that the partner sends before the
+  restart can be delivered at once and counted toward the lost exchange.
+* In the third row of a DOWN link, the partner never receives face L in this exchange.
+
+Either case can end with stale halos, or with an exchange that never reaches done, at either end.
 
 6.6 Next exchange from a neighbour
 ----------------------------------
 
-A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits at the
-head of the receive buffer until the fabric starts the next exchange with that link in the mask. It holds back
-PHY credits meanwhile, so the partner stops sending once the 16 beats are used. With the PHY buffer of 16 beats
-of the testbench, a partner that runs ahead therefore sends at most 10 flits of the next exchange before it
-stalls (8 in the RTL).
+A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits in the
+receive output register until the fabric starts the next exchange with that link in the mask. The four credits
+of its beats are held back meanwhile, and the receive buffer behind it fills, so the partner stops sending once
+the 16 beats are used. With the PHY buffer of 16 beats of the testbench, a partner that runs ahead therefore sends
+at most 10 flits of the next exchange before it stalls (8 in the RTL).
 
 A partner that resets while its link holds such a flit stays DOWN until the fabric starts that exchange, because
 the held flit sits in front of the partner's init requests. This is a known limit of the protocol.
+
+6.7 Credits
+-----------
+
+Every credit counter can take a credit and spend one at the same edge. The credits are given in the following
+table.
+
+=================  ===================  =======  ==================================================================
+Credit             Counter              Reset    Behaviour
+=================  ===================  =======  ==================================================================
+staging, one for   memory partition,    4        a pulse is registered on arrival and can be spent by a read at the
+each face          per face, 3 bits              next edge. Several entries freed in one cycle, by pops, drops or a
+                                                 clear, are returned as pulses on consecutive cycles.
+return, one for    link partition,      4        a pulse is registered on arrival and counted one edge later. A
+each link          per partition,                return is granted only with a counted credit. The memory partition
+partition          3 bits                        returns at most one a cycle.
+PHY transmit       link port, 6 bits    0        a ``tx_credit`` sampled at edge E can send a beat at E+1, so the
+                                                 beat is sampled on ``tx_data`` at E+2. A PHY that grants more than
+                                                 63 unused credits wraps the counter.
+receive            link port, 5 bits    16 owed  the 16 owed after reset go out as pulses on consecutive cycles.
+                                                 The four of each flit that leaves the buffer follow one a cycle,
+                                                 the first in the ``rx_credit`` register two edges after the pop,
+                                                 and those of a held flit only at its release. A beat that finds
+                                                 the 16 beats full is not stored.
+=================  ===================  =======  ==================================================================
 
 7. Latency measurement
 ======================
