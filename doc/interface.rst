@@ -228,14 +228,51 @@ field lies outside the window of the link frees nothing and leaves the link sile
 5. Reset
 ========
 
-Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
-is sampled high again. The pin must be low for at least 16 cycles (b - a >= 16). The top samples the pin into
-``rst_q1``, five copies of ``rst_q2`` (one for each partition) sample ``rst_q1``, and each partition registers its
-copy once more into a reset register. The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``,
-``lnk_*_tx_valid`` and
-``lnk_*_rx_credit`` are each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``.
+5.1 Resets
+----------
 
-The cycles are given in the following table.
+The unit has one reset input, ``core_rst_n``. It has no soft reset, and no register resets the unit or a link. A
+link is cleared by an init request of its partner, at one edge and without a length of its own (section 6.5).
+Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
+is sampled high again. The resets are listed in the following table.
+
+============  ===================================  ===================================  ========================
+Reset         Source                               Registers on the way                 Minimum length
+============  ===================================  ===================================  ========================
+unit          ``core_rst_n`` low, synchronous to   ``rst_q1`` in the top, one of five   16 cycles (b - a >= 16)
+              ``core_clk``                         ``rst_q2`` and one register in each
+                                                   partition
+link clear    init request taken by the link port  none                                 one edge
+              of L while DOWN or UP
+============  ===================================  ===================================  ========================
+
+The unit has no reset synchronizer. ``rst_q1`` samples the pin, which must meet the input budget of section 2
+like any fabric input, so a chip whose reset is asynchronous must synchronize it to ``core_clk`` before the pin.
+``rst_q1`` resets the top logic. Each of the five copies of ``rst_q2`` samples ``rst_q1`` for one partition, so
+that it can stand beside that partition's clock pin, and each partition registers its copy once more before it
+fans out as the partition's synchronous reset. Every clock gate is open while its partition is in reset.
+
+The length that the design itself needs follows from its reset registers:
+
+* The top is in reset at edges a+1 to b, and the partitions, two register stages later, at a+3 to b+2.
+* The top's event and read-return registers leave reset at b+1 and then sample the partitions' outputs. Those
+  hold their reset values only from a+3, so b - a >= 3 keeps an event of the partitions' last cycles before the
+  reset from reaching the event outputs.
+* Every valid, count and state register has a reset, and the registers without one hold data that those
+  qualify. One reset edge at each level therefore clears the unit, and no pipeline needs more cycles to drain.
+* The assertions in the RTL arm only after their level's reset has been sampled low at four edges in a row, so a
+  simulation checks them only with b - a >= 4.
+
+The minimum of the table is the length for which the testbench and the four-state check reset the unit in every
+run, so it is the tested length, 13 cycles above what the design needs. A PHY that is reset with the unit sets a
+further bound (Cradock-HXU specification, section 5.2).
+
+5.2 Reset cycles
+----------------
+
+The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``, ``lnk_*_tx_valid`` and ``lnk_*_rx_credit`` are
+each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``. The cycles are given in the
+following table.
 
 ==========  ====================================================================================================
 Edge        Event
@@ -244,11 +281,14 @@ a           ``rst_q1`` samples the pin low. The gated outputs fall right after t
 a+1 to b    top logic in reset. ``ports_open`` is cleared. Event outputs are low from a+2.
 a+3 to b+2  partitions in reset. All links go DOWN.
 b           the pin is sampled high
-b+3         ``ports_open`` is set by a 2-bit count that runs once ``rst_q1`` is high. The gated outputs may rise
-            right after this edge.
+b+3         ``ports_open`` is set by a 2-bit count that runs once ``rst_q1`` is high, at the edge at which the
+            partitions leave reset. The gated outputs may rise right after this edge.
 R = b+4     first edge at which a transfer can complete, and the first of 16 ``rx_credit`` pulses
 R to R+15   the 16 initial ``rx_credit`` pulses of each link
 ==========  ====================================================================================================
+
+5.3 Transfers around reset
+--------------------------
 
 The outcome of a transfer depends on the edge at which it completes, as given in the following table.
 
@@ -256,32 +296,37 @@ The outcome of a transfer depends on the edge at which it completes, as given in
 Transfer                     before a                        at a                  a+1 to R-1                at R or later
 ===========================  ==============================  ====================  ========================  =============
 fabric spinor write          written, or lost if still in    discarded             not possible (ready low)  accepted
-                             the top's channel at a+1
+                             the top's channel at a+1 or
+                             behind the head of the memory
+                             partition's queue at a+3
 fabric configuration write   takes effect, then reset, or    discarded             not possible              accepted
-                             lost if still in the top's
-                             channel at a+1
+                             lost in the same cases as a
+                             spinor write
 fabric read request          returns data if its rvalid is   discarded, no data    not possible              accepted
                              at or before a, else lost
 read data on rvalid          delivered                       delivered (last)      none                      after a read
 link beat sent (tx_valid)    sent                            sent, the flit is     none                      with a PHY
                                                              cut off                                         credit only
-link beat received           taken                           discarded             dropped                   with a unit
-                                                                                                             credit only
+link beat received           taken                           discarded             dropped up to b+2,        with a unit
+                                                                                   taken at b+3              credit only
 PHY credit (tx_credit)       counted, lost at reset          lost                  ignored up to b+2,        counted
                                                                                    counted at b+3
 ===========================  ==============================  ====================  ========================  =============
 
-A write or read request is lost before reset only under back-pressure, when it is still in the top's channel at
-a+1. A read request accepted fewer than 7 cycles before a returns no data. A write or read request that is valid
-before R and meets an idle unit completes exactly at R.
+A write request is lost before reset only under back-pressure, when it is still in the top's channel at a+1 or
+waits at a+3 behind a held start in the memory partition's queue. A read request returns data only if its rvalid
+is sampled at or before a, which needs its acceptance at a-7 or earlier and no wait for its bank. A write or read
+request that is valid before R and meets an idle unit completes exactly at R. A beat taken at b+3 arrives before
+the unit's first credit and is a PHY error. A received flit reaches its halo slot if its last beat is sampled at
+a-2 or earlier and it meets no contention.
 
 The PHY returns credits only after it has seen the first ``rx_credit`` pulse of the unit, at R, so the unit sends
 no beat before it has sampled a credit after R. The ready, valid and credit outputs are never unknown from a+1 of
-the first reset on, and the event outputs from R on. After reset the configuration registers hold their reset
+the first reset on, and the event outputs from a+2 on. After reset the configuration registers hold their reset
 values, the exchange tracker is idle and all links are DOWN. SRAM contents are kept. The halos written before the
 reset can still be read, but the spinors are undefined for the next exchange, so the fabric must write all spinors
-again. A flit cut off by the reset is found bad by the partner, which hunts for
-framing and finds the unit's first init flit.
+again. A flit cut off by the reset is found bad by the partner, which hunts for framing and finds the unit's first
+init flit.
 
 6. Requests that meet
 =====================
