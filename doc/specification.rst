@@ -74,23 +74,25 @@ receive latency                         at most 6 cycles without contention
 There is one clock, ``core_clk``, at all levels. The links are synchronous to it and the unit has no clock-domain
 crossing.
 
-The reset ``core_rst_n`` is active low and synchronous at all levels. The top samples the pin into ``rst_q1`` at
-the south edge. Five copies of ``rst_q2``, one for each partition, each sample ``rst_q1``, and each partition
-registers its copy once more before it fans out. The top logic is therefore reset two edges before the partitions.
-The node fabric and the PHYs are reset with the unit, but the neighbouring nodes are not.
+The reset ``core_rst_n`` is active low and synchronous at all levels, and the unit has no reset synchronizer and
+no soft reset. The top samples the pin into ``rst_q1`` at the south edge. Five copies of ``rst_q2``, one for each
+partition, each sample ``rst_q1``, and each partition registers its copy once more before it fans out. The top
+logic is therefore reset two edges before the partitions. A link is cleared only by an init request of its
+partner (section 5.2). The node fabric and the PHYs are reset with the unit, but the neighbouring nodes are not.
 
-The pin must be held low for at least 16 cycles. This covers the three reset register stages and the longest
-pipeline of the unit with margin. A PHY sets a further bound, because its reset must outlast the round trip of its
-link (section 5.2). The port rules are stated against the reset registers, because a combinational path from the
-pin to a ready output cannot meet the port budgets. The ready, link valid and receive credit outputs are driven
-from registers, fall right after the pin is first sampled low, and stay low until the last partition has left
-reset. The exact cycles are given in the Cradock-HXU interface specification, section 5. After reset the
-configuration registers hold their reset values, the exchange tracker is idle and all links are down. Data
-registers have no reset. SRAM contents, halos included, are kept, but the spinors are undefined for the next
-exchange.
+The minimum length of the reset, derived from these registers, and the exact cycles at the ports are given in the
+Cradock-HXU interface specification, section 5. A PHY sets a further bound, because its reset must outlast the
+round trip of its link (section 5.2). The port rules are stated against the reset registers, because a
+combinational path from the pin to a ready output cannot meet the port budgets. The ready, link valid and receive
+credit outputs are driven from registers, fall right after the pin is first sampled low, and stay low until the
+last partition has left reset. After reset the configuration registers hold their reset values, the exchange
+tracker is idle and all links are down. Data registers have no reset. SRAM contents, halos included, are kept, but
+the spinors are undefined for the next exchange.
 
-Clock gates are ``ICGx1`` cells behind the wrapper ``hxu_clock_gate``. The wrapper ORs the reset into the enable,
-because a gated flop that sees no edge during a synchronous reset keeps an unknown value.
+Clock gates are ``ICGx1`` cells behind the wrapper ``hxu_clock_gate``. Only the link partition has them, on its
+return register and staging entries, and below ``LANES`` = 12 also on its spinor input register and the
+projector's hold slot and assembly register. The wrapper ORs the reset into the enable, because a gated flop that
+sees no edge during a synchronous reset keeps an unknown value.
 
 The unit has two modes, and all constraints, limits and sign-off configurations use their names.
 
@@ -108,8 +110,9 @@ shift  10 ns   1        scan shift at 100 MHz
 -------------
 
 The send path is a fixed pipeline. An address generator issues a bank read only when it holds a staging credit
-for the face and the projector has a free issue slot, and no stage after the issue can stall. Cycle 0 is the edge
-at which the SRAM captures the read address. The stages are listed in the following table.
+for the face, the projector has a free issue slot and no configuration packet for its partition leaves the write
+queue at that edge, and no stage after the issue can stall. Cycle 0 is the edge at which the SRAM captures the
+read address. The stages are listed in the following table.
 
 ======  ==================================================================================================
 Edge    Send path stage
@@ -343,9 +346,9 @@ buffer of 16 beats and its decision, and the flight of the partner's flits alrea
 an answer that the partner sent before the reset reaches the unit after it and brings the link UP, although the
 partner has seen no request of the new session. The partner then goes UP on the unit's old confirm, and its
 acknowledgments of the old session free flits of the new one. No rule without state kept across a reset can tell
-such an answer from a fresh one, so the protocol relies on the PHY. The 16-cycle minimum of section 2 covers the
-unit itself. Whether it also covers the round trip depends on the PHY and its link, which this unit does not
-define.
+such an answer from a fresh one, so the protocol relies on the PHY. The minimum reset length of the Cradock-HXU
+interface specification, section 5, covers the unit itself. Whether it also covers the round trip depends on the
+PHY and its link, which this unit does not define.
 
 5.3 Sequence numbers and acknowledgment
 ---------------------------------------
@@ -389,7 +392,13 @@ to drain at full rate.
 
 The retry word is read at every edge of a replay from the current send pointer, and it is used only if the pointer
 has not moved since that read. Without this check a NAK or timeout that moves the pointer would let the next
-replay carry the payload of another sequence number.
+replay carry the payload of another sequence number. A word read at the edge at which it is written returns its
+old contents, and that read is not used either.
+
+Requests for the send pointer that meet at one edge take effect in this order: a NAK replay, a timeout expiry,
+an acknowledgment that moves the base past the pointer, and the pointer's own step for a loaded flit. A NAK and an
+expiry at one edge therefore replay from the NAK's ack, and an expiry returns the pointer to the base that the
+acknowledgment of that edge leaves. The NAK window [base, next_seq] counts a new flit loaded at the same edge.
 
 5.5 Framing
 -----------
@@ -418,9 +427,13 @@ until the next clear or reset of its link. A spinor whose epoch differs, or whos
 the staging write, and its staging credit is returned then. Spinors inside the projector when a clear arrives are
 dropped the same way. This keeps the spinors of an epoch-0 exchange that arrive after a clear from being sent.
 
-A start and a clear of the same link in one cycle are resolved differently by the two parts of the link
-partition. The link port takes the start as the later event. The datapath gives the clear priority and leaves
-the face closed with epoch 0. This difference is listed as an open weakness in the Cradock-HXU design review.
+A start and a clear of the same link meet differently in the two parts of the link partition. Staging takes the
+start three edges after it leaves the memory partition's write queue and gives a clear at the same edge priority,
+which leaves the face closed with epoch 0. The link port takes the start one edge later. Its transmitter takes a
+start at the edge of its clear as the later event, while its receive exchange bit and its record of a started
+link give the clear priority. The outcome of a clear at each edge around a start, with the two windows that leave
+the exchange of the link wrong, is given in the Cradock-HXU interface specification, section 6.5. The difference
+is listed as an open weakness in the Cradock-HXU design review.
 
 A good in-sequence data flit whose exch differs from the receive exchange bit belongs to the next exchange. It is
 held in the receive output register with ``rx_valid`` low until the fabric starts that exchange, and the receive
@@ -434,11 +447,13 @@ reading.
 -----------
 
 Each ``lnk_*_tx_credit`` pulse grants one beat slot in the PHY. The transmitter holds no credit after reset and
-sends a beat (``tx_valid`` high for one cycle) only while it holds a credit. Its credit counter has 6 bits, so the
-PHY may grant at most 63 credits that the unit has not used. The receive buffer holds 16 beats. After reset the
-unit sends 16 one-cycle ``rx_credit`` pulses, and then returns a credit one edge after each beat leaves the buffer.
-The PHY leaves reset with no credit. A beat that arrives without a granted credit is a PHY error and is not
-checked.
+sends a beat (``tx_valid`` high for one cycle) only while it holds a credit, and a credit sampled at one edge can
+send a beat at the next. Its credit counter has 6 bits, so the PHY may grant at most 63 credits that the unit has
+not used. The receive buffer holds 16 beats. After reset the unit sends 16 one-cycle ``rx_credit`` pulses. It then
+returns the credits of the beats that leave the buffer one a cycle, the first in the ``rx_credit`` register two
+edges after the pop, and the four credits of a held flit only at its release. The PHY leaves reset with no credit.
+A beat that arrives without a granted credit is a PHY error and is not checked, and a beat that finds the buffer
+full is not stored.
 
 5.8 Protocol models
 -------------------
@@ -532,15 +547,19 @@ packet leaves the write queue.
 ----------------------------------------
 
 Each spinor bank serves one access a cycle, and every generator offers both of its faces to the bank arbiters. A
-bank serves, in this order, a fabric write, the preferred face of a generator whose preferred face is low, the other
-preferred faces and then the other faces, in round robin within each class. A generator that wins banks for both
-faces keeps its preferred face, and the other bank is not enabled in that cycle. The crossbar selects are one-hot
-registers, so an idle ``spn`` bus carries zero data.
+fabric write takes its bank first. The other requests of a bank fall into three classes, and only the first class
+present at that bank competes: the preferred faces of generators whose preferred face is low, the other preferred
+faces, and the other faces. Each bank has one round-robin pointer over the four generators, shared by the classes.
+It moves past every winner and stays where it is in a cycle of a fabric write. A generator that wins banks for
+both faces keeps its preferred face, and the other bank is not enabled in that cycle. The crossbar selects are
+one-hot registers, so an idle ``spn`` bus carries zero data.
 
 Each link partition's returns enter a return queue of an input register and 4 entries, and an empty queue passes
 its entry straight through. ``ret_credit`` is a registered pulse one edge after the queue entry is granted. Each
 halo bank arbitrates round robin among the four return queues, and halo writes have priority over fabric halo
-reads, because a registered halo write blocks halo reads of its bank in that cycle.
+reads, because a registered halo write blocks halo reads of its bank in that cycle. Each halo arbiter has one
+round-robin pointer over the four queues, which moves past every winner. The outcomes of these and the other
+requests that meet at the ports are given in the Cradock-HXU interface specification, section 6.
 
 The exchange tracker counts halos per link at the edge at which the halo SRAM captures them, against the receive
 count of that link, and raises ``fab_evt_done`` as given in the Cradock-HXU interface specification, section 4.
