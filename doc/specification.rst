@@ -1039,8 +1039,8 @@ contention      bank and halo contention, fabric back-pressure and reads, a star
                 every credit full at the start
 reset           reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
                 and an access in the first cycle after reset
-config          other lattice shapes and parities, other bank masks, a start with mask 0, the timeout and
-                dimension registers
+config          other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
+                unlisted addresses, the timeout and dimension registers
 ==============  ===========================================================================================
 
 The bench PHY model holds 16 beats and has a latency of 2 cycles (4 in link_errors and 6 in contention). When an
@@ -1049,5 +1049,8 @@ and gives credits to a transmitter only after that transmitter's first ``rx_cred
 gives the activity for power.
 
 A four-state simulation from unknown state (``make xcheck``) checks that no control output of ``hxu_top`` is
-unknown after reset, and ``make xcheck-broken`` shows it failing with a broken port gate. A scan shift simulation
-through each chain is not written yet.
+unknown after reset, and ``make xcheck-broken`` shows it failing with a broken port gate. The scan flush
+(``make scan-flush``) shifts through every chain of every level on the final netlists, the top with its
+partitions, and ``make scan-flush-broken`` shows it failing on a link partition netlist with one chain tied low
+and another cut short. No run places a link reset within the edges around a start that the Cradock-HXU interface
+specification, section 6.5, lists, so the two windows given there that leave an exchange wrong are not simulated.
