@@ -13,8 +13,8 @@ The unit has one clock, ``core_clk``, and all ports are sampled at its rising ed
 between clocks. The fabric ports use valid/ready. A transfer completes at an edge where valid and ready are both
 1, and ready depends only on registers, never on valid. The write channel of the top holds at most 3 items and
 passes one a cycle. Read data returns on ``fab_rd_rvalid`` without back-pressure, 7 cycles after the request was
-accepted when no halo write contends for its bank. ``fab_rd_rdata`` is loaded every cycle, has no reset and is
-valid only with ``fab_rd_rvalid``.
+accepted when no halo write contends for its bank and no earlier read waits. ``fab_rd_rdata`` is loaded every
+cycle, has no reset and is valid only with ``fab_rd_rvalid``.
 
 The link ports use valid/credit. A beat is sent by holding ``tx_valid`` high for one cycle with the beat on
 ``tx_data``, and only while the sender holds a credit. A credit is a one-cycle pulse that grants one beat. Event
@@ -111,8 +111,8 @@ any other                 none, the packet is dropped
 ========================  ========================================================================================
 
 The registers are listed in the following table. Each takes its value from the field of ``fab_wr_data`` that the
-table gives, and the other bits are ignored. Access W is write only. A command acts at the edge at which it is
-decoded and holds no value.
+table gives, and the other bits are ignored. Access W is write only. A command acts at the edge at which it leaves
+the write queue and holds no value. A reserved register is written only by the unit itself.
 
 ======================  ==============================  =========================================  ========  ======
 Address                 Register                        Field                                      Access    Reset
