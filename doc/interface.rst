@@ -455,9 +455,10 @@ toggles its exchange bits, so that start brings e_L and the bits of the link par
 first, third and last rows. Two cases leave the exchange of L wrong, and no testbench run covers them:
 
 * In the second row with an event, the staged reads carry the new exchange bit although e_L has been cleared.
-  The partner receives them ahead of the restarted walk, either as up to 4 flits that its receive count does not
-  expect or as a held flit of its next exchange in front of that walk. Flits that the partner sends before the
-  restart can be delivered at once and counted toward the lost exchange.
+  The partner takes them ahead of the restarted walk, as flits of whichever of its exchanges their bit matches
+  when they arrive, so its receive count can be met early, or one of them is held and stalls the restarted walk
+  behind it. Flits that the partner sends before the restart can be delivered at once and counted toward the
+  lost exchange.
 * In the third row of a DOWN link, the partner never receives face L in this exchange.
 
 Either case can end with stale halos, or with an exchange that never reaches done, at either end.
