@@ -13,8 +13,8 @@ The unit has one clock, ``core_clk``, and all ports are sampled at its rising ed
 between clocks. The fabric ports use valid/ready. A transfer completes at an edge where valid and ready are both
 1, and ready depends only on registers, never on valid. The write channel of the top holds at most 3 items and
 passes one a cycle. Read data returns on ``fab_rd_rvalid`` without back-pressure, 7 cycles after the request was
-accepted when no halo write contends for its bank. ``fab_rd_rdata`` is loaded every cycle, has no reset and is
-valid only with ``fab_rd_rvalid``.
+accepted when no halo write contends for its bank and no earlier read waits. ``fab_rd_rdata`` is loaded every
+cycle, has no reset and is valid only with ``fab_rd_rvalid``.
 
 The link ports use valid/credit. A beat is sent by holding ``tx_valid`` high for one cycle with the beat on
 ``tx_data``, and only while the sender holds a credit. A credit is a one-cycle pulse that grants one beat. Event
@@ -31,7 +31,7 @@ direction of the dimension.
 Port                     Dir   Bits  Meaning
 =======================  ====  ====  ==========================================================================
 core_clk                 in    1     clock
-core_rst_n               in    1     reset, active low, synchronous
+core_rst_n               in    1     reset, active low, synchronous (section 5)
 fab_wr_valid             in    1     write request
 fab_wr_cfg               in    1     1: configuration packet, 0: spinor write
 fab_wr_addr              in    10    site address, or register address of a configuration packet
@@ -41,25 +41,28 @@ fab_rd_valid             in    1     halo read request
 fab_rd_addr              in    9     halo slot
 fab_rd_ready             out   1     read request accepted
 fab_rd_rvalid            out   1     read data valid, in request order
-fab_rd_rdata             out   192   half-spinor
+fab_rd_rdata             out   192   half-spinor, no reset, valid only with ``fab_rd_rvalid``
 fab_evt_done             out   1     pulse: the exchange started by the last start packet is done
 fab_evt_link_reset       out   8     pulse on bit L: link L was reset by its partner, its exchange is lost
-fab_evt_link_error       out   1     pulse: a receiver saw a CRC or sequence error and sent a NAK
+fab_evt_link_error       out   1     pulse: a link loaded a flit that carries a NAK, after its receiver found a
+                                     bad or out-of-order flit
 lnk_<L>_tx_valid         out   1     beat valid
 lnk_<L>_tx_data          out   64    beat
 lnk_<L>_tx_credit        in    1     pulse: the PHY grants one beat
 lnk_<L>_rx_valid         in    1     beat valid
 lnk_<L>_rx_data          in    64    beat
 lnk_<L>_rx_credit        out   1     pulse: the unit grants one beat
-scan_en                  in    1     1 in scan shift
-scan_in                  in    8     chain inputs
-scan_out                 out   8     chain outputs (wiring only in the RTL, stitched after placement)
+scan_en                  in    1     1 in scan shift, and the test enable of the clock gates
+scan_in                  in    8     chain inputs, chain k at bit k
+scan_out                 out   8     chain outputs, stitched after placement (in the RTL the scan outputs of
+                                     ``u_link_t``, tied low)
 =======================  ====  ====  ==========================================================================
 
 Link L is numbered L = 2d + m, with d = 0, 1, 2, 3 for x, y, z, t and m = 0 for p and 1 for m. Bit L of
-``fab_evt_link_reset`` belongs to link L. Every output is driven from registers. The port budgets are given in
-the following table. Delays are against the mean clock arrival, and each port is driven by a
-``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+``fab_evt_link_reset`` belongs to link L. Every output comes from a register. The ready, ``tx_valid`` and
+``rx_credit`` outputs pass an AND with the port gate of section 5 on their way to the pin, and no input reaches an
+output without a register. The port budgets are given in the following table. Delays are against the mean clock
+arrival, and each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 
 =========================  ===========================  ==============  =====================
 Ports                      Edge                         Mode            Input, output delay
@@ -74,72 +77,134 @@ core_clk                   south centre                 func, shift     none
 3. Configuration registers
 ==========================
 
-A fabric write with ``fab_wr_cfg`` = 1 is a configuration packet. Its address selects a register and
-``fab_wr_data[15:0]`` holds the value unless the table says otherwise. Packets travel in order with spinor writes,
-so a register write takes effect after every earlier write. The write-only registers are listed in the
-following table.
+3.1 Address map
+---------------
 
-======================  ====================================================  =======
-Address                 Register                                              Reset
-======================  ====================================================  =======
-0x000 + 16L + 0         face L: base site address [9:0]                       0
-0x000 + 16L + 1, 2, 3   face L: stride0, stride1, stride2 [9:0], modulo 1024  0
-0x000 + 16L + 4, 5, 6   face L: count0, count1, count2 [9:0], 0 means 1       0
-0x000 + 16L + 7         face L: parity, [0] enable, [1] phase                 0
-0x000 + 16L + 8         face L: halo origin [8:0], the index of flit 0        0
-0x000 + 16L + 9         face L: send count [9:0], half-spinors sent on L      0
-0x000 + 16L + 10        face L: receive count [9:0], halos expected on L      0
-0x080                   bank mask m0 [7:0]                                    0x02
-0x081                   bank mask m1 [7:0]                                    0x01
-0x090                   start, link mask M in [7:0]                           none
-0x100 + 64d + 0         link partition d: dimension [1:0], selects gamma_mu   0
-0x100 + 64d + 1         link partition d: replay timeout [15:0] in cycles     256
-0x100 + 64d + 2         link partition d: internal start                      none
-======================  ====================================================  =======
+The fabric reaches three address spaces, which are given in the following table. The unit has no readable
+register, and the halo slots are the only storage that the fabric reads.
 
-The face registers, masks and start are held in the memory partition. The bank of a spinor write is computed
-with the masks in force when the write reaches the head of the write queue, so a mask write applies from the
-next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the spinor bus of partition d,
-in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset (addr[5:0]),
-``spn_data[15:0]`` = the value, and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero. A link
-partition ignores offsets of 3 and above. The internal start is sent only by the memory partition, with data[0] p
-included, data[1] the p epoch value, data[2] m included and data[3] the m epoch value. The fabric must not write it.
-A packet to an address that the table does not list has no effect. Those at 0x100 to 0x1FF are forwarded and then
-ignored by the link partition, and the others are dropped by the memory partition.
+==========  ===============================  ==============  ===================================================
+Space       Access                           Addresses       Content
+==========  ===============================  ==============  ===================================================
+sites       ``fab_wr`` with ``fab_wr_cfg``   0x000 to 0x3FF  one spinor a site, written only, in the bank map of
+            = 0                                              the Cradock-HXU specification, section 6.1
+registers   ``fab_wr`` with ``fab_wr_cfg``   0x000 to 0x3FF  the registers of section 3.2, written only
+            = 1
+halo slots  ``fab_rd``                       0x000 to 0x1FF  one half-spinor a slot, read only, in the bank map
+                                                             of the Cradock-HXU specification, section 6.2
+==========  ===============================  ==============  ===================================================
+
+3.2 Registers
+-------------
+
+A fabric write with ``fab_wr_cfg`` = 1 is a configuration packet. Packets travel in order with spinor writes, so a
+register write takes effect after every earlier write. The memory partition decodes the address of a packet at
+the head of its write queue as given in the following table.
+
+========================  ========================================================================================
+Address                   Target
+========================  ========================================================================================
+addr[9:7] = 0             register addr[3:0] of face L = addr[6:4]
+0x080, 0x081, 0x090       bank masks and start
+addr[9:8] = 1             register addr[5:0] of link partition d = addr[7:6], forwarded on its spinor bus
+any other                 none, the packet is dropped
+========================  ========================================================================================
+
+The registers are listed in the following table. Each takes its value from the field of ``fab_wr_data`` that the
+table gives, and the other bits are ignored. Access W is write only. A command acts at the edge at which it leaves
+the write queue and holds no value. A reserved register is written only by the unit itself.
+
+======================  ==============================  =========================================  ========  ======
+Address                 Register                        Field                                      Access    Reset
+======================  ==============================  =========================================  ========  ======
+0x000 + 16L + 0         base of face L                  [9:0] site address                         W         0x000
+0x000 + 16L + 1 to 3    stride0 to stride2 of face L    [9:0] site step, modulo 1024               W         0x000
+0x000 + 16L + 4 to 6    count0 to count2 of face L      [9:0] loop count, 0 means 1                W         0x000
+0x000 + 16L + 7         parity of face L                [0] enable, [1] phase                      W         0
+0x000 + 16L + 8         halo origin of face L           [8:0] halo index of flit 0                 W         0x000
+0x000 + 16L + 9         send count of face L            [9:0] half-spinors sent on link L          W         0x000
+0x000 + 16L + 10        receive count of link L         [9:0] halos expected on link L             W         0x000
+0x000 + 16L + 11 to 15  none
+0x080                   bank mask m0                    [7:0]                                      W         0x02
+0x081                   bank mask m1                    [7:0]                                      W         0x01
+0x090                   start                           [7:0] link mask M                          command   none
+0x100 + 64d + 0         dimension of partition d        [1:0] selects gamma_mu                     W         0
+0x100 + 64d + 1         replay timeout of partition d   [15:0] cycles                              W         0x0100
+0x100 + 64d + 2         internal start of partition d   [0] p included, [1] p epoch, [2] m         reserved  none
+                                                        included, [3] m epoch
+0x100 + 64d + 3 to 63   none, forwarded and ignored
+======================  ==============================  =========================================  ========  ======
+
+The face registers, the receive counts, the masks and the start are held in the memory partition. The bank of a
+spinor write is computed with the masks in force when the write reaches the head of the write queue, so a mask
+write applies from the next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the
+spinor bus of partition d, in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset
+(addr[5:0]), ``spn_data[15:0]`` = data[15:0], and the rest of ``spn_data``, ``spn_face`` and ``spn_epoch`` zero.
+Each holds the bus for one cycle (section 9), whether the link partition uses its offset or not.
+
+The internal start is sent only by the memory partition, with each start packet that includes a link of the
+partition. A fabric write to it is forwarded like any other packet and sets the exchange bits of the partition's
+links without the exchange tracker, so the fabric must not write it.
 
 After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
 each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
 the Cradock-HXU specification, sections 6 and 7. The bank masks must be written before any spinor.
 
+3.3 Status
+----------
+
+The status of the unit reaches the fabric only as the event outputs, which are listed in the following table.
+Each is a registered one-cycle pulse, and each is low from edge a+2 of a reset (section 5).
+
+======================  ====  ==========================================================================
+Output                  Bits  Pulses when
+======================  ====  ==========================================================================
+fab_evt_done            1     the exchange of the last start packet is done (section 4)
+fab_evt_link_reset      8     bit L: link L took an init request that reset it (section 4)
+fab_evt_link_error      1     any link loaded a flit that carries a NAK
+======================  ====  ==========================================================================
+
+The epoch bits, the received-halo counts and the link states are held inside the unit and cannot be read. The
+link partitions' ``sts_link_up`` and ``sts_idle`` (section 8) end at the top.
+
 4. Exchange control and events
 ==============================
 
-A start packet (address 0x090, mask M) is held at the head of the write channel, with ``fab_wr_ready`` low behind
-it, until the previous exchange is done. It then takes effect for each link L in M: the epoch bit e_L of the
-memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the same edge an
-internal start carrying the new epoch values and inclusion bits goes to each link partition with a link in M, in
-order on its spinor bus. The spinors of the new exchange follow it. The epoch bit e_L is 0 after reset and after a
-link reset of L.
+A start packet (address 0x090, mask M) is held at the head of the memory partition's write queue until the
+previous exchange is done (section 6.4). It takes effect at the edge S at which it leaves that queue, which is 4
+edges after its acceptance at ``fab_wr`` when nothing waits ahead of it. At S, for each link L in M, the epoch bit
+e_L of the memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the
+same edge an internal start carrying the new epoch values and inclusion bits is issued to each link partition with
+a link in M. It travels in order on that partition's spinor bus ahead of the spinors of the new exchange, and it
+is taken by the staging queues at S+3 and by the link ports at S+4. The epoch bit e_L is 0 after reset and after a
+link reset of L has reached the memory partition.
 
 Halos are counted at the edge at which the halo SRAM captures them. When a start clears the count of L at the same
 edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
 conditions:
 
 * its received count equals its receive count and the last bank read of face L has been issued, or
-* link L was reset since the start.
+* a link reset of L has reached the memory partition since the start (section 6.5).
 
 A face with send count 0 issues no read and meets the read condition at once. The memory partition registers done
 one edge after the condition holds, and the pulse reaches ``fab_evt_done`` T_done cycles after the last halo
-capture (section 7.3).
+capture (section 7.3). The counts are compared for equality. A link whose received count passes its receive count
+before the last read of face L is issued, or whose receive count is written below the count already received,
+therefore never meets the first condition, and the exchange then ends only by a link reset of L.
 
 A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
 UP waits until that link comes up and completes its counts, or is reset by its partner.
 
-``fab_evt_link_reset[L]`` pulses when link L receives an init request from its partner in either of these cases:
+``fab_evt_link_reset[L]`` pulses when the link port of L takes an init request from its partner in either of
+these cases:
 
 * the link is UP, or
-* the link is DOWN, and an internal start that includes L has reached the link partition since the last clear or
-  reset of the link, or reaches it in the same cycle.
+* the link is DOWN, and an internal start that includes L has reached the link port since the last clear or reset
+  of the link, or reaches it at the same edge.
+
+The link port takes an internal start one edge after the staging queues of its partition. A request on a DOWN
+link whose clear reaches staging at or after the start, but is decided before the start reaches the port, leaves
+staging closed and gives no pulse (section 6.5).
 
 The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without
 the second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new
@@ -163,14 +228,51 @@ field lies outside the window of the link frees nothing and leaves the link sile
 5. Reset
 ========
 
-Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
-is sampled high again. The pin must be low for at least 16 cycles (b - a >= 16). The top samples the pin into
-``rst_q1``, five copies of ``rst_q2`` (one for each partition) sample ``rst_q1``, and each partition registers its
-copy once more into a reset register. The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``,
-``lnk_*_tx_valid`` and
-``lnk_*_rx_credit`` are each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``.
+5.1 Resets
+----------
 
-The cycles are given in the following table.
+The unit has one reset input, ``core_rst_n``. It has no soft reset, and no register resets the unit or a link. A
+link is cleared by an init request of its partner, at one edge and without a length of its own (section 6.5).
+Let edge a be the first rising edge at which ``core_rst_n`` is sampled low, and edge b the first edge at which it
+is sampled high again. The resets are listed in the following table.
+
+============  ===================================  ===================================  ========================
+Reset         Source                               Registers on the way                 Minimum length
+============  ===================================  ===================================  ========================
+unit          ``core_rst_n`` low, synchronous to   ``rst_q1`` in the top, one of five   16 cycles (b - a >= 16)
+              ``core_clk``                         ``rst_q2`` and one register in each
+                                                   partition
+link clear    init request taken by the link port  none                                 one edge
+              of L while DOWN or UP
+============  ===================================  ===================================  ========================
+
+The unit has no reset synchronizer. ``rst_q1`` samples the pin, which must meet the input budget of section 2
+like any fabric input, so a chip whose reset is asynchronous must synchronize it to ``core_clk`` before the pin.
+``rst_q1`` resets the top logic. Each of the five copies of ``rst_q2`` samples ``rst_q1`` for one partition, so
+that it can stand beside that partition's clock pin, and each partition registers its copy once more before it
+fans out as the partition's synchronous reset. Every clock gate is open while its partition is in reset.
+
+The length that the design itself needs follows from its reset registers:
+
+* The top is in reset at edges a+1 to b, and the partitions, two register stages later, at a+3 to b+2.
+* The top's event and read-return registers leave reset at b+1 and then sample the partitions' outputs. Those
+  hold their reset values only from a+3, so b - a >= 3 keeps an event of the partitions' last cycles before the
+  reset from reaching the event outputs.
+* Every valid, count and state register has a reset, and the registers without one hold data that those
+  qualify. One reset edge at each level therefore clears the unit, and no pipeline needs more cycles to drain.
+* The assertions in the RTL arm only after their level's reset has been sampled low at four edges in a row, so a
+  simulation checks them only with b - a >= 4.
+
+The minimum of the table is the length for which the testbench and the four-state check reset the unit in every
+run, so it is the tested length, 13 cycles above what the design needs. A PHY that is reset with the unit sets a
+further bound (Cradock-HXU specification, section 5.2).
+
+5.2 Reset cycles
+----------------
+
+The outputs ``fab_wr_ready``, ``fab_rd_ready``, ``fab_rd_rvalid``, ``lnk_*_tx_valid`` and ``lnk_*_rx_credit`` are
+each the AND of an internal register, the port gate ``ports_open`` and ``rst_q1``. The cycles are given in the
+following table.
 
 ==========  ====================================================================================================
 Edge        Event
@@ -179,11 +281,14 @@ a           ``rst_q1`` samples the pin low. The gated outputs fall right after t
 a+1 to b    top logic in reset. ``ports_open`` is cleared. Event outputs are low from a+2.
 a+3 to b+2  partitions in reset. All links go DOWN.
 b           the pin is sampled high
-b+3         ``ports_open`` is set by a 2-bit count that runs once ``rst_q1`` is high. The gated outputs may rise
-            right after this edge.
+b+3         ``ports_open`` is set by a 2-bit count that runs once ``rst_q1`` is high, at the edge at which the
+            partitions leave reset. The gated outputs may rise right after this edge.
 R = b+4     first edge at which a transfer can complete, and the first of 16 ``rx_credit`` pulses
 R to R+15   the 16 initial ``rx_credit`` pulses of each link
 ==========  ====================================================================================================
+
+5.3 Transfers around reset
+--------------------------
 
 The outcome of a transfer depends on the edge at which it completes, as given in the following table.
 
@@ -191,32 +296,37 @@ The outcome of a transfer depends on the edge at which it completes, as given in
 Transfer                     before a                        at a                  a+1 to R-1                at R or later
 ===========================  ==============================  ====================  ========================  =============
 fabric spinor write          written, or lost if still in    discarded             not possible (ready low)  accepted
-                             the top's channel at a+1
+                             the top's channel at a+1 or
+                             behind the head of the memory
+                             partition's queue at a+3
 fabric configuration write   takes effect, then reset, or    discarded             not possible              accepted
-                             lost if still in the top's
-                             channel at a+1
+                             lost in the same cases as a
+                             spinor write
 fabric read request          returns data if its rvalid is   discarded, no data    not possible              accepted
                              at or before a, else lost
 read data on rvalid          delivered                       delivered (last)      none                      after a read
 link beat sent (tx_valid)    sent                            sent, the flit is     none                      with a PHY
                                                              cut off                                         credit only
-link beat received           taken                           discarded             dropped                   with a unit
-                                                                                                             credit only
+link beat received           taken                           discarded             dropped up to b+2,        with a unit
+                                                                                   taken at b+3              credit only
 PHY credit (tx_credit)       counted, lost at reset          lost                  ignored up to b+2,        counted
                                                                                    counted at b+3
 ===========================  ==============================  ====================  ========================  =============
 
-A write or read request is lost before reset only under back-pressure, when it is still in the top's channel at
-a+1. A read request accepted fewer than 7 cycles before a returns no data. A write or read request that is valid
-before R and meets an idle unit completes exactly at R.
+A write request is lost before reset only under back-pressure, when it is still in the top's channel at a+1 or
+waits at a+3 behind a held start in the memory partition's queue. A read request returns data only if its rvalid
+is sampled at or before a, which needs its acceptance at a-7 or earlier and no wait for its bank. A write or read
+request that is valid before R and meets an idle unit completes exactly at R. A beat taken at b+3 arrives before
+the unit's first credit and is a PHY error. A received flit reaches its halo slot if its last beat is sampled at
+a-2 or earlier and it meets no contention.
 
 The PHY returns credits only after it has seen the first ``rx_credit`` pulse of the unit, at R, so the unit sends
 no beat before it has sampled a credit after R. The ready, valid and credit outputs are never unknown from a+1 of
-the first reset on, and the event outputs from R on. After reset the configuration registers hold their reset
+the first reset on, and the event outputs from a+2 on. After reset the configuration registers hold their reset
 values, the exchange tracker is idle and all links are DOWN. SRAM contents are kept. The halos written before the
 reset can still be read, but the spinors are undefined for the next exchange, so the fabric must write all spinors
-again. A flit cut off by the reset is found bad by the partner, which hunts for
-framing and finds the unit's first init flit.
+again. A flit cut off by the reset is found bad by the partner, which hunts for framing and finds the unit's first
+init flit.
 
 6. Requests that meet
 =====================
@@ -225,82 +335,170 @@ framing and finds the unit's first init flit.
 ---------
 
 Each spinor bank serves one access a cycle. A fabric write and a gather read of the same bank in one cycle give the
-bank to the write, and the read is granted in a later cycle. The generators share the rest of the cycles as given in
-the Cradock-HXU specification, section 6.4. These cases cost cycles only.
+bank to the write, and the read is granted in a later cycle. The bank's arbiter then grants nothing and keeps its
+round-robin pointer. The generators share the rest of the cycles as given in the Cradock-HXU specification,
+section 6.4. A generator also issues no read at the edge at which a configuration packet for its partition leaves
+the write queue (section 9). These cases cost cycles only.
 
 A fabric write to a site of a face in the running exchange, accepted after the start packet, meets the gather of
-that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two. Writes
-accepted before the start packet are always seen by the gather, and writes to sites outside the faces of the
-running exchange never meet it.
+that site. The order is free, and the gather sends either the old or the new spinor, never a mix of the two,
+because the three slices of a bank are written and read at one edge. Writes accepted before the start packet are
+always seen by the gather, and writes to sites outside the faces of the running exchange never meet it.
 
 6.2 Halo banks
 --------------
 
-Each halo bank takes one access a cycle, and halo writes have priority over fabric reads. A halo write and a read
-of the same slot in one cycle return the new half-spinor to the read.
+Each halo bank takes one access a cycle. A halo write is granted one edge before the SRAM captures it, and a
+fabric read of that bank waits at the head of the read queue at the capture edge, so halo writes have priority
+over reads. A read and a write of one slot never reach the SRAM at the same edge, and a read returns the
+half-spinor of the last write captured before it. Reads behind a waiting read wait too, because they return in
+request order.
 
 A read of a slot of link L accepted after the start packet that includes L meets the halo writes of that exchange.
 The order is free, and the read returns either the old or the new half-spinor, never a mix. A read accepted before
 that start packet returns the half-spinor of the previous exchange, because a flit of the new exchange waits in the
-receive buffer until the start. A read accepted after ``fab_evt_done`` returns the new half-spinor for each
-slot that was counted.
+receive output register of its link until the start reaches the link port. A read accepted after
+``fab_evt_done`` returns the new half-spinor for each slot that was counted.
 
-Two links that write one halo bank in one cycle are served one after the other. The order between links is free,
-and the return queue of 4 entries for each link partition absorbs the delay. Two links that write the same slot in
-one exchange are a configuration error, and which value remains is free. Receive latency is bounded only without
-such contention.
+The two links of a link partition share its return bus, and its arbiter grants them in turn, p first after reset
+(Cradock-HXU specification, section 3.2). Links of different partitions that write one halo bank in one cycle are
+served one after the other by that bank's round-robin arbiter over the four return queues. The order between
+links is free, and the return queue of 4 entries for each link partition absorbs the delay. Two links that write
+the same slot in one exchange are a configuration error, and the value of the later write remains. Which write is
+later is free. Receive latency is bounded only without such contention.
 
 6.3 Configuration during an exchange
 ------------------------------------
 
-The outcome of a configuration packet accepted while an exchange runs is given in the following table.
+The outcome of a configuration packet that leaves the write queue while an exchange runs is given in the following
+table.
 
-============================================  ==============================================================
-Packet                                        Outcome
-============================================  ==============================================================
-face registers of a face in the exchange      the walk of that face may use the old or the new value from
-                                              any site on (order free), so they must be written only
-                                              between done and the next start
-face registers of any other face              take effect in order and are used by the next start
-bank mask                                     not allowed, spinors already written can no longer be read
-dimension of a link partition                 forwarded in order on its spinor bus, spinors read before the
-                                              packet are projected with the old dimension and later ones
-                                              with the new (order free against the gather)
-replay timeout                                forwarded in order, applies to the running timer or the next
-                                              one (order free)
-start                                         held until the exchange is done (section 4)
-============================================  ==============================================================
+=========================================  ====================================================================
+Packet                                     Outcome
+=========================================  ====================================================================
+base, strides, counts or parity of a face  the walk takes the new value from a site that depends on the cycle
+in the exchange                            of the write (order free), so these must be written only between
+                                           done and the next start
+halo origin or send count of a face in     read only by a start, so it applies from the next start
+the exchange
+receive count of a link in the exchange    compared at every edge, so it applies at once (section 4)
+face registers of any other face           take effect in order and are used by the next start
+bank mask                                  applies to every later spinor write and to every site that a walk
+                                           loads from then on, so spinors written under the old map are read
+                                           from the wrong bank. It must not be written during an exchange.
+dimension of a link partition              forwarded in order on its spinor bus. Spinors that reach the
+                                           projector before the packet are projected with the old dimension
+                                           and later ones with the new (order free against the gather)
+replay timeout                             forwarded in order and compared with the running count from the edge
+                                           it arrives, so a value at or below the count expires at once
+internal start                             not allowed (section 3.2)
+start                                      held until the exchange is done (section 6.4)
+=========================================  ====================================================================
 
 6.4 Start while an exchange runs
 --------------------------------
 
-A start packet that arrives while an exchange runs is held at the head of the write channel until done. No later
-write, spinor or configuration, is accepted until then. The held start then takes effect, and the next done
-belongs to it.
+A start packet that arrives while an exchange runs is held at the head of the memory partition's write queue until
+done. Later writes, spinor or configuration, wait behind it in order. Up to five of them are accepted at
+``fab_wr``, two in that queue and three in the top's channel, and ``fab_wr_ready`` then stays low. The held start
+leaves the queue at the edge after the memory partition registers done, one edge before ``fab_evt_done`` is
+sampled high, and the next done belongs to it. Halo reads go on meanwhile.
 
 6.5 Link reset during an exchange
 ---------------------------------
 
-A link reset (section 4) clears the link: next sequence number 0, no unacknowledged flit, both exchange bits 0
-and both faces closed. Until the next start of L, every spinor of L that reaches staging is dropped and its credit
-returned. In the memory partition the event stops the walk of face L for the rest of the exchange, clears e_L
-and counts L as finished. A link reset at the same edge as a start that includes L is applied first, so e_L goes
-from 0 to 1 and L is not counted as finished. A link reset that races a start packet across the partition
-boundary can still leave the epoch of L in the memory partition and in the link partition out of step for one
-exchange, in which the spinors of L are dropped at staging. The link partition sets rather than toggles its
-exchange bits, so the next start brings them into step again.
+A link reset of L (section 4) is decided by its link port at an edge C, edge 1 of the receive path of the
+Cradock-HXU specification, section 3.2. Its effects follow at the edges given in the following table.
+
+======  ===================================================================================================
+Edge    Effect
+======  ===================================================================================================
+C       receiver cleared (expected sequence number 0, no NAK pending, receive exchange bit 0), link in
+        ANSWERING
+C+1     transmitter cleared (next sequence number 0, no unacknowledged flit, no acknowledgment or NAK owed,
+        timeout count 0), face L closed at the link port and at staging with epoch 0, its staged entries
+        dropped and their credits returned, spinors inside the projector marked for dropping
+C+3     ``fab_evt_link_reset[L]`` sampled high, in the cases of section 4
+C+4     the event reaches the memory partition, which stops the walk of face L, clears e_L and counts L as
+        finished
+======  ===================================================================================================
+
+The clear keeps the PHY credits, the receive buffer and its credits, the framing, a flit already loaded for
+sending, the retry buffer words, the dimension and timeout registers, and the halos. Until the next start of L,
+every spinor of L that reaches staging is dropped and its credit returned.
+
+The outcome against a start that includes L depends on C relative to the edge S at which the start leaves the
+write queue (section 4). It is given in the following table.
+
+============  ====================================================  =============================================
+C             Link UP, or started since its last clear              Link DOWN and not started
+============  ====================================================  =============================================
+S-4 or        the reset reaches the memory partition at or before   no event, and the start includes L as usual
+before        S and is applied first, so e_L goes from 0 to 1, the
+              walk of face L restarts and L is not counted as
+              finished
+S-3 to S+1    event. The memory partition stops the walk and        no event, and the start includes L as usual
+              clears e_L, but staging and the link port take the
+              start after the clear and open face L with the new
+              exchange bit. The reads issued until the walk stops,
+              at most 4 (the staging credits), are staged and sent
+              once the link is UP again.
+S+2, S+3      event. Staging is closed with epoch 0, and the link   no event. Staging is closed while the memory
+              port is open with the new bit. Every spinor of L is   partition goes on, so every spinor of face L
+              dropped at staging until the next start.              is dropped and counted as issued.
+S+4 or later  event. Every part of the link is closed until the     event, as in the first column
+              next start.
+============  ====================================================  =============================================
+
+After an event the fabric starts the exchange again with L in the mask. The link partition sets rather than
+toggles its exchange bits, so that start brings e_L and the bits of the link partition into step again in the
+first, third and last rows. Two cases leave the exchange of L wrong, and no testbench run covers them:
+
+* In the second row with an event, the staged reads carry the new exchange bit although e_L has been cleared.
+  The partner takes them ahead of the restarted walk, as flits of whichever of its exchanges their bit matches
+  when they arrive, so its receive count can be met early, or one of them is held and stalls the restarted walk
+  behind it. Flits that the partner sends before the restart can be delivered at once and counted toward the
+  lost exchange.
+* In the third row of a DOWN link, the partner never receives face L in this exchange.
+
+Either case can end with stale halos, or with an exchange that never reaches done, at either end.
 
 6.6 Next exchange from a neighbour
 ----------------------------------
 
-A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits at the
-head of the receive buffer until the fabric starts the next exchange with that link in the mask. It holds back
-PHY credits meanwhile, so the partner stops sending once the 16 beats are used. With the PHY buffer of 16 beats
-of the testbench, a partner that runs ahead therefore sends at most 10 flits of the next exchange before it
-stalls (8 in the RTL).
+A good in-sequence data flit whose exchange bit differs from the receive exchange bit of its link waits in the
+receive output register until the fabric starts the next exchange with that link in the mask. The four credits
+of its beats are held back meanwhile, and the receive buffer behind it fills, so the partner stops sending once
+the 16 beats are used. With the PHY buffer of 16 beats of the testbench, a partner that runs ahead therefore sends
+at most 10 flits of the next exchange before it stalls (8 in the RTL).
 
 A partner that resets while its link holds such a flit stays DOWN until the fabric starts that exchange, because
 the held flit sits in front of the partner's init requests. This is a known limit of the protocol.
+
+6.7 Credits
+-----------
+
+Every credit counter can take a credit and spend one at the same edge. The credits are given in the following
+table.
+
+=================  ===================  =======  ==================================================================
+Credit             Counter              Reset    Behaviour
+=================  ===================  =======  ==================================================================
+staging, one for   memory partition,    4        a pulse is registered on arrival and can be spent by a read at the
+each face          per face, 3 bits              next edge. Several entries freed in one cycle, by pops, drops or a
+                                                 clear, are returned as pulses on consecutive cycles.
+return, one for    link partition,      4        a pulse is registered on arrival and counted one edge later. A
+each link          per partition,                return is granted only with a counted credit. The memory partition
+partition          3 bits                        returns at most one a cycle.
+PHY transmit       link port, 6 bits    0        a ``tx_credit`` sampled at edge E can send a beat at E+1, so the
+                                                 beat is sampled on ``tx_data`` at E+2. A PHY that grants more than
+                                                 63 unused credits wraps the counter.
+receive            link port, 5 bits    16 owed  the 16 owed after reset go out as pulses on consecutive cycles.
+                                                 The four of each flit that leaves the buffer follow one a cycle,
+                                                 the first in the ``rx_credit`` register two edges after the pop,
+                                                 and those of a held flit only at its release. A beat that finds
+                                                 the 16 beats full is not stored.
+=================  ===================  =======  ==================================================================
 
 7. Latency measurement
 ======================
@@ -367,7 +565,7 @@ Port                     Dir   Bits  Meaning
 =======================  ====  ====  ==========================================================================
 core_clk                 in    1     clock
 core_rst_n               in    1     the top's ``rst_q2``, registered once inside
-scan_en                  in    1     scan shift
+scan_en                  in    1     scan shift, and the test enable of the clock gates
 scan_in                  in    8     chain inputs
 scan_out                 out   8     chain outputs, tied low in the RTL
 spn_valid                in    1     spinor bus valid
@@ -376,18 +574,19 @@ spn_cfg                  in    1     1: configuration packet
 spn_epoch                in    1     transmit exchange bit of the spinor
 spn_index                in    9     halo index of the flit, or register offset when ``spn_cfg``
 spn_data                 in    384   spinor, or register value in [15:0]
-spn_credit_p             out   1     pulse: a staging entry of face p is freed
-spn_credit_m             out   1     pulse: a staging entry of face m is freed
+spn_credit_p             out   1     pulse: a staging entry of face p is freed, or a spinor of face p dropped
+spn_credit_m             out   1     pulse: the same for face m
 ret_valid                out   1     a checked half-spinor for the halo banks
 ret_link                 out   1     0 p, 1 m
 ret_index                out   9     halo slot
 ret_data                 out   192   half-spinor
 ret_credit               in    1     pulse: a return queue entry of the memory partition is freed
 sts_link_up              out   2     level, [0] p, [1] m
-sts_link_reset           out   2     pulse: the link was reset by its partner
+sts_link_reset           out   2     pulse: the link was reset by its partner, as in section 4
 sts_error                out   2     pulse: a flit carrying a NAK was loaded
-sts_idle                 out   1     level, registered: both ports idle, staging and projector empty, no
-                                     ``rx_valid`` and no ``ret_valid``, 0 in reset
+sts_idle                 out   1     level: on both links no unacknowledged flit and nothing in the receive
+                                     buffer or its output register, staging and projector empty, no
+                                     ``ret_valid``, 0 in reset
 lnk_p_tx_valid           out   1     +mu link, as at the top
 lnk_p_tx_data            out   64
 lnk_p_tx_credit          in    1
@@ -398,10 +597,10 @@ lnk_m_*                  same        -mu link, as ``lnk_p_*``
 =======================  ====  ====  ==========================================================================
 
 After reset the memory partition holds 4 staging credits for each face and the link partition holds 4 return
-credits. Several credits freed in one cycle are returned as pulses on consecutive cycles. A spinor whose epoch
-differs from the transmit exchange bit of its face is dropped at the staging write, and its credit is returned.
-Configuration packets bypass the projector and take no credit. The top uses neither ``sts_link_up`` nor
-``sts_idle``.
+credits. Several credits freed in one cycle are returned as pulses on consecutive cycles (section 6.7). A spinor
+whose epoch differs from the transmit exchange bit of its face, or whose face is closed, is dropped at the staging
+write, and its credit is returned. Configuration packets bypass the projector and take no credit. The top uses
+neither ``sts_link_up`` nor ``sts_idle``.
 
 9. Memory partition ports
 =========================
@@ -413,7 +612,7 @@ Port                       Dir   Bits  Meaning
 =========================  ====  ====  ========================================================================
 core_clk                   in    1     clock
 core_rst_n                 in    1     the top's ``rst_q2``, registered once inside
-scan_en                    in    1     scan shift
+scan_en                    in    1     scan shift, unused in the RTL, which has no clock gate here
 scan_in                    in    8     chain inputs
 scan_out                   out   8     chain outputs, tied low in the RTL
 wr_valid                   in    1     write channel from the top's fabric registers
@@ -425,7 +624,7 @@ hrd_valid                  in    1     halo read request
 hrd_addr                   in    9     halo slot
 hrd_ready                  out   1     registered
 hrd_rvalid                 out   1     read data valid, in request order, no back-pressure
-hrd_rdata                  out   192   half-spinor
+hrd_rdata                  out   192   half-spinor, no reset
 spn_<d>_valid              out   1     spinor bus of link partition d, as in section 8
 spn_<d>_face               out   1
 spn_<d>_cfg                out   1
