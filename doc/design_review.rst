@@ -410,4 +410,28 @@ W-6    The mutant check of sign-off    minor     Better tests, not design       
        bit.                                                                                                15, 16, 26, 96 and 101
                                                                                                            of the memory
                                                                                                            partition.
+W-7    A link reset decided 2 or 3     serious   None yet. The staging takes a   none                      Open. Found by reading
+       edges after a start leaves the            start at S+3 and the link port                            the RTL at commit
+       write queue (C = S+2 or S+3),             at S+4, and the reset event                               9900586, not by a run.
+       on a link that is down and has            reaches the tracker at C+4.                               No bench case makes
+       never started: no link reset              The fix belongs to the RTL,                               the two meet in this
+       event is raised, the staging              which is frozen.                                          window.
+       closes face L with epoch 0 and
+       counts its spinors as issued,
+       so the partner never receives
+       face L and its exchange hangs.
+W-8    A link reset decided from 3     serious   None yet, for the cause of      none                      Open. Found by reading
+       edges before to 1 edge after a            W-7. The Cradock-HXU interface                            the RTL at commit
+       start leaves the write queue              specification, section 6.5,                               9900586, not by a run.
+       (C = S-3 to S+1), on a link               gives the outcome by edge.                                No bench case makes
+       that is up or started: the                                                                          the two meet in this
+       tracker stops the walk, but                                                                         window.
+       the staging and the port
+       reopen with the new exchange
+       bit, and up to 4 staged reads
+       are sent after the link comes
+       back, ahead of the restarted
+       walk. The partner can count
+       stale halos toward its
+       exchange.
 =====  ==============================  ========  ==============================  ========================  ======================
