@@ -145,4 +145,6 @@ top_grid.rst                        the top's static IR drop, its cause at the p
 mem_clock_structure.rst             the memory partition's designed clock structure and its input timing
 top_bus_repeaters.rst               the bus repeater plan, piece lengths and slews, and the bus output loads
 outline_integration.rst             the closure fixes built together at the new outline, and their sign-off
+top_reset_placement.rst             the top's reset register at the north centre, a trial that was not kept
+return_budget_trial.rst             the return bus budget and the memory partition's hold margin, a stopped trial
 ==================================  ======================================================================
