@@ -196,44 +196,24 @@ time margin, section 4).
 The exchange leaves 17 cycles of margin on the bench PHY model, whose latency is 2 cycles. The margin at other PHY
 latencies is not measured.
 
-The layout and sign-off runs gave the figures in the following table. The link partition is timed on extracted
-parasitics after the clock tree. The memory partition is timed at its global route, because its detailed route
-did not close, and the flat figures use placed levels with ideal clocks.
+The layout figures of the release build are given in the following table. They come from the run record
+Release build and sign-off, which names the commit, and the README's table of targets gives the rest.
 
 ==================================  ======================  ==================  ===================================
 Figure                              Measured                Limit               Run
 ==================================  ======================  ==================  ===================================
-link partition, setup WNS at SS     +12.5 ps                0                   sign-off of the link partition at
-                                                                                c5ee60a
-link partition, hold WNS at FF      +5.5 ps                 0                   the same
-link partition, clock insertion     217.3 ps, 24.0 ps       300 ps, 60 ps       final database at c5ee60a
-delay and skew
-link partition, static IR drop      0.70% (VDD),            0.5%                sign-off of the link partition at
-                                    0.66% (VSS)                                 c5ee60a, fails
-memory partition, clock insertion   387.4 ps, 39.7 ps       300 ps, 60 ps       clock tree at c5ee60a, over the
-delay and skew                                                                  insertion budget
-memory partition, setup and hold    -17.1 ps, +0.6 ps       0                   global route at c5ee60a
-memory partition, router markers    6                       0                   detailed route at c5ee60a, where
-                                                                                back-to-back SRAMs abut
-top, global route overflow          1 (M7)                  0                   global route of the top at c5ee60a
-top, setup WNS on the global        +5.0 ps                 0                   the same
-routes at SS
-x bus, slowest bit pin to pin       380.1 ps                370 ps (top share)  top bus plan at 07ea753
-at SS
-flat setup WNS at SS, spn and ret   -202.1 ps, -45.8 ps     0                   flat timing on the levels placed
-                                                                                at c5ee60a, placement estimates
-flat hold WNS at FF, least over     +2.5 ps (link ports)    0                   the same
-every crossing
-top, static IR drop (estimate)      2.67% (VDD),            2.5%                early IR estimate of the placed
-                                    3.48% (VSS)                                 top
+link partition, setup and hold      +5.6 ps, +8.1 ps        0                   final stage of the flow
+memory partition, setup and hold    -10.3 ps, +0.6 ps       0                   the same, misses on return inputs
+top, setup and hold                 +5.6 ps, +9.3 ps        0                   the same, partitions by their views
+flat setup, least over crossings    +11.9 ps (scan)         0                   flat timing of the routed levels
+flat setup inside the top           -20.7 ps                0                   the same, link valid outputs
+flat hold, least                    +6.0 ps (inside         0                   the same
+                                    ``u_mem``)
+unit insertion delay and skew       456.4 ps, 46.3 ps (SS)  595 ps, 100 ps      the same
+                                    302.9 ps, 33.2 ps (FF)
+partitions' mean arrivals           9.5 ps (SS),            20 ps               the same
+                                    13.6 ps (FF)
 ==================================  ======================  ==================  ===================================
-
-The link partition passes 25 groups of its sign-off at commit c5ee60a, among them the bench on both netlists,
-equivalence, slack, clocks, electrical, routing, DRC and LVS. It fails on the IR drop of the table, and its run
-table has no entry yet. The run records give the lines behind each figure: Link partition, first sign-off
-(section 4), Memory partition, first route (section 4), Top bus plan and routing (section 5), Flat timing of the
-placed levels (section 6) and Static IR estimate of the top grid (section 3). The bus report of the top's global
-route at c5ee60a gives +39.2 ps on its worst bus bit, so the flat setup misses rest on the placement estimate.
 
 4. Loops and buffer depths
 ==========================
