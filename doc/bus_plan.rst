@@ -110,53 +110,45 @@ section 3).
 4. Pieces at SS
 ===============
 
-The pieces of the extracted final route of the plan are summarized by link and bus in the following table. Lengths
-are of the detailed routes, and slews are at the receiving pin at SS against 320 ps. The delay is that of the
-slowest bit pin to pin, and the slack the least setup slack at a receiving pin in the top's own timing, which reads
-the partitions' views. Both are given for the spinor and return kinds of the run record, whose credit bits fall
-into the kind of their name (run record Top bus repeaters and slews, section 6).
+The pieces of the extracted final route of the release build are summarized by link and bus in the following
+table (``flow/bus_report.tcl``; the summary is ``runs/top_bus_pieces.txt`` and the listing of every piece
+``runs/top_bus_pieces.rpt``). Lengths are of the detailed routes, and slews are at the receiving pin at SS against
+320 ps. The delay is that of the slowest bit pin to pin, and the slack the least setup slack at a receiving pin in
+the top's own timing, which reads the partitions' views. The credit bits fall into the kind of their name.
 
-==============  =======  ====  ======  =========  =========  ========  ========  =========  =========
-Link            Bus      Bits  Pieces  Longest    Longest    Worst     Over      Slowest    Least
-                                       piece      bit        slew      320 ps    bit        slack
-                                       (um)       (um)       (ps)                (ps)       (ps)
-==============  =======  ====  ======  =========  =========  ========  ========  =========  =========
-``u_link_x``    spn      397   941     464.7      697.7      822.6     145       461.4      +66.4
-                ret      203   406     480.1      654.7      729.0     74        325.5      +149.3
-                credits  3     6       284.0      464.1      217.9     0
-``u_link_y``    spn      397   717     456.5      646.6      888.0     136       466.1      +80.5
-                ret      203   349     469.9      538.3      657.5     87        273.0      +174.2
-                credits  3     6       285.6      395.9      230.9     0
-``u_link_z``    spn      397   700     424.8      613.1      815.5     155       438.4      +101.1
-                ret      203   372     450.5      536.2      661.4     78        271.1      +196.5
-                credits  3     6       417.6      588.4      574.8     2
-``u_link_t``    spn      397   927     469.9      693.5      735.4     129       433.5      +135.3
-                ret      203   407     452.8      652.9      685.1     70        301.5      +173.3
-                credits  3     7       340.1      557.8      404.5     2
-==============  =======  ====  ======  =========  =========  ========  ========  =========  =========
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+Link            Bus      Bits  Pieces  Longest    Worst     Over      Slowest    Least
+                                       piece      slew      320 ps    bit        slack
+                                       (um)       (ps)                (ps)       (ps)
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+``u_link_x``    spn      399   944     424.8      935.4     232       507.8      +36.6
+                ret      204   409     438.4      739.0     90        335.7      +46.4
+``u_link_y``    spn      399   722     492.4      916.8     181       472.2      +41.7
+                ret      204   355     520.3      889.8     110       369.6      +56.3
+``u_link_z``    spn      399   705     481.2      1065.1    228       533.6      +44.9
+                ret      204   370     482.4      843.0     99        357.0      +60.6
+``u_link_t``    spn      399   912     425.0      925.2     223       496.4      +57.2
+                ret      204   408     445.7      729.6     86        322.6      +88.5
+==============  =======  ====  ======  =========  ========  ========  =========  =========
 
-The pieces over 320 ps add up to 878 here and to 879 in the run record, because the per-piece listing rounds the
-slews to 0.1 ps. The route report gives the delay of each bit, not of each piece, so the delay of a piece is not
-known. The pieces are given by length in the following table.
+The pieces are given by length in the following table, in bands of 50 um merged from the report's bands of 25 um.
 
-============  ======  =========  ==========  ========
-Length (um)   Pieces  Mean slew  Worst slew  Over
-                      (ps)       (ps)        320 ps
-============  ======  =========  ==========  ========
-0 to 100      508     48.5       89.9        0
-100 to 200    2,014   108.8      370.3       4
-200 to 300    1,411   191.2      425.6       82
-300 to 400    730     441.5      888.0       612
-400 to 481    181     554.1      758.9       181
-============  ======  =========  ==========  ========
+============  ======  ==========  ========
+Length (um)   Pieces  Worst slew  Over
+                      (ps)        320 ps
+============  ======  ==========  ========
+0 to 100      467     117.2       0
+100 to 200    1,843   378.1       5
+200 to 300    1,605   667.5       339
+300 to 400    651     1,033.2     646
+400 and over  259     1,065.1     259
+============  ======  ==========  ========
 
-The first four rows are the bands of the run record's summary, merged, and the last row is read from its per-piece
-listing, which the summary stops short of.
-
-Nearly every piece over the limit is the first piece of a far bit, from the memory pin to the channel. Some pieces
-within 215 um are over it too, because the far bits crowd the band under the north edge of ``u_mem`` and the router
-detours their neighbours. The sign-off electrical check of the same layout counts 907 pins over at SS, up to
-869 ps (run record Top bus repeaters and slews, section 6).
+Nearly every piece over the limit is the first piece of a far bit, from the memory pin to the channel, or the last
+piece of a far return bit, from the channel to the memory pin. The worst of them span 282 to 297 um pin to pin and
+are routed 320 to 450 um long, because the far bits crowd the band under the north edge of ``u_mem`` and the router
+detours them. The sign-off electrical check of the same layout counts 1,271 pins over at SS, up to 1,066 ps
+(run record Release build and sign-off).
 
 5. Budgets
 ==========
@@ -166,23 +158,30 @@ detours their neighbours. The sign-off electrical check of the same layout count
 
 A crossing is shared between its source partition, the top and its destination partition, with 30 ps of setup
 uncertainty. Every share counts from the clock arrival at the launch register, and the skew between the launch and
-capture clocks falls in the destination's share. The shares of the Cradock-HXU specification, section 9.3, are
-300 ps, 370 ps and 300 ps, and the partitions' constraints carry them as output and input delays of 700 ps. The
-budgets that the measured pieces call for are derived in the following table. The top's share is the slowest bit
-pin to pin on the final route of the plan, rounded up to 10 ps and kept at 370 ps where it fits. The source share
-is the largest measured in the flat run, rounded up to 200 ps, and the destination takes the rest.
+capture clocks falls in the destination's share. The planned shares are 300 ps, 370 ps and 300 ps, and the
+partitions' constraints carry them as output and input delays of 700 ps. The largest share of each kind found on
+any path in the flat run of the release build is given in the following table. The shares of one row come from
+different paths, so they do not add up to one path.
 
-========  ============  ==========  ==========  ===========  ==========  ===========
-Bus       Slowest bit   Source      Top         Destination  Output      Input
-          (ps)          (ps)        (ps)        (ps)         delay (ps)  delay (ps)
-========  ============  ==========  ==========  ===========  ==========  ===========
-spn       466.1         200         470         300          800         700
-ret       325.5         200         370         400          800         600
-========  ============  ==========  ==========  ===========  ==========  ===========
+=========================  ==========  ==========  ===========  ===========================================
+Crossing                   Source      Top         Destination  Over the plan
+                           (ps)        (ps)        (ps)
+=========================  ==========  ==========  ===========  ===========================================
+spn                        208.5       544.6       326.5        top by the far bits, destination by skew
+ret                        194.6       364.7       441.0        destination by the memory's hold buffers
+credits                    203.0       301.4       343.9        destination by skew
+scan, partition to         179.7       244.2       277.5        none
+partition
+=========================  ==========  ==========  ===========  ===========================================
 
-The spinor credits take the budget of the spinor bus and the return credit that of the return bus, because they
-share its route and kind. The status, reset and scan nets keep the shares of section 9.3 of the specification.
-The derived budgets are not yet in the partitions' constraints, which still give each partition 300 ps.
+The derived budget of each crossing is the largest measured share of each part, rounded up to 10 ps, where the
+three fit in 970 ps. They fit for no bus: the spinor bus needs 210, 550 and 330 ps (1,090 ps), the return bus 200,
+370 and 450 ps (1,020 ps). Every path of both buses still meets setup with its own shares, as section 5.3 shows,
+because the far bits with the longest top share leave early from their source and the paths with the longest
+destination share have short wires. The partitions' constraints therefore keep the planned budgets, and a budget
+that a partition could close alone waits for the fix of the far bits. A return budget of 250 ps in the link
+partition and 350 ps in the memory partition was tried and stopped, because the link partition's detailed route
+then did not converge (run record Return bus budget and memory hold margin, trial).
 
 5.2 Hold
 --------
@@ -190,61 +189,58 @@ The derived budgets are not yet in the partitions' constraints, which still give
 Every partition input, scan inputs included, has a minimum input delay of -40 ps, and every output a minimum output
 delay of 0. A partition then tolerates data from a partition whose clock is up to 40 ps early, which covers the
 20 ps spread of the mean arrivals and OCV on the clock paths. The least arrival at a partition input at FF in the
-flat run is given in the following table, with the allowance it leaves against -40 ps (run record Flat timing with
-propagated clocks and the routed clock balance, section 4, and its report).
+flat run of the release build is given in the following table, with the allowance it leaves against -40 ps.
 
 ======================  ================  ==============
 Crossing group          Arrival (ps)      Allowance (ps)
 ======================  ================  ==============
-spn                     75.5              115.5
-ret                     81.0              121.0
-credits                 103.7             143.7
-scan                    74.3              114.3
-status, reset, fabric   35.8              75.8
+spn                     83.4              123.4
+ret                     124.0             164.0
+credits                 144.1             184.1
+scan                    67.3              107.3
+link ports              10.3              50.3
+top registers           37.0              77.0
 ======================  ================  ==============
+
+The return bus arrives at least 124 ps after its launch clock, while the memory partition's own sign-off asks its
+return inputs for hold against -40 ps and misses by 8.6 ps there. A hold budget that the link partition keeps at
+its return outputs would take those buffers out of the memory partition. It has not been built.
 
 5.3 Measured slack
 ------------------
 
-The worst slack of each crossing in the flat run, setup at SS and hold at FF in func, and the largest shares found,
-are given in the following table. The shares are those of the flat check's budget report, each the largest on any
-path of its crossing, so they do not add up to one path.
+The worst slack of each crossing in the flat run of the release build, setup at SS and hold at FF in func, is
+given in the following table.
 
-=========================  =======  =======  =========  =========  ===========
-Crossing                   Setup    Hold     Source     Top        Destination
-                           (ps)     (ps)     (ps)       (ps)       (ps)
-=========================  =======  =======  =========  =========  ===========
-spn                        +233.1   +129.5   191.4      257.2      395.7
-ret                        +294.6   +123.9   136.1      203.8      378.0
-credits                    +309.3   +168.7   141.5      183.9      339.3
-status to the top          +207.2   +83.3    178.8      644.6
-reset from the top         +556.1   +91.0               158.6      286.1
-scan, partition to         +247.4   +125.5   172.3      288.9      288.8
+=========================  =======  =======
+Crossing                   Setup    Hold
+                           (ps)     (ps)
+=========================  =======  =======
+spn                        +31.6    +154.7
+ret                        +45.7    +170.4
+credits                    +182.2   +188.3
+scan, partition to         +329.8   +115.7
 partition
-scan, top flops to         +292.4   +157.8              400.5      291.3
-``u_link_x``
-scan, ``u_link_t`` to      +70.9    +111.9   138.6      177.1
-``scan_out``
-=========================  =======  =======  =========  =========  ===========
+scan, top to partition     +11.9    +116.7
+scan, partition to top     +313.9   +122.4
+link ports                 +34.2    +52.0
+top registers to           +405.0   +63.5
+partitions
+partitions to top          +159.0   +64.7
+registers
+=========================  =======  =======
 
-The flat run timed the levels of build s5 at the previous outline, with the earlier plan of one channel repeater on
-each x and t bit and none on the y and z bits, the memory partition's stock clock tree and the earlier chain order,
-in which the top's own flops opened each chain. Its figures therefore do not measure this plan. The status nets pass
-the top's event logic before their register, so their top share holds that logic as well as the wire. The
-destination shares of spn, ret and credits exceed 300 ps, because they hold the skew between the two partitions'
-clocks and the hold buffers at the destination's inputs. The top's own timing on the final route of the plan reads
-+33.0 ps of setup at SS and +9.6 ps of hold at FF (run record Top bus repeaters and slews, section 6). A flat run of
-the integrated build at the new outline has not been made.
+Every crossing meets setup and hold at both corners with every clock tree propagated. Inside the top, the link
+valid outputs miss setup by 20.7 ps (run record Top reset register at the north centre).
 
 6. Open
 =======
 
 The following items of the plan are open.
 
-* The 786 far bits keep pieces up to 480 um and slews up to 888 ps at SS. They need a driver over ``u_mem``,
+* The 786 far bits keep pieces up to 520 um and slews up to 1,066 ps at SS. They need a driver over ``u_mem``,
   either sites reserved for the top's repeaters in the gaps between its slice columns (die x about 295 and 395 um)
   or feedthrough ports buffered by the memory partition. Either changes the memory partition's floorplan.
-* The slowest spinor bits take 466.1 ps pin to pin, over the top's planned share of 370 ps.
-* The memory partition of the plan's run has the blanket output load of 120 fF, not the loads generated from the
-  plan, and its link partition was built with the loads of an earlier trial (26.7 to 42.8 fF).
+* The slowest spinor bits take up to 533.6 ps pin to pin, over the top's planned share of 370 ps, and the measured
+  shares of the spinor and return buses do not fit one budget (section 5.1).
 * The status, reset and scan nets have no route report of their own. Their figures are those of the flat run.

@@ -9,7 +9,7 @@ Cradock-HXU integration notes
 1. Block
 ========
 
-Cradock-HXU is a hard block of 693.92 x 198.2 um (137,535 um2) with one clock, one synchronous reset, eight links to PHYs on
+Cradock-HXU is a hard block of 692.32 x 198.2 um (137,218 um2) with one clock, one synchronous reset, eight links to PHYs on
 its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
 Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
 sections 8 to 11. The node chip has one such unit.
@@ -45,21 +45,20 @@ The pins are placed as in the following table, with x counted from the west edge
 ======================  ============================================================================
 Pins                    Place
 ======================  ============================================================================
-``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` (x = 5.2 to 87.3 um) and ``u_link_y``
-                        (x = 98.9 to 181.0 um)
-``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` (x = 513.0 to 595.1 um) and ``u_link_t``
-                        (x = 607.2 to 689.3 um)
-``fab_*``               south edge, under ``u_mem`` (x = 193.1 to 501.1 um)
-``core_clk``            south edge, at the centre of the die (x = 346.96 um)
-``core_rst_n``          south edge, next to the clock pin (x = 341.29 um)
-``scan_*``              south edge, beside the clock pin (x = 347.05 to 350.12 um)
+``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` (x = 14.1 to 79.8 um) and ``u_link_y``
+                        (x = 107.4 to 173.1 um)
+``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` (x = 519.1 to 584.7 um) and ``u_link_t``
+                        (x = 612.8 to 678.4 um)
+``fab_*``               south edge, under ``u_mem`` (x = 225.1 to 445.4 um)
+``core_clk``            south edge, at the centre of the die (x = 346.14 um)
+``core_rst_n``          south edge, next to the clock pin (x = 352.04 um)
+``scan_*``              south edge, beside the clock pin (x = 346.28 to 349.36 um)
 ``VDD``, ``VSS``        M9 straps of 2.0 um over the whole height, one of each rail every 40 um
 ======================  ============================================================================
 
 Signal pins are on M5, four tracks apart. The PHYs are expected next to the north edge, within the 400 ps port
-budget. The fabric ports have 550 ps, because the fabric router lies across the die. The pin places are those of
-the top of build bus at the new outline, and the supply straps those of build grid (run record Static IR drop of
-the top grid, section 1).
+budget. The fabric ports have 550 ps, because the fabric router lies across the die. The places are those of the
+final layout of the release build (run record Release build and sign-off).
 
 4. Clock
 ========
@@ -70,24 +69,21 @@ in the top and 300 ps in a partition, 550 ps in all. Every flop and SRAM clock p
 window of 100 ps. In ``shift`` the same pin carries the 100 MHz scan clock.
 
 The top balances the partitions' branches at its clock tree stage, and again on its routed database in the ECO
-stage from the sink arrivals that each partition's routed views carry. The measured figures are given in the
-following table.
+stage from the sink arrivals that each partition's routed views carry. The figures of the flat run of the release
+build, with every tree propagated, are given in the following table.
 
 =================================  ==========  ==========  ===============================================
 Figure                             SS          FF          Run
 =================================  ==========  ==========  ===============================================
-insertion delay                    473.6 ps    308.1 ps    flat timing of the levels of commit 25b3ac2,
-                                                           trees propagated, top balanced on its routed
-                                                           database
-window over every sink             35.2 ps     25.2 ps     the same
-spread of the partitions' means    8.8 ps      3.5 ps      the same
-memory partition's own tree        327.0 ps                designed structure, build memclk, final stage
+insertion delay                    456.4 ps    302.9 ps    flat timing of the release build
+window over every sink             46.3 ps     33.2 ps     the same
+spread of the partitions' means    9.5 ps      13.6 ps     the same
+memory partition's own tree        292.4 to    n/r         final stage of the memory partition's flow
+                                   326.4 ps
 =================================  ==========  ==========  ===============================================
 
-The first three rows are from the run record Flat timing with propagated clocks and the routed clock balance,
-section 4, on the previous outline and the memory partition's stock tree of 405 ps. The last row is from the run
-record Memory partition, designed clock structure, section 3. No top has yet been balanced on the designed
-structure, whose shorter tree the top must make up on its branch to ``u_mem``.
+The top's own registers are clocked about 18 ps after the unit's mean arrival, which the output paths of the top
+see (section 11).
 
 5. Reset
 ========
@@ -131,7 +127,8 @@ rules.
 
 The PHY latency adds to the exchange time. The workload leaves 44 cycles of the 300 for the fixed latencies at
 both ends, the PHYs and lost arbitration cycles, as derived in the Cradock-HXU specification, section 3.3. With
-the testbench PHY of 2 cycles the exchange took 297 cycles on the RTL, so a slower PHY is not yet known to fit.
+the testbench PHY of 2 cycles the exchange takes 283 cycles on the RTL, which leaves 17 cycles of margin. The
+margin with a slower PHY is not measured.
 
 7. Fabric expectations
 ======================
