@@ -204,7 +204,9 @@ top registers           37.0              77.0
 
 The return bus arrives at least 124 ps after its launch clock, while the memory partition's own sign-off asks its
 return inputs for hold against -40 ps and misses by 8.6 ps there. A hold budget that the link partition keeps at
-its return outputs would take those buffers out of the memory partition. It has not been built.
+its return outputs takes those buffers out of the memory partition. A trial of it beside the release build took
+the memory partition's sign-off from 265 hold misses to 5, none of them on the return bus, but the top built on
+its views missed setup on the far bits, so it was not taken in (run record Return bus hold budget at its source).
 
 5.3 Measured slack
 ------------------

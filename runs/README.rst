@@ -147,4 +147,5 @@ top_bus_repeaters.rst               the bus repeater plan, piece lengths and sle
 outline_integration.rst             the closure fixes built together at the new outline, and their sign-off
 top_reset_placement.rst             the top's reset register at the north centre, a trial that was not kept
 return_budget_trial.rst             the return bus budget and the memory partition's hold margin, a stopped trial
+return_hold_trial.rst               the return bus's hold budget at its source, a trial beside the release
 ==================================  ======================================================================
