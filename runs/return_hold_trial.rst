@@ -44,7 +44,30 @@ flat, insertion delay at SS                    456.4 ps            518.9 ps
 The sign-off's remaining hold misses lie on the spinor credit inputs (``spn_z_credit_m`` to ``credit_q[5]``), not
 on the return bus, and its slew misses on the inputs of four hold buffers.
 
-3. Outcome
+3. The top's tree
+=================
+
+The partitions' own trees came out alike in both builds (link mean 199.7 and 199.6 ps, memory mean 306.3 and
+308.4 ps at SS, from their routed views' sink tables). The top's tree stage, however, put every partition clock
+pin about 60 ps later in the trial, as its balance report and tree report give at SS:
+
+=====================================  ==============  ==============
+Figure at the top's tree stage         Release build   Trial
+=====================================  ==============  ==============
+top's own registers                    449.5 to 463.4  508.3 to 531.5
+``u_link_x`` clock pin                 244.5           314.0
+``u_mem`` clock pin                    143.1           206.9
+partitions' mean register arrivals     418.4 to 436.6  489.5 to 501.3
+=====================================  ==============  ==============
+
+The top's 1,842 registers stand in the south strip next to the clock pin, yet the tree builder reaches them
+through 11 or 12 buffers, and the partitions' branches are then delayed to match them. The memory partition, the
+deepest, needs only its own 306 ps behind a short branch, so the unit's insertion delay could be about 100 ps less
+than in either build, and its depth would no longer move with the builder's solution. The plan's trunk in the south
+strip, with the link partitions' branches delayed to the memory partition's, is the fix that this points to. It has
+not been built.
+
+4. Outcome
 ==========
 
 The memory partition's input window opens: its setup passes, and hold misses on 5 endpoints by up to 3.6 ps where
@@ -54,6 +77,7 @@ the top's reset register (run record Top reset register at the north centre). Th
 with a few picoseconds of margin and on a balance that moves with the partitions' sinks, so a fix in a partition
 needs the top closed again with it.
 
-The trial was not taken into the release. The next steps it points to are the same hold budget on the credit
-inputs, slew repair of the hold buffers' inputs, the sign-off configurations brought to the new port entries, and
-the top's far bits, whose fix also takes the top's timing off its narrow margin.
+The trial was not taken into the release. The next steps it points to are a designed trunk for the top's clock
+(section 3), the same hold budget on the credit inputs, slew repair of the hold buffers' inputs, the sign-off
+configurations brought to the new port entries, and the top's far bits, whose fix also takes the top's timing off
+its narrow margin.
