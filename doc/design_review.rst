@@ -271,8 +271,9 @@ DR-23  Balanced means did not bound    serious   The 100 ps window covers every 
 4.1 States
 ----------
 
-The states below are those of the build of the new outline made from commit 6e6aae5 (build s8), read from the
-runs named in each row. They are listed in the following table.
+The states below are those of the release build, made by ``make signoff`` from a clean checkout of commit 692f6c8
+(run record Release build and sign-off), whose levels equal those of build s8. They are listed in the following
+table.
 
 =====  ==========================================================================================================
 ID     State
@@ -280,23 +281,28 @@ ID     State
 DR-16  Closed. The top's equiv and rtl checks pass 6 of 6 items each, with only ``scan_out`` listed as inserted,
        and the scan flush passes every chain of every level (Top scan chain order record).
 DR-17  Open. The channel repeaters keep every piece within reach of a channel under 215 um, but 786 bits from
-       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 907 pins
-       over 320 ps at SS, up to 869 ps (Top bus repeaters and slews record). Three plans of the top alone and
-       the grouped memory pins have missed; wide wire does not fit the M6 tracks over ``u_mem``.
-DR-18  Open. The new grid read 2.16% on VDD and 2.29% on VSS on its own build (Top power grid record), and
-       1.91% and 2.80% on build s8, where VSS has four rows of bump feed points against five for VDD. The early
-       estimate reads a fifth of the solver's drop.
-DR-19  Open. The designed structure takes the tree from 405 to 327 ps at SS and meets input setup in
-       sign-off, but hold at FF misses by 9.6 ps on the return inputs, and the input capture registers are not
-       yet placed at their pins (Memory partition clock structure record).
+       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 1,271 pins
+       over 320 ps at SS, up to 1,066 ps. Three plans of the top alone, the grouped memory pins and wide wire
+       have missed. The fix left is a driver over ``u_mem`` (Cradock-HXU bus plan, section 6).
+DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check reads 2.08% on VDD and 2.21% on
+       VSS with each partition at its own run's power. VSS had read 2.80% with four rows, one fewer than VDD at
+       this die height. The early estimate still reads a fifth of the solver's drop and stays listed.
+DR-19  Open. The designed structure takes the tree from 405 to 326 ps at SS. Sign-off misses hold by 8.6 ps on
+       265 return inputs and setup by 1.1 ps on one. A return budget of 350 ps with a hold margin of 15 ps was
+       stopped, and the return bus's hold budget at its source, tried beside the release, left 5 hold misses on
+       credit inputs but broke the top's far bits (run records Return bus budget and memory hold margin, trial,
+       and Return bus hold budget at its source).
 DR-20  Closed for the clock check. Flat timing propagates every tree, and the top's ECO stage balances the
        routed branches: the partitions' means lie within 9.5 ps at SS and 13.6 ps at FF, and every crossing
        meets setup and hold. One group misses: link valid outputs launched by the top's reset register miss
-       setup by 20.7 ps against the unit's mean arrival (Integration of the new outline record).
+       setup by 20.7 ps against the unit's mean arrival. Holding the register at the north centre met them but
+       deepened the top's tree by 68 ps (Top reset register at the north centre record).
 DR-21  Open, as DR-17.
 DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
 DR-23  Closed. The unit's window over every flop and SRAM clock pin is 46.3 ps at SS and 33.2 ps at FF, with an
-       insertion delay of 456.4 and 302.9 ps (Integration of the new outline record).
+       insertion delay of 456.4 and 302.9 ps. The top's tree stage reaches its own registers through 11 or 12
+       buffers, and the same flow gave 60 ps more on other partitions' views (Return bus hold budget at its
+       source record, section 3).
 =====  ==========================================================================================================
 
 5. Rule changes found by the models and simulation

@@ -152,9 +152,9 @@ no exchange timeout. A start that includes a link that never comes up waits unti
 Every flop is a scan flop. The unit has eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through
 ``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t`` in that order and then through the top's own
 flops. Shift runs in the ``shift`` mode at 100 MHz with ``scan_en`` = 1, with a port budget of 4 ns (550 ps in
-``func``). Capture runs at the functional clock and is timed in ``func``. At the new outline a chain holds about
-5,457 flops (230 or 231 in the top, 981 or 982 in each link partition, 1,299 or 1,300 in the memory partition,
-build s7), a load of about 55 us. The scan flops have an inverted output only, so the data is inverted at each
+``func``). Capture runs at the functional clock and is timed in ``func``. A chain holds about 5,457 flops (230 or 231
+in the top, 981 or 982 in each link partition, 1,299 or 1,300 in the memory partition, in the final netlists of the
+release build), a load of about 55 us. The scan flops have an inverted output only, so the data is inverted at each
 flop of a chain. The order of the flops is known only from the final netlist, because the chains are stitched by
 placement.
 
@@ -174,58 +174,63 @@ M9      2.0            40
 ======  =============  ============
 
 The M6 straps cross the midpoint of the partitions' M5 supply pins, where sign-off feeds each partition's current.
-Each rail is fed from bumps on a 40 um pitch of its own, which sign-off takes as source points along the M9 straps
-under each bump. The static IR drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition.
-Sign-off reads 2.16% on VDD and 2.29% on VSS in the top (run record Static IR drop of the top grid, section 4, on
-the partitions of the previous outline). These shares hold only if the chip places the bumps of each rail on that
-pitch over the unit. The macro power is 62.4 mW at full rate (estimate).
+Each rail is fed from bumps of 16 um on a 40 um pitch along its M9 straps, in five rows on each rail, the rows of
+the two rails half a pitch apart (rows at y = 9.1 to 169.1 um for VDD and 29.1 to 189.1 um for VSS). Sign-off takes
+each bump as source points along the strap under it. The static IR drop of 3% per rail is shared as 2.5% for the
+top and 0.5% for each partition. The sign-off of the release build reads the figures of the following table, with
+each partition at the power of its own run at the workload.
+
+==================  ==========  ==========  ==========  ============
+Level               Power       VDD drop    VSS drop    Share
+==================  ==========  ==========  ==========  ============
+``hxu_link``        54.6 mW     0.44%       0.43%       0.5%
+``hxu_mem``         131.4 mW    0.24%       0.22%       0.5%
+``hxu_top``         356.4 mW    2.08%       2.21%       2.5%
+==================  ==========  ==========  ==========  ============
+
+The power of the top is that of the whole unit, the four link partitions and the memory partition at their own
+runs' power and the top's own cells (about 6.7 mW). These shares hold only if the chip places the bumps of each rail on that plan over the unit. The power of the SRAMs
+and register files is that of the specification at full rate, since their models carry none, so every power and
+drop figure is an estimate.
 
 10. Estimates
 =============
 
-The following figures rest on estimates or on early runs, and are replaced as the flow runs.
+The following figures rest on estimates, and are marked so wherever they are used.
 
-===================================  ==========================================  ============================
-Figure                               Basis                                       Replaced by
-===================================  ==========================================  ============================
-cell and flop counts of each level   first synthesis                             final netlist
-partition sizes and die size         netlist at placement entry, at 54% and 52%  kept unless a later stage
-                                     (specification, section 8.1)                needs more room
-``LANES``                            12, chosen by the sizing run                sizing run
-bus lengths and repeater positions   final route of the plan on the new          top of the integrated build
-                                     outline, with s7's memory partition
-macro power                          the specification's figures at full rate    none (kept as given)
-macro timing                         typical-only abstract models, derated 10%   none (kept as given)
-link partition power density         1.6 W/mm2, scaled from the kit              top sign-off IR check
-chain lengths                        placement of build s7                       final netlist
-top static IR drop                   partitions of the previous outline          sign-off of the integrated
-                                                                                 build
-===================================  ==========================================  ============================
+===================================  =====================================================================
+Figure                               Basis
+===================================  =====================================================================
+macro power                          the specification's figures at full rate, since the kit's SRAM and
+                                     register file models carry none
+timing through a macro               typical-only abstract models, derated 10% each way at SS and FF
+SS and FF Liberty of the partitions  written from those macro models, so every arc through a macro is an
+                                     estimate
+power and IR drop                    the macro power above, added to the cells' power at the workload
+===================================  =====================================================================
 
 11. Known misses
 ================
 
-The following misses are known at this outline. Each is given with the run that found it.
+The following misses are known in the release build. Each is given with the run that found it, and the sign-off
+verdicts are those of the run record Release build and sign-off.
 
 =================================  ==================================================================================
 Miss                               Figure and run
 =================================  ==================================================================================
-slew of the far bus bits           907 pins over 320 ps at SS, up to 869 ps, nearly all on the first piece of the
-                                   786 bus bits whose memory pin lies over 215 um from every channel (run record Top
-                                   bus repeaters and slews, section 6)
-spinor bits over the top's share   slowest bit 466.1 ps pin to pin against 370 ps (the same record, section 6)
-memory partition input hold        -9.6 ps at FF on 229 ``ret_?_data`` endpoints in sign-off (run record Memory
-                                   partition, designed clock structure, section 3)
-memory partition tree depth        327.0 ps of insertion against its 300 ps budget (the same record, section 4)
-memory partition path at SS        -5.5 ps of setup inside ``u_mem`` in flat timing, its launch clock 51 ps after
-                                   its capture clock (run record Flat timing with propagated clocks and the routed
-                                   clock balance, section 4)
-early IR estimate                  0.45% on VDD and 0.55% on VSS where sign-off reads 2.16% and 2.29% on the same
-                                   grid, so the estimate cannot stand in for sign-off (run record Static IR drop of
+slew of the far bus bits           1,271 pins over 320 ps at SS, up to 1,066 ps, nearly all on the first piece of the
+                                   786 bus bits whose memory pin lies over 215 um from every channel (top sign-off,
+                                   Cradock-HXU bus plan, section 4)
+spinor bits over the top's share   slowest bit 533.6 ps pin to pin against 370 ps (the same plan, section 4)
+memory partition input hold        -8.6 ps at FF on 265 ``ret_?_data`` endpoints and -1.1 ps of setup at SS on one
+                                   (memory partition sign-off)
+memory partition slew              5 logic pins at up to 332 ps against 320 ps at SS (the same)
+memory partition tree depth        292.4 to 326.4 ps of insertion against its 300 ps budget (final stage of its flow)
+top output paths in flat timing    the link valid outputs miss their 400 ps output delay by 20.7 ps at SS, counted
+                                   from the unit's mean arrival (flat timing of the release build)
+early IR estimate                  0.45% on VDD and 0.55% on VSS where sign-off read 2.16% and 2.29% on the grid's own
+                                   build, so the estimate cannot stand in for sign-off (run record Static IR drop of
                                    the top grid, section 5)
-channel width                      the channels beside ``u_link_y`` and ``u_link_t`` measure 12.10 um against 12 um
-                                   on the placed top of build s7 (Cradock-HXU specification, section 8.4)
 =================================  ==================================================================================
 
-None of the timing paths above passes through an SRAM or register file, whose models give typical timing only.
-
+Timing through an SRAM or register file rests on their typical-only models (section 10).

@@ -176,10 +176,10 @@ full rate out of 4.
 3.4 Measured figures
 --------------------
 
-The bench check of sign-off ran the nine runs on the RTL of every level at commit d08e8a3 and gave the figures
-in the following table. The sign-off of the link partition at commit c5ee60a ran the bench of that commit on the
-synthesized and on the final netlist of the link partition, with the other levels as RTL, and every run passed.
-The memory partition and the top have not been simulated as netlists.
+The bench check of sign-off ran the nine runs on the RTL of every level and gave the figures in the following
+table. In the release build's sign-off, the gate simulation group of every level ran the bench on that level's
+synthesized and final netlists, with the other levels as RTL, and every run passed (run
+record Release build and sign-off).
 
 =====================  ========  =====  ==================================
 Figure                 Measured  Bound  Run

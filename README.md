@@ -9,47 +9,48 @@ neighbours are written to the halo banks, where the fabric reads them. The top `
 link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and the memory partition `hxu_mem`
 (`u_mem`), with 48 SRAM macros in all.
 
-![Routed top level: link partitions x and y, the memory partition, link partitions z and t](doc/images/hxu_top_routed.png)
+![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the routed top level (692.32 x 198.2 um) with its partitions as hardened blocks, drawn from
-the final layout of build s8, made from commit 6e6aae5. The routed partitions of the same build are beside it in
-`doc/images/` (`hxu_link_routed.png`, `hxu_mem_routed.png`), drawn by `flow/image.tcl` with `STAGE=17_final`.
+The picture shows the top (692.32 x 198.2 um) of the release build with the placed cells of every level, the SRAMs
+and register files at their LEF outlines, and the partitions' outlines in white (`make image-contents`, from the
+merged GDS). Routed pictures of each level are in `doc/images/`.
+
+Release 1.0 is commit 692f6c8, tagged `v1.0` (`doc/release.rst`). The design is not signed off: the link partition
+passes its whole sign-off, and the memory partition and the top are open on the items listed below.
 
 ## Targets and results
 
-Every figure below comes from build s8, made from commit 6e6aae5 by `make gds-<level> views-routed-<level>`;
-the build inputs have not changed since. The runs are recorded in `runs/outline_integration.rst`, with
-excerpts of the sign-off reports in `runs/signoff/`. The records of each closure fix are
-`runs/top_scan_order.rst`, `runs/mem_clock_structure.rst`, `runs/top_bus_repeaters.rst`, `runs/top_grid.rst`
-and `runs/flat_propagated.rst`.
+Every figure below comes from one `make signoff` on a clean checkout of commit 692f6c8 with an empty build folder,
+recorded in `runs/release.rst`, with excerpts of the sign-off reports in `runs/signoff/`. Later commits change
+documents and run records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and gate netlists |
-| Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and gate netlists |
-| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and gate netlists |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +6.8 ps; memory -1.1 ps on 1 return input; top: every timing item met | whole sign-off of link and memory; top `--only slack` |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.4 ps; memory -8.6 ps on 265 return inputs; top: met | as above |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (setup +11.9 ps least, scan); inside the top -20.7 ps on link valid outputs from the reset register | `make flat-final` |
+| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and netlists |
+| Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and netlists |
+| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and netlists |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +6.8 ps; memory -1.1 ps on 1 return input; top +7.8 ps | whole sign-off of every level |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.4 ps; memory -8.6 ps on 265 return inputs; top +6.5 ps | the same |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (setup +11.9 ps least, scan; hold +52.0 ps least, link ports); inside the top -20.7 ps on the link valid outputs | `make flat-final` |
+| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 441.0 ps (return) and top wires up to 544.6 ps (spinor) over | `make flat-final`, bus plan section 5 |
 | Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 456.4 ps, 46.3 ps at SS; 302.9 ps, 33.2 ps at FF | `make flat-final` |
 | Partitions' mean register arrivals | within 20 ps | 9.5 ps at SS, 13.6 ps at FF | `make flat-final` |
 | Memory partition's tree at SS | 300 ps | 292.4 to 326.4 ps | flow report, final stage |
-| Slew at SS, every level and mode | 320 ps | link met; memory 5 logic pins at 332 ps; top 1,271 pins over, up to 1,066 ps, on the far bus bits | sign-off electrical |
-| Static IR drop, partitions | 0.5% | link 0.45%; memory 0.24% | whole sign-off |
-| Static IR drop, top with partitions at their own power | 2.5% | VDD 1.91%, VSS 2.80% (over), worst at `u_link_z`; the grid's own build read 2.16% and 2.29% | top `--only ir` |
+| Slew at SS, every level and mode | 320 ps | link met; memory 5 logic pins at up to 332 ps; top 1,271 pins over at SS (1,111 at TT, 1,052 at FF), up to 1,066 ps, on the far bus bits | sign-off electrical |
+| Static IR drop, partitions | 0.5% | link 0.44% (VDD), 0.43% (VSS); memory 0.24%, 0.22% | whole sign-off |
+| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.08%, VSS 2.21% (five bump rows on each rail); unit power 356.4 mW | whole sign-off of the top |
+| DRC and LVS of the merged GDS | clean | DRC and LVS pass at every level, the top on its merged GDS | whole sign-off of every level |
 | Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.3% and 53.4%) | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
-| SLVT share of cells | at most 35% | link 1.4%, memory 12.5%, top 0.8% | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Scan shift through every chain | no broken chain | 8 chains a level; the top's run x, y, mem, z, t, then its own flops | `make scan-flush` |
-| Equivalence of the top with its stitched chains | pass | equiv and rtl 6 of 6 items each | top `--only equiv,rtl` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS; memory: SIGNOFF OPEN (26 groups pass; slack and electrical listed); top: not run whole | sign-off |
+| Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups); memory: SIGNOFF OPEN (27 groups pass; slack and electrical listed); top: SIGNOFF OPEN (27 groups pass; electrical, levels and record listed) | `make signoff` |
 
 ## Cells by class
 
 `make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
-stage of build s8 holds the following cells.
+stage of the release build holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
@@ -61,39 +62,53 @@ The whole design holds 248,496 placed standard cells and 48 SRAMs and register f
 requirements' estimate. Logic from synthesis is 204,948 of them; hold buffers for the partitions' -40 ps minimum
 input delay are the largest growth.
 
+## Hand-off
+
+`make handoff` collects, for each partition and the top, the GDS (the top merged with its partitions at their
+places and orientations), the LEF abstract, Liberty at SS, TT and FF written one corner a session, the final
+netlist, SPEF of each corner and the SDC of both modes, with a manifest of each file's checksum, size, generator and
+commit (`runs/handoff_manifests.txt` for the release build). Every Liberty view rests on the SRAMs' and register
+files' typical-only models, derated 10% each way, so every timing figure of a path through a macro, and the
+partitions' and the top's macro power and IR drop, are estimates. The top's sign-off checks each partition's LEF
+and Liberty against its layout in its macros and corners groups. The bus plan with its budgets is
+`doc/bus_plan.rst`, and the integration notes are `doc/integration.rst`.
+
 ## What is closed and what is open
 
 Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
 reference model and the Murphi models of the link protocol; the RTL of every level with all 48 SRAMs; the
 testbench, whose nine runs pass at every level on the RTL and the netlists; constraints of both modes at every
-level; scan chains at every level, flushed on the final netlists, with the top's chain order as the RTL wires
-it; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with
-LEF and Liberty views one corner a session; the link partition signed off whole at the new outline (SIGNOFF
-PASS, 28 groups, recorded); the top's equivalence and RTL checks; the top's timing in sign-off; flat timing of every crossing with every tree propagated, and the unit's clock window,
-insertion delay and mean spread at both corners; placed cells by class at every stage.
+level; scan chains at every level, flushed on the final netlists, with the top's chain order as the RTL wires it;
+every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with LEF and
+Liberty views one corner a session; the link partition signed off whole (SIGNOFF PASS, recorded); flat timing of
+every crossing with every tree propagated, and the unit's clock window, insertion delay and mean spread at both
+corners; the top's bump plan, which gives both rails five bump rows; the hand-off views of every level.
 
-Open, each with its figure in `signoff/pending` and in the run records:
+Open, each with its figure and cause in `signoff/pending` and in the run records:
 
-- The memory partition's input window: its whole sign-off on build s8 completes with every audit passed
-  (patience 4, 87 minutes) and is SIGNOFF OPEN on slack and electrical. Hold misses by 8.6 ps at FF on 265 return
-  inputs and setup by 1.1 ps at SS on one, and 5 logic pins reach 332 ps of slew. The designed clock structure
-  took the tree from 405 to 326 ps, still over its 300 ps budget, and the input capture registers are not yet
-  placed at their pins (`runs/mem_clock_structure.rst`, `runs/signoff/hxu_mem.txt`).
-- The top's bus slews: 786 bus bits from the far slice columns of `u_mem` have no repeater site within 215 um,
-  and sign-off reads 1,271 pins over 320 ps at SS, up to 1,066 ps. The channel plan, north-strip repeaters
-  (three trials), memory pins grouped by destination (the partition then did not route) and wide wire (not
-  enough M6 tracks over `u_mem`) have each missed. The bits need a driver over the memory partition: repeater
-  sites reserved inside it or feedthrough ports that it buffers (`runs/top_bus_repeaters.rst`).
-- Flat timing inside the top: the reset gating of the link valid outputs misses its output delay by 20.7 ps
-  counted from the unit's mean arrival (`runs/outline_integration.rst`, section 3).
-- The top's static drop on VSS: 2.80% against 2.5% on build s8 (VDD 1.91%), worst at `u_link_z`. VSS has 360
-  feed points in four bump rows where VDD has 450 in five at this die height, which is not yet checked as the
-  cause. The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
-- The top's whole sign-off, and so its DRC on this GDS, levels and record, were not run in this build.
-- The review table's weaknesses (`doc/design_review.rst`).
+- The memory partition's input window (SIGNOFF OPEN on slack and electrical): hold misses by 8.6 ps at FF on 265
+  return inputs and setup by 1.1 ps at SS on one, and 5 logic pins reach 332 ps of slew. The designed clock
+  structure, a return budget of 350 ps with a 15 ps hold margin, and the return bus's hold budget at its source
+  have each missed; the last met the return inputs beside the release but broke the top's far bits
+  (`runs/mem_clock_structure.rst`, `runs/return_budget_trial.rst`, `runs/return_hold_trial.rst`).
+- The top's bus slews (SIGNOFF OPEN on electrical): 786 bus bits from the far slice columns of `u_mem` have no
+  repeater site within 215 um, and sign-off reads 1,271 pins over 320 ps at SS, up to 1,066 ps. The channel plan,
+  north-strip repeaters, memory pins grouped by destination and wide wire have each missed. The bits need a driver
+  over the memory partition: repeater sites inside it or feedthrough ports that it buffers (`doc/bus_plan.rst`,
+  section 6).
+- The top's levels and record items: levels needs the memory partition's passing run, and `runs/signoff.csv` has
+  no row of the top.
+- Flat timing inside the top: the reset gating of the link valid outputs misses its output delay by 20.7 ps counted
+  from the unit's mean arrival. Holding the reset register at the north centre met it but deepened the top's tree
+  by 68 ps (`runs/top_reset_placement.rst`).
+- The partitions' budgets: the measured shares of the spinor and return crossings do not fit one budget of 970 ps
+  (`doc/bus_plan.rst`, section 5.1), so the flat check's budget report is over on the top wires and destinations.
+- The top's clock tree reaches its own registers through 11 or 12 buffers and moved by 60 ps between builds on
+  slightly different partition views; a designed trunk is the fix that the run records point to.
+- The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
 
-The design is not signed off: the link partition has a whole SIGNOFF PASS, the memory partition and the top do
-not. Hand-off views (`make handoff`) build from the same flow, from the best routed database.
+The review table's weaknesses are in `doc/design_review.rst`, among them two link reset windows around a start
+that the RTL resolves wrongly (W-7, W-8), found by reading the RTL and not covered by any bench case.
 
 ## Building and testing
 
@@ -102,8 +117,8 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 17.1 minutes at commit
-5407f98 (`ci: 9 passed, 0 failed`); later commits change documents, run records and the pending list only.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 16.6 minutes at commit
+93d9247 (`ci: 9 passed, 0 failed`), whose code is that of the release commit.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
@@ -120,9 +135,10 @@ each flow step, and their versions, are listed in `tools/README.rst`.
 | `make scan-flush`, `make scan-flush-broken` | the scan shift flush of every chain of every level on the final netlists |
 | `make flat-final`, `make flat-final-broken` | flat timing, insertion delay, skew and the partitions' mean arrivals on the final netlists and extracted parasitics |
 | `make flat-timing`, `make ir-estimate` | flat timing across the placed levels, early IR estimate of the top |
-| `make bump-sources` | the top's bump feed points for sign-off, from its routed grid |
+| `make bump-sources` | the top's bump feed points for sign-off, from its routed grid, into the build folder (`make signoff` passes them with `-D bumps`) |
+| `make image-contents` | the top's picture with every level's placed cells and macros, from the merged GDS |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI) |
+| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI; 159 minutes for the release build at `-j2`) |
 | `make cells-<level>` | placed cells by class at every stage of a build |
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation
