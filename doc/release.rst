@@ -46,7 +46,7 @@ The sign-off verdict of each level in the release run is given in the following 
 ==========  ============  ===================================================================================
 Level       Verdict       Groups
 ==========  ============  ===================================================================================
-hxu_link    SIGNOFF PASS  29 pass; @LINKREL@
+hxu_link    SIGNOFF PASS  29 pass, and ``signoff run --release`` passes as well
 hxu_mem     SIGNOFF OPEN  27 pass; slack and electrical open
 hxu_top     SIGNOFF OPEN  27 pass, DRC and LVS of the merged GDS among them; electrical, levels and record open
 ==========  ============  ===================================================================================

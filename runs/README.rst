@@ -148,4 +148,5 @@ outline_integration.rst             the closure fixes built together at the new 
 top_reset_placement.rst             the top's reset register at the north centre, a trial that was not kept
 return_budget_trial.rst             the return bus budget and the memory partition's hold margin, a stopped trial
 return_hold_trial.rst               the return bus's hold budget at its source, a trial beside the release
+release.rst                         the release build by make signoff from a clean checkout, and its sign-off
 ==================================  ======================================================================

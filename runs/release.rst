@@ -116,4 +116,10 @@ so ``make signoff`` ended with an error, as the pending row of the flat outputs 
 image-contents`` drew the top with the placed cells and macros of every level from the merged GDS
 (``doc/images/hxu_top_contents.png``).
 
-@RELEASE@
+6. Release bars
+===============
+
+``signoff run signoff/hxu_link.toml -D build=build --release`` was run on the same build after the release run, as
+the one level whose whole run passes, and gave SIGNOFF PASS with 29 groups (``runs/signoff/hxu_link_release.txt``).
+The memory partition and the top were not run with ``--release``, since their whole runs are open, and their open
+items are those of section 3.

@@ -45,7 +45,7 @@ documents and run records only.
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups); memory: SIGNOFF OPEN (27 groups pass; slack and electrical listed); top: SIGNOFF OPEN (27 groups pass; electrical, levels and record listed) | `make signoff` |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups), and with `--release`; memory: SIGNOFF OPEN (27 groups pass; slack and electrical listed); top: SIGNOFF OPEN (27 groups pass; electrical, levels and record listed) | `make signoff` |
 
 ## Cells by class
 
