@@ -22,7 +22,7 @@ passes its whole sign-off, and the memory partition and the top are open on the 
 
 Every figure below comes from one `make signoff` on a clean checkout of commit 692f6c8 with an empty build folder,
 recorded in `runs/release.rst`, with excerpts of the sign-off reports in `runs/signoff/`. Later commits change
-documents and run records only.
+documents, run records and the wording of one pending row only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
