@@ -2,7 +2,8 @@
 # hxu_link_ports.sdc: link partition port budgets and views
 # ============================================================================
 # Inputs take -40 ps at least, so that data from a partition whose clock runs
-# up to 40 ps early still meets hold. Outputs take 0.
+# up to 40 ps early still meets hold. Outputs take 0, except those that hold
+# themselves (below).
 
 # ----------------------------------------------------------------------------
 # Partition buses, status, reset and scan
@@ -22,6 +23,13 @@ set_input_delay  {*}$outside -max 700 $bus_inputs
 set_input_delay  {*}$outside -min -40 $bus_inputs
 set_output_delay {*}$outside -max 700 $bus_outputs
 set_output_delay {*}$outside -min 0   $bus_outputs
+
+# The return bus and the spinor credits hold themselves: these outputs keep
+# 40 ps of minimum delay, so that the memory partition's inputs need no hold
+# buffers for a link partition whose clock runs up to 40 ps early.
+set held_outputs [get_ports {spn_credit_p  spn_credit_m  ret_valid  ret_link  ret_index[*]  ret_data[*]}]
+
+set_output_delay {*}$outside -min -40 $held_outputs
 
 # ----------------------------------------------------------------------------
 # Links to the top ports

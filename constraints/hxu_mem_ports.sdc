@@ -3,7 +3,8 @@
 # ============================================================================
 # Every port but the clock crosses to a register of the top or of a link
 # partition. Inputs take -40 ps at least, so that data from a partition whose
-# clock runs up to 40 ps early still meets hold. Outputs take 0.
+# clock runs up to 40 ps early still meets hold, except those whose source
+# holds them itself (below). Outputs take 0.
 
 # ----------------------------------------------------------------------------
 # Fabric channels, partition buses, events, reset and scan
@@ -15,6 +16,13 @@ set_input_delay  {*}$outside -max 700 $crossing_inputs
 set_input_delay  {*}$outside -min -40 $crossing_inputs
 set_output_delay {*}$outside -max 700 $crossing_outputs
 set_output_delay {*}$outside -min 0   $crossing_outputs
+
+# The link partitions hold their return and spinor credit outputs 40 ps past
+# their clock, which covers a link partition whose clock runs up to 40 ps
+# early, so these inputs take 0.
+set held_inputs [get_ports {ret_?_valid  ret_?_link  ret_?_index[*]  ret_?_data[*]  spn_?_credit_p  spn_?_credit_m}]
+
+set_input_delay  {*}$outside -min 0 $held_inputs
 
 # ----------------------------------------------------------------------------
 # SRAMs

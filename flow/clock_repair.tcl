@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own. Clock and case-analysis
 # ports are left out by the command.
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement

@@ -16,7 +16,7 @@ if {[info exists bus_memory]} {
   source flow/bus_plan.tcl
 }
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement

@@ -115,6 +115,11 @@ set clock_leaf_options {-max_slew 45}
 # SS. The hold margin here is the least that covers sign-off's extraction.
 set eco_hold_margin   5
 
+# Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
+# hold buffer inputs that the repair had left under the limit on the global
+# routes.
+set slew_margin       10
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -38,6 +38,11 @@ set tap_distance      25
 # Placement and scan
 # ----------------------------------------------------------------------------
 set setup_margin      20
+
+# Design repair aims this many percent under the slew limit; a level whose
+# detailed route takes the slews over it sets more.
+set slew_margin       0
+
 set scan_chains       8
 set scan_pin_edge     bottom
 set clock_pin         core_clk

@@ -39,6 +39,12 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 against   = "mean"
 
+# The return bus and the spinor credits hold themselves: the memory partition
+# takes them with a minimum input delay of 0.
+[[timing.port]]
+name      = ["spn_credit_*", "ret_valid", "ret_link", "ret_index*", "ret_data*"]
+output_ns = [-0.04, 0.70]
+
 # The bus outputs drive the first piece of the top's bus plan. Each port's
 # load is generated into constraints/hxu_link_bus_loads.sdc; this is the least of them.
 [[timing.port]]
