@@ -83,7 +83,8 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 	  --repeater BUFx6f_ASAP7_75t_L --repeater-lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
 	  --link-lib $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link_ss.lib \
 	  --mem-lib $(FLOW_BUILD)/hxu_mem/$(TOP_VIEWS)/hxu_mem_ss.lib \
-	  --link-out constraints/hxu_link_bus_loads.sdc --mem-out constraints/hxu_mem_bus_loads.sdc
+	  --link-out constraints/hxu_link_bus_loads.sdc --mem-out constraints/hxu_mem_bus_loads.sdc \
+	  --piece-limit $$(sed -n 's/^set bus_piece_limit *//p' flow/hxu_top.tcl)
 
 # Every check at every level, partitions first
 # Every check at every level, partitions first, then the project's own

@@ -109,11 +109,9 @@ set clock_leaf_options {-max_slew 45}
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-# An input port's capture register must see its data at least 40 ps before
-# the mean clock arrival passes at FF, and no later than 300 ps after it at
-# SS, and the hold buffers that the first take are about 2.2 times as slow at
-# SS. The hold margin here is the least that covers sign-off's extraction.
-set eco_hold_margin   5
+# The return and credit inputs need no hold buffers since their sources hold
+# them, so the repair keeps the default hold margin again: at 5 ps, sign-off
+# read two fabric write data inputs 1 ps short of hold at FF.
 
 # Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
 # hold buffer inputs that the repair had left under the limit on the global

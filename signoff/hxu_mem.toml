@@ -47,7 +47,7 @@ against   = "mean"
 # load is generated into constraints/hxu_mem_bus_loads.sdc; this is the least of them.
 [[timing.port]]
 name      = ["spn_*", "ret_*"]
-load_ff   = 33.0
+load_ff   = 37.3
 
 # ----------------------------------------------------------------------------
 # Macros
