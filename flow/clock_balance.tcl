@@ -8,7 +8,8 @@
 # is taken as its pin arrival plus the mean of the minimum and maximum clock
 # tree paths of its timing view at SS. Buffers are then added in front of the
 # pins of the early partitions, one a round, until each lies within half a
-# buffer delay of the latest.
+# buffer delay of the latest. A partition with an offset in
+# clock_balance_offsets is aimed that much later than the others.
 
 # Mean clock tree path of a partition's timing view, at the first slew index
 proc view_tree_delay {view_lib} {
@@ -26,6 +27,22 @@ proc view_tree_delay {view_lib} {
   expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
 }
 
+# How much later than the others a partition's mean is aimed at SS, from
+# clock_balance_offsets (master, then offset at SS and FF)
+proc balance_offset {name} {
+  global clock_balance_offsets
+  if {![info exists clock_balance_offsets]} {
+    return 0.0
+  }
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  foreach {offset_master ss ff} $clock_balance_offsets {
+    if {$offset_master eq [$master getName]} {
+      return $ss
+    }
+  }
+  return 0.0
+}
+
 proc partition_arrivals {partitions} {
   set arrivals {}
   foreach {name internal} $partitions {
@@ -34,7 +51,7 @@ proc partition_arrivals {partitions} {
     if {$arrival eq ""} {
       error "clock balance: no arrival at $name/core_clk"
     }
-    dict set arrivals $name [expr {$arrival + $internal}]
+    dict set arrivals $name [expr {$arrival + $internal - [balance_offset $name]}]
   }
   return $arrivals
 }
@@ -88,7 +105,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 estimate_parasitics -placement
 set arrivals [partition_arrivals $partitions]
 set report [open $build_dir/reports/10_clock_tree.balance.rpt w]
-puts $report [format "%-12s %12s" partition "arrival (ps)"]
+puts $report [format "%-12s %12s" partition "arrival less offset (ps)"]
 dict for {name arrival} $arrivals {
   puts $report [format "%-12s %12.1f" $name $arrival]
 }

@@ -178,6 +178,26 @@ proc branch_sinks {arrivals} {
   return [list $found $fixed]
 }
 
+# A partition's offset at a corner: how much later than the others its mean
+# is aimed, from clock_balance_offsets (master, then offset at SS and FF).
+proc branch_offset {name corner} {
+  global clock_balance_offsets block
+  if {![info exists clock_balance_offsets]} {
+    return 0.0
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0.0
+  }
+  set master [[$inst getMaster] getName]
+  foreach {offset_master ss ff} $clock_balance_offsets {
+    if {$offset_master eq $master} {
+      return [expr {$corner eq "ff" ? $ff : $ss}]
+    }
+  }
+  return 0.0
+}
+
 # Spread of the partitions' means and the unit's window per corner, from the
 # branch arrivals. The cost adds each branch mean's distance from the latest
 # partition mean, so that a branch between the extremes gains from an edit
@@ -191,26 +211,36 @@ proc balance_figures {arrivals sinks} {
     set window [dict get $fixed $corner]
     set partition_means {}
     set means {}
+    set aims {}
+    set partition_aims {}
     dict for {name values} $found {
       lassign [dict get $values $corner] first mean last
       set pin [dict get $arrivals $name $corner]
+      set offset [branch_offset $name $corner]
       lappend means [expr {$pin + $mean}]
+      lappend aims [expr {$pin + $mean - $offset}]
       if {[dict exists $partition_sinks $name]} {
         lappend partition_means [expr {$pin + $mean}]
+        lappend partition_aims [expr {$pin + $mean - $offset}]
       }
       lappend window [expr {$pin + $first}] [expr {$pin + $last}]
     }
     set last_mean [tcl::mathfunc::max {*}$partition_means]
     set spread [expr {$last_mean - [tcl::mathfunc::min {*}$partition_means]}]
     set skew   [expr {[tcl::mathfunc::max {*}$window] - [tcl::mathfunc::min {*}$window]}]
-    set distance 0.0
     set reach 0.0
     foreach mean $means {
-      set distance [expr {$distance + abs($last_mean - $mean) / [llength $means]}]
       set reach [expr {max($reach, abs($last_mean - $mean))}]
     }
+    # The cost counts each branch from its aim: its mean less its offset
+    set last_aim [tcl::mathfunc::max {*}$partition_aims]
+    set aim_spread [expr {$last_aim - [tcl::mathfunc::min {*}$partition_aims]}]
+    set distance 0.0
+    foreach aim $aims {
+      set distance [expr {$distance + abs($last_aim - $aim) / [llength $aims]}]
+    }
     dict set figures $corner [list $spread $skew [tcl::mathfunc::max {*}$window] $reach]
-    set cost [expr {$cost + $spread + $distance + 4.0 * max(0.0, $skew - $clock_balance_window)}]
+    set cost [expr {$cost + $aim_spread + $distance + 4.0 * max(0.0, $skew - $clock_balance_window)}]
   }
   dict set figures cost $cost
   return $figures

@@ -110,8 +110,9 @@ set clock_leaf_options {-max_slew 45}
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 # The return and credit inputs need no hold buffers since their sources hold
-# them, so the repair keeps the default hold margin again: at 5 ps, sign-off
-# read two fabric write data inputs 1 ps short of hold at FF.
+# them. Sign-off read the fabric write data inputs 8 ps worse than the flow:
+# at a hold margin of 5 ps two missed by 1 ps, at 8 ps one by 0.05 ps.
+set eco_hold_margin   12
 
 # Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
 # hold buffer inputs that the repair had left under the limit on the global

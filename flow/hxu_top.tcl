@@ -189,6 +189,15 @@ foreach {west east} {u_link_x u_link_y u_link_y u_mem u_mem u_link_z u_link_z u_
   }
 }
 
+# The link partitions' means are aimed 10 ps later than the memory
+# partition's at SS (master, offset at SS, offset at FF). The memory
+# partition's tree is slower at FF against SS than the links' branches and
+# trees: balanced at SS, its mean came 23 to 25 ps after theirs at FF, over the
+# 20 ps limit (build fb4, flat run). The offset also moves slack from the
+# return crossings (+73 ps) to the spinor crossings (-39 ps) and the scan
+# inputs of u_link_x (-11 ps), which count from the unit's mean.
+set clock_balance_offsets {hxu_link 10.0 0.0}
+
 # Delay buffers in front of the early partitions' clock pins
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_step   20.0
@@ -204,6 +213,14 @@ set clock_balance_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP
 set clock_balance_spread      10.0
 set clock_balance_window      90.0
 set clock_balance_eco_rounds  4
+
+# The repair on the routed top aims 30 ps over setup. The link ports' budget
+# counts from the unit's mean clock arrival: the top's own timing takes one
+# of its registers for it, which shares most of the launch's clock path, and
+# flat timing a link partition's register, which shares less. The link valid
+# outputs, gated by the reset register across the die, met the first by
+# 7.8 ps and missed the second by 20.7 ps.
+set eco_setup_margin  30
 
 # Chain k passes the partitions in this order, as the RTL wires it, and the
 # top's own flops close it between u_link_t and scan_out[k].
