@@ -30,7 +30,7 @@ sdc  = ["constraints/hxu_mem_shift.sdc"]
 # their clock, so these inputs need no allowance for an early source clock.
 # The entry stands before "*", since it widens the minimum input delay.
 [[timing.port]]
-name      = ["ret_?_valid", "ret_?_link", "ret_?_index*", "ret_?_data*", "spn_?_credit_p", "spn_?_credit_m"]
+name      = ["ret_*_valid", "ret_*_link", "ret_*_index*", "ret_*_data*", "spn_*_credit_p", "spn_*_credit_m"]
 input_ns  = [0.0, 0.70]
 
 # Partition crossings: 300 ps in each partition and 370 ps in the top, with a
