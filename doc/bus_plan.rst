@@ -188,61 +188,65 @@ then did not converge (run record Return bus budget and memory hold margin, tria
 
 Every partition input, scan inputs included, has a minimum input delay of -40 ps, and every output a minimum output
 delay of 0. A partition then tolerates data from a partition whose clock is up to 40 ps early, which covers the
-20 ps spread of the mean arrivals and OCV on the clock paths. The least arrival at a partition input at FF in the
-flat run of the release build is given in the following table, with the allowance it leaves against -40 ps.
+20 ps spread of the mean arrivals and OCV on the clock paths. The return bus and the spinor credits are the
+exception: their source, the link partition, keeps a minimum output delay of -40 ps on them, so that it holds the
+data 40 ps past its own clock, and the memory partition takes them with a minimum input delay of 0. The memory
+partition's sign-off had asked those inputs for hold against -40 ps and missed by 8.6 ps, and its hold buffers
+there took 2.2 times as long at SS and closed their setup window (run record Partition closure: hold at the
+source, slew margin and bus loads by route).
+
+The least arrival at a partition input at FF in the flat run of the build of commit 66647a4 is given in the
+following table, with the allowance it leaves against -40 ps. The return and credit inputs need 0 ps, and the
+link partition's sign-off holds their outputs to it.
 
 ======================  ================  ==============
 Crossing group          Arrival (ps)      Allowance (ps)
 ======================  ================  ==============
-spn                     83.4              123.4
-ret                     124.0             164.0
-credits                 144.1             184.1
-scan                    67.3              107.3
-link ports              10.3              50.3
-top registers           37.0              77.0
+spn                     87.4              127.4
+ret                     117.4             157.4
+credits                 159.8             199.8
+scan                    71.6              111.6
+link ports              11.1              51.1
+top registers           35.8              75.8
 ======================  ================  ==============
-
-The return bus arrives at least 124 ps after its launch clock, while the memory partition's own sign-off asks its
-return inputs for hold against -40 ps and misses by 8.6 ps there. A hold budget that the link partition keeps at
-its return outputs takes those buffers out of the memory partition. A trial of it beside the release build took
-the memory partition's sign-off from 265 hold misses to 5, none of them on the return bus, but the top built on
-its views missed setup on the far bits, so it was not taken in (run record Return bus hold budget at its source).
 
 5.3 Measured slack
 ------------------
 
-The worst slack of each crossing in the flat run of the release build, setup at SS and hold at FF in func, is
-given in the following table.
+The worst slack of each crossing group in the flat run of the build of commit 66647a4, setup at SS and hold at FF
+in func, is given in the following table (``make flat-final``; the release build's table, split by direction, is
+in the release record).
 
 =========================  =======  =======
-Crossing                   Setup    Hold
+Crossing group             Setup    Hold
                            (ps)     (ps)
 =========================  =======  =======
-spn                        +31.6    +154.7
-ret                        +45.7    +170.4
-credits                    +182.2   +188.3
-scan, partition to         +329.8   +115.7
-partition
-scan, top to partition     +11.9    +116.7
-scan, partition to top     +313.9   +122.4
-link ports                 +34.2    +52.0
-top registers to           +405.0   +63.5
+spn                        +42.9    +152.0
+ret                        +69.3    +136.6
+credits                    +167.2   +183.8
+scan                       +8.4     +110.1
+top registers and          +27.6    +50.8
 partitions
-partitions to top          +159.0   +64.7
-registers
+link ports                 +57.9    +36.5
 =========================  =======  =======
 
-Every crossing meets setup and hold at both corners with every clock tree propagated. Inside the top, the link
-valid outputs miss setup by 20.7 ps (run record Top reset register at the north centre).
+Every crossing meets setup and hold at both corners with every clock tree propagated. Inside the top, a link
+output gated by the top's reset register misses setup by 4.1 ps (20.7 ps in the release build).
 
 6. Open
 =======
 
 The following items of the plan are open.
 
-* The 786 far bits keep pieces up to 520 um and slews up to 1,066 ps at SS. They need a driver over ``u_mem``,
-  either sites reserved for the top's repeaters in the gaps between its slice columns (die x about 295 and 395 um)
-  or feedthrough ports buffered by the memory partition. Either changes the memory partition's floorplan.
-* The slowest spinor bits take up to 533.6 ps pin to pin, over the top's planned share of 370 ps, and the measured
-  shares of the spinor and return buses do not fit one budget (section 5.1).
+* The 786 far bits keep pieces up to 519 um and slews up to 979 ps at SS in the build of commit 66647a4 (sign-off
+  reads 1,204 pins over, up to 966 ps). They need a driver over ``u_mem``, either sites reserved for the top's
+  repeaters in the gaps between its slice columns (die x about 295 and 395 um) or feedthrough ports buffered by
+  the memory partition. Either changes the memory partition's floorplan. Their pins on its south edge, with
+  repeaters in the top's south strip, drew its return queues and halo write registers out of place and missed
+  its own timing by 228.7 ps (run record Far bus bits on the memory partition's south edge, trial).
+* The far pieces' slew follows the layers the router gives them: pieces of about 290 um pin to pin reached 491 ps
+  on M6 and up to 1,197 ps where 100 to 170 um of them ran on M2 or M4 in the north strip, which cannot be closed
+  to them without overflowing it (run record Partition closure, section 3.3).
+* The slowest spinor bits take up to 533.6 ps pin to pin in the release build, over the top's planned share of
+  370 ps, and the measured shares of the spinor and return buses do not fit one budget (section 5.1).
 * The status, reset and scan nets have no route report of their own. Their figures are those of the flat run.

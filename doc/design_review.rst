@@ -271,9 +271,9 @@ DR-23  Balanced means did not bound    serious   The 100 ps window covers every 
 4.1 States
 ----------
 
-The states below are those of the release build, made by ``make signoff`` from a clean checkout of commit 692f6c8
-(run record Release build and sign-off), whose levels equal those of build s8. They are listed in the following
-table.
+The states below are those of the build of commit 66647a4, whose levels were each built from synthesis and signed
+off by a whole run of their own (run record Partition closure: hold at the source, slew margin and bus loads by
+route). The release build's states are in the release record. They are listed in the following table.
 
 =====  ==========================================================================================================
 ID     State
@@ -281,28 +281,28 @@ ID     State
 DR-16  Closed. The top's equiv and rtl checks pass 6 of 6 items each, with only ``scan_out`` listed as inserted,
        and the scan flush passes every chain of every level (Top scan chain order record).
 DR-17  Open. The channel repeaters keep every piece within reach of a channel under 215 um, but 786 bits from
-       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 1,271 pins
-       over 320 ps at SS, up to 1,066 ps. Three plans of the top alone, the grouped memory pins and wide wire
-       have missed. The fix left is a driver over ``u_mem`` (Cradock-HXU bus plan, section 6).
+       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 1,204 pins
+       over 320 ps at SS, up to 966 ps. Three plans of the top alone, the grouped memory pins, wide wire and the
+       far pins on the memory partition's south edge have missed (run record Far bus bits on the memory
+       partition's south edge, trial). The fix left is a driver over ``u_mem``.
 DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check reads 2.08% on VDD and 2.21% on
-       VSS with each partition at its own run's power. VSS had read 2.80% with four rows, one fewer than VDD at
-       this die height. The early estimate still reads a fifth of the solver's drop and stays listed.
-DR-19  Open. The designed structure takes the tree from 405 to 326 ps at SS. Sign-off misses hold by 8.6 ps on
-       265 return inputs and setup by 1.1 ps on one. A return budget of 350 ps with a hold margin of 15 ps was
-       stopped, and the return bus's hold budget at its source, tried beside the release, left 5 hold misses on
-       credit inputs but broke the top's far bits (run records Return bus budget and memory hold margin, trial,
-       and Return bus hold budget at its source).
-DR-20  Closed for the clock check. Flat timing propagates every tree, and the top's ECO stage balances the
-       routed branches: the partitions' means lie within 9.5 ps at SS and 13.6 ps at FF, and every crossing
-       meets setup and hold. One group misses: link valid outputs launched by the top's reset register miss
-       setup by 20.7 ps against the unit's mean arrival. Holding the register at the north centre met them but
-       deepened the top's tree by 68 ps (Top reset register at the north centre record).
+       VSS with each partition at its own run's power (release build). The early estimate still reads a fifth of
+       the solver's drop and stays listed.
+DR-19  Closed for sign-off. The return bus and the spinor credits hold themselves at their source, so the
+       memory partition adds no hold buffers to those inputs, and its whole sign-off passes, setup and hold at
+       every corner and mode among them. Its designed tree still reads 288.9 to 326.9 ps at SS against the plan's
+       300 ps, the latest pins being SRAM clock pins, and that miss stays listed (Memory partition clock
+       structure record, section 4).
+DR-20  Closed for the clock check and the crossings. Flat timing propagates every tree, every crossing meets
+       setup and hold (spinor +42.9 ps, scan +8.4 ps least), and the partitions' means lie within 11.3 ps at SS
+       and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. One group misses:
+       a link output gated by the top's reset register misses setup by 4.1 ps against the unit's mean arrival.
 DR-21  Open, as DR-17.
 DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
-DR-23  Closed. The unit's window over every flop and SRAM clock pin is 46.3 ps at SS and 33.2 ps at FF, with an
-       insertion delay of 456.4 and 302.9 ps. The top's tree stage reaches its own registers through 11 or 12
-       buffers, and the same flow gave 60 ps more on other partitions' views (Return bus hold budget at its
-       source record, section 3).
+DR-23  Closed. The unit's window over every flop and SRAM clock pin is 50.3 ps at SS and 49.9 ps at FF, with an
+       insertion delay of 506.5 and 342.6 ps. The top's tree stage builds the tree of its own registers about
+       420 ps deep even without the partitions on it (run record Far bus bits on the memory partition's south
+       edge, section 4).
 =====  ==========================================================================================================
 
 5. Rule changes found by the models and simulation

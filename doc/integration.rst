@@ -234,3 +234,21 @@ early IR estimate                  0.45% on VDD and 0.55% on VSS where sign-off 
 =================================  ==================================================================================
 
 Timing through an SRAM or register file rests on their typical-only models (section 10).
+
+12. After release 1.0
+=====================
+
+The build of commit 66647a4 changes the following against the release build (run record Partition closure: hold
+at the source, slew margin and bus loads by route). Its views were not collected by ``make handoff``.
+
+- The link partition's return and spinor credit outputs hold their data 40 ps past its clock at FF (minimum output
+  delay -40 ps), and the memory partition's matching inputs have a minimum input delay of 0. A block that stands in
+  for either partition must keep the same budgets.
+- The partitions' bus outputs are loaded by the capacitance and routed length that the release build's final
+  route measured (27.0 to 50.7 fF on the link partition, 37.3 to 82.0 fF on the memory partition).
+- The link partitions' mean clock arrivals are aimed 10 ps after the memory partition's at SS, which keeps both
+  corners within 20 ps: 11.3 ps at SS and 19.0 ps at FF, with an insertion delay of 506.5 and 342.6 ps and a window
+  of 50.3 and 49.9 ps over every sink.
+- The memory partition's sign-off passes, and the top's misses are the slew of the far bus bits (1,204 pins over
+  320 ps at SS, up to 966 ps) and, in flat timing, one reset-gated link output 4.1 ps short of its 400 ps output
+  delay.

@@ -761,10 +761,13 @@ SS is 888.0 ps, and 879 pieces are over 320 ps (run record Top bus repeaters and
 need a driver over ``u_mem``, which only the memory partition can give, either as sites reserved for the top's
 repeaters in the gaps between its slice columns or as buffered feedthrough ports.
 
-The bus outputs of the partitions are loaded by port from the plan, with the first piece's wire at 0.176 fF/um
-(M6) times 1.1 and the input pin of the repeater or partition that receives it. The link partition takes the
-largest load of its four instances. The generated loads are 26.7 to 42.5 fF on 205 ports of the link partition and
-33.0 to 58.9 fF on 1,592 ports of the memory partition (run record Top bus repeaters and slews, section 7).
+The bus outputs of the partitions are loaded by port from the plan, with the first piece's wire at the
+capacitance that the release build's final route measured on its bus (0.210 fF/um for the spinor bus, 0.173 fF/um
+for the return bus) times its routed length over pin to pin (1.15 within the 215 um limit and 1.30 beyond it),
+and the input pin of the repeater or partition that receives it. The link partition takes the largest load of its
+four instances. The generated loads are 27.0 to 50.7 fF on 205 ports of the link partition and 37.3 to 82.0 fF on
+1,592 ports of the memory partition (run record Partition closure: hold at the source, slew margin and bus loads
+by route, section 2).
 
 9.3 Budgets
 -----------
@@ -798,7 +801,11 @@ budgets that the measured pieces call for, are derived in the Cradock-HXU bus pl
 A partition alone cannot see the skew between partitions. Its inputs, scan inputs included, are therefore held to
 a minimum input delay of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data
 that leaves a partition whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals
-(section 10) and OCV on the clock paths. With zero minimum delays the shortest y bus bit, about 16 ps of wire at
+(section 10) and OCV on the clock paths. The return bus and the spinor credits hold themselves at their source
+instead: the link partition's ``ret_*`` and ``spn_credit_*`` outputs have a minimum output delay of -40 ps, and the
+memory partition's matching inputs a minimum input delay of 0, so that the memory partition adds no hold buffers
+to the inputs whose setup window they closed (run record Partition closure: hold at the source, slew margin and
+bus loads by route). With zero minimum delays the shortest y bus bit, about 16 ps of wire at
 FF, failed hold by 11 to 31 ps. Partition views are written without ``set_driving_cell``, one corner per session,
 and flat timing across the levels checks the real paths at the fast corner.
 

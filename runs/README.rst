@@ -49,6 +49,24 @@ hxu_mem
 outline_integration,        GDS, by group       +5.6        0.0       +9.3       n/r       0          n/r
 hxu_top
 outline_integration, flat   flat, extracted     -20.7       -108.5    +6.0       n/r       n/r        n/r
+far_bits_south, hxu_mem     detailed route      -228.7      -4153.2   +2.7       5         927        n/r
+                            (stopped)
+partition_closure fb1,      GDS, 20 sign-off    n/r         n/r       -0.95      n/r       0          n/r
+hxu_mem                     groups
+partition_closure fb1,      final route         -95.3       -786.8    +10.6      n/r       0          n/r
+hxu_top
+partition_closure fb3,      GDS, sign-off       +11.6       0.0       +3.8       n/r       0          6,638
+hxu_link
+partition_closure fb3,      GDS, sign-off       n/r         n/r       -0.05      n/r       0          n/r
+hxu_mem
+partition_closure fb3,      final route         -83.9       n/r       +8.1       n/r       0          n/r
+hxu_top
+partition_closure fb4,      GDS, sign-off       +8.9        0.0       +0.2       n/r       0          7,990   
+hxu_mem
+partition_closure fb4,      GDS, sign-off       TOP_WNS     0.0       TOP_HOLD   n/r       0          n/r
+hxu_top
+partition_closure fb4,      flat, extracted     -4.1        -9.4      +1.6       n/r       n/r        n/r
+flat
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -110,6 +128,12 @@ wire               df35aba
 outline\_          ``gds-<level>``, ``views-routed-<level>``,  ``build/s8/<level>/reports/17_final*.rpt``, the
 integration        ``flat-final``, ``scan-flush``, sign-off,   sign-off excerpts in ``runs/signoff/``,
                    build s8 from commit 6e6aae5                ``build/s8/flat/final/flat_timing.rpt``
+far_bits_south     ``views-routed-hxu_mem`` on the branch      ``build/hxu_mem/13_route_global.log``, its
+                   ``far-pins`` (commit 5c60f08)               congestion report, ``14_route_detail.log``
+partition\_        ``gds-<level>``, ``views-routed-<level>``,  ``reports/15_eco.rpt`` and ``17_final*.rpt`` of each
+closure            sign-off, ``flat-final``, ``scan-flush``,   level, the sign-off logs and excerpts in
+                   builds fb1 (2318ace), fb3 (c5d0e29) and     ``runs/signoff/``, ``build/flat/final/flat_timing.rpt``
+                   fb4 (66647a4)
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -149,4 +173,6 @@ top_reset_placement.rst             the top's reset register at the north centre
 return_budget_trial.rst             the return bus budget and the memory partition's hold margin, a stopped trial
 return_hold_trial.rst               the return bus's hold budget at its source, a trial beside the release
 release.rst                         the release build by make signoff from a clean checkout, and its sign-off
+far_bits_south.rst                  the far bus bits on the memory partition's south edge, a trial that was stopped
+partition_closure.rst               hold at the source, slew margin and bus loads by route, with whole sign-offs
 ==================================  ======================================================================
