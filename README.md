@@ -16,7 +16,7 @@ and register files at their LEF outlines, and the partitions' outlines in white 
 merged GDS). Routed pictures of each level are in `doc/images/`.
 
 Release 1.0 is commit 692f6c8, tagged `v1.0` (`doc/release.rst`). Since then the link and memory partitions pass
-their whole sign-off, and the top is open on one item, the slew of its far bus bits, listed below.
+their whole sign-off, and the top is open on the slew of its far bus bits, listed below.
 
 ## Targets and results
 
@@ -86,8 +86,8 @@ every level at the outline that its starting utilization gives, routed with 0 ro
 Liberty views one corner a session; the link partition and the memory partition signed off whole (SIGNOFF PASS,
 recorded); the memory partition's input window, closed by holding the return bus and the spinor credits at their
 source; flat timing of every crossing with every tree propagated, and the unit's clock window, insertion delay and
-mean spread at both corners; the top's sign-off on every item but one, its slack, IR drop, DRC and LVS of the merged
-GDS, levels and record among them; the hand-off views of every level.
+mean spread at both corners; the top's slack on this build (its slack group run alone), and its IR drop, DRC and LVS of
+the merged GDS in the release build; the hand-off views of every level.
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
 
