@@ -63,7 +63,7 @@ partition_closure fb3,      final route         -83.9       n/r       +8.1      
 hxu_top
 partition_closure fb4,      GDS, sign-off       +8.9        0.0       +0.2       n/r       0          7,990   
 hxu_mem
-partition_closure fb4,      GDS, sign-off       TOP_WNS     0.0       TOP_HOLD   n/r       0          n/r
+partition_closure fb4,      GDS, sign-off       +13.7       0.0       +8.9       n/r       0          n/r
 hxu_top
 partition_closure fb4,      flat, extracted     -4.1        -9.4      +1.6       n/r       n/r        n/r
 flat

@@ -190,3 +190,7 @@ not applicable (``runs/signoff/closure_hxu_link.txt``).
 
 Before its whole run, the top's slack and electrical groups alone read setup +13.7 ps and hold +8.9 ps (passed),
 and 1,204 slew pins at SS (1,052 at TT, 989 at FF) up to 966 ps, the far bus bits.
+
+The top's whole run on the same configuration reads ``SIGNOFF OPEN hxu_top: 28 passed; open: electrical``, with
+levels, slack (+13.7 ps, +8.9 ps), IR drop (2.09% on VDD, 2.21% on VSS, 357.6 mW for the unit), DRC and LVS of the
+merged GDS passing, and its figures were recorded in ``runs/signoff.csv`` (``runs/signoff/closure_hxu_top.txt``).

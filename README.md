@@ -41,14 +41,14 @@ ones after it change the pending list, documents and run records only. The relea
 | Memory partition's tree at SS | 300 ps | 288.9 to 326.9 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | link and memory met; top 1,204 pins over at SS (1,052 at TT, 989 at FF), up to 966 ps, on the far bus bits | sign-off electrical |
 | Static IR drop, partitions | 0.5% | link 0.44% (VDD), 0.43% (VSS); memory 0.24%, 0.22% | whole sign-off |
-| Static IR drop, top with partitions at their own power | 2.5% | not run on this build before it was landed; the release build read VDD 2.08%, VSS 2.21% with 356.4 mW | whole sign-off of the top |
+| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.09%, VSS 2.21% (five bump rows on each rail); unit power 357.6 mW | whole sign-off of the top |
 | DRC and LVS of the merged GDS | clean | DRC and LVS pass at every level, the top on its merged GDS | whole sign-off of every level |
 | Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.0% and 53.4%) | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (27 groups, recorded; its lock group was not applicable in the checkout it ran from); memory: SIGNOFF PASS (28 groups, recorded); top: slack passes and electrical is open in its slack and electrical groups run alone; its whole run was not finished on this build before it was landed | whole sign-off of every level |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (27 groups, recorded; its lock group was not applicable in the checkout it ran from); memory: SIGNOFF PASS (28 groups, recorded); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), recorded | whole sign-off of every level |
 
 ## Cells by class
 
@@ -86,8 +86,8 @@ every level at the outline that its starting utilization gives, routed with 0 ro
 Liberty views one corner a session; the link partition and the memory partition signed off whole (SIGNOFF PASS,
 recorded); the memory partition's input window, closed by holding the return bus and the spinor credits at their
 source; flat timing of every crossing with every tree propagated, and the unit's clock window, insertion delay and
-mean spread at both corners; the top's slack on this build (its slack group run alone), and its IR drop, DRC and LVS of
-the merged GDS in the release build; the hand-off views of every level.
+mean spread at both corners; the top's sign-off on every item but its electrical one, its slack, IR drop, DRC and LVS of
+the merged GDS and levels among them (SIGNOFF OPEN, recorded); the hand-off views of every level.
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
 
