@@ -243,7 +243,13 @@ The following items of the plan are open.
   repeaters in the gaps between its slice columns (die x about 295 and 395 um) or feedthrough ports buffered by
   the memory partition. Either changes the memory partition's floorplan. Their pins on its south edge, with
   repeaters in the top's south strip, drew its return queues and halo write registers out of place and missed
-  its own timing by 228.7 ps (run record Far bus bits on the memory partition's south edge, trial).
+  its own timing by 228.7 ps (run record Far bus bits on the memory partition's south edge, trial). Feedthrough
+  ports need two more pins for each far bit, 1,572 in all, where the north edge's 2,412 bus pins at two M5 tracks
+  apart already take 232 of its 308 um, and the gaps between slice columns are about 5 um wide.
+* Pins grouped by destination within 205 um of their side's edge (run record Memory partition bus pins grouped by
+  destination, trial) bring every bit within reach of a channel site. Both levels routed clean and met timing in
+  the flow, and sign-off read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router took
+  10 to 70% longer than their span. The trial is not in the build of record.
 * The far pieces' slew follows the layers the router gives them: pieces of about 290 um pin to pin reached 491 ps
   on M6 and up to 1,197 ps where 100 to 170 um of them ran on M2 or M4 in the north strip, which cannot be closed
   to them without overflowing it (run record Partition closure, section 3.3).

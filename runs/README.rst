@@ -67,6 +67,9 @@ partition_closure fb4,      GDS, sign-off       +13.7       0.0       +8.9      
 hxu_top
 partition_closure fb4,      flat, extracted     -4.1        -9.4      +1.6       n/r       n/r        n/r
 flat
+mid_pins, hxu_mem           GDS (flow)          +1.8        0.0       +3.4       n/r       0          n/r
+mid_pins, hxu_top           GDS, sign-off       +11.2       0.0       +8.7       n/r       0          n/r
+                            electrical
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -134,6 +137,9 @@ partition\_        ``gds-<level>``, ``views-routed-<level>``,  ``reports/15_eco.
 closure            sign-off, ``flat-final``, ``scan-flush``,   level, the sign-off logs and excerpts in
                    builds fb1 (2318ace), fb3 (c5d0e29) and     ``runs/signoff/``, ``build/flat/final/flat_timing.rpt``
                    fb4 (66647a4)
+mid_pins           ``make all`` on the branch ``mid-pins``     ``reports/13_route_global.rpt``, ``17_final.rpt`` and
+                   (commit 9f1289a), sign-off electrical of    ``17_final.bus.rpt`` of each level, the sign-off
+                   the top alone                               excerpt ``runs/signoff/mid_pins_electrical.txt``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -175,4 +181,5 @@ return_hold_trial.rst               the return bus's hold budget at its source, 
 release.rst                         the release build by make signoff from a clean checkout, and its sign-off
 far_bits_south.rst                  the far bus bits on the memory partition's south edge, a trial that was stopped
 partition_closure.rst               hold at the source, slew margin and bus loads by route, with whole sign-offs
+mid_pins.rst                        memory bus pins grouped by destination within reach, a trial not taken
 ==================================  ======================================================================

@@ -186,7 +186,8 @@ sign-off's port patterns do not take, so it matched no port and the inputs were 
 entry matches and the group passes (commit 5727d7f). The link partition's whole run on build fb3, whose netlist,
 SPEF, DEF and GDS equal build fb4's, reads ``SIGNOFF PASS hxu_link: 27 passed`` (setup +11.6 ps, hold +3.8 ps,
 0.44% and 0.43%, 54.7 mW); it ran from a second checkout, which had no lock to compare with, so its lock group was
-not applicable (``runs/signoff/closure_hxu_link.txt``).
+not applicable. Run again from this checkout on the same build (commit dcf96fe), it reads ``SIGNOFF PASS hxu_link:
+29 passed``, the lock and record groups among them, with the same figures (``runs/signoff/closure_hxu_link.txt``).
 
 Before its whole run, the top's slack and electrical groups alone read setup +13.7 ps and hold +8.9 ps (passed),
 and 1,204 slew pins at SS (1,052 at TT, 989 at FF) up to 966 ps, the far bus bits.

@@ -1,0 +1,86 @@
+.. ============================================================================
+.. mid_pins.rst: memory partition bus pins grouped by destination, a trial
+.. ============================================================================
+
+==============================================================
+Memory partition bus pins grouped by destination, trial
+==============================================================
+
+1. Cause
+========
+
+The top has no cell site over ``u_mem``, so a bus piece that starts or ends on a memory pin runs unrepeated from
+that pin to the channel on its link partitions' side. With each bit's pin over its own slice column, the x and y
+bits of the east column and the z and t bits of the west column lay 211 to 307 um from any channel site (786
+bits), and sign-off's electrical check on the build of commit 66647a4 read 1,204 pins over 320 ps at SS, up to
+966 ps (run record Partition closure). The earlier grouping by destination (run record Top bus repeaters and
+slews, section 5.2) moved every x and y pin to the west 134 um of the edge, and 2,392 nets then crossed the edge
+of the partition's west half, so that it did not route.
+
+2. Change
+=========
+
+The trial (branch ``mid-pins``, commit 9f1289a, ``flow/hxu_mem.tcl``) keeps every bus pin within 205 um of the
+edge on its link partitions' side (``bus_pin_reach``) and moves no more than that needs. The west column's x and
+y bits and the middle column's x and y bits share the west 102 um of the north edge, the east column's z and t
+bits and the middle column's z and t bits the east 102 um, and the middle 102 um, which both sides reach, takes
+the far bits of the outer columns: the z and t bits of the west column and the x and y bits of the east column.
+The control pins of each side go to its side's band. The netlist, constraints and bus loads are those of the
+build of commit 66647a4; the memory partition was built again from its floorplan, and the top from its floorplan
+on the new memory views (``make all``, eight threads, in a build of its own).
+
+3. Results
+==========
+
+The figures were read from ``reports/13_route_global.rpt``, ``reports/17_final.rpt``, ``reports/17_final.bus.rpt``
+and ``14_route_detail.log`` of each level, and from the sign-off electrical check of the top alone (``--only
+electrical``, excerpt in ``runs/signoff/mid_pins_electrical.txt``). The reference is the build of commit 66647a4.
+
+=====================================================  ====================  ==================
+Figure                                                 Build of 66647a4      Trial
+=====================================================  ====================  ==================
+memory pins of x and y bits, x along the edge (um)     over their column     24.1 to 205.0
+memory pins of z and t bits, x along the edge (um)     over their column     103.0 to 283.9
+memory partition, setup WNS at global route (ps)       -97.4                 -13.0
+memory partition, die above routing capacity           8%                    12%
+memory partition, router markers after routing         0                     0
+memory partition, final stage setup / hold (ps)        +1.2 / +7.7           +1.8 / +3.4
+top, setup / hold at global route (ps)                 -113.8 / +9.0         +25.1 / +7.5
+top, final stage setup / hold (ps)                     +5.2 / +9.4           +11.2 / +8.7
+top bus pieces                                         4,825                 4,477
+top, longest piece routed (um)                         518.9                 381.9
+top pieces over 320 ps at SS (flow's extraction)       1,188                 549
+top, worst piece slew at SS (ps)                       978.7                 669.5
+sign-off electrical, pins over at SS / TT / FF         1,204 / 1,052 / 989   543 / 447 / 401
+sign-off electrical, worst slew at SS (ps)             966                   671
+=====================================================  ====================  ==================
+
+The memory partition routed clean and met timing in its own flow, and its global route met setup better than that
+of the build of commit 66647a4 (the cause was not looked into). No bit of
+the top is now out of reach of a channel site. Every one of the 549 pieces over the limit lies within 215 um pin
+to pin (170 to 215 um), but the router took them 10 to 70% longer than their span: a return piece of 196.9 um
+from the channel to the memory pin routed 328.0 um and reached 406.9 ps. They gather where 2,412 pins stand on
+the middle 200 um of the edge and every bit climbs to M7 to drop onto its pin. The summary of the top's bus report
+is kept in ``runs/mid_pins_bus.txt``.
+
+4. Outcome and open items
+=========================
+
+The trial halves the top's slew misses but does not close them, so it was not taken into the build of record, and
+``hxu_top:electrical`` stays open. The memory partition's and the top's whole sign-off were not run on it, nor
+flat timing, the scan flush or the floorplan checks; the bus loads were not generated again from its plan (its
+memory outputs drive shorter first pieces than the loads assume). What is left points at the top's routing of
+pieces within the limit: a shorter reach than 205 um, which needs more of the edge than its 308 um, or a layer
+rule that keeps the pieces off the detours, which the router gave up under congestion in the wide-wire trial.
+The experiment of section 5 shows that the upper layers alone would not close them either.
+
+5. Far pieces on M8, an experiment at global route
+==================================================
+
+Before the trial, the top's global route of the build of commit 66647a4 was run again in a scratch session with
+the 2,443 pieces longer than 180 um pin to pin given their own layer range (by a clock defined on their drivers
+for the global route alone), M6 to M8 in one run and M7 to M8 in another, without the repair that the stage runs
+after it. The worst estimated slew at SS fell from 1,390 ps to 1,032 and 1,180 ps, with about as many pieces over
+the limit (1,287 and 1,290, against 1,339), since the far pieces stayed over 300 um long. The specification keeps signals on M1 to
+M7 (the top's locked limit ``top_layer``), so the experiment only shows that length, not layer, limits the far
+pieces; nothing of it was kept.

@@ -48,7 +48,7 @@ ones after it change the pending list, documents and run records only. The relea
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (27 groups, recorded; its lock group was not applicable in the checkout it ran from); memory: SIGNOFF PASS (28 groups, recorded); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), recorded | whole sign-off of every level |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups, the lock among them, run again from this checkout on the same build, `runs/signoff/closure_hxu_link.txt`); memory: SIGNOFF PASS (28 groups, recorded); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), recorded | whole sign-off of every level |
 
 ## Cells by class
 
@@ -99,6 +99,10 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   feedthrough ports that it buffers (`doc/bus_plan.rst`, section 6). The top's timing over these bits rests on
   the router's layers: far pieces of the same span reached 491 to 1,197 ps of slew, and the top's flow missed by
   up to 95 ps on one build of these views before it met on this one (`runs/partition_closure.rst`).
+  A sixth trial, kept on the branch `mid-pins` and not in this build, grouped the memory pins by destination
+  within 205 um of their side's edge: both levels routed clean and met timing in the flow, and sign-off's
+  electrical check on that top read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router
+  detoured (`runs/mid_pins.rst`). Its whole sign-off was not run.
 - Flat timing inside the top: one link output gated by the top's reset register misses its output delay by 4.1 ps
   counted from the unit's mean arrival (it missed by 20.7 ps in the release build).
 - The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
