@@ -284,7 +284,11 @@ DR-17  Open. The channel repeaters keep every piece within reach of a channel un
        the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 1,204 pins
        over 320 ps at SS, up to 966 ps. Three plans of the top alone, the grouped memory pins, wide wire and the
        far pins on the memory partition's south edge have missed (run record Far bus bits on the memory
-       partition's south edge, trial). The fix left is a driver over ``u_mem``.
+       partition's south edge, trial). Pins grouped by destination within 205 um of their side's edge, a
+       sixth trial not in the build of record, brought every bit within reach and left 543 pins over, up to
+       671 ps, on pieces that the router detoured (run record Memory partition bus pins grouped by
+       destination, trial). The fix left is a driver over ``u_mem`` or a route that keeps the pieces to
+       their span.
 DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check reads 2.08% on VDD and 2.21% on
        VSS with each partition at its own run's power (release build). The early estimate still reads a fifth of
        the solver's drop and stays listed.
