@@ -70,6 +70,8 @@ flat
 mid_pins, hxu_mem           GDS (flow)          +1.8        0.0       +3.4       n/r       0          n/r
 mid_pins, hxu_top           GDS, sign-off       +11.2       0.0       +8.7       n/r       0          n/r
                             electrical
+mid_pins split, hxu_mem     global route        n/r         n/r       n/r        stopped   n/r        n/r
+                            (stopped)
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -140,6 +142,9 @@ closure            sign-off, ``flat-final``, ``scan-flush``,   level, the sign-o
 mid_pins           ``make all`` on the branch ``mid-pins``     ``reports/13_route_global.rpt``, ``17_final.rpt`` and
                    (commit 9f1289a), sign-off electrical of    ``17_final.bus.rpt`` of each level, the sign-off
                    the top alone                               excerpt ``runs/signoff/mid_pins_electrical.txt``
+mid_pins split     ``make all`` on the branch ``pins2``        ``hxu_mem/13_route_global.log``
+                   (commit ed288b5), stopped at the memory
+                   partition's global route
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -181,5 +186,5 @@ return_hold_trial.rst               the return bus's hold budget at its source, 
 release.rst                         the release build by make signoff from a clean checkout, and its sign-off
 far_bits_south.rst                  the far bus bits on the memory partition's south edge, a trial that was stopped
 partition_closure.rst               hold at the source, slew margin and bus loads by route, with whole sign-offs
-mid_pins.rst                        memory bus pins grouped by destination within reach, a trial not taken
+mid_pins.rst                        memory bus pins grouped by destination within reach, two trials not taken
 ==================================  ======================================================================

@@ -84,3 +84,35 @@ after it. The worst estimated slew at SS fell from 1,390 ps to 1,032 and 1,180 p
 the limit (1,287 and 1,290, against 1,339), since the far pieces stayed over 300 um long. The specification keeps signals on M1 to
 M7 (the top's locked limit ``top_layer``), so the experiment only shows that length, not layer, limits the far
 pieces; nothing of it was kept.
+
+6. Middle band split at the centre, a second trial
+===================================================
+
+The pins of the trial's middle band were read from the memory partition's final DEF of section 3: the pin placer
+had put each far group at the end of the band away from its side, the west column's z and t bits at 103.0 to
+149.4 um and the east column's x and y bits at 130.8 to 205.0 um, so that each group ran up to 205 um to its
+channel and the two groups crossed each other over the band. The second trial (branch ``pins2``, commit ed288b5)
+splits the band at the partition's centre: the east column's x and y bits on 103 to 154 um, the west column's z
+and t bits on 154 to 205 um, which keeps every bit within 154 um of its side's channel. Everything else is that of
+section 2; the memory partition was built again from its floorplan (``make all``, eight threads).
+
+Its global route stopped on congestion (``GRT-0116``). The router's messages read as follows, against those of
+the first trial and of the build of commit 66647a4.
+
+.. code-block:: text
+
+   second trial:  15% of the die asks for more than detailed routing can fill, up to 145% near (158.5, 12.5) um.
+                  With 15377 tracks over 115% and 274 gcell edges short of free tracks ... it is unlikely to close
+                  Routing has little room in the area from (0.0, 0.0) to (152.8, 178.2) um: 2403 nets must cross
+                  its edge, and at these settings the router counts 2488 tracks across it.
+   first trial:   12% of the die ..., up to 138% near (167.6, 37.6) um. With 7356 tracks over 115% and 2 gcell
+                  edges short of free tracks ... most such dies close.
+   66647a4:       8% of the die ..., up to 143% near (96.9, 33.1) um. With 3811 tracks over 115% and 0 gcell
+                  edges short ...
+
+Each far bit must cross the partition's centre once, inside the partition on M2 to M5 or over it on the top's M6.
+Split at the centre, the 768 far bits cross it inside the partition, besides the middle column's own bits and the
+fabric and control traffic, and its west half's edge then needs 97% of the tracks across it. The trial was
+stopped at global route, and the top was not built on it. Between the two trials the far bits' crossing lies in
+one level or the other: inside the memory partition its routing does not fit, and over it the top's pieces are
+unbuffered and detoured.

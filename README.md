@@ -102,7 +102,9 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   A sixth trial, kept on the branch `mid-pins` and not in this build, grouped the memory pins by destination
   within 205 um of their side's edge: both levels routed clean and met timing in the flow, and sign-off's
   electrical check on that top read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router
-  detoured (`runs/mid_pins.rst`). Its whole sign-off was not run.
+  detoured (`runs/mid_pins.rst`). Its whole sign-off was not run. A seventh trial split that middle band at the
+  partition's centre, so that no far bit lay more than 154 um from its channel; the memory partition's own global
+  route then stopped on congestion, 2,403 nets across the edge of its west half against 2,488 tracks.
 - Flat timing inside the top: one link output gated by the top's reset register misses its output delay by 4.1 ps
   counted from the unit's mean arrival (it missed by 20.7 ps in the release build).
 - The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
