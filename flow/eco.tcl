@@ -45,12 +45,25 @@ puts [format "eco: before, setup %.1f ps at ss, hold %.1f ps at ff" $before_setu
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-if {$before_setup < $eco_setup_margin || $before_hold < $eco_hold_margin} {
+# At a level with partitions, the output budgets that count from the mean
+# arrival are counted from the unit's mean for the repair
+# (flow/unit_mean_budgets.tcl) and set back after it.
+set repair_setup $before_setup
+if {[info exists unit_mean_outputs]} {
+  source flow/unit_mean_budgets.tcl
+  tighten_output_budgets ss
+  set repair_setup [worst_slack -max -corner ss]
+  puts [format "eco: setup %.1f ps at ss with the unit's mean" $repair_setup]
+}
+if {$repair_setup < $eco_setup_margin || $before_hold < $eco_hold_margin} {
   routed_repair $eco_setup_margin $eco_hold_margin $rules_file \
     [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
           -droute_end_iter $route_iterations -output_drc $drc_file]
 } else {
   puts "eco: margins met, nothing to repair"
+}
+if {[info exists unit_mean_outputs]} {
+  restore_output_budgets
 }
 
 # ----------------------------------------------------------------------------

@@ -222,6 +222,19 @@ set clock_balance_eco_rounds  4
 # 7.8 ps and missed the second by 20.7 ps.
 set eco_setup_margin  30
 
+# Output budgets that the ECO stage's repair counts from the unit's mean
+# arrival (flow/unit_mean_budgets.tcl): port pattern and maximum output
+# delay in the func mode, as constraints/hxu_top_ports.sdc and
+# constraints/hxu_top_func.sdc set them. With the 30 ps margin alone, the
+# link outputs gated by the reset register still missed flat timing by
+# 4.1 ps (build of commit 66647a4).
+set unit_mean_outputs {
+  {lnk_*_tx_valid lnk_*_tx_data[*] lnk_*_rx_credit}                          400
+  {fab_wr_ready fab_rd_ready fab_rd_rvalid fab_rd_rdata[*] fab_evt_done
+   fab_evt_link_reset[*] fab_evt_link_error}                                  550
+  {scan_out[*]}                                                               550
+}
+
 # Chain k passes the partitions in this order, as the RTL wires it, and the
 # top's own flops close it between u_link_t and scan_out[k].
 set scan_partitions   {u_link_x u_link_y u_mem u_link_z u_link_t}
