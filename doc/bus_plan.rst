@@ -230,8 +230,11 @@ partitions
 link ports                 +57.9    +36.5
 =========================  =======  =======
 
-Every crossing meets setup and hold at both corners with every clock tree propagated. Inside the top, a link
-output gated by the top's reset register misses setup by 4.1 ps (20.7 ps in the release build).
+Every crossing meets setup and hold at both corners with every clock tree propagated. Inside the top, the link
+outputs gated by the top's reset register missed setup by 4.1 ps on that build (20.7 ps in the release build); with
+the top built again so that its repair counts their budgets from the unit's mean register, they meet it at
++28.6 ps, and the crossings' figures above are unchanged (run record Top repair with output budgets counted from
+the unit's mean register).
 
 6. Open
 =======

@@ -299,8 +299,11 @@ DR-19  Closed for sign-off. The return bus and the spinor credits hold themselve
        structure record, section 4).
 DR-20  Closed for the clock check and the crossings. Flat timing propagates every tree, every crossing meets
        setup and hold (spinor +42.9 ps, scan +8.4 ps least), and the partitions' means lie within 11.3 ps at SS
-       and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. One group misses:
-       a link output gated by the top's reset register misses setup by 4.1 ps against the unit's mean arrival.
+       and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. The link output
+       gated by the top's reset register, 4.1 ps short against the unit's mean arrival on build fb4, meets setup
+       at +28.6 ps once the top's repair counts the output budgets from the unit's mean register, and flat
+       timing passes inside every level (run record Top repair with output budgets counted from the unit's mean
+       register).
 DR-21  Open, as DR-17.
 DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
 DR-23  Closed. The unit's window over every flop and SRAM clock pin is 50.3 ps at SS and 49.9 ps at FF, with an

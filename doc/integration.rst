@@ -251,4 +251,6 @@ at the source, slew margin and bus loads by route). Its views were not collected
   of 50.3 and 49.9 ps over every sink.
 - The memory partition's sign-off passes, and the top's misses are the slew of the far bus bits (1,204 pins over
   320 ps at SS, up to 966 ps) and, in flat timing, one reset-gated link output 4.1 ps short of its 400 ps output
-  delay.
+  delay. The top built again at commit d0128ee on the same partitions, whose repair counts the output budgets from
+  the unit's mean register, meets that output at +28.6 ps in flat timing; its views were not collected by
+  ``make handoff`` either.

@@ -72,6 +72,8 @@ mid_pins, hxu_top           GDS, sign-off       +11.2       0.0       +8.7      
                             electrical
 mid_pins split, hxu_mem     global route        n/r         n/r       n/r        stopped   n/r        n/r
                             (stopped)
+unit_mean_budgets, hxu_top  GDS, sign-off       +14.5       0.0       +8.9       n/r       0          n/r
+unit_mean_budgets, flat     flat, extracted     +8.4        0.0       +1.6       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -145,6 +147,10 @@ mid_pins           ``make all`` on the branch ``mid-pins``     ``reports/13_rout
 mid_pins split     ``make all`` on the branch ``pins2``        ``hxu_mem/13_route_global.log``
                    (commit ed288b5), stopped at the memory
                    partition's global route
+unit_mean\_        ``make all``, the top from its floorplan    ``build/hxu_top/15_eco.log``,
+budgets            on build fb4's partitions; ``flat-final``,  ``build/flat/final/flat_timing.rpt``, the sign-off
+                   ``scan-flush``, whole sign-off of the top;  excerpt ``runs/signoff/unit_mean_hxu_top.txt``
+                   build umb from commit d0128ee
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -187,4 +193,5 @@ release.rst                         the release build by make signoff from a cle
 far_bits_south.rst                  the far bus bits on the memory partition's south edge, a trial that was stopped
 partition_closure.rst               hold at the source, slew margin and bus loads by route, with whole sign-offs
 mid_pins.rst                        memory bus pins grouped by destination within reach, two trials not taken
+unit_mean_budgets.rst               the top's repair with output budgets from the unit's mean register
 ==================================  ======================================================================

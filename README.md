@@ -20,23 +20,24 @@ their whole sign-off, and the top is open on the slew of its far bus bits, liste
 
 ## Targets and results
 
-Every figure below comes from the build of commit 66647a4, in which each level was built from synthesis and signed
-off by a whole run of its own (partitions first, then the top on their views), and from `make flat-final`,
-`make scan-flush` and the floorplan checks on that build. The runs are recorded in
-`runs/partition_closure.rst`, with excerpts of the sign-off reports in `runs/signoff/`. Commit c6883c3 and the
-ones after it change the pending list, documents and run records only. The release build's figures are in
-`runs/release.rst`.
+Every figure below comes from build umb: the partitions of the build of commit 66647a4, each built from synthesis
+and signed off by a whole run of its own, and the top built again from its floorplan on them at commit d0128ee,
+whose ECO stage counts the output budgets from the unit's mean register, and signed off by a whole run on their
+views; and from `make flat-final`, `make scan-flush` and the floorplan checks on that build. The runs are recorded
+in `runs/partition_closure.rst` and `runs/unit_mean_budgets.rst`, with excerpts of the sign-off reports in
+`runs/signoff/`. The commits after d0128ee change the pending list, documents and run records only. The release
+build's figures are in `runs/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and netlists |
 | Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and netlists |
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and netlists |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +11.6 ps; memory +8.9 ps; top +13.7 ps | whole sign-off of every level |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +11.6 ps; memory +8.9 ps; top +14.5 ps | whole sign-off of every level |
 | Hold at FF, 8 ps uncertainty | WNS >= 0 | link +3.8 ps; memory +0.2 ps; top +8.9 ps | the same |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (setup +8.4 ps least, scan; +42.9 ps on the spinor buses; hold +36.5 ps least, link ports); inside the top -4.1 ps on one reset-gated link output | `make flat-final` |
-| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 368.7 ps (return) and top wires up to 510.8 ps (spinor) and 794.0 ps (partition outputs to the top's registers) over | `make flat-final`, bus plan section 5 |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 506.5 ps, 50.3 ps at SS; 342.6 ps, 49.9 ps at FF | `make flat-final` |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (setup +8.4 ps least, scan; +42.9 ps on the spinor buses; hold +36.5 ps least, link ports); inside every level met (top +28.6 ps, memory +14.3 ps, links +33.9 ps; hold +1.6 ps least, top); FLAT TIMING PASS | `make flat-final` |
+| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 368.7 ps (return) and top wires up to 510.8 ps (spinor) and 772.1 ps (partition outputs to the top's registers) over | `make flat-final`, bus plan section 5 |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 506.4 ps, 50.3 ps at SS; 342.6 ps, 49.9 ps at FF | `make flat-final` |
 | Partitions' mean register arrivals | within 20 ps | 11.3 ps at SS, 19.0 ps at FF (link partitions aimed 10 ps after the memory partition at SS) | `make flat-final` |
 | Memory partition's tree at SS | 300 ps | 288.9 to 326.9 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | link and memory met; top 1,204 pins over at SS (1,052 at TT, 989 at FF), up to 966 ps, on the far bus bits | sign-off electrical |
@@ -48,20 +49,20 @@ ones after it change the pending list, documents and run records only. The relea
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups, the lock among them, run again from this checkout on the same build, `runs/signoff/closure_hxu_link.txt`); memory: SIGNOFF PASS (28 groups, recorded); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), recorded | whole sign-off of every level |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups, the lock among them, run again from this checkout on the same build, `runs/signoff/closure_hxu_link.txt`); memory: SIGNOFF PASS (28 groups, recorded); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), recorded (`runs/signoff/unit_mean_hxu_top.txt`) | whole sign-off of every level |
 
 ## Cells by class
 
 `make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
-stage of the build of commit 66647a4 holds the following cells.
+stage of build umb holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
 | `hxu_link` (each of 4) | 39,495 | 279 | 3,570 | 851 | 1,212 | 0 | 45,407 | 6 |
 | `hxu_mem` | 40,902 | 536 | 5,848 | 2,883 | 4,476 | 0 | 54,645 | 24 |
-| `hxu_top` (own cells) | 4,585 | 106 | 2,491 | 1,664 | 1,206 | 2,413 | 12,465 | 5 partitions |
+| `hxu_top` (own cells) | 4,585 | 108 | 2,327 | 1,664 | 1,194 | 2,413 | 12,291 | 5 partitions |
 
-The whole design holds 248,738 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+The whole design holds 248,564 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
 requirements' estimate. Logic from synthesis is 203,467 of them; hold buffers for the partitions' -40 ps minimum
 input delay are the largest growth.
 
@@ -85,8 +86,8 @@ level; scan chains at every level, flushed on the final netlists, with the top's
 every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with LEF and
 Liberty views one corner a session; the link partition and the memory partition signed off whole (SIGNOFF PASS,
 recorded); the memory partition's input window, closed by holding the return bus and the spinor credits at their
-source; flat timing of every crossing with every tree propagated, and the unit's clock window, insertion delay and
-mean spread at both corners; the top's sign-off on every item but its electrical one, its slack, IR drop, DRC and LVS of
+source; flat timing of every crossing and inside every level with every tree propagated, and the unit's clock
+window, insertion delay and mean spread at both corners; the top's sign-off on every item but its electrical one, its slack, IR drop, DRC and LVS of
 the merged GDS and levels among them (SIGNOFF OPEN, recorded); the hand-off views of every level.
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
@@ -105,8 +106,6 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   detoured (`runs/mid_pins.rst`). Its whole sign-off was not run. A seventh trial split that middle band at the
   partition's centre, so that no far bit lay more than 154 um from its channel; the memory partition's own global
   route then stopped on congestion, 2,403 nets across the edge of its west half against 2,488 tracks.
-- Flat timing inside the top: one link output gated by the top's reset register misses its output delay by 4.1 ps
-  counted from the unit's mean arrival (it missed by 20.7 ps in the release build).
 - The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
   so the flat check's budget report is over on the top wires and destinations.
 - The memory partition's tree reads up to 326.9 ps at SS against the plan's 300 ps (its SRAM clock pins).
