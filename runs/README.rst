@@ -72,6 +72,9 @@ mid_pins, hxu_top           GDS, sign-off       +11.2       0.0       +8.7      
                             electrical
 mid_pins split, hxu_mem     global route        n/r         n/r       n/r        stopped   n/r        n/r
                             (stopped)
+mid_pins depth plan,        final route,        +30.7       0.0       +8.2       n/r       0          n/r
+hxu_top                     sign-off electrical
+mid_pins, hxu_mem (slack)   sign-off slack      -11.8       -737.9    +1.8       n/r       n/r        n/r
 unit_mean_budgets, hxu_top  GDS, sign-off       +14.5       0.0       +8.9       n/r       0          n/r
 unit_mean_budgets, flat     flat, extracted     +8.4        0.0       +1.6       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
@@ -147,6 +150,9 @@ mid_pins           ``make all`` on the branch ``mid-pins``     ``reports/13_rout
 mid_pins split     ``make all`` on the branch ``pins2``        ``hxu_mem/13_route_global.log``
                    (commit ed288b5), stopped at the memory
                    partition's global route
+mid_pins depth     ``finish-hxu_top`` on the branch ``pins3``  ``hxu_top/reports/17_final*.rpt``, the sign-off
+plan               (commit 9d12963), sign-off electrical of    excerpt ``runs/signoff/depth_plan_electrical.txt``,
+                   the top and slack of the memory partition   ``runs/depth_plan_bus.txt``
 unit_mean\_        ``make all``, the top from its floorplan    ``build/hxu_top/15_eco.log``,
 budgets            on build fb4's partitions; ``flat-final``,  ``build/flat/final/flat_timing.rpt``, the sign-off
                    ``scan-flush``, whole sign-off of the top;  excerpt ``runs/signoff/unit_mean_hxu_top.txt``

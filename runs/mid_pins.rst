@@ -116,3 +116,53 @@ fabric and control traffic, and its west half's edge then needs 97% of the track
 stopped at global route, and the top was not built on it. Between the two trials the far bits' crossing lies in
 one level or the other: inside the memory partition its routing does not fit, and over it the top's pieces are
 unbuffered and detoured.
+
+7. Sites beside the memory partition by depth, a trial of the top
+=================================================================
+
+The pieces over the limit in section 3 were read in the top's final DEF. A piece's first stretch runs from its
+memory pin on the north edge down to a track over ``u_mem`` and along it to the channel. The plan held each far
+bit's channel site within 215 um of its memory pin, vertical run included, which put the sites of the far bits
+at the channel top: the tracks under the edge could not carry them all, and the router took them down to
+another track and back up (one piece of 206.7 um span went 17 to 24 um into the partition and zigzagged through
+the north strip, 346.5 um in all, 669.5 ps).
+
+The trial (branch ``pins3``, commit 9d12963, ``flow/bus_plan.tcl`` and ``flow/hxu_top.tcl``) keeps the memory
+partition of section 2 and changes the top alone. The sites beside ``u_mem`` are placed by depth: the bits are
+ranked by span, longest first, and each takes the depth below every longer bit that shares a stretch of the edge
+with it (a bit covers the edge from its pin to its channel), 0.082 um of M6 a bit (one track with the straps' 13
+in 169, at 85% for the bus), so that the longest spans get the tracks nearest the edge and each site stands at its
+bit's track, down to 74.1 um under the edge. A first run with that plan alone read 269 pieces over the limit at
+the final stage; 178 of the 267 over on memory pins ran 20 um or more on M2 to M4, 22 mm on M2 and 24 mm on M4
+in the north strip over ``u_mem`` in all, which holds seven cells. The second run also closes M2 to M4 there to
+all but pin access (region adjustment 0.95). The top was built from its floorplan on the memory partition of
+section 2 (eight threads), and sign-off's electrical check ran on it alone.
+
+=====================================================  ==================  ===================  ==================
+Figure                                                 First trial         Depth plan           Depth plan, strip
+                                                       (section 3)                              closed to M2-M4
+=====================================================  ==================  ===================  ==================
+top, setup at global route (ps)                        +25.1               -2.7                 -1.6
+die above routing capacity at global route             n/r                 8%                   11%
+top, final stage setup / hold (ps)                     +11.2 / +8.7        n/r                  +30.7 / +8.2
+router markers after routing                           0                   0                    0
+pieces over 320 ps at SS (flow's extraction)           549                 269                  168
+worst piece slew at SS (ps)                            669.5               584.6                482.0
+sign-off electrical, pins over at SS / TT / FF         543 / 447 / 401     n/r                  178 / 103 / 77
+sign-off electrical, worst slew at SS (ps)             671                 n/r                  484
+=====================================================  ==================  ===================  ==================
+
+Of the 168 pieces still over, 137 are routed 250 to 350 um, against 210 to 240 um that the plan gives them, span
+and depth together; 49 still run 20 um or more on M2 to M4. The routes still step between neighbouring M6
+tracks with M7 jogs along the way. The bus report's summary is kept in ``runs/depth_plan_bus.txt``, and the
+sign-off excerpt in ``runs/signoff/depth_plan_electrical.txt``.
+
+Sign-off's slack group alone on the memory partition of section 2 (``--only slack``) reads setup -11.8 ps at SS
+on 190 of 23,330 endpoints, all from the fabric write data inputs to their capture registers (``wr_data[346]`` the
+worst), and hold +1.8 ps, against +1.8 ps and +3.4 ps in its flow. The partitions' bus loads generated from the
+trial's plan (``flow/bus_loads.py`` into a scratch folder) differ from the committed ones by -11.5 to +22.0 fF on
+the link partition's outputs and -48.8 to +8.9 fF on the memory partition's, so taking the trial in means building
+both partitions again from synthesis.
+
+The trial was not taken into the build of record: it does not close the item, its memory partition misses
+sign-off's setup, and the partitions' loads would change.

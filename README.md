@@ -105,7 +105,12 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   electrical check on that top read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router
   detoured (`runs/mid_pins.rst`). Its whole sign-off was not run. A seventh trial split that middle band at the
   partition's centre, so that no far bit lay more than 154 um from its channel; the memory partition's own global
-  route then stopped on congestion, 2,403 nets across the edge of its west half against 2,488 tracks.
+  route then stopped on congestion, 2,403 nets across the edge of its west half against 2,488 tracks. An eighth
+  trial kept the grouped pins and changed the top alone: its sites beside `u_mem` stand at the depth of each bit's
+  track, longest spans nearest the edge, and the north strip over `u_mem` is closed to M2 to M4. Sign-off's
+  electrical check on that top read 178 pins over at SS (103 at TT, 77 at FF), up to 484 ps, on pieces routed 250
+  to 350 um; its memory partition misses sign-off setup by 11.8 ps on its fabric write inputs, and the bus loads
+  of its plan differ from the committed ones, so it was not taken in (`runs/mid_pins.rst`, section 7).
 - The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
   so the flat check's budget report is over on the top wires and destinations.
 - The memory partition's tree reads up to 326.9 ps at SS against the plan's 300 ps (its SRAM clock pins).
