@@ -72,8 +72,8 @@ mid_pins, hxu_top           GDS, sign-off       +11.2       0.0       +8.7      
                             electrical
 mid_pins split, hxu_mem     global route        n/r         n/r       n/r        stopped   n/r        n/r
                             (stopped)
-mid_pins depth plan,        final route,        +30.7       0.0       +8.2       n/r       0          n/r
-hxu_top                     sign-off electrical
+mid_pins depth plan,        final route and     +30.7       0.0       +8.2       n/r       0          n/r
+hxu_top                     electrical
 mid_pins, hxu_mem (slack)   sign-off slack      -11.8       -737.9    +1.8       n/r       n/r        n/r
 unit_mean_budgets, hxu_top  GDS, sign-off       +14.5       0.0       +8.9       n/r       0          n/r
 unit_mean_budgets, flat     flat, extracted     +8.4        0.0       +1.6       n/r       n/r        n/r
