@@ -11,9 +11,11 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.2 um) of the release build with the placed cells of every level, the SRAMs
-and register files at their LEF outlines, and the partitions' outlines in white (`make image-contents`, from the
-merged GDS). Routed pictures of each level are in `doc/images/`.
+The picture shows the top (692.32 x 198.2 um) of build umb, the build of record below, with the placed cells of
+every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
+image-contents`, from the merged GDS). The placement pictures of each level of the same build
+(`doc/images/<level>_layout.png`, `make image-<level>`) and the routed pictures of the release build
+(`doc/images/<level>_routed.png`) are in `doc/images/`.
 
 Release 1.0 is commit 692f6c8, tagged `v1.0` (`doc/release.rst`). Since then the link and memory partitions pass
 their whole sign-off, and the top is open on the slew of its far bus bits, listed below.
