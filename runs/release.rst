@@ -114,7 +114,7 @@ so ``make signoff`` ended with an error, as the pending row of the flat outputs 
 ``make handoff`` built the views of every level from the release build, and its manifests are
 ``runs/handoff_manifests.txt``. Each names the commit 692f6c8 without changes in the checkout. ``make
 image-contents`` drew the top with the placed cells and macros of every level from the merged GDS
-(``doc/images/hxu_top_contents.png``).
+(``doc/images/hxu_top_contents.png`` at the tag ``v1.0``; the file now holds the picture of a later build).
 
 6. Release bars
 ===============
