@@ -147,11 +147,15 @@ IR_DIR           ?= $(FLAT_DIR)/ir
 IR_SOURCES       ?= $(FLOW_BUILD)/hxu_top/bumps.toml
 IR_RUN_hxu_link  ?= build/signoff/hxu_link/report.json
 IR_RUN_hxu_mem   ?= build/signoff/hxu_mem/report.json
-IR_INPUTS         = $(FLAT_DIR)/hxu_top/placed.odb $(FLAT_DIR)/hxu_top/placed.power
+IR_PARTITION_LEFS = hxu_link $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link.lef \
+                    hxu_mem $(FLOW_BUILD)/hxu_mem/$(TOP_VIEWS)/hxu_mem.lef
+IR_INPUTS         = $(FLOW_BUILD)/hxu_top/8_detail_place.odb $(FLAT_DIR)/hxu_top/placed.power \
+                    $(filter %.lef,$(IR_PARTITION_LEFS))
 
 # $(call ir_estimate,OUT_DIR,EXTRA_ENV)
 ir_estimate = mkdir -p $(1) && rm -f $(1)/ir_estimate.rpt && \
-  env DATABASE=$(FLAT_DIR)/hxu_top/placed.odb OUT_DIR=$(1) ACTIVITY=$(ACTIVITY) SOURCES=$(IR_SOURCES) \
+  env PLACED_DEF=$(FLOW_BUILD)/hxu_top/8_detail_place.def PARTITION_LEFS="$(IR_PARTITION_LEFS)" \
+    OUT_DIR=$(1) ACTIVITY=$(ACTIVITY) SOURCES=$(IR_SOURCES) \
     POWER_hxu_top=$(FLAT_DIR)/hxu_top/placed.power RUN_hxu_link=$(IR_RUN_hxu_link) RUN_hxu_mem=$(IR_RUN_hxu_mem) $(2) \
     $(PNR) -log $(1)/ir_estimate.log checks/ir_estimate.tcl > /dev/null 2>&1
 

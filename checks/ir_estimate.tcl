@@ -3,7 +3,7 @@
 # ============================================================================
 source checks/kit.tcl
 
-set database  [require_file $env(DATABASE)]
+set placed_def [require_file $env(PLACED_DEF)]
 set out_dir   $env(OUT_DIR)
 set activity  $env(ACTIVITY)
 set corner    tt
@@ -74,7 +74,113 @@ proc run_power_w {path} {
 }
 
 read_kit_libraries $corner
-read_db $database
+# Sign-off feeds each partition's whole power into the midpoint of each of
+# its supply pins, whence it flows along the pin's M5 strap to the top's
+# vias. The solver here spreads an instance's power over every node where the
+# grid meets its pins, and so read a fifth of sign-off's drop at the
+# partitions (0.18 mA at each of 16 crossings of a link partition's pin, where
+# sign-off passed 6 mA through the M6 to M7 via at its midpoint). Each
+# partition is therefore read with its supply pins cut down to a square at
+# their midpoint, and its pins' whole shapes are added to the top's supply
+# nets as straps, which carry the current to the vias.
+set pin_half 0.06
+
+# Supply pin shapes of a LEF abstract: {rail layer x0 y0 x1 y1} in microns
+proc supply_rects {lef} {
+  set in [open [require_file $lef]]
+  set rail ""
+  set layer ""
+  set rects {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> name]} {
+      set rail $name
+    } elseif {$rail ne "" && [regexp "^\\s*END\\s+$rail\\s*\$" $line]} {
+      set rail ""
+    } elseif {$rail ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$rail ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $rail $layer $x0 $y0 $x1 $y1]
+    } elseif {$rail ne "" && [regexp {^\s*(RECT|POLYGON|VIA)\M} $line]} {
+      close $in
+      error "$lef: unparsed supply pin shape '$line'"
+    }
+  }
+  close $in
+  if {[llength $rects] == 0} {
+    error "$lef: no supply pin shapes"
+  }
+  return $rects
+}
+
+# The abstract with every supply pin shape cut to a square at its midpoint
+proc cut_supply_pins {lef_in lef_out} {
+  global pin_half
+  set in [open [require_file $lef_in]]
+  set out [open $lef_out w]
+  set rail ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> name]} {
+      set rail $name
+    } elseif {$rail ne "" && [regexp "^\\s*END\\s+$rail\\s*\$" $line]} {
+      set rail ""
+    } elseif {$rail ne "" && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> head x0 y0 x1 y1]} {
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {$x - $pin_half}] [expr {$y - $pin_half}] \
+                  [expr {$x + $pin_half}] [expr {$y + $pin_half}]]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+read_kit_lefs
+set partition_lefs [dict create {*}$env(PARTITION_LEFS)]
+dict for {module lef} $partition_lefs {
+  cut_supply_pins $lef $out_dir/${module}_cut.lef
+  read_lef $out_dir/${module}_cut.lef
+}
+read_def $placed_def
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set swires {}
+foreach rail {VDD VSS} {
+  if {[$block findNet $rail] eq "NULL"} {
+    error "no supply net $rail"
+  }
+  dict set swires $rail [odb::dbSWire_create [$block findNet $rail] ROUTED]
+}
+set pin_straps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {![dict exists $partition_lefs [$master getName]]} {
+    error "no abstract given for the partition [$inst getName] ([$master getName])"
+  }
+  lassign [$inst getLocation] ox oy
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach rect [supply_rects [dict get $partition_lefs [$master getName]]] {
+    lassign $rect rail layer x0 y0 x1 y1
+    lassign [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}] x0 y0 x1 y1
+    switch $orient {
+      R0      {}
+      MY      { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+      MX      { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+      R180    { lassign [list [expr {$width - $x1}] [expr {$width - $x0}] \
+                              [expr {$height - $y1}] [expr {$height - $y0}]] x0 x1 y0 y1 }
+      default { error "[$inst getName]: orientation $orient is not handled" }
+    }
+    odb::dbSBox_create [dict get $swires $rail] [$tech findLayer $layer] \
+      [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}] STRIPE
+    incr pin_straps
+  }
+}
 set_upper_layer_rc
 set tech [ord::get_db_tech]
 dict for {layer ohms} $layer_ohms {
@@ -83,11 +189,8 @@ dict for {layer ohms} $layer_ohms {
 read_sdc constraints/hxu_top_func.sdc
 set_power_activity -global -activity $activity -duty 0.5
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# Each partition takes the power of its own run, set on its instance, so that
-# the solver feeds it into its M5 supply pins as sign-off does.
+# Each partition takes the power of its own run, set on its instance, which
+# the solver feeds into the midpoints of its supply pins.
 set partition_rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -163,7 +266,8 @@ foreach {rail volts} [list VDD $supply VSS 0.0] {
 # ----------------------------------------------------------------------------
 set lines {}
 lappend lines "Early static IR drop of the top grid at $corner ([format %.2f $supply] V)"
-lappend lines "Grid of $database as built, with the kit's sheet and cut resistances."
+lappend lines "Grid of $placed_def as built, with the kit's sheet and cut resistances."
+lappend lines "Partitions fed at the midpoint of each of their $pin_straps supply pin shapes, which carry it as straps."
 lappend lines "Partitions at their own sign-off runs' power, top cells at activity $activity."
 lappend lines "Feed points: [file tail $sources_file], $source_size um squares on M9."
 lappend lines ""
