@@ -290,8 +290,10 @@ DR-17  Open. The channel repeaters keep every piece within reach of a channel un
        destination, trial). The fix left is a driver over ``u_mem`` or a route that keeps the pieces to
        their span.
 DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check reads 2.08% on VDD and 2.21% on
-       VSS with each partition at its own run's power (release build). The early estimate still reads a fifth of
-       the solver's drop and stays listed.
+       VSS with each partition at its own run's power (release build). The early estimate, fed at the midpoint
+       of each partition supply pin as sign-off feeds it, reads 1.22 and 1.28 times sign-off's drop (2.55% and
+       2.82% against 2.09% and 2.21% on build umb) and stays listed (Early IR estimate of the top, fed at the
+       partitions' pin midpoints).
 DR-19  Closed for sign-off. The return bus and the spinor credits hold themselves at their source, so the
        memory partition adds no hold buffers to those inputs, and its whole sign-off passes, setup and hold at
        every corner and mode among them. Its designed tree still reads 288.9 to 326.9 ps at SS against the plan's

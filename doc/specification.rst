@@ -949,8 +949,10 @@ The top's figures were solved on the partitions of build s5 at the previous outl
 of its own sign-off run (54.59 mW for a link partition, 133.29 mW for the memory partition, 357 mW in all). The
 M6 straps follow whatever partitions are placed, and the new outline has not been solved. The partitions' drops are
 those of the previous outline too. The early estimate (``make ir-estimate``) reads the same inputs as sign-off but
-gives 0.45% on VDD and 0.55% on VSS on the same grid, about a fifth of sign-off's drop at the partitions' pins, so
-no tolerance between the two can be stated yet.
+gave 0.45% on VDD and 0.55% on VSS on the same grid, about a fifth of sign-off's drop at the partitions' pins,
+since it spread each partition's power over every crossing of its pins. Fed at the midpoint of each supply pin, as
+sign-off feeds it, it reads 2.55% and 2.82% on build umb where sign-off reads 2.09% and 2.21%, 1.22 and 1.28 times
+sign-off, and no closer tolerance can be stated yet.
 
 The SRAM power is the specification's estimate at full rate, as given in the following table.
 

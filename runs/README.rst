@@ -77,6 +77,7 @@ hxu_top                     electrical
 mid_pins, hxu_mem (slack)   sign-off slack      -11.8       -737.9    +1.8       n/r       n/r        n/r
 unit_mean_budgets, hxu_top  GDS, sign-off       +14.5       0.0       +8.9       n/r       0          n/r
 unit_mean_budgets, flat     flat, extracted     +8.4        0.0       +1.6       n/r       n/r        n/r
+ir_estimate_midpoint        IR estimate         n/r         n/r       n/r        n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -157,6 +158,9 @@ unit_mean\_        ``make all``, the top from its floorplan    ``build/hxu_top/1
 budgets            on build fb4's partitions; ``flat-final``,  ``build/flat/final/flat_timing.rpt``, the sign-off
                    ``scan-flush``, whole sign-off of the top;  excerpt ``runs/signoff/unit_mean_hxu_top.txt``
                    build umb from commit d0128ee
+ir_estimate\_      ``ir-estimate``, ``ir-estimate-broken``     ``build/flat/ir/ir_estimate.rpt``, sign-off's
+midpoint           on build umb, and a scratch copy of the     ``ir/VDD.current.csv`` of the top's whole run
+                   check with the solver's wire currents
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -200,4 +204,5 @@ far_bits_south.rst                  the far bus bits on the memory partition's s
 partition_closure.rst               hold at the source, slew margin and bus loads by route, with whole sign-offs
 mid_pins.rst                        memory bus pins grouped by destination within reach, two trials not taken
 unit_mean_budgets.rst               the top's repair with output budgets from the unit's mean register
+ir_estimate_midpoint.rst            the early IR estimate fed at the partitions' pin midpoints
 ==================================  ======================================================================

@@ -125,7 +125,9 @@ report of ``build/signoff/hxu_mem_run1``, it read the following::
 It does not agree with sign-off. The estimate runs in the router's solver, which reads 3.0 mV at the link
 partitions' pins where sign-off's solver reads about 15 mV on the same grid, feed and power. The router's solver
 most likely spreads a partition's current over its pin shapes instead of feeding it at their midpoint, but this
-was not checked. No tolerance can yet be stated, and the estimate stays on the pending list.
+was not checked. No tolerance can yet be stated, and the estimate stays on the pending list. (The spreading was
+later found in both solvers' wire currents, and the estimate fed at the pins' midpoints; run record Early IR
+estimate of the top, fed at the partitions' pin midpoints.)
 
 ``make ir-estimate-broken`` runs two bad inputs, and both failed as expected: a missing report of the memory
 partition's run (``missing or empty input``), and one bump of each rail alone, which read 237% on VDD and 208% on

@@ -1,0 +1,62 @@
+.. ============================================================================
+.. ir_estimate_midpoint.rst: the early IR estimate fed at the partitions' pin midpoints
+.. ============================================================================
+
+=====================================================================
+Early IR estimate of the top, fed at the partitions' pin midpoints
+=====================================================================
+
+1. Cause
+========
+
+The early estimate (``make ir-estimate``, ``checks/ir_estimate.tcl``) read a fifth of sign-off's drop on the same
+grid, feed points and partition power (run record Static IR drop of the top, section 5): 3.14 mV on VDD at the link
+partitions' pins where sign-off read about 15 mV. The cause was read from the wire currents of both solvers on build
+umb. Sign-off's ``ir/VDD.current.csv`` of the top's whole run carries its largest currents through single M6 to M7
+vias on the partitions' midpoint row, 5.98 mA at (47.08, 102.06) um over ``u_link_x``. The estimate, run once with
+the solver's wire currents written (``-enable_em``, in a scratch copy of the check), spread each partition's power
+over every node where the top's grid meets its pins: 0.18 mA through each M5 to M6 via along a link partition's pin,
+at 91.26, 123.66, 166.86 um and every crossing between. Sign-off feeds a partition's power at the midpoint of each
+supply pin, whence it flows along the pin's 0.12 um M5 strap to the nearest vias, and the estimate fed it at all of
+them at once.
+
+2. Change
+=========
+
+The check now reads the placed top from its DEF with each partition's abstract changed in a copy: every supply pin
+shape is cut to a 0.12 um square at its midpoint, where the solver feeds the instance's power, and the pin's whole
+shape is added to the top's supply net as a strap, which carries the current to the top's vias as the pin does in
+sign-off. Orientations R0, MY, MX and R180 are handled, and any other stops the check, as does a supply pin shape
+that it cannot parse. Two simpler cuts were tried first on the same build:
+
+======================================================  ================  ================  ====================
+Estimate (build umb, placed top, partitions at their    VDD (mV, %)       VSS (mV, %)       Link pins, VDD (mV)
+own runs' power, sign-off's 450 feed points a rail)
+======================================================  ================  ================  ====================
+as it was, power spread over every crossing             3.72, 0.53        4.46, 0.64        3.14
+pins cut to 2 um at their midpoint                      stopped           stopped           n/r
+pins cut to 10.8 um, one crossing of each rail a pin    35.01, 5.00       35.15, 5.02       34.74
+midpoint squares, whole pins as straps (the change)     17.87, 2.55       19.76, 2.82       17.67
+sign-off, whole run of the top on build umb             14.6, 2.09        15.5, 2.21        13.95
+======================================================  ================  ================  ====================
+
+The second cut left the memory partition's VSS pins without a strap within 1 um of their midpoint, and the solver
+stopped on the connectivity check. The third fed each pin through one via stack without the pin's own strap, and
+read over twice sign-off's drop.
+
+3. Result
+=========
+
+The estimate now reads 1.22 times sign-off's worst drop on VDD and 1.28 times on VSS, on the side of caution, and
+VSS above VDD as sign-off does. It reads the link partitions as the worst on both rails, where sign-off reads the
+memory partition's pins worst on VDD (14.6 mV) and a link partition's on VSS. Both are over the top's 2.5% share,
+so ``make ir-estimate`` now ends in failure on a grid that sign-off passes. ``make ir-estimate-broken`` passes: a
+missing report of the memory partition's run fails with ``missing or empty input``, and the first five feed points
+of each rail alone read 247% on VDD and 211% on VSS, over the share.
+
+4. Open
+=======
+
+The rest of the gap was not found. Sign-off may feed a partition's current by a rule that the midpoint square does
+not reproduce, or solve the partitions' pins with the partitions' own grids below them; neither was checked, and
+nothing of sign-off's scripts was used to find it. ``ir_estimate_top`` stays in the pending list with these figures.

@@ -119,7 +119,10 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
 - The top's tree builds the tree of its own registers about 420 ps deep even with the partitions off it, and
   its depth moves between builds (456 to 506 ps of insertion delay); trunks for the partitions alone did not
   change that (`runs/far_bits_south.rst`, section 4).
-- The early IR estimate reads a fifth of the sign-off drop (`runs/top_grid.rst`).
+- The early IR estimate, now fed at the midpoint of each partition supply pin as sign-off feeds it, reads 2.55% on
+  VDD and 2.82% on VSS where sign-off reads 2.09% and 2.21%, 1.22 and 1.28 times sign-off and over the 2.5% share,
+  so `make ir-estimate` fails on a grid that sign-off passes; spread over every crossing of the pins it had read a
+  fifth (`runs/ir_estimate_midpoint.rst`).
 
 The review table's weaknesses are in `doc/design_review.rst`, among them two link reset windows around a start
 that the RTL resolves wrongly (W-7, W-8), found by reading the RTL and not covered by any bench case.
