@@ -57,7 +57,7 @@ $(1)_PREVIOUS    := $(FLOW_BUILD)/$(1)/1_synth/$(1).v \
                     $(patsubst %,$(FLOW_BUILD)/$(1)/%.odb,$(filter-out $(lastword $(STAGE_NAMES)),$(STAGE_NAMES)))
 
 $(FLOW_BUILD)/$(1)/1_synth.sum: $(RTL_FILES) $$($(1)_CONSTRAINTS) tools/synth.tcl tools/tools.mk \
-    $(VIEWS_$(1)) FORCE
+    $(VIEWS_$(1)) $(patsubst %.lef,%_ss.lib,$(VIEWS_$(1))) FORCE
 	$$(update_sum)
 
 $$($(1)_NETLIST): $(FLOW_BUILD)/$(1)/1_synth.sum
@@ -110,6 +110,10 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/8_detail_place.odb flow/vi
 	  $$(call place_and_route,flow/views.tcl,$(FLOW_BUILD)/$(1)/views_ff.log)
 
 views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+
+# The SS model comes with the abstract; a level above synthesizes against it.
+$(FLOW_BUILD)/$(1)/views/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/views/$(1).lef
+	@test -s $$@ || { echo "$$@: the view session wrote no SS model"; exit 1; }
 
 # No vertical overflow in the pin channels of the memory partition
 check-route-$(1): $(FLOW_BUILD)/$(1)/9_global_route.odb

@@ -91,6 +91,9 @@ $(FLOW_BUILD)/$(1)/views_routed/$(1).lef: $(FLOW_BUILD)/$(1)/17_final.odb flow/v
 $(FLOW_BUILD)/$(1)/views_routed/$(1)_clock.tsv: $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
 	@test -s $$@ || { echo "$$@: the final stage wrote no clock sinks"; exit 1; }
 
+$(FLOW_BUILD)/$(1)/views_routed/$(1)_ss.lib: $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
+	@test -s $$@ || { echo "$$@: the view session wrote no SS model"; exit 1; }
+
 views-routed-$(1): $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
 
 .PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) views-routed-$(1)
