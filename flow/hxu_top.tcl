@@ -71,6 +71,11 @@ set macro_halo        1.08
 # ----------------------------------------------------------------------------
 # Each partition's links on the north edge above it, the fabric on the south
 # edge under the memory partition, reset next to the clock at south centre.
+# Each scan chain enters at u_link_x and leaves through the top's own flops
+# after u_link_t, so the scan inputs stand under u_link_x and the scan outputs
+# under u_link_t. Left to the pin placer at south centre, scan_in[0] ran
+# 134 ps of buffered wire to u_link_x and missed its func budget by 9.2 ps
+# in sign-off (clean build of commit 8775e0c).
 proc above {instance width} {
   global partition_x
   set west [dict get $partition_x $instance]
@@ -84,6 +89,8 @@ set pin_edges [list \
   top     [above u_link_z $link_width]  {lnk_z*} \
   top     [above u_link_t $link_width]  {lnk_t*} \
   bottom  [above u_mem $mem_width]      {fab_*} \
+  bottom  [above u_link_x $link_width]  {scan_in*} \
+  bottom  [above u_link_t $link_width]  {scan_out*} \
   bottom  [format "%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] {core_rst_n}]
 
 # Pins one M5 track apart left the first detailed route with spacing markers
