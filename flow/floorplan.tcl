@@ -207,10 +207,13 @@ foreach {edge range patterns} $pin_edges {
 }
 
 # Scan pins in chain order from west to east, so that chain k takes the k-th
-# column of flops after placement.
+# column of flops after placement. A level whose pin_edges place its scan
+# pins (scan_pins_in_edges) leaves them out of the group.
 set scan_names [ports_matching scan_en]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+if {![info exists scan_pins_in_edges] || !$scan_pins_in_edges} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
 set_io_pin_constraint -pin_names $scan_names -region $scan_pin_edge:* -group -order
 

@@ -92,6 +92,7 @@ set pin_edges [list \
   bottom  [above u_link_x $link_width]  {scan_in*} \
   bottom  [above u_link_t $link_width]  {scan_out*} \
   bottom  [format "%.2f-%.2f" [expr {$centre - 6}] [expr {$centre + 6}]] {core_rst_n}]
+set scan_pins_in_edges 1
 
 # Pins one M5 track apart left the first detailed route with spacing markers
 # between neighbours at the die edge. About 270 link pins share each 84 um
