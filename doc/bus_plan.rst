@@ -234,7 +234,10 @@ Every crossing meets setup and hold at both corners with every clock tree propag
 outputs gated by the top's reset register missed setup by 4.1 ps on that build (20.7 ps in the release build); with
 the top built again so that its repair counts their budgets from the unit's mean register, they meet it at
 +28.6 ps, and the crossings' figures above are unchanged (run record Top repair with output budgets counted from
-the unit's mean register).
+the unit's mean register). The top that a clean make synthesizes on the current partition models (build fix, run
+record Clean make signoff, and the top's scan pins) meets inside every level but misses the spinor crossing by
+23.8 ps on one far bit, ``u_mem/spn_y_data[371]`` to ``u_link_y``, whose first piece the router took 513 um for a
+281 um span; the other groups read return +96.7 ps, scan +118.6 ps and link ports +60.2 ps.
 
 6. Open
 =======

@@ -253,4 +253,6 @@ at the source, slew margin and bus loads by route). Its views were not collected
   320 ps at SS, up to 966 ps) and, in flat timing, one reset-gated link output 4.1 ps short of its 400 ps output
   delay. The top built again at commit d0128ee on the same partitions, whose repair counts the output budgets from
   the unit's mean register, meets that output at +28.6 ps in flat timing; its views were not collected by
-  ``make handoff`` either.
+  ``make handoff`` either. The top that a clean make synthesizes on the current partition models, with its scan
+  pins under ``u_link_x`` and ``u_link_t`` (build fix), misses one far bus bit's setup by 14.7 ps in sign-off and
+  23.8 ps in flat timing.

@@ -78,6 +78,12 @@ mid_pins, hxu_mem (slack)   sign-off slack      -11.8       -737.9    +1.8      
 unit_mean_budgets, hxu_top  GDS, sign-off       +14.5       0.0       +8.9       n/r       0          n/r
 unit_mean_budgets, flat     flat, extracted     +8.4        0.0       +1.6       n/r       n/r        n/r
 ir_estimate_midpoint        IR estimate         n/r         n/r       n/r        n/r       n/r        n/r
+clean_signoff, hxu_link     GDS, sign-off       +11.6       0.0       +3.8       0         0          n/r
+clean_signoff, hxu_mem      GDS, sign-off       +8.9        0.0       +0.2       0         0          n/r
+clean_signoff, hxu_top      sign-off slack      -9.2        n/r       n/r        n/r       n/r        n/r
+clean_signoff, top fix      sign-off, cut off   -14.7       n/r       +8.5       0         n/r        n/r
+clean_signoff, flat         flat, extracted     -23.8       n/r       +2.3       n/r       n/r        n/r
+clean_signoff, strip        global route        n/r         n/r       n/r        stopped   n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -161,6 +167,12 @@ budgets            on build fb4's partitions; ``flat-final``,  ``build/flat/fina
 ir_estimate\_      ``ir-estimate``, ``ir-estimate-broken``     ``build/flat/ir/ir_estimate.rpt``, sign-off's
 midpoint           on build umb, and a scratch copy of the     ``ir/VDD.current.csv`` of the top's whole run
                    check with the solver's wire currents
+clean\_signoff     ``make signoff TOOL_THREADS=8`` on a clean  ``hxu_link/signoff`` and ``hxu_mem/signoff``
+                   clone of commit 8775e0c (build clean); the  reports, excerpts ``runs/signoff/clean_hxu_link.txt``
+                   top again at commit dfe4d31 (build fix),    and ``clean_hxu_mem.txt``; the top's
+                   its whole sign-off cut off after lvs;       ``17_final*.rpt``, ``build/flat/final/flat_timing.rpt``
+                   ``flat-final``, ``scan-flush``; a strip
+                   closure trial stopped at global route
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -205,4 +217,5 @@ partition_closure.rst               hold at the source, slew margin and bus load
 mid_pins.rst                        memory bus pins grouped by destination within reach, two trials not taken
 unit_mean_budgets.rst               the top's repair with output budgets from the unit's mean register
 ir_estimate_midpoint.rst            the early IR estimate fed at the partitions' pin midpoints
+clean_signoff.rst                   make signoff on a clean checkout, and the top's scan pins
 ==================================  ======================================================================
