@@ -99,7 +99,11 @@ def main():
     if errors:
         sys.exit(f"gds_merge: {errors} errors, no GDS written")
 
-    merged.write(args.out)
+    # Without timestamps the same DEF and cell layouts give the same bytes, so
+    # a level built again matches the GDS that its sign-off run read.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds_merge: {args.out} with {len(used)} masters")
 
 
