@@ -10,6 +10,7 @@
 # branches are resized or a delay cell is added, the changed nets are routed
 # again and the top is extracted again.
 source flow/clock_sinks.tcl
+source flow/eco_edit.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -417,14 +418,7 @@ for {set round 0} {$round <= $clock_balance_eco_rounds} {incr round} {
   report_balance $report "Round $round, predicted (ps)" $predicted $sinks
 
   # Apply, legalize the new and resized cells alone, and route again
-  global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [eco_edit_begin]
   set nets {}
   foreach {name edit} [concat {*}$edits] {
     if {[lindex $edit 0] eq "add"} {
@@ -446,19 +440,7 @@ for {set round 0} {$round <= $clock_balance_eco_rounds} {incr round} {
     puts $report "Round $round: $name, [lrange $edit 0 1]"
   }
   puts $report ""
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_end_iter $route_iterations
+  eco_edit_end $locked $nets $drc_file
 }
 puts $report [format "%-12s %d" "cells added" $added]
 puts $report [format "%-12s %d" "resized" $resized]

@@ -43,19 +43,32 @@ set before_hold  [worst_slack -min -corner ff]
 puts [format "eco: before, setup %.1f ps at ss, hold %.1f ps at ff" $before_setup $before_hold]
 
 # ----------------------------------------------------------------------------
+# Far bus pieces
+# ----------------------------------------------------------------------------
+set strip_drc_file $build_dir/reports/15_eco.strip.drc.rpt
+file delete $strip_drc_file
+if {[info exists bus_memory]} {
+  source flow/bus_strip_eco.tcl
+  extract_for_timing
+  puts [format "eco: after strip repeaters, setup %.1f ps at ss, hold %.1f ps at ff" \
+          [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # At a level with partitions, the output budgets that count from the mean
 # arrival are counted from the unit's mean for the repair
 # (flow/unit_mean_budgets.tcl) and set back after it.
-set repair_setup $before_setup
+set repair_setup [worst_slack -max -corner ss]
+set repair_hold  [worst_slack -min -corner ff]
 if {[info exists unit_mean_outputs]} {
   source flow/unit_mean_budgets.tcl
   tighten_output_budgets ss
   set repair_setup [worst_slack -max -corner ss]
   puts [format "eco: setup %.1f ps at ss with the unit's mean" $repair_setup]
 }
-if {$repair_setup < $eco_setup_margin || $before_hold < $eco_hold_margin} {
+if {$repair_setup < $eco_setup_margin || $repair_hold < $eco_hold_margin} {
   routed_repair $eco_setup_margin $eco_hold_margin $rules_file \
     [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
           -droute_end_iter $route_iterations -output_drc $drc_file]
@@ -81,10 +94,12 @@ puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $aft
 close $summary
 
 set markers 0
-if {[file exists $drc_file]} {
-  set stream [open $drc_file]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
+foreach file [list $drc_file $strip_drc_file] {
+  if {[file exists $file]} {
+    set stream [open $file]
+    incr markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
 }
 set antennas [check_antennas -report_file $build_dir/reports/15_eco.antenna.rpt]
 save_checked_stage 15_eco "router markers and antennas" [expr {$markers + $antennas}] $drc_file
