@@ -86,16 +86,19 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 	  --link-out constraints/hxu_link_bus_loads.sdc --mem-out constraints/hxu_mem_bus_loads.sdc \
 	  --piece-limit $$(sed -n 's/^set bus_piece_limit *//p' flow/hxu_top.tcl)
 
-# Every check at every level, partitions first
 # Every check at every level, partitions first, then the project's own
 # checks; every level runs even after one fails, and the target fails at
 # the end if any did.
+# SIGNOFF_ARGS passes options to every level's run, such as --record after a
+# change that moves the recorded figures.
+SIGNOFF_ARGS ?=
+
 signoff: all
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  vars="-D build=$(FLOW_BUILD)"; \
 	  if [ $$level = hxu_top ]; then vars="$$vars -D bumps=$(BUMPS)"; fi; \
-	  signoff run signoff/$$level.toml $$vars --out $(FLOW_BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $$vars $(SIGNOFF_ARGS) --out $(FLOW_BUILD)/signoff/$$level || status=1; \
 	done; \
 	for check in $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush; do \
 	  $(MAKE) $$check || status=1; \
