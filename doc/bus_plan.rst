@@ -237,7 +237,10 @@ the top built again so that its repair counts their budgets from the unit's mean
 the unit's mean register). The top that a clean make synthesizes on the current partition models (build fix, run
 record Clean make signoff, and the top's scan pins) meets inside every level but misses the spinor crossing by
 23.8 ps on one far bit, ``u_mem/spn_y_data[371]`` to ``u_link_y``, whose first piece the router took 513 um for a
-281 um span; the other groups read return +96.7 ps, scan +118.6 ps and link ports +60.2 ps.
+281 um span; the other groups read return +96.7 ps, scan +118.6 ps and link ports +60.2 ps. The ECO stage now puts
+a repeater in the strip beside the memory pin of each far piece that misses setup by less than its margin, half way
+along (two bits on the build of record, rec2), and there the spinor crossing meets at +26.1 ps with the other
+figures unchanged (run record Strip repeaters on far bus pieces that miss setup, by ECO).
 
 6. Open
 =======

@@ -305,9 +305,11 @@ DR-20  Closed for the clock check and the crossings. Flat timing propagates ever
        gated by the top's reset register, 4.1 ps short against the unit's mean arrival on build fb4, meets setup
        at +28.6 ps once the top's repair counts the output budgets from the unit's mean register, and flat
        timing passes inside every level (run record Top repair with output budgets counted from the unit's mean
-       register). On the build of record, whose top a clean make synthesizes on the current partition models,
-       every level inside meets and one far bus bit of the spinor crossing misses by 23.8 ps, the DR-17 cause
-       (run record Clean make signoff, and the top's scan pins).
+       register). On build fix, whose top a clean make synthesizes on the current partition models, every level
+       inside met and one far bus bit of the spinor crossing missed by 23.8 ps, the DR-17 cause; the ECO stage's
+       strip repeaters mend such pieces, and on the build of record (rec2) flat timing passes, the spinor
+       crossing at +26.1 ps (run records Clean make signoff, and the top's scan pins, section 4; Strip repeaters on
+       far bus pieces that miss setup, by ECO).
 DR-21  Open, as DR-17.
 DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
 DR-23  Closed. The unit's window over every flop and SRAM clock pin is 50.3 ps at SS and 49.9 ps at FF, with an

@@ -84,6 +84,11 @@ clean_signoff, hxu_top      sign-off slack      -9.2        n/r       n/r       
 clean_signoff, top fix      sign-off, cut off   -14.7       n/r       +8.5       0         n/r        n/r
 clean_signoff, flat         flat, extracted     -23.8       n/r       +2.3       n/r       n/r        n/r
 clean_signoff, strip        global route        n/r         n/r       n/r        stopped   n/r        n/r
+bus_strip_eco, hxu_top      sign-off slack      +50.1       0.0       +8.5       n/r       0          n/r
+rec2, hxu_link              GDS, sign-off       +11.6       0.0       +3.8       0         0          n/r
+rec2, hxu_mem               GDS, sign-off       +8.9        0.0       +0.2       0         0          n/r
+rec2, hxu_top               GDS, sign-off       +50.1       0.0       +8.5       0         0          n/r
+rec2, flat                  flat, extracted     +14.3       0.0       +2.3       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -173,6 +178,12 @@ clean\_signoff     ``make signoff TOOL_THREADS=8`` on a clean  ``hxu_link/signof
                    its whole sign-off cut off after lvs;       ``17_final*.rpt``, ``build/flat/final/flat_timing.rpt``
                    ``flat-final``, ``scan-flush``; a strip
                    closure trial stopped at global route
+bus_strip\_eco     the ECO stage of commit e7bbe66 by hand on  ``hxu_top/reports/15_eco.strip.rpt``, ``15_eco.rpt``,
+                   a copy of build rec's ``15_antenna``, fill  ``17_final.bus_pieces.rpt``; sign-off ``report.json``
+                   and final; sign-off slack and electrical
+rec2               ``make signoff -j2 TOOL_THREADS=8`` on      the sign-off reports, excerpts
+                   a clean clone of commit e7bbe66; the top's  ``runs/signoff/rec2_*.txt``; the make's log
+                   run again with ``--record``                 (``build/flat/final/flat_timing.rpt``, scan flush)
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -218,4 +229,5 @@ mid_pins.rst                        memory bus pins grouped by destination withi
 unit_mean_budgets.rst               the top's repair with output budgets from the unit's mean register
 ir_estimate_midpoint.rst            the early IR estimate fed at the partitions' pin midpoints
 clean_signoff.rst                   make signoff on a clean checkout, and the top's scan pins
+bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces that miss setup
 ==================================  ======================================================================

@@ -90,3 +90,66 @@ checks on the same build read:
 The build of commit 66647a4 with the top of commit d0128ee (build umb, run record Top repair with output budgets
 counted from the unit's mean register) read SIGNOFF OPEN on electrical alone and FLAT TIMING PASS, but its top's
 netlist came from earlier partition models and cannot be made again from the committed files.
+
+4. Make signoff on a new machine, with strip repeaters
+======================================================
+
+The machine that held builds clean and fix was replaced, and every build folder went with it. ``make signoff -j2
+TOOL_THREADS=8`` then ran on a clean clone of commit e7bbe66 (build rec2), which adds the ECO's strip repeaters
+(run record Strip repeaters on far bus pieces that miss setup, by ECO) and writes GDS without timestamps. Every level
+was built from synthesis in about 25 minutes. A first make of commit b4510c2 on the new machine (build rec) had
+reproduced build fix's flow figures (the top's final stage -11.7 ps at SS, hold +8.8 ps at FF) before it was
+stopped in the memory partition's sign-off for this one.
+
+The partitions' whole runs read the same as in build clean, group for group and figure for figure:
+
+.. code-block:: text
+
+   SIGNOFF PASS hxu_link: 29 passed   setup +11.6 ps, hold +3.8 ps, 54.7 mW   (runs/signoff/rec2_hxu_link.txt)
+   SIGNOFF PASS hxu_mem: 29 passed    setup +8.9 ps, hold +0.18 ps, 132.0 mW  (runs/signoff/rec2_hxu_mem.txt)
+
+The top's figures moved with the strip repeaters, and sign-off's record group compares them with
+``runs/signoff.csv``. Its run from the make was stopped as it started, and the same command ran at once with
+``--record`` added on the same build (``make signoff SIGNOFF_ARGS=--record`` does this from commit 3d7e36e on).
+The make went on with the project's checks meanwhile:
+
+.. code-block:: text
+
+   floorplan check: PASS (hxu_link, hxu_mem, hxu_top)
+   func  spn          1588 paths  setup +26.1 ps  hold +139.9 ps
+   func  ret           812 paths  setup +96.7 ps  hold +148.8 ps
+   func  scan           48 paths  setup +118.6 ps hold +39.6 ps
+   func  link         1056 paths  setup +60.2 ps  hold +36.6 ps
+   func  inside top   3713 paths  setup +19.2 ps  hold +2.3 ps
+   func  inside u_mem 22109 paths setup +14.3 ps  hold +11.9 ps
+   func  inside u_link_* 15776 paths each, setup +33.9 ps, hold +8.1 ps
+   ss  insertion 494.1 ps, skew 56.4 ps, spread of the partitions' mean arrivals 17.4 ps
+   ff  insertion 329.5 ps, skew 33.9 ps, spread 7.0 ps
+   FLAT CLOCK PASS
+   Budgets: a share is over its budget by up to 253.0 ps, beyond the tolerance of 0 ps.
+   FLAT TIMING PASS
+   scan: 8 passed, 0 failed (chains of 5,453 to 5,459 flops); scan: PASS at hxu_link hxu_mem hxu_top
+
+The spinor crossing, -23.8 ps on build fix, meets at +26.1 ps, and ``flat_spn_far_bit`` leaves the pending list.
+The budget report still finds the shares over their budgets that ``flat_budgets`` lists.
+
+The top's whole run with ``--record`` on build rec2 read:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1199 pins over; worst bus_repeater_channel1626/A 1.055 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed    (VDD 14.6 mV, 2.09%; VSS 15.5 mV, 2.21%; 357.7 mW with the partitions)
+   PASS  lvs          7 of 7 items passed
+   PASS  drc, levels, goals
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.050096 hold_slack_ns=0.00852 synth_cells=4565 wire_length_um=1.0774e+06
+   SIGNOFF OPEN hxu_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+(``runs/signoff/rec2_hxu_top.txt``.) Setup at SS is +50.1 ps on ``u_mem/spn_z_data[70]`` to ``u_link_z``, where the
+flow's final stage reads +14.6 ps on another endpoint. ``hxu_top:slack`` left the pending list with the ECO; the
+electrical row's figures are those of this run. Build rec2 is the build of record. The top's final stage holds
+13,486 placed cells (4,565 logic, 135 clock tree, 3,412 hold buffers, 1,684 port buffers, 1,275 repair buffers,
+2,415 bus repeaters, two of them in the strip), and the whole design 249,759.

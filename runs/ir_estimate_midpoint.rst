@@ -60,3 +60,35 @@ of each rail alone read 247% on VDD and 211% on VSS, over the share.
 The rest of the gap was not found. Sign-off may feed a partition's current by a rule that the midpoint square does
 not reproduce, or solve the partitions' pins with the partitions' own grids below them; neither was checked, and
 nothing of sign-off's scripts was used to find it. ``ir_estimate_top`` stays in the pending list with these figures.
+
+5. Wire currents of both solvers on build rec2
+==============================================
+
+On build rec2 (run record Clean make signoff, and the top's scan pins, section 4) the estimate reads as on build umb,
+17.87 mV (2.553%) on VDD and 19.76 mV (2.823%) on VSS, and ``make ir-estimate`` fails. The top's whole sign-off
+run there wrote its ``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv`` with every partition at its own run's power
+(357.6 mW in all, a worst drop of 14.6 mV). The estimate was run once more in a scratch copy of the check with the
+solver's wire currents written (``-enable_em``), and both were compared by a scratch script, which is not
+committed.
+
+At the pins of the top's own cells the estimate reads lower or about the same: in bins of 50 um along the die, its
+worst drop is up to 1.43 mV under sign-off's (3.17 against 4.60 mV in the south strip at 400 to 450 um) and at most
+0.25 mV over it. At the partitions' pins the estimate is
+higher: 17.60 to 17.87 mV at the link partitions against sign-off's 13.47 to 13.95 mV, and 16.50 mV at ``u_mem``
+against 14.65 mV. Over ``u_link_x`` (x from 5 to 88 um) both carry the same currents through each via layer, 78.4
+and 78.2 mA from M5 to M6 through the same 542 via nodes, but the nodes differ above it:
+
+=================  ======================  ======================
+Vias               Sign-off (nodes, mA)    Estimate (nodes, mA)
+=================  ======================  ======================
+M5 to M6           542, 78.38              542, 78.21
+M6 to M7           361, 75.63              722, 76.22
+M7 to M8           11,210, 186.51          7,980, 201.78
+M8 to M9           3,610, 89.27            1,800, 91.97
+=================  ======================  ======================
+
+The largest current through one M5 to M6 node is 4.81 mA in sign-off and 2.22 mA in the estimate. Over ``u_mem``
+the node counts differ the same way (M6 to M7 1,349 against 2,698, M8 to M9 12,336 against 6,000). The two solvers
+thus divide the via arrays of the upper grid into nodes differently, which is where the rest of the gap is now
+sought; how each counts an array's cuts into its resistance was not read, and the estimate was not changed.
+``ir_estimate_top`` stays in the pending list.
