@@ -178,7 +178,7 @@ clean\_signoff     ``make signoff TOOL_THREADS=8`` on a clean  ``hxu_link/signof
                    its whole sign-off cut off after lvs;       ``17_final*.rpt``, ``build/flat/final/flat_timing.rpt``
                    ``flat-final``, ``scan-flush``; a strip
                    closure trial stopped at global route
-bus_strip\_eco     the ECO stage of commit e7bbe66 by hand on  ``hxu_top/reports/15_eco.strip.rpt``, ``15_eco.rpt``,
+bus_strip\_eco     the ECO stage of commit e7bbe66 alone, on   ``hxu_top/reports/15_eco.strip.rpt``, ``15_eco.rpt``,
                    a copy of build rec's ``15_antenna``, fill  ``17_final.bus_pieces.rpt``; sign-off ``report.json``
                    and final; sign-off slack and electrical
 rec2               ``make signoff -j2 TOOL_THREADS=8`` on      the sign-off reports, excerpts

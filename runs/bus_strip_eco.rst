@@ -43,7 +43,7 @@ them as bus repeaters.
 3. Trial on the top of commit b4510c2
 =====================================
 
-The ECO stage of the changed flow ran by hand on a copy of build rec's ``15_antenna`` database, with the partitions'
+The ECO stage of the changed flow ran outside make on a copy of build rec's ``15_antenna`` database, with the partitions'
 routed views of the same build, four threads, and fill and final after it (a scratch build). Two runs of the stage,
 before and after the legalize-and-route steps were shared with the clock balance, wrote the same database.
 
