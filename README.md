@@ -144,9 +144,9 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 25.0 minutes at commit
-3d7e36e (`ci: 9 passed, 0 failed`), with the memory partition's whole sign-off running beside it; later commits
-change documents, run records, the pending list and the recorded figures only.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 17.2 minutes at commit
+1b5c19d (`ci: 9 passed, 0 failed`); an earlier one at commit 3d7e36e, with the memory partition's whole sign-off
+running beside it, took 25.0 minutes. Later commits change documents only.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
