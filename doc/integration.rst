@@ -256,4 +256,5 @@ at the source, slew margin and bus loads by route). Its views were not collected
   ``make handoff`` either. The top that a clean make synthesizes on the current partition models, with its scan
   pins under ``u_link_x`` and ``u_link_t`` (build fix), misses one far bus bit's setup by 14.7 ps in sign-off and
   23.8 ps in flat timing. With strip repeaters from the ECO stage on such pieces (build rec2), the top meets setup
-  in sign-off and flat timing passes; its views were not collected by ``make handoff``.
+  in sign-off and flat timing passes; ``make handoff`` collected the views of every level of that build, whose
+  manifests stand in ``runs/handoff_manifests_rec2.txt``.

@@ -153,3 +153,7 @@ flow's final stage reads +14.6 ps on another endpoint. ``hxu_top:slack`` left th
 electrical row's figures are those of this run. Build rec2 is the build of record. The top's final stage holds
 13,486 placed cells (4,565 logic, 135 clock tree, 3,412 hold buffers, 1,684 port buffers, 1,275 repair buffers,
 2,415 bus repeaters, two of them in the strip), and the whole design 249,759.
+
+``make handoff TOOL_THREADS=8`` on build rec2 then collected the GDS, LEF, Liberty at SS, TT and FF, final netlist,
+SPEF and SDC of both modes of every level without building anything again; its manifests, each naming commit e7bbe66
+without changes in the checkout, stand in ``runs/handoff_manifests_rec2.txt``.
