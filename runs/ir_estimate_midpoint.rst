@@ -89,12 +89,12 @@ M8 to M9           3,610, 89.27            1,800, 91.97
 
 The largest current through one M5 to M6 node is 4.81 mA in sign-off and 2.22 mA in the estimate. Over ``u_mem``
 the node counts differ the same way (M6 to M7 1,349 against 2,698, M8 to M9 12,336 against 6,000). The two solvers
-thus divide the via arrays of the upper grid into nodes differently. Over ``u_link_x`` at x = 47.3 um, sign-off's
-M8 to M9 currents leave from nodes 0.456 um apart across the 2 um straps (y = 96.968, 97.424, 97.880, 98.336 and
-98.792 um), one for each row of cuts, while the estimate's leave from the strap's centre line alone (y = 97.88 um),
-and its M6 to M7 vias stand as two nodes 0.273 um apart where sign-off has one. An array lumped at one node crowds
-its current into a point of a thin strap, which reads more drop; that would explain an estimate above sign-off at
-the partitions' pins, where all the current climbs the stack, and not at the top's cells. It is a reading of the
+thus divide the via arrays of the upper grid into nodes differently. At the M8 to M9 crossing over ``u_link_x``
+at x = 47.3 to 49.1 um, y = 97.0 to 98.8 um (a 17 by 18 array of cuts), sign-off's currents pass through a grid of
+5 by 5 nodes 0.456 um apart, and the estimate's through 5 nodes on the M8 strap's centre line (y = 97.88 um); its
+M6 to M7 vias stand as two nodes 0.273 um apart where sign-off has one. A via array held to one line of nodes
+crowds its current across the width of a thin strap, which reads more drop; that would explain an estimate above
+sign-off at the partitions' pins, where all the current climbs the stack, and not at the top's cells. It is a reading of the
 node positions, not a result: how each solver counts an array's cuts into its resistance was not read, and the
 estimate was not changed.
 ``ir_estimate_top`` stays in the pending list.
