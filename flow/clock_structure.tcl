@@ -280,6 +280,31 @@ detailed_placement
 set tap_names [lmap {region tap} $taps { [lindex $tap 2] getName }]
 clock_tree_synthesis -root_buf $tap_buffer -buf_list $clock_buffers -clk_nets $tap_names {*}$clock_leaf_options
 
+# The builder roots each tap net in a buffer of its own, whose only load is
+# the tap: a stage that adds its delay and splits nothing. The tap drives the
+# builder's first level directly.
+set merged_roots 0
+dict for {region tap} $taps {
+  set tap_net [lindex $tap 2]
+  set loads [lmap iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {[[$root getMaster] getName] ni [concat $clock_buffers $tap_buffer]} continue
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  incr merged_roots
+}
+puts "clock structure: $merged_roots tap nets drive the builder's first level directly"
+
 # ----------------------------------------------------------------------------
 # Tap balance
 # ----------------------------------------------------------------------------
@@ -322,22 +347,46 @@ dict for {region arrival} $arrivals {
   puts [format "clock structure: tap %-12s %5d sinks, %.1f ps as built" $region [lindex $arrival 3] [lindex $arrival 0]]
 }
 set pads 0
+set pads_kept 0
+set settled {}
 for {set round 0} {$round < $pad_rounds} {incr round} {
-  set changed 0
+  set added {}
   dict for {region arrival} $arrivals {
-    if {$latest - [lindex $arrival 0] < $pad_step / 2.0} continue
+    if {[dict exists $settled $region] || $latest - [lindex $arrival 0] < $pad_step / 2.0} continue
     set tap_inst [$block findInst clkbuf_tap_$region]
     set input [[$tap_inst findITerm A] getNet]
     lassign [$tap_inst getLocation] x y
     set pad_net [structure_buffer pad_$pads $pad_buffer [to_um $x] [to_um $y] $input]
     [$tap_inst findITerm A] disconnect
     [$tap_inst findITerm A] connect $pad_net
+    dict set added $region [lindex $structure_cells end]
     incr pads
-    incr changed
   }
-  if {$changed == 0} break
+  if {[dict size $added] == 0} break
   detailed_placement
   set arrivals [tap_arrivals]
+
+  # A pad that takes its tap more than pad_overshoot past the latest comes
+  # out again, and that tap is left early by less than a pad.
+  set removed 0
+  dict for {region pad} $added {
+    if {[lindex [dict get $arrivals $region] 0] <= $latest + $pad_overshoot} continue
+    set tap_inst [$block findInst clkbuf_tap_$region]
+    set input [[$pad findITerm A] getNet]
+    set pad_net [[$pad findITerm Y] getNet]
+    [$tap_inst findITerm A] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    [$tap_inst findITerm A] connect $input
+    set structure_cells [lsearch -all -inline -not -exact $structure_cells $pad]
+    dict set settled $region 1
+    incr removed
+  }
+  incr pads_kept [expr {[dict size $added] - $removed}]
+  if {$removed > 0} {
+    puts "clock structure: $removed pads taken out again, over the latest tap by more than $pad_overshoot ps"
+    set arrivals [tap_arrivals]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -359,11 +408,11 @@ dict for {region arrival} $arrivals {
   lassign $arrival mean earliest latest_sink count
   puts $report [format "%-24s %6d %10.1f %10.1f %10.1f" $region $count $mean $earliest $latest_sink]
 }
-puts $report [format "%-24s %6d" pads $pads]
+puts $report [format "%-24s %6d" pads $pads_kept]
 close $report
 
 foreach buffer $structure_cells {
   set_dont_touch [get_cells [$buffer getName]]
   set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }
-puts "clock structure: [llength $structure_cells] cells, [dict size $taps] taps, $pads pads"
+puts "clock structure: [llength $structure_cells] cells, [dict size $taps] taps, $pads_kept pads"

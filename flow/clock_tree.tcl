@@ -131,7 +131,13 @@ dict for {key iterms} $macro_groups {
   foreach driver_iterm [$best getITerms] {
     set name [[$driver_iterm getMTerm] getName]
     if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
-      [$buffer findITerm $name] connect [$driver_iterm getNet]
+      # A structure's tap net is dont_touch, and a tap may feed leaves
+      # directly: the macro's buffer joins it all the same.
+      set feed [$driver_iterm getNet]
+      set held [$feed isDoNotTouch]
+      $feed setDoNotTouch 0
+      [$buffer findITerm $name] connect $feed
+      $feed setDoNotTouch $held
     } elseif {[$driver_iterm isOutputSignal]} {
       [$buffer findITerm $name] connect $net
     }

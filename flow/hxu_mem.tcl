@@ -103,6 +103,7 @@ set north_groups      3
 set south_columns     4
 set pad_step          20.0
 set pad_rounds        8
+set pad_overshoot     3.0
 set lane_tap_sinks    20
 set clock_leaf_options {-max_slew 45}
 
