@@ -64,6 +64,22 @@ proc load_backend_stage {stage {tree_built 1}} {
   }
 }
 
+# The port budgets count from a register that the constraints choose by its
+# clock arrival as they are read. Read with the database alone, they saw the
+# tree without its wires and chose a register 20 to 28 ps off the memory
+# partition's extracted mean, where sign-off, which reads them on its own
+# extraction, chose another. A stage reads them again once its wires are
+# estimated or extracted.
+proc read_constraints_on_wires {} {
+  global clock_wire_layer
+  read_constraints
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # A stage whose check finds faults keeps its database under another name, so
 # that make never takes it for a clean one.
 proc save_checked_stage {stage what count detail} {

@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/backend.tcl
 load_backend_stage 10_clock_tree
 estimate_parasitics -placement
+read_constraints_on_wires
 
 # Every switching port gets a buffer of its own. Clock and case-analysis
 # ports are left out by the command.

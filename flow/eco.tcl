@@ -25,6 +25,7 @@ proc extract_for_timing {} {
   foreach corner $corners {
     read_spef -corner $corner $build_dir/15_eco.spef
   }
+  read_constraints_on_wires
 }
 
 # ----------------------------------------------------------------------------

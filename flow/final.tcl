@@ -18,6 +18,7 @@ write_spef $build_dir/17_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/17_final.spef
 }
+read_constraints_on_wires
 write_stage_reports 17_final
 if {[info exists bus_memory]} {
   set bus_report_stage 17_final

@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/backend.tcl
 load_backend_stage 11_clock_repair
 estimate_parasitics -placement
+read_constraints_on_wires
 
 repair_timing -hold -hold_margin $hold_margin
 

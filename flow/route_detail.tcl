@@ -27,4 +27,5 @@ if {[file exists $drc_file]} {
 save_checked_stage 14_route_detail "router markers" $markers $drc_file
 
 estimate_parasitics -placement
+read_constraints_on_wires
 write_stage_reports 14_route_detail

@@ -122,6 +122,7 @@ global_route -congestion_report_file $congestion_file
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints_on_wires
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
@@ -137,4 +138,5 @@ check_supplies
 save_stage 13_route_global
 
 estimate_parasitics -global_routing
+read_constraints_on_wires
 write_stage_reports 13_route_global
