@@ -57,7 +57,7 @@ foreach net [$block getNets] {
   set side [expr {abs($pin_y - $memory_y1) < abs($pin_y - $memory_y0) ? "north" : "south"}]
   set x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
   set y [expr {$side eq "north" ? $strip_north : $strip_south}]
-  lappend far [list $net $x $y]
+  lappend far [list $net $x $y [$driver getInst]]
   puts $strip_report [format "%-22s %-28s %8.1f %9.1f %s at (%.1f, %.1f)" \
                         [[$memory_pin getMTerm] getName] $receiver_name $span $slack $side $x $y]
 }
@@ -70,11 +70,21 @@ if {[llength $far] == 0} {
   set locked [eco_edit_begin]
   set nets {}
   foreach entry $far {
-    lassign $entry net x y
+    lassign $entry net x y driver
     set name [$net getName]
     unset_dont_touch [get_nets [sta_name $name]]
+
+    # A piece from a channel repeater has a dont_touch driver, which the
+    # buffer insertion refuses: it is released for the insertion alone.
+    set held_driver [expr {![[$driver getMaster] isBlock] && [$driver isDoNotTouch]}]
+    if {$held_driver} {
+      unset_dont_touch [get_cells [sta_name [$driver getName]]]
+    }
     set buffer [insert_buffer -buffer_cell $bus_repeater -net [get_nets [sta_name $name]] -location [list $x $y] \
                   -buffer_name bus_repeater_strip -net_name bus_piece_strip]
+    if {$held_driver} {
+      set_dont_touch [get_cells [sta_name [$driver getName]]]
+    }
     set inst [$block findInst [get_full_name $buffer]]
     foreach iterm [$inst getITerms] {
       set piece [$iterm getNet]
