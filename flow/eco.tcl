@@ -56,6 +56,16 @@ if {[info exists bus_memory]} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold cells on paths that miss setup
+# ----------------------------------------------------------------------------
+set trim_drc_file $build_dir/reports/15_eco.hold_trim.drc.rpt
+file delete $trim_drc_file
+source flow/hold_trim_eco.tcl
+extract_for_timing
+puts [format "eco: after hold trim, setup %.1f ps at ss, hold %.1f ps at ff" \
+        [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # At a level with partitions, the output budgets that count from the mean
@@ -95,7 +105,7 @@ puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $aft
 close $summary
 
 set markers 0
-foreach file [list $drc_file $strip_drc_file] {
+foreach file [list $drc_file $strip_drc_file $trim_drc_file] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]
