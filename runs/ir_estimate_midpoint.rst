@@ -98,3 +98,43 @@ sign-off at the partitions' pins, where all the current climbs the stack, and no
 node positions, not a result: how each solver counts an array's cuts into its resistance was not read, and the
 estimate was not changed.
 ``ir_estimate_top`` stays in the pending list.
+
+6. Upper grid drawn finer, two trials
+=====================================
+
+Two changes to the estimate's scratch database followed the reading of section 5, both on build rec2's inputs and
+both run from scratch copies of the check (neither is committed, since neither moved the estimate toward
+sign-off). Both kept every via layer's cut count and stopped on any change of it. The figures are given in the
+following table (mV, worst pin of each kind).
+
+==========================================  ===========  ===========  ===========  ===========  ===========
+Run                                         VDD worst    VSS worst    Links, VDD   ``u_mem``,   Top cells,
+                                                                                   VDD          VDD
+==========================================  ===========  ===========  ===========  ===========  ===========
+estimate as committed                       17.87        19.76        17.60-17.87  16.50        6.25
+V7 and V8 arrays split in sub-arrays        17.87        19.76        17.60-17.87  16.50        n/r
+M8 and M9 straps split in five across       18.48        20.15        18.20-18.48  16.85        6.62
+sign-off, whole run of the top (rec2)       14.65        15.50        13.47-13.95  14.65        6.08
+==========================================  ===========  ===========  ===========  ===========  ===========
+
+The first trial replaced each V8 array (17 by 18 cuts) by 5 by 5 sub-arrays and each V7 array by 5 by 2,
+spread over the array's footprint. The solver's voltages and wire currents came out identical to the byte, as
+they did with 3 by 3, 9 by 9 and single-cut splits and with V6 split too. The solver sorts a via's cuts into
+bins of about 0.4 um along each strap and places every node on the strap's centre line, whatever the array: the
+V8 array over ``u_link_x`` at (48.28, 97.88) um already had five M8 nodes on y = 97.88 um and five M9 nodes on
+x = 48.28 um, which the sub-arrays only reproduced. Keeping the centre sub-array alone raised the drop to 20.48
+and 22.85 mV, so the cuts do count.
+
+The second trial drew each 2 um M8 and M9 strap, and the top's own supply pin shapes on them, as five straps of
+0.4 um with 1 nm gaps (touching shapes are joined into one with one centre line), and each V7 and V8 array as
+one sub-array a strap crossing. The crossing over ``u_link_x`` then became a 5 by 5 grid of nodes, as in
+sign-off, and the node counts over ``u_link_x`` at M8 matched sign-off's (5,700 at V7 and 1,800 at V8). The drop
+rose by 0.2 to 0.6 mV, away from sign-off's: nearly all of it came from M8, and splitting M7 in two as well
+added 0.05 mV. The estimate's largest current through one M5 to M6 node stayed 2.2 mA against sign-off's 4.8 mA,
+and through one M6 to M7 node 2.0 mA against 6.0 mA.
+
+The node layout of the upper grid is therefore not what sets the estimate above sign-off. The node currents
+differ most below M7, where sign-off passes a partition's current through fewer and more heavily loaded vias,
+and the rest of the gap is likely to lie there; how sign-off feeds a partition's current into the grid was not
+read. ``ir_estimate_top`` stays in the pending list after three attempts at agreement: the midpoint feed (with the
+two other pin cuts of section 2 before it) and the two trials above.
