@@ -296,9 +296,11 @@ DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check
        partitions' pin midpoints).
 DR-19  Closed for sign-off. The return bus and the spinor credits hold themselves at their source, so the
        memory partition adds no hold buffers to those inputs, and its whole sign-off passes, setup and hold at
-       every corner and mode among them. Its designed tree still reads 288.9 to 326.9 ps at SS against the plan's
-       300 ps, the latest pins being SRAM clock pins, and that miss stays listed (Memory partition clock
-       structure record, section 4).
+       every corner and mode among them. With each tap driving the tree builder's first level and no pad
+       more than 3 ps past the latest tap, its designed tree reads 262.4 to 299.8 ps at SS against the plan's
+       300 ps on build s16, whose whole sign-off of the partition passes with the constraints read on the
+       extracted wires and the hold trim of the ECO stage (run records Memory partition tree, taps driving
+       the first level, and Constraints on extracted wires and hold trim).
 DR-20  Closed for the clock check and the crossings. Flat timing propagates every tree, every crossing meets
        setup and hold (spinor +42.9 ps, scan +8.4 ps least), and the partitions' means lie within 11.3 ps at SS
        and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. The link output

@@ -882,26 +882,29 @@ south branch        BUFx16f             beside the root, drives four south taps 
 lane branches       BUFx16f             south band below each lane, one lane tap each
 taps                BUFx12              at the centroid of their registers, 12 in the north band
                                         (6 x 2), 4 in the south band, 8 in the lanes
-leaves              BUFx4 to BUFx12     the tree builder on the 24 tap nets
+leaves              BUFx4 to BUFx12     the tree builder on the 24 tap nets, each tap driving the
+                                        builder's first level
 pads                BUFx4               in front of early taps, until each tap's mean arrival is
-                                        within 10 ps of the latest
+                                        within 10 ps of the latest and none more than 3 ps after it
 SRAM clock pins     BUFx12 each         on the parent net of the nearest leaf
 ==================  ==================  =============================================================
 
-The registers of the north band are reached in seven cells. The results of the structure, on the partition of build
-memclk at the previous outline, are given in the following table (run record Memory partition, designed clock
-structure, section 3).
+The registers of the north band are reached in six cells. The results of the stock tree, of the structure on
+the partition of build memclk at the previous outline (run record Memory partition, designed clock structure,
+section 3) and of the structure with the taps driving the first level on build s16 (run record Memory partition
+tree, taps driving the first level) are given in the following table.
 
-=====================================  ==================  ==================
-Figure                                 Stock tree (s5)     Structure
-=====================================  ==================  ==================
-insertion delay, clock tree stage      415.4 ps            329.1 ps
-insertion delay, final (extracted)     405.1 ps            327.0 ps
-skew, final                            28.3 ps             42.4 ps
-=====================================  ==================  ==================
+=====================================  ===============  ===============  ===============
+Figure                                 Stock tree (s5)  Structure        Taps to first
+                                                        (memclk)         level (s16)
+=====================================  ===============  ===============  ===============
+insertion delay, clock tree stage      415.4 ps         329.1 ps         294.5 ps
+insertion delay, final (extracted)     405.1 ps         327.0 ps         299.8 ps
+skew, final                            28.3 ps          42.4 ps          37.4 ps
+=====================================  ===============  ===============  ===============
 
-The insertion delay of 327 ps is still over the partition's 300 ps. The latest pins are the SRAM clock pins, and
-the registers end at 285 to about 320 ps.
+The insertion delay now meets the partition's 300 ps with 0.2 ps in hand, its latest pin a register, and the
+SRAM clock pins lie within the registers' spread.
 
 11. Power plan
 ==============

@@ -89,6 +89,15 @@ rec2, hxu_link              GDS, sign-off       +11.6       0.0       +3.8      
 rec2, hxu_mem               GDS, sign-off       +8.9        0.0       +0.2       0         0          n/r
 rec2, hxu_top               GDS, sign-off       +50.1       0.0       +8.5       0         0          n/r
 rec2, flat                  flat, extracted     +14.3       0.0       +2.3       n/r       n/r        n/r
+mem_tap_levels, hxu_mem     sign-off slack      -15.9       -1549.0   n/r        n/r       n/r        n/r
+budget_reference, ECO       sign-off slack      -4.4        -46.1     +6.3       n/r       n/r        n/r
+reading, hxu_mem
+budget_reference, every     sign-off slack      -1.8        -1.8      n/r        n/r       n/r        n/r
+stage reading, hxu_mem
+s16, hxu_link               GDS, sign-off       +13.8       0.0       +7.3       0         0          n/r
+s16, hxu_mem                GDS, sign-off       +3.7        0.0       +5.4       0         0          n/r
+s16, hxu_top                GDS, sign-off       +47.8       0.0       +8.2       0         0          n/r
+s16, flat                   flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -184,6 +193,17 @@ bus_strip\_eco     the ECO stage of commit e7bbe66 alone, on   ``hxu_top/reports
 rec2               ``make signoff -j2 TOOL_THREADS=8`` on      the sign-off reports, excerpts
                    a clean clone of commit e7bbe66; the top's  ``runs/signoff/rec2_*.txt``; the make's log
                    run again with ``--record``                 (``build/flat/final/flat_timing.rpt``, scan flush)
+mem_tap_levels     the memory partition from its clock tree    ``hxu_mem/reports/10_clock_tree*.rpt``,
+                   stage on a copy of build rec2 at commit     ``17_final.tree.rpt``, the partition's
+                   18b6649, sign-off of the partition          sign-off ``report.json``
+budget\_           the memory partition's whole sign-off on    the sign-off's ``timing/func/SS/setup.rpt``
+reference          the copy, with the constraints read again   and its log; the ECO's log
+                   in the ECO stage, then in every stage
+                   (commit 360e277)
+s16                ``make -j2 TOOL_THREADS=8 all`` at commit   the sign-off reports, excerpts
+                   3a967fb on a copy of build rec2, every      ``runs/signoff/s16_*.txt``; ``17_final*.rpt``,
+                   level signed off whole; ``flat-final``,     ``15_eco.log`` and ``15_eco.hold_trim.rpt`` of
+                   ``scan-flush``, ``check-<level>``           each level; ``build/flat/final/flat_timing.rpt``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -230,4 +250,6 @@ unit_mean_budgets.rst               the top's repair with output budgets from th
 ir_estimate_midpoint.rst            the early IR estimate fed at the partitions' pin midpoints
 clean_signoff.rst                   make signoff on a clean checkout, and the top's scan pins
 bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces that miss setup
+mem_tap_levels.rst                  the memory partition's taps driving the tree's first level
+budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
 ==================================  ======================================================================
