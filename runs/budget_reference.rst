@@ -65,7 +65,7 @@ stopped the stage.
 =========
 
 Build s16 is a copy of build rec2 on which ``make -j2 TOOL_THREADS=8 all`` at commit 3a967fb redid every stage
-whose inputs had changed: the link partition from its clock repair stage, the memory partition from its floorplan
+whose inputs had changed: the link partition from its clock tree stage, the memory partition from its floorplan
 (its placement is equal to build rec2's to the byte), and the top from synthesis. Each level was then signed off by
 a whole run. The flow's figures are compared in the following table.
 
@@ -98,7 +98,8 @@ a tree 27 ps deeper, and its worst hold is on an SRAM path (+5.4 ps). The top's 
 ``u_mem/core_clk`` passes at +15.4 ps. Each run's lock group found no locked limits beside the checkout, which was
 a second work tree, and a run of ``--only lock`` on the same checkout then passed at both partitions; the top's run
 compared them. The top's first run failed its record group on its cell area (1,719 um2 against 1,772.4 um2
-recorded, fewer hold cells at the top), and the run was made again with ``--record``.
+recorded, fewer hold cells at the top), and the run was made again with ``--record``: SIGNOFF OPEN on electrical
+alone, 28 groups passing with the same figures, the new ones written to ``runs/signoff.csv``.
 
 Flat timing on the final netlists and SPEF with every tree propagated (``make flat-final``) gave FLAT TIMING PASS
 and FLAT CLOCK PASS: the spinor crossing at +29.3 ps (build rec2 +26.1 ps), inside the top +25.9 ps, the memory

@@ -32,15 +32,15 @@ hxu_mem,wire_length_um,916627
 hxu_top,bench_exchange_cycles,283
 hxu_top,bench_receive_latency,5
 hxu_top,bench_send_latency,5
-hxu_top,cell_area_um2,1772.42
+hxu_top,cell_area_um2,1718.98
 hxu_top,core_area_um2,135277
 hxu_top,die_area_um2,137218
 hxu_top,excepted_endpoints,0
 hxu_top,exceptions,1
-hxu_top,hold_slack_ns,0.00852
+hxu_top,hold_slack_ns,0.008241
 hxu_top,period_ns,1
-hxu_top,power_mw,357.683
-hxu_top,setup_slack_ns,0.050096
-hxu_top,synth_cells,4565
+hxu_top,power_mw,357.37
+hxu_top,setup_slack_ns,0.047819
+hxu_top,synth_cells,4587
 hxu_top,timed_endpoints,15648
-hxu_top,wire_length_um,1.07741e+06
+hxu_top,wire_length_um,1.08181e+06

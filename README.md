@@ -11,11 +11,11 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.2 um) of build rec2, the build of record below, with the placed cells of
+The picture shows the top (692.32 x 198.2 um) of build s16, the build of record below, with the placed cells of
 every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
 image-contents`, from the merged GDS). The placement pictures of each level of the same build
-(`doc/images/<level>_layout.png`, `make image-<level>`; the partitions' are of build umb, whose partitions are
-the same to the byte) and the routed pictures of the release build
+(`doc/images/<level>_layout.png`, `make image-<level>`; the partitions' are of build umb, whose placed partitions
+are the same to the byte) and the routed pictures of the release build
 (`doc/images/<level>_routed.png`) are in `doc/images/`.
 
 Release 1.0 is commit 692f6c8, tagged `v1.0` (`doc/release.rst`). Since then the link and memory partitions pass
@@ -23,52 +23,53 @@ their whole sign-off, and the top is open on the slew of its far bus bits, liste
 
 ## Targets and results
 
-Every figure below comes from build rec2: `make signoff -j2 TOOL_THREADS=8` on a clean clone of commit e7bbe66,
-which built every level from synthesis and signed each off by a whole run, partitions first, then ran the floorplan,
-flat timing and scan flush checks. The top's run from the make was stopped as it started and run again at once
-with `--record` on the same build, since the ECO's strip repeaters had moved its recorded figures (`make signoff
-SIGNOFF_ARGS=--record` from commit 3d7e36e on). The runs are recorded in `runs/clean_signoff.rst` (section 4) and
-`runs/bus_strip_eco.rst`, with excerpts of the sign-off reports in `runs/signoff/rec2_*.txt`; the partitions and
-their sign-off figures are the same as those of the builds of commits 8775e0c and 66647a4
-(`runs/partition_closure.rst`). The commits after 3d7e36e change documents, run records, the pending list and the
-recorded figures only. The release build's figures are in `runs/release.rst`.
+Every figure below comes from build s16, made at commit 3a967fb on a copy of build rec2 (the clean `make signoff
+-j2 TOOL_THREADS=8` of commit e7bbe66): `make -j2 TOOL_THREADS=8 all` redid every stage whose inputs had changed,
+the link partition from its clock tree stage, the memory partition from its floorplan (its placement equal to
+build rec2's to the byte) and the top from synthesis. Each level was then signed off by a whole run, partitions
+first, and the floorplan, flat timing and scan flush checks were run, as `make signoff` runs them. The top's run
+recorded its figures again (`--record`), since its cell area had moved. The runs are recorded in
+`runs/budget_reference.rst` and `runs/mem_tap_levels.rst`, with excerpts of the sign-off reports in
+`runs/signoff/s16_*.txt`. No clean `make signoff` of commit 3a967fb or later was run. The commits after 3a967fb
+change documents, run records, the pending list and the recorded figures only. The figures of build rec2 are in
+`runs/clean_signoff.rst` (section 4), and the release build's in `runs/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and netlists |
 | Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and netlists |
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and netlists |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +11.6 ps; memory +8.9 ps; top +50.1 ps | whole sign-off of every level |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +3.8 ps; memory +0.2 ps; top +8.5 ps | the same |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +26.1 ps, return +96.7 ps, scan +118.6 ps, link ports +60.2 ps; hold +36.6 ps least, link ports); inside every level met (top +19.2 ps, memory +14.3 ps, links +33.9 ps; hold +2.3 ps least, top); FLAT TIMING PASS | `make flat-final` |
-| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 383.3 ps (return) and top wires up to 549.1 ps (spinor) and 623.0 ps (partition outputs to the top's registers) over | `make flat-final`, bus plan section 5 |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 494.1 ps, 56.4 ps at SS; 329.5 ps, 33.9 ps at FF | `make flat-final` |
-| Partitions' mean register arrivals | within 20 ps | 17.4 ps at SS, 7.0 ps at FF (link partitions aimed 10 ps after the memory partition at SS) | `make flat-final` |
-| Memory partition's tree at SS | 300 ps | 288.9 to 326.9 ps | flow report, final stage |
-| Slew at SS, every level and mode | 320 ps | link and memory met; top 1,199 pins over at SS (1,052 at TT, 995 at FF), up to 1,055 ps, on the far bus bits | sign-off electrical |
-| Static IR drop, partitions | 0.5% | link 0.44% (VDD), 0.43% (VSS); memory 0.24%, 0.22% | whole sign-off |
-| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.09%, VSS 2.21% (five bump rows on each rail); unit power 357.6 mW | whole sign-off of the top |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +13.8 ps; memory +3.7 ps; top +47.8 ps | whole sign-off of every level |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.3 ps; memory +5.4 ps; top +8.2 ps | the same |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +29.3 ps, return +107.1 ps, scan +125.4 ps, link ports +55.1 ps; hold +44.4 ps least, link ports); inside every level met (top +25.9 ps, memory +15.9 ps, links +28.0 ps; hold +7.8 ps least, top); FLAT TIMING PASS | `make flat-final` |
+| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 387.0 ps (return) and top wires up to 560.3 ps (spinor) and 698.5 ps (partition outputs to the top's registers) over | `make flat-final`, bus plan section 5 |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 481.2 ps, 54.0 ps at SS; 317.7 ps, 34.4 ps at FF | `make flat-final` |
+| Partitions' mean register arrivals | within 20 ps | 10.3 ps at SS, 9.4 ps at FF | `make flat-final` |
+| Memory partition's tree at SS | 300 ps | 262.4 to 299.8 ps (skew 37.4 ps) | flow report, final stage |
+| Slew at SS, every level and mode | 320 ps | link and memory met; top 1,259 pins over at SS (1,090 at TT, 1,025 at FF), up to 1,038 ps, on the far bus bits | sign-off electrical |
+| Static IR drop, partitions | 0.5% | link 0.44% (VDD), 0.43% (VSS); memory 0.24%, 0.23% | whole sign-off |
+| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.09%, VSS 2.22% (five bump rows on each rail); unit power 357.4 mW | whole sign-off of the top |
 | DRC and LVS of the merged GDS | clean | DRC and LVS pass at every level, the top on its merged GDS | whole sign-off of every level |
 | Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.0% and 53.4%) | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups, recorded, `runs/signoff/rec2_hxu_link.txt`); memory: SIGNOFF PASS (29 groups, recorded, `runs/signoff/rec2_hxu_mem.txt`); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), its figures recorded by that run (`runs/signoff/rec2_hxu_top.txt`) | whole sign-off of every level |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (28 groups and lock, `runs/signoff/s16_hxu_link.txt`); memory: SIGNOFF PASS (28 groups and lock, `runs/signoff/s16_hxu_mem.txt`); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), its figures recorded by that run (`runs/signoff/s16_hxu_top.txt`) | whole sign-off of every level |
 
 ## Cells by class
 
 `make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
-stage of build rec2 holds the following cells.
+stage of build s16 holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
-| `hxu_link` (each of 4) | 39,495 | 279 | 3,570 | 851 | 1,212 | 0 | 45,407 | 6 |
-| `hxu_mem` | 40,902 | 536 | 5,848 | 2,883 | 4,476 | 0 | 54,645 | 24 |
-| `hxu_top` (own cells) | 4,565 | 135 | 3,412 | 1,684 | 1,275 | 2,415 | 13,486 | 5 partitions |
+| `hxu_link` (each of 4) | 39,506 | 279 | 3,859 | 839 | 1,258 | 0 | 45,741 | 6 |
+| `hxu_mem` | 41,022 | 502 | 5,824 | 2,928 | 4,686 | 0 | 54,962 | 24 |
+| `hxu_top` (own cells) | 4,587 | 134 | 2,468 | 1,684 | 1,605 | 2,419 | 12,897 | 5 partitions |
 
-The whole design holds 249,759 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
-requirements' estimate. Logic from synthesis is 203,447 of them; hold buffers for the partitions' -40 ps minimum
+The whole design holds 250,823 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 203,633 of them; hold buffers for the partitions' -40 ps minimum
 input delay are the largest growth.
 
 ## Hand-off
@@ -91,7 +92,10 @@ level; scan chains at every level, flushed on the final netlists, with the top's
 every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with LEF and
 Liberty views one corner a session; the link partition and the memory partition signed off whole (SIGNOFF PASS,
 recorded); the memory partition's input window, closed by holding the return bus and the spinor credits at their
-source; flat timing of every crossing and inside every level with every tree propagated, and the unit's clock
+source, and its designed tree within the plan's 300 ps, each tap driving the tree builder's first level; the port
+budgets counted from the register that sign-off chooses, the constraints being read again once the wires are
+estimated or extracted, and hold cells that a path under the setup margin no longer needs made faster in the ECO
+stage; flat timing of every crossing and inside every level with every tree propagated, and the unit's clock
 window, insertion delay and mean spread at both corners (FLAT TIMING PASS, FLAT CLOCK PASS); the top's scan pins
 where its chains enter and leave; far bus pieces that miss setup, mended by strip repeaters in the ECO stage; the
 top's sign-off on every item but its electrical one, slack, IR drop, DRC and LVS of the merged GDS and levels among
@@ -100,10 +104,10 @@ them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release
 Open, each with its figure and cause in `signoff/pending` and in the run records:
 
 - The top's bus slews (SIGNOFF OPEN on electrical): 786 bus bits from the far slice columns of `u_mem` have no
-  repeater site within 215 um, and sign-off reads 1,199 pins over 320 ps at SS, up to 1,055 ps. Far pieces that
-  the router lengthened until they missed setup get a repeater in the north strip from the ECO stage (two on this
-  build; one bit, routed 513 um for a 281 um span, had missed by 11.7 ps in the flow and 14.7 ps in sign-off,
-  `runs/bus_strip_eco.rst`), but the strip holds a handful of repeaters, not the 786 bits'. The channel plan,
+  repeater site within 215 um, and sign-off reads 1,259 pins over 320 ps at SS, up to 1,038 ps (1,199 on build
+  rec2). Far pieces that the router lengthened until they missed setup get a repeater in the north strip from the
+  ECO stage (six on this build; on build rec one bit, routed 513 um for a 281 um span, had missed by 11.7 ps in the
+  flow and 14.7 ps in sign-off, `runs/bus_strip_eco.rst`), but the strip holds a handful of repeaters, not the 786 bits'. The channel plan,
   north-strip repeaters, memory pins grouped by destination, wide wire and the far pins on the memory partition's
   south edge have each missed; the last broke the memory partition's own timing (-228.7 ps at global route,
   `runs/far_bits_south.rst`). The bits need a driver over the memory partition: repeater sites inside it or
@@ -122,17 +126,18 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   to 350 um; its memory partition misses sign-off setup by 11.8 ps on its fabric write inputs, and the bus loads
   of its plan differ from the committed ones, so it was not taken in (`runs/mid_pins.rst`, section 7).
 - The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
-  so the flat check's budget report is over on the top wires and destinations.
-- The memory partition's tree reads up to 326.9 ps at SS against the plan's 300 ps (its SRAM clock pins).
+  so the flat check's budget report is over on the top wires and destinations, while every crossing meets. The
+  return budget and hold moved to their source, output budgets counted from the unit's mean register and strip
+  repeaters on the far pieces have each been tried; the far bits' top wire takes what the other shares leave.
 - The top's tree builds the tree of its own registers about 420 ps deep even with the partitions off it, and
   its depth moves between builds (456 to 506 ps of insertion delay); trunks for the partitions alone did not
   change that (`runs/far_bits_south.rst`, section 4).
-- The early IR estimate, now fed at the midpoint of each partition supply pin as sign-off feeds it, reads 2.55% on
-  VDD and 2.82% on VSS where sign-off reads 2.09% and 2.21%, 1.22 and 1.28 times sign-off and over the 2.5% share,
-  so `make ir-estimate` fails on a grid that sign-off passes; spread over every crossing of the pins it had read a
-  fifth. At the top's own cells the estimate reads up to 1.4 mV under sign-off; at the partitions' pins the estimate reads 16.5 to 17.9 mV against
-  13.5 to 14.7 mV, and the two solvers divide the via arrays above M6 into different numbers of nodes, which was
-  found and not yet followed (`runs/ir_estimate_midpoint.rst`, section 5).
+- The early IR estimate, fed at the midpoint of each partition supply pin as sign-off feeds it, reads 2.55% on VDD
+  and 2.82% on VSS where sign-off reads 2.09% and 2.22% (build s16), so `make ir-estimate` fails on a grid that
+  sign-off passes. On build rec2 the two agreed within 1.4 mV at the top's own cells, and at the partitions' pins
+  the estimate read 16.5 to 17.9 mV against 13.5 to 14.7 mV. Two trials on the upper grid, its via arrays split into sub-arrays and
+  its M8 and M9 straps drawn five across their width, left the figures unchanged or raised them by up to 0.6 mV;
+  the node currents differ most below M7 (`runs/ir_estimate_midpoint.rst`, sections 5 and 6).
 
 The review table's weaknesses are in `doc/design_review.rst`, among them two link reset windows around a start
 that the RTL resolves wrongly (W-7, W-8), found by reading the RTL and not covered by any bench case.
@@ -144,9 +149,9 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 17.2 minutes at commit
-1b5c19d (`ci: 9 passed, 0 failed`); an earlier one at commit 3d7e36e, with the memory partition's whole sign-off
-running beside it, took 25.0 minutes. Later commits change documents only.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 18.5 minutes at commit
+3a967fb (`ci: 9 passed, 0 failed`), with the memory partition's whole sign-off running beside it; one at commit
+1b5c19d alone took 17.2 minutes. Later commits change documents only.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
