@@ -77,7 +77,7 @@ input delay are the largest growth.
 `make handoff` collects, for each partition and the top, the GDS (the top merged with its partitions at their
 places and orientations), the LEF abstract, Liberty at SS, TT and FF written one corner a session, the final
 netlist, SPEF of each corner and the SDC of both modes, with a manifest of each file's checksum, size, generator and
-commit (`runs/handoff_manifests.txt` for the release build, `runs/handoff_manifests_rec2.txt` for build rec2). Every Liberty view rests on the SRAMs' and register
+commit (`runs/handoff_manifests.txt` for the release build, `runs/handoff_manifests_rec2.txt` for build rec2, `runs/handoff_manifests_s16.txt` for build s16). Every Liberty view rests on the SRAMs' and register
 files' typical-only models, derated 10% each way, so every timing figure of a path through a macro, and the
 partitions' and the top's macro power and IR drop, are estimates. The top's sign-off checks each partition's LEF
 and Liberty against its layout in its macros and corners groups. The bus plan with its budgets is
@@ -99,7 +99,7 @@ stage; flat timing of every crossing and inside every level with every tree prop
 window, insertion delay and mean spread at both corners (FLAT TIMING PASS, FLAT CLOCK PASS); the top's scan pins
 where its chains enter and leave; far bus pieces that miss setup, mended by strip repeaters in the ECO stage; the
 top's sign-off on every item but its electrical one, slack, IR drop, DRC and LVS of the merged GDS and levels among
-them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release build and of build rec2).
+them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release build and of builds rec2 and s16).
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
 
