@@ -7,7 +7,8 @@ include tests/scan/scan.mk
 
 SIGNOFF_LEVELS := hxu_link hxu_mem hxu_top
 SIM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
-                  tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+                  tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+                  tb/models/BUFx6f_ASAP7_75t_L.sv
 
 .DEFAULT_GOAL := all
 

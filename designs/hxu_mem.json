@@ -11,6 +11,7 @@
     "rtl/hxu_mem_ret.sv",
     "rtl/hxu_mem_slice.sv",
     "rtl/hxu_mem_track.sv",
+    "rtl/hxu_repeater.sv",
     "rtl/hxu_sram_128x64.sv",
     "rtl/hxu_sram_256x128.sv"
   ],

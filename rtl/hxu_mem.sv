@@ -78,6 +78,15 @@ module hxu_mem
   input  logic [191:0] ret_t_data,
   output logic         ret_t_credit,
 
+  input  logic [191:0] ft_x_in,
+  output logic [191:0] ft_x_out,
+  input  logic [191:0] ft_y_in,
+  output logic [191:0] ft_y_out,
+  input  logic [191:0] ft_z_in,
+  output logic [191:0] ft_z_out,
+  input  logic [191:0] ft_t_in,
+  output logic [191:0] ft_t_out,
+
   input  logic [7:0]   evt_link_reset,
   output logic         evt_done
 );
@@ -652,6 +661,18 @@ module hxu_mem
     for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_spn_slice
       assign spn_data[dim][128*slice +: 128] = slice_spn[dim];
     end
+  end
+
+  // ==========================================================================
+  // Feedthrough repeaters
+  // ==========================================================================
+  // The top routes the far bus bits across the partition and drives them
+  // again here, half way. No register, so the buses keep their latency.
+  for (genvar lane = 0; lane < 192; lane++) begin : g_ft
+    hxu_repeater u_ft_x (.in(ft_x_in[lane]), .out(ft_x_out[lane]));
+    hxu_repeater u_ft_y (.in(ft_y_in[lane]), .out(ft_y_out[lane]));
+    hxu_repeater u_ft_z (.in(ft_z_in[lane]), .out(ft_z_out[lane]));
+    hxu_repeater u_ft_t (.in(ft_t_in[lane]), .out(ft_t_out[lane]));
   end
 
 endmodule

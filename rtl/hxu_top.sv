@@ -111,12 +111,16 @@ module hxu_top
   logic [3:0]   spn_epoch;
   logic [8:0]   spn_index [NUM_DIMS];
   logic [383:0] spn_data [NUM_DIMS];
+  logic [383:0] spn_data_mem [NUM_DIMS];
   logic [3:0]   spn_credit_p;
   logic [3:0]   spn_credit_m;
   logic [3:0]   ret_valid;
   logic [3:0]   ret_link;
   logic [8:0]   ret_index [NUM_DIMS];
   logic [191:0] ret_data [NUM_DIMS];
+  logic [191:0] ret_data_link [NUM_DIMS];
+  logic [191:0] ft_in [NUM_DIMS];
+  logic [191:0] ft_out [NUM_DIMS];
   logic [3:0]   ret_credit;
 
   logic [7:0]   sts_link_reset;
@@ -235,7 +239,7 @@ module hxu_top
     .ret_valid      (ret_valid[DIM_X]),
     .ret_link       (ret_link[DIM_X]),
     .ret_index      (ret_index[DIM_X]),
-    .ret_data       (ret_data[DIM_X]),
+    .ret_data       (ret_data_link[DIM_X]),
     .ret_credit     (ret_credit[DIM_X]),
     .sts_link_up    (),
     .sts_link_reset (sts_link_reset[2*DIM_X +: 2]),
@@ -275,7 +279,7 @@ module hxu_top
     .ret_valid      (ret_valid[DIM_Y]),
     .ret_link       (ret_link[DIM_Y]),
     .ret_index      (ret_index[DIM_Y]),
-    .ret_data       (ret_data[DIM_Y]),
+    .ret_data       (ret_data_link[DIM_Y]),
     .ret_credit     (ret_credit[DIM_Y]),
     .sts_link_up    (),
     .sts_link_reset (sts_link_reset[2*DIM_Y +: 2]),
@@ -319,7 +323,7 @@ module hxu_top
     .spn_x_cfg     (spn_cfg[DIM_X]),
     .spn_x_epoch   (spn_epoch[DIM_X]),
     .spn_x_index   (spn_index[DIM_X]),
-    .spn_x_data    (spn_data[DIM_X]),
+    .spn_x_data    (spn_data_mem[DIM_X]),
     .spn_x_credit_p(spn_credit_p[DIM_X]),
     .spn_x_credit_m(spn_credit_m[DIM_X]),
     .ret_x_valid   (ret_valid[DIM_X]),
@@ -332,7 +336,7 @@ module hxu_top
     .spn_y_cfg     (spn_cfg[DIM_Y]),
     .spn_y_epoch   (spn_epoch[DIM_Y]),
     .spn_y_index   (spn_index[DIM_Y]),
-    .spn_y_data    (spn_data[DIM_Y]),
+    .spn_y_data    (spn_data_mem[DIM_Y]),
     .spn_y_credit_p(spn_credit_p[DIM_Y]),
     .spn_y_credit_m(spn_credit_m[DIM_Y]),
     .ret_y_valid   (ret_valid[DIM_Y]),
@@ -345,7 +349,7 @@ module hxu_top
     .spn_z_cfg     (spn_cfg[DIM_Z]),
     .spn_z_epoch   (spn_epoch[DIM_Z]),
     .spn_z_index   (spn_index[DIM_Z]),
-    .spn_z_data    (spn_data[DIM_Z]),
+    .spn_z_data    (spn_data_mem[DIM_Z]),
     .spn_z_credit_p(spn_credit_p[DIM_Z]),
     .spn_z_credit_m(spn_credit_m[DIM_Z]),
     .ret_z_valid   (ret_valid[DIM_Z]),
@@ -358,7 +362,7 @@ module hxu_top
     .spn_t_cfg     (spn_cfg[DIM_T]),
     .spn_t_epoch   (spn_epoch[DIM_T]),
     .spn_t_index   (spn_index[DIM_T]),
-    .spn_t_data    (spn_data[DIM_T]),
+    .spn_t_data    (spn_data_mem[DIM_T]),
     .spn_t_credit_p(spn_credit_p[DIM_T]),
     .spn_t_credit_m(spn_credit_m[DIM_T]),
     .ret_t_valid   (ret_valid[DIM_T]),
@@ -366,9 +370,35 @@ module hxu_top
     .ret_t_index   (ret_index[DIM_T]),
     .ret_t_data    (ret_data[DIM_T]),
     .ret_t_credit  (ret_credit[DIM_T]),
+    .ft_x_in       (ft_in[DIM_X]),
+    .ft_x_out      (ft_out[DIM_X]),
+    .ft_y_in       (ft_in[DIM_Y]),
+    .ft_y_out      (ft_out[DIM_Y]),
+    .ft_z_in       (ft_in[DIM_Z]),
+    .ft_z_out      (ft_out[DIM_Z]),
+    .ft_t_in       (ft_in[DIM_T]),
+    .ft_t_out      (ft_out[DIM_T]),
     .evt_link_reset(fab_evt_link_reset),
     .evt_done      (evt_done)
   );
+
+  // --------------------------------------------------------------------------
+  // Far bus bits through the memory partition's repeaters
+  // --------------------------------------------------------------------------
+  // The x and y bits of the east slice and the z and t bits of the west slice
+  // cross the memory partition's centre, so each passes its feedthrough
+  // repeater: spinor bits 0 to 127 of the pair, return bits 128 to 191.
+  for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_far
+    if (dim == DIM_X || dim == DIM_Y) begin : g_east
+      assign ft_in[dim]    = {ret_data_link[dim][191:128], spn_data_mem[dim][383:256]};
+      assign spn_data[dim] = {ft_out[dim][127:0], spn_data_mem[dim][255:0]};
+      assign ret_data[dim] = {ft_out[dim][191:128], ret_data_link[dim][127:0]};
+    end else begin : g_west
+      assign ft_in[dim]    = {ret_data_link[dim][63:0], spn_data_mem[dim][127:0]};
+      assign spn_data[dim] = {spn_data_mem[dim][383:128], ft_out[dim][127:0]};
+      assign ret_data[dim] = {ret_data_link[dim][191:64], ft_out[dim][191:128]};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Link partition z
@@ -390,7 +420,7 @@ module hxu_top
     .ret_valid      (ret_valid[DIM_Z]),
     .ret_link       (ret_link[DIM_Z]),
     .ret_index      (ret_index[DIM_Z]),
-    .ret_data       (ret_data[DIM_Z]),
+    .ret_data       (ret_data_link[DIM_Z]),
     .ret_credit     (ret_credit[DIM_Z]),
     .sts_link_up    (),
     .sts_link_reset (sts_link_reset[2*DIM_Z +: 2]),
@@ -430,7 +460,7 @@ module hxu_top
     .ret_valid      (ret_valid[DIM_T]),
     .ret_link       (ret_link[DIM_T]),
     .ret_index      (ret_index[DIM_T]),
-    .ret_data       (ret_data[DIM_T]),
+    .ret_data       (ret_data_link[DIM_T]),
     .ret_credit     (ret_credit[DIM_T]),
     .sts_link_up    (),
     .sts_link_reset (sts_link_reset[2*DIM_T +: 2]),
