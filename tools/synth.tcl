@@ -73,6 +73,9 @@ read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 # Clock gates stay, the always-open ones as well.
 set_dont_touch [get_cells -quiet -hierarchical *u_icg]
 
+# Feedthrough repeaters stay, one buffer a far bus bit.
+set_dont_touch [get_cells -quiet -hierarchical *u_buffer]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
