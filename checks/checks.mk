@@ -9,6 +9,7 @@ FLAT_STAGE      ?= 8_detail_place
 FLAT_STRICT     ?= 0
 FLAT_TOLERANCE  ?= 0
 FLAT_CLOCK      ?= 0
+FLAT_BUDGETS    ?=
 ACTIVITY        ?= 0.2
 
 # ----------------------------------------------------------------------------
@@ -50,9 +51,13 @@ $(FLAT_DIR)/%/placed.power: $(FLAT_DIR)/%/placed.spef ;
 # ----------------------------------------------------------------------------
 # A level whose FLAT_SPEF_<level> names an extracted file is read with it,
 # the others with their estimates. FLAT_CLOCK=1 adds the clock arrivals.
+# FLAT_BUDGETS replaces rows of the script's budget table, five words a row
+# (group, kind, source, top and destination share in ps), e.g.
+# FLAT_BUDGETS="spn partition 210 550 330".
 FLAT_INPUTS = $(foreach level,$(FLAT_LEVELS),$(FLAT_DIR)/$(level)/placed.v \
                 $(if $(FLAT_SPEF_$(level)),,$(FLAT_DIR)/$(level)/placed.spef))
 flat_env    = FLAT_DIR=$(1) FLAT_STRICT=$(FLAT_STRICT) FLAT_TOLERANCE=$(FLAT_TOLERANCE) FLAT_CLOCK=$(FLAT_CLOCK) \
+              FLAT_BUDGETS="$(FLAT_BUDGETS)" \
               $(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(FLAT_DIR)/$(level)/placed.v \
                 FLAT_ESTIMATE_$(level)=$(FLAT_DIR)/$(level)/placed.spef FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)))
 
@@ -138,6 +143,19 @@ flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/cl
 	  slow_memory_clock:FLAT_SPEF_hxu_mem=$(FINAL_BROKEN)/scaled.spef:"Insertion delay at SS: [0-9]{4}[0-9]*\.[0-9] ps at u_mem/" \
 	  late_link_clock:FLAT_SPEF_hxu_link=$(FINAL_BROKEN)/slow_clock.spef:"Crossings: worst slack -[0-9]")
 
+# The budget verdict must fail on one budget lowered under the share that the
+# build measures, the scan crossings' source share. Every other row of the
+# table is raised to 1000 ps, so that this share alone can fail it.
+flat-budgets-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
+	@raised=$$(sed -n '/^set share_budgets {/,/^}/p' checks/flat_timing.tcl | awk 'NF == 5 {print $$1, $$2, 1000, 1000, 1000}'); \
+	  $(call flat_timing,$(FINAL_BROKEN)/lowered_budget,$(final_env) FLAT_BUDGETS="$$raised scan partition 100 1000 1000"); \
+	  status=$$?; report=$(FINAL_BROKEN)/lowered_budget/flat_timing.rpt; \
+	  test -s $$report && grep -E '^scan +partition +source |^FLAT ' $$report; \
+	  if [ $$status -eq 1 ] && grep -qE '^scan +partition +source +[0-9.]+ +100\.0 over$$' $$report \
+	     && grep -qx 'FLAT BUDGETS FAIL: 1 share over' $$report; then \
+	    echo "lowered_budget: failed as expected"; \
+	  else echo "lowered_budget: the check did not fail as expected (exit $$status)"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # IR drop estimate of the top
 # ----------------------------------------------------------------------------
@@ -182,6 +200,6 @@ ir-estimate-broken: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
 	    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
 	  done; exit $$fail
 
-.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT
+.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken flat-budgets-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT
 .PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power \
             $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef

@@ -21,15 +21,42 @@ set instance_counts  {hxu_link 4 hxu_mem 1}
 # ----------------------------------------------------------------------------
 # Budgets (ps)
 # ----------------------------------------------------------------------------
-# Setup shares of a crossing at SS, and the least arrival at a partition
-# input at FF. The top's register to partition share includes its wire.
-set partition_share      300
-set top_wire_share       370
-set top_register_share   300
-set link_port_share      50
-set link_partition_share 550
+# Setup shares of a crossing at SS by group and kind, and the least arrival at
+# a partition input at FF. The top's register to partition share includes its
+# wire. A share without a budget (-) fails wherever a path measures it.
+# FLAT_BUDGETS holds rows in the same five columns, which replace or add rows.
+set share_budgets {
+  spn     partition  300  370  300
+  ret     partition  300  370  300
+  credit  partition  300  370  300
+  scan    partition  300  370  300
+  scan    port_in    -    -    300
+  scan    port_out   300  -    -
+  scan    to_top     300  370  -
+  top     from_top   -    300  300
+  top     to_top     300  370  -
+  link    port_in    -    50   550
+  link    port_out   550  50   -
+}
 set min_input_delay      -40
 set setup_uncertainty    30
+
+set budget_rows_given $share_budgets
+if {[info exists env(FLAT_BUDGETS)]} {
+  if {[llength $env(FLAT_BUDGETS)] % 5 != 0} {
+    error "budgets: FLAT_BUDGETS holds rows of five words (group, kind and three shares), not '$env(FLAT_BUDGETS)'"
+  }
+  lappend budget_rows_given {*}$env(FLAT_BUDGETS)
+}
+set budgets {}
+foreach {group kind source wire destination} $budget_rows_given {
+  foreach value [list $source $wire $destination] {
+    if {$value ne "-" && ![string is double -strict $value]} {
+      error "budgets: '$value' in the row of $group $kind is no budget"
+    }
+  }
+  dict set budgets [list $group $kind] [list $source $wire $destination]
+}
 
 # ----------------------------------------------------------------------------
 # Clock limits (ps)
@@ -394,31 +421,19 @@ proc crossing_shares {path partitions period uncertainty} {
     set shares [list $source_arrival [expr {$used - $source_arrival}] ""]
   } else {
     set kind top
-    set shares [list "" "" ""]
+    set shares [list "" $used ""]
   }
   return [list $kind $start_level $end_level {*}$shares $entry_arrival]
 }
 
 proc budget_limits {group kind} {
-  global partition_share top_wire_share top_register_share link_port_share link_partition_share
-  if {$group ne "link"} {
-    switch $kind {
-      port_in  { return [list "" "" $partition_share] }
-      port_out { return [list $partition_share "" ""] }
-    }
-  }
-  switch $kind {
-    partition { return [list $partition_share      $top_wire_share     $partition_share] }
-    from_top  { return [list ""                    $top_register_share $partition_share] }
-    to_top    { return [list $partition_share      $top_wire_share     ""] }
-    port_in   { return [list ""                    $link_port_share    $link_partition_share] }
-    port_out  { return [list $link_partition_share $link_port_share    ""] }
-    default   { return [list "" "" ""] }
-  }
+  global budgets
+  set key [list $group $kind]
+  expr {[dict exists $budgets $key] ? [dict get $budgets $key] : {- - -}}
 }
 
 proc fmt {value} {
-  if {$value eq ""} {
+  if {$value in {"" -}} {
     return "-"
   }
   format %.1f $value
@@ -591,15 +606,12 @@ foreach mode $modes {
 
         if {$delay eq "max" && $mode eq "func"} {
           foreach value [list $source $wire $destination] limit [budget_limits $group $kind] part {source top destination} {
-            if {$value eq "" || $limit eq ""} {
+            if {$value eq ""} {
               continue
             }
             set key [list $group $kind $part]
             if {![dict exists $budget_rows $key] || $value > [lindex [dict get $budget_rows $key] 0]} {
               dict set budget_rows $key [list $value $limit]
-            }
-            if {$value > $limit + $tolerance} {
-              set budget_miss [expr {max($budget_miss, $value - $limit)}]
             }
           }
         }
@@ -760,21 +772,37 @@ foreach mode $modes {
 say ""
 say "Port budgets in func at SS (ps): largest share found against its budget"
 say [format "%-8s %-10s %-12s %8s %8s %s" group crossing share worst budget result]
+set shares_over       0
+set shares_unbudgeted 0
 foreach key [lsort [dict keys $budget_rows]] {
   lassign $key group kind part
   lassign [dict get $budget_rows $key] value limit
-  set result [expr {$value > $limit ? "over" : "within"}]
+  if {$limit eq "-"} {
+    set result "no budget"
+    incr shares_unbudgeted
+  } elseif {$value > $limit + $tolerance} {
+    set result over
+    incr shares_over
+    set budget_miss [expr {max($budget_miss, $value - $limit)}]
+  } else {
+    set result within
+  }
   say [format "%-8s %-10s %-12s %8s %8s %s" $group $kind $part [fmt $value] [fmt $limit] $result]
+}
+if {[dict size $budget_rows] == 0} {
+  error "budgets: no crossing share was measured in func at SS"
 }
 
 say ""
 say "Least arrival at a partition input at FF (ps), from the launch register's clock, against the minimum input"
 say "delay of $min_input_delay ps"
 say [format "%-6s %-8s %9s %10s" mode group arrival allowance]
+set arrivals_early 0
 foreach key [lsort [dict keys $hold_rows]] {
   set arrival [dict get $hold_rows $key]
   if {$arrival < $min_input_delay} {
     set budget_miss [expr {max($budget_miss, $min_input_delay - $arrival)}]
+    incr arrivals_early
   }
   say [format "%-6s %-8s %9s %10s" {*}$key [fmt $arrival] [fmt [expr {$arrival - $min_input_delay}]]]
 }
@@ -909,6 +937,28 @@ foreach line $clock_misses {
 if {$clock_check} {
   say [expr {[llength $clock_misses] ? "FLAT CLOCK FAIL" : "FLAT CLOCK PASS"}]
 }
+
+# Budget verdict
+set budget_faults {}
+foreach {count one many} [list \
+    $shares_over       "share over"             "shares over" \
+    $shares_unbudgeted "share without a budget" "shares without a budget" \
+    $arrivals_early    "input arrival under the minimum input delay" "input arrivals under the minimum input delay"] {
+  if {$count > 0} {
+    lappend budget_faults "$count [expr {$count == 1 ? $one : $many}]"
+  }
+}
+set judged [expr {$strict || $slack_check}]
+if {$budget_miss > 0} {
+  say "Budgets: a share is over its budget by up to [fmt $budget_miss] ps, beyond the tolerance of $tolerance ps."
+}
+if {[llength $budget_faults] == 0} {
+  say [expr {$judged ? "FLAT BUDGETS PASS" : "FLAT BUDGETS DONE (report only): every share within its budget"}]
+} else {
+  say "[expr {$judged ? "FLAT BUDGETS FAIL" : "FLAT BUDGETS DONE (report only)"}]: [join $budget_faults {, }]"
+}
+set budget_status [expr {$judged && [llength $budget_faults] > 0}]
+
 # FLAT_SLACK=1 fails on negative slack in any group, whatever FLAT_STRICT says
 # of the budgets.
 set slack_status [expr {$strict || $slack_check}]
@@ -921,16 +971,14 @@ if {$slack_check && $inside_miss < 0} {
   set status 1
 }
 if {$budget_miss > 0} {
-  say "Budgets: a share is over its budget by up to [fmt $budget_miss] ps, beyond the tolerance of $tolerance ps."
   set status [expr {$status || $strict}]
 }
 if {[llength $strays] > 0} {
   set status [expr {$status || $strict}]
 }
-set judged [expr {$strict || $slack_check}]
 say [expr {$status ? "FLAT TIMING FAIL" : ($judged ? "FLAT TIMING PASS" : "FLAT TIMING DONE (report only)")}]
 
 set file [open $out_dir/flat_timing.rpt w]
 puts $file [join $summary_lines "\n"]
 close $file
-exit [expr {$status || [llength $clock_misses] > 0}]
+exit [expr {$status || [llength $clock_misses] > 0 || $budget_status}]
