@@ -87,23 +87,81 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 	  --piece-limit $$(sed -n 's/^set bus_piece_limit *//p' flow/hxu_top.tcl)
 
 # Every check at every level, partitions first, then the project's own
-# checks; every level runs even after one fails, and the target fails at
-# the end if any did.
+# checks. Every level and check runs even after one fails, and the last line
+# names each level's verdict and each check's result. Only a PASS of every
+# level and every check passes; an OPEN run exits 0, so its report is read.
 # SIGNOFF_ARGS passes options to every level's run, such as --record after a
 # change that moves the recorded figures.
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS   ?=
+SIGNOFF_CHECKS := $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush
 
 signoff: all
-	status=0; \
+	mkdir -p $(FLOW_BUILD)/signoff && touch $(FLOW_BUILD)/signoff/started; \
+	runs=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  vars="-D build=$(FLOW_BUILD)"; \
 	  if [ $$level = hxu_top ]; then vars="$$vars -D bumps=$(BUMPS)"; fi; \
-	  signoff run signoff/$$level.toml $$vars $(SIGNOFF_ARGS) --out $(FLOW_BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $$vars $(SIGNOFF_ARGS) --out $(FLOW_BUILD)/signoff/$$level; \
+	  status=$$?; \
+	  runs="$$runs --level $$level=$(FLOW_BUILD)/signoff/$$level/report.json --exit $$level=$$status"; \
 	done; \
-	for check in $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush; do \
-	  $(MAKE) $$check || status=1; \
+	checks=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check; \
+	  checks="$$checks --check $$check=$$?"; \
 	done; \
-	exit $$status
+	python3 checks/signoff_summary.py --since $(FLOW_BUILD)/signoff/started $$runs $$checks
+
+# The summary must fail on the saved reports of a sign-off (SUMMARY_RUNS, one
+# folder a level) with the top's verdict OPEN, unreadable, cut short, missing
+# or older than the run, on a run that exits with an error and on a failed
+# check, and pass on the partitions' reports alone with every check passed.
+SUMMARY_RUNS   ?= $(FLOW_BUILD)/signoff
+SUMMARY_BROKEN := $(FLOW_BUILD)/summary_broken
+summary_levels  = $(foreach level,$(SIGNOFF_LEVELS),--level $(level)=$(SUMMARY_BROKEN)/$(1)/$(level)/report.json)
+summary_passed := $(foreach check,$(SIGNOFF_CHECKS),--check $(check)=0)
+summary_failed := $(foreach check,$(SIGNOFF_CHECKS),--check $(check)=$(if $(filter flat-final,$(check)),2,0))
+
+# $(call summary_case,NAME,EXPECTED_EXIT,EXPECTED_MESSAGE,ARGUMENTS), the
+# message as an extended regular expression without a comma
+summary_case = python3 checks/signoff_summary.py $(4) > $(SUMMARY_BROKEN)/$(1).out 2>&1; status=$$?; \
+  sed 's/^/  /' $(SUMMARY_BROKEN)/$(1).out; \
+  if [ $$status -eq $(2) ] && grep -qE '$(3)' $(SUMMARY_BROKEN)/$(1).out; then echo "$(1): exit $$status as expected"; \
+  else echo "$(1): exit $$status, not as expected"; fail=1; fi
+
+# $(call summary_copy,CASE): the saved reports, with the top's to be edited
+summary_copy = for level in $(SIGNOFF_LEVELS); do \
+    mkdir -p $(SUMMARY_BROKEN)/$(1)/$$level && cp $(SUMMARY_RUNS)/$$level/report.json $(SUMMARY_BROKEN)/$(1)/$$level/ || exit 1; \
+  done
+
+# $(call summary_verdict,CASE,VERDICT) rewrites the top's verdict line.
+summary_verdict = sed -i -E 's/^( *"verdict": )"[A-Z]+"/\1"$(2)"/' $(SUMMARY_BROKEN)/$(1)/hxu_top/report.json && \
+  grep -q '"verdict": "$(2)"' $(SUMMARY_BROKEN)/$(1)/hxu_top/report.json
+
+signoff-summary-broken: checks/signoff_summary.py
+	@rm -rf $(SUMMARY_BROKEN) && mkdir -p $(SUMMARY_BROKEN) && touch $(SUMMARY_BROKEN)/started
+	@for level in $(SIGNOFF_LEVELS); do \
+	  test -s $(SUMMARY_RUNS)/$$level/report.json || { echo "no report $(SUMMARY_RUNS)/$$level/report.json"; exit 1; }; \
+	done
+	@$(call summary_copy,open) && $(call summary_verdict,open,OPEN)
+	@$(call summary_copy,unreadable) && $(call summary_verdict,unreadable,SIGNED)
+	@$(call summary_copy,cut) && head -c 300 $(SUMMARY_RUNS)/hxu_top/report.json > $(SUMMARY_BROKEN)/cut/hxu_top/report.json
+	@$(call summary_copy,missing) && rm $(SUMMARY_BROKEN)/missing/hxu_top/report.json
+	@$(call summary_copy,stale) && touch -d '1 hour ago' $(SUMMARY_BROKEN)/stale/hxu_top/report.json
+	@$(call summary_copy,passed)
+	@fail=0; \
+	  $(call summary_case,open,1,hxu_top OPEN,$(call summary_levels,open) $(summary_passed)); \
+	  $(call summary_case,unreadable,1,hxu_top unreadable,$(call summary_levels,unreadable) $(summary_passed)); \
+	  $(call summary_case,cut,1,hxu_top unreadable,$(call summary_levels,cut) $(summary_passed)); \
+	  $(call summary_case,missing,1,hxu_top missing,$(call summary_levels,missing) $(summary_passed)); \
+	  $(call summary_case,stale,1,hxu_top missing,--since $(SUMMARY_BROKEN)/started $(call summary_levels,stale) $(summary_passed)); \
+	  $(call summary_case,run_error,1,hxu_link PASS .exit 1.,--level hxu_link=$(SUMMARY_BROKEN)/passed/hxu_link/report.json \
+	    --exit hxu_link=1 $(summary_passed)); \
+	  $(call summary_case,failed_check,1,flat-final fail,--level hxu_link=$(SUMMARY_BROKEN)/passed/hxu_link/report.json \
+	    --level hxu_mem=$(SUMMARY_BROKEN)/passed/hxu_mem/report.json $(summary_failed)); \
+	  $(call summary_case,partitions_passed,0,^SIGNOFF SUMMARY PASS,--level hxu_link=$(SUMMARY_BROKEN)/passed/hxu_link/report.json \
+	    --level hxu_mem=$(SUMMARY_BROKEN)/passed/hxu_mem/report.json $(summary_passed)); \
+	  exit $$fail
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -123,5 +181,5 @@ ci:
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff ci ci-steps ci-scan bump-sources bus-loads image-contents signoff-function \
+.PHONY: all test-model xcheck xcheck-broken signoff signoff-summary-broken ci ci-steps ci-scan bump-sources bus-loads image-contents signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
