@@ -183,6 +183,12 @@ that a partition could close alone waits for the fix of the far bits. A return b
 partition and 350 ps in the memory partition was tried and stopped, because the link partition's detailed route
 then did not converge (run record Return bus budget and memory hold margin, trial).
 
+The flat check (``make flat-final``) compares the largest share of each crossing group and kind with its budget
+and gives a verdict of its own, FLAT BUDGETS PASS or FAIL, beside the timing and clock verdicts. A measured share
+for which no budget is set fails, and so does a least input arrival under the minimum input delay of section 5.2.
+On build s16 the verdict is FLAT BUDGETS FAIL, with 8 shares over and the scan port inputs' top share without a
+budget (run record Flat budget verdict and sign-off summary).
+
 5.2 Hold
 --------
 

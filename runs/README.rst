@@ -98,6 +98,7 @@ s16, hxu_link               GDS, sign-off       +13.8       0.0       +7.3      
 s16, hxu_mem                GDS, sign-off       +3.7        0.0       +5.4       0         0          n/r
 s16, hxu_top                GDS, sign-off       +47.8       0.0       +8.2       0         0          n/r
 s16, flat                   flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
+signoff_summary, flat       flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -204,6 +205,10 @@ s16                ``make -j2 TOOL_THREADS=8 all`` at commit   the sign-off repo
                    3a967fb on a copy of build rec2, every      ``runs/signoff/s16_*.txt``; ``17_final*.rpt``,
                    level signed off whole; ``flat-final``,     ``15_eco.log`` and ``15_eco.hold_trim.rpt`` of
                    ``scan-flush``, ``check-<level>``           each level; ``build/flat/final/flat_timing.rpt``
+signoff\_          ``flat-final`` and ``flat-budgets-broken``  ``build/flat/final/flat_timing.rpt``,
+summary            on build s16 at commit ec8b3d4;             ``build/flat/final/broken/lowered_budget``, the
+                   ``signoff-summary-broken`` on copies of     summary's outputs in ``build/summary_broken``
+                   build s16's sign-off reports
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -252,4 +257,5 @@ clean_signoff.rst                   make signoff on a clean checkout, and the to
 bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces that miss setup
 mem_tap_levels.rst                  the memory partition's taps driving the tree's first level
 budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
+signoff_summary.rst                 the flat check's budget verdict and the summary line of make signoff
 ==================================  ======================================================================

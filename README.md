@@ -42,7 +42,7 @@ change documents, run records, the pending list and the recorded figures only. T
 | Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +13.8 ps; memory +3.7 ps; top +47.8 ps | whole sign-off of every level |
 | Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.3 ps; memory +5.4 ps; top +8.2 ps | the same |
 | Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +29.3 ps, return +107.1 ps, scan +125.4 ps, link ports +55.1 ps; hold +44.4 ps least, link ports); inside every level met (top +25.9 ps, memory +15.9 ps, links +28.0 ps; hold +7.8 ps least, top); FLAT TIMING PASS | `make flat-final` |
-| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 387.0 ps (return) and top wires up to 560.3 ps (spinor) and 698.5 ps (partition outputs to the top's registers) over | `make flat-final`, bus plan section 5 |
+| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 387.0 ps (return) and top wires up to 560.3 ps (spinor) and 698.5 ps (partition outputs to the top's registers) over; the scan port inputs' top share (28.0 ps) has no budget; FLAT BUDGETS FAIL | `make flat-final`, bus plan section 5 |
 | Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 481.2 ps, 54.0 ps at SS; 317.7 ps, 34.4 ps at FF | `make flat-final` |
 | Partitions' mean register arrivals | within 20 ps | 10.3 ps at SS, 9.4 ps at FF | `make flat-final` |
 | Memory partition's tree at SS | 300 ps | 262.4 to 299.8 ps (skew 37.4 ps) | flow report, final stage |
@@ -129,6 +129,8 @@ Open, each with its figure and cause in `signoff/pending` and in the run records
   so the flat check's budget report is over on the top wires and destinations, while every crossing meets. The
   return budget and hold moved to their source, output budgets counted from the unit's mean register and strip
   repeaters on the far pieces have each been tried; the far bits' top wire takes what the other shares leave.
+  The flat check's budget verdict reads FLAT BUDGETS FAIL on build s16, so `make flat-final` and `make signoff`
+  fail until the budgets are derived again and met (run record Flat budget verdict and sign-off summary).
 - The top's tree builds the tree of its own registers about 420 ps deep even with the partitions off it, and
   its depth moves between builds (456 to 506 ps of insertion delay); trunks for the partitions alone did not
   change that (`runs/far_bits_south.rst`, section 4).
@@ -166,12 +168,14 @@ each flow step, and their versions, are listed in `tools/README.rst`.
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) with a manifest |
 | `make freeze-report` | cell, flop and area counts of every level and the outlines at the target utilization |
 | `make scan-flush`, `make scan-flush-broken` | the scan shift flush of every chain of every level on the final netlists |
-| `make flat-final`, `make flat-final-broken` | flat timing, insertion delay, skew and the partitions' mean arrivals on the final netlists and extracted parasitics |
+| `make flat-final`, `make flat-final-broken` | flat timing, insertion delay, skew and the partitions' mean arrivals on the final netlists and extracted parasitics, and the budget verdict (FLAT BUDGETS), which fails on a crossing share over its budget or without one |
+| `make flat-budgets-broken` | the flat check with one budget lowered under its measured share, which must read FLAT BUDGETS FAIL |
 | `make flat-timing`, `make ir-estimate` | flat timing across the placed levels, early IR estimate of the top |
 | `make bump-sources` | the top's bump feed points for sign-off, from its routed grid, into the build folder (`make signoff` passes them with `-D bumps`) |
 | `make image-contents` | the top's picture with every level's placed cells and macros, from the merged GDS |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI; 159 minutes for the release build at `-j2`) |
+| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI; 159 minutes for the release build at `-j2`); its last line, SIGNOFF SUMMARY PASS or FAIL, names every level's verdict and every check's result, and the target fails unless every level reads SIGNOFF PASS and every check passes |
+| `make signoff-summary-broken` | the summary on saved sign-off reports (`SUMMARY_RUNS`) with the top's verdict OPEN, unreadable, missing or stale, and a failed check |
 | `make cells-<level>` | placed cells by class at every stage of a build |
 
 Required tools: the installed `signoff` command, which is the project's sign-off; the synthesis, layout, simulation
@@ -193,5 +197,5 @@ another build folder with `-D build=FOLDER`.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | the run table, the records of the runs that decided something, excerpts of the sign-off reports (`runs/signoff/`) and the freeze report |
-| `checks/` | flat timing and clock arrivals across the levels, the IR estimate, the bump feed points |
+| `checks/` | flat timing and clock arrivals across the levels, the IR estimate, the bump feed points, the sign-off summary |
 | `tests/` | the four-state check, the floorplan check, the scan flush and their cases |
