@@ -20,7 +20,7 @@ BLACKBOXES_hxu_top    := hxu_link hxu_mem
 VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link.lef $(FLOW_BUILD)/hxu_mem/$(TOP_VIEWS)/hxu_mem.lef
 
 # Stage scripts that a level sources beyond the shared ones
-STAGE_EXTRAS_hxu_mem  := flow/clock_structure.tcl
+STAGE_EXTRAS_hxu_mem  := flow/clock_structure.tcl flow/feedthrough_place.tcl
 STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl flow/clock_balance.tcl
 
 BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share floorplan_utilization

@@ -198,6 +198,16 @@ proc ports_matching {patterns} {
   return [lsort -unique $names]
 }
 
+# Pins that the level places itself, ahead of the rest
+if {[info exists fixed_pins]} {
+  foreach pin $fixed_pins {
+    lassign $pin name layer x y width height to_edge
+    set options [expr {$to_edge ? "-force_to_die_boundary" : ""}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$options
+  }
+  puts "fixed pins: [llength $fixed_pins]"
+}
+
 foreach {edge range patterns} $pin_edges {
   set names [ports_matching $patterns]
   if {[llength $names] == 0} {

@@ -21,6 +21,11 @@ if {[info exists pin_channels]} {
   }
 }
 
+# Cells that the level places itself
+if {[info exists pre_place_script]} {
+  source $pre_place_script
+}
+
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 

@@ -28,7 +28,7 @@ set spinor_height     84.0
 set halo_height       21.6
 set pin_channel       14.0
 set pair_gap          0.5
-set channel_density   30
+set channel_density   20
 set slices            3
 
 set core_width        [expr {$die_width - 2 * $core_margin}]
@@ -135,32 +135,228 @@ proc bus_bits {bus first count} {
   return $names
 }
 
-# Slice data on the north edge above its column, fabric data on the south edge
-# below it. Control pins take the rest of both edges.
-set pin_edges {}
-for {set slice 0} {$slice < $slices} {incr slice} {
-  set west  [expr {$core_margin + [lindex $column_x $slice]}]
-  set range [format "%.2f-%.2f" $west [expr {$west + $column_width}]]
-  set north {}
-  foreach dim {x y z t} {
-    lappend north {*}[bus_bits spn_${dim}_data [expr {128 * $slice}] 128]
-    lappend north {*}[bus_bits ret_${dim}_data [expr {64 * $slice}] 64]
-  }
-  set south [concat [bus_bits wr_data [expr {128 * $slice}] 128] \
-                    [bus_bits hrd_rdata [expr {64 * $slice}] 64]]
-  lappend pin_edges top $range $north bottom $range $south
-}
-lappend pin_edges \
-  top     *  {spn_?_valid spn_?_face spn_?_cfg spn_?_epoch spn_?_index* spn_?_credit_?
-              ret_?_valid ret_?_link ret_?_index* ret_?_credit} \
+# Fabric control pins on the south edge, where the placer puts them. The
+# fabric data pins are placed below their column (further down).
+set pin_edges {
   bottom  *  {wr_valid wr_cfg wr_addr* wr_ready hrd_valid hrd_addr* hrd_ready hrd_rvalid
               evt_* core_rst_n}
+}
 
 # The top takes each bus bit from the north edge straight down on its own M7
 # track (0.064 um). Pins one M5 track apart (0.048 um) stood up to twelve to
 # a 0.57 um routing cell at the top, against nine M7 tracks, so every pin
 # keeps two M5 tracks (0.096 um) to the next.
 set pin_spacing       2
+set m5_pitch          0.048
+set m5_offset         0.012
+set pin_width         0.024
+set edge_pin_depth    0.084
+
+# M5 tracks under the straps or within strap_clearance of them stay free.
+set strap_clearance   0.06
+proc track_free {x} {
+  global grid_straps core_margin pin_width strap_clearance
+  lassign [lindex $grid_straps 0] layer width spacing pitch offset
+  set first [expr {$core_margin + $offset - $width / 2}]
+  set span  [expr {2 * $width + $spacing}]
+  set phase [expr {fmod($x - $first + 10 * $pitch, $pitch)}]
+  set low   [expr {-$pin_width / 2 - $strap_clearance}]
+  set high  [expr {$span + $pin_width / 2 + $strap_clearance}]
+  expr {!(($phase > $pitch + $low) || ($phase < $high))}
+}
+proc track_x {index} {
+  global m5_pitch m5_offset
+  expr {$m5_offset + $index * $m5_pitch}
+}
+proc track_of {x} {
+  global m5_pitch m5_offset
+  expr {int(round(($x - $m5_offset) / $m5_pitch))}
+}
+
+# Bus pins on the north edge, grouped by destination within each column:
+# the x and y bits on the column's west part, the z and t bits on its east
+# part, so that no bit crosses the partition's centre inside it. Each group
+# is laid out in order, one pin every pin_spacing free tracks, from the
+# column's west edge eastwards or from its east edge westwards. The control
+# bits stand at the partition's centre, at the inner ends of the middle
+# column's groups, which reach into the gaps beside the column: at the
+# partition's ends, the return control pins left the halo write logic 69 ps
+# short at the global route.
+proc dimension_controls {dim} {
+  list spn_${dim}_valid spn_${dim}_face spn_${dim}_cfg spn_${dim}_epoch {*}[bus_bits spn_${dim}_index 0 9] \
+       spn_${dim}_credit_p spn_${dim}_credit_m ret_${dim}_valid ret_${dim}_link {*}[bus_bits ret_${dim}_index 0 9] \
+       ret_${dim}_credit
+}
+proc slice_bits {dims slice} {
+  set names {}
+  foreach dim $dims {
+    lappend names {*}[bus_bits spn_${dim}_data [expr {128 * $slice}] 128]
+    lappend names {*}[bus_bits ret_${dim}_data [expr {64 * $slice}] 64]
+  }
+  return $names
+}
+
+# North edge pins: name, x. Far bits: name, pin x, feedthrough dimension and
+# index, and whether the partition drives the bit.
+set north_pins {}
+set far_bits   {}
+set middle     [expr {$slices / 2}]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set west [expr {$core_margin + [lindex $column_x $slice]}]
+  set east [expr {$west + $column_width}]
+  set groups [list west [slice_bits {x y} $slice] east [slice_bits {z t} $slice]]
+  if {$slice == $middle} {
+    set west [expr {$core_margin + [lindex $column_x [expr {$slice - 1}]] + $column_width + 0.2}]
+    set east [expr {$core_margin + [lindex $column_x [expr {$slice + 1}]] - 0.2}]
+    dict set groups west [concat [dict get $groups west] [dimension_controls x] [dimension_controls y]]
+    dict set groups east [concat [dict get $groups east] [dimension_controls t] [dimension_controls z]]
+  }
+  foreach {part step start} [list west 1 [track_of $west] east -1 [track_of $east]] {
+    set track $start
+    foreach name [dict get $groups $part] {
+      while {![track_free [track_x $track]]} {
+        incr track $step
+      }
+      lappend north_pins [list $name [track_x $track]]
+      incr track [expr {$step * $pin_spacing}]
+    }
+  }
+}
+
+# Fabric data pins spread evenly under their column, two write bits to one
+# halo read bit. Left to the placer they bunched at the column's west end,
+# where their capture registers and hold buffers crowded the foot of one
+# pin channel and the global route came up short.
+set south_pins {}
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set west  [expr {$core_margin + [lindex $column_x $slice] + 1.0}]
+  set names {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "wr_data\\\[[expr {128 * $slice + 2 * $bit}]\\\]" \
+                  "wr_data\\\[[expr {128 * $slice + 2 * $bit + 1}]\\\]" \
+                  "hrd_rdata\\\[[expr {64 * $slice + $bit}]\\\]"
+  }
+  set step [expr {($column_width - 2.0) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set track [track_of [expr {$west + $index * $step}]]
+    while {![track_free [track_x $track]]} {
+      incr track
+    }
+    lappend south_pins [list $name [track_x $track]]
+    incr index
+  }
+}
+
+# The far bits: every x and y bit of the east column and every z and t bit of
+# the west column, as the top's RTL wires them (spinor bits to feedthrough
+# index 0 to 127, return bits to 128 to 191).
+foreach entry $north_pins {
+  lassign $entry name x
+  if {![regexp {^(spn|ret)_(.)_data\\\[([0-9]+)\\\]$} $name -> bus dim bit]} continue
+  set width [expr {$bus eq "spn" ? 128 : 64}]
+  set slice [expr {$bit / $width}]
+  set far_east [expr {$slice == $slices - 1 && $dim in {x y}}]
+  set far_west [expr {$slice == 0 && $dim in {z t}}]
+  if {!$far_east && !$far_west} continue
+  set index [expr {($bit % $width) + ($bus eq "ret" ? 128 : 0)}]
+  lappend far_bits [list $name $x $dim $index [expr {$bus eq "spn"}]]
+}
+
+# Feedthrough pins. Each far bit's pair stands half way between its edge pin
+# and the centre of the top's channel beyond the partition (top_channel_half
+# outside the edge), moved towards the edge pin by half its drop from the
+# edge, so that the two pieces of the crossing are equal. The pairs take
+# feedthrough_rows rows over the north band, in order of position, so that
+# neighbours stand in different rows; the input pin faces the source.
+# The pins are M5 bars inside the outline, where the top's M6 track of the
+# bit passes, so that the top reaches them by a single via. They stand on
+# every feedthrough_track_step-th M5 track only, and are short, so that the
+# partition's own wires keep most M5 tracks of the north band whole: pins
+# of 1.0 um on any track left the global route 3 edges short.
+set top_channel_half  5.75
+set feedthrough_rows  16
+set feedthrough_row_step 1.6
+set feedthrough_pin_height 0.3
+set feedthrough_track_step 4
+set feedthrough_top   [expr {$die_height - $core_margin - 1.5}]
+
+# The pin channels' tops stay clear, since their wires climb into the north
+# band there: with the pairs over the middle column's channels the global
+# route came up 2 to 4 edges short beside them.
+set feedthrough_channel_margin 2.0
+proc over_channel {x} {
+  global pin_channels feedthrough_channel_margin
+  foreach channel $pin_channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 - $feedthrough_channel_margin && $x < $x1 + $feedthrough_channel_margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set feedthrough_pins  {}
+set feedthrough_taken {}
+foreach side {east west} {
+  set entries {}
+  foreach bit $far_bits {
+    lassign $bit name x dim index driven
+    if {($side eq "east") != ($dim in {x y})} continue
+    set channel [expr {$side eq "east" ? -$top_channel_half : $die_width + $top_channel_half}]
+    lappend entries [list $name $x $dim $index $driven [expr {($x + $channel) / 2}]]
+  }
+  set rank 0
+  foreach entry [lsort -real -index 5 $entries] {
+    lassign $entry name x dim index driven middle
+    set row  [expr {$rank % $feedthrough_rows}]
+    set y    [expr {$feedthrough_top - $row * $feedthrough_row_step - $feedthrough_pin_height / 2}]
+    set drop [expr {$die_height - $y}]
+    set centre [expr {$middle + ($side eq "east" ? 1 : -1) * $drop / 2}]
+    # The source lies east for spinor bits of x and y and return bits of z
+    # and t, west for the others.
+    set source_east [expr {($side eq "east") == $driven}]
+    set step  $feedthrough_track_step
+    set track [expr {int(round([track_of $centre] / double($step))) * $step}]
+    for {set offset 0} {1} {incr offset} {
+      set candidate [expr {$track + $step * (($offset % 2) ? -(($offset + 1) / 2) : ($offset / 2))}]
+      set free 1
+      foreach pin [list -$step $step] {
+        set pin_track [expr {$candidate + $pin}]
+        if {![track_free [track_x $pin_track]] || [dict exists $feedthrough_taken $row,$pin_track] ||
+            [over_channel [track_x $pin_track]]} {
+          set free 0
+        }
+      }
+      if {$free} break
+    }
+    set in_track  [expr {$candidate + ($source_east ? $step : -$step)}]
+    set out_track [expr {$candidate + ($source_east ? -$step : $step)}]
+    dict set feedthrough_taken $row,$in_track 1
+    dict set feedthrough_taken $row,$out_track 1
+    lappend feedthrough_pins [list "ft_${dim}_in\[$index\]" [track_x $in_track] $y $name] \
+                             [list "ft_${dim}_out\[$index\]" [track_x $out_track] $y $name]
+    incr rank
+  }
+}
+
+# Placed before the placer spreads the rest: name, layer, x, y, width,
+# height, and whether the pin goes to the die edge.
+set fixed_pins {}
+foreach entry $north_pins {
+  lassign $entry name x
+  lappend fixed_pins [list [string map {\\ {}} $name] M5 $x $die_height $pin_width $edge_pin_depth 1]
+}
+foreach entry $south_pins {
+  lassign $entry name x
+  lappend fixed_pins [list [string map {\\ {}} $name] M5 $x 0.0 $pin_width $edge_pin_depth 1]
+}
+foreach entry $feedthrough_pins {
+  lassign $entry name x y
+  lappend fixed_pins [list $name M5 $x $y $pin_width $feedthrough_pin_height 0]
+}
+
+# Each repeater stands between its two pins, fixed before global placement.
+set pre_place_script  flow/feedthrough_place.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
