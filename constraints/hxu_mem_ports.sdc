@@ -9,8 +9,18 @@
 # ----------------------------------------------------------------------------
 # Fabric channels, partition buses, events, reset and scan
 # ----------------------------------------------------------------------------
-set crossing_inputs  [all_inputs -no_clocks]
-set crossing_outputs [all_outputs]
+set crossing_inputs  {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match ft_* [get_full_name $port]]} {
+    lappend crossing_inputs $port
+  }
+}
+set crossing_outputs {}
+foreach port [all_outputs] {
+  if {![string match ft_* [get_full_name $port]]} {
+    lappend crossing_outputs $port
+  }
+}
 
 set_input_delay  {*}$outside -max 700 $crossing_inputs
 set_input_delay  {*}$outside -min -40 $crossing_inputs
@@ -23,6 +33,26 @@ set_output_delay {*}$outside -min 0   $crossing_outputs
 set held_inputs [get_ports {ret_?_valid  ret_?_link  ret_?_index[*]  ret_?_data[*]  spn_?_credit_p  spn_?_credit_m}]
 
 set_input_delay  {*}$outside -min 0 $held_inputs
+
+# ----------------------------------------------------------------------------
+# Feedthrough repeaters
+# ----------------------------------------------------------------------------
+# Each far bus bit passes one buffer here, inside the top's share of its
+# crossing. The arc is timed alone, from pin to pin: the bus ports' 700 ps
+# delays would count twice within the top's share, and their -40 ps minimum
+# would ask for hold buffers on every arc. Hold of the whole crossing is
+# checked by flat timing, so the arc's minimum is 0 and repair leaves it alone.
+set feedthrough_budget 100
+set feedthrough_inputs  [get_ports {ft_?_in[*]}]
+set feedthrough_outputs [get_ports {ft_?_out[*]}]
+
+set_input_delay  0 -clock core_clk $feedthrough_inputs
+set_output_delay 0 -clock core_clk $feedthrough_outputs
+# Arc budget within the top's share of the crossing, the 30 ps setup
+# uncertainty included
+set_max_delay $feedthrough_budget -from $feedthrough_inputs -to $feedthrough_outputs
+# No hold margin on the arc alone; flat timing holds the whole crossing
+set_min_delay 0 -from $feedthrough_inputs -to $feedthrough_outputs
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -33,6 +33,15 @@ sdc  = ["constraints/hxu_mem_shift.sdc"]
 name      = ["ret_*_valid", "ret_*_link", "ret_*_index*", "ret_*_data*", "spn_*_credit_p", "spn_*_credit_m"]
 input_ns  = [0.0, 0.70]
 
+# Feedthrough repeaters: each arc is timed from pin to pin by its own maximum
+# delay, with no delay outside the partition, since the crossing's budget
+# holds it within the top's share. The entry stands before "*", since it
+# widens the minimum and maximum delays.
+[[timing.port]]
+name      = ["ft_*"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Partition crossings: 300 ps in each partition and 370 ps in the top, with a
 # minimum input delay of -40 ps for a source partition whose clock runs early.
 [[timing.port]]
