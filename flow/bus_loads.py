@@ -79,7 +79,8 @@ def main():
                 sys.exit(f"bus_loads: unreadable line in {args.plan}: {line.strip()}")
             if driver == "memory":
                 first = pieces[0]
-                receiver = repeater_pin if sites != "none" else pin_capacitance(args.link_lib, None, link_pin)
+                receiver_lib = args.mem_lib if link == "u_mem" else args.link_lib
+                receiver = repeater_pin if sites != "none" else pin_capacitance(receiver_lib, None, link_pin)
                 load = first * route_factor(first, args.piece_limit) * wire_capacitance(memory_pin) + receiver
                 mem_loads[memory_pin] = max(load, mem_loads.get(memory_pin, 0.0))
             elif driver == "link":
@@ -112,6 +113,10 @@ def main():
 def wire_capacitance(memory_pin):
     """Wire capacitance per um of the bus that a memory pin belongs to."""
     kind = memory_pin.split("_", 1)[0]
+    # A feedthrough pin carries a spinor bit up to index 127, a return bit above.
+    match = re.match(r"ft_._(?:in|out)\[(\d+)\]$", memory_pin)
+    if match:
+        kind = "spn" if int(match.group(1)) < 128 else "ret"
     if kind not in WIRE_FF_PER_UM:
         sys.exit(f"bus_loads: no bus kind for {memory_pin}")
     return WIRE_FF_PER_UM[kind]

@@ -32,8 +32,23 @@ proc bus_pin {iterm} {
   return 0
 }
 
-# Bus nets of one bit from its memory pin, through any repeater, to the
-# far pin, which is empty if the chain ends anywhere else.
+# The other pin of a feedthrough pair of the memory partition, or empty
+proc feedthrough_partner {iterm} {
+  set name [[$iterm getMTerm] getName]
+  if {![regexp {^ft_(.)_(in|out)\[([0-9]+)\]$} $name -> dim way index]} {
+    return ""
+  }
+  set other [expr {$way eq "in" ? "out" : "in"}]
+  set partner [[$iterm getInst] findITerm "ft_${dim}_${other}\[$index\]"]
+  if {$partner eq "NULL"} {
+    error "bus nets: no pin ft_${dim}_${other}\[$index\] beside $name"
+  }
+  return $partner
+}
+
+# Bus nets of one bit from its memory pin, through any repeater and the
+# memory partition's feedthrough repeater, to the far pin, which is empty if
+# the chain ends anywhere else.
 proc bus_chain {start} {
   set nets {}
   set from $start
@@ -46,6 +61,11 @@ proc bus_chain {start} {
     }
     set to   [lindex $others 0]
     set inst [$to getInst]
+    set through [feedthrough_partner $to]
+    if {$through ne ""} {
+      set from $through
+      continue
+    }
     if {![string match bus_repeater* [$inst getName]]} {
       return [list $nets $to]
     }

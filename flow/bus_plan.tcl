@@ -68,6 +68,21 @@ if {[llength $bits] == 0} {
   error "bus plan: no bus net between $bus_memory and a link partition"
 }
 
+# The far bits' first or last piece runs from a bus pin of the memory
+# partition to its feedthrough pin, both on u_mem. The partition's own
+# floorplan keeps it within the piece limit, so it takes no repeater.
+set feedthrough_pieces {}
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0} continue
+  lassign $iterms first second
+  if {[$first getInst] ne $memory || [$second getInst] ne $memory} continue
+  if {[$first getIoType] ne "OUTPUT"} {
+    lassign [list $second $first] first second
+  }
+  lappend feedthrough_pieces [list $net $first $second]
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -198,10 +213,17 @@ foreach bit $bits {
                   [distance [dict get $bit memory_pin] [dict get $bit link_pin]] \
                   [expr {[llength $sites] ? [join [lmap site $sites {lindex $site 0}] ,] : "none"}] $pieces]
 }
+foreach piece $feedthrough_pieces {
+  lassign $piece net driver receiver
+  lappend protected [$net getName]
+  set length [distance [pin_centre $driver] [pin_centre $receiver]]
+  puts $report [format "%-22s %-9s %-20s %-7s %9.1f %-14s %s" [[$driver getMTerm] getName] $bus_memory \
+                  [[$receiver getMTerm] getName] memory $length none [format %.1f $length]]
+}
 close $report
 
 foreach name [lsort -unique $protected] {
   set_dont_touch [get_nets [sta_name $name]]
 }
-puts "bus plan: [llength $bits] bus bits, [dict get $count channel] repeaters beside $bus_memory,\
+puts "bus plan: [llength $bits] bus bits, [llength $feedthrough_pieces] pieces to feedthrough pins, [dict get $count channel] repeaters beside $bus_memory,\
       [dict get $count link] beside the link pins, [llength $out_of_reach] bits out of reach of the channels"

@@ -19,6 +19,7 @@ set route_nets {}
 set stray {}
 foreach iterm [$memory getITerms] {
   if {![bus_pin $iterm] || [$iterm getNet] eq "NULL"} continue
+  if {[feedthrough_partner $iterm] ne ""} continue
   lassign [bus_chain $iterm] nets far
   if {$far eq "" || ![[[$far getInst] getMaster] isBlock]} {
     lappend stray [[$iterm getMTerm] getName]

@@ -144,18 +144,18 @@ set macro_connects {
 # ----------------------------------------------------------------------------
 # Partition buses
 # ----------------------------------------------------------------------------
-# Each bit runs on M6 and M7 over the partitions, with a repeater in the
-# channel beside u_mem where it runs farther than bus_piece_limit, and
-# another in the channel beside its link pins where the rest of its way
-# does too. The limit keeps the slew at the receiving pin under
-# bus_slew_limit at SS on the global routes, which run up to 10% longer than
-# pin to pin. Bits from the far slice columns of u_mem stay over the limit
-# on their first piece, since no site of the top lies on their way, and
-# keep it within bus_far_piece_limit.
+# Each bit runs on M6 and M7 over the partitions. The far bits (x and y of
+# u_mem's east column, z and t of its west column) pass the memory
+# partition's feedthrough repeater half way across it. A bit takes a
+# repeater in the channel beside u_mem where its next piece runs farther than
+# bus_piece_limit, and another in the channel beside its link pins where the
+# rest of its way does too. In build s16 the pieces routed up to 1.5 times
+# their span, and those of up to 160 um of span, vertical runs included,
+# stayed under bus_slew_limit at SS.
 set bus_memory         u_mem
-set bus_pins           {spn_* ret_*}
+set bus_pins           {spn_* ret_* ft_*}
 set bus_repeater       BUFx6f_ASAP7_75t_L
-set bus_piece_limit    215.0
+set bus_piece_limit    160.0
 set bus_far_piece_limit 320.0
 set bus_site_margin    2.0
 set bus_slew_limit     320.0
