@@ -638,9 +638,24 @@ ret_<d>_link               in    1
 ret_<d>_index              in    9
 ret_<d>_data               in    192
 ret_<d>_credit             out   1     pulse: a return queue entry is freed
+ft_<d>_in                  in    192   far bus bits into the feedthrough repeaters (below)
+ft_<d>_out                 out   192   ``ft_<d>_in`` through one buffer each, no register
 evt_link_reset             in    8     registered copy of the links' ``sts_link_reset``, by L
 evt_done                   out   1     pulse: the exchange is done
 =========================  ====  ====  ========================================================================
+
+The feedthrough ports carry the far bus bits across the partition, each through one buffer and no register, so
+they add no cycle. The far bits are every bit of the x and y buses in the east slice and of the z and t buses in
+the west slice. The top wires them as given in the following table, where index i counts from 0.
+
+============  ==========================  =================================================================
+Dimension     ``ft_<d>`` index            Bus bit
+============  ==========================  =================================================================
+x, y          0 to 127                    ``spn_<d>_data[256+i]``, from ``u_mem`` to the link partition
+x, y          128 to 191                  ``ret_<d>_data[i]``, from the link partition to ``u_mem``
+z, t          0 to 127                    ``spn_<d>_data[i]``, from ``u_mem`` to the link partition
+z, t          128 to 191                  ``ret_<d>_data[i-128]``, from the link partition to ``u_mem``
+============  ==========================  =================================================================
 
 The memory partition issues a read of face L only while it holds a staging credit of L and the projector has a
 free issue slot, as defined in the Cradock-HXU specification, section 3.1. Generator d issues no read at the edge
