@@ -169,6 +169,7 @@ module hxu_tb;
   int writes_discarded;
   int reads_discarded;
   int fabric_errors;
+  logic hold_in_reset = 1'b0;
 
   hxu_tb_fabric u_fabric (
     .clk             (core_clk),
@@ -186,6 +187,7 @@ module hxu_tb;
     .rd_rdata        (seen_rdata),
     .write_gap       (write_gap),
     .read_gap        (read_gap),
+    .hold_in_reset   (hold_in_reset),
     .writes_done     (writes_done),
     .writes_pending  (writes_pending),
     .last_write_edge (last_write_edge),
@@ -1890,6 +1892,8 @@ module hxu_tb;
     int writes_before;
     int edge_r;
     int unused;
+    logic [1:0] valid_at_a;
+    logic [1:0] valid_after_a;
     face_t face;
 
     loopback = 8'hFF;
@@ -1978,6 +1982,45 @@ module hxu_tb;
       end
       recover_and_check();
     end
+
+    // Write and read first valid at a+1 and kept valid through the reset.
+    // Ready is low from a+1, so both must wait and complete exactly at R.
+    site = int'(walk_site(face_cfg[2], 2));
+    wait_writes();
+    cycles(4);
+    discarded_before = writes_discarded + reads_discarded;
+    returns_before = returns;
+    hold_in_reset = 1'b1;
+    write_site(site, spinor_value(seed, site, 300));
+    u_fabric.push_read(9'd400, halo_known[400], halo_ref[400]);
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        cycles(1);
+        valid_at_a = {fab_wr_valid, fab_rd_valid};
+        cycles(1);
+        valid_after_a = {fab_wr_valid, fab_rd_valid};
+      end
+    join
+    wait_ports_open();
+    hold_in_reset = 1'b0;
+    edge_r = reset_edge_b + 4;
+    $display("hxu_tb: write and read valid from edge a+1=%0d, taken at edges %0d and %0d, R=%0d",
+             reset_edge_a + 1, last_write_edge, last_read_edge, edge_r);
+    if (valid_at_a != 2'b00 || valid_after_a != 2'b11) begin
+      fail_now($sformatf("write and read valid %b at edge a and %b at a+1, expected 00 and 11", valid_at_a,
+                         valid_after_a));
+    end
+    if (writes_discarded + reads_discarded != discarded_before) begin
+      fail_now($sformatf("%0d transfers taken inside the reset from edge a+1=%0d",
+                         writes_discarded + reads_discarded - discarded_before, reset_edge_a + 1));
+    end
+    if (last_write_edge != edge_r || last_read_edge != edge_r || returns != returns_before + 1) begin
+      fail_now($sformatf("write taken at edge %0d, read at edge %0d with %0d returns, %s", last_write_edge,
+                         last_read_edge, returns - returns_before,
+                         $sformatf("expected both at R=%0d and one return", edge_r)));
+    end
+    recover_and_check();
   endtask
 
   task automatic recover_and_check();

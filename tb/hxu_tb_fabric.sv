@@ -20,6 +20,7 @@ module hxu_tb_fabric (
 
   input  int           write_gap,
   input  int           read_gap,
+  input  logic         hold_in_reset,
 
   output int           writes_done,
   output int           writes_pending,
@@ -101,9 +102,11 @@ module hxu_tb_fabric (
   // ==========================================================================
   // Write channel
   // ==========================================================================
+  // Held in reset, a request stays valid until the unit takes it, and one
+  // taken while the reset is sampled low is counted as discarded.
   always @(posedge clk) begin
     write_edge = edge_count + 1;
-    if (!rst_n) begin
+    if (!rst_n && !hold_in_reset) begin
       if (wr_valid && wr_ready) begin
         writes_discarded <= writes_discarded + 1;
       end
@@ -113,11 +116,15 @@ module hxu_tb_fabric (
     end else begin
       if (wr_valid && wr_ready) begin
         void'(write_queue.pop_front());
-        writes_done <= writes_done + 1;
-        last_write_edge <= write_edge;
-        if (wr_cfg && wr_addr == CFG_START) begin
-          starts_done <= starts_done + 1;
-          start_edge <= write_edge;
+        if (!rst_n) begin
+          writes_discarded <= writes_discarded + 1;
+        end else begin
+          writes_done <= writes_done + 1;
+          last_write_edge <= write_edge;
+          if (wr_cfg && wr_addr == CFG_START) begin
+            starts_done <= starts_done + 1;
+            start_edge <= write_edge;
+          end
         end
         write_wait = write_gap;
       end
@@ -160,6 +167,8 @@ module hxu_tb_fabric (
     end
     if (!rst_n) begin
       in_flight.delete();
+    end
+    if (!rst_n && !hold_in_reset) begin
       if (rd_valid && rd_ready) begin
         reads_discarded <= reads_discarded + 1;
       end
@@ -168,9 +177,14 @@ module hxu_tb_fabric (
       read_wait = 0;
     end else begin
       if (rd_valid && rd_ready) begin
-        in_flight.push_back(read_queue.pop_front());
-        reads_done <= reads_done + 1;
-        last_read_edge <= read_edge;
+        if (!rst_n) begin
+          void'(read_queue.pop_front());
+          reads_discarded <= reads_discarded + 1;
+        end else begin
+          in_flight.push_back(read_queue.pop_front());
+          reads_done <= reads_done + 1;
+          last_read_edge <= read_edge;
+        end
         read_wait = read_gap;
       end
       if (read_wait > 0) begin
