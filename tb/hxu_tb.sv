@@ -160,6 +160,7 @@ module hxu_tb;
   int read_gap = 0;
   int writes_done;
   int writes_pending;
+  int starts_accepted;
   int last_write_edge;
   int start_edge;
   int reads_pending;
@@ -168,8 +169,13 @@ module hxu_tb;
   int last_return_edge;
   int writes_discarded;
   int reads_discarded;
+  int read_mismatches;
   int fabric_errors;
   logic hold_in_reset = 1'b0;
+
+  // In a sweep, the test judges partner flits and halo reads itself and
+  // records each case, so that every case runs before the verdict.
+  logic sweep_mode = 1'b0;
 
   hxu_tb_fabric u_fabric (
     .clk             (core_clk),
@@ -188,10 +194,11 @@ module hxu_tb;
     .write_gap       (write_gap),
     .read_gap        (read_gap),
     .hold_in_reset   (hold_in_reset),
+    .count_mismatches(sweep_mode),
     .writes_done     (writes_done),
     .writes_pending  (writes_pending),
     .last_write_edge (last_write_edge),
-    .starts_done     (),
+    .starts_done     (starts_accepted),
     .start_edge      (start_edge),
     .reads_done      (),
     .reads_pending   (reads_pending),
@@ -200,6 +207,7 @@ module hxu_tb;
     .last_return_edge(last_return_edge),
     .writes_discarded(writes_discarded),
     .reads_discarded (reads_discarded),
+    .read_mismatches (read_mismatches),
     .errors          (fabric_errors)
   );
 
@@ -230,6 +238,8 @@ module hxu_tb;
   int           phy_allowance [16] = '{default: 0};
   int           phy_hold_grants [16];
   int           phy_source_credits [16];
+  int           phy_queued [16];
+  logic [7:0]   rx_hold = 8'h00;
   logic [7:0]   spurious_credit = 8'h00;
   logic [7:0]   spurious_q = 8'h00;
   logic [7:0]   loopback_q = 8'hFF;
@@ -314,6 +324,7 @@ module hxu_tb;
       .out_valid      (out_valid[l]),
       .out_data       (out_data[l]),
       .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
+      .hold_delivery  (1'b0),
       .latency        (phy_latency + phy_extra[l]),
       .hold           (phy_hold[l]),
       .allowance      (phy_allowance[l]),
@@ -330,6 +341,7 @@ module hxu_tb;
       .beat_position  (out_beat_position[l]),
       .out_position   (out_delivered_position[l]),
       .delivered_edge (out_delivered_edge[l]),
+      .queued         (phy_queued[l]),
       .errors         (out_errors[l])
     );
 
@@ -346,6 +358,7 @@ module hxu_tb;
       .out_valid      (in_valid[l]),
       .out_data       (in_data[l]),
       .sink_credit    (!loopback[l] && seen_rx_credit[l]),
+      .hold_delivery  (rx_hold[l]),
       .latency        (phy_latency),
       .hold           (phy_hold[8 + l]),
       .allowance      (phy_allowance[8 + l]),
@@ -362,6 +375,7 @@ module hxu_tb;
       .beat_position  (),
       .out_position   (),
       .delivered_edge (),
+      .queued         (phy_queued[8 + l]),
       .errors         (in_errors[l])
     );
 
@@ -497,6 +511,8 @@ module hxu_tb;
   int   done_count = 0;
   int   done_edge = 0;
   int   link_reset_count [8] = '{default: 0};
+  int   link_reset_edge [8] = '{default: 0};
+  int   partner_clears [8] = '{default: 0};
   int   link_error_count = 0;
   int   data_flits [8] = '{default: 0};
   int   last_init_edge [8] = '{default: 0};
@@ -533,6 +549,7 @@ module hxu_tb;
       for (int l = 0; l < 8; l++) begin
         if (seen_link_reset[l]) begin
           link_reset_count[l] <= link_reset_count[l] + 1;
+          link_reset_edge[l] <= edge_count + 1;
           unit_epoch[l] = 1'b0;
           send_open[l][0] = 1'b0;
           send_open[l][1] = 1'b0;
@@ -610,6 +627,9 @@ module hxu_tb;
     end
     // A flit that started before the link reset event may still belong to the
     // exchange that the reset ended.
+    if (sweep_mode) begin
+      return;
+    end
     if (!send_open[link][exch] && first_edge >= closed_edge[link]) begin
       fail_now($sformatf("link %s sent a data flit (index %0d) for no open exchange",
                          LINK_NAME[link], flit[27:19]));
@@ -642,6 +662,45 @@ module hxu_tb;
     partner_received[link]++;
   endtask
 
+  // Flits that the partner of the swept link accepts, by exchange bit
+  int           sweep_link = 0;
+  int           partner_log_count [2] = '{default: 0};
+  logic [8:0]   partner_log_index [2][64];
+  logic [191:0] partner_log_half [2][64];
+
+  task automatic log_partner_flit(input int link);
+    int e;
+    if (link != sweep_link) begin
+      return;
+    end
+    e = int'(partner_accept_exch[link]);
+    if (partner_log_count[e] < 64) begin
+      partner_log_index[e][partner_log_count[e]] = partner_accept_index[link];
+      partner_log_half[e][partner_log_count[e]] = partner_accept_half[link];
+    end
+    partner_log_count[e]++;
+  endtask
+
+  // First flit on the unit's rx pins of one link once armed: the edge at
+  // which the unit samples its last beat, and its first beat
+  int           watch_link = -1;
+  int           watch_beats = 0;
+  int           watch_edge = 0;
+  logic [63:0]  watch_first_beat = '0;
+
+  always @(posedge core_clk) begin
+    if (watch_link >= 0 && rx_valid[watch_link]) begin
+      if (watch_beats == 0) begin
+        watch_first_beat = rx_data[watch_link];
+      end
+      watch_beats++;
+      if (watch_beats == 4) begin
+        watch_edge = edge_count + 1;
+        watch_link = -1;
+      end
+    end
+  end
+
   for (genvar l = 0; l < 8; l++) begin : g_monitor
     always @(posedge core_clk) begin
       if (out_flit_valid[l]) begin
@@ -656,7 +715,12 @@ module hxu_tb;
       if (partner_link_reset[l]) begin
         partner_resets[l]++;
       end
-      if (partner_accept[l]) begin
+      if (partner_init_clear[l]) begin
+        partner_clears[l]++;
+      end
+      if (partner_accept[l] && sweep_mode) begin
+        log_partner_flit(l);
+      end else if (partner_accept[l]) begin
         check_partner_flit(l);
       end
     end
@@ -720,7 +784,7 @@ module hxu_tb;
   endtask
 
   always @(negedge core_clk) begin
-    if (total_errors() > 0) begin
+    if (total_errors() > 0 && !sweep_mode) begin
       fail_now("a model or driver check failed (see the error above)");
     end
     if (edge_count > WATCHDOG) begin
@@ -2188,6 +2252,344 @@ module hxu_tb;
 
 
   // ==========================================================================
+  // Test: link_reset_window
+  // ==========================================================================
+  // The partner's init request is decided by the link port at edge C, one
+  // edge after its last beat is sampled on the rx pins, and the start packet
+  // leaves the write queue at S, four edges after its acceptance. Each case
+  // holds the partner's flits in its PHY and releases them so that C falls at
+  // the wanted offset from S.
+  localparam int WINDOW_LINK           = 1;
+  localparam int WINDOW_FLITS          = 16;
+  localparam int WINDOW_PARTNER_ORIGIN = 64;
+  localparam int WINDOW_FIRST_ORIGIN   = 256;
+  localparam int WINDOW_RESTART_ORIGIN = 320;
+  localparam int WINDOW_LEAD           = 16;
+  localparam int WINDOW_SETTLE         = 40;
+
+  logic [191:0] window_reference [WINDOW_FLITS];
+  string        window_note;
+
+  // Cycles from the later of the start's acceptance and C to done. The
+  // partner is UP within 15 cycles of C: the unit's answer behind two flits
+  // (12), a PHY flight and the decision. Its first confirm leaves behind two
+  // flits and at most 16 beats in the PHY, so the unit takes it within 31
+  // cycles of that, and the partner owes one confirm for each answer that the
+  // unit sends meanwhile, at most 12 (48 cycles). Its data then follows its
+  // flit in progress (8): the exchange's flits, a PHY flight, the receive
+  // path and T_DONE.
+  function automatic int window_bound();
+    return 15 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
+  endfunction
+
+  function automatic int later(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic string from_s(input int value);
+    return (value < 0) ? $sformatf("S-%0d", -value) : $sformatf("S+%0d", value);
+  endfunction
+
+  // Counts the positions at which the partner's flits of one exchange bit
+  // differ from the unit's exchange with the given halo origin, missing and
+  // extra flits included.
+  function automatic int window_partner_errors(input int exch, input int origin);
+    int wrong;
+    int count;
+    count = partner_log_count[exch];
+    wrong = (count > WINDOW_FLITS) ? count - WINDOW_FLITS : WINDOW_FLITS - count;
+    for (int k = 0; k < WINDOW_FLITS && k < count && k < 64; k++) begin
+      if (partner_log_index[exch][k] != 9'(origin + k) ||
+          partner_log_half[exch][k] !== window_reference[k]) begin
+        if (window_note == "") begin
+          window_note = $sformatf("partner flit %0d of exchange bit %0d: index %0d, expected %0d%s", k,
+                                  exch, partner_log_index[exch][k], origin + k,
+                                  (partner_log_half[exch][k] === window_reference[k]) ? "" :
+                                  ", other payload");
+        end
+        wrong++;
+      end
+    end
+    if (window_note == "" && count != WINDOW_FLITS) begin
+      window_note = $sformatf("partner accepted %0d flits of exchange bit %0d, expected %0d", count, exch,
+                              WINDOW_FLITS);
+    end
+    return wrong;
+  endfunction
+
+  task automatic window_case(input logic up, input int offset, input int number, output logic passed);
+    int link;
+    logic [7:0] mask;
+    face_t face;
+    int site;
+    int limit;
+    int first_tag;
+    int second_tag;
+    int clears_before;
+    int resets_before;
+    int dones_before;
+    int starts_before;
+    int errors_before;
+    int mismatches_before;
+    int accept_edge;
+    int edge_s;
+    int release_edge;
+    int last_action;
+    int edge_c;
+    int event_edge;
+    int trigger;
+    int deadline;
+    int expected_dones;
+    int dones;
+    int done_edges [2];
+    int accepted;
+    int accept_edges [2];
+    logic event_seen;
+    logic first_lost;
+    logic partner_restarted;
+    int partner_errors;
+    int halo_errors;
+    int model_errors;
+    string done_text;
+
+    link = WINDOW_LINK;
+    mask = 8'(1 << link);
+    sweep_link = link;
+    first_tag = 700 + 2 * number;
+    second_tag = first_tag + 1;
+    window_note = "";
+
+    // Clean state: the unit and both x partners reset together. The partner's
+    // plan is set first, so that its generator holds its flits until it starts.
+    plan_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, first_tag);
+    rx_hold[link] = 1'b1;
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        partner_rst_n[1:0] = 2'b00;
+        cycles(RESET_CYCLES);
+        partner_rst_n[1:0] = 2'b11;
+      end
+    join
+    clears_before = partner_clears[link];
+    wait_ports_open();
+
+    face = lattice_face(link, 4, 4, 4, 8, 1'b1, 1'b0, 0);
+    face.origin = 9'(WINDOW_FIRST_ORIGIN);
+    face.send_count = 10'(WINDOW_FLITS);
+    face.receive_count = 10'(WINDOW_FLITS);
+    write_face(link, face);
+    write_dimension(link / 2, link / 2);
+    for (int k = 0; k < WINDOW_FLITS; k++) begin
+      site = int'(walk_site(face, k));
+      write_site(site, spinor_value(seed, site, 400 + number));
+      window_reference[k] = project(site_ref[site], link / 2, link[0]);
+    end
+    wait_writes();
+
+    // Link UP: brought up, then the partner alone is reset. Link DOWN: the
+    // partner has taken the unit's request and answers, behind its own
+    // requests held in the PHY.
+    if (up) begin
+      rx_hold[link] = 1'b0;
+      wait_links_up();
+      cycles(50);
+      rx_hold[link] = 1'b1;
+      partner_rst_n[link] = 1'b0;
+      cycles(RESET_CYCLES);
+      partner_rst_n[link] = 1'b1;
+    end else begin
+      limit = edge_count + 300;
+      while (partner_clears[link] == clears_before) begin
+        if (edge_count > limit) begin
+          fail_now($sformatf("partner %s took no request of the unit", LINK_NAME[link]));
+        end
+        cycles(1);
+      end
+    end
+    start_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, first_tag);
+    partner_log_count = '{0, 0};
+    limit = edge_count + 300;
+    while (phy_queued[8 + link] < 4) begin
+      if (edge_count > limit) fail_now($sformatf("no partner flit held on %s", LINK_NAME[link]));
+      cycles(1);
+    end
+
+    // Start accepted at accept_edge, so S = accept_edge + 4. Delivery resumes
+    // at release_edge, the last beat of the request is sampled four edges
+    // later and decided at the next: C = release_edge + 5.
+    resets_before = link_reset_count[link];
+    dones_before = done_count;
+    starts_before = starts_accepted;
+    errors_before = total_errors();
+    mismatches_before = read_mismatches;
+    accept_edge = edge_count + WINDOW_LEAD;
+    edge_s = accept_edge + 4;
+    release_edge = edge_s + offset - 5;
+    last_action = later(accept_edge - 2, release_edge - 1);
+    while (edge_count <= last_action) begin
+      if (edge_count == release_edge - 1) begin
+        watch_beats = 0;
+        watch_edge = 0;
+        watch_link = link;
+        rx_hold[link] = 1'b0;
+      end
+      if (edge_count == accept_edge - 2) begin
+        write_register(CFG_START, 16'(mask));
+      end
+      cycles(1);
+    end
+
+    // The fabric restarts L after a link reset event. A restart that meets
+    // an exchange which the reset did not end is paired with a second
+    // exchange of the partner, once the first is done at both ends.
+    event_seen = 1'b0;
+    first_lost = 1'b0;
+    partner_restarted = 1'b0;
+    expected_dones = 1;
+    dones = 0;
+    done_edges = '{0, 0};
+    accepted = 0;
+    accept_edges = '{0, 0};
+    event_edge = 0;
+    deadline = edge_s + 3 * window_bound() + 100;
+    forever begin
+      while (starts_accepted > starts_before + accepted) begin
+        if (accepted < 2) accept_edges[accepted] = start_edge;
+        accepted++;
+      end
+      while (done_count > dones_before + dones) begin
+        if (dones < 2) done_edges[dones] = done_edge;
+        dones++;
+      end
+      // The clear reaches the memory partition one edge after the event is
+      // sampled, and a start leaving the queue at that edge comes after it.
+      if (!event_seen && link_reset_count[link] != resets_before) begin
+        event_seen = 1'b1;
+        event_edge = link_reset_edge[link];
+        first_lost = event_edge + 1 > edge_s;
+        write_register(10'(16 * link + 8), 16'(WINDOW_RESTART_ORIGIN));
+        write_register(CFG_START, 16'(mask));
+        expected_dones = 2;
+      end
+      if (event_seen && !first_lost && !partner_restarted && dones >= 1 &&
+          partner_log_count[1] >= WINDOW_FLITS) begin
+        start_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, second_tag);
+        partner_restarted = 1'b1;
+      end
+      if (dones >= expected_dones &&
+          partner_log_count[(event_seen && !first_lost) ? 0 : 1] >= WINDOW_FLITS) begin
+        break;
+      end
+      if (edge_count > deadline) begin
+        break;
+      end
+      cycles(1);
+    end
+    cycles(WINDOW_SETTLE);
+
+    // Case timing as reached
+    edge_c = watch_edge + 1;
+    if (accept_edges[0] != accept_edge || watch_edge == 0 ||
+        watch_first_beat != init_first_beat(KIND_INIT_REQUEST) || edge_c != edge_s + offset) begin
+      window_note = $sformatf("case missed its timing: start accepted at %0d (planned %0d), %s",
+                              accept_edges[0], accept_edge,
+                              $sformatf("first flit %h with its last beat at %0d, C at %s", watch_first_beat,
+                                        watch_edge, from_s(edge_c - edge_s)));
+    end
+    if (link_reset_count[link] - resets_before > 1 && window_note == "") begin
+      window_note = $sformatf("%0d link reset events", link_reset_count[link] - resets_before);
+    end
+
+    // Done count and bound
+    if (dones != expected_dones && window_note == "") begin
+      window_note = $sformatf("%0d done events, expected %0d", dones, expected_dones);
+    end
+    trigger = later(accept_edge, edge_c);
+    if (dones >= 1 && done_edges[0] > trigger + window_bound() && window_note == "") begin
+      window_note = $sformatf("first done %0d cycles after edge %0d", done_edges[0] - trigger, trigger);
+    end
+    trigger = later(later(accept_edges[1], done_edges[0]), edge_c);
+    if (dones >= 2 && done_edges[1] > trigger + window_bound() && window_note == "") begin
+      window_note = $sformatf("restart done %0d cycles after edge %0d", done_edges[1] - trigger, trigger);
+    end
+
+    // Partner flits: each partner exchange equals the unit exchange paired
+    // with it, flit by flit
+    if (event_seen && !first_lost) begin
+      partner_errors = window_partner_errors(1, WINDOW_FIRST_ORIGIN) +
+                       window_partner_errors(0, WINDOW_RESTART_ORIGIN);
+    end else begin
+      partner_errors = window_partner_errors(1, event_seen ? WINDOW_RESTART_ORIGIN : WINDOW_FIRST_ORIGIN) +
+                       partner_log_count[0];
+    end
+
+    // Halos of the partner's last exchange
+    for (int k = 0; k < WINDOW_FLITS; k++) begin
+      u_fabric.push_read(9'(WINDOW_PARTNER_ORIGIN + k), 1'b1,
+                         partner_half(seed, partner_restarted ? second_tag : first_tag, k));
+    end
+    limit = edge_count + 500;
+    cycles(2);
+    while (reads_pending != 0) begin
+      if (edge_count > limit) fail_now("halo reads not returned within 500 cycles");
+      cycles(1);
+    end
+    halo_errors = read_mismatches - mismatches_before;
+    if (halo_errors != 0 && window_note == "") begin
+      window_note = $sformatf("%0d halo slots read wrong", halo_errors);
+    end
+    model_errors = total_errors() - errors_before;
+    if (model_errors != 0 && window_note == "") begin
+      window_note = "a model check failed (see the error above)";
+    end
+
+    passed = window_note == "";
+    done_text = "none";
+    if (dones >= 1) done_text = from_s(done_edges[0] - edge_s);
+    if (dones >= 2) done_text = {done_text, " ", from_s(done_edges[1] - edge_s)};
+    $display("hxu_tb: window %s C=%s S=%0d: event %s, done %s, partner %0d+%0d flits, %s %s",
+             up ? "UP  " : "DOWN", from_s(edge_c - edge_s), edge_s,
+             event_seen ? from_s(event_edge - edge_s) : "none", done_text, partner_log_count[1],
+             partner_log_count[0],
+             $sformatf("mismatches %0d partner %0d halo,", partner_errors, halo_errors),
+             passed ? "pass" : "FAIL");
+    if (!passed) begin
+      $display("hxu_tb:   %s", window_note);
+    end
+    rx_hold[link] = 1'b0;
+  endtask
+
+  task automatic test_link_reset_window();
+    logic passed;
+    int number;
+    int failed;
+    string wrong;
+
+    loopback = 8'hFC;
+    sweep_mode = 1'b1;
+    $display("hxu_tb: link %s, %0d flits each way, done bound %0d cycles %s", LINK_NAME[WINDOW_LINK],
+             WINDOW_FLITS, window_bound(), "after the later of the start's acceptance and C");
+    number = 0;
+    failed = 0;
+    wrong = "";
+    for (int state = 0; state < 2; state++) begin
+      for (int offset = -6; offset <= 6; offset++) begin
+        window_case(state == 1, offset, number, passed);
+        number++;
+        if (!passed) begin
+          wrong = $sformatf("%s%s %s C=%s", wrong, (failed == 0) ? "" : ",", (state == 1) ? "UP" : "DOWN",
+                            from_s(offset));
+          failed++;
+        end
+      end
+    end
+    if (failed != 0) begin
+      fail_now($sformatf("link_reset_window: %0d of %0d cases wrong:%s", failed, number, wrong));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2206,16 +2608,17 @@ module hxu_tb;
 
     cycles(2);
     case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "link_errors":   test_link_errors();
-      "unit_reset":    test_unit_reset();
-      "partner_reset": test_partner_reset();
-      "next_exchange": test_next_exchange();
-      "contention":    test_contention();
-      "reset":         test_reset();
-      "config":        test_config();
-      default:         fail_now($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "latency":           test_latency();
+      "link_errors":       test_link_errors();
+      "unit_reset":        test_unit_reset();
+      "partner_reset":     test_partner_reset();
+      "next_exchange":     test_next_exchange();
+      "contention":        test_contention();
+      "reset":             test_reset();
+      "config":            test_config();
+      "link_reset_window": test_link_reset_window();
+      default:             fail_now($sformatf("unknown test %s", test_name));
     endcase
 
     cycles(20);

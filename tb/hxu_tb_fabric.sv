@@ -21,6 +21,7 @@ module hxu_tb_fabric (
   input  int           write_gap,
   input  int           read_gap,
   input  logic         hold_in_reset,
+  input  logic         count_mismatches,
 
   output int           writes_done,
   output int           writes_pending,
@@ -34,6 +35,7 @@ module hxu_tb_fabric (
   output int           last_return_edge,
   output int           writes_discarded,
   output int           reads_discarded,
+  output int           read_mismatches,
   output int           errors
 );
 
@@ -80,6 +82,7 @@ module hxu_tb_fabric (
     last_return_edge = 0;
     writes_discarded = 0;
     reads_discarded = 0;
+    read_mismatches = 0;
     errors = 0;
   end
 
@@ -156,9 +159,15 @@ module hxu_tb_fabric (
         errors <= errors + 1;
       end else begin
         if (in_flight[0].check && rd_rdata !== in_flight[0].expected) begin
-          $error("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
-                 rd_rdata, in_flight[0].expected, read_edge);
-          errors <= errors + 1;
+          if (count_mismatches) begin
+            $display("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
+                     rd_rdata, in_flight[0].expected, read_edge);
+            read_mismatches <= read_mismatches + 1;
+          end else begin
+            $error("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
+                   rd_rdata, in_flight[0].expected, read_edge);
+            errors <= errors + 1;
+          end
         end
         void'(in_flight.pop_front());
         returns <= returns + 1;

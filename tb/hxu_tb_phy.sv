@@ -21,6 +21,7 @@ module hxu_tb_phy #(
   output logic         out_valid,
   output logic [63:0]  out_data,
   input  logic         sink_credit,
+  input  logic         hold_delivery,
 
   input  int           latency,
   input  logic         hold,
@@ -39,6 +40,7 @@ module hxu_tb_phy #(
   output int           beat_position,
   output int           out_position,
   output int           delivered_edge,
+  output int           queued,
   output int           errors
 );
 
@@ -82,6 +84,7 @@ module hxu_tb_phy #(
     beat_position = 0;
     out_position = 0;
     delivered_edge = 0;
+    queued = 0;
     fault_done = 0;
     errors = 0;
     hold_grants = 0;
@@ -182,7 +185,7 @@ module hxu_tb_phy #(
         errors <= errors + 1;
       end
     end
-    if (occupancy > 0 && sink_credits > 0 && queue_time[head] <= this_edge) begin
+    if (!hold_delivery && occupancy > 0 && sink_credits > 0 && queue_time[head] <= this_edge) begin
       out_valid <= 1'b1;
       out_data <= queue_data[head];
       head = (head + 1) % DEPTH;
@@ -192,6 +195,7 @@ module hxu_tb_phy #(
       delivered = (delivered + 1) % 4;
     end
     out_position <= delivered;
+    queued <= occupancy;
 
     // ------------------------------------------------------------------------
     // Credits to the source
