@@ -2269,6 +2269,7 @@ module hxu_tb;
 
   logic [191:0] window_reference [WINDOW_FLITS];
   string        window_note;
+  int           restart_delay = 0;
 
   // Cycles from the later of the start's acceptance and C to done. The
   // partner is UP within 15 cycles of C: the unit's answer behind two flits
@@ -2337,6 +2338,7 @@ module hxu_tb;
     int last_action;
     int edge_c;
     int event_edge;
+    int restart_due;
     int trigger;
     int deadline;
     int expected_dones;
@@ -2346,6 +2348,7 @@ module hxu_tb;
     int accept_edges [2];
     logic event_seen;
     logic first_lost;
+    logic restarted;
     logic partner_restarted;
     int partner_errors;
     int halo_errors;
@@ -2440,11 +2443,14 @@ module hxu_tb;
       cycles(1);
     end
 
-    // The fabric restarts L after a link reset event. A restart that meets
-    // an exchange which the reset did not end is paired with a second
-    // exchange of the partner, once the first is done at both ends.
+    // The fabric restarts L restart_delay cycles after a link reset event. A
+    // restart that meets an exchange which the reset did not end is paired
+    // with a second exchange of the partner, once the first is done at both
+    // ends.
     event_seen = 1'b0;
     first_lost = 1'b0;
+    restarted = 1'b0;
+    restart_due = 0;
     partner_restarted = 1'b0;
     expected_dones = 1;
     dones = 0;
@@ -2452,7 +2458,7 @@ module hxu_tb;
     accepted = 0;
     accept_edges = '{0, 0};
     event_edge = 0;
-    deadline = edge_s + 3 * window_bound() + 100;
+    deadline = edge_s + restart_delay + 3 * window_bound() + 100;
     forever begin
       while (starts_accepted > starts_before + accepted) begin
         if (accepted < 2) accept_edges[accepted] = start_edge;
@@ -2468,9 +2474,13 @@ module hxu_tb;
         event_seen = 1'b1;
         event_edge = link_reset_edge[link];
         first_lost = event_edge + 1 > edge_s;
+        restart_due = edge_count + restart_delay;
+        expected_dones = 2;
+      end
+      if (event_seen && !restarted && edge_count >= restart_due) begin
         write_register(10'(16 * link + 8), 16'(WINDOW_RESTART_ORIGIN));
         write_register(CFG_START, 16'(mask));
-        expected_dones = 2;
+        restarted = 1'b1;
       end
       if (event_seen && !first_lost && !partner_restarted && dones >= 1 &&
           partner_log_count[1] >= WINDOW_FLITS) begin
@@ -2568,8 +2578,10 @@ module hxu_tb;
 
     loopback = 8'hFC;
     sweep_mode = 1'b1;
-    $display("hxu_tb: link %s, %0d flits each way, done bound %0d cycles %s", LINK_NAME[WINDOW_LINK],
-             WINDOW_FLITS, window_bound(), "after the later of the start's acceptance and C");
+    void'($value$plusargs("restart_delay=%d", restart_delay));
+    $display("hxu_tb: link %s, %0d flits each way, restart %0d cycles after a link reset event",
+             LINK_NAME[WINDOW_LINK], WINDOW_FLITS, restart_delay);
+    $display("hxu_tb: done bound %0d cycles after the later of the start's acceptance and C", window_bound());
     number = 0;
     failed = 0;
     wrong = "";
