@@ -2303,10 +2303,11 @@ module hxu_tb;
       if (partner_log_index[exch][k] != 9'(origin + k) ||
           partner_log_half[exch][k] !== window_reference[k]) begin
         if (window_note == "") begin
-          window_note = $sformatf("partner flit %0d of exchange bit %0d: index %0d, expected %0d%s", k,
-                                  exch, partner_log_index[exch][k], origin + k,
-                                  (partner_log_half[exch][k] === window_reference[k]) ? "" :
-                                  ", other payload");
+          window_note = $sformatf("partner flit %0d of exchange bit %0d: index %0d, expected %0d", k,
+                                  exch, partner_log_index[exch][k], origin + k);
+          if (partner_log_half[exch][k] !== window_reference[k]) begin
+            window_note = {window_note, ", other payload"};
+          end
         end
         wrong++;
       end
@@ -2575,6 +2576,7 @@ module hxu_tb;
     int number;
     int failed;
     string wrong;
+    string state_name;
 
     loopback = 8'hFC;
     sweep_mode = 1'b1;
@@ -2590,8 +2592,10 @@ module hxu_tb;
         window_case(state == 1, offset, number, passed);
         number++;
         if (!passed) begin
-          wrong = $sformatf("%s%s %s C=%s", wrong, (failed == 0) ? "" : ",", (state == 1) ? "UP" : "DOWN",
-                            from_s(offset));
+          state_name = "DOWN";
+          if (state == 1) state_name = "UP";
+          if (failed != 0) wrong = {wrong, ","};
+          wrong = {wrong, " ", state_name, " C=", from_s(offset)};
           failed++;
         end
       end
