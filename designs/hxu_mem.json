@@ -65,7 +65,9 @@
       "+test=next_exchange",
       "+test=contention",
       "+test=reset",
-      "+test=config"
+      "+test=config",
+      "+test=link_reset_window",
+      "+test=link_reset_window +restart_delay=80"
     ],
     "instance": "dut.u_mem"
   },
