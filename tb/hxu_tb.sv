@@ -2273,12 +2273,11 @@ module hxu_tb;
 
   // Cycles from the later of the start's acceptance and C to done. The
   // partner is UP within 15 cycles of C: the unit's answer behind two flits
-  // (12), a PHY flight and the decision. Its first confirm leaves behind two
-  // flits and at most 16 beats in the PHY, so the unit takes it within 31
-  // cycles of that, and the partner owes one confirm for each answer that the
-  // unit sends meanwhile, at most 12 (48 cycles). Its data then follows its
-  // flit in progress (8): the exchange's flits, a PHY flight, the receive
-  // path and T_DONE.
+  // (12), a PHY flight and the decision. It then finishes two loaded flits
+  // (8) and confirms each answer that it takes, at most 12 (48), since the
+  // unit answers until it takes the first confirm, 31 cycles after the
+  // partner is UP at most. The exchange's flits, a PHY flight, the receive
+  // path and T_DONE follow.
   function automatic int window_bound();
     return 15 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
   endfunction
