@@ -363,7 +363,8 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 6. Known weaknesses
 ===================
 
-The following table lists the weaknesses that are known and not yet closed. None of them is a failing test.
+The following table lists the weaknesses that are known and not yet closed. W-7, W-8 and W-9 each fail a testbench
+run, and none of the others is a failing test.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -375,13 +376,15 @@ W-1    A partner that resets while     minor     None. Documented as a limit    
        exchange, because the held
        flit sits in front of the
        partner's requests.
-W-2    A start and a clear of one      minor     None yet. The difference is     none                      Open. No bench case
-       link in the same cycle are                documented (Cradock-HXU                                   makes the two
-       taken in opposite order: the              specification, section 5.6).                              coincide.
-       link port takes the start as
-       later, the datapath gives the
-       clear priority (epoch 0, face
-       closed).
+W-2    A start and a clear of one      minor     None yet. The difference is     link_reset_window         Open. The run makes
+       link in the same cycle are                documented (Cradock-HXU                                   the two coincide at
+       taken in opposite order: the              specification, section 5.6).                              staging (C = S+2) and
+       link port takes the start as                                                                        at the link port (C =
+       later, the datapath gives the                                                                       S+4). It fails at C =
+       clear priority (epoch 0, face                                                                       S+2 on a link down
+       closed).                                                                                            (W-7) and passes on a
+                                                                                                           link up and at C =
+                                                                                                           S+4.
 W-3    A clock gate without the reset  minor     None to the design. The check   four-state check (seen    Open. Survivor 105 of
        term is not caught by the                 needs a gated register whose    to fail only with a       the top is still alive
        four-state check, because the             value after reset is seen at a  broken port gate)         in the mutant run at
@@ -431,28 +434,43 @@ W-6    The mutant check of sign-off    minor     Better tests, not design       
        bit.                                                                                                15, 16, 26, 96 and 101
                                                                                                            of the memory
                                                                                                            partition.
-W-7    A link reset decided 2 or 3     serious   None yet. The staging takes a   none                      Open. Found by reading
-       edges after a start leaves the            start at S+3 and the link port                            the RTL at commit
-       write queue (C = S+2 or S+3),             at S+4, and the reset event                               9900586, not by a run.
-       on a link that is down and has            reaches the tracker at C+4.                               No bench case makes
-       never started: no link reset              The fix belongs to the RTL,                               the two meet in this
-       event is raised, the staging              which is frozen.                                          window.
-       closes face L with epoch 0 and
-       counts its spinors as issued,
-       so the partner never receives
-       face L and its exchange hangs.
-W-8    A link reset decided from 3     serious   None yet, for the cause of      none                      Open. Found by reading
-       edges before to 1 edge after a            W-7. The Cradock-HXU interface                            the RTL at commit
-       start leaves the write queue              specification, section 6.5,                               9900586, not by a run.
-       (C = S-3 to S+1), on a link               gives the outcome by edge.                                No bench case makes
-       that is up or started: the                                                                          the two meet in this
-       tracker stops the walk, but                                                                         window.
-       the staging and the port
-       reopen with the new exchange
-       bit, and up to 4 staged reads
-       are sent after the link comes
-       back, ahead of the restarted
-       walk. The partner can count
+W-7    A link reset decided 2 or 3     serious   None yet. The staging takes a   link_reset_window (link   Open. Found by reading
+       edges after a start leaves the            start at S+3 and the link port  down, C = S+2 and S+3)    the RTL at commit
+       write queue (C = S+2 or S+3),             at S+4, and the reset event                               9900586. The run fails
+       on a link that is down and has            reaches the tracker at C+4.                               at both edges on the
+       never started: no link reset              The fix belongs to the RTL,                               RTL of release 1.0: no
+       event is raised, the staging              which is frozen.                                          event, done comes, and
+       closes face L with epoch 0 and                                                                      the partner accepts
+       counts its spinors as issued,                                                                       none of the 16 flits
+       so the partner never receives                                                                       of face L (run record
+       face L and its exchange hangs.                                                                      Link reset windows).
+W-8    A link reset decided from 3     serious   None yet, for the cause of      link_reset_window (link   Open. Found by reading
+       edges before to 1 edge after a            W-7. The Cradock-HXU interface  up, C = S-3 to S+1)       the RTL at commit
+       start leaves the write queue              specification, section 6.5,                               9900586. The run fails
+       (C = S-3 to S+1), on a link               gives the outcome by edge.                                at all five edges on
+       that is up or started: the                                                                          the RTL of release
+       tracker stops the walk, but                                                                         1.0: 1, 1, 2, 3 and 4
+       the staging and the port                                                                            flits of the lost
+       reopen with the new exchange                                                                        exchange reach the
+       bit, and up to 4 staged reads                                                                       partner ahead of the
+       are sent after the link comes                                                                       restarted walk (run
+       back, ahead of the restarted                                                                        record Link reset
+       walk. The partner can count                                                                         windows).
        stale halos toward its
        exchange.
+W-9    A link reset decided 2 or 3     serious   None yet. The Cradock-HXU       link_reset_window with    Open. Found by a probe
+       edges after a start leaves the            interface specification sets    +restart_delay=80         of the run on the RTL
+       write queue (C = S+2 or S+3),             no time within which the                                  of release 1.0. The
+       on a link that is up: the link            fabric must restart. The fix                              partner's first halo
+       port takes the start after the            belongs to the RTL.                                       reached the unit 63
+       clear and opens its receiver                                                                        cycles after C. A
+       with the new exchange bit,                                                                          restart pushed 60, 65,
+       while the tracker counts the                                                                        70 or 80 cycles after
+       link as finished. Halos that                                                                        the event hung at both
+       the partner sends before the                                                                        edges, and one pushed
+       fabric restarts the link are                                                                        20, 40, 50 or 55
+       taken and counted toward the                                                                        cycles after it passed
+       lost exchange, the restart                                                                          (run record Link reset
+       clears the count, and its done                                                                      windows).
+       never comes.
 =====  ==============================  ========  ==============================  ========================  ======================

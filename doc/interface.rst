@@ -452,7 +452,7 @@ S+4 or later  event. Every part of the link is closed until the     event, as in
 
 After an event the fabric starts the exchange again with L in the mask. The link partition sets rather than
 toggles its exchange bits, so that start brings e_L and the bits of the link partition into step again in the
-first, third and last rows. Two cases leave the exchange of L wrong, and no testbench run covers them:
+first, third and last rows. Three cases leave the exchange of L wrong:
 
 * In the second row with an event, the staged reads carry the new exchange bit although e_L has been cleared.
   The partner takes them ahead of the restarted walk, as flits of whichever of its exchanges their bit matches
@@ -460,8 +460,14 @@ first, third and last rows. Two cases leave the exchange of L wrong, and no test
   behind it. Flits that the partner sends before the restart can be delivered at once and counted toward the
   lost exchange.
 * In the third row of a DOWN link, the partner never receives face L in this exchange.
+* In the third row of an UP link, the link port takes the partner's flits of the new bit at once, while L is
+  counted as finished. Halos that arrive before the restart are counted toward the lost exchange, and the
+  restart clears that count, so it reaches done only if the fabric restarts before the partner's first flit
+  arrives.
 
-Either case can end with stale halos, or with an exchange that never reaches done, at either end.
+Each case can end with stale halos, or with an exchange that never reaches done, at either end. The testbench
+run link_reset_window fails in the first two on the RTL of release 1.0, and in the third when the fabric
+restarts 80 cycles after the event (Cradock-HXU specification, section 13).
 
 6.6 Next exchange from a neighbour
 ----------------------------------

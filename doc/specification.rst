@@ -1012,37 +1012,61 @@ edge. Every halo read back through ``fab_rd`` is compared with the projection of
 its face walk gives, and a partner checks that it receives the flits of its exchange in walk order. The runs are
 listed in the following table.
 
-==============  ===========================================================================================
-Run             Content
-==============  ===========================================================================================
-workload        the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
-                fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
-latency         one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
-                (at most 6)
-link_errors     bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays across an exchange
-                boundary on the t links, a bad CRC on the first flit of an exchange, sequence wrap
-unit_reset      the unit reset against partners that keep running, at each beat position of a flit, and
-                reset again while the partners still answer its first init requests
-partner_reset   a partner reset at each beat position with the unit surviving, a partner reset twice 6
-                cycles apart, a restart of one link with a link mask
-next_exchange   the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
-                runs ahead of the partners
-contention      bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
-                every credit full at the start
-reset           reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
-                and an access in the first cycle after reset
-config          other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
-                unlisted addresses, the timeout and dimension registers
-==============  ===========================================================================================
+=================  ===========================================================================================
+Run                Content
+=================  ===========================================================================================
+workload           the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
+                   fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
+latency            one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
+                   (at most 6)
+link_errors        bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays across an exchange
+                   boundary on the t links, a bad CRC on the first flit of an exchange, sequence wrap
+unit_reset         the unit reset against partners that keep running, at each beat position of a flit, and
+                   reset again while the partners still answer its first init requests
+partner_reset      a partner reset at each beat position with the unit surviving, a partner reset twice 6
+                   cycles apart, a restart of one link with a link mask
+next_exchange      the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
+                   runs ahead of the partners
+contention         bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
+                   every credit full at the start
+reset              reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
+                   a write and a read first valid at edge a+1 and held through the reset, and an access in the
+                   first cycle after reset
+config             other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
+                   unlisted addresses, the timeout and dimension registers
+link_reset_window  a partner's init request decided at each edge C from S-6 to S+6 around a start on xm, on a
+                   link UP and on one DOWN and never started, 26 cases; ``+restart_delay=80`` restarts the link
+                   80 cycles after each link reset event instead of at once
+=================  ===========================================================================================
 
 The bench PHY model holds 16 beats and has a latency of 2 cycles (4 in link_errors and 6 in contention). When an
 end is reset, the PHY still delivers the beats that end has already sent, loses the beats travelling towards it,
 and gives credits to a transmitter only after that transmitter's first ``rx_credit`` pulse. The workload run also
 gives the activity for power.
 
+Each case of link_reset_window resets the unit and both x partners, holds the partner's flits in the PHY towards
+the unit and releases them so that the last beat of its request is sampled on ``lnk_xm_rx_data`` at C-1, the
+request being decided one edge later (section 3.2). The start packet is accepted at S-4 (Cradock-HXU interface
+specification, section 4). Both edges are checked as reached. After a link reset event the fabric starts xm again
+with another halo origin, so that the partner can tell a flit of the lost exchange. When the event is sampled at
+S-1 or earlier, the reset reaches the memory partition before the start, the first exchange stands and the
+partner runs a second exchange for the restart. Otherwise the partner's one exchange belongs to the restart. Each
+case must reach every expected done within the bound below, read back the 16 halos of the partner's last exchange,
+and give the partner exactly the 16 flits of the unit's exchange that is paired with its own.
+
+The done bound is 145 cycles after the later of the start's acceptance and C, with the 2-cycle PHY. The partner is
+UP within 15 cycles of C: the unit's answer behind two flits (12 cycles), a PHY flight and the decision. The
+partner then finishes at most two flits already loaded (8 cycles) and sends one confirm for each answer of the
+unit that it takes, at most 12 (48 cycles), because the unit answers until it takes the partner's first confirm,
+at most 31 cycles after the partner is UP (two flits, 16 beats in the PHY, a flight and the decision). Its 16
+data flits (64 cycles), a PHY flight, the receive path (5) and T_done (3) end the exchange. A restart is bound
+from the later of its acceptance, the first done and C.
+
 A four-state simulation from unknown state (``make xcheck``) checks that no control output of ``hxu_top`` is
 unknown after reset, and ``make xcheck-broken`` shows it failing with a broken port gate. The scan flush
 (``make scan-flush``) shifts through every chain of every level on the final netlists, the top with its
 partitions, and ``make scan-flush-broken`` shows it failing on a link partition netlist with one chain tied low
-and another cut short. No run places a link reset within the edges around a start that the Cradock-HXU interface
-specification, section 6.5, lists, so the two windows given there that leave an exchange wrong are not simulated.
+and another cut short. The link_reset_window run places a link reset at each edge around a start that the
+Cradock-HXU interface specification, section 6.5, lists. On the RTL of release 1.0 it fails in the two windows
+given there that leave an exchange wrong, and with the delayed restart also in the third row of an UP link. The
+other cases pass (run record Link reset windows).
