@@ -252,4 +252,5 @@ clean_signoff.rst                   make signoff on a clean checkout, and the to
 bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces that miss setup
 mem_tap_levels.rst                  the memory partition's taps driving the tree's first level
 budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
+link_reset_window.rst               link resets decided around a start, the windows W-7, W-8 and W-9
 ==================================  ======================================================================

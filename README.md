@@ -87,21 +87,29 @@ and Liberty against its layout in its macros and corners groups. The bus plan wi
 
 Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
 reference model and the Murphi models of the link protocol; the RTL of every level with all 48 SRAMs; the
-testbench, whose nine runs pass at every level on the RTL and the netlists; constraints of both modes at every
-level; scan chains at every level, flushed on the final netlists, with the top's chain order as the RTL wires it;
-every level at the outline that its starting utilization gives, routed with 0 router markers to GDS, with LEF and
-Liberty views one corner a session; the link partition and the memory partition signed off whole (SIGNOFF PASS,
-recorded); the memory partition's input window, closed by holding the return bus and the spinor credits at their
-source, and its designed tree within the plan's 300 ps, each tap driving the tree builder's first level; the port
-budgets counted from the register that sign-off chooses, the constraints being read again once the wires are
-estimated or extracted, and hold cells that a path under the setup margin no longer needs made faster in the ECO
-stage; flat timing of every crossing and inside every level with every tree propagated, and the unit's clock
-window, insertion delay and mean spread at both corners (FLAT TIMING PASS, FLAT CLOCK PASS); the top's scan pins
-where its chains enter and leave; far bus pieces that miss setup, mended by strip repeaters in the ECO stage; the
-top's sign-off on every item but its electrical one, slack, IR drop, DRC and LVS of the merged GDS and levels among
-them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release build and of builds rec2 and s16).
+testbench, whose nine runs of the release pass at every level on the RTL and the netlists; constraints of both
+modes at every level; scan chains at every level, flushed on the final netlists, with the top's chain order as the
+RTL wires it; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS,
+with LEF and Liberty views one corner a session; the link partition and the memory partition signed off whole
+(SIGNOFF PASS, recorded); the memory partition's input window, closed by holding the return bus and the spinor
+credits at their source, and its designed tree within the plan's 300 ps, each tap driving the tree builder's first
+level; the port budgets counted from the register that sign-off chooses, the constraints being read again once the
+wires are estimated or extracted, and hold cells that a path under the setup margin no longer needs made faster in
+the ECO stage; flat timing of every crossing and inside every level with every tree propagated, and the unit's
+clock window, insertion delay and mean spread at both corners (FLAT TIMING PASS, FLAT CLOCK PASS); the top's scan
+pins where its chains enter and leave; far bus pieces that miss setup, mended by strip repeaters in the ECO stage;
+the top's sign-off on every item but its electrical one, slack, IR drop, DRC and LVS of the merged GDS and levels
+among them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release build and of builds rec2
+and s16).
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
+
+- Link resets around a start (bench OPEN at every level): the testbench run link_reset_window decides a
+  partner's init request at each edge from 6 before to 6 after a start leaves the write queue, on a link UP and
+  on one DOWN and never started. On the RTL of the release it fails in the windows W-7 (the partner never
+  receives the face) and W-8 (flits of the lost exchange reach the partner ahead of the restarted walk), and its
+  run with the restart held 80 cycles also fails in W-9 (the restart never reaches done). The fixes belong to
+  the RTL (`runs/link_reset_window.rst`, `doc/design_review.rst`, section 6).
 
 - The top's bus slews (SIGNOFF OPEN on electrical): 786 bus bits from the far slice columns of `u_mem` have no
   repeater site within 215 um, and sign-off reads 1,259 pins over 320 ps at SS, up to 1,038 ps (1,199 on build
