@@ -186,6 +186,9 @@ module hxu_link
   // ==========================================================================
   // Staging queues, face 0 p and 1 m
   // ==========================================================================
+  // Staging closes a face only on a clear that is reported as a link reset.
+  // A clear on a link that is DOWN and not started is not reported, and the
+  // tracker keeps the walk of the face running, so its spinors must be sent.
   logic [1:0]           stage_valid;
   logic [SLOT_BITS-1:0] stage_index [2];
   logic [1:0]           stage_exch;
@@ -193,7 +196,7 @@ module hxu_link
   logic [1:0]           stage_pop;
   logic [1:0]           stage_credit;
   logic [1:0]           stage_empty;
-  logic [1:0]           init_clear;
+  logic [1:0]           link_reset;
 
   for (genvar face = 0; face < 2; face++) begin : g_face
     hxu_link_stage u_stage (
@@ -207,7 +210,7 @@ module hxu_link
       .start_epoch(start_epoch[face]),
       .write_valid(proj_out_valid && (proj_out_face == 1'(face))),
       .write_data (proj_out_data),
-      .init_clear (init_clear[face]),
+      .clear      (link_reset[face]),
       .stage_valid(stage_valid[face]),
       .stage_index(stage_index[face]),
       .stage_exch (stage_exch[face]),
@@ -229,7 +232,6 @@ module hxu_link
   logic [HALF_BITS-1:0] rx_data [2];
   logic [1:0]           rx_ready;
   logic [1:0]           link_up;
-  logic [1:0]           link_reset;
   logic [1:0]           error;
   logic [1:0]           idle;
 
@@ -251,7 +253,6 @@ module hxu_link
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[0]),
     .link_reset   (link_reset[0]),
-    .init_clear   (init_clear[0]),
     .error        (error[0]),
     .idle         (idle[0]),
     .tx_valid     (lnk_p_tx_valid),
@@ -280,7 +281,6 @@ module hxu_link
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[1]),
     .link_reset   (link_reset[1]),
-    .init_clear   (init_clear[1]),
     .error        (error[1]),
     .idle         (idle[1]),
     .tx_valid     (lnk_m_tx_valid),

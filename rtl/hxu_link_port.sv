@@ -25,7 +25,6 @@ module hxu_link_port
 
   output logic                 link_up,
   output logic                 link_reset,
-  output logic                 init_clear,
   output logic                 error,
   output logic                 idle,
 
@@ -43,6 +42,7 @@ module hxu_link_port
   logic [SEQ_BITS-1:0] expected, ack_value;
   logic                ack_valid, ack_nak, nak_request, duplicate;
   logic                rx_busy, unacked;
+  logic                init_clear;
 
   // The port has no clock gate, so scan_en is not used.
   logic unused_scan_en;

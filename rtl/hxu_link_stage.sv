@@ -14,7 +14,7 @@ module hxu_link_stage
   input  logic                 start_epoch,
   input  logic                 write_valid,
   input  logic [HALF_BITS-1:0] write_data,
-  input  logic                 init_clear,
+  input  logic                 clear,
   output logic                 stage_valid,
   output logic [SLOT_BITS-1:0] stage_index,
   output logic                 stage_exch,
@@ -32,9 +32,9 @@ module hxu_link_stage
   // Transmit epoch
   // ==========================================================================
 
-  // A face is open from a start packet to the next init_clear. The memory
-  // partition stops the walk of a reset link only some cycles after
-  // init_clear, and its spinors may then match the cleared epoch, so a closed
+  // A face is open from a start packet to the next reported link reset. The
+  // memory partition stops the walk of a reset link only some cycles after
+  // the clear, and its spinors may then match the cleared epoch, so a closed
   // face drops every spinor.
   logic tx_epoch;
   logic tx_open;
@@ -43,7 +43,7 @@ module hxu_link_stage
     if (!rst_n) begin
       tx_epoch <= 1'b0;
       tx_open  <= 1'b0;
-    end else if (init_clear) begin
+    end else if (clear) begin
       tx_epoch <= 1'b0;
       tx_open  <= 1'b0;
     end else if (start) begin
@@ -58,8 +58,8 @@ module hxu_link_stage
 
   // The projector keeps order, so index, epoch and the drop decision of each
   // spinor wait here until its half-spinor comes out. The epoch is compared on
-  // entry, in order with start packets; an init_clear marks every spinor
-  // already inside for dropping.
+  // entry, in order with start packets. A clear marks every spinor already
+  // inside for dropping.
   logic [SLOT_BITS-1:0]  flight_index [DEPTH];
   logic                  flight_exch [DEPTH];
   logic                  flight_drop [DEPTH];
@@ -88,8 +88,8 @@ module hxu_link_stage
       if (enter_valid && (flight_tail == PTR_BITS'(i))) begin
         flight_index[i] <= enter_index;
         flight_exch[i]  <= enter_epoch;
-        flight_drop[i]  <= (enter_epoch != tx_epoch) | !tx_open | init_clear;
-      end else if (init_clear) begin
+        flight_drop[i]  <= (enter_epoch != tx_epoch) | !tx_open | clear;
+      end else if (clear) begin
         flight_drop[i] <= 1'b1;
       end
     end
@@ -98,7 +98,7 @@ module hxu_link_stage
   logic drop;
   logic accept;
 
-  assign drop   = write_valid & (flight_drop[flight_head] | init_clear);
+  assign drop   = write_valid & (flight_drop[flight_head] | clear);
   assign accept = write_valid & ~drop;
 
   // ==========================================================================
@@ -126,7 +126,7 @@ module hxu_link_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (init_clear) begin
+    end else if (clear) begin
       entry_valid <= '0;
     end else begin
       entry_valid <= kept | write_slot;
@@ -186,7 +186,7 @@ module hxu_link_stage
 
   always_comb begin
     freed = COUNT_BITS'(pop);
-    if (init_clear) begin
+    if (clear) begin
       freed = '0;
       for (int i = 0; i < DEPTH; i++) begin
         freed = freed + COUNT_BITS'(entry_valid[i]);
