@@ -122,10 +122,16 @@ module hxu_link
   logic [15:0] cfg_timeout;
   logic [1:0]  start;
   logic [1:0]  start_epoch;
+  logic [1:0]  start_parity;
+  logic [1:0]  reset_parity;
+  logic [1:0]  resets_seen;
+  logic [1:0]  link_reset;
 
-  assign cfg_write   = spn_valid_q & spn_cfg_q;
-  assign start       = {2{cfg_write && (spn_index_q == LINK_REG_START)}} & {cfg_value[2], cfg_value[0]};
-  assign start_epoch = {cfg_value[3], cfg_value[1]};
+  assign cfg_write    = spn_valid_q & spn_cfg_q;
+  assign start_epoch  = {cfg_value[3], cfg_value[1]};
+  assign start_parity = {cfg_value[5], cfg_value[4]};
+  assign start        = {2{cfg_write && (spn_index_q == LINK_REG_START)}} & {cfg_value[2], cfg_value[0]}
+                        & ~(start_parity ^ resets_seen);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -141,9 +147,23 @@ module hxu_link
     end
   end
 
+  // Link reset parity. A face takes a start only if the memory partition had
+  // applied every link reset reported here when it sent the start. Otherwise
+  // the tracker counts the face as lost, so the face stays closed.
+  assign resets_seen = reset_parity ^ link_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      reset_parity <= 2'b00;
+    end else begin
+      reset_parity <= resets_seen;
+    end
+  end
+
   // Start pulses to the ports, one cycle after the staging epochs change
   logic [1:0] port_start;
   logic [1:0] port_start_exch;
+  logic [1:0] port_take;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -156,6 +176,11 @@ module hxu_link
   always_ff @(posedge core_clk) begin
     port_start_exch <= start_epoch;
   end
+
+  // A reset reported in the cycle before the port takes a start is missing
+  // from that start's parity, and staging closes the face one edge later, so
+  // the port leaves the start out too.
+  assign port_take = port_start & ~link_reset;
 
   // ==========================================================================
   // Projector
@@ -196,7 +221,6 @@ module hxu_link
   logic [1:0]           stage_pop;
   logic [1:0]           stage_credit;
   logic [1:0]           stage_empty;
-  logic [1:0]           link_reset;
 
   for (genvar face = 0; face < 2; face++) begin : g_face
     hxu_link_stage u_stage (
@@ -248,7 +272,7 @@ module hxu_link
     .rx_index     (rx_index[0]),
     .rx_data      (rx_data[0]),
     .rx_ready     (rx_ready[0]),
-    .start        (port_start[0]),
+    .start        (port_take[0]),
     .start_exch   (port_start_exch[0]),
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[0]),
@@ -276,7 +300,7 @@ module hxu_link
     .rx_index     (rx_index[1]),
     .rx_data      (rx_data[1]),
     .rx_ready     (rx_ready[1]),
-    .start        (port_start[1]),
+    .start        (port_take[1]),
     .start_exch   (port_start_exch[1]),
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[1]),
@@ -344,10 +368,28 @@ module hxu_link
     end
   end
 
+  // The reset parity is exact only while no two reported resets of a face
+  // fall within 6 edges. The link must come UP again between two of them.
+  logic [2:0] reset_age [2];
+
+  always @(posedge core_clk) begin
+    for (int face = 0; face < 2; face++) begin
+      if (!rst_n_q || link_reset[face]) begin
+        reset_age[face] <= rst_n_q ? 3'd0 : 3'd7;
+      end else if (reset_age[face] != 3'd7) begin
+        reset_age[face] <= reset_age[face] + 3'd1;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst_n_q && reset_low == 3'd4) begin
       assert (!(ret_credit_q && !ret_grant && (ret_credits == RET_COUNT_BITS'(RET_DEPTH))))
         else $error("hxu_link: return credit above the queue depth");
+      for (int face = 0; face < 2; face++) begin
+        assert (!(link_reset[face] && reset_age[face] < 3'd5))
+          else $error("hxu_link: two link resets of face %0d within 6 edges", face);
+      end
     end
   end
 

@@ -202,6 +202,7 @@ module hxu_mem
   logic       apply_cfg;
   logic [7:0] start_mask;
   logic [7:0] start_epoch;
+  logic [7:0] start_parity;
 
   assign is_face_reg = (head_addr[9:7] == 3'd0) && (head_addr[3:0] <= FACE_REG_SEND_COUNT);
   assign is_receive_count = (head_addr[9:7] == 3'd0) && (head_addr[3:0] == FACE_REG_RECEIVE_COUNT);
@@ -256,8 +257,8 @@ module hxu_mem
   for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_forward
     logic [15:0] start_value;
 
-    assign start_value = {12'd0, start_epoch[2*dim+1], start_mask[2*dim+1], start_epoch[2*dim],
-                          start_mask[2*dim]};
+    assign start_value = {10'd0, start_parity[2*dim+1], start_parity[2*dim], start_epoch[2*dim+1],
+                          start_mask[2*dim+1], start_epoch[2*dim], start_mask[2*dim]};
     assign forward_go[dim] = (apply_cfg && is_forward && (head_addr[7:6] == 2'(dim)))
                              || (start_go && (start_mask[2*dim +: 2] != 2'b00));
 
@@ -602,20 +603,21 @@ module hxu_mem
   // Exchange tracker
   // ==========================================================================
   hxu_mem_track u_track (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .cfg_write  (apply_cfg && is_receive_count),
-    .cfg_link   (head_addr[6:4]),
-    .cfg_value  (head_data[9:0]),
-    .start      (start_go),
-    .start_mask (start_mask),
-    .start_epoch(start_epoch),
-    .halo_write (halo_written),
-    .finished   (face_finished),
-    .link_reset (link_reset_q),
-    .busy       (busy),
-    .epoch      (epoch),
-    .evt_done   (evt_done)
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .cfg_write   (apply_cfg && is_receive_count),
+    .cfg_link    (head_addr[6:4]),
+    .cfg_value   (head_data[9:0]),
+    .start       (start_go),
+    .start_mask  (start_mask),
+    .start_epoch (start_epoch),
+    .start_parity(start_parity),
+    .halo_write  (halo_written),
+    .finished    (face_finished),
+    .link_reset  (link_reset_q),
+    .busy        (busy),
+    .epoch       (epoch),
+    .evt_done    (evt_done)
   );
 
   // ==========================================================================

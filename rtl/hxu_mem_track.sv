@@ -14,6 +14,7 @@ module hxu_mem_track
   input  logic       start,
   input  logic [7:0] start_mask,
   output logic [7:0] start_epoch,
+  output logic [7:0] start_parity,
 
   input  logic [7:0] halo_write,
   input  logic [7:0] finished,
@@ -25,6 +26,7 @@ module hxu_mem_track
 );
 
   logic [7:0] epoch_q;
+  logic [7:0] reset_parity_q;
   logic [7:0] mask_q;
   logic [7:0] lost_q;
   logic       busy_q;
@@ -50,6 +52,22 @@ module hxu_mem_track
     end else begin
       epoch_q <= epoch_q & ~link_reset;
       lost_q <= lost_q | link_reset;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link reset parity
+  // --------------------------------------------------------------------------
+  // Each start carries the parity of the link resets applied here, so that a
+  // link partition can leave out a start sent before its last reported reset
+  // arrived. That face is counted as lost, and must stay closed.
+  assign start_parity = reset_parity_q ^ link_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_parity_q <= '0;
+    end else begin
+      reset_parity_q <= start_parity;
     end
   end
 
