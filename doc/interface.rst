@@ -131,7 +131,8 @@ Address                 Register                        Field                   
 0x100 + 64d + 0         dimension of partition d        [1:0] selects gamma_mu                     W         0
 0x100 + 64d + 1         replay timeout of partition d   [15:0] cycles                              W         0x0100
 0x100 + 64d + 2         internal start of partition d   [0] p included, [1] p epoch, [2] m         reserved  none
-                                                        included, [3] m epoch
+                                                        included, [3] m epoch, [4] p reset
+                                                        parity, [5] m reset parity
 0x100 + 64d + 3 to 63   none, forwarded and ignored
 ======================  ==============================  =========================================  ========  ======
 
@@ -174,10 +175,12 @@ A start packet (address 0x090, mask M) is held at the head of the memory partiti
 previous exchange is done (section 6.4). It takes effect at the edge S at which it leaves that queue, which is 4
 edges after its acceptance at ``fab_wr`` when nothing waits ahead of it. At S, for each link L in M, the epoch bit
 e_L of the memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the
-same edge an internal start carrying the new epoch values and inclusion bits is issued to each link partition with
-a link in M. It travels in order on that partition's spinor bus ahead of the spinors of the new exchange, and it
-is taken by the staging queues at S+3 and by the link ports at S+4. The epoch bit e_L is 0 after reset and after a
-link reset of L has reached the memory partition.
+same edge an internal start carrying the inclusion bits, the new epoch values and the link reset parities is
+issued to each link partition with a link in M. It travels in order on that partition's spinor bus ahead of the
+spinors of the new exchange, and it is taken by the staging queues at S+3 and by the link ports at S+4. A link
+partition leaves the start out for a link that it reported reset before taking the start, when that reset reaches
+the memory partition only after S (section 6.5). The epoch bit e_L is 0 after reset and after a link reset of L
+has reached the memory partition.
 
 Halos are counted at the edge at which the halo SRAM captures them. When a start clears the count of L at the same
 edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
@@ -199,17 +202,16 @@ UP waits until that link comes up and completes its counts, or is reset by its p
 these cases:
 
 * the link is UP, or
-* the link is DOWN, and an internal start that includes L has reached the link port since the last clear or reset
-  of the link, or reaches it at the same edge.
+* the link is DOWN, and the link port has taken an internal start that includes L since the last clear or reset
+  of the link, or takes one at the same edge.
 
-The link port takes an internal start one edge after the staging queues of its partition. A request on a DOWN
-link whose clear reaches staging at or after the start, but is decided before the start reaches the port, leaves
-staging closed and gives no pulse (section 6.5).
+The link port takes an internal start one edge after the staging queues of its partition. A request that gives no
+pulse leaves staging open, so a start that meets it includes L as usual (section 6.5).
 
-The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without
-the second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new
-epoch while the link cleared its own to 0, and the exchange would hang. An init request in ANSWERING gives no
-pulse, so a partner reset twice in quick succession gives one or two pulses (both occur for resets 6 cycles
+The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without the
+second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new epoch
+while the link port cleared its exchange bits to 0, and the exchange would hang. An init request in ANSWERING gives
+no pulse, so a partner reset twice in quick succession gives one or two pulses (both occur for resets 6 cycles
 apart).
 
 ``fab_evt_link_error`` is the registered OR of the error pulses of all eight links. A link gives one when it loads
@@ -408,7 +410,8 @@ sampled high, and the next done belongs to it. Halo reads go on meanwhile.
 ---------------------------------
 
 A link reset of L (section 4) is decided by its link port at an edge C, edge 1 of the receive path of the
-Cradock-HXU specification, section 3.2. Its effects follow at the edges given in the following table.
+Cradock-HXU specification, section 3.2. The clear is reported as a link reset in the cases of section 4, and its
+effects follow at the edges given in the following table.
 
 ======  ===================================================================================================
 Edge    Effect
@@ -416,16 +419,29 @@ Edge    Effect
 C       receiver cleared (expected sequence number 0, no NAK pending, receive exchange bit 0), link in
         ANSWERING
 C+1     transmitter cleared (next sequence number 0, no unacknowledged flit, no acknowledgment or NAK owed,
-        timeout count 0), face L closed at the link port and at staging with epoch 0, its staged entries
-        dropped and their credits returned, spinors inside the projector marked for dropping
-C+3     ``fab_evt_link_reset[L]`` sampled high, in the cases of section 4
+        timeout count 0) and face L closed at the link port. A reported clear also closes face L at staging
+        with epoch 0, drops its staged entries and returns their credits, and marks the spinors inside the
+        projector for dropping.
+C+3     ``fab_evt_link_reset[L]`` sampled high, for a reported clear
 C+4     the event reaches the memory partition, which stops the walk of face L, clears e_L and counts L as
         finished
 ======  ===================================================================================================
 
+A clear that is not reported leaves staging open, because the memory partition goes on with the walk of face L.
 The clear keeps the PHY credits, the receive buffer and its credits, the framing, a flit already loaded for
-sending, the retry buffer words, the dimension and timeout registers, and the halos. Until the next start of L,
-every spinor of L that reaches staging is dropped and its credit returned.
+sending, the retry buffer words, the dimension and timeout registers, and the halos. After a reported clear,
+every spinor of L that reaches staging is dropped and its credit returned until the link partition takes a start
+of L.
+
+The memory partition applies a reported clear before a start when the event reaches it at or before S, and
+otherwise counts L as finished for that start. The link partition follows the same order. Each internal start
+carries, for each link of the partition, the parity of the link resets that the memory partition has applied,
+and the link partition keeps the parity of the resets that it has reported. Where the two differ, a reset is
+still on its way to the memory partition, and staging and the link port leave the start out for that face. The
+link port also leaves out a start that it takes one edge after a reported clear (C = S+3), because the parity
+does not show that clear yet. The parity is exact while at most one reported clear of a link falls in the 6
+edges from S-3 to S+2. Between two reported clears the link must come UP again on a further flit of the partner,
+and an assertion in the link partition fails on two reported clears of one link within 6 edges.
 
 The outcome against a start that includes L depends on C relative to the edge S at which the start leaves the
 write queue (section 4). It is given in the following table.
@@ -433,35 +449,36 @@ write queue (section 4). It is given in the following table.
 ============  ====================================================  =============================================
 C             Link UP, or started since its last clear              Link DOWN and not started
 ============  ====================================================  =============================================
-S-4 or        the reset reaches the memory partition at or before   no event, and the start includes L as usual
-before        S and is applied first, so e_L goes from 0 to 1, the
-              walk of face L restarts and L is not counted as
-              finished
-S-3 to S+1    event. The memory partition stops the walk and        no event, and the start includes L as usual
-              clears e_L, but staging and the link port take the
-              start after the clear and open face L with the new
-              exchange bit. The reads issued until the walk stops,
-              at most 4 (the staging credits), are staged and sent
-              once the link is UP again.
-S+2, S+3      event. Staging is closed with epoch 0, and the link   no event. Staging is closed while the memory
-              port is open with the new bit. Every spinor of L is   partition goes on, so every spinor of face L
-              dropped at staging until the next start.              is dropped and counted as issued.
-S+4 or later  event. Every part of the link is closed until the     event, as in the first column
-              next start.
+S-4 or        event. The reset reaches the memory partition at or   no event, and the start includes L as usual
+before        before S and is applied first, so e_L goes from 0 to
+              1, the walk of face L restarts, L is not counted as
+              finished, and the start includes L as usual.
+S-3 to S+3    event. The memory partition counts L as finished at   no event, and the start includes L as usual
+              C+4 and stops the walk. Staging and the link port
+              leave the start out, so face L stays closed at both
+              and the receive exchange bit stays 0. For C = S+3
+              staging takes the start and closes face L again at
+              S+4, before any spinor of the start reaches it.
+              Every spinor of face L is dropped at staging, and
+              none is sent.
+S+4 or later  event. Staging and the link port take the start and   event, as in the first column
+              close face L again at C+1. Staged entries are
+              dropped. After the clear no half-spinor of face L
+              is sent but a flit already loaded, which the
+              partner drops because it is DOWN.
 ============  ====================================================  =============================================
 
-After an event the fabric starts the exchange again with L in the mask. The link partition sets rather than
-toggles its exchange bits, so that start brings e_L and the bits of the link partition into step again in the
-first, third and last rows. Two cases leave the exchange of L wrong, and no testbench run covers them:
+In every row a start without an event includes L at staging, at the link port and in the memory partition. A
+start with an event in the second or third row leaves face L closed at staging and at the link port, with every
+spinor of L dropped and its credit returned, until the next start that includes L, while the memory partition
+counts L as finished. In the first row the event belongs to the exchange in flight at C, and the start is not
+affected.
 
-* In the second row with an event, the staged reads carry the new exchange bit although e_L has been cleared.
-  The partner takes them ahead of the restarted walk, as flits of whichever of its exchanges their bit matches
-  when they arrive, so its receive count can be met early, or one of them is held and stalls the restarted walk
-  behind it. Flits that the partner sends before the restart can be delivered at once and counted toward the
-  lost exchange.
-* In the third row of a DOWN link, the partner never receives face L in this exchange.
-
-Either case can end with stale halos, or with an exchange that never reaches done, at either end.
+After an event the fabric starts the exchange again with L in the mask. That start sets e_L from the cleared 0 to 1,
+and the link partition sets rather than toggles its exchange bits, so face L opens with exchange bit 1 at both
+partitions. The partner sent its init requests after a reset of its unit, so its first exchange on the link carries
+exchange bit 1 as well, and its flits wait in the receive output register until the restart (section 6.6). The
+restarted exchange then completes at both ends with the halos of the restarted walks.
 
 6.6 Next exchange from a neighbour
 ----------------------------------

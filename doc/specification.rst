@@ -310,11 +310,13 @@ good data  ANSWERING   go to UP (the confirm was lost) and process the flit as i
 =========  ==========  ===================================================================================
 
 Clearing a link sets the next sequence number to 0, drops all unacknowledged flits, makes the receiver expect
-sequence number 0, clears the NAK state, clears both exchange bits of the link to 0 and closes both faces of the
-link (section 5.6). From the clear until the next start of the link, the link port pops every entry that reaches
-the head of its staging queue, drops it and returns its credit. Without this, the rest of the old face walk,
-which the memory partition sends with epoch 0 after the clear, would go out with exchange bit 0 and could be
-delivered by a partner as data of a later exchange. Data and acknowledgment-only flits are sent only in UP and
+sequence number 0, clears the NAK state and the receive exchange bit, and closes the face at the link port. A clear
+that is reported as a link reset also clears the transmit exchange bit and closes the face at staging (section 5.6).
+A clear that is not reported, on a link that is DOWN and not started, leaves staging open, because the exchange
+tracker goes on with the walk of the face. From the clear until the next start of the link, the link port pops every
+entry that reaches the head of its staging queue, drops it and returns its credit. Without this, the rest of the old
+face walk, which the memory partition sends with epoch 0 after the clear, would go out with exchange bit 0 and could
+be delivered by a partner as data of a later exchange. Data and acknowledgment-only flits are sent only in UP and
 are accepted only in UP, apart from the good data flit in ANSWERING of the table. Others are dropped.
 
 A link reset loses the exchange in flight on that link at both ends. It is reported on ``fab_evt_link_reset``,
@@ -399,21 +401,25 @@ carries a link mask M. For each L in M, e_L toggles, and the memory partition se
 partition that serves a link in M, in order on its spinor bus. The link partition sets (does not toggle) the
 transmit and receive exchange bits of each included link to the value given, so that a link reset racing the
 start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. The
-start reaches the link port one edge after the staging epoch changes, because it is registered.
+start reaches the link port one edge after the staging epoch changes, because it is registered. The start also
+carries, for each included link, the parity of the link resets that the exchange tracker has applied.
 
 Each spinor carries e_L of its face on ``spn_epoch``, which is compared with the transmit exchange bit when the
 spinor enters the projector, in order with start packets. A face is open from a start packet that includes it
-until the next clear or reset of its link. A spinor whose epoch differs, or whose face is closed, is dropped at
-the staging write, and its staging credit is returned then. Spinors inside the projector when a clear arrives are
+until the next reported link reset or unit reset. A spinor whose epoch differs, or whose face is closed, is dropped
+at the staging write, and its staging credit is returned then. Spinors inside the projector when a clear arrives are
 dropped the same way. This keeps the spinors of an epoch-0 exchange that arrive after a clear from being sent.
 
-A start and a clear of the same link meet differently in the two parts of the link partition. Staging takes the
-start three edges after it leaves the memory partition's write queue and gives a clear at the same edge priority,
-which leaves the face closed with epoch 0. The link port takes the start one edge later. Its transmitter takes a
-start at the edge of its clear as the later event, while its receive exchange bit and its record of a started
-link give the clear priority. The outcome of a clear at each edge around a start, with the two windows that leave
-the exchange of the link wrong, is given in the Cradock-HXU interface specification, section 6.5. The difference
-is listed as an open weakness in the Cradock-HXU design review.
+A reported link reset and a start of the same link must be taken in the same order on both sides of the partition
+boundary. The exchange tracker applies the reset first when the event reaches it at or before the start, and
+otherwise counts the link as finished for that start. The link partition keeps the parity of the resets that it has
+reported for each face and takes a start for the face only when the start's parity agrees, so staging and the link
+port leave out a start that the tracker sent before the reset reached it. The link port also leaves out a start that
+reaches it one edge after a reported reset, which no parity shows yet and which closes staging one edge later. A
+start that includes L therefore either opens face L at staging, at the link port and in the tracker, or leaves it
+closed at staging and at the link port until the next start that includes L, while the tracker counts L as finished
+after the event. The outcome of a clear at each edge around a start is given in the Cradock-HXU interface
+specification, section 6.5.
 
 A good in-sequence data flit whose exch differs from the receive exchange bit belongs to the next exchange. It is
 held in the receive output register with ``rx_valid`` low until the fabric starts that exchange, and the receive
@@ -1045,4 +1051,4 @@ unknown after reset, and ``make xcheck-broken`` shows it failing with a broken p
 (``make scan-flush``) shifts through every chain of every level on the final netlists, the top with its
 partitions, and ``make scan-flush-broken`` shows it failing on a link partition netlist with one chain tied low
 and another cut short. No run places a link reset within the edges around a start that the Cradock-HXU interface
-specification, section 6.5, lists, so the two windows given there that leave an exchange wrong are not simulated.
+specification, section 6.5, lists, so the outcomes given there for those edges are not simulated.
