@@ -258,4 +258,5 @@ bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces tha
 mem_tap_levels.rst                  the memory partition's taps driving the tree's first level
 budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
 signoff_summary.rst                 the flat check's budget verdict and the summary line of make signoff
+link_reset_window.rst               link resets decided around a start, the windows W-7, W-8 and W-9
 ==================================  ======================================================================

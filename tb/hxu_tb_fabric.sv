@@ -20,6 +20,8 @@ module hxu_tb_fabric (
 
   input  int           write_gap,
   input  int           read_gap,
+  input  logic         hold_in_reset,
+  input  logic         count_mismatches,
 
   output int           writes_done,
   output int           writes_pending,
@@ -33,6 +35,7 @@ module hxu_tb_fabric (
   output int           last_return_edge,
   output int           writes_discarded,
   output int           reads_discarded,
+  output int           read_mismatches,
   output int           errors
 );
 
@@ -79,6 +82,7 @@ module hxu_tb_fabric (
     last_return_edge = 0;
     writes_discarded = 0;
     reads_discarded = 0;
+    read_mismatches = 0;
     errors = 0;
   end
 
@@ -101,9 +105,11 @@ module hxu_tb_fabric (
   // ==========================================================================
   // Write channel
   // ==========================================================================
+  // Held in reset, a request stays valid until the unit takes it, and one
+  // taken while the reset is sampled low is counted as discarded.
   always @(posedge clk) begin
     write_edge = edge_count + 1;
-    if (!rst_n) begin
+    if (!rst_n && !hold_in_reset) begin
       if (wr_valid && wr_ready) begin
         writes_discarded <= writes_discarded + 1;
       end
@@ -113,11 +119,15 @@ module hxu_tb_fabric (
     end else begin
       if (wr_valid && wr_ready) begin
         void'(write_queue.pop_front());
-        writes_done <= writes_done + 1;
-        last_write_edge <= write_edge;
-        if (wr_cfg && wr_addr == CFG_START) begin
-          starts_done <= starts_done + 1;
-          start_edge <= write_edge;
+        if (!rst_n) begin
+          writes_discarded <= writes_discarded + 1;
+        end else begin
+          writes_done <= writes_done + 1;
+          last_write_edge <= write_edge;
+          if (wr_cfg && wr_addr == CFG_START) begin
+            starts_done <= starts_done + 1;
+            start_edge <= write_edge;
+          end
         end
         write_wait = write_gap;
       end
@@ -149,9 +159,15 @@ module hxu_tb_fabric (
         errors <= errors + 1;
       end else begin
         if (in_flight[0].check && rd_rdata !== in_flight[0].expected) begin
-          $error("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
-                 rd_rdata, in_flight[0].expected, read_edge);
-          errors <= errors + 1;
+          if (count_mismatches) begin
+            $display("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
+                     rd_rdata, in_flight[0].expected, read_edge);
+            read_mismatches <= read_mismatches + 1;
+          end else begin
+            $error("fabric: halo slot %0d read %h, expected %h at edge %0d", in_flight[0].slot,
+                   rd_rdata, in_flight[0].expected, read_edge);
+            errors <= errors + 1;
+          end
         end
         void'(in_flight.pop_front());
         returns <= returns + 1;
@@ -160,6 +176,8 @@ module hxu_tb_fabric (
     end
     if (!rst_n) begin
       in_flight.delete();
+    end
+    if (!rst_n && !hold_in_reset) begin
       if (rd_valid && rd_ready) begin
         reads_discarded <= reads_discarded + 1;
       end
@@ -168,9 +186,14 @@ module hxu_tb_fabric (
       read_wait = 0;
     end else begin
       if (rd_valid && rd_ready) begin
-        in_flight.push_back(read_queue.pop_front());
-        reads_done <= reads_done + 1;
-        last_read_edge <= read_edge;
+        if (!rst_n) begin
+          void'(read_queue.pop_front());
+          reads_discarded <= reads_discarded + 1;
+        end else begin
+          in_flight.push_back(read_queue.pop_front());
+          reads_done <= reads_done + 1;
+          last_read_edge <= read_edge;
+        end
         read_wait = read_gap;
       end
       if (read_wait > 0) begin
