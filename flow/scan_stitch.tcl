@@ -157,10 +157,21 @@ close $report
 global_connect
 check_supplies 0
 
-# Every endpoint must be timed once the chains are in.
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock }
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
+# Every endpoint must be timed once the chains are in. The timer's own
+# warnings come out with the listing and are printed, not counted: the
+# feedthrough arcs of the memory partition's model raise one.
+with_output_to_variable checked { check_setup -unconstrained_endpoints -no_clock }
+set unconstrained {}
+foreach line [split $checked \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\[WARNING [A-Z]+-[0-9]+\]} $line]} {
+    puts $line
+    continue
+  }
+  lappend unconstrained $line
+}
+if {[llength $unconstrained] > 0} {
+  puts [join $unconstrained \n]
   error "unconstrained endpoints or unclocked registers"
 }
 
