@@ -267,19 +267,27 @@ foreach entry $north_pins {
 # and the centre of the top's channel beyond the partition (top_channel_half
 # outside the edge), moved towards the edge pin by half its drop from the
 # edge, so that the two pieces of the crossing are equal. The pairs take
-# feedthrough_rows rows over the north band, in order of position, so that
-# neighbours stand in different rows; the input pin faces the source.
+# feedthrough_rows rows over the whole north band, in order of position, so
+# that neighbours stand in different rows; the input pin faces the source.
+# With 16 rows in the band's top 26 um the top's global route over them was
+# up to 185% full on M6 and M7, since every pin there needs a track of its own
+# beside the middle column's bus pins. Every row keeps each piece within 160
+# um, because the shift by half the drop splits the crossing with its drop.
 # The pins are M5 bars inside the outline, where the top's M6 track of the
 # bit passes, so that the top reaches them by a single via. They stand on
-# every feedthrough_track_step-th M5 track only, and are short, so that the
-# partition's own wires keep most M5 tracks of the north band whole: pins
-# of 1.0 um on any track left the global route 3 edges short.
+# every feedthrough_track_step-th M5 track only, so that the partition's own
+# wires keep most M5 tracks of the north band whole: pins on any track left
+# its global route 3 edges short. A pin is taller than a pair of the top's
+# M6 straps (0.77 um), so that some M6 track always reaches it.
 set top_channel_half  5.75
-set feedthrough_rows  16
+set feedthrough_rows  28
 set feedthrough_row_step 1.6
-set feedthrough_pin_height 0.3
+set feedthrough_pin_height 1.0
 set feedthrough_track_step 4
-set feedthrough_top   [expr {$die_height - $core_margin - 1.5}]
+# The rows start 9 um under the north edge, clear of the bus pins' own
+# descent: from 1.5 um under it the top's global route stayed 5 edges short
+# along the edge.
+set feedthrough_top   [expr {$die_height - $core_margin - 9.0}]
 
 # The pin channels' tops stay clear, since their wires climb into the north
 # band there: with the pairs over the middle column's channels the global
