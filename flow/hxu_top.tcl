@@ -36,9 +36,13 @@ if {$link_height != $partition_height} {
 # Channels stay under the 12 um limit with room for the move that puts each
 # partition's pins on the top's tracks, up to three sites either way: at
 # 11.9 and 11.7 um one channel of the new outline measured 12.10 um.
+# The north strip carries the bus wires along u_mem's edge. At 6.0 um its
+# top row of the global route stayed up to 3 tracks short on 6 edges once the
+# feedthrough pins drew more wires there; 6.48 um keeps the die within its
+# area goal.
 set edge_margin       5.0
 set channel_width     11.5
-set north_strip       6.0
+set north_strip       6.48
 set south_strip       14.0
 
 set die_width         [expr {2 * $edge_margin + 4 * $link_width + $mem_width + 4 * $channel_width}]
