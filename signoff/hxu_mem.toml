@@ -41,6 +41,7 @@ input_ns  = [0.0, 0.70]
 name      = ["ft_*"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+load_ff   = 24.1
 
 # Partition crossings: 300 ps in each partition and 370 ps in the top, with a
 # minimum input delay of -40 ps for a source partition whose clock runs early.
@@ -56,7 +57,7 @@ against   = "mean"
 # load is generated into constraints/hxu_mem_bus_loads.sdc; this is the least of them.
 [[timing.port]]
 name      = ["spn_*", "ret_*"]
-load_ff   = 37.3
+load_ff   = 28.2
 
 # ----------------------------------------------------------------------------
 # Macros
