@@ -26,13 +26,21 @@ field = $(word $(1),$(subst :, ,$(2)))
 
 # Tool hooks and other scripts that a stage script sources
 STAGE_HOOKS_eco   := tools/routed_repair.tcl
+STAGE_HOOKS_clock_spine := tools/extraction_estimates.tcl
 STAGE_SOURCES_clock_tree := flow/clock_structure.tcl flow/clock_balance.tcl
 STAGE_SOURCES_eco := flow/hold_trim_eco.tcl flow/clock_balance_eco.tcl flow/clock_sinks.tcl flow/bus_strip_eco.tcl flow/bus_nets.tcl flow/eco_edit.tcl
 STAGE_SOURCES_final := flow/clock_sinks.tcl
 
-# The top's ECO stage balances its clock branches on the partitions' sinks.
-STAGE_INPUTS_hxu_top_eco := $(FLOW_BUILD)/hxu_link/views_routed/hxu_link_clock.tsv \
-                            $(FLOW_BUILD)/hxu_mem/views_routed/hxu_mem_clock.tsv
+# A level may run a script of its own for a stage: the top builds its clock
+# spine in place of the tree.
+STAGE_SCRIPT_hxu_top_clock_tree := clock_spine
+STAGE_SOURCES_clock_spine := flow/clock_sinks.tcl
+
+# The top's clock stages balance its branches on the partitions' sinks.
+PARTITION_SINKS := $(FLOW_BUILD)/hxu_link/views_routed/hxu_link_clock.tsv \
+                   $(FLOW_BUILD)/hxu_mem/views_routed/hxu_mem_clock.tsv
+STAGE_INPUTS_hxu_top_clock_spine := $(PARTITION_SINKS)
+STAGE_INPUTS_hxu_top_eco := $(PARTITION_SINKS)
 
 # $(call backend_stage,LEVEL,STAGE,SCRIPT,PREVIOUS)
 define backend_stage
@@ -100,7 +108,8 @@ views-routed-$(1): $(FLOW_BUILD)/$(1)/views_routed/$(1).lef
 .PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) views-routed-$(1)
 endef
 
-backend_entry = $(call backend_stage,$(1),$(call field,1,$(2)),$(call field,2,$(2)),$(call field,3,$(2)))
+stage_script  = $(or $(STAGE_SCRIPT_$(1)_$(2)),$(2))
+backend_entry = $(call backend_stage,$(1),$(call field,1,$(2)),$(call stage_script,$(1),$(call field,2,$(2))),$(call field,3,$(2)))
 
 $(foreach level,$(LEVELS),$(foreach entry,$(BACKEND_STAGES),$(eval $(call backend_entry,$(level),$(entry)))))
 $(foreach level,$(LEVELS),$(eval $(call backend_level,$(level))))

@@ -206,10 +206,34 @@ foreach {west east} {u_link_x u_link_y u_link_y u_mem u_mem u_link_z u_link_z u_
 # inputs of u_link_x (-11 ps), which count from the unit's mean.
 set clock_balance_offsets {hxu_link 10.0 0.0}
 
-# Delay buffers in front of the early partitions' clock pins
-set clock_balance_buffer BUFx4_ASAP7_75t_SL
-set clock_balance_step   20.0
-set clock_balance_rounds 8
+# ----------------------------------------------------------------------------
+# Clock spine
+# ----------------------------------------------------------------------------
+# A spine along the south strip from the clock pin to the outer partition
+# pins, a driver beside each partition clock pin, and taps on the top's
+# register groups. The registers are reached through a delay chain, since
+# they must arrive with the partitions' registers, behind trees of 220 to
+# 310 ps.
+set spine_buffer      BUFx24_ASAP7_75t_SL
+set pin_buffer        BUFx8_ASAP7_75t_SL
+set branch_buffer     BUFx16f_ASAP7_75t_SL
+set tap_buffer        BUFx12_ASAP7_75t_SL
+set spine_step        110.0
+set spine_y           3.0
+set pin_driver_drop   1.5
+set branch_rise       1.0
+set tap_gap           15.0
+set tap_span          60.0
+set register_reach    160.0
+set leaf_sinks        8
+set clock_leaf_options {-max_skew 10}
+
+# Pads: whole ones at SS, then the last one sized among trim_buffers
+set pad_buffer        BUFx4_ASAP7_75t_SL
+set pad_step          25.0
+set pad_rounds        6
+set trim_buffers      {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+                       BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
 # The ECO stage balances again on the routed top: cells that may replace a
 # balance buffer, delay cells it may add, and its aims, which leave the flat
