@@ -21,7 +21,7 @@ VIEWS_hxu_top         := $(FLOW_BUILD)/hxu_link/$(TOP_VIEWS)/hxu_link.lef $(FLOW
 
 # Stage scripts that a level sources beyond the shared ones
 STAGE_EXTRAS_hxu_mem  := flow/clock_structure.tcl
-STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl flow/clock_balance.tcl
+STAGE_EXTRAS_hxu_top  := flow/bus_nets.tcl flow/bus_plan.tcl flow/bus_report.tcl
 
 BROKEN_CASES_hxu_link := floorplan_pin_moved floorplan_slvt_share floorplan_utilization
 BROKEN_CASES_hxu_mem  := floorplan_column_pin floorplan_macro_slot

@@ -27,7 +27,7 @@ field = $(word $(1),$(subst :, ,$(2)))
 # Tool hooks and other scripts that a stage script sources
 STAGE_HOOKS_eco   := tools/routed_repair.tcl
 STAGE_HOOKS_clock_spine := tools/extraction_estimates.tcl
-STAGE_SOURCES_clock_tree := flow/clock_structure.tcl flow/clock_balance.tcl
+STAGE_SOURCES_clock_tree := flow/clock_structure.tcl
 STAGE_SOURCES_eco := flow/hold_trim_eco.tcl flow/clock_balance_eco.tcl flow/clock_sinks.tcl flow/bus_strip_eco.tcl flow/bus_nets.tcl flow/eco_edit.tcl
 STAGE_SOURCES_final := flow/clock_sinks.tcl
 

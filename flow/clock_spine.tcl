@@ -168,7 +168,7 @@ dict for {name tap} $taps {
     lappend leaf_nets [[lindex $tap 1] getName]
   }
 }
-clock_tree_synthesis -root_buf $tap_buffer -buf_list $clock_buffers -clk_nets $leaf_nets {*}$clock_leaf_options
+clock_tree_synthesis -root_buf $tap_buffer -buf_list $clock_buffers -clk_nets $leaf_nets
 
 # The builder roots each tap net in a buffer whose only load is the tap. The
 # tap drives the builder's first level directly.

@@ -13,9 +13,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # The tree builder gives SRAMs and register files a tree of their own, which
 # clocks them far from their flops. Their clock pins are taken off before the
-# tree is built and hung on its leaves afterwards. Partitions stay on the
-# tree, which balances their clock pins by the insertion delay that their
-# timing views give.
+# tree is built and hung on its leaves afterwards.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} continue
@@ -157,10 +155,6 @@ dict for {key iterms} $macro_groups {
   $buffer setPlacementStatus PLACED
   puts [format "%s: %d clock pins on %s, beside %s" $macro_name [llength $iterms] [$buffer getName] [$best getName]]
   incr buffer_count
-}
-
-if {[info exists partition_views]} {
-  source flow/clock_balance.tcl
 }
 
 # ----------------------------------------------------------------------------

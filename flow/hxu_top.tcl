@@ -226,7 +226,6 @@ set tap_gap           15.0
 set tap_span          60.0
 set register_reach    160.0
 set leaf_sinks        8
-set clock_leaf_options {-max_skew 10}
 
 # Pads: whole ones at SS, then the last one sized among trim_buffers
 set pad_buffer        BUFx4_ASAP7_75t_SL
