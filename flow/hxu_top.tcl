@@ -218,6 +218,9 @@ set spine_buffer      BUFx24_ASAP7_75t_SL
 set pin_buffer        BUFx8_ASAP7_75t_SL
 set branch_buffer     BUFx16f_ASAP7_75t_SL
 set tap_buffer        BUFx12_ASAP7_75t_SL
+
+# A step of 110 um gives each arm of about 300 um three legs of 100 um. At
+# 100 um the east arm (300.4 um) took four.
 set spine_step        110.0
 set spine_y           3.0
 set pin_driver_drop   1.5
@@ -227,7 +230,9 @@ set tap_span          60.0
 set register_reach    160.0
 set leaf_sinks        8
 
-# Pads: whole ones at SS, then the last one sized among trim_buffers
+# Pads: whole ones at SS, then the last one sized among trim_buffers. The
+# first round counts a pad as 25 ps, longer than a BUFx4 in a chain (about
+# 22 ps), so that no round overshoots. Later rounds use the measured delay.
 set pad_buffer        BUFx4_ASAP7_75t_SL
 set pad_step          25.0
 set pad_rounds        6
