@@ -818,11 +818,12 @@ delays derated by 10% each way, so every timing figure of a path through a macro
 10.1 Top
 --------
 
-The ``core_clk`` pin is at the south centre of the die (x = 346.96 um). The top builds a trunk in the south strip
-to the five partition clock pins, at about x = 46.2, 140.0, 347.1, 554.0 and 648.2 um. The outer pins are about
-301 um and the inner link pins 207 um from the root, while ``u_mem`` sits on it. SRAM and register file clock pins
-hang on the register tree of their partition, not on a separate macro tree. The budgets are given in the following
-table.
+The ``core_clk`` pin is at the south centre of the die (x = 346.14 um), and the partition clock pins lie on the
+south edges of the partitions at about x = 46.2, 139.5, 346.2, 552.7 and 646.5 um. The outer link pins are about
+300 um and the inner ones 207 um from the root, while ``u_mem`` sits on it. The top's own registers lie in the south
+strip, most of them under ``u_mem``, and its reset copies beside the link partitions. SRAM and register file clock
+pins hang on the register tree of their partition, not on a separate macro tree. The budgets are given in the
+following table.
 
 ===================  ==========  ===============  =======  ========
 Quantity             Top         Each partition   Limit    Margin
@@ -833,35 +834,67 @@ skew                 40 ps       60 ps            100 ps   0 ps
 
 The skew limit of 100 ps is a window over every flop and SRAM clock pin of the unit, and the insertion limit holds
 for each of them, because the PHYs and the fabric are balanced to it. The partitions' mean register arrivals must
-agree within 20 ps.
+agree within 20 ps. The top's insertion budget applies to the partition clock pins. The top's registers are balanced
+to the partitions' mean arrival, since they exchange data with the partitions, and so lie beyond it.
 
-The top balances its branches twice. At the clock tree stage it puts delay buffers (``BUFx4``, in steps of 20 ps,
-up to eight rounds) in front of the early partitions' clock pins, on placement estimates and on the mean of each
-view's shortest and longest tree path. Routing then moved the branches by 8 to 36 ps, and the partitions' means
-ended 34.1 ps apart at SS. The final stage of each partition therefore writes its earliest, mean and latest sink
-arrival at SS and FF into its routed views. The top's ECO stage reads them, extracts the routed top and times every
-branch, that is each partition clock pin and each top clock cell whose subtree holds only the top's own registers.
-In each round it resizes the balance cell in front of a branch or adds a delay cell, keeps the edit that most
-reduces the spread of the means, the distance of every branch from the latest partition mean and any window over
-90 ps, routes the changed nets again and extracts once more. Its aims are 10 ps of spread and 90 ps of window, to
-leave the flat check some room.
+The top distributes the clock by a structure of its own, found by query from the placed database, which replaces
+the tree builder's 11 to 15 levels. The tree builder's depth had moved by up to 17 ps between two builds on
+different partition views. The parts are listed in the following table.
 
-The figures of the flat check with every tree propagated, on the levels of build s5 with the top balanced again on
-its routed database, are given in the following table (run record Flat timing with propagated clocks and the routed
-clock balance, section 4).
+==================  ==================  =============================================================
+Part                Cells               Place and load
+==================  ==================  =============================================================
+root                BUFx24              at the clock pin, drives both arms, the memory partition's
+                                        branch and the register branch
+spine               BUFx24, two a side  along the south strip, 100 um apart, the last leg ending at
+                                        the outer link pin's driver
+pin drivers         BUFx8               beside each partition clock pin, on the spine net that passes
+                                        it
+register branch     BUFx16f             at the root, behind a delay chain, drives the strip taps
+strip taps          BUFx12              at the centroid of each group of the top's registers in the
+                                        strip, a group ending at a gap over 15 um or a span of 60 um
+side taps           BUFx12              one a reset copy beside a link partition, behind a delay chain
+                                        from the spine beside it
+leaves              BUFx8 and BUFx12    the tree builder on the strip tap nets, each tap driving the
+                                        builder's first level
+pads                BUFx4, the last     in front of each pin driver, each tap and the register branch
+                    one sized
+==================  ==================  =============================================================
 
-===========================  ==========  ==========  =======
-Figure                       SS          FF          Limit
-===========================  ==========  ==========  =======
-insertion delay              473.6 ps    308.1 ps    595 ps
-window over every sink       35.2 ps     25.2 ps     100 ps
-spread of the means          8.8 ps      3.5 ps      20 ps
-===========================  ==========  ==========  =======
+Every link partition pin lies behind the root, two spine buffers and its driver, and the inner ones behind one pad
+more. A partition's mean register arrival is taken as its pin arrival plus the mean from the sink file that the
+partition's final stage writes into its routed views, and the link partitions are aimed 10 ps later than the memory
+partition at SS. The latest partition without pads sets the aim at each corner. Pads bring every other branch to
+it, whole ``BUFx4`` cells at SS first, after which the last pad is resized, taken out or joined by one more, to the
+least sum of the squared distances from the aims at SS and FF. The register branch is balanced on its latest strip
+tap and then each strip tap on its own. The top's registers reach the partitions' mean through about 15 cells, of
+which 9 to 12 are pads. The clock tree stage times on placement estimates that read the extraction rules, which
+came within 5 ps of the routed top's extraction on the spine. With the kit's wire values the link pins read 28 to
+41 ps late.
 
-Every sink of the unit lies between 438.4 and 473.6 ps at SS. In that run the memory partition still had the stock
-tree of 405 ps, and the top fed it 67 ps after the root against about 250 ps for the link partitions. The designed
-structure of section 10.2 is 78 ps shorter, so the top's branch to ``u_mem`` must be delayed by as much more.
-The balance on the new structure, and on the new outline, has not been run.
+The top's ECO stage balances again on the routed top. It reads the partitions' sink files, extracts the top and
+times every branch, that is each partition clock pin and each top clock cell whose subtree holds only the top's own
+registers. In each round it adds a delay cell in front of a branch or resizes one that it added before, and keeps
+the edit that most reduces the spread of the means, the distance of every branch from the latest partition mean
+and any window over 90 ps. It routes the changed nets again and extracts once more. Its aims are 10 ps of spread and 90 ps of window,
+to leave the flat check some room. On both builds of the following table it found no edit that gained.
+
+The figures of the flat check with every tree propagated, on the routed top built on build s16's partition views
+and on build rec2's, are given in the following table (run record Top clock spine, section 4).
+
+==================================  ===================  ===================  =======
+Figure                              s16 views, SS / FF   rec2 views, SS / FF  Limit
+==================================  ===================  ===================  =======
+insertion delay                     403.2 / 273.9 ps     401.1 / 274.1 ps     595 ps
+window over every sink              49.5 / 32.5 ps       43.7 / 36.2 ps       100 ps
+spread of the partitions' means     5.8 / 3.7 ps         4.7 / 3.6 ps         20 ps
+top's mean register arrival         380.4 / 246.5 ps     379.0 / 242.8 ps     n/a
+==================================  ===================  ===================  =======
+
+Every partition's mean and the top's mean register arrival repeat within 3.7 ps between the two builds, where the
+tree builder's differed by up to 17.0 ps. The top's registers lie 10 to 18 ps before the partitions' means at FF,
+because their path is all cells while the partitions' pins lie behind the spine's wire, whose delay is the same at
+both corners.
 
 10.2 Memory partition
 ---------------------

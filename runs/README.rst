@@ -98,6 +98,14 @@ s16, hxu_link               GDS, sign-off       +13.8       0.0       +7.3      
 s16, hxu_mem                GDS, sign-off       +3.7        0.0       +5.4       0         0          n/r
 s16, hxu_top                GDS, sign-off       +47.8       0.0       +8.2       0         0          n/r
 s16, flat                   flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
+top_clock_spine, hxu_top    GDS, routed views   +37.9       0.0       +9.1       n/r       0          n/r
+on s16 views
+top_clock_spine, flat on    flat, extracted     +15.9       0.0       +8.1       n/r       n/r        n/r
+s16 views
+top_clock_spine, hxu_top    GDS, routed views   +49.2       0.0       +8.9       n/r       0          n/r
+on rec2 views
+top_clock_spine, flat on    flat, extracted     +14.3       0.0       +6.5       n/r       n/r        n/r
+rec2 views
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -204,6 +212,11 @@ s16                ``make -j2 TOOL_THREADS=8 all`` at commit   the sign-off repo
                    3a967fb on a copy of build rec2, every      ``runs/signoff/s16_*.txt``; ``17_final*.rpt``,
                    level signed off whole; ``flat-final``,     ``15_eco.log`` and ``15_eco.hold_trim.rpt`` of
                    ``scan-flush``, ``check-<level>``           each level; ``build/flat/final/flat_timing.rpt``
+top_clock\_        ``gds-hxu_top``, ``views-routed-hxu_top``   ``hxu_top/reports/10_clock_tree*.rpt``,
+spine              and ``flat-final`` at commit 284a486, on a  ``15_eco.balance.rpt`` and ``17_final*.rpt``,
+                   copy of build s16 and on build rec2's       ``flat/final/flat_timing.rpt`` of each build folder
+                   routed partition views, the partitions'
+                   views held with ``-o``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -252,4 +265,5 @@ clean_signoff.rst                   make signoff on a clean checkout, and the to
 bus_strip_eco.rst                   strip repeaters by ECO on far bus pieces that miss setup
 mem_tap_levels.rst                  the memory partition's taps driving the tree's first level
 budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
+top_clock_spine.rst                 the top's designed clock spine, its balance and its repeat on two views
 ==================================  ======================================================================
