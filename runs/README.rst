@@ -99,6 +99,14 @@ s16, hxu_mem                GDS, sign-off       +3.7        0.0       +5.4      
 s16, hxu_top                GDS, sign-off       +47.8       0.0       +8.2       0         0          n/r
 s16, flat                   flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
 signoff_summary, flat       flat, extracted     +15.9       0.0       +7.8       n/r       n/r        n/r
+top_clock_spine, hxu_top    GDS, routed views   +37.9       0.0       +9.1       n/r       0          n/r
+on s16 views
+top_clock_spine, flat on    flat, extracted     +15.9       0.0       +8.1       n/r       n/r        n/r
+s16 views
+top_clock_spine, hxu_top    GDS, routed views   +49.2       0.0       +8.9       n/r       0          n/r
+on rec2 views
+top_clock_spine, flat on    flat, extracted     +14.3       0.0       +6.5       n/r       n/r        n/r
+rec2 views
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -209,6 +217,11 @@ signoff\_          ``flat-final`` and ``flat-budgets-broken``  ``build/flat/fina
 summary            on build s16 at commit ec8b3d4;             ``build/flat/final/broken/lowered_budget``, the
                    ``signoff-summary-broken`` on copies of     summary's outputs in ``build/summary_broken``
                    build s16's sign-off reports
+top_clock\_        ``gds-hxu_top``, ``views-routed-hxu_top``   ``hxu_top/reports/10_clock_tree*.rpt``,
+spine              and ``flat-final`` at commit 284a486, on a  ``15_eco.balance.rpt`` and ``17_final*.rpt``,
+                   copy of build s16 and on build rec2's       ``flat/final/flat_timing.rpt`` of each build folder
+                   routed partition views, the partitions'
+                   views held with ``-o``
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -259,4 +272,5 @@ mem_tap_levels.rst                  the memory partition's taps driving the tree
 budget_reference.rst                constraints read on the extracted wires, the hold trim, build s16
 signoff_summary.rst                 the flat check's budget verdict and the summary line of make signoff
 link_reset_window.rst               link resets decided around a start, the windows W-7, W-8 and W-9
+top_clock_spine.rst                 the top's designed clock spine, its balance and its repeat on two views
 ==================================  ======================================================================
