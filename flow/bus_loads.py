@@ -83,6 +83,8 @@ def main():
                 receiver = repeater_pin if sites != "none" else pin_capacitance(receiver_lib, None, link_pin)
                 load = first * route_factor(first, args.piece_limit) * wire_capacitance(memory_pin) + receiver
                 mem_loads[memory_pin] = max(load, mem_loads.get(memory_pin, 0.0))
+            elif driver == "link" and link == "u_mem":
+                sys.exit(f"bus_loads: a piece inside u_mem driven from a link partition: {line.strip()}")
             elif driver == "link":
                 first = pieces[-1]
                 receiver = repeater_pin if sites != "none" else pin_capacitance(args.mem_lib, None, memory_pin)

@@ -56,7 +56,8 @@ foreach net [$block getNets] {
   if {[$second getInst] eq $memory} {
     lassign [list $second $first] first second
   }
-  if {[$first getInst] ne $memory || ![[[$second getInst] getMaster] isBlock] || ![bus_pin $first]} continue
+  if {[$first getInst] ne $memory || [$second getInst] eq $memory || ![[[$second getInst] getMaster] isBlock] ||
+      ![bus_pin $first]} continue
   set side [expr {[microns [[[$second getInst] getBBox] xMax]] <= $memory_x0 ? -1 : 1}]
   lappend bits [dict create net $net link [$second getInst] side $side \
                   memory_port [[$first getMTerm] getName] link_port [[$second getMTerm] getName] \
