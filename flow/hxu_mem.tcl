@@ -303,6 +303,21 @@ proc over_channel {x} {
   }
   return 0
 }
+# The top's M6 strap pairs cross the partition at y = top_strap_phase +
+# 10.8 k (the top's grid with u_mem at y = 14.04 um), 0.77 um tall. A pin
+# under a pair keeps no free M6 track: rows there left three shorts on M6
+# after the top's detailed route. Those rows are skipped.
+set top_strap_pitch   10.8
+set top_strap_phase   1.38
+set top_strap_clearance 1.1
+set feedthrough_row_y {}
+for {set row 0} {$row < $feedthrough_rows} {incr row} {
+  set y [expr {$feedthrough_top - $row * $feedthrough_row_step - $feedthrough_pin_height / 2}]
+  set phase [expr {fmod($y - $top_strap_phase + 100 * $top_strap_pitch, $top_strap_pitch)}]
+  if {$phase < $top_strap_clearance || $phase > $top_strap_pitch - $top_strap_clearance} continue
+  lappend feedthrough_row_y $y
+}
+
 set feedthrough_pins  {}
 set feedthrough_taken {}
 foreach side {east west} {
@@ -316,8 +331,7 @@ foreach side {east west} {
   set rank 0
   foreach entry [lsort -real -index 5 $entries] {
     lassign $entry name x dim index driven middle
-    set row  [expr {$rank % $feedthrough_rows}]
-    set y    [expr {$feedthrough_top - $row * $feedthrough_row_step - $feedthrough_pin_height / 2}]
+    set y    [lindex $feedthrough_row_y [expr {$rank % [llength $feedthrough_row_y]}]]
     set drop [expr {$die_height - $y}]
     set centre [expr {$middle + ($side eq "east" ? 1 : -1) * $drop / 2}]
     # The source lies east for spinor bits of x and y and return bits of z
