@@ -145,14 +145,15 @@ flat-final-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/cl
 
 # The budget verdict must fail on one budget lowered under the share that the
 # build measures, the scan crossings' source share. Every other row of the
-# table is raised to 1000 ps, so that this share alone can fail it.
+# table is raised to 1000 ps, so that this share alone is over, and every row
+# then breaks its crossing's allowance, which must fail too.
 flat-budgets-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/clock_sinks.tcl
 	@raised=$$(sed -n '/^set share_budgets {/,/^}/p' checks/flat_timing.tcl | awk 'NF == 5 {print $$1, $$2, 1000, 1000, 1000}'); \
 	  $(call flat_timing,$(FINAL_BROKEN)/lowered_budget,$(final_env) FLAT_BUDGETS="$$raised scan partition 100 1000 1000"); \
 	  status=$$?; report=$(FINAL_BROKEN)/lowered_budget/flat_timing.rpt; \
 	  test -s $$report && grep -E '^scan +partition +source |^FLAT ' $$report; \
 	  if [ $$status -eq 1 ] && grep -qE '^scan +partition +source +[0-9.]+ +100\.0 over$$' $$report \
-	     && grep -qx 'FLAT BUDGETS FAIL: 1 share over' $$report; then \
+	     && grep -qE '^FLAT BUDGETS FAIL: 1 share over, [0-9]+ budget rows over their allowance$$' $$report; then \
 	    echo "lowered_budget: failed as expected"; \
 	  else echo "lowered_budget: the check did not fail as expected (exit $$status)"; exit 1; fi
 

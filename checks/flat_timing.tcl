@@ -41,6 +41,19 @@ set share_budgets {
 set min_input_delay      -40
 set setup_uncertainty    30
 
+# The shares of one crossing must together leave the setup uncertainty, the
+# 40 ps allowed between two partitions' clocks, the derate on the clock paths
+# they do not share (about 25 ps) and a 20 ps margin: 885 ps between two
+# clock branches. A link port leaves the PHY's 400 ps, the uncertainty and
+# the margin: 550 ps for the top and the partition.
+set share_allowances {
+  partition  885
+  to_top     885
+  from_top   885
+  port_in    550
+  port_out   550
+}
+
 set budget_rows_given $share_budgets
 if {[info exists env(FLAT_BUDGETS)]} {
   if {[llength $env(FLAT_BUDGETS)] % 5 != 0} {
@@ -793,6 +806,29 @@ if {[dict size $budget_rows] == 0} {
   error "budgets: no crossing share was measured in func at SS"
 }
 
+# Each row of budgets against its crossing's allowance
+say ""
+say "Budget rows against the allowance of their crossing (ps)"
+say [format "%-8s %-10s %8s %8s %s" group crossing sum allowance result]
+set rows_over 0
+foreach key [lsort [dict keys $budgets]] {
+  lassign $key group kind
+  if {$group eq "scan" && $kind in {port_in port_out}} continue
+  if {![dict exists $share_allowances $kind]} continue
+  set sum 0
+  foreach value [dict get $budgets $key] {
+    if {$value ne "-"} {
+      set sum [expr {$sum + $value}]
+    }
+  }
+  set allowance [dict get $share_allowances $kind]
+  set result [expr {$sum > $allowance ? "over" : "within"}]
+  if {$sum > $allowance} {
+    incr rows_over
+  }
+  say [format "%-8s %-10s %8s %8s %s" $group $kind [fmt $sum] [fmt $allowance] $result]
+}
+
 say ""
 say "Least arrival at a partition input at FF (ps), from the launch register's clock, against the minimum input"
 say "delay of $min_input_delay ps"
@@ -943,6 +979,7 @@ set budget_faults {}
 foreach {count one many} [list \
     $shares_over       "share over"             "shares over" \
     $shares_unbudgeted "share without a budget" "shares without a budget" \
+    $rows_over         "budget row over its allowance" "budget rows over their allowance" \
     $arrivals_early    "input arrival under the minimum input delay" "input arrivals under the minimum input delay"] {
   if {$count > 0} {
     lappend budget_faults "$count [expr {$count == 1 ? $one : $many}]"
