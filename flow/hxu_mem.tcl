@@ -331,7 +331,8 @@ foreach side {east west} {
   set rank 0
   foreach entry [lsort -real -index 5 $entries] {
     lassign $entry name x dim index driven middle
-    set y    [lindex $feedthrough_row_y [expr {$rank % [llength $feedthrough_row_y]}]]
+    set row  [expr {$rank % [llength $feedthrough_row_y]}]
+    set y    [lindex $feedthrough_row_y $row]
     set drop [expr {$die_height - $y}]
     set centre [expr {$middle + ($side eq "east" ? 1 : -1) * $drop / 2}]
     # The source lies east for spinor bits of x and y and return bits of z
