@@ -666,20 +666,54 @@ south band        11.88        fabric registers
 halo SRAM row     21.60        12 x fakeram7_128x64, paired under the pin channels
 gap               4.32         routing between the two SRAM rows
 spinor SRAM row   84.00        12 x fakeram_256x128
-north band        54.24        crossbar slices and bus registers
+north band        54.24        crossbar slices, bus registers and feedthrough repeaters
 total             176.04
 ================  ===========  =========================================================
 
-The spinor and return data pins of a slice sit on the north edge above its column, on M5 and two M5 tracks apart,
-and its fabric write and halo read data pins on the south edge below it. Control pins take the rest of both edges.
-Data then moves vertically through a column on M5, and only control crosses the partition. Grouping the bus pins
-by destination (x and y on the west 134 um, z and t on the east 134 um) was tried and dropped, because 2,392 nets
-then had to cross the edge of the west half against 2,544 tracks, and 19% of the partition's global route cells
-were above capacity against 7% (run record Top bus repeaters and slews, section 5.2).
+The spinor and return data pins of a slice sit on the north edge above its column, and its fabric write and halo
+read data pins on the south edge below it. Data then moves vertically through a column on M5, and only control
+crosses the partition. The floorplan script places the north pins grouped by destination within each column. The
+x and y bits fill the column's west part from its west edge, and the z and t bits its east part from its east
+edge. Each pin stands two free M5 tracks (0.096 um) from the next, on tracks clear of the M5 straps. The control
+and credit pins of the spn and ret buses stand at the partition's centre, at the inner ends of the middle column's
+two groups, which reach into the gaps beside that column. The fabric data pins are spread evenly under their
+column, two write bits to one read bit, because the pin placer bunched them at the column's west end and the
+global route came up short there. The pin groups are given in the following table, in partition coordinates.
 
-In global placement the pin channels take cells only up to 30% density, so that their tracks stay free for the
-SRAM nets, and the placement density is 0.40, so that the logic of the north band spreads over the whole width.
-The density limit is removed after global placement, so that repair can still put hold buffers into the channels.
+===============================  ================  =====  ==========================
+Pins                             x (um)            Count  Place
+===============================  ================  =====  ==========================
+west column, x and y data        6.1 to 49.5       384    north edge
+west column, z and t data        57.7 to 101.1     384    north edge
+middle column, x and y data      101.6 to 145.1    384    north edge
+x and y control and credits      145.2 to 151.1    54     north edge
+z and t control and credits      156.8 to 162.7    54     north edge
+middle column, z and t data      162.8 to 206.4    384    north edge
+east column, x and y data        206.9 to 250.3    384    north edge
+east column, z and t data        258.7 to 302.0    384    north edge
+x and y feedthrough pairs        105.8 to 148.2    768    north band
+z and t feedthrough pairs        160.1 to 201.0    768    north band
+fabric write and halo read data  7.1 to 300.5      576    south edge
+===============================  ================  =====  ==========================
+
+The far bus bits, every x and y bit of the east column and every z and t bit of the west column, cross the
+partition through feedthrough pairs (Cradock-HXU interface specification, section 9). A pair is an input and an
+output pin joined by one ``BUFx6f`` and no register. Its pins are M5 bars of 0.024 x 1.0 um inside the outline,
+placed where the top's M6 track of the bit passes, so that the top reaches them through one via. A pair stands half
+way between the bit's edge pin and the centre of the top's channel beyond the partition, 5.75 um outside its edge,
+and is then moved towards the edge pin by half its drop from the edge, so that the two pieces of the crossing are
+equal. The pairs are dealt in order of position over 28 rows 1.6 um apart, with pin centres from y = 167.6 um
+down to 124.4 um, so that neighbours stand in different rows. The top row ends 9 um under the core's north edge,
+clear of the bus pins' own descent. The pins use every fourth M5 track only, so that the partition's own wires keep
+most M5 tracks of the north band whole, and keep 2 um clear of the pin channels, whose wires climb into the band.
+The input pin faces the source of the bit. Each repeater is fixed on the free sites nearest the middle of its pair
+before global placement, and the repeater and its two nets are held, so that no repair edits the arc
+(section 9.3).
+
+In global placement the pin channels take cells only up to 20% density, so that their tracks stay free for the
+SRAM nets. At 30% the partition's global route came up short beside the middle column's channels. The placement
+density is 0.40, so that the logic of the north band spreads over the whole width. The density limit is removed
+after global placement, so that repair can still put hold buffers into the channels.
 
 8.3 Link partition
 ------------------
@@ -743,37 +777,42 @@ Each link partition has a 397-bit spinor bus, a 203-bit return bus and three cre
 on the edge that faces ``u_mem`` (M4, 2 to 71 um above the partition's south edge). The top routes them on M6 and
 M7 over the partitions. M2 to M5 are open only in the channels and strips, where the cell pins are, and the
 channels keep 20% of M2 and M3, which the repeater pins need, so that the pieces climb to M6 and M7. The x and t
-buses cross ``u_link_y`` and ``u_link_z`` without feedthrough ports. The status, reset and scan nets join the
-partitions to the south strip and to each other. The plan of every bus, with its pieces and crossings, is given in
-the Cradock-HXU bus plan.
+buses pass over ``u_link_y`` and ``u_link_z``, which have no feedthrough ports. The 768 far bits, the x and y bits
+of the memory partition's east column and the z and t bits of its west column, cross ``u_mem`` through its
+feedthrough repeaters (section 8.2), whose pins the top reaches from M6. The north strip is 6.48 um high, because
+at 6.0 um the bus wires along the north edge of ``u_mem`` filled its top row of the global route. The status, reset
+and scan nets join the partitions to the south strip and to each other. The plan of every bus, with its pieces and
+crossings, is given in the Cradock-HXU bus plan.
 
 9.2 Repeaters
 -------------
 
-A ``BUFx6f`` repeater is put in the channel beside ``u_mem`` wherever a bit runs farther than 215 um pin to pin,
-vertical runs included, and a second one in the channel beside its link pins where the rest of its way still
-does. On the global routes a piece of up to 200 um stayed under 230 ps of slew at SS, and one of 200 to 250 um
-under 320 ps unless the router detoured it. Pieces are routed 2 to 10% longer than pin to pin, so the limit is
-215 um pin to pin (run record Top bus repeaters and slews, section 4). The plan places 2,150 repeaters beside
-``u_mem`` and 282 beside the link pins of ``u_link_x`` and ``u_link_t``, and 262 bits of ``u_link_y`` and
-``u_link_z`` need none.
+A ``BUFx6f`` repeater is put in the channel beside ``u_mem`` wherever a bit's next piece spans more than 160 um
+pin to pin, vertical runs included, and a second one in the channel beside its link pins where the rest of its way
+still does. A far bit passes its feedthrough repeater on the way. A far spinor bit runs from its memory pin to the
+feedthrough input and on from the output, and a far return bit reaches the feedthrough input from its link side
+and runs from the output to its memory pin. The piece between a bus pin and a feedthrough pin lies within the limit
+by the floorplan of section 8.2. It takes no repeater and is held, and the bus report lists it with the other
+pieces. The plan therefore counts a far bit twice, once on each side of its repeater.
 
-The memory partition has the bus pins of each slice over the slice's column, 768 pins in every 95 um. A bit of the
-x or y bus from the east column lies 211 to 307 um from the channel west of ``u_mem``, and a z or t bit of the west
-column as far from the channel east of it. Only the 6 um north strip of the top lies on their way, and a band in it
-for the repeaters of these bits would need 50 um or more. These 786 far bits are therefore out of reach of the
-channels and are held to 320 um on their first piece. On the extracted final route of the plan the worst slew at
-SS is 888.0 ps, and 879 pieces are over 320 ps (run record Top bus repeaters and slews, section 6). The far bits
-need a driver over ``u_mem``, which only the memory partition can give, either as sites reserved for the top's
-repeaters in the gaps between its slice columns or as buffered feedthrough ports.
+The limit is read from the final route of the release build, which had no feedthrough repeaters. There the pieces
+of up to 170 um of span stayed under 254 ps of slew at SS, against 320 ps, although the router took them up to
+1.95 times their span, and up to 1.6 times at 160 to 170 um (Cradock-HXU bus plan, section 4).
 
-The bus outputs of the partitions are loaded by port from the plan, with the first piece's wire at the
-capacitance that the release build's final route measured on its bus (0.210 fF/um for the spinor bus, 0.173 fF/um
-for the return bus) times its routed length over pin to pin (1.15 within the 215 um limit and 1.30 beyond it),
-and the input pin of the repeater or partition that receives it. The link partition takes the largest load of its
-four instances. The generated loads are 27.0 to 50.7 fF on 205 ports of the link partition and 37.3 to 82.0 fF on
-1,592 ports of the memory partition (run record Partition closure: hold at the source, slew margin and bus loads
-by route, section 2).
+On the floorplan of section 8.2, the plan report of the top's detailed placement lists 3,180 bus nets for the
+2,412 bits, 768 pieces to feedthrough pins, 2,324 repeaters beside ``u_mem`` and 741 beside the link pins, and no
+bit out of reach of the channels. The routed pieces, slews and timing of this plan are given in the run records
+and the README of the build that signs it off.
+
+The partitions' bus outputs and the memory partition's feedthrough outputs are loaded by port from the plan. A
+load is the first piece's wire at the capacitance that the release build's final route measured on its bus
+(0.210 fF/um for the spinor bus and 0.173 fF/um for the return bus, a feedthrough port taking that of the bit it
+carries) times its routed length over pin to pin (1.15 within the 160 um limit and 1.30 beyond it), and the input
+pin of the repeater or partition that receives it (run record Partition closure: hold at the source, slew margin
+and bus loads by route, section 2). The link partition takes the largest load of its four instances. Generated
+from the plan of the top's detailed placement on the floorplan of section 8.2, the loads are 24.1 to 47.4 fF on
+2,360 ports of the memory partition (28.2 to 47.4 fF on its 1,592 bus outputs, 24.1 to 39.8 fF on its 768
+feedthrough outputs) and 21.0 to 36.5 fF on the 205 bus outputs of the link partition.
 
 9.3 Budgets
 -----------
@@ -798,22 +837,31 @@ wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of
 and so do the ``sts_*`` outputs of a link partition. The partitions' ``scan_in`` and ``scan_out`` ports are timed
 as crossings, with delays of 700 ps. In shift a partition keeps the port budgets of func.
 
-On the final route of the plan the slowest bit pin to pin at SS takes 466.1 ps on the spinor buses and 325.5 ps on
-the return buses (run record Top bus repeaters and slews, section 6). The far spinor bits therefore exceed the
-top's 370 ps, and they meet timing only because the partitions' own paths are shorter than their shares. The top's
-timing on the partitions' views reads at least +66.4 ps at their receiving pins. The shares as measured, and the
-budgets that the measured pieces call for, are derived in the Cradock-HXU bus plan, section 5.
+A far bit's feedthrough repeater lies inside the top's 370 ps. The memory partition times each arc from
+``ft_<d>_in`` to ``ft_<d>_out`` alone, pin to pin, with a maximum delay of 100 ps, the 30 ps setup uncertainty
+included, and a minimum delay of 0. The arc has input and output delays of 0 and none of the bus ports' delays,
+because their 700 ps would count inside the top's share a second time and their -40 ps minimum would ask for hold
+buffers on every arc. Repair leaves the arcs alone, and flat timing checks the hold of the whole crossing, from the
+source register through the repeater to the destination register. The partition's sign-off takes the feedthrough
+ports with the same delays of 0.
 
-A partition alone cannot see the skew between partitions. Its inputs, scan inputs included, are therefore held to
-a minimum input delay of -40 ps and its outputs to a minimum output delay of 0. A partition then tolerates data
-that leaves a partition whose clock is up to 40 ps early, which covers the 20 ps spread of mean arrivals
-(section 10) and OCV on the clock paths. The return bus and the spinor credits hold themselves at their source
-instead: the link partition's ``ret_*`` and ``spn_credit_*`` outputs have a minimum output delay of -40 ps, and the
-memory partition's matching inputs a minimum input delay of 0, so that the memory partition adds no hold buffers
-to the inputs whose setup window they closed (run record Partition closure: hold at the source, slew margin and
-bus loads by route). With zero minimum delays the shortest y bus bit, about 16 ps of wire at
-FF, failed hold by 11 to 31 ps. Partition views are written without ``set_driving_cell``, one corner per session,
-and flat timing across the levels checks the real paths at the fast corner.
+On the final route of the plan before the feedthrough repeaters, the slowest bit pin to pin at SS took 466.1 ps
+on the spinor buses and 325.5 ps on the return buses (run record Top bus repeaters and slews, section 6). The far
+spinor bits therefore exceeded the top's 370 ps, and they met timing only because the partitions' own paths are
+shorter than their shares. The top's timing on the partitions' views read at least +66.4 ps at their receiving
+pins. The shares as measured, and the budgets that the measured pieces call for, are derived in the Cradock-HXU
+bus plan, section 5.
+
+A partition alone cannot see the skew between partitions. Its inputs other than the feedthrough inputs, scan inputs
+included, are therefore held to a minimum input delay of -40 ps and its outputs to a minimum output delay of 0. A
+partition then tolerates data that leaves a partition whose clock is up to 40 ps early, which covers the 20 ps
+spread of mean arrivals (section 10) and OCV on the clock paths. The return bus and the spinor credits hold
+themselves at their source instead: the link partition's ``ret_*`` and ``spn_credit_*`` outputs have a minimum
+output delay of -40 ps, and the memory partition's matching inputs a minimum input delay of 0, so that the memory
+partition adds no hold buffers to the inputs whose setup window they closed (run record Partition closure: hold at
+the source, slew margin and bus loads by route). With zero minimum delays the shortest y bus bit, about 16 ps of
+wire at FF, failed hold by 11 to 31 ps. Partition views are written without ``set_driving_cell``, one corner per
+session, and flat timing across the levels checks the real paths at the fast corner.
 
 The register files and SRAMs have a typical timing view only. The same view serves both corners, with its cell
 delays derated by 10% each way, so every timing figure of a path through a macro is an estimate.
