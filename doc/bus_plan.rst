@@ -31,32 +31,97 @@ The spinor, return and credit bits, 603 for each link partition and 2,412 in all
 top's bus plan. The memory partition has its own ``core_rst_n`` and scan pins, which are planned like those of the
 link partitions.
 
+The far bits are every x and y bit of the memory partition's east slice column and every z and t bit of its west
+column, the 128 spinor and 64 return data bits of that column for each link partition and 768 in all. They cross
+``u_mem`` through its feedthrough ports, each through one buffer and no register, so that no bus changes its
+latency. The top wires them as given in the Cradock-HXU interface specification, section 9.
+
 2. Pins and sides
 =================
 
-The pins of each bus are placed as in the following table. Partition coordinates are from the routed views of build
-s7, and die coordinates add the placement of Cradock-HXU specification, section 8.4.
+The pins of each bus are placed as in the following table. The link partitions' pins and the memory partition's
+reset and scan pins, which the pin placer places, are those of the routed views of build s7. The memory
+partition's bus and feedthrough pins are placed by its floorplan script and given in partition coordinates. The
+top's floorplan of build s16, which the feedthrough plan keeps, puts the west edge of ``u_mem`` at die
+x = 192.24 um and its north edge at die y = 192.24 um.
 
 ==================  ========================================  ==============================================
 Pins                Link partition                            ``u_mem``
 ==================  ========================================  ==============================================
-spn, ret data       east edge on M4 (west edge once mirrored  north edge on M5 over the slice column of the
-                    in ``u_link_z`` and ``u_link_t``),        bit, die x = 214 to 477 um (spn) and 258 to
-                    spn 2.9 to 70.9 um, ret 37.0 to 55.5 um   431 um (ret), at y = 192.24 um
+spn, ret data       east edge on M4 (west edge once mirrored  north edge on M5, grouped by destination
+                    in ``u_link_z`` and ``u_link_t``),        within each slice column, x = 6.1 to 302.0 um
+                    spn 2.9 to 70.9 um, ret 37.0 to 55.5 um
                     above the south edge
-spn, ret control    the same edge, 37.5 to 70.1 um            north edge, die x = 259 to 323 um
-credits             the same edge, 56.9 to 71.0 um            north edge, die x = 275 to 296 um (spn) and
-                                                              319 to 321 um (ret)
+spn, ret control    the same edge, 37.5 to 70.1 um            north edge at the centre, x = 145.2 to
+                                                              162.7 um
+credits             the same edge, 56.9 to 71.0 um            with the controls
 status              the same edge, 55.9 to 69.5 um            none
 reset               south edge on M5, 24.6 um from the        south edge on M5, 86.1 um from its west edge
                     unmirrored west edge
 scan                south edge on M5, 30.0 to 30.8 um         south edge on M5, 154.1 to 155.6 um
+far bits            none                                      feedthrough pairs on M5 in the north band,
+                                                              x = 105.8 to 201.0 um
 ==================  ========================================  ==============================================
 
 Every link pin of a bus lies 14.96 to 83.96 um above the die's south edge, because the link partitions span
-y = 12.96 to 191.16 um. The memory partition keeps its bus pins two M5 tracks (0.096 um) apart, because pins one
-track apart stood up to twelve to a 0.57 um routing cell of the top, against nine M7 tracks. Grouping them by
-destination was tried and dropped (run record Top bus repeaters and slews, section 5.2).
+y = 12.96 to 191.16 um.
+
+The memory partition's north pins are grouped by destination within each slice column. The x and y bits fill the
+column's west part from its west edge, and the z and t bits its east part from its east edge. Each pin thus stays
+over its own column, where the partition's data runs vertically, and stands nearer the channel of its link
+partitions. Grouping over the whole edge, with x and y on its west 134 um, made 2,392 nets cross the edge of the
+partition's west half and was dropped (run record Top bus repeaters and slews, section 5.2). The control and
+credit pins stand at the partition's centre, at the inner ends of the middle column's groups, which reach into the
+gaps beside that column. The groups are given in the following table.
+
+=================================  ==================  ================  ======
+Group                              Partition x (um)    Die x (um)        Pins
+=================================  ==================  ================  ======
+west column, x and y data          6.1 to 49.5         198.3 to 241.7    384
+west column, z and t data          57.7 to 101.1       249.9 to 293.4    384
+middle column, x and y data        101.6 to 145.1      293.9 to 337.4    384
+x and y control and credits        145.2 to 151.1      337.5 to 343.3    54
+z and t control and credits        156.8 to 162.7      349.0 to 355.0    54
+middle column, z and t data        162.8 to 206.4      355.1 to 398.7    384
+east column, x and y data          206.9 to 250.3      399.2 to 442.6    384
+east column, z and t data          258.7 to 302.0      450.9 to 494.3    384
+=================================  ==================  ================  ======
+
+A pin stands two free M5 tracks (0.096 um) from the next, because pins one track apart stood up to twelve to a
+0.57 um routing cell of the top, against nine M7 tracks. Tracks under the partition's M5 straps, or within
+0.06 um of them, are skipped. The fabric write and halo read data pins on the south edge are spread evenly under
+their column, two write bits to one read bit, because the pin placer bunched them at the column's west end and
+the partition's global route came up short there.
+
+Each far bit passes a feedthrough pair of the memory partition, an input and an output pin joined by one
+``BUFx6f``. The pairs are placed by the rules in the following table.
+
+======================  ==========================================================================
+Item                    Rule
+======================  ==========================================================================
+pin                     M5 bar of 0.024 x 1.0 um inside the outline
+pair                    input and output pin in one row, 0.384 um apart, the input on the side of
+                        the bit's source
+position                half way between the bit's edge pin and the centre of the top's channel
+                        beyond the partition (5.75 um outside its edge), moved towards the edge pin
+                        by half the pair's drop from the edge
+rows                    28, 1.6 um apart, pin centres at y = 167.6 to 124.4 um (die y = 181.7 to
+                        138.5 um), the top row ending 9 um under the core's north edge
+tracks                  every fourth M5 track (0.192 um), clear of the straps
+pin channels            no pin within 2 um of a pin channel's x range
+x and y pairs           x = 105.8 to 148.2 um (die x = 298.0 to 340.5 um)
+z and t pairs           x = 160.1 to 201.0 um (die x = 352.4 to 393.3 um)
+repeater                fixed on the free sites nearest the middle of its pair before global
+                        placement, and held with its two nets
+======================  ==========================================================================
+
+The shift by half the drop makes the two pieces of the crossing equal, so that both stay within the piece limit
+of section 3 in every row. The pairs are dealt over the rows in order of position, so that neighbours stand in
+different rows, and the rows cover the whole north band under its top 9 um. Pairs crowded into the top of the
+band need M6 tracks of their own beside the middle column's bus pins and overfilled the top's global route over
+them, and rows nearer the edge left it short along the edge, where the bus pins' own wires descend. Pins on every
+M5 track, and pairs over the tops of the middle column's pin channels, left the partition's own global route
+short. A pin is taller than a pair of the top's M6 straps (0.77 um), so that some M6 track always reaches it.
 
 3. Routing and repeater sites
 =============================
@@ -65,52 +130,58 @@ The top routes every bus bit on M6 and M7 over the partitions. M2 to M5 are open
 and the channels keep 20% of M2 and M3 for the repeater pins, so that the pieces climb to M6 and M7. A piece that
 found M2 free beside its repeaters ran on it for 321 um, at four times the resistance of M6, and reached 1.1 ns of
 slew. M6 and M7 carry the power straps of Cradock-HXU specification, section 11, which leave about 3,200 M7 tracks
-over ``u_mem`` for its 2,412 bus pins.
+over ``u_mem`` for its 2,412 bus pins. The north strip is 6.48 um high, because at 6.0 um the bus wires along the
+north edge of ``u_mem`` filled its top row of the global route once the feedthrough pins drew more wires there.
 
-The repeater is ``BUFx6f``. The plan finds the bits by query and puts a repeater in the channel beside ``u_mem``
-wherever a bit runs farther than 215 um pin to pin, vertical runs included, and a second one in the channel beside
-the link pins where the rest of its way still does. Heights in a channel are spread over what each bit allows, in
-the order of the wires. The sites are given in the following table, in die coordinates of the builds s7 and bus.
+The repeater is ``BUFx6f``. The plan finds the bits by query and follows a far bit through its feedthrough pair.
+It puts a repeater in the channel beside ``u_mem`` wherever a bit's next piece spans more than 160 um pin to pin,
+vertical runs included, and a second one in the channel beside the link pins where the rest of its way still
+does. Heights in a channel are spread over what each bit allows, in the order of the wires. The channels are given
+in the following table, in die coordinates of the top's floorplan of build s16.
 
-=====================================  ====================  ======================================
+=====================================  ====================  ==============================================
 Channel                                x (um)                Repeaters
-=====================================  ====================  ======================================
-between ``u_link_x`` and ``u_link_y``  87.26 to 98.93        x bits beside their link pins
-between ``u_link_y`` and ``u_mem``     181.01 to 193.10      x and y bits beside ``u_mem``
-between ``u_mem`` and ``u_link_z``     501.10 to 513.00      z and t bits beside ``u_mem``
-between ``u_link_z`` and ``u_link_t``  595.08 to 607.18      t bits beside their link pins
-=====================================  ====================  ======================================
+=====================================  ====================  ==============================================
+between ``u_link_x`` and ``u_link_y``  87.26 to 98.50        x bits beside their link pins
+between ``u_link_y`` and ``u_mem``     180.58 to 192.24      x and y bits beside ``u_mem``, y bits beside
+                                                             their link pins
+between ``u_mem`` and ``u_link_z``     500.24 to 511.70      z and t bits beside ``u_mem``
+between ``u_link_z`` and ``u_link_t``  593.78 to 605.45      t bits beside their link pins
+=====================================  ====================  ==============================================
 
-The limit of 215 um was read from the pieces of the global route. A piece of up to 200 um stayed under 230 ps of slew
-at SS, and one of 200 to 250 um under 320 ps unless the router detoured it. Pieces are routed 2 to 10% longer than
-pin to pin (run record Top bus repeaters and slews, section 4).
+The limit of 160 um is read from the release build's final route, which had no feedthrough repeaters (section 4).
+There the pieces of up to 170 um of span stayed under 254 ps of slew at SS, against 320 ps, although the router
+took them up to 1.95 times their span, and up to 1.6 times at 160 to 170 um.
 
-A bit whose memory pin lies more than 215 um from every channel site is out of reach. These are the x and y bits
-from the east slice column of ``u_mem`` (211 to 307 um from the channel west of it) and the z and t bits from its
-west column. No row of the top lies on their way except the 6 um north strip, and a band of strip repeaters for them
-would need 50 um or more, because every far bit would cross the middle of ``u_mem`` within about 30 um of its north
-edge. They take a channel site within 320 um. The repeaters and far bits of each link partition are given in the
-following table (plan report of run record Top bus repeaters and slews, section 6).
+A far spinor bit runs from its memory pin to the feedthrough input and on from the output, and a far return bit
+reaches the feedthrough input from its link side and runs from the output to its memory pin. The piece between a
+bus pin and a feedthrough pin runs over ``u_mem``, within the limit by the floorplan of section 2. It takes no
+repeater, is held, and is listed by the bus report with the other pieces. From the feedthrough pin on, the plan
+treats a far bit as any other bit, so that it counts twice. The plan on the floorplan of section 2 holds
+3,180 bus nets for the 2,412 bits, 768 pieces to feedthrough pins, and no bit out of reach of a channel. Its
+repeaters are given by link in the following table (plan report of the top's detailed placement).
 
 ==============  =================  ===================  ===================  ========
 Link            Beside ``u_mem``   Beside link pins     Without repeater     Far bits
 ==============  =================  ===================  ===================  ========
-``u_link_x``    603                147                  0                    192
-``u_link_y``    469                0                    134                  192
-``u_link_z``    475                0                    128                  207
-``u_link_t``    603                135                  0                    195
-total           2,150              282                  262                  786
+``u_link_x``    603                348                  0                    192
+``u_link_y``    603                1                    0                    192
+``u_link_z``    515                0                    88                   192
+``u_link_t``    603                392                  0                    192
+total           2,324              741                  88                   768
 ==============  =================  ===================  ===================  ========
 
-The status, reset and scan nets are not repeated by the plan. They run from the partitions' pins to the south
-strip, and the top's repair buffers them where their slew needs it. The ``scan_in`` pins stand at the south centre,
-about 320 um from ``u_link_x``, and five slew buffers carry the slowest of them across (run record Top scan chain order,
+The status, reset and scan nets are not repeated by the plan. They run from the partitions' pins to the south strip,
+and the top's repair buffers them where their slew needs it. The ``scan_in`` pins stand at the south centre, about
+320 um from ``u_link_x``, and five slew buffers carry the slowest of them across (run record Top scan chain order,
 section 3).
 
 4. Pieces at SS
 ===============
 
-The pieces of the extracted final route of the release build are summarized by link and bus in the following
+This section is the record of the release build, whose plan had no feedthrough repeaters. Its far bits ran
+unrepeated from the memory pin to a channel site within 320 um, and every other piece was held to 215 um pin to
+pin. The pieces of the extracted final route of the release build are summarized by link and bus in the following
 table (``flow/bus_report.tcl``; the summary is ``runs/top_bus_pieces.txt`` and the listing of every piece
 ``runs/top_bus_pieces.rpt``). Lengths are of the detailed routes, and slews are at the receiving pin at SS against
 320 ps. The delay is that of the slowest bit pin to pin, and the slack the least setup slack at a receiving pin in
@@ -149,6 +220,10 @@ piece of a far return bit, from the channel to the memory pin. The worst of them
 are routed 320 to 450 um long, because the far bits crowd the band under the north edge of ``u_mem`` and the router
 detours them. The sign-off electrical check of the same layout counts 1,271 pins over at SS, up to 1,066 ps
 (run record Release build and sign-off).
+
+Taken by span, pin to pin with vertical runs, the pieces of the per-piece listing that span up to 170 um stayed
+under 254 ps at SS, at routed lengths of up to 1.95 times their span and up to 1.6 times at 160 to 170 um. These
+pieces set the plan's limit of 160 um (section 3).
 
 5. Budgets
 ==========
@@ -253,21 +328,12 @@ figures unchanged (run record Strip repeaters on far bus pieces that miss setup,
 
 The following items of the plan are open.
 
-* The 786 far bits keep pieces up to 519 um and slews up to 979 ps at SS in the build of commit 66647a4 (sign-off
-  reads 1,204 pins over, up to 966 ps). They need a driver over ``u_mem``, either sites reserved for the top's
-  repeaters in the gaps between its slice columns (die x about 295 and 395 um) or feedthrough ports buffered by
-  the memory partition. Either changes the memory partition's floorplan. Their pins on its south edge, with
-  repeaters in the top's south strip, drew its return queues and halo write registers out of place and missed
-  its own timing by 228.7 ps (run record Far bus bits on the memory partition's south edge, trial). Feedthrough
-  ports need two more pins for each far bit, 1,572 in all, where the north edge's 2,412 bus pins at two M5 tracks
-  apart already take 232 of its 308 um, and the gaps between slice columns are about 5 um wide.
-* Pins grouped by destination within 205 um of their side's edge (run record Memory partition bus pins grouped by
-  destination, trial) bring every bit within reach of a channel site. Both levels routed clean and met timing in
-  the flow, and sign-off read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router took
-  10 to 70% longer than their span. The trial is not in the build of record.
-* The far pieces' slew follows the layers the router gives them: pieces of about 290 um pin to pin reached 491 ps
-  on M6 and up to 1,197 ps where 100 to 170 um of them ran on M2 or M4 in the north strip, which cannot be closed
-  to them without overflowing it (run record Partition closure, section 3.3).
+* This document gives no routed result of the feedthrough plan of sections 2 and 3. Its routed pieces and slews,
+  the top's sign-off electrical check and flat timing over the far bits' crossings, hold included, are given in
+  the run records and the README of the build that signs it off.
 * The slowest spinor bits take up to 533.6 ps pin to pin in the release build, over the top's planned share of
   370 ps, and the measured shares of the spinor and return buses do not fit one budget (section 5.1).
+* The loads generated for the link partition from the plan also name the 512 far spinor data ports of the memory
+  partition (``spn_<d>_data``, whose pieces end on a feedthrough input), at 28.2 to 37.6 fF. The link partition
+  has no such ports, and the memory partition's own loads list them as well.
 * The status, reset and scan nets have no route report of their own. Their figures are those of the flat run.
