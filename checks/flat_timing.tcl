@@ -25,18 +25,22 @@ set instance_counts  {hxu_link 4 hxu_mem 1}
 # a partition input at FF. The top's register to partition share includes its
 # wire. A share without a budget (-) fails wherever a path measures it.
 # FLAT_BUDGETS holds rows in the same five columns, which replace or add rows.
+# A partition's share is the one its constraints hold it to (an input or
+# output delay of 700 ps leaves 300 ps, a link port's 450 ps leaves 550 ps
+# less the uncertainty), and the top takes what the crossing's allowance
+# (below) leaves.
 set share_budgets {
-  spn     partition  300  370  300
-  ret     partition  300  370  300
-  credit  partition  300  370  300
-  scan    partition  300  370  300
-  scan    port_in    -    -    300
+  spn     partition  300  285  300
+  ret     partition  300  285  300
+  credit  partition  300  285  300
+  scan    partition  300  285  300
+  scan    port_in    -    50   300
   scan    port_out   300  -    -
-  scan    to_top     300  370  -
+  scan    to_top     300  585  -
   top     from_top   -    300  300
-  top     to_top     300  370  -
-  link    port_in    -    50   550
-  link    port_out   550  50   -
+  top     to_top     300  585  -
+  link    port_in    -    30   520
+  link    port_out   520  30   -
 }
 set min_input_delay      -40
 set setup_uncertainty    30
