@@ -311,8 +311,13 @@ set top_strap_pitch   10.8
 set top_strap_phase   1.38
 set top_strap_clearance 1.1
 set feedthrough_row_y {}
+# The rows also keep 9 um above the SRAM row, where the pin channels' wires
+# turn into the north band: rows down to 1.5 um above it left the partition's
+# detailed route with its markers at the top of the middle column's channel.
+set feedthrough_floor [expr {$core_margin + $spinor_y + $spinor_height + 9.0}]
 for {set row 0} {$row < $feedthrough_rows} {incr row} {
   set y [expr {$feedthrough_top - $row * $feedthrough_row_step - $feedthrough_pin_height / 2}]
+  if {$y < $feedthrough_floor} continue
   set phase [expr {fmod($y - $top_strap_phase + 100 * $top_strap_pitch, $top_strap_pitch)}]
   if {$phase < $top_strap_clearance || $phase > $top_strap_pitch - $top_strap_clearance} continue
   lappend feedthrough_row_y $y
