@@ -22,6 +22,7 @@ ASPECT_TARGET = 3.5
 ASPECT_TOLERANCE = 0.05
 CHANNEL_LIMIT = 12.0
 PARTITION_MOVE = (0.432, 2.16)
+FIXED_PIN_TOLERANCE = 0.05
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -70,6 +71,10 @@ def read_settings(path, build_dir):
     views = words(optional("partition_views"))
     settings["partition_lefs"] = {views[i]: os.path.join(views[i + 1], views[i] + ".lef")
                                   for i in range(0, len(views), 2)}
+    settings["fixed_pins"] = {}
+    for pin in words(optional("fixed_pins")):
+        name, layer, x, y, width, height, to_edge = words(pin)
+        settings["fixed_pins"][name] = (float(x), float(y), to_edge == "1")
     edges = words(value("pin_edges"))
     settings["pin_edges"] = [(edges[i], edges[i + 1], words(edges[i + 2])) for i in range(0, len(edges), 3)]
     return settings
@@ -342,6 +347,17 @@ def check(settings, design, sizes, entry=None):
     wanted[settings["clock_pin"]] = ("bottom", "*")
     for pin, (x, y) in sorted(design["pins"].items()):
         edge = side(x, y)
+        if pin in settings["fixed_pins"]:
+            # Pins that the level places itself: on their edge, or inside, at the planned place
+            planned_x, planned_y, to_edge = settings["fixed_pins"][pin]
+            planned_edge = side(planned_x, planned_y) if to_edge else "inside"
+            if edge != planned_edge:
+                misses.append(f"pin {pin} is at {x:.2f}, {y:.2f} on the {edge} side, not the {planned_edge} side")
+            elif abs(x - planned_x) > FIXED_PIN_TOLERANCE or (not to_edge and abs(y - planned_y) > FIXED_PIN_TOLERANCE):
+                along = x if edge in ("top", "bottom") else y
+                misses.append(f"pin {pin} is at {along:.2f} on the {edge} edge, not at its planned "
+                              f"{planned_x:.2f}, {planned_y:.2f}")
+            continue
         if pin not in wanted:
             misses.append(f"pin {pin} is on no planned edge")
             continue
