@@ -363,8 +363,8 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 6. Known weaknesses
 ===================
 
-The following table lists the weaknesses that are known and not yet closed. W-7, W-8 and W-9 each fail a testbench
-run, and none of the others is a failing test.
+The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
+the RTL of release 1.0 and are closed by the RTL of release 1.1; none of the others is a failing test.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -434,43 +434,126 @@ W-6    The mutant check of sign-off    minor     Better tests, not design       
        bit.                                                                                                15, 16, 26, 96 and 101
                                                                                                            of the memory
                                                                                                            partition.
-W-7    A link reset decided 2 or 3     serious   None yet. The staging takes a   link_reset_window (link   Open. Found by reading
-       edges after a start leaves the            start at S+3 and the link port  down, C = S+2 and S+3)    the RTL at commit
-       write queue (C = S+2 or S+3),             at S+4, and the reset event                               9900586. The run fails
-       on a link that is down and has            reaches the tracker at C+4.                               at both edges on the
-       never started: no link reset              The fix belongs to the RTL,                               RTL of release 1.0: no
-       event is raised, the staging              which is frozen.                                          event, done comes, and
-       closes face L with epoch 0 and                                                                      the partner accepts
-       counts its spinors as issued,                                                                       none of the 16 flits
-       so the partner never receives                                                                       of face L (run record
-       face L and its exchange hangs.                                                                      Link reset windows).
-W-8    A link reset decided from 3     serious   None yet, for the cause of      link_reset_window (link   Open. Found by reading
-       edges before to 1 edge after a            W-7. The Cradock-HXU interface  up, C = S-3 to S+1)       the RTL at commit
-       start leaves the write queue              specification, section 6.5,                               9900586. The run fails
-       (C = S-3 to S+1), on a link               gives the outcome by edge.                                at all five edges on
-       that is up or started: the                                                                          the RTL of release
-       tracker stops the walk, but                                                                         1.0: 1, 1, 2, 3 and 4
-       the staging and the port                                                                            flits of the lost
-       reopen with the new exchange                                                                        exchange reach the
-       bit, and up to 4 staged reads                                                                       partner ahead of the
-       are sent after the link comes                                                                       restarted walk (run
-       back, ahead of the restarted                                                                        record Link reset
-       walk. The partner can count                                                                         windows).
+W-7    A link reset decided 2 or 3     serious   The staging closes a face only  link_reset_window (link   Closed. The run fails
+       edges after a start leaves the            on a link reset that is         down, C = S+2 and S+3)    at both edges on the
+       write queue (C = S+2 or S+3),             reported, so a clear that                                 RTL of release 1.0 and
+       on a link that is down and has            raises no event leaves the                                passes on the RTL from
+       never started: no link reset              start's face open at staging.                             commit 16bf448 on,
+       event is raised, the staging                                                                        also in sign-off's
+       closes face L with epoch 0 and                                                                      bench at every level
+       counts its spinors as issued,                                                                       (run record Link reset
+       so the partner never receives                                                                       windows).
+       face L and its exchange hangs.
+W-8    A link reset decided from 3     serious   Each start carries, for each    link_reset_window (link   Closed. The run fails
+       edges before to 1 edge after a            link, a bit that flips on       up, C = S-3 to S+1)       at all five edges on
+       start leaves the write queue              every link reset the tracker                              the RTL of release 1.0
+       (C = S-3 to S+1), on a link               has applied, and the link                                 and passes from commit
+       that is up or started: the                partition takes a start only                              fa07667 on, also in
+       tracker stops the walk, but               if its own count of reported                              sign-off's bench at
+       the staging and the port                  resets agrees; the port also                              every level (run
+       reopen with the new exchange              leaves out a start in the                                 record Link reset
+       bit, and up to 4 staged reads             cycle after a reported reset.                             windows).
+       are sent after the link comes
+       back, ahead of the restarted
+       walk. The partner can count
        stale halos toward its
        exchange.
-W-9    A link reset decided 2 or 3     serious   None yet. The Cradock-HXU       link_reset_window with    Open. Found by a probe
-       edges after a start leaves the            interface specification sets    +restart_delay=80         of the run on the RTL
-       write queue (C = S+2 or S+3),             no time within which the                                  of release 1.0. The
-       on a link that is up: the link            fabric must restart. The fix                              partner's first halo
-       port takes the start after the            belongs to the RTL.                                       reached the unit 63
-       clear and opens its receiver                                                                        cycles after C. A
-       with the new exchange bit,                                                                          restart pushed 60, 65,
-       while the tracker counts the                                                                        70 or 80 cycles after
-       link as finished. Halos that                                                                        the event hung at both
-       the partner sends before the                                                                        edges, and one pushed
-       fabric restarts the link are                                                                        20, 40, 50 or 55
-       taken and counted toward the                                                                        cycles after it passed
-       lost exchange, the restart                                                                          (run record Link reset
-       clears the count, and its done                                                                      windows).
+W-9    A link reset decided 2 or 3     serious   The fix of W-8: staging and     link_reset_window with    Closed. The delayed
+       edges after a start leaves the            the link port leave out a       +restart_delay=80         run fails at S+2 and
+       write queue (C = S+2 or S+3),             start decided against a reset                             S+3 on the RTL of
+       on a link that is up: the link            the tracker has applied, so                               release 1.0 and passes
+       port takes the start after the            the receiver stays closed                                 from commit fa07667
+       clear and opens its receiver              until the restart.                                        on, also in sign-off's
+       with the new exchange bit,                                                                          bench at every level.
+       while the tracker counts the
+       link as finished. Halos that
+       the partner sends before the
+       fabric restarts the link are
+       taken and counted toward the
+       lost exchange, the restart
+       clears the count, and its done
        never comes.
+=====  ==============================  ========  ==============================  ========================  ======================
+
+7. Review of the far-bit and clock-spine revision
+=================================================
+
+After release 1.0 the plan's sections 2, 8 and 9 were revised: the far bus bits pass through feedthrough repeaters
+of the memory partition, the crossing budgets are derived again from measured shares, and the top's own registers
+get a designed clock spine. The revised plan was reviewed against the requirements and the whole plan, and the pin
+counts, the outline and the latency bounds were recomputed and held. The findings are listed in the following
+table.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+DR-24  With the bus ports' -40 ps      serious   Each feedthrough arc has its    the memory partition's    Open until the
+       minimum input delay and 0 ps              own maximum delay from the      whole sign-off (slack),   sign-off build.
+       minimum output delay, an arc              crossing's budget and a         flat hold at FF over the
+       of one buffer (10 to 15 ps at             minimum delay of 0, none of     far bits
+       FF) misses hold by about                  the bus ports' delays, and no
+       35 ps, and repair would add               hold repair. Hold of the whole
+       about three delay cells to                path is checked flat.
+       each arc, about 80 ps of top
+       share at SS. The 700 ps delays
+       would also count inside any
+       maximum delay.
+DR-25  Shares of 300, 350 and 300 ps   serious   The budget reserves the 30 ps   the flat budget report    Open until the
+       pass a rule of 970 ps with                uncertainty, 40 ps between the  and flat setup at SS on   sign-off build.
+       20 ps of margin, yet with                 partitions' clocks, the derate  every crossing
+       ``u_link_x`` clocked 40 ps                on non-common clock paths and
+       after ``u_mem`` and the derate            a 20 ps margin, about 885 ps
+       on about 230 ps of non-common             for the three shares. A
+       top branch on each side, flat             crossing that cannot fit takes
+       setup reads about -43 ps.                 a station beside ``u_mem``.
+DR-26  A ready output that is a        serious   The plan states the gating by   reset run: a fabric       Closed. The reset
+       register cleared by the first             ``rst_q1`` that the interface   write and a read with     run's case at edge a
+       reset register stays high                 specification, section 5.2,     reset at edge a and at    (offset 0) discards a
+       until the edge after the pin              already gives.                  a+1                       write and a read, and
+       is sampled low, so a fabric                                                                         a new case with both
+       write could complete one edge                                                                       first valid at a+1 and
+       into reset.                                                                                         held through the reset
+                                                                                                           completes neither
+                                                                                                           before R and both at
+                                                                                                           R. Both pass in sign-
+                                                                                                           off's bench at every
+                                                                                                           level; the new case
+                                                                                                           failed on a copy of
+                                                                                                           the top's reset module
+                                                                                                           whose port gate lacks
+                                                                                                           rst_q1 (run record
+                                                                                                           Link reset windows,
+                                                                                                           section 6).
+DR-27  With each slice's pins spread   minor     Pins grouped by destination     the top's per-piece       Open until the
+       over its column, about 340                within each column, and the     length and slew report    sign-off build.
+       middle-column bits lie more               feedthrough set structural:
+       than 160 um from their                    every x and y bit of the east
+       channel, and a set chosen from            column and z and t bit of the
+       routed spans would change the             west column, fixed from the
+       RTL after freeze.                         floorplan.
+DR-28  A 307 um crossing split at its  minor     Grouping shortens the crossing  the per-piece report      Open until the
+       midpoint leaves 6.5 um per                to 200 to 256 um, and a                                   sign-off build.
+       piece for vertical runs under             crossing that one repeater
+       a 160 um rule.                            cannot split takes two.
+DR-29  The memory partition's outline  minor     The outline stays, and          the floorplan check and   Open until the
+       has about 14 um2 in hand, and             utilization at placement        the die area goal
+       the feedthrough buffers add               entry rises about 0.3 point.                              sign-off build.
+       60 to 80 um2.
+DR-30  The bank function does not      minor     The claim is withdrawn, and     the exchange run on the   Closed by the design.
+       separate every group of four              the specification states the    RTL and the netlists      The bank map is two
+       consecutive face sites (t face            conflicts that the exchange                               mask registers
+       0, 2, 5, 7 fall in banks 0, 2,            meets.                                                    (Cradock-HXU
+       2, 0; x face 0, 8, 20, 28 in                                                                        specification, section
+       banks 0, 1, 1, 0).                                                                                  6.1), and the default
+                                                                                                           masks put every four
+                                                                                                           consecutive sites of
+                                                                                                           every face walk of the
+                                                                                                           4 x 4 x 4 x 8 lattice
+                                                                                                           in four banks; the
+                                                                                                           fixed function of the
+                                                                                                           finding is not used.
+                                                                                                           The exchange run reads
+                                                                                                           283 cycles in sign-
+                                                                                                           off's bench on the
+                                                                                                           RTL.
 =====  ==============================  ========  ==============================  ========================  ======================
