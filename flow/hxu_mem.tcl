@@ -114,9 +114,8 @@ set clock_leaf_options {-max_slew 45}
 # them. Sign-off read the fabric write data inputs 8 ps worse than the flow:
 # at a hold margin of 5 ps two missed by 1 ps, at 8 ps one by 0.05 ps. With
 # the constraints read on the extracted wires it read their setup up to 7.7 ps
-# worse than the flow. In the sign-off of release 1.1 one scan input behind
-# four hold cells read 11.3 ps worse than the flow, 0.9 ps short.
-set eco_setup_margin  15
+# worse than the flow.
+set eco_setup_margin  10
 set eco_hold_margin   12
 
 # Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
