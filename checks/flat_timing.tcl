@@ -195,13 +195,50 @@ proc read_parasitics {partitions} {
   read_checked_spef $top [lindex [dict get $inputs $top] 1]
 }
 
+# A top net that joins two ports of one partition, the piece from a memory
+# bus pin to its feedthrough pin, is one net with an entry in the partition's
+# parasitics for each port: the timer sums them with a warning, which is the
+# one warning allowed, and only for such nets.
+proc feedthrough_nets {partitions} {
+  set nets {}
+  foreach net [get_nets *] {
+    set seen {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set instance [lindex [split [get_full_name $pin] /] 0]
+      if {[dict exists $partitions $instance]} {
+        dict incr seen $instance
+      }
+    }
+    dict for {instance count} $seen {
+      if {$count > 1} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return $nets
+}
+
 proc read_checked_spef {instance spef} {
-  global top
+  global top joined_nets summed_limit
   set path [expr {$instance eq $top ? {} : [list -path $instance]}]
   set messages ""
-  if {[catch {with_output_to_variable messages { read_spef {*}$path $spef }} result]
-      || [regexp {WARNING|ERROR} $messages]} {
+  if {[catch {with_output_to_variable messages { read_spef {*}$path $spef }} result]} {
     error "parasitics of $instance: [string trim "$result $messages"]"
+  }
+  set faults {}
+  foreach line [split $messages \n] {
+    if {![regexp {WARNING|ERROR} $line]} continue
+    if {[regexp {STA-3280\].* several entries for (\S+) are summed} $line -> net] && [dict exists $joined_nets $net]} {
+      continue
+    }
+    if {[regexp {STA-3280\] message limit} $line]} {
+      set summed_limit 1
+      continue
+    }
+    lappend faults $line
+  }
+  if {[llength $faults] > 0} {
+    error "parasitics of $instance: [join [lrange $faults 0 9] \n]"
   }
 }
 
@@ -296,8 +333,13 @@ proc pins_of {instances patterns} {
 # ----------------------------------------------------------------------------
 # Path analysis
 # ----------------------------------------------------------------------------
+# A feedthrough repeater of the memory partition carries a top wire on, so
+# its pins count in the top's share of a crossing.
 proc level_of {name partitions} {
   set head [lindex [split $name /] 0]
+  if {[string match {*/g_ft\[*\].u_ft_?.u_buffer/*} $name]} {
+    return top
+  }
   if {[dict exists $partitions $head] && [string first / $name] > 0} {
     return $head
   }
@@ -568,7 +610,12 @@ set strays        {}
 
 foreach mode $modes {
   set partitions [link_flat]
+  set joined_nets  [feedthrough_nets $partitions]
+  set summed_limit 0
   read_parasitics $partitions
+  if {$summed_limit} {
+    say "Parasitics: [dict size $joined_nets] top nets join two ports of one partition; the timer stopped listing their summed entries after its message limit, so those past it were not checked by name."
+  }
   set missing [unannotated_drivers]
   if {[llength $missing] > 0} {
     error "parasitics: [llength $missing] loaded drivers have none, e.g. [lrange $missing 0 4]"
