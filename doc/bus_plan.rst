@@ -105,23 +105,25 @@ pair                    input and output pin in one row, 0.384 um apart, the inp
 position                half way between the bit's edge pin and the centre of the top's channel
                         beyond the partition (5.75 um outside its edge), moved towards the edge pin
                         by half the pair's drop from the edge
-rows                    28, 1.6 um apart, pin centres at y = 167.6 to 124.4 um (die y = 181.7 to
-                        138.5 um), the top row ending 9 um under the core's north edge
+rows                    18 on a 1.6 um grid, pin centres at y = 167.6 to 132.4 um (die y = 181.7
+                        to 146.5 um): 9 um under the core's north edge, 9 um above the SRAM row,
+                        and 1.1 um or more from the top's M6 strap pairs (y = 1.38 + 10.8 k um)
 tracks                  every fourth M5 track (0.192 um), clear of the straps
 pin channels            no pin within 2 um of a pin channel's x range
-x and y pairs           x = 105.8 to 148.2 um (die x = 298.0 to 340.5 um)
-z and t pairs           x = 160.1 to 201.0 um (die x = 352.4 to 393.3 um)
+x and y pairs           x = 105.8 to 148.0 um (die x = 298.0 to 340.2 um)
+z and t pairs           x = 162.8 to 202.2 um (die x = 355.0 to 394.4 um)
 repeater                fixed on the free sites nearest the middle of its pair before global
                         placement, and held with its two nets
 ======================  ==========================================================================
 
 The shift by half the drop makes the two pieces of the crossing equal, so that both stay within the piece limit
 of section 3 in every row. The pairs are dealt over the rows in order of position, so that neighbours stand in
-different rows, and the rows cover the whole north band under its top 9 um. Pairs crowded into the top of the
+different rows, and the rows cover the north band but its top and bottom 9 um. Pairs crowded into the top of the
 band need M6 tracks of their own beside the middle column's bus pins and overfilled the top's global route over
-them, and rows nearer the edge left it short along the edge, where the bus pins' own wires descend. Pins on every
-M5 track, and pairs over the tops of the middle column's pin channels, left the partition's own global route
-short. A pin is taller than a pair of the top's M6 straps (0.77 um), so that some M6 track always reaches it.
+them, and rows nearer the edge left it short along the edge, where the bus pins' own wires descend. Pins under a
+pair of the top's M6 straps kept no free M6 track and left the top's detailed route with three shorts beside the
+straps. Pins on every M5 track, and pairs over the tops of the middle column's pin channels or near the SRAM row,
+left the partition's own routes short (run record Feedthrough pins and the routes over them).
 
 3. Routing and repeater sites
 =============================
@@ -157,18 +159,18 @@ A far spinor bit runs from its memory pin to the feedthrough input and on from t
 reaches the feedthrough input from its link side and runs from the output to its memory pin. The piece between a
 bus pin and a feedthrough pin runs over ``u_mem``, within the limit by the floorplan of section 2. It takes no
 repeater, is held, and is listed by the bus report with the other pieces. From the feedthrough pin on, the plan
-treats a far bit as any other bit, so that it counts twice. The plan on the floorplan of section 2 holds
-3,180 bus nets for the 2,412 bits, 768 pieces to feedthrough pins, and no bit out of reach of a channel. Its
-repeaters are given by link in the following table (plan report of the top's detailed placement).
+treats a far bit as any other bit. The plan of the release 1.1 build holds the 2,412 bits and 768 pieces to
+feedthrough pins, and no bit out of reach of a channel. Its repeaters are given by link in the following table
+(plan report of the top's detailed placement in that build).
 
 ==============  =================  ===================  ===================  ========
 Link            Beside ``u_mem``   Beside link pins     Without repeater     Far bits
 ==============  =================  ===================  ===================  ========
-``u_link_x``    603                348                  0                    192
-``u_link_y``    603                1                    0                    192
-``u_link_z``    515                0                    88                   192
-``u_link_t``    603                392                  0                    192
-total           2,324              741                  88                   768
+``u_link_x``    603                350                  0                    192
+``u_link_y``    546                3                    57                   192
+``u_link_z``    497                3                    106                  192
+``u_link_t``    603                327                  0                    192
+total           2,249              683                  163                  768
 ==============  =================  ===================  ===================  ========
 
 The status, reset and scan nets are not repeated by the plan. They run from the partitions' pins to the south strip,
@@ -178,6 +180,38 @@ section 3).
 
 4. Pieces at SS
 ===============
+
+4.1 Release 1.1
+---------------
+
+The pieces of the extracted final route of the release 1.1 build are summarized by link and bus in the following
+table (``flow/bus_report.tcl`` in the final stage; the summary is ``runs/feedthrough_bus_pieces.txt`` and the
+listing of every piece ``runs/feedthrough_bus_pieces.rpt``). Lengths are of the detailed routes, and slews are at
+the receiving pin at SS against 320 ps. The delay is that of the slowest bit pin to pin, the feedthrough arc
+included, and the slack the least setup slack at a receiving pin in the top's own timing.
+
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+Link            Bus      Bits  Pieces  Longest    Worst     Over      Slowest    Least
+                                       piece      slew      320 ps    bit        slack
+                                       (um)       (ps)                (ps)       (ps)
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+``u_link_x``    spn      399   1,136   307.5      422.9     10        361.8      +189.4
+                ret      204   612     289.5      367.8     1         354.5      +149.1
+``u_link_y``    spn      399   869     294.5      363.0     15        331.1      +189.5
+                ret      204   475     292.1      398.5     23        331.1      +177.0
+``u_link_z``    spn      399   820     283.2      447.5     8         291.8      +249.2
+                ret      204   475     278.1      477.9     4         329.5      +206.2
+``u_link_t``    spn      399   1,113   290.7      357.6     23        365.6      +197.3
+                ret      204   612     291.7      393.6     8         368.2      +136.5
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+
+Every piece spans at most 161 um, and the slowest bit takes 368.2 ps pin to pin against 533.6 ps in the release
+build. The 92 pieces over 320 ps span 123 to 161 um and are routed 1.1 to 2.3 times their span, beyond the 1.5 times
+from which the limit of section 3 was derived. Fifty of them start at an output of ``u_mem``, ten are pieces from a
+bus pin to a feedthrough pin, and the rest start at a channel repeater or a link partition output.
+
+4.2 Release 1.0
+---------------
 
 This section is the record of the release build, whose plan had no feedthrough repeaters. Its far bits ran
 unrepeated from the memory pin to a channel site within 320 um, and every other piece was held to 215 um pin to

@@ -280,27 +280,27 @@ ID     State
 =====  ==========================================================================================================
 DR-16  Closed. The top's equiv and rtl checks pass 6 of 6 items each, with only ``scan_out`` listed as inserted,
        and the scan flush passes every chain of every level (Top scan chain order record).
-DR-17  Open. The channel repeaters keep every piece within reach of a channel under 215 um, but 786 bits from
-       the far slice columns of ``u_mem`` have no site in reach, and sign-off's electrical check reads 1,204 pins
-       over 320 ps at SS, up to 966 ps. Three plans of the top alone, the grouped memory pins, wide wire and the
-       far pins on the memory partition's south edge have missed (run record Far bus bits on the memory
-       partition's south edge, trial). Pins grouped by destination within 205 um of their side's edge, a
-       sixth trial not in the build of record, brought every bit within reach and left 543 pins over, up to
-       671 ps, on pieces that the router detoured (run record Memory partition bus pins grouped by
-       destination, trial). The fix left is a driver over ``u_mem`` or a route that keeps the pieces to
-       their span.
+DR-17  Open, narrowed. In release 1.1 the 768 far bits pass feedthrough repeaters of the memory partition and
+       every piece spans at most 161 um, and sign-off's electrical check of the top reads 64 pins over 320 ps at
+       SS (18 at TT, 9 at FF), up to 454.8 ps, on pieces that the router took 1.1 to 2.3 times their span (run
+       record Release 1.1 build and sign-off; DR-27). The release build had 1,271 pins over, up to 1,066 ps, and
+       the trials before the feedthrough repeaters are given in the run records Far bus bits on the memory
+       partition's south edge, Memory partition bus pins grouped by destination and Strip repeaters on far bus
+       pieces.
 DR-18  Closed for sign-off. With five bump rows on each rail, the top's ir check reads 2.08% on VDD and 2.21% on
        VSS with each partition at its own run's power (release build). The early estimate, fed at the midpoint
        of each partition supply pin as sign-off feeds it, reads 1.22 and 1.28 times sign-off's drop (2.55% and
        2.82% against 2.09% and 2.21% on build umb) and stays listed (Early IR estimate of the top, fed at the
        partitions' pin midpoints).
-DR-19  Closed for sign-off. The return bus and the spinor credits hold themselves at their source, so the
-       memory partition adds no hold buffers to those inputs, and its whole sign-off passes, setup and hold at
-       every corner and mode among them. With each tap driving the tree builder's first level and no pad
-       more than 3 ps past the latest tap, its designed tree reads 262.4 to 299.8 ps at SS against the plan's
-       300 ps on build s16, whose whole sign-off of the partition passes with the constraints read on the
-       extracted wires and the hold trim of the ECO stage (run records Memory partition tree, taps driving
-       the first level, and Constraints on extracted wires and hold trim).
+DR-19  Open again on the tree depth. The return bus and the spinor credits hold themselves at their source, so
+       the memory partition adds no hold buffers to those inputs, and on build s16 its whole sign-off passed,
+       setup and hold at every corner and mode among them. With each tap driving the tree builder's first level
+       and no pad more than 3 ps past the latest tap, its designed tree reads 262.4 to 299.8 ps at SS against the
+       plan's 300 ps on build s16, whose whole sign-off of the partition passes with the constraints read on the
+       extracted wires and the hold trim of the ECO stage (run records Memory partition tree, taps driving the
+       first level, and Constraints on extracted wires and hold trim). In release 1.1 the memory partition's
+       slack group misses by 0.9 ps on one scan input path, and its tree reads 270.3 to 307.3 ps at SS, 7.3 ps
+       over the plan's 300 ps (pending items hxu_mem:slack and mem_tree_depth).
 DR-20  Closed for the clock check and the crossings. Flat timing propagates every tree, every crossing meets
        setup and hold (spinor +42.9 ps, scan +8.4 ps least), and the partitions' means lie within 11.3 ps at SS
        and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. The link output
@@ -312,7 +312,7 @@ DR-20  Closed for the clock check and the crossings. Flat timing propagates ever
        strip repeaters mend such pieces, and on the build of record (rec2) flat timing passes, the spinor
        crossing at +26.1 ps (run records Clean make signoff, and the top's scan pins, section 4; Strip repeaters on
        far bus pieces that miss setup, by ECO).
-DR-21  Open, as DR-17.
+DR-21  Open, narrowed, as DR-17: no piece is over the limit of 160 um of span, and 64 pins are over the slew limit.
 DR-22  Closed. ``make cells-<level>`` counts placed cells by class at every stage of every build.
 DR-23  Closed. The unit's window over every flop and SRAM clock pin is 50.3 ps at SS and 49.9 ps at FF, with an
        insertion delay of 506.5 and 342.6 ps. The top's tree stage builds the tree of its own registers about
@@ -487,8 +487,8 @@ table.
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
 =====  ==============================  ========  ==============================  ========================  ======================
-DR-24  With the bus ports' -40 ps      serious   Each feedthrough arc has its    the memory partition's    Open until the
-       minimum input delay and 0 ps              own maximum delay from the      whole sign-off (slack),   sign-off build.
+DR-24  With the bus ports' -40 ps      serious   Each feedthrough arc has its    the memory partition's    Open, 7.1
+       minimum input delay and 0 ps              own maximum delay from the      whole sign-off (slack),
        minimum output delay, an arc              crossing's budget and a         flat hold at FF over the
        of one buffer (10 to 15 ps at             minimum delay of 0, none of     far bits
        FF) misses hold by about                  the bus ports' delays, and no
@@ -498,62 +498,79 @@ DR-24  With the bus ports' -40 ps      serious   Each feedthrough arc has its   
        share at SS. The 700 ps delays
        would also count inside any
        maximum delay.
-DR-25  Shares of 300, 350 and 300 ps   serious   The budget reserves the 30 ps   the flat budget report    Open until the
-       pass a rule of 970 ps with                uncertainty, 40 ps between the  and flat setup at SS on   sign-off build.
+DR-25  Shares of 300, 350 and 300 ps   serious   The budget reserves the 30 ps   the flat budget report    Open, 7.1
+       pass a rule of 970 ps with                uncertainty, 40 ps between the  and flat setup at SS on
        20 ps of margin, yet with                 partitions' clocks, the derate  every crossing
        ``u_link_x`` clocked 40 ps                on non-common clock paths and
        after ``u_mem`` and the derate            a 20 ps margin, about 885 ps
        on about 230 ps of non-common             for the three shares. A
        top branch on each side, flat             crossing that cannot fit takes
        setup reads about -43 ps.                 a station beside ``u_mem``.
-DR-26  A ready output that is a        serious   The plan states the gating by   reset run: a fabric       Closed. The reset
-       register cleared by the first             ``rst_q1`` that the interface   write and a read with     run's case at edge a
-       reset register stays high                 specification, section 5.2,     reset at edge a and at    (offset 0) discards a
-       until the edge after the pin              already gives.                  a+1                       write and a read, and
-       is sampled low, so a fabric                                                                         a new case with both
-       write could complete one edge                                                                       first valid at a+1 and
-       into reset.                                                                                         held through the reset
-                                                                                                           completes neither
-                                                                                                           before R and both at
-                                                                                                           R. Both pass in sign-
-                                                                                                           off's bench at every
-                                                                                                           level; the new case
-                                                                                                           failed on a copy of
-                                                                                                           the top's reset module
-                                                                                                           whose port gate lacks
-                                                                                                           rst_q1 (run record
-                                                                                                           Link reset windows,
-                                                                                                           section 6).
-DR-27  With each slice's pins spread   minor     Pins grouped by destination     the top's per-piece       Open until the
-       over its column, about 340                within each column, and the     length and slew report    sign-off build.
+DR-26  A ready output that is a        serious   The plan states the gating by   reset run: a fabric       Closed, 7.1
+       register cleared by the first             ``rst_q1`` that the interface   write and a read with
+       reset register stays high                 specification, section 5.2,     reset at edge a and at
+       until the edge after the pin              already gives.                  a+1
+       is sampled low, so a fabric
+       write could complete one edge
+       into reset.
+DR-27  With each slice's pins spread   minor     Pins grouped by destination     the top's per-piece       Open, 7.1
+       over its column, about 340                within each column, and the     length and slew report
        middle-column bits lie more               feedthrough set structural:
        than 160 um from their                    every x and y bit of the east
        channel, and a set chosen from            column and z and t bit of the
        routed spans would change the             west column, fixed from the
        RTL after freeze.                         floorplan.
-DR-28  A 307 um crossing split at its  minor     Grouping shortens the crossing  the per-piece report      Open until the
-       midpoint leaves 6.5 um per                to 200 to 256 um, and a                                   sign-off build.
+DR-28  A 307 um crossing split at its  minor     Grouping shortens the crossing  the per-piece report      Closed, 7.1
+       midpoint leaves 6.5 um per                to 200 to 256 um, and a
        piece for vertical runs under             crossing that one repeater
        a 160 um rule.                            cannot split takes two.
-DR-29  The memory partition's outline  minor     The outline stays, and          the floorplan check and   Open until the
+DR-29  The memory partition's outline  minor     The outline stays, and          the floorplan check and   Closed, 7.1
        has about 14 um2 in hand, and             utilization at placement        the die area goal
-       the feedthrough buffers add               entry rises about 0.3 point.                              sign-off build.
+       the feedthrough buffers add               entry rises about 0.3 point.
        60 to 80 um2.
-DR-30  The bank function does not      minor     The claim is withdrawn, and     the exchange run on the   Closed by the design.
-       separate every group of four              the specification states the    RTL and the netlists      The bank map is two
-       consecutive face sites (t face            conflicts that the exchange                               mask registers
-       0, 2, 5, 7 fall in banks 0, 2,            meets.                                                    (Cradock-HXU
-       2, 0; x face 0, 8, 20, 28 in                                                                        specification, section
-       banks 0, 1, 1, 0).                                                                                  6.1), and the default
-                                                                                                           masks put every four
-                                                                                                           consecutive sites of
-                                                                                                           every face walk of the
-                                                                                                           4 x 4 x 4 x 8 lattice
-                                                                                                           in four banks; the
-                                                                                                           fixed function of the
-                                                                                                           finding is not used.
-                                                                                                           The exchange run reads
-                                                                                                           283 cycles in sign-
-                                                                                                           off's bench on the
-                                                                                                           RTL.
+DR-30  The bank function does not      minor     The claim is withdrawn, and     the exchange run on the   Closed, 7.1
+       separate every group of four              the specification states the    RTL and the netlists
+       consecutive face sites (t face            conflicts that the exchange
+       0, 2, 5, 7 fall in banks 0, 2,            meets.
+       2, 0; x face 0, 8, 20, 28 in
+       banks 0, 1, 1, 0).
 =====  ==============================  ========  ==============================  ========================  ======================
+
+7.1 States
+----------
+
+The states below are those of the release 1.1 build, the clean ``make signoff`` of commit 56d8c1d (run record
+Release 1.1 build and sign-off). They are listed in the following table.
+
+=====  ==========================================================================================================
+ID     State
+=====  ==========================================================================================================
+DR-24  Closed. The memory partition's sign-off times each feedthrough arc alone, and its slack group fails only
+       on one scan input path, which is no arc (pending item hxu_mem:slack). Flat hold at FF over the crossings
+       holds at +146.9 ps on the spinor buses and +156.9 ps on the return buses, the far bits among them (flat
+       check of the release 1.1 build, run at commit 01a0179).
+DR-25  Open. The flat check judges every budget row against its crossing's allowance, 885 ps between two clock
+       branches, and the rows derived from the partitions' constraints fit it. The measured shares do not: spinor
+       197.2, 373.5 and 323.4 ps (894 ps), return 236.7, 370.2 and 314.3 ps (921 ps), the top's wire from the
+       partitions to its registers 694.6 ps against 585 ps and the link ports' top share 93.1 ps against 30 ps,
+       while credits and scan fit in 714 ps, so FLAT BUDGETS FAIL with nine shares over. Every crossing meets
+       setup with margin (spinor +186.5 ps, return +135.2 ps), and no station was added (pending item
+       flat_budgets).
+DR-26  Closed. The reset run's case at edge a (offset 0) discards a write and a read, and a new case with both first
+       valid at a+1 and held through the reset completes neither before R and both at R. Both pass in sign-off's
+       bench and gate simulation at every level. The new case failed on a copy of the top's reset module whose port
+       gate lacks ``rst_q1`` (run record Link reset windows, section 6).
+DR-27  The set is structural, 768 bits fixed from the floorplan's pin coordinates, and every piece spans at most 161
+       um (``runs/feedthrough_bus_pieces.rpt``). Open on slew: 92 pieces routed 1.1 to 2.3 times their span reach
+       more than 320 ps at SS, up to 478 ps (Cradock-HXU bus plan, section 4.1).
+DR-28  Closed. Grouping brings the farthest crossing to 256 um, and the pair shifted by half its drop splits every
+       crossing into pieces of at most 154 um of span at the plan, so no bit needs a second repeater.
+DR-29  Closed. The memory partition keeps its outline (54,886 um2 against 54,900 um2), and its utilization at
+       placement entry is 52.11%, 0.14 point above build s16; the floorplan check passes at every level of the
+       release 1.1 build.
+DR-30  Closed by the design. The bank map is two mask registers (Cradock-HXU specification, section 6.1), and the
+       default masks put every four consecutive sites of every face walk of the 4 x 4 x 4 x 8 lattice in four banks;
+       the fixed function of the finding is not used. The exchange run reads 283 cycles in sign-off's bench and gate
+       simulation.
+=====  ==========================================================================================================
+

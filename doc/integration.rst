@@ -9,7 +9,7 @@ Cradock-HXU integration notes
 1. Block
 ========
 
-Cradock-HXU is a hard block of 692.32 x 198.2 um (137,218 um2) with one clock, one synchronous reset, eight links to PHYs on
+Cradock-HXU is a hard block of 692.32 x 198.68 um (137,550 um2) with one clock, one synchronous reset, eight links to PHYs on
 its north edge and the fabric ports on its south edge. Its ports, registers and reset cycles are defined in the
 Cradock-HXU interface specification, and its floorplan, clock and power plans in the Cradock-HXU specification,
 sections 8 to 11. The node chip has one such unit.
@@ -258,3 +258,24 @@ at the source, slew margin and bus loads by route). Its views were not collected
   23.8 ps in flat timing. With strip repeaters from the ECO stage on such pieces (build rec2), the top meets setup
   in sign-off and flat timing passes; ``make handoff`` collected the views of every level of that build, whose
   manifests stand in ``runs/handoff_manifests_rec2.txt``.
+
+13. Release 1.1
+===============
+
+Release 1.1 (commit 56d8c1d) keeps the top's ports, their budgets and the unit's latencies of release 1.0. The
+following changes concern integration.
+
+- The die is 692.32 x 198.68 um (137,550 um2). The north strip grew from 6.0 to 6.48 um, so the link pins on the
+  north edge stand 0.48 um higher against the south edge than in release 1.0.
+- A link reset decided around a start now leaves face L either in the exchange as usual or closed with a
+  ``fab_evt_link_reset`` event at both partitions, at every edge (Cradock-HXU interface specification, section 6.5).
+  A fabric that restarts the exchange after each event gets a complete exchange at both ends.
+- The top's own registers and the partition clock pins are clocked from a designed spine along the south strip.
+  On the release 1.1 build the unit's insertion delay is 381.8 ps at SS and 260.9 ps at FF (481.2 and 317.7 ps
+  in build s16), with a window of 43.5 and 34.9 ps over every flop and SRAM clock pin and the partitions' mean
+  arrivals within 2.3 and 6.0 ps (flat check of that build). The PHYs and the fabric, which are balanced to the
+  insertion delay, must be balanced to these figures.
+- The memory partition has 768 feedthrough port pairs for the far bus bits, which the top wires internally; a
+  block that stands in for ``hxu_mem`` must have them (Cradock-HXU interface specification, section 9).
+
+The known misses of release 1.1 are those of the release note, section 5.

@@ -702,9 +702,11 @@ output pin joined by one ``BUFx6f`` and no register. Its pins are M5 bars of 0.0
 placed where the top's M6 track of the bit passes, so that the top reaches them through one via. A pair stands half
 way between the bit's edge pin and the centre of the top's channel beyond the partition, 5.75 um outside its edge,
 and is then moved towards the edge pin by half its drop from the edge, so that the two pieces of the crossing are
-equal. The pairs are dealt in order of position over 28 rows 1.6 um apart, with pin centres from y = 167.6 um
-down to 124.4 um, so that neighbours stand in different rows. The top row ends 9 um under the core's north edge,
-clear of the bus pins' own descent. The pins use every fourth M5 track only, so that the partition's own wires keep
+equal. The pairs are dealt in order of position over 18 rows, so that neighbours stand in different rows. The rows
+lie on a 1.6 um grid with pin centres from y = 167.6 um down to 132.4 um: the top row ends 9 um under the core's
+north edge, clear of the bus pins' own descent, the lowest keeps 9 um above the SRAM row, where the pin channels'
+wires turn into the band, and no row lies within 1.1 um of a pair of the top's M6 power straps, which cross the
+partition at y = 1.38 + 10.8 k um and would leave a pin under them without a free M6 track. The pins use every fourth M5 track only, so that the partition's own wires keep
 most M5 tracks of the north band whole, and keep 2 um clear of the pin channels, whose wires climb into the band.
 The input pin faces the source of the bit. Each repeater is fixed on the free sites nearest the middle of its pair
 before global placement, and the repeater and its two nets are held, so that no repair edits the arc
@@ -737,7 +739,7 @@ its south edge. The regions of the die are planned as in the following table.
 =================================  =====================  ==============================================
 Region                             Width x height (um)    Contents
 =================================  =====================  ==============================================
-north strip                        693.92 x 6             link port buffers
+north strip                        693.92 x 6.48          link port buffers, bus wires along ``u_mem``
 ``u_link_x``, ``u_link_y``,        82.08 x 178.2 each     link partitions
 ``u_link_z``, ``u_link_t``
 ``u_mem``                          308 x 178.2            memory partition
@@ -746,8 +748,9 @@ edge margins, two                  5 x 178.2 each         none
 south strip                        693.92 x 14            fabric interface, reset registers, clock root
 =================================  =====================  ==============================================
 
-The width is 2 x 5 + 4 x 82.08 + 308 + 4 x 11.9 = 693.92 um and the height 14 + 178.2 + 6 = 198.2 um, an area
-of 137,535 um2 and a ratio of 3.50:1. Each partition is first put on the site grid, and then moved by the least
+The width is 2 x 5 + 4 x 82.08 + 308 + 4 x 11.9 = 693.92 um and the height 14 + 178.2 + 6.48 = 198.68 um. The
+built die is 692.32 x 198.68 um, 137,550 um2 and 3.48:1, with 11.5 um channels; the north strip was 6 um until the
+feedthrough pins drew more bus wires along ``u_mem``'s edge (section 9.1). Each partition is first put on the site grid, and then moved by the least
 amount that puts its pins on the top's tracks. With the die origin at the south-west corner, the layouts of the
 builds s7 and bus place the partitions as in the following table.
 
@@ -799,10 +802,11 @@ The limit is read from the final route of the release build, which had no feedth
 of up to 170 um of span stayed under 254 ps of slew at SS, against 320 ps, although the router took them up to
 1.95 times their span, and up to 1.6 times at 160 to 170 um (Cradock-HXU bus plan, section 4).
 
-On the floorplan of section 8.2, the plan report of the top's detailed placement lists 3,180 bus nets for the
-2,412 bits, 768 pieces to feedthrough pins, 2,324 repeaters beside ``u_mem`` and 741 beside the link pins, and no
-bit out of reach of the channels. The routed pieces, slews and timing of this plan are given in the run records
-and the README of the build that signs it off.
+On the floorplan of section 8.2, the plan report of the top's detailed placement in the release 1.1 build lists
+the 2,412 bits, 768 pieces to feedthrough pins, 2,249 repeaters beside ``u_mem`` and 683 beside the link pins, and
+no bit out of reach of the channels. On that build's final route the pieces are routed 1.22 times their span on
+average and up to 2.26 times, and 92 of 5,137 pieces over 100 um of span reach more than 320 ps of slew at SS, up
+to 478 ps, all with a span of 123 to 161 um (Cradock-HXU bus plan, section 4.1).
 
 The partitions' bus outputs and the memory partition's feedthrough outputs are loaded by port from the plan. A
 load is the first piece's wire at the capacitance that the release build's final route measured on its bus
@@ -990,8 +994,10 @@ insertion delay, final (extracted)     405.1 ps         327.0 ps         299.8 p
 skew, final                            28.3 ps          42.4 ps          37.4 ps
 =====================================  ===============  ===============  ===============
 
-The insertion delay now meets the partition's 300 ps with 0.2 ps in hand, its latest pin a register, and the
-SRAM clock pins lie within the registers' spread.
+Build s16 met the partition's 300 ps with 0.2 ps in hand, its latest pin a register, and the SRAM clock pins lay
+within the registers' spread. On the floorplan of release 1.1, with the feedthrough repeaters in the north band,
+the final tree reads 270.3 to 307.3 ps at SS (skew 37.1 ps), 7.3 ps over, its latest pin a bus register of the
+middle column; the miss stands in the pending list, and the unit's insertion delay is 381.8 ps at SS.
 
 11. Power plan
 ==============
