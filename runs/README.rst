@@ -107,6 +107,12 @@ top_clock_spine, hxu_top    GDS, routed views   +49.2       0.0       +8.9      
 on rec2 views
 top_clock_spine, flat on    flat, extracted     +14.3       0.0       +6.5       n/r       n/r        n/r
 rec2 views
+feedthrough_plan, hxu_mem   global route        n/r         n/r       n/r        0         n/r        n/r
+feedthrough_plan, hxu_top   global route        +16.8       0.0       +8.8       0         n/r        n/r
+release_1_1, hxu_link       GDS, sign-off       +10.2       0.0       +6.5       0         0          6,643
+release_1_1, hxu_mem        GDS, sign-off       -0.9        -0.9      +4.9       0         0          n/r
+release_1_1, hxu_top        GDS, --only         +73.2       0.0       +8.7       0         0          n/r
+release_1_1, flat           flat, extracted     +20.9       0.0       +8.1       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -222,6 +228,13 @@ spine              and ``flat-final`` at commit 284a486, on a  ``15_eco.balance.
                    copy of build s16 and on build rec2's       ``flat/final/flat_timing.rpt`` of each build folder
                    routed partition views, the partitions'
                    views held with ``-o``
+feedthrough\_      global routes and detailed routes of both   ``13_route_global.log``,
+plan               levels in a second work tree on copies of   ``reports/13_route_global.congestion.rpt`` and
+                   build s16, commits 0ae8577 to b75d5fa       ``reports/14_route_detail.drc.rpt`` of each level
+release\_1\_1      ``make -j2 TOOL_THREADS=8 signoff`` at      ``build/signoff/<level>/``, the top's
+                   commit 56d8c1d on a clean checkout;         ``--only`` runs' folders, ``17_final*.rpt``,
+                   ``flat-final`` at commit 01a0179 on that    ``flat/final/flat_timing.rpt``
+                   build's final levels
 =================  ==========================================  ======================================================
 
 The synthesis of the top reads the partitions as black boxes through their routed views, so it follows
@@ -273,4 +286,6 @@ budget_reference.rst                constraints read on the extracted wires, the
 signoff_summary.rst                 the flat check's budget verdict and the summary line of make signoff
 link_reset_window.rst               link resets decided around a start, the windows W-7, W-8 and W-9
 top_clock_spine.rst                 the top's designed clock spine, its balance and its repeat on two views
+feedthrough_plan.rst                feedthrough pins and the routes over them, rows by row plan
+release_1_1.rst                     the clean make signoff of release 1.1, its verdicts, misses and flat check
 ==================================  ======================================================================

@@ -11,73 +11,77 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.2 um) of build s16, the build of record below, with the placed cells of
-every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
-image-contents`, from the merged GDS). The placement pictures of each level of the same build
-(`doc/images/<level>_layout.png`, `make image-<level>`; the partitions' are of build umb, whose placed partitions
-are the same to the byte) and the routed pictures of the release build
-(`doc/images/<level>_routed.png`) are in `doc/images/`.
+The picture shows the top (692.32 x 198.68 um) of the release 1.1 build, with the placed cells of every level, the
+SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make image-contents`, from
+the merged GDS). The feedthrough repeaters stand in the memory partition's north band over its middle column. The placement pictures of earlier builds (`doc/images/<level>_layout.png`) and the routed pictures of the
+release 1.0 build (`doc/images/<level>_routed.png`) are in `doc/images/`.
 
-Release 1.0 is commit 692f6c8, tagged `v1.0` (`doc/release.rst`). Since then the link and memory partitions pass
-their whole sign-off, and the top is open on the slew of its far bus bits, listed below.
+Release 1.1 is commit 56d8c1d, tagged `v1.1` (`doc/release.rst`); release 1.0 is commit 692f6c8. Release 1.1
+passes the far bus bits of the memory partition's outer columns through feedthrough repeaters of that partition,
+resolves the link reset windows W-7, W-8 and W-9, clocks the top's own registers from a designed spine, and ends
+`make signoff` with one summary line. It is not signed off: the memory partition misses setup by 0.9 ps on one
+scan input path, and the top's bus slews are open on 64 pins, as listed below.
 
 ## Targets and results
 
-Every figure below comes from build s16, made at commit 3a967fb on a copy of build rec2 (the clean `make signoff
--j2 TOOL_THREADS=8` of commit e7bbe66): `make -j2 TOOL_THREADS=8 all` redid every stage whose inputs had changed,
-the link partition from its clock tree stage, the memory partition from its floorplan (its placement equal to
-build rec2's to the byte) and the top from synthesis. Each level was then signed off by a whole run, partitions
-first, and the floorplan, flat timing and scan flush checks were run, as `make signoff` runs them. The top's run
-recorded its figures again (`--record`), since its cell area had moved. The runs are recorded in
-`runs/budget_reference.rst` and `runs/mem_tap_levels.rst`, with excerpts of the sign-off reports in
-`runs/signoff/s16_*.txt`. No clean `make signoff` of commit 3a967fb or later was run. The commits after 3a967fb
-change documents, run records, the pending list and the recorded figures only. The figures of build rec2 are in
-`runs/clean_signoff.rst` (section 4), and the release build's in `runs/release.rst`.
+Every figure below comes from the build of one `make -j2 TOOL_THREADS=8 signoff` of commit 56d8c1d on a clean
+checkout with an empty build folder and the locked limits beside the checkout (the release 1.1 build). The run
+rebuilt every level from the RTL in 25 minutes and signed the link partition off whole with its lock group
+compared. When this work session ended, the memory partition's run had finished every group but four constraint
+audits (clocks, constrained, exceptions, sdc), which were still running after more than 100 minutes, and the top's
+whole run, the summary line and the project's checks had not started. The top's groups were therefore run alone
+with `--only` on the same build, every group but those four audits and the coverage and mutant checks (its drc,
+levels, goals and record were still running at the end), and the floorplan, flat timing and scan flush checks were
+run by hand on it. The runs are recorded in `runs/release_1_1.rst`, with excerpts of the sign-off reports in
+`runs/signoff/r11_*.txt`. Later commits change documents, run records, the pending list and the flat check, whose
+fix is described in the run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench, RTL and netlists |
-| Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench, RTL and netlists |
-| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | sign-off bench, RTL and netlists |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +13.8 ps; memory +3.7 ps; top +47.8 ps | whole sign-off of every level |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.3 ps; memory +5.4 ps; top +8.2 ps | the same |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +29.3 ps, return +107.1 ps, scan +125.4 ps, link ports +55.1 ps; hold +44.4 ps least, link ports); inside every level met (top +25.9 ps, memory +15.9 ps, links +28.0 ps; hold +7.8 ps least, top); FLAT TIMING PASS | `make flat-final` |
-| Each partition within its budgets | shares of 300, 370 and 300 ps | sources within; destinations up to 387.0 ps (return) and top wires up to 560.3 ps (spinor) and 698.5 ps (partition outputs to the top's registers) over; the scan port inputs' top share (28.0 ps) has no budget; FLAT BUDGETS FAIL | `make flat-final`, bus plan section 5 |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 481.2 ps, 54.0 ps at SS; 317.7 ps, 34.4 ps at FF | `make flat-final` |
-| Partitions' mean register arrivals | within 20 ps | 10.3 ps at SS, 9.4 ps at FF | `make flat-final` |
-| Memory partition's tree at SS | 300 ps | 262.4 to 299.8 ps (skew 37.4 ps) | flow report, final stage |
-| Slew at SS, every level and mode | 320 ps | link and memory met; top 1,259 pins over at SS (1,090 at TT, 1,025 at FF), up to 1,038 ps, on the far bus bits | sign-off electrical |
-| Static IR drop, partitions | 0.5% | link 0.44% (VDD), 0.43% (VSS); memory 0.24%, 0.23% | whole sign-off |
-| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.09%, VSS 2.22% (five bump rows on each rail); unit power 357.4 mW | whole sign-off of the top |
-| DRC and LVS of the merged GDS | clean | DRC and LVS pass at every level, the top on its merged GDS | whole sign-off of every level |
-| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.12%, memory 51.97% (placed 55.0% and 53.4%) | floorplan check |
-| Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,218 um2 | floorplan, sign-off goals |
-| Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.49:1, 11.23 to 11.66 um | floorplan check |
+| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 283 cycles | sign-off bench and gate simulation at every level |
+| Bank-read issue to flit register | at most 7 cycles | 5 cycles | the same |
+| Last beat to halo write, no contention | at most 6 cycles | 5 cycles | the same |
+| Link resets around a start (W-7, W-8, W-9) | every edge from 6 before to 6 after | 26 of 26 cases, at once and with the restart 80 cycles later | link_reset_window in the same runs |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +10.2 ps; memory -0.9 ps on one scan input path, 1 of 23,346 endpoints; top +73.2 ps | whole sign-off of the link and memory partitions; the top's slack group alone |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +6.5 ps; memory +4.9 ps; top +8.7 ps | the same |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +186.5 ps, return +135.2 ps, scan +130.5 ps, link ports +94.6 ps; hold +40.1 ps least, link ports); inside every level met (top +36.3 ps, memory +35.9 ps, links +20.9 ps; hold +8.1 ps least, links); FLAT TIMING PASS | `make flat-final` at commit 01a0179 on the build's final levels |
+| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; spinor 197.2, 373.5 and 323.4 ps and return 236.7, 370.2 and 314.3 ps over their rows of 300, 285 and 300 ps; the top's wire to its registers 694.6 ps against 585 ps; link ports' top share 93.1 ps against 30 ps; FLAT BUDGETS FAIL, 9 shares over | the same |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 381.8 ps, 43.5 ps at SS; 260.9 ps, 34.9 ps at FF | the same |
+| Partitions' mean register arrivals | within 20 ps | 2.3 ps at SS, 6.0 ps at FF | the same |
+| Memory partition's tree at SS | 300 ps | 270.3 to 307.3 ps (skew 37.1 ps) | flow report, final stage |
+| Slew at SS, every level and mode | 320 ps | link and memory met; top 64 pins over at SS (18 at TT, 9 at FF), up to 454.8 ps (1,259 pins up to 1,038 ps in build s16) | sign-off electrical; the top's with `--only` |
+| Static IR drop, partitions | 0.5% | link 0.44%; memory 0.20% (VDD) | whole sign-off |
+| Static IR drop, top with partitions at their own power | 2.5% | VDD 2.06%, VSS 2.21% (five bump rows on each rail) | the top's ir group alone |
+| DRC and LVS of the merged GDS | clean | link and memory pass; top LVS passes, its DRC was still running at the end of the session | sign-off; the top's groups alone |
+| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.08%, memory 52.11% | floorplan check |
+| Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,550 um2 | floorplan, sign-off goals |
+| Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.48:1, 11.23 to 11.66 um | floorplan check |
+| Bus pieces between two drivers | at most 160 um of span | at most 161 um; 92 of 6,112 pieces over 320 ps at the flow's extraction | bus report, final stage |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Scan shift through every chain | no broken chain | 8 chains at every level, 5,453 to 5,459 flops through the unit, x, y, mem, z, t, then the top's own flops | `make scan-flush` |
-| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (28 groups and lock, `runs/signoff/s16_hxu_link.txt`); memory: SIGNOFF PASS (28 groups and lock, `runs/signoff/s16_hxu_mem.txt`); top: SIGNOFF OPEN (28 groups pass, levels, slack, IR, DRC and LVS of the merged GDS among them; electrical listed), its figures recorded by that run (`runs/signoff/s16_hxu_top.txt`) | whole sign-off of every level |
+| Sign-off | SIGNOFF PASS at every level | link: SIGNOFF PASS (29 groups and lock); memory: every group that finished passes but slack, its four constraint audits still running at the end of the session; top: electrical open, and the 19 other groups run alone pass (slack, IR, LVS, gate simulation, equivalence and bench among them), while its DRC, levels, goals and record were still running and its constraint audits, coverage and mutants were not run (`runs/signoff/r11_hxu_top.txt`) | `make signoff` at commit 56d8c1d, with the top's groups run alone beside it |
 
 ## Cells by class
 
 `make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
-stage of build s16 holds the following cells.
+stage of the release 1.1 build holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
-| `hxu_link` (each of 4) | 39,506 | 279 | 3,859 | 839 | 1,258 | 0 | 45,741 | 6 |
-| `hxu_mem` | 41,022 | 502 | 5,824 | 2,928 | 4,686 | 0 | 54,962 | 24 |
-| `hxu_top` (own cells) | 4,587 | 134 | 2,468 | 1,684 | 1,605 | 2,419 | 12,897 | 5 partitions |
+| `hxu_link` (each of 4) | 39,487 | 538 | 3,632 | 889 | 1,154 | 0 | 45,700 | 6 |
+| `hxu_mem` | 41,251 | 474 | 6,851 | 2,973 | 4,331 | 0 | 55,880 | 24 |
+| `hxu_top` (own cells) | 4,581 | 117 | 1,774 | 1,684 | 1,118 | 2,932 | 12,206 | 5 partitions |
 
-The whole design holds 250,823 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
-requirements' estimate. Logic from synthesis is 203,633 of them; hold buffers for the partitions' -40 ps minimum
-input delay are the largest growth.
+The whole design holds 250,886 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 203,780 of them, the memory partition's 768 feedthrough repeaters
+among them; hold buffers for the partitions' -40 ps minimum input delay are the largest growth.
 
 ## Hand-off
 
 `make handoff` collects, for each partition and the top, the GDS (the top merged with its partitions at their
 places and orientations), the LEF abstract, Liberty at SS, TT and FF written one corner a session, the final
 netlist, SPEF of each corner and the SDC of both modes, with a manifest of each file's checksum, size, generator and
-commit (`runs/handoff_manifests.txt` for the release build, `runs/handoff_manifests_rec2.txt` for build rec2, `runs/handoff_manifests_s16.txt` for build s16). Every Liberty view rests on the SRAMs' and register
+commit. The views of the release 1.1 build were not collected; the manifests of earlier builds are
+`runs/handoff_manifests*.txt`. Every Liberty view rests on the SRAMs' and register
 files' typical-only models, derated 10% each way, so every timing figure of a path through a macro, and the
 partitions' and the top's macro power and IR drop, are estimates. The top's sign-off checks each partition's LEF
 and Liberty against its layout in its macros and corners groups. The bus plan with its budgets is
@@ -86,71 +90,37 @@ and Liberty against its layout in its macros and corners groups. The bus plan wi
 ## What is closed and what is open
 
 Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
-reference model and the Murphi models of the link protocol; the RTL of every level with all 48 SRAMs; the
-testbench, whose nine runs of the release pass at every level on the RTL and the netlists; constraints of both
-modes at every level; scan chains at every level, flushed on the final netlists, with the top's chain order as the
-RTL wires it; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS,
-with LEF and Liberty views one corner a session; the link partition and the memory partition signed off whole
-(SIGNOFF PASS, recorded); the memory partition's input window, closed by holding the return bus and the spinor
-credits at their source, and its designed tree within the plan's 300 ps, each tap driving the tree builder's first
-level; the port budgets counted from the register that sign-off chooses, the constraints being read again once the
-wires are estimated or extracted, and hold cells that a path under the setup margin no longer needs made faster in
-the ECO stage; flat timing of every crossing and inside every level with every tree propagated, and the unit's
-clock window, insertion delay and mean spread at both corners (FLAT TIMING PASS, FLAT CLOCK PASS); the top's scan
-pins where its chains enter and leave; far bus pieces that miss setup, mended by strip repeaters in the ECO stage;
-the top's sign-off on every item but its electrical one, slack, IR drop, DRC and LVS of the merged GDS and levels
-among them (SIGNOFF OPEN, recorded); the hand-off views of every level (of the release build and of builds rec2
-and s16).
+reference model and the Murphi models of the link protocol; the RTL of every level with all 48 SRAMs, frozen at
+commit 56d8c1d; the testbench, whose eleven runs pass at every level on the RTL and the netlists, the link reset
+windows among them; constraints of both modes at every level; scan chains at every level; every level at the
+outline that its starting utilization gives, routed with 0 router markers to GDS, with LEF and Liberty views one
+corner a session; the link partition signed off whole (SIGNOFF PASS); the far bus bits passed through the memory
+partition's feedthrough repeaters, so that every bus piece spans at most 161 um and the top's slew misses fell
+from 1,259 pins to 64; the top's own registers and the partition clock pins on a designed spine, whose insertion
+delay and partition means repeat within 3.7 ps between builds on different partition views; flat timing of every
+crossing and inside every level with every tree propagated (FLAT TIMING PASS), and the unit's clock window,
+insertion delay and mean spread at both corners (FLAT CLOCK PASS); the flat check's budget verdict and the sign-off
+summary line, each seen to fail on a broken case.
 
 Open, each with its figure and cause in `signoff/pending` and in the run records:
 
-- Link resets around a start (bench OPEN at every level): the testbench run link_reset_window decides a
-  partner's init request at each edge from 6 before to 6 after a start leaves the write queue, on a link UP and
-  on one DOWN and never started. On the RTL of the release it fails in the windows W-7 (the partner never
-  receives the face) and W-8 (flits of the lost exchange reach the partner ahead of the restarted walk), and its
-  run with the restart held 80 cycles also fails in W-9 (the restart never reaches done). The fixes belong to
-  the RTL (`runs/link_reset_window.rst`, `doc/design_review.rst`, section 6).
+- The top's bus slews (`hxu_top:electrical`): sign-off reads 64 pins over 320 ps at SS (18 at TT, 9 at FF), up to
+  454.8 ps, on pieces of 123 to 161 um of span that the router took 1.1 to 2.3 times that long, beyond the 1.5 times
+  that the plan's 160 um limit allows for. Fifty of the 92 pieces that the flow's report finds over start at an
+  output of the memory partition, whose bus output loads assume 1.15 times the span (`runs/release_1_1.rst`,
+  section 4; `doc/bus_plan.rst`, section 4.1).
+- The memory partition's setup (`hxu_mem:slack`): one scan input path in func, `scan_in[7]` behind four hold cells,
+  is 0.9 ps short at SS in sign-off while the flow reads the partition at +10.4 ps against another reference
+  register; a 15 ps ECO margin (commit 600cadf, reverted) left it 0.7 ps short.
+- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance of 885 ps, the
+  measured spinor (894 ps) and return (921 ps) shares, the top's wire to its own registers (694.6 ps against
+  585 ps) and the link ports' top share (93.1 ps against 30 ps) are over, FLAT BUDGETS FAIL, while every crossing
+  meets with over 90 ps of setup slack. A station beside `u_mem` and the top's status registers placed by their
+  partitions are the fixes left.
+- The early IR estimate (`ir_estimate_top`): 2.55% on VDD and 2.82% on VSS where sign-off read 2.09% and 2.22% on
+  build s16; it was not run on the release 1.1 build (`runs/ir_estimate_midpoint.rst`).
 
-- The top's bus slews (SIGNOFF OPEN on electrical): 786 bus bits from the far slice columns of `u_mem` have no
-  repeater site within 215 um, and sign-off reads 1,259 pins over 320 ps at SS, up to 1,038 ps (1,199 on build
-  rec2). Far pieces that the router lengthened until they missed setup get a repeater in the north strip from the
-  ECO stage (six on this build; on build rec one bit, routed 513 um for a 281 um span, had missed by 11.7 ps in the
-  flow and 14.7 ps in sign-off, `runs/bus_strip_eco.rst`), but the strip holds a handful of repeaters, not the 786 bits'. The channel plan,
-  north-strip repeaters, memory pins grouped by destination, wide wire and the far pins on the memory partition's
-  south edge have each missed; the last broke the memory partition's own timing (-228.7 ps at global route,
-  `runs/far_bits_south.rst`). The bits need a driver over the memory partition: repeater sites inside it or
-  feedthrough ports that it buffers (`doc/bus_plan.rst`, section 6). The top's timing over these bits rests on
-  the router's layers: far pieces of the same span reached 491 to 1,197 ps of slew, and the top's flow missed by
-  up to 95 ps on one build of these views (`runs/partition_closure.rst`).
-  A sixth trial, kept on the branch `mid-pins` and not in this build, grouped the memory pins by destination
-  within 205 um of their side's edge: both levels routed clean and met timing in the flow, and sign-off's
-  electrical check on that top read 543 pins over at SS, up to 671 ps, all on pieces within 215 um that the router
-  detoured (`runs/mid_pins.rst`). Its whole sign-off was not run. A seventh trial split that middle band at the
-  partition's centre, so that no far bit lay more than 154 um from its channel; the memory partition's own global
-  route then stopped on congestion, 2,403 nets across the edge of its west half against 2,488 tracks. An eighth
-  trial kept the grouped pins and changed the top alone: its sites beside `u_mem` stand at the depth of each bit's
-  track, longest spans nearest the edge, and the north strip over `u_mem` is closed to M2 to M4. Sign-off's
-  electrical check on that top read 178 pins over at SS (103 at TT, 77 at FF), up to 484 ps, on pieces routed 250
-  to 350 um; its memory partition misses sign-off setup by 11.8 ps on its fabric write inputs, and the bus loads
-  of its plan differ from the committed ones, so it was not taken in (`runs/mid_pins.rst`, section 7).
-- The partitions' budgets: the measured shares do not fit one budget of 970 ps (`doc/bus_plan.rst`, section 5.1),
-  so the flat check's budget report is over on the top wires and destinations, while every crossing meets. The
-  return budget and hold moved to their source, output budgets counted from the unit's mean register and strip
-  repeaters on the far pieces have each been tried; the far bits' top wire takes what the other shares leave.
-  The flat check's budget verdict reads FLAT BUDGETS FAIL on build s16, so `make flat-final` and `make signoff`
-  fail until the budgets are derived again and met (run record Flat budget verdict and sign-off summary).
-- The top's tree builds the tree of its own registers about 420 ps deep even with the partitions off it, and
-  its depth moves between builds (456 to 506 ps of insertion delay); trunks for the partitions alone did not
-  change that (`runs/far_bits_south.rst`, section 4).
-- The early IR estimate, fed at the midpoint of each partition supply pin as sign-off feeds it, reads 2.55% on VDD
-  and 2.82% on VSS where sign-off reads 2.09% and 2.22% (build s16), so `make ir-estimate` fails on a grid that
-  sign-off passes. On build rec2 the two agreed within 1.4 mV at the top's own cells, and at the partitions' pins
-  the estimate read 16.5 to 17.9 mV against 13.5 to 14.7 mV. Two trials on the upper grid, its via arrays split into sub-arrays and
-  its M8 and M9 straps drawn five across their width, left the figures unchanged or raised them by up to 0.6 mV;
-  the node currents differ most below M7 (`runs/ir_estimate_midpoint.rst`, sections 5 and 6).
-
-The review table's weaknesses are in `doc/design_review.rst`, among them two link reset windows around a start
-that the RTL resolves wrongly (W-7, W-8), found by reading the RTL and not covered by any bench case.
+The review table's findings and weaknesses are in `doc/design_review.rst`; W-7, W-8 and W-9 are closed.
 
 ## Building and testing
 
@@ -159,9 +129,10 @@ check (and sees it fail on a broken port gate), the sign-off command's lock, des
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 18.5 minutes at commit
-3a967fb (`ci: 9 passed, 0 failed`), with the memory partition's whole sign-off running beside it; one at commit
-1b5c19d alone took 17.2 minutes. Later commits change documents only.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 23.4 minutes at commit
+56d8c1d (`ci: 9 passed, 0 failed`), at low priority beside the release 1.1 build's sign-off runs; one at commit
+3a967fb alone took 18.5 minutes. Later commits change documents, run records, the pending list and the flat
+check, whose own run on the release 1.1 build is described in `runs/release_1_1.rst`.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
@@ -177,12 +148,12 @@ each flow step, and their versions, are listed in `tools/README.rst`.
 | `make freeze-report` | cell, flop and area counts of every level and the outlines at the target utilization |
 | `make scan-flush`, `make scan-flush-broken` | the scan shift flush of every chain of every level on the final netlists |
 | `make flat-final`, `make flat-final-broken` | flat timing, insertion delay, skew and the partitions' mean arrivals on the final netlists and extracted parasitics, and the budget verdict (FLAT BUDGETS), which fails on a crossing share over its budget or without one |
-| `make flat-budgets-broken` | the flat check with one budget lowered under its measured share, which must read FLAT BUDGETS FAIL |
+| `make flat-budgets-broken` | the flat check with one budget lowered under its measured share and every other row raised over its crossing's allowance, which must read FLAT BUDGETS FAIL on both |
 | `make flat-timing`, `make ir-estimate` | flat timing across the placed levels, early IR estimate of the top |
 | `make bump-sources` | the top's bump feed points for sign-off, from its routed grid, into the build folder (`make signoff` passes them with `-D bumps`) |
 | `make image-contents` | the top's picture with every level's placed cells and macros, from the merged GDS |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI; 159 minutes for the release build at `-j2`); its last line, SIGNOFF SUMMARY PASS or FAIL, names every level's verdict and every check's result, and the target fails unless every level reads SIGNOFF PASS and every check passes |
+| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing and scan flush checks (outside CI; for the release 1.1 build the flows took 25 minutes at `-j2`, the link partition's run 16 minutes, and the memory partition's run had not finished after 115 minutes); its last line, SIGNOFF SUMMARY PASS or FAIL, names every level's verdict and every check's result, and the target fails unless every level reads SIGNOFF PASS and every check passes |
 | `make signoff-summary-broken` | the summary on saved sign-off reports (`SUMMARY_RUNS`) with the top's verdict OPEN, unreadable, missing or stale, and a failed check |
 | `make cells-<level>` | placed cells by class at every stage of a build |
 
