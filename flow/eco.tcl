@@ -47,7 +47,7 @@ puts [format "eco: before, setup %.1f ps at ss, hold %.1f ps at ff" $before_setu
 # Far bus pieces
 # ----------------------------------------------------------------------------
 set strip_drc_file $build_dir/reports/15_eco.strip.drc.rpt
-file delete $strip_drc_file
+file delete {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]
 if {[info exists bus_memory]} {
   source flow/bus_strip_eco.tcl
   extract_for_timing
@@ -105,7 +105,7 @@ puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $aft
 close $summary
 
 set markers 0
-foreach file [list $drc_file $strip_drc_file $trim_drc_file] {
+foreach file [list $drc_file $trim_drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]

@@ -164,6 +164,21 @@ set bus_far_piece_limit 320.0
 set bus_site_margin    2.0
 set bus_slew_limit     320.0
 
+# The ECO stage puts one more repeater on each bus piece whose receiving pin
+# reads more slew at SS than this (flow/bus_strip_eco.tcl). The memory
+# partition's view limits its bus inputs to 305.8 ps, under the 320 ps of the
+# top's cells, and this is 10% under that. In the release 1.1 build the
+# flow's extraction read the worst piece at 477.9 ps and sign-off at
+# 454.8 ps, so the flow's reading errs on the safe side.
+set bus_eco_slew       275.0
+# A piece to or from a feedthrough pin stays whole, and its top repeater takes
+# this master where the piece is over the aim.
+set bus_eco_upsize     BUFx12f_ASAP7_75t_L
+# Rounds of the choice: with one round, in the fourth trial of this stage
+# (runs/bus_slew_eco.rst), the routes of the round's own repeaters left 5
+# pieces over the limit at SS.
+set bus_eco_rounds     2
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
