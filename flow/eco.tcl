@@ -66,6 +66,18 @@ puts [format "eco: after hold trim, setup %.1f ps at ss, hold %.1f ps at ff" \
         [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # ----------------------------------------------------------------------------
+# Hold at SRAM inputs
+# ----------------------------------------------------------------------------
+set sram_drc_file $build_dir/reports/15_eco.sram_hold.drc.rpt
+file delete $sram_drc_file
+if {[info exists sram_hold_margin]} {
+  source flow/sram_hold_eco.tcl
+  extract_for_timing
+  puts [format "eco: after SRAM hold cells, setup %.1f ps at ss, hold %.1f ps at ff" \
+          [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # At a level with partitions, the output budgets that count from the mean
@@ -105,7 +117,7 @@ puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $aft
 close $summary
 
 set markers 0
-foreach file [list $drc_file $trim_drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
+foreach file [list $drc_file $trim_drc_file $sram_drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]

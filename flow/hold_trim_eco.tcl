@@ -13,6 +13,7 @@ source flow/eco_edit.tcl
 
 # Masters that a hold cell is tried as, each no wider than the cell
 set hold_trim_paths   500
+set hold_trim_port_paths 2000
 set hold_trim_masters {HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
                        HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
 
@@ -20,14 +21,44 @@ proc cell_width {master_name} {
   [[ord::get_db] findMaster $master_name] getWidth
 }
 
-# Ends under the margin at SS, worst first
+# Paths from input ports may be trimmed up to a margin of their own
+# (hold_trim_port_margin): their budgets count from a reference register,
+# which the flow, with every corner loaded, chooses nearest the mean arrival
+# over all corners, and sign-off, one corner a session, nearest the mean of
+# its corner.
+if {![info exists hold_trim_port_margin]} {
+  set hold_trim_port_margin $eco_setup_margin
+}
+proc trim_margin {path} {
+  global eco_setup_margin hold_trim_port_margin
+  if {[[get_property $path startpoint] is_top_level_port]} {
+    return $hold_trim_port_margin
+  }
+  return $eco_setup_margin
+}
+
+# Ends under their margin at SS, worst first, and then those of the paths
+# from input ports under their own margin
 set trim_paths [find_timing_paths -path_delay max -corner ss -group_path_count $hold_trim_paths \
                   -endpoint_path_count 1 -slack_max $eco_setup_margin]
+if {$hold_trim_port_margin > $eco_setup_margin} {
+  set ends {}
+  foreach path $trim_paths {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss \
+                  -group_path_count $hold_trim_port_paths -endpoint_path_count 1 -slack_max $hold_trim_port_margin] {
+    if {![dict exists $ends [get_full_name [get_property $path endpoint]]]} {
+      lappend trim_paths $path
+    }
+  }
+}
 set trim_report [open $build_dir/reports/15_eco.hold_trim.rpt w]
 puts $trim_report [format "%-44s %-22s %-44s %9s %9s" end cell master setup_ps hold_ps]
 
 set swapped {}
 foreach path $trim_paths {
+  set margin [trim_margin $path]
   set end_pin [get_property $path endpoint]
   set end_name [get_full_name $end_pin]
   set hold_cells {}
@@ -64,10 +95,11 @@ foreach path $trim_paths {
       puts $trim_report [format "%-44s %-22s %-44s %9.1f %9.1f" $end_name $name "$original to $best" \
                            [get_property $end_pin slack_max] [get_property $output slack_min]]
     }
-    if {[get_property $end_pin slack_max] >= $eco_setup_margin} break
+    if {[get_property $end_pin slack_max] >= $margin} break
   }
 }
-puts $trim_report "\n[dict size $swapped] hold cells swapped on [llength $trim_paths] ends under $eco_setup_margin ps"
+puts $trim_report "\n[dict size $swapped] hold cells swapped on [llength $trim_paths] ends under $eco_setup_margin ps\
+  ($hold_trim_port_margin ps from input ports)"
 close $trim_report
 puts "hold trim: [dict size $swapped] hold cells swapped on [llength $trim_paths] ends"
 

@@ -118,6 +118,26 @@ set clock_leaf_options {-max_slew 45}
 set eco_setup_margin  10
 set eco_hold_margin   12
 
+# The flow, with every corner loaded, takes for the port budgets' reference
+# the register nearest the mean arrival over all corners, and sign-off, one
+# corner a session, the one nearest the mean of its corner. On the release 1.1
+# layout the flow's reference stood at 290.9 ps at SS and sign-off's at
+# 301.6 ps, so that scan_in[7] to u_write.capture_data_q[341] read +10.4 ps
+# in the flow and -0.9 ps in sign-off, with 40.1 ps of hold to spare at FF
+# behind its four hold cells. Paths from input ports are therefore trimmed of
+# hold delay up to this setup margin, the 10.7 ps apart added to the 10 ps.
+set hold_trim_port_margin 25
+
+# Sign-off's extraction reads the clock trunk from the hub to the SRAMs slower
+# than the flow's: on the build of trial 4 (runs/bus_slew_eco.rst, section 4)
+# an SRAM of the north band was clocked at 226.5 ps at FF in sign-off and at
+# 209.9 ps in the flow, so that u_write.u_fifo.entries[0][67] to its wd_in[67]
+# read +16.5 ps of hold in the flow and -0.7 ps in sign-off, and every one of
+# sign-off's five worst hold paths ended on an SRAM. SRAM inputs get delay
+# cells up to this hold margin, the 16.6 ps apart added to the 12 ps
+# (flow/sram_hold_eco.tcl).
+set sram_hold_margin  29
+
 # Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
 # hold buffer inputs that the repair had left under the limit on the global
 # routes.
