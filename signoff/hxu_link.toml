@@ -49,7 +49,7 @@ output_ns = [-0.04, 0.70]
 # load is generated into constraints/hxu_link_bus_loads.sdc; this is the least of them.
 [[timing.port]]
 name      = ["spn_credit_*", "ret_*"]
-load_ff   = 21.0
+load_ff   = 20.9
 
 # ----------------------------------------------------------------------------
 # Macros

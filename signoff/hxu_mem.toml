@@ -57,7 +57,7 @@ against   = "mean"
 # load is generated into constraints/hxu_mem_bus_loads.sdc; this is the least of them.
 [[timing.port]]
 name      = ["spn_*", "ret_*"]
-load_ff   = 28.2
+load_ff   = 31.3
 
 # ----------------------------------------------------------------------------
 # Macros
