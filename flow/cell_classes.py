@@ -18,7 +18,7 @@ import sys
 CLASSES = [
     ("physical", ["TAP*", "PHY_EDGE_ROW*", "FILLER*", "DECAP*"]),
     ("clock tree", ["clk*", "clock_*"]),
-    ("hold buffers", ["hold*"]),
+    ("hold buffers", ["hold*", "sram_hold*"]),
     ("bus repeaters", ["bus_repeater*"]),
     ("port buffers", ["input*", "output*"]),
     ("repair buffers", ["load_slew*", "rebuffer*", "max_length*", "split*", "wire*"]),
