@@ -181,8 +181,38 @@ section 3).
 4. Pieces at SS
 ===============
 
-4.1 Release 1.1
----------------
+4.1 Release 1.1 of record
+-------------------------
+
+The pieces of the extracted final route of the release build of commit b8daab4 are summarized in the following
+table, as in section 4.2 (the summary is ``runs/release_bus_pieces.txt`` and the listing of every piece
+``runs/release_bus_pieces.rpt``). The routed top's ECO stage put 184 and then 15 repeaters in the strips and channels
+on the pieces over 275 ps at SS and upsized 13 top repeaters of feedthrough pieces (run record Bus pieces over the
+slew aim, by ECO on the routed top), and the memory partition's outputs to feedthrough pins carry loads of 1.83
+times their span.
+
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+Link            Bus      Bits  Pieces  Longest    Worst     Over      Slowest    Least
+                                       piece      slew      320 ps    bit        slack
+                                       (um)       (ps)                (ps)       (ps)
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+``u_link_x``    spn      399   1,202   302.9      303.0     0         368.4      +222.1
+                ret      204   570     268.0      268.6     0         312.2      +204.7
+``u_link_y``    spn      399   978     304.3      323.9     1         339.7      +220.7
+                ret      204   502     274.6      273.7     0         291.0      +245.1
+``u_link_z``    spn      399   916     292.4      333.9     1         326.1      +251.0
+                ret      204   433     270.7      275.1     0         268.1      +227.1
+``u_link_t``    spn      399   1,226   313.1      328.2     1         396.7      +206.1
+                ret      204   618     273.1      271.2     0         309.5      +207.6
+==============  =======  ====  ======  =========  ========  ========  =========  =========
+
+Three of the 6,445 pieces read over 320 ps at the flow's extraction, up to 333.9 ps, and each runs to or from a
+feedthrough pin with its driver inside ``u_mem``: two from a bus output to its feedthrough pin, one from a
+feedthrough output to a channel repeater. The top's ECO stage keeps such pieces whole, since a strip repeater
+between a feedthrough pin and its bit's M6 track made the router take one half round the strip.
+
+4.2 Release 1.1, first build
+----------------------------
 
 The pieces of the extracted final route of the release 1.1 build are summarized by link and bus in the following
 table (``flow/bus_report.tcl`` in the final stage; the summary is ``runs/feedthrough_bus_pieces.txt`` and the
@@ -210,7 +240,7 @@ build. The 92 pieces over 320 ps span 123 to 161 um and are routed 1.1 to 2.3 ti
 from which the limit of section 3 was derived. Fifty of them start at an output of ``u_mem``, ten are pieces from a
 bus pin to a feedthrough pin, and the rest start at a channel repeater or a link partition output.
 
-4.2 Release 1.0
+4.3 Release 1.0
 ---------------
 
 This section is the record of the release build, whose plan had no feedthrough repeaters. Its far bits ran

@@ -806,7 +806,10 @@ On the floorplan of section 8.2, the plan report of the top's detailed placement
 the 2,412 bits, 768 pieces to feedthrough pins, 2,249 repeaters beside ``u_mem`` and 683 beside the link pins, and
 no bit out of reach of the channels. On that build's final route the pieces are routed 1.22 times their span on
 average and up to 2.26 times, and 92 of 5,137 pieces over 100 um of span reach more than 320 ps of slew at SS, up
-to 478 ps, all with a span of 123 to 161 um (Cradock-HXU bus plan, section 4.1).
+to 478 ps, all with a span of 123 to 161 um (Cradock-HXU bus plan, section 4.2). The routed top's ECO stage
+repeats every other piece over 275 ps at SS in the strips and channels, and on the release build of commit b8daab4
+3 of 6,445 pieces are over 320 ps, up to 333.9 ps, each to or from a feedthrough pin with its driver inside
+``u_mem`` (Cradock-HXU bus plan, section 4.1).
 
 The partitions' bus outputs and the memory partition's feedthrough outputs are loaded by port from the plan. A
 load is the first piece's wire at the capacitance that the release build's final route measured on its bus
