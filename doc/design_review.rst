@@ -298,9 +298,10 @@ DR-19  Open again on the tree depth. The return bus and the spinor credits hold 
        and no pad more than 3 ps past the latest tap, its designed tree reads 262.4 to 299.8 ps at SS against the
        plan's 300 ps on build s16, whose whole sign-off of the partition passes with the constraints read on the
        extracted wires and the hold trim of the ECO stage (run records Memory partition tree, taps driving the
-       first level, and Constraints on extracted wires and hold trim). In release 1.1 the memory partition's
-       slack group misses by 0.9 ps on one scan input path, and its tree reads 270.3 to 307.3 ps at SS, 7.3 ps
-       over the plan's 300 ps (pending items hxu_mem:slack and mem_tree_depth).
+       first level, and Constraints on extracted wires and hold trim). In the first build of release 1.1 the
+       memory partition's slack group missed by 0.9 ps on one scan input path, and its tree read 270.3 to 307.3 ps
+       at SS; in the release build of commit b8daab4 its slack group passes, and its tree reads 267.3 to 303.2 ps,
+       3.2 ps over the plan's 300 ps (pending item mem_tree_depth).
 DR-20  Closed for the clock check and the crossings. Flat timing propagates every tree, every crossing meets
        setup and hold (spinor +42.9 ps, scan +8.4 ps least), and the partitions' means lie within 11.3 ps at SS
        and 19.0 ps at FF, with the link partitions aimed 10 ps after the memory partition at SS. The link output
@@ -539,30 +540,30 @@ DR-30  The bank function does not      minor     The claim is withdrawn, and    
 7.1 States
 ----------
 
-The states below are those of the release 1.1 build, the clean ``make signoff`` of commit 56d8c1d (run record
-Release 1.1 build and sign-off). They are listed in the following table.
+The states below are those of the release build of commit b8daab4, the clean ``make signoff`` of release 1.1
+of record (run record Release 1.1 of record: clean make signoff of b8daab4), where they changed from the first
+build of release 1.1 at commit 56d8c1d. They are listed in the following table.
 
 =====  ==========================================================================================================
 ID     State
 =====  ==========================================================================================================
-DR-24  Closed. The memory partition's sign-off times each feedthrough arc alone, and its slack group fails only
-       on one scan input path, which is no arc (pending item hxu_mem:slack). Flat hold at FF over the crossings
-       holds at +146.9 ps on the spinor buses and +156.9 ps on the return buses, the far bits among them (flat
-       check of the release 1.1 build, run at commit 01a0179).
+DR-24  Closed. The memory partition's sign-off times each feedthrough arc alone, and its slack group passes in
+       the release build (setup +1.6 ps at SS, hold +5.1 ps at FF), with hold cells trimmed on port paths and delay cells at the SRAM
+       inputs (run record Bus pieces over the slew aim, section 4). Flat hold over the crossings: +144.0 ps on the spinor buses and +129.4 ps on the return buses at FF, the far bits among them (flat check of the release build).
 DR-25  Open. The flat check judges every budget row against its crossing's allowance, 885 ps between two clock
-       branches, and the rows derived from the partitions' constraints fit it. The measured shares do not: spinor
-       197.2, 373.5 and 323.4 ps (894 ps), return 236.7, 370.2 and 314.3 ps (921 ps), the top's wire from the
-       partitions to its registers 694.6 ps against 585 ps and the link ports' top share 93.1 ps against 30 ps,
-       while credits and scan fit in 714 ps, so FLAT BUDGETS FAIL with nine shares over. Every crossing meets
-       setup with margin (spinor +186.5 ps, return +135.2 ps), and no station was added (pending item
-       flat_budgets).
+       branches, and the rows derived from the partitions' constraints fit it. The measured shares do not: the
+       top's shares of the spinor (404.1 ps), return (318.4 ps) and scan (286.8 ps) crossings against 285 ps, the
+       top's wire from the partitions to its registers 612.0 ps against 585 ps and the link ports' top shares 40.5
+       and 94.3 ps against 30 ps, so FLAT BUDGETS FAIL with six shares over (nine in the first build of release
+       1.1). Every crossing meets setup with margin (spinor +202.4 ps, return +203.6 ps), and no station was added
+       (pending item flat_budgets).
 DR-26  Closed. The reset run's case at edge a (offset 0) discards a write and a read, and a new case with both first
        valid at a+1 and held through the reset completes neither before R and both at R. Both pass in sign-off's
        bench and gate simulation at every level. The new case failed on a copy of the top's reset module whose port
        gate lacks ``rst_q1`` (run record Link reset windows, section 6).
 DR-27  The set is structural, 768 bits fixed from the floorplan's pin coordinates, and every piece spans at most 161
-       um (``runs/feedthrough_bus_pieces.rpt``). Open on slew: 92 pieces routed 1.1 to 2.3 times their span reach
-       more than 320 ps at SS, up to 478 ps (Cradock-HXU bus plan, section 4.1).
+       um (``runs/release_bus_pieces.rpt``). Open on slew: the routed top's ECO stage repeats every other piece
+       over 275 ps at SS, and sign-off reads 2 pins over 320 ps at SS, one on a piece from a memory bus output to its feedthrough pin, routed 1.92 times its span, which the stage keeps whole (Cradock-HXU bus plan, section 4.1).
 DR-28  Closed. Grouping brings the farthest crossing to 256 um, and the pair shifted by half its drop splits every
        crossing into pieces of at most 154 um of span at the plan, so no bit needs a second repeater.
 DR-29  Closed. The memory partition keeps its outline (54,886 um2 against 54,900 um2), and its utilization at

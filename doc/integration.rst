@@ -262,7 +262,7 @@ at the source, slew margin and bus loads by route). Its views were not collected
 13. Release 1.1
 ===============
 
-Release 1.1 (commit 56d8c1d) keeps the top's ports, their budgets and the unit's latencies of release 1.0. The
+Release 1.1 (commit b8daab4; the RTL of commit 56d8c1d) keeps the top's ports, their budgets and the unit's latencies of release 1.0. The
 following changes concern integration.
 
 - The die is 692.32 x 198.68 um (137,550 um2). The north strip grew from 6.0 to 6.48 um, so the link pins on the
@@ -271,9 +271,10 @@ following changes concern integration.
   ``fab_evt_link_reset`` event at both partitions, at every edge (Cradock-HXU interface specification, section 6.5).
   A fabric that restarts the exchange after each event gets a complete exchange at both ends.
 - The top's own registers and the partition clock pins are clocked from a designed spine along the south strip.
-  On the release 1.1 build the unit's insertion delay is 381.8 ps at SS and 260.9 ps at FF (481.2 and 317.7 ps
-  in build s16), with a window of 43.5 and 34.9 ps over every flop and SRAM clock pin and the partitions' mean
-  arrivals within 2.3 and 6.0 ps (flat check of that build). The PHYs and the fabric, which are balanced to the
+  On the release build of commit b8daab4 the unit's insertion delay is 375.5 ps at SS and 256.9 ps at FF
+  (381.8 and 260.9 ps in the first build of release 1.1, 481.2 and 317.7 ps in build s16), with a window of 53.2
+  and 39.0 ps over every flop and SRAM clock pin and the partitions' mean arrivals within 11.6 and 5.1 ps (flat
+  check of that build). The PHYs and the fabric, which are balanced to the
   insertion delay, must be balanced to these figures.
 - The memory partition has 768 feedthrough port pairs for the far bus bits, which the top wires internally; a
   block that stands in for ``hxu_mem`` must have them (Cradock-HXU interface specification, section 9).

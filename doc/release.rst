@@ -9,19 +9,21 @@ Cradock-HXU releases
 1. Release 1.1
 ==============
 
-Release 1.1 of Cradock-HXU, the halo exchange unit of the lattice QCD torus node, is commit 56d8c1d, tagged
-``v1.1``. It was built and judged by one ``make -j2 TOOL_THREADS=8 signoff`` on a clean checkout of that commit
-with an empty build folder and the locked limits beside the checkout, which rebuilt every level from the RTL to GDS
-and views, ran the sign-off command on every level with its lock group compared, and then ran the project's
-floorplan, flat timing and scan flush checks (run record Release 1.1 build and sign-off). The RTL is frozen at
-that commit. Later commits change documents, run records and the pending list only.
+Release 1.1 of Cradock-HXU, the halo exchange unit of the lattice QCD torus node, is commit b8daab4, tagged
+``v1.1``. It was built and judged by one ``make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of that commit with an empty build folder and the locked limits beside the checkout, which rebuilt every
+level from the RTL to GDS and views, ran the sign-off command on every level with its lock group compared, and then
+ran the project's floorplan, flat timing and scan flush checks and the summary line (run record Release 1.1 of
+record: clean make signoff of b8daab4). The RTL is that of commit 56d8c1d, where it was frozen; an earlier build of
+release 1.1 at that commit was not signed off (run record Release 1.1 build and sign-off). Later commits change
+documents, run records, the pending list and the cell class report.
 
-The design is not signed off. In that run the link partition passed its whole sign-off. The memory partition's
-run failed its slack group by 0.9 ps on one scan input path and had not finished four constraint audits when the
-work session that made the release ended, so the top's whole run and the project's checks did not start in it.
-The top's groups were run alone with ``--only`` on the same build, and the floorplan, flat timing and scan flush
-checks by hand (section 4). The release is taken from this build as the hand-off of a block whose closure is not
-complete.
+The design is not signed off. In that run the link and memory partitions passed their whole sign-off (SIGNOFF
+PASS), and the top read SIGNOFF OPEN with 28 groups passing and its electrical item open on 2 pins over the slew
+limit at SS. The flat check read FLAT TIMING PASS, FLAT CLOCK PASS and FLAT BUDGETS FAIL (6 shares over), so the
+summary line reads SIGNOFF SUMMARY FAIL and ``make signoff`` exits non-zero (section 4). The release is taken from
+this build as the hand-off of a block whose closure is not complete. ``signoff run --release`` was not run, since
+the top is not signed off.
 
 2. Changes from release 1.0
 ===========================
@@ -47,6 +49,14 @@ budget verdict and summary       the flat check judges each crossing share again
                                  crossing's allowance, and ``make signoff`` ends with one summary line and fails
                                  unless every level passes and every check passes
 north strip                      6.48 um instead of 6.0 um, for the bus wires along the memory partition's edge
+bus slew ECO                     the top's ECO stage puts a repeater on each bus piece over 275 ps of slew at SS,
+                                 at the free strip or channel site that halves it, in two rounds, and upsizes the
+                                 top repeater of a piece to or from a feedthrough pin (sign-off electrical)
+bus loads                        a memory bus output's piece to its feedthrough pin counts 1.83 times its span, the
+                                 90th percentile of the routed pieces (run record Bus pieces over the slew aim)
+memory partition ECO             hold cells trimmed on input port paths up to 25 ps of setup at SS, and a delay cell
+                                 at each SRAM input under 29 ps of hold at FF, for the reference register and the
+                                 SRAM clock trunk that sign-off reads apart from the flow (sign-off slack)
 ===============================  ================================================================================
 
 The top's ports, their budgets and the unit's latencies are those of release 1.0.
@@ -79,17 +89,16 @@ The sign-off verdict of each level in the release run is given in the following 
 ==========  ====================  ===========================================================================
 Level       Verdict               Groups
 ==========  ====================  ===========================================================================
-hxu_link    SIGNOFF PASS          29 pass, lock compared
-hxu_mem     not finished          every finished group passes but slack (0.9 ps short); clocks, constrained,
-                                  exceptions and sdc still running
-hxu_top     groups run alone      electrical open (64 pins over at SS); slack, IR, LVS, gate
-                                  simulation, equivalence, bench and 13 more pass; DRC, levels, goals
-                                  and record still running; clocks, constrained, exceptions, sdc,
-                                  coverage and mutants not run
+hxu_link    SIGNOFF PASS          28 pass, lock compared; record written (``--record``)
+hxu_mem     SIGNOFF PASS          28 pass, lock compared; record written (``--record``)
+hxu_top     SIGNOFF OPEN          28 pass, lock compared, levels and goals pass; electrical open (2 pins
+                                  over at SS); record written (``--record``)
 ==========  ====================  ===========================================================================
 
-The project's checks on the build: the floorplan check passes at every level, the flat check at commit 01a0179
-reads FLAT TIMING PASS, FLAT CLOCK PASS and FLAT BUDGETS FAIL (9 shares over), and the scan flush passes every chain of every level.
+The project's checks on the build: the floorplan check passes at every level, the flat check reads FLAT TIMING
+PASS, FLAT CLOCK PASS and FLAT BUDGETS FAIL (6 shares over), and the scan flush passes every chain of every level.
+The summary line reads ``SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top OPEN, check-hxu_link pass,
+check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass``.
 
 5. Open items
 =============
@@ -99,14 +108,15 @@ Each open item is listed in the following table with its figure and cause, as th
 ==========================  ======================================================================================
 Item                        Figure and cause
 ==========================  ======================================================================================
-``hxu_top:electrical``      64 pins over 320 ps at SS (18 at TT, 9 at FF), up to 454.8 ps, on bus pieces of 123 to
-                            161 um of span that the router took 1.1 to 2.3 times that long; the partitions' bus
-                            outputs are sized for 1.15 times the span
-``hxu_mem:slack``           one scan input path 0.9 ps short at SS in func, which the flow reads above its margin
-                            against another reference register
-``flat_budgets``            the spinor (894 ps) and return (921 ps) shares, the top's wire to its own registers and
-                            the link ports' top share are over their budget rows of 885 ps and 550 ps, while every
-                            crossing meets
+``hxu_top:electrical``      2 pins over 320 ps at SS, none at TT or FF: ``u_mem/ft_z_in[71]`` at 341.5 ps, at the
+                            end of a piece from a memory bus output to its feedthrough pin routed 1.92 times its
+                            span, which the routed top's ECO stage keeps whole, and ``u_link_y/scan_en`` at
+                            308.7 ps against the link view's 304.3 ps
+``flat_budgets``            the top's shares of the spinor, return and scan crossings, its wire to its own
+                            registers and the link ports' top shares are over their budget rows (6 shares), while
+                            every crossing meets
+``mem_tree_depth``          the memory partition's tree reads up to 303.2 ps at SS against the plan's 300 ps;
+                            sign-off sets no bound on it
 ``ir_estimate_top``         the early IR estimate reads 1.22 and 1.28 times sign-off's drop (build s16); not run on
                             this build
 ==========================  ======================================================================================

@@ -113,6 +113,25 @@ release_1_1, hxu_link       GDS, sign-off       +10.2       0.0       +6.5      
 release_1_1, hxu_mem        GDS, sign-off       -0.9        -0.9      +4.9       0         0          n/r
 release_1_1, hxu_top        GDS, --only         +73.2       0.0       +8.7       0         0          n/r
 release_1_1, flat           flat, extracted     +20.9       0.0       +8.1       n/r       n/r        n/r
+bus_slew_eco, hxu_top t2    GDS, --only         +83.9       0.0       +8.2       0         0          n/r
+bus_slew_eco, hxu_mem t2    GDS, --only         +0.1        0.0       +4.9       0         0          n/r
+bus_slew_eco, hxu_top t3    GDS, --only         +91.5       0.0       +7.8       0         0          n/r
+bus_slew_eco, hxu_mem t3    GDS, --only         +1.6        0.0       +3.4       0         0          n/r
+bus_slew_eco, hxu_top t4    GDS, --only         +87.6       0.0       +7.2       0         0          n/r
+bus_slew_eco, hxu_mem t4    GDS, --only         +1.8        0.0       -0.7       0         0          n/r
+bus_slew_eco, hxu_link t4   GDS, --only         +20.6       0.0       +7.5       0         0          n/r
+bus_slew_eco, hxu_top t5    GDS, --only         +87.7       0.0       +7.2       0         0          n/r
+bus_slew_eco, hxu_top t6    GDS, --only         +105.2      0.0       +8.5       0         0          n/r
+bus_slew_eco, hxu_mem t6    GDS, --only         +1.6        0.0       +5.1       0         0          n/r
+bus_slew_eco, hxu_top t7    detailed route      n/r         n/r       n/r        n/r       52         n/r
+bus_slew_eco, hxu_top t7b   GDS, --only         +71.5       0.0       +8.3       0         0          n/r
+bus_slew_eco, hxu_mem t7b   GDS, --only         +3.1        0.0       +1.5       0         0          n/r
+bus_slew_eco, hxu_top t8    GDS, --only         +77.4       0.0       +7.4       0         0          n/r
+bus_slew_eco, hxu_mem t8    GDS, --only         +7.6        0.0       -2.3       0         0          n/r
+release_1_1_signoff, link   GDS, sign-off       +20.6       0.0       +7.5       0         0          6,640
+release_1_1_signoff, mem    GDS, sign-off       +1.6        0.0       +5.1       0         0          8,156
+release_1_1_signoff, top    GDS, sign-off       +105.2      0.0       +8.5       0         0          1,786
+release_1_1_signoff, flat   flat, extracted     +33.0       0.0       +8.1       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -288,4 +307,6 @@ link_reset_window.rst               link resets decided around a start, the wind
 top_clock_spine.rst                 the top's designed clock spine, its balance and its repeat on two views
 feedthrough_plan.rst                feedthrough pins and the routes over them, rows by row plan
 release_1_1.rst                     the clean make signoff of release 1.1, its verdicts, misses and flat check
+bus_slew_eco.rst                    bus pieces over the slew aim by ECO, feedthrough loads, the memory slack
+release_1_1_signoff.rst             the clean make signoff of commit b8daab4, release 1.1 of record
 ==================================  ======================================================================
