@@ -33,6 +33,8 @@ module hxu_tb;
   int    edge_count = 0;
   real   period_ns = 1.0;
   string test_name = "";
+  string test_list = "";
+  int    comma;
   int    seed = 1;
 
   always @(posedge core_clk) begin
@@ -177,6 +179,10 @@ module hxu_tb;
   // records each case, so that every case runs before the verdict.
   logic sweep_mode = 1'b0;
 
+  // With partner nodes, exchanges are numbered at both ends and each end
+  // checks its halos at its own done.
+  logic node_mode = 1'b0;
+
   hxu_tb_fabric u_fabric (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
@@ -236,6 +242,7 @@ module hxu_tb;
   logic [7:0]   partner_rst_n = 8'h00;
   logic [15:0]  phy_hold = 16'h0000;
   int           phy_allowance [16] = '{default: 0};
+  int           phy_credit_gap [16] = '{default: 0};
   int           phy_hold_grants [16];
   int           phy_source_credits [16];
   int           phy_queued [16];
@@ -256,6 +263,7 @@ module hxu_tb;
   int           fault_kind [16] = '{default: 0};
   logic [7:0]   fault_kinds [16] = '{default: 8'h00};
   int           fault_seq [16] = '{default: -1};
+  int           fault_beat [16] = '{default: 0};
   int           fault_request [16] = '{default: 0};
   int           fault_done [16];
 
@@ -293,6 +301,7 @@ module hxu_tb;
   logic         partner_accept_exch [8];
   logic [191:0] partner_accept_half [8];
   logic         partner_up [8];
+  logic         partner_all_acked [8];
   logic         partner_link_reset [8];
   logic         partner_init_clear [8];
   int           partner_tx_position [8];
@@ -328,11 +337,13 @@ module hxu_tb;
       .latency        (phy_latency + phy_extra[l]),
       .hold           (phy_hold[l]),
       .allowance      (phy_allowance[l]),
+      .credit_gap     (phy_credit_gap[l]),
       .hold_grants    (phy_hold_grants[l]),
       .source_credits (phy_source_credits[l]),
       .fault_kind     (fault_kind[l]),
       .fault_kinds    (fault_kinds[l]),
       .fault_seq      (fault_seq[l]),
+      .fault_beat     (fault_beat[l]),
       .fault_request  (fault_request[l]),
       .fault_done     (fault_done[l]),
       .flit_valid     (out_flit_valid[l]),
@@ -362,11 +373,13 @@ module hxu_tb;
       .latency        (phy_latency),
       .hold           (phy_hold[8 + l]),
       .allowance      (phy_allowance[8 + l]),
+      .credit_gap     (phy_credit_gap[8 + l]),
       .hold_grants    (phy_hold_grants[8 + l]),
       .source_credits (phy_source_credits[8 + l]),
       .fault_kind     (fault_kind[8 + l]),
       .fault_kinds    (fault_kinds[8 + l]),
       .fault_seq      (fault_seq[8 + l]),
+      .fault_beat     (fault_beat[8 + l]),
       .fault_request  (fault_request[8 + l]),
       .fault_done     (fault_done[8 + l]),
       .flit_valid     (in_flit_valid[l]),
@@ -403,6 +416,7 @@ module hxu_tb;
       .accept_exch     (partner_accept_exch[l]),
       .accept_half     (partner_accept_half[l]),
       .link_up         (partner_up[l]),
+      .all_acked       (partner_all_acked[l]),
       .link_reset      (partner_link_reset[l]),
       .init_clear      (partner_init_clear[l]),
       .tx_beat_position(partner_tx_position[l]),
@@ -434,6 +448,7 @@ module hxu_tb;
   int           partner_count [8];
   logic [8:0]   partner_origin [8];
   int           partner_tag [8];
+  int           partner_receive [8] = '{default: -1};
   logic         partner_invert [8] = '{default: 1'b0};
 
   function automatic logic [191:0] partner_payload(input int link, input int k);
@@ -490,9 +505,12 @@ module hxu_tb;
           generator_k[l] = partner_count[l];
           partner_epoch[l] <= 1'b0;
         end else if (partner_started[l] != partner_starts[l]) begin
+          // A link with both counts 0 keeps its exchange bits.
           partner_started[l]++;
-          partner_start[l] <= 1'b1;
-          partner_epoch[l] <= !partner_epoch[l];
+          if (partner_count[l] != 0 || partner_receive[l] != 0) begin
+            partner_start[l] <= 1'b1;
+            partner_epoch[l] <= !partner_epoch[l];
+          end
           generator_k[l] = 0;
         end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
           partner_stage_valid[l] <= 1'b1;
@@ -529,6 +547,8 @@ module hxu_tb;
   int   partner_received [8] = '{default: 0};
   int   closed_edge [8] = '{default: 0};
   int   nak_flits [8] = '{default: 0};
+  int   last_nak_ack [8] = '{default: -1};
+  int   partner_last_ack [8] = '{default: -1};
   int   previous_seq [8] = '{default: -1};
   int   last_answer_edge [8] = '{default: 0};
   int   previous_edge [8] = '{default: 0};
@@ -574,6 +594,10 @@ module hxu_tb;
       end
       if (flit[17]) begin
         nak_flits[link]++;
+        last_nak_ack[link] = int'(flit[16:10]);
+        if (node_mode) begin
+          $display("hxu_tb: %s sent a NAK with ack %0d at edge %0d", LINK_NAME[link], flit[16:10], first_edge);
+        end
       end
     end
     if (flit[2:0] != KIND_DATA) begin
@@ -627,7 +651,7 @@ module hxu_tb;
     end
     // A flit that started before the link reset event may still belong to the
     // exchange that the reset ended.
-    if (sweep_mode) begin
+    if (sweep_mode || node_mode) begin
       return;
     end
     if (!send_open[link][exch] && first_edge >= closed_edge[link]) begin
@@ -712,19 +736,184 @@ module hxu_tb;
       if (in_flit_valid[l] && in_flit[l][2:0] == KIND_DATA) begin
         partner_data_flits[l]++;
       end
+      if (in_flit_valid[l] && (in_flit[l][2:0] == KIND_DATA || in_flit[l][2:0] == KIND_ACK)) begin
+        partner_last_ack[l] = int'(in_flit[l][16:10]);
+      end
       if (partner_link_reset[l]) begin
         partner_resets[l]++;
       end
       if (partner_init_clear[l]) begin
         partner_clears[l]++;
       end
-      if (partner_accept[l] && sweep_mode) begin
+      if (partner_accept[l] && node_mode) begin
+        node_accept(l);
+      end else if (partner_accept[l] && sweep_mode) begin
         log_partner_flit(l);
       end else if (partner_accept[l]) begin
         check_partner_flit(l);
       end
     end
   end
+
+
+  // ==========================================================================
+  // Partner nodes
+  // ==========================================================================
+  // A partner node runs numbered exchanges on its link and keeps its halos
+  // across its own reset. Exchange j of the unit pairs with exchange j of the
+  // node: the unit's face walk of j goes to the node, and the node's flits of
+  // j go to the unit's halo slots from node_origin.
+  localparam int NODE_EXCHANGES = 4;
+  localparam int NODE_FLITS     = 64;
+
+  int           node_planned [8] = '{default: 0};
+  int           node_send [8][NODE_EXCHANGES];
+  int           node_receive [8][NODE_EXCHANGES];
+  int           node_origin [8] = '{default: 0};
+  logic         node_hold [8] = '{default: 1'b0};
+  int           node_current [8] = '{default: -1};
+  int           node_last_done [8] = '{default: -1};
+  int           node_received [8] = '{default: 0};
+  int           node_start_edge [8] = '{default: 0};
+  int           node_done_edge [8] = '{default: 0};
+  logic [191:0] node_halo [8][512];
+
+  int           unit_send [8][NODE_EXCHANGES];
+  int           unit_origin [8] = '{default: 0};
+  logic [191:0] unit_ref [8][NODE_EXCHANGES][NODE_FLITS];
+
+  // Each bring-up is a new round, so that no halo of an earlier test can
+  // match a later one.
+  int           node_round = 0;
+
+  function automatic int node_tag(input int link, input int number);
+    return 1000 + 128 * node_round + 16 * link + number;
+  endfunction
+
+  // Exchange number of the unit's half-spinor, or -1
+  function automatic int unit_exchange_of(input int link, input int k, input logic [191:0] half);
+    for (int n = 0; n < NODE_EXCHANGES; n++) begin
+      if (k < unit_send[link][n] && unit_ref[link][n][k] === half) return n;
+    end
+    return -1;
+  endfunction
+
+  task automatic node_origins(input int link, input int partner_slot, input int unit_slot);
+    node_origin[link] = partner_slot;
+    unit_origin[link] = unit_slot;
+  endtask
+
+  task automatic node_plan(input int link, input int number, input int send, input int receive);
+    node_send[link][number] = send;
+    node_receive[link][number] = receive;
+    unit_send[link][number] = receive;
+    if (node_planned[link] <= number) node_planned[link] = number + 1;
+  endtask
+
+  task automatic node_start(input int link, input int number);
+    node_current[link] = number;
+    node_received[link] = 0;
+    node_start_edge[link] = edge_count;
+    plan_partner(link, node_send[link][number], node_origin[link], node_tag(link, number));
+    partner_receive[link] = node_receive[link][number];
+    partner_starts[link]++;
+    $display("hxu_tb: partner %s starts exchange %0d at edge %0d", LINK_NAME[link], number, edge_count);
+  endtask
+
+  task automatic node_accept(input int link);
+    int number;
+    number = node_current[link];
+    if (number < 0) begin
+      fail_now($sformatf("partner %s accepted index %0d with no exchange running", LINK_NAME[link],
+                         partner_accept_index[link]));
+    end else if (node_received[link] >= node_receive[link][number]) begin
+      fail_now($sformatf("partner %s accepted more than %0d flits in exchange %0d", LINK_NAME[link],
+                         node_receive[link][number], number));
+    end
+    node_halo[link][partner_accept_index[link]] = partner_accept_half[link];
+    node_received[link]++;
+  endtask
+
+  // Done at the node: its receive count met and every flit that it sent
+  // acknowledged. Its halos must then hold the unit's exchange of the same
+  // number.
+  task automatic node_finish(input int link);
+    int number;
+    int slot;
+    int found;
+    number = node_current[link];
+    for (int k = 0; k < node_receive[link][number]; k++) begin
+      slot = (unit_origin[link] + k) % 512;
+      if (node_halo[link][slot] !== unit_ref[link][number][k]) begin
+        found = unit_exchange_of(link, k, node_halo[link][slot]);
+        fail_now($sformatf("partner %s done with exchange %0d: halo slot %0d holds %s, expected flit %0d of %0d",
+                           LINK_NAME[link], number, slot,
+                           (found < 0) ? "no flit of the unit" : $sformatf("flit %0d of the unit's exchange %0d", k, found),
+                           k, number));
+      end
+    end
+    node_current[link] = -1;
+    node_last_done[link] = number;
+    node_done_edge[link] = edge_count;
+    $display("hxu_tb: partner %s done with exchange %0d at edge %0d, %0d halos checked", LINK_NAME[link],
+             number, edge_count, node_receive[link][number]);
+    if (!node_hold[link] && number + 1 < node_planned[link]) begin
+      node_start(link, number + 1);
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (node_mode && partner_rst_n[l] && node_current[l] >= 0 &&
+          partner_started[l] == partner_starts[l] && generator_k[l] >= partner_count[l] &&
+          generator_credits[l] == 4 && partner_all_acked[l] &&
+          node_received[l] >= node_receive[l][node_current[l]]) begin
+        node_finish(l);
+      end
+    end
+  end
+
+  // A node's fabric after its own reset starts the exchange that was in
+  // flight, or the one after its last done.
+  task automatic node_reset(input int link, input int length);
+    int number;
+    $display("hxu_tb: partner %s reset at edge %0d for %0d cycles", LINK_NAME[link], edge_count, length);
+    partner_rst_n[link] = 1'b0;
+    cycles(length);
+    partner_rst_n[link] = 1'b1;
+    number = (node_current[link] >= 0) ? node_current[link] : node_last_done[link] + 1;
+    node_current[link] = -1;
+    cycles(1);
+    if (!node_hold[link] && number < node_planned[link]) begin
+      node_start(link, number);
+    end
+  endtask
+
+  // The sequence numbers of a link start at 0 after the bring-up, so the ack
+  // field counts the unit's flits that the partner has acknowledged.
+  task automatic wait_partner_ack(input int link, input int count, input int limit_cycles);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (partner_last_ack[link] < count) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("partner %s acknowledged %0d flits in %0d cycles, expected %0d", LINK_NAME[link],
+                           partner_last_ack[link], limit_cycles, count));
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_node_done(input int link, input int number, input int limit_cycles);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (node_last_done[link] < number) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("partner %s not done with exchange %0d within %0d cycles (last done %0d)",
+                           LINK_NAME[link], number, limit_cycles, node_last_done[link]));
+      end
+      cycles(1);
+    end
+  endtask
 
   // ==========================================================================
   // Port rules around reset
@@ -1208,6 +1397,7 @@ module hxu_tb;
   // ==========================================================================
   localparam int FAULT_CORRUPT = 1;
   localparam int FAULT_DROP = 2;
+  localparam int FAULT_DROP_BEAT = 3;
   localparam logic [7:0] DATA_KIND = 8'h02;
   localparam logic [7:0] ACK_KIND = 8'h04;
   localparam logic [7:0] CONFIRM_KIND = 8'h40;
@@ -2604,6 +2794,354 @@ module hxu_tb;
     end
   endtask
 
+
+  // ==========================================================================
+  // Unit exchanges against partner nodes
+  // ==========================================================================
+  // The unit and the partner nodes are reset together, so that every link
+  // starts at sequence number 0.
+  task automatic node_bring_up(input logic [7:0] partners);
+    node_mode = 1'b1;
+    node_round++;
+    clear_faults();
+    loopback = ~partners;
+    for (int l = 0; l < 8; l++) begin
+      plan_partner(l, 0, 0, 0);
+      partner_receive[l] = -1;
+      node_planned[l] = 0;
+      node_origin[l] = 0;
+      node_hold[l] = 1'b0;
+      node_current[l] = -1;
+      node_last_done[l] = -1;
+      unit_origin[l] = 0;
+      partner_last_ack[l] = -1;
+      last_nak_ack[l] = -1;
+      for (int s = 0; s < 512; s++) node_halo[l][s] = '0;
+    end
+    phy_credit_gap = '{default: 0};
+    fault_beat = '{default: 0};
+
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        partner_rst_n = 8'h00;
+        cycles(RESET_CYCLES);
+        partner_rst_n = partners;
+      end
+    join
+    wait_ports_open();
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    write_lattice(0, 512, 1);
+    wait_writes();
+    wait_links_up();
+  endtask
+
+  // Face L of the unit for exchange number, with fresh spinors on its walk
+  task automatic unit_prepare(input int link, input int number);
+    face_t face;
+    int site;
+    face = lattice_face(link, 4, 4, 4, 8, 1'b1, 1'b0, 0);
+    face.origin = 9'(unit_origin[link]);
+    face.send_count = 10'(unit_send[link][number]);
+    face.receive_count = 10'(node_send[link][number]);
+    write_face(link, face);
+    for (int k = 0; k < unit_send[link][number]; k++) begin
+      site = int'(walk_site(face, k));
+      write_site(site, spinor_value(seed, site, 1000 + 128 * node_round + 16 * link + number));
+      unit_ref[link][number][k] = project(site_ref[site], int'(dim_cfg[link / 2]), link[0]);
+    end
+  endtask
+
+  task automatic wait_unit_done(input int expected, input int limit_cycles, input int number);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (done_count < expected) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("unit not done with exchange %0d within %0d cycles of its start", number,
+                           limit_cycles));
+      end
+      cycles(1);
+    end
+    if (done_count > expected) begin
+      fail_now($sformatf("%0d done events for %0d starts", done_count, expected));
+    end
+  endtask
+
+  // Reads return in request order, so each return is matched against the
+  // oldest read in check_reads.
+  typedef struct packed {
+    logic [8:0] slot;
+    int         link;
+    int         number;
+    int         k;
+  } node_read_t;
+
+  node_read_t check_reads [$];
+
+  function automatic string partner_flit_name(input int link, input int k, input logic [191:0] half);
+    for (int j = 0; j < NODE_EXCHANGES; j++) begin
+      if (half === partner_half(seed, node_tag(link, j), k)) begin
+        return $sformatf("flit %0d of the partner's exchange %0d", k, j);
+      end
+    end
+    return "no flit of the partner";
+  endfunction
+
+  always @(posedge core_clk) begin
+    node_read_t read;
+    if (node_mode && seen_rvalid && check_reads.size() > 0) begin
+      read = check_reads.pop_front();
+      if (seen_rdata !== partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+        fail_now($sformatf("halo slot %0d holds %s, expected flit %0d of its exchange %0d", read.slot,
+                           partner_flit_name(read.link, read.k, seen_rdata), read.k, read.number));
+      end
+    end
+  end
+
+  task automatic unit_check_halos(input int link, input int number);
+    int limit;
+    for (int k = 0; k < node_send[link][number]; k++) begin
+      u_fabric.push_read(9'(node_origin[link] + k), 1'b0, '0);
+      check_reads.push_back({9'(node_origin[link] + k), link, number, k});
+    end
+    limit = edge_count + 500;
+    cycles(2);
+    while (reads_pending != 0) begin
+      if (edge_count > limit) fail_now("halo reads not returned within 500 cycles");
+      cycles(1);
+    end
+  endtask
+
+  // The fabric runs exchange number on mask. After done it reads the halos of
+  // every link that was not reset, and starts the exchange again on the links
+  // that a link reset event reported lost.
+  task automatic unit_exchange(input logic [7:0] mask, input int number, input int limit_cycles);
+    logic [7:0] start_mask;
+    logic [7:0] lost;
+    int resets_before [8];
+    int expected;
+
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) unit_prepare(l, number);
+    end
+    start_mask = mask;
+    forever begin
+      resets_before = link_reset_count;
+      expected = done_count + 1;
+      write_register(CFG_START, 16'(start_mask));
+      wait_unit_done(expected, limit_cycles, number);
+      lost = 8'h00;
+      for (int l = 0; l < 8; l++) begin
+        if (start_mask[l] && link_reset_count[l] != resets_before[l]) lost[l] = 1'b1;
+      end
+      $display("hxu_tb: unit done with exchange %0d on mask %h at edge %0d, %0d cycles, links lost %h",
+               number, start_mask, done_edge, done_edge - start_edge, lost);
+      for (int l = 0; l < 8; l++) begin
+        if (start_mask[l] && !lost[l]) unit_check_halos(l, number);
+      end
+      if (lost == 8'h00) break;
+      start_mask = lost;
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: lost_beat
+  // ==========================================================================
+  // The PHY towards the unit loses beat 2 of the partner's flit with seq 4 and
+  // keeps the unit's credit for it. The unit's receiver must find the
+  // partner's framing on a later flit, and the NAK's replay complete the
+  // exchange.
+  localparam int LOST_BEAT_LINK  = 1;
+  localparam int LOST_BEAT_FLITS = 50;
+  localparam int LOST_BEAT_BOUND = 600;
+
+  task automatic test_lost_beat();
+    int link;
+    int errors_before;
+    int naks_before;
+    int resets_before [8];
+
+    link = LOST_BEAT_LINK;
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    node_plan(link, 0, LOST_BEAT_FLITS, LOST_BEAT_FLITS);
+    wait_writes();
+
+    fault_beat[8 + link] = 2;
+    set_fault(8 + link, FAULT_DROP_BEAT, DATA_KIND, 4, 1);
+    errors_before = link_error_count;
+    naks_before = nak_flits[link];
+    resets_before = link_reset_count;
+    fork
+      unit_exchange(8'(1 << link), 0, LOST_BEAT_BOUND);
+      begin
+        cycles(4);
+        node_start(link, 0);
+        wait_node_done(link, 0, LOST_BEAT_BOUND);
+      end
+    join
+    if (fault_done[8 + link] != fault_request[8 + link]) fail_now("beat of seq 4 not dropped");
+    $display("hxu_tb: %s sent %0d NAKs, the last with ack %0d, %0d link error events", LINK_NAME[link],
+             nak_flits[link] - naks_before, last_nak_ack[link], link_error_count - errors_before);
+    if (nak_flits[link] == naks_before || last_nak_ack[link] != 4) begin
+      fail_now($sformatf("%s sent %0d NAKs, the last with ack %0d, expected ack 4", LINK_NAME[link],
+                         nak_flits[link] - naks_before, last_nak_ack[link]));
+    end
+    if (link_error_count == errors_before) fail_now("no link error event for the lost beat");
+    clear_faults();
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l]) fail_now($sformatf("link reset event on %s", LINK_NAME[l]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: partner_reset_ahead
+  // ==========================================================================
+  // Exchange 0 sends 24 half-spinors on xm and receives 2, with the PHY towards
+  // the partner granting one credit every 8 cycles. The partner node is reset
+  // for 64 cycles once it has acknowledged 19 of the 24, and then starts
+  // exchange 0 again. The unit must report the lost link, and both ends must
+  // complete exchange 0 and then exchange 1 (6 each way) with each other's
+  // half-spinors of the same exchange.
+  localparam int AHEAD_LINK  = 1;
+  localparam int AHEAD_BOUND = 2000;
+  localparam int AHEAD_GAP   = 8;
+
+  task automatic test_partner_reset_ahead();
+    int link;
+    int resets_before;
+
+    link = AHEAD_LINK;
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    node_plan(link, 0, 2, 24);
+    node_plan(link, 1, 6, 6);
+    wait_writes();
+    phy_credit_gap[link] = AHEAD_GAP;
+    resets_before = link_reset_count[link];
+
+    fork
+      begin
+        unit_exchange(8'(1 << link), 0, AHEAD_BOUND);
+        unit_exchange(8'(1 << link), 1, AHEAD_BOUND);
+      end
+      begin
+        cycles(4);
+        node_start(link, 0);
+        wait_partner_ack(link, 19, AHEAD_BOUND);
+        $display("hxu_tb: partner %s acknowledged 19 of 24 by edge %0d", LINK_NAME[link], edge_count);
+        node_reset(link, 64);
+        wait_node_done(link, 0, AHEAD_BOUND);
+        wait_node_done(link, 1, AHEAD_BOUND);
+      end
+    join
+    phy_credit_gap[link] = 0;
+    if (link_reset_count[link] - resets_before != 1) begin
+      fail_now($sformatf("%0d link reset events on %s, expected 1", link_reset_count[link] - resets_before,
+                         LINK_NAME[link]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: partner_reset_done
+  // ==========================================================================
+  // Exchange 0 runs on xp and xm, 8 each way. The xm partner node completes
+  // its part, is reset with its halos kept, and then runs exchange 1. The xp
+  // partner holds its data until then. Exchange 0 is complete on xm at the
+  // unit, so the clear must cost no exchange, and every later exchange must
+  // pair with the partner's exchange of the same number.
+  localparam int DONE_LINK  = 1;
+  localparam int DONE_OTHER = 0;
+  localparam int DONE_BOUND = 1500;
+
+  task automatic test_partner_reset_done();
+    int link;
+    int other;
+
+    link = DONE_LINK;
+    other = DONE_OTHER;
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    node_origins(other, 0, 320);
+    for (int n = 0; n < 3; n++) node_plan(link, n, 8, 8);
+    node_plan(other, 0, 8, 8);
+    node_hold[link] = 1'b1;
+    wait_writes();
+
+    fork
+      begin
+        unit_exchange(8'(1 << link) | 8'(1 << other), 0, DONE_BOUND);
+        unit_exchange(8'(1 << link), 1, DONE_BOUND);
+        unit_exchange(8'(1 << link), 2, DONE_BOUND);
+      end
+      begin
+        cycles(4);
+        node_start(link, 0);
+        wait_node_done(link, 0, DONE_BOUND);
+        wait_partner_ack(link, 8, 200);
+        cycles(20);
+        node_hold[link] = 1'b0;
+        node_reset(link, 64);
+        cycles(150);
+        node_start(other, 0);
+        wait_node_done(other, 0, DONE_BOUND);
+        wait_node_done(link, 2, 3 * DONE_BOUND);
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Test: empty_exchange
+  // ==========================================================================
+  // After exchange 0 (8 each way, halo slots 0 to 7) the partner runs
+  // exchange 1 with both counts 0 on xm and exchange 2 with 8 flits towards
+  // the unit, before the unit starts either. Those flits must wait for the
+  // unit's exchange 2, and the halos of exchange 0 stay until then.
+  localparam int EMPTY_LINK  = 1;
+  localparam int EMPTY_BOUND = 1000;
+  localparam int EMPTY_WAIT  = 300;
+
+  task automatic test_empty_exchange();
+    int link;
+    int first_done;
+
+    link = EMPTY_LINK;
+    node_bring_up(8'h03);
+    node_origins(link, 0, 256);
+    node_plan(link, 0, 8, 8);
+    node_plan(link, 1, 0, 0);
+    node_plan(link, 2, 8, 0);
+    node_hold[link] = 1'b1;
+    wait_writes();
+
+    fork
+      unit_exchange(8'(1 << link), 0, EMPTY_BOUND);
+      begin
+        cycles(4);
+        node_start(link, 0);
+        wait_node_done(link, 0, EMPTY_BOUND);
+      end
+    join
+
+    // Partner runs ahead by two exchanges
+    first_done = done_count;
+    node_hold[link] = 1'b0;
+    node_start(link, 1);
+    wait_node_done(link, 1, 40);
+    cycles(EMPTY_WAIT);
+    if (done_count != first_done) fail_now("done event without a start");
+    unit_check_halos(link, 0);
+
+    // Exchange 1 must not take the waiting flits
+    unit_exchange(8'(1 << link), 1, 60);
+    cycles(50);
+    unit_check_halos(link, 0);
+
+    unit_exchange(8'(1 << link), 2, EMPTY_BOUND);
+    wait_node_done(link, 2, EMPTY_BOUND);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2622,19 +3160,14 @@ module hxu_tb;
     join_none
 
     cycles(2);
-    case (test_name)
-      "workload":          test_workload();
-      "latency":           test_latency();
-      "link_errors":       test_link_errors();
-      "unit_reset":        test_unit_reset();
-      "partner_reset":     test_partner_reset();
-      "next_exchange":     test_next_exchange();
-      "contention":        test_contention();
-      "reset":             test_reset();
-      "config":            test_config();
-      "link_reset_window": test_link_reset_window();
-      default:             fail_now($sformatf("unknown test %s", test_name));
-    endcase
+    test_list = test_name;
+    while (test_list != "") begin
+      comma = 0;
+      while (comma < test_list.len() && test_list[comma] != ",") comma++;
+      test_name = test_list.substr(0, comma - 1);
+      test_list = (comma < test_list.len()) ? test_list.substr(comma + 1, test_list.len() - 1) : "";
+      run_test();
+    end
 
     cycles(20);
     if (total_errors() != 0) begin
@@ -2643,5 +3176,29 @@ module hxu_tb;
     $display("BENCH PASS");
     $finish;
   end
+
+  // A run may name several tests, separated by commas, which then run in turn
+  // in one simulation.
+  task automatic run_test();
+    $display("hxu_tb: running test %s at edge %0d", test_name, edge_count);
+    node_mode = 1'b0;
+    case (test_name)
+      "workload":            test_workload();
+      "latency":             test_latency();
+      "link_errors":         test_link_errors();
+      "unit_reset":          test_unit_reset();
+      "partner_reset":       test_partner_reset();
+      "next_exchange":       test_next_exchange();
+      "contention":          test_contention();
+      "reset":               test_reset();
+      "config":              test_config();
+      "link_reset_window":   test_link_reset_window();
+      "lost_beat":           test_lost_beat();
+      "partner_reset_ahead": test_partner_reset_ahead();
+      "partner_reset_done":  test_partner_reset_done();
+      "empty_exchange":      test_empty_exchange();
+      default:               fail_now($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
 
 endmodule

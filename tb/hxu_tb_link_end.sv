@@ -32,6 +32,7 @@ module hxu_tb_link_end #(
   output logic [191:0] accept_half,
 
   output logic         link_up,
+  output logic         all_acked,
   output logic         link_reset,
   output logic         init_clear,
   output int           tx_beat_position,
@@ -43,6 +44,8 @@ module hxu_tb_link_end #(
   import hxu_tb_pkg::*;
 
   typedef enum int {DOWN, ANSWERING, UP} state_t;
+
+  localparam int ACK_IDLE = 8;
 
   // ==========================================================================
   // State
@@ -136,6 +139,7 @@ module hxu_tb_link_end #(
     accept_exch = 1'b0;
     accept_half = '0;
     link_up = 1'b0;
+    all_acked = 1'b1;
     link_reset = 1'b0;
     init_clear = 1'b0;
     tx_beat_position = 0;
@@ -231,6 +235,17 @@ module hxu_tb_link_end #(
     endcase
   endtask
 
+  // A good CRC with a valid kind: data, acknowledgment only, or an init kind
+  // with its exact first beat.
+  function automatic logic valid_flit(input logic [255:0] flit);
+    if (!crc_good(flit)) return 1'b0;
+    case (flit[2:0])
+      KIND_DATA, KIND_ACK: return 1'b1;
+      KIND_INIT_REQUEST, KIND_INIT_ANSWER, KIND_INIT_CONFIRM: return is_init_beat(flit[63:0]);
+      default: return 1'b0;
+    endcase
+  endfunction
+
   task automatic receive_beat(input logic [63:0] beat_data);
     logic [255:0] flit;
     window[0] = window[1];
@@ -239,7 +254,7 @@ module hxu_tb_link_end #(
     window[3] = beat_data;
     framed++;
     flit = {window[3], window[2], window[1], window[0]};
-    if (hunting && framed < 4 && is_init_beat(window[0]) && crc_good(flit)) begin
+    if (hunting && framed < 4 && valid_flit(flit)) begin
       framed = 4;
     end
     if (framed == 4) begin
@@ -289,7 +304,7 @@ module hxu_tb_link_end #(
           send_seq = next_seq;
           ack_owed = 1'b0;
           nak_to_send = 1'b0;
-        end else if (nak_to_send || (ack_owed && idle_cycles >= ACK_IDLE_CYCLES)) begin
+        end else if (nak_to_send || (ack_owed && idle_cycles >= ACK_IDLE)) begin
           flit = ack_flit(expected, nak_to_send);
           ack_owed = 1'b0;
           nak_to_send = 1'b0;
@@ -398,6 +413,7 @@ module hxu_tb_link_end #(
 
     stage_freed <= freed;
     link_up <= (state == UP);
+    all_acked <= (stage_count == 0 && base == next_seq);
     tx_beat_position <= beat;
   end
 

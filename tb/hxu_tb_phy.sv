@@ -26,11 +26,13 @@ module hxu_tb_phy #(
   input  int           latency,
   input  logic         hold,
   input  int           allowance,
+  input  int           credit_gap,
   output int           hold_grants,
   output int           source_credits,
   input  int           fault_kind,
   input  logic [7:0]   fault_kinds,
   input  int           fault_seq,
+  input  int           fault_beat,
   input  int           fault_request,
   output int           fault_done,
 
@@ -48,6 +50,7 @@ module hxu_tb_phy #(
 
   localparam int FAULT_CORRUPT = 1;
   localparam int FAULT_DROP = 2;
+  localparam int FAULT_DROP_BEAT = 3;
 
   logic [63:0] queue_data [DEPTH];
   int          queue_time [DEPTH];
@@ -62,6 +65,8 @@ module hxu_tb_phy #(
   int          first_edge;
   logic        dropping;
   logic        corrupting;
+  logic        losing_beat;
+  int          gap_count;
   int          this_edge;
 
   initial begin
@@ -75,6 +80,8 @@ module hxu_tb_phy #(
     first_edge = 0;
     dropping = 1'b0;
     corrupting = 1'b0;
+    losing_beat = 1'b0;
+    gap_count = 0;
     credit = 1'b0;
     out_valid = 1'b0;
     out_data = '0;
@@ -115,6 +122,8 @@ module hxu_tb_phy #(
       position = 0;
       dropping = 1'b0;
       corrupting = 1'b0;
+      losing_beat = 1'b0;
+      gap_count = 0;
     end
     if (sink_reset) begin
       occupancy = 0;
@@ -139,13 +148,17 @@ module hxu_tb_phy #(
         first_edge = this_edge;
         dropping = 1'b0;
         corrupting = 1'b0;
+        losing_beat = 1'b0;
         if (fault_match(in_data)) begin
           dropping = (fault_kind == FAULT_DROP);
           corrupting = (fault_kind == FAULT_CORRUPT);
+          losing_beat = (fault_kind == FAULT_DROP_BEAT);
           fault_done <= fault_done + 1;
         end
       end
-      if (!dropping && !sink_reset) begin
+      // A lost beat takes no buffer entry and no receive credit, so the
+      // source's credit comes back and the sink's stays with the PHY.
+      if (!dropping && !(losing_beat && position == fault_beat) && !sink_reset) begin
         if (occupancy >= DEPTH) begin
           $error("%s: buffer overflow at edge %0d", NAME, this_edge);
           errors <= errors + 1;
@@ -201,14 +214,19 @@ module hxu_tb_phy #(
     // Credits to the source
     // ------------------------------------------------------------------------
     // Credits are granted only after the source has shown its own first receive
-    // credit. While held, only the allowance is granted.
+    // credit. While held, only the allowance is granted, and with a gap at
+    // most one credit every credit_gap cycles.
     if (!source_reset && source_rx_credit) begin
       armed = 1'b1;
     end
-    if (!source_reset && armed && (!hold || hold_grants < allowance) &&
+    if (gap_count > 0) begin
+      gap_count--;
+    end
+    if (!source_reset && armed && (!hold || hold_grants < allowance) && gap_count == 0 &&
         (occupancy + granted < DEPTH)) begin
       credit <= 1'b1;
       granted++;
+      gap_count = credit_gap;
       if (hold) hold_grants <= hold_grants + 1;
     end
     source_credits <= granted;
