@@ -67,7 +67,8 @@
       "+test=reset",
       "+test=config",
       "+test=link_reset_window",
-      "+test=link_reset_window +restart_delay=80"
+      "+test=link_reset_window +restart_delay=80",
+      "+test=lost_beat,partner_reset_ahead,partner_reset_done,empty_exchange"
     ]
   },
   "spec": "doc/specification.rst",
