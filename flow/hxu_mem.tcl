@@ -159,7 +159,7 @@ proc bus_bits {bus first count} {
 # fabric data pins are placed below their column (further down).
 set pin_edges {
   bottom  *  {wr_valid wr_cfg wr_addr* wr_ready hrd_valid hrd_addr* hrd_ready hrd_rvalid
-              evt_* core_rst_n}
+              evt_* sts_* core_rst_n}
 }
 
 # The top takes each bus bit from the north edge straight down on its own M7

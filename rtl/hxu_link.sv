@@ -29,6 +29,7 @@ module hxu_link
   output logic [1:0]             sts_link_reset,
   output logic [1:0]             sts_error,
   output logic                   sts_idle,
+  output logic [1:0]             sts_acked,
 
   output logic                   lnk_p_tx_valid,
   output logic [BEAT_BITS-1:0]   lnk_p_tx_data,
@@ -258,6 +259,7 @@ module hxu_link
   logic [1:0]           link_up;
   logic [1:0]           error;
   logic [1:0]           idle;
+  logic [1:0]           unacked;
 
   hxu_link_port u_port_p (
     .core_clk     (core_clk),
@@ -279,6 +281,7 @@ module hxu_link
     .link_reset   (link_reset[0]),
     .error        (error[0]),
     .idle         (idle[0]),
+    .unacked      (unacked[0]),
     .tx_valid     (lnk_p_tx_valid),
     .tx_data      (lnk_p_tx_data),
     .tx_credit    (lnk_p_tx_credit),
@@ -307,6 +310,7 @@ module hxu_link
     .link_reset   (link_reset[1]),
     .error        (error[1]),
     .idle         (idle[1]),
+    .unacked      (unacked[1]),
     .tx_valid     (lnk_m_tx_valid),
     .tx_data      (lnk_m_tx_data),
     .tx_credit    (lnk_m_tx_credit),
@@ -396,17 +400,29 @@ module hxu_link
   // ==========================================================================
   // Status
   // ==========================================================================
+  // A face is acknowledged when none of its half-spinors is in the partition
+  // or unacknowledged on its link. Staging counts a spinor from the edge after
+  // it leaves the spinor register, so that register is checked too.
+  logic [1:0] acked;
+
+  for (genvar face = 0; face < 2; face++) begin : g_acked
+    assign acked[face] = stage_empty[face] && !unacked[face] &&
+                         !(proj_in_valid && (spn_face_q == 1'(face)));
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       sts_link_up    <= 2'b00;
       sts_link_reset <= 2'b00;
       sts_error      <= 2'b00;
       sts_idle       <= 1'b0;
+      sts_acked      <= 2'b00;
     end else begin
       sts_link_up    <= link_up;
       sts_link_reset <= link_reset;
       sts_error      <= error;
       sts_idle       <= (&idle) && (&stage_empty) && !proj_busy && !(|rx_valid) && !ret_valid;
+      sts_acked      <= acked;
     end
   end
 

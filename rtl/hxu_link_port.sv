@@ -27,6 +27,7 @@ module hxu_link_port
   output logic                 link_reset,
   output logic                 error,
   output logic                 idle,
+  output logic                 unacked,
 
   output logic                 tx_valid,
   output logic [BEAT_BITS-1:0] tx_data,
@@ -41,7 +42,7 @@ module hxu_link_port
   logic                got_request, got_answer, got_confirm, got_data;
   logic [SEQ_BITS-1:0] expected, ack_value;
   logic                ack_valid, ack_nak, nak_request, duplicate;
-  logic                rx_busy, unacked;
+  logic                rx_busy;
   logic                init_clear;
 
   // The port has no clock gate, so scan_en is not used.

@@ -101,7 +101,9 @@ module hxu_link_rx
   // --------------------------------------------------------------------------
   // Framed, a window is decided once per flit and popped at once. Hunting,
   // every beat position is tested and the pop waits for the registered result,
-  // so the CRC tree never drives the buffer's shift.
+  // so the CRC tree never drives the buffer's shift. Any good flit found while
+  // hunting sets the framing, because a lost beat moves the partner's framing
+  // and an UP partner sends no init flit to realign on.
   logic                hunting, hunt_pending, hunt_take, hunt_hold;
   logic [1:0]          phase;
   logic                nak_pending, rx_exch;
@@ -113,7 +115,7 @@ module hxu_link_rx
   assign release_held = held && held_exch == rx_exch;
   assign evaluate = window_valid && !held && (!rx_valid || rx_ready) && !hunt_pending;
   assign at_frame = !hunting || phase == 2'd0;
-  assign take = evaluate && good && (at_frame || init_beat);
+  assign take = evaluate && good;
   assign bad = evaluate && at_frame && !good;
 
   assign got_request = take && init_beat && kind == KIND_INIT_REQUEST;

@@ -88,6 +88,8 @@ module hxu_mem
   output logic [191:0] ft_t_out,
 
   input  logic [7:0]   evt_link_reset,
+  input  logic [7:0]   sts_link_acked,
+  output logic [7:0]   evt_link_lost,
   output logic         evt_done
 );
 
@@ -166,14 +168,17 @@ module hxu_mem
   // ==========================================================================
   logic [3:0][1:0] credit_q;
   logic [7:0]      link_reset_q;
+  logic [7:0]      link_acked_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_q <= '0;
       link_reset_q <= '0;
+      link_acked_q <= '0;
     end else begin
       credit_q <= spn_credit;
       link_reset_q <= evt_link_reset;
+      link_acked_q <= sts_link_acked;
     end
   end
 
@@ -298,6 +303,7 @@ module hxu_mem
   logic [3:0]           gen_urgent;
   logic [3:0][1:0]      gen_grant;
   logic [7:0]           face_finished;
+  logic [7:0]           face_sending;
 
   for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_gen
     hxu_mem_gen u_gen (
@@ -320,7 +326,8 @@ module hxu_mem
       .req_prefer(gen_prefer[dim]),
       .req_urgent(gen_urgent[dim]),
       .grant     (gen_grant[dim]),
-      .finished  (face_finished[2*dim +: 2])
+      .finished  (face_finished[2*dim +: 2]),
+      .sending   (face_sending[2*dim +: 2])
     );
   end
 
@@ -623,9 +630,12 @@ module hxu_mem
     .start_parity(start_parity),
     .halo_write  (halo_written),
     .finished    (face_finished),
+    .sending     (face_sending),
+    .acked       (link_acked_q),
     .link_reset  (link_reset_q),
     .busy        (busy),
     .epoch       (epoch),
+    .evt_lost    (evt_link_lost),
     .evt_done    (evt_done)
   );
 

@@ -27,7 +27,8 @@ module hxu_mem_gen
   output logic            req_urgent,
   input  logic [1:0]      grant,
 
-  output logic [1:0] finished
+  output logic [1:0] finished,
+  output logic [1:0] sending
 );
 
   localparam logic [4:0] BUDGET_FULL = 5'd24;
@@ -311,6 +312,7 @@ module hxu_mem_gen
     assign face_bank[face] = bank_q;
     assign face_index[face] = index_q;
     assign finished[face] = ~held_q & ~ahead_q & ~walk_valid;
+    assign sending[face] = send_count_q != '0;
 
   end
 

@@ -18,18 +18,30 @@ module hxu_mem_track
 
   input  logic [7:0] halo_write,
   input  logic [7:0] finished,
+  input  logic [7:0] sending,
+  input  logic [7:0] acked,
   input  logic [7:0] link_reset,
 
   output logic       busy,
   output logic [7:0] epoch,
+  output logic [7:0] evt_lost,
   output logic       evt_done
 );
+
+  // The acknowledged status of a face passes the link partition's status
+  // register, the top's event register and the input register here. It is
+  // used once the face's last read has been issued for this many edges, so
+  // that the last spinor has reached the link partition in the status seen.
+  localparam logic [2:0] ACKED_SETTLE = 3'd7;
 
   logic [7:0] epoch_q;
   logic [7:0] reset_parity_q;
   logic [7:0] mask_q;
   logic [7:0] lost_q;
   logic       busy_q;
+  logic [7:0] active;
+  logic [7:0] complete;
+  logic [7:0] lost_now;
   logic [7:0] link_done;
   logic       all_done;
 
@@ -37,21 +49,31 @@ module hxu_mem_track
   // Epochs and lost links
   // --------------------------------------------------------------------------
   // A link reset reported at the edge of a start is applied first, so the
-  // start packet carries the toggled value of the cleared epoch.
-  assign start_epoch = (epoch_q & ~link_reset) ^ start_mask;
+  // start packet carries the toggled value of the cleared epoch. A link with
+  // nothing to send or receive keeps its epoch, since no flit of its partner
+  // would mark the exchange.
+  assign start_epoch = (epoch_q & ~link_reset) ^ (start_mask & active);
+
+  // A reset loses the link's part of the exchange only while that part is in
+  // flight and not yet complete here. Any other reset costs no exchange.
+  assign lost_now = link_reset & {8{busy_q}} & mask_q & ~lost_q & ~complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_q <= '0;
       lost_q <= '0;
       mask_q <= '0;
-    end else if (start) begin
-      epoch_q <= start_epoch;
-      lost_q <= (lost_q | link_reset) & ~start_mask;
-      mask_q <= start_mask;
+      evt_lost <= '0;
     end else begin
-      epoch_q <= epoch_q & ~link_reset;
-      lost_q <= lost_q | link_reset;
+      evt_lost <= lost_now;
+      if (start) begin
+        epoch_q <= start_epoch;
+        lost_q <= (lost_q | lost_now) & ~start_mask;
+        mask_q <= start_mask;
+      end else begin
+        epoch_q <= epoch_q & ~link_reset;
+        lost_q <= lost_q | lost_now;
+      end
     end
   end
 
@@ -77,6 +99,7 @@ module hxu_mem_track
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     logic [9:0] receive_count_q;
     logic [9:0] received_q;
+    logic [2:0] settle_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -96,8 +119,20 @@ module hxu_mem_track
       end
     end
 
-    assign link_done[link] = ~mask_q[link] | lost_q[link]
-                             | ((received_q == receive_count_q) & finished[link]);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        settle_q <= '0;
+      end else if ((start && start_mask[link]) || !finished[link]) begin
+        settle_q <= '0;
+      end else if (settle_q != ACKED_SETTLE) begin
+        settle_q <= settle_q + 3'd1;
+      end
+    end
+
+    assign active[link] = sending[link] | (receive_count_q != '0);
+    assign complete[link] = (received_q == receive_count_q) & finished[link] & acked[link]
+                            & (settle_q == ACKED_SETTLE);
+    assign link_done[link] = ~mask_q[link] | lost_q[link] | complete[link];
   end
 
   // --------------------------------------------------------------------------

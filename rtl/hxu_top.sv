@@ -125,6 +125,10 @@ module hxu_top
 
   logic [7:0]   sts_link_reset;
   logic [7:0]   sts_error;
+  logic [7:0]   sts_acked;
+  logic [7:0]   link_reset;
+  logic [7:0]   link_acked;
+  logic [7:0]   evt_link_lost;
   logic [7:0]   link_tx_valid;
   logic [7:0]   link_rx_credit;
   logic [7:0]   scan_after_x;
@@ -191,6 +195,10 @@ module hxu_top
     .evt_done          (evt_done),
     .sts_link_reset    (sts_link_reset),
     .sts_error         (sts_error),
+    .sts_acked         (sts_acked),
+    .evt_link_lost     (evt_link_lost),
+    .link_reset        (link_reset),
+    .link_acked        (link_acked),
     .fab_rd_rvalid     (fab_rd_rvalid),
     .fab_rd_rdata      (fab_rd_rdata),
     .fab_evt_done      (fab_evt_done),
@@ -245,6 +253,7 @@ module hxu_top
     .sts_link_reset (sts_link_reset[2*DIM_X +: 2]),
     .sts_error      (sts_error[2*DIM_X +: 2]),
     .sts_idle       (),
+    .sts_acked      (sts_acked[2*DIM_X +: 2]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_X]),
     .lnk_p_tx_data  (lnk_xp_tx_data),
     .lnk_p_tx_credit(lnk_xp_tx_credit),
@@ -285,6 +294,7 @@ module hxu_top
     .sts_link_reset (sts_link_reset[2*DIM_Y +: 2]),
     .sts_error      (sts_error[2*DIM_Y +: 2]),
     .sts_idle       (),
+    .sts_acked      (sts_acked[2*DIM_Y +: 2]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_Y]),
     .lnk_p_tx_data  (lnk_yp_tx_data),
     .lnk_p_tx_credit(lnk_yp_tx_credit),
@@ -378,7 +388,9 @@ module hxu_top
     .ft_z_out      (ft_out[DIM_Z]),
     .ft_t_in       (ft_in[DIM_T]),
     .ft_t_out      (ft_out[DIM_T]),
-    .evt_link_reset(fab_evt_link_reset),
+    .evt_link_reset(link_reset),
+    .sts_link_acked(link_acked),
+    .evt_link_lost (evt_link_lost),
     .evt_done      (evt_done)
   );
 
@@ -426,6 +438,7 @@ module hxu_top
     .sts_link_reset (sts_link_reset[2*DIM_Z +: 2]),
     .sts_error      (sts_error[2*DIM_Z +: 2]),
     .sts_idle       (),
+    .sts_acked      (sts_acked[2*DIM_Z +: 2]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_Z]),
     .lnk_p_tx_data  (lnk_zp_tx_data),
     .lnk_p_tx_credit(lnk_zp_tx_credit),
@@ -466,6 +479,7 @@ module hxu_top
     .sts_link_reset (sts_link_reset[2*DIM_T +: 2]),
     .sts_error      (sts_error[2*DIM_T +: 2]),
     .sts_idle       (),
+    .sts_acked      (sts_acked[2*DIM_T +: 2]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_T]),
     .lnk_p_tx_data  (lnk_tp_tx_data),
     .lnk_p_tx_credit(lnk_tp_tx_credit),

@@ -10,6 +10,10 @@ module hxu_top_events (
   input  logic         evt_done,
   input  logic [7:0]   sts_link_reset,
   input  logic [7:0]   sts_error,
+  input  logic [7:0]   sts_acked,
+  input  logic [7:0]   evt_link_lost,
+  output logic [7:0]   link_reset,
+  output logic [7:0]   link_acked,
   output logic         fab_rd_rvalid,
   output logic [191:0] fab_rd_rdata,
   output logic         fab_evt_done,
@@ -39,17 +43,21 @@ module hxu_top_events (
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
-  // One register per link reset bit serves both the fabric port and the
-  // memory partition's evt_link_reset input.
+  // Every clear goes to the memory partition's tracker, and the fabric hears
+  // only of those that the tracker counts as a lost part of an exchange.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_evt_done <= 1'b0;
       fab_evt_link_reset <= '0;
       fab_evt_link_error <= 1'b0;
+      link_reset <= '0;
+      link_acked <= '0;
     end else begin
       fab_evt_done <= evt_done;
-      fab_evt_link_reset <= sts_link_reset;
+      fab_evt_link_reset <= evt_link_lost;
       fab_evt_link_error <= |sts_error;
+      link_reset <= sts_link_reset;
+      link_acked <= sts_acked;
     end
   end
 
