@@ -136,8 +136,9 @@ margin with a slower PHY is not measured.
 The fabric ports use valid/ready. The fabric must meet the following rules.
 
 * It accepts ``fab_rd_rvalid`` in any cycle, because read data has no back-pressure.
-* It writes the face registers of a face only between done and the next start that includes the face, and never
-  writes a bank mask during an exchange.
+* It writes the base, strides, counts and parity of a face only between done and the next start that includes the
+  face, and never writes a bank mask during an exchange. The outcome of writing the other face registers during
+  an exchange is given in the Cradock-HXU interface specification, section 6.3.
 * It reads the halos of an exchange after ``fab_evt_done`` and before it sends the next start packet, because
   the neighbours' flits of the next exchange are written from that start on.
 * It starts an exchange again for each link reported on ``fab_evt_link_reset``.

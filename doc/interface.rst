@@ -217,11 +217,12 @@ apart).
 ``fab_evt_link_error`` is the registered OR of the error pulses of all eight links. A link gives one when it loads
 a flit that carries a NAK.
 
-The replay timeout T of a link partition is seen at the ports as follows. After the last change of the
-acknowledgment field that a link receives while flits are unacknowledged, the first replayed beat appears on its
-``tx_data`` between T and T + 24 cycles later. Within that window the replay follows T by a fixed offset, which is
-the same on every link. The offset is 11 cycles in the RTL, which replays after 51 cycles for T = 40 and after 131
-cycles for T = 120.
+The replay timeout T of a link partition is seen at the ports as follows. Time counts from the last change of the
+acknowledgment field that a link receives while flits are unacknowledged, at the edge at which beat 0 of the flit
+that carries the field is sampled on ``lnk_<L>_rx_data``. The first replayed beat appears on the link's
+``tx_data`` between T and T + 24 cycles after that edge. Within that window the replay follows T by a fixed offset,
+which is the same on every link. The offset is 11 cycles in the RTL, which replays after 51 cycles for T = 40 and
+after 131 cycles for T = 120.
 
 A link that is UP, whose flits are all acknowledged and which owes no acknowledgment, sends no beat until it has a
 new half-spinor or a received flit makes it owe an acknowledgment or a NAK. An acknowledgment-only flit whose ack

@@ -303,7 +303,8 @@ request    DOWN, UP    clear the link (below), pulse ``link_reset`` as given in 
 request    ANSWERING   ignored, taken as the same request, clears nothing
 answer     DOWN,       go to UP and owe one confirm flit
            ANSWERING
-answer     UP          owe one more confirm flit, because the first may have been lost
+answer     UP          owe a confirm flit (one for all the answers taken before it is loaded), because the
+                       first may have been lost
 confirm    ANSWERING   go to UP
 confirm    DOWN, UP    ignored
 good data  ANSWERING   go to UP (the confirm was lost) and process the flit as in UP
@@ -346,11 +347,12 @@ In UP the transmitter loads the next flit in this order of priority:
 1. the confirm that is owed,
 2. a replay flit, once its retry word has been read at the current send pointer,
 3. a new half-spinor from staging, when no replay is pending and fewer than 64 flits are unacknowledged,
-4. an acknowledgment-only flit, at once for a pending NAK, or for an owed acknowledgment after 32 cycles without a
-   loaded flit.
+4. an acknowledgment-only flit, for an owed NAK at once when no other flit is ready, or for an owed acknowledgment
+   after 32 cycles without a loaded flit.
 
 An ack field a from any good data or acknowledgment-only flit received in UP frees every flit before a, provided
-a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits.
+a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits. An owed NAK rides on the next data,
+replay or acknowledgment-only flit that is loaded.
 
 The receiver accepts a data flit only with a good CRC, seq equal to the expected number and exch equal to its
 receive exchange bit. It then increments the expected number and owes an acknowledgment. A duplicate (seq in the
@@ -362,8 +364,10 @@ out of order.
 
 In UP, the first bad or out-of-order flit makes the receiver drop it, owe one NAK (nak = 1, ack = expected) and
 drop every flit until a good flit with the expected sequence number arrives. A further error while the NAK is
-pending owes no new NAK. In DOWN and ANSWERING a bad flit only starts hunting. The link partition pulses
-``sts_error`` when it loads a flit that carries a NAK.
+pending owes no new NAK, and a duplicate dropped while the NAK is pending still owes an acknowledgment. When the
+expected flit arrives before the owed NAK is loaded, the NAK is still sent, with the expected number at its load as
+ack. In DOWN and ANSWERING a bad flit only starts hunting. The link partition pulses ``sts_error`` when it loads a
+flit that carries a NAK.
 
 A NAK with ack a makes the transmitter replay from a, once per NAK received, if a lies in [base, next_seq]. The
 timeout count runs while flits are unacknowledged in UP, and clears on acknowledgment progress, on the start of a
