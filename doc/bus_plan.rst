@@ -174,9 +174,8 @@ total           2,249              683                  163                  768
 ==============  =================  ===================  ===================  ========
 
 The status, reset and scan nets are not repeated by the plan. They run from the partitions' pins to the south strip,
-and the top's repair buffers them where their slew needs it. The ``scan_in`` pins stand at the south centre, about
-320 um from ``u_link_x``, and five slew buffers carry the slowest of them across (run record Top scan chain order,
-section 3).
+and the top's repair buffers them where their slew needs it. The top's ``scan_in`` pins stand under ``u_link_x``
+and its ``scan_out`` pins under ``u_link_t`` (Cradock-HXU specification, section 12).
 
 4. Pieces at SS
 ===============
@@ -297,36 +296,43 @@ pieces set the plan's limit of 160 um (section 3).
 
 A crossing is shared between its source partition, the top and its destination partition, with 30 ps of setup
 uncertainty. Every share counts from the clock arrival at the launch register, and the skew between the launch and
-capture clocks falls in the destination's share. The planned shares are 300 ps, 370 ps and 300 ps, and the
-partitions' constraints carry them as output and input delays of 700 ps. The largest share of each kind found on
-any path in the flat run of the release build is given in the following table. The shares of one row come from
-different paths, so they do not add up to one path.
+capture clocks falls in the destination's share. The budgets are those of the Cradock-HXU specification, section
+9.3. Between partitions each partition has 300 ps and the top 285 ps, and from a partition to the top's registers
+the partition has 300 ps and the top 585 ps. The three shares of a crossing between two clock branches may add up to
+885 ps, the cycle less the setup uncertainty, the 40 ps allowed between two partitions' clocks, about 25 ps of
+derate on the clock paths that the two ends do not share, and a 20 ps margin. At a link port the link partition has
+520 ps and the top 30 ps, within 550 ps, the cycle less the PHY's 400 ps, the setup uncertainty and the margin. The
+partitions' constraints carry their shares as port delays of 700 ps, and of 450 ps at a link port.
+
+The largest share of each kind found on any path in the flat run of the release build is given in the following
+table. The shares of one row come from different paths, so they do not add up to one path.
 
 =========================  ==========  ==========  ===========  ===========================================
-Crossing                   Source      Top         Destination  Over the plan
+Crossing                   Source      Top         Destination  Over the budget
                            (ps)        (ps)        (ps)
 =========================  ==========  ==========  ===========  ===========================================
 spn                        208.5       544.6       326.5        top by the far bits, destination by skew
-ret                        194.6       364.7       441.0        destination by the memory's hold buffers
-credits                    203.0       301.4       343.9        destination by skew
+ret                        194.6       364.7       441.0        top, destination by the memory's hold
+                                                                buffers
+credits                    203.0       301.4       343.9        top, destination by skew
 scan, partition to         179.7       244.2       277.5        none
 partition
 =========================  ==========  ==========  ===========  ===========================================
 
-The derived budget of each crossing is the largest measured share of each part, rounded up to 10 ps, where the
-three fit in 970 ps. They fit for no bus: the spinor bus needs 210, 550 and 330 ps (1,090 ps), the return bus 200,
-370 and 450 ps (1,020 ps). Every path of both buses still meets setup with its own shares, as section 5.3 shows,
-because the far bits with the longest top share leave early from their source and the paths with the longest
-destination share have short wires. The partitions' constraints therefore keep the planned budgets, and a budget
-that a partition could close alone waits for the fix of the far bits. A return budget of 250 ps in the link
-partition and 350 ps in the memory partition was tried and stopped, because the link partition's detailed route
-then did not converge (run record Return bus budget and memory hold margin, trial).
+The derived budget of each crossing is the largest measured share of each part, rounded up to 10 ps, where the three
+fit in the allowance of 885 ps. They fit neither the spinor bus, which needs 210, 550 and 330 ps (1,090 ps), nor the
+return bus, which needs 200, 370 and 450 ps (1,020 ps). Every path of both buses still meets setup with its own
+shares, as section 5.3 shows, because the far bits with the longest top share leave early from their source and the
+paths with the longest destination share have short wires. The partitions' constraints therefore keep the budgets
+above, and a budget that a partition could close alone waits for the fix of the far bits. A return budget of 250 ps
+in the link partition and 350 ps in the memory partition was tried and stopped, because the link partition's
+detailed route then did not converge (run record Return bus budget and memory hold margin, trial).
 
-The flat check (``make flat-final``) compares the largest share of each crossing group and kind with its budget
-and gives a verdict of its own, FLAT BUDGETS PASS or FAIL, beside the timing and clock verdicts. A measured share
-for which no budget is set fails, and so does a least input arrival under the minimum input delay of section 5.2.
-On build s16 the verdict is FLAT BUDGETS FAIL, with 8 shares over and the scan port inputs' top share without a
-budget (run record Flat budget verdict and sign-off summary).
+The flat check (``make flat-final``) compares the largest share of each crossing group and kind with its budget, and
+the sum of each row of budgets with its allowance, and gives a verdict of its own, FLAT BUDGETS PASS or FAIL, beside
+the timing and clock verdicts. A measured share for which no budget is set fails, and so does a least input arrival
+under the minimum input delay of section 5.2. On build s16 the verdict is FLAT BUDGETS FAIL, with 8 shares over and
+the scan port inputs' top share without a budget (run record Flat budget verdict and sign-off summary).
 
 5.2 Hold
 --------
@@ -395,8 +401,8 @@ The following items of the plan are open.
 * This document gives no routed result of the feedthrough plan of sections 2 and 3. Its routed pieces and slews,
   the top's sign-off electrical check and flat timing over the far bits' crossings, hold included, are given in
   the run records and the README of the build that signs it off.
-* The slowest spinor bits take up to 533.6 ps pin to pin in the release build, over the top's planned share of
-  370 ps, and the measured shares of the spinor and return buses do not fit one budget (section 5.1).
+* The slowest spinor bits take up to 533.6 ps pin to pin in the release build, over the top's share of 285 ps,
+  and the measured shares of the spinor and return buses do not fit one budget (section 5.1).
 * The loads generated for the link partition from the plan also name the 512 far spinor data ports of the memory
   partition (``spn_<d>_data``, whose pieces end on a feedthrough input), at 28.2 to 37.6 fF. The link partition
   has no such ports, and the memory partition's own loads list them as well.

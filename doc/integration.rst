@@ -52,13 +52,16 @@ Pins                    Place
 ``fab_*``               south edge, under ``u_mem`` (x = 225.1 to 445.4 um)
 ``core_clk``            south edge, at the centre of the die (x = 346.14 um)
 ``core_rst_n``          south edge, next to the clock pin (x = 352.04 um)
-``scan_*``              south edge, beside the clock pin (x = 346.28 to 349.36 um)
+``scan_in``             south edge, under ``u_link_x`` (x = 37.74 to 39.08 um)
+``scan_out``            south edge, under ``u_link_t`` (x = 653.48 to 654.83 um)
+``scan_en``             south edge, next to the clock pin (x = 346.67 um)
 ``VDD``, ``VSS``        M9 straps of 2.0 um over the whole height, one of each rail every 40 um
 ======================  ============================================================================
 
 Signal pins are on M5, four tracks apart. The PHYs are expected next to the north edge, within the 400 ps port
 budget. The fabric ports have 550 ps, because the fabric router lies across the die. The places are those of the
-final layout of the release build (run record Release build and sign-off).
+final layout of the release build (run record Release build and sign-off), and those of the scan pins are read from
+the top's final layout (DEF) in a build of the release design.
 
 4. Clock
 ========
@@ -222,7 +225,7 @@ Miss                               Figure and run
 slew of the far bus bits           1,271 pins over 320 ps at SS, up to 1,066 ps, nearly all on the first piece of the
                                    786 bus bits whose memory pin lies over 215 um from every channel (top sign-off,
                                    Cradock-HXU bus plan, section 4)
-spinor bits over the top's share   slowest bit 533.6 ps pin to pin against 370 ps (the same plan, section 4)
+spinor bits over the top's share   slowest bit 533.6 ps pin to pin against 285 ps (the same plan, section 4)
 memory partition input hold        -8.6 ps at FF on 265 ``ret_?_data`` endpoints and -1.1 ps of setup at SS on one
                                    (memory partition sign-off)
 memory partition slew              5 logic pins at up to 332 ps against 320 ps at SS (the same)

@@ -829,26 +829,41 @@ feedthrough outputs) and 21.0 to 36.5 fF on the 205 bus outputs of the link part
 -----------
 
 Every bus bit is registered on both sides of each crossing, with no top-level logic in the path. The cycle is
-shared as in the following table.
+shared as in the following table. A share counts from the clock arrival at the launch register, so the skew between
+the launch and capture clocks falls in the destination's share. The allowance is the most that the unit's shares of
+a crossing may add up to.
 
-==============================  ==========================  ==========  ====================================
-Crossing                        Source                      Top wire    Destination
-==============================  ==========================  ==========  ====================================
-partition to partition          300 ps (output delay        370 ps      300 ps (input delay 700 ps)
+==============================  =======================  ==========  =======================  ==========
+Crossing                        Source                   Top         Destination              Allowance
+==============================  =======================  ==========  =======================  ==========
+partition to partition          300 ps (output delay     285 ps      300 ps (input delay      885 ps
+                                700 ps)                              700 ps)
+partition to top register       300 ps (output delay     585 ps      in the top's share       885 ps
                                 700 ps)
-link port to link partition     PHY, 400 ps                 50 ps       550 ps (input delay 450 ps)
-link partition to link port     550 ps (output delay        50 ps       PHY, 400 ps
+top register to partition       in the top's share       300 ps      300 ps (input delay      885 ps
+                                                                     700 ps)
+link port to link partition     PHY, 400 ps              30 ps       520 ps (input delay      550 ps
+                                                                     450 ps)
+link partition to link port     520 ps (output delay     30 ps       PHY, 400 ps              550 ps
                                 450 ps)
-top fabric register to          300 ps, wire included       none        300 ps (input delay 700 ps)
-``u_mem``
-==============================  ==========================  ==========  ====================================
+``scan_in`` pin to partition    tester, 550 ps           50 ps       300 ps (input delay      none
+                                                                     700 ps)
+==============================  =======================  ==========  =======================  ==========
 
-Between partitions, 300 + 370 + 300 ps leaves 30 ps for the setup uncertainty. The 370 ps of the top cover the
-wire, the repeaters and the skew between partitions. The ``core_rst_n`` input of a partition has a delay of 700 ps,
-and so do the ``sts_*`` outputs of a link partition. The partitions' ``scan_in`` and ``scan_out`` ports are timed
-as crossings, with delays of 700 ps. In shift a partition keeps the port budgets of func.
+The allowance between two clock branches is 885 ps, the 1,000 ps cycle less the 30 ps setup uncertainty, the 40 ps
+allowed between two partitions' clocks, about 25 ps of derate on the clock paths that the two ends do not share, and
+a 20 ps margin. At a link port the allowance is 550 ps, the cycle less the PHY's 400 ps, the setup uncertainty and
+the margin. A partition's share is the part of the cycle that its port delay leaves, 300 ps beside a delay of 700 ps
+and 520 ps beside a link port's 450 ps (550 ps less the setup uncertainty). The top takes what the allowance leaves,
+and its 285 ps between partitions cover the wire and the repeaters. The flat check (Cradock-HXU bus plan, section
+5.1) judges the largest share of each kind against these budgets and the budgets of each row against its allowance.
+A partition or top that is closed again must keep its shares within these budgets to pass it.
 
-A far bit's feedthrough repeater lies inside the top's 370 ps. The memory partition times each arc from
+The ``core_rst_n`` input of a partition has a delay of 700 ps, and so do the ``sts_*`` outputs of a link
+partition. The partitions' ``scan_in`` and ``scan_out`` ports are timed as crossings, with delays of 700 ps. In
+shift a partition keeps the port budgets of func.
+
+A far bit's feedthrough repeater lies inside the top's 285 ps. The memory partition times each arc from
 ``ft_<d>_in`` to ``ft_<d>_out`` alone, pin to pin, with a maximum delay of 100 ps, the 30 ps setup uncertainty
 included, and a minimum delay of 0. The arc has input and output delays of 0 and none of the bus ports' delays,
 because their 700 ps would count inside the top's share a second time and their -40 ps minimum would ask for hold
@@ -858,7 +873,7 @@ ports with the same delays of 0.
 
 On the final route of the plan before the feedthrough repeaters, the slowest bit pin to pin at SS took 466.1 ps
 on the spinor buses and 325.5 ps on the return buses (run record Top bus repeaters and slews, section 6). The far
-spinor bits therefore exceeded the top's 370 ps, and they met timing only because the partitions' own paths are
+spinor bits therefore exceeded the top's share, and they met timing only because the partitions' own paths are
 shorter than their shares. The top's timing on the partitions' views read at least +66.4 ps at their receiving
 pins. The shares as measured, and the budgets that the measured pieces call for, are derived in the Cradock-HXU
 bus plan, section 5.
@@ -1078,14 +1093,18 @@ have a scan twin (``DFFHQNx1`` to ``DFFHQNx3``), and the flow swaps each for the
 and flavour. These cells have an inverted output only, so the data is inverted at every flop of a chain.
 
 Each level has eight chains, stitched by placement. Chain k holds the flops of the k-th of eight columns, counted
-west to east. The scan pins are on the south edge in the order ``scan_en``, ``scan_in[0]``, ``scan_out[0]``,
-``scan_in[1]`` and so on. At the top, chain k runs from ``scan_in[k]`` through ``u_link_x``, ``u_link_y``,
-``u_mem``, ``u_link_z`` and ``u_link_t``, and then through the top's own flops to ``scan_out[k]``. The links from
-one partition to the next are wired in the top's RTL, and the scan outputs of ``u_link_t`` drive a net of their own.
-The stitch at the top starts chain k at that net and ends it at ``scan_out[k]``, so it rewires only the ``scan_out``
-ports and every partition scan input stays as the RTL has it. In the RTL the chains are wiring only. The floorplan
-check fails a top chain that passes the partitions out of this order or has top flops ahead of ``u_link_t``. The
-chain lengths at the new outline are given in the following table, from the floorplan checks of build s7.
+west to east. A partition has its scan pins on its south edge in the order ``scan_en``, ``scan_in[0]``,
+``scan_out[0]``, ``scan_in[1]`` and so on. The top has them on its south edge, the ``scan_in`` pins under
+``u_link_x`` (x = 37.74 to 39.08 um), where the chains enter, the ``scan_out`` pins under ``u_link_t`` (x = 653.48
+to 654.83 um), where they leave, and ``scan_en`` next to the clock pin (x = 346.67 um). These places are read from
+the top's final layout in a build of the release design. At the top, chain k runs from ``scan_in[k]`` through
+``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t``, and then through the top's own flops to
+``scan_out[k]``. The links from one partition to the next are wired in the top's RTL, and the scan outputs of
+``u_link_t`` drive a net of their own. The stitch at the top starts chain k at that net and ends it at
+``scan_out[k]``, so it rewires only the ``scan_out`` ports and every partition scan input stays as the RTL has it.
+In the RTL the chains are wiring only. The floorplan check fails a top chain that passes the partitions out of this
+order or has top flops ahead of ``u_link_t``. The chain lengths at the new outline are given in the following table,
+from the floorplan checks of build s7.
 
 ==============  ==========================  ===========
 Level           Flops in each chain         Instances
@@ -1097,9 +1116,7 @@ unit            about 5,457
 ==============  ==========================  ===========
 
 A load of 5,457 flops takes about 55 us at 100 MHz. The scan flush of the top built on the partitions of build s5
-measured 5,453 to 5,459 flops a chain (run record Top scan chain order, section 3). The ``scan_in`` pins stand at
-the south centre, about 320 um from ``u_link_x``, and the worst setup path of that top runs from ``scan_in[2]`` to
-``u_link_x/scan_in[2]`` in func.
+measured 5,453 to 5,459 flops a chain (run record Top scan chain order, section 3).
 
 LVT is the base flavour. SLVT is used only where timing needs it, on at most 35% of cells. The detailed placements
 of build s7 use 7.6% in the link partition, 13.5% in the memory partition and 0.9% in the top.

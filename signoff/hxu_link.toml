@@ -22,15 +22,20 @@ sdc  = ["constraints/hxu_link_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Link ports reach the top's pins with 50 ps of the top's 400 ps.
+# Link ports take 520 ps here and 30 ps in the top, within the 550 ps that the
+# PHY's 400 ps, the 30 ps setup uncertainty and a 20 ps margin leave.
 [[timing.port]]
 name      = ["lnk_*"]
 input_ns  = [-0.04, 0.45]
 output_ns = [0.0, 0.45]
 against   = "mean"
 
-# Partition crossings: 300 ps in each partition and 370 ps in the top, with a
-# minimum input delay of -40 ps for a source partition whose clock runs early.
+# Partition crossings take 300 ps here, and 285 ps in the top to another
+# partition or 585 ps to the top's registers. The shares of a crossing stay
+# within 885 ps, the cycle less the 30 ps setup uncertainty, 40 ps between
+# two partitions' clocks, about 25 ps of derate on unshared clock paths and a
+# 20 ps margin. The minimum input delay of -40 ps covers a source partition
+# whose clock runs early.
 [[timing.port]]
 name      = ["*"]
 input_ns  = [-0.04, 0.70]

@@ -43,8 +43,12 @@ input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 load_ff   = 24.1
 
-# Partition crossings: 300 ps in each partition and 370 ps in the top, with a
-# minimum input delay of -40 ps for a source partition whose clock runs early.
+# Partition crossings take 300 ps here, and 285 ps in the top to another
+# partition or 585 ps to the top's registers. The shares of a crossing stay
+# within 885 ps, the cycle less the 30 ps setup uncertainty, 40 ps between
+# two partitions' clocks, about 25 ps of derate on unshared clock paths and a
+# 20 ps margin. The minimum input delay of -40 ps covers a source partition
+# whose clock runs early.
 [[timing.port]]
 name      = ["*"]
 input_ns  = [-0.04, 0.70]
