@@ -284,6 +284,7 @@ module hxu_tb;
   logic         in_flit_valid [8];
   logic [255:0] in_flit [8];
   int           in_errors [8];
+  int           in_delivered_edge [8];
 
   logic         partner_tx_valid [8];
   logic [63:0]  partner_tx_data [8];
@@ -387,7 +388,7 @@ module hxu_tb;
       .flit_first_edge(),
       .beat_position  (),
       .out_position   (),
-      .delivered_edge (),
+      .delivered_edge (in_delivered_edge[l]),
       .queued         (phy_queued[8 + l]),
       .errors         (in_errors[l])
     );
@@ -1341,7 +1342,10 @@ module hxu_tb;
   // ==========================================================================
   // Test: latency
   // ==========================================================================
-  // One flit on one link at a time, so nothing contends.
+  // One flit on one link at a time, so nothing contends. Done waits for the
+  // acknowledgment of every half-spinor of the mask's faces, so the receive
+  // latency is taken from a partner's flit on a face that sends nothing,
+  // where done follows the last halo write.
   task automatic test_latency();
     face_t face;
     face_t peer;
@@ -1354,7 +1358,6 @@ module hxu_tb;
     loopback = 8'hFF;
     bring_up(4, 4, 4, 8, 1'b0, 1);
     worst_send = 0;
-    worst_receive = 0;
     for (int l = 0; l < 8; l++) begin
       face = face_cfg[l];
       face.send_count = 10'd1;
@@ -1369,10 +1372,43 @@ module hxu_tb;
 
       run_exchange(8'(3 << (2 * (l / 2))), unused);
       send_raw = first_data_edge[l] - start_edge;
-      receive_raw = done_edge - out_delivered_edge[l];
-      $display("hxu_tb: link %s start to first beat %0d cycles, last beat to done %0d cycles",
-               LINK_NAME[l], send_raw, receive_raw);
+      $display("hxu_tb: link %s start to first beat %0d cycles", LINK_NAME[l], send_raw);
       if (send_raw > worst_send) worst_send = send_raw;
+    end
+    read_halos(0);
+
+    // Receive side against partners
+    partner_rst_n = 8'h00;
+    loopback = 8'h00;
+    for (int l = 0; l < 8; l++) plan_partner(l, 0, 64 * l, 0);
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        cycles(RESET_CYCLES);
+        partner_rst_n = 8'hFF;
+      end
+    join
+    wait_ports_open();
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    wait_writes();
+    wait_links_up();
+    worst_receive = 0;
+    for (int l = 0; l < 8; l++) begin
+      face = face_cfg[l];
+      face.send_count = 10'd0;
+      face.receive_count = 10'd1;
+      write_face(l, face);
+      plan_partner(l, 1, 64 * l, 70 + l);
+      wait_writes();
+      cycles(40);
+
+      // The partner's flit must not wait for the start at the link port
+      start_exchange(8'(1 << l));
+      cycles(20);
+      partner_starts[l]++;
+      wait_done(done_count + 1, 1000, unused);
+      receive_raw = done_edge - in_delivered_edge[l];
+      $display("hxu_tb: link %s last beat to done %0d cycles", LINK_NAME[l], receive_raw);
       if (receive_raw > worst_receive) worst_receive = receive_raw;
     end
     read_halos(0);
@@ -1477,16 +1513,22 @@ module hxu_tb;
     read_halos(0);
     clear_faults();
 
-    // Replays across an exchange boundary on the t links
+    // Acknowledgments lost across an exchange boundary on the t links. Done
+    // waits until every flit is acknowledged, so tp replays flits of the new
+    // exchange on its timeout and none of the exchange before.
     cycles(100);
-    old_before = old_exchange_flits[6];
     expected = done_count + 1;
     start_exchange(8'hC0);
     wait_done(expected, 2000, unused);
+    old_before = old_exchange_flits[6];
+    sent_before[6] = data_flits[6];
     set_fault(7, FAULT_DROP, DATA_KIND | ACK_KIND, -1, 1000);
     expected = done_count + 1;
     start_exchange(8'hC0);
-    wait_for("replay of an older exchange on tp", 1000, UNIT_OLD, 6, old_before + 1);
+    wait_for("timeout replay on tp", 1000, UNIT_DATA, 6, sent_before[6] + send_count[6][unit_epoch[6]] + 1);
+    if (old_exchange_flits[6] != old_before) begin
+      fail_now($sformatf("tp sent %0d flits of an exchange already done", old_exchange_flits[6] - old_before));
+    end
     clear_faults();
     wait_done(expected, 3000, unused);
     read_halos(0);
@@ -1635,11 +1677,12 @@ module hxu_tb;
   endtask
 
   // One face of each dimension sends and its peer only acknowledges, and every
-  // acknowledgment is lost until done. The sender replays on its timeout, and
-  // each replay reaches the receiver as a duplicate: it must be acknowledged
-  // again, without a NAK, and the links then fall silent.
+  // acknowledgment is lost until each sender has replayed on its timeout. Each
+  // replay reaches the receiver as a duplicate: it must be acknowledged again,
+  // without a NAK, and done then comes and the links fall silent.
   task automatic lost_acknowledgments(input logic minus_sends);
     face_t face;
+    int expected;
     int unused;
     int sent_before [8];
     int errors_before;
@@ -1661,13 +1704,16 @@ module hxu_tb;
       sent_before[l] = data_flits[l];
       if (l[0] != minus_sends) set_fault(l, FAULT_DROP, ACK_KIND, -1, 1000);
     end
-    run_exchange(8'hFF, unused);
+    expected = done_count + 1;
+    start_exchange(8'hFF);
     for (int l = 0; l < 8; l++) begin
       if (l[0] == minus_sends) begin
         wait_for($sformatf("replay on %s", LINK_NAME[l]), 1000, UNIT_DATA, l, sent_before[l] + 17);
       end
     end
+    if (done_count >= expected) fail_now("done while acknowledgments were lost");
     clear_faults();
+    wait_done(expected, 1000, unused);
     expect_quiet("after the lost acknowledgments", 300, 300);
     if (link_error_count != errors_before) begin
       fail_now($sformatf("%0d link error events for duplicates only", link_error_count - errors_before));
