@@ -3057,6 +3057,7 @@ module hxu_tb;
   task automatic test_partner_reset_ahead();
     int link;
     int resets_before;
+    int dones_before;
 
     link = AHEAD_LINK;
     node_bring_up(8'h03);
@@ -3066,6 +3067,7 @@ module hxu_tb;
     wait_writes();
     phy_credit_gap[link] = AHEAD_GAP;
     resets_before = link_reset_count[link];
+    dones_before = done_count;
 
     fork
       begin
@@ -3076,6 +3078,10 @@ module hxu_tb;
         cycles(4);
         node_start(link, 0);
         wait_partner_ack(link, 19, AHEAD_BOUND);
+        if (done_count != dones_before) begin
+          fail_now($sformatf("unit done with exchange 0 at edge %0d, before the partner acknowledged all 24 flits",
+                             done_edge));
+        end
         $display("hxu_tb: partner %s acknowledged 19 of 24 by edge %0d", LINK_NAME[link], edge_count);
         node_reset(link, 64);
         wait_node_done(link, 0, AHEAD_BOUND);
