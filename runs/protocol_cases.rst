@@ -59,6 +59,10 @@ release 1.1 the ``rtl/`` files of commit 66df4b0 stood in a copy outside the che
    signoff run signoff/hxu_top.toml --only bench -j 4 --out build/so/final_bench_hxu_top
    signoff run signoff/hxu_link.toml --only bench -j 4 --out build/so/final_bench_hxu_link
    signoff run signoff/hxu_mem.toml --only bench -j 4 --out build/so/final_bench_hxu_mem
+   signoff run signoff/hxu_top.toml --only coverage -j 4 --out build/so/cov_top
+   signoff run signoff/hxu_top.toml --only mutants -j 4 --out build/so/mut_top
+   signoff run signoff/hxu_link.toml --only coverage,mutants -j 4 --out build/so/covmut_hxu_link
+   signoff run signoff/hxu_mem.toml --only coverage,mutants -j 4 --out build/so/covmut_hxu_mem
 
 The four-state simulator and the simulator of sign-off printed the same lines, edge for edge.
 
@@ -102,8 +106,8 @@ exchange 2 waited until the unit started exchange 1, which then took them into s
 two units of release 1.1, where the unit takes them at once before any start, was not reproduced, because the node
 does not toggle for an empty link part.
 
-In the simulator of sign-off the combined run stopped at its first test, with the same NAK line and
-``BENCH FAIL unit not done with exchange 0 within 600 cycles of its start``.
+The simulator of sign-off, built with the options of the bench check on the same files and run once for each test,
+printed the same four failure lines. In the bench check itself the combined entry stops at its first test.
 
 4. Repaired RTL
 ===============
@@ -168,9 +172,23 @@ receive_latency    5         6      latency, against partners
 =================  ========  =====  ===================================
 
 The exchange took 283 cycles on release 1.1, so the repair leaves 1 cycle of margin against the 300-cycle target.
+The recorded figures of sign-off still hold 283 cycles, and the record check, which allows 2%, was not run.
 In link_reset_window the events now come at C+6 instead of C+3, and a partner's request on a link UP decided at
 S-4 or earlier gives no event, so that the partner's one exchange pairs with the first start. The bench check read
 15 of 15 items passed at every level, with 1.7 to 2.4 s of simulation for all 12 runs together.
+
+The coverage and mutant checks of sign-off were run on the same RTL and bench at every level, with the results in
+the following table.
+
+=========  =================  ====================  ====================  ====================
+Level      Lines              Branches              Mutants, all          Mutants, control
+=========  =================  ====================  ====================  ====================
+hxu_top    949 of 951         444 of 451            29 of 30              18 of 20
+hxu_link   520 of 521         238 of 243            27 of 30              18 of 20
+hxu_mem    347 of 348         173 of 174            26 of 30              19 of 20
+=========  =================  ====================  ====================  ====================
+
+Every item passed. The memory partition's 26 of 30 is the least count that meets its bar of 85%.
 
 6. Not checked
 ==============
@@ -185,4 +203,4 @@ S-4 or earlier gives no event, so that the partner's one exchange pairs with the
   cannot be kept in step with such a partner.
 * The node's link end tests every beat position while it hunts, not one every second cycle as the unit does.
 * In the bench check the four runs share one simulation, so a failure in one stops those after it.
-* Gate simulation, coverage and mutants were not run on the new bench.
+* Gate simulation was not run on the new bench. The surviving mutants of the table were not given new tests.
