@@ -198,9 +198,11 @@ Every item passed. The memory partition's 26 of 30 is the least count that meets
   case, and none is claimed to pass it.
 * link_reset_window accepts an event or none at each edge and checks the pairing that follows. It does not check
   the edge at which the repaired tracker starts to report a clear around a start.
-* empty_exchange did not reproduce the fault as seen between two units of release 1.1 (section 3). A partner that
-  toggles its exchange bit for an empty link part was not run against the repaired RTL, and the exchange bit
-  cannot be kept in step with such a partner.
+* empty_exchange did not reproduce the fault as seen between two units of release 1.1 (section 3). In a copy of the
+  bench whose node toggles its exchange bit for an empty link part, as release 1.1 does, the repaired unit took the
+  node's exchange 2 at once, before any start (``BENCH FAIL halo slot 0 holds flit 0 of the partner's exchange 2,
+  expected flit 0 of its exchange 0``). A neighbour of release 1.1 therefore cannot run empty link parts with a
+  repaired unit.
 * The node's link end tests every beat position while it hunts, not one every second cycle as the unit does.
 * In the bench check the four runs share one simulation, so a failure in one stops those after it.
 * Gate simulation was not run on the new bench. The surviving mutants of the table were not given new tests.
