@@ -365,7 +365,8 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 ===================
 
 The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
-the RTL of release 1.0 and are closed by the RTL of release 1.1; none of the others is a failing test.
+the RTL of release 1.0 and are closed by the RTL of release 1.1; none of the others is a failing test. W-10 is the
+part of DR-32 and DR-33 that the repair of section 8 leaves open.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -474,6 +475,18 @@ W-9    A link reset decided 2 or 3     serious   The fix of W-8: staging and    
        lost exchange, the restart
        clears the count, and its done
        never comes.
+W-10   A partner reset in the few     serious   None yet. Done needs every      none                      Open. Found by
+       cycles between the edge at                half-spinor acknowledged, and                             reasoning on the
+       which one end's part of an                a clear that finds the part                               repaired rules; not
+       exchange on a link becomes                complete costs no exchange,                               tested.
+       complete and the edge at                  which narrows the window to
+       which the other end reports               those cycles. Closing it needs
+       done: the survivor goes on to             the exchange's identity kept
+       the next exchange while the               across a unit reset, which one
+       reset end's fabric starts the             exchange bit cannot carry.
+       exchange again, or the other
+       way round, and the two ends
+       pair different exchanges.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 7. Review of the far-bit and clock-spine revision
@@ -574,4 +587,62 @@ DR-30  Closed by the design. The bank map is two mask registers (Cradock-HXU spe
        the fixed function of the finding is not used. The exchange run reads 283 cycles in sign-off's bench and gate
        simulation.
 =====  ==========================================================================================================
+
+8. Review of the protocol repair
+================================
+
+The RTL of release 1.1 failed the link cases below at the top's ports, each on legal input, and three checks of the
+flow were weaker than the targets or the hand-off they stand for. The repaired rules are in the Cradock-HXU
+specification, sections 5.2 to 5.6, and the Cradock-HXU interface specification, sections 4 and 6.5. The findings
+are listed in the following table.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+DR-31  A beat lost by the PHY moves    serious   While hunting, the receiver     lost_beat                 Open, 8.1
+       the partner's framing. The                takes any flit with a good CRC
+       receiver hunts, but takes a               and a valid kind at a tested
+       data flit only at its old                 position and sets the framing
+       framing and realigns only on              on it.
+       an init flit, which an UP
+       partner never sends, so no
+       replay is taken and the
+       exchange hangs.
+DR-32  Done came with flits still      serious   Done needs every half-spinor    partner_reset_ahead       Open, 8.1
+       unacknowledged. A partner                 of each face acknowledged
+       reset then dropped them, the              (``sts_acked`` of the link
+       event was counted against the             partitions), and the
+       next exchange, and the two                acknowledgment-only timer is 8
+       ends paired n with n+1.                   cycles, which keeps the
+                                                 exchange within 300 cycles.
+DR-33  A partner reset after both      serious   A reported clear is counted as  partner_reset_done        Open, 8.1
+       ends had completed a link's               lost, and reaches the fabric,
+       part still reported the link              only while the link's part of
+       as lost, so the fabric sent               the exchange in flight is not
+       the exchange again while the              complete at this end. After
+       partner ran the next one, and             its own unit reset a fabric
+       every later exchange paired k             starts first the exchange
+       with k+1.                                 after the last one reported
+                                                 done.
+DR-34  An exchange with send and       serious   A start toggles the exchange    empty_exchange            Open, 8.1
+       receive count 0 on a link                 bit only of links with a
+       toggled the exchange bit with             nonzero send or receive count.
+       no flit to hold the other end
+       back, so a partner two
+       exchanges ahead had its flits
+       taken over halos in use.
+DR-35  The hand-off SDC sourced the    serious   ``make handoff`` writes an SDC  the hand-off's SDC load   Open, 8.1
+       sign-off command's own file               of each level and mode with     check
+       and a ``constraints/`` path,              the bus loads written in and
+       and timed the ports from the              the port budgets resolved on
+       ideal clock outside it.                   the routed tree, loaded alone.
+DR-36  ``scan_en`` is held by case     minor     Its settling time is measured   the scan enable check     Open, 8.1
+       analysis in both modes and                on the routed trees and the
+       nothing else times it.                    cycles before capture are
+                                                 stated.
+DR-37  The SLVT share of 35% was       minor     The share is measured on the    the SLVT share check      Open, 8.1
+       measured at detailed                      final database of every level
+       placement only, before the                in ``make signoff``.
+       stages that add most cells.
+=====  ==============================  ========  ==============================  ========================  ======================
 

@@ -130,8 +130,9 @@ rules.
 
 The PHY latency adds to the exchange time. The workload leaves 44 cycles of the 300 for the fixed latencies at
 both ends, the PHYs and lost arbitration cycles, as derived in the Cradock-HXU specification, section 3.3. With
-the testbench PHY of 2 cycles the exchange takes 283 cycles on the RTL, which leaves 17 cycles of margin. The
-margin with a slower PHY is not measured.
+the testbench PHY of 2 cycles the exchange takes 299 cycles on the RTL, which leaves 1 cycle of margin, because
+done waits for the acknowledgment of the last half-spinor of every link. The margin with a slower PHY is not
+measured; each cycle of PHY latency lies twice on the path to the last acknowledgment.
 
 7. Fabric expectations
 ======================
@@ -144,7 +145,13 @@ The fabric ports use valid/ready. The fabric must meet the following rules.
   an exchange is given in the Cradock-HXU interface specification, section 6.3.
 * It reads the halos of an exchange after ``fab_evt_done`` and before it sends the next start packet, because
   the neighbours' flits of the next exchange are written from that start on.
-* It starts an exchange again for each link reported on ``fab_evt_link_reset``.
+* It starts an exchange again, after its done, with each link reported on ``fab_evt_link_reset`` during that
+  exchange. The event comes only for a link whose part of the exchange in flight was lost. A partner reset that
+  finds the link's part complete, or that comes between a done and the next start, gives no event, and the fabric
+  goes on with its next exchange as planned.
+* After its own unit reset, it starts first, on each link, the exchange after the last one reported done at this
+  node: an exchange that was in flight at the reset is started again with the same half-spinors. The halos are kept
+  across a unit reset (Cradock-HXU interface specification, section 5.3).
 * It does not write the internal start register of a link partition or any address that is not listed.
 
 A start packet holds ``fab_wr_ready`` low until the previous exchange is done, and writes queue behind it. There is

@@ -161,7 +161,8 @@ Each is a registered one-cycle pulse, and each is low from edge a+2 of a reset (
 Output                  Bits  Pulses when
 ======================  ====  ==========================================================================
 fab_evt_done            1     the exchange of the last start packet is done (section 4)
-fab_evt_link_reset      8     bit L: link L took an init request that reset it (section 4)
+fab_evt_link_reset      8     bit L: a reset of link L by its partner lost L's part of the exchange in
+                              flight (section 4)
 fab_evt_link_error      1     any link loaded a flit that carries a NAK
 ======================  ====  ==========================================================================
 
@@ -186,33 +187,44 @@ Halos are counted at the edge at which the halo SRAM captures them. When a start
 edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
 conditions:
 
-* its received count equals its receive count and the last bank read of face L has been issued, or
-* a link reset of L has reached the memory partition since the start (section 6.5).
+* its received count equals its receive count, the last bank read of face L was issued at least 7 edges before,
+  and every half-spinor of face L has been acknowledged by the partner, or
+* a link reset of L that lost L's part of the exchange has reached the memory partition since the start (below
+  and section 6.5).
 
-A face with send count 0 issues no read and meets the read condition at once. The memory partition registers done
-one edge after the condition holds, and the pulse reaches ``fab_evt_done`` T_done cycles after the last halo
-capture (section 7.3). The counts are compared for equality. A link whose received count passes its receive count
+A face with send count 0 issues no read and meets the read condition at once, 7 edges after the start. The memory
+partition registers done one edge after the condition holds. When the last halo capture comes after the last
+acknowledgment, the pulse reaches ``fab_evt_done`` T_done cycles after that capture (section 7.3). When the last
+acknowledgment comes later, the pulse is sampled at ``fab_evt_done`` 7 edges after the edge at which the link port
+decides the flit that carries that acknowledgment (edge 1 of the receive path). So no half-spinor of an exchange reported done is still
+unacknowledged, and no later clear of the link can lose it. The counts are compared for equality. A link whose received count passes its receive count
 before the last read of face L is issued, or whose receive count is written below the count already received,
 therefore never meets the first condition, and the exchange then ends only by a link reset of L.
 
 A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
 UP waits until that link comes up and completes its counts, or is reset by its partner.
 
-``fab_evt_link_reset[L]`` pulses when the link port of L takes an init request from its partner in either of
-these cases:
+The link port of L reports a clear to the memory partition when it takes an init request from its partner in
+either of these cases:
 
 * the link is UP, or
 * the link is DOWN, and the link port has taken an internal start that includes L since the last clear or reset
   of the link, or takes one at the same edge.
 
-The link port takes an internal start one edge after the staging queues of its partition. A request that gives no
-pulse leaves staging open, so a start that meets it includes L as usual (section 6.5).
+The link port takes an internal start one edge after the staging queues of its partition. A request that is not
+reported leaves staging open, so a start that meets it includes L as usual (section 6.5). Without the second case,
+a start that reached a DOWN link followed by the partner's request would leave e_L at the new epoch while the link
+port cleared its exchange bits to 0, and the exchange would hang.
 
-The exchange in flight on L is lost at both ends, and the fabric must start it again with L in the mask. Without the
-second case, a start that reached a DOWN link followed by the partner's request would leave e_L at the new epoch
-while the link port cleared its exchange bits to 0, and the exchange would hang. An init request in ANSWERING gives
-no pulse, so a partner reset twice in quick succession gives one or two pulses (both occur for resets 6 cycles
-apart).
+A reported clear loses L's part of an exchange when it reaches the memory partition while an exchange that
+includes L is in flight, L is not counted as lost in it yet, and L's part is not complete, that is, the received
+count of L is below its receive count, the last read of face L has not been issued, or a half-spinor of face L is
+unacknowledged. Only then does ``fab_evt_link_reset[L]`` pulse, always before the ``fab_evt_done`` of that
+exchange, and the fabric must start the exchange again with L in the mask after that done. A reported clear that
+finds L's part complete, or that comes while no exchange including L is in flight (between a done and the next
+start), gives no pulse and costs no exchange. The link is cleared all the same, so the next start that includes L
+finds the exchange bits at 0 at both ends. An init request in ANSWERING is not reported, so a partner reset twice
+in quick succession gives one or two reports (both occur for resets 6 cycles apart).
 
 ``fab_evt_link_error`` is the registered OR of the error pulses of all eight links. A link gives one when it loads
 a flit that carries a NAK.
@@ -423,9 +435,10 @@ C+1     transmitter cleared (next sequence number 0, no unacknowledged flit, no 
         timeout count 0) and face L closed at the link port. A reported clear also closes face L at staging
         with epoch 0, drops its staged entries and returns their credits, and marks the spinors inside the
         projector for dropping.
-C+3     ``fab_evt_link_reset[L]`` sampled high, for a reported clear
-C+4     the event reaches the memory partition, which stops the walk of face L, clears e_L and counts L as
-        finished
+C+3     a reported clear sampled at the memory partition's ``evt_link_reset`` input
+C+4     the memory partition stops the walk of face L and clears e_L, and counts L as finished where the
+        clear loses L's part of the exchange (section 4)
+C+6     ``fab_evt_link_reset[L]`` sampled high, for a clear that lost L's part
 ======  ===================================================================================================
 
 A clear that is not reported leaves staging open, because the memory partition goes on with the walk of face L.
@@ -450,10 +463,13 @@ write queue (section 4). It is given in the following table.
 ============  ====================================================  =============================================
 C             Link UP, or started since its last clear              Link DOWN and not started
 ============  ====================================================  =============================================
-S-4 or        event. The reset reaches the memory partition at or   no event, and the start includes L as usual
-before        before S and is applied first, so e_L goes from 0 to
-              1, the walk of face L restarts, L is not counted as
-              finished, and the start includes L as usual.
+S-4 or        The clear reaches the memory partition at or before   no event, and the start includes L as usual
+before        S and is applied first, so e_L goes from 0 to 1 (0
+              with both counts of L at 0), the walk of face L
+              restarts, L is not counted as finished, and the
+              start includes L as usual. An event only where the
+              clear loses L's part of the exchange still in
+              flight at C+3.
 S-3 to S+3    event. The memory partition counts L as finished at   no event, and the start includes L as usual
               C+4 and stops the walk. Staging and the link port
               leave the start out, so face L stays closed at both
@@ -461,25 +477,38 @@ S-3 to S+3    event. The memory partition counts L as finished at   no event, an
               staging takes the start and closes face L again at
               S+4, before any spinor of the start reaches it.
               Every spinor of face L is dropped at staging, and
-              none is sent.
-S+4 or later  event. Staging and the link port take the start and   event, as in the first column
-              close face L again at C+1. Staged entries are
-              dropped. After the clear no half-spinor of face L
-              is sent but a flit already loaded, which the
-              partner drops because it is DOWN.
+              none is sent. With both counts of L at 0 the part
+              is complete at once, so there is no event and
+              nothing to send.
+S+4 or later  event where L's part is not complete at C+3.          event, as in the first column
+              Staging and the link port take the start and close
+              face L again at C+1. Staged entries are dropped.
+              After the clear no half-spinor of face L is sent
+              but a flit already loaded, which the partner drops
+              because it is DOWN. A clear that finds L's part
+              complete gives no event and costs nothing.
 ============  ====================================================  =============================================
 
 In every row a start without an event includes L at staging, at the link port and in the memory partition. A
 start with an event in the second or third row leaves face L closed at staging and at the link port, with every
 spinor of L dropped and its credit returned, until the next start that includes L, while the memory partition
-counts L as finished. In the first row the event belongs to the exchange in flight at C, and the start is not
+counts L as finished. In the first row an event belongs to the exchange in flight at C, and the start is not
 affected.
 
 After an event the fabric starts the exchange again with L in the mask. That start sets e_L from the cleared 0 to 1,
 and the link partition sets rather than toggles its exchange bits, so face L opens with exchange bit 1 at both
-partitions. The partner sent its init requests after a reset of its unit, so its first exchange on the link carries
-exchange bit 1 as well, and its flits wait in the receive output register until the restart (section 6.6). The
-restarted exchange then completes at both ends with the halos of the restarted walks.
+partitions. The partner sent its init requests after a reset of its unit, and its fabric starts first the exchange
+after the last one reported done at the partner (Cradock-HXU integration notes, section 7), which is the exchange
+that was in flight there. Its first exchange on the link carries exchange bit 1 as well, and its flits wait in the
+receive output register until the restart (section 6.6). The restarted exchange then completes at both ends with
+the halos of the restarted walks. When the partner resets after both ends have completed L's part, the unit gives
+no event, the partner's fabric goes on with its next exchange, and its flits wait for the unit's next start in the
+same way.
+
+Done needs every half-spinor acknowledged, so the ends cannot disagree by more than the cycles between the edge at
+which one end's part becomes complete and the edge at which the other end reports done. A partner reset inside that
+window can still pair different exchanges of the two ends. The window is listed as weakness W-10 of the design
+review.
 
 The testbench run link_reset_window checks every row for C from S-6 to S+6, with the link UP and DOWN, and again
 with the restart 80 cycles after the event. On the RTL of release 1.0 it failed in the second row (UP) and the
@@ -610,6 +639,8 @@ sts_error                out   2     pulse: a flit carrying a NAK was loaded
 sts_idle                 out   1     level: on both links no unacknowledged flit and nothing in the receive
                                      buffer or its output register, staging and projector empty, no
                                      ``ret_valid``, 0 in reset
+sts_acked                out   2     level, [0] p, [1] m: no half-spinor of the face in the spinor register or
+                                     staging and none unacknowledged on its link, 0 in reset
 lnk_p_tx_valid           out   1     +mu link, as at the top
 lnk_p_tx_data            out   64
 lnk_p_tx_credit          in    1
@@ -664,6 +695,8 @@ ret_<d>_credit             out   1     pulse: a return queue entry is freed
 ft_<d>_in                  in    192   far bus bits into the feedthrough repeaters (below)
 ft_<d>_out                 out   192   ``ft_<d>_in`` through one buffer each, no register
 evt_link_reset             in    8     registered copy of the links' ``sts_link_reset``, by L
+sts_link_acked             in    8     registered copy of the links' ``sts_acked``, by L
+evt_link_lost              out   8     pulse, by L: a clear lost L's part of the exchange (section 4)
 evt_done                   out   1     pulse: the exchange is done
 =========================  ====  ====  ========================================================================
 
@@ -695,6 +728,8 @@ Top port event at edge E                        Memory partition event
 fabric write or read request accepted           in the top's ``wr_*`` or ``hrd_*`` register at E+1, accepted
                                                 by ``u_mem`` at E+2
 ``fab_rd_rvalid`` and ``fab_evt_done``          ``hrd_rvalid`` and ``evt_done`` at E-1
-``fab_evt_link_reset``, ``fab_evt_link_error``  the links' ``sts_*`` pulses at E-1, which also reach
-                                                ``evt_link_reset`` at E
+``fab_evt_link_error``                          the links' ``sts_error`` pulses at E-1
+``fab_evt_link_reset``                          ``evt_link_lost`` at E-1, which follows the links'
+                                                ``sts_link_reset`` pulse at E-4 through ``evt_link_reset``
+                                                at E-3
 ==============================================  ==============================================================

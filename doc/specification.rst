@@ -320,8 +320,11 @@ face walk, which the memory partition sends with epoch 0 after the clear, would 
 be delivered by a partner as data of a later exchange. Data and acknowledgment-only flits are sent only in UP and
 are accepted only in UP, apart from the good data flit in ANSWERING of the table. Others are dropped.
 
-A link reset loses the exchange in flight on that link at both ends. It is reported on ``fab_evt_link_reset``,
-and the fabric must start the exchange again for that link.
+A reported clear loses the link's part of the exchange in flight only while that part is not complete at this
+end, that is, while a half-spinor of the face is unacknowledged or the link's receive count is not met. The
+exchange tracker then counts the link as lost and reports it on ``fab_evt_link_reset``, and the fabric must start
+the exchange again with that link. A clear that finds the link's part complete, or that comes while no exchange
+including the link is in flight, is not reported to the fabric and costs no exchange.
 
 The PHYs are reset with the unit. A PHY held in reset must discard every beat it receives, and its reset must
 outlast the round trip of the link: the flight of the last flits sent before the reset, the partner's receive
@@ -348,7 +351,7 @@ In UP the transmitter loads the next flit in this order of priority:
 2. a replay flit, once its retry word has been read at the current send pointer,
 3. a new half-spinor from staging, when no replay is pending and fewer than 64 flits are unacknowledged,
 4. an acknowledgment-only flit, for an owed NAK at once when no other flit is ready, or for an owed acknowledgment
-   after 32 cycles without a loaded flit.
+   after 8 cycles without a loaded flit.
 
 An ack field a from any good data or acknowledgment-only flit received in UP frees every flit before a, provided
 a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits. An owed NAK rides on the next data,
@@ -391,18 +394,23 @@ acknowledgment of that edge leaves. The NAK window [base, next_seq] counts a new
 
 The receiver frames beats in groups of four, counted from the last good flit. When framed, it decides every window
 once and pops it at the next edge. It hunts after reset and after any CRC failure. While it hunts, it tests one
-beat position every second cycle as an init flit (first beat equal to one of the three init values and CRC good),
-so that the pop never depends on a CRC computed in the same cycle, and realigns on one. A good flit at the current
-framing ends the hunt. A receiver that was cut off mid-flit by the neighbour's reset therefore finds the frame
-again on the neighbour's first init flit.
+beat position every second cycle, so that the pop never depends on a CRC computed in the same cycle. A window with
+a good CRC and a valid kind at the tested position (a data or acknowledgment-only flit, or an init flit with one of
+the three first beats) is taken as a flit and sets the framing, which ends the hunt. After a lost beat the receiver
+therefore finds the partner's framing on the next flit that arrives whole, at the latest on the replay that its NAK
+or the partner's timeout starts. A receiver that was cut off mid-flit by the neighbour's reset finds the frame again
+on the neighbour's first init flit.
 
 5.6 Exchange bit and start mask
 -------------------------------
 
 Each link has a transmit exchange bit (the epoch of its staging queue) and a receive exchange bit. The memory
 partition keeps one epoch bit e_L per link L, which is 0 after reset and after a link reset of L. A start packet
-carries a link mask M. For each L in M, e_L toggles, and the memory partition sends the new values to each link
-partition that serves a link in M, in order on its spinor bus. The link partition sets (does not toggle) the
+carries a link mask M. For each L in M whose send count or receive count is nonzero, e_L toggles, and the memory
+partition sends the values of every L in M to each link partition that serves a link in M, in order on its spinor
+bus. A link of M with both counts 0 keeps e_L and is finished at once. Its partner's counts on the link are 0 as
+well, so the exchange bits stay as they are at both ends, and a partner cannot run two exchanges ahead on a link
+that carries no flit to hold it back. The link partition sets (does not toggle) the
 transmit and receive exchange bits of each included link to the value given, so that a link reset racing the
 start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. The
 start reaches the link port one edge after the staging epoch changes, because it is registered. The start also
@@ -553,6 +561,12 @@ requests that meet at the ports are given in the Cradock-HXU interface specifica
 
 The exchange tracker counts halos per link at the edge at which the halo SRAM captures them, against the receive
 count of that link, and raises ``fab_evt_done`` as given in the Cradock-HXU interface specification, section 4.
+Each link partition reports for each face whether any of its half-spinors is in the spinor register, in staging or
+unacknowledged on the link (``sts_acked``). The report passes the link partition's status register, the top's
+event register and the memory partition's input register, so the tracker takes it only once the last read of the
+face has been issued for 7 edges, by which time the last spinor is in the link partition and counted in the report
+seen. The tracker also decides which reported clears lose a link's part of an exchange (section 5.2) and drives
+``fab_evt_link_reset`` with those alone.
 
 7. Projection
 =============
