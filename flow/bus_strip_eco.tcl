@@ -104,6 +104,17 @@ proc split_site {from to} {
   return $best
 }
 
+# A top buffer to be upsized, with its line in the report
+proc upsize_entry {driver receiver slew} {
+  global strip_report bus_eco_upsize
+  set inst [$driver getInst]
+  puts $strip_report [format "%-44s %-44s %8.1f %9s %9.1f %-6s %s" \
+                        [$inst getName]/[[$driver getMTerm] getName] \
+                        [[$receiver getInst] getName]/[[$receiver getMTerm] getName] \
+                        [span [pin_centre $driver] [pin_centre $receiver]] - $slew upsize $bus_eco_upsize]
+  return $inst
+}
+
 # The pieces are chosen again on the extracted routes after each round, up to
 # bus_eco_rounds, since the routes of one round move the slews of others. The
 # router's markers of round k > 1 go to 15_eco.strip<k>.drc.rpt.
@@ -156,10 +167,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
         set receiver_name "[[$receiver getInst] getName]/[[$receiver getMTerm] getName]"
         set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
         if {$slew > $bus_eco_slew} {
-          lappend upsize $driver_inst
-          puts $strip_report [format "%-44s %-44s %8.1f %9s %9.1f %-6s %s" \
-                                [$driver_inst getName]/[[$driver getMTerm] getName] $receiver_name \
-                                [span [pin_centre $driver] [pin_centre $receiver]] - $slew upsize $bus_eco_upsize]
+          lappend upsize [upsize_entry $driver $receiver $slew]
         }
       }
       continue
@@ -188,6 +196,33 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
   }
   puts $strip_report "\n$by_slack pieces over $bus_piece_limit um under the $eco_setup_margin ps setup margin,\
     $by_slew more over $bus_eco_slew ps of slew at SS"
+
+  # Scan enable pins of the partitions
+  # The top's repair sizes the buffer in front of each partition's scan_en
+  # pin to the pin's own limit in the view (304.3 ps on the link partition),
+  # and sign-off's extraction read u_link_y/scan_en 4.4 ps over it in the
+  # release 1.1 build. A top buffer that drives such a pin over scan_enable_slew
+  # takes bus_eco_upsize in place.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm scan_en]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[[$driver_inst getMaster] isBlock] || ![string match BUF* $master] || $master eq $bus_eco_upsize} continue
+    set receiver_name "[$inst getName]/scan_en"
+    set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
+    if {$slew > $scan_enable_slew} {
+      lappend upsize [upsize_entry $driver $iterm $slew]
+    }
+  }
 
   set upsize [lsort -unique $upsize]
   if {[llength $far] == 0 && [llength $upsize] == 0} {

@@ -35,4 +35,35 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Input registers by their pins
+# A bus input whose only load is a register takes 300 ps of the cycle inside
+# the partition, and the view gives its pin the slew limit that the wire to
+# the register leaves. After the RTL of commit 0ceac9c the placer pulled 27
+# spinor input registers of the link partition up to 116 um from their pins,
+# where the view's limit fell to 186.6 ps and the top's buses missed it. Such a
+# register is moved onto its pin, clamped into the core, before the scan
+# stitch and legalization.
+if {[info exists input_register_reach]} {
+  set core_box [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set cell_box [$inst getBBox]
+    set distance [expr {abs([$cell_box xMin] - $pin_x) + abs([$cell_box yMin] - $pin_y)}]
+    if {$distance <= $input_register_reach * $dbu} continue
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - [$cell_box getDX])}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - [$cell_box getDY])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "input registers: $moved moved onto their pins"
+}
+
 save_stage 6_global_place

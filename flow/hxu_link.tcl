@@ -50,3 +50,7 @@ set grid_straps {
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.65
+
+# A bus input register further than this from its pin is moved onto it after
+# global placement (flow/global_place.tcl).
+set input_register_reach 40

@@ -171,6 +171,11 @@ set bus_slew_limit     320.0
 # flow's extraction read the worst piece at 477.9 ps and sign-off at
 # 454.8 ps, so the flow's reading errs on the safe side.
 set bus_eco_slew       275.0
+
+# The partitions' scan_en pins have view limits from 272 ps (memory partition)
+# to 304 ps, so their top drivers aim lower than the bus pieces.
+set scan_enable_slew   240.0
+
 # A piece to or from a feedthrough pin stays whole, and its top repeater takes
 # this master where the piece is over the aim.
 set bus_eco_upsize     BUFx12f_ASAP7_75t_L

@@ -14,15 +14,51 @@ detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_ro
 # ----------------------------------------------------------------------------
 # Router markers
 # ----------------------------------------------------------------------------
-set markers 0
-if {[file exists $drc_file]} {
-  set report [open $drc_file]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
+proc marker_nets {drc_file} {
+  set markers 0
+  set nets {}
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    while {[gets $report line] >= 0} {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+      if {[string match "srcs:*" $line]} {
+        foreach source [lrange $line 1 end] {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+    }
+    close $report
+  }
+  list $markers [lsort -unique $nets]
+}
+
+# Markers that the router leaves after its rounds lose their nets' wires, and
+# those nets are routed again, up to marker_rounds times. On the top of commit
+# 53cd76f the router stopped with one cut spacing marker on a V6 via over
+# u_mem after five rounds that alternated between 1 and 10 markers.
+source flow/eco_edit.tcl
+set marker_rounds 2
+lassign [marker_nets $drc_file] markers nets
+for {set round 1} {$markers > 0 && $round <= $marker_rounds} {incr round} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend touched $net
     }
   }
-  close $report
+  if {[llength $touched] == 0} break
+  puts "route detail: $markers markers, round $round routes again [llength $touched] nets: [join $nets { }]"
+  set locked [eco_edit_begin]
+  file delete $drc_file
+  eco_edit_end $locked $touched $drc_file
+  lassign [marker_nets $drc_file] markers nets
 }
 save_checked_stage 14_route_detail "router markers" $markers $drc_file
 
