@@ -9,14 +9,14 @@ Protocol cases: lost beat, partner resets, empty
 1. Runs
 =======
 
-Four testbench runs put the link protocol and the exchange tracker in the cases that release 1.1 fails. Each link
-under test faces a partner node, whose link end follows the link protocol of the repaired RTL. It realigns its
-framing on any window with a good CRC and a valid kind, sends an owed acknowledgment after 8 idle cycles, and
-keeps its exchange bit for a link part with both counts 0. The node numbers its exchanges, keeps its halos across
-its own reset and then starts the exchange that was in flight, or the one after its last done. The unit's fabric
-starts an exchange again on every link that a link reset event reports lost. Exchange j of the unit pairs with
-exchange j of the node, and each end checks at its own done that every halo holds the half-spinor of the other end's
-exchange of the same number. The runs are listed in the following table.
+Four testbench runs put the link protocol and the exchange tracker in the cases that release 1.1 fails, the findings
+DR-31 to DR-34 of the Cradock-HXU design review. Each link under test faces a partner node, whose link end follows
+the link protocol of the repaired RTL. It realigns its framing on any window with a good CRC and a valid kind, sends
+an owed acknowledgment after 8 idle cycles, and keeps its exchange bit for a link part with both counts 0. The node
+numbers its exchanges, keeps its halos across its own reset and then starts the exchange that was in flight, or the
+one after its last done. The unit's fabric starts an exchange again on every link that a link reset event reports
+lost. Exchange j of the unit pairs with exchange j of the node, and each end checks at its own done that every halo
+holds the half-spinor of the other end's exchange of the same number. The runs are listed in the following table.
 
 =====================  ===================================================================  ===================
 Run                    Content                                                              Done bound (cycles)
@@ -194,8 +194,8 @@ Every item passed. The memory partition's 26 of 30 is the least count that meets
 ==============
 
 * The ends can still disagree on the exchange if the partner resets in the few cycles between one end's done and
-  the other's, because one exchange bit cannot tell the two cases apart across a unit reset. No run covers this
-  case, and none is claimed to pass it.
+  the other's, because one exchange bit cannot tell the two cases apart across a unit reset (weakness W-10 of the
+  Cradock-HXU design review). No run covers this case, and none is claimed to pass it.
 * link_reset_window accepts an event or none at each edge and checks the pairing that follows. It does not check
   the edge at which the repaired tracker starts to report a clear around a start.
 * empty_exchange did not reproduce the fault as seen between two units of release 1.1 (section 3). In a copy of the
