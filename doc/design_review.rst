@@ -475,7 +475,7 @@ W-9    A link reset decided 2 or 3     serious   The fix of W-8: staging and    
        lost exchange, the restart
        clears the count, and its done
        never comes.
-W-10   A partner reset in the few     serious   None yet. Done needs every      none                      Open. Found by
+W-10   A partner reset in the few      serious   None yet. Done needs every      none                      Open. Found by
        cycles between the edge at                half-spinor acknowledged, and                             reasoning on the
        which one end's part of an                a clear that finds the part                               repaired rules; not
        exchange on a link becomes                complete costs no exchange,                               tested.

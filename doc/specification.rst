@@ -176,15 +176,15 @@ full rate out of 4.
 3.4 Measured figures
 --------------------
 
-The bench check of sign-off ran the nine runs on the RTL of every level and gave the figures in the following
-table. In the release build's sign-off, the gate simulation group of every level ran the bench on that level's
-synthesized and final netlists, with the other levels as RTL, and every run passed (run
-record Release build and sign-off).
+The bench check of sign-off ran the runs of section 13 on the RTL of commit 0ceac9c, with the testbench of the
+run record Protocol cases, at every level and gave the figures in the following table. The gate simulation group
+of each level's sign-off runs the same bench on that level's synthesized and final netlists, with the other
+levels as RTL.
 
 =====================  ========  =====  ==================================
 Figure                 Measured  Bound  Run
 =====================  ========  =====  ==================================
-exchange_cycles        283       300    workload, with the fabric stream
+exchange_cycles        299       300    workload, with the fabric stream
 send_latency           5         7      latency
 receive_latency        5         6      latency
 =====================  ========  =====  ==================================
@@ -193,8 +193,9 @@ The send latency is taken with T_issue = 5. The memory partition of commit 31387
 generator to the bank arbiters, spends a staging credit in the cycle that it arrives and loads the first site of a
 face at the start. This brought the exchange from 297 to 283 cycles and T_issue from 6 to 5 (run record Exchange
 time margin, section 4).
-The exchange leaves 17 cycles of margin on the bench PHY model, whose latency is 2 cycles. The margin at other PHY
-latencies is not measured.
+Done waits for the acknowledgment of the last half-spinor of every link (Cradock-HXU interface specification,
+section 4), which took the exchange from 283 to 299 cycles. The exchange leaves 1 cycle of margin on the bench PHY
+model, whose latency is 2 cycles. The margin at other PHY latencies is not measured.
 
 The layout figures of the release build are given in the following table. They come from the run record
 Release build and sign-off, which names the commit, and the README's table of targets gives the rest.
@@ -341,8 +342,8 @@ PHY and its link, which this unit does not define.
 
 Sequence numbers are 7 bits and the window is 64 unacknowledged flits. The transmitter writes each new
 half-spinor into its retry buffer (three ``fakeregfile_64x64``, word seq[5:0], 192 bits) and keeps the index and
-exchange bit of each unacknowledged flit in flops beside it (64 x 10 bits). On a t link one window can span two
-exchanges, so the index cannot be derived from the sequence number. A replay sends the same seq, index, exch and
+exchange bit of each unacknowledged flit in flops beside it (64 x 10 bits). The index is kept with each flit, because a
+replay cannot derive it from the sequence number. A replay sends the same seq, index, exch and
 payload, with ack, nak and CRC rebuilt.
 
 In UP the transmitter loads the next flit in this order of priority:
@@ -1143,32 +1144,41 @@ edge. Every halo read back through ``fab_rd`` is compared with the projection of
 its face walk gives, and a partner checks that it receives the flits of its exchange in walk order. The runs are
 listed in the following table.
 
-=================  ===========================================================================================
-Run                Content
-=================  ===========================================================================================
-workload           the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
-                   fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
-latency            one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
-                   (at most 6)
-link_errors        bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays across an exchange
-                   boundary on the t links, a bad CRC on the first flit of an exchange, sequence wrap
-unit_reset         the unit reset against partners that keep running, at each beat position of a flit, and
-                   reset again while the partners still answer its first init requests
-partner_reset      a partner reset at each beat position with the unit surviving, a partner reset twice 6
-                   cycles apart, a restart of one link with a link mask
-next_exchange      the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
-                   runs ahead of the partners
-contention         bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
-                   every credit full at the start
-reset              reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
-                   a write and a read first valid at edge a+1 and held through the reset, and an access in the
-                   first cycle after reset
-config             other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
-                   unlisted addresses, the timeout and dimension registers
-link_reset_window  a partner's init request decided at each edge C from S-6 to S+6 around a start on xm, on a
-                   link UP and on one DOWN and never started, 26 cases; ``+restart_delay=80`` restarts the link
-                   80 cycles after each link reset event instead of at once
-=================  ===========================================================================================
+=====================  ===========================================================================================
+Run                    Content
+=====================  ===========================================================================================
+workload               the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
+                       fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
+latency                one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
+                       (at most 6), the receive side from partners that send to a face that sends nothing, so
+                       that done follows the last halo write
+link_errors            bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays on the t links at
+                       the start of an exchange, a bad CRC on the first flit of an exchange, sequence wrap
+unit_reset             the unit reset against partners that keep running, at each beat position of a flit, and
+                       reset again while the partners still answer its first init requests
+partner_reset          a partner reset at each beat position with the unit surviving, a partner reset twice 6
+                       cycles apart, a restart of one link with a link mask
+next_exchange          the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
+                       runs ahead of the partners
+contention             bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
+                       every credit full at the start
+reset                  reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
+                       a write and a read first valid at edge a+1 and held through the reset, and an access in the
+                       first cycle after reset
+config                 other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
+                       unlisted addresses, the timeout and dimension registers
+link_reset_window      a partner's init request decided at each edge C from S-6 to S+6 around a start on xm, on a
+                       link UP and on one DOWN and never started, 26 cases; ``+restart_delay=80`` restarts the link
+                       80 cycles after each link reset event instead of at once
+lost_beat              a beat lost by the PHY with its credit kept; this run and the three below face partner
+                       nodes that follow the protocol and check their own halos, and stand in the bench list as one
+                       entry (run record Protocol cases)
+partner_reset_ahead    a partner reset while 5 of 24 half-spinors are unacknowledged
+partner_reset_done     a partner reset after both ends completed a link's part, while the unit waits on another
+                       link
+empty_exchange         a partner that runs an exchange with no flit on the link and one of 8 before the unit
+                       starts either
+=====================  ===========================================================================================
 
 The bench PHY model holds 16 beats and has a latency of 2 cycles (4 in link_errors and 6 in contention). When an
 end is reset, the PHY still delivers the beats that end has already sent, loses the beats travelling towards it,
