@@ -102,6 +102,27 @@ if {[info exists unit_mean_outputs]} {
   restore_output_budgets
 }
 
+# The routed repair adds and sizes cells for its own margins, 12 ps of hold,
+# and so undoes part of the margins above, which stand for sign-off's other
+# reference register and later SRAM clocks. On the memory partition of commit
+# 0e5ea75 it left an SRAM input at +15.3 ps of hold in the flow, which
+# sign-off read at -2.4 ps, and scan_in[0] to a capture register at +11.2 ps
+# of setup, -3.6 ps in sign-off. A level that sets eco_margins_again takes
+# both passes once more after the repair.
+if {[info exists eco_margins_again] && $eco_margins_again} {
+  extract_for_timing
+  set trim_drc_file $build_dir/reports/15_eco.hold_trim_again.drc.rpt
+  file delete $trim_drc_file
+  source flow/hold_trim_eco.tcl
+  extract_for_timing
+  if {[info exists sram_hold_margin]} {
+    set sram_drc_file $build_dir/reports/15_eco.sram_hold_again.drc.rpt
+    file delete $sram_drc_file
+    source flow/sram_hold_eco.tcl
+  }
+  puts "eco: hold trim and SRAM hold cells again after the repair"
+}
+
 # ----------------------------------------------------------------------------
 # Timing after, router markers and antennas
 # ----------------------------------------------------------------------------
@@ -117,7 +138,9 @@ puts $summary [format "%-32s %10.1f %10.1f" "hold wns ff (ps)" $before_hold $aft
 close $summary
 
 set markers 0
-foreach file [list $drc_file $trim_drc_file $sram_drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
+foreach file [list $drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.hold_trim*.drc.rpt] \
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.sram_hold*.drc.rpt] \
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]

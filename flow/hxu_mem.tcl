@@ -138,6 +138,10 @@ set hold_trim_port_margin 25
 # (flow/sram_hold_eco.tcl).
 set sram_hold_margin  29
 
+# Both margins above are taken once more after the routed repair, which pads
+# and sizes for its own 12 ps (flow/eco.tcl).
+set eco_margins_again 1
+
 # Sign-off read up to 332 ps of slew at SS against 320 ps on a few logic and
 # hold buffer inputs that the repair had left under the limit on the global
 # routes.
