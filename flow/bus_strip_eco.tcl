@@ -130,6 +130,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
   puts $strip_report [format "%-44s %-44s %8s %9s %9s %-6s %s" driver receiver span_um slack_ps slew_ps reason site]
   set far {}
   set upsize {}
+  set reroute {}
   set by_slack 0
   set by_slew 0
   foreach net [$block getNets] {
@@ -168,6 +169,21 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
         set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
         if {$slew > $bus_eco_slew} {
           lappend upsize [upsize_entry $driver $receiver $slew]
+        }
+      } elseif {[[$driver_inst getMaster] isBlock]} {
+        # A piece that the memory partition drives, from a feedthrough
+        # repeater or a bus output, can take neither a repeater nor a larger
+        # driver here. Over the aim, it loses its wires and is routed again,
+        # once the round's other edits are placed: in the build of commit
+        # 0e5ea75 the router ran ft_t_out[190] to ret_t_data[62] 274.5 um for
+        # 141.4 um of span, 409.5 ps of slew at SS in sign-off.
+        set receiver_name "[[$receiver getInst] getName]/[[$receiver getMTerm] getName]"
+        set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
+        if {$slew > $bus_eco_slew} {
+          lappend reroute $net
+          puts $strip_report [format "%-44s %-44s %8.1f %9s %9.1f %-6s" \
+                                [[$driver getInst] getName]/[[$driver getMTerm] getName] $receiver_name \
+                                [span [pin_centre $driver] [pin_centre $receiver]] - $slew route]
         }
       }
       continue
@@ -225,12 +241,12 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
   }
 
   set upsize [lsort -unique $upsize]
-  if {[llength $far] == 0 && [llength $upsize] == 0} {
+  if {[llength $far] == 0 && [llength $upsize] == 0 && [llength $reroute] == 0} {
     puts "bus strip: round $strip_round, no piece under the setup margin or over the slew"
     break
   } else {
     set locked [eco_edit_begin]
-    set nets {}
+    set nets $reroute
     foreach entry $far {
       lassign $entry net x y driver
       set name [$net getName]
@@ -292,8 +308,10 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
         $inst setPlacementStatus $status
       }
     }
-    puts $strip_report "\n[llength $far] strip repeaters, [llength $upsize] repeaters upsized\n"
-    puts "bus strip: round $strip_round, [llength $far] strip repeaters, [llength $upsize] repeaters upsized"
+    puts $strip_report "\n[llength $far] strip repeaters, [llength $upsize] repeaters upsized,\
+      [llength $reroute] pieces routed again\n"
+    puts "bus strip: round $strip_round, [llength $far] strip repeaters, [llength $upsize] repeaters upsized,\
+      [llength $reroute] pieces routed again"
   }
 }
 close $strip_report

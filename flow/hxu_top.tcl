@@ -181,8 +181,10 @@ set scan_enable_slew   240.0
 set bus_eco_upsize     BUFx12f_ASAP7_75t_L
 # Rounds of the choice: with one round, in the fourth trial of this stage
 # (runs/bus_slew_eco.rst), the routes of the round's own repeaters left 5
-# pieces over the limit at SS.
-set bus_eco_rounds     2
+# pieces over the limit at SS. With two rounds and pieces routed again, the
+# second round's edits left one piece into a channel repeater at 326.8 ps in
+# sign-off (build of commit 0e5ea75 with the memory partition's second pass).
+set bus_eco_rounds     3
 
 # ----------------------------------------------------------------------------
 # Placement and routing
