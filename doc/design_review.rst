@@ -487,6 +487,14 @@ W-10   A partner reset in the few      serious   None yet. Done needs every     
        exchange again, or the other
        way round, and the two ends
        pair different exchanges.
+W-11   The link_reset_window run       minor     None yet. It needs a case at    link_reset_window         Open. Not tested.
+       accepts an event or none at               S-4 and S-3 that tells the
+       each edge around a start and              first row of the outcome table
+       checks the pairing that                   from the second.
+       follows, so it does not check
+       the edge at which the repaired
+       tracker starts to report a
+       clear.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 7. Review of the far-bit and clock-spine revision
