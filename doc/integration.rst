@@ -291,3 +291,26 @@ following changes concern integration.
   block that stands in for ``hxu_mem`` must have them (Cradock-HXU interface specification, section 9).
 
 The known misses of release 1.1 are those of the release note, section 5.
+
+14. Link protocol repair
+========================
+
+The RTL of commit 0ceac9c repairs the link protocol and the exchange tracker (Cradock-HXU specification, sections
+5.2 to 5.6, and Cradock-HXU interface specification, sections 4 and 6.5). The top's ports, their budgets and the die
+stay as in release 1.1. The following changes concern integration.
+
+- ``fab_evt_done`` comes only once every half-spinor of the exchange is acknowledged by the partner, so the
+  exchange takes 299 cycles on the bench PHY of 2 cycles (section 6).
+- ``fab_evt_link_reset[L]`` pulses only for a partner reset that lost L's part of the exchange in flight, and is
+  sampled 6 edges after the link port decides the request (3 edges later than in release 1.1), always before the
+  ``fab_evt_done`` of that exchange. The fabric rules of section 7 say what the fabric does with it and after its
+  own unit reset.
+- An acknowledgment-only flit goes out after 8 cycles without a loaded flit (32 in release 1.1), and a start leaves
+  the exchange bit of a link with send and receive count 0 as it is. A neighbour of release 1.1 toggles that bit and
+  therefore cannot run an exchange with no flit on the link against a unit of this RTL (run record Protocol cases,
+  section 6).
+- The link partition has a new output ``sts_acked`` and the memory partition the inputs ``sts_link_acked`` and the
+  outputs ``evt_link_lost``, which the top wires through its event register (Cradock-HXU interface specification,
+  sections 8 and 9). A block that stands in for either partition must have them.
+- A partner reset in the few cycles between the two ends' done can still pair different exchanges (weakness W-10 of
+  the Cradock-HXU design review).
