@@ -158,6 +158,28 @@ flat-budgets-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/
 	  else echo "lowered_budget: the check did not fail as expected (exit $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# SLVT share of the final cells
+# ----------------------------------------------------------------------------
+# The specification's share is measured on the final database of every level,
+# with the cells that the clock tree, repair and ECO stages add after
+# placement, and over the whole unit.
+SLVT_DIR    ?= $(FLAT_DIR)/slvt
+
+slvt-final: checks/slvt_share.py
+	@python3 checks/slvt_share.py $(foreach level,$(FLAT_LEVELS),--level $(level)=$(FLOW_BUILD)/$(level)/$(FINAL_STAGE).def)
+
+# The check must fail on a memory partition whose LVT cells are all SLVT.
+slvt-final-broken: checks/slvt_share.py tests/cases/final_slvt_share.sed
+	@mkdir -p $(SLVT_DIR)
+	@sed -f tests/cases/final_slvt_share.sed $(FLOW_BUILD)/hxu_mem/$(FINAL_STAGE).def > $(SLVT_DIR)/hxu_mem.def
+	@python3 checks/slvt_share.py --level hxu_link=$(FLOW_BUILD)/hxu_link/$(FINAL_STAGE).def \
+	  --level hxu_mem=$(SLVT_DIR)/hxu_mem.def --level hxu_top=$(FLOW_BUILD)/hxu_top/$(FINAL_STAGE).def \
+	  > $(SLVT_DIR)/broken.log; status=$$?; cat $(SLVT_DIR)/broken.log; \
+	  expected=$$(sed -n 's/^# expect: //p' tests/cases/final_slvt_share.sed); \
+	  if [ $$status -eq 1 ] && grep -qF "$$expected" $(SLVT_DIR)/broken.log; then echo "final_slvt_share: failed as expected"; \
+	  else echo "final_slvt_share: the check did not fail as expected (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # IR drop estimate of the top
 # ----------------------------------------------------------------------------
 # The feed points are sign-off's, and each partition takes the power of its
@@ -201,6 +223,7 @@ ir-estimate-broken: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
 	    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
 	  done; exit $$fail
 
-.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken flat-budgets-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT
+.PHONY: flat-timing flat-timing-broken flat-final flat-final-broken flat-budgets-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT \
+        slvt-final slvt-final-broken
 .PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power \
             $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef
