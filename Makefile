@@ -94,7 +94,7 @@ bus-loads: $(FLOW_BUILD)/hxu_top/8_detail_place.odb flow/bus_loads.py
 # SIGNOFF_ARGS passes options to every level's run, such as --record after a
 # change that moves the recorded figures.
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS := $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush slvt-final
+SIGNOFF_CHECKS := $(addprefix check-,$(SIGNOFF_LEVELS)) flat-final scan-flush scan-enable slvt-final
 
 signoff: all
 	mkdir -p $(FLOW_BUILD)/signoff && touch $(FLOW_BUILD)/signoff/started; \

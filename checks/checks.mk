@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: flat timing, clock arrivals and IR estimate
+# checks.mk: flat timing, clocks, scan enable, SLVT share and IR
 # ============================================================================
 # Included after flow.mk, whose tool layer gives place_and_route and PNR.
 
@@ -158,6 +158,51 @@ flat-budgets-broken: $(FINAL_INPUTS) checks/flat_timing.tcl checks/kit.tcl flow/
 	  else echo "lowered_budget: the check did not fail as expected (exit $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Scan enable settling
+# ----------------------------------------------------------------------------
+# Case analysis holds scan_en in both modes, but capture runs at the
+# functional clock. The tester leaves SCAN_ENABLE_CYCLES functional cycles
+# between the scan_en edge and the capture pulse, and every pin that scan_en
+# reaches must settle within them at SS and FF, in each partition from its own
+# pin and across the unit from the top's port.
+SCAN_ENABLE_CYCLES := 2
+SCAN_ENABLE_DIR    ?= $(FLAT_DIR)/scan_enable
+SCAN_ENABLE_SCOPES := hxu_link hxu_mem hxu_top
+scan_enable_env     = $(foreach level,$(FLAT_LEVELS),NETLIST_$(level)=$(FINAL_DIR)/$(level)/final.v \
+                        SPEF_$(level)=$(FINAL_DIR)/$(level)/final.spef)
+
+# $(call scan_enable_paths,OUT_DIR,SCOPE,EXTRA_ENV)
+scan_enable_paths = mkdir -p $(1) && rm -f $(1)/$(2)_*.json && env OUT_DIR=$(1) SCAN_SCOPE=$(2) $(scan_enable_env) $(3) \
+  $(PNR) -log $(1)/$(2).log checks/scan_enable.tcl > /dev/null 2>&1 || { tail -n 20 $(1)/$(2).log; exit 1; }
+
+# $(call scan_enable_verdict,OUT_DIR,SCOPES,CYCLES)
+scan_enable_verdict = python3 checks/scan_enable.py $(1) $$(for scope in $(2); do echo --scope $$scope; done) --cycles $(3) \
+  > $(1)/scan_enable.rpt; status=$$?; cat $(1)/scan_enable.rpt; exit $$status
+
+scan-enable: $(FINAL_INPUTS) checks/scan_enable.tcl checks/scan_enable.py checks/kit.tcl
+	@for scope in $(SCAN_ENABLE_SCOPES); do $(call scan_enable_paths,$(SCAN_ENABLE_DIR),$${scope},); done
+	@$(call scan_enable_verdict,$(SCAN_ENABLE_DIR),$(SCAN_ENABLE_SCOPES),$(SCAN_ENABLE_CYCLES))
+
+# The check must fail on the memory partition with every resistance and
+# capacitance of its parasitics scaled, and on the measured paths held to one
+# cycle fewer than stated.
+SCAN_ENABLE_BROKEN := $(SCAN_ENABLE_DIR)/broken
+scan-enable-broken: $(FINAL_INPUTS) checks/scan_enable.tcl checks/scan_enable.py checks/kit.tcl
+	@mkdir -p $(SCAN_ENABLE_BROKEN)/slow_memory_wires $(SCAN_ENABLE_BROKEN)/fewer_cycles
+	@$(call scale_spef,$(SPEF_SCALE),.,$(FINAL_DIR)/hxu_mem/final.spef,$(SCAN_ENABLE_BROKEN)/scaled.spef)
+	@$(call scan_enable_paths,$(SCAN_ENABLE_BROKEN)/slow_memory_wires,hxu_mem,SPEF_hxu_mem=$(SCAN_ENABLE_BROKEN)/scaled.spef)
+	@for scope in $(SCAN_ENABLE_SCOPES); do $(call scan_enable_paths,$(SCAN_ENABLE_BROKEN)/fewer_cycles,$${scope},); done
+	@fail=0; \
+	  for case in slow_memory_wires:hxu_mem:$(SCAN_ENABLE_CYCLES) \
+	              fewer_cycles:"$(SCAN_ENABLE_SCOPES)":$(shell expr $(SCAN_ENABLE_CYCLES) - 1); do \
+	    name=$${case%%:*}; rest=$${case#*:}; scopes=$${rest%%:*}; cycles=$${rest#*:}; \
+	    ( $(call scan_enable_verdict,$(SCAN_ENABLE_BROKEN)/$$name,$$scopes,$$cycles) ) > /dev/null; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^SCAN ENABLE FAIL: ' $(SCAN_ENABLE_BROKEN)/$$name/scan_enable.rpt; then \
+	      grep '^SCAN ENABLE FAIL: ' $(SCAN_ENABLE_BROKEN)/$$name/scan_enable.rpt; echo "$$name: failed as expected"; \
+	    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
+	  done; exit $$fail
+
+# ----------------------------------------------------------------------------
 # SLVT share of the final cells
 # ----------------------------------------------------------------------------
 # The specification's share is measured on the final database of every level,
@@ -224,6 +269,6 @@ ir-estimate-broken: $(IR_INPUTS) checks/ir_estimate.tcl checks/kit.tcl
 	  done; exit $$fail
 
 .PHONY: flat-timing flat-timing-broken flat-final flat-final-broken flat-budgets-broken ir-estimate ir-estimate-broken FLAT_SNAPSHOT \
-        slvt-final slvt-final-broken
+        slvt-final slvt-final-broken scan-enable scan-enable-broken
 .PRECIOUS: $(FLAT_DIR)/%/placed.odb $(FLAT_DIR)/%/placed.v $(FLAT_DIR)/%/placed.spef $(FLAT_DIR)/%/placed.power \
             $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef
