@@ -7,47 +7,64 @@
 -- ----------------------------------------------------------------------------
 -- Sequence numbers are cut to 2 bits with a window of 2 (the design has 7 bits
 -- and 64), so the retry slot is seq[0] and the duplicate range is the 2 numbers
--- below the expected one. Each session carries two exchanges of three data
--- flits per direction, so sequence numbers wrap and slots are reused.
--- Left out: beats, framing and hunting (a flit cut by a reset is a flit with a
--- bad CRC here), credits (a channel holds at most CHAN_CAP flits), the
--- 32-cycle acknowledgment timer (an acknowledgment-only flit may go when an
--- acknowledgment is owed, no data flit can go and the outgoing channel is
--- empty) and the timeout count (a timeout fires only when every flit has been
--- sent and both channels are empty, so a timeout shorter than the round trip
--- is not covered). Faults act on the flit at the head of a channel, which
--- covers a fault at any position.
+-- below the expected one. The fabric of each end runs three exchanges in
+-- order. The first and the last carry EXCH_ITEMS half-spinors each way, and
+-- the second (EMPTY_EXCHANGE) has send and receive counts of 0 on the link.
+-- In ONE_WAY_EXCHANGE, if set, only end 0 sends.
 --
--- PHY_FLUSH = true models the PHY rule that a reset drops every flit in
--- flight in both directions: a reset is released only when its outgoing
--- channel has drained, and the release empties its incoming channel.
--- With PHY_FLUSH = false the model finds the stale answer counterexample.
+-- Beats, framing and hunting are left out, so the rule that a hunting
+-- receiver frames on any good flit is checked only in link_pipeline.m. A flit
+-- cut by a reset is a flit with a bad CRC here. Also left out are credits (a
+-- channel holds at most CHAN_CAP flits), the 8-cycle acknowledgment-only
+-- timer (an acknowledgment-only flit may go when one is owed, no data flit can
+-- go and the outgoing channel is empty) and the timeout count (a timeout fires
+-- only when every flit has been sent and both channels are empty, so a
+-- timeout shorter than the round trip is not covered). Faults act on the flit
+-- at the head of a channel, which covers a fault at any position. The other
+-- links of the node show only as a done that may come any time after the
+-- link's own part is complete.
 --
--- Each end has the fabric's epoch of the link beside the link's own exchange
--- bits. A start sets both bits to the new epoch, a spinor of another epoch is
--- dropped at staging, and a reported link reset restarts the exchange and
--- stops its walk (the port drops what the old walk still stages).
--- RESET_REPORTS_EPOCH = false is the rule that reports a link reset only for
--- a request received in UP, and loses liveness.
+-- PHY_FLUSH = true models the PHY rule that a reset drops every flit in flight
+-- in both directions. A reset is released only when its outgoing channel has
+-- drained, and the release empties its incoming channel.
+--
+-- Each end has the memory partition's epoch e_L and exchange tracker beside
+-- the link's exchange bits, and the fabric's count of exchanges done on the
+-- link, which a unit reset keeps. DONE_NEEDS_ACK, LOST_NEEDS_OPEN_PART and
+-- TOGGLE_EMPTY, each set to its other value, put back one rule of release 1.1.
+--
+-- RESET_IN_WINDOW = false takes a unit reset only where its outcome is
+-- settled (reset_allowed). A reset between one end's completion of an
+-- exchange and the other's makes the two ends pair different exchanges, which
+-- one exchange bit cannot tell apart after the reset.
 
 const
   SEQ_MOD: 4;
   WINDOW: 2;
-  EXCH_ITEMS: 3;
-  EXCHANGES: 2;
-  ITEMS: 6;
+  EXCH_ITEMS: 2;
+  EXCHANGES: 3;
+  EMPTY_EXCHANGE: 2;
+  ONE_WAY_EXCHANGE: 0;
+  ITEMS: 4;
   CHAN_CAP: 2;
   MAX_RESETS: 1;
   MAX_FAULTS: 2;
   SESS_MOD: 4;
   PHY_FLUSH: true;
   RESET_REPORTS_EPOCH: true;
+  DONE_NEEDS_ACK: true;
+  LOST_NEEDS_OPEN_PART: true;
+  TOGGLE_EMPTY: false;
+  RESET_IN_WINDOW: false;
 
 type
   EndId: 0..1;
   SeqNum: 0..SEQ_MOD-1;
   SlotId: 0..WINDOW-1;
   ItemId: 0..ITEMS-1;
+  ExchId: 1..EXCHANGES;
+  ExchCount: 0..EXCHANGES;
+  IndexId: 0..EXCH_ITEMS-1;
   SessId: 0..SESS_MOD-1;
   LinkState: enum { RESET, DOWN, ANSWERING, UP };
   FlitKind: enum { DATA, ACKONLY, REQUEST, ANSWER, CONFIRM };
@@ -59,6 +76,8 @@ type
     ack: SeqNum;
     nak: boolean;
     exch: boolean;
+    exchange: ExchId;
+    index: IndexId;
     item: ItemId;
     sess: SessId;
     source: SessId;
@@ -73,6 +92,8 @@ type
   RetrySlot: record
     valid: boolean;
     exch: boolean;
+    exchange: ExchId;
+    index: IndexId;
     item: ItemId;
   end;
 
@@ -82,18 +103,15 @@ type
   end;
 
   LinkEnd: record
+    -- link port
     state: LinkState;
     next_seq: SeqNum;
     base: SeqNum;
     send_ptr: SeqNum;
     retry: array [SlotId] of RetrySlot;
     confirm_owed: boolean;
-    epoch: boolean;
     tx_exch: boolean;
     rx_exch: boolean;
-    started: 0..EXCHANGES;
-    produced: 0..EXCH_ITEMS;
-    received: 0..EXCH_ITEMS;
     expected: SeqNum;
     nak_pending: boolean;
     nak_owed: boolean;
@@ -103,6 +121,14 @@ type
     delivered: 0..ITEMS;
     sess: SessId;
     source: SessId;
+
+    -- exchange tracker and fabric
+    epoch: boolean;
+    busy: boolean;
+    lost: boolean;
+    produced: 0..EXCH_ITEMS;
+    received: 0..EXCH_ITEMS;
+    finished: ExchCount;
   end;
 
 var
@@ -127,6 +153,98 @@ end;
 function unacked(e: EndId): 0..SEQ_MOD-1;
 begin
   return seq_dist(ends[e].base, ends[e].next_seq);
+end;
+
+-- ----------------------------------------------------------------------------
+-- Exchange counts
+-- ----------------------------------------------------------------------------
+-- Half-spinors that end e sends on the link in exchange x
+function send_count(x: ExchId; e: EndId): 0..EXCH_ITEMS;
+begin
+  if x = EMPTY_EXCHANGE | (x = ONE_WAY_EXCHANGE & e = 1) then
+    return 0;
+  end;
+  return EXCH_ITEMS;
+end;
+
+function uses_link(x: ExchId): boolean;
+begin
+  return send_count(x, 0) > 0 | send_count(x, 1) > 0;
+end;
+
+function current(e: EndId): ExchId;
+begin
+  return ends[e].finished + 1;
+end;
+
+-- First exchange from x on that has a flit on the link
+function next_used(x: 1..EXCHANGES+1): 1..EXCHANGES+1;
+var n: 1..EXCHANGES+1;
+begin
+  n := x;
+  while n <= EXCHANGES & !uses_link(n) do
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function sending_done(e: EndId): boolean;
+begin
+  return ends[e].produced = send_count(current(e), e);
+end;
+
+function receiving_done(e: EndId): boolean;
+begin
+  return ends[e].received = send_count(current(e), 1 - e);
+end;
+
+-- The link's part of the exchange in flight, as the tracker sees it
+function part_complete(e: EndId): boolean;
+begin
+  return sending_done(e) & receiving_done(e) & unacked(e) = 0;
+end;
+
+function done_ready(e: EndId): boolean;
+begin
+  return sending_done(e) & receiving_done(e) & (unacked(e) = 0 | !DONE_NEEDS_ACK);
+end;
+
+-- Last exchange whose part on the link is complete at end e in fact, whatever
+-- the end has reported. A flit still unacknowledged keeps its exchange open.
+function settled(e: EndId): ExchCount;
+var n: ExchCount;
+begin
+  n := ends[e].finished;
+  if ends[e].busy & !ends[e].lost & part_complete(e) then
+    n := n + 1;
+  end;
+  for s: SlotId do
+    if ends[e].retry[s].valid & ends[e].retry[s].exchange <= n then
+      n := ends[e].retry[s].exchange - 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A reset of end e is outside the window when its fabric starts next the
+-- exchange that the partner has settled up to, and the partner cannot
+-- complete that exchange before the request arrives, because end e has not
+-- yet taken every half-spinor that the partner sends in it.
+function reset_allowed(e: EndId): boolean;
+var next: 1..EXCHANGES+1;
+begin
+  if RESET_IN_WINDOW then
+    return true;
+  end;
+  next := next_used(ends[e].finished + 1);
+  if next_used(settled(1 - e) + 1) != next then
+    return false;
+  end;
+  if next > EXCHANGES then
+    return true;
+  end;
+  return !(ends[e].busy & current(e) = next &
+           ends[e].received = send_count(next, 1 - e));
 end;
 
 -- ----------------------------------------------------------------------------
@@ -183,7 +301,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- State clear (reset release or init request)
+-- Link clear and unit reset
 -- ----------------------------------------------------------------------------
 procedure clear_sequence(e: EndId);
 begin
@@ -193,6 +311,8 @@ begin
   for s: SlotId do
     ends[e].retry[s].valid := false;
     undefine ends[e].retry[s].exch;
+    undefine ends[e].retry[s].exchange;
+    undefine ends[e].retry[s].index;
     undefine ends[e].retry[s].item;
   end;
   ends[e].confirm_owed := false;
@@ -209,22 +329,21 @@ begin
   undefine ends[e].source;
 end;
 
--- The fabric drops the exchange of the link on a reported link reset.
-procedure restart_fabric(e: EndId);
-begin
-  ends[e].epoch := false;
-  ends[e].started := 0;
-  ends[e].produced := 0;
-  ends[e].received := 0;
-end;
-
--- A clear in UP always reports a link reset. A clear in DOWN reports one
--- once a start has reached the link, because the fabric's epoch would
--- otherwise differ from the cleared tx epoch.
+-- The link reports the clear in UP, and in DOWN once a start has reached it.
+-- In DOWN without a start e_L is already 0 and no exchange is in flight, so
+-- the model reports every clear. The tracker counts the link lost only while
+-- its part of the exchange in flight is open.
 procedure clear_by_request(e: EndId);
 begin
-  if ends[e].state = UP | (RESET_REPORTS_EPOCH & ends[e].started > 0) then
-    restart_fabric(e);
+  if ends[e].state = UP | RESET_REPORTS_EPOCH then
+    cover ends[e].busy & !ends[e].lost & !part_complete(e) "clear of an open part";
+    cover ends[e].busy & !ends[e].lost & part_complete(e) "clear of a complete part";
+    cover !ends[e].busy & ends[e].finished > 0 "clear between exchanges";
+    if ends[e].busy & !ends[e].lost &
+       (!LOST_NEEDS_OPEN_PART | !part_complete(e)) then
+      ends[e].lost := true;
+    end;
+    ends[e].epoch := false;
   end;
 end;
 
@@ -236,22 +355,39 @@ begin
   ends[e].sess := (ends[e].sess + 1) % SESS_MOD;
 end;
 
+-- The fabric keeps its count of finished exchanges across the reset.
+procedure unit_reset(e: EndId);
+begin
+  resets := resets + 1;
+  new_session(e);
+  ends[e].epoch := false;
+  ends[e].busy := false;
+  ends[e].lost := false;
+  ends[e].produced := 0;
+  ends[e].received := 0;
+  ends[e].state := RESET;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Receive processing in UP
 -- ----------------------------------------------------------------------------
 procedure take_ack(e: EndId; f: Flit);
 var progress: 0..SEQ_MOD-1;
+    slot: SlotId;
 begin
   progress := seq_dist(ends[e].base, f.ack);
   if progress > 0 & progress <= unacked(e) then
     for i: 0..SEQ_MOD-1 do
       if i < progress then
+        slot := seq_add(ends[e].base, i) % WINDOW;
         assert !isundefined(f.source) & f.source = ends[e].sess &
-          ends[e].retry[seq_add(ends[e].base, i) % WINDOW].item < f.got
+          ends[e].retry[slot].item < f.got
           "flit freed that the partner has not delivered";
-        ends[e].retry[seq_add(ends[e].base, i) % WINDOW].valid := false;
-        undefine ends[e].retry[seq_add(ends[e].base, i) % WINDOW].exch;
-        undefine ends[e].retry[seq_add(ends[e].base, i) % WINDOW].item;
+        ends[e].retry[slot].valid := false;
+        undefine ends[e].retry[slot].exch;
+        undefine ends[e].retry[slot].exchange;
+        undefine ends[e].retry[slot].index;
+        undefine ends[e].retry[slot].item;
       end;
     end;
     if seq_dist(ends[e].base, ends[e].send_ptr) < progress then
@@ -279,9 +415,10 @@ begin
   end;
   assert f.sess = ends[e].source "data of two sender sessions mixed";
   assert f.item = ends[e].delivered "data out of order, lost or duplicated";
-  assert f.exch = ends[e].rx_exch "data of another exchange delivered";
-  assert f.exch = (f.item / EXCH_ITEMS % 2 = 0) "exchange bit not the one sent";
-  assert ends[e].received < EXCH_ITEMS "more data than the exchange holds";
+  assert ends[e].busy & !ends[e].lost & f.exchange = current(e)
+    "half-spinor of another exchange delivered";
+  assert f.index = ends[e].received & ends[e].received < send_count(f.exchange, 1 - e)
+    "half-spinor delivered twice in its exchange";
   ends[e].delivered := ends[e].delivered + 1;
   ends[e].received := ends[e].received + 1;
   ends[e].expected := seq_add(ends[e].expected, 1);
@@ -297,6 +434,7 @@ begin
     if f.exch = ends[e].rx_exch then
       deliver(e, f);
     else
+      cover f.exchange > ends[e].finished + 1 "half-spinor of the next exchange held";
       ends[e].held.valid := true;
       ends[e].held.flit := f;
     end;
@@ -369,9 +507,14 @@ begin
   for e: EndId do
     undefine ends[e];
     clear_sequence(e);
-    restart_fabric(e);
     ends[e].sess := e;
     ends[e].state := DOWN;
+    ends[e].epoch := false;
+    ends[e].busy := false;
+    ends[e].lost := false;
+    ends[e].produced := 0;
+    ends[e].received := 0;
+    ends[e].finished := 0;
     flush(e);
   end;
   resets := 0;
@@ -404,7 +547,7 @@ ruleset e: EndId do
 
   rule "send new data"
     ends[e].state = UP & !ends[e].confirm_owed & chan[e].count < CHAN_CAP &
-    ends[e].started > 0 & ends[e].produced < EXCH_ITEMS &
+    ends[e].busy & !ends[e].lost & !sending_done(e) &
     ends[e].epoch = ends[e].tx_exch &
     ends[e].send_ptr = ends[e].next_seq & unacked(e) < WINDOW
   ==>
@@ -415,11 +558,15 @@ ruleset e: EndId do
     assert !ends[e].retry[slot].valid "retry slot overwritten while unacknowledged";
     ends[e].retry[slot].valid := true;
     ends[e].retry[slot].exch := ends[e].tx_exch;
+    ends[e].retry[slot].exchange := current(e);
+    ends[e].retry[slot].index := ends[e].produced;
     ends[e].retry[slot].item := ends[e].next_item;
     undefine f;
     f.kind := DATA;
     f.seq := ends[e].next_seq;
     f.exch := ends[e].tx_exch;
+    f.exchange := current(e);
+    f.index := ends[e].produced;
     f.item := ends[e].next_item;
     send_with_ack(e, f);
     ends[e].next_seq := seq_add(ends[e].next_seq, 1);
@@ -441,6 +588,8 @@ ruleset e: EndId do
     f.kind := DATA;
     f.seq := ends[e].send_ptr;
     f.exch := ends[e].retry[slot].exch;
+    f.exchange := ends[e].retry[slot].exchange;
+    f.index := ends[e].retry[slot].index;
     f.item := ends[e].retry[slot].item;
     send_with_ack(e, f);
     ends[e].send_ptr := seq_add(ends[e].send_ptr, 1);
@@ -450,7 +599,7 @@ ruleset e: EndId do
     ends[e].state = UP & !ends[e].confirm_owed & chan[e].count = 0 &
     (ends[e].ack_owed | ends[e].nak_owed) &
     ends[e].send_ptr = ends[e].next_seq &
-    !(ends[e].started > 0 & ends[e].produced < EXCH_ITEMS & unacked(e) < WINDOW)
+    !(ends[e].busy & !ends[e].lost & !sending_done(e) & unacked(e) < WINDOW)
   ==>
   var f: Flit;
   begin
@@ -481,26 +630,28 @@ ruleset e: EndId do
 
   -- A spinor of another epoch is dropped at the staging write.
   rule "stale spinor dropped"
-    ends[e].state != RESET & ends[e].started > 0 &
-    ends[e].produced < EXCH_ITEMS & ends[e].epoch != ends[e].tx_exch
+    ends[e].state != RESET & ends[e].busy & !ends[e].lost & !sending_done(e) &
+    ends[e].epoch != ends[e].tx_exch
   ==>
   begin
     ends[e].produced := ends[e].produced + 1;
-    ends[e].next_item := ends[e].next_item + 1;
   end;
 
+  -- The link partition sets both exchange bits to the epoch that it is given,
+  -- which a start toggles only where the link carries a flit.
   rule "start exchange"
-    ends[e].state != RESET & ends[e].started < EXCHANGES &
-    (ends[e].started = 0 |
-     (ends[e].produced = EXCH_ITEMS & ends[e].received = EXCH_ITEMS))
+    ends[e].state != RESET & !ends[e].busy & ends[e].finished < EXCHANGES
   ==>
   begin
-    ends[e].epoch := !ends[e].epoch;
-    ends[e].tx_exch := ends[e].epoch;
-    ends[e].rx_exch := ends[e].epoch;
-    ends[e].started := ends[e].started + 1;
+    ends[e].busy := true;
+    ends[e].lost := false;
     ends[e].produced := 0;
     ends[e].received := 0;
+    if TOGGLE_EMPTY | uses_link(current(e)) then
+      ends[e].epoch := !ends[e].epoch;
+    end;
+    ends[e].tx_exch := ends[e].epoch;
+    ends[e].rx_exch := ends[e].epoch;
     if ends[e].held.valid & ends[e].held.flit.exch = ends[e].rx_exch then
       ends[e].held.valid := false;
       deliver(e, ends[e].held.flit);
@@ -508,25 +659,34 @@ ruleset e: EndId do
     end;
   end;
 
-  rule "reset asserted, last flit cut"
-    resets < MAX_RESETS & ends[e].state != RESET & chan[e].count > 0
+  -- A lost part is started again as the same exchange after this done.
+  rule "exchange done"
+    ends[e].busy & (ends[e].lost | done_ready(e))
   ==>
   begin
-    resets := resets + 1;
+    cover !uses_link(current(e)) & ends[1 - e].finished + 1 < current(e)
+      "exchange without flits done ahead of the partner";
+    if !ends[e].lost then
+      ends[e].finished := ends[e].finished + 1;
+    end;
+    ends[e].busy := false;
+    ends[e].lost := false;
+  end;
+
+  rule "reset asserted, last flit cut"
+    resets < MAX_RESETS & ends[e].state != RESET & chan[e].count > 0 &
+    reset_allowed(e)
+  ==>
+  begin
     chan[e].queue[chan[e].count - 1].good := false;
-    new_session(e);
-    restart_fabric(e);
-    ends[e].state := RESET;
+    unit_reset(e);
   end;
 
   rule "reset asserted between flits"
-    resets < MAX_RESETS & ends[e].state != RESET
+    resets < MAX_RESETS & ends[e].state != RESET & reset_allowed(e)
   ==>
   begin
-    resets := resets + 1;
-    new_session(e);
-    restart_fabric(e);
-    ends[e].state := RESET;
+    unit_reset(e);
   end;
 
   rule "reset released"
@@ -572,9 +732,8 @@ invariant "retry slots hold exactly the unacknowledged flits"
 invariant "window never exceeded"
   forall e: EndId do unacked(e) <= WINDOW end;
 
-liveness "link up and every exchange delivered"
+liveness "every exchange done at both ends"
   forall e: EndId do
-    ends[e].state = UP & ends[e].started = EXCHANGES &
-    ends[e].produced = EXCH_ITEMS & ends[e].received = EXCH_ITEMS &
+    ends[e].state = UP & ends[e].finished = EXCHANGES & !ends[e].busy &
     unacked(e) = 0 & !ends[e].held.valid
   end;

@@ -2,12 +2,13 @@
 # model.mk: build and run the Murphi link models
 # ============================================================================
 
-MURPHI_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-BUILD_DIR    ?= build
-MURPHI_BUILD ?= $(BUILD_DIR)/murphi
-RUMUR        ?= rumur
-MURPHI_CC    ?= cc
-MURPHI_LIMIT ?= 300
+MURPHI_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR      ?= build
+MURPHI_BUILD   ?= $(BUILD_DIR)/murphi
+RUMUR          ?= rumur
+MURPHI_CC      ?= cc
+MURPHI_LIMIT   ?= 300
+MURPHI_THREADS ?= 4
 
 # ----------------------------------------------------------------------------
 # Variants
@@ -15,41 +16,55 @@ MURPHI_LIMIT ?= 300
 # Each variant is the model with some constant lines replaced. A variant
 # listed under MURPHI_FAILING must fail with the message given, which shows
 # that the property catches the fault put in.
+# Failing variants run on one thread, so that each gives its shortest
+# counterexample and the same one in every run. A liveness failure is found
+# only after the whole state space, so those run on four.
 
-MURPHI_PASSING := messages messages_resets pipeline
-MURPHI_FAILING := messages_noflush messages_epoch pipeline_window pipeline_read pipeline_credit
+MURPHI_PASSING := messages messages_wrap messages_one_way messages_resets pipeline
+MURPHI_FAILING := messages_noflush messages_epoch \
+                  pipeline_window pipeline_read pipeline_credit
 
-messages_source         := link_messages.m
-messages_edit           :=
+messages_source               := link_messages.m
+messages_edit                 :=
 
-messages_resets_source  := link_messages.m
-messages_resets_edit    := -e 's/^  EXCH_ITEMS: 3;/  EXCH_ITEMS: 2;/' \
-                           -e 's/^  ITEMS: 6;/  ITEMS: 4;/' \
-                           -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
-                           -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
+messages_wrap_source          := link_messages.m
+messages_wrap_edit            := -e 's/^  EXCH_ITEMS: 2;/  EXCH_ITEMS: 3;/' \
+                                 -e 's/^  ITEMS: 4;/  ITEMS: 6;/'
 
-pipeline_source         := link_pipeline.m
-pipeline_edit           :=
+messages_one_way_source       := link_messages.m
+messages_one_way_edit         := -e 's/^  ONE_WAY_EXCHANGE: 0;/  ONE_WAY_EXCHANGE: 3;/'
 
-messages_noflush_source := link_messages.m
-messages_noflush_edit   := -e 's/^  PHY_FLUSH: true;/  PHY_FLUSH: false;/'
-messages_noflush_expect := flit freed that the partner has not delivered
+messages_resets_source        := link_messages.m
+messages_resets_edit          := -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
+                                 -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
 
-messages_epoch_source   := link_messages.m
-messages_epoch_edit     := -e 's/^  RESET_REPORTS_EPOCH: true;/  RESET_REPORTS_EPOCH: false;/'
-messages_epoch_expect   := every exchange delivered.* violated
+pipeline_source               := link_pipeline.m
+pipeline_edit                 :=
 
-pipeline_window_source  := link_pipeline.m
-pipeline_window_edit    := -e 's/base) < WINDOW;/base) <= WINDOW;/'
-pipeline_window_expect  := retry slot overwritten while unacknowledged
+messages_noflush_source       := link_messages.m
+messages_noflush_edit         := -e 's/^  PHY_FLUSH: true;/  PHY_FLUSH: false;/'
+messages_noflush_expect       := flit freed that the partner has not delivered
+messages_noflush_threads      := 1
 
-pipeline_read_source    := link_pipeline.m
-pipeline_read_edit      := -e 's/read_valid & read_ptr = send_ptr;/read_valid;/'
-pipeline_read_expect    := replay carries another flit's data
+messages_epoch_source         := link_messages.m
+messages_epoch_edit           := -e 's/^  RESET_REPORTS_EPOCH: true;/  RESET_REPORTS_EPOCH: false;/'
+messages_epoch_expect         := every exchange done at both ends.* violated
+messages_epoch_threads        := 4
 
-pipeline_credit_source  := link_pipeline.m
-pipeline_credit_edit    := -e 's/pop_credit := hold_now ? 0 : step;/pop_credit := step;/'
-pipeline_credit_expect  := credits match the free receive slots
+pipeline_window_source        := link_pipeline.m
+pipeline_window_edit          := -e 's/base) < WINDOW;/base) <= WINDOW;/'
+pipeline_window_expect        := retry slot overwritten while unacknowledged
+pipeline_window_threads       := 1
+
+pipeline_read_source          := link_pipeline.m
+pipeline_read_edit            := -e 's/read_valid & read_ptr = send_ptr;/read_valid;/'
+pipeline_read_expect          := replay carries another flit's data
+pipeline_read_threads         := 1
+
+pipeline_credit_source        := link_pipeline.m
+pipeline_credit_edit          := -e 's/pop_credit := hold_now ? 0 : step;/pop_credit := step;/'
+pipeline_credit_expect        := credits match the free receive slots
+pipeline_credit_threads       := 1
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -65,7 +80,7 @@ $(MURPHI_BUILD)/%.m: $(MURPHI_DIR)/link_messages.m $(MURPHI_DIR)/link_pipeline.m
 	  echo "$*: the variant edit matched nothing"; exit 1; fi
 
 $(MURPHI_BUILD)/%.bin: $(MURPHI_BUILD)/%.m
-	$(RUMUR) --threads 4 --deadlock-detection off $< -o $(MURPHI_BUILD)/$*.c
+	$(RUMUR) --threads $(or $($*_threads),$(MURPHI_THREADS)) --deadlock-detection off $< -o $(MURPHI_BUILD)/$*.c
 	$(MURPHI_CC) -O2 -mcx16 -o $@ $(MURPHI_BUILD)/$*.c -lpthread
 
 # A variant without an expected message must pass. One with a message must
@@ -79,9 +94,10 @@ $(MURPHI_BUILD)/%.result: $(MURPHI_BUILD)/%.bin
 	    echo "$*: FAIL, see $(MURPHI_BUILD)/$*.log"; exit 1; fi; \
 	  grep -A2 "State Space Explored" $(MURPHI_BUILD)/$*.log | tail -1 | sed "s/^\s*/$*: pass, /"; \
 	elif [ $$status -eq 0 ] || ! grep -q "$($*_expect)" $(MURPHI_BUILD)/$*.log; then \
-	  echo "$*: FAIL, the fault was not caught"; exit 1; \
+	  echo "$*: FAIL, the expected counterexample was not found"; exit 1; \
 	else \
-	  echo "$*: fault caught ($($*_expect))"; \
+	  grep -A2 "State Space Explored" $(MURPHI_BUILD)/$*.log | tail -1 | \
+	    sed "s/^\s*/$*: fault caught ($($*_expect)), /"; \
 	fi
 	@touch $@
 
