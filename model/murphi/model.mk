@@ -21,7 +21,8 @@ MURPHI_THREADS ?= 4
 # only after the whole state space, so those run on four.
 
 MURPHI_PASSING := messages messages_wrap messages_one_way messages_resets pipeline
-MURPHI_FAILING := messages_noflush messages_epoch \
+MURPHI_FAILING := messages_noflush messages_epoch messages_done_early \
+                  messages_lost_always messages_toggle_empty \
                   pipeline_window pipeline_read pipeline_credit
 
 messages_source               := link_messages.m
@@ -50,6 +51,21 @@ messages_epoch_source         := link_messages.m
 messages_epoch_edit           := -e 's/^  RESET_REPORTS_EPOCH: true;/  RESET_REPORTS_EPOCH: false;/'
 messages_epoch_expect         := every exchange done at both ends.* violated
 messages_epoch_threads        := 4
+
+messages_done_early_source    := link_messages.m
+messages_done_early_edit      := -e 's/^  DONE_NEEDS_ACK: true;/  DONE_NEEDS_ACK: false;/'
+messages_done_early_expect    := half-spinor of another exchange delivered
+messages_done_early_threads   := 1
+
+messages_lost_always_source   := link_messages.m
+messages_lost_always_edit     := -e 's/^  LOST_NEEDS_OPEN_PART: true;/  LOST_NEEDS_OPEN_PART: false;/'
+messages_lost_always_expect   := half-spinor of another exchange delivered
+messages_lost_always_threads  := 1
+
+messages_toggle_empty_source  := link_messages.m
+messages_toggle_empty_edit    := -e 's/^  TOGGLE_EMPTY: false;/  TOGGLE_EMPTY: true;/'
+messages_toggle_empty_expect  := half-spinor of another exchange delivered
+messages_toggle_empty_threads := 1
 
 pipeline_window_source        := link_pipeline.m
 pipeline_window_edit          := -e 's/base) < WINDOW;/base) <= WINDOW;/'
