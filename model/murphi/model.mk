@@ -15,7 +15,8 @@ MURPHI_THREADS ?= 4
 # ----------------------------------------------------------------------------
 # Each variant is the model with some constant lines replaced. A variant
 # listed under MURPHI_FAILING must fail with the message given, which shows
-# that the property catches the fault put in.
+# that the property catches the fault put in. A variant listed under
+# MURPHI_OPEN must fail too, with a counterexample that the design still has.
 # Failing variants run on one thread, so that each gives its shortest
 # counterexample and the same one in every run. A liveness failure is found
 # only after the whole state space, so those run on four.
@@ -24,6 +25,7 @@ MURPHI_PASSING := messages messages_wrap messages_one_way messages_resets pipeli
 MURPHI_FAILING := messages_noflush messages_epoch messages_done_early \
                   messages_lost_always messages_toggle_empty \
                   pipeline_window pipeline_read pipeline_credit
+MURPHI_OPEN    := messages_window
 
 messages_source               := link_messages.m
 messages_edit                 :=
@@ -67,6 +69,11 @@ messages_toggle_empty_edit    := -e 's/^  TOGGLE_EMPTY: false;/  TOGGLE_EMPTY: t
 messages_toggle_empty_expect  := half-spinor of another exchange delivered
 messages_toggle_empty_threads := 1
 
+messages_window_source        := link_messages.m
+messages_window_edit          := -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/'
+messages_window_expect        := half-spinor of another exchange delivered
+messages_window_threads       := 1
+
 pipeline_window_source        := link_pipeline.m
 pipeline_window_edit          := -e 's/base) < WINDOW;/base) <= WINDOW;/'
 pipeline_window_expect        := retry slot overwritten while unacknowledged
@@ -86,8 +93,8 @@ pipeline_credit_threads       := 1
 # Rules
 # ----------------------------------------------------------------------------
 .PHONY: model
-model: $(addprefix $(MURPHI_BUILD)/,$(addsuffix .result,$(MURPHI_PASSING) $(MURPHI_FAILING)))
-	@echo "model: $(words $(MURPHI_PASSING)) passed, $(words $(MURPHI_FAILING)) faults caught"
+model: $(addprefix $(MURPHI_BUILD)/,$(addsuffix .result,$(MURPHI_PASSING) $(MURPHI_FAILING) $(MURPHI_OPEN)))
+	@echo "model: $(words $(MURPHI_PASSING)) passed, $(words $(MURPHI_FAILING)) faults caught, $(words $(MURPHI_OPEN)) open counterexample reproduced"
 
 $(MURPHI_BUILD)/%.m: $(MURPHI_DIR)/link_messages.m $(MURPHI_DIR)/link_pipeline.m
 	@mkdir -p $(MURPHI_BUILD)
@@ -111,6 +118,9 @@ $(MURPHI_BUILD)/%.result: $(MURPHI_BUILD)/%.bin
 	  grep -A2 "State Space Explored" $(MURPHI_BUILD)/$*.log | tail -1 | sed "s/^\s*/$*: pass, /"; \
 	elif [ $$status -eq 0 ] || ! grep -q "$($*_expect)" $(MURPHI_BUILD)/$*.log; then \
 	  echo "$*: FAIL, the expected counterexample was not found"; exit 1; \
+	elif [ -n "$(filter $*,$(MURPHI_OPEN))" ]; then \
+	  grep -A2 "State Space Explored" $(MURPHI_BUILD)/$*.log | tail -1 | \
+	    sed "s/^\s*/$*: open, fails as listed ($($*_expect)), /"; \
 	else \
 	  grep -A2 "State Space Explored" $(MURPHI_BUILD)/$*.log | tail -1 | \
 	    sed "s/^\s*/$*: fault caught ($($*_expect)), /"; \
