@@ -19,6 +19,11 @@
 -- with any delay. A timeout is taken only when nothing is in flight and the
 -- receiver has no flit to decide. Init flits, resets and the transmit path of
 -- B are in link_messages.m, not here.
+--
+-- A fault can corrupt a beat, lose one beat, lose a whole flit or lose an
+-- acknowledgment. A lost beat moves the sender's framing by one beat, and with
+-- no init flit to realign on, the receiver finds the frame again only because
+-- a hunting receiver takes any good flit at a tested position.
 
 const
   BEATS: 2;
@@ -35,7 +40,7 @@ type
   SlotId: 0..WINDOW-1;
   ItemId: 0..ITEMS-1;
   BeatId: 0..BEATS-1;
-  Fault: enum { NONE, CORRUPT_BEAT, LOSE_FLIT, LOSE_ACK };
+  Fault: enum { NONE, CORRUPT_BEAT, LOSE_BEAT, LOSE_FLIT, LOSE_ACK };
 
   Beat: record
     seq: SeqNum;
@@ -96,6 +101,7 @@ var
   phase: BeatId;
   hunt_pending: boolean;
   hunt_pop: 0..BEATS;
+  hunt_take: boolean;
   hunt_hold: boolean;
   expected: SeqNum;
   nak_pending: boolean;
@@ -201,6 +207,7 @@ begin
   phase := 0;
   hunt_pending := false;
   hunt_pop := 0;
+  hunt_take := false;
   hunt_hold := false;
   expected := 0;
   nak_pending := false;
@@ -230,6 +237,7 @@ ruleset rx_ready: boolean; new_entry: boolean; ack_timer: boolean;
 rule "clock edge"
   (fault = NONE | faults < MAX_FAULTS) &
   (fault != CORRUPT_BEAT | tx_valid) &
+  (fault != LOSE_BEAT | tx_valid) &
   (fault != LOSE_FLIT | (tx_valid & tx_beat.beat = 0)) &
   (fault != LOSE_ACK | ack_count > 0) &
   (!new_entry | (!stage_valid & stage_item < ITEMS)) &
@@ -294,7 +302,9 @@ begin
   if hunt_pending then
     pop := hunt_pop;
     pop_credit := hunt_hold ? 0 : hunt_pop;
+    phase := hunt_take ? 0 : (phase + hunt_pop) % BEATS;
     hunt_pending := false;
+    hunt_take := false;
     hunt_hold := false;
   end;
   credit_out := credit_owed > 0;
@@ -320,7 +330,7 @@ begin
   if eval then
     was_hunting := hunting;
     at_frame := !hunting | phase = 0;
-    if at_frame & good then
+    if good then
       hunting := false;
       step := BEATS;
       distance := wrap(expected + SEQ_MOD - w.seq);
@@ -360,13 +370,13 @@ begin
     if was_hunting then
       hunt_pending := true;
       hunt_pop := step;
+      hunt_take := !hunting;
       hunt_hold := hold_now;
     else
       pop := step;
       pop_credit := hold_now ? 0 : step;
     end;
   end;
-  phase := (phase + pop) % BEATS;
   credit_owed := credit_owed + pop_credit;
 
   -- Receive buffer: pop at the head, push the input register
@@ -380,7 +390,7 @@ begin
   end;
   fifo_count := n_fifo_count;
   fifo := n_fifo;
-  n_in_valid := tx_valid & !lose_rest & fault != LOSE_FLIT;
+  n_in_valid := tx_valid & !lose_rest & fault != LOSE_FLIT & fault != LOSE_BEAT;
   if n_in_valid then
     n_in_beat := tx_beat;
     if fault = CORRUPT_BEAT then

@@ -24,7 +24,7 @@ MURPHI_THREADS ?= 4
 MURPHI_PASSING := messages messages_wrap messages_one_way messages_resets pipeline
 MURPHI_FAILING := messages_noflush messages_epoch messages_done_early \
                   messages_lost_always messages_toggle_empty \
-                  pipeline_window pipeline_read pipeline_credit
+                  pipeline_window pipeline_read pipeline_credit pipeline_framing
 MURPHI_OPEN    := messages_window
 
 messages_source               := link_messages.m
@@ -88,6 +88,14 @@ pipeline_credit_source        := link_pipeline.m
 pipeline_credit_edit          := -e 's/pop_credit := hold_now ? 0 : step;/pop_credit := step;/'
 pipeline_credit_expect        := credits match the free receive slots
 pipeline_credit_threads       := 1
+
+# One lost beat is enough to move the framing, and a second fault would
+# take the liveness search past the time limit.
+pipeline_framing_source       := link_pipeline.m
+pipeline_framing_edit         := -e 's/^    if good then/    if at_frame \& good then/' \
+                                 -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
+pipeline_framing_expect       := every half-spinor delivered and acknowledged.* violated
+pipeline_framing_threads      := 4
 
 # ----------------------------------------------------------------------------
 # Rules
