@@ -36,7 +36,10 @@
 -- RESET_IN_WINDOW = false takes a unit reset only where its outcome is
 -- settled (reset_allowed). A reset between one end's completion of an
 -- exchange and the other's makes the two ends pair different exchanges, which
--- one exchange bit cannot tell apart after the reset.
+-- one exchange bit cannot tell apart after the reset. RESET_AT_COMPLETE = true
+-- takes a reset only at an end whose part is complete and not yet done, and
+-- RESET_AT_DONE = true only at an end that has reported done while the
+-- partner's part is open. Each shows one more side of that window.
 
 const
   SEQ_MOD: 4;
@@ -56,6 +59,8 @@ const
   LOST_NEEDS_OPEN_PART: true;
   TOGGLE_EMPTY: false;
   RESET_IN_WINDOW: false;
+  RESET_AT_COMPLETE: false;
+  RESET_AT_DONE: false;
 
 type
   EndId: 0..1;
@@ -235,6 +240,15 @@ var next: 1..EXCHANGES+1;
 begin
   if RESET_IN_WINDOW then
     return true;
+  end;
+  if RESET_AT_COMPLETE then
+    return ends[e].busy & !ends[e].lost & part_complete(e) &
+           uses_link(current(e));
+  end;
+  if RESET_AT_DONE then
+    return !ends[e].busy & ends[e].finished > 0 &
+           ends[1 - e].busy & !ends[1 - e].lost & !part_complete(1 - e) &
+           uses_link(current(1 - e));
   end;
   next := next_used(ends[e].finished + 1);
   if next_used(settled(1 - e) + 1) != next then
