@@ -475,18 +475,18 @@ W-9    A link reset decided 2 or 3     serious   The fix of W-8: staging and    
        lost exchange, the restart
        clears the count, and its done
        never comes.
-W-10   A partner reset in the few      serious   None yet. Done needs every      none                      Open. Found by
-       cycles between the edge at                half-spinor acknowledged, and                             reasoning on the
-       which one end's part of an                a clear that finds the part                               repaired rules; not
-       exchange on a link becomes                complete costs no exchange,                               tested.
-       complete and the edge at                  which narrows the window to
-       which the other end reports               those cycles. Closing it needs
-       done: the survivor goes on to             the exchange's identity kept
-       the next exchange while the               across a unit reset, which one
-       reset end's fabric starts the             exchange bit cannot carry.
-       exchange again, or the other
-       way round, and the two ends
-       pair different exchanges.
+W-10   A unit reset of either end      serious   None yet. Done needs every      none; the model           Open. Found by
+       between the edge at which one             half-spinor acknowledged, and   variants                  reasoning and shown by
+       end's part of an exchange on a            a clear that finds the part     messages_window,          the three model
+       link is complete and the edge             complete costs no exchange,     messages_window_complete  variants, kept as open
+       at which the other end has the            which narrows the window to     and messages_window_done  counterexamples. A
+       acknowledgment of its own last            that time. Closing it needs     fail as expected          lost acknowledgment
+       half-spinor: the survivor goes            the exchange's identity kept                              keeps the window open
+       on to the next exchange while             across a unit reset, which one                            until the replay
+       the reset end's fabric starts             exchange bit cannot carry.                                timeout.
+       the exchange again, or the
+       other way round, and the two
+       ends pair different exchanges.
 W-11   The link_reset_window run       minor     None yet. It needs a case at    link_reset_window         Open. Not tested.
        accepts an event or none at               S-4 and S-3 that tells the
        each edge around a start and              first row of the outcome table

@@ -312,5 +312,6 @@ stay as in release 1.1. The following changes concern integration.
 - The link partition has a new output ``sts_acked`` and the memory partition the inputs ``sts_link_acked`` and the
   outputs ``evt_link_lost``, which the top wires through its event register (Cradock-HXU interface specification,
   sections 8 and 9). A block that stands in for either partition must have them.
-- A partner reset in the few cycles between the two ends' done can still pair different exchanges (weakness W-10 of
-  the Cradock-HXU design review).
+- A unit reset of either end between the edge at which one end's part of an exchange is complete and the edge at
+  which the other end has its last acknowledgment can still pair different exchanges. A lost acknowledgment keeps
+  that window open until the replay timeout (weakness W-10 of the Cradock-HXU design review).

@@ -505,10 +505,11 @@ the halos of the restarted walks. When the partner resets after both ends have c
 no event, the partner's fabric goes on with its next exchange, and its flits wait for the unit's next start in the
 same way.
 
-Done needs every half-spinor acknowledged, so the ends cannot disagree by more than the cycles between the edge at
-which one end's part becomes complete and the edge at which the other end reports done. A partner reset inside that
-window can still pair different exchanges of the two ends. The window is listed as weakness W-10 of the design
-review.
+Done needs every half-spinor acknowledged, so the ends can disagree only between the edge at which one end's part
+becomes complete and the edge at which the other end has the acknowledgment of its own last half-spinor. A lost
+acknowledgment keeps that window open until the replay timeout. A unit reset of either end inside the window can
+still pair different exchanges of the two ends. The window is weakness W-10 of the Cradock-HXU design review, and
+the Murphi model shows it (Cradock-HXU specification, section 5.8).
 
 The testbench run link_reset_window checks every row for C from S-6 to S+6, with the link UP and DOWN, and again
 with the restart 80 cycles after the event. On the RTL of release 1.0 it failed in the second row (UP) and the

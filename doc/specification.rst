@@ -459,38 +459,52 @@ full is not stored.
 
 The protocol is model-checked in Murphi at the smallest size at which sequence numbers wrap and requests collide.
 The message model holds both ends of one link, each direction a channel that can corrupt or lose a flit, the
-timeout, NAK, duplicates, acknowledgment-only flits, the three init kinds, a reset of either end at any point and
-the fabric's epoch of the link. A message that a state does not expect is an error. The pipeline model steps the
-transmit and receive pipelines of the RTL one edge at a time, with the staging head, flit register, serializer,
-PHY credits, retry word read, header table, receive buffer with its window, hunting and the held next-exchange
-flit, and only the stalls and bypasses stated here. The models check in-order delivery exactly once with the right
-index and exchange bit, that a retry slot is never overwritten while unacknowledged, that credits add up to the 16
-beats of the receive buffer, and that the link reaches UP and delivers every exchange once faults and resets stop.
-They run with ``make model``, outside CI. The sizes and results are given in the following table.
+timeout, NAK, duplicates, acknowledgment-only flits, the three init kinds and a reset of either end at any point.
+Each end also has its epoch e_L, its exchange tracker with the rules of section 5.2 and the Cradock-HXU interface
+specification, section 4, and a fabric that starts three exchanges in order, the second with no flit on the link,
+restarts an exchange after an event and keeps its count of done exchanges across its own unit reset. A message that
+a state does not expect is an error. The pipeline model steps the transmit and receive pipelines of the RTL one edge
+at a time, with the staging head, flit register, serializer, PHY credits, retry word read, header table, receive
+buffer with its window, hunting with the framing rule of section 5.5, and the held next-exchange flit, and only the
+stalls and bypasses stated here. The models check that every exchange that completes at both ends delivers the
+half-spinors of that same exchange in both directions, exactly once and in order, that a retry slot is never
+overwritten while unacknowledged, that credits add up to the 16 beats of the receive buffer, and that every
+exchange is done at both ends once faults and resets stop. They run with ``make model``, outside CI. The passing
+variants are given in the following table, from the run of the Cradock-HXU link protocol findings, section 2.
 
 ====================  ====================================================  ===========  ==========
 Variant               Size                                                  States       Run time
 ====================  ====================================================  ===========  ==========
-messages              2-bit sequence, window 2, 2 exchanges of 3 flits      3,266,757    75 s
-                      each way, 2 faults, 1 reset
-messages, two resets  2 resets, 1 fault, 2 exchanges of 2 flits             1,578,406    38 s
-pipeline              2 beats a flit, 4-beat buffer, 2 exchanges of 2       331,985      92 s
-                      flits one way, 2 faults, no reset
+messages              2-bit sequence, window 2, 3 exchanges (2, 0 and 2     2,394,493    58 s
+                      half-spinors each way), 2 faults, 1 reset
+messages_wrap         3 half-spinors an exchange, so sequence numbers       3,751,721    94 s
+                      repeat
+messages_one_way      the third exchange sent by one end only               1,577,529    39 s
+messages_resets       2 resets, 1 fault                                     2,289,648    52 s
+pipeline              2 beats a flit, 4-beat buffer, 2 exchanges of 2       649,427      149 s
+                      flits one way, 2 faults including a lost beat
 ====================  ====================================================  ===========  ==========
 
-Five variants with a fault put in were each caught: a PHY that keeps flits across a reset, a link reset reported
-in UP only, a window check off by one, a retry word used without its pointer check, and the credits of a held flit
-returned at once. The first two are the counterexamples that changed the rules of section 5.2 and of the
-``link_reset`` event. The figures are those of the run given in the Cradock-HXU link protocol findings, section 2.
+Nine variants with a fault put in were each caught: a PHY that keeps flits across a reset, a clear in DOWN that is
+not reported, done without acknowledgment, every clear in flight counted as lost, e_L toggled for an exchange with
+no flit, a window check off by one, a retry word used without its pointer check, the credits of a held flit
+returned at once, and a hunting receiver that takes data only at its old framing. The third to fifth and the last
+are the faults that the rules of sections 5.2, 5.5 and 5.6 and of the done condition repair.
+
+Three variants that take a unit reset inside the window of weakness W-10 of the Cradock-HXU design review fail, as
+expected, and are kept as open counterexamples: when the reset end's last done and the partner's completion of the
+link's part disagree, the two ends pair different exchanges. The passing variants take a unit reset only where the
+ends already agree on the next exchange. The window lasts until the second end has the acknowledgment of its own
+last half-spinor, so a lost acknowledgment keeps it open until the replay timeout.
 
 The models leave out the following, which are covered only by simulation or not at all:
 
 * beats, framing and hunting in the message model (a flit cut by a reset is a flit with a bad CRC), and init
-  flits, resets and framing in the pipeline model,
-* the exact 32-cycle acknowledgment timer and a timeout shorter than the round trip, which only add replays or
-  acknowledgment-only flits,
-* the PHY rule of section 5.2, which the message model assumes,
-* a fabric that never starts its next exchange, because the liveness check assumes that it always does.
+  flits, resets and the exchange tracker in the pipeline model,
+* the exact 8-cycle acknowledgment timer, the tracker's 7-edge wait for the acknowledged status, the reset parity
+  and a timeout shorter than the round trip,
+* the other links of a node, which appear only as a done that can come late,
+* the PHY rule of section 5.2, which the message model assumes.
 
 6. Memory maps and face walk
 ============================
