@@ -18,20 +18,52 @@ handoff_files = $(FLOW_BUILD)/$(1)/$(1).gds:$(1).gds:flow/gds_merge.py \
                 $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/views_routed/$(1)_$(corner).spef:$(1)_$(corner).spef:flow/views_routed.tcl) \
                 $(FLOW_BUILD)/$(1)/17_final.v:$(1).v:flow/final.tcl
 
-# A mode file with the constraints/ files that it sources inlined. The
-# sign-off's clock arrival procs stay a source of the installed file, and the
-# port budgets count from the built tree only where clock_tree_built is set.
-flatten_sdc = awk 'function inline(file,  line, words, status) { \
-    while ((status = (getline line < file)) > 0) { \
-      if (line ~ /^[ \t]*source[ \t]+constraints\//) { split(line, words); print "\# inlined " words[2]; inline(words[2]) } \
-      else print line \
-    } \
-    if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
-    close(file) \
-  } \
-  BEGIN { inline(ARGV[1]); exit }' $(1)
+# ----------------------------------------------------------------------------
+# Stand-alone SDC
+# ----------------------------------------------------------------------------
+# Sign-off's timing group reads each mode's constraints on the routed level,
+# one corner a session, and keeps them as its timer held them. Each mode's SDC
+# is written with the files that it sources and the register that sign-off's
+# session at SS took for the port budgets, and must then read alone in a
+# fresh timer session, outside the project, with the level's final netlist
+# and Liberty at SS.
+HANDOFF_WORK   := $(FLOW_BUILD)/handoff_sdc
+HANDOFF_CORNER := SS
+TIMER          := openroad -no_splash -exit -threads $(TOOL_THREADS)
+ALONE_TIMER    := sta -no_splash -exit -threads $(TOOL_THREADS)
+KIT_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SS_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(KIT_NLDM)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
+                    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+                  $(addprefix $(KIT_NLDM)/,fakeregfile_64x64.lib fakeram_256x128.lib fakeram7_128x64.lib)
 
-$(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-%
+# Sign-off's timing of a level, again whenever its layout or constraints change
+define handoff_signoff
+$(HANDOFF_WORK)/$(1)/signoff/report.json: $(FLOW_BUILD)/$(1)/17_final.def $($(1)_CONSTRAINTS) signoff/$(1).toml \
+    $(VIEWS_$(1)) $(patsubst %.lef,%_ss.lib,$(VIEWS_$(1)))
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	signoff run signoff/$(1).toml --only slack -D build=$(FLOW_BUILD) -j $(TOOL_THREADS) \
+	  --out $(HANDOFF_WORK)/$(1)/signoff > $(HANDOFF_WORK)/$(1)/signoff.log 2>&1; tail -n 1 $(HANDOFF_WORK)/$(1)/signoff.log
+	@test -s $$@ || { echo "$$@: sign-off's timing wrote no report"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_signoff,$(level))))
+
+# $(call handoff_reference,LEVEL,MODE[,CORNER]): the constraints as sign-off's timer held them
+handoff_reference = $(HANDOFF_WORK)/$(1)/signoff/timing/$(2)/$(or $(3),$(HANDOFF_CORNER))/effective.sdc
+
+# $(call handoff_timing,LEVEL,CORNER,SDC,OUT): port slacks and budget reference on sign-off's parasitics
+handoff_timing = mkdir -p $(dir $(4)) && LEVEL=$(1) CORNER=$(2) SDC=$(3) HANDOFF_BUILD=$(FLOW_BUILD) OUT=$(4) \
+  SPEF=$(HANDOFF_WORK)/$(1)/signoff/parasitics/$$(echo $(2) | tr a-z A-Z).spef \
+  $(TIMER) checks/handoff_timing.tcl > $(4).log 2>&1 || { tail -n 20 $(4).log; exit 1; }
+
+# $(call sdc_alone,LEVEL,SDC,NETLIST,LOG): the file read alone, from an empty folder
+sdc_alone = rm -rf $(4).dir && mkdir -p $(4).dir && cd $(4).dir && \
+  LEVEL=$(1) SDC=$(abspath $(2)) NETLIST=$(abspath $(3)) \
+  LIBERTY="$(KIT_SS_LIBERTY) $(foreach partition,$(BLACKBOXES_$(1)),$(abspath $(HANDOFF_DIR)/$(partition)/$(partition)_ss.lib))" \
+  $(ALONE_TIMER) $(CURDIR)/checks/handoff_sdc_alone.tcl > $(abspath $(4)) 2>&1; status=$$?; \
+  cd $(CURDIR) && rm -rf $(4).dir && grep -F "$(notdir $(2))" $(4); exit $$status
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-% $(HANDOFF_WORK)/%/signoff/report.json
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
 	@missing=0; for entry in $(call handoff_files,$*); do \
@@ -43,8 +75,12 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-%
 	done
 
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call flatten_sdc,constraints/$*_$$mode.sdc) > $(HANDOFF_DIR)/$*/$*_$$mode.sdc || exit 1; \
-	  echo "$*_$$mode.sdc constraints/$*_$$mode.sdc" >> $(HANDOFF_DIR)/$*/.generators; \
+	  python3 checks/handoff_sdc.py constraints/$*_$$mode.sdc $(call handoff_reference,$*,$$mode) \
+	    --corner $(HANDOFF_CORNER) --out $(HANDOFF_DIR)/$*/$*_$$mode.sdc || exit 1; \
+	  echo "$*_$$mode.sdc checks/handoff_sdc.py" >> $(HANDOFF_DIR)/$*/.generators; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  ( $(call sdc_alone,$*,$(HANDOFF_DIR)/$*/$*_$$mode.sdc,$(HANDOFF_DIR)/$*/$*.v,$(HANDOFF_WORK)/$*/alone_$$mode.log) ) || exit 1; \
 	done
 
 	@commit=$$(git rev-parse --short HEAD) || exit 1; \
@@ -61,7 +97,62 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: gds-% views-routed-% finish-%
 	  done ) > MANIFEST.new && mv MANIFEST.new MANIFEST && rm .generators || { rm -f MANIFEST.new; exit 1; }
 	@cat $(HANDOFF_DIR)/$*/MANIFEST
 
+# The top's SDC reads with its partitions' Liberty from the hand-off.
+handoff-hxu_top: handoff-hxu_link handoff-hxu_mem
+
 handoff: $(addprefix handoff-,$(LEVELS))
+
+# The stand-alone read must fail on the mode file with only its constraints/
+# files inlined, which still sources the bus loads and the sign-off helper,
+# and on a written file that names a port the netlist lacks.
+HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
+
+# $(call inline_sdc,MODE_FILE)
+inline_sdc = awk 'function inline(file,  line, words, status) { \
+    while ((status = (getline line < file)) > 0) { \
+      if (line ~ /^[ \t]*source[ \t]+constraints\//) { split(line, words); print "\# inlined " words[2]; inline(words[2]) } \
+      else print line \
+    } \
+    if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
+    close(file) \
+  } \
+  BEGIN { inline(ARGV[1]); exit }' $(1)
+
+handoff-sdc-broken:
+	@test -s $(HANDOFF_DIR)/hxu_link/hxu_link_func.sdc || { echo "no $(HANDOFF_DIR)/hxu_link/hxu_link_func.sdc: make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)
+	@$(call inline_sdc,constraints/hxu_link_func.sdc) > $(HANDOFF_BROKEN)/inlined.sdc
+	@sed 's/^  spn_valid  spn_face /  spn_valid_absent  spn_face /' $(HANDOFF_DIR)/hxu_link/hxu_link_func.sdc \
+	  > $(HANDOFF_BROKEN)/unmatched.sdc
+	@! cmp -s $(HANDOFF_DIR)/hxu_link/hxu_link_func.sdc $(HANDOFF_BROKEN)/unmatched.sdc || \
+	  { echo "unmatched: the case changed nothing"; exit 1; }
+	@fail=0; \
+	  for case in inlined:"needs another file: source /opt/signoff/sdc.tcl" unmatched:"spn_valid_absent"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    ( $(call sdc_alone,hxu_link,$(HANDOFF_BROKEN)/$$name.sdc,$(HANDOFF_DIR)/hxu_link/hxu_link.v,$(HANDOFF_BROKEN)/$$name.log) ); \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qF "$$expected" $(HANDOFF_BROKEN)/$$name.log; then echo "$$name: failed as expected"; \
+	    else echo "$$name: the check did not fail as expected (exit $$status)"; fail=1; fi; \
+	  done; exit $$fail
+
+# Port slacks of the written SDC against the constraints as sign-off's timer
+# held them, both on sign-off's parasitics of the routed level at SS and FF,
+# each reading in a session of its own
+$(addprefix handoff-compare-,$(LEVELS)): handoff-compare-%:
+	@for mode in $(HANDOFF_MODES); do \
+	  test -s $(HANDOFF_DIR)/$*/$*_$$mode.sdc || { echo "no $(HANDOFF_DIR)/$*/$*_$$mode.sdc: make handoff first"; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in ss ff; do \
+	    $(call handoff_timing,$*,$$corner,$(call handoff_reference,$*,$$mode,$$(echo $$corner | tr a-z A-Z)),$(HANDOFF_WORK)/$*/signoff_$${mode}_$$corner); \
+	    $(call handoff_timing,$*,$$corner,$(HANDOFF_DIR)/$*/$*_$$mode.sdc,$(HANDOFF_WORK)/$*/handoff_$${mode}_$$corner); \
+	  done; \
+	done
+	@python3 checks/handoff_compare.py $(HANDOFF_WORK)/$* --level $* $(addprefix --mode ,$(HANDOFF_MODES)) \
+	  --signoff $(HANDOFF_WORK)/$*/signoff > $(HANDOFF_WORK)/$*/compare.rpt; status=$$?; \
+	  cat $(HANDOFF_WORK)/$*/compare.rpt; exit $$status
+
+handoff-compare: $(addprefix handoff-compare-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Freeze report
@@ -103,4 +194,5 @@ freeze-report-broken: $(FLOW_BUILD)/hxu_link/$(call freeze_stage,hxu_link).odb f
 	@$(call freeze_must_fail,missing_netlist,cannot read $(FREEZE_BROKEN)/hxu_link.v,\
 	  --level hxu_link $(FLOW_BUILD)/hxu_link/$(call freeze_stage,hxu_link).def $(FREEZE_BROKEN)/hxu_link.v)
 
-.PHONY: handoff $(addprefix handoff-,$(LEVELS)) freeze-report freeze-report-broken
+.PHONY: handoff $(addprefix handoff-,$(LEVELS)) handoff-sdc-broken handoff-compare $(addprefix handoff-compare-,$(LEVELS)) \
+        freeze-report freeze-report-broken
