@@ -45,23 +45,23 @@ The pins are placed as in the following table, with x counted from the west edge
 ======================  ============================================================================
 Pins                    Place
 ======================  ============================================================================
-``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` (x = 14.1 to 79.8 um) and ``u_link_y``
-                        (x = 107.4 to 173.1 um)
-``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` (x = 519.1 to 584.7 um) and ``u_link_t``
-                        (x = 612.8 to 678.4 um)
-``fab_*``               south edge, under ``u_mem`` (x = 225.1 to 445.4 um)
+``lnk_x*``, ``lnk_y*``  north edge, above ``u_link_x`` (x = 14.89 to 78.44 um) and ``u_link_y``
+                        (x = 108.20 to 171.76 um)
+``lnk_z*``, ``lnk_t*``  north edge, above ``u_link_z`` (x = 520.43 to 583.98 um) and ``u_link_t``
+                        (x = 614.32 to 677.68 um)
+``fab_*``               south edge, under ``u_mem`` (x = 201.13 to 493.74 um)
 ``core_clk``            south edge, at the centre of the die (x = 346.14 um)
 ``core_rst_n``          south edge, next to the clock pin (x = 352.04 um)
-``scan_in``             south edge, under ``u_link_x`` (x = 37.74 to 39.08 um)
-``scan_out``            south edge, under ``u_link_t`` (x = 653.48 to 654.83 um)
-``scan_en``             south edge, next to the clock pin (x = 346.67 um)
+``scan_in``             south edge, under ``u_link_x`` (x = 33.13 to 34.48 um)
+``scan_out``            south edge, under ``u_link_t`` (x = 658.09 to 659.44 um)
+``scan_en``             south edge, next to the clock pin (x = 345.32 um)
 ``VDD``, ``VSS``        M9 straps of 2.0 um over the whole height, one of each rail every 40 um
 ======================  ============================================================================
 
 Signal pins are on M5, four tracks apart. The PHYs are expected next to the north edge, within the 400 ps port
-budget. The fabric ports have 550 ps, because the fabric router lies across the die. The places are those of the
-final layout of the release build (run record Release build and sign-off), and those of the scan pins are read from
-the top's final layout (DEF) in a build of the release design.
+budget. The fabric ports have 550 ps, because the fabric router lies across the die. The places are read from the
+top's final layout (DEF) in the build of commit 4ab28ed. The pin placer orders the pins within their ranges by the
+netlist, so they move by up to a few um from one RTL to the next.
 
 4. Clock
 ========
@@ -168,6 +168,13 @@ in the top, 981 or 982 in each link partition, 1,299 or 1,300 in the memory part
 release build), a load of about 55 us. The scan flops have an inverted output only, so the data is inverted at each
 flop of a chain. The order of the flops is known only from the final netlist, because the chains are stitched by
 placement.
+
+The constraints hold ``scan_en`` constant in both modes, so sign-off does not time its edge. The tester must leave
+at least 2 functional cycles between a ``scan_en`` edge at the top's port, counted from a ``core_clk`` edge, and the
+capture pulse. The scan enable check (``make scan-enable``) measures the latest arrival of ``scan_en`` at every
+scan and test enable pin of the unit on the final netlists and extracted parasitics at SS and FF, and fails when a
+pin needs more cycles than these 2 (run record scan_en settling before capture, and the README for the build of
+record). The edge that ends capture and starts the next shift is not judged.
 
 9. Power
 ========

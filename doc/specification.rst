@@ -1124,9 +1124,9 @@ and flavour. These cells have an inverted output only, so the data is inverted a
 Each level has eight chains, stitched by placement. Chain k holds the flops of the k-th of eight columns, counted
 west to east. A partition has its scan pins on its south edge in the order ``scan_en``, ``scan_in[0]``,
 ``scan_out[0]``, ``scan_in[1]`` and so on. The top has them on its south edge, the ``scan_in`` pins under
-``u_link_x`` (x = 37.74 to 39.08 um), where the chains enter, the ``scan_out`` pins under ``u_link_t`` (x = 653.48
-to 654.83 um), where they leave, and ``scan_en`` next to the clock pin (x = 346.67 um). These places are read from
-the top's final layout in a build of the release design. At the top, chain k runs from ``scan_in[k]`` through
+``u_link_x`` (x = 33.13 to 34.48 um), where the chains enter, the ``scan_out`` pins under ``u_link_t`` (x = 658.09
+to 659.44 um), where they leave, and ``scan_en`` next to the clock pin (x = 345.32 um). These places are read from
+the top's final layout in the build of commit 4ab28ed. At the top, chain k runs from ``scan_in[k]`` through
 ``u_link_x``, ``u_link_y``, ``u_mem``, ``u_link_z`` and ``u_link_t``, and then through the top's own flops to
 ``scan_out[k]``. The links from one partition to the next are wired in the top's RTL, and the scan outputs of
 ``u_link_t`` drive a net of their own. The stitch at the top starts chain k at that net and ends it at
