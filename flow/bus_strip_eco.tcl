@@ -173,10 +173,9 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
       } elseif {[[$driver_inst getMaster] isBlock]} {
         # A piece that the memory partition drives, from a feedthrough
         # repeater or a bus output, can take neither a repeater nor a larger
-        # driver here. Over the aim, it loses its wires and is routed again,
-        # once the round's other edits are placed: in the build of commit
-        # 0e5ea75 the router ran ft_t_out[190] to ret_t_data[62] 274.5 um for
-        # 141.4 um of span, 409.5 ps of slew at SS in sign-off.
+        # driver here. Over the aim, it loses its wires and is routed again
+        # with the round's other edits, since the first route can run it
+        # twice its span round the crowded north band.
         set receiver_name "[[$receiver getInst] getName]/[[$receiver getMTerm] getName]"
         set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
         if {$slew > $bus_eco_slew} {
@@ -215,9 +214,8 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
 
   # Scan enable pins of the partitions
   # The top's repair sizes the buffer in front of each partition's scan_en
-  # pin to the pin's own limit in the view (304.3 ps on the link partition),
-  # and sign-off's extraction read u_link_y/scan_en 4.4 ps over it in the
-  # release 1.1 build. A top buffer that drives such a pin over scan_enable_slew
+  # pin to the pin's own limit in the view, with no margin for sign-off's
+  # extraction. A top buffer that drives such a pin over scan_enable_slew
   # takes bus_eco_upsize in place.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

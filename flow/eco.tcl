@@ -102,12 +102,9 @@ if {[info exists unit_mean_outputs]} {
   restore_output_budgets
 }
 
-# The routed repair adds and sizes cells for its own margins, 12 ps of hold,
-# and so undoes part of the margins above, which stand for sign-off's other
-# reference register and later SRAM clocks. On the memory partition of commit
-# 0e5ea75 it left an SRAM input at +15.3 ps of hold in the flow, which
-# sign-off read at -2.4 ps, and scan_in[0] to a capture register at +11.2 ps
-# of setup, -3.6 ps in sign-off. A level that sets eco_margins_again takes
+# The routed repair adds and sizes cells for its own 12 ps of hold, and so
+# undoes part of the margins above, which stand for sign-off's other reference
+# register and later SRAM clocks. A level that sets eco_margins_again takes
 # both passes once more after the repair.
 if {[info exists eco_margins_again] && $eco_margins_again} {
   extract_for_timing

@@ -36,13 +36,11 @@ foreach blockage $channel_blockages {
 }
 
 # Input registers by their pins
-# A bus input whose only load is a register takes 300 ps of the cycle inside
-# the partition, and the view gives its pin the slew limit that the wire to
-# the register leaves. After the RTL of commit 0ceac9c the placer pulled 27
-# spinor input registers of the link partition up to 116 um from their pins,
-# where the view's limit fell to 186.6 ps and the top's buses missed it. Such a
-# register is moved onto its pin, clamped into the core, before the scan
-# stitch and legalization.
+# A bus input whose only load is a register has 300 ps of the cycle inside the
+# partition, and the view gives its pin the slew limit that the wire to the
+# register leaves, which the top's bus then has to meet. A register further
+# than input_register_reach from its pin is moved onto the pin, clamped into
+# the core, before the scan stitch and legalization.
 if {[info exists input_register_reach]} {
   set core_box [$block getCoreArea]
   set moved 0

@@ -179,11 +179,9 @@ set scan_enable_slew   240.0
 # A piece to or from a feedthrough pin stays whole, and its top repeater takes
 # this master where the piece is over the aim.
 set bus_eco_upsize     BUFx12f_ASAP7_75t_L
-# Rounds of the choice: with one round, in the fourth trial of this stage
-# (runs/bus_slew_eco.rst), the routes of the round's own repeaters left 5
-# pieces over the limit at SS. With two rounds and pieces routed again, the
-# second round's edits left one piece into a channel repeater at 326.8 ps in
-# sign-off (build of commit 0e5ea75 with the memory partition's second pass).
+# Rounds of the choice: the routes of one round's edits move the slews of
+# other pieces, which the next round takes (runs/bus_slew_eco.rst and the
+# run record of release 1.2).
 set bus_eco_rounds     3
 
 # ----------------------------------------------------------------------------

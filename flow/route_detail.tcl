@@ -37,10 +37,9 @@ proc marker_nets {drc_file} {
   list $markers [lsort -unique $nets]
 }
 
-# Markers that the router leaves after its rounds lose their nets' wires, and
-# those nets are routed again, up to marker_rounds times. On the top of commit
-# 53cd76f the router stopped with one cut spacing marker on a V6 via over
-# u_mem after five rounds that alternated between 1 and 10 markers.
+# The router can stop with a few markers that its rounds move to and fro. The
+# nets of the markers left lose their wires and are routed again, up to
+# marker_rounds times.
 source flow/eco_edit.tcl
 set marker_rounds 2
 lassign [marker_nets $drc_file] markers nets
