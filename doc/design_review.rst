@@ -654,3 +654,36 @@ DR-37  The SLVT share of 35% was       minor     The share is measured on the   
        stages that add most cells.
 =====  ==============================  ========  ==============================  ========================  ======================
 
+8.1 States
+----------
+
+The states below are those of the release build of commit 4ab28ed, the clean ``make signoff`` of release 1.2 (run
+record Release 1.2 of record: clean make signoff of 4ab28ed), with the testbench runs of the run record Protocol
+cases. They are listed in the following table.
+
+=====  ==========================================================================================================
+ID     State
+=====  ==========================================================================================================
+DR-31  Closed. lost_beat fails on the RTL of release 1.1 (no done within 600 cycles after a NAK with ack 4) and
+       passes on the RTL of commit 0ceac9c in both simulators and in sign-off's bench and gate simulation at every
+       level. The pipeline model catches the old framing rule (variant pipeline_framing).
+DR-32  Closed. partner_reset_ahead fails on the RTL of release 1.1 (done of exchange 0 before the partner had
+       acknowledged its 24 flits) and passes on the repaired RTL. The exchange takes 299 cycles against 300. The
+       message model catches done without acknowledgment (messages_done_early).
+DR-33  Closed, but for weakness W-10. partner_reset_done fails on the RTL of release 1.1 (a halo of the partner's
+       exchange 1 in a slot of exchange 0) and passes on the repaired RTL. The message model catches every clear
+       counted as lost (messages_lost_always), and shows the window of W-10 (messages_window and two more).
+DR-34  Closed. empty_exchange fails on the RTL of release 1.1 and passes on the repaired RTL. The message model
+       catches the toggle for an empty exchange (messages_toggle_empty).
+DR-35  Closed at SS. Every hand-off SDC reads alone with 0 faults, and its port setup at SS is within 0.05 ps of
+       sign-off's. At FF sign-off takes another reference register, and hold reads up to 4.6 ps apart (run record
+       Hand-off SDC).
+DR-36  Closed. The scan enable check passes in the release run with 2 cycles: the latest ``scan_en`` arrival is 1,970.0 ps at SS, 150.6 ps inside two cycles, and each partition alone settles within one. It fails on the memory
+       partition's parasitics scaled by 8 and on one cycle.
+DR-37  Closed. The SLVT share check passes in the release run: link 11.29%, memory 19.52%, top
+       3.30%, unit 12.71%. It fails on a memory partition swapped to SLVT.
+W-6    Open. In the release run the top catches 29 of 30 mutants and 18 of 20 control mutants, the link partition
+       27 and 18, and the memory partition 26 and 19. No test catches survivors 4, 91 and 105 of the top, 8, 11,
+       19, 90 and 96 of the link partition, or 14, 16, 17, 28 and 101 of the memory partition. None lies in the
+       logic of the protocol repair.
+=====  ==========================================================================================================

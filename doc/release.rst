@@ -6,7 +6,83 @@
 Cradock-HXU releases
 ==========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of Cradock-HXU is commit 4ab28ed, tagged ``v1.2``. It was built and judged by one ``make -j2
+TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record`` on a clean checkout of that commit with an empty build folder and the
+locked limits beside the checkout (run record Release 1.2 of record: clean make signoff of 4ab28ed). The RTL is that
+of commit 0ceac9c, which repairs the link protocol; the builds that led to the release are in the run record
+Release 1.2: layout of the link protocol repair. Later commits change documents, run records, comments of the flow
+scripts, the pending list and the hand-off manifests.
+
+Every level reads SIGNOFF PASS in that run, with its lock group compared: ``hxu_link`` and ``hxu_mem`` with 28 groups passing, ``hxu_top`` with 29. The project's floorplan, scan flush, scan enable and SLVT checks pass, and the
+flat check reads FLAT TIMING PASS, FLAT CLOCK PASS and FLAT BUDGETS FAIL with 7 shares over, so the summary line
+reads ``SIGNOFF SUMMARY FAIL`` and ``make signoff`` exits non-zero. The design is not signed off, and ``signoff
+run --release`` was not run. The release is taken from this build as the hand-off of a block whose budgets are
+not closed.
+
+2. Changes from release 1.1
+===========================
+
+The changes of release 1.2 are listed in the following table.
+
+===============================  ================================================================================
+Change                           Reason
+===============================  ================================================================================
+framing while hunting            any good flit at a tested position sets the framing, so a beat lost by the PHY
+                                 is recovered by the replay (Cradock-HXU specification, section 5.5; DR-31)
+done after acknowledgment        done waits until every half-spinor of each face is acknowledged, through the
+                                 new ports ``sts_acked`` and ``sts_link_acked`` (Cradock-HXU interface
+                                 specification, section 4; DR-32)
+link reset events                ``fab_evt_link_reset`` pulses only for a clear that loses part of an exchange in
+                                 flight, driven by the tracker through ``evt_link_lost`` (DR-33)
+exchange bit of empty links      a start toggles e_L only for links with a nonzero count (DR-34)
+acknowledgment-only timer        8 cycles instead of 32, so the last acknowledgments of an exchange return soon
+                                 and the exchange takes 299 cycles
+fabric rules                     after an event and after its own unit reset (Cradock-HXU integration notes,
+                                 section 7)
+hand-off SDC                     every level and mode reads alone, with the bus loads written in and the port
+                                 budgets counted from sign-off's reference register (DR-35)
+scan enable and SLVT checks      ``make signoff`` holds the settling of ``scan_en`` to 2 cycles and the SLVT share
+                                 of the final cells to 35% (DR-36, DR-37)
+input registers by their pins    a link partition bus input register is moved onto its pin after global
+                                 placement, which keeps the view's slew limits at the spinor pins
+router markers                   the nets of markers left by the router are routed again
+memory partition ECO             its hold trim and SRAM delay cells are taken again after the routed repair
+top ECO                          pieces that the memory partition drives are routed again over the slew aim, in
+                                 three rounds, and the drivers of the partitions' ``scan_en`` pins are upsized
+                                 over 240 ps
+===============================  ================================================================================
+
+The top's ports, their budgets and the die are those of release 1.1.
+
+3. Open items of release 1.2
+============================
+
+Each open item is listed in the following table with its figure and cause, as the pending list and the review
+table give it.
+
+==========================  ======================================================================================
+Item                        Figure and cause
+==========================  ======================================================================================
+``flat_budgets``            7 shares over their budget rows: the top's shares of the spinor (380.1 ps) and return
+                            (334.5 ps) crossings against 285 ps, the spinor destination share 321.0 ps against
+                            300 ps, the top's wire from its registers 313.0 ps against 300 ps and to them 721.1 ps
+                            against 585 ps, the link ports' top shares 97.7 and 89.8 ps against 30 ps, while every
+                            crossing meets
+``ir_estimate_top``         the early IR estimate reads 1.22 and 1.28 times sign-off's drop (build s16); not run on
+                            this build
+W-10                        a unit reset of either end between one end's completion of an exchange and the other
+                            end's last acknowledgment can pair different exchanges; the Murphi model shows it
+W-11                        the link reset window run does not check where the repaired tracker starts to report
+                            a clear around a start
+==========================  ======================================================================================
+
+The hand-off SDC is exact at SS and up to 4.6 ps apart from sign-off's hold at FF, where sign-off takes another
+reference register (DR-35). The memory partition's setup passes by 0.1 ps.
+
+4. Release 1.1
 ==============
 
 Release 1.1 of Cradock-HXU, the halo exchange unit of the lattice QCD torus node, is commit b8daab4, tagged
@@ -25,7 +101,7 @@ summary line reads SIGNOFF SUMMARY FAIL and ``make signoff`` exits non-zero (sec
 this build as the hand-off of a block whose closure is not complete. ``signoff run --release`` was not run, since
 the top is not signed off.
 
-2. Changes from release 1.0
+5. Changes from release 1.0
 ===========================
 
 The changes of release 1.1 are listed in the following table.
@@ -61,10 +137,10 @@ memory partition ECO             hold cells trimmed on input port paths up to 25
 
 The top's ports, their budgets and the unit's latencies are those of release 1.0.
 
-3. Contents
+6. Contents
 ===========
 
-The release contains the following.
+Each release contains the following.
 
 ==============================  ===================================================================================
 Item                            Where
@@ -75,16 +151,17 @@ constraints of both modes       ``constraints/``
 flow and checks                 ``flow/``, ``checks/``, ``tests/``, ``tools/``
 sign-off configurations         ``signoff/``, with the locked limits and the pending list
 hand-off views                  ``make handoff``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner
-                                and SDC of both modes of each level, with a manifest; the views of this build
-                                were not collected
+                                and SDC of both modes of each level, with a manifest; the views of the release 1.2
+                                build were collected (``runs/handoff_manifests_r12.txt``), those of the release
+                                1.1 build were not
 documents                       specification, interface, bus plan with budgets, integration notes, design review
 run records                     ``runs/``, with excerpts of the sign-off reports in ``runs/signoff/``
 ==============================  ===================================================================================
 
-4. Verdicts
-===========
+7. Verdicts of release 1.1
+==========================
 
-The sign-off verdict of each level in the release run is given in the following table.
+The sign-off verdict of each level in the release 1.1 run is given in the following table.
 
 ==========  ====================  ===========================================================================
 Level       Verdict               Groups
@@ -100,8 +177,8 @@ PASS, FLAT CLOCK PASS and FLAT BUDGETS FAIL (6 shares over), and the scan flush 
 The summary line reads ``SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top OPEN, check-hxu_link pass,
 check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass``.
 
-5. Open items
-=============
+8. Open items of release 1.1
+============================
 
 Each open item is listed in the following table with its figure and cause, as the pending list gives it.
 
@@ -124,7 +201,7 @@ Item                        Figure and cause
 The Cradock-HXU design review lists the findings of the far-bit and clock-spine revision and the weaknesses that
 are not failing checks; the link reset windows W-7, W-8 and W-9 are closed.
 
-6. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit 692f6c8, built and judged by one ``make signoff`` on a clean checkout of that commit (run

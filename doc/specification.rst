@@ -197,23 +197,23 @@ Done waits for the acknowledgment of the last half-spinor of every link (Cradock
 section 4), which took the exchange from 283 to 299 cycles. The exchange leaves 1 cycle of margin on the bench PHY
 model, whose latency is 2 cycles. The margin at other PHY latencies is not measured.
 
-The layout figures of the release build are given in the following table. They come from the run record
-Release build and sign-off, which names the commit, and the README's table of targets gives the rest.
+The layout figures of release 1.2 are given in the following table. They come from the run record Release 1.2
+of record: clean make signoff of 4ab28ed, and the README's table of targets gives the rest.
 
 ==================================  ======================  ==================  ===================================
 Figure                              Measured                Limit               Run
 ==================================  ======================  ==================  ===================================
-link partition, setup and hold      +5.6 ps, +8.1 ps        0                   final stage of the flow
-memory partition, setup and hold    -10.3 ps, +0.6 ps       0                   the same, misses on return inputs
-top, setup and hold                 +5.6 ps, +9.3 ps        0                   the same, partitions by their views
-flat setup, least over crossings    +11.9 ps (scan)         0                   flat timing of the routed levels
-flat setup inside the top           -20.7 ps                0                   the same, link valid outputs
-flat hold, least                    +6.0 ps (inside         0                   the same
-                                    ``u_mem``)
-unit insertion delay and skew       456.4 ps, 46.3 ps (SS)  595 ps, 100 ps      the same
-                                    302.9 ps, 33.2 ps (FF)
-partitions' mean arrivals           9.5 ps (SS),            20 ps               the same
-                                    13.6 ps (FF)
+link partition, setup and hold      +15.3 ps, +6.7 ps       0                   the partition's sign-off
+memory partition, setup and hold    +0.1 ps, +7.2 ps        0                   the same
+top, setup and hold                 +98.6 ps, +9.1 ps       0                   the same, partitions by their views
+flat setup, least over crossings    +101.8 ps (link ports)  0                   flat timing of the routed levels
+flat setup, least inside a level    +34.5 ps (links)        0                   the same
+flat hold, least                    +8.1 ps (inside the     0                   the same
+                                    links)
+unit insertion delay and skew       376.7 ps, 43.8 ps (SS)  595 ps, 100 ps      the same
+                                    256.4 ps, 32.2 ps (FF)
+partitions' mean arrivals           4.9 ps (SS),            20 ps               the same
+                                    5.3 ps (FF)
 ==================================  ======================  ==================  ===================================
 
 4. Loops and buffer depths

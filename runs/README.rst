@@ -132,6 +132,16 @@ release_1_1_signoff, link   GDS, sign-off       +20.6       0.0       +7.5      
 release_1_1_signoff, mem    GDS, sign-off       +1.6        0.0       +5.1       0         0          8,156
 release_1_1_signoff, top    GDS, sign-off       +105.2      0.0       +8.5       0         0          1,786
 release_1_1_signoff, flat   flat, extracted     +33.0       0.0       +8.1       n/r       n/r        n/r
+release_1_2 b2, hxu_link    GDS, --only         +15.3       0.0       +6.7       0         0          n/r
+release_1_2 b2, hxu_mem     GDS, --only         -3.6        -13.8     -2.4       0         0          n/r
+release_1_2 b2, hxu_top     GDS, --only         +86.5       0.0       +8.9       0         0          n/r
+release_1_2 b2d, hxu_mem    GDS, --only         +0.1        0.0       +7.2       0         0          n/r
+release_1_2 b2d, hxu_top    GDS, --only         +98.6       0.0       +9.1       0         0          n/r
+release_1_2 b2e, hxu_top    GDS, --only         +98.6       0.0       +9.1       0         0          n/r
+release_1_2_signoff, link   GDS, sign-off       +15.3       0.0       +6.7       0         0          6,640
+release_1_2_signoff, mem    GDS, sign-off       +0.1        0.0       +7.2       0         0          8,097
+release_1_2_signoff, top    GDS, sign-off       +98.6       0.0       +9.1       0         0          1,812
+release_1_2_signoff, flat   flat, extracted     +34.5       0.0       +8.1       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis

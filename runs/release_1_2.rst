@@ -2,9 +2,9 @@
 .. release_1_2.rst: layout of the link protocol repair
 .. ============================================================================
 
-==============================================
+===============================================
 Release 1.2: layout of the link protocol repair
-==============================================
+===============================================
 
 1. Cause
 ========
