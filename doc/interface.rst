@@ -581,7 +581,8 @@ last received flit is sampled on ``lnk_*_rx_data``, the latency run reports
 * receive_latency = (E_done - E_rx) - T_done, at most 6 cycles
 
 where E_done is the edge of the ``fab_evt_done`` pulse. The run sends on one link at a time and meets no
-contention.
+contention. For the receive latency the link under test receives from a partner and sends nothing, so that done
+follows the last halo capture and not an acknowledgment (section 4).
 
 7.2 Offset measurement
 ----------------------
