@@ -478,8 +478,9 @@ S-3 to S+3    event. The memory partition counts L as finished at   no event, an
               S+4, before any spinor of the start reaches it.
               Every spinor of face L is dropped at staging, and
               none is sent. With both counts of L at 0 the part
-              is complete at once, so there is no event and
-              nothing to send.
+              is complete only 7 edges after the start (section
+              4), so the clear still gives an event, and the
+              restart has nothing to send.
 S+4 or later  event where L's part is not complete at C+3.          event, as in the first column
               Staging and the link port take the start and close
               face L again at C+1. Staged entries are dropped.
