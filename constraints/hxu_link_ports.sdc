@@ -10,12 +10,12 @@
 # ----------------------------------------------------------------------------
 set bus_inputs [get_ports {
   spn_valid  spn_face  spn_cfg  spn_epoch  spn_index[*]  spn_data[*]
-  ret_credit  core_rst_n  scan_in[*]
+  ret_credit  sts_position[*]  core_rst_n  scan_in[*]
 }]
 set bus_outputs [get_ports {
   spn_credit_p  spn_credit_m
   ret_valid  ret_link  ret_index[*]  ret_data[*]
-  sts_link_up[*]  sts_link_reset[*]  sts_error[*]  sts_idle  sts_acked[*]
+  sts_link_up[*]  sts_link_reset[*]  sts_error[*]  sts_idle  sts_acked[*]  sts_partner[*]  sts_answered[*]
   scan_out[*]
 }]
 

@@ -30,6 +30,9 @@ module hxu_link
   output logic [1:0]             sts_error,
   output logic                   sts_idle,
   output logic [1:0]             sts_acked,
+  output logic [3:0]             sts_partner,
+  output logic [1:0]             sts_answered,
+  input  logic [5:0]             sts_position,
 
   output logic                   lnk_p_tx_valid,
   output logic [BEAT_BITS-1:0]   lnk_p_tx_data,
@@ -65,14 +68,17 @@ module hxu_link
   logic [SLOT_BITS-1:0]   spn_index_q;
   logic [SPINOR_BITS-1:0] spn_data_q;
   logic                   ret_credit_q;
+  logic [5:0]             position_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       spn_valid_q  <= 1'b0;
       ret_credit_q <= 1'b0;
+      position_q   <= '0;
     end else begin
       spn_valid_q  <= spn_valid;
       ret_credit_q <= ret_credit;
+      position_q   <= sts_position;
     end
   end
 
@@ -260,6 +266,8 @@ module hxu_link
   logic [1:0]           error;
   logic [1:0]           idle;
   logic [1:0]           unacked;
+  logic [3:0]           partner_position;
+  logic [1:0]           answered;
 
   hxu_link_port u_port_p (
     .core_clk     (core_clk),
@@ -276,9 +284,12 @@ module hxu_link
     .rx_ready     (rx_ready[0]),
     .start        (port_take[0]),
     .start_exch   (port_start_exch[0]),
+    .position     (position_q[3*0 +: 3]),
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[0]),
     .link_reset   (link_reset[0]),
+    .partner_position(partner_position[2*0 +: 2]),
+    .answered     (answered[0]),
     .error        (error[0]),
     .idle         (idle[0]),
     .unacked      (unacked[0]),
@@ -305,9 +316,12 @@ module hxu_link
     .rx_ready     (rx_ready[1]),
     .start        (port_take[1]),
     .start_exch   (port_start_exch[1]),
+    .position     (position_q[3*1 +: 3]),
     .cfg_timeout  (cfg_timeout),
     .link_up      (link_up[1]),
     .link_reset   (link_reset[1]),
+    .partner_position(partner_position[2*1 +: 2]),
+    .answered     (answered[1]),
     .error        (error[1]),
     .idle         (idle[1]),
     .unacked      (unacked[1]),
@@ -417,13 +431,19 @@ module hxu_link
       sts_error      <= 2'b00;
       sts_idle       <= 1'b0;
       sts_acked      <= 2'b00;
+      sts_answered   <= 2'b00;
     end else begin
       sts_link_up    <= link_up;
       sts_link_reset <= link_reset;
       sts_error      <= error;
       sts_idle       <= (&idle) && (&stage_empty) && !proj_busy && !(|rx_valid) && !ret_valid;
       sts_acked      <= acked;
+      sts_answered   <= answered;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sts_partner <= partner_position;
   end
 
 endmodule

@@ -10,13 +10,21 @@ module hxu_link_init
   input  logic       got_answer,
   input  logic       got_confirm,
   input  logic       got_data,
+  input  logic [1:0] init_position,
+  input  logic [2:0] position,
   input  logic       start,
   input  logic       confirm_sent,
   output logic [1:0] state,
   output logic       confirm_owed,
+  output logic       init_ready,
   output logic       link_up,
   output logic       link_reset,
-  output logic       init_clear
+  output logic       init_clear,
+  output logic       start_open,
+  output logic       skip,
+  output logic       record_ahead,
+  output logic [1:0] partner_position,
+  output logic       answered
 );
 
   logic       clear_now;
@@ -62,13 +70,71 @@ module hxu_link_init
   end
 
   // --------------------------------------------------------------------------
+  // Init flits
+  // --------------------------------------------------------------------------
+  // Requests need the exchange count. An answer waits until the memory
+  // partition has applied the clear, so that it carries the position after it.
+  localparam int WAIT_BITS = $clog2(ANSWER_DELAY_CYCLES + 1);
+
+  logic [WAIT_BITS-1:0] answer_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_wait <= '0;
+    end else if (clear_now) begin
+      answer_wait <= WAIT_BITS'(ANSWER_DELAY_CYCLES);
+    end else if (answer_wait != '0) begin
+      answer_wait <= answer_wait - 1'b1;
+    end
+  end
+
+  assign init_ready = (state == LINK_DOWN && position[2]) ||
+                      (state == LINK_ANSWERING && position[2] && answer_wait == '0) ||
+                      (state == LINK_UP && confirm_owed);
+
+  // --------------------------------------------------------------------------
+  // Partner position
+  // --------------------------------------------------------------------------
+  // An answer taken outside UP tells whether the partner is one exchange
+  // ahead. The part of this link in flight, or else at the next start, then
+  // counts as complete, and no half-spinor of it is sent.
+  logic       started;
+  logic       take_answer;
+  logic       record_valid;
+  logic [1:0] position_next;
+
+  assign take_answer = got_answer && state != LINK_UP;
+  assign position_next = position[1:0] + 2'd1;
+  assign record_ahead = record_valid && partner_position == position_next;
+  assign start_open = start && !record_ahead;
+  assign skip = take_answer && started && init_position == position_next;
+
+  always_ff @(posedge clk) begin
+    if (clear_now || take_answer) begin
+      partner_position <= init_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      answered <= 1'b0;
+    end else begin
+      answered <= take_answer;
+      if (take_answer) begin
+        record_valid <= !skip;
+      end else if (clear_now || start) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Status pulses
   // --------------------------------------------------------------------------
   // A clear is reported as a link reset in UP, and also in DOWN once a start
-  // has reached the link (or reaches it in the same cycle). The fabric's epoch
-  // of the link would otherwise differ from the cleared tx epoch, and the
-  // exchange would never finish.
-  logic started;
+  // has reached the link (or reaches it in the same cycle). The tracker would
+  // otherwise wait for a face that the clear has closed at the port.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -21,10 +21,13 @@ module hxu_link_port
 
   input  logic                 start,
   input  logic                 start_exch,
+  input  logic [2:0]           position,
   input  logic [15:0]          cfg_timeout,
 
   output logic                 link_up,
   output logic                 link_reset,
+  output logic [1:0]           partner_position,
+  output logic                 answered,
   output logic                 error,
   output logic                 idle,
   output logic                 unacked,
@@ -44,6 +47,11 @@ module hxu_link_port
   logic                ack_valid, ack_nak, nak_request, duplicate;
   logic                rx_busy;
   logic                init_clear;
+  logic                init_ready;
+  logic [1:0]          init_position;
+  logic                start_open;
+  logic                skip;
+  logic                record_ahead;
 
   // The port has no clock gate, so scan_en is not used.
   logic unused_scan_en;
@@ -59,6 +67,7 @@ module hxu_link_port
   hxu_link_tx u_tx (
     .clk   (core_clk),
     .clear (init_clear),
+    .start (start_open),
     .*
   );
 

@@ -14,6 +14,8 @@ module hxu_link_rx
   input  logic [1:0]           state,
   input  logic                 start,
   input  logic                 start_exch,
+  input  logic [2:0]           position,
+  input  logic                 record_ahead,
 
   output logic                 rx_valid,
   output logic [SLOT_BITS-1:0] rx_index,
@@ -24,6 +26,7 @@ module hxu_link_rx
   output logic                 got_answer,
   output logic                 got_confirm,
   output logic                 got_data,
+  output logic [1:0]           init_position,
 
   output logic [SEQ_BITS-1:0]  expected,
   output logic                 ack_valid,
@@ -106,13 +109,19 @@ module hxu_link_rx
   // and an UP partner sends no init flit to realign on.
   logic                hunting, hunt_pending, hunt_take, hunt_hold;
   logic [1:0]          phase;
-  logic                nak_pending, rx_exch;
+  logic                nak_pending, rx_exch, rx_started, exch_now;
+
   logic                held, held_exch, release_held;
   logic                evaluate, at_frame, take, bad, clear_now;
   logic                data_open, in_order, is_duplicate, deliver, hold, raise_nak;
   logic [SEQ_BITS-1:0] distance;
 
-  assign release_held = held && held_exch == rx_exch;
+  // Until a start after reset or a clear, the expected exchange bit is the
+  // one after this end's position, so the partner's next exchange waits. An
+  // answer one ahead makes this end's next exchange complete already, so the
+  // partner's flits belong to the one after it and wait as well.
+  assign exch_now = rx_started ? rx_exch : (position[0] == record_ahead);
+  assign release_held = held && held_exch == exch_now;
   assign evaluate = window_valid && !held && (!rx_valid || rx_ready) && !hunt_pending;
   assign at_frame = !hunting || phase == 2'd0;
   assign take = evaluate && good;
@@ -122,6 +131,7 @@ module hxu_link_rx
   assign got_answer = take && init_beat && kind == KIND_INIT_ANSWER;
   assign got_confirm = take && init_beat && kind == KIND_INIT_CONFIRM;
   assign got_data = take && kind == KIND_DATA;
+  assign init_position = flit[FLIT_POSITION_LSB +: 2];
   assign clear_now = got_request && state != LINK_ANSWERING;
 
   // Data is taken in UP, and in ANSWERING where it stands for a lost confirm.
@@ -129,8 +139,8 @@ module hxu_link_rx
   assign distance = expected - seq;
   assign in_order = distance == '0;
   assign is_duplicate = !in_order && distance <= DUPLICATE_RANGE;
-  assign deliver = data_open && in_order && exch == rx_exch;
-  assign hold = data_open && in_order && exch != rx_exch;
+  assign deliver = data_open && in_order && exch == exch_now;
+  assign hold = data_open && in_order && exch != exch_now;
   assign raise_nak = !nak_pending &&
                      ((bad && state == LINK_UP) || (data_open && !in_order && !is_duplicate));
 
@@ -161,6 +171,7 @@ module hxu_link_rx
       expected <= '0;
       nak_pending <= 1'b0;
       rx_exch <= 1'b0;
+      rx_started <= 1'b0;
     end else begin
       if (clear_now) begin
         expected <= '0;
@@ -173,9 +184,10 @@ module hxu_link_rx
         nak_pending <= 1'b1;
       end
       if (clear_now) begin
-        rx_exch <= 1'b0;
+        rx_started <= 1'b0;
       end else if (start) begin
         rx_exch <= start_exch;
+        rx_started <= 1'b1;
       end
     end
   end

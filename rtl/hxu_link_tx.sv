@@ -9,9 +9,12 @@ module hxu_link_tx
 
   input  logic [1:0]           state,
   input  logic                 confirm_owed,
+  input  logic                 init_ready,
+  input  logic [2:0]           position,
   output logic                 confirm_sent,
   input  logic                 clear,
   input  logic                 start,
+  input  logic                 skip,
 
   input  logic                 stage_valid,
   input  logic [SLOT_BITS-1:0] stage_index,
@@ -145,7 +148,7 @@ module hxu_link_tx
       tx_open <= 1'b0;
     end else if (start) begin
       tx_open <= 1'b1;
-    end else if (clear) begin
+    end else if (clear || skip) begin
       tx_open <= 1'b0;
     end
   end
@@ -156,7 +159,7 @@ module hxu_link_tx
   // Init kinds outside UP, then a confirm, a replay once its word is read, a
   // new half-spinor, and an ack-only flit for a NAK or an ack owed while the
   // link has been quiet for 32 cycles.
-  assign take_init = slot_free && (state != LINK_UP || confirm_owed);
+  assign take_init = slot_free && init_ready;
   assign take_replay = slot_free && link_up && !confirm_owed && replay_pending &&
                        read_valid && read_ptr == send_ptr;
   assign take_new = slot_free && link_up && !confirm_owed && !replay_pending &&
@@ -175,8 +178,10 @@ module hxu_link_tx
       flit_next[FLIT_PAYLOAD_LSB +: 32] = INIT_MARKER;
       if (state == LINK_DOWN) begin
         flit_next[FLIT_KIND_LSB +: 3] = KIND_INIT_REQUEST;
+        flit_next[FLIT_POSITION_LSB +: 2] = position[1:0];
       end else if (state == LINK_ANSWERING) begin
         flit_next[FLIT_KIND_LSB +: 3] = KIND_INIT_ANSWER;
+        flit_next[FLIT_POSITION_LSB +: 2] = position[1:0];
       end else begin
         flit_next[FLIT_KIND_LSB +: 3] = KIND_INIT_CONFIRM;
       end

@@ -89,6 +89,9 @@ module hxu_mem
 
   input  logic [7:0]   evt_link_reset,
   input  logic [7:0]   sts_link_acked,
+  input  logic [15:0]  sts_link_partner,
+  input  logic [7:0]   sts_link_answered,
+  output logic [23:0]  sts_link_position,
   output logic [7:0]   evt_link_lost,
   output logic         evt_done
 );
@@ -169,17 +172,25 @@ module hxu_mem
   logic [3:0][1:0] credit_q;
   logic [7:0]      link_reset_q;
   logic [7:0]      link_acked_q;
+  logic [7:0]      link_answered_q;
+  logic [15:0]     link_partner_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_q <= '0;
       link_reset_q <= '0;
       link_acked_q <= '0;
+      link_answered_q <= '0;
     end else begin
       credit_q <= spn_credit;
       link_reset_q <= evt_link_reset;
       link_acked_q <= sts_link_acked;
+      link_answered_q <= sts_link_answered;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    link_partner_q <= sts_link_partner;
   end
 
   // ==========================================================================
@@ -207,6 +218,7 @@ module hxu_mem
   // Packet decode
   logic       is_face_reg;
   logic       is_receive_count;
+  logic       is_exchange_count;
   logic       is_mask0;
   logic       is_mask1;
   logic       is_start;
@@ -215,11 +227,13 @@ module hxu_mem
   logic       start_go;
   logic       apply_cfg;
   logic [7:0] start_mask;
+  logic [7:0] start_include;
   logic [7:0] start_epoch;
   logic [7:0] start_parity;
 
   assign is_face_reg = (head_addr[9:7] == 3'd0) && (head_addr[3:0] <= FACE_REG_SEND_COUNT);
   assign is_receive_count = (head_addr[9:7] == 3'd0) && (head_addr[3:0] == FACE_REG_RECEIVE_COUNT);
+  assign is_exchange_count = (head_addr[9:7] == 3'd0) && (head_addr[3:0] == FACE_REG_EXCHANGE_COUNT);
   assign is_mask0 = head_addr == CFG_BANK_MASK0;
   assign is_mask1 = head_addr == CFG_BANK_MASK1;
   assign is_start = head_addr == CFG_START;
@@ -272,7 +286,7 @@ module hxu_mem
     logic [15:0] start_value;
 
     assign start_value = {10'd0, start_parity[2*dim+1], start_parity[2*dim], start_epoch[2*dim+1],
-                          start_mask[2*dim+1], start_epoch[2*dim], start_mask[2*dim]};
+                          start_include[2*dim+1], start_epoch[2*dim], start_include[2*dim]};
     assign forward_go[dim] = (apply_cfg && is_forward && (head_addr[7:6] == 2'(dim)))
                              || (start_go && (start_mask[2*dim +: 2] != 2'b00));
 
@@ -303,6 +317,7 @@ module hxu_mem
   logic [3:0]           gen_urgent;
   logic [3:0][1:0]      gen_grant;
   logic [7:0]           face_finished;
+  logic [7:0]           face_stop;
   logic [7:0]           face_sending;
 
   for (genvar dim = 0; dim < NUM_DIMS; dim++) begin : g_gen
@@ -315,8 +330,8 @@ module hxu_mem
       .cfg_value (head_data[9:0]),
       .bank_mask0(bank_mask0_q),
       .bank_mask1(bank_mask1_q),
-      .restart   ({2{start_go}} & start_mask[2*dim +: 2]),
-      .stop      (link_reset_q[2*dim +: 2]),
+      .restart   ({2{start_go}} & start_include[2*dim +: 2]),
+      .stop      (face_stop[2*dim +: 2]),
       .credit    (credit_q[dim]),
       .inhibit   (forward_go[dim]),
       .req_valid (gen_valid[dim]),
@@ -618,26 +633,42 @@ module hxu_mem
   // ==========================================================================
   // Exchange tracker
   // ==========================================================================
+  logic [23:0] position;
+
   hxu_mem_track u_track (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .cfg_write   (apply_cfg && is_receive_count),
-    .cfg_link    (head_addr[6:4]),
-    .cfg_value   (head_data[9:0]),
-    .start       (start_go),
-    .start_mask  (start_mask),
-    .start_epoch (start_epoch),
-    .start_parity(start_parity),
-    .halo_write  (halo_written),
-    .finished    (face_finished),
-    .sending     (face_sending),
-    .acked       (link_acked_q),
-    .link_reset  (link_reset_q),
-    .busy        (busy),
-    .epoch       (epoch),
-    .evt_lost    (evt_link_lost),
-    .evt_done    (evt_done)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .cfg_write       (apply_cfg && is_receive_count),
+    .count_write     (apply_cfg && is_exchange_count),
+    .cfg_link        (head_addr[6:4]),
+    .cfg_value       (head_data[9:0]),
+    .start           (start_go),
+    .start_mask      (start_mask),
+    .start_include   (start_include),
+    .start_epoch     (start_epoch),
+    .start_parity    (start_parity),
+    .halo_write      (halo_written),
+    .finished        (face_finished),
+    .sending         (face_sending),
+    .acked           (link_acked_q),
+    .link_reset      (link_reset_q),
+    .answered        (link_answered_q),
+    .partner_position(link_partner_q),
+    .busy            (busy),
+    .epoch           (epoch),
+    .stop            (face_stop),
+    .position        (position),
+    .evt_lost        (evt_link_lost),
+    .evt_done        (evt_done)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      sts_link_position <= '0;
+    end else begin
+      sts_link_position <= position;
+    end
+  end
 
   // ==========================================================================
   // Bank columns

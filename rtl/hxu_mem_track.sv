@@ -8,11 +8,13 @@ module hxu_mem_track
   input  logic       rst_n,
 
   input  logic       cfg_write,
+  input  logic       count_write,
   input  logic [2:0] cfg_link,
   input  logic [9:0] cfg_value,
 
   input  logic       start,
   input  logic [7:0] start_mask,
+  output logic [7:0] start_include,
   output logic [7:0] start_epoch,
   output logic [7:0] start_parity,
 
@@ -21,9 +23,13 @@ module hxu_mem_track
   input  logic [7:0] sending,
   input  logic [7:0] acked,
   input  logic [7:0] link_reset,
+  input  logic [7:0] answered,
+  input  logic [15:0] partner_position,
 
   output logic       busy,
   output logic [7:0] epoch,
+  output logic [7:0] stop,
+  output logic [23:0] position,
   output logic [7:0] evt_lost,
   output logic       evt_done
 );
@@ -37,45 +43,67 @@ module hxu_mem_track
   logic [7:0] epoch_q;
   logic [7:0] reset_parity_q;
   logic [7:0] mask_q;
+  logic [7:0] active_q;
   logic [7:0] lost_q;
+  logic [7:0] counted_q;
   logic       busy_q;
   logic [7:0] active;
   logic [7:0] complete;
+  logic [7:0] open_part;
+  logic [7:0] partner_ahead;
+  logic [7:0] record_ahead;
   logic [7:0] lost_now;
+  logic [7:0] counted_now;
+  logic [7:0] count_lsb;
+  logic [7:0] skip_start;
   logic [7:0] link_done;
   logic       all_done;
 
   // --------------------------------------------------------------------------
-  // Epochs and lost links
+  // Epochs and outcomes of clears and answers
   // --------------------------------------------------------------------------
-  // A link reset reported at the edge of a start is applied first, so the
-  // start packet carries the toggled value of the cleared epoch. A link with
-  // nothing to send or receive keeps its epoch, since no flit of its partner
-  // would mark the exchange.
-  assign start_epoch = (epoch_q & ~link_reset) ^ (start_mask & active);
+  // The exchange bit of an active link is bit 0 of its exchange count, so the
+  // k-th active exchange on a link carries bit k[0] at both ends. A link with
+  // nothing to send or receive keeps its bit and its count.
+  assign start_epoch = (start_mask & active & count_lsb) | (~(start_mask & active) & epoch_q);
 
-  // A reset loses the link's part of the exchange only while that part is in
-  // flight and not yet complete here. Any other reset costs no exchange.
-  assign lost_now = link_reset & {8{busy_q}} & mask_q & ~lost_q & ~complete;
+  // A part still open is in flight, neither lost nor counted, and not complete.
+  // A clear whose partner is one exchange ahead finds the partner done with
+  // this exchange, so the part counts as complete. Any other clear loses it.
+  assign open_part = {8{busy_q}} & mask_q & ~lost_q & ~counted_q & ~complete;
+  assign lost_now = link_reset & open_part & ~partner_ahead;
+  assign counted_now = (link_reset & open_part & partner_ahead) | (answered & open_part & partner_ahead);
+
+  // An answer that no open part takes waits for the next start of its link.
+  assign skip_start = start_mask & active & record_ahead;
+  assign start_include = start_mask & ~skip_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_q <= '0;
       lost_q <= '0;
+      counted_q <= '0;
       mask_q <= '0;
+      active_q <= '0;
       evt_lost <= '0;
     end else begin
       evt_lost <= lost_now;
       if (start) begin
         epoch_q <= start_epoch;
         lost_q <= (lost_q | lost_now) & ~start_mask;
+        counted_q <= ((counted_q | counted_now) & ~start_mask) | skip_start;
         mask_q <= start_mask;
+        active_q <= start_mask & active;
       end else begin
-        epoch_q <= epoch_q & ~link_reset;
         lost_q <= lost_q | lost_now;
+        counted_q <= counted_q | counted_now;
       end
     end
   end
+
+  // The walk of a face stops on every reported clear and on a part counted
+  // complete while it runs.
+  assign stop = link_reset | counted_now;
 
   // --------------------------------------------------------------------------
   // Link reset parity
@@ -100,6 +128,15 @@ module hxu_mem_track
     logic [9:0] receive_count_q;
     logic [9:0] received_q;
     logic [2:0] settle_q;
+    logic [1:0] count_q;
+    logic       count_written_q;
+    logic [1:0] count_next;
+    logic [1:0] partner_q;
+    logic [1:0] record_q;
+    logic       record_valid_q;
+    logic       record_now;
+    logic [1:0] record_value;
+    logic [1:0] position_value;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -129,10 +166,58 @@ module hxu_mem_track
       end
     end
 
+    // Exchange count, written by the fabric after a unit reset and counted on
+    // at each done for every active link that was not lost.
+    assign count_next = count_q + 2'd1;
+    assign count_lsb[link] = count_q[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q <= '0;
+        count_written_q <= 1'b0;
+      end else if (count_write && (cfg_link == 3'(link))) begin
+        count_q <= cfg_value[1:0];
+        count_written_q <= 1'b1;
+      end else if (busy_q && all_done && active_q[link] && !lost_q[link]) begin
+        count_q <= count_next;
+      end
+    end
+
+    // Partner positions from requests and answers
+    assign partner_q = partner_position[2*link +: 2];
+    assign partner_ahead[link] = partner_q == count_next;
+
+    assign record_now = answered[link] | record_valid_q;
+    assign record_value = answered[link] ? partner_q : record_q;
+    assign record_ahead[link] = record_now && (record_value == count_next);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_valid_q <= 1'b0;
+      end else if (start && start_mask[link]) begin
+        record_valid_q <= 1'b0;
+      end else if (answered[link]) begin
+        record_valid_q <= !counted_now[link];
+      end else if (link_reset[link]) begin
+        record_valid_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (answered[link]) begin
+        record_q <= partner_q;
+      end
+    end
+
+    // Own position, sent in init flits by the link partition
+    assign position_value = count_q + 2'(busy_q && active_q[link] && !lost_q[link] &&
+                                         (complete[link] || counted_q[link]));
+    assign position[3*link +: 3] = {count_written_q, position_value};
+
     assign active[link] = sending[link] | (receive_count_q != '0);
     assign complete[link] = (received_q == receive_count_q) & finished[link] & acked[link]
                             & (settle_q == ACKED_SETTLE);
-    assign link_done[link] = ~mask_q[link] | lost_q[link] | complete[link];
+    assign link_done[link] = ~mask_q[link] | lost_q[link] | counted_q[link] | complete[link];
   end
 
   // --------------------------------------------------------------------------

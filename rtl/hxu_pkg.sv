@@ -52,10 +52,12 @@ package hxu_pkg;
   localparam int FLIT_CRC_LSB = 224;
 
   localparam logic [31:0] INIT_MARKER = 32'h9E37_79B9;
+  localparam int FLIT_POSITION_LSB = 64;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_PRESET = 32'hFFFF_FFFF;
 
   localparam int ACK_IDLE_CYCLES = 8;
+  localparam int ANSWER_DELAY_CYCLES = 12;
   localparam logic [15:0] TIMEOUT_RESET = 16'd256;
 
   // --------------------------------------------------------------------------
@@ -73,6 +75,7 @@ package hxu_pkg;
   localparam logic [3:0] FACE_REG_ORIGIN = 4'd8;
   localparam logic [3:0] FACE_REG_SEND_COUNT = 4'd9;
   localparam logic [3:0] FACE_REG_RECEIVE_COUNT = 4'd10;
+  localparam logic [3:0] FACE_REG_EXCHANGE_COUNT = 4'd11;
   localparam logic [9:0] CFG_BANK_MASK0 = 10'h080;
   localparam logic [9:0] CFG_BANK_MASK1 = 10'h081;
   localparam logic [9:0] CFG_START = 10'h090;
