@@ -258,6 +258,7 @@ module hxu_tb;
     loopback_q <= loopback;
   end
   int           phy_latency = 2;
+  int           phy_turnaround = 1;
   int           phy_extra [8] = '{default: 0};
 
   int           fault_kind [16] = '{default: 0};
@@ -336,6 +337,7 @@ module hxu_tb;
       .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
       .hold_delivery  (1'b0),
       .latency        (phy_latency + phy_extra[l]),
+      .turnaround     (phy_turnaround),
       .hold           (phy_hold[l]),
       .allowance      (phy_allowance[l]),
       .credit_gap     (phy_credit_gap[l]),
@@ -372,6 +374,7 @@ module hxu_tb;
       .sink_credit    (!loopback[l] && seen_rx_credit[l]),
       .hold_delivery  (rx_hold[l]),
       .latency        (phy_latency),
+      .turnaround     (phy_turnaround),
       .hold           (phy_hold[8 + l]),
       .allowance      (phy_allowance[8 + l]),
       .credit_gap     (phy_credit_gap[8 + l]),
@@ -1336,6 +1339,48 @@ module hxu_tb;
 
     if (exchange_cycles > EXCHANGE_BOUND) begin
       fail_now($sformatf("exchange took %0d cycles, bound %0d", exchange_cycles, EXCHANGE_BOUND));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: exchange_time
+  // ==========================================================================
+  // The workload as the first exchange after reset and link-up, on PHYs of
+  // latency 2 with a credit turnaround of 1, and of latency and turnaround 4,
+  // 6 and 8. Every figure is printed before the bound is applied.
+  localparam int TIME_CASES = 4;
+  localparam int TIME_LATENCY [TIME_CASES]    = '{2, 4, 6, 8};
+  localparam int TIME_TURNAROUND [TIME_CASES] = '{1, 4, 6, 8};
+
+  task automatic test_exchange_time();
+    int expected;
+    int measured [TIME_CASES];
+    string over;
+
+    loopback = 8'hFF;
+    over = "";
+    for (int c = 0; c < TIME_CASES; c++) begin
+      phy_latency = TIME_LATENCY[c];
+      phy_turnaround = TIME_TURNAROUND[c];
+      bring_up(4, 4, 4, 8, 1'b0, 1);
+
+      expected = done_count + 1;
+      start_exchange(8'hFF);
+      write_lattice(512, 512, 2);
+      wait_done(expected, 4000, measured[c]);
+      $display("FIGURE exchange_cycles_phy%0d %0d", TIME_LATENCY[c], measured[c]);
+      read_halos(0);
+      wait_writes();
+      expect_no_link_events($sformatf("exchange_time, PHY latency %0d", TIME_LATENCY[c]));
+      if (measured[c] > EXCHANGE_BOUND) begin
+        over = {over, $sformatf(" %0d cycles at latency %0d,", measured[c], TIME_LATENCY[c])};
+      end
+    end
+    phy_latency = 2;
+    phy_turnaround = 1;
+
+    if (over != "") begin
+      fail_now($sformatf("exchange over %0d cycles:%s", EXCHANGE_BOUND, over.substr(0, over.len() - 2)));
     end
   endtask
 
@@ -3236,6 +3281,7 @@ module hxu_tb;
     node_mode = 1'b0;
     case (test_name)
       "workload":            test_workload();
+      "exchange_time":       test_exchange_time();
       "latency":             test_latency();
       "link_errors":         test_link_errors();
       "unit_reset":          test_unit_reset();

@@ -24,6 +24,7 @@ module hxu_tb_phy #(
   input  logic         hold_delivery,
 
   input  int           latency,
+  input  int           turnaround,
   input  logic         hold,
   input  int           allowance,
   input  int           credit_gap,
@@ -58,6 +59,7 @@ module hxu_tb_phy #(
   int          occupancy;
   int          granted;
   int          sink_credits;
+  int          credit_due [$];
   logic        armed;
   logic [63:0] beats [4];
   int          position;
@@ -129,6 +131,7 @@ module hxu_tb_phy #(
       occupancy = 0;
       delivered = 0;
       sink_credits = 0;
+      credit_due.delete();
     end
 
     // ------------------------------------------------------------------------
@@ -191,12 +194,18 @@ module hxu_tb_phy #(
     // ------------------------------------------------------------------------
     // Sink credits and delivery
     // ------------------------------------------------------------------------
+    // A credit sampled at edge X can carry a beat that the sink samples at
+    // edge X + turnaround.
     if (!sink_reset && sink_credit) begin
-      sink_credits++;
-      if (sink_credits > SINK_DEPTH) begin
+      credit_due.push_back(this_edge + turnaround - 1);
+      if (sink_credits + credit_due.size() > SINK_DEPTH) begin
         $error("%s: more than %0d receive credits at edge %0d", NAME, SINK_DEPTH, this_edge);
         errors <= errors + 1;
       end
+    end
+    while (credit_due.size() > 0 && credit_due[0] <= this_edge) begin
+      void'(credit_due.pop_front());
+      sink_credits++;
     end
     if (!hold_delivery && occupancy > 0 && sink_credits > 0 && queue_time[head] <= this_edge) begin
       out_valid <= 1'b1;
