@@ -267,6 +267,7 @@ module hxu_tb;
   int           fault_beat [16] = '{default: 0};
   int           fault_request [16] = '{default: 0};
   int           fault_done [16];
+  logic [15:0]  phy_blackout = 16'h0000;
 
   logic         out_valid [8];
   logic [63:0]  out_data [8];
@@ -296,6 +297,14 @@ module hxu_tb;
   int           partner_stage_freed [8];
   logic         partner_start [8] = '{default: 1'b0};
   logic         partner_epoch [8] = '{default: 1'b0};
+  int           partner_start_send [8] = '{default: 0};
+  int           partner_start_receive [8] = '{default: 0};
+  logic         partner_part_done [8];
+  logic         partner_part_lost [8];
+  logic         partner_part_busy [8];
+  int           partner_unacked [8];
+  int           partner_data_loads [8];
+  int           partner_part_received [8];
   logic [15:0]  partner_timeout = 16'd256;
   int           partner_stray_acks [8] = '{default: 0};
   logic         partner_accept [8];
@@ -349,6 +358,7 @@ module hxu_tb;
       .fault_beat     (fault_beat[l]),
       .fault_request  (fault_request[l]),
       .fault_done     (fault_done[l]),
+      .blackout       (phy_blackout[l]),
       .flit_valid     (out_flit_valid[l]),
       .flit           (out_flit[l]),
       .flit_first_edge(out_first_edge[l]),
@@ -386,6 +396,7 @@ module hxu_tb;
       .fault_beat     (fault_beat[8 + l]),
       .fault_request  (fault_request[8 + l]),
       .fault_done     (fault_done[8 + l]),
+      .blackout       (phy_blackout[8 + l]),
       .flit_valid     (in_flit_valid[l]),
       .flit           (in_flit[l]),
       .flit_first_edge(),
@@ -413,12 +424,20 @@ module hxu_tb;
       .stage_freed     (partner_stage_freed[l]),
       .start           (partner_start[l]),
       .start_exch      (partner_epoch[l]),
+      .start_send      (partner_start_send[l]),
+      .start_receive   (partner_start_receive[l]),
       .timeout         (partner_timeout),
       .stray_acks      (partner_stray_acks[l]),
       .accept_valid    (partner_accept[l]),
       .accept_index    (partner_accept_index[l]),
       .accept_exch     (partner_accept_exch[l]),
       .accept_half     (partner_accept_half[l]),
+      .part_done       (partner_part_done[l]),
+      .part_lost       (partner_part_lost[l]),
+      .part_busy       (partner_part_busy[l]),
+      .unacked         (partner_unacked[l]),
+      .data_loads      (partner_data_loads[l]),
+      .part_received   (partner_part_received[l]),
       .link_up         (partner_up[l]),
       .all_acked       (partner_all_acked[l]),
       .link_reset      (partner_link_reset[l]),
@@ -457,6 +476,11 @@ module hxu_tb;
 
   function automatic logic [191:0] partner_payload(input int link, input int k);
     return partner_half(seed, partner_tag[link], k) ^ {192{partner_invert[link]}};
+  endfunction
+
+  // Without a node plan a partner receives what face L of the unit sends.
+  function automatic int partner_receive_count(input int link);
+    return (partner_receive[link] >= 0) ? partner_receive[link] : walk_length(face_cfg[link]);
   endfunction
 
   initial begin
@@ -509,13 +533,18 @@ module hxu_tb;
           generator_k[l] = partner_count[l];
           partner_epoch[l] <= 1'b0;
         end else if (partner_started[l] != partner_starts[l]) begin
-          // A link with both counts 0 keeps its exchange bits.
-          partner_started[l]++;
-          if (partner_count[l] != 0 || partner_receive[l] != 0) begin
+          // The partner's fabric holds a start until its exchange before is
+          // done. A link with both counts 0 keeps its exchange bits.
+          if (!partner_start[l] && !partner_part_busy[l]) begin
+            partner_started[l]++;
             partner_start[l] <= 1'b1;
-            partner_epoch[l] <= !partner_epoch[l];
+            partner_start_send[l] <= partner_count[l];
+            partner_start_receive[l] <= partner_receive_count(l);
+            if (partner_count[l] != 0 || partner_receive_count(l) != 0) begin
+              partner_epoch[l] <= !partner_epoch[l];
+            end
+            generator_k[l] = 0;
           end
-          generator_k[l] = 0;
         end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
           partner_stage_valid[l] <= 1'b1;
           partner_stage_index[l] <= 9'(int'(partner_origin[l]) + generator_k[l]);
@@ -557,6 +586,7 @@ module hxu_tb;
   int   last_answer_edge [8] = '{default: 0};
   int   previous_edge [8] = '{default: 0};
   int   tx_beats [8] = '{default: 0};
+  int   data_last_edge [8] = '{default: 0};
   int   seq_sends [8][128] = '{default: '{default: 0}};
   logic [201:0] first_sent [8][128];
   logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
@@ -733,6 +763,7 @@ module hxu_tb;
     always @(posedge core_clk) begin
       if (out_flit_valid[l]) begin
         check_sent_flit(l, out_flit[l], out_first_edge[l]);
+        if (out_flit[l][2:0] == KIND_DATA) data_last_edge[l] = edge_count;
       end
       if (seen_tx_valid[l]) begin
         tx_beats[l]++;
@@ -750,7 +781,6 @@ module hxu_tb;
         partner_clears[l]++;
       end
       if (partner_accept[l] && node_mode) begin
-        node_accept(l);
       end else if (partner_accept[l] && sweep_mode) begin
         log_partner_flit(l);
       end else if (partner_accept[l]) begin
@@ -767,7 +797,7 @@ module hxu_tb;
   // across its own reset. Exchange j of the unit pairs with exchange j of the
   // node: the unit's face walk of j goes to the node, and the node's flits of
   // j go to the unit's halo slots from node_origin.
-  localparam int NODE_EXCHANGES = 4;
+  localparam int NODE_EXCHANGES = 8;
   localparam int NODE_FLITS     = 64;
 
   int           node_planned [8] = '{default: 0};
@@ -780,6 +810,7 @@ module hxu_tb;
   int           node_received [8] = '{default: 0};
   int           node_start_edge [8] = '{default: 0};
   int           node_done_edge [8] = '{default: 0};
+  int           node_lost [8] = '{default: 0};
   logic [191:0] node_halo [8][512];
 
   int           unit_send [8][NODE_EXCHANGES];
@@ -866,13 +897,26 @@ module hxu_tb;
     end
   endtask
 
+  // The node's fabric starts a lost exchange again at once, since its done
+  // follows the loss of its only link.
+  task automatic node_part_lost(input int link);
+    int number;
+    number = node_current[link];
+    node_lost[link]++;
+    $display("hxu_tb: partner %s lost its part of exchange %0d at edge %0d", LINK_NAME[link], number,
+             edge_count);
+    node_start(link, number);
+  endtask
+
+  // Halos taken at an edge are counted before a done of the same edge.
   always @(negedge core_clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (node_mode && partner_rst_n[l] && node_current[l] >= 0 &&
-          partner_started[l] == partner_starts[l] && generator_k[l] >= partner_count[l] &&
-          generator_credits[l] == 4 && partner_all_acked[l] &&
-          node_received[l] >= node_receive[l][node_current[l]]) begin
-        node_finish(l);
+      if (node_mode && partner_accept[l]) begin
+        node_accept(l);
+      end
+      if (node_mode && partner_part_done[l] && node_current[l] >= 0) begin
+        if (partner_part_lost[l]) node_part_lost(l);
+        else node_finish(l);
       end
     end
   end
@@ -2910,6 +2954,7 @@ module hxu_tb;
       for (int s = 0; s < 512; s++) node_halo[l][s] = '0;
     end
     phy_credit_gap = '{default: 0};
+    phy_blackout = '0;
     fault_beat = '{default: 0};
 
     fork
@@ -3239,6 +3284,228 @@ module hxu_tb;
     wait_node_done(link, 2, EMPTY_BOUND);
   endtask
 
+
+  // ==========================================================================
+  // Test: partner_reset_after_done
+  // ==========================================================================
+  // Exchange n sends 40 half-spinors on xm and receives 2, which the unit's
+  // data flits acknowledge early. The PHY towards the partner grants a credit
+  // every 8 cycles, so the partner is idle when the unit's 40th flit arrives
+  // and loads the acknowledgment-only flit for it at the edge T at which it
+  // takes that flit. Its part of n is then complete and its node reports done.
+  // The partner is reset from T+2, so the first beat of that flit alone
+  // reaches the PHY. With lose_ack the PHY loses the whole flit instead and
+  // the reset comes 30 cycles later. After its reset the partner runs n+1,
+  // with new half-spinors for the same slots.
+  localparam int AFTER_LINK    = 1;
+  localparam int AFTER_SEND    = 40;
+  localparam int AFTER_RECEIVE = 2;
+  localparam int AFTER_GAP     = 8;
+  localparam int AFTER_DELAY   = 30;
+  localparam int AFTER_RESET   = 64;
+  localparam int AFTER_DONE    = 60;
+  localparam int AFTER_BOUND   = 3000;
+
+  task automatic wait_partner_received(input int link, input int count, input int limit_cycles);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (partner_part_received[link] < count) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("partner %s received %0d of %0d flits in %0d cycles", LINK_NAME[link],
+                           partner_part_received[link], count, limit_cycles));
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic partner_reset_after_done(input int number, input logic lose_ack);
+    int link;
+    logic [7:0] mask;
+    int resets_before;
+    int take_edge;
+    int last_beat_edge;
+    int release_edge;
+    int number_done_edge;
+    string case_name;
+
+    link = AFTER_LINK;
+    mask = 8'(1 << link);
+    case_name = lose_ack ? "partner_reset_after_done_lost_ack" : "partner_reset_after_done";
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
+    node_plan(link, number + 1, AFTER_RECEIVE, AFTER_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    release_edge = 0;
+    number_done_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
+        phy_credit_gap[link] = AFTER_GAP;
+        unit_exchange(mask, number, AFTER_BOUND);
+        number_done_edge = done_edge;
+        phy_credit_gap[link] = 0;
+        unit_exchange(mask, number + 1, AFTER_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, AFTER_BOUND);
+        end
+        cycles(4);
+        node_start(link, number);
+
+        // Only the acknowledgment of the last flit is lost in the PHY
+        if (lose_ack) begin
+          wait_partner_received(link, AFTER_SEND - 1, AFTER_BOUND);
+          cycles(4);
+          set_fault(8 + link, FAULT_DROP, ACK_KIND, -1, 1);
+        end
+        wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
+        take_edge = edge_count;
+        last_beat_edge = data_last_edge[link];
+        if (!(partner_tx_valid[link] && partner_tx_data[link][2:0] == KIND_ACK &&
+              partner_tx_position[link] == 1)) begin
+          fail_now($sformatf("%s missed its timing: no acknowledgment-only flit from partner %s at edge %0d",
+                             case_name, LINK_NAME[link], take_edge));
+        end
+        if (!partner_part_done[link] || partner_part_lost[link]) begin
+          fail_now($sformatf("%s missed its timing: partner %s not done with exchange %0d at edge %0d",
+                             case_name, LINK_NAME[link], number, take_edge));
+        end
+        $display("hxu_tb: %s flit %0d: last beat at edge %0d, taken by the partner at edge %0d", LINK_NAME[link],
+                 AFTER_SEND, last_beat_edge, take_edge);
+        cycles(lose_ack ? 1 + AFTER_DELAY : 1);
+        if (lose_ack && fault_done[8 + link] != fault_request[8 + link]) begin
+          fail_now($sformatf("%s missed its timing: the acknowledgment of flit %0d was not lost", case_name,
+                             AFTER_SEND));
+        end
+        node_reset(link, AFTER_RESET);
+        release_edge = edge_count;
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, AFTER_BOUND);
+      end
+    join
+    clear_faults();
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("%s: %0d link reset events on %s, none expected", case_name,
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    $display("hxu_tb: unit done with exchange %0d %0d cycles after the partner left its reset", number,
+             number_done_edge - release_edge);
+    if (number_done_edge - release_edge > AFTER_DONE) begin
+      fail_now($sformatf("%s: unit done with exchange %0d %0d cycles after the partner left its reset, bound %0d",
+                         case_name, number, number_done_edge - release_edge, AFTER_DONE));
+    end
+  endtask
+
+  task automatic test_partner_reset_after_done();
+    partner_reset_after_done(2, 1'b0);
+  endtask
+
+  task automatic test_partner_reset_after_done_lost_ack();
+    partner_reset_after_done(0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: unit_reset_after_done
+  // ==========================================================================
+  // Exchange n sends 2 half-spinors on xm and receives 40. From the edge
+  // after the partner loads its 40th data flit, every beat towards the
+  // partner is lost in the PHY. The unit's part completes and it reports done
+  // while the partner lacks the acknowledgment of its last flits. The unit is
+  // then reset for 64 cycles, and its fabric writes the registers and spinors
+  // again and starts n+1 first.
+  localparam int REVERSE_LINK    = 1;
+  localparam int REVERSE_NUMBER  = 3;
+  localparam int REVERSE_SEND    = 2;
+  localparam int REVERSE_RECEIVE = 40;
+  localparam int REVERSE_RESET   = 64;
+  localparam int REVERSE_BOUND   = 3000;
+
+  task automatic test_unit_reset_after_done();
+    int link;
+    int number;
+    logic [7:0] mask;
+    int expected;
+    int loads_before;
+    int resets_before;
+    int blackout_edge;
+
+    link = REVERSE_LINK;
+    number = REVERSE_NUMBER;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, REVERSE_RECEIVE, REVERSE_SEND);
+    node_plan(link, number + 1, REVERSE_RECEIVE, REVERSE_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    blackout_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, REVERSE_BOUND);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        write_register(CFG_START, 16'(mask));
+        wait_unit_done(expected, REVERSE_BOUND, number);
+        $display("hxu_tb: unit done with exchange %0d at edge %0d, partner %s lacks %0d acknowledgments",
+                 number, done_edge, LINK_NAME[link], partner_unacked[link]);
+        if (blackout_edge == 0 || partner_unacked[link] == 0 || node_last_done[link] >= number) begin
+          fail_now($sformatf("unit_reset_after_done missed its setup: partner %s %s at the unit's done",
+                             LINK_NAME[link], (blackout_edge == 0) ? "still reached by the unit" :
+                             "has every acknowledgment"));
+        end
+
+        // Unit, fabric and PHYs reset; the halos of n stay
+        phy_blackout[link] = 1'b0;
+        reset_unit(REVERSE_RESET);
+        wait_ports_open();
+        write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+        configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+        write_lattice(0, 512, 2);
+        wait_writes();
+        unit_check_halos(link, number);
+        unit_exchange(mask, number + 1, REVERSE_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, REVERSE_BOUND);
+        end
+        cycles(4);
+        loads_before = partner_data_loads[link];
+        node_start(link, number);
+        while (partner_data_loads[link] < loads_before + REVERSE_RECEIVE) cycles(1);
+        phy_blackout[link] = 1'b1;
+        blackout_edge = edge_count;
+        $display("hxu_tb: partner %s loaded its last flit of exchange %0d at edge %0d", LINK_NAME[link], number,
+                 blackout_edge);
+        wait_node_done(link, number, REVERSE_BOUND);
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, REVERSE_BOUND);
+      end
+    join
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("unit_reset_after_done: %0d link reset events on %s, none expected",
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("unit_reset_after_done: partner %s lost its part of an exchange", LINK_NAME[link]));
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3295,6 +3562,9 @@ module hxu_tb;
       "partner_reset_ahead": test_partner_reset_ahead();
       "partner_reset_done":  test_partner_reset_done();
       "empty_exchange":      test_empty_exchange();
+      "partner_reset_after_done":          test_partner_reset_after_done();
+      "partner_reset_after_done_lost_ack": test_partner_reset_after_done_lost_ack();
+      "unit_reset_after_done":             test_unit_reset_after_done();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -23,6 +23,8 @@ module hxu_tb_link_end #(
 
   input  logic         start,
   input  logic         start_exch,
+  input  int           start_send,
+  input  int           start_receive,
   input  logic [15:0]  timeout,
   input  int           stray_acks,
 
@@ -30,6 +32,13 @@ module hxu_tb_link_end #(
   output logic [8:0]   accept_index,
   output logic         accept_exch,
   output logic [191:0] accept_half,
+
+  output logic         part_done,
+  output logic         part_lost,
+  output logic         part_busy,
+  output int           unacked,
+  output int           data_loads,
+  output int           part_received,
 
   output logic         link_up,
   output logic         all_acked,
@@ -88,6 +97,18 @@ module hxu_tb_link_end #(
   int           this_edge;
   int           strays_sent;
 
+  // Exchange tracker
+  logic         in_flight;
+  logic         started;
+  logic         tx_open;
+  int           send_total;
+  int           receive_total;
+  int           staged;
+  int           received;
+  logic         end_pending;
+  logic         end_lost;
+  int           loads;
+
   function automatic logic in_window(input logic [6:0] value, input logic [6:0] low,
                                      input logic [6:0] high);
     return 7'(value - low) <= 7'(high - low);
@@ -111,6 +132,12 @@ module hxu_tb_link_end #(
 
   task automatic reset_all();
     state = DOWN;
+    received = 0;
+    in_flight = 1'b0;
+    started = 1'b0;
+    tx_open = 1'b0;
+    end_pending = 1'b0;
+    end_lost = 1'b0;
     stage_count = 0;
     clear_link();
     credits = 0;
@@ -129,6 +156,7 @@ module hxu_tb_link_end #(
   initial begin
     freed = 0;
     strays_sent = 0;
+    loads = 0;
     reset_all();
     tx_valid = 1'b0;
     tx_data = '0;
@@ -138,6 +166,12 @@ module hxu_tb_link_end #(
     accept_index = '0;
     accept_exch = 1'b0;
     accept_half = '0;
+    part_done = 1'b0;
+    part_lost = 1'b0;
+    part_busy = 1'b0;
+    unacked = 0;
+    data_loads = 0;
+    part_received = 0;
     link_up = 1'b0;
     all_acked = 1'b1;
     link_reset = 1'b0;
@@ -146,6 +180,48 @@ module hxu_tb_link_end #(
     crc_errors = 0;
     errors = 0;
   end
+
+  // ==========================================================================
+  // Exchange tracker
+  // ==========================================================================
+  // The part of this end is complete once every half-spinor of the exchange
+  // has been staged, sent and acknowledged and the receive count is met.
+  function automatic logic part_complete();
+    return in_flight && received == receive_total && staged == send_total && stage_count == 0 &&
+           base == next_seq;
+  endfunction
+
+  task automatic end_part(input logic lost);
+    in_flight = 1'b0;
+    end_pending = 1'b1;
+    end_lost = lost;
+  endtask
+
+  task automatic take_start();
+    started = 1'b1;
+    rx_exch = start_exch;
+    staged = 0;
+    received = 0;
+    send_total = start_send;
+    receive_total = start_receive;
+    if (start_send != 0 || start_receive != 0) begin
+      in_flight = 1'b1;
+      tx_open = 1'b1;
+    end else begin
+      end_part(1'b0);
+    end
+  endtask
+
+  // A clear taken in UP, or in DOWN after a start, is reported and loses a
+  // part that is still in flight and not complete.
+  task automatic take_clear();
+    if ((state == UP || started) && in_flight && !part_complete()) begin
+      end_part(1'b1);
+    end
+    started = 1'b0;
+    tx_open = 1'b0;
+    clear_link();
+  endtask
 
   // ==========================================================================
   // Receive side
@@ -187,6 +263,7 @@ module hxu_tb_link_end #(
       accept_index <= flit[27:19];
       accept_exch <= flit[18];
       accept_half <= flit[223:32];
+      received++;
       expected = expected + 7'd1;
       ack_owed = 1'b1;
       nak_pending = 1'b0;
@@ -205,7 +282,7 @@ module hxu_tb_link_end #(
             link_reset <= 1'b1;
           end
           init_clear <= 1'b1;
-          clear_link();
+          take_clear();
           state = ANSWERING;
         end
       end
@@ -298,6 +375,7 @@ module hxu_tb_link_end #(
           stage[2] = stage[3];
           stage_count--;
           freed++;
+          loads++;
           retry[next_seq[5:0]] = entry;
           flit = data_flit(next_seq, expected, nak_to_send, entry[201], entry[200:192], entry[191:0]);
           next_seq = next_seq + 7'd1;
@@ -337,11 +415,15 @@ module hxu_tb_link_end #(
         credits++;
       end
 
-      // Staging
+      // Staging. Half-spinors that reach a face closed by a clear are dropped
+      // and their credits returned.
       if (start) begin
-        rx_exch = start_exch;
+        take_start();
       end
-      if (stage_valid) begin
+      if (stage_valid && !tx_open) begin
+        freed++;
+      end else if (stage_valid) begin
+        staged++;
         if (stage_count >= 4) begin
           $error("%s: staging overflow at edge %0d", NAME, this_edge);
           errors <= errors + 1;
@@ -411,6 +493,17 @@ module hxu_tb_link_end #(
       end
     end
 
+    if (part_complete()) begin
+      end_part(1'b0);
+    end
+
+    part_done <= end_pending;
+    part_lost <= end_pending && end_lost;
+    end_pending = 1'b0;
+    part_busy <= in_flight || start;
+    unacked <= int'(7'(next_seq - base));
+    data_loads <= loads;
+    part_received <= received;
     stage_freed <= freed;
     link_up <= (state == UP);
     all_acked <= (stage_count == 0 && base == next_seq);

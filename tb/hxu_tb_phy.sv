@@ -36,6 +36,7 @@ module hxu_tb_phy #(
   input  int           fault_beat,
   input  int           fault_request,
   output int           fault_done,
+  input  logic         blackout,
 
   output logic         flit_valid,
   output logic [255:0] flit,
@@ -134,6 +135,12 @@ module hxu_tb_phy #(
       credit_due.delete();
     end
 
+    // A blackout loses every beat still queued and every beat that arrives,
+    // and the sink keeps the credits that it has granted.
+    if (blackout) begin
+      occupancy = 0;
+    end
+
     // ------------------------------------------------------------------------
     // Beat from the source
     // ------------------------------------------------------------------------
@@ -161,7 +168,7 @@ module hxu_tb_phy #(
       end
       // A lost beat takes no buffer entry and no receive credit, so the
       // source's credit comes back and the sink's stays with the PHY.
-      if (!dropping && !(losing_beat && position == fault_beat) && !sink_reset) begin
+      if (!dropping && !(losing_beat && position == fault_beat) && !sink_reset && !blackout) begin
         if (occupancy >= DEPTH) begin
           $error("%s: buffer overflow at edge %0d", NAME, this_edge);
           errors <= errors + 1;
