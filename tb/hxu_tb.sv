@@ -296,7 +296,11 @@ module hxu_tb;
   logic [191:0] partner_stage_half [8] = '{default: '0};
   int           partner_stage_freed [8];
   logic         partner_start [8] = '{default: 1'b0};
-  logic         partner_epoch [8] = '{default: 1'b0};
+  logic         partner_count_write [8] = '{default: 1'b0};
+  logic [1:0]   partner_count_value [8] = '{default: 2'd0};
+  logic         partner_count_written [8];
+  logic [1:0]   partner_position [8];
+  logic         partner_part_counts [8];
   int           partner_start_send [8] = '{default: 0};
   int           partner_start_receive [8] = '{default: 0};
   logic         partner_part_done [8];
@@ -419,11 +423,11 @@ module hxu_tb;
       .rx_credit       (partner_rx_credit[l]),
       .stage_valid     (partner_stage_valid[l]),
       .stage_index     (partner_stage_index[l]),
-      .stage_exch      (partner_epoch[l]),
       .stage_half      (partner_stage_half[l]),
       .stage_freed     (partner_stage_freed[l]),
+      .count_write     (partner_count_write[l]),
+      .count_value     (partner_count_value[l]),
       .start           (partner_start[l]),
-      .start_exch      (partner_epoch[l]),
       .start_send      (partner_start_send[l]),
       .start_receive   (partner_start_receive[l]),
       .timeout         (partner_timeout),
@@ -432,8 +436,11 @@ module hxu_tb;
       .accept_index    (partner_accept_index[l]),
       .accept_exch     (partner_accept_exch[l]),
       .accept_half     (partner_accept_half[l]),
+      .count_written   (partner_count_written[l]),
+      .position        (partner_position[l]),
       .part_done       (partner_part_done[l]),
       .part_lost       (partner_part_lost[l]),
+      .part_counts     (partner_part_counts[l]),
       .part_busy       (partner_part_busy[l]),
       .unacked         (partner_unacked[l]),
       .data_loads      (partner_data_loads[l]),
@@ -513,36 +520,46 @@ module hxu_tb;
   // ==========================================================================
   // Partner flit generators
   // ==========================================================================
-  int partner_starts [8] = '{default: 0};
-  int partner_started [8] = '{default: 0};
-  int generator_k [8] = '{default: 0};
-  int generator_credits [8] = '{default: 4};
+  // Each partner's fabric writes its exchange count of the link at the first
+  // edge after a reset of the partner, and counts the exchanges whose part
+  // completed or was counted complete.
+  int   partner_starts [8] = '{default: 0};
+  int   partner_started [8] = '{default: 0};
+  int   generator_k [8] = '{default: 0};
+  int   generator_credits [8] = '{default: 4};
+  int   partner_fabric_count [8] = '{default: 0};
+  logic count_due [8] = '{default: 1'b1};
 
   for (genvar l = 0; l < 8; l++) begin : g_generator
     always @(posedge core_clk) begin
       partner_start[l] <= 1'b0;
       partner_stage_valid[l] <= 1'b0;
+      partner_count_write[l] <= 1'b0;
       if (!partner_rst_n[l]) begin
         generator_credits[l] = 4;
         generator_k[l] = partner_count[l];
-        partner_epoch[l] <= 1'b0;
         partner_started[l] = partner_starts[l];
+        count_due[l] = 1'b1;
       end else begin
         generator_credits[l] += partner_stage_freed[l];
+        if (partner_part_counts[l]) begin
+          partner_fabric_count[l]++;
+        end
+        if (count_due[l]) begin
+          partner_count_write[l] <= 1'b1;
+          partner_count_value[l] <= 2'(partner_fabric_count[l]);
+          count_due[l] = 1'b0;
+        end
         if (partner_init_clear[l]) begin
           generator_k[l] = partner_count[l];
-          partner_epoch[l] <= 1'b0;
         end else if (partner_started[l] != partner_starts[l]) begin
-          // The partner's fabric holds a start until its exchange before is
-          // done. A link with both counts 0 keeps its exchange bits.
-          if (!partner_start[l] && !partner_part_busy[l]) begin
+          // The partner's fabric holds a start until its count is written
+          // and its exchange before is done.
+          if (!partner_start[l] && !partner_part_busy[l] && partner_count_written[l]) begin
             partner_started[l]++;
             partner_start[l] <= 1'b1;
             partner_start_send[l] <= partner_count[l];
             partner_start_receive[l] <= partner_receive_count(l);
-            if (partner_count[l] != 0 || partner_receive_count(l) != 0) begin
-              partner_epoch[l] <= !partner_epoch[l];
-            end
             generator_k[l] = 0;
           end
         end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
@@ -555,6 +572,67 @@ module hxu_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Exchange counts of the unit
+  // ==========================================================================
+  // The unit's fabric counts, by link, the exchanges reported done with the
+  // link active and not reported lost, and writes the count after every unit
+  // reset. Each start packet queued and not yet done holds its active links.
+  localparam logic [3:0] FACE_REG_EXCHANGE_COUNT = 4'd11;
+
+  int         fabric_count [8] = '{default: 0};
+  logic [7:0] pending_active [$];
+  int         written_count [8] = '{default: -1};
+  int         count_write_edge [8] = '{default: 0};
+  int         starts_at_reset = 0;
+
+  function automatic logic [7:0] active_links();
+    logic [7:0] active;
+    for (int l = 0; l < 8; l++) begin
+      active[l] = face_cfg[l].send_count != 0 || face_cfg[l].receive_count != 0;
+    end
+    return active;
+  endfunction
+
+  // Count that a start queued now finds on the link, if every start ahead
+  // of it is done without losing the link
+  function automatic int count_ahead(input int link);
+    int count;
+    count = fabric_count[link];
+    foreach (pending_active[i]) count += int'(pending_active[i][link]);
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (fab_wr_valid && fab_wr_ready && fab_wr_cfg && fab_wr_addr[9:7] == 3'd0 &&
+        fab_wr_addr[3:0] == FACE_REG_EXCHANGE_COUNT) begin
+      written_count[fab_wr_addr[6:4]] = int'(fab_wr_data[1:0]);
+      count_write_edge[fab_wr_addr[6:4]] = edge_count + 1;
+    end
+  end
+
+  // A request goes out only once the count is written, and carries the
+  // count while no exchange has started since the reset. An answer carries
+  // the count, or one more while an exchange is in flight.
+  task automatic check_position(input int link, input logic [255:0] flit, input int first_edge);
+    int position;
+    int count;
+    position = int'(flit[65:64]);
+    count = fabric_count[link] % 4;
+    if (flit[2:0] == KIND_INIT_REQUEST && (written_count[link] < 0 || first_edge <= count_write_edge[link])) begin
+      fail_now($sformatf("link %s sent an init request at edge %0d before its exchange count was written",
+                         LINK_NAME[link], first_edge));
+    end else if (flit[2:0] == KIND_INIT_REQUEST && starts_accepted == starts_at_reset &&
+                 position != written_count[link]) begin
+      fail_now($sformatf("link %s sent position %0d in an init request at edge %0d, count %0d written",
+                         LINK_NAME[link], position, first_edge, written_count[link]));
+    end else if (position != count && !(pending_active.size() > 0 && position == (count + 1) % 4)) begin
+      fail_now($sformatf("link %s sent position %0d in an init %s at edge %0d, count %0d%s", LINK_NAME[link],
+                         position, (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge, count,
+                         (pending_active.size() > 0) ? " with an exchange in flight" : ""));
+    end
+  endtask
 
   // ==========================================================================
   // Monitors
@@ -591,8 +669,20 @@ module hxu_tb;
   logic [201:0] first_sent [8][128];
   logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
 
+  // The exchange of the oldest start not yet done is the one in flight, and a
+  // link reset event loses its link from the count.
   always @(posedge core_clk) begin
+    logic [7:0] counted;
     if (core_rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        if (seen_link_reset[l] && pending_active.size() > 0) pending_active[0][l] = 1'b0;
+      end
+      if (seen_done && pending_active.size() > 0) begin
+        counted = pending_active.pop_front();
+        for (int l = 0; l < 8; l++) begin
+          if (counted[l]) fabric_count[l]++;
+        end
+      end
       if (seen_done) begin
         done_count <= done_count + 1;
         done_edge <= edge_count + 1;
@@ -604,7 +694,6 @@ module hxu_tb;
         if (seen_link_reset[l]) begin
           link_reset_count[l] <= link_reset_count[l] + 1;
           link_reset_edge[l] <= edge_count + 1;
-          unit_epoch[l] = 1'b0;
           send_open[l][0] = 1'b0;
           send_open[l][1] = 1'b0;
           closed_edge[l] = edge_count + 1;
@@ -642,6 +731,9 @@ module hxu_tb;
       end
       if (flit[2:0] == KIND_INIT_ANSWER) begin
         last_answer_edge[link] = first_edge;
+      end
+      if (flit[2:0] == KIND_INIT_REQUEST || flit[2:0] == KIND_INIT_ANSWER) begin
+        check_position(link, flit, first_edge);
       end
       return;
     end
@@ -1051,8 +1143,11 @@ module hxu_tb;
     core_rst_n = 1'b1;
     reset_edge_b = edge_count + 1;
     spurious_credit = noise ? 8'hFF : 8'h00;
+    pending_active.delete();
+    starts_at_reset = starts_accepted;
     for (int l = 0; l < 8; l++) begin
-      unit_epoch[l] = 1'b0;
+      unit_epoch[l] = 1'(fabric_count[l]);
+      written_count[l] = -1;
       for (int e = 0; e < 2; e++) begin
         send_open[l][e] = 1'b0;
       end
@@ -1077,11 +1172,36 @@ module hxu_tb;
     end
   endtask
 
-  // Waits out the release and the 16 credit pulses of the last reset.
+  // Waits out the release and the 16 credit pulses of the last reset, then
+  // writes the exchange count of every link, which must come before any start.
   task automatic wait_ports_open();
     while (edge_count < reset_edge_b + 4 + 16) begin
       cycles(1);
     end
+    for (int l = 0; l < 8; l++) begin
+      write_register(CFG_FACE_BASE + 10'(16 * l) + 10'(FACE_REG_EXCHANGE_COUNT), 16'(fabric_count[l] % 4));
+    end
+  endtask
+
+  // Every node is reset at once, and every exchange count starts at 0.
+  task automatic power_up();
+    logic [7:0] partners;
+    partners = partner_rst_n;
+    fabric_count = '{default: 0};
+    partner_fabric_count = '{default: 0};
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        partner_rst_n = 8'h00;
+        cycles(RESET_CYCLES);
+        partner_rst_n = partners;
+      end
+    join
+  endtask
+
+  task automatic push_start(input logic [7:0] mask);
+    pending_active.push_back(mask & active_links());
+    write_register(CFG_START, 16'(mask));
   endtask
 
   task automatic write_register(input logic [9:0] address, input logic [15:0] value);
@@ -1209,7 +1329,7 @@ module hxu_tb;
     face_t face;
     for (int l = 0; l < 8; l++) begin
       if (mask[l]) begin
-        unit_epoch[l] = !unit_epoch[l];
+        if (active_links()[l]) unit_epoch[l] = 1'(count_ahead(l));
         e = int'(unit_epoch[l]);
         face = face_cfg[l];
         n = walk_length(face);
@@ -1233,7 +1353,7 @@ module hxu_tb;
         end
       end
     end
-    write_register(CFG_START, 16'(mask));
+    push_start(mask);
   endtask
 
   function automatic void expect_halo(input logic [8:0] slot, input logic [191:0] value);
@@ -1346,7 +1466,7 @@ module hxu_tb;
   // Brings the unit out of reset with the lattice written and every link up.
   task automatic bring_up(input int lx, input int ly, input int lz, input int lt,
                           input logic parity, input int generation);
-    reset_unit(RESET_CYCLES);
+    power_up();
     wait_ports_open();
     write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
     configure_lattice(lx, ly, lz, lt, 1'b1, parity, 0);
@@ -1467,16 +1587,10 @@ module hxu_tb;
     read_halos(0);
 
     // Receive side against partners
-    partner_rst_n = 8'h00;
+    partner_rst_n = 8'hFF;
     loopback = 8'h00;
     for (int l = 0; l < 8; l++) plan_partner(l, 0, 64 * l, 0);
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        cycles(RESET_CYCLES);
-        partner_rst_n = 8'hFF;
-      end
-    join
+    power_up();
     wait_ports_open();
     configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
     wait_writes();
@@ -1922,14 +2036,8 @@ module hxu_tb;
     for (int c = 0; c < 16; c++) phy_allowance[c] = phy_hold_grants[c];
     phy_hold = 16'hFFFF;
     for (int l = 0; l < 8; l++) resets_before[l] = link_reset_count[l];
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n = 8'h00;
-        cycles(RESET_CYCLES);
-        partner_rst_n = 8'hFF;
-      end
-    join
+    partner_rst_n = 8'hFF;
+    power_up();
 
     wait_ports_open();
     for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, tag);
@@ -2445,7 +2553,7 @@ module hxu_tb;
   // ==========================================================================
   // Test: config
   // ==========================================================================
-  localparam logic [9:0] UNLISTED [16] = '{10'h00B, 10'h05F, 10'h07E, 10'h082, 10'h08F, 10'h091,
+  localparam logic [9:0] UNLISTED [16] = '{10'h00C, 10'h05F, 10'h07E, 10'h082, 10'h08F, 10'h091,
                                            10'h0FF, 10'h103, 10'h150, 10'h190, 10'h191, 10'h1FF,
                                            10'h200, 10'h2A2, 10'h390, 10'h3FF};
 
@@ -2461,7 +2569,7 @@ module hxu_tb;
     loopback = 8'hFF;
 
     // 8 x 4 x 4 x 4, other parity, other bank masks
-    reset_unit(RESET_CYCLES);
+    power_up();
     wait_ports_open();
     write_masks(8'h45, 8'h4A);
     configure_lattice(8, 4, 4, 4, 1'b1, 1'b1, 0);
@@ -2597,14 +2705,15 @@ module hxu_tb;
   int           restart_delay = 0;
 
   // Cycles from the later of the start's acceptance and C to done. The
-  // partner is UP within 15 cycles of C: the unit's answer behind two flits
-  // (12), a PHY flight and the decision. It then finishes two loaded flits
+  // partner is UP within 20 cycles of C: the unit loads its first answer 12
+  // cycles after C, the answer's last beat is sampled 5 cycles later, and a
+  // PHY flight and the decision follow. It then finishes two loaded flits
   // (8) and confirms each answer that it takes, at most 12 (48), since the
   // unit answers until it takes the first confirm, 31 cycles after the
   // partner is UP at most. The exchange's flits, a PHY flight, the receive
   // path and T_DONE follow.
   function automatic int window_bound();
-    return 15 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
+    return 20 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
   endfunction
 
   function automatic int later(input int a, input int b);
@@ -2679,6 +2788,8 @@ module hxu_tb;
     int halo_errors;
     int model_errors;
     string done_text;
+    int first;
+    int second;
 
     link = WINDOW_LINK;
     mask = 8'(1 << link);
@@ -2691,14 +2802,13 @@ module hxu_tb;
     // plan is set first, so that its generator holds its flits until it starts.
     plan_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, first_tag);
     rx_hold[link] = 1'b1;
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n[1:0] = 2'b00;
-        cycles(RESET_CYCLES);
-        partner_rst_n[1:0] = 2'b11;
-      end
-    join
+    partner_rst_n[1:0] = 2'b11;
+    power_up();
+
+    // Exchange bits of the case's first and second exchange of the link, at
+    // both ends. A restart after a lost exchange repeats the first.
+    first = fabric_count[link] % 2;
+    second = 1 - first;
     clears_before = partner_clears[link];
     wait_ports_open();
 
@@ -2763,7 +2873,7 @@ module hxu_tb;
         rx_hold[link] = 1'b0;
       end
       if (edge_count == accept_edge - 2) begin
-        write_register(CFG_START, 16'(mask));
+        push_start(mask);
       end
       cycles(1);
     end
@@ -2804,16 +2914,16 @@ module hxu_tb;
       end
       if (event_seen && !restarted && edge_count >= restart_due) begin
         write_register(10'(16 * link + 8), 16'(WINDOW_RESTART_ORIGIN));
-        write_register(CFG_START, 16'(mask));
+        push_start(mask);
         restarted = 1'b1;
       end
       if (event_seen && !first_lost && !partner_restarted && dones >= 1 &&
-          partner_log_count[1] >= WINDOW_FLITS) begin
+          partner_log_count[first] >= WINDOW_FLITS) begin
         start_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, second_tag);
         partner_restarted = 1'b1;
       end
       if (dones >= expected_dones &&
-          partner_log_count[(event_seen && !first_lost) ? 0 : 1] >= WINDOW_FLITS) begin
+          partner_log_count[(event_seen && !first_lost) ? second : first] >= WINDOW_FLITS) begin
         break;
       end
       if (edge_count > deadline) begin
@@ -2852,11 +2962,11 @@ module hxu_tb;
     // Partner flits: each partner exchange equals the unit exchange paired
     // with it, flit by flit
     if (event_seen && !first_lost) begin
-      partner_errors = window_partner_errors(1, WINDOW_FIRST_ORIGIN) +
-                       window_partner_errors(0, WINDOW_RESTART_ORIGIN);
+      partner_errors = window_partner_errors(first, WINDOW_FIRST_ORIGIN) +
+                       window_partner_errors(second, WINDOW_RESTART_ORIGIN);
     end else begin
-      partner_errors = window_partner_errors(1, event_seen ? WINDOW_RESTART_ORIGIN : WINDOW_FIRST_ORIGIN) +
-                       partner_log_count[0];
+      partner_errors = window_partner_errors(first, event_seen ? WINDOW_RESTART_ORIGIN : WINDOW_FIRST_ORIGIN) +
+                       partner_log_count[second];
     end
 
     // Halos of the partner's last exchange
@@ -2885,8 +2995,8 @@ module hxu_tb;
     if (dones >= 2) done_text = {done_text, " ", from_s(done_edges[1] - edge_s)};
     $display("hxu_tb: window %s C=%s S=%0d: event %s, done %s, partner %0d+%0d flits, %s %s",
              up ? "UP  " : "DOWN", from_s(edge_c - edge_s), edge_s,
-             event_seen ? from_s(event_edge - edge_s) : "none", done_text, partner_log_count[1],
-             partner_log_count[0],
+             event_seen ? from_s(event_edge - edge_s) : "none", done_text, partner_log_count[first],
+             partner_log_count[second],
              $sformatf("mismatches %0d partner %0d halo,", partner_errors, halo_errors),
              passed ? "pass" : "FAIL");
     if (!passed) begin
@@ -2957,14 +3067,8 @@ module hxu_tb;
     phy_blackout = '0;
     fault_beat = '{default: 0};
 
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n = 8'h00;
-        cycles(RESET_CYCLES);
-        partner_rst_n = partners;
-      end
-    join
+    partner_rst_n = partners;
+    power_up();
     wait_ports_open();
     write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
     configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
@@ -3065,7 +3169,7 @@ module hxu_tb;
     forever begin
       resets_before = link_reset_count;
       expected = done_count + 1;
-      write_register(CFG_START, 16'(start_mask));
+      push_start(start_mask);
       wait_unit_done(expected, limit_cycles, number);
       lost = 8'h00;
       for (int l = 0; l < 8; l++) begin
@@ -3456,7 +3560,7 @@ module hxu_tb;
         for (int n = 0; n < number; n++) unit_exchange(mask, n, REVERSE_BOUND);
         unit_prepare(link, number);
         expected = done_count + 1;
-        write_register(CFG_START, 16'(mask));
+        push_start(mask);
         wait_unit_done(expected, REVERSE_BOUND, number);
         $display("hxu_tb: unit done with exchange %0d at edge %0d, partner %s lacks %0d acknowledgments",
                  number, done_edge, LINK_NAME[link], partner_unacked[link]);

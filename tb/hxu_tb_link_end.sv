@@ -17,12 +17,12 @@ module hxu_tb_link_end #(
 
   input  logic         stage_valid,
   input  logic [8:0]   stage_index,
-  input  logic         stage_exch,
   input  logic [191:0] stage_half,
   output int           stage_freed,
 
+  input  logic         count_write,
+  input  logic [1:0]   count_value,
   input  logic         start,
-  input  logic         start_exch,
   input  int           start_send,
   input  int           start_receive,
   input  logic [15:0]  timeout,
@@ -33,8 +33,11 @@ module hxu_tb_link_end #(
   output logic         accept_exch,
   output logic [191:0] accept_half,
 
+  output logic         count_written,
+  output logic [1:0]   position,
   output logic         part_done,
   output logic         part_lost,
+  output logic         part_counts,
   output logic         part_busy,
   output int           unacked,
   output int           data_loads,
@@ -54,13 +57,16 @@ module hxu_tb_link_end #(
 
   typedef enum int {DOWN, ANSWERING, UP} state_t;
 
-  localparam int ACK_IDLE = 8;
+  localparam int ACK_IDLE     = 8;
+  localparam int ANSWER_DELAY = 12;
 
   // ==========================================================================
   // State
   // ==========================================================================
   state_t       state;
+  logic         tx_exch;
   logic         rx_exch;
+  logic         exch_set;
 
   logic [201:0] stage [4];
   int           stage_count;
@@ -98,6 +104,12 @@ module hxu_tb_link_end #(
   int           strays_sent;
 
   // Exchange tracker
+  logic [1:0]   count;
+  logic         written;
+  logic         kept_valid;
+  logic [1:0]   kept;
+  logic [1:0]   partner_position;
+  int           clear_edge;
   logic         in_flight;
   logic         started;
   logic         tx_open;
@@ -107,6 +119,7 @@ module hxu_tb_link_end #(
   int           received;
   logic         end_pending;
   logic         end_lost;
+  logic         end_counts;
   int           loads;
 
   function automatic logic in_window(input logic [6:0] value, input logic [6:0] low,
@@ -125,19 +138,28 @@ module hxu_tb_link_end #(
     expected = '0;
     nak_pending = 1'b0;
     holding = 1'b0;
-    rx_exch = 1'b0;
+    exch_set = 1'b0;
     freed += stage_count;
     stage_count = 0;
   endtask
 
   task automatic reset_all();
     state = DOWN;
+    count = 2'd0;
+    written = 1'b0;
+    kept_valid = 1'b0;
+    kept = 2'd0;
+    partner_position = 2'd0;
+    clear_edge = 0;
+    tx_exch = 1'b0;
+    rx_exch = 1'b0;
     received = 0;
     in_flight = 1'b0;
     started = 1'b0;
     tx_open = 1'b0;
     end_pending = 1'b0;
     end_lost = 1'b0;
+    end_counts = 1'b0;
     stage_count = 0;
     clear_link();
     credits = 0;
@@ -166,8 +188,11 @@ module hxu_tb_link_end #(
     accept_index = '0;
     accept_exch = 1'b0;
     accept_half = '0;
+    count_written = 1'b0;
+    position = 2'd0;
     part_done = 1'b0;
     part_lost = 1'b0;
+    part_counts = 1'b0;
     part_busy = 1'b0;
     unacked = 0;
     data_loads = 0;
@@ -191,36 +216,77 @@ module hxu_tb_link_end #(
            base == next_seq;
   endfunction
 
+  // A node of one link is done with an exchange as soon as its part is, so
+  // the count rises at once and the position of this end is its count.
   task automatic end_part(input logic lost);
+    if (in_flight && !lost) begin
+      count = count + 2'd1;
+    end
+    end_counts = in_flight && !lost;
     in_flight = 1'b0;
     end_pending = 1'b1;
     end_lost = lost;
   endtask
 
+  // Until a start after a reset or clear sets it, the receive exchange bit is
+  // the inverse of bit 0 of the position.
+  function automatic logic rx_bit();
+    return exch_set ? rx_exch : !count[0];
+  endfunction
+
+  // An active start takes the exchange bit from the count. A kept position
+  // one ahead of the count means that the partner completed this exchange
+  // before its reset, so the part is counted complete without a flit.
   task automatic take_start();
+    logic active;
+    active = start_send != 0 || start_receive != 0;
     started = 1'b1;
-    rx_exch = start_exch;
     staged = 0;
     received = 0;
     send_total = start_send;
     receive_total = start_receive;
-    if (start_send != 0 || start_receive != 0) begin
-      in_flight = 1'b1;
-      tx_open = 1'b1;
-    end else begin
+    if (!active) begin
       end_part(1'b0);
+    end else begin
+      tx_exch = count[0];
+      rx_exch = count[0];
+      exch_set = 1'b1;
+      in_flight = 1'b1;
+      if (kept_valid && kept == count + 2'd1) begin
+        end_part(1'b0);
+      end else begin
+        tx_open = 1'b1;
+      end
+      kept_valid = 1'b0;
     end
   endtask
 
-  // A clear taken in UP, or in DOWN after a start, is reported and loses a
-  // part that is still in flight and not complete.
-  task automatic take_clear();
+  // A clear taken in UP, or in DOWN after a start, is reported. It counts an
+  // open part complete when the partner's position is one ahead of the count,
+  // and loses it otherwise.
+  task automatic take_clear(input logic [1:0] position_in);
+    partner_position = position_in;
+    kept_valid = 1'b0;
     if ((state == UP || started) && in_flight && !part_complete()) begin
-      end_part(1'b1);
+      end_part(position_in != count + 2'd1);
     end
     started = 1'b0;
     tx_open = 1'b0;
+    clear_edge = this_edge;
     clear_link();
+  endtask
+
+  task automatic take_answer(input logic [1:0] position_in);
+    partner_position = position_in;
+    if (in_flight && !part_complete() && position_in == count + 2'd1) begin
+      end_part(1'b0);
+      tx_open = 1'b0;
+      freed += stage_count;
+      stage_count = 0;
+    end else begin
+      kept_valid = 1'b1;
+      kept = position_in;
+    end
   endtask
 
   // ==========================================================================
@@ -255,7 +321,7 @@ module hxu_tb_link_end #(
     seq = flit[9:3];
     wait_for_start = 1'b0;
     if (seq == expected) begin
-      if (flit[18] != rx_exch) begin
+      if (flit[18] != rx_bit()) begin
         wait_for_start = 1'b1;
         return;
       end
@@ -282,11 +348,14 @@ module hxu_tb_link_end #(
             link_reset <= 1'b1;
           end
           init_clear <= 1'b1;
-          take_clear();
+          take_clear(flit[65:64]);
           state = ANSWERING;
         end
       end
       KIND_INIT_ANSWER: begin
+        if (state != UP) begin
+          take_answer(flit[65:64]);
+        end
         state = UP;
         confirm_owed = 1'b1;
       end
@@ -355,9 +424,15 @@ module hxu_tb_link_end #(
   task automatic next_flit(output logic [255:0] flit);
     logic [201:0] entry;
     flit = '0;
+    // Requests wait for the count. The first answer after a clear waits 12
+    // cycles, so that it carries the position after the outcome of the clear.
     case (state)
-      DOWN: flit = init_flit(KIND_INIT_REQUEST);
-      ANSWERING: flit = init_flit(KIND_INIT_ANSWER);
+      DOWN: begin
+        if (written) flit = init_flit(KIND_INIT_REQUEST, count);
+      end
+      ANSWERING: begin
+        if (written && this_edge >= clear_edge + ANSWER_DELAY) flit = init_flit(KIND_INIT_ANSWER, count);
+      end
       default: begin
         if (confirm_owed) begin
           confirm_owed = 1'b0;
@@ -415,6 +490,11 @@ module hxu_tb_link_end #(
         credits++;
       end
 
+      if (count_write) begin
+        count = count_value;
+        written = 1'b1;
+      end
+
       // Staging. Half-spinors that reach a face closed by a clear are dropped
       // and their credits returned.
       if (start) begin
@@ -428,7 +508,7 @@ module hxu_tb_link_end #(
           $error("%s: staging overflow at edge %0d", NAME, this_edge);
           errors <= errors + 1;
         end else begin
-          stage[stage_count] = {stage_exch, stage_index, stage_half};
+          stage[stage_count] = {tx_exch, stage_index, stage_half};
           stage_count++;
         end
       end
@@ -443,7 +523,7 @@ module hxu_tb_link_end #(
           rx_count++;
         end
       end
-      if (holding && held[18] == rx_exch) begin
+      if (holding && held[18] == rx_bit()) begin
         take_data(held, holding);
       end
       if (!holding && rx_count > 0) begin
@@ -497,8 +577,11 @@ module hxu_tb_link_end #(
       end_part(1'b0);
     end
 
+    count_written <= written;
+    position <= count;
     part_done <= end_pending;
     part_lost <= end_pending && end_lost;
+    part_counts <= end_pending && end_counts;
     end_pending = 1'b0;
     part_busy <= in_flight || start;
     unacked <= int'(7'(next_seq - base));

@@ -226,10 +226,13 @@ package hxu_tb_pkg;
     return {INIT_MARKER, 29'd0, kind};
   endfunction
 
-  function automatic logic [255:0] init_flit(input logic [2:0] kind);
+  // Requests and answers carry the sender's position on the link in bits
+  // 65:64, and confirms carry 0 there.
+  function automatic logic [255:0] init_flit(input logic [2:0] kind, input logic [1:0] position = 2'd0);
     logic [255:0] flit;
     flit = '0;
     flit[63:0] = init_first_beat(kind);
+    flit[65:64] = (kind == KIND_INIT_CONFIRM) ? 2'd0 : position;
     return seal(flit);
   endfunction
 
@@ -252,7 +255,8 @@ package hxu_tb_pkg;
       end
       KIND_INIT_REQUEST, KIND_INIT_ANSWER, KIND_INIT_CONFIRM: begin
         if (flit[63:0] != init_first_beat(flit[2:0])) return "init flit with a wrong first beat";
-        if (flit[223:64] != '0) return "init flit with a payload";
+        if (flit[223:66] != '0) return "init flit with a payload";
+        if (flit[2:0] == KIND_INIT_CONFIRM && flit[65:64] != 2'd0) return "init confirm with a position";
       end
       default: return $sformatf("flit of invalid kind %0d", flit[2:0]);
     endcase
