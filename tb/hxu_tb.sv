@@ -3610,6 +3610,260 @@ module hxu_tb;
     end
   endtask
 
+
+  // ==========================================================================
+  // Test: unit_reset_lost_ack
+  // ==========================================================================
+  // Exchange n runs as in partner_reset_after_done_lost_ack: the partner's part
+  // is complete and the PHY loses its acknowledgment-only flit for the unit's
+  // 40th flit. The unit is reset 30 cycles later instead of the partner. Its
+  // fabric writes count n and starts n first. The partner's answer carries
+  // n+1, so the unit must count its part of n complete without sending a
+  // flit, report done and pair n+1 with the partner. In the first case the
+  // answer is kept from the link's bring-up until the start, and the partner
+  // starts n+1 after the unit's done of n. In the second the partner's flits
+  // wait in the PHY until after the start, which then takes the answer in
+  // flight. In the third the partner starts n+1 during the unit's reset, the
+  // unit's request loses it at the partner, and the partner sends it again
+  // while the unit still writes its spinors for n.
+  localparam int LOST_ACK_CASES                = 3;
+  localparam int LOST_ACK_NUMBER [LOST_ACK_CASES] = '{3, 2, 1};
+  localparam int LOST_ACK_BOUND                = 40;
+
+  task automatic unit_reset_lost_ack(input int number, input logic late_answer, input logic partner_early);
+    int link;
+    logic [7:0] mask;
+    int expected;
+    int resets_before;
+    int flits_before;
+    int release_edge;
+    int done_wait;
+    int clears_before;
+    logic reset_due;
+    logic unit_done;
+
+    link = AFTER_LINK;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
+    node_plan(link, number + 1, AFTER_RECEIVE, AFTER_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    reset_due = 1'b0;
+    unit_done = 1'b0;
+    release_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
+        phy_credit_gap[link] = AFTER_GAP;
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        while (!reset_due) begin
+          if (done_count >= expected) begin
+            fail_now($sformatf("unit_reset_lost_ack missed its timing: unit done with exchange %0d before its reset",
+                               number));
+          end
+          cycles(1);
+        end
+
+        // Unit reset; its fabric starts n again
+        phy_credit_gap[link] = 0;
+        rx_hold[link] = late_answer;
+        reset_unit(AFTER_RESET);
+        flits_before = data_flits[link];
+        wait_ports_open();
+        write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+        configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+        if (!late_answer) write_lattice(0, 512, 2);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        if (late_answer) begin
+          while (starts_accepted == starts_at_reset) cycles(1);
+          cycles(10);
+          if (done_count >= expected) begin
+            fail_now($sformatf("unit done with exchange %0d before the partner's answer reached it", number));
+          end
+          release_edge = edge_count;
+          rx_hold[link] = 1'b0;
+        end
+        wait_unit_done(expected, AFTER_BOUND, number);
+        unit_done = 1'b1;
+        done_wait = done_edge - later(start_edge, release_edge);
+        $display("hxu_tb: unit done again with exchange %0d at edge %0d, %0d cycles after %s", number, done_edge,
+                 done_wait, late_answer ? "the partner's answer was let through" : "the start");
+        if (done_wait > LOST_ACK_BOUND) begin
+          fail_now($sformatf("unit_reset_lost_ack: unit done with exchange %0d after %0d cycles, bound %0d", number,
+                             done_wait, LOST_ACK_BOUND));
+        end
+        if (data_flits[link] != flits_before) begin
+          fail_now($sformatf("unit_reset_lost_ack: %s sent %0d data flits of exchange %0d after the reset",
+                             LINK_NAME[link], data_flits[link] - flits_before, number));
+        end
+        if (late_answer) write_lattice(0, 512, 2);
+        unit_check_halos(link, number);
+        unit_exchange(mask, number + 1, AFTER_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, AFTER_BOUND);
+        end
+        cycles(4);
+        node_start(link, number);
+        wait_partner_received(link, AFTER_SEND - 1, AFTER_BOUND);
+        cycles(4);
+        set_fault(8 + link, FAULT_DROP, ACK_KIND, -1, 1);
+        wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
+        if (!(partner_tx_valid[link] && partner_tx_data[link][2:0] == KIND_ACK &&
+              partner_tx_position[link] == 1 && partner_part_done[link] && !partner_part_lost[link])) begin
+          fail_now($sformatf("unit_reset_lost_ack missed its timing: partner %s not done with an %s at edge %0d",
+                             LINK_NAME[link], "acknowledgment-only flit leaving", edge_count));
+        end
+        clears_before = partner_clears[link];
+        cycles(1 + AFTER_DELAY);
+        if (fault_done[8 + link] != fault_request[8 + link]) begin
+          fail_now("unit_reset_lost_ack missed its timing: the acknowledgment of the last flit was not lost");
+        end
+        reset_due = 1'b1;
+        if (partner_early) begin
+          cycles(8);
+        end else if (late_answer) begin
+          while (partner_clears[link] == clears_before || !partner_up[link]) cycles(1);
+        end else begin
+          while (!unit_done) cycles(1);
+        end
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, AFTER_BOUND);
+      end
+    join
+    clear_faults();
+    rx_hold[link] = 1'b0;
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("unit_reset_lost_ack: %0d link reset events on %s, none expected",
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (node_lost[link] != int'(partner_early)) begin
+      fail_now($sformatf("unit_reset_lost_ack: partner %s lost %0d exchanges, expected %0d", LINK_NAME[link],
+                         node_lost[link], partner_early));
+    end
+  endtask
+
+  task automatic test_unit_reset_lost_ack();
+    unit_reset_lost_ack(LOST_ACK_NUMBER[0], 1'b0, 1'b0);
+    unit_reset_lost_ack(LOST_ACK_NUMBER[1], 1'b1, 1'b0);
+    unit_reset_lost_ack(LOST_ACK_NUMBER[2], 1'b0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: partner_reset_lost_ack
+  // ==========================================================================
+  // Exchange n runs as in unit_reset_after_done, so the unit reports done
+  // while the partner lacks the acknowledgment of its last flits, and then
+  // the partner is reset instead of the unit. Its fabric writes count n and
+  // starts n first. The unit's answer carries n+1, so the partner counts its
+  // part of n complete without a flit and runs n+1 with the unit. In the
+  // first case the unit starts n+1 once the link is up again and no link
+  // reset event may come. In the second it starts n+1 before the partner's
+  // reset, the partner's request loses that exchange with exactly one event,
+  // and the fabric starts it again.
+  localparam int PARTNER_LOST_NUMBER = 2;
+
+  task automatic partner_reset_lost_ack(input int number, input logic early_start);
+    int link;
+    logic [7:0] mask;
+    int expected;
+    int loads_before;
+    int resets_before;
+    int unit_done_edge;
+    logic unit_ready;
+    logic partner_back;
+
+    link = REVERSE_LINK;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, REVERSE_RECEIVE, REVERSE_SEND);
+    node_plan(link, number + 1, REVERSE_RECEIVE, REVERSE_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    unit_done_edge = 0;
+    unit_ready = 1'b0;
+    partner_back = 1'b0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, REVERSE_BOUND);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        wait_unit_done(expected, REVERSE_BOUND, number);
+        unit_done_edge = done_edge;
+        $display("hxu_tb: unit done with exchange %0d at edge %0d, partner %s lacks %0d acknowledgments",
+                 number, done_edge, LINK_NAME[link], partner_unacked[link]);
+        if (!phy_blackout[link] || partner_unacked[link] == 0 || node_last_done[link] >= number) begin
+          fail_now($sformatf("partner_reset_lost_ack missed its setup: partner %s %s at the unit's done",
+                             LINK_NAME[link], !phy_blackout[link] ? "still reached by the unit" :
+                             "has every acknowledgment"));
+        end
+        unit_check_halos(link, number);
+        if (early_start) begin
+          unit_prepare(link, number + 1);
+          unit_ready = 1'b1;
+        end else begin
+          unit_ready = 1'b1;
+          while (!partner_back || !partner_up[link]) cycles(1);
+        end
+        unit_exchange(mask, number + 1, REVERSE_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, REVERSE_BOUND);
+        end
+        cycles(4);
+        loads_before = partner_data_loads[link];
+        node_start(link, number);
+        while (partner_data_loads[link] < loads_before + REVERSE_RECEIVE) cycles(1);
+        phy_blackout[link] = 1'b1;
+        while (!unit_ready) cycles(1);
+        if (early_start) cycles(20);
+
+        // Partner reset; its fabric starts n again
+        phy_blackout[link] = 1'b0;
+        node_reset(link, REVERSE_RESET);
+        partner_back = 1'b1;
+        node_start(link, number);
+        wait_node_done(link, number, REVERSE_BOUND);
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, REVERSE_BOUND);
+      end
+    join
+
+    if (link_reset_count[link] - resets_before != (early_start ? 1 : 0)) begin
+      fail_now($sformatf("partner_reset_lost_ack: %0d link reset events on %s, expected %0d",
+                         link_reset_count[link] - resets_before, LINK_NAME[link], early_start ? 1 : 0));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("partner_reset_lost_ack: partner %s lost its part of an exchange", LINK_NAME[link]));
+    end
+  endtask
+
+  task automatic test_partner_reset_lost_ack();
+    partner_reset_lost_ack(PARTNER_LOST_NUMBER, 1'b0);
+    partner_reset_lost_ack(PARTNER_LOST_NUMBER, 1'b1);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3669,6 +3923,8 @@ module hxu_tb;
       "partner_reset_after_done":          test_partner_reset_after_done();
       "partner_reset_after_done_lost_ack": test_partner_reset_after_done_lost_ack();
       "unit_reset_after_done":             test_unit_reset_after_done();
+      "unit_reset_lost_ack":               test_unit_reset_lost_ack();
+      "partner_reset_lost_ack":            test_partner_reset_lost_ack();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
