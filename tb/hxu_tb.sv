@@ -1519,6 +1519,8 @@ module hxu_tb;
   task automatic test_exchange_time();
     int expected;
     int measured [TIME_CASES];
+    int resets_before [8];
+    int errors_before;
     string over;
 
     loopback = 8'hFF;
@@ -1527,6 +1529,8 @@ module hxu_tb;
       phy_latency = TIME_LATENCY[c];
       phy_turnaround = TIME_TURNAROUND[c];
       bring_up(4, 4, 4, 8, 1'b0, 1);
+      resets_before = link_reset_count;
+      errors_before = link_error_count;
 
       expected = done_count + 1;
       start_exchange(8'hFF);
@@ -1535,7 +1539,10 @@ module hxu_tb;
       $display("FIGURE exchange_cycles_phy%0d %0d", TIME_LATENCY[c], measured[c]);
       read_halos(0);
       wait_writes();
-      expect_no_link_events($sformatf("exchange_time, PHY latency %0d", TIME_LATENCY[c]));
+      if (link_reset_count != resets_before || link_error_count != errors_before) begin
+        fail_now($sformatf("exchange_time, PHY latency %0d: link reset or error events on clean links",
+                           TIME_LATENCY[c]));
+      end
       if (measured[c] > EXCHANGE_BOUND) begin
         over = {over, $sformatf(" %0d cycles at latency %0d,", measured[c], TIME_LATENCY[c])};
       end
