@@ -299,7 +299,6 @@ module hxu_tb;
   logic         partner_count_write [8] = '{default: 1'b0};
   logic [1:0]   partner_count_value [8] = '{default: 2'd0};
   logic         partner_count_written [8];
-  logic [1:0]   partner_position [8];
   logic         partner_part_counts [8];
   int           partner_start_send [8] = '{default: 0};
   int           partner_start_receive [8] = '{default: 0};
@@ -316,7 +315,6 @@ module hxu_tb;
   logic         partner_accept_exch [8];
   logic [191:0] partner_accept_half [8];
   logic         partner_up [8];
-  logic         partner_all_acked [8];
   logic         partner_link_reset [8];
   logic         partner_init_clear [8];
   int           partner_tx_position [8];
@@ -437,7 +435,6 @@ module hxu_tb;
       .accept_exch     (partner_accept_exch[l]),
       .accept_half     (partner_accept_half[l]),
       .count_written   (partner_count_written[l]),
-      .position        (partner_position[l]),
       .part_done       (partner_part_done[l]),
       .part_lost       (partner_part_lost[l]),
       .part_counts     (partner_part_counts[l]),
@@ -446,7 +443,6 @@ module hxu_tb;
       .data_loads      (partner_data_loads[l]),
       .part_received   (partner_part_received[l]),
       .link_up         (partner_up[l]),
-      .all_acked       (partner_all_acked[l]),
       .link_reset      (partner_link_reset[l]),
       .init_clear      (partner_init_clear[l]),
       .tx_beat_position(partner_tx_position[l]),

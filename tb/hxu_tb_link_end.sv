@@ -34,7 +34,6 @@ module hxu_tb_link_end #(
   output logic [191:0] accept_half,
 
   output logic         count_written,
-  output logic [1:0]   position,
   output logic         part_done,
   output logic         part_lost,
   output logic         part_counts,
@@ -44,7 +43,6 @@ module hxu_tb_link_end #(
   output int           part_received,
 
   output logic         link_up,
-  output logic         all_acked,
   output logic         link_reset,
   output logic         init_clear,
   output int           tx_beat_position,
@@ -108,7 +106,6 @@ module hxu_tb_link_end #(
   logic         written;
   logic         kept_valid;
   logic [1:0]   kept;
-  logic [1:0]   partner_position;
   int           clear_edge;
   logic         in_flight;
   logic         started;
@@ -149,7 +146,6 @@ module hxu_tb_link_end #(
     written = 1'b0;
     kept_valid = 1'b0;
     kept = 2'd0;
-    partner_position = 2'd0;
     clear_edge = 0;
     tx_exch = 1'b0;
     rx_exch = 1'b0;
@@ -189,7 +185,6 @@ module hxu_tb_link_end #(
     accept_exch = 1'b0;
     accept_half = '0;
     count_written = 1'b0;
-    position = 2'd0;
     part_done = 1'b0;
     part_lost = 1'b0;
     part_counts = 1'b0;
@@ -198,7 +193,6 @@ module hxu_tb_link_end #(
     data_loads = 0;
     part_received = 0;
     link_up = 1'b0;
-    all_acked = 1'b1;
     link_reset = 1'b0;
     init_clear = 1'b0;
     tx_beat_position = 0;
@@ -265,7 +259,6 @@ module hxu_tb_link_end #(
   // open part complete when the partner's position is one ahead of the count,
   // and loses it otherwise.
   task automatic take_clear(input logic [1:0] position_in);
-    partner_position = position_in;
     kept_valid = 1'b0;
     if ((state == UP || started) && in_flight && !part_complete()) begin
       end_part(position_in != count + 2'd1);
@@ -277,7 +270,6 @@ module hxu_tb_link_end #(
   endtask
 
   task automatic take_answer(input logic [1:0] position_in);
-    partner_position = position_in;
     if (in_flight && !part_complete() && position_in == count + 2'd1) begin
       end_part(1'b0);
       tx_open = 1'b0;
@@ -578,7 +570,6 @@ module hxu_tb_link_end #(
     end
 
     count_written <= written;
-    position <= count;
     part_done <= end_pending;
     part_lost <= end_pending && end_lost;
     part_counts <= end_pending && end_counts;
@@ -589,7 +580,6 @@ module hxu_tb_link_end #(
     part_received <= received;
     stage_freed <= freed;
     link_up <= (state == UP);
-    all_acked <= (stage_count == 0 && base == next_seq);
     tx_beat_position <= beat;
   end
 
