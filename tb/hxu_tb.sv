@@ -3433,6 +3433,7 @@ module hxu_tb;
     int last_beat_edge;
     int release_edge;
     int number_done_edge;
+    int expected;
     string case_name;
 
     link = AFTER_LINK;
@@ -3453,8 +3454,16 @@ module hxu_tb;
       begin
         for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
         phy_credit_gap[link] = AFTER_GAP;
-        unit_exchange(mask, number, AFTER_BOUND);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        wait_unit_done(expected, AFTER_BOUND, number);
         number_done_edge = done_edge;
+        if (link_reset_count[link] != resets_before) begin
+          fail_now($sformatf("%s: link reset event on %s in exchange %0d, whose part the partner completed",
+                             case_name, LINK_NAME[link], number));
+        end
+        unit_check_halos(link, number);
         phy_credit_gap[link] = 0;
         unit_exchange(mask, number + 1, AFTER_BOUND);
       end
