@@ -608,17 +608,17 @@ module hxu_tb;
     end
   end
 
-  // A request goes out only once the count is written, and carries the
-  // count while no exchange has started since the reset. An answer carries
-  // the count, or one more while an exchange is in flight.
+  // Requests and answers go out only once the count is written. A request
+  // carries the count while no exchange has started since the reset, and an
+  // answer carries the count, or one more while an exchange is in flight.
   task automatic check_position(input int link, input logic [255:0] flit, input int first_edge);
     int position;
     int count;
     position = int'(flit[65:64]);
     count = fabric_count[link] % 4;
-    if (flit[2:0] == KIND_INIT_REQUEST && (written_count[link] < 0 || first_edge <= count_write_edge[link])) begin
-      fail_now($sformatf("link %s sent an init request at edge %0d before its exchange count was written",
-                         LINK_NAME[link], first_edge));
+    if (written_count[link] < 0 || first_edge <= count_write_edge[link]) begin
+      fail_now($sformatf("link %s sent an init %s at edge %0d before its exchange count was written",
+                         LINK_NAME[link], (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge));
     end else if (flit[2:0] == KIND_INIT_REQUEST && starts_accepted == starts_at_reset &&
                  position != written_count[link]) begin
       fail_now($sformatf("link %s sent position %0d in an init request at edge %0d, count %0d written",
@@ -1170,10 +1170,14 @@ module hxu_tb;
 
   // Waits out the release and the 16 credit pulses of the last reset, then
   // writes the exchange count of every link, which must come before any start.
+  // A delay keeps the links DOWN, or their answers back, until the write.
+  int count_write_delay = 0;
+
   task automatic wait_ports_open();
     while (edge_count < reset_edge_b + 4 + 16) begin
       cycles(1);
     end
+    cycles(count_write_delay);
     for (int l = 0; l < 8; l++) begin
       write_register(CFG_FACE_BASE + 10'(16 * l) + 10'(FACE_REG_EXCHANGE_COUNT), 16'(fabric_count[l] % 4));
     end
@@ -3413,6 +3417,10 @@ module hxu_tb;
   localparam int AFTER_DONE    = 60;
   localparam int AFTER_BOUND   = 3000;
 
+  // The partners' requests clear the unit's links long before the unit's
+  // fabric writes the counts, and no answer may go out before the write.
+  localparam int AFTER_COUNT_DELAY = 100;
+
   task automatic wait_partner_received(input int link, input int count, input int limit_cycles);
     int limit;
     limit = edge_count + limit_cycles;
@@ -3439,7 +3447,9 @@ module hxu_tb;
     link = AFTER_LINK;
     mask = 8'(1 << link);
     case_name = lose_ack ? "partner_reset_after_done_lost_ack" : "partner_reset_after_done";
+    count_write_delay = AFTER_COUNT_DELAY;
     node_bring_up(8'h03);
+    count_write_delay = 0;
     node_origins(link, 64, 256);
     for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
     node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
