@@ -258,6 +258,7 @@ module hxu_tb;
     loopback_q <= loopback;
   end
   int           phy_latency = 2;
+  int           phy_turnaround = 1;
   int           phy_extra [8] = '{default: 0};
 
   int           fault_kind [16] = '{default: 0};
@@ -266,6 +267,7 @@ module hxu_tb;
   int           fault_beat [16] = '{default: 0};
   int           fault_request [16] = '{default: 0};
   int           fault_done [16];
+  logic [15:0]  phy_blackout = 16'h0000;
 
   logic         out_valid [8];
   logic [63:0]  out_data [8];
@@ -294,7 +296,18 @@ module hxu_tb;
   logic [191:0] partner_stage_half [8] = '{default: '0};
   int           partner_stage_freed [8];
   logic         partner_start [8] = '{default: 1'b0};
-  logic         partner_epoch [8] = '{default: 1'b0};
+  logic         partner_count_write [8] = '{default: 1'b0};
+  logic [1:0]   partner_count_value [8] = '{default: 2'd0};
+  logic         partner_count_written [8];
+  logic         partner_part_counts [8];
+  int           partner_start_send [8] = '{default: 0};
+  int           partner_start_receive [8] = '{default: 0};
+  logic         partner_part_done [8];
+  logic         partner_part_lost [8];
+  logic         partner_part_busy [8];
+  int           partner_unacked [8];
+  int           partner_data_loads [8];
+  int           partner_part_received [8];
   logic [15:0]  partner_timeout = 16'd256;
   int           partner_stray_acks [8] = '{default: 0};
   logic         partner_accept [8];
@@ -302,7 +315,6 @@ module hxu_tb;
   logic         partner_accept_exch [8];
   logic [191:0] partner_accept_half [8];
   logic         partner_up [8];
-  logic         partner_all_acked [8];
   logic         partner_link_reset [8];
   logic         partner_init_clear [8];
   int           partner_tx_position [8];
@@ -336,6 +348,7 @@ module hxu_tb;
       .sink_credit    (loopback[l] ? seen_rx_credit[PEER] : partner_rx_credit[l]),
       .hold_delivery  (1'b0),
       .latency        (phy_latency + phy_extra[l]),
+      .turnaround     (phy_turnaround),
       .hold           (phy_hold[l]),
       .allowance      (phy_allowance[l]),
       .credit_gap     (phy_credit_gap[l]),
@@ -347,6 +360,7 @@ module hxu_tb;
       .fault_beat     (fault_beat[l]),
       .fault_request  (fault_request[l]),
       .fault_done     (fault_done[l]),
+      .blackout       (phy_blackout[l]),
       .flit_valid     (out_flit_valid[l]),
       .flit           (out_flit[l]),
       .flit_first_edge(out_first_edge[l]),
@@ -372,6 +386,7 @@ module hxu_tb;
       .sink_credit    (!loopback[l] && seen_rx_credit[l]),
       .hold_delivery  (rx_hold[l]),
       .latency        (phy_latency),
+      .turnaround     (phy_turnaround),
       .hold           (phy_hold[8 + l]),
       .allowance      (phy_allowance[8 + l]),
       .credit_gap     (phy_credit_gap[8 + l]),
@@ -383,6 +398,7 @@ module hxu_tb;
       .fault_beat     (fault_beat[8 + l]),
       .fault_request  (fault_request[8 + l]),
       .fault_done     (fault_done[8 + l]),
+      .blackout       (phy_blackout[8 + l]),
       .flit_valid     (in_flit_valid[l]),
       .flit           (in_flit[l]),
       .flit_first_edge(),
@@ -405,19 +421,28 @@ module hxu_tb;
       .rx_credit       (partner_rx_credit[l]),
       .stage_valid     (partner_stage_valid[l]),
       .stage_index     (partner_stage_index[l]),
-      .stage_exch      (partner_epoch[l]),
       .stage_half      (partner_stage_half[l]),
       .stage_freed     (partner_stage_freed[l]),
+      .count_write     (partner_count_write[l]),
+      .count_value     (partner_count_value[l]),
       .start           (partner_start[l]),
-      .start_exch      (partner_epoch[l]),
+      .start_send      (partner_start_send[l]),
+      .start_receive   (partner_start_receive[l]),
       .timeout         (partner_timeout),
       .stray_acks      (partner_stray_acks[l]),
       .accept_valid    (partner_accept[l]),
       .accept_index    (partner_accept_index[l]),
       .accept_exch     (partner_accept_exch[l]),
       .accept_half     (partner_accept_half[l]),
+      .count_written   (partner_count_written[l]),
+      .part_done       (partner_part_done[l]),
+      .part_lost       (partner_part_lost[l]),
+      .part_counts     (partner_part_counts[l]),
+      .part_busy       (partner_part_busy[l]),
+      .unacked         (partner_unacked[l]),
+      .data_loads      (partner_data_loads[l]),
+      .part_received   (partner_part_received[l]),
       .link_up         (partner_up[l]),
-      .all_acked       (partner_all_acked[l]),
       .link_reset      (partner_link_reset[l]),
       .init_clear      (partner_init_clear[l]),
       .tx_beat_position(partner_tx_position[l]),
@@ -456,6 +481,11 @@ module hxu_tb;
     return partner_half(seed, partner_tag[link], k) ^ {192{partner_invert[link]}};
   endfunction
 
+  // Without a node plan a partner receives what face L of the unit sends.
+  function automatic int partner_receive_count(input int link);
+    return (partner_receive[link] >= 0) ? partner_receive[link] : walk_length(face_cfg[link]);
+  endfunction
+
   initial begin
     for (int s = 0; s < 1024; s++) begin
       site_ref[s] = '0;
@@ -486,33 +516,48 @@ module hxu_tb;
   // ==========================================================================
   // Partner flit generators
   // ==========================================================================
-  int partner_starts [8] = '{default: 0};
-  int partner_started [8] = '{default: 0};
-  int generator_k [8] = '{default: 0};
-  int generator_credits [8] = '{default: 4};
+  // Each partner's fabric writes its exchange count of the link at the first
+  // edge after a reset of the partner, and counts the exchanges whose part
+  // completed or was counted complete.
+  int   partner_starts [8] = '{default: 0};
+  int   partner_started [8] = '{default: 0};
+  int   generator_k [8] = '{default: 0};
+  int   generator_credits [8] = '{default: 4};
+  int   partner_fabric_count [8] = '{default: 0};
+  logic count_due [8] = '{default: 1'b1};
 
   for (genvar l = 0; l < 8; l++) begin : g_generator
     always @(posedge core_clk) begin
       partner_start[l] <= 1'b0;
       partner_stage_valid[l] <= 1'b0;
+      partner_count_write[l] <= 1'b0;
       if (!partner_rst_n[l]) begin
         generator_credits[l] = 4;
         generator_k[l] = partner_count[l];
-        partner_epoch[l] <= 1'b0;
         partner_started[l] = partner_starts[l];
+        count_due[l] = 1'b1;
       end else begin
         generator_credits[l] += partner_stage_freed[l];
+        if (partner_part_counts[l]) begin
+          partner_fabric_count[l]++;
+        end
+        if (count_due[l]) begin
+          partner_count_write[l] <= 1'b1;
+          partner_count_value[l] <= 2'(partner_fabric_count[l]);
+          count_due[l] = 1'b0;
+        end
         if (partner_init_clear[l]) begin
           generator_k[l] = partner_count[l];
-          partner_epoch[l] <= 1'b0;
         end else if (partner_started[l] != partner_starts[l]) begin
-          // A link with both counts 0 keeps its exchange bits.
-          partner_started[l]++;
-          if (partner_count[l] != 0 || partner_receive[l] != 0) begin
+          // The partner's fabric holds a start until its count is written
+          // and its exchange before is done.
+          if (!partner_start[l] && !partner_part_busy[l] && partner_count_written[l]) begin
+            partner_started[l]++;
             partner_start[l] <= 1'b1;
-            partner_epoch[l] <= !partner_epoch[l];
+            partner_start_send[l] <= partner_count[l];
+            partner_start_receive[l] <= partner_receive_count(l);
+            generator_k[l] = 0;
           end
-          generator_k[l] = 0;
         end else if (generator_k[l] < partner_count[l] && generator_credits[l] > 0) begin
           partner_stage_valid[l] <= 1'b1;
           partner_stage_index[l] <= 9'(int'(partner_origin[l]) + generator_k[l]);
@@ -523,6 +568,67 @@ module hxu_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Exchange counts of the unit
+  // ==========================================================================
+  // The unit's fabric counts, by link, the exchanges reported done with the
+  // link active and not reported lost, and writes the count after every unit
+  // reset. Each start packet queued and not yet done holds its active links.
+  localparam logic [3:0] FACE_REG_EXCHANGE_COUNT = 4'd11;
+
+  int         fabric_count [8] = '{default: 0};
+  logic [7:0] pending_active [$];
+  int         written_count [8] = '{default: -1};
+  int         count_write_edge [8] = '{default: 0};
+  int         starts_at_reset = 0;
+
+  function automatic logic [7:0] active_links();
+    logic [7:0] active;
+    for (int l = 0; l < 8; l++) begin
+      active[l] = face_cfg[l].send_count != 0 || face_cfg[l].receive_count != 0;
+    end
+    return active;
+  endfunction
+
+  // Count that a start queued now finds on the link, if every start ahead
+  // of it is done without losing the link
+  function automatic int count_ahead(input int link);
+    int count;
+    count = fabric_count[link];
+    foreach (pending_active[i]) count += int'(pending_active[i][link]);
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (fab_wr_valid && fab_wr_ready && fab_wr_cfg && fab_wr_addr[9:7] == 3'd0 &&
+        fab_wr_addr[3:0] == FACE_REG_EXCHANGE_COUNT) begin
+      written_count[fab_wr_addr[6:4]] = int'(fab_wr_data[1:0]);
+      count_write_edge[fab_wr_addr[6:4]] = edge_count + 1;
+    end
+  end
+
+  // Requests and answers go out only once the count is written. A request
+  // carries the count while no exchange has started since the reset, and an
+  // answer carries the count, or one more while an exchange is in flight.
+  task automatic check_position(input int link, input logic [255:0] flit, input int first_edge);
+    int position;
+    int count;
+    position = int'(flit[65:64]);
+    count = fabric_count[link] % 4;
+    if (written_count[link] < 0 || first_edge <= count_write_edge[link]) begin
+      fail_now($sformatf("link %s sent an init %s at edge %0d before its exchange count was written",
+                         LINK_NAME[link], (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge));
+    end else if (flit[2:0] == KIND_INIT_REQUEST && starts_accepted == starts_at_reset &&
+                 position != written_count[link]) begin
+      fail_now($sformatf("link %s sent position %0d in an init request at edge %0d, count %0d written",
+                         LINK_NAME[link], position, first_edge, written_count[link]));
+    end else if (position != count && !(pending_active.size() > 0 && position == (count + 1) % 4)) begin
+      fail_now($sformatf("link %s sent position %0d in an init %s at edge %0d, count %0d%s", LINK_NAME[link],
+                         position, (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge, count,
+                         (pending_active.size() > 0) ? " with an exchange in flight" : ""));
+    end
+  endtask
 
   // ==========================================================================
   // Monitors
@@ -554,12 +660,25 @@ module hxu_tb;
   int   last_answer_edge [8] = '{default: 0};
   int   previous_edge [8] = '{default: 0};
   int   tx_beats [8] = '{default: 0};
+  int   data_last_edge [8] = '{default: 0};
   int   seq_sends [8][128] = '{default: '{default: 0}};
   logic [201:0] first_sent [8][128];
   logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
 
+  // The exchange of the oldest start not yet done is the one in flight, and a
+  // link reset event loses its link from the count.
   always @(posedge core_clk) begin
+    logic [7:0] counted;
     if (core_rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        if (seen_link_reset[l] && pending_active.size() > 0) pending_active[0][l] = 1'b0;
+      end
+      if (seen_done && pending_active.size() > 0) begin
+        counted = pending_active.pop_front();
+        for (int l = 0; l < 8; l++) begin
+          if (counted[l]) fabric_count[l]++;
+        end
+      end
       if (seen_done) begin
         done_count <= done_count + 1;
         done_edge <= edge_count + 1;
@@ -571,7 +690,6 @@ module hxu_tb;
         if (seen_link_reset[l]) begin
           link_reset_count[l] <= link_reset_count[l] + 1;
           link_reset_edge[l] <= edge_count + 1;
-          unit_epoch[l] = 1'b0;
           send_open[l][0] = 1'b0;
           send_open[l][1] = 1'b0;
           closed_edge[l] = edge_count + 1;
@@ -609,6 +727,9 @@ module hxu_tb;
       end
       if (flit[2:0] == KIND_INIT_ANSWER) begin
         last_answer_edge[link] = first_edge;
+      end
+      if (flit[2:0] == KIND_INIT_REQUEST || flit[2:0] == KIND_INIT_ANSWER) begin
+        check_position(link, flit, first_edge);
       end
       return;
     end
@@ -730,6 +851,7 @@ module hxu_tb;
     always @(posedge core_clk) begin
       if (out_flit_valid[l]) begin
         check_sent_flit(l, out_flit[l], out_first_edge[l]);
+        if (out_flit[l][2:0] == KIND_DATA) data_last_edge[l] = edge_count;
       end
       if (seen_tx_valid[l]) begin
         tx_beats[l]++;
@@ -747,7 +869,6 @@ module hxu_tb;
         partner_clears[l]++;
       end
       if (partner_accept[l] && node_mode) begin
-        node_accept(l);
       end else if (partner_accept[l] && sweep_mode) begin
         log_partner_flit(l);
       end else if (partner_accept[l]) begin
@@ -764,7 +885,7 @@ module hxu_tb;
   // across its own reset. Exchange j of the unit pairs with exchange j of the
   // node: the unit's face walk of j goes to the node, and the node's flits of
   // j go to the unit's halo slots from node_origin.
-  localparam int NODE_EXCHANGES = 4;
+  localparam int NODE_EXCHANGES = 8;
   localparam int NODE_FLITS     = 64;
 
   int           node_planned [8] = '{default: 0};
@@ -777,6 +898,7 @@ module hxu_tb;
   int           node_received [8] = '{default: 0};
   int           node_start_edge [8] = '{default: 0};
   int           node_done_edge [8] = '{default: 0};
+  int           node_lost [8] = '{default: 0};
   logic [191:0] node_halo [8][512];
 
   int           unit_send [8][NODE_EXCHANGES];
@@ -863,13 +985,26 @@ module hxu_tb;
     end
   endtask
 
+  // The node's fabric starts a lost exchange again at once, since its done
+  // follows the loss of its only link.
+  task automatic node_part_lost(input int link);
+    int number;
+    number = node_current[link];
+    node_lost[link]++;
+    $display("hxu_tb: partner %s lost its part of exchange %0d at edge %0d", LINK_NAME[link], number,
+             edge_count);
+    node_start(link, number);
+  endtask
+
+  // Halos taken at an edge are counted before a done of the same edge.
   always @(negedge core_clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (node_mode && partner_rst_n[l] && node_current[l] >= 0 &&
-          partner_started[l] == partner_starts[l] && generator_k[l] >= partner_count[l] &&
-          generator_credits[l] == 4 && partner_all_acked[l] &&
-          node_received[l] >= node_receive[l][node_current[l]]) begin
-        node_finish(l);
+      if (node_mode && partner_accept[l]) begin
+        node_accept(l);
+      end
+      if (node_mode && partner_part_done[l] && node_current[l] >= 0) begin
+        if (partner_part_lost[l]) node_part_lost(l);
+        else node_finish(l);
       end
     end
   end
@@ -1004,8 +1139,11 @@ module hxu_tb;
     core_rst_n = 1'b1;
     reset_edge_b = edge_count + 1;
     spurious_credit = noise ? 8'hFF : 8'h00;
+    pending_active.delete();
+    starts_at_reset = starts_accepted;
     for (int l = 0; l < 8; l++) begin
-      unit_epoch[l] = 1'b0;
+      unit_epoch[l] = 1'(fabric_count[l]);
+      written_count[l] = -1;
       for (int e = 0; e < 2; e++) begin
         send_open[l][e] = 1'b0;
       end
@@ -1030,11 +1168,40 @@ module hxu_tb;
     end
   endtask
 
-  // Waits out the release and the 16 credit pulses of the last reset.
+  // Waits out the release and the 16 credit pulses of the last reset, then
+  // writes the exchange count of every link, which must come before any start.
+  // A delay keeps the links DOWN, or their answers back, until the write.
+  int count_write_delay = 0;
+
   task automatic wait_ports_open();
     while (edge_count < reset_edge_b + 4 + 16) begin
       cycles(1);
     end
+    cycles(count_write_delay);
+    for (int l = 0; l < 8; l++) begin
+      write_register(CFG_FACE_BASE + 10'(16 * l) + 10'(FACE_REG_EXCHANGE_COUNT), 16'(fabric_count[l] % 4));
+    end
+  endtask
+
+  // Every node is reset at once, and every exchange count starts at 0.
+  task automatic power_up();
+    logic [7:0] partners;
+    partners = partner_rst_n;
+    fabric_count = '{default: 0};
+    partner_fabric_count = '{default: 0};
+    fork
+      reset_unit(RESET_CYCLES);
+      begin
+        partner_rst_n = 8'h00;
+        cycles(RESET_CYCLES);
+        partner_rst_n = partners;
+      end
+    join
+  endtask
+
+  task automatic push_start(input logic [7:0] mask);
+    pending_active.push_back(mask & active_links());
+    write_register(CFG_START, 16'(mask));
   endtask
 
   task automatic write_register(input logic [9:0] address, input logic [15:0] value);
@@ -1162,7 +1329,7 @@ module hxu_tb;
     face_t face;
     for (int l = 0; l < 8; l++) begin
       if (mask[l]) begin
-        unit_epoch[l] = !unit_epoch[l];
+        if (active_links()[l]) unit_epoch[l] = 1'(count_ahead(l));
         e = int'(unit_epoch[l]);
         face = face_cfg[l];
         n = walk_length(face);
@@ -1186,7 +1353,7 @@ module hxu_tb;
         end
       end
     end
-    write_register(CFG_START, 16'(mask));
+    push_start(mask);
   endtask
 
   function automatic void expect_halo(input logic [8:0] slot, input logic [191:0] value);
@@ -1299,7 +1466,7 @@ module hxu_tb;
   // Brings the unit out of reset with the lattice written and every link up.
   task automatic bring_up(input int lx, input int ly, input int lz, input int lt,
                           input logic parity, input int generation);
-    reset_unit(RESET_CYCLES);
+    power_up();
     wait_ports_open();
     write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
     configure_lattice(lx, ly, lz, lt, 1'b1, parity, 0);
@@ -1336,6 +1503,55 @@ module hxu_tb;
 
     if (exchange_cycles > EXCHANGE_BOUND) begin
       fail_now($sformatf("exchange took %0d cycles, bound %0d", exchange_cycles, EXCHANGE_BOUND));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: exchange_time
+  // ==========================================================================
+  // The workload as the first exchange after reset and link-up, on PHYs of
+  // latency 2 with a credit turnaround of 1, and of latency and turnaround 4,
+  // 6 and 8. Every figure is printed before the bound is applied.
+  localparam int TIME_CASES = 4;
+  localparam int TIME_LATENCY [TIME_CASES]    = '{2, 4, 6, 8};
+  localparam int TIME_TURNAROUND [TIME_CASES] = '{1, 4, 6, 8};
+
+  task automatic test_exchange_time();
+    int expected;
+    int measured [TIME_CASES];
+    int resets_before [8];
+    int errors_before;
+    string over;
+
+    loopback = 8'hFF;
+    over = "";
+    for (int c = 0; c < TIME_CASES; c++) begin
+      phy_latency = TIME_LATENCY[c];
+      phy_turnaround = TIME_TURNAROUND[c];
+      bring_up(4, 4, 4, 8, 1'b0, 1);
+      resets_before = link_reset_count;
+      errors_before = link_error_count;
+
+      expected = done_count + 1;
+      start_exchange(8'hFF);
+      write_lattice(512, 512, 2);
+      wait_done(expected, 4000, measured[c]);
+      $display("FIGURE exchange_cycles_phy%0d %0d", TIME_LATENCY[c], measured[c]);
+      read_halos(0);
+      wait_writes();
+      if (link_reset_count != resets_before || link_error_count != errors_before) begin
+        fail_now($sformatf("exchange_time, PHY latency %0d: link reset or error events on clean links",
+                           TIME_LATENCY[c]));
+      end
+      if (measured[c] > EXCHANGE_BOUND) begin
+        over = {over, $sformatf(" %0d cycles at latency %0d,", measured[c], TIME_LATENCY[c])};
+      end
+    end
+    phy_latency = 2;
+    phy_turnaround = 1;
+
+    if (over != "") begin
+      fail_now($sformatf("exchange over %0d cycles:%s", EXCHANGE_BOUND, over.substr(0, over.len() - 2)));
     end
   endtask
 
@@ -1378,16 +1594,10 @@ module hxu_tb;
     read_halos(0);
 
     // Receive side against partners
-    partner_rst_n = 8'h00;
+    partner_rst_n = 8'hFF;
     loopback = 8'h00;
     for (int l = 0; l < 8; l++) plan_partner(l, 0, 64 * l, 0);
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        cycles(RESET_CYCLES);
-        partner_rst_n = 8'hFF;
-      end
-    join
+    power_up();
     wait_ports_open();
     configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
     wait_writes();
@@ -1833,14 +2043,8 @@ module hxu_tb;
     for (int c = 0; c < 16; c++) phy_allowance[c] = phy_hold_grants[c];
     phy_hold = 16'hFFFF;
     for (int l = 0; l < 8; l++) resets_before[l] = link_reset_count[l];
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n = 8'h00;
-        cycles(RESET_CYCLES);
-        partner_rst_n = 8'hFF;
-      end
-    join
+    partner_rst_n = 8'hFF;
+    power_up();
 
     wait_ports_open();
     for (int l = 0; l < 8; l++) plan_partner(l, 16, 64 * l, tag);
@@ -2356,7 +2560,7 @@ module hxu_tb;
   // ==========================================================================
   // Test: config
   // ==========================================================================
-  localparam logic [9:0] UNLISTED [16] = '{10'h00B, 10'h05F, 10'h07E, 10'h082, 10'h08F, 10'h091,
+  localparam logic [9:0] UNLISTED [16] = '{10'h00C, 10'h05F, 10'h07E, 10'h082, 10'h08F, 10'h091,
                                            10'h0FF, 10'h103, 10'h150, 10'h190, 10'h191, 10'h1FF,
                                            10'h200, 10'h2A2, 10'h390, 10'h3FF};
 
@@ -2372,7 +2576,7 @@ module hxu_tb;
     loopback = 8'hFF;
 
     // 8 x 4 x 4 x 4, other parity, other bank masks
-    reset_unit(RESET_CYCLES);
+    power_up();
     wait_ports_open();
     write_masks(8'h45, 8'h4A);
     configure_lattice(8, 4, 4, 4, 1'b1, 1'b1, 0);
@@ -2508,14 +2712,15 @@ module hxu_tb;
   int           restart_delay = 0;
 
   // Cycles from the later of the start's acceptance and C to done. The
-  // partner is UP within 15 cycles of C: the unit's answer behind two flits
-  // (12), a PHY flight and the decision. It then finishes two loaded flits
+  // partner is UP within 20 cycles of C: the unit loads its first answer 12
+  // cycles after C, the answer's last beat is sampled 5 cycles later, and a
+  // PHY flight and the decision follow. It then finishes two loaded flits
   // (8) and confirms each answer that it takes, at most 12 (48), since the
   // unit answers until it takes the first confirm, 31 cycles after the
   // partner is UP at most. The exchange's flits, a PHY flight, the receive
   // path and T_DONE follow.
   function automatic int window_bound();
-    return 15 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
+    return 20 + 8 + 48 + 4 * WINDOW_FLITS + phy_latency + 5 + T_DONE;
   endfunction
 
   function automatic int later(input int a, input int b);
@@ -2590,6 +2795,8 @@ module hxu_tb;
     int halo_errors;
     int model_errors;
     string done_text;
+    int first;
+    int second;
 
     link = WINDOW_LINK;
     mask = 8'(1 << link);
@@ -2602,14 +2809,13 @@ module hxu_tb;
     // plan is set first, so that its generator holds its flits until it starts.
     plan_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, first_tag);
     rx_hold[link] = 1'b1;
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n[1:0] = 2'b00;
-        cycles(RESET_CYCLES);
-        partner_rst_n[1:0] = 2'b11;
-      end
-    join
+    partner_rst_n[1:0] = 2'b11;
+    power_up();
+
+    // Exchange bits of the case's first and second exchange of the link, at
+    // both ends. A restart after a lost exchange repeats the first.
+    first = fabric_count[link] % 2;
+    second = 1 - first;
     clears_before = partner_clears[link];
     wait_ports_open();
 
@@ -2674,7 +2880,7 @@ module hxu_tb;
         rx_hold[link] = 1'b0;
       end
       if (edge_count == accept_edge - 2) begin
-        write_register(CFG_START, 16'(mask));
+        push_start(mask);
       end
       cycles(1);
     end
@@ -2715,16 +2921,16 @@ module hxu_tb;
       end
       if (event_seen && !restarted && edge_count >= restart_due) begin
         write_register(10'(16 * link + 8), 16'(WINDOW_RESTART_ORIGIN));
-        write_register(CFG_START, 16'(mask));
+        push_start(mask);
         restarted = 1'b1;
       end
       if (event_seen && !first_lost && !partner_restarted && dones >= 1 &&
-          partner_log_count[1] >= WINDOW_FLITS) begin
+          partner_log_count[first] >= WINDOW_FLITS) begin
         start_partner(link, WINDOW_FLITS, WINDOW_PARTNER_ORIGIN, second_tag);
         partner_restarted = 1'b1;
       end
       if (dones >= expected_dones &&
-          partner_log_count[(event_seen && !first_lost) ? 0 : 1] >= WINDOW_FLITS) begin
+          partner_log_count[(event_seen && !first_lost) ? second : first] >= WINDOW_FLITS) begin
         break;
       end
       if (edge_count > deadline) begin
@@ -2763,11 +2969,11 @@ module hxu_tb;
     // Partner flits: each partner exchange equals the unit exchange paired
     // with it, flit by flit
     if (event_seen && !first_lost) begin
-      partner_errors = window_partner_errors(1, WINDOW_FIRST_ORIGIN) +
-                       window_partner_errors(0, WINDOW_RESTART_ORIGIN);
+      partner_errors = window_partner_errors(first, WINDOW_FIRST_ORIGIN) +
+                       window_partner_errors(second, WINDOW_RESTART_ORIGIN);
     end else begin
-      partner_errors = window_partner_errors(1, event_seen ? WINDOW_RESTART_ORIGIN : WINDOW_FIRST_ORIGIN) +
-                       partner_log_count[0];
+      partner_errors = window_partner_errors(first, event_seen ? WINDOW_RESTART_ORIGIN : WINDOW_FIRST_ORIGIN) +
+                       partner_log_count[second];
     end
 
     // Halos of the partner's last exchange
@@ -2796,8 +3002,8 @@ module hxu_tb;
     if (dones >= 2) done_text = {done_text, " ", from_s(done_edges[1] - edge_s)};
     $display("hxu_tb: window %s C=%s S=%0d: event %s, done %s, partner %0d+%0d flits, %s %s",
              up ? "UP  " : "DOWN", from_s(edge_c - edge_s), edge_s,
-             event_seen ? from_s(event_edge - edge_s) : "none", done_text, partner_log_count[1],
-             partner_log_count[0],
+             event_seen ? from_s(event_edge - edge_s) : "none", done_text, partner_log_count[first],
+             partner_log_count[second],
              $sformatf("mismatches %0d partner %0d halo,", partner_errors, halo_errors),
              passed ? "pass" : "FAIL");
     if (!passed) begin
@@ -2865,16 +3071,11 @@ module hxu_tb;
       for (int s = 0; s < 512; s++) node_halo[l][s] = '0;
     end
     phy_credit_gap = '{default: 0};
+    phy_blackout = '0;
     fault_beat = '{default: 0};
 
-    fork
-      reset_unit(RESET_CYCLES);
-      begin
-        partner_rst_n = 8'h00;
-        cycles(RESET_CYCLES);
-        partner_rst_n = partners;
-      end
-    join
+    partner_rst_n = partners;
+    power_up();
     wait_ports_open();
     write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
     configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
@@ -2975,7 +3176,7 @@ module hxu_tb;
     forever begin
       resets_before = link_reset_count;
       expected = done_count + 1;
-      write_register(CFG_START, 16'(start_mask));
+      push_start(start_mask);
       wait_unit_done(expected, limit_cycles, number);
       lost = 8'h00;
       for (int l = 0; l < 8; l++) begin
@@ -3194,6 +3395,497 @@ module hxu_tb;
     wait_node_done(link, 2, EMPTY_BOUND);
   endtask
 
+
+  // ==========================================================================
+  // Test: partner_reset_after_done
+  // ==========================================================================
+  // Exchange n sends 40 half-spinors on xm and receives 2, which the unit's
+  // data flits acknowledge early. The PHY towards the partner grants a credit
+  // every 8 cycles, so the partner is idle when the unit's 40th flit arrives
+  // and loads the acknowledgment-only flit for it at the edge T at which it
+  // takes that flit. Its part of n is then complete and its node reports done.
+  // The partner is reset from T+2, so the first beat of that flit alone
+  // reaches the PHY. With lose_ack the PHY loses the whole flit instead and
+  // the reset comes 30 cycles later. After its reset the partner runs n+1,
+  // with new half-spinors for the same slots.
+  localparam int AFTER_LINK    = 1;
+  localparam int AFTER_SEND    = 40;
+  localparam int AFTER_RECEIVE = 2;
+  localparam int AFTER_GAP     = 8;
+  localparam int AFTER_DELAY   = 30;
+  localparam int AFTER_RESET   = 64;
+  localparam int AFTER_DONE    = 60;
+  localparam int AFTER_BOUND   = 3000;
+
+  // The partners' requests clear the unit's links long before the unit's
+  // fabric writes the counts, and no answer may go out before the write.
+  localparam int AFTER_COUNT_DELAY = 100;
+
+  task automatic wait_partner_received(input int link, input int count, input int limit_cycles);
+    int limit;
+    limit = edge_count + limit_cycles;
+    while (partner_part_received[link] < count) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("partner %s received %0d of %0d flits in %0d cycles", LINK_NAME[link],
+                           partner_part_received[link], count, limit_cycles));
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic partner_reset_after_done(input int number, input logic lose_ack);
+    int link;
+    logic [7:0] mask;
+    int resets_before;
+    int take_edge;
+    int last_beat_edge;
+    int release_edge;
+    int number_done_edge;
+    int expected;
+    string case_name;
+
+    link = AFTER_LINK;
+    mask = 8'(1 << link);
+    case_name = lose_ack ? "partner_reset_after_done_lost_ack" : "partner_reset_after_done";
+    count_write_delay = AFTER_COUNT_DELAY;
+    node_bring_up(8'h03);
+    count_write_delay = 0;
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
+    node_plan(link, number + 1, AFTER_RECEIVE, AFTER_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    release_edge = 0;
+    number_done_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
+        phy_credit_gap[link] = AFTER_GAP;
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        wait_unit_done(expected, AFTER_BOUND, number);
+        number_done_edge = done_edge;
+        if (link_reset_count[link] != resets_before) begin
+          fail_now($sformatf("%s: link reset event on %s in exchange %0d, whose part the partner completed",
+                             case_name, LINK_NAME[link], number));
+        end
+        unit_check_halos(link, number);
+        phy_credit_gap[link] = 0;
+        unit_exchange(mask, number + 1, AFTER_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, AFTER_BOUND);
+        end
+        cycles(4);
+        node_start(link, number);
+
+        // Only the acknowledgment of the last flit is lost in the PHY
+        if (lose_ack) begin
+          wait_partner_received(link, AFTER_SEND - 1, AFTER_BOUND);
+          cycles(4);
+          set_fault(8 + link, FAULT_DROP, ACK_KIND, -1, 1);
+        end
+        wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
+        take_edge = edge_count;
+        last_beat_edge = data_last_edge[link];
+        if (!(partner_tx_valid[link] && partner_tx_data[link][2:0] == KIND_ACK &&
+              partner_tx_position[link] == 1)) begin
+          fail_now($sformatf("%s missed its timing: no acknowledgment-only flit from partner %s at edge %0d",
+                             case_name, LINK_NAME[link], take_edge));
+        end
+        if (!partner_part_done[link] || partner_part_lost[link]) begin
+          fail_now($sformatf("%s missed its timing: partner %s not done with exchange %0d at edge %0d",
+                             case_name, LINK_NAME[link], number, take_edge));
+        end
+        $display("hxu_tb: %s flit %0d: last beat at edge %0d, taken by the partner at edge %0d", LINK_NAME[link],
+                 AFTER_SEND, last_beat_edge, take_edge);
+        cycles(lose_ack ? 1 + AFTER_DELAY : 1);
+        if (lose_ack && fault_done[8 + link] != fault_request[8 + link]) begin
+          fail_now($sformatf("%s missed its timing: the acknowledgment of flit %0d was not lost", case_name,
+                             AFTER_SEND));
+        end
+        node_reset(link, AFTER_RESET);
+        release_edge = edge_count;
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, AFTER_BOUND);
+      end
+    join
+    clear_faults();
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("%s: %0d link reset events on %s, none expected", case_name,
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    $display("hxu_tb: unit done with exchange %0d %0d cycles after the partner left its reset", number,
+             number_done_edge - release_edge);
+    if (number_done_edge - release_edge > AFTER_DONE) begin
+      fail_now($sformatf("%s: unit done with exchange %0d %0d cycles after the partner left its reset, bound %0d",
+                         case_name, number, number_done_edge - release_edge, AFTER_DONE));
+    end
+  endtask
+
+  task automatic test_partner_reset_after_done();
+    partner_reset_after_done(2, 1'b0);
+  endtask
+
+  task automatic test_partner_reset_after_done_lost_ack();
+    partner_reset_after_done(0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: unit_reset_after_done
+  // ==========================================================================
+  // Exchange n sends 2 half-spinors on xm and receives 40. From the edge
+  // after the partner loads its 40th data flit, every beat towards the
+  // partner is lost in the PHY. The unit's part completes and it reports done
+  // while the partner lacks the acknowledgment of its last flits. The unit is
+  // then reset for 64 cycles, and its fabric writes the registers and spinors
+  // again and starts n+1 first.
+  localparam int REVERSE_LINK    = 1;
+  localparam int REVERSE_NUMBER  = 3;
+  localparam int REVERSE_SEND    = 2;
+  localparam int REVERSE_RECEIVE = 40;
+  localparam int REVERSE_RESET   = 64;
+  localparam int REVERSE_BOUND   = 3000;
+
+  task automatic test_unit_reset_after_done();
+    int link;
+    int number;
+    logic [7:0] mask;
+    int expected;
+    int loads_before;
+    int resets_before;
+    int blackout_edge;
+
+    link = REVERSE_LINK;
+    number = REVERSE_NUMBER;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, REVERSE_RECEIVE, REVERSE_SEND);
+    node_plan(link, number + 1, REVERSE_RECEIVE, REVERSE_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    blackout_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, REVERSE_BOUND);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        wait_unit_done(expected, REVERSE_BOUND, number);
+        $display("hxu_tb: unit done with exchange %0d at edge %0d, partner %s lacks %0d acknowledgments",
+                 number, done_edge, LINK_NAME[link], partner_unacked[link]);
+        if (blackout_edge == 0 || partner_unacked[link] == 0 || node_last_done[link] >= number) begin
+          fail_now($sformatf("unit_reset_after_done missed its setup: partner %s %s at the unit's done",
+                             LINK_NAME[link], (blackout_edge == 0) ? "still reached by the unit" :
+                             "has every acknowledgment"));
+        end
+
+        // Unit, fabric and PHYs reset; the halos of n stay
+        phy_blackout[link] = 1'b0;
+        reset_unit(REVERSE_RESET);
+        wait_ports_open();
+        write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+        configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+        write_lattice(0, 512, 2);
+        wait_writes();
+        unit_check_halos(link, number);
+        unit_exchange(mask, number + 1, REVERSE_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, REVERSE_BOUND);
+        end
+        cycles(4);
+        loads_before = partner_data_loads[link];
+        node_start(link, number);
+        while (partner_data_loads[link] < loads_before + REVERSE_RECEIVE) cycles(1);
+        phy_blackout[link] = 1'b1;
+        blackout_edge = edge_count;
+        $display("hxu_tb: partner %s loaded its last flit of exchange %0d at edge %0d", LINK_NAME[link], number,
+                 blackout_edge);
+        wait_node_done(link, number, REVERSE_BOUND);
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, REVERSE_BOUND);
+      end
+    join
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("unit_reset_after_done: %0d link reset events on %s, none expected",
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("unit_reset_after_done: partner %s lost its part of an exchange", LINK_NAME[link]));
+    end
+  endtask
+
+
+  // ==========================================================================
+  // Test: unit_reset_lost_ack
+  // ==========================================================================
+  // Exchange n runs as in partner_reset_after_done_lost_ack: the partner's part
+  // is complete and the PHY loses its acknowledgment-only flit for the unit's
+  // 40th flit. The unit is reset 30 cycles later instead of the partner. Its
+  // fabric writes count n and starts n first. The partner's answer carries
+  // n+1, so the unit must count its part of n complete without sending a
+  // flit, report done and pair n+1 with the partner. In the first case the
+  // answer is kept from the link's bring-up until the start, and the partner
+  // starts n+1 after the unit's done of n. In the second the partner's flits
+  // wait in the PHY until after the start, which then takes the answer in
+  // flight. In the third the partner starts n+1 during the unit's reset, the
+  // unit's request loses it at the partner, and the partner sends it again
+  // while the unit still writes its spinors for n.
+  localparam int LOST_ACK_CASES                = 3;
+  localparam int LOST_ACK_NUMBER [LOST_ACK_CASES] = '{3, 2, 1};
+  localparam int LOST_ACK_BOUND                = 40;
+
+  task automatic unit_reset_lost_ack(input int number, input logic late_answer, input logic partner_early);
+    int link;
+    logic [7:0] mask;
+    int expected;
+    int resets_before;
+    int flits_before;
+    int release_edge;
+    int done_wait;
+    int clears_before;
+    logic reset_due;
+    logic unit_done;
+
+    link = AFTER_LINK;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
+    node_plan(link, number + 1, AFTER_RECEIVE, AFTER_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    reset_due = 1'b0;
+    unit_done = 1'b0;
+    release_edge = 0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
+        phy_credit_gap[link] = AFTER_GAP;
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        while (!reset_due) begin
+          if (done_count >= expected) begin
+            fail_now($sformatf("unit_reset_lost_ack missed its timing: unit done with exchange %0d before its reset",
+                               number));
+          end
+          cycles(1);
+        end
+
+        // Unit reset; its fabric starts n again
+        phy_credit_gap[link] = 0;
+        rx_hold[link] = late_answer;
+        reset_unit(AFTER_RESET);
+        flits_before = data_flits[link];
+        wait_ports_open();
+        write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+        configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+        if (!late_answer) write_lattice(0, 512, 2);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        if (late_answer) begin
+          while (starts_accepted == starts_at_reset) cycles(1);
+          cycles(10);
+          if (done_count >= expected) begin
+            fail_now($sformatf("unit done with exchange %0d before the partner's answer reached it", number));
+          end
+          release_edge = edge_count;
+          rx_hold[link] = 1'b0;
+        end
+        wait_unit_done(expected, AFTER_BOUND, number);
+        unit_done = 1'b1;
+        done_wait = done_edge - later(start_edge, release_edge);
+        $display("hxu_tb: unit done again with exchange %0d at edge %0d, %0d cycles after %s", number, done_edge,
+                 done_wait, late_answer ? "the partner's answer was let through" : "the start");
+        if (done_wait > LOST_ACK_BOUND) begin
+          fail_now($sformatf("unit_reset_lost_ack: unit done with exchange %0d after %0d cycles, bound %0d", number,
+                             done_wait, LOST_ACK_BOUND));
+        end
+        if (data_flits[link] != flits_before) begin
+          fail_now($sformatf("unit_reset_lost_ack: %s sent %0d data flits of exchange %0d after the reset",
+                             LINK_NAME[link], data_flits[link] - flits_before, number));
+        end
+        if (late_answer) write_lattice(0, 512, 2);
+        unit_check_halos(link, number);
+        unit_exchange(mask, number + 1, AFTER_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, AFTER_BOUND);
+        end
+        cycles(4);
+        node_start(link, number);
+        wait_partner_received(link, AFTER_SEND - 1, AFTER_BOUND);
+        cycles(4);
+        set_fault(8 + link, FAULT_DROP, ACK_KIND, -1, 1);
+        wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
+        if (!(partner_tx_valid[link] && partner_tx_data[link][2:0] == KIND_ACK &&
+              partner_tx_position[link] == 1 && partner_part_done[link] && !partner_part_lost[link])) begin
+          fail_now($sformatf("unit_reset_lost_ack missed its timing: partner %s not done with an %s at edge %0d",
+                             LINK_NAME[link], "acknowledgment-only flit leaving", edge_count));
+        end
+        clears_before = partner_clears[link];
+        cycles(1 + AFTER_DELAY);
+        if (fault_done[8 + link] != fault_request[8 + link]) begin
+          fail_now("unit_reset_lost_ack missed its timing: the acknowledgment of the last flit was not lost");
+        end
+        reset_due = 1'b1;
+        if (partner_early) begin
+          cycles(8);
+        end else if (late_answer) begin
+          while (partner_clears[link] == clears_before || !partner_up[link]) cycles(1);
+        end else begin
+          while (!unit_done) cycles(1);
+        end
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, AFTER_BOUND);
+      end
+    join
+    clear_faults();
+    rx_hold[link] = 1'b0;
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("unit_reset_lost_ack: %0d link reset events on %s, none expected",
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (node_lost[link] != int'(partner_early)) begin
+      fail_now($sformatf("unit_reset_lost_ack: partner %s lost %0d exchanges, expected %0d", LINK_NAME[link],
+                         node_lost[link], partner_early));
+    end
+  endtask
+
+  task automatic test_unit_reset_lost_ack();
+    unit_reset_lost_ack(LOST_ACK_NUMBER[0], 1'b0, 1'b0);
+    unit_reset_lost_ack(LOST_ACK_NUMBER[1], 1'b1, 1'b0);
+    unit_reset_lost_ack(LOST_ACK_NUMBER[2], 1'b0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: partner_reset_lost_ack
+  // ==========================================================================
+  // Exchange n runs as in unit_reset_after_done, so the unit reports done
+  // while the partner lacks the acknowledgment of its last flits, and then
+  // the partner is reset instead of the unit. Its fabric writes count n and
+  // starts n first. The unit's answer carries n+1, so the partner counts its
+  // part of n complete without a flit and runs n+1 with the unit. In the
+  // first case the unit starts n+1 once the link is up again and no link
+  // reset event may come. In the second it starts n+1 before the partner's
+  // reset, the partner's request loses that exchange with exactly one event,
+  // and the fabric starts it again.
+  localparam int PARTNER_LOST_NUMBER = 2;
+
+  task automatic partner_reset_lost_ack(input int number, input logic early_start);
+    int link;
+    logic [7:0] mask;
+    int expected;
+    int loads_before;
+    int resets_before;
+    int unit_done_edge;
+    logic unit_ready;
+    logic partner_back;
+
+    link = REVERSE_LINK;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, REVERSE_RECEIVE, REVERSE_SEND);
+    node_plan(link, number + 1, REVERSE_RECEIVE, REVERSE_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    unit_done_edge = 0;
+    unit_ready = 1'b0;
+    partner_back = 1'b0;
+
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, REVERSE_BOUND);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        wait_unit_done(expected, REVERSE_BOUND, number);
+        unit_done_edge = done_edge;
+        $display("hxu_tb: unit done with exchange %0d at edge %0d, partner %s lacks %0d acknowledgments",
+                 number, done_edge, LINK_NAME[link], partner_unacked[link]);
+        if (!phy_blackout[link] || partner_unacked[link] == 0 || node_last_done[link] >= number) begin
+          fail_now($sformatf("partner_reset_lost_ack missed its setup: partner %s %s at the unit's done",
+                             LINK_NAME[link], !phy_blackout[link] ? "still reached by the unit" :
+                             "has every acknowledgment"));
+        end
+        unit_check_halos(link, number);
+        if (early_start) begin
+          unit_prepare(link, number + 1);
+          unit_ready = 1'b1;
+        end else begin
+          unit_ready = 1'b1;
+          while (!partner_back || !partner_up[link]) cycles(1);
+        end
+        unit_exchange(mask, number + 1, REVERSE_BOUND);
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, REVERSE_BOUND);
+        end
+        cycles(4);
+        loads_before = partner_data_loads[link];
+        node_start(link, number);
+        while (partner_data_loads[link] < loads_before + REVERSE_RECEIVE) cycles(1);
+        phy_blackout[link] = 1'b1;
+        while (!unit_ready) cycles(1);
+        if (early_start) cycles(20);
+
+        // Partner reset; its fabric starts n again
+        phy_blackout[link] = 1'b0;
+        node_reset(link, REVERSE_RESET);
+        partner_back = 1'b1;
+        node_start(link, number);
+        wait_node_done(link, number, REVERSE_BOUND);
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, REVERSE_BOUND);
+      end
+    join
+
+    if (link_reset_count[link] - resets_before != (early_start ? 1 : 0)) begin
+      fail_now($sformatf("partner_reset_lost_ack: %0d link reset events on %s, expected %0d",
+                         link_reset_count[link] - resets_before, LINK_NAME[link], early_start ? 1 : 0));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("partner_reset_lost_ack: partner %s lost its part of an exchange", LINK_NAME[link]));
+    end
+  endtask
+
+  task automatic test_partner_reset_lost_ack();
+    partner_reset_lost_ack(PARTNER_LOST_NUMBER, 1'b0);
+    partner_reset_lost_ack(PARTNER_LOST_NUMBER, 1'b1);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -3236,6 +3928,7 @@ module hxu_tb;
     node_mode = 1'b0;
     case (test_name)
       "workload":            test_workload();
+      "exchange_time":       test_exchange_time();
       "latency":             test_latency();
       "link_errors":         test_link_errors();
       "unit_reset":          test_unit_reset();
@@ -3249,6 +3942,11 @@ module hxu_tb;
       "partner_reset_ahead": test_partner_reset_ahead();
       "partner_reset_done":  test_partner_reset_done();
       "empty_exchange":      test_empty_exchange();
+      "partner_reset_after_done":          test_partner_reset_after_done();
+      "partner_reset_after_done_lost_ack": test_partner_reset_after_done_lost_ack();
+      "unit_reset_after_done":             test_unit_reset_after_done();
+      "unit_reset_lost_ack":               test_unit_reset_lost_ack();
+      "partner_reset_lost_ack":            test_partner_reset_lost_ack();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
