@@ -23,6 +23,12 @@ test-model:
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
+# Listed miss: exchange time at PHY latency and turnaround 6 and 8
+# ----------------------------------------------------------------------------
+exchange-time-miss: $(FLOW_BUILD)/xcheck/files.txt
+	tests/bench/exchange_time_miss.sh $<
+
+# ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
 $(FLOW_BUILD)/xcheck/files.txt: designs/hxu_top.json
@@ -171,7 +177,7 @@ signoff-summary-broken: checks/signoff_summary.py
 ci-scan: place-hxu_link
 	$(MAKE) scan-flush-hxu_link scan-flush-broken SCAN_NETLIST_hxu_link=$(FLOW_BUILD)/hxu_link/8_detail_place.v
 
-CI_STEPS := test-model xcheck xcheck-broken signoff-function ci-flow ci-scan \
+CI_STEPS := test-model xcheck xcheck-broken exchange-time-miss signoff-function ci-flow ci-scan \
             $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 
 # The top's early check synthesizes it against the placed partition views, so
@@ -182,5 +188,5 @@ ci:
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-.PHONY: all test-model xcheck xcheck-broken signoff signoff-summary-broken ci ci-steps ci-scan bump-sources bus-loads image-contents signoff-function \
+.PHONY: all test-model xcheck xcheck-broken exchange-time-miss signoff signoff-summary-broken ci ci-steps ci-scan bump-sources bus-loads image-contents signoff-function \
         $(addprefix signoff-function-,$(SIGNOFF_LEVELS)) $(addprefix signoff-early-,$(SIGNOFF_LEVELS))

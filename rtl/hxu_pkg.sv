@@ -56,7 +56,7 @@ package hxu_pkg;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_PRESET = 32'hFFFF_FFFF;
 
-  localparam int ACK_IDLE_CYCLES = 8;
+  localparam int ACK_IDLE_CYCLES = 2;
   localparam int ANSWER_DELAY_CYCLES = 12;
   localparam logic [15:0] TIMEOUT_RESET = 16'd256;
 
