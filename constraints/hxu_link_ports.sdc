@@ -15,7 +15,7 @@ set bus_inputs [get_ports {
 set bus_outputs [get_ports {
   spn_credit_p  spn_credit_m
   ret_valid  ret_link  ret_index[*]  ret_data[*]
-  sts_link_up[*]  sts_link_reset[*]  sts_error[*]  sts_idle  sts_acked[*]  sts_partner[*]  sts_answered[*]
+  sts_link_up[*]  sts_link_reset[*]  sts_error[*]  sts_idle  sts_acked[*]  sts_partner[*]  sts_heard[*]
   scan_out[*]
 }]
 

@@ -31,7 +31,7 @@ module hxu_link
   output logic                   sts_idle,
   output logic [1:0]             sts_acked,
   output logic [3:0]             sts_partner,
-  output logic [1:0]             sts_answered,
+  output logic [1:0]             sts_heard,
   input  logic [5:0]             sts_position,
 
   output logic                   lnk_p_tx_valid,
@@ -267,7 +267,7 @@ module hxu_link
   logic [1:0]           idle;
   logic [1:0]           unacked;
   logic [3:0]           partner_position;
-  logic [1:0]           answered;
+  logic [1:0]           heard;
 
   hxu_link_port u_port_p (
     .core_clk     (core_clk),
@@ -289,7 +289,7 @@ module hxu_link
     .link_up      (link_up[0]),
     .link_reset   (link_reset[0]),
     .partner_position(partner_position[2*0 +: 2]),
-    .answered     (answered[0]),
+    .heard        (heard[0]),
     .error        (error[0]),
     .idle         (idle[0]),
     .unacked      (unacked[0]),
@@ -321,7 +321,7 @@ module hxu_link
     .link_up      (link_up[1]),
     .link_reset   (link_reset[1]),
     .partner_position(partner_position[2*1 +: 2]),
-    .answered     (answered[1]),
+    .heard        (heard[1]),
     .error        (error[1]),
     .idle         (idle[1]),
     .unacked      (unacked[1]),
@@ -431,14 +431,14 @@ module hxu_link
       sts_error      <= 2'b00;
       sts_idle       <= 1'b0;
       sts_acked      <= 2'b00;
-      sts_answered   <= 2'b00;
+      sts_heard      <= 2'b00;
     end else begin
       sts_link_up    <= link_up;
       sts_link_reset <= link_reset;
       sts_error      <= error;
       sts_idle       <= (&idle) && (&stage_empty) && !proj_busy && !(|rx_valid) && !ret_valid;
       sts_acked      <= acked;
-      sts_answered   <= answered;
+      sts_heard      <= heard;
     end
   end
 

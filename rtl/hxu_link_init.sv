@@ -24,14 +24,18 @@ module hxu_link_init
   output logic       skip,
   output logic       record_ahead,
   output logic [1:0] partner_position,
-  output logic       answered
+  output logic       heard
 );
 
   logic       clear_now;
+  logic       answer_in;
   logic [1:0] state_next;
 
-  // A request in ANSWERING repeats the one being answered.
+  // A request in ANSWERING repeats the one being answered. Until its count is
+  // written a link takes no answer, which could only belong to a request of an
+  // earlier session, so that it never comes UP without a position.
   assign clear_now = got_request && (state != LINK_ANSWERING);
+  assign answer_in = got_answer && position[2];
 
   // --------------------------------------------------------------------------
   // State
@@ -40,7 +44,7 @@ module hxu_link_init
     state_next = state;
     if (clear_now) begin
       state_next = LINK_ANSWERING;
-    end else if (got_answer) begin
+    end else if (answer_in) begin
       state_next = LINK_UP;
     end else if ((got_confirm || got_data) && state == LINK_ANSWERING) begin
       state_next = LINK_UP;
@@ -62,7 +66,7 @@ module hxu_link_init
       confirm_owed <= 1'b0;
     end else if (clear_now) begin
       confirm_owed <= 1'b0;
-    end else if (got_answer) begin
+    end else if (answer_in) begin
       confirm_owed <= 1'b1;
     end else if (confirm_sent) begin
       confirm_owed <= 1'b0;
@@ -95,15 +99,18 @@ module hxu_link_init
   // --------------------------------------------------------------------------
   // Partner position
   // --------------------------------------------------------------------------
-  // An answer taken outside UP tells whether the partner is one exchange
-  // ahead. The part of this link in flight, or else at the next start, then
-  // counts as complete, and no half-spinor of it is sent.
+  // A request that clears the link, or an answer taken outside UP, tells
+  // whether the partner is one exchange ahead. The part of this link in
+  // flight, or else at the next start, then counts as complete, and no
+  // half-spinor of it is sent. The tracker settles a part in flight at the
+  // clear itself, which raises this end's position, so a kept request
+  // position then finds no next start one behind it.
   logic       started;
   logic       take_answer;
   logic       record_valid;
   logic [1:0] position_next;
 
-  assign take_answer = got_answer && state != LINK_UP;
+  assign take_answer = answer_in && state != LINK_UP;
   assign position_next = position[1:0] + 2'd1;
   assign record_ahead = record_valid && partner_position == position_next;
   assign start_open = start && !record_ahead;
@@ -118,12 +125,14 @@ module hxu_link_init
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-      answered <= 1'b0;
+      heard <= 1'b0;
     end else begin
-      answered <= take_answer;
+      heard <= take_answer || (clear_now && !report);
       if (take_answer) begin
         record_valid <= !skip;
-      end else if (clear_now || start) begin
+      end else if (clear_now) begin
+        record_valid <= 1'b1;
+      end else if (start) begin
         record_valid <= 1'b0;
       end
     end
@@ -135,6 +144,10 @@ module hxu_link_init
   // A clear is reported as a link reset in UP, and also in DOWN once a start
   // has reached the link (or reaches it in the same cycle). The tracker would
   // otherwise wait for a face that the clear has closed at the port.
+
+  logic report;
+
+  assign report = state == LINK_UP || started || start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +164,7 @@ module hxu_link_init
       link_reset <= 1'b0;
       init_clear <= 1'b0;
     end else begin
-      link_reset <= clear_now && (state == LINK_UP || started || start);
+      link_reset <= clear_now && report;
       init_clear <= clear_now;
     end
   end

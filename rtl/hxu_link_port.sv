@@ -27,7 +27,7 @@ module hxu_link_port
   output logic                 link_up,
   output logic                 link_reset,
   output logic [1:0]           partner_position,
-  output logic                 answered,
+  output logic                 heard,
   output logic                 error,
   output logic                 idle,
   output logic                 unacked,

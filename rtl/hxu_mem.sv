@@ -90,7 +90,7 @@ module hxu_mem
   input  logic [7:0]   evt_link_reset,
   input  logic [7:0]   sts_link_acked,
   input  logic [15:0]  sts_link_partner,
-  input  logic [7:0]   sts_link_answered,
+  input  logic [7:0]   sts_link_heard,
   output logic [23:0]  sts_link_position,
   output logic [7:0]   evt_link_lost,
   output logic         evt_done
@@ -172,7 +172,7 @@ module hxu_mem
   logic [3:0][1:0] credit_q;
   logic [7:0]      link_reset_q;
   logic [7:0]      link_acked_q;
-  logic [7:0]      link_answered_q;
+  logic [7:0]      link_heard_q;
   logic [15:0]     link_partner_q;
 
   always_ff @(posedge core_clk) begin
@@ -180,12 +180,12 @@ module hxu_mem
       credit_q <= '0;
       link_reset_q <= '0;
       link_acked_q <= '0;
-      link_answered_q <= '0;
+      link_heard_q <= '0;
     end else begin
       credit_q <= spn_credit;
       link_reset_q <= evt_link_reset;
       link_acked_q <= sts_link_acked;
-      link_answered_q <= sts_link_answered;
+      link_heard_q <= sts_link_heard;
     end
   end
 
@@ -652,7 +652,7 @@ module hxu_mem
     .sending         (face_sending),
     .acked           (link_acked_q),
     .link_reset      (link_reset_q),
-    .answered        (link_answered_q),
+    .heard           (link_heard_q),
     .partner_position(link_partner_q),
     .busy            (busy),
     .epoch           (epoch),

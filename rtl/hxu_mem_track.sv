@@ -23,7 +23,7 @@ module hxu_mem_track
   input  logic [7:0] sending,
   input  logic [7:0] acked,
   input  logic [7:0] link_reset,
-  input  logic [7:0] answered,
+  input  logic [7:0] heard,
   input  logic [15:0] partner_position,
 
   output logic       busy,
@@ -72,7 +72,7 @@ module hxu_mem_track
   // this exchange, so the part counts as complete. Any other clear loses it.
   assign open_part = {8{busy_q}} & mask_q & ~lost_q & ~counted_q & ~complete;
   assign lost_now = link_reset & open_part & ~partner_ahead;
-  assign counted_now = (link_reset & open_part & partner_ahead) | (answered & open_part & partner_ahead);
+  assign counted_now = (link_reset & open_part & partner_ahead) | (heard & open_part & partner_ahead);
 
   // An answer that no open part takes waits for the next start of its link.
   assign skip_start = start_mask & active & record_ahead;
@@ -187,8 +187,8 @@ module hxu_mem_track
     assign partner_q = partner_position[2*link +: 2];
     assign partner_ahead[link] = partner_q == count_next;
 
-    assign record_now = answered[link] | record_valid_q;
-    assign record_value = answered[link] ? partner_q : record_q;
+    assign record_now = heard[link] | link_reset[link] | record_valid_q;
+    assign record_value = (heard[link] | link_reset[link]) ? partner_q : record_q;
     assign record_ahead[link] = record_now && (record_value == count_next);
 
     always_ff @(posedge clk) begin
@@ -196,15 +196,13 @@ module hxu_mem_track
         record_valid_q <= 1'b0;
       end else if (start && start_mask[link]) begin
         record_valid_q <= 1'b0;
-      end else if (answered[link]) begin
-        record_valid_q <= !counted_now[link];
-      end else if (link_reset[link]) begin
-        record_valid_q <= 1'b0;
+      end else if (heard[link] || link_reset[link]) begin
+        record_valid_q <= !counted_now[link] && !lost_now[link];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (answered[link]) begin
+      if (heard[link] || link_reset[link]) begin
         record_q <= partner_q;
       end
     end

@@ -129,9 +129,9 @@ module hxu_top
   logic [7:0]   link_reset;
   logic [7:0]   link_acked;
   logic [15:0]  sts_partner;
-  logic [7:0]   sts_answered;
+  logic [7:0]   sts_heard;
   logic [15:0]  link_partner;
-  logic [7:0]   link_answered;
+  logic [7:0]   link_heard;
   logic [23:0]  sts_position;
   logic [23:0]  link_position;
   logic [7:0]   evt_link_lost;
@@ -203,13 +203,13 @@ module hxu_top
     .sts_error         (sts_error),
     .sts_acked         (sts_acked),
     .sts_partner       (sts_partner),
-    .sts_answered      (sts_answered),
+    .sts_heard         (sts_heard),
     .sts_position      (sts_position),
     .evt_link_lost     (evt_link_lost),
     .link_reset        (link_reset),
     .link_acked        (link_acked),
     .link_partner      (link_partner),
-    .link_answered     (link_answered),
+    .link_heard        (link_heard),
     .link_position     (link_position),
     .fab_rd_rvalid     (fab_rd_rvalid),
     .fab_rd_rdata      (fab_rd_rdata),
@@ -267,7 +267,7 @@ module hxu_top
     .sts_idle       (),
     .sts_acked      (sts_acked[2*DIM_X +: 2]),
     .sts_partner    (sts_partner[4*DIM_X +: 4]),
-    .sts_answered   (sts_answered[2*DIM_X +: 2]),
+    .sts_heard      (sts_heard[2*DIM_X +: 2]),
     .sts_position   (link_position[6*DIM_X +: 6]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_X]),
     .lnk_p_tx_data  (lnk_xp_tx_data),
@@ -311,7 +311,7 @@ module hxu_top
     .sts_idle       (),
     .sts_acked      (sts_acked[2*DIM_Y +: 2]),
     .sts_partner    (sts_partner[4*DIM_Y +: 4]),
-    .sts_answered   (sts_answered[2*DIM_Y +: 2]),
+    .sts_heard      (sts_heard[2*DIM_Y +: 2]),
     .sts_position   (link_position[6*DIM_Y +: 6]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_Y]),
     .lnk_p_tx_data  (lnk_yp_tx_data),
@@ -409,7 +409,7 @@ module hxu_top
     .evt_link_reset(link_reset),
     .sts_link_acked(link_acked),
     .sts_link_partner(link_partner),
-    .sts_link_answered(link_answered),
+    .sts_link_heard   (link_heard),
     .sts_link_position(sts_position),
     .evt_link_lost (evt_link_lost),
     .evt_done      (evt_done)
@@ -461,7 +461,7 @@ module hxu_top
     .sts_idle       (),
     .sts_acked      (sts_acked[2*DIM_Z +: 2]),
     .sts_partner    (sts_partner[4*DIM_Z +: 4]),
-    .sts_answered   (sts_answered[2*DIM_Z +: 2]),
+    .sts_heard      (sts_heard[2*DIM_Z +: 2]),
     .sts_position   (link_position[6*DIM_Z +: 6]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_Z]),
     .lnk_p_tx_data  (lnk_zp_tx_data),
@@ -505,7 +505,7 @@ module hxu_top
     .sts_idle       (),
     .sts_acked      (sts_acked[2*DIM_T +: 2]),
     .sts_partner    (sts_partner[4*DIM_T +: 4]),
-    .sts_answered   (sts_answered[2*DIM_T +: 2]),
+    .sts_heard      (sts_heard[2*DIM_T +: 2]),
     .sts_position   (link_position[6*DIM_T +: 6]),
     .lnk_p_tx_valid (link_tx_valid[2*DIM_T]),
     .lnk_p_tx_data  (lnk_tp_tx_data),

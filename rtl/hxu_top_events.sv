@@ -12,13 +12,13 @@ module hxu_top_events (
   input  logic [7:0]   sts_error,
   input  logic [7:0]   sts_acked,
   input  logic [15:0]  sts_partner,
-  input  logic [7:0]   sts_answered,
+  input  logic [7:0]   sts_heard,
   input  logic [23:0]  sts_position,
   input  logic [7:0]   evt_link_lost,
   output logic [7:0]   link_reset,
   output logic [7:0]   link_acked,
   output logic [15:0]  link_partner,
-  output logic [7:0]   link_answered,
+  output logic [7:0]   link_heard,
   output logic [23:0]  link_position,
   output logic         fab_rd_rvalid,
   output logic [191:0] fab_rd_rdata,
@@ -58,7 +58,7 @@ module hxu_top_events (
       fab_evt_link_error <= 1'b0;
       link_reset <= '0;
       link_acked <= '0;
-      link_answered <= '0;
+      link_heard <= '0;
       link_position <= '0;
     end else begin
       fab_evt_done <= evt_done;
@@ -66,7 +66,7 @@ module hxu_top_events (
       fab_evt_link_error <= |sts_error;
       link_reset <= sts_link_reset;
       link_acked <= sts_acked;
-      link_answered <= sts_answered;
+      link_heard <= sts_heard;
       link_position <= sts_position;
     end
   end
