@@ -223,9 +223,13 @@ module hxu_tb_link_end #(
   endtask
 
   // Until a start after a reset or clear sets it, the receive exchange bit is
-  // the inverse of bit 0 of the position.
+  // the inverse of bit 0 of the position. A kept partner position one ahead
+  // means that the partner's next exchange is the one after this end's next
+  // start, so its flits must wait, and the bit is bit 0 of the position.
   function automatic logic rx_bit();
-    return exch_set ? rx_exch : !count[0];
+    if (exch_set) return rx_exch;
+    if (kept_valid && kept == count + 2'd1) return count[0];
+    return !count[0];
   endfunction
 
   // An active start takes the exchange bit from the count. A kept position
@@ -257,11 +261,15 @@ module hxu_tb_link_end #(
 
   // A clear taken in UP, or in DOWN after a start, is reported. It counts an
   // open part complete when the partner's position is one ahead of the count,
-  // and loses it otherwise.
+  // and loses it otherwise. A clear that settles no part keeps the position
+  // for the next start, as an answer does.
   task automatic take_clear(input logic [1:0] position_in);
-    kept_valid = 1'b0;
     if ((state == UP || started) && in_flight && !part_complete()) begin
       end_part(position_in != count + 2'd1);
+      kept_valid = 1'b0;
+    end else begin
+      kept_valid = 1'b1;
+      kept = position_in;
     end
     started = 1'b0;
     tx_open = 1'b0;
@@ -269,12 +277,15 @@ module hxu_tb_link_end #(
     clear_link();
   endtask
 
+  // An answer one ahead counts the open part complete at once, and any other
+  // is kept for the next start.
   task automatic take_answer(input logic [1:0] position_in);
     if (in_flight && !part_complete() && position_in == count + 2'd1) begin
       end_part(1'b0);
       tx_open = 1'b0;
       freed += stage_count;
       stage_count = 0;
+      kept_valid = 1'b0;
     end else begin
       kept_valid = 1'b1;
       kept = position_in;
@@ -344,12 +355,16 @@ module hxu_tb_link_end #(
           state = ANSWERING;
         end
       end
+      // Until the count is written an answer can only belong to a request of
+      // an earlier session, so the link takes none and stays where it is.
       KIND_INIT_ANSWER: begin
-        if (state != UP) begin
-          take_answer(flit[65:64]);
+        if (written) begin
+          if (state != UP) begin
+            take_answer(flit[65:64]);
+          end
+          state = UP;
+          confirm_owed = 1'b1;
         end
-        state = UP;
-        confirm_owed = 1'b1;
       end
       KIND_INIT_CONFIRM: begin
         if (state == ANSWERING) begin
