@@ -665,6 +665,11 @@ module hxu_tb;
   logic [201:0] first_sent [8][128];
   logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
 
+  // Init flits that the unit sent since the last unit reset
+  int   requests_sent [8] = '{default: 0};
+  int   answers_sent [8] = '{default: 0};
+  int   confirms_sent [8] = '{default: 0};
+
   // The exchange of the oldest start not yet done is the one in flight, and a
   // link reset event loses its link from the count.
   always @(posedge core_clk) begin
@@ -725,9 +730,16 @@ module hxu_tb;
         newest_seq[link] = -1;
         for (int s = 0; s < 128; s++) first_sent_valid[link][s] = 1'b0;
       end
-      if (flit[2:0] == KIND_INIT_ANSWER) begin
-        last_answer_edge[link] = first_edge;
-      end
+      case (flit[2:0])
+        KIND_INIT_REQUEST: requests_sent[link]++;
+        KIND_INIT_ANSWER: begin
+          last_answer_edge[link] = first_edge;
+          answers_sent[link]++;
+        end
+        KIND_INIT_CONFIRM: confirms_sent[link]++;
+        default: begin
+        end
+      endcase
       if (flit[2:0] == KIND_INIT_REQUEST || flit[2:0] == KIND_INIT_ANSWER) begin
         check_position(link, flit, first_edge);
       end
@@ -1165,6 +1177,9 @@ module hxu_tb;
       last_init_edge[l] = 0;
       newest_seq[l] = -1;
       last_was_new[l] = 1'b1;
+      requests_sent[l] = 0;
+      answers_sent[l] = 0;
+      confirms_sent[l] = 0;
     end
   endtask
 
@@ -3887,6 +3902,151 @@ module hxu_tb;
   endtask
 
   // ==========================================================================
+  // Test: both_reset_answer_only
+  // ==========================================================================
+  // Exchange n runs as in partner_reset_after_done_lost_ack: the partner's part
+  // is complete, its node reports done, and the PHY loses its acknowledgment
+  // of the unit's 40th flit. 30 cycles later the unit and the partner are
+  // reset together. The partner's fabric writes count n+1 and starts n+1 at
+  // once, and the unit's fabric writes count n only 100 cycles after the
+  // ports open, so the partner's request clears the unit's link before the
+  // unit may send one. The unit then only answers and never takes an answer.
+  // Its start of n must be counted complete on the position of that request,
+  // with no data flit of n, and both ends must then pair n+1. The second case
+  // takes n = 3, so that the partner's position wraps to 0.
+  localparam int BOTH_CASES               = 2;
+  localparam int BOTH_NUMBER [BOTH_CASES] = '{2, 3};
+
+  task automatic both_reset_answer_only(input int number);
+    int link;
+    logic [7:0] mask;
+    int expected;
+    int resets_before;
+    int flits_before;
+    int clears_before;
+    int limit;
+    logic reset_due;
+
+    link = AFTER_LINK;
+    mask = 8'(1 << link);
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
+    node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
+    node_plan(link, number + 1, AFTER_RECEIVE, AFTER_SEND);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+    reset_due = 1'b0;
+
+    // Partner one exchange ahead
+    fork
+      begin
+        for (int n = 0; n < number; n++) unit_exchange(mask, n, AFTER_BOUND);
+        phy_credit_gap[link] = AFTER_GAP;
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+        while (!reset_due) begin
+          if (done_count >= expected) begin
+            fail_now($sformatf("both_reset_answer_only missed its timing: unit done with exchange %0d %s",
+                               number, "before its reset"));
+          end
+          cycles(1);
+        end
+      end
+      begin
+        for (int n = 0; n < number; n++) begin
+          cycles(4);
+          node_start(link, n);
+          wait_node_done(link, n, AFTER_BOUND);
+        end
+        cycles(4);
+        node_start(link, number);
+        wait_partner_received(link, AFTER_SEND - 1, AFTER_BOUND);
+        cycles(4);
+        set_fault(8 + link, FAULT_DROP, ACK_KIND, -1, 1);
+        wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
+        cycles(1 + AFTER_DELAY);
+        if (fault_done[8 + link] != fault_request[8 + link] || node_last_done[link] != number) begin
+          fail_now($sformatf("both_reset_answer_only missed its timing: %s",
+                             (node_last_done[link] != number) ? "partner not done with its exchange" :
+                             "the acknowledgment of the last flit was not lost"));
+        end
+        reset_due = 1'b1;
+      end
+    join
+    clear_faults();
+
+    // Both ends reset
+    phy_credit_gap[link] = 0;
+    count_write_delay = AFTER_COUNT_DELAY;
+    fork
+      reset_unit(AFTER_RESET);
+      node_reset(link, AFTER_RESET);
+    join
+    clears_before = partner_clears[link];
+    flits_before = data_flits[link];
+
+    fork
+      begin
+        wait_ports_open();
+        count_write_delay = 0;
+        write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+        configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+        unit_prepare(link, number);
+        expected = done_count + 1;
+        push_start(mask);
+
+        // Exchange n counted complete
+        limit = edge_count + AFTER_BOUND;
+        while (done_count < expected) begin
+          if (data_flits[link] != flits_before) begin
+            fail_now($sformatf("both_reset_answer_only: %s sent a data flit of exchange %0d, %s", LINK_NAME[link],
+                               number, "which the partner completed before the reset"));
+          end
+          if (starts_accepted > starts_at_reset && edge_count > start_edge + LOST_ACK_BOUND) begin
+            fail_now($sformatf("both_reset_answer_only: unit not done with exchange %0d within %0d cycles of its start",
+                               number, LOST_ACK_BOUND));
+          end
+          if (edge_count > limit) begin
+            fail_now($sformatf("both_reset_answer_only: start of exchange %0d not taken", number));
+          end
+          cycles(1);
+        end
+        $display("hxu_tb: unit done again with exchange %0d at edge %0d, %0d cycles after the start", number,
+                 done_edge, done_edge - start_edge);
+        if (requests_sent[link] != 0 || answers_sent[link] == 0) begin
+          fail_now($sformatf("both_reset_answer_only missed its setup: %s sent %0d init requests and %0d answers",
+                             LINK_NAME[link], requests_sent[link], answers_sent[link]));
+        end
+        unit_check_halos(link, number);
+        unit_exchange(mask, number + 1, AFTER_BOUND);
+      end
+      begin
+        node_start(link, number + 1);
+        wait_node_done(link, number + 1, AFTER_BOUND);
+      end
+    join
+
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("both_reset_answer_only: %0d link reset events on %s, none expected",
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (confirms_sent[link] != 0 || partner_clears[link] != clears_before) begin
+      fail_now($sformatf("both_reset_answer_only: %s took an answer (%0d confirms, %0d clears at the partner)",
+                         LINK_NAME[link], confirms_sent[link], partner_clears[link] - clears_before));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("both_reset_answer_only: partner %s lost its part of an exchange", LINK_NAME[link]));
+    end
+  endtask
+
+  task automatic test_both_reset_answer_only();
+    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(BOTH_NUMBER[c]);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -3947,6 +4107,7 @@ module hxu_tb;
       "unit_reset_after_done":             test_unit_reset_after_done();
       "unit_reset_lost_ack":               test_unit_reset_lost_ack();
       "partner_reset_lost_ack":            test_partner_reset_lost_ack();
+      "both_reset_answer_only":            test_both_reset_answer_only();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
