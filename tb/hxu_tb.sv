@@ -608,24 +608,35 @@ module hxu_tb;
     end
   end
 
-  // Requests and answers go out only once the count is written. A request
+  function automatic string init_name(input logic [2:0] kind);
+    case (kind)
+      KIND_INIT_REQUEST: return "request";
+      KIND_INIT_ANSWER:  return "answer";
+      default:           return "confirm";
+    endcase
+  endfunction
+
+  // Init flits go out only once the count is written: requests and answers
+  // wait for it, and a confirm follows an answer taken after it. A request
   // carries the count while no exchange has started since the reset, and an
   // answer carries the count, or one more while an exchange is in flight.
-  task automatic check_position(input int link, input logic [255:0] flit, input int first_edge);
+  task automatic check_init_flit(input int link, input logic [255:0] flit, input int first_edge);
     int position;
     int count;
     position = int'(flit[65:64]);
     count = fabric_count[link] % 4;
     if (written_count[link] < 0 || first_edge <= count_write_edge[link]) begin
       fail_now($sformatf("link %s sent an init %s at edge %0d before its exchange count was written",
-                         LINK_NAME[link], (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge));
+                         LINK_NAME[link], init_name(flit[2:0]), first_edge));
+    end else if (flit[2:0] == KIND_INIT_CONFIRM) begin
+      return;
     end else if (flit[2:0] == KIND_INIT_REQUEST && starts_accepted == starts_at_reset &&
                  position != written_count[link]) begin
       fail_now($sformatf("link %s sent position %0d in an init request at edge %0d, count %0d written",
                          LINK_NAME[link], position, first_edge, written_count[link]));
     end else if (position != count && !(pending_active.size() > 0 && position == (count + 1) % 4)) begin
       fail_now($sformatf("link %s sent position %0d in an init %s at edge %0d, count %0d%s", LINK_NAME[link],
-                         position, (flit[2:0] == KIND_INIT_REQUEST) ? "request" : "answer", first_edge, count,
+                         position, init_name(flit[2:0]), first_edge, count,
                          (pending_active.size() > 0) ? " with an exchange in flight" : ""));
     end
   endtask
@@ -638,6 +649,7 @@ module hxu_tb;
   int   link_reset_count [8] = '{default: 0};
   int   link_reset_edge [8] = '{default: 0};
   int   partner_clears [8] = '{default: 0};
+  int   partner_clear_edge [8] = '{default: 0};
   int   link_error_count = 0;
   int   data_flits [8] = '{default: 0};
   int   last_init_edge [8] = '{default: 0};
@@ -665,10 +677,14 @@ module hxu_tb;
   logic [201:0] first_sent [8][128];
   logic first_sent_valid [8][128] = '{default: '{default: 1'b0}};
 
-  // Init flits that the unit sent since the last unit reset
+  // Init flits that the unit sent, and init answers that reached its rx pins,
+  // since the last unit reset
   int   requests_sent [8] = '{default: 0};
   int   answers_sent [8] = '{default: 0};
   int   confirms_sent [8] = '{default: 0};
+  int   first_request_edge [8] = '{default: 0};
+  int   first_confirm_edge [8] = '{default: 0};
+  int   answers_heard [8] = '{default: 0};
 
   // The exchange of the oldest start not yet done is the one in flight, and a
   // link reset event loses its link from the count.
@@ -731,17 +747,23 @@ module hxu_tb;
         for (int s = 0; s < 128; s++) first_sent_valid[link][s] = 1'b0;
       end
       case (flit[2:0])
-        KIND_INIT_REQUEST: requests_sent[link]++;
+        KIND_INIT_REQUEST: begin
+          if (requests_sent[link] == 0) first_request_edge[link] = first_edge;
+          requests_sent[link]++;
+        end
         KIND_INIT_ANSWER: begin
           last_answer_edge[link] = first_edge;
           answers_sent[link]++;
         end
-        KIND_INIT_CONFIRM: confirms_sent[link]++;
+        KIND_INIT_CONFIRM: begin
+          if (confirms_sent[link] == 0) first_confirm_edge[link] = first_edge;
+          confirms_sent[link]++;
+        end
         default: begin
         end
       endcase
-      if (flit[2:0] == KIND_INIT_REQUEST || flit[2:0] == KIND_INIT_ANSWER) begin
-        check_position(link, flit, first_edge);
+      if (flit[2:0] != KIND_ACK) begin
+        check_init_flit(link, flit, first_edge);
       end
       return;
     end
@@ -868,6 +890,9 @@ module hxu_tb;
       if (seen_tx_valid[l]) begin
         tx_beats[l]++;
       end
+      if (rx_valid[l] && rx_data[l] == init_first_beat(KIND_INIT_ANSWER)) begin
+        answers_heard[l]++;
+      end
       if (in_flit_valid[l] && in_flit[l][2:0] == KIND_DATA) begin
         partner_data_flits[l]++;
       end
@@ -879,6 +904,7 @@ module hxu_tb;
       end
       if (partner_init_clear[l]) begin
         partner_clears[l]++;
+        partner_clear_edge[l] = edge_count;
       end
       if (partner_accept[l] && node_mode) begin
       end else if (partner_accept[l] && sweep_mode) begin
@@ -1180,6 +1206,9 @@ module hxu_tb;
       requests_sent[l] = 0;
       answers_sent[l] = 0;
       confirms_sent[l] = 0;
+      first_request_edge[l] = 0;
+      first_confirm_edge[l] = 0;
+      answers_heard[l] = 0;
     end
   endtask
 
@@ -4047,6 +4076,137 @@ module hxu_tb;
   endtask
 
   // ==========================================================================
+  // Test: answer_before_count
+  // ==========================================================================
+  // After exchange 0 the unit is reset and writes its counts at once, and its
+  // request clears the partner, which answers 12 cycles later. The unit is
+  // reset again before the partner's answers stop, and this time its fabric
+  // writes the counts only 100 cycles after the ports open, so answers of
+  // the first session reach it meanwhile. The link must take none of them:
+  // until the write the unit sends nothing on it. It must then come up on a
+  // request of the unit followed by its confirm, and exchange 1 must pair at
+  // both ends.
+  //
+  // In the first case the unit is reset as the first answer leaves the
+  // partner. The partner stays in ANSWERING and must not be UP at the write.
+  // In the second the PHY towards the partner holds every beat for 60 more
+  // cycles, and the unit is reset as its confirm leaves. The partner answers
+  // until that confirm comes, and is UP again at the write, so the unit's
+  // new request must clear it and the unit's confirm must follow that clear.
+  localparam int EARLY_LINK  = 1;
+  localparam int EARLY_DELAY = 100;
+  localparam int EARLY_EXTRA = 60;
+  localparam int EARLY_BOUND = 1500;
+
+  task automatic answer_before_count(input logic late_confirm);
+    int link;
+    logic [7:0] mask;
+    int resets_before;
+    int beats_before;
+    int clears_before;
+    int limit;
+    string case_name;
+
+    link = EARLY_LINK;
+    mask = 8'(1 << link);
+    case_name = late_confirm ? "answer_before_count (late confirm)" : "answer_before_count";
+    node_bring_up(8'h03);
+    node_origins(link, 64, 256);
+    node_plan(link, 0, 8, 8);
+    node_plan(link, 1, 8, 8);
+    node_hold[link] = 1'b1;
+    wait_writes();
+    resets_before = link_reset_count[link];
+
+    fork
+      unit_exchange(mask, 0, EARLY_BOUND);
+      begin
+        cycles(4);
+        node_start(link, 0);
+        wait_node_done(link, 0, EARLY_BOUND);
+      end
+    join
+
+    // First session
+    phy_extra[link] = late_confirm ? EARLY_EXTRA : 0;
+    reset_unit(RESET_CYCLES);
+    wait_ports_open();
+    limit = edge_count + 400;
+    while (late_confirm ? confirms_sent[link] == 0 :
+           !(partner_tx_valid[link] && partner_tx_data[link] == init_first_beat(KIND_INIT_ANSWER))) begin
+      if (edge_count > limit) begin
+        fail_now($sformatf("%s missed its setup: no %s", case_name,
+                           late_confirm ? "confirm from the unit" : "answer from the partner"));
+      end
+      cycles(1);
+    end
+    $display("hxu_tb: %s leaves at edge %0d, unit reset again",
+             late_confirm ? "unit's confirm" : "partner's first answer", edge_count);
+
+    // Second session, late counts
+    reset_unit(RESET_CYCLES);
+    phy_extra[link] = 0;
+    beats_before = tx_beats[link];
+    count_write_delay = EARLY_DELAY;
+    wait_ports_open();
+    count_write_delay = 0;
+    clears_before = partner_clears[link];
+    $display("hxu_tb: %0d init answers reached %s before its count was written", answers_heard[link],
+             LINK_NAME[link]);
+    if (answers_heard[link] == 0) begin
+      fail_now($sformatf("%s missed its setup: no answer reached %s before its count was written", case_name,
+                         LINK_NAME[link]));
+    end
+    if (tx_beats[link] != beats_before) begin
+      fail_now($sformatf("%s: %s sent %0d beats before its count was written", case_name, LINK_NAME[link],
+                         tx_beats[link] - beats_before));
+    end
+    if (partner_up[link] != late_confirm) begin
+      fail_now($sformatf("%s: partner %s %s at the unit's count write", case_name, LINK_NAME[link],
+                         partner_up[link] ? "UP" : "not UP"));
+    end
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    wait_writes();
+
+    fork
+      unit_exchange(mask, 1, EARLY_BOUND);
+      begin
+        node_start(link, 1);
+        wait_node_done(link, 1, EARLY_BOUND);
+      end
+    join
+
+    // Link up after the write
+    $display("hxu_tb: %s count written at edge %0d, first request at edge %0d, first confirm at edge %0d",
+             LINK_NAME[link], count_write_edge[link], first_request_edge[link], first_confirm_edge[link]);
+    if (requests_sent[link] == 0 || confirms_sent[link] == 0 ||
+        first_confirm_edge[link] < first_request_edge[link]) begin
+      fail_now($sformatf("%s: %s came up with %0d requests and %0d confirms, first at edges %0d and %0d",
+                         case_name, LINK_NAME[link], requests_sent[link], confirms_sent[link],
+                         first_request_edge[link], first_confirm_edge[link]));
+    end
+    if (late_confirm && (partner_clears[link] == clears_before ||
+                         first_confirm_edge[link] < partner_clear_edge[link])) begin
+      fail_now($sformatf("%s: %s confirmed at edge %0d, partner cleared %0d times by its request, last at edge %0d",
+                         case_name, LINK_NAME[link], first_confirm_edge[link], partner_clears[link] - clears_before,
+                         partner_clear_edge[link]));
+    end
+    if (link_reset_count[link] != resets_before) begin
+      fail_now($sformatf("%s: %0d link reset events on %s, none expected", case_name,
+                         link_reset_count[link] - resets_before, LINK_NAME[link]));
+    end
+    if (node_lost[link] != 0) begin
+      fail_now($sformatf("%s: partner %s lost its part of an exchange", case_name, LINK_NAME[link]));
+    end
+  endtask
+
+  task automatic test_answer_before_count();
+    answer_before_count(1'b0);
+    answer_before_count(1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -4108,6 +4268,7 @@ module hxu_tb;
       "unit_reset_lost_ack":               test_unit_reset_lost_ack();
       "partner_reset_lost_ack":            test_partner_reset_lost_ack();
       "both_reset_answer_only":            test_both_reset_answer_only();
+      "answer_before_count":               test_answer_before_count();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
