@@ -3109,6 +3109,7 @@ module hxu_tb;
       node_hold[l] = 1'b0;
       node_current[l] = -1;
       node_last_done[l] = -1;
+      node_lost[l] = 0;
       unit_origin[l] = 0;
       partner_last_ack[l] = -1;
       last_nak_ack[l] = -1;
