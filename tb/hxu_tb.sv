@@ -34,6 +34,7 @@ module hxu_tb;
   real   period_ns = 1.0;
   string test_name = "";
   string test_list = "";
+  int    test_start_edge = 0;
   int    comma;
   int    seed = 1;
 
@@ -1150,7 +1151,7 @@ module hxu_tb;
     if (total_errors() > 0 && !sweep_mode) begin
       fail_now("a model or driver check failed (see the error above)");
     end
-    if (edge_count > WATCHDOG) begin
+    if (edge_count - test_start_edge > WATCHDOG) begin
       fail_now($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG));
     end
   end
@@ -4243,9 +4244,10 @@ module hxu_tb;
   end
 
   // A run may name several tests, separated by commas, which then run in turn
-  // in one simulation.
+  // in one simulation. The watchdog counts the cycles of each test alone.
   task automatic run_test();
     $display("hxu_tb: running test %s at edge %0d", test_name, edge_count);
+    test_start_edge = edge_count;
     node_mode = 1'b0;
     case (test_name)
       "workload":            test_workload();
