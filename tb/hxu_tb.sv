@@ -3467,6 +3467,11 @@ module hxu_tb;
   // fabric writes the counts, and no answer may go out before the write.
   localparam int AFTER_COUNT_DELAY = 100;
 
+  // Each link partition has a port for +mu and one for -mu. The cases on xm
+  // reach only the -mu port, so those that need the init logic of a +mu port
+  // run on xp as well.
+  localparam int PLUS_LINK = 0;
+
   task automatic wait_partner_received(input int link, input int count, input int limit_cycles);
     int limit;
     limit = edge_count + limit_cycles;
@@ -3693,13 +3698,14 @@ module hxu_tb;
   // wait in the PHY until after the start, which then takes the answer in
   // flight. In the third the partner starts n+1 during the unit's reset, the
   // unit's request loses it at the partner, and the partner sends it again
-  // while the unit still writes its spinors for n.
+  // while the unit still writes its spinors for n. The second case runs on
+  // xp as well.
   localparam int LOST_ACK_CASES                = 3;
   localparam int LOST_ACK_NUMBER [LOST_ACK_CASES] = '{3, 2, 1};
   localparam int LOST_ACK_BOUND                = 40;
 
-  task automatic unit_reset_lost_ack(input int number, input logic late_answer, input logic partner_early);
-    int link;
+  task automatic unit_reset_lost_ack(input int link, input int number, input logic late_answer,
+                                     input logic partner_early);
     logic [7:0] mask;
     int expected;
     int resets_before;
@@ -3709,9 +3715,10 @@ module hxu_tb;
     int clears_before;
     logic reset_due;
     logic unit_done;
+    string case_name;
 
-    link = AFTER_LINK;
     mask = 8'(1 << link);
+    case_name = $sformatf("unit_reset_lost_ack on %s", LINK_NAME[link]);
     node_bring_up(8'h03);
     node_origins(link, 64, 256);
     for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
@@ -3733,8 +3740,8 @@ module hxu_tb;
         push_start(mask);
         while (!reset_due) begin
           if (done_count >= expected) begin
-            fail_now($sformatf("unit_reset_lost_ack missed its timing: unit done with exchange %0d before its reset",
-                               number));
+            fail_now($sformatf("%s missed its timing: unit done with exchange %0d before its reset",
+                               case_name, number));
           end
           cycles(1);
         end
@@ -3755,7 +3762,8 @@ module hxu_tb;
           while (starts_accepted == starts_at_reset) cycles(1);
           cycles(10);
           if (done_count >= expected) begin
-            fail_now($sformatf("unit done with exchange %0d before the partner's answer reached it", number));
+            fail_now($sformatf("%s: unit done with exchange %0d before the partner's answer reached it",
+                               case_name, number));
           end
           release_edge = edge_count;
           rx_hold[link] = 1'b0;
@@ -3766,11 +3774,11 @@ module hxu_tb;
         $display("hxu_tb: unit done again with exchange %0d at edge %0d, %0d cycles after %s", number, done_edge,
                  done_wait, late_answer ? "the partner's answer was let through" : "the start");
         if (done_wait > LOST_ACK_BOUND) begin
-          fail_now($sformatf("unit_reset_lost_ack: unit done with exchange %0d after %0d cycles, bound %0d", number,
-                             done_wait, LOST_ACK_BOUND));
+          fail_now($sformatf("%s: unit done with exchange %0d after %0d cycles, bound %0d", case_name,
+                             number, done_wait, LOST_ACK_BOUND));
         end
         if (data_flits[link] != flits_before) begin
-          fail_now($sformatf("unit_reset_lost_ack: %s sent %0d data flits of exchange %0d after the reset",
+          fail_now($sformatf("%s: %s sent %0d data flits of exchange %0d after the reset", case_name,
                              LINK_NAME[link], data_flits[link] - flits_before, number));
         end
         if (late_answer) write_lattice(0, 512, 2);
@@ -3791,13 +3799,13 @@ module hxu_tb;
         wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
         if (!(partner_tx_valid[link] && partner_tx_data[link][2:0] == KIND_ACK &&
               partner_tx_position[link] == 1 && partner_part_done[link] && !partner_part_lost[link])) begin
-          fail_now($sformatf("unit_reset_lost_ack missed its timing: partner %s not done with an %s at edge %0d",
+          fail_now($sformatf("%s missed its timing: partner %s not done with an %s at edge %0d", case_name,
                              LINK_NAME[link], "acknowledgment-only flit leaving", edge_count));
         end
         clears_before = partner_clears[link];
         cycles(1 + AFTER_DELAY);
         if (fault_done[8 + link] != fault_request[8 + link]) begin
-          fail_now("unit_reset_lost_ack missed its timing: the acknowledgment of the last flit was not lost");
+          fail_now($sformatf("%s missed its timing: the acknowledgment of the last flit was not lost", case_name));
         end
         reset_due = 1'b1;
         if (partner_early) begin
@@ -3815,19 +3823,20 @@ module hxu_tb;
     rx_hold[link] = 1'b0;
 
     if (link_reset_count[link] != resets_before) begin
-      fail_now($sformatf("unit_reset_lost_ack: %0d link reset events on %s, none expected",
+      fail_now($sformatf("%s: %0d link reset events on %s, none expected", case_name,
                          link_reset_count[link] - resets_before, LINK_NAME[link]));
     end
     if (node_lost[link] != int'(partner_early)) begin
-      fail_now($sformatf("unit_reset_lost_ack: partner %s lost %0d exchanges, expected %0d", LINK_NAME[link],
+      fail_now($sformatf("%s: partner %s lost %0d exchanges, expected %0d", case_name, LINK_NAME[link],
                          node_lost[link], partner_early));
     end
   endtask
 
   task automatic test_unit_reset_lost_ack();
-    unit_reset_lost_ack(LOST_ACK_NUMBER[0], 1'b0, 1'b0);
-    unit_reset_lost_ack(LOST_ACK_NUMBER[1], 1'b1, 1'b0);
-    unit_reset_lost_ack(LOST_ACK_NUMBER[2], 1'b0, 1'b1);
+    unit_reset_lost_ack(AFTER_LINK, LOST_ACK_NUMBER[0], 1'b0, 1'b0);
+    unit_reset_lost_ack(AFTER_LINK, LOST_ACK_NUMBER[1], 1'b1, 1'b0);
+    unit_reset_lost_ack(AFTER_LINK, LOST_ACK_NUMBER[2], 1'b0, 1'b1);
+    unit_reset_lost_ack(PLUS_LINK,  LOST_ACK_NUMBER[1], 1'b1, 1'b0);
   endtask
 
   // ==========================================================================
@@ -3944,12 +3953,12 @@ module hxu_tb;
   // unit may send one. The unit then only answers and never takes an answer.
   // Its start of n must be counted complete on the position of that request,
   // with no data flit of n, and both ends must then pair n+1. The second case
-  // takes n = 3, so that the partner's position wraps to 0.
+  // takes n = 3, so that the partner's position wraps to 0. Both cases run on
+  // xm and then on xp.
   localparam int BOTH_CASES               = 2;
   localparam int BOTH_NUMBER [BOTH_CASES] = '{2, 3};
 
-  task automatic both_reset_answer_only(input int number);
-    int link;
+  task automatic both_reset_answer_only(input int link, input int number);
     logic [7:0] mask;
     int expected;
     int resets_before;
@@ -3957,9 +3966,10 @@ module hxu_tb;
     int clears_before;
     int limit;
     logic reset_due;
+    string case_name;
 
-    link = AFTER_LINK;
     mask = 8'(1 << link);
+    case_name = $sformatf("both_reset_answer_only on %s", LINK_NAME[link]);
     node_bring_up(8'h03);
     node_origins(link, 64, 256);
     for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
@@ -3980,8 +3990,8 @@ module hxu_tb;
         push_start(mask);
         while (!reset_due) begin
           if (done_count >= expected) begin
-            fail_now($sformatf("both_reset_answer_only missed its timing: unit done with exchange %0d %s",
-                               number, "before its reset"));
+            fail_now($sformatf("%s missed its timing: unit done with exchange %0d before its reset",
+                               case_name, number));
           end
           cycles(1);
         end
@@ -4000,7 +4010,7 @@ module hxu_tb;
         wait_partner_received(link, AFTER_SEND, AFTER_BOUND);
         cycles(1 + AFTER_DELAY);
         if (fault_done[8 + link] != fault_request[8 + link] || node_last_done[link] != number) begin
-          fail_now($sformatf("both_reset_answer_only missed its timing: %s",
+          fail_now($sformatf("%s missed its timing: %s", case_name,
                              (node_last_done[link] != number) ? "partner not done with its exchange" :
                              "the acknowledgment of the last flit was not lost"));
         end
@@ -4033,22 +4043,22 @@ module hxu_tb;
         limit = edge_count + AFTER_BOUND;
         while (done_count < expected) begin
           if (data_flits[link] != flits_before) begin
-            fail_now($sformatf("both_reset_answer_only: %s sent a data flit of exchange %0d, %s", LINK_NAME[link],
+            fail_now($sformatf("%s: %s sent a data flit of exchange %0d, %s", case_name, LINK_NAME[link],
                                number, "which the partner completed before the reset"));
           end
           if (starts_accepted > starts_at_reset && edge_count > start_edge + LOST_ACK_BOUND) begin
-            fail_now($sformatf("both_reset_answer_only: unit not done with exchange %0d within %0d cycles of its start",
-                               number, LOST_ACK_BOUND));
+            fail_now($sformatf("%s: unit not done with exchange %0d within %0d cycles of its start",
+                               case_name, number, LOST_ACK_BOUND));
           end
           if (edge_count > limit) begin
-            fail_now($sformatf("both_reset_answer_only: start of exchange %0d not taken", number));
+            fail_now($sformatf("%s: start of exchange %0d not taken", case_name, number));
           end
           cycles(1);
         end
         $display("hxu_tb: unit done again with exchange %0d at edge %0d, %0d cycles after the start", number,
                  done_edge, done_edge - start_edge);
         if (requests_sent[link] != 0 || answers_sent[link] == 0) begin
-          fail_now($sformatf("both_reset_answer_only missed its setup: %s sent %0d init requests and %0d answers",
+          fail_now($sformatf("%s missed its setup: %s sent %0d init requests and %0d answers", case_name,
                              LINK_NAME[link], requests_sent[link], answers_sent[link]));
         end
         unit_check_halos(link, number);
@@ -4061,20 +4071,21 @@ module hxu_tb;
     join
 
     if (link_reset_count[link] != resets_before) begin
-      fail_now($sformatf("both_reset_answer_only: %0d link reset events on %s, none expected",
+      fail_now($sformatf("%s: %0d link reset events on %s, none expected", case_name,
                          link_reset_count[link] - resets_before, LINK_NAME[link]));
     end
     if (confirms_sent[link] != 0 || partner_clears[link] != clears_before) begin
-      fail_now($sformatf("both_reset_answer_only: %s took an answer (%0d confirms, %0d clears at the partner)",
+      fail_now($sformatf("%s: %s took an answer (%0d confirms, %0d clears at the partner)", case_name,
                          LINK_NAME[link], confirms_sent[link], partner_clears[link] - clears_before));
     end
     if (node_lost[link] != 0) begin
-      fail_now($sformatf("both_reset_answer_only: partner %s lost its part of an exchange", LINK_NAME[link]));
+      fail_now($sformatf("%s: partner %s lost its part of an exchange", case_name, LINK_NAME[link]));
     end
   endtask
 
   task automatic test_both_reset_answer_only();
-    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(BOTH_NUMBER[c]);
+    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(AFTER_LINK, BOTH_NUMBER[c]);
+    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(PLUS_LINK, BOTH_NUMBER[c]);
   endtask
 
   // ==========================================================================
