@@ -94,8 +94,9 @@ see (section 11).
 ``core_rst_n`` is active low and synchronous, with an input budget of 550 ps. It must be held low for at least 16
 cycles, and for at least the round trip of the slowest link (section 6). The fabric and the PHYs must be reset from
 the same reset. The neighbouring nodes are not reset. The
-unit's links come up again against them with init flits, and each neighbour reports the lost exchange on its
-link reset event.
+unit's links come up again against them with init flits once the fabric has written the exchange counts, and a
+neighbour reports a lost exchange on its link reset event only where its part of that exchange was neither
+complete nor completed by the unit before the reset.
 
 The ready, read valid, link valid and receive credit outputs fall right after the first edge at which the pin is
 sampled low and stay low until four edges after the first edge at which it is sampled high. A transfer that
@@ -106,11 +107,12 @@ specification, section 5.
 After reset all registers hold their reset values and the SRAM contents are undefined for an exchange. The fabric
 must then write, in this order:
 
-1. the bank masks, if the lattice needs other masks than the default,
-2. the dimension register of each link partition d, with the value d,
-3. the face registers of each face in use,
-4. all spinors,
-5. the start packet.
+1. the exchange count of every link (section 7), which lets the links come up,
+2. the bank masks, if the lattice needs other masks than the default,
+3. the dimension register of each link partition d, with the value d,
+4. the face registers of each face in use,
+5. all spinors,
+6. the start packet.
 
 6. PHY expectations
 ===================
@@ -147,8 +149,12 @@ The fabric ports use valid/ready. The fabric must meet the following rules.
   the neighbours' flits of the next exchange are written from that start on.
 * It starts an exchange again, after its done, with each link reported on ``fab_evt_link_reset`` during that
   exchange. The event comes only for a link whose part of the exchange in flight was lost. A partner reset that
-  finds the link's part complete, or that comes between a done and the next start, gives no event, and the fabric
-  goes on with its next exchange as planned.
+  finds the link's part complete or completed by the partner, or that comes between a done and the next start,
+  gives no event, and the fabric goes on with its next exchange as planned.
+* It keeps, for each link, the number of exchanges that included the link with a nonzero send or receive count on
+  it and that were reported done without the link on ``fab_evt_link_reset``. After every unit reset, the first
+  after power-up included, it writes this number modulo 4 to the exchange count of each link before the first
+  start that includes the link (Cradock-HXU interface specification, section 3.2). A link stays DOWN until then.
 * After its own unit reset, it starts first, on each link, the exchange after the last one reported done at this
   node: an exchange that was in flight at the reset is started again with the same half-spinors. The halos are kept
   across a unit reset (Cradock-HXU interface specification, section 5.3).
@@ -320,5 +326,29 @@ stay as in release 1.1. The following changes concern integration.
   outputs ``evt_link_lost``, which the top wires through its event register (Cradock-HXU interface specification,
   sections 8 and 9). A block that stands in for either partition must have them.
 - A unit reset of either end between the edge at which one end's part of an exchange is complete and the edge at
-  which the other end has its last acknowledgment can still pair different exchanges. A lost acknowledgment keeps
-  that window open until the replay timeout (weakness W-10 of the Cradock-HXU design review).
+  which the other end has its last acknowledgment could still pair different exchanges in this RTL (weakness W-10
+  of the Cradock-HXU design review). Section 15 closes it.
+
+15. Exchange counts and link positions
+======================================
+
+The RTL of commit 03edd8b closes the reset window of section 14 with exchange counts and link positions
+(Cradock-HXU specification, sections 5.2 and 5.6, and Cradock-HXU interface specification, sections 3.2, 4 and
+6.5). The top's ports and budgets stay as in release 1.2. The following changes concern integration.
+
+- The fabric writes the exchange count of every link after every unit reset, before the first start that includes
+  the link (section 7). A link sends no init request until then, so the links come up only after that write.
+- The exchange bit of the k-th exchange that carries flits on a link is k[0] at both ends, so the first exchange
+  after power-up carries bit 0. A neighbour of release 1.2 starts with bit 1 and writes no count, and cannot run
+  against a unit of this RTL.
+- Init requests and answers carry the sender's position in flit bits 65:64, and an answer is sent from 12 cycles
+  after the clear. A partner reset that finds the partner one exchange ahead gives no ``fab_evt_link_reset``, and a
+  unit whose partner was ahead before the unit's own reset counts the exchange that it starts first on that link as
+  complete at once, so its ``fab_evt_done`` may follow the start within a few cycles.
+- An acknowledgment-only flit goes out after 2 cycles without a loaded flit (8 in release 1.2). The exchange takes
+  298 cycles on the bench PHY of latency 2, and 300 with a PHY latency and credit turnaround of 4. With 6 and 8 it
+  takes 302 and 307 cycles, above the bound of 300 (weakness W-12 of the Cradock-HXU design review).
+- The link partition has the new outputs ``sts_partner`` and ``sts_heard`` and the input ``sts_position``, and
+  the memory partition their counterparts ``sts_link_partner``, ``sts_link_heard`` and ``sts_link_position``,
+  which the top wires through its event register (Cradock-HXU interface specification, sections 8 and 9). A block
+  that stands in for either partition must have them.

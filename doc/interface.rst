@@ -124,7 +124,8 @@ Address                 Register                        Field                   
 0x000 + 16L + 8         halo origin of face L           [8:0] halo index of flit 0                 W         0x000
 0x000 + 16L + 9         send count of face L            [9:0] half-spinors sent on link L          W         0x000
 0x000 + 16L + 10        receive count of link L         [9:0] halos expected on link L             W         0x000
-0x000 + 16L + 11 to 15  none
+0x000 + 16L + 11        exchange count of link L        [1:0] exchanges done on link L, modulo 4   W         0
+0x000 + 16L + 12 to 15  none
 0x080                   bank mask m0                    [7:0]                                      W         0x02
 0x081                   bank mask m1                    [7:0]                                      W         0x01
 0x090                   start                           [7:0] link mask M                          command   none
@@ -136,7 +137,8 @@ Address                 Register                        Field                   
 0x100 + 64d + 3 to 63   none, forwarded and ignored
 ======================  ==============================  =========================================  ========  ======
 
-The face registers, the receive counts, the masks and the start are held in the memory partition. The bank of a
+The face registers, the receive counts, the exchange counts, the masks and the start are held in the memory
+partition. The bank of a
 spinor write is computed with the masks in force when the write reaches the head of the write queue, so a mask
 write applies from the next packet on. Packets at 0x100 to 0x1FF are forwarded by the memory partition on the
 spinor bus of partition d, in order with the spinors of that bus, with ``spn_cfg`` = 1, ``spn_index`` = the offset
@@ -150,6 +152,13 @@ links without the exchange tracker, so the fabric must not write it.
 After reset every link partition serves dimension 0 (x). The fabric must therefore write the dimension register of
 each partition d with d before the first exchange. The face walk, the bank map and the projection are defined in
 the Cradock-HXU specification, sections 6 and 7. The bank masks must be written before any spinor.
+
+The exchange count of link L counts the exchanges that included L with a nonzero send or receive count on L and
+were reported done without L on ``fab_evt_link_reset``. The unit adds 1 to it at each such done, so the fabric
+writes it only after a unit reset, for every link and before the first start that includes the link, with its own
+count modulo 4 (0 after power-up). A link sends no init request, and so does not come up, until its count has been
+written since the reset. The count gives the position that the link sends in its init flits (Cradock-HXU
+specification, section 5.6).
 
 3.3 Status
 ----------
@@ -175,31 +184,34 @@ link partitions' ``sts_link_up`` and ``sts_idle`` (section 8) end at the top.
 A start packet (address 0x090, mask M) is held at the head of the memory partition's write queue until the
 previous exchange is done (section 6.4). It takes effect at the edge S at which it leaves that queue, which is 4
 edges after its acceptance at ``fab_wr`` when nothing waits ahead of it. At S, for each link L in M, the epoch bit
-e_L of the memory partition toggles, the walk of face L restarts, and the received-halo count of L clears. At the
-same edge an internal start carrying the inclusion bits, the new epoch values and the link reset parities is
-issued to each link partition with a link in M. It travels in order on that partition's spinor bus ahead of the
+e_L of the memory partition becomes bit 0 of the exchange count of L (where L has a nonzero send or receive count),
+the walk of face L restarts, and the received-halo count of L clears. At the same edge an internal start carrying
+the inclusion bits, the new epoch values and the link reset parities is issued to each link partition with a link
+in M. It travels in order on that partition's spinor bus ahead of the
 spinors of the new exchange, and it is taken by the staging queues at S+3 and by the link ports at S+4. A link
 partition leaves the start out for a link that it reported reset before taking the start, when that reset reaches
-the memory partition only after S (section 6.5). The epoch bit e_L is 0 after reset and after a link reset of L
-has reached the memory partition.
+the memory partition only after S (section 6.5). A link whose partner's answer showed it one exchange ahead is
+counted as complete at once and left out of the internal start (below).
 
 Halos are counted at the edge at which the halo SRAM captures them. When a start clears the count of L at the same
-edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of two
+edge as a halo of L is captured, the clear wins. ``fab_evt_done`` pulses once when every L in M meets one of three
 conditions:
 
 * its received count equals its receive count, the last bank read of face L was issued at least 7 edges before,
-  and every half-spinor of face L has been acknowledged by the partner, or
+  and every half-spinor of face L has been acknowledged by the partner,
 * a link reset of L that lost L's part of the exchange has reached the memory partition since the start (below
-  and section 6.5).
+  and section 6.5), or
+* L's part is counted as complete because the partner's position showed it one exchange ahead (below).
 
 A face with send count 0 issues no read and meets the read condition at once, 7 edges after the start. The memory
 partition registers done one edge after the condition holds. When the last halo capture comes after the last
 acknowledgment, the pulse reaches ``fab_evt_done`` T_done cycles after that capture (section 7.3). When the last
 acknowledgment comes later, the pulse is sampled at ``fab_evt_done`` 7 edges after the edge at which the link port
-decides the flit that carries that acknowledgment (edge 1 of the receive path). So no half-spinor of an exchange reported done is still
-unacknowledged, and no later clear of the link can lose it. The counts are compared for equality. A link whose received count passes its receive count
-before the last read of face L is issued, or whose receive count is written below the count already received,
-therefore never meets the first condition, and the exchange then ends only by a link reset of L.
+decides the flit that carries that acknowledgment (edge 1 of the receive path). So no half-spinor of an exchange
+reported done is still unacknowledged, and no later clear of the link can lose it. The counts are compared for
+equality. A link whose received count passes its receive count before the last read of face L is issued, or whose
+receive count is written below the count already received, therefore never meets the first condition, and the
+exchange then ends only by a link reset of L or a part counted as complete.
 
 A start with M = 0 gives done at once. There is no exchange timeout. A start that includes a link which is not
 UP waits until that link comes up and completes its counts, or is reset by its partner.
@@ -213,18 +225,30 @@ either of these cases:
 
 The link port takes an internal start one edge after the staging queues of its partition. A request that is not
 reported leaves staging open, so a start that meets it includes L as usual (section 6.5). Without the second case,
-a start that reached a DOWN link followed by the partner's request would leave e_L at the new epoch while the link
-port cleared its exchange bits to 0, and the exchange would hang.
+a start that reached a DOWN link followed by the partner's request would leave the tracker waiting for a face that
+the link port has closed, and the exchange would hang.
 
-A reported clear loses L's part of an exchange when it reaches the memory partition while an exchange that
-includes L is in flight, L is not counted as lost in it yet, and L's part is not complete, that is, the received
-count of L is below its receive count, the last read of face L has not been issued, or a half-spinor of face L is
-unacknowledged. Only then does ``fab_evt_link_reset[L]`` pulse, always before the ``fab_evt_done`` of that
-exchange, and the fabric must start the exchange again with L in the mask after that done. A reported clear that
-finds L's part complete, or that comes while no exchange including L is in flight (between a done and the next
-start), gives no pulse and costs no exchange. The link is cleared all the same, so the next start that includes L
-finds the exchange bits at 0 at both ends. An init request in ANSWERING is not reported, so a partner reset twice
-in quick succession gives one or two reports (both occur for resets 6 cycles apart).
+A reported clear reaches the memory partition with the position that the partner's request carried. It decides
+L's part of an exchange that includes L and is in flight, when L is not yet lost or counted as complete and L's
+part is not complete, that is, the received count of L is below its receive count, the last read of face L has not
+been issued, or a half-spinor of face L is unacknowledged. When the partner's position is the exchange count of L
+plus 1, modulo 4, the partner has completed this exchange on L, and L's part is counted as complete. Otherwise the
+clear loses L's part, ``fab_evt_link_reset[L]`` pulses, always before the ``fab_evt_done`` of that exchange, and
+the fabric must start the exchange again with L in the mask after that done. A reported clear that finds L's part
+complete, or that comes while no exchange including L is in flight (between a done and the next start), gives no
+pulse and costs no exchange.
+
+An answer that the link port takes in DOWN or ANSWERING, or a request that clears the link without a report (at a
+link that is DOWN and not started), reaches the memory partition with the partner's position, and so does a reported
+clear that settles no part. When that position is the exchange count of L plus 1, the partner completed, before this
+end's reset, the exchange that this end has in flight or starts next on L. L's part of the exchange in flight, if it
+is not yet lost, counted or complete, is then counted as complete, and the walk of face L stops. Otherwise the
+position is kept, and the next start that includes L with a nonzero count counts L's part as complete at once and
+leaves L out of the internal start. A kept position is used by that start only. A part counted as complete sends no
+half-spinor and takes none, gives no event, and adds 1 to the exchange count at done. The partner took this end's
+half-spinors of that exchange before the reset, and the halo banks, which a reset keeps, hold the partner's. An init
+request in ANSWERING is not reported, so a partner reset twice in quick succession gives one or two reports (both
+occur for resets 6 cycles apart).
 
 ``fab_evt_link_error`` is the registered OR of the error pulses of all eight links. A link gives one when it loads
 a flit that carries a NAK.
@@ -429,16 +453,17 @@ effects follow at the edges given in the following table.
 ======  ===================================================================================================
 Edge    Effect
 ======  ===================================================================================================
-C       receiver cleared (expected sequence number 0, no NAK pending, receive exchange bit 0), link in
-        ANSWERING
+C       receiver cleared (expected sequence number 0, no NAK pending, receive exchange bit the inverse of
+        bit 0 of this end's position), partner's position recorded, link in ANSWERING
 C+1     transmitter cleared (next sequence number 0, no unacknowledged flit, no acknowledgment or NAK owed,
         timeout count 0) and face L closed at the link port. A reported clear also closes face L at staging
         with epoch 0, drops its staged entries and returns their credits, and marks the spinors inside the
         projector for dropping.
 C+3     a reported clear sampled at the memory partition's ``evt_link_reset`` input
-C+4     the memory partition stops the walk of face L and clears e_L, and counts L as finished where the
-        clear loses L's part of the exchange (section 4)
+C+4     the memory partition stops the walk of face L, and counts L as lost or as complete where the
+        clear decides L's part of the exchange (section 4)
 C+6     ``fab_evt_link_reset[L]`` sampled high, for a clear that lost L's part
+C+13    first answer flit loaded, with this end's position after the clear
 ======  ===================================================================================================
 
 A clear that is not reported leaves staging open, because the memory partition goes on with the walk of face L.
@@ -464,16 +489,18 @@ write queue (section 4). It is given in the following table.
 C             Link UP, or started since its last clear              Link DOWN and not started
 ============  ====================================================  =============================================
 S-4 or        The clear reaches the memory partition at or before   no event, and the start includes L as usual
-before        S and is applied first, so e_L goes from 0 to 1 (0
-              with both counts of L at 0), the walk of face L
+before        S and is applied first, the walk of face L
               restarts, L is not counted as finished, and the
               start includes L as usual. An event only where the
               clear loses L's part of the exchange still in
               flight at C+3.
-S-3 to S+3    event. The memory partition counts L as finished at   no event, and the start includes L as usual
-              C+4 and stops the walk. Staging and the link port
-              leave the start out, so face L stays closed at both
-              and the receive exchange bit stays 0. For C = S+3
+S-3 to S+3    event, unless the partner's position is one ahead     no event, and the start includes L as usual
+              (then L is counted as complete). The memory
+              partition counts L as finished at C+4 and stops
+              the walk. Staging and the link port leave the
+              start out, so face L stays closed at both and the
+              receive exchange bit stays that of the position.
+              For C = S+3
               staging takes the start and closes face L again at
               S+4, before any spinor of the start reaches it.
               Every spinor of face L is dropped at staging, and
@@ -481,7 +508,8 @@ S-3 to S+3    event. The memory partition counts L as finished at   no event, an
               is complete only 7 edges after the start (section
               4), so the clear still gives an event, and the
               restart has nothing to send.
-S+4 or later  event where L's part is not complete at C+3.          event, as in the first column
+S+4 or later  event where L's part is not complete at C+3 and the     event, as in the first column
+              partner's position is not one ahead.
               Staging and the link port take the start and close
               face L again at C+1. Staged entries are dropped.
               After the clear no half-spinor of face L is sent
@@ -496,21 +524,24 @@ spinor of L dropped and its credit returned, until the next start that includes 
 counts L as finished. In the first row an event belongs to the exchange in flight at C, and the start is not
 affected.
 
-After an event the fabric starts the exchange again with L in the mask. That start sets e_L from the cleared 0 to 1,
-and the link partition sets rather than toggles its exchange bits, so face L opens with exchange bit 1 at both
-partitions. The partner sent its init requests after a reset of its unit, and its fabric starts first the exchange
-after the last one reported done at the partner (Cradock-HXU integration notes, section 7), which is the exchange
-that was in flight there. Its first exchange on the link carries exchange bit 1 as well, and its flits wait in the
-receive output register until the restart (section 6.6). The restarted exchange then completes at both ends with
-the halos of the restarted walks. When the partner resets after both ends have completed L's part, the unit gives
-no event, the partner's fabric goes on with its next exchange, and its flits wait for the unit's next start in the
-same way.
+After an event the fabric starts the exchange again with L in the mask. The lost part did not raise the exchange
+count of L, so the restart has the exchange bit of that exchange. The partner sent its init requests after a reset
+of its unit, wrote its exchange counts, and starts first the exchange after the last one reported done at the
+partner (Cradock-HXU integration notes, section 7), which is the same exchange with the same bit. Its flits wait in
+the receive output register until the restart (section 6.6), and the restarted exchange completes at both ends with
+the halos of the restarted walks.
 
-Done needs every half-spinor acknowledged, so the ends can disagree only between the edge at which one end's part
-becomes complete and the edge at which the other end has the acknowledgment of its own last half-spinor. A lost
-acknowledgment keeps that window open until the replay timeout. A unit reset of either end inside the window can
-still pair different exchanges of the two ends. The window is weakness W-10 of the Cradock-HXU design review, and
-the Murphi model shows it (Cradock-HXU specification, section 5.8).
+Done needs every half-spinor acknowledged, so the ends can disagree about a link's part only between the edge at
+which one end's part becomes complete and the edge at which the other end has the acknowledgment of its own last
+half-spinor. A reset of either end inside that window is resolved by the positions, as follows.
+
+* A partner that completed its part, reported done and was then reset requests with its position one ahead. The
+  unit counts its own part as complete, gives no event, and the partner's flits of the next exchange wait for the
+  unit's next start.
+* A unit reset after the unit's done requests with the count after that done. The partner counts its own part as
+  complete and answers with the same position, and both ends run the next exchange.
+* An end reset before it completed its part, while the other end had, takes the other end's answer with a position
+  one ahead. It counts its part of that exchange as complete at its next start, and sends and takes no flit of it.
 
 The testbench run link_reset_window checks every row for C from S-6 to S+6, with the link UP and DOWN, and again
 with the restart 80 cycles after the event. On the RTL of release 1.0 it failed in the second row (UP) and the
@@ -644,6 +675,13 @@ sts_idle                 out   1     level: on both links no unacknowledged flit
                                      ``ret_valid``, 0 in reset
 sts_acked                out   2     level, [0] p, [1] m: no half-spinor of the face in the spinor register or
                                      staging and none unacknowledged on its link, 0 in reset
+sts_partner              out   4     [1:0] p, [3:2] m: the partner's position from the last request that
+                                     cleared the link or answer taken outside UP, valid with the pulses
+sts_heard                out   2     pulse, [0] p, [1] m: a partner's position was taken outside a reported
+                                     clear, from an answer in DOWN or ANSWERING or from a request that
+                                     cleared the link without a report
+sts_position             in    6     [2:0] p, [5:3] m: this end's position on the link, bit 2 set once
+                                     the exchange count has been written since reset
 lnk_p_tx_valid           out   1     +mu link, as at the top
 lnk_p_tx_data            out   64
 lnk_p_tx_credit          in    1
@@ -699,6 +737,10 @@ ft_<d>_in                  in    192   far bus bits into the feedthrough repeate
 ft_<d>_out                 out   192   ``ft_<d>_in`` through one buffer each, no register
 evt_link_reset             in    8     registered copy of the links' ``sts_link_reset``, by L
 sts_link_acked             in    8     registered copy of the links' ``sts_acked``, by L
+sts_link_partner           in    16    registered copy of the links' ``sts_partner``, 2 bits by L
+sts_link_heard             in    8     registered copy of the links' ``sts_heard``, by L
+sts_link_position          out   24    registered, 3 bits by L: position of L and whether its exchange
+                                       count was written, to the links' ``sts_position``
 evt_link_lost              out   8     pulse, by L: a clear lost L's part of the exchange (section 4)
 evt_done                   out   1     pulse: the exchange is done
 =========================  ====  ====  ========================================================================

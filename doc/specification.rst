@@ -176,44 +176,49 @@ full rate out of 4.
 3.4 Measured figures
 --------------------
 
-The bench check of sign-off ran the runs of section 13 on the RTL of commit 0ceac9c, with the testbench of the
-run record Protocol cases, at every level and gave the figures in the following table. The gate simulation group
-of each level's sign-off runs the same bench on that level's synthesized and final netlists, with the other
-levels as RTL.
+The bench check of sign-off ran the runs of section 13 on the RTL of commit 2a65861, with the testbench of commit
+4652323, at every level and gave the figures in the following table. The gate simulation group of each level's
+sign-off runs the same bench on that level's synthesized and final netlists, with the other levels as RTL.
 
-=====================  ========  =====  ==================================
+=====================  ========  =====  ==========================================================
 Figure                 Measured  Bound  Run
-=====================  ========  =====  ==================================
-exchange_cycles        299       300    workload, with the fabric stream
+=====================  ========  =====  ==========================================================
+exchange_cycles        298       300    workload, with the fabric stream
+exchange_cycles_phy2   298       300    exchange_time, first exchange after reset, ``make
+                                        exchange-time-miss``
+exchange_cycles_phy4   300       300    the same, PHY latency and credit turnaround 4
+exchange_cycles_phy6   302       300    the same, 6 (a listed miss)
+exchange_cycles_phy8   307       300    the same, 8 (a listed miss)
 send_latency           5         7      latency
 receive_latency        5         6      latency
-=====================  ========  =====  ==================================
+=====================  ========  =====  ==========================================================
 
 The send latency is taken with T_issue = 5. The memory partition of commit 31387a1 offers both faces of a
 generator to the bank arbiters, spends a staging credit in the cycle that it arrives and loads the first site of a
 face at the start. This brought the exchange from 297 to 283 cycles and T_issue from 6 to 5 (run record Exchange
-time margin, section 4).
-Done waits for the acknowledgment of the last half-spinor of every link (Cradock-HXU interface specification,
-section 4), which took the exchange from 283 to 299 cycles. The exchange leaves 1 cycle of margin on the bench PHY
-model, whose latency is 2 cycles. The margin at other PHY latencies is not measured.
+time margin, section 4). Done waits for the acknowledgment of the last half-spinor of every link (Cradock-HXU
+interface specification, section 4), which took the exchange from 283 to 299 cycles. The acknowledgment round trip
+crosses the PHY twice, so the exchange exceeds 300 cycles with a PHY latency and turnaround above 4. The
+acknowledgment-only timer of 2 cycles holds it at 300 with 4 (run record Exchange counts, section 5).
 
-The layout figures of release 1.2 are given in the following table. They come from the run record Release 1.2
-of record: clean make signoff of 4ab28ed, and the README's table of targets gives the rest.
+The layout figures of the build of commit 4652323 are given in the following table. They come from the run record
+Exchange counts: clean make signoff of commit 4652323, and the README's table of targets gives the rest.
 
 ==================================  ======================  ==================  ===================================
 Figure                              Measured                Limit               Run
 ==================================  ======================  ==================  ===================================
-link partition, setup and hold      +15.3 ps, +6.7 ps       0                   the partition's sign-off
-memory partition, setup and hold    +0.1 ps, +7.2 ps        0                   the same
-top, setup and hold                 +98.6 ps, +9.1 ps       0                   the same, partitions by their views
-flat setup, least over crossings    +101.8 ps (link ports)  0                   flat timing of the routed levels
-flat setup, least inside a level    +34.5 ps (links)        0                   the same
-flat hold, least                    +8.1 ps (inside the     0                   the same
-                                    links)
-unit insertion delay and skew       376.7 ps, 43.8 ps (SS)  595 ps, 100 ps      the same
-                                    256.4 ps, 32.2 ps (FF)
-partitions' mean arrivals           4.9 ps (SS),            20 ps               the same
-                                    5.3 ps (FF)
+link partition, setup and hold      +9.9 ps, +8.9 ps        0                   the partition's sign-off
+memory partition, setup and hold    +4.3 ps, -1.3 ps        0                   the same (hold missed on one SRAM
+                                                                                data input)
+top, setup and hold                 +81.8 ps, +9.7 ps       0                   the same, partitions by their views
+flat setup, least over crossings    +82.7 ps (link ports)   0                   flat timing of the routed levels
+flat setup, least inside a level    +32.0 ps (links)        0                   the same
+flat hold, least                    +9.0 ps (inside the     0                   the same
+                                    memory partition)
+unit insertion delay and skew       377.7 ps, 49.0 ps (SS)  595 ps, 100 ps      the same
+                                    259.1 ps, 39.4 ps (FF)
+partitions' mean arrivals           12.3 ps (SS),           20 ps               the same
+                                    5.5 ps (FF)
 ==================================  ======================  ==================  ===================================
 
 4. Loops and buffer depths
@@ -249,7 +254,8 @@ beat a cycle at full rate. Its credit loop takes one cycle in the ``rx_credit`` 
 turnaround, one cycle in the link input register and two in the receive buffer. 12 beats keep it busy. The
 receive buffer holds 16 beats, which are granted to the PHY by 16 credit pulses after reset. The retry window
 of 64 flits covers 256 cycles of acknowledgment delay at full rate, far above the loop through a neighbour, where
-an acknowledgment is owed at most 32 cycles before an acknowledgment-only flit carries it.
+an acknowledgment is owed at most 2 cycles after the link's last loaded flit before an acknowledgment-only flit
+carries it.
 
 The cycle model of the reference model estimates the exchange time for each value of ``LANES``. The rest of this
 section is generated from it.
@@ -275,7 +281,8 @@ Bits       Field
 18         exch, the exchange bit of the half-spinor (data flits)
 27:19      index, the halo slot at the receiver (data flits)
 31:28      zero
-223:32     data flits: the half-spinor. Init flits: marker 32'h9E37_79B9 in 63:32, zero above
+223:32     data flits: the half-spinor. Init flits: marker 32'h9E37_79B9 in 63:32, and in 65:64 of
+           requests and answers the sender's position on the link (section 5.6), zero above
 255:224    CRC-32 over flit[223:0]
 =========  ==========================================================================================
 
@@ -291,19 +298,22 @@ crc = {crc[30:0], 1'b0} ^ (fb ? 0x04C11DB7 : 0).
 5.2 Link initialization
 -----------------------
 
-A link is in one of three states: DOWN, ANSWERING and UP. It is DOWN after reset. In DOWN the transmitter sends
-init request flits back to back as credits allow, in ANSWERING it sends answer flits back to back, and its
-receiver hunts for framing (section 5.5). A flit that has been loaded is always sent whole, even when the state
-changes while it is serialized. The response to each received init flit is given in the following table.
+A link is in one of three states: DOWN, ANSWERING and UP. It is DOWN after reset. In DOWN the transmitter sends init
+request flits back to back as credits allow, once the exchange count of the link has been written since the reset
+(section 5.6). In ANSWERING it sends answer flits back to back from 12 cycles after the clear, so that every answer
+carries the position that follows from the clear. The receiver hunts for framing (section 5.5). A flit that has been
+loaded is always sent whole, even when the state changes while it is serialized. The response to each received init
+flit is given in the following table.
 
 =========  ==========  ===================================================================================
 Received   State       Action
 =========  ==========  ===================================================================================
-request    DOWN, UP    clear the link (below), pulse ``link_reset`` as given in the Cradock-HXU interface
-                       specification, section 4, go to ANSWERING
+request    DOWN, UP    clear the link (below), record the partner's position, pulse ``link_reset`` as given in
+                       the Cradock-HXU interface specification, section 4, go to ANSWERING
 request    ANSWERING   ignored, taken as the same request, clears nothing
-answer     DOWN,       go to UP and owe one confirm flit
-           ANSWERING
+answer     DOWN,       record the partner's position, go to UP and owe one confirm flit, once the exchange
+           ANSWERING   count has been written since the reset (before that the answer is ignored, since it can
+                       only answer a request of an earlier session)
 answer     UP          owe a confirm flit (one for all the answers taken before it is loaded), because the
                        first may have been lost
 confirm    ANSWERING   go to UP
@@ -312,20 +322,33 @@ good data  ANSWERING   go to UP (the confirm was lost) and process the flit as i
 =========  ==========  ===================================================================================
 
 Clearing a link sets the next sequence number to 0, drops all unacknowledged flits, makes the receiver expect
-sequence number 0, clears the NAK state and the receive exchange bit, and closes the face at the link port. A clear
-that is reported as a link reset also clears the transmit exchange bit and closes the face at staging (section 5.6).
-A clear that is not reported, on a link that is DOWN and not started, leaves staging open, because the exchange
-tracker goes on with the walk of the face. From the clear until the next start of the link, the link port pops every
-entry that reaches the head of its staging queue, drops it and returns its credit. Without this, the rest of the old
-face walk, which the memory partition sends with epoch 0 after the clear, would go out with exchange bit 0 and could
-be delivered by a partner as data of a later exchange. Data and acknowledgment-only flits are sent only in UP and
-are accepted only in UP, apart from the good data flit in ANSWERING of the table. Others are dropped.
+sequence number 0, clears the NAK state and closes the face at the link port. Until the next start that includes the
+link, the receiver expects the exchange bit after this end's position (section 5.6), or the bit of that position
+itself while a kept partner position shows the partner one exchange ahead (below), so that the partner's flits of
+its next exchange wait. A clear that is reported as a link reset also clears the transmit exchange bit and closes
+the face at staging. A clear that is not reported, on a link that is DOWN and not started, leaves staging open,
+because the exchange tracker goes on with the walk of the face. From the clear until the next start of the link, the
+link port pops every entry that reaches the head of its staging queue, drops it and returns its credit. Without
+this, the rest of the old face walk would go out after the clear and could be delivered by a partner as data of a
+later exchange. Data and acknowledgment-only flits are sent only in UP and are accepted only in UP, apart from the
+good data flit in ANSWERING of the table. Others are dropped.
 
-A reported clear loses the link's part of the exchange in flight only while that part is not complete at this
-end, that is, while a half-spinor of the face is unacknowledged or the link's receive count is not met. The
-exchange tracker then counts the link as lost and reports it on ``fab_evt_link_reset``, and the fabric must start
-the exchange again with that link. A clear that finds the link's part complete, or that comes while no exchange
-including the link is in flight, is not reported to the fabric and costs no exchange.
+The outcome of a reported clear for the exchange in flight depends on the position that the partner's request
+carries. When the partner's position is this end's exchange count plus 1, the partner has completed this exchange
+on the link with every half-spinor of this end, and every half-spinor of the partner has been taken here, so the
+exchange tracker counts the link's part as complete. Otherwise a part that is not complete at this end, with a
+half-spinor of the face unacknowledged or the link's receive count not met, is lost. The tracker counts the link as
+lost and reports it on ``fab_evt_link_reset``, and the fabric must start the exchange again with that link. A clear
+that finds the link's part complete, or that comes while no exchange including the link is in flight, is not
+reported to the fabric and costs no exchange.
+
+An answer taken in DOWN or ANSWERING whose position is this end's exchange count plus 1 shows that the partner
+completed, before this end's reset, the exchange that this end has in flight or starts next on the link. That part
+is counted as complete at once. The link sends none of its half-spinors and expects none, because the partner took
+them before the reset and the halo banks, which a reset keeps, hold the partner's. The tracker applies such an answer
+to the exchange in flight, or else to the next start that includes the link, and to no later one. The position
+of a request that clears the link is kept the same way when the clear settles no part in flight, so that an end
+that only answers after both ends were reset still learns that its partner is ahead.
 
 The PHYs are reset with the unit. A PHY held in reset must discard every beat it receives, and its reset must
 outlast the round trip of the link: the flight of the last flits sent before the reset, the partner's receive
@@ -352,7 +375,7 @@ In UP the transmitter loads the next flit in this order of priority:
 2. a replay flit, once its retry word has been read at the current send pointer,
 3. a new half-spinor from staging, when no replay is pending and fewer than 64 flits are unacknowledged,
 4. an acknowledgment-only flit, for an owed NAK at once when no other flit is ready, or for an owed acknowledgment
-   after 8 cycles without a loaded flit.
+   after 2 cycles without a loaded flit.
 
 An ack field a from any good data or acknowledgment-only flit received in UP frees every flit before a, provided
 a lies in (base, next_seq] modulo 128. Acknowledgments ride on all data flits. An owed NAK rides on the next data,
@@ -406,14 +429,25 @@ on the neighbour's first init flit.
 -------------------------------
 
 Each link has a transmit exchange bit (the epoch of its staging queue) and a receive exchange bit. The memory
-partition keeps one epoch bit e_L per link L, which is 0 after reset and after a link reset of L. A start packet
-carries a link mask M. For each L in M whose send count or receive count is nonzero, e_L toggles, and the memory
-partition sends the values of every L in M to each link partition that serves a link in M, in order on its spinor
-bus. A link of M with both counts 0 keeps e_L and is finished at once. Its partner's counts on the link are 0 as
-well, so the exchange bits stay as they are at both ends, and a partner cannot run two exchanges ahead on a link
-that carries no flit to hold it back. The link partition sets (does not toggle) the
-transmit and receive exchange bits of each included link to the value given, so that a link reset racing the
-start packet cannot leave the two sides of the partition boundary out of step for more than one exchange. The
+partition keeps an exchange count of 2 bits for each link L, which the fabric writes after every unit reset
+(Cradock-HXU interface specification, section 3.2). The count rises by 1 at the edge at which the memory partition
+registers done, for each link of the exchange that had a nonzero send or receive count and was not lost. A start
+packet carries a link mask M. For each L in M whose send count or receive count is nonzero, the epoch bit e_L
+becomes bit 0 of the count, and the memory partition sends the values of every L in M to each link partition that
+serves a link in M, in order on its spinor bus. Both ends count the same exchanges of a link, so the k-th exchange
+that carries flits on a link has exchange bit k[0] at both ends. A link of M with both counts 0 keeps e_L and its
+count and is finished 7 edges after the start. Its partner's counts on the link are 0 as well, so the exchange bits
+stay as they are at both ends, and a partner cannot run two exchanges ahead on a link that carries no flit to hold
+it back. The link partition sets the transmit and receive exchange bits of each included link to the value given,
+so that a link reset racing the start packet cannot leave the two sides of the partition boundary out of step for
+more than one exchange.
+
+The position of an end on a link is its exchange count, plus 1 while an exchange that carries flits on the link is
+in flight and the link's part of it is complete or counted as complete, modulo 4. The memory partition sends it to
+the link partitions, and init requests and answers carry it. After a reset of either end, the two positions tell
+which end is ahead. A partner whose position is this end's count plus 1 has completed the exchange that this end
+has in flight or runs next on the link (section 5.2). A start that the tracker counts as complete at once, on such
+an answer, is left out for that link at staging and at the link port. The
 start reaches the link port one edge after the staging epoch changes, because it is registered. The start also
 carries, for each included link, the parity of the link resets that the exchange tracker has applied.
 
@@ -421,7 +455,7 @@ Each spinor carries e_L of its face on ``spn_epoch``, which is compared with the
 spinor enters the projector, in order with start packets. A face is open from a start packet that includes it
 until the next reported link reset or unit reset. A spinor whose epoch differs, or whose face is closed, is dropped
 at the staging write, and its staging credit is returned then. Spinors inside the projector when a clear arrives are
-dropped the same way. This keeps the spinors of an epoch-0 exchange that arrive after a clear from being sent.
+dropped the same way. This keeps the spinors of an old walk that arrive after a clear from being sent.
 
 A reported link reset and a start of the same link must be taken in the same order on both sides of the partition
 boundary. The exchange tracker applies the reset first when the event reaches it at or before the start, and
@@ -459,50 +493,62 @@ full is not stored.
 
 The protocol is model-checked in Murphi at the smallest size at which sequence numbers wrap and requests collide.
 The message model holds both ends of one link, each direction a channel that can corrupt or lose a flit, the
-timeout, NAK, duplicates, acknowledgment-only flits, the three init kinds and a reset of either end at any point.
-Each end also has its epoch e_L, its exchange tracker with the rules of section 5.2 and the Cradock-HXU interface
-specification, section 4, and a fabric that starts three exchanges in order, the second with no flit on the link,
-restarts an exchange after an event and keeps its count of done exchanges across its own unit reset. A message that
-a state does not expect is an error. The pipeline model steps the transmit and receive pipelines of the RTL one edge
-at a time, with the staging head, flit register, serializer, PHY credits, retry word read, header table, receive
-buffer with its window, hunting with the framing rule of section 5.5, and the held next-exchange flit, and only the
-stalls and bypasses stated here. The models check that every exchange that completes at both ends delivers the
-half-spinors of that same exchange in both directions, exactly once and in order, that a retry slot is never
-overwritten while unacknowledged, that credits add up to the 16 beats of the receive buffer, and that every
-exchange is done at both ends once faults and resets stop. They run with ``make model``, outside CI. The passing
-variants are given in the following table, from the run of the Cradock-HXU link protocol findings, section 2.
+timeout, NAK, duplicates, acknowledgment-only flits, the three init kinds with the sender's position in requests and
+answers, and a reset of either end at any point. Each end also has its epoch e_L, its exchange count, its exchange
+tracker with the rules of section 5.2 and the Cradock-HXU interface specification, section 4, and a fabric. The
+fabric starts three exchanges in order, the second with no flit on the link, restarts an exchange after an event,
+keeps its count of done exchanges across its own unit reset and writes the link's exchange count from it after the
+reset. A message that a state does not expect is an error. The pipeline model steps the transmit and receive
+pipelines of the RTL one edge at a time, with the staging head, flit register, serializer, PHY credits, retry word
+read, header table, receive buffer with its window, hunting with the framing rule of section 5.5, and the held
+next-exchange flit, and only the stalls and bypasses stated here. The models check these properties:
 
-====================  ====================================================  ===========  ==========
-Variant               Size                                                  States       Run time
-====================  ====================================================  ===========  ==========
-messages              2-bit sequence, window 2, 3 exchanges (2, 0 and 2     2,394,493    58 s
-                      half-spinors each way), 2 faults, 1 reset
-messages_wrap         3 half-spinors an exchange, so sequence numbers       3,751,721    94 s
-                      repeat
-messages_one_way      the third exchange sent by one end only               1,577,529    39 s
-messages_resets       2 resets, 1 fault                                     2,289,648    52 s
-pipeline              2 beats a flit, 4-beat buffer, 2 exchanges of 2       649,427      149 s
-                      flits one way, 2 faults including a lost beat
-====================  ====================================================  ===========  ==========
+* every exchange that completes at both ends delivers the half-spinors of that same exchange in both directions,
+  exactly once and in order,
+* a part counted complete on the partner's position finds the half-spinors of that exchange in both halo banks,
+* the exchange count agrees with the fabric's,
+* a retry slot is never overwritten while unacknowledged, and credits add up to the 16 beats of the receive buffer,
+* every exchange is done at both ends once faults and resets stop.
 
-Nine variants with a fault put in were each caught: a PHY that keeps flits across a reset, a clear in DOWN that is
-not reported, done without acknowledgment, every clear in flight counted as lost, e_L toggled for an exchange with
-no flit, a window check off by one, a retry word used without its pointer check, the credits of a held flit
-returned at once, and a hunting receiver that takes data only at its old framing. The third to fifth and the last
-are the faults that the rules of sections 5.2, 5.5 and 5.6 and of the done condition repair.
+They run with ``make model``, outside CI. The passing variants are given in the following table, from the run of
+the Cradock-HXU link protocol findings, section 2.
 
-Three variants that take a unit reset inside the window of weakness W-10 of the Cradock-HXU design review fail, as
-expected, and are kept as open counterexamples: when the reset end's last done and the partner's completion of the
-link's part disagree, the two ends pair different exchanges. The passing variants take a unit reset only where the
-ends already agree on the next exchange. The window lasts until the second end has the acknowledgment of its own
-last half-spinor, so a lost acknowledgment keeps it open until the replay timeout.
+========================  ====================================================  ===========  ==========
+Variant                   Size                                                  States       Run time
+========================  ====================================================  ===========  ==========
+messages                  2-bit sequence, window 2, 3 exchanges (2, 0 and 2     2,717,846    82 s
+                          half-spinors each way), 2 faults, 1 reset outside
+                          the window of W-10
+messages_wrap             3 half-spinors an exchange, so sequence numbers       4,510,604    134 s
+                          repeat
+messages_one_way          the third exchange sent by one end only               1,766,329    58 s
+messages_resets           2 resets, 1 fault                                     3,039,299    98 s
+messages_window           1 reset at any point                                  3,460,562    106 s
+messages_window_complete  1 reset at an end whose part is complete before its   1,250,762    34 s
+                          done
+messages_window_done      1 reset at an end that has reported done while the    802,320      22 s
+                          partner's part is open
+messages_window_resets    2 resets at any point, 1 fault                        5,443,097    160 s
+pipeline                  2 beats a flit, 4-beat buffer, 2 exchanges of 2       649,427      172 s
+                          flits one way, 2 faults including a lost beat
+========================  ====================================================  ===========  ==========
+
+Thirteen variants with a fault put in were each caught: a PHY that keeps flits across a reset, a clear in DOWN that
+is not reported, done without acknowledgment, every clear in flight counted as lost, the count raised for an
+exchange with no flit, the partner's position ignored, a request's position used only at its own clear, a link that
+comes UP before its count is written with the receive exchange bit from its own position, the receive exchange bit
+before a start from the own position alone, a window check off by one, a retry word used without its pointer check,
+the credits of a held flit returned at once, and a hunting receiver that takes data only at its old framing. A link
+that comes UP before its count is written was not caught on its own, with the receive bit of section 5.2, so the
+rule rests on the testbench run answer_before_count.
 
 The models leave out the following, which are covered only by simulation or not at all:
 
 * beats, framing and hunting in the message model (a flit cut by a reset is a flit with a bad CRC), and init
-  flits, resets and the exchange tracker in the pipeline model,
-* the exact 8-cycle acknowledgment timer, the tracker's 7-edge wait for the acknowledged status, the reset parity
-  and a timeout shorter than the round trip,
+  flits, positions, resets and the exchange tracker in the pipeline model,
+* the exact acknowledgment-only timer, the tracker's 7-edge wait for the acknowledged status, the reset parity, the
+  12-cycle answer delay (a clear and its outcome are one step) and a timeout shorter than the round trip,
+* the wrap of the exchange count, which reaches 2 in the model, and more than two unit resets,
 * the other links of a node, which appear only as a done that can come late,
 * the PHY rule of section 5.2, which the message model assumes.
 
@@ -1158,41 +1204,61 @@ edge. Every halo read back through ``fab_rd`` is compared with the projection of
 its face walk gives, and a partner checks that it receives the flits of its exchange in walk order. The runs are
 listed in the following table.
 
-=====================  ===========================================================================================
-Run                    Content
-=====================  ===========================================================================================
-workload               the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
-                       fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most 300)
-latency                one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE receive_latency``
-                       (at most 6), the receive side from partners that send to a face that sends nothing, so
-                       that done follows the last halo write
-link_errors            bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays on the t links at
-                       the start of an exchange, a bad CRC on the first flit of an exchange, sequence wrap
-unit_reset             the unit reset against partners that keep running, at each beat position of a flit, and
-                       reset again while the partners still answer its first init requests
-partner_reset          a partner reset at each beat position with the unit surviving, a partner reset twice 6
-                       cycles apart, a restart of one link with a link mask
-next_exchange          the partners start exchange N+1 while the fabric still reads the halos of N, and the unit
-                       runs ahead of the partners
-contention             bank and halo contention, fabric back-pressure and reads, a start held behind an exchange,
-                       every credit full at the start
-reset                  reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link flit,
-                       a write and a read first valid at edge a+1 and held through the reset, and an access in the
-                       first cycle after reset
-config                 other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
-                       unlisted addresses, the timeout and dimension registers
-link_reset_window      a partner's init request decided at each edge C from S-6 to S+6 around a start on xm, on a
-                       link UP and on one DOWN and never started, 26 cases; ``+restart_delay=80`` restarts the link
-                       80 cycles after each link reset event instead of at once
-lost_beat              a beat lost by the PHY with its credit kept; this run and the three below face partner
-                       nodes that follow the protocol and check their own halos, and stand in the bench list as one
-                       entry (run record Protocol cases)
-partner_reset_ahead    a partner reset while 5 of 24 half-spinors are unacknowledged
-partner_reset_done     a partner reset after both ends completed a link's part, while the unit waits on another
-                       link
-empty_exchange         a partner that runs an exchange with no flit on the link and one of 8 before the unit
-                       starts either
-=====================  ===========================================================================================
+========================  ========================================================================================
+Run                       Content
+========================  ========================================================================================
+workload                  the exchange of section 3.3 on clean looped-back links, halo origins 64 slots apart, a
+                          fabric write stream into sites 512 to 1023, prints ``FIGURE exchange_cycles`` (at most
+                          300)
+latency                   one link at a time, prints ``FIGURE send_latency`` (at most 7) and ``FIGURE
+                          receive_latency`` (at most 6), the receive side from partners that send to a face that
+                          sends nothing, so that done follows the last halo write
+link_errors               bad CRC, lost flits and acknowledgments, NAK and timeout replay, replays on the t links
+                          at the start of an exchange, a bad CRC on the first flit of an exchange, sequence wrap
+unit_reset                the unit reset against partners that keep running, at each beat position of a flit, and
+                          reset again while the partners still answer its first init requests
+partner_reset             a partner reset at each beat position with the unit surviving, a partner reset twice 6
+                          cycles apart, a restart of one link with a link mask
+next_exchange             the partners start exchange N+1 while the fabric still reads the halos of N, and the
+                          unit runs ahead of the partners
+contention                bank and halo contention, fabric back-pressure and reads, a start held behind an
+                          exchange, every credit full at the start
+reset                     reset in mid-traffic, at its minimum length, in each cycle of a write, a read and a link
+                          flit, a write and a read first valid at edge a+1 and held through the reset, and an
+                          access in the first cycle after reset
+config                    other lattice shapes and parities, other bank masks, a start with mask 0, packets to 16
+                          unlisted addresses, the timeout and dimension registers
+link_reset_window         a partner's init request decided at each edge C from S-6 to S+6 around a start on xm, on
+                          a link UP and on one DOWN and never started, 26 cases; ``+restart_delay=80`` restarts
+                          the link 80 cycles after each link reset event instead of at once
+lost_beat                 a beat lost by the PHY with its credit kept; this run and the three below face partner
+                          nodes that follow the protocol and check their own halos, and stand in the bench list as
+                          one entry, the protocol entry, with every run of this table down to answer_before_count
+                          (run records Protocol cases and Exchange counts)
+partner_reset_ahead       a partner reset while 5 of 24 half-spinors are unacknowledged
+partner_reset_done        a partner reset after both ends completed a link's part, while the unit waits on another
+                          link
+empty_exchange            a partner that runs an exchange with no flit on the link and one of 8 before the unit
+                          starts either
+partner_reset_after_done  a partner reset as soon as it completes an exchange of 40 half-spinors from the unit,
+                          which cuts its acknowledgment-only flit for the last one; ``_lost_ack`` loses that flit
+                          in the PHY and resets the partner 30 cycles later; ``unit_reset_after_done`` resets the
+                          unit after its done while the partner lacks its last acknowledgments
+partner_reset_lost_ack    the partner reset after the unit's done while the partner lacks its last
+                          acknowledgments, with the unit's next start before and after the reset;
+                          ``unit_reset_lost_ack`` resets the unit after the partner's done with its last
+                          acknowledgment lost, with the partner's answer taken before the start, in flight, and
+                          with the partner's next exchange sent during the reset
+both_reset_answer_only    the partner one exchange ahead, then both ends reset with the unit's counts written
+                          late, so that the unit only answers; its start of that exchange must be counted complete
+                          on the request's position; on xm and on xp, and the case of unit_reset_lost_ack with its
+                          answer in flight on xp as well
+answer_before_count       answers of the partner reaching the unit after a second unit reset and before its counts
+                          are written; the link must stay DOWN until the write and come up on a new request
+exchange_time             the workload as the first exchange after reset at PHY latency 2 and at latency and
+                          credit turnaround 4, 6 and 8, prints ``FIGURE exchange_cycles_phy<N>`` (at most 300);
+                          outside the bench, run by ``make exchange-time-miss`` as a listed miss
+========================  ========================================================================================
 
 The bench PHY model holds 16 beats and has a latency of 2 cycles (4 in link_errors and 6 in contention). When an
 end is reset, the PHY still delivers the beats that end has already sent, loses the beats travelling towards it,
@@ -1209,9 +1275,9 @@ partner runs a second exchange for the restart. Otherwise the partner's one exch
 case must reach every expected done within the bound below, read back the 16 halos of the partner's last exchange,
 and give the partner exactly the 16 flits of the unit's exchange that is paired with its own.
 
-The done bound is 145 cycles after the later of the start's acceptance and C, with the 2-cycle PHY. The partner is
-UP within 15 cycles of C: the unit's answer behind two flits (12 cycles), a PHY flight and the decision. The
-partner then finishes at most two flits already loaded (8 cycles) and sends one confirm for each answer of the
+The done bound is 150 cycles after the later of the start's acceptance and C, with the 2-cycle PHY. The partner is
+UP within 20 cycles of C: the unit loads its first answer 12 cycles after C (section 5.2), the answer's last beat is
+sampled 5 cycles later, and a PHY flight and the decision follow. The partner then finishes at most two flits already loaded (8 cycles) and sends one confirm for each answer of the
 unit that it takes, at most 12 (48 cycles), because the unit answers until it takes the partner's first confirm,
 at most 31 cycles after the partner is UP (two flits, 16 beats in the PHY, a flight and the decision). Its 16
 data flits (64 cycles), a PHY flight, the receive path (5) and T_done (3) end the exchange. A restart is bound
