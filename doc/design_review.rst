@@ -365,8 +365,9 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 ===================
 
 The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
-the RTL of release 1.0 and are closed by the RTL of release 1.1; none of the others is a failing test. W-10 is the
-part of DR-32 and DR-33 that the repair of section 8 leaves open.
+the RTL of release 1.0 and are closed by the RTL of release 1.1. W-10 is the part of DR-32 and DR-33 that the
+repair of section 8 left open, and DR-38 of section 9 closes it. W-12 and W-13 are the weaknesses that section 9
+leaves.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -475,15 +476,15 @@ W-9    A link reset decided 2 or 3     serious   The fix of W-8: staging and    
        lost exchange, the restart
        clears the count, and its done
        never comes.
-W-10   A unit reset of either end      serious   None yet. Done needs every      none; the model           Open. Found by
-       between the edge at which one             half-spinor acknowledged, and   variants                  reasoning and shown by
-       end's part of an exchange on a            a clear that finds the part     messages_window,          the three model
-       link is complete and the edge             complete costs no exchange,     messages_window_complete  variants, kept as open
-       at which the other end has the            which narrows the window to     and messages_window_done  counterexamples. A
-       acknowledgment of its own last            that time. Closing it needs     fail as expected          lost acknowledgment
-       half-spinor: the survivor goes            the exchange's identity kept                              keeps the window open
-       on to the next exchange while             across a unit reset, which one                            until the replay
-       the reset end's fabric starts             exchange bit cannot carry.                                timeout.
+W-10   A unit reset of either end      serious   Exchange counts that the        partner_reset_after_done  Closed, 9.1.
+       between the edge at which one             fabric keeps across a unit      , partner_reset_after_do
+       end's part of an exchange on a            reset, and positions in the     ne_lost_ack,
+       link is complete and the edge             init flits (DR-38).             unit_reset_after_done,
+       at which the other end has the                                            partner_reset_lost_ack,
+       acknowledgment of its own last                                            unit_reset_lost_ack
+       half-spinor: the survivor goes
+       on to the next exchange while
+       the reset end's fabric starts
        the exchange again, or the
        other way round, and the two
        ends pair different exchanges.
@@ -495,6 +496,22 @@ W-11   The link_reset_window run       minor     None yet. It needs a case at   
        the edge at which the repaired
        tracker starts to report a
        clear.
+W-12   With a PHY latency and credit   serious   None in this RTL. Done waits    exchange_time, run by     Open, listed miss.
+       turnaround of 6 and 8 the                 for the acknowledgment of       make exchange-time-miss   Holds up to latency
+       exchange takes 302 and 307                every half-spinor, whose round                            and turnaround 4 (300
+       cycles, over the 300 of the               trip crosses the PHY twice                                cycles).
+       requirements (4 and 8 cycles              (DR-39).
+       more than release 1.1).
+W-13   A part counted complete on a    minor     None yet. Acknowledging a flit  none                      Open. Found by
+       partner's answer relies on the            only once its return is                                   reasoning, not tested.
+       halos that the reset end took             written would close it, at the
+       before its reset. A flit                  cost of the exchange time.
+       acknowledged in the last
+       cycles before the reset whose
+       return waits behind contended
+       halo writes can miss its slot,
+       which then keeps an older
+       half-spinor.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 7. Review of the far-bit and clock-spine revision
@@ -687,3 +704,67 @@ W-6    Open. In the release run the top catches 29 of 30 mutants and 18 of 20 co
        19, 90 and 96 of the link partition, or 14, 16, 17, 28 and 101 of the memory partition. None lies in the
        logic of the protocol repair.
 =====  ==========================================================================================================
+
+9. Review of the reset window and the exchange time
+===================================================
+
+The RTL of release 1.2 still paired different exchanges of the two ends of a link after a reset inside the window of
+W-10, and its done rule put the acknowledgment round trip on the exchange time. The repaired rules are in the
+Cradock-HXU specification, sections 5.2, 5.3 and 5.6, and the Cradock-HXU interface specification, sections 3.2, 4
+and 6.5. The findings are listed in the following table.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+DR-38  A reset of either end between   serious   Each link keeps an exchange     partner_reset_after_done  Open, 9.1
+       the two ends' completion of a             count, which the fabric writes  , partner_reset_after_do
+       link's part pairs different               after every unit reset. Init    ne_lost_ack,
+       exchanges. A partner reset                requests and answers carry the  unit_reset_after_done,
+       after the partner's done (its             sender's position. A clear or   partner_reset_lost_ack,
+       acknowledgment of the last                answer whose partner is one     unit_reset_lost_ack
+       flit cut or lost) lost the                exchange ahead counts the open
+       unit's part, and the restart              part as complete, and the
+       took the partner's next                   exchange bit is bit 0 of the
+       exchange. A unit reset after              count.
+       the unit's done made the
+       partner send its exchange
+       again into the unit's next
+       one.
+DR-39  The exchange took 302, 304 and  serious   The acknowledgment-only timer   exchange_time             Open, 9.1
+       306 cycles at a PHY latency               is 2 cycles, so the exchange
+       and credit turnaround of 4, 6             holds up to latency 4. The
+       and 8, since done waits for               rest is W-12.
+       the acknowledgment of the last
+       half-spinor of every link.
+=====  ==============================  ========  ==============================  ========================  ======================
+
+9.1 States
+----------
+
+The states below are those of the build of commit 4652323, the clean ``make signoff`` of the run record Exchange
+counts: clean make signoff, with the testbench runs and the message model of the run record Exchange counts. They are
+listed in the following table.
+
+=====  ==========================================================================================================
+ID     State
+=====  ==========================================================================================================
+DR-38  Closed. partner_reset_after_done, its lost_ack case and unit_reset_after_done fail on the RTL of release 1.2
+       (the halos of one end's exchange hold the other end's next or previous exchange) and pass on the RTL of
+       commit 2a65861 in sign-off's bench and gate simulation at every level, with partner_reset_lost_ack,
+       unit_reset_lost_ack, both_reset_answer_only and answer_before_count. The message model passes with a reset
+       of either end at any point and with two resets (messages_window, messages_window_resets) and catches each
+       rule left out (messages_position_ignored, messages_request_position, messages_rx_bit_own). W-10 is closed
+       with it.
+DR-39  Partly closed. The exchange takes 298 cycles at PHY latency 2 and 300 at a latency and credit turnaround of
+       4, and 302 and 307 at 6 and 8. The rest is weakness W-12, kept in CI as the listed miss of
+       ``make exchange-time-miss``.
+W-6    Open. In this build the link partition catches 26 of 30 mutants and 18 of 20 control mutants, the memory
+       partition 26 and 18, and the top 28 and 17. No test catches survivors 8, 11, 20 and 26 of the link
+       partition and its control survivors 90 and 91, survivors 14, 16, 17 and 29 of the memory partition and its
+       control survivors 97 and 102, or survivors 4 and 5 of the top and its control survivors 91, 105 and 106.
+       Survivor 26 of the link partition lies in the logic of this work, and no legal stimulus reaches it by the
+       reasoning of the run record Exchange counts, section 7, which no proof has confirmed. Survivors 4 and 105 of
+       the top lie in it too, on the ports of ``u_link_z``, which no position case reaches; they need the position
+       cases on more links.
+=====  ==========================================================================================================
+
