@@ -44,7 +44,8 @@ empty_exchange         xm, exchange 0 of 8 each way into halo slots 0 to 7. The 
 
 The bench check of sign-off allows 12 runs, and the list held 11. The four runs therefore stand in the bench lists of
 all three levels as one entry, ``+test=lost_beat,partner_reset_ahead,partner_reset_done,empty_exchange``, which runs
-them in turn in one simulation. Each can still be run alone with its own ``+test``.
+them in turn in one simulation. Each can still be run alone with its own ``+test``. The runs of the run record
+Exchange counts joined the same entry later.
 
 2. Commands
 ===========
