@@ -142,6 +142,10 @@ release_1_2_signoff, link   GDS, sign-off       +15.3       0.0       +6.7      
 release_1_2_signoff, mem    GDS, sign-off       +0.1        0.0       +7.2       0         0          8,097
 release_1_2_signoff, top    GDS, sign-off       +98.6       0.0       +9.1       0         0          1,812
 release_1_2_signoff, flat   flat, extracted     +34.5       0.0       +8.1       n/r       n/r        n/r
+exchange_counts, hxu_link   GDS, sign-off       +9.9        0.0       +8.9       0         0          6,774
+exchange_counts, hxu_mem    GDS, sign-off       +4.3        0.0       -1.3       0         0          8,281
+exchange_counts, hxu_top    GDS, sign-off       +81.8       0.0       +9.7       0         0          1,858
+exchange_counts, flat       flat, extracted     +32.0       0.0       +9.0       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -319,4 +323,6 @@ feedthrough_plan.rst                feedthrough pins and the routes over them, r
 release_1_1.rst                     the clean make signoff of release 1.1, its verdicts, misses and flat check
 bus_slew_eco.rst                    bus pieces over the slew aim by ECO, feedthrough loads, the memory slack
 release_1_1_signoff.rst             the clean make signoff of commit b8daab4, release 1.1 of record
+exchange_counts.rst                 the reset window cases, the message model and the exchange time, and a prototype
+exchange_counts_signoff.rst         the make signoff of commit 4652323, its verdicts and the memory partition's misses
 ==================================  ======================================================================

@@ -1,47 +1,47 @@
 name,figure,value
-hxu_link,bench_exchange_cycles,299
+hxu_link,bench_exchange_cycles,298
 hxu_link,bench_receive_latency,5
 hxu_link,bench_send_latency,5
-hxu_link,cell_area_um2,6639.79
+hxu_link,cell_area_um2,6774.42
 hxu_link,core_area_um2,14069.1
 hxu_link,die_area_um2,14626.7
 hxu_link,excepted_endpoints,0
 hxu_link,exceptions,1
-hxu_link,hold_slack_ns,0.006728
+hxu_link,hold_slack_ns,0.008934
 hxu_link,period_ns,1
-hxu_link,power_mw,54.6193
-hxu_link,setup_slack_ns,0.015295
-hxu_link,synth_cells,39440
-hxu_link,timed_endpoints,33070
-hxu_link,wire_length_um,309247
-hxu_mem,bench_exchange_cycles,299
+hxu_link,power_mw,54.6616
+hxu_link,setup_slack_ns,0.009927
+hxu_link,synth_cells,39712
+hxu_link,timed_endpoints,33186
+hxu_link,wire_length_um,291294
+hxu_mem,bench_exchange_cycles,298
 hxu_mem,bench_receive_latency,5
 hxu_mem,bench_send_latency,5
-hxu_mem,cell_area_um2,8096.89
+hxu_mem,cell_area_um2,8280.97
 hxu_mem,core_area_um2,53833.4
 hxu_mem,die_area_um2,54885.6
 hxu_mem,excepted_endpoints,3072
 hxu_mem,exceptions,3
-hxu_mem,hold_slack_ns,0.007178
+hxu_mem,hold_slack_ns,-0.00127
 hxu_mem,max_delays_ns,0.1
 hxu_mem,period_ns,1
-hxu_mem,power_mw,131.759
-hxu_mem,setup_slack_ns,0.000107
-hxu_mem,synth_cells,40790
-hxu_mem,timed_endpoints,51996
-hxu_mem,wire_length_um,950497
-hxu_top,bench_exchange_cycles,299
+hxu_mem,power_mw,132.108
+hxu_mem,setup_slack_ns,0.004284
+hxu_mem,synth_cells,42817
+hxu_mem,timed_endpoints,52492
+hxu_mem,wire_length_um,979544
+hxu_top,bench_exchange_cycles,298
 hxu_top,bench_receive_latency,5
 hxu_top,bench_send_latency,5
-hxu_top,cell_area_um2,1811.54
+hxu_top,cell_area_um2,1858.38
 hxu_top,core_area_um2,135464
 hxu_top,die_area_um2,137550
 hxu_top,excepted_endpoints,0
 hxu_top,exceptions,1
-hxu_top,hold_slack_ns,0.009113
+hxu_top,hold_slack_ns,0.009697
 hxu_top,period_ns,1
-hxu_top,power_mw,356.822
-hxu_top,setup_slack_ns,0.098619
-hxu_top,synth_cells,4609
-hxu_top,timed_endpoints,15728
-hxu_top,wire_length_um,1.01284e+06
+hxu_top,power_mw,357.404
+hxu_top,setup_slack_ns,0.081781
+hxu_top,synth_cells,4754
+hxu_top,timed_endpoints,16016
+hxu_top,wire_length_um,1.02599e+06
