@@ -11,76 +11,81 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.68 um) of the build of release 1.2 (commit 4ab28ed), with the placed cells
+The picture shows the top (692.32 x 198.68 um) of the build of commit 4652323 below, with the placed cells
 of every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
 image-contents`, from the merged GDS). The feedthrough repeaters stand in the memory partition's north band over
 its middle column. The placement pictures of earlier builds (`doc/images/<level>_layout.png`) and the routed
 pictures of the release 1.0 build (`doc/images/<level>_routed.png`) are in `doc/images/`.
 
 Release 1.2 is commit 4ab28ed, tagged `v1.2` (`doc/release.rst`); release 1.1 is commit b8daab4 and release 1.0
-commit 692f6c8. Release 1.2 repairs the link protocol where the RTL of release 1.1 hung or paired the halos of
-different exchanges on legal input. A receiver that hunts takes any good flit and sets its framing on it, so a beat
-lost by the PHY is recovered. Done waits until every half-spinor of the exchange has been acknowledged. A partner
-reset is reported to the fabric only when it loses part of an exchange in flight, and a link with nothing to send
-or receive leaves the exchange bit alone. The release also delivers an SDC of every level and mode that reads
-alone, times the settling of `scan_en` for the tester, and measures the SLVT share on the final database of every
-level. In the clean `make signoff` of commit 4ab28ed every level reads SIGNOFF PASS: `hxu_link`, `hxu_mem` and `hxu_top`, each with its lock group compared. The flat check's budget verdict fails with 7 shares over, so the summary line reads SIGNOFF SUMMARY FAIL and the design is not signed off, as listed below.
+commit 692f6c8. The work after release 1.2 closes the reset window of weakness W-10, in which a reset of either end
+of a link between the two ends' completion of an exchange still paired different exchanges. Each link keeps an
+exchange count, which the fabric writes after every unit reset and the unit raises at each done; the exchange bit
+is bit 0 of that count, and the init requests and answers carry each end's position. A clear or an answer whose
+partner is one exchange ahead counts the open part of the link as complete, with no event and no flit, so both
+ends go on with the same exchange. The acknowledgment-only timer is 2 cycles. Done still waits for the
+acknowledgment of every half-spinor, so the exchange holds 300 cycles up to a PHY latency and credit turnaround of
+4, and takes 302 and 307 cycles at 6 and 8 (weakness W-12, a listed miss). The design is not signed off, as listed
+below: the memory partition misses hold by 1.3 ps on one SRAM input and lacks one port buffer, so it and the top
+read SIGNOFF FAIL, and the flat check's budget verdict fails, as in release 1.2.
 
 ## Targets and results
 
-Every figure below comes from the build of one `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` of commit
-4ab28ed on a clean checkout with an empty build folder and the locked limits beside the checkout (the release
-build), unless its row names another run. The run took 120 minutes: the flows 13, the link
-partition's sign-off 11, the memory partition's 67 and the top's 26, then the
-project's checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top PASS, check-hxu_link pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`. The run is recorded in
-`runs/release_1_2_signoff.rst`, with excerpts of the sign-off reports in `runs/signoff/r12_*.txt`, and the builds
-that led to it in `runs/release_1_2.rst`. Later commits change documents, run records, comments of the flow
-scripts and the pending list.
+Every figure below comes from the build of `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit
+4652323, on a build folder that was empty when the flows of commit 2a65861 (whose RTL, constraints and flow later
+commits do not change) built it, with the locked limits beside the checkout, unless its row names another run. The
+sign-off run took 104 minutes: the link partition 11, the memory partition 63 and the top 28, then the project's
+checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem FAIL, hxu_top FAIL, check-hxu_link
+pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`.
+The run is recorded in `runs/exchange_counts_signoff.rst`, with excerpts of the sign-off reports in
+`runs/signoff/ec_*.txt`, and the RTL, testbench and model runs in `runs/exchange_counts.rst`. Later commits change
+documents, run records, the Murphi models and the pending list.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 299 cycles | sign-off bench and gate simulation at every level |
-| Bank-read issue to flit register | at most 7 cycles | 5 cycles | the same |
+| Exchange of 448 half-spinors, clean links, fabric stream | at most 300 cycles | 298 cycles (bench PHY of latency 2) | sign-off bench and gate simulation at every level |
+| The same, first exchange after reset, PHY latency and credit turnaround 2, 4, 6 and 8 | at most 300 cycles | 298, 300, 302 and 307 cycles; fails at 6 and 8 | `make exchange-time-miss`, a listed miss |
+| Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench at every level |
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | the same |
-| Link protocol cases: a lost beat, partner resets across exchanges, an exchange with no flit | recovered, halos of the same exchange at both ends, no hang | 4 of 4 pass (each failed on the RTL of release 1.1) | the same, run record Protocol cases |
+| Link protocol cases: a lost beat, partner resets across exchanges, an exchange with no flit, resets of either end between the two ends' completion, both ends reset | recovered, halos of the same exchange at both ends, no hang | 11 of 11 pass; the three cases of the reset window failed on the RTL of release 1.2 | the same, run records Protocol cases and Exchange counts |
 | Link resets around a start (W-7, W-8, W-9) | every edge from 6 before to 6 after | 26 of 26 cases, at once and with the restart 80 cycles later | link_reset_window in the same runs |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +15.3 ps; memory +0.1 ps; top +98.6 ps | whole sign-off of every level |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +6.7 ps; memory +7.2 ps; top +9.1 ps | the same |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +203.9 ps, return +211.0 ps, scan +130.7 ps, link ports +101.8 ps; hold +43.0 ps least); inside every level met (top +60.8 ps, memory +47.7 ps, links +34.5 ps; hold +8.1 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
-| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; the top's shares of the spinor (380.1 ps) and return (334.5 ps) crossings against 285 ps, the spinor destination share 321.0 ps against 300 ps, the top's wire from its registers 313.0 ps against 300 ps and to them 721.1 ps against 585 ps, the link ports' top shares 97.7 and 89.8 ps against 30 ps; FLAT BUDGETS FAIL, 7 shares over | the same |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 376.7 ps, 43.8 ps at SS; 256.4 ps, 32.2 ps at FF | the same |
-| Partitions' mean register arrivals | within 20 ps | 4.9 ps at SS, 5.3 ps at FF | the same |
-| Memory partition's tree at SS | 300 ps | 264.0 to 295.0 ps (skew 31.0 ps) | flow report, final stage |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +9.9 ps; memory +4.3 ps; top +81.8 ps | whole sign-off of every level |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +8.9 ps; memory -1.3 ps on one SRAM data input (missed); top +9.7 ps | the same |
+| Port buffers | a buffer between every port and its logic | link and top met; memory missed on `sts_link_acked[2]` | sign-off electrical |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +216.6 ps, return +219.4 ps, scan +114.6 ps, link ports +82.7 ps; hold +46.4 ps least); inside every level met (top +60.6 ps, memory +54.3 ps, links +32.0 ps; hold +9.0 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
+| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; the top's shares of the spinor (364.9 ps) and return (326.0 ps) crossings against 285 ps, the spinor destination share 307.5 ps against 300 ps, the top's wire from its registers 389.0 ps against 300 ps and to them 682.9 ps against 585 ps, the link ports' top shares 41.1 and 95.5 ps against 30 ps; FLAT BUDGETS FAIL, 7 shares over | the same |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 377.7 ps, 49.0 ps at SS; 259.1 ps, 39.4 ps at FF | the same |
+| Partitions' mean register arrivals | within 20 ps | 12.3 ps at SS, 5.5 ps at FF | the same |
+| Memory partition's tree at SS | 300 ps | 273.7 to 305.4 ps (skew 31.7 ps), over by 5.4 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | met at every level and corner | sign-off electrical |
-| Static IR drop, partitions | 0.5% | link 0.44%; memory 0.20% (VDD) | whole sign-off |
+| Static IR drop, partitions | 0.5% | link 0.44%; memory 0.24% (VDD) | whole sign-off |
 | Static IR drop, top with partitions at their own power | 2.5% | VDD 2.13%, VSS 2.20% (five bump rows on each rail) | the same |
-| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 11.29%, memory 19.52%, top 3.30%, unit 12.71% | `make slvt-final` in the same run |
-| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,970.0 ps at SS (`u_link_x/g_face[1].u_stage.g_entry[3].u_entry_gate.u_icg/SE`), 150.6 ps to spare at two cycles | `make scan-enable` in the same run |
+| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 5.49%, memory 21.38%, top 4.89%, unit 9.00% | `make slvt-final` in the same run |
+| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,952.0 ps at SS (`u_link_t/spn_data_q[42]/SE`), 286.6 ps to spare at two cycles | `make scan-enable` in the same run |
 | DRC and LVS of the merged GDS | clean | pass at every level | sign-off |
-| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.22%, memory 52.11% | floorplan check |
+| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.45%, memory 52.43% | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,550 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.48:1, 11.23 to 11.66 um | floorplan check |
-| Bus pieces between two drivers | at most 160 um of span | at most 161.3 um; 0 of 6,477 pieces over 320 ps at the flow's extraction, up to 274.5 ps | bus report, final stage |
+| Bus pieces between two drivers | at most 160 um of span | at most 163.2 um; 0 of 6,457 pieces over 320 ps at the flow's extraction, up to 274.3 ps | bus report, final stage |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS within 0.05 ps of sign-off's, hold at FF up to 4.6 ps apart (build of commit 66df4b0) | `make handoff` on the build of commit 27053bd, `runs/handoff_sdc.rst` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at every level, 28 groups each at the partitions and 29 at the top, lock compared (`runs/signoff/r12_*.txt`) | `make signoff` of commit 4ab28ed |
+| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS within 0.05 ps of sign-off's, hold at FF up to 4.6 ps apart (build of commit 66df4b0); not run on this build | `make handoff` on the build of commit 27053bd, `runs/handoff_sdc.rst` |
+| Sign-off | SIGNOFF PASS at every level | `hxu_link` SIGNOFF PASS; `hxu_mem` SIGNOFF FAIL (slack, electrical); `hxu_top` SIGNOFF FAIL on levels alone, for the memory partition; lock compared (`runs/signoff/ec_*.txt`) | `make signoff` at commit 4652323 |
 
 ## Cells by class
 
 `make cells-<level>` counts the placed cells of every stage by the class that the stage gives them. The final
-stage of the release build holds the following cells, counted on the build of commit 332518d, whose final
-databases the release build rebuilt to the byte.
+stage of the build above holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
-| `hxu_link` (each of 4) | 39,904 | 313 | 3,061 | 858 | 1,231 | 0 | 45,367 | 6 |
-| `hxu_mem` | 40,881 | 492 | 6,972 | 2,859 | 4,532 | 0 | 55,736 | 24 |
-| `hxu_top` (own cells) | 4,610 | 124 | 2,061 | 1,684 | 1,139 | 3,297 | 12,915 | 5 partitions |
+| `hxu_link` (each of 4) | 40,133 | 367 | 4,556 | 904 | 1,005 | 0 | 46,965 | 6 |
+| `hxu_mem` | 42,920 | 483 | 6,154 | 2,921 | 5,215 | 0 | 57,693 | 24 |
+| `hxu_top` (own cells) | 4,754 | 120 | 2,052 | 1,684 | 1,479 | 3,277 | 13,366 | 5 partitions |
 
-The whole design holds 250,119 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
-requirements' estimate. Logic from synthesis is 205,107 of them, the memory partition's 768 feedthrough repeaters
+The whole design holds 258,919 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 208,206 of them, the memory partition's 768 feedthrough repeaters
 among them; hold buffers for the partitions' -40 ps minimum input delay are the largest growth. The top's bus
-repeaters are the plan's 3,032 and the ECO stage's 265 strip repeaters.
+repeaters are the plan's and the ECO stage's strip repeaters.
 
 ## Hand-off
 
@@ -101,39 +106,53 @@ after a link reset event and after its own unit reset, and the 2 cycles that the
 ## What is closed and what is open
 
 Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
-reference model and the Murphi models of the link protocol, which now carry the repaired rules and catch each old
-one; the RTL of every level with all 48 SRAMs, with the link protocol repaired at commit 0ceac9c; the testbench,
-whose twelve entries pass at every level on the RTL and the netlists, the link reset windows and the four protocol
-cases among them; constraints of both modes at every level, and a hand-off SDC of each that reads alone; scan
-chains at every level, and the settling of `scan_en` held to 2 cycles; the SLVT share on the final database of
-every level; every level at the outline that its starting utilization gives, routed with 0 router markers to GDS,
-with LEF and Liberty views one corner a session; every level signed off whole (SIGNOFF PASS, lock compared); the top's bus slews, with the routed top's ECO
-stage repeating every bus piece over the slew aim and routing again those that the memory partition drives; the
-memory partition's slack and its tree within the plan's 300 ps; the top's own registers and the partition clock
-pins on a designed spine; flat timing of every crossing and inside every level with every tree propagated, and the
+reference model and the Murphi models of the link protocol, which carry the exchange counts and positions, pass
+with a reset of either end at any point and catch each old rule; the RTL of every level with all 48 SRAMs, with
+the link protocol repaired at commit 0ceac9c and the reset window of W-10 closed at commits 2a72b2b and 2a65861;
+the testbench, whose twelve entries pass at every level on the RTL and the netlists, the link reset windows and
+the eleven protocol and reset cases among them; constraints of both modes at every level, and a hand-off SDC of
+each that reads alone; scan chains at every level, and the settling of `scan_en` held to 2 cycles; the SLVT share
+on the final database of every level; every level at the outline that its starting utilization gives, routed with
+0 router markers to GDS, with LEF and Liberty views one corner a session; the link partition signed off whole
+(SIGNOFF PASS, lock compared), and every group of the memory partition and the top but those listed below; the top's
+bus slews, with the routed top's ECO stage repeating every bus piece over the slew
+aim and routing again those that the memory partition drives; the top's own registers and the partition clock pins
+on a designed spine; flat timing of every crossing and inside every level with every tree propagated, and the
 unit's clock window, insertion delay and mean spread at both corners; the flat check's budget verdict and the
 sign-off summary line, each seen to fail on a broken case.
 
-Open, each with its figure and cause in `signoff/pending` and in the run records:
+Open, each with its figure and cause in `signoff/pending`, the review table and the run records:
 
-- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 7 shares are
-  over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with over 100 ps of setup slack. A station
-  beside `u_mem` and the top's status registers placed by their partitions are the fixes left.
-- The early IR estimate (`ir_estimate_top`): 2.55% on VDD and 2.82% on VSS where sign-off read 2.09% and 2.22% on
-  build s16; it was not run on the release build (`runs/ir_estimate_midpoint.rst`).
-- Weakness W-10 of the review table: a unit reset of either end between the edge at which one end's part of an
-  exchange is complete and the edge at which the other end has its own last acknowledgment can still pair
-  different exchanges. The Murphi model shows it, and a lost acknowledgment keeps that window open until the
-  replay timeout. Closing it needs the exchange's identity kept across a unit reset.
+- The memory partition's sign-off (SIGNOFF FAIL): hold -1.3 ps at FF on one SRAM data input, and the input port
+  `sts_link_acked[2]` meeting logic with no buffer, since the setup repair of the global route stage removed the
+  hold cell that buffered it. The top fails only its levels group, for the memory partition. The fixes, the port
+  buffers kept out of that repair and a larger SRAM hold margin, change a stage that every level runs and were not
+  run (`runs/exchange_counts_signoff.rst`, section 3).
+- The memory partition's tree at SS: 273.7 to 305.4 ps in the final stage against its 300 ps budget (264.0 to 295.0
+  ps in release 1.2).
+- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 7
+  shares are over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with setup slack to spare. A
+  station beside `u_mem` and the top's status registers placed by their partitions are the fixes left.
+- The exchange time at a PHY latency and credit turnaround of 6 and 8 (weakness W-12): 302 and 307 cycles against
+  300, since done waits for the acknowledgment round trip. `make exchange-time-miss` keeps the run in CI as a
+  listed miss. A prototype without the wait met 289 cycles at 8 but needs about 1.3% more link area than the
+  outline holds at 54%, and left the half-spinors still in staging at done unprotected (`runs/exchange_counts.rst`, section 6).
+- Weakness W-13: a part counted complete on a partner's answer relies on the halos that the reset end took before
+  its reset, and a flit acknowledged in the last cycles before that reset, whose return waits behind contended halo
+  writes, can miss its slot. Found by reasoning, not tested.
+- The early IR estimate (`ir_estimate_top`) was not run on this build (`runs/ir_estimate_midpoint.rst`).
+- Mutant survivors that no test catches, at every level (review table, W-6), survivor 26 of the link partition
+  among them, which by reasoning no legal stimulus reaches (`runs/exchange_counts.rst`, section 7).
 - `signoff run --release` was not run, since the summary line fails on the flat budgets.
 
-The review table's findings and weaknesses are in `doc/design_review.rst`; DR-31 to DR-37 are the findings of the
-protocol repair.
+The review table's findings and weaknesses are in `doc/design_review.rst`; DR-38 and DR-39 are the findings of this
+work.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests, the four-state reset
-check (and sees it fail on a broken port gate), the sign-off command's lock, design, bench, coverage and mutant
+check (and sees it fail on a broken port gate), the exchange time at slow PHYs as a listed miss (it passes while
+the miss stands), the sign-off command's lock, design, bench, coverage and mutant
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
@@ -146,6 +165,7 @@ each flow step, and their versions, are listed in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
+| `make exchange-time-miss` | the exchange_time run at PHY latency 2, 4, 6 and 8, which passes while the run fails at 6 or 8 only |
 | `make place-<level>` | synthesis and layout of `hxu_link`, `hxu_mem` or `hxu_top` through detailed placement |
 | `make reports-<level>`, `make image-<level>` | placement reports and the layout picture |
 | `make check-<level>`, `make check-broken-<level>` | the floorplan check of a placed level, and its broken cases |
