@@ -29,17 +29,29 @@
 -- drained, and the release empties its incoming channel.
 --
 -- Each end has the memory partition's epoch e_L and exchange tracker beside
--- the link's exchange bits, and the fabric's count of exchanges done on the
--- link, which a unit reset keeps. DONE_NEEDS_ACK, LOST_NEEDS_OPEN_PART and
--- TOGGLE_EMPTY, each set to its other value, put back one rule of release 1.1.
+-- the link's exchange bits and exchange count. The fabric keeps its count of
+-- exchanges done across a unit reset and writes the link's count from it
+-- after the reset. The count never wraps here, because at most 2 exchanges
+-- carry flits. DONE_NEEDS_ACK, LOST_NEEDS_OPEN_PART and COUNT_EMPTY, each set
+-- to its other value, put back one rule of release 1.1. PARTNER_POSITION =
+-- false keeps the repaired rules of the protocol but ignores positions.
 --
--- RESET_IN_WINDOW = false takes a unit reset only where its outcome is
--- settled (reset_allowed). A reset between one end's completion of an
--- exchange and the other's makes the two ends pair different exchanges, which
--- one exchange bit cannot tell apart after the reset. RESET_AT_COMPLETE = true
--- takes a reset only at an end whose part is complete and not yet done, and
--- RESET_AT_DONE = true only at an end that has reported done while the
--- partner's part is open. Each shows one more side of that window.
+-- A clear is atomic, so its answers carry the position after its outcome, as
+-- the 12-cycle answer delay makes them in the RTL.
+--
+-- The position of a request that does not settle a part is kept for the next
+-- start, as that of an answer is. REQUEST_KEEPS_POSITION = false keeps only
+-- an answer's. RX_BIT_FROM_KEPT = true also takes the receive exchange bit
+-- before a start from a kept partner position of count + 1, which the RTL
+-- does not do. UP_NEEDS_COUNT = false lets a link come UP before the fabric
+-- has written its count.
+--
+-- RESET_IN_WINDOW = false takes a unit reset only where the two ends already
+-- agree on the next exchange (reset_allowed). RESET_IN_WINDOW = true takes it
+-- anywhere. RESET_AT_COMPLETE = true takes a reset only at an end whose part
+-- is complete and not yet done, and RESET_AT_DONE = true only at an end that
+-- has reported done while the partner's part is open. These are the sides of
+-- the window in which one exchange bit alone paired different exchanges.
 
 const
   SEQ_MOD: 4;
@@ -53,11 +65,16 @@ const
   MAX_RESETS: 1;
   MAX_FAULTS: 2;
   SESS_MOD: 4;
+  COUNT_MOD: 4;
   PHY_FLUSH: true;
   RESET_REPORTS_EPOCH: true;
   DONE_NEEDS_ACK: true;
   LOST_NEEDS_OPEN_PART: true;
-  TOGGLE_EMPTY: false;
+  COUNT_EMPTY: false;
+  PARTNER_POSITION: true;
+  REQUEST_KEEPS_POSITION: true;
+  RX_BIT_FROM_KEPT: false;
+  UP_NEEDS_COUNT: true;
   RESET_IN_WINDOW: false;
   RESET_AT_COMPLETE: false;
   RESET_AT_DONE: false;
@@ -71,6 +88,7 @@ type
   ExchCount: 0..EXCHANGES;
   IndexId: 0..EXCH_ITEMS-1;
   SessId: 0..SESS_MOD-1;
+  Count: 0..COUNT_MOD-1;
   LinkState: enum { RESET, DOWN, ANSWERING, UP };
   FlitKind: enum { DATA, ACKONLY, REQUEST, ANSWER, CONFIRM };
 
@@ -87,6 +105,7 @@ type
     sess: SessId;
     source: SessId;
     got: 0..ITEMS;
+    position: Count;
   end;
 
   Channel: record
@@ -127,13 +146,24 @@ type
     sess: SessId;
     source: SessId;
 
+    -- receive bit and partner position
+    opened: boolean;
+    kept: boolean;
+    partner: Count;
+
     -- exchange tracker and fabric
     epoch: boolean;
     busy: boolean;
     lost: boolean;
+    counted: boolean;
+    count: Count;
+    written: boolean;
     produced: 0..EXCH_ITEMS;
     received: 0..EXCH_ITEMS;
     finished: ExchCount;
+
+    -- halo banks, kept across a unit reset
+    banked: ExchCount;
   end;
 
 var
@@ -177,6 +207,25 @@ begin
   return send_count(x, 0) > 0 | send_count(x, 1) > 0;
 end;
 
+-- An exchange with both counts 0 on the link keeps its bits and its count.
+function active(x: ExchId): boolean;
+begin
+  return COUNT_EMPTY | uses_link(x);
+end;
+
+-- The count that the fabric writes after a unit reset
+function fabric_count(e: EndId): Count;
+var n: ExchCount;
+begin
+  n := 0;
+  for x: ExchId do
+    if x <= ends[e].finished & active(x) then
+      n := n + 1;
+    end;
+  end;
+  return n % COUNT_MOD;
+end;
+
 function current(e: EndId): ExchId;
 begin
   return ends[e].finished + 1;
@@ -214,13 +263,56 @@ begin
   return sending_done(e) & receiving_done(e) & (unacked(e) = 0 | !DONE_NEEDS_ACK);
 end;
 
+-- Open part of an active exchange, which a clear or an answer may settle
+function part_open(e: EndId): boolean;
+begin
+  return ends[e].busy & active(current(e)) & !ends[e].lost & !ends[e].counted &
+         !part_complete(e);
+end;
+
+function next_count(e: EndId): Count;
+begin
+  return (ends[e].count + 1) % COUNT_MOD;
+end;
+
+function position(e: EndId): Count;
+begin
+  if ends[e].busy & active(current(e)) & !ends[e].lost &
+     (ends[e].counted | part_complete(e)) then
+    return next_count(e);
+  end;
+  return ends[e].count;
+end;
+
+-- From a clear or unit reset to the next start the receive exchange bit
+-- follows the own position, so that the partner's next exchange is held.
+function rx_bit(e: EndId): boolean;
+begin
+  if ends[e].opened then
+    return ends[e].rx_exch;
+  end;
+  if RX_BIT_FROM_KEPT & ends[e].kept & ends[e].partner = next_count(e) then
+    return ends[e].partner % 2 = 0;
+  end;
+  return position(e) % 2 = 0;
+end;
+
+-- Both halo banks hold the other end's half-spinors of the exchange in flight
+function halos_in_place(e: EndId): boolean;
+var x: ExchId;
+begin
+  x := current(e);
+  return (send_count(x, 1 - e) = 0 | ends[e].banked = x) &
+         (send_count(x, e) = 0 | ends[1 - e].banked = x);
+end;
+
 -- Last exchange whose part on the link is complete at end e in fact, whatever
 -- the end has reported. A flit still unacknowledged keeps its exchange open.
 function settled(e: EndId): ExchCount;
 var n: ExchCount;
 begin
   n := ends[e].finished;
-  if ends[e].busy & !ends[e].lost & part_complete(e) then
+  if ends[e].busy & !ends[e].lost & (ends[e].counted | part_complete(e)) then
     n := n + 1;
   end;
   for s: SlotId do
@@ -295,6 +387,9 @@ begin
   f.kind := k;
   f.good := true;
   f.sess := ends[e].sess;
+  if k != CONFIRM then
+    f.position := position(e);
+  end;
   return f;
 end;
 
@@ -341,24 +436,85 @@ begin
   ends[e].next_item := 0;
   ends[e].delivered := 0;
   undefine ends[e].source;
+  ends[e].opened := false;
+end;
+
+-- The partner has completed the open part with every half-spinor of it, so
+-- none is sent or expected any more.
+procedure count_complete(e: EndId);
+begin
+  assert halos_in_place(e) "part counted complete without its half-spinors";
+  ends[e].counted := true;
+end;
+
+procedure drop_position(e: EndId);
+begin
+  ends[e].kept := false;
+  undefine ends[e].partner;
+end;
+
+-- The count rises at most once before the next active start, so a position
+-- other than count + 1 or count + 2 can never match there. Such a position is
+-- dropped at once, which changes no outcome and keeps the state space small.
+-- Before the fabric writes the count nothing can be dropped.
+procedure keep_position(e: EndId; p: Count);
+begin
+  if !ends[e].written | p = next_count(e) | p = (ends[e].count + 2) % COUNT_MOD then
+    ends[e].kept := true;
+    ends[e].partner := p;
+  else
+    drop_position(e);
+  end;
 end;
 
 -- The link reports the clear in UP, and in DOWN once a start has reached it.
 -- In DOWN without a start e_L is already 0 and no exchange is in flight, so
--- the model reports every clear. The tracker counts the link lost only while
--- its part of the exchange in flight is open.
-procedure clear_by_request(e: EndId);
+-- the model reports every clear. The tracker settles an open part by the
+-- partner's position p and leaves a complete part alone.
+procedure clear_by_request(e: EndId; p: Count);
+var settles: boolean;
 begin
+  settles := false;
   if ends[e].state = UP | RESET_REPORTS_EPOCH then
     cover ends[e].busy & !ends[e].lost & !part_complete(e) "clear of an open part";
     cover ends[e].busy & !ends[e].lost & part_complete(e) "clear of a complete part";
     cover !ends[e].busy & ends[e].finished > 0 "clear between exchanges";
-    if ends[e].busy & !ends[e].lost &
-       (!LOST_NEEDS_OPEN_PART | !part_complete(e)) then
-      ends[e].lost := true;
+
+    -- Only a reset inside the window of one exchange bit reaches a partner
+    -- that is one exchange ahead, so the covers of the position outcomes
+    -- ask for a hit only when resets are taken anywhere.
+    if part_open(e) | (!LOST_NEEDS_OPEN_PART & ends[e].busy & !ends[e].lost &
+                       !ends[e].counted & active(current(e))) then
+      settles := true;
+      cover !RESET_IN_WINDOW | p = next_count(e) "clear counts an open part complete";
+      if PARTNER_POSITION & LOST_NEEDS_OPEN_PART & p = next_count(e) then
+        count_complete(e);
+      else
+        ends[e].lost := true;
+      end;
     end;
     ends[e].epoch := false;
   end;
+
+  if REQUEST_KEEPS_POSITION & !settles then
+    keep_position(e, p);
+  else
+    drop_position(e);
+  end;
+end;
+
+procedure take_answer(e: EndId; q: Count);
+begin
+  cover !RESET_IN_WINDOW | (q = next_count(e) & part_open(e))
+    "answer counts an open part complete";
+  if PARTNER_POSITION & q = next_count(e) & part_open(e) then
+    count_complete(e);
+    drop_position(e);
+  else
+    keep_position(e, q);
+  end;
+  ends[e].state := UP;
+  ends[e].confirm_owed := true;
 end;
 
 -- A new session starts wherever the cleared state may have carried data.
@@ -369,14 +525,19 @@ begin
   ends[e].sess := (ends[e].sess + 1) % SESS_MOD;
 end;
 
--- The fabric keeps its count of finished exchanges across the reset.
+-- The fabric keeps its count of finished exchanges across the reset, and the
+-- unit's count waits for the fabric to write it.
 procedure unit_reset(e: EndId);
 begin
   resets := resets + 1;
   new_session(e);
+  drop_position(e);
   ends[e].epoch := false;
   ends[e].busy := false;
   ends[e].lost := false;
+  ends[e].counted := false;
+  ends[e].count := 0;
+  ends[e].written := false;
   ends[e].produced := 0;
   ends[e].received := 0;
   ends[e].state := RESET;
@@ -429,12 +590,15 @@ begin
   end;
   assert f.sess = ends[e].source "data of two sender sessions mixed";
   assert f.item = ends[e].delivered "data out of order, lost or duplicated";
-  assert ends[e].busy & !ends[e].lost & f.exchange = current(e)
+  assert ends[e].busy & !ends[e].lost & !ends[e].counted & f.exchange = current(e)
     "half-spinor of another exchange delivered";
   assert f.index = ends[e].received & ends[e].received < send_count(f.exchange, 1 - e)
     "half-spinor delivered twice in its exchange";
   ends[e].delivered := ends[e].delivered + 1;
   ends[e].received := ends[e].received + 1;
+  if ends[e].received = send_count(f.exchange, 1 - e) then
+    ends[e].banked := f.exchange;
+  end;
   ends[e].expected := seq_add(ends[e].expected, 1);
   ends[e].ack_owed := true;
   ends[e].nak_pending := false;
@@ -445,7 +609,7 @@ var distance: 0..SEQ_MOD-1;
 begin
   distance := seq_dist(f.seq, ends[e].expected);
   if distance = 0 then
-    if f.exch = ends[e].rx_exch then
+    if f.exch = rx_bit(e) then
       deliver(e, f);
     else
       cover f.exchange > ends[e].finished + 1 "half-spinor of the next exchange held";
@@ -459,29 +623,33 @@ begin
   end;
 end;
 
+-- Until the fabric writes the count, the receive exchange bit would follow
+-- a count of 0, so a link then takes only requests and stays out of UP.
 procedure receive(e: EndId; f: Flit);
+var count_ready: boolean;
 begin
+  count_ready := ends[e].written | !UP_NEEDS_COUNT;
   switch ends[e].state
   case RESET:
   case DOWN:
     if f.good then
       switch f.kind
       case REQUEST:
-        clear_by_request(e);
+        clear_by_request(e, f.position);
         clear_sequence(e);
         ends[e].state := ANSWERING;
       case ANSWER:
-        ends[e].state := UP;
-        ends[e].confirm_owed := true;
+        if count_ready then
+          take_answer(e, f.position);
+        end;
       else
       end;
     end;
   case ANSWERING:
-    if f.good then
+    if f.good & count_ready then
       switch f.kind
       case ANSWER:
-        ends[e].state := UP;
-        ends[e].confirm_owed := true;
+        take_answer(e, f.position);
       case CONFIRM:
         ends[e].state := UP;
       case DATA:
@@ -497,7 +665,7 @@ begin
     else
       switch f.kind
       case REQUEST:
-        clear_by_request(e);
+        clear_by_request(e, f.position);
         new_session(e);
         ends[e].state := ANSWERING;
       case ANSWER:
@@ -523,12 +691,17 @@ begin
     clear_sequence(e);
     ends[e].sess := e;
     ends[e].state := DOWN;
+    drop_position(e);
     ends[e].epoch := false;
     ends[e].busy := false;
     ends[e].lost := false;
+    ends[e].counted := false;
+    ends[e].count := 0;
+    ends[e].written := false;
     ends[e].produced := 0;
     ends[e].received := 0;
     ends[e].finished := 0;
+    ends[e].banked := 0;
     flush(e);
   end;
   resets := 0;
@@ -541,7 +714,8 @@ end;
 ruleset e: EndId do
 
   rule "send request or answer"
-    (ends[e].state = DOWN | ends[e].state = ANSWERING) & chan[e].count < CHAN_CAP
+    (ends[e].state = DOWN | ends[e].state = ANSWERING) & ends[e].written &
+    chan[e].count < CHAN_CAP
   ==>
   begin
     if ends[e].state = DOWN then
@@ -561,7 +735,7 @@ ruleset e: EndId do
 
   rule "send new data"
     ends[e].state = UP & !ends[e].confirm_owed & chan[e].count < CHAN_CAP &
-    ends[e].busy & !ends[e].lost & !sending_done(e) &
+    ends[e].busy & !ends[e].lost & !ends[e].counted & !sending_done(e) &
     ends[e].epoch = ends[e].tx_exch &
     ends[e].send_ptr = ends[e].next_seq & unacked(e) < WINDOW
   ==>
@@ -613,7 +787,8 @@ ruleset e: EndId do
     ends[e].state = UP & !ends[e].confirm_owed & chan[e].count = 0 &
     (ends[e].ack_owed | ends[e].nak_owed) &
     ends[e].send_ptr = ends[e].next_seq &
-    !(ends[e].busy & !ends[e].lost & !sending_done(e) & unacked(e) < WINDOW)
+    !(ends[e].busy & !ends[e].lost & !ends[e].counted & !sending_done(e) &
+      unacked(e) < WINDOW)
   ==>
   var f: Flit;
   begin
@@ -644,29 +819,48 @@ ruleset e: EndId do
 
   -- A spinor of another epoch is dropped at the staging write.
   rule "stale spinor dropped"
-    ends[e].state != RESET & ends[e].busy & !ends[e].lost & !sending_done(e) &
-    ends[e].epoch != ends[e].tx_exch
+    ends[e].state != RESET & ends[e].busy & !ends[e].lost & !ends[e].counted &
+    !sending_done(e) & ends[e].epoch != ends[e].tx_exch
   ==>
   begin
     ends[e].produced := ends[e].produced + 1;
   end;
 
-  -- The link partition sets both exchange bits to the epoch that it is given,
-  -- which a start toggles only where the link carries a flit.
+  rule "count written"
+    ends[e].state != RESET & !ends[e].written
+  ==>
+  begin
+    ends[e].count := fabric_count(e);
+    ends[e].written := true;
+  end;
+
+  -- An active start sets both exchange bits to bit 0 of the count and uses a
+  -- kept partner position once. Other starts leave the bits alone.
   rule "start exchange"
-    ends[e].state != RESET & !ends[e].busy & ends[e].finished < EXCHANGES
+    ends[e].state != RESET & ends[e].written & !ends[e].busy &
+    ends[e].finished < EXCHANGES
   ==>
   begin
     ends[e].busy := true;
     ends[e].lost := false;
+    ends[e].counted := false;
     ends[e].produced := 0;
     ends[e].received := 0;
-    if TOGGLE_EMPTY | uses_link(current(e)) then
-      ends[e].epoch := !ends[e].epoch;
+    if active(current(e)) then
+      ends[e].epoch := ends[e].count % 2 = 1;
+      ends[e].tx_exch := ends[e].epoch;
+      ends[e].rx_exch := ends[e].epoch;
+      ends[e].opened := true;
+      if ends[e].kept then
+        cover !RESET_IN_WINDOW | ends[e].partner = next_count(e)
+          "kept position counts a part complete";
+        if PARTNER_POSITION & ends[e].partner = next_count(e) then
+          count_complete(e);
+        end;
+        drop_position(e);
+      end;
     end;
-    ends[e].tx_exch := ends[e].epoch;
-    ends[e].rx_exch := ends[e].epoch;
-    if ends[e].held.valid & ends[e].held.flit.exch = ends[e].rx_exch then
+    if ends[e].held.valid & ends[e].held.flit.exch = rx_bit(e) then
       ends[e].held.valid := false;
       deliver(e, ends[e].held.flit);
       undefine ends[e].held.flit;
@@ -675,16 +869,20 @@ ruleset e: EndId do
 
   -- A lost part is started again as the same exchange after this done.
   rule "exchange done"
-    ends[e].busy & (ends[e].lost | done_ready(e))
+    ends[e].busy & (ends[e].lost | ends[e].counted | done_ready(e))
   ==>
   begin
     cover !uses_link(current(e)) & ends[1 - e].finished + 1 < current(e)
       "exchange without flits done ahead of the partner";
     if !ends[e].lost then
+      if active(current(e)) then
+        ends[e].count := next_count(e);
+      end;
       ends[e].finished := ends[e].finished + 1;
     end;
     ends[e].busy := false;
     ends[e].lost := false;
+    ends[e].counted := false;
   end;
 
   rule "reset asserted, last flit cut"
@@ -745,6 +943,11 @@ invariant "retry slots hold exactly the unacknowledged flits"
 
 invariant "window never exceeded"
   forall e: EndId do unacked(e) <= WINDOW end;
+
+invariant "exchange count agrees with the fabric"
+  forall e: EndId do
+    !ends[e].written | ends[e].count = fabric_count(e)
+  end;
 
 liveness "every exchange done at both ends"
   forall e: EndId do
