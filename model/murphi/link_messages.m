@@ -41,9 +41,9 @@
 --
 -- The position of a request that does not settle a part is kept for the next
 -- start, as that of an answer is. REQUEST_KEEPS_POSITION = false keeps only
--- an answer's. RX_BIT_FROM_KEPT = true also takes the receive exchange bit
--- before a start from a kept partner position of count + 1, which the RTL
--- does not do. UP_NEEDS_COUNT = false lets a link come UP before the fabric
+-- an answer's. RX_BIT_FROM_KEPT = true takes the receive exchange bit before a
+-- start from a kept partner position of count + 1, as the RTL does, and false
+-- from the end's own position alone. UP_NEEDS_COUNT = false lets a link come UP before the fabric
 -- has written its count.
 --
 -- RESET_IN_WINDOW = false takes a unit reset only where the two ends already
@@ -73,7 +73,7 @@ const
   COUNT_EMPTY: false;
   PARTNER_POSITION: true;
   REQUEST_KEEPS_POSITION: true;
-  RX_BIT_FROM_KEPT: false;
+  RX_BIT_FROM_KEPT: true;
   UP_NEEDS_COUNT: true;
   RESET_IN_WINDOW: false;
   RESET_AT_COMPLETE: false;

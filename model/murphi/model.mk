@@ -22,14 +22,14 @@ MURPHI_THREADS ?= 4
 # only after the whole state space, so those run on four.
 
 MURPHI_PASSING := messages messages_wrap messages_one_way messages_resets \
-                  messages_window_done messages_window_kept \
+                  messages_window messages_window_complete messages_window_done \
                   messages_window_resets pipeline
 MURPHI_FAILING := messages_noflush messages_epoch messages_done_early \
                   messages_lost_always messages_toggle_empty \
                   messages_position_ignored messages_request_position \
-                  messages_up_unwritten \
+                  messages_up_unwritten messages_rx_bit_own \
                   pipeline_window pipeline_read pipeline_credit pipeline_framing
-MURPHI_OPEN    := messages_window messages_window_complete
+MURPHI_OPEN    :=
 
 messages_source                   := link_messages.m
 messages_edit                     :=
@@ -48,15 +48,8 @@ messages_resets_edit              := -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' 
 messages_window_done_source       := link_messages.m
 messages_window_done_edit         := -e 's/^  RESET_AT_DONE: false;/  RESET_AT_DONE: true;/'
 
-# The two variants below take the receive exchange bit from a kept partner
-# position as well, which the RTL does not do.
-messages_window_kept_source       := link_messages.m
-messages_window_kept_edit         := -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/' \
-                                     -e 's/^  RX_BIT_FROM_KEPT: false;/  RX_BIT_FROM_KEPT: true;/'
-
 messages_window_resets_source     := link_messages.m
 messages_window_resets_edit       := -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/' \
-                                     -e 's/^  RX_BIT_FROM_KEPT: false;/  RX_BIT_FROM_KEPT: true;/' \
                                      -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
                                      -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
 
@@ -98,7 +91,6 @@ messages_position_ignored_threads := 1
 messages_request_position_source  := link_messages.m
 messages_request_position_edit    := -e 's/^  REQUEST_KEEPS_POSITION: true;/  REQUEST_KEEPS_POSITION: false;/' \
                                      -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/' \
-                                     -e 's/^  RX_BIT_FROM_KEPT: false;/  RX_BIT_FROM_KEPT: true;/' \
                                      -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
                                      -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
 messages_request_position_expect  := half-spinor of another exchange delivered
@@ -106,6 +98,7 @@ messages_request_position_threads := 1
 
 messages_up_unwritten_source      := link_messages.m
 messages_up_unwritten_edit        := -e 's/^  UP_NEEDS_COUNT: true;/  UP_NEEDS_COUNT: false;/' \
+                                     -e 's/^  RX_BIT_FROM_KEPT: true;/  RX_BIT_FROM_KEPT: false;/' \
                                      -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
                                      -e 's/^  MAX_FAULTS: 2;/  MAX_FAULTS: 1;/'
 messages_up_unwritten_expect      := half-spinor of another exchange delivered
@@ -113,13 +106,16 @@ messages_up_unwritten_threads     := 1
 
 messages_window_source            := link_messages.m
 messages_window_edit              := -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/'
-messages_window_expect            := half-spinor of another exchange delivered
-messages_window_threads           := 1
 
 messages_window_complete_source   := link_messages.m
 messages_window_complete_edit     := -e 's/^  RESET_AT_COMPLETE: false;/  RESET_AT_COMPLETE: true;/'
-messages_window_complete_expect   := half-spinor of another exchange delivered
-messages_window_complete_threads  := 1
+
+# The receive exchange bit from the end's own position alone, before a start
+messages_rx_bit_own_source        := link_messages.m
+messages_rx_bit_own_edit          := -e 's/^  RX_BIT_FROM_KEPT: true;/  RX_BIT_FROM_KEPT: false;/' \
+                                     -e 's/^  RESET_IN_WINDOW: false;/  RESET_IN_WINDOW: true;/'
+messages_rx_bit_own_expect        := half-spinor of another exchange delivered
+messages_rx_bit_own_threads       := 1
 
 pipeline_window_source            := link_pipeline.m
 pipeline_window_edit              := -e 's/base) < WINDOW;/base) <= WINDOW;/'
