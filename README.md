@@ -156,8 +156,8 @@ the miss stands), the sign-off command's lock, design, bench, coverage and mutan
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 13.3 minutes at commit
-b3ebaf7 (`ci: 9 passed, 0 failed`), at low priority; the commit after it changes this README alone.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 13.7 minutes at commit
+4cb91df (`ci: 10 passed, 0 failed`); the commit after it changes this README alone.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
