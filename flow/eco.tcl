@@ -17,6 +17,8 @@ set drc_file   $build_dir/reports/15_eco.drc.rpt
 file delete $drc_file
 
 source tools/routed_repair.tcl
+source flow/eco_edit.tcl
+source flow/port_buffers.tcl
 
 proc extract_for_timing {} {
   global build_dir corners rules_file
@@ -112,13 +114,34 @@ if {[info exists eco_margins_again] && $eco_margins_again} {
   file delete $trim_drc_file
   source flow/hold_trim_eco.tcl
   extract_for_timing
+  # The routing of each pass's delay cells can move other SRAM inputs under
+  # the margin, so the SRAM pass runs until one finds none, three at most.
   if {[info exists sram_hold_margin]} {
-    set sram_drc_file $build_dir/reports/15_eco.sram_hold_again.drc.rpt
-    file delete $sram_drc_file
-    source flow/sram_hold_eco.tcl
+    for {set sram_round 1} {$sram_round <= 3} {incr sram_round} {
+      extract_for_timing
+      set sram_report_name 15_eco.sram_hold_again$sram_round
+      set sram_drc_file $build_dir/reports/$sram_report_name.drc.rpt
+      file delete $sram_drc_file
+      source flow/sram_hold_eco.tcl
+      if {[llength $sram_pins] == 0} break
+    }
   }
   puts "eco: hold trim and SRAM hold cells again after the repair"
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The routed repair may remove a port's buffer (flow/port_buffers.tcl).
+set port_drc_file $build_dir/reports/15_eco.port_buffers.drc.rpt
+file delete $port_drc_file
+set unbuffered [unbuffered_inputs]
+if {[llength $unbuffered] > 0} {
+  set locked [eco_edit_begin]
+  set nets [buffer_inputs $unbuffered]
+  eco_edit_end $locked $nets $port_drc_file
+}
+puts "eco: [llength $unbuffered] input ports buffered again"
 
 # ----------------------------------------------------------------------------
 # Timing after, router markers and antennas
@@ -137,7 +160,8 @@ close $summary
 set markers 0
 foreach file [list $drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.hold_trim*.drc.rpt] \
                  {*}[glob -nocomplain $build_dir/reports/15_eco.sram_hold*.drc.rpt] \
-                 {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt]] {
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt] \
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.port_buffers.drc.rpt]] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/backend.tcl
+source flow/port_buffers.tcl
 load_backend_stage 12_hold_repair
 
 set block [ord::get_db_block]
@@ -127,6 +128,11 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# The setup repair may remove a port's buffer (flow/port_buffers.tcl).
+set unbuffered [unbuffered_inputs]
+if {[llength $unbuffered] > 0} {
+  buffer_inputs $unbuffered
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file \
   -guide_file $build_dir/13_route_global.guide

@@ -19,7 +19,10 @@ proc on_sram {pin} {
   expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
 }
 
-set sram_report [open $build_dir/reports/15_eco.sram_hold.rpt w]
+if {![info exists sram_report_name]} {
+  set sram_report_name 15_eco.sram_hold
+}
+set sram_report [open $build_dir/reports/$sram_report_name.rpt w]
 puts $sram_report [format "%-64s %9s %9s %s" pin hold_ps setup_ps cells]
 set sram_pins {}
 foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 20000 -endpoint_path_count 1 \
