@@ -29,7 +29,7 @@ STAGE_HOOKS_eco   := tools/routed_repair.tcl
 STAGE_HOOKS_clock_spine := tools/extraction_estimates.tcl
 STAGE_SOURCES_clock_tree := flow/clock_structure.tcl
 STAGE_SOURCES_route_global := flow/port_buffers.tcl
-STAGE_SOURCES_eco := flow/port_buffers.tcl flow/sram_hold_eco.tcl flow/hold_trim_eco.tcl flow/clock_balance_eco.tcl flow/clock_sinks.tcl flow/bus_strip_eco.tcl flow/bus_nets.tcl flow/eco_edit.tcl
+STAGE_SOURCES_eco := flow/port_buffers.tcl flow/slew_split_eco.tcl flow/sram_hold_eco.tcl flow/hold_trim_eco.tcl flow/clock_balance_eco.tcl flow/clock_sinks.tcl flow/bus_strip_eco.tcl flow/bus_nets.tcl flow/eco_edit.tcl
 STAGE_SOURCES_final := flow/clock_sinks.tcl
 
 # A level may run a script of its own for a stage: the top builds its clock

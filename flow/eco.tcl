@@ -19,6 +19,7 @@ file delete $drc_file
 source tools/routed_repair.tcl
 source flow/eco_edit.tcl
 source flow/port_buffers.tcl
+source flow/slew_split_eco.tcl
 
 proc extract_for_timing {} {
   global build_dir corners rules_file
@@ -144,6 +145,17 @@ if {[llength $unbuffered] > 0} {
 puts "eco: [llength $unbuffered] input ports buffered again"
 
 # ----------------------------------------------------------------------------
+# Nets over the slew limit
+# ----------------------------------------------------------------------------
+# The routed repair can leave a long net over its slew limit
+# (flow/slew_split_eco.tcl).
+extract_for_timing
+set slew_drc_file $build_dir/reports/15_eco.slew_split.drc.rpt
+file delete $slew_drc_file
+set slew_split_nets [slew_split $build_dir/reports/15_eco.slew_split.rpt $slew_drc_file]
+puts "eco: $slew_split_nets nets over the slew limit split"
+
+# ----------------------------------------------------------------------------
 # Timing after, router markers and antennas
 # ----------------------------------------------------------------------------
 extract_for_timing
@@ -161,7 +173,8 @@ set markers 0
 foreach file [list $drc_file {*}[glob -nocomplain $build_dir/reports/15_eco.hold_trim*.drc.rpt] \
                  {*}[glob -nocomplain $build_dir/reports/15_eco.sram_hold*.drc.rpt] \
                  {*}[glob -nocomplain $build_dir/reports/15_eco.strip*.drc.rpt] \
-                 {*}[glob -nocomplain $build_dir/reports/15_eco.port_buffers.drc.rpt]] {
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.port_buffers.drc.rpt] \
+                 {*}[glob -nocomplain $build_dir/reports/15_eco.slew_split.drc.rpt]] {
   if {[file exists $file]} {
     set stream [open $file]
     incr markers [regexp -all -line {^\s*violation type:} [read $stream]]
