@@ -3472,6 +3472,17 @@ module hxu_tb;
   // run on xp as well.
   localparam int PLUS_LINK = 0;
 
+  // Every partition is a copy of its own, and a case on x reaches neither
+  // port of z. The cases that check the partner position at a clear run on
+  // zm and zp as well.
+  localparam int Z_MINUS_LINK = 5;
+  localparam int Z_PLUS_LINK  = 4;
+
+  // Partners on both links of the partition of link, loopback elsewhere
+  function automatic logic [7:0] partition_partners(input int link);
+    return 8'(3 << (link - link % 2));
+  endfunction
+
   task automatic wait_partner_received(input int link, input int count, input int limit_cycles);
     int limit;
     limit = edge_count + limit_cycles;
@@ -3954,7 +3965,7 @@ module hxu_tb;
   // Its start of n must be counted complete on the position of that request,
   // with no data flit of n, and both ends must then pair n+1. The second case
   // takes n = 3, so that the partner's position wraps to 0. Both cases run on
-  // xm and then on xp.
+  // xm, xp, zm and zp in turn.
   localparam int BOTH_CASES               = 2;
   localparam int BOTH_NUMBER [BOTH_CASES] = '{2, 3};
 
@@ -3970,7 +3981,7 @@ module hxu_tb;
 
     mask = 8'(1 << link);
     case_name = $sformatf("both_reset_answer_only on %s", LINK_NAME[link]);
-    node_bring_up(8'h03);
+    node_bring_up(partition_partners(link));
     node_origins(link, 64, 256);
     for (int n = 0; n < number; n++) node_plan(link, n, 8, 8);
     node_plan(link, number, AFTER_RECEIVE, AFTER_SEND);
@@ -4086,6 +4097,8 @@ module hxu_tb;
   task automatic test_both_reset_answer_only();
     for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(AFTER_LINK, BOTH_NUMBER[c]);
     for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(PLUS_LINK, BOTH_NUMBER[c]);
+    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(Z_MINUS_LINK, BOTH_NUMBER[c]);
+    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(Z_PLUS_LINK, BOTH_NUMBER[c]);
   endtask
 
   // ==========================================================================
