@@ -20,7 +20,7 @@ module hxu_tb;
   localparam int SEND_BOUND     = 7;
   localparam int RECEIVE_BOUND  = 6;
   localparam int EXCHANGE_BOUND = 300;
-  localparam int WATCHDOG       = 40000;
+  localparam int WATCHDOG       = 60000;
   localparam int RESET_CYCLES   = 16;
 
   localparam string LINK_NAME [8] = '{"xp", "xm", "yp", "ym", "zp", "zm", "tp", "tm"};
@@ -3472,12 +3472,6 @@ module hxu_tb;
   // run on xp as well.
   localparam int PLUS_LINK = 0;
 
-  // Every partition is a copy of its own, and a case on x reaches neither
-  // port of z. The cases that check the partner position at a clear run on
-  // zm and zp as well.
-  localparam int Z_MINUS_LINK = 5;
-  localparam int Z_PLUS_LINK  = 4;
-
   // Partners on both links of the partition of link, loopback elsewhere
   function automatic logic [7:0] partition_partners(input int link);
     return 8'(3 << (link - link % 2));
@@ -3964,8 +3958,9 @@ module hxu_tb;
   // unit may send one. The unit then only answers and never takes an answer.
   // Its start of n must be counted complete on the position of that request,
   // with no data flit of n, and both ends must then pair n+1. The second case
-  // takes n = 3, so that the partner's position wraps to 0. Both cases run on
-  // xm, xp, zm and zp in turn.
+  // takes n = 3, so that the partner's position wraps to 0. Every partition
+  // is a copy of its own, and a case on one link reaches no other copy, so
+  // both cases run on every link in turn.
   localparam int BOTH_CASES               = 2;
   localparam int BOTH_NUMBER [BOTH_CASES] = '{2, 3};
 
@@ -4095,10 +4090,9 @@ module hxu_tb;
   endtask
 
   task automatic test_both_reset_answer_only();
-    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(AFTER_LINK, BOTH_NUMBER[c]);
-    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(PLUS_LINK, BOTH_NUMBER[c]);
-    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(Z_MINUS_LINK, BOTH_NUMBER[c]);
-    for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(Z_PLUS_LINK, BOTH_NUMBER[c]);
+    for (int link = 0; link < 8; link++) begin
+      for (int c = 0; c < BOTH_CASES; c++) both_reset_answer_only(link, BOTH_NUMBER[c]);
+    end
   endtask
 
   // ==========================================================================
