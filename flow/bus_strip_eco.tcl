@@ -11,7 +11,7 @@
 # to 454.8 ps (runs/feedthrough_bus_pieces.txt). Each piece gets one repeater
 # (a) if it runs farther than bus_piece_limit pin to pin and its receiving
 # pin has less than the ECO's setup margin, or (b) if the slew at its
-# receiving pin at SS is over bus_eco_slew. The repeater stands at the free
+# receiving pin at SS is over its aim. The repeater stands at the free
 # top site, in a strip or a channel, that splits the piece into the two
 # shortest halves, and both halves are routed again. The repeaters carry the
 # bus plan's names, so the bus report and the cell classes count them as bus
@@ -104,6 +104,37 @@ proc split_site {from to} {
   return $best
 }
 
+# Input pin limits of the partitions' views at SS. A piece that ends on a pin
+# with a lower limit than the top's cells aims bus_eco_limit_share of it.
+proc view_input_limits {} {
+  global partition_views
+  set limits [dict create]
+  foreach {module view_dir} $partition_views {
+    set stream [open $view_dir/${module}_ss.lib]
+    set pin ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+      } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> value]} {
+        dict set limits $module/$pin $value
+        set pin ""
+      }
+    }
+    close $stream
+  }
+  return $limits
+}
+set view_limits [view_input_limits]
+
+proc piece_aim {receiver} {
+  global view_limits bus_eco_slew bus_eco_limit_share
+  set key [[[$receiver getInst] getMaster] getName]/[[$receiver getMTerm] getName]
+  if {[dict exists $view_limits $key]} {
+    return [expr {min($bus_eco_slew, $bus_eco_limit_share * [dict get $view_limits $key])}]
+  }
+  return $bus_eco_slew
+}
+
 # A top buffer to be upsized, with its line in the report
 proc upsize_entry {driver receiver slew} {
   global strip_report bus_eco_upsize
@@ -167,7 +198,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
       if {![[$driver_inst getMaster] isBlock] && [[$driver_inst getMaster] getName] eq $bus_repeater} {
         set receiver_name "[[$receiver getInst] getName]/[[$receiver getMTerm] getName]"
         set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
-        if {$slew > $bus_eco_slew} {
+        if {$slew > [piece_aim $receiver]} {
           lappend upsize [upsize_entry $driver $receiver $slew]
         }
       } elseif {[[$driver_inst getMaster] isBlock]} {
@@ -178,7 +209,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
         # twice its span round the crowded north band.
         set receiver_name "[[$receiver getInst] getName]/[[$receiver getMTerm] getName]"
         set slew [get_property [get_pins [sta_name $receiver_name]] slew_max]
-        if {$slew > $bus_eco_slew} {
+        if {$slew > [piece_aim $receiver]} {
           lappend reroute $net
           puts $strip_report [format "%-44s %-44s %8.1f %9s %9.1f %-6s" \
                                 [[$driver getInst] getName]/[[$driver getMTerm] getName] $receiver_name \
@@ -198,7 +229,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
     if {$piece_span > $bus_piece_limit && $slack < $eco_setup_margin} {
       set reason slack
       incr by_slack
-    } elseif {$slew > $bus_eco_slew} {
+    } elseif {$slew > [piece_aim $receiver]} {
       set reason slew
       incr by_slew
     } else {
@@ -210,7 +241,7 @@ for {set strip_round 1} {$strip_round <= $bus_eco_rounds} {incr strip_round} {
                           $driver_name $receiver_name $piece_span $slack $slew $reason $x $y]
   }
   puts $strip_report "\n$by_slack pieces over $bus_piece_limit um under the $eco_setup_margin ps setup margin,\
-    $by_slew more over $bus_eco_slew ps of slew at SS"
+    $by_slew more over $bus_eco_slew ps of slew at SS or their pins' aims"
 
   # Scan enable pins of the partitions
   # The top's repair sizes the buffer in front of each partition's scan_en

@@ -165,12 +165,14 @@ set bus_site_margin    2.0
 set bus_slew_limit     320.0
 
 # The ECO stage puts one more repeater on each bus piece whose receiving pin
-# reads more slew at SS than this (flow/bus_strip_eco.tcl). The memory
-# partition's view limits its bus inputs to 305.8 ps, under the 320 ps of the
-# top's cells, and this is 10% under that. In the release 1.1 build the
-# flow's extraction read the worst piece at 477.9 ps and sign-off at
-# 454.8 ps, so the flow's reading errs on the safe side.
-set bus_eco_slew       275.0
+# reads more slew at SS than this (flow/bus_strip_eco.tcl), or more than this
+# share of the pin's own limit in a partition's view. The views limit most bus
+# inputs to about 305 ps, and some return inputs of the memory partition to
+# 258.1 ps, where the flow read 257.7 ps and sign-off 266.3 ps (build of
+# commit dc8bdae). In the release 1.1 build the flow's extraction read the
+# worst piece at 477.9 ps and sign-off at 454.8 ps.
+set bus_eco_slew        275.0
+set bus_eco_limit_share 0.9
 
 # The partitions' scan_en pins have view limits from 272 ps (memory partition)
 # to 304 ps, so their top drivers aim lower than the bus pieces.
