@@ -17,31 +17,31 @@ hxu_link,wire_length_um,291294
 hxu_mem,bench_exchange_cycles,298
 hxu_mem,bench_receive_latency,5
 hxu_mem,bench_send_latency,5
-hxu_mem,cell_area_um2,8280.97
+hxu_mem,cell_area_um2,8289.36
 hxu_mem,core_area_um2,53833.4
 hxu_mem,die_area_um2,54885.6
 hxu_mem,excepted_endpoints,3072
 hxu_mem,exceptions,3
-hxu_mem,hold_slack_ns,-0.00127
+hxu_mem,hold_slack_ns,0.007513
 hxu_mem,max_delays_ns,0.1
 hxu_mem,period_ns,1
-hxu_mem,power_mw,132.108
-hxu_mem,setup_slack_ns,0.004284
+hxu_mem,power_mw,132.109
+hxu_mem,setup_slack_ns,0.001982
 hxu_mem,synth_cells,42817
 hxu_mem,timed_endpoints,52492
-hxu_mem,wire_length_um,979544
+hxu_mem,wire_length_um,979742
 hxu_top,bench_exchange_cycles,298
 hxu_top,bench_receive_latency,5
 hxu_top,bench_send_latency,5
-hxu_top,cell_area_um2,1858.38
+hxu_top,cell_area_um2,1869.43
 hxu_top,core_area_um2,135464
 hxu_top,die_area_um2,137550
 hxu_top,excepted_endpoints,0
 hxu_top,exceptions,1
-hxu_top,hold_slack_ns,0.009697
+hxu_top,hold_slack_ns,0.009194
 hxu_top,period_ns,1
-hxu_top,power_mw,357.404
-hxu_top,setup_slack_ns,0.081781
-hxu_top,synth_cells,4754
+hxu_top,power_mw,357.386
+hxu_top,setup_slack_ns,0.083292
+hxu_top,synth_cells,4755
 hxu_top,timed_endpoints,16016
-hxu_top,wire_length_um,1.02599e+06
+hxu_top,wire_length_um,1.0283e+06
