@@ -146,6 +146,13 @@ exchange_counts, hxu_link   GDS, sign-off       +9.9        0.0       +8.9      
 exchange_counts, hxu_mem    GDS, sign-off       +4.3        0.0       -1.3       0         0          8,281
 exchange_counts, hxu_top    GDS, sign-off       +81.8       0.0       +9.7       0         0          1,858
 exchange_counts, flat       flat, extracted     +32.0       0.0       +9.0       n/r       n/r        n/r
+port_buffer_signoff,        GDS, sign-off       +9.9        0.0       +8.9       0         0          6,774
+hxu_link
+port_buffer_signoff,        GDS, sign-off       +2.0        0.0       +7.5       0         0          8,289
+hxu_mem
+port_buffer_signoff,        GDS, sign-off       +83.3       0.0       +9.2       0         0          1,869
+hxu_top
+port_buffer_signoff, flat   flat, extracted     +32.0       0.0       +9.4       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -325,4 +332,5 @@ bus_slew_eco.rst                    bus pieces over the slew aim by ECO, feedthr
 release_1_1_signoff.rst             the clean make signoff of commit b8daab4, release 1.1 of record
 exchange_counts.rst                 the reset window cases, the message model and the exchange time, and a prototype
 exchange_counts_signoff.rst         the make signoff of commit 4652323, its verdicts and the memory partition's misses
+port_buffer_signoff.rst             port buffers, SRAM hold passes, slew splits and bus aims, make signoff of 9b5aa73
 ==================================  ======================================================================

@@ -81,7 +81,7 @@ section 6, where exchange_time passes.
 
 The release 1.2 RTL (commit 0ceac9c) was run against the same partner, with the node still on the rules of release
 1.2, before the bench was brought to exchange counts. The results of both RTLs are given in the following table.
-The figures of commit 2a65861 come from the simulator runs of its bench, with seeds 1 and 2, and those of
+The figures of commit 2a65861 come from the simulator runs of its bench, with simulator seeds 1 and 2, and those of
 exchange_time from ``make exchange-time-miss`` on that commit.
 
 =================================  ===========================================  =====================================
@@ -159,6 +159,18 @@ Timer            2         3         4         5         6         8
 With the timer at 2 the exchange holds 300 cycles up to a PHY latency and turnaround of 4. It does not at 6 and 8
 (weakness W-12 of the Cradock-HXU design review).
 
+A later run of exchange_time on the RTL of commit 2a65861, with a monitor of the transmitters, the memory
+partition's generators and the tracker added to a copy of the bench outside the project, shows where the 307 cycles
+at latency and turnaround 8 go. The start reaches the generators 5 cycles after the start packet is accepted, the
+first reads are granted 1 to 5 cycles later as the banks allow, and each port loads its first flit 6 cycles after
+its first read. Every x, y and z port then loads its 64 flits back to back, 256 cycles with no gap. The t ports
+carry 32 and finish early. After the last flit of a port is loaded, the partner's receive decision comes 16 cycles
+later, its acknowledgment-only flit 1 cycle after that, the decision of that acknowledgment 16 cycles later, and
+``fab_evt_done`` 5 edges after it, 38 cycles in all. The ports start and end up to 4 cycles apart, since the
+first reads wait for their banks. The acknowledgment and its status path thus hold 38 cycles of the tail, and the
+start, the bank wait and the link skew about 15 more. Only a done that does not wait for the round trip gains the
+7 cycles, as the prototype of section 6 does.
+
 6. Prototype without the acknowledgment wait
 ============================================
 
@@ -199,11 +211,21 @@ the link unreported sends no position to the memory partition, and survivor 26 l
 UP. both_reset_answer_only and one case of unit_reset_lost_ack now run on xp as well. A copy of the RTL with
 survivor 19 in ``u_port_p`` alone, outside the project, passed every bench entry before and fails the protocol
 entry now (``both_reset_answer_only on xp: unit not done with exchange 2 within 40 cycles of its start``), with
-seeds 1 and 2. The copy with survivor 26 passes every entry. Answers of one session carry the partner's position,
+simulator seeds 1 and 2. The copy with survivor 26 passes every entry. Answers of one session carry the partner's position,
 which can rise once, from p to p+1, only where a kept request position of p+1 counts the partner's part complete,
 and the unit's count is then already p+1, so no answer taken in UP finds a part open one exchange behind it or a
 later start that its position would count. Survivor 26 is listed as a survivor that no legal stimulus reaches, by
 that reasoning, which no proof has confirmed.
+
+The sign-off of the top then left survivors 4 and 105 in the same logic on ``u_link_z``, which no position case
+reached. Commit dc8bdae runs both_reset_answer_only on every link. Copies of the RTL with either survivor in one of
+``u_link_x``, ``u_link_y``, ``u_link_z`` or ``u_link_t`` alone, outside the project, pass the protocol entry before
+that commit and fail it after (``unit not done with exchange 2 within 40 cycles of its start`` on the -mu port, and
+``halo slot 64 holds flit 0 of the partner's exchange 3, expected flit 0 of its exchange 2`` on the +mu port), and
+the unmutated RTL passes all 12 entries. The case now takes 45,048 cycles, so the per-test watchdog is 60,000.
+
+The bench takes its stimulus data from its own ``+seed`` argument, 1 unless given, and not from the simulator's
+seed. The runs of this record given with simulator seeds 1 and 2 therefore ran the same stimulus twice.
 
 8. Not checked
 ==============
