@@ -367,7 +367,7 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
 the RTL of release 1.0 and are closed by the RTL of release 1.1. W-10 is the part of DR-32 and DR-33 that the
 repair of section 8 left open, and DR-38 of section 9 closes it. W-12 and W-13 are the weaknesses that section 9
-leaves.
+leaves, and W-14 was found in the runs of its mutants.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -512,6 +512,13 @@ W-13   A part counted complete on a    minor     None yet. Acknowledging a flit 
        halo writes can miss its slot,
        which then keeps an older
        half-spinor.
+W-14   The bench takes its stimulus    minor     None yet. The bench could take  every bench run           Open. Found by a
+       data from its own +seed                   its seed from the simulator                               mutant run, not
+       argument, 1 unless given, and             when no +seed is given.                                   changed.
+       not from the simulator's
+       seed, so runs with two
+       simulator seeds repeat the
+       same stimulus.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 7. Review of the far-bit and clock-spine revision
@@ -741,9 +748,9 @@ DR-39  The exchange took 302, 304 and  serious   The acknowledgment-only timer  
 9.1 States
 ----------
 
-The states below are those of the build of commit 4652323, the clean ``make signoff`` of the run record Exchange
-counts: clean make signoff, with the testbench runs and the message model of the run record Exchange counts. They are
-listed in the following table.
+The states below are those of the build of commit 9b5aa73, the ``make signoff`` of the run record Port buffers, SRAM
+hold passes and slew splits, with the testbench runs and the message model of the run record Exchange counts. Every
+level reads SIGNOFF PASS there. They are listed in the following table.
 
 =====  ==========================================================================================================
 ID     State
@@ -759,12 +766,11 @@ DR-39  Partly closed. The exchange takes 298 cycles at PHY latency 2 and 300 at 
        4, and 302 and 307 at 6 and 8. The rest is weakness W-12, kept in CI as the listed miss of
        ``make exchange-time-miss``.
 W-6    Open. In this build the link partition catches 26 of 30 mutants and 18 of 20 control mutants, the memory
-       partition 26 and 18, and the top 28 and 17. No test catches survivors 8, 11, 20 and 26 of the link
+       partition 26 and 18, and the top 29 and 18. No test catches survivors 8, 11, 20 and 26 of the link
        partition and its control survivors 90 and 91, survivors 14, 16, 17 and 29 of the memory partition and its
-       control survivors 97 and 102, or survivors 4 and 5 of the top and its control survivors 91, 105 and 106.
-       Survivor 26 of the link partition lies in the logic of this work, and no legal stimulus reaches it by the
-       reasoning of the run record Exchange counts, section 7, which no proof has confirmed. Survivors 4 and 105 of
-       the top lie in it too, on the ports of ``u_link_z``, which no position case reaches; they need the position
-       cases on more links.
+       control survivors 97 and 102, or survivor 5 of the top and its control survivors 91 and 106. Survivor 26
+       of the link partition lies in the logic of this work, and no legal stimulus reaches it by the reasoning of
+       the run record Exchange counts, section 7, which no proof has confirmed. Survivors 4 and 105 of the top,
+       in the same logic on ``u_link_z``, are caught since both_reset_answer_only runs on every link.
 =====  ==========================================================================================================
 

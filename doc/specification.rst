@@ -177,7 +177,7 @@ full rate out of 4.
 --------------------
 
 The bench check of sign-off ran the runs of section 13 on the RTL of commit 2a65861, with the testbench of commit
-4652323, at every level and gave the figures in the following table. The gate simulation group of each level's
+dc8bdae, at every level and gave the figures in the following table. The gate simulation group of each level's
 sign-off runs the same bench on that level's synthesized and final netlists, with the other levels as RTL.
 
 =====================  ========  =====  ==========================================================
@@ -201,24 +201,23 @@ interface specification, section 4), which took the exchange from 283 to 299 cyc
 crosses the PHY twice, so the exchange exceeds 300 cycles with a PHY latency and turnaround above 4. The
 acknowledgment-only timer of 2 cycles holds it at 300 with 4 (run record Exchange counts, section 5).
 
-The layout figures of the build of commit 4652323 are given in the following table. They come from the run record
-Exchange counts: clean make signoff of commit 4652323, and the README's table of targets gives the rest.
+The layout figures of the build of commit 9b5aa73 are given in the following table. They come from the run record
+Port buffers, SRAM hold passes and slew splits, and the README's table of targets gives the rest.
 
 ==================================  ======================  ==================  ===================================
 Figure                              Measured                Limit               Run
 ==================================  ======================  ==================  ===================================
 link partition, setup and hold      +9.9 ps, +8.9 ps        0                   the partition's sign-off
-memory partition, setup and hold    +4.3 ps, -1.3 ps        0                   the same (hold missed on one SRAM
-                                                                                data input)
-top, setup and hold                 +81.8 ps, +9.7 ps       0                   the same, partitions by their views
-flat setup, least over crossings    +82.7 ps (link ports)   0                   flat timing of the routed levels
+memory partition, setup and hold    +2.0 ps, +7.5 ps        0                   the same
+top, setup and hold                 +83.3 ps, +9.2 ps       0                   the same, partitions by their views
+flat setup, least over crossings    +84.1 ps (link ports)   0                   flat timing of the routed levels
 flat setup, least inside a level    +32.0 ps (links)        0                   the same
-flat hold, least                    +9.0 ps (inside the     0                   the same
-                                    memory partition)
-unit insertion delay and skew       377.7 ps, 49.0 ps (SS)  595 ps, 100 ps      the same
-                                    259.1 ps, 39.4 ps (FF)
-partitions' mean arrivals           12.3 ps (SS),           20 ps               the same
-                                    5.5 ps (FF)
+flat hold, least                    +9.4 ps (inside the     0                   the same
+                                    top)
+unit insertion delay and skew       380.6 ps, 50.2 ps (SS)  595 ps, 100 ps      the same
+                                    263.0 ps, 41.6 ps (FF)
+partitions' mean arrivals           16.3 ps (SS),           20 ps               the same
+                                    9.9 ps (FF)
 ==================================  ======================  ==================  ===================================
 
 4. Loops and buffer depths
@@ -1251,8 +1250,8 @@ partner_reset_lost_ack    the partner reset after the unit's done while the part
                           with the partner's next exchange sent during the reset
 both_reset_answer_only    the partner one exchange ahead, then both ends reset with the unit's counts written
                           late, so that the unit only answers; its start of that exchange must be counted complete
-                          on the request's position; on xm and on xp, and the case of unit_reset_lost_ack with its
-                          answer in flight on xp as well
+                          on the request's position; on every link in turn, and the case of unit_reset_lost_ack
+                          with its answer in flight on xp as well
 answer_before_count       answers of the partner reaching the unit after a second unit reset and before its counts
                           are written; the link must stay DOWN until the write and come up on a new request
 exchange_time             the workload as the first exchange after reset at PHY latency 2 and at latency and

@@ -11,7 +11,7 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.68 um) of the build of commit 4652323 below, with the placed cells
+The picture shows the top (692.32 x 198.68 um) of the build of commit 9b5aa73 below, with the placed cells
 of every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
 image-contents`, from the merged GDS). The feedthrough repeaters stand in the memory partition's north band over
 its middle column. The placement pictures of earlier builds (`doc/images/<level>_layout.png`) and the routed
@@ -25,21 +25,21 @@ is bit 0 of that count, and the init requests and answers carry each end's posit
 partner is one exchange ahead counts the open part of the link as complete, with no event and no flit, so both
 ends go on with the same exchange. The acknowledgment-only timer is 2 cycles. Done still waits for the
 acknowledgment of every half-spinor, so the exchange holds 300 cycles up to a PHY latency and credit turnaround of
-4, and takes 302 and 307 cycles at 6 and 8 (weakness W-12, a listed miss). The design is not signed off, as listed
-below: the memory partition misses hold by 1.3 ps on one SRAM input and lacks one port buffer, so it and the top
-read SIGNOFF FAIL, and the flat check's budget verdict fails, as in release 1.2.
+4, and takes 302 and 307 cycles at 6 and 8 (weakness W-12, a listed miss). Every level reads SIGNOFF PASS in the
+build below. The sign-off summary fails only on the flat check's budget verdict, as in release 1.2.
 
 ## Targets and results
 
-Every figure below comes from the build of `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit
-4652323, on a build folder that was empty when the flows of commit 2a65861 (whose RTL, constraints and flow later
-commits do not change) built it, with the locked limits beside the checkout, unless its row names another run. The
-sign-off run took 104 minutes: the link partition 11, the memory partition 63 and the top 28, then the project's
-checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem FAIL, hxu_top FAIL, check-hxu_link
-pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`.
-The run is recorded in `runs/exchange_counts_signoff.rst`, with excerpts of the sign-off reports in
-`runs/signoff/ec_*.txt`, and the RTL, testbench and model runs in `runs/exchange_counts.rst`. Later commits change
-documents, run records, the Murphi models and the pending list.
+Every figure below comes from `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit 9b5aa73, with the
+locked limits beside the checkout, unless its row names another run. The RTL is that of commit 2a65861. The build
+folder was empty when the flows of that commit built it; the flows of commits 8e60d94 and a8579c7 then rebuilt the
+partitions from their global route stage, and those of commit 9b5aa73 the top from synthesis and the partitions'
+ECO stage, each stage run again only where its inputs' content had changed. The link partition's databases came
+out the same at each step, byte for byte. A build of commit 9b5aa73 on an empty folder was not run. The sign-off
+run took 110 minutes: the link partition 12, the memory partition 67 and the top 28, then the
+project's checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top PASS, check-hxu_link pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`. The run is recorded in `runs/port_buffer_signoff.rst`, with
+excerpts of the sign-off reports in `runs/signoff/pb_*.txt`, and the RTL, testbench and model runs in
+`runs/exchange_counts.rst`. Later commits change documents and run records alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,27 +49,27 @@ documents, run records, the Murphi models and the pending list.
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | the same |
 | Link protocol cases: a lost beat, partner resets across exchanges, an exchange with no flit, resets of either end between the two ends' completion, both ends reset | recovered, halos of the same exchange at both ends, no hang | 11 of 11 pass; the three cases of the reset window failed on the RTL of release 1.2 | the same, run records Protocol cases and Exchange counts |
 | Link resets around a start (W-7, W-8, W-9) | every edge from 6 before to 6 after | 26 of 26 cases, at once and with the restart 80 cycles later | link_reset_window in the same runs |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +9.9 ps; memory +4.3 ps; top +81.8 ps | whole sign-off of every level |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +8.9 ps; memory -1.3 ps on one SRAM data input (missed); top +9.7 ps | the same |
-| Port buffers | a buffer between every port and its logic | link and top met; memory missed on `sts_link_acked[2]` | sign-off electrical |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +216.6 ps, return +219.4 ps, scan +114.6 ps, link ports +82.7 ps; hold +46.4 ps least); inside every level met (top +60.6 ps, memory +54.3 ps, links +32.0 ps; hold +9.0 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
-| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; the top's shares of the spinor (364.9 ps) and return (326.0 ps) crossings against 285 ps, the spinor destination share 307.5 ps against 300 ps, the top's wire from its registers 389.0 ps against 300 ps and to them 682.9 ps against 585 ps, the link ports' top shares 41.1 and 95.5 ps against 30 ps; FLAT BUDGETS FAIL, 7 shares over | the same |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 377.7 ps, 49.0 ps at SS; 259.1 ps, 39.4 ps at FF | the same |
-| Partitions' mean register arrivals | within 20 ps | 12.3 ps at SS, 5.5 ps at FF | the same |
-| Memory partition's tree at SS | 300 ps | 273.7 to 305.4 ps (skew 31.7 ps), over by 5.4 ps | flow report, final stage |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +9.9 ps; memory +2.0 ps; top +83.3 ps | whole sign-off of every level |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +8.9 ps; memory +7.5 ps; top +9.2 ps | the same |
+| Port buffers | a buffer between every port and its logic | met at every level | sign-off electrical |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +215.6 ps, return +184.7 ps, scan +115.6 ps, link ports +84.1 ps; hold +43.5 ps least); inside every level met (top +55.9 ps, memory +45.6 ps, links +32.0 ps; hold +9.4 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
+| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; the top's shares of the spinor (370.4 ps) and return (351.3 ps) crossings against 285 ps, the destination shares of the spinor (300.6 ps) and return (303.9 ps) crossings against 300 ps, the top's wire from its registers 342.9 ps against 300 ps and to them 667.4 ps against 585 ps, the link ports' top shares 33.9 and 96.8 ps against 30 ps; FLAT BUDGETS FAIL, 8 shares over | the same |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 380.6 ps, 50.2 ps at SS; 263.0 ps, 41.6 ps at FF | the same |
+| Partitions' mean register arrivals | within 20 ps | 16.3 ps at SS, 9.9 ps at FF | the same |
+| Memory partition's tree at SS | 300 ps | 275.3 to 302.8 ps (skew 27.5 ps), over by 2.8 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | met at every level and corner | sign-off electrical |
 | Static IR drop, partitions | 0.5% | link 0.44%; memory 0.24% (VDD) | whole sign-off |
 | Static IR drop, top with partitions at their own power | 2.5% | VDD 2.13%, VSS 2.20% (five bump rows on each rail) | the same |
-| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 5.49%, memory 21.38%, top 4.89%, unit 9.00% | `make slvt-final` in the same run |
-| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,952.0 ps at SS (`u_link_t/spn_data_q[42]/SE`), 286.6 ps to spare at two cycles | `make scan-enable` in the same run |
+| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 5.49%, memory 21.13%, top 4.29%, unit 8.92% | `make slvt-final` in the same run |
+| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,766.0 ps at SS (`u_link_t/spn_data_q[41]/SE`), 473.9 ps to spare at two cycles | `make scan-enable` in the same run |
 | DRC and LVS of the merged GDS | clean | pass at every level | sign-off |
 | Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.45%, memory 52.43% | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,550 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.48:1, 11.23 to 11.66 um | floorplan check |
-| Bus pieces between two drivers | at most 160 um of span | at most 163.2 um; 0 of 6,457 pieces over 320 ps at the flow's extraction, up to 274.3 ps | bus report, final stage |
+| Bus pieces between two drivers | at most 160 um of span | at most 163.2 um; 0 of 6,479 pieces over 320 ps at the flow's extraction, up to 274.7 ps | bus report, final stage |
 | Router markers after detailed route | 0 | 0 at every level | flow |
 | Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS within 0.05 ps of sign-off's, hold at FF up to 4.6 ps apart (build of commit 66df4b0); not run on this build | `make handoff` on the build of commit 27053bd, `runs/handoff_sdc.rst` |
-| Sign-off | SIGNOFF PASS at every level | `hxu_link` SIGNOFF PASS; `hxu_mem` SIGNOFF FAIL (slack, electrical); `hxu_top` SIGNOFF FAIL on levels alone, for the memory partition; lock compared (`runs/signoff/ec_*.txt`) | `make signoff` at commit 4652323 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `hxu_link`, `hxu_mem` and `hxu_top`, lock compared (`runs/signoff/pb_*.txt`) | `make signoff` at commit 9b5aa73 |
 
 ## Cells by class
 
@@ -79,13 +79,14 @@ stage of the build above holds the following cells.
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
 | `hxu_link` (each of 4) | 40,133 | 367 | 4,556 | 904 | 1,005 | 0 | 46,965 | 6 |
-| `hxu_mem` | 42,920 | 483 | 6,154 | 2,921 | 5,215 | 0 | 57,693 | 24 |
-| `hxu_top` (own cells) | 4,754 | 120 | 2,052 | 1,684 | 1,479 | 3,277 | 13,366 | 5 partitions |
+| `hxu_mem` | 42,923 | 483 | 6,344 | 2,921 | 5,202 | 0 | 57,873 | 24 |
+| `hxu_top` (own cells) | 4,755 | 130 | 1,997 | 1,684 | 1,548 | 3,299 | 13,413 | 5 partitions |
 
-The whole design holds 258,919 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
-requirements' estimate. Logic from synthesis is 208,206 of them, the memory partition's 768 feedthrough repeaters
+The whole design holds 259,146 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 208,210 of them, the memory partition's 768 feedthrough repeaters
 among them; hold buffers for the partitions' -40 ps minimum input delay are the largest growth. The top's bus
-repeaters are the plan's and the ECO stage's strip repeaters.
+repeaters are the plan's and the ECO stage's strip repeaters. The memory partition's port buffer and slew
+split repeaters of the ECO stage count as logic there.
 
 ## Hand-off
 
@@ -113,9 +114,10 @@ the testbench, whose twelve entries pass at every level on the RTL and the netli
 the eleven protocol and reset cases among them; constraints of both modes at every level, and a hand-off SDC of
 each that reads alone; scan chains at every level, and the settling of `scan_en` held to 2 cycles; the SLVT share
 on the final database of every level; every level at the outline that its starting utilization gives, routed with
-0 router markers to GDS, with LEF and Liberty views one corner a session; the link partition signed off whole
-(SIGNOFF PASS, lock compared), and every group of the memory partition and the top but those listed below; the top's
-bus slews, with the routed top's ECO stage repeating every bus piece over the slew
+0 router markers to GDS, with LEF and Liberty views one corner a session; every level signed off whole (SIGNOFF
+PASS, lock compared), with the port buffers kept after each repair, SRAM hold passes until none is left under the
+margin, long nets over the slew limit split, and the top's bus pieces aimed under the partitions' own pin limits;
+the top's bus slews, with the routed top's ECO stage repeating every bus piece over the slew
 aim and routing again those that the memory partition drives; the top's own registers and the partition clock pins
 on a designed spine; flat timing of every crossing and inside every level with every tree propagated, and the
 unit's clock window, insertion delay and mean spread at both corners; the flat check's budget verdict and the
@@ -123,30 +125,32 @@ sign-off summary line, each seen to fail on a broken case.
 
 Open, each with its figure and cause in `signoff/pending`, the review table and the run records:
 
-- The memory partition's sign-off (SIGNOFF FAIL): hold -1.3 ps at FF on one SRAM data input, and the input port
-  `sts_link_acked[2]` meeting logic with no buffer, since the setup repair of the global route stage removed the
-  hold cell that buffered it. The top fails only its levels group, for the memory partition. The fixes, the port
-  buffers kept out of that repair and a larger SRAM hold margin, change a stage that every level runs and were not
-  run (`runs/exchange_counts_signoff.rst`, section 3).
-- The memory partition's tree at SS: 273.7 to 305.4 ps in the final stage against its 300 ps budget (264.0 to 295.0
-  ps in release 1.2).
-- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 7
-  shares are over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with setup slack to spare. A
+- The memory partition's tree at SS: 275.3 to 302.8 ps in the final stage against its 300 ps budget (264.0 to 295.0
+  ps in release 1.2). Flat clock timing of the unit passes.
+- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 8
+  shares are over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with setup slack to spare. The
+  eighth, the return crossing's destination share at 303.9 ps against 300 ps, came with the memory partition's new
+  layout. A
   station beside `u_mem` and the top's status registers placed by their partitions are the fixes left.
 - The exchange time at a PHY latency and credit turnaround of 6 and 8 (weakness W-12): 302 and 307 cycles against
   300, since done waits for the acknowledgment round trip. `make exchange-time-miss` keeps the run in CI as a
   listed miss. A prototype without the wait met 289 cycles at 8 but needs about 1.3% more link area than the
-  outline holds at 54%, and left the half-spinors still in staging at done unprotected (`runs/exchange_counts.rst`, section 6).
+  outline holds at 54%, and left the half-spinors still in staging at done unprotected (`runs/exchange_counts.rst`,
+  sections 5 and 6). At latency 8 the links carry data for 256 cycles without a gap, and the acknowledgment round trip and
+  status path after a port's last flit take 38 cycles, so no change short of that rule gains the 7 cycles.
 - Weakness W-13: a part counted complete on a partner's answer relies on the halos that the reset end took before
   its reset, and a flit acknowledged in the last cycles before that reset, whose return waits behind contended halo
   writes, can miss its slot. Found by reasoning, not tested.
 - The early IR estimate (`ir_estimate_top`) was not run on this build (`runs/ir_estimate_midpoint.rst`).
 - Mutant survivors that no test catches, at every level (review table, W-6), survivor 26 of the link partition
-  among them, which by reasoning no legal stimulus reaches (`runs/exchange_counts.rst`, section 7).
+  among them, which by reasoning no legal stimulus reaches (`runs/exchange_counts.rst`, section 7). The top's
+  survivors 4 and 105 of the last build are caught now, on every link partition copy.
+- Weakness W-14: the bench takes its stimulus data from its own `+seed` argument, 1 unless given, and not from the
+  simulator's seed, so runs with two simulator seeds repeat the same stimulus.
 - `signoff run --release` was not run, since the summary line fails on the flat budgets.
 
 The review table's findings and weaknesses are in `doc/design_review.rst`; DR-38 and DR-39 are the findings of this
-work.
+work, and W-12 to W-14 its weaknesses.
 
 ## Building and testing
 
@@ -156,8 +160,9 @@ the miss stands), the sign-off command's lock, design, bench, coverage and mutan
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 13.7 minutes at commit
-4cb91df (`ci: 10 passed, 0 failed`); the commit after it changes this README alone.
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 28.9 minutes at commit
+9b5aa73, beside a sign-off run on the same machine (`ci: 10 passed, 0 failed`); the commits after it change
+documents and run records alone.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
 each flow step, and their versions, are listed in `tools/README.rst`.
