@@ -36,10 +36,12 @@ folder was empty when the flows of that commit built it; the flows of commits 8e
 partitions from their global route stage, and those of commit 9b5aa73 the top from synthesis and the partitions'
 ECO stage, each stage run again only where its inputs' content had changed. The link partition's databases came
 out the same at each step, byte for byte. A build of commit 9b5aa73 on an empty folder was not run. The sign-off
-run took 110 minutes: the link partition 12, the memory partition 67 and the top 28, then the
-project's checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top PASS, check-hxu_link pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`. The run is recorded in `runs/port_buffer_signoff.rst`, with
-excerpts of the sign-off reports in `runs/signoff/pb_*.txt`, and the RTL, testbench and model runs in
-`runs/exchange_counts.rst`. Later commits change documents and run records alone.
+run took 110 minutes: the link partition 12, the memory partition 67 and the top 28, then the project's checks,
+and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top PASS, check-hxu_link pass,
+check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`. The
+run is recorded in `runs/port_buffer_signoff.rst`, with excerpts of the sign-off reports in
+`runs/signoff/pb_*.txt`, and the RTL, testbench and model runs in `runs/exchange_counts.rst`. Later commits change
+documents and run records alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
