@@ -171,4 +171,19 @@ ports' top shares 33.9 and 96.8 ps against 30 ps. Every crossing meets with setu
 
 A build of commit 9b5aa73 on an empty folder was not run. The partitions' databases come from the earlier flows on
 the same folder, with each stage run again where its inputs' content changed, and the ECO stages of commit 9b5aa73
-gave them byte for byte. ``signoff run --release`` and the early IR estimate were not run on this build.
+gave them byte for byte. ``signoff run --release`` and the early IR estimate were not run on this build. The top's
+hand-off comparison did not finish (section 8).
+
+8. Hand-off
+===========
+
+``make handoff`` then ran on the same build folder at commit 7225c74, whose design and flow equal commit 9b5aa73.
+Every level's SDC of both modes read alone with 0 faults, and the manifests are in
+``runs/handoff_manifests_pb.txt``. ``make handoff-compare`` compared the port slacks of the hand-off SDC with those
+of sign-off's constraints. It was run under a 20-minute time-out, which stopped it in the top's comparison.
+
+.. code-block:: text
+
+   HANDOFF SDC MATCHES at SS: hxu_link, at FF up to 0.17 ps apart
+   HANDOFF SDC MATCHES at SS: hxu_mem, at FF up to 5.18 ps apart
+   make: *** [flow/handoff.mk:143: handoff-compare-hxu_top] Terminated

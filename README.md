@@ -70,7 +70,7 @@ documents and run records alone.
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.48:1, 11.23 to 11.66 um | floorplan check |
 | Bus pieces between two drivers | at most 160 um of span | at most 163.2 um; 0 of 6,479 pieces over 320 ps at the flow's extraction, up to 274.7 ps | bus report, final stage |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS within 0.05 ps of sign-off's, hold at FF up to 4.6 ps apart (build of commit 66df4b0); not run on this build | `make handoff` on the build of commit 27053bd, `runs/handoff_sdc.rst` |
+| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS equal to sign-off's at both partitions, hold at FF up to 0.17 ps (link) and 5.18 ps (memory) apart; the top's comparison stopped at a 20-minute time-out | `make handoff` and `make handoff-compare` on this build, `runs/port_buffer_signoff.rst`, section 8 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `hxu_link`, `hxu_mem` and `hxu_top`, lock compared (`runs/signoff/pb_*.txt`) | `make signoff` at commit 9b5aa73 |
 
 ## Cells by class
@@ -97,8 +97,9 @@ places and orientations), the LEF abstract, Liberty at SS, TT and FF written one
 netlist, SPEF of each corner and the SDC of both modes, with a manifest of each file's checksum, size, generator and
 commit. Each SDC has every sourced file and the bus loads written in, and counts the port budgets from the register
 that sign-off's timing session at SS took as its reference. It reads alone in a fresh timing session, which `make
-handoff` checks, so it is exact at SS and up to 4.6 ps apart from sign-off at FF, where sign-off takes another
-register. The manifests of the release build's hand-off are `runs/handoff_manifests_r12.txt`. Every Liberty view
+handoff` checks, so it is exact at SS and up to 5.2 ps apart from sign-off at FF, where sign-off takes another
+register. The manifests of this build's hand-off are `runs/handoff_manifests_pb.txt`, and those of the release build's
+`runs/handoff_manifests_r12.txt`. Every Liberty view
 rests on the SRAMs' and register files' typical-only models, derated 10% each way, so every timing figure of a path
 through a macro, and the partitions' and the top's macro power and IR drop, are estimates. The top's sign-off
 checks each partition's LEF and Liberty against its layout in its macros and corners groups. The bus plan with its
