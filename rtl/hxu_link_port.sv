@@ -43,7 +43,7 @@ module hxu_link_port
   logic [1:0]          state;
   logic                confirm_owed, confirm_sent;
   logic                got_request, got_answer, got_confirm, got_data;
-  logic [SEQ_BITS-1:0] expected, ack_value;
+  logic [SEQ_BITS-1:0] acknowledge, ack_value;
   logic                ack_valid, ack_nak, nak_request, duplicate;
   logic                rx_busy;
   logic                init_clear;

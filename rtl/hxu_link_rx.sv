@@ -28,7 +28,7 @@ module hxu_link_rx
   output logic                 got_data,
   output logic [1:0]           init_position,
 
-  output logic [SEQ_BITS-1:0]  expected,
+  output logic [SEQ_BITS-1:0]  acknowledge,
   output logic                 ack_valid,
   output logic [SEQ_BITS-1:0]  ack_value,
   output logic                 ack_nak,
@@ -107,11 +107,12 @@ module hxu_link_rx
   // so the CRC tree never drives the buffer's shift. Any good flit found while
   // hunting sets the framing, because a lost beat moves the partner's framing
   // and an UP partner sends no init flit to realign on.
+  logic [SEQ_BITS-1:0] expected;
   logic                hunting, hunt_pending, hunt_take, hunt_hold;
   logic [1:0]          phase;
   logic                nak_pending, rx_exch, rx_started, exch_now;
 
-  logic                held, held_exch, release_held;
+  logic                held, held_exch, release_held, counted;
   logic                evaluate, at_frame, take, bad, clear_now;
   logic                data_open, in_order, is_duplicate, deliver, hold, raise_nak;
   logic [SEQ_BITS-1:0] distance;
@@ -218,6 +219,18 @@ module hxu_link_rx
       end
     end
   end
+
+  // A delivered flit is acknowledged only once the return path has taken it.
+  // A unit reset then cuts no halo write that an acknowledgment has covered.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now) begin
+      counted <= 1'b0;
+    end else if (deliver || release_held) begin
+      counted <= 1'b1;
+    end
+  end
+
+  assign acknowledge = expected - SEQ_BITS'(rx_valid && !rx_ready && counted);
 
   always_ff @(posedge clk) begin
     if (evaluate) begin

@@ -22,7 +22,7 @@ module hxu_link_tx
   input  logic [HALF_BITS-1:0] stage_data,
   output logic                 stage_pop,
 
-  input  logic [SEQ_BITS-1:0]  expected,
+  input  logic [SEQ_BITS-1:0]  acknowledge,
   input  logic                 ack_valid,
   input  logic [SEQ_BITS-1:0]  ack_value,
   input  logic                 ack_nak,
@@ -131,7 +131,7 @@ module hxu_link_tx
   assign outstanding = next_seq - base;
   assign replay_pending = send_ptr != next_seq;
   assign window_open = !outstanding[SEQ_BITS-1];
-  assign ack_owed = expected != acked || duplicate_owed;
+  assign ack_owed = acknowledge != acked || duplicate_owed;
 
   // --------------------------------------------------------------------------
   // Exchange gate
@@ -187,7 +187,7 @@ module hxu_link_tx
       end
     end else begin
       flit_next[FLIT_KIND_LSB +: 3] = take_ack ? KIND_ACK : KIND_DATA;
-      flit_next[FLIT_ACK_LSB +: SEQ_BITS] = expected;
+      flit_next[FLIT_ACK_LSB +: SEQ_BITS] = acknowledge;
       flit_next[FLIT_NAK_BIT] = nak_owed;
       if (take_new) begin
         flit_next[FLIT_SEQ_LSB +: SEQ_BITS] = next_seq;
@@ -260,7 +260,7 @@ module hxu_link_tx
       base <= base_next;
       send_ptr <= send_ptr_next;
       if (carries_ack) begin
-        acked <= expected;
+        acked <= acknowledge;
       end
       if (duplicate) begin
         duplicate_owed <= 1'b1;

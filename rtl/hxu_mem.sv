@@ -109,6 +109,19 @@ module hxu_mem
     rst_n <= core_rst_n;
   end
 
+  // The return queues and halo write arbiters leave their entries to drain
+  // for RET_DRAIN_CYCLES edges of a reset before they clear. Every flit that
+  // a link has acknowledged is on that path, and 16 entries to one bank take
+  // 16 of those edges. The history has no reset, so that it fills with the
+  // reset level from any start.
+  logic [RET_DRAIN_CYCLES-1:0] reset_history;
+  logic                        drain_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[RET_DRAIN_CYCLES-2:0], rst_n};
+    drain_rst_n <= rst_n | (|reset_history);
+  end
+
   // ==========================================================================
   // Dimension buses
   // ==========================================================================
@@ -507,6 +520,7 @@ module hxu_mem
     hxu_mem_ret u_ret (
       .clk       (core_clk),
       .rst_n     (rst_n),
+      .drain_rst_n(drain_rst_n),
       .ret_valid (ret_valid[dim]),
       .ret_link  (ret_link[dim]),
       .ret_index (ret_index[dim]),
@@ -539,14 +553,14 @@ module hxu_mem
 
     hxu_mem_arb u_arb (
       .clk    (core_clk),
-      .rst_n  (rst_n),
+      .rst_n  (drain_rst_n),
       .enable (1'b1),
       .request(request),
       .grant  (halo_grant[bank])
     );
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!drain_rst_n) begin
         halo_write_q[bank] <= 1'b0;
       end else begin
         halo_write_q[bank] <= |halo_grant[bank];

@@ -6,6 +6,7 @@ module hxu_mem_ret
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         drain_rst_n,
 
   input  logic         ret_valid,
   input  logic         ret_link,
@@ -30,7 +31,7 @@ module hxu_mem_ret
   logic [ENTRY_BITS-1:0] in_entry_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!drain_rst_n) begin
       in_valid_q <= 1'b0;
     end else begin
       in_valid_q <= ret_valid;
@@ -56,7 +57,7 @@ module hxu_mem_ret
     .DEPTH(RET_DEPTH)
   ) u_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (drain_rst_n),
     .push      (in_valid_q),
     .push_data (in_entry_q),
     .pop       (grant),
@@ -77,6 +78,8 @@ module hxu_mem_ret
   // --------------------------------------------------------------------------
   // Credit return
   // --------------------------------------------------------------------------
+  // Grants of a drain in reset return no credit. The link partition is in
+  // reset as well, and leaves it with every credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_credit <= 1'b0;

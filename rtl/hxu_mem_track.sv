@@ -64,8 +64,11 @@ module hxu_mem_track
   // --------------------------------------------------------------------------
   // The exchange bit of an active link is bit 0 of its exchange count, so the
   // k-th active exchange on a link carries bit k[0] at both ends. A link with
-  // nothing to send or receive keeps its bit and its count.
-  assign start_epoch = (start_mask & active & count_lsb) | (~(start_mask & active) & epoch_q);
+  // nothing to send or receive keeps its count and gets the bit of the last
+  // exchange before its count, which the receiver expects before a start.
+  // The partner's flits of the next active exchange are then held.
+  assign start_epoch = (start_mask & active & count_lsb) | (start_mask & ~active & ~count_lsb) |
+                       (~start_mask & epoch_q);
 
   // A part still open is in flight, neither lost nor counted, and not complete.
   // A clear whose partner is one exchange ahead finds the partner done with

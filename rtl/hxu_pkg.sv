@@ -9,6 +9,7 @@ package hxu_pkg;
   localparam int LANES = 12;
   localparam int STAGE_DEPTH = 4;
   localparam int RET_DEPTH = 4;
+  localparam int RET_DRAIN_CYCLES = 20;
   localparam int RX_FIFO_DEPTH = 16;
   localparam int RETRY_WINDOW = 64;
 
