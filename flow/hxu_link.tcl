@@ -54,3 +54,11 @@ set place_density     0.65
 # A bus input register further than this from its pin is moved onto it after
 # global placement (flow/global_place.tcl).
 set input_register_reach 40
+
+# The bus pins and the input registers moved onto them crowd the east edge. A
+# strip beside those pins takes cells only up to channel_density percent in
+# global placement, so that the bus nets keep their tracks there.
+set bus_strip_width   12.0
+set channel_density   50
+set pin_channels [list [list [expr {$die_width - $core_margin - $bus_strip_width}] 2.0 \
+                             [expr {$die_width - $core_margin}] 71.0]]
