@@ -21,7 +21,7 @@ module hxu_tb;
   localparam int RECEIVE_BOUND  = 6;
   localparam int EXCHANGE_BOUND = 300;
   localparam int WATCHDOG       = 60000;
-  localparam int RESET_CYCLES   = 16;
+  localparam int RESET_CYCLES   = 24;
 
   localparam string LINK_NAME [8] = '{"xp", "xm", "yp", "ym", "zp", "zm", "tp", "tm"};
 

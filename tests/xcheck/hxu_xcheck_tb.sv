@@ -3,7 +3,7 @@
 // ============================================================================
 module hxu_xcheck_tb;
 
-  localparam int RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 24;
   localparam int SETTLE_CYCLES = 4;
   localparam int CHECK_CYCLES = 200;
   localparam int REPORT_LIMIT = 20;
@@ -116,7 +116,7 @@ module hxu_xcheck_tb;
     tx_credit = '0;
     rx_data = '0;
 
-    // The pin is sampled low at edges 1 to 16, so edge a = 1 and edge b = 17.
+    // The pin is sampled low at edges 1 to 24, so edge a = 1 and edge b = 25.
     repeat (RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
