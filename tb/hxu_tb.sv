@@ -3162,12 +3162,19 @@ module hxu_tb;
   endtask
 
   // Reads return in request order, so each return is matched against the
-  // oldest read in check_reads.
+  // oldest read in check_reads. A read before the unit's start of an exchange
+  // must not find the partner's flit of it, and a read after a unit reset
+  // must find every flit that the partner saw acknowledged.
+  localparam int READ_DONE  = 0;
+  localparam int READ_EARLY = 1;
+  localparam int READ_ACKED = 2;
+
   typedef struct packed {
     logic [8:0] slot;
     int         link;
     int         number;
     int         k;
+    int         kind;
   } node_read_t;
 
   node_read_t check_reads [$];
@@ -3185,18 +3192,30 @@ module hxu_tb;
     node_read_t read;
     if (node_mode && seen_rvalid && check_reads.size() > 0) begin
       read = check_reads.pop_front();
-      if (seen_rdata !== partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+      if (read.kind == READ_EARLY) begin
+        if (seen_rdata === partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+          fail_now($sformatf("halo slot %0d of %s holds flit %0d of the partner's exchange %0d before the unit started it",
+                             read.slot, LINK_NAME[read.link], read.k, read.number));
+        end
+      end else if (seen_rdata !== partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+        if (read.kind == READ_ACKED) begin
+          fail_now($sformatf("halo slot %0d of %s holds %s after a unit reset, expected flit %0d of exchange %0d, %s",
+                             read.slot, LINK_NAME[read.link], partner_flit_name(read.link, read.k, seen_rdata), read.k,
+                             read.number, "which the partner saw acknowledged"));
+        end
         fail_now($sformatf("halo slot %0d holds %s, expected flit %0d of its exchange %0d", read.slot,
                            partner_flit_name(read.link, read.k, seen_rdata), read.k, read.number));
       end
     end
   end
 
-  task automatic unit_check_halos(input int link, input int number);
+  task automatic unit_check_halos(input int link, input int number, input int kind = READ_DONE,
+                                  input int count = -1);
     int limit;
-    for (int k = 0; k < node_send[link][number]; k++) begin
+    if (count < 0) count = node_send[link][number];
+    for (int k = 0; k < count; k++) begin
       u_fabric.push_read(9'(node_origin[link] + k), 1'b0, '0);
-      check_reads.push_back({9'(node_origin[link] + k), link, number, k});
+      check_reads.push_back({9'(node_origin[link] + k), link, number, k, kind});
     end
     limit = edge_count + 500;
     cycles(2);
@@ -3208,16 +3227,33 @@ module hxu_tb;
 
   // The fabric runs exchange number on mask. After done it reads the halos of
   // every link that was not reset, and starts the exchange again on the links
-  // that a link reset event reported lost.
+  // that a link reset event reported lost. unit_run leaves out the writes of
+  // faces and spinors, for a fabric that made them earlier.
   task automatic unit_exchange(input logic [7:0] mask, input int number, input int limit_cycles);
+    unit_prepare_mask(mask, number);
+    unit_run(mask, number, limit_cycles);
+  endtask
+
+  // Faces of different dimensions share edge sites, so the reference flits
+  // are taken again once the spinors of every face in the mask are written.
+  task automatic unit_prepare_mask(input logic [7:0] mask, input int number);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) unit_prepare(l, number);
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (!mask[l]) continue;
+      for (int k = 0; k < unit_send[l][number]; k++) begin
+        unit_ref[l][number][k] = project(site_ref[walk_site(face_cfg[l], k)], int'(dim_cfg[l / 2]), l[0]);
+      end
+    end
+  endtask
+
+  task automatic unit_run(input logic [7:0] mask, input int number, input int limit_cycles);
     logic [7:0] start_mask;
     logic [7:0] lost;
     int resets_before [8];
     int expected;
 
-    for (int l = 0; l < 8; l++) begin
-      if (mask[l]) unit_prepare(l, number);
-    end
     start_mask = mask;
     forever begin
       resets_before = link_reset_count;
