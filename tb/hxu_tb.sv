@@ -4263,6 +4263,127 @@ module hxu_tb;
   endtask
 
   // ==========================================================================
+  // Test: empty_first_start
+  // ==========================================================================
+  // The first start that includes the links has both counts 0 at the unit and
+  // at every partner, first after power-up (count 0) and then after a unit
+  // reset that follows exchanges 0 and 1 (count 2). Either count puts the
+  // receive exchange bit at 1 before the start, and the empty start must
+  // leave it there. The partners then run the next exchange with 8 flits of
+  // exchange bit 0 at once, ahead of the unit, which writes its faces and
+  // spinors and reads halos, and starts that exchange only 300 cycles later.
+  // Until then no halo slot may take a partner's flit, and the halos of
+  // exchange 1 must stay. In the first timing the partners' flits already
+  // wait at the unit when it starts the empty exchange, in the second they
+  // follow its done.
+  localparam int EMPTY_FIRST_FLITS = 8;
+  localparam int EMPTY_FIRST_WAIT  = 300;
+  localparam int EMPTY_FIRST_AHEAD = 4;
+  localparam int EMPTY_FIRST_BOUND = 1500;
+
+  task automatic empty_first_start(input logic after_reset, input logic partners_ahead);
+    int first;
+    int resets_before [8];
+    int flits_before [8];
+    string case_name;
+
+    case_name = $sformatf("empty_first_start %s, partners %s", after_reset ? "after a unit reset" : "after power-up",
+                          partners_ahead ? "ahead of the empty start" : "after its done");
+    $display("hxu_tb: case %s", case_name);
+    first = after_reset ? 2 : 0;
+    node_bring_up(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      node_origins(l, 64 * l, 64 * l);
+      for (int n = 0; n < first; n++) node_plan(l, n, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
+      node_plan(l, first, 0, 0);
+      node_plan(l, first + 1, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
+      node_hold[l] = 1'b1;
+    end
+    wait_writes();
+
+    // Exchanges 0 and 1, then a unit reset with count 2 written
+    if (after_reset) begin
+      for (int n = 0; n < first; n++) begin
+        fork
+          unit_exchange(8'hFF, n, EMPTY_FIRST_BOUND);
+          begin
+            cycles(4);
+            for (int l = 0; l < 8; l++) node_start(l, n);
+            for (int l = 0; l < 8; l++) wait_node_done(l, n, EMPTY_FIRST_BOUND);
+          end
+        join
+      end
+      reset_unit(RESET_CYCLES);
+      wait_ports_open();
+      write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+      configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+      wait_writes();
+      wait_links_up();
+    end
+    resets_before = link_reset_count;
+
+    // Empty exchange at both ends
+    flits_before = partner_data_flits;
+    if (partners_ahead) begin
+      for (int l = 0; l < 8; l++) begin
+        node_hold[l] = 1'b0;
+        node_start(l, first);
+      end
+      for (int l = 0; l < 8; l++) begin
+        wait_for($sformatf("flits of partner %s", LINK_NAME[l]), EMPTY_FIRST_BOUND, PARTNER_DATA, l,
+                 flits_before[l] + EMPTY_FIRST_AHEAD);
+      end
+      cycles(20);
+      unit_exchange(8'hFF, first, EMPTY_FIRST_BOUND);
+    end else begin
+      fork
+        unit_exchange(8'hFF, first, EMPTY_FIRST_BOUND);
+        begin
+          cycles(4);
+          for (int l = 0; l < 8; l++) node_start(l, first);
+          for (int l = 0; l < 8; l++) wait_node_done(l, first, EMPTY_FIRST_BOUND);
+        end
+      join
+      for (int l = 0; l < 8; l++) begin
+        node_hold[l] = 1'b0;
+        node_start(l, first + 1);
+      end
+    end
+
+    // Faces and spinors written, halos read, the start 300 cycles later
+    unit_prepare_mask(8'hFF, first + 1);
+    wait_writes();
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < 8; l++) begin
+        unit_check_halos(l, first + 1, READ_EARLY);
+        if (after_reset) unit_check_halos(l, first - 1);
+      end
+      if (round == 0) cycles(EMPTY_FIRST_WAIT);
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (partner_data_flits[l] - flits_before[l] < EMPTY_FIRST_AHEAD) begin
+        fail_now($sformatf("%s missed its setup: partner %s sent %0d flits before the unit's start", case_name,
+                           LINK_NAME[l], partner_data_flits[l] - flits_before[l]));
+      end
+    end
+    unit_run(8'hFF, first + 1, EMPTY_FIRST_BOUND);
+    for (int l = 0; l < 8; l++) wait_node_done(l, first + 1, EMPTY_FIRST_BOUND);
+
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l] || node_lost[l] != 0) begin
+        fail_now($sformatf("%s: link reset event on %s or partner part lost", case_name, LINK_NAME[l]));
+      end
+    end
+  endtask
+
+  task automatic test_empty_first_start();
+    empty_first_start(1'b0, 1'b1);
+    empty_first_start(1'b0, 1'b0);
+    empty_first_start(1'b1, 1'b1);
+    empty_first_start(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -4326,6 +4447,7 @@ module hxu_tb;
       "partner_reset_lost_ack":            test_partner_reset_lost_ack();
       "both_reset_answer_only":            test_both_reset_answer_only();
       "answer_before_count":               test_answer_before_count();
+      "empty_first_start":                 test_empty_first_start();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
