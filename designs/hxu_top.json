@@ -68,7 +68,7 @@
       "+test=config",
       "+test=link_reset_window",
       "+test=link_reset_window +restart_delay=80",
-      "+test=lost_beat,partner_reset_ahead,partner_reset_done,empty_exchange,partner_reset_after_done,partner_reset_after_done_lost_ack,unit_reset_after_done,partner_reset_lost_ack,unit_reset_lost_ack,both_reset_answer_only,answer_before_count,empty_first_start"
+      "+test=lost_beat,partner_reset_ahead,partner_reset_done,empty_exchange,partner_reset_after_done,partner_reset_after_done_lost_ack,unit_reset_after_done,partner_reset_lost_ack,unit_reset_lost_ack,both_reset_answer_only,answer_before_count,empty_first_start,unit_reset_acked"
     ]
   },
   "spec": "doc/specification.rst",

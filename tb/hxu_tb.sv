@@ -307,6 +307,7 @@ module hxu_tb;
   logic         partner_part_lost [8];
   logic         partner_part_busy [8];
   int           partner_unacked [8];
+  int           partner_acked_seq [8];
   int           partner_data_loads [8];
   int           partner_part_received [8];
   logic [15:0]  partner_timeout = 16'd256;
@@ -441,6 +442,7 @@ module hxu_tb;
       .part_counts     (partner_part_counts[l]),
       .part_busy       (partner_part_busy[l]),
       .unacked         (partner_unacked[l]),
+      .acked_seq       (partner_acked_seq[l]),
       .data_loads      (partner_data_loads[l]),
       .part_received   (partner_part_received[l]),
       .link_up         (partner_up[l]),
@@ -4384,6 +4386,145 @@ module hxu_tb;
   endtask
 
   // ==========================================================================
+  // Test: unit_reset_acked
+  // ==========================================================================
+  // Exchange 0 after power-up runs on every link, with PHY latency and credit
+  // turnaround 1. Each face sends 2 half-spinors and each partner 16 at full
+  // rate, to halo origins that put flit k of every link in one halo bank, so
+  // that the halo writes queue. The unit is reset for 64 cycles from an edge
+  // near the one at which the partner of one link decides the acknowledgment
+  // of its 16th flit, which completes its part. After the reset every flit
+  // that a partner saw acknowledged must be in its halo slot. The fabric then
+  // writes the counts, registers and the same spinors and starts exchange 0
+  // again, and after its done every halo of every link must hold the
+  // partner's flit. The reset's first edge runs from one edge before that
+  // decision to three after it, on each link in turn.
+  localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
+  localparam int ACKED_SEND       = 2;
+  localparam int ACKED_RECEIVE    = 16;
+  localparam int ACKED_RESET      = 64;
+  localparam int ACKED_DELAYS     = 5;
+  localparam int ACKED_BOUND      = 2000;
+
+  // Flits of each partner that an acknowledgment it has decided covers, the
+  // most since the last bring-up. Sequence numbers start at 0 there, so this
+  // holds for the first 128 flits.
+  int partner_acked [8] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (partner_acked_seq[l] > partner_acked[l]) partner_acked[l] = partner_acked_seq[l];
+    end
+  end
+
+  // Flits at the unit's tx pins, counted in beats as the PHY counts them. The
+  // edge at which the last beat of a flit whose ack field reaches
+  // watch_ack_target leaves on watch_ack_link is kept in watch_ack_edge.
+  int          pin_beat [8] = '{default: 0};
+  logic [63:0] pin_first [8];
+  int          watch_ack_link = -1;
+  int          watch_ack_target = 0;
+  int          watch_ack_edge = 0;
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (!core_rst_n) begin
+        pin_beat[l] = 0;
+      end else if (seen_tx_valid[l]) begin
+        if (pin_beat[l] == 0) pin_first[l] = seen_tx_data[l];
+        pin_beat[l] = (pin_beat[l] + 1) % 4;
+        if (pin_beat[l] == 0 && l == watch_ack_link && watch_ack_edge == 0 &&
+            (pin_first[l][2:0] == KIND_DATA || pin_first[l][2:0] == KIND_ACK) &&
+            int'(pin_first[l][16:10]) >= watch_ack_target) begin
+          watch_ack_edge = edge_count + 1;
+        end
+      end
+    end
+  end
+
+  task automatic unit_reset_acked(input int link, input int delay);
+    int expected;
+    int limit;
+    int resets_before [8];
+    string case_name;
+
+    // The forty cases together take about as long as the watchdog allows, so
+    // it counts each case alone.
+    test_start_edge = edge_count;
+    case_name = $sformatf("unit_reset_acked on %s, delay %0d", LINK_NAME[link], delay);
+    phy_latency = 1;
+    phy_turnaround = 1;
+    node_bring_up(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      node_origins(l, ACKED_ORIGIN[l], 64 * l);
+      node_plan(l, 0, ACKED_RECEIVE, ACKED_SEND);
+      partner_acked[l] = 0;
+    end
+    for (int k = 0; k < ACKED_RECEIVE; k++) begin
+      for (int l = 1; l < 8; l++) begin
+        if (halo_bank(9'(ACKED_ORIGIN[l] + k)) != halo_bank(9'(ACKED_ORIGIN[0] + k))) begin
+          fail_now($sformatf("%s: halo slots %0d and %0d lie in different banks", case_name, ACKED_ORIGIN[0] + k,
+                             ACKED_ORIGIN[l] + k));
+        end
+      end
+    end
+    unit_prepare_mask(8'hFF, 0);
+    wait_writes();
+    resets_before = link_reset_count;
+
+    // Exchange 0 until the acknowledgment of the 16th flit leaves on link
+    watch_ack_link = link;
+    watch_ack_target = ACKED_RECEIVE;
+    watch_ack_edge = 0;
+    expected = done_count + 1;
+    push_start(8'hFF);
+    for (int l = 0; l < 8; l++) node_start(l, 0);
+    limit = edge_count + ACKED_BOUND;
+    while (watch_ack_edge == 0) begin
+      if (done_count >= expected || edge_count > limit) begin
+        fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
+                           "unit done before the acknowledgment of the last flit left" :
+                           "no acknowledgment of the last flit"));
+      end
+      cycles(1);
+    end
+    watch_ack_link = -1;
+    cycles(delay);
+    reset_unit(ACKED_RESET);
+    $display("hxu_tb: %s: acknowledgment left at edge %0d, partner done at edge %0d, reset from edge %0d",
+             case_name, watch_ack_edge, node_done_edge[link], reset_edge_a);
+    if (node_last_done[link] != 0 || done_count >= expected ||
+        reset_edge_a - node_done_edge[link] != delay - 1) begin
+      fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
+                         "unit done before its reset" : (node_last_done[link] != 0) ?
+                         "partner not done before the unit's reset ended" :
+                         "the reset's first edge is not the one planned against the partner's decision"));
+    end
+
+    // Halos of acknowledged flits after the reset
+    wait_ports_open();
+    for (int l = 0; l < 8; l++) unit_check_halos(l, 0, READ_ACKED, partner_acked[l]);
+
+    // Exchange 0 again
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    unit_exchange(8'hFF, 0, ACKED_BOUND);
+    for (int l = 0; l < 8; l++) wait_node_done(l, 0, ACKED_BOUND);
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l]) begin
+        fail_now($sformatf("%s: link reset event on %s", case_name, LINK_NAME[l]));
+      end
+    end
+    phy_latency = 2;
+  endtask
+
+  task automatic test_unit_reset_acked();
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, d);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -4448,6 +4589,7 @@ module hxu_tb;
       "both_reset_answer_only":            test_both_reset_answer_only();
       "answer_before_count":               test_answer_before_count();
       "empty_first_start":                 test_empty_first_start();
+      "unit_reset_acked":                  test_unit_reset_acked();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -39,6 +39,7 @@ module hxu_tb_link_end #(
   output logic         part_counts,
   output logic         part_busy,
   output int           unacked,
+  output int           acked_seq,
   output int           data_loads,
   output int           part_received,
 
@@ -190,6 +191,7 @@ module hxu_tb_link_end #(
     part_counts = 1'b0;
     part_busy = 1'b0;
     unacked = 0;
+    acked_seq = 0;
     data_loads = 0;
     part_received = 0;
     link_up = 1'b0;
@@ -591,6 +593,7 @@ module hxu_tb_link_end #(
     end_pending = 1'b0;
     part_busy <= in_flight || start;
     unacked <= int'(7'(next_seq - base));
+    acked_seq <= int'(base);
     data_loads <= loads;
     part_received <= received;
     stage_freed <= freed;
