@@ -4398,22 +4398,32 @@ module hxu_tb;
   // writes the counts, registers and the same spinors and starts exchange 0
   // again, and after its done every halo of every link must hold the
   // partner's flit. The reset's first edge runs from one edge before that
-  // decision to three after it, on each link in turn.
+  // decision to three after it, on each link in turn. A second series resets
+  // the unit around the acknowledgment of the 9th flit instead, where the
+  // queue of halo writes is longest and every partner's part is still open.
   localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
   localparam int ACKED_SEND       = 2;
   localparam int ACKED_RECEIVE    = 16;
+  localparam int ACKED_MIDDLE     = 9;
   localparam int ACKED_RESET      = 64;
   localparam int ACKED_DELAYS     = 5;
   localparam int ACKED_BOUND      = 2000;
 
   // Flits of each partner that an acknowledgment it has decided covers, the
   // most since the last bring-up. Sequence numbers start at 0 there, so this
-  // holds for the first 128 flits.
+  // holds for the first 128 flits. The edge at which the partner of
+  // decide_link first covers decide_target flits is kept in decide_edge.
   int partner_acked [8] = '{default: 0};
+  int decide_link = -1;
+  int decide_target = 0;
+  int decide_edge = 0;
 
   always @(posedge core_clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (partner_acked_seq[l] > partner_acked[l]) partner_acked[l] = partner_acked_seq[l];
+      if (partner_acked_seq[l] > partner_acked[l]) begin
+        partner_acked[l] = partner_acked_seq[l];
+        if (l == decide_link && decide_edge == 0 && partner_acked[l] >= decide_target) decide_edge = edge_count;
+      end
     end
   end
 
@@ -4442,16 +4452,16 @@ module hxu_tb;
     end
   end
 
-  task automatic unit_reset_acked(input int link, input int delay);
+  task automatic unit_reset_acked(input int link, input int target, input int delay);
     int expected;
     int limit;
     int resets_before [8];
     string case_name;
 
-    // The forty cases together take about as long as the watchdog allows, so
-    // it counts each case alone.
+    // The cases together run longer than the watchdog allows, so it counts
+    // each case alone.
     test_start_edge = edge_count;
-    case_name = $sformatf("unit_reset_acked on %s, delay %0d", LINK_NAME[link], delay);
+    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d", LINK_NAME[link], target, delay);
     phy_latency = 1;
     phy_turnaround = 1;
     node_bring_up(8'hFF);
@@ -4472,10 +4482,13 @@ module hxu_tb;
     wait_writes();
     resets_before = link_reset_count;
 
-    // Exchange 0 until the acknowledgment of the 16th flit leaves on link
+    // Exchange 0 until the acknowledgment of flit target leaves on link
     watch_ack_link = link;
-    watch_ack_target = ACKED_RECEIVE;
+    watch_ack_target = target;
     watch_ack_edge = 0;
+    decide_link = link;
+    decide_target = target;
+    decide_edge = 0;
     expected = done_count + 1;
     push_start(8'hFF);
     for (int l = 0; l < 8; l++) node_start(l, 0);
@@ -4483,22 +4496,24 @@ module hxu_tb;
     while (watch_ack_edge == 0) begin
       if (done_count >= expected || edge_count > limit) begin
         fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
-                           "unit done before the acknowledgment of the last flit left" :
-                           "no acknowledgment of the last flit"));
+                           "unit done before the acknowledgment left" : "no acknowledgment"));
       end
       cycles(1);
     end
     watch_ack_link = -1;
     cycles(delay);
     reset_unit(ACKED_RESET);
-    $display("hxu_tb: %s: acknowledgment left at edge %0d, partner done at edge %0d, reset from edge %0d",
-             case_name, watch_ack_edge, node_done_edge[link], reset_edge_a);
-    if (node_last_done[link] != 0 || done_count >= expected ||
-        reset_edge_a - node_done_edge[link] != delay - 1) begin
+    decide_link = -1;
+    $display("hxu_tb: %s: acknowledgment left at edge %0d, partner decided it at edge %0d, reset from edge %0d",
+             case_name, watch_ack_edge, decide_edge, reset_edge_a);
+    if (done_count >= expected || decide_edge == 0 || reset_edge_a - decide_edge != delay - 1 ||
+        (target == ACKED_RECEIVE && node_last_done[link] != 0)) begin
       fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
-                         "unit done before its reset" : (node_last_done[link] != 0) ?
-                         "partner not done before the unit's reset ended" :
-                         "the reset's first edge is not the one planned against the partner's decision"));
+                         "unit done before its reset" : (decide_edge == 0) ?
+                         "partner did not decide the acknowledgment before the unit's reset ended" :
+                         (reset_edge_a - decide_edge != delay - 1) ?
+                         "the reset's first edge is not the one planned against the partner's decision" :
+                         "partner not done with exchange 0 before the unit's reset ended"));
     end
 
     // Halos of acknowledged flits after the reset
@@ -4520,7 +4535,10 @@ module hxu_tb;
 
   task automatic test_unit_reset_acked();
     for (int l = 0; l < 8; l++) begin
-      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, d);
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d);
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d);
     end
   endtask
 
