@@ -21,7 +21,7 @@ module hxu_tb;
   localparam int RECEIVE_BOUND  = 6;
   localparam int EXCHANGE_BOUND = 300;
   localparam int WATCHDOG       = 60000;
-  localparam int RESET_CYCLES   = 16;
+  localparam int RESET_CYCLES   = 24;
 
   localparam string LINK_NAME [8] = '{"xp", "xm", "yp", "ym", "zp", "zm", "tp", "tm"};
 
@@ -307,6 +307,7 @@ module hxu_tb;
   logic         partner_part_lost [8];
   logic         partner_part_busy [8];
   int           partner_unacked [8];
+  int           partner_acked_seq [8];
   int           partner_data_loads [8];
   int           partner_part_received [8];
   logic [15:0]  partner_timeout = 16'd256;
@@ -441,6 +442,7 @@ module hxu_tb;
       .part_counts     (partner_part_counts[l]),
       .part_busy       (partner_part_busy[l]),
       .unacked         (partner_unacked[l]),
+      .acked_seq       (partner_acked_seq[l]),
       .data_loads      (partner_data_loads[l]),
       .part_received   (partner_part_received[l]),
       .link_up         (partner_up[l]),
@@ -3162,12 +3164,19 @@ module hxu_tb;
   endtask
 
   // Reads return in request order, so each return is matched against the
-  // oldest read in check_reads.
+  // oldest read in check_reads. A read before the unit's start of an exchange
+  // must not find the partner's flit of it, and a read after a unit reset
+  // must find every flit that the partner saw acknowledged.
+  localparam int READ_DONE  = 0;
+  localparam int READ_EARLY = 1;
+  localparam int READ_ACKED = 2;
+
   typedef struct packed {
     logic [8:0] slot;
     int         link;
     int         number;
     int         k;
+    int         kind;
   } node_read_t;
 
   node_read_t check_reads [$];
@@ -3185,18 +3194,30 @@ module hxu_tb;
     node_read_t read;
     if (node_mode && seen_rvalid && check_reads.size() > 0) begin
       read = check_reads.pop_front();
-      if (seen_rdata !== partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+      if (read.kind == READ_EARLY) begin
+        if (seen_rdata === partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+          fail_now($sformatf("halo slot %0d of %s holds flit %0d of the partner's exchange %0d before the unit started it",
+                             read.slot, LINK_NAME[read.link], read.k, read.number));
+        end
+      end else if (seen_rdata !== partner_half(seed, node_tag(read.link, read.number), read.k)) begin
+        if (read.kind == READ_ACKED) begin
+          fail_now($sformatf("halo slot %0d of %s holds %s after a unit reset, expected flit %0d of exchange %0d, %s",
+                             read.slot, LINK_NAME[read.link], partner_flit_name(read.link, read.k, seen_rdata), read.k,
+                             read.number, "which the partner saw acknowledged"));
+        end
         fail_now($sformatf("halo slot %0d holds %s, expected flit %0d of its exchange %0d", read.slot,
                            partner_flit_name(read.link, read.k, seen_rdata), read.k, read.number));
       end
     end
   end
 
-  task automatic unit_check_halos(input int link, input int number);
+  task automatic unit_check_halos(input int link, input int number, input int kind = READ_DONE,
+                                  input int count = -1);
     int limit;
-    for (int k = 0; k < node_send[link][number]; k++) begin
+    if (count < 0) count = node_send[link][number];
+    for (int k = 0; k < count; k++) begin
       u_fabric.push_read(9'(node_origin[link] + k), 1'b0, '0);
-      check_reads.push_back({9'(node_origin[link] + k), link, number, k});
+      check_reads.push_back({9'(node_origin[link] + k), link, number, k, kind});
     end
     limit = edge_count + 500;
     cycles(2);
@@ -3208,16 +3229,33 @@ module hxu_tb;
 
   // The fabric runs exchange number on mask. After done it reads the halos of
   // every link that was not reset, and starts the exchange again on the links
-  // that a link reset event reported lost.
+  // that a link reset event reported lost. unit_run leaves out the writes of
+  // faces and spinors, for a fabric that made them earlier.
   task automatic unit_exchange(input logic [7:0] mask, input int number, input int limit_cycles);
+    unit_prepare_mask(mask, number);
+    unit_run(mask, number, limit_cycles);
+  endtask
+
+  // Faces of different dimensions share edge sites, so the reference flits
+  // are taken again once the spinors of every face in the mask are written.
+  task automatic unit_prepare_mask(input logic [7:0] mask, input int number);
+    for (int l = 0; l < 8; l++) begin
+      if (mask[l]) unit_prepare(l, number);
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (!mask[l]) continue;
+      for (int k = 0; k < unit_send[l][number]; k++) begin
+        unit_ref[l][number][k] = project(site_ref[walk_site(face_cfg[l], k)], int'(dim_cfg[l / 2]), l[0]);
+      end
+    end
+  endtask
+
+  task automatic unit_run(input logic [7:0] mask, input int number, input int limit_cycles);
     logic [7:0] start_mask;
     logic [7:0] lost;
     int resets_before [8];
     int expected;
 
-    for (int l = 0; l < 8; l++) begin
-      if (mask[l]) unit_prepare(l, number);
-    end
     start_mask = mask;
     forever begin
       resets_before = link_reset_count;
@@ -4227,6 +4265,284 @@ module hxu_tb;
   endtask
 
   // ==========================================================================
+  // Test: empty_first_start
+  // ==========================================================================
+  // The first start that includes the links has both counts 0 at the unit and
+  // at every partner, first after power-up (count 0) and then after a unit
+  // reset that follows exchanges 0 and 1 (count 2). Either count puts the
+  // receive exchange bit at 1 before the start, and the empty start must
+  // leave it there. The partners then run the next exchange with 8 flits of
+  // exchange bit 0 at once, ahead of the unit, which writes its faces and
+  // spinors and reads halos, and starts that exchange only 300 cycles later.
+  // Until then no halo slot may take a partner's flit, and the halos of
+  // exchange 1 must stay. In the first timing the partners' flits already
+  // wait at the unit when it starts the empty exchange, in the second they
+  // follow its done.
+  localparam int EMPTY_FIRST_FLITS = 8;
+  localparam int EMPTY_FIRST_WAIT  = 300;
+  localparam int EMPTY_FIRST_AHEAD = 4;
+  localparam int EMPTY_FIRST_BOUND = 1500;
+
+  task automatic empty_first_start(input logic after_reset, input logic partners_ahead);
+    int first;
+    int resets_before [8];
+    int flits_before [8];
+    string case_name;
+
+    case_name = $sformatf("empty_first_start %s, partners %s", after_reset ? "after a unit reset" : "after power-up",
+                          partners_ahead ? "ahead of the empty start" : "after its done");
+    $display("hxu_tb: case %s", case_name);
+    first = after_reset ? 2 : 0;
+    node_bring_up(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      node_origins(l, 64 * l, 64 * l);
+      for (int n = 0; n < first; n++) node_plan(l, n, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
+      node_plan(l, first, 0, 0);
+      node_plan(l, first + 1, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
+      node_hold[l] = 1'b1;
+    end
+    wait_writes();
+
+    // Exchanges 0 and 1, then a unit reset with count 2 written
+    if (after_reset) begin
+      for (int n = 0; n < first; n++) begin
+        fork
+          unit_exchange(8'hFF, n, EMPTY_FIRST_BOUND);
+          begin
+            cycles(4);
+            for (int l = 0; l < 8; l++) node_start(l, n);
+            for (int l = 0; l < 8; l++) wait_node_done(l, n, EMPTY_FIRST_BOUND);
+          end
+        join
+      end
+      reset_unit(RESET_CYCLES);
+      wait_ports_open();
+      write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+      configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+      wait_writes();
+      wait_links_up();
+    end
+    resets_before = link_reset_count;
+
+    // Empty exchange at both ends
+    flits_before = partner_data_flits;
+    if (partners_ahead) begin
+      for (int l = 0; l < 8; l++) begin
+        node_hold[l] = 1'b0;
+        node_start(l, first);
+      end
+      for (int l = 0; l < 8; l++) begin
+        wait_for($sformatf("flits of partner %s", LINK_NAME[l]), EMPTY_FIRST_BOUND, PARTNER_DATA, l,
+                 flits_before[l] + EMPTY_FIRST_AHEAD);
+      end
+      cycles(20);
+      unit_exchange(8'hFF, first, EMPTY_FIRST_BOUND);
+    end else begin
+      fork
+        unit_exchange(8'hFF, first, EMPTY_FIRST_BOUND);
+        begin
+          cycles(4);
+          for (int l = 0; l < 8; l++) node_start(l, first);
+          for (int l = 0; l < 8; l++) wait_node_done(l, first, EMPTY_FIRST_BOUND);
+        end
+      join
+      for (int l = 0; l < 8; l++) begin
+        node_hold[l] = 1'b0;
+        node_start(l, first + 1);
+      end
+    end
+
+    // Faces and spinors written, halos read, the start 300 cycles later
+    unit_prepare_mask(8'hFF, first + 1);
+    wait_writes();
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < 8; l++) begin
+        unit_check_halos(l, first + 1, READ_EARLY);
+        if (after_reset) unit_check_halos(l, first - 1);
+      end
+      if (round == 0) cycles(EMPTY_FIRST_WAIT);
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (partner_data_flits[l] - flits_before[l] < EMPTY_FIRST_AHEAD) begin
+        fail_now($sformatf("%s missed its setup: partner %s sent %0d flits before the unit's start", case_name,
+                           LINK_NAME[l], partner_data_flits[l] - flits_before[l]));
+      end
+    end
+    unit_run(8'hFF, first + 1, EMPTY_FIRST_BOUND);
+    for (int l = 0; l < 8; l++) wait_node_done(l, first + 1, EMPTY_FIRST_BOUND);
+
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l] || node_lost[l] != 0) begin
+        fail_now($sformatf("%s: link reset event on %s or partner part lost", case_name, LINK_NAME[l]));
+      end
+    end
+  endtask
+
+  task automatic test_empty_first_start();
+    empty_first_start(1'b0, 1'b1);
+    empty_first_start(1'b0, 1'b0);
+    empty_first_start(1'b1, 1'b1);
+    empty_first_start(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: unit_reset_acked
+  // ==========================================================================
+  // Exchange 0 after power-up runs on every link, with PHY latency and credit
+  // turnaround 1. Each face sends 2 half-spinors and each partner 16 at full
+  // rate, to halo origins that put flit k of every link in one halo bank, so
+  // that the halo writes queue. The unit is reset for 64 cycles from an edge
+  // near the one at which the partner of one link decides the acknowledgment
+  // of its 16th flit, which completes its part. After the reset every flit
+  // that a partner saw acknowledged must be in its halo slot. The fabric then
+  // writes the counts, registers and the same spinors and starts exchange 0
+  // again, and after its done every halo of every link must hold the
+  // partner's flit. The reset's first edge runs from one edge before that
+  // decision to three after it, on each link in turn. A second series resets
+  // the unit around the acknowledgment of the 9th flit instead, where the
+  // queue of halo writes is longest and every partner's part is still open.
+  localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
+  localparam int ACKED_SEND       = 2;
+  localparam int ACKED_RECEIVE    = 16;
+  localparam int ACKED_MIDDLE     = 9;
+  localparam int ACKED_RESET      = 64;
+  localparam int ACKED_DELAYS     = 5;
+  localparam int ACKED_BOUND      = 2000;
+
+  // Flits of each partner that an acknowledgment it has decided covers, the
+  // most since the last bring-up. Sequence numbers start at 0 there, so this
+  // holds for the first 128 flits. The edge at which the partner of
+  // decide_link first covers decide_target flits is kept in decide_edge.
+  int partner_acked [8] = '{default: 0};
+  int decide_link = -1;
+  int decide_target = 0;
+  int decide_edge = 0;
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (partner_acked_seq[l] > partner_acked[l]) begin
+        partner_acked[l] = partner_acked_seq[l];
+        if (l == decide_link && decide_edge == 0 && partner_acked[l] >= decide_target) decide_edge = edge_count;
+      end
+    end
+  end
+
+  // Flits at the unit's tx pins, counted in beats as the PHY counts them. The
+  // edge at which the last beat of a flit whose ack field reaches
+  // watch_ack_target leaves on watch_ack_link is kept in watch_ack_edge.
+  int          pin_beat [8] = '{default: 0};
+  logic [63:0] pin_first [8];
+  int          watch_ack_link = -1;
+  int          watch_ack_target = 0;
+  int          watch_ack_edge = 0;
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (!core_rst_n) begin
+        pin_beat[l] = 0;
+      end else if (seen_tx_valid[l]) begin
+        if (pin_beat[l] == 0) pin_first[l] = seen_tx_data[l];
+        pin_beat[l] = (pin_beat[l] + 1) % 4;
+        if (pin_beat[l] == 0 && l == watch_ack_link && watch_ack_edge == 0 &&
+            (pin_first[l][2:0] == KIND_DATA || pin_first[l][2:0] == KIND_ACK) &&
+            int'(pin_first[l][16:10]) >= watch_ack_target) begin
+          watch_ack_edge = edge_count + 1;
+        end
+      end
+    end
+  end
+
+  task automatic unit_reset_acked(input int link, input int target, input int delay);
+    int expected;
+    int limit;
+    int resets_before [8];
+    string case_name;
+
+    // The cases together run longer than the watchdog allows, so it counts
+    // each case alone.
+    test_start_edge = edge_count;
+    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d", LINK_NAME[link], target, delay);
+    phy_latency = 1;
+    phy_turnaround = 1;
+    node_bring_up(8'hFF);
+    for (int l = 0; l < 8; l++) begin
+      node_origins(l, ACKED_ORIGIN[l], 64 * l);
+      node_plan(l, 0, ACKED_RECEIVE, ACKED_SEND);
+      partner_acked[l] = 0;
+    end
+    for (int k = 0; k < ACKED_RECEIVE; k++) begin
+      for (int l = 1; l < 8; l++) begin
+        if (halo_bank(9'(ACKED_ORIGIN[l] + k)) != halo_bank(9'(ACKED_ORIGIN[0] + k))) begin
+          fail_now($sformatf("%s: halo slots %0d and %0d lie in different banks", case_name, ACKED_ORIGIN[0] + k,
+                             ACKED_ORIGIN[l] + k));
+        end
+      end
+    end
+    unit_prepare_mask(8'hFF, 0);
+    wait_writes();
+    resets_before = link_reset_count;
+
+    // Exchange 0 until the acknowledgment of flit target leaves on link
+    watch_ack_link = link;
+    watch_ack_target = target;
+    watch_ack_edge = 0;
+    decide_link = link;
+    decide_target = target;
+    decide_edge = 0;
+    expected = done_count + 1;
+    push_start(8'hFF);
+    for (int l = 0; l < 8; l++) node_start(l, 0);
+    limit = edge_count + ACKED_BOUND;
+    while (watch_ack_edge == 0) begin
+      if (done_count >= expected || edge_count > limit) begin
+        fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
+                           "unit done before the acknowledgment left" : "no acknowledgment"));
+      end
+      cycles(1);
+    end
+    watch_ack_link = -1;
+    cycles(delay);
+    reset_unit(ACKED_RESET);
+    decide_link = -1;
+    $display("hxu_tb: %s: acknowledgment left at edge %0d, partner decided it at edge %0d, reset from edge %0d",
+             case_name, watch_ack_edge, decide_edge, reset_edge_a);
+    if (done_count >= expected || decide_edge == 0 || reset_edge_a - decide_edge != delay - 1 ||
+        (target == ACKED_RECEIVE && node_last_done[link] != 0)) begin
+      fail_now($sformatf("%s missed its timing: %s", case_name, (done_count >= expected) ?
+                         "unit done before its reset" : (decide_edge == 0) ?
+                         "partner did not decide the acknowledgment before the unit's reset ended" :
+                         (reset_edge_a - decide_edge != delay - 1) ?
+                         "the reset's first edge is not the one planned against the partner's decision" :
+                         "partner not done with exchange 0 before the unit's reset ended"));
+    end
+
+    // Halos of acknowledged flits after the reset
+    wait_ports_open();
+    for (int l = 0; l < 8; l++) unit_check_halos(l, 0, READ_ACKED, partner_acked[l]);
+
+    // Exchange 0 again
+    write_masks(BANK_MASK0_RESET, BANK_MASK1_RESET);
+    configure_lattice(4, 4, 4, 8, 1'b1, 1'b0, 0);
+    unit_exchange(8'hFF, 0, ACKED_BOUND);
+    for (int l = 0; l < 8; l++) wait_node_done(l, 0, ACKED_BOUND);
+    for (int l = 0; l < 8; l++) begin
+      if (link_reset_count[l] != resets_before[l]) begin
+        fail_now($sformatf("%s: link reset event on %s", case_name, LINK_NAME[l]));
+      end
+    end
+    phy_latency = 2;
+  endtask
+
+  task automatic test_unit_reset_acked();
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d);
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -4290,6 +4606,8 @@ module hxu_tb;
       "partner_reset_lost_ack":            test_partner_reset_lost_ack();
       "both_reset_answer_only":            test_both_reset_answer_only();
       "answer_before_count":               test_answer_before_count();
+      "empty_first_start":                 test_empty_first_start();
+      "unit_reset_acked":                  test_unit_reset_acked();
       default:               fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
