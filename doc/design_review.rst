@@ -98,7 +98,7 @@ DR-7   No port could be kept from      serious   The rule is stated against the 
        550 + 550 ps in a 1,000 ps                leaves reset. A transfer at                               d08e8a3. The reset
        cycle.                                    the first edge of reset is                                registers and port
                                                  discarded. The pin is held low                            gates of the top are
-                                                 for at least 16 cycles.                                   not simulated as a
+                                                 for at least 24 cycles.                                   not simulated as a
                                                                                                            netlist.
 DR-8   Every SRAM pin is on one edge   serious   A 14 um channel for each        mem_pin_channels          Closed. No overflow in
        on M4, so only two SRAMs can              facing pair, three columns of   (check-route-hxu_mem),    any channel in the
@@ -367,7 +367,7 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
 the RTL of release 1.0 and are closed by the RTL of release 1.1. W-10 is the part of DR-32 and DR-33 that the
 repair of section 8 left open, and DR-38 of section 9 closes it. W-12 and W-13 are the weaknesses that section 9
-leaves, and W-14 was found in the runs of its mutants.
+leaves, and W-14 was found in the runs of its mutants. DR-41 of section 10 closes W-13.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -502,11 +502,11 @@ W-12   With a PHY latency and credit   serious   None in this RTL. Done waits   
        cycles, over the 300 of the               trip crosses the PHY twice                                cycles).
        requirements (4 and 8 cycles              (DR-39).
        more than release 1.1).
-W-13   A part counted complete on a    minor     None yet. Acknowledging a flit  none                      Open. Found by
-       partner's answer relies on the            only once its return is                                   reasoning, not tested.
-       halos that the reset end took             written would close it, at the
-       before its reset. A flit                  cost of the exchange time.
-       acknowledged in the last
+W-13   A part counted complete on a    minor     A flit is acknowledged once     unit_reset_acked          Closed by DR-41
+       partner's answer relies on the            the return path has taken it,                             (section 10).
+       halos that the reset end took             and the return path finishes
+       before its reset. A flit                  its halo writes within a unit
+       acknowledged in the last                  reset (DR-41).
        cycles before the reset whose
        return waits behind contended
        halo writes can miss its slot,

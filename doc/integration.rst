@@ -91,7 +91,7 @@ see (section 11).
 5. Reset
 ========
 
-``core_rst_n`` is active low and synchronous, with an input budget of 550 ps. It must be held low for at least 16
+``core_rst_n`` is active low and synchronous, with an input budget of 550 ps. It must be held low for at least 24
 cycles, and for at least the round trip of the slowest link (section 6). The fabric and the PHYs must be reset from
 the same reset. The neighbouring nodes are not reset. The
 unit's links come up again against them with init flits once the fabric has written the exchange counts, and a
@@ -352,3 +352,20 @@ The RTL of commit 03edd8b closes the reset window of section 14 with exchange co
   the memory partition their counterparts ``sts_link_partner``, ``sts_link_heard`` and ``sts_link_position``,
   which the top wires through its event register (Cradock-HXU interface specification, sections 8 and 9). A block
   that stands in for either partition must have them.
+
+16. Acknowledgment after the return and the reset drain
+========================================================
+
+The RTL of commit 666a062 keeps the halos of a part that a partner completed across a unit reset, and holds a
+neighbour's flits after a start with no flit on the link (Cradock-HXU specification, sections 2, 5.3 and 5.6, and
+Cradock-HXU interface specification, sections 5.1 and 5.3). The ports, budgets and flit format stay as in section
+15. The following changes concern integration.
+
+- ``core_rst_n`` must be held low for at least 24 cycles (16 before), because the memory partition finishes the
+  halo writes on its return path within the reset.
+- A link acknowledges a received flit only once the flit has left its receive output register for the return path.
+  Under halo bank contention the acknowledgment can come a few cycles later than before. On clean links nothing
+  changes, and the exchange takes the cycles of section 15.
+- A start that includes a link with send and receive count 0 leaves that link expecting the exchange bit before
+  its count, so a neighbour that starts its next exchange with flits first waits for this unit's start, also as the
+  first exchange after power-up or a unit reset.

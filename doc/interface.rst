@@ -278,7 +278,7 @@ is sampled high again. The resets are listed in the following table.
 ============  ===================================  ===================================  ========================
 Reset         Source                               Registers on the way                 Minimum length
 ============  ===================================  ===================================  ========================
-unit          ``core_rst_n`` low, synchronous to   ``rst_q1`` in the top, one of five   16 cycles (b - a >= 16)
+unit          ``core_rst_n`` low, synchronous to   ``rst_q1`` in the top, one of five   24 cycles (b - a >= 24)
               ``core_clk``                         ``rst_q2`` and one register in each
                                                    partition
 link clear    init request taken by the link port  none                                 one edge
@@ -298,12 +298,15 @@ The length that the design itself needs follows from its reset registers:
   hold their reset values only from a+3, so b - a >= 3 keeps an event of the partitions' last cycles before the
   reset from reaching the event outputs.
 * Every valid, count and state register has a reset, and the registers without one hold data that those
-  qualify. One reset edge at each level therefore clears the unit, and no pipeline needs more cycles to drain.
+  qualify. One reset edge at each level clears the unit, apart from the return path of the memory partition.
+* The memory partition's return queues and halo write arbiters are reset at a+24 to b+3, so that the halo writes
+  on that path at a+3 finish by a+20 (Cradock-HXU specification, section 2). Their reset must come at least once,
+  so b - a >= 21.
 * The assertions in the RTL arm only after their level's reset has been sampled low at four edges in a row, so a
   simulation checks them only with b - a >= 4.
 
 The minimum of the table is the length for which the testbench and the four-state check reset the unit in every
-run, so it is the tested length, 13 cycles above what the design needs. A PHY that is reset with the unit sets a
+run, so it is the tested length, 3 cycles above what the design needs. A PHY that is reset with the unit sets a
 further bound (Cradock-HXU specification, section 5.2).
 
 5.2 Reset cycles
@@ -356,8 +359,10 @@ A write request is lost before reset only under back-pressure, when it is still 
 waits at a+3 behind a held start in the memory partition's queue. A read request returns data only if its rvalid
 is sampled at or before a, which needs its acceptance at a-7 or earlier and no wait for its bank. A write or read
 request that is valid before R and meets an idle unit completes exactly at R. A beat taken at b+3 arrives before
-the unit's first credit and is a PHY error. A received flit reaches its halo slot if its last beat is sampled at
-a-2 or earlier and it meets no contention.
+the unit's first credit and is a PHY error. A received flit reaches its halo slot if it has left the link
+partition's receive output register by a+2, which it has without contention if its last beat is sampled before a.
+Every flit that the unit has acknowledged on a flit sent whole before the reset has left that register, so its halo
+is written whatever the contention.
 
 The PHY returns credits only after it has seen the first ``rx_credit`` pulse of the unit, at R, so the unit sends
 no beat before it has sampled a credit after R. The ready, valid and credit outputs are never unknown from a+1 of

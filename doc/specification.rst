@@ -89,6 +89,12 @@ last partition has left reset. After reset the configuration registers hold thei
 tracker is idle and all links are down. Data registers have no reset. SRAM contents, halos included, are kept, but
 the spinors are undefined for the next exchange.
 
+The memory partition's return queues and halo write arbiters take a reset of their own, ``drain_rst_n``, which
+acts from the 22nd edge of the partition's reset on. The halo writes already on the return path finish before it. At
+most 4 entries of each link partition are on that path, because its return credits count them, and 16 entries to
+one halo bank take 16 edges. The delay is a 20-stage history of the partition's reset without a reset of its own,
+so that it fills with the reset level from any start. The reset must therefore last 24 cycles.
+
 Clock gates are ``ICGx1`` cells behind the wrapper ``hxu_clock_gate``. Only the link partition has them, on its
 return register and staging entries, and below ``LANES`` = 12 also on its spinor input register and the
 projector's hold slot and assembly register. The wrapper ORs the reset into the enable, because a gated flop that
@@ -344,7 +350,9 @@ reported to the fabric and costs no exchange.
 An answer taken in DOWN or ANSWERING whose position is this end's exchange count plus 1 shows that the partner
 completed, before this end's reset, the exchange that this end has in flight or starts next on the link. That part
 is counted as complete at once. The link sends none of its half-spinors and expects none, because the partner took
-them before the reset and the halo banks, which a reset keeps, hold the partner's. The tracker applies such an answer
+them before the reset and the halo banks, which a reset keeps, hold the partner's. Every half-spinor that the
+partner saw acknowledged reaches its halo slot, however late its write, because the return path finishes its writes
+within the reset (section 5.3). The tracker applies such an answer
 to the exchange in flight, or else to the next start that includes the link, and to no later one. The position
 of a request that clears the link is kept the same way when the clear settles no part in flight, so that an end
 that only answers after both ends were reset still learns that its partner is ahead.
@@ -384,6 +392,12 @@ The receiver accepts a data flit only with a good CRC, seq equal to the expected
 receive exchange bit. It then increments the expected number and owes an acknowledgment. A duplicate (seq in the
 64 numbers below the expected one) is dropped and an acknowledgment is owed again. Any other sequence number is
 out of order.
+
+The ack field is the expected number, less 1 while the last accepted flit still waits in the receive output
+register for a return credit. An acknowledgment therefore covers only flits that the return path has taken, and a
+unit reset lets the return path finish their halo writes (section 2). Every half-spinor that a partner has seen
+acknowledged is in its halo slot after a reset of this end. On clean links the flit leaves the register at the edge
+after its decision, and no acknowledgment waits.
 
 5.4 NAK, timeout and go-back-N
 ------------------------------
@@ -434,10 +448,11 @@ registers done, for each link of the exchange that had a nonzero send or receive
 packet carries a link mask M. For each L in M whose send count or receive count is nonzero, the epoch bit e_L
 becomes bit 0 of the count, and the memory partition sends the values of every L in M to each link partition that
 serves a link in M, in order on its spinor bus. Both ends count the same exchanges of a link, so the k-th exchange
-that carries flits on a link has exchange bit k[0] at both ends. A link of M with both counts 0 keeps e_L and its
-count and is finished 7 edges after the start. Its partner's counts on the link are 0 as well, so the exchange bits
-stay as they are at both ends, and a partner cannot run two exchanges ahead on a link that carries no flit to hold
-it back. The link partition sets the transmit and receive exchange bits of each included link to the value given,
+that carries flits on a link has exchange bit k[0] at both ends. A link of M with both counts 0 keeps its count,
+and e_L becomes the complement of bit 0 of the count, which is the receive exchange bit that the link expects
+before a start. The link is finished 7 edges after the start. Its partner's counts on the link are 0 as well, so the
+partner's next exchange with flits carries bit 0 of the count, and its flits are held until this end starts that
+exchange. A partner cannot run two exchanges ahead on a link that carries no flit to hold it back. The link partition sets the transmit and receive exchange bits of each included link to the value given,
 so that a link reset racing the start packet cannot leave the two sides of the partition boundary out of step for
 more than one exchange.
 
@@ -549,6 +564,10 @@ The models leave out the following, which are covered only by simulation or not 
   12-cycle answer delay (a clear and its outcome are one step) and a timeout shorter than the round trip,
 * the wrap of the exchange count, which reaches 2 in the model, and more than two unit resets,
 * the other links of a node, which appear only as a done that can come late,
+* the return path, its contention and its drain in reset, since the message model writes a flit's halo when it
+  accepts the flit,
+* the memory partition's epoch register, since a start of a link with both counts 0 leaves the message model's
+  receive exchange bit where the position puts it,
 * the PHY rule of section 5.2, which the message model assumes.
 
 6. Memory maps and face walk
@@ -806,6 +825,9 @@ The stack top lies a multiple of 2.16 um from the earlier 160 um, so that the fi
 tracks, were left with about 5,500 markers. The link pins and the link logic are at the north edge. The bus pins
 (``spn_*``, ``ret_*`` and ``sts_*``) are on the east edge on M4 between 2 and 71 um, below the register files, and
 the projector lies between the two. The reset and scan pins are on the south edge. The placement density is 0.65.
+A strip of 12 um beside the bus pins takes cells only up to 50% density in global placement, like the pin channels
+of the memory partition, because the bus nets need its tracks. Without it one placement put 65 to 71% of the strip
+under cells and asked for 146% of the tracks near y = 42 um, and the detailed route ended with 137 markers there.
 
 8.4 Die
 -------
@@ -1232,7 +1254,7 @@ link_reset_window         a partner's init request decided at each edge C from S
                           the link 80 cycles after each link reset event instead of at once
 lost_beat                 a beat lost by the PHY with its credit kept; this run and the three below face partner
                           nodes that follow the protocol and check their own halos, and stand in the bench list as
-                          one entry, the protocol entry, with every run of this table down to answer_before_count
+                          one entry, the protocol entry, with every run of this table down to unit_reset_acked
                           (run records Protocol cases and Exchange counts)
 partner_reset_ahead       a partner reset while 5 of 24 half-spinors are unacknowledged
 partner_reset_done        a partner reset after both ends completed a link's part, while the unit waits on another
@@ -1254,6 +1276,13 @@ both_reset_answer_only    the partner one exchange ahead, then both ends reset w
                           with its answer in flight on xp as well
 answer_before_count       answers of the partner reaching the unit after a second unit reset and before its counts
                           are written; the link must stay DOWN until the write and come up on a new request
+empty_first_start         the first start on every link with both counts 0, after power-up and after a unit reset
+                          with a count of 2; the partners' flits of their next exchange must wait for the unit's
+                          start of it and leave the halos of earlier exchanges alone
+unit_reset_acked          all eight links write their halos into one bank at full rate, and the unit is reset at five
+                          edges around a partner's decision of the acknowledgment of its 9th and of its last flit,
+                          on every link; every flit that the partner saw acknowledged must be in its halo slot after
+                          the reset, and every halo after the done of the exchange started again
 exchange_time             the workload as the first exchange after reset at PHY latency 2 and at latency and
                           credit turnaround 4, 6 and 8, prints ``FIGURE exchange_cycles_phy<N>`` (at most 300);
                           outside the bench, run by ``make exchange-time-miss`` as a listed miss
