@@ -4398,9 +4398,11 @@ module hxu_tb;
   // writes the counts, registers and the same spinors and starts exchange 0
   // again, and after its done every halo of every link must hold the
   // partner's flit. The reset's first edge runs from one edge before that
-  // decision to three after it, on each link in turn. A second series resets
+  // decision to three after it, on each link in turn. Two more series reset
   // the unit around the acknowledgment of the 9th flit instead, where the
-  // queue of halo writes is longest and every partner's part is still open.
+  // queue of halo writes is longest and every partner's part is still open,
+  // the second for the minimum length, against which the return path has the
+  // least time to finish.
   localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
   localparam int ACKED_SEND       = 2;
   localparam int ACKED_RECEIVE    = 16;
@@ -4452,7 +4454,7 @@ module hxu_tb;
     end
   end
 
-  task automatic unit_reset_acked(input int link, input int target, input int delay);
+  task automatic unit_reset_acked(input int link, input int target, input int delay, input int length);
     int expected;
     int limit;
     int resets_before [8];
@@ -4461,7 +4463,8 @@ module hxu_tb;
     // The cases together run longer than the watchdog allows, so it counts
     // each case alone.
     test_start_edge = edge_count;
-    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d", LINK_NAME[link], target, delay);
+    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d, reset of %0d cycles", LINK_NAME[link], target,
+                          delay, length);
     phy_latency = 1;
     phy_turnaround = 1;
     node_bring_up(8'hFF);
@@ -4502,7 +4505,7 @@ module hxu_tb;
     end
     watch_ack_link = -1;
     cycles(delay);
-    reset_unit(ACKED_RESET);
+    reset_unit(length);
     decide_link = -1;
     $display("hxu_tb: %s: acknowledgment left at edge %0d, partner decided it at edge %0d, reset from edge %0d",
              case_name, watch_ack_edge, decide_edge, reset_edge_a);
@@ -4535,10 +4538,13 @@ module hxu_tb;
 
   task automatic test_unit_reset_acked();
     for (int l = 0; l < 8; l++) begin
-      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d);
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d, ACKED_RESET);
     end
     for (int l = 0; l < 8; l++) begin
-      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d);
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d, ACKED_RESET);
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d, RESET_CYCLES);
     end
   endtask
 
