@@ -4277,27 +4277,32 @@ module hxu_tb;
   // Until then no halo slot may take a partner's flit, and the halos of
   // exchange 1 must stay. In the first timing the partners' flits already
   // wait at the unit when it starts the empty exchange, in the second they
-  // follow its done.
+  // follow its done. A last case after power-up leaves only the +mu links
+  // empty in the first start, so that each internal start carries one link
+  // with flits and one without.
   localparam int EMPTY_FIRST_FLITS = 8;
   localparam int EMPTY_FIRST_WAIT  = 300;
   localparam int EMPTY_FIRST_AHEAD = 4;
   localparam int EMPTY_FIRST_BOUND = 1500;
 
-  task automatic empty_first_start(input logic after_reset, input logic partners_ahead);
+  task automatic empty_first_start(input logic after_reset, input logic partners_ahead, input logic mixed = 1'b0);
     int first;
+    int count;
     int resets_before [8];
     int flits_before [8];
     string case_name;
 
-    case_name = $sformatf("empty_first_start %s, partners %s", after_reset ? "after a unit reset" : "after power-up",
-                          partners_ahead ? "ahead of the empty start" : "after its done");
+    case_name = $sformatf("empty_first_start %s, partners %s%s", after_reset ? "after a unit reset" : "after power-up",
+                          partners_ahead ? "ahead of the empty start" : "after its done",
+                          mixed ? ", -mu links not empty" : "");
     $display("hxu_tb: case %s", case_name);
     first = after_reset ? 2 : 0;
     node_bring_up(8'hFF);
     for (int l = 0; l < 8; l++) begin
       node_origins(l, 64 * l, 64 * l);
       for (int n = 0; n < first; n++) node_plan(l, n, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
-      node_plan(l, first, 0, 0);
+      count = (mixed && l[0]) ? EMPTY_FIRST_FLITS : 0;
+      node_plan(l, first, count, count);
       node_plan(l, first + 1, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
       node_hold[l] = 1'b1;
     end
@@ -4332,6 +4337,7 @@ module hxu_tb;
         node_start(l, first);
       end
       for (int l = 0; l < 8; l++) begin
+        if (node_send[l][first] != 0) continue;
         wait_for($sformatf("flits of partner %s", LINK_NAME[l]), EMPTY_FIRST_BOUND, PARTNER_DATA, l,
                  flits_before[l] + EMPTY_FIRST_AHEAD);
       end
@@ -4383,6 +4389,7 @@ module hxu_tb;
     empty_first_start(1'b0, 1'b0);
     empty_first_start(1'b1, 1'b1);
     empty_first_start(1'b1, 1'b0);
+    empty_first_start(1'b0, 1'b1, 1'b1);
   endtask
 
   // ==========================================================================
