@@ -4408,8 +4408,8 @@ module hxu_tb;
   // decision to three after it, on each link in turn. Two more series reset
   // the unit around the acknowledgment of the 9th flit instead, where the
   // queue of halo writes is longest and every partner's part is still open,
-  // the second for the minimum length, against which the return path has the
-  // least time to finish.
+  // the second with a reset of the minimum 24 cycles, which leaves the return
+  // path the least time to finish.
   localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
   localparam int ACKED_SEND       = 2;
   localparam int ACKED_RECEIVE    = 16;
