@@ -4277,27 +4277,32 @@ module hxu_tb;
   // Until then no halo slot may take a partner's flit, and the halos of
   // exchange 1 must stay. In the first timing the partners' flits already
   // wait at the unit when it starts the empty exchange, in the second they
-  // follow its done.
+  // follow its done. A last case after power-up leaves only the +mu links
+  // empty in the first start, so that each internal start carries one link
+  // with flits and one without.
   localparam int EMPTY_FIRST_FLITS = 8;
   localparam int EMPTY_FIRST_WAIT  = 300;
   localparam int EMPTY_FIRST_AHEAD = 4;
   localparam int EMPTY_FIRST_BOUND = 1500;
 
-  task automatic empty_first_start(input logic after_reset, input logic partners_ahead);
+  task automatic empty_first_start(input logic after_reset, input logic partners_ahead, input logic mixed = 1'b0);
     int first;
+    int count;
     int resets_before [8];
     int flits_before [8];
     string case_name;
 
-    case_name = $sformatf("empty_first_start %s, partners %s", after_reset ? "after a unit reset" : "after power-up",
-                          partners_ahead ? "ahead of the empty start" : "after its done");
+    case_name = $sformatf("empty_first_start %s, partners %s%s", after_reset ? "after a unit reset" : "after power-up",
+                          partners_ahead ? "ahead of the empty start" : "after its done",
+                          mixed ? ", -mu links not empty" : "");
     $display("hxu_tb: case %s", case_name);
     first = after_reset ? 2 : 0;
     node_bring_up(8'hFF);
     for (int l = 0; l < 8; l++) begin
       node_origins(l, 64 * l, 64 * l);
       for (int n = 0; n < first; n++) node_plan(l, n, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
-      node_plan(l, first, 0, 0);
+      count = (mixed && l[0]) ? EMPTY_FIRST_FLITS : 0;
+      node_plan(l, first, count, count);
       node_plan(l, first + 1, EMPTY_FIRST_FLITS, EMPTY_FIRST_FLITS);
       node_hold[l] = 1'b1;
     end
@@ -4332,6 +4337,7 @@ module hxu_tb;
         node_start(l, first);
       end
       for (int l = 0; l < 8; l++) begin
+        if (node_send[l][first] != 0) continue;
         wait_for($sformatf("flits of partner %s", LINK_NAME[l]), EMPTY_FIRST_BOUND, PARTNER_DATA, l,
                  flits_before[l] + EMPTY_FIRST_AHEAD);
       end
@@ -4383,6 +4389,7 @@ module hxu_tb;
     empty_first_start(1'b0, 1'b0);
     empty_first_start(1'b1, 1'b1);
     empty_first_start(1'b1, 1'b0);
+    empty_first_start(1'b0, 1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -4398,9 +4405,11 @@ module hxu_tb;
   // writes the counts, registers and the same spinors and starts exchange 0
   // again, and after its done every halo of every link must hold the
   // partner's flit. The reset's first edge runs from one edge before that
-  // decision to three after it, on each link in turn. A second series resets
+  // decision to three after it, on each link in turn. Two more series reset
   // the unit around the acknowledgment of the 9th flit instead, where the
-  // queue of halo writes is longest and every partner's part is still open.
+  // queue of halo writes is longest and every partner's part is still open,
+  // the second with a reset of the minimum 24 cycles, which leaves the return
+  // path the least time to finish.
   localparam int ACKED_ORIGIN [8] = '{0, 80, 120, 160, 240, 272, 320, 432};
   localparam int ACKED_SEND       = 2;
   localparam int ACKED_RECEIVE    = 16;
@@ -4452,7 +4461,7 @@ module hxu_tb;
     end
   end
 
-  task automatic unit_reset_acked(input int link, input int target, input int delay);
+  task automatic unit_reset_acked(input int link, input int target, input int delay, input int length);
     int expected;
     int limit;
     int resets_before [8];
@@ -4461,7 +4470,8 @@ module hxu_tb;
     // The cases together run longer than the watchdog allows, so it counts
     // each case alone.
     test_start_edge = edge_count;
-    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d", LINK_NAME[link], target, delay);
+    case_name = $sformatf("unit_reset_acked on %s, flit %0d, delay %0d, reset of %0d cycles", LINK_NAME[link], target,
+                          delay, length);
     phy_latency = 1;
     phy_turnaround = 1;
     node_bring_up(8'hFF);
@@ -4502,7 +4512,7 @@ module hxu_tb;
     end
     watch_ack_link = -1;
     cycles(delay);
-    reset_unit(ACKED_RESET);
+    reset_unit(length);
     decide_link = -1;
     $display("hxu_tb: %s: acknowledgment left at edge %0d, partner decided it at edge %0d, reset from edge %0d",
              case_name, watch_ack_edge, decide_edge, reset_edge_a);
@@ -4535,10 +4545,13 @@ module hxu_tb;
 
   task automatic test_unit_reset_acked();
     for (int l = 0; l < 8; l++) begin
-      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d);
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_RECEIVE, d, ACKED_RESET);
     end
     for (int l = 0; l < 8; l++) begin
-      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d);
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d, ACKED_RESET);
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int d = 0; d < ACKED_DELAYS; d++) unit_reset_acked(l, ACKED_MIDDLE, d, RESET_CYCLES);
     end
   endtask
 
