@@ -153,6 +153,11 @@ hxu_mem
 port_buffer_signoff,        GDS, sign-off       +83.3       0.0       +9.2       0         0          1,869
 hxu_top
 port_buffer_signoff, flat   flat, extracted     +32.0       0.0       +9.4       n/r       n/r        n/r
+return_drain, hxu_link      detailed route      n/r         n/r       n/r        n/r       137        n/r
+return_drain, hxu_link      GDS, sign-off       +9.6        0.0       +7.2       0         0          6,701
+return_drain, hxu_mem       GDS, sign-off       +1.2        0.0       +6.0       0         0          8,196
+return_drain, hxu_top       GDS, sign-off       +100.6      0.0       +8.9       0         0          1,845
+return_drain, flat          flat, extracted     +31.9       0.0       +8.1       n/r       n/r        n/r
 ==========================  ==================  ==========  ========  =========  ========  =========  ==========
 
 The synthesis WNS is the estimate that synthesis makes of the layout (wires, clock tree and port buffers). Synthesis
@@ -333,4 +338,5 @@ release_1_1_signoff.rst             the clean make signoff of commit b8daab4, re
 exchange_counts.rst                 the reset window cases, the message model and the exchange time, and a prototype
 exchange_counts_signoff.rst         the make signoff of commit 4652323, its verdicts and the memory partition's misses
 port_buffer_signoff.rst             port buffers, SRAM hold passes, slew splits and bus aims, make signoff of 9b5aa73
+return_drain.rst                    acknowledgment after the return, reset drain, empty starts, make signoff of df5898c
 ==================================  ======================================================================
