@@ -367,7 +367,8 @@ M-3    After a link reset the rest of  serious   From a clear until the next    
 The following table lists the weaknesses that were found after the reviews. W-7, W-8 and W-9 failed a testbench run on
 the RTL of release 1.0 and are closed by the RTL of release 1.1. W-10 is the part of DR-32 and DR-33 that the
 repair of section 8 left open, and DR-38 of section 9 closes it. W-12 and W-13 are the weaknesses that section 9
-leaves, and W-14 was found in the runs of its mutants. DR-41 of section 10 closes W-13.
+leaves, and W-14 was found in the runs of its mutants. DR-41 of section 10 closes W-13, and W-15 and W-16 are
+weaknesses of its test.
 
 =====  ==============================  ========  ==============================  ========================  ======================
 ID     Failing case                    Severity  Fix                             Test or run               State
@@ -519,6 +520,22 @@ W-14   The bench takes its stimulus    minor     None yet. The bench could take 
        seed, so runs with two
        simulator seeds repeat the
        same stimulus.
+W-15   unit_reset_acked passes with    minor     None yet. A case needs both     unit_reset_acked          Open. Found by a probe
+       the acknowledgment at the                 ports of one link partition                               on a copy of the RTL
+       decision, the rule before                 waiting for return credits                                with the rule
+       DR-41, while the drain stays.             behind a halo bank that all                               reverted.
+       No case holds a flit in the               four partitions contend for.
+       receive output register long
+       enough (about 8 cycles) for an
+       acknowledgment that covers it
+       to leave the unit before a
+       reset drops it.
+W-16   unit_reset_acked passes with a  minor     None yet. The 20 edges rest on  unit_reset_acked          Open. Found by a probe
+       drain of 4, 8 or 12 edges                 the bound of section 2 of the                             on copies of the RTL.
+       instead of 20. Its halo writes            Cradock-HXU specification.
+       cycle through the four banks,
+       so no bank holds the 16
+       entries that set the 20 edges.
 =====  ==============================  ========  ==============================  ========================  ======================
 
 7. Review of the far-bit and clock-spine revision
@@ -774,3 +791,60 @@ W-6    Open. In this build the link partition catches 26 of 30 mutants and 18 of
        in the same logic on ``u_link_z``, are caught since both_reset_answer_only runs on every link.
 =====  ==========================================================================================================
 
+
+10. Review of the return path and empty starts
+==============================================
+
+Two faults of the link positions of section 9 lost or overwrote halos without an event, one after an empty first
+start and one after a unit reset that cut queued halo writes. The repaired rules are in the Cradock-HXU
+specification, sections 2, 5.3 and 5.6, and the Cradock-HXU interface specification, sections 5.1 and 5.3. The
+findings are listed in the following table.
+
+=====  ==============================  ========  ==============================  ========================  ======================
+ID     Failing case                    Severity  Fix                             Test or run               State
+=====  ==============================  ========  ==============================  ========================  ======================
+DR-40  A start that includes a link    serious   Such a start gives the link     empty_first_start         Closed, 10.1
+       with both counts 0 set the                the complement of bit 0 of its
+       link's receive exchange bit to            count, the bit that the
+       the memory partition's epoch              receiver expects before a
+       register, which is 0 after                start.
+       reset whatever the count. A
+       neighbour's next exchange with
+       bit 0 then went into the halo
+       banks before the unit's own
+       start, and no done followed.
+DR-41  A flit was acknowledged at its  serious   The ack field leaves out a      unit_reset_acked          Closed, 10.1
+       decision, and a unit reset                flit still in the receive
+       dropped the halo writes that              output register, and the
+       still waited behind contended             memory partition's return
+       banks. A partner that                     queues and halo write arbiters
+       completed on those                        drain for 20 edges of a unit
+       acknowledgments was one                   reset. The reset must last 24
+       exchange ahead after the                  cycles.
+       reset, and the unit counted
+       its part complete without the
+       halos (W-13).
+=====  ==============================  ========  ==============================  ========================  ======================
+
+10.1 States
+-----------
+
+The states below are those of the build of commit df5898c, the ``make signoff`` of the run record Acknowledgment
+after the return, reset drain and empty starts. Every level reads SIGNOFF PASS there. They are listed in the
+following table.
+
+=====  ==========================================================================================================
+ID     State
+=====  ==========================================================================================================
+DR-40  Closed. empty_first_start fails on the RTL of commit 2a65861 (a partner's flit in halo slot 0 of xp before
+       the unit's start) and passes on the RTL of commit 666a062 in sign-off's bench and gate simulation at every
+       level.
+DR-41  Closed. unit_reset_acked fails on the RTL of commit 2a65861 (halo slot 15 of xp never written after a
+       reset, although the partner saw it acknowledged), 117 of its 120 cases, and passes on the RTL of commit
+       666a062 in sign-off's bench and gate simulation at every level. W-13 is closed with it. The test does not
+       show the acknowledgment rule or the length of the drain to be needed (W-15, W-16).
+DR-39  Partly closed, as in 9.1. The exchange takes 298, 300, 302 and 307 cycles at PHY latency 2, 4, 6 and 8 on
+       this RTL. The rest is weakness W-12.
+W-6    Open. The link partition catches 26 of 30 mutants and 18 of 20 control mutants, the memory partition 26 and
+       18, and the top 29 and 18, with the survivors of 9.1.
+=====  ==========================================================================================================

@@ -182,8 +182,8 @@ full rate out of 4.
 3.4 Measured figures
 --------------------
 
-The bench check of sign-off ran the runs of section 13 on the RTL of commit 2a65861, with the testbench of commit
-dc8bdae, at every level and gave the figures in the following table. The gate simulation group of each level's
+The bench check of sign-off ran the runs of section 13 on the RTL of commit 666a062, with the testbench of commit
+df5898c, at every level and gave the figures in the following table. The gate simulation group of each level's
 sign-off runs the same bench on that level's synthesized and final netlists, with the other levels as RTL.
 
 =====================  ========  =====  ==========================================================
@@ -207,23 +207,23 @@ interface specification, section 4), which took the exchange from 283 to 299 cyc
 crosses the PHY twice, so the exchange exceeds 300 cycles with a PHY latency and turnaround above 4. The
 acknowledgment-only timer of 2 cycles holds it at 300 with 4 (run record Exchange counts, section 5).
 
-The layout figures of the build of commit 9b5aa73 are given in the following table. They come from the run record
-Port buffers, SRAM hold passes and slew splits, and the README's table of targets gives the rest.
+The layout figures of the build of commit df5898c are given in the following table. They come from the run record
+Acknowledgment after the return, reset drain and empty starts, and the README's table of targets gives the rest.
 
 ==================================  ======================  ==================  ===================================
 Figure                              Measured                Limit               Run
 ==================================  ======================  ==================  ===================================
-link partition, setup and hold      +9.9 ps, +8.9 ps        0                   the partition's sign-off
-memory partition, setup and hold    +2.0 ps, +7.5 ps        0                   the same
-top, setup and hold                 +83.3 ps, +9.2 ps       0                   the same, partitions by their views
-flat setup, least over crossings    +84.1 ps (link ports)   0                   flat timing of the routed levels
-flat setup, least inside a level    +32.0 ps (links)        0                   the same
-flat hold, least                    +9.4 ps (inside the     0                   the same
-                                    top)
-unit insertion delay and skew       380.6 ps, 50.2 ps (SS)  595 ps, 100 ps      the same
-                                    263.0 ps, 41.6 ps (FF)
-partitions' mean arrivals           16.3 ps (SS),           20 ps               the same
-                                    9.9 ps (FF)
+link partition, setup and hold      +9.6 ps, +7.2 ps        0                   the partition's sign-off
+memory partition, setup and hold    +1.2 ps, +6.0 ps        0                   the same
+top, setup and hold                 +100.6 ps, +8.9 ps      0                   the same, partitions by their views
+flat setup, least over crossings    +117.9 ps (link ports)  0                   flat timing of the routed levels
+flat setup, least inside a level    +31.9 ps (links)        0                   the same
+flat hold, least                    +8.1 ps (inside the     0                   the same
+                                    links)
+unit insertion delay and skew       372.0 ps, 45.8 ps (SS)  595 ps, 100 ps      the same
+                                    255.3 ps, 33.6 ps (FF)
+partitions' mean arrivals           13.1 ps (SS),           20 ps               the same
+                                    6.5 ps (FF)
 ==================================  ======================  ==================  ===================================
 
 4. Loops and buffer depths
@@ -1277,12 +1277,14 @@ both_reset_answer_only    the partner one exchange ahead, then both ends reset w
 answer_before_count       answers of the partner reaching the unit after a second unit reset and before its counts
                           are written; the link must stay DOWN until the write and come up on a new request
 empty_first_start         the first start on every link with both counts 0, after power-up and after a unit reset
-                          with a count of 2; the partners' flits of their next exchange must wait for the unit's
-                          start of it and leave the halos of earlier exchanges alone
-unit_reset_acked          all eight links write their halos into one bank at full rate, and the unit is reset at five
-                          edges around a partner's decision of the acknowledgment of its 9th and of its last flit,
-                          on every link; every flit that the partner saw acknowledged must be in its halo slot after
-                          the reset, and every halo after the done of the exchange started again
+                          with a count of 2, and a first start with only the +mu links empty; the partners' flits of
+                          their next exchange must wait for the unit's start of it and leave the halos of earlier
+                          exchanges alone
+unit_reset_acked          the eight links write flit k of every partner into one halo bank at full rate, and the unit
+                          is reset at five edges around a partner's decision of the acknowledgment of its last flit
+                          (64-cycle reset) and of its 9th flit (64 and 24 cycles), on every link, 120 cases; every
+                          flit that the partner saw acknowledged must be in its halo slot after the reset, and every
+                          halo after the done of the exchange started again
 exchange_time             the workload as the first exchange after reset at PHY latency 2 and at latency and
                           credit turnaround 4, 6 and 8, prints ``FIGURE exchange_cycles_phy<N>`` (at most 300);
                           outside the bench, run by ``make exchange-time-miss`` as a listed miss

@@ -11,7 +11,7 @@ link partition `hxu_link` (`u_link_x`, `u_link_y`, `u_link_z`, `u_link_t`) and t
 
 ![The top with its partitions' placed cells (blue) and SRAMs and register files (red)](doc/images/hxu_top_contents.png)
 
-The picture shows the top (692.32 x 198.68 um) of the build of commit 9b5aa73 below, with the placed cells
+The picture shows the top (692.32 x 198.68 um) of the build of commit df5898c below, with the placed cells
 of every level, the SRAMs and register files at their LEF outlines, and the partitions' outlines in white (`make
 image-contents`, from the merged GDS). The feedthrough repeaters stand in the memory partition's north band over
 its middle column. The placement pictures of earlier builds (`doc/images/<level>_layout.png`) and the routed
@@ -23,25 +23,26 @@ of a link between the two ends' completion of an exchange still paired different
 exchange count, which the fabric writes after every unit reset and the unit raises at each done; the exchange bit
 is bit 0 of that count, and the init requests and answers carry each end's position. A clear or an answer whose
 partner is one exchange ahead counts the open part of the link as complete, with no event and no flit, so both
-ends go on with the same exchange. The acknowledgment-only timer is 2 cycles. Done still waits for the
-acknowledgment of every half-spinor, so the exchange holds 300 cycles up to a PHY latency and credit turnaround of
-4, and takes 302 and 307 cycles at 6 and 8 (weakness W-12, a listed miss). Every level reads SIGNOFF PASS in the
-build below. The sign-off summary fails only on the flat check's budget verdict, as in release 1.2.
+ends go on with the same exchange. A link acknowledges a flit only once the return path has taken it, and the
+memory partition finishes the halo writes on that path within a unit reset, which must therefore last 24 cycles.
+So a part counted complete after a reset has its halos (weakness W-13, closed). A start of a link with both counts
+0 leaves it expecting the exchange bit before its count, so a neighbour's next exchange waits for the unit's start.
+Done still waits for the acknowledgment of every half-spinor, so the exchange holds 300 cycles up to a PHY latency
+and credit turnaround of 4, and takes 302 and 307 cycles at 6 and 8 (weakness W-12, a listed miss). Every level
+reads SIGNOFF PASS in the build below. The sign-off summary fails only on the flat check's budget verdict, as in
+release 1.2.
 
 ## Targets and results
 
-Every figure below comes from `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit 9b5aa73, with the
-locked limits beside the checkout, unless its row names another run. The RTL is that of commit 2a65861. The build
-folder was empty when the flows of that commit built it; the flows of commits 8e60d94 and a8579c7 then rebuilt the
-partitions from their global route stage, and those of commit 9b5aa73 the top from synthesis and the partitions'
-ECO stage, each stage run again only where its inputs' content had changed. The link partition's databases came
-out the same at each step, byte for byte. A build of commit 9b5aa73 on an empty folder was not run. The sign-off
-run took 110 minutes: the link partition 12, the memory partition 67 and the top 28, then the project's checks,
-and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top PASS, check-hxu_link pass,
-check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable pass, slvt-final pass`. The
-run is recorded in `runs/port_buffer_signoff.rst`, with excerpts of the sign-off reports in
-`runs/signoff/pb_*.txt`, and the RTL, testbench and model runs in `runs/exchange_counts.rst`. Later commits change
-documents and run records alone.
+Every figure below comes from `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit df5898c, with the
+locked limits beside the checkout, unless its row names another run. The RTL is that of commit 666a062 and the
+flows those of commit 497af0b. The build folder was a copy of that of commit 9b5aa73, and synthesis and every
+stage of every level ran again, since the RTL and the link partition's settings had changed. A build on an empty
+folder was not run. The sign-off run took 102 minutes: the link partition 17, the memory partition 52 and the top
+31, then the project's checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top
+PASS, check-hxu_link pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable
+pass, slvt-final pass`. The run is recorded in `runs/return_drain.rst`, with excerpts of the sign-off reports in
+`runs/signoff/rd_*.txt`. Later commits change documents and run records alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,29 +50,29 @@ documents and run records alone.
 | The same, first exchange after reset, PHY latency and credit turnaround 2, 4, 6 and 8 | at most 300 cycles | 298, 300, 302 and 307 cycles; fails at 6 and 8 | `make exchange-time-miss`, a listed miss |
 | Bank-read issue to flit register | at most 7 cycles | 5 cycles | sign-off bench at every level |
 | Last beat to halo write, no contention | at most 6 cycles | 5 cycles | the same |
-| Link protocol cases: a lost beat, partner resets across exchanges, an exchange with no flit, resets of either end between the two ends' completion, both ends reset | recovered, halos of the same exchange at both ends, no hang | 11 of 11 pass; the three cases of the reset window failed on the RTL of release 1.2 | the same, run records Protocol cases and Exchange counts |
+| Link protocol cases: a lost beat, partner resets across exchanges, an exchange with no flit, resets of either end between the two ends' completion, both ends reset, an empty first start, a unit reset with halo writes queued on one bank | recovered, halos of the same exchange at both ends, no hang | 13 of 13 pass; the three cases of the reset window failed on the RTL of release 1.2, empty_first_start and unit_reset_acked on that of commit 2a65861 | the same, run records Protocol cases, Exchange counts and Acknowledgment after the return |
 | Link resets around a start (W-7, W-8, W-9) | every edge from 6 before to 6 after | 26 of 26 cases, at once and with the restart 80 cycles later | link_reset_window in the same runs |
-| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +9.9 ps; memory +2.0 ps; top +83.3 ps | whole sign-off of every level |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +8.9 ps; memory +7.5 ps; top +9.2 ps | the same |
+| Setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | link +9.6 ps; memory +1.2 ps; top +100.6 ps | whole sign-off of every level |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | link +7.2 ps; memory +6.0 ps; top +8.9 ps | the same |
 | Port buffers | a buffer between every port and its logic | met at every level | sign-off electrical |
-| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +215.6 ps, return +184.7 ps, scan +115.6 ps, link ports +84.1 ps; hold +43.5 ps least); inside every level met (top +55.9 ps, memory +45.6 ps, links +32.0 ps; hold +9.4 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
-| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits and scan within; the top's shares of the spinor (370.4 ps) and return (351.3 ps) crossings against 285 ps, the destination shares of the spinor (300.6 ps) and return (303.9 ps) crossings against 300 ps, the top's wire from its registers 342.9 ps against 300 ps and to them 667.4 ps against 585 ps, the link ports' top shares 33.9 and 96.8 ps against 30 ps; FLAT BUDGETS FAIL, 8 shares over | the same |
-| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 380.6 ps, 50.2 ps at SS; 263.0 ps, 41.6 ps at FF | the same |
-| Partitions' mean register arrivals | within 20 ps | 16.3 ps at SS, 9.9 ps at FF | the same |
-| Memory partition's tree at SS | 300 ps | 275.3 to 302.8 ps (skew 27.5 ps), over by 2.8 ps | flow report, final stage |
+| Flat setup and hold, every tree propagated, extracted, SS and FF | no negative slack | every crossing met (spinor +232.0 ps, return +212.5 ps, scan +138.6 ps, link ports +117.9 ps; hold +41.3 ps least); inside every level met (top +61.6 ps, memory +40.8 ps, links +31.9 ps; hold +8.1 ps least); FLAT TIMING PASS | `make flat-final` in the same run |
+| Each partition within its budgets | rows within 885 ps between clock branches, 550 ps at a link port | credits within, and the spinor (299.8 ps) and return (298.7 ps) destination shares within 300 ps; the top's shares of the spinor (360.1 ps) and return (338.6 ps) crossings against 285 ps, the top's wire from its registers 352.9 ps against 300 ps and to them 672.5 ps against 585 ps, the scan crossing's top share into the top's registers 594.9 ps against 585 ps, the link ports' top shares 30.6 and 91.8 ps against 30 ps; FLAT BUDGETS FAIL, 7 shares over | the same |
+| Insertion delay and skew over every flop and SRAM clock pin | 595 ps, 100 ps | 372.0 ps, 45.8 ps at SS; 255.3 ps, 33.6 ps at FF | the same |
+| Partitions' mean register arrivals | within 20 ps | 13.1 ps at SS, 6.5 ps at FF | the same |
+| Memory partition's tree at SS | 300 ps | 271.3 to 303.5 ps (skew 32.2 ps), over by 3.5 ps | flow report, final stage |
 | Slew at SS, every level and mode | 320 ps | met at every level and corner | sign-off electrical |
-| Static IR drop, partitions | 0.5% | link 0.44%; memory 0.24% (VDD) | whole sign-off |
+| Static IR drop, partitions | 0.5% | link 0.44%; memory 0.22% (VDD) | whole sign-off |
 | Static IR drop, top with partitions at their own power | 2.5% | VDD 2.13%, VSS 2.20% (five bump rows on each rail) | the same |
-| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 5.49%, memory 21.13%, top 4.29%, unit 8.92% | `make slvt-final` in the same run |
-| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,766.0 ps at SS (`u_link_t/spn_data_q[41]/SE`), 473.9 ps to spare at two cycles | `make scan-enable` in the same run |
+| SLVT share of the final standard cells (fill, tap and decap cells, macros and partitions left out) | at most 35% of cells | link 9.02%, memory 22.29%, top 4.52%, unit 11.78% | `make slvt-final` in the same run |
+| `scan_en` settled before the capture pulse | 2 functional cycles, as the integration notes state | latest 1,523.0 ps at SS (`u_link_t/u_port_p.u_tx.flit[146]/SE`), 723.0 ps to spare at two cycles | `make scan-enable` in the same run |
 | DRC and LVS of the merged GDS | clean | pass at every level | sign-off |
-| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.45%, memory 52.43% | floorplan check |
+| Utilization at placement entry | link 54%, memory 52%, within 0.5 point | link 54.43%, memory 52.35% | floorplan check |
 | Die area | link 14,650, memory 54,900, top 137,800 um2 | 14,627; 54,886; 137,550 um2 | floorplan, sign-off goals |
 | Aspect ratio, channels of the top | about 3.5:1, at most 12 um | 3.48:1, 11.23 to 11.66 um | floorplan check |
-| Bus pieces between two drivers | at most 160 um of span | at most 163.2 um; 0 of 6,479 pieces over 320 ps at the flow's extraction, up to 274.7 ps | bus report, final stage |
+| Bus pieces between two drivers | at most 160 um of span | at most 161.5 um, 12 pieces over 160 um; 0 of 6,411 pieces over 320 ps at the flow's extraction, up to 274.7 ps | bus report, final stage |
 | Router markers after detailed route | 0 | 0 at every level | flow |
-| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; port setup at SS equal to sign-off's at both partitions, hold at FF up to 0.17 ps (link) and 5.18 ps (memory) apart; the top's comparison stopped at a 20-minute time-out | `make handoff` and `make handoff-compare` on this build, `runs/port_buffer_signoff.rst`, section 8 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `hxu_link`, `hxu_mem` and `hxu_top`, lock compared (`runs/signoff/pb_*.txt`) | `make signoff` at commit 9b5aa73 |
+| Hand-off SDC of every level and mode | reads alone, budgets from sign-off's reference | 6 of 6 read alone with 0 faults; `make handoff-compare` not run on this build (on the build of commit 9b5aa73 port setup at SS equal to sign-off's at both partitions, hold at FF up to 0.17 ps and 5.18 ps apart) | `make handoff` on this build, `runs/handoff_manifests_rd.txt` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `hxu_link`, `hxu_mem` and `hxu_top`, lock compared (`runs/signoff/rd_*.txt`) | `make signoff` at commit df5898c |
 
 ## Cells by class
 
@@ -80,12 +81,12 @@ stage of the build above holds the following cells.
 
 | Level | Logic | Clock tree | Hold buffers | Port buffers | Repair buffers | Bus repeaters | Placed cells | Macros |
 |---|---|---|---|---|---|---|---|---|
-| `hxu_link` (each of 4) | 40,133 | 367 | 4,556 | 904 | 1,005 | 0 | 46,965 | 6 |
-| `hxu_mem` | 42,923 | 483 | 6,344 | 2,921 | 5,202 | 0 | 57,873 | 24 |
-| `hxu_top` (own cells) | 4,755 | 130 | 1,997 | 1,684 | 1,548 | 3,299 | 13,413 | 5 partitions |
+| `hxu_link` (each of 4) | 40,036 | 316 | 3,347 | 905 | 1,194 | 0 | 45,798 | 6 |
+| `hxu_mem` | 42,000 | 561 | 6,158 | 2,898 | 5,574 | 0 | 57,191 | 24 |
+| `hxu_top` (own cells) | 4,762 | 123 | 1,917 | 1,684 | 1,469 | 3,231 | 13,186 | 5 partitions |
 
-The whole design holds 259,146 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
-requirements' estimate. Logic from synthesis is 208,210 of them, the memory partition's 768 feedthrough repeaters
+The whole design holds 253,569 placed standard cells and 48 SRAMs and register files, over the 117,000 of the
+requirements' estimate. Logic from synthesis is 206,906 of them, the memory partition's 768 feedthrough repeaters
 among them; hold buffers for the partitions' -40 ps minimum input delay are the largest growth. The top's bus
 repeaters are the plan's and the ECO stage's strip repeaters. The memory partition's port buffer and slew
 split repeaters of the ECO stage count as logic there.
@@ -97,24 +98,25 @@ places and orientations), the LEF abstract, Liberty at SS, TT and FF written one
 netlist, SPEF of each corner and the SDC of both modes, with a manifest of each file's checksum, size, generator and
 commit. Each SDC has every sourced file and the bus loads written in, and counts the port budgets from the register
 that sign-off's timing session at SS took as its reference. It reads alone in a fresh timing session, which `make
-handoff` checks, so it is exact at SS and up to 5.2 ps apart from sign-off at FF, where sign-off takes another
-register. The manifests of this build's hand-off are `runs/handoff_manifests_pb.txt`, and those of the release build's
+handoff` checks. On the build of commit 9b5aa73 `make handoff-compare` found it exact at SS and up to 5.2 ps apart
+from sign-off at FF, where sign-off takes another register; it was not run on the build of commit df5898c. The manifests of this build's hand-off are `runs/handoff_manifests_rd.txt`, and those of the release build's
 `runs/handoff_manifests_r12.txt`. Every Liberty view
 rests on the SRAMs' and register files' typical-only models, derated 10% each way, so every timing figure of a path
 through a macro, and the partitions' and the top's macro power and IR drop, are estimates. The top's sign-off
 checks each partition's LEF and Liberty against its layout in its macros and corners groups. The bus plan with its
 budgets is `doc/bus_plan.rst`, and the integration notes are `doc/integration.rst`, which give the fabric's rules
-after a link reset event and after its own unit reset, and the 2 cycles that the tester must leave after a
-`scan_en` edge.
+after a link reset event and after its own unit reset, the unit reset of at least 24 cycles, and the 2 cycles that
+the tester must leave after a `scan_en` edge.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, bus plan and integration notes in `doc/`, with the review table; the
 reference model and the Murphi models of the link protocol, which carry the exchange counts and positions, pass
 with a reset of either end at any point and catch each old rule; the RTL of every level with all 48 SRAMs, with
-the link protocol repaired at commit 0ceac9c and the reset window of W-10 closed at commits 2a72b2b and 2a65861;
-the testbench, whose twelve entries pass at every level on the RTL and the netlists, the link reset windows and
-the eleven protocol and reset cases among them; constraints of both modes at every level, and a hand-off SDC of
+the link protocol repaired at commit 0ceac9c, the reset window of W-10 closed at commits 2a72b2b and 2a65861, and
+at commit 666a062 the halos of acknowledged flits kept across a unit reset (W-13) and a neighbour's flits held after
+an empty first start; the testbench, whose twelve entries pass at every level on the RTL and the netlists, the link
+reset windows and the thirteen protocol and reset cases among them; constraints of both modes at every level, and a hand-off SDC of
 each that reads alone; scan chains at every level, and the settling of `scan_en` held to 2 cycles; the SLVT share
 on the final database of every level; every level at the outline that its starting utilization gives, routed with
 0 router markers to GDS, with LEF and Liberty views one corner a session; every level signed off whole (SIGNOFF
@@ -128,32 +130,36 @@ sign-off summary line, each seen to fail on a broken case.
 
 Open, each with its figure and cause in `signoff/pending`, the review table and the run records:
 
-- The memory partition's tree at SS: 275.3 to 302.8 ps in the final stage against its 300 ps budget (264.0 to 295.0
+- The memory partition's tree at SS: 271.3 to 303.5 ps in the final stage against its 300 ps budget (264.0 to 295.0
   ps in release 1.2). Flat clock timing of the unit passes.
-- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 8
-  shares are over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with setup slack to spare. The
-  eighth, the return crossing's destination share at 303.9 ps against 300 ps, came with the memory partition's new
-  layout. A
-  station beside `u_mem` and the top's status registers placed by their partitions are the fixes left.
+- The partitions' budgets (`flat_budgets`): with each budget row fitted to its crossing's allowance, 7 shares are
+  over (the figures above), FLAT BUDGETS FAIL, while every crossing meets with setup slack to spare. The spinor and
+  return destination shares came back within their budgets with this layout, and the scan crossing's top share
+  into the top's registers went over by 9.9 ps. A station beside `u_mem` and the top's status registers placed by
+  their partitions are the fixes left.
 - The exchange time at a PHY latency and credit turnaround of 6 and 8 (weakness W-12): 302 and 307 cycles against
   300, since done waits for the acknowledgment round trip. `make exchange-time-miss` keeps the run in CI as a
   listed miss. A prototype without the wait met 289 cycles at 8 but needs about 1.3% more link area than the
   outline holds at 54%, and left the half-spinors still in staging at done unprotected (`runs/exchange_counts.rst`,
   sections 5 and 6). At latency 8 the links carry data for 256 cycles without a gap, and the acknowledgment round trip and
-  status path after a port's last flit take 38 cycles, so no change short of that rule gains the 7 cycles.
-- Weakness W-13: a part counted complete on a partner's answer relies on the halos that the reset end took before
-  its reset, and a flit acknowledged in the last cycles before that reset, whose return waits behind contended halo
-  writes, can miss its slot. Found by reasoning, not tested.
+  status path after a port's last flit take 38 cycles, so no change short of that rule gains the 7 cycles. The
+  acknowledgment after the return costs no cycle on clean links, and the figures are those of the build before.
+- Bus pieces: 12 of 6,411 pieces span more than the plan's 160 um between two drivers, up to 161.5 um (163.2 um
+  in the build of commit 9b5aa73). None is over the slew limit.
+- Weaknesses W-15 and W-16 of the new test unit_reset_acked, found by probes on copies of the RTL: it still passes
+  with the acknowledgment at the decision while the drain stays, and with a drain of 4, 8 or 12 edges instead of
+  20, since no case holds a flit in the receive output register long enough or fills one halo bank with 16
+  entries. The 20 edges rest on the bound derived in the specification, section 2.
 - The early IR estimate (`ir_estimate_top`) was not run on this build (`runs/ir_estimate_midpoint.rst`).
 - Mutant survivors that no test catches, at every level (review table, W-6), survivor 26 of the link partition
-  among them, which by reasoning no legal stimulus reaches (`runs/exchange_counts.rst`, section 7). The top's
-  survivors 4 and 105 of the last build are caught now, on every link partition copy.
+  among them, which by reasoning no legal stimulus reaches (`runs/exchange_counts.rst`, section 7). They are the
+  survivors of the build of commit 9b5aa73.
 - Weakness W-14: the bench takes its stimulus data from its own `+seed` argument, 1 unless given, and not from the
   simulator's seed, so runs with two simulator seeds repeat the same stimulus.
 - `signoff run --release` was not run, since the summary line fails on the flat budgets.
 
-The review table's findings and weaknesses are in `doc/design_review.rst`; DR-38 and DR-39 are the findings of this
-work, and W-12 to W-14 its weaknesses.
+The review table's findings and weaknesses are in `doc/design_review.rst`; DR-38 to DR-41 are the findings of this
+work, and W-12 and W-14 to W-16 its open weaknesses.
 
 ## Building and testing
 
@@ -163,8 +169,8 @@ the miss stands), the sign-off command's lock, design, bench, coverage and mutan
 checks at every level, the link partition's flow through detailed placement with its floorplan check (and sees it
 fail on a broken copy), the equivalence check of the placed netlist against the RTL, the scan flush of the placed
 link partition (and sees it fail on cut chains), and early sign-off of every level, the top's against the placed
-partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 28.9 minutes at commit
-9b5aa73, beside a sign-off run on the same machine (`ci: 10 passed, 0 failed`); the commits after it change
+partition views. A trial of `.ci/run` from a clean clone with an empty HOME passed in 20.3 minutes at commit
+df5898c, beside a sign-off run on the same machine (`ci: 10 passed, 0 failed`); the commits after it change
 documents and run records alone.
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS signs a level off. The tools that run
@@ -189,7 +195,7 @@ each flow step, and their versions, are listed in `tools/README.rst`.
 | `make bump-sources` | the top's bump feed points for sign-off, from its routed grid, into the build folder (`make signoff` passes them with `-D bumps`) |
 | `make image-contents` | the top's picture with every level's placed cells and macros, from the merged GDS |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing, scan flush, scan enable and SLVT checks (outside CI; for the release build 120 minutes at `-j2 TOOL_THREADS=7`); its last line, SIGNOFF SUMMARY PASS or FAIL, names every level's verdict and every check's result, and the target fails unless every level reads SIGNOFF PASS and every check passes |
+| `make signoff` | every level rebuilt to GDS and views, signed off whole, then the floorplan, flat timing, scan flush, scan enable and SLVT checks (outside CI; 102 minutes at `-j2 TOOL_THREADS=7` for the build of commit df5898c); its last line, SIGNOFF SUMMARY PASS or FAIL, names every level's verdict and every check's result, and the target fails unless every level reads SIGNOFF PASS and every check passes |
 | `make signoff-summary-broken` | the summary on saved sign-off reports (`SUMMARY_RUNS`) with the top's verdict OPEN, unreadable, missing or stale, and a failed check |
 | `make cells-<level>` | placed cells by class at every stage of a build |
 
