@@ -164,14 +164,19 @@ link partition, 22.29% at the memory partition, 4.52% at the top and 11.78% for 
 from a clean clone of commit df5898c with an empty HOME passed in 20.3 minutes beside this run (``ci: 10 passed, 0
 failed``).
 
-``make handoff`` on the same build took 15 minutes, and every level's SDC of both modes read alone in a fresh
+A second ``make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record`` of commit df5898c ran in a fresh clone on an
+empty build folder, with the locked limits beside it, and took 110 minutes. Its synthesis netlists, final DEF files
+and GDS of every level have the same SHA-256 as those of the first build, and every level's sign-off figures are
+the same apart from the bench's run time, with the same last line.
+
+``make handoff`` on the first build took 15 minutes, and every level's SDC of both modes read alone in a fresh
 timing session with 0 faults. Its manifests are in ``runs/handoff_manifests_rd.txt``. ``make handoff-compare``
 was not run.
 
 6. Not checked
 ==============
 
-A build on an empty folder had not finished when this record was written. The Murphi models were not run again, since neither the acknowledgment rule nor the return path is in them. No case
+The Murphi models were not run again, since neither the acknowledgment rule nor the return path is in them. No case
 of the bench holds a flit in the receive output register long enough for the acknowledgment rule to matter, and
 none fills one halo bank with 16 entries (W-15, W-16). The exchange time at PHY latency and turnaround 6 and 8 is
 still over 300 cycles (W-12).

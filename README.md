@@ -37,8 +37,10 @@ release 1.2.
 Every figure below comes from `make -j2 TOOL_THREADS=7 signoff SIGNOFF_ARGS=--record` at commit df5898c, with the
 locked limits beside the checkout, unless its row names another run. The RTL is that of commit 666a062 and the
 flows those of commit 497af0b. The build folder was a copy of that of commit 9b5aa73, and synthesis and every
-stage of every level ran again, since the RTL and the link partition's settings had changed. A build on an empty
-folder was not run. The sign-off run took 102 minutes: the link partition 17, the memory partition 52 and the top
+stage of every level ran again, since the RTL and the link partition's settings had changed. A second `make signoff`
+of the same commit in a fresh clone on an empty build folder took 110 minutes, rebuilt every synthesis netlist,
+final database and GDS byte for byte the same, and gave the same verdicts, figures and last line. The first
+sign-off run took 102 minutes: the link partition 17, the memory partition 52 and the top
 31, then the project's checks, and its last line reads `SIGNOFF SUMMARY FAIL: hxu_link PASS, hxu_mem PASS, hxu_top
 PASS, check-hxu_link pass, check-hxu_mem pass, check-hxu_top pass, flat-final fail, scan-flush pass, scan-enable
 pass, slvt-final pass`. The run is recorded in `runs/return_drain.rst`, with excerpts of the sign-off reports in
